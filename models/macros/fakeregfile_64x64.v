@@ -1,0 +1,29 @@
+// Behavioural model of the 64 x 64 two-clock register file macro.
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+reg [63:0] memory [0:63];
+
+// WRITE PORT
+// A mask bit of one lets its data bit through.
+always @(posedge wclk) begin
+  if (wen_in)
+    memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+end
+
+// READ PORT
+always @(posedge rclk) begin
+  if (ren_in)
+    rdata_out <= memory[raddr_in];
+end
+
+endmodule
