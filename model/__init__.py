@@ -1,0 +1,1 @@
+"""Bit-exact reference model of the Hasp-FEC decoder tile."""

@@ -1,0 +1,109 @@
+import sys
+
+import numpy as np
+
+from . import ldpc, turbo, viterbi
+from .channel import Channel, clean_llrs
+from .fixed import MetricNormalizer
+from .qc_code import CODES, code_by_name
+
+
+COUNTS = {"passed": 0, "failed": 0}
+
+
+def check(name, condition):
+    print(("pass " if condition else "FAIL ") + name)
+    COUNTS["passed" if condition else "failed"] += 1
+    return bool(condition)
+
+
+def test_codes():
+    ok = True
+    for name in CODES:
+        code = code_by_name(name)
+        info = np.random.default_rng(1).integers(0, 2, code.info_bits)
+        word = code.encode(info)
+        ok &= check(f"{name} encoder meets every check", code.syndrome_ok(word))
+        flipped = word.copy()
+        flipped[5] ^= 1
+        ok &= check(f"{name} syndrome sees one flipped bit", not code.syndrome_ok(flipped))
+    return ok
+
+
+def test_ldpc():
+    ok = True
+    code = code_by_name("ldpc_r12")
+    info = np.random.default_rng(2).integers(0, 2, code.info_bits)
+    word = code.encode(info)
+    result = ldpc.decode(code, clean_llrs(word, 8), offset=1, max_iterations=10)
+    ok &= check("ldpc clean word passes in one iteration", result.passed and result.iterations == 1)
+    ok &= check("ldpc clean word decodes", (result.info_bits == info).all())
+
+    llrs = Channel(7, 3.0, 0.5).transmit(word)
+    result = ldpc.decode(code, llrs, offset=1, max_iterations=20)
+    ok &= check("ldpc converges at 3 dB", result.passed and (result.info_bits == info).all())
+    ok &= check("ldpc early stop agrees with the syndrome", code.syndrome_ok(result.bits))
+
+    noise = Channel(8, -3.0, 0.5).transmit(word)
+    stuck = ldpc.decode(code, noise, offset=1, max_iterations=3)
+    ok &= check("ldpc stops at the iteration limit without a pass", stuck.iterations == 3 and not stuck.passed)
+
+    # L = 127 and R_old = -20 give Q = 147, and R_new = -5 then gives 127, not 102.
+    q_values = np.array([[127 + 20], [-5], [30]])
+    record = ldpc.check_node(q_values, offset=0)
+    new = np.clip(q_values + record.messages(), -127, 127)
+    ok &= check("ldpc saturates only L_new", record.min1[0] == 5 and new[0, 0] == 127)
+    return ok
+
+
+def test_viterbi():
+    ok = True
+    for polynomials in (viterbi.RATE_HALF, viterbi.RATE_THIRD):
+        bits = np.random.default_rng(3).integers(0, 2, 200)
+        coded = viterbi.encode_tail_biting(bits, polynomials)
+        decoded, _ = viterbi.decode_tail_biting(clean_llrs(coded, 127), polynomials, 28)
+        ok &= check(f"viterbi rate 1/{len(polynomials)} decodes a clean block", (decoded == bits).all())
+        llrs = Channel(4, 4.0, 1 / len(polynomials), 8).transmit(coded)
+        decoded, _ = viterbi.decode_tail_biting(llrs, polynomials, 28)
+        ok &= check(f"viterbi rate 1/{len(polynomials)} decodes at 4 dB", (decoded == bits).all())
+    try:
+        viterbi.decode_tail_biting(np.zeros(2 * 200), viterbi.RATE_HALF, 29)
+        ok &= check("viterbi rejects N + 2W over 256", False)
+    except ValueError:
+        ok &= check("viterbi rejects N + 2W over 256", True)
+    return ok
+
+
+def test_normalizer():
+    normalizer = MetricNormalizer()
+    metrics = np.array([2040, 0])
+    trace = []
+    for _ in range(4):
+        new = metrics + 10
+        metrics = normalizer.step(metrics, new)
+        trace.append(int(metrics[0]))
+    return check("normalization subtracts once, a step after the crossing", trace == [2050, 2060, 22, 32])
+
+
+def test_turbo():
+    ok = True
+    for size in (40, 512, 1056):
+        bits = np.random.default_rng(size).integers(0, 2, size)
+        x, p1, p2, tail = turbo.encode(bits)
+        decoded, _ = turbo.decode(*(clean_llrs(v, 16) for v in (x, p1, p2, tail)), iterations=2)
+        ok &= check(f"turbo K={size} decodes a clean block", (decoded == bits).all())
+        channel = Channel(size, 1.5, 1 / 3, 8)
+        decoded, _ = turbo.decode(*(channel.transmit(v) for v in (x, p1, p2, tail)), iterations=6)
+        ok &= check(f"turbo K={size} decodes at 1.5 dB", (decoded == bits).all())
+    return ok
+
+
+def main():
+    for test in (test_codes, test_ldpc, test_viterbi, test_normalizer, test_turbo):
+        test()
+    print(f"{COUNTS['passed']} passed, {COUNTS['failed']} failed")
+    return 0 if COUNTS["failed"] == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
