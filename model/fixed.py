@@ -26,26 +26,23 @@ def agree_metric(llr, bit):
     return np.where(np.asarray(bit) == 0, np.maximum(llr, 0), np.maximum(-llr, 0))
 
 
-class MetricNormalizer:
-    """Registered half-range normalization of 12-bit trellis metrics.
+def offset_metric(llr, bit):
+    """Branch metric of one coded bit: 127 + L for a 0, 127 - L for a 1."""
+    llr = np.asarray(llr, dtype=np.int64)
+    return np.where(np.asarray(bit) == 0, LLR_MAX + llr, LLR_MAX - llr)
 
-    The flag is loaded from the metrics read in a step (any metric at or
-    above half range) and subtracts half range from the metrics written in
-    the next step. It is not loaded in the step that applies it, because
-    those metrics have not been reduced yet and a second subtraction would
-    follow. One flag is kept for every leading index (one per window), the
-    last axis holding the states.
+
+def half_range_offset(read_metrics):
+    """Offset for the metrics a step writes: half range when any metric it reads is at or above it.
+
+    One offset per leading index (one per turbo window), the states on the
+    last axis.
     """
+    crossed = np.any(np.asarray(read_metrics) >= METRIC_HALF, axis=-1)
+    return np.where(crossed, METRIC_HALF, 0)
 
-    def __init__(self, shape=()):
-        self.flag = np.zeros(shape, dtype=bool)
 
-    def reset(self):
-        self.flag[...] = False
-
-    def step(self, read_metrics, new_unsaturated):
-        offset = np.where(self.flag, METRIC_HALF, 0)[..., None]
-        result = np.clip(new_unsaturated - offset, 0, METRIC_MAX)
-        crossed = np.any(np.asarray(read_metrics) >= METRIC_HALF, axis=-1)
-        self.flag = np.where(self.flag, False, crossed)
-        return result
+def metric_candidates(read_metrics, predecessor_metrics, branch):
+    offset = half_range_offset(read_metrics)
+    offset = np.reshape(offset, np.shape(offset) + (1,) * (np.ndim(branch) - np.ndim(offset)))
+    return np.clip(predecessor_metrics + branch - offset, 0, METRIC_MAX)

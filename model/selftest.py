@@ -4,7 +4,6 @@ import numpy as np
 
 from . import ldpc, turbo, viterbi
 from .channel import Channel, clean_llrs
-from .fixed import MetricNormalizer
 from .qc_code import CODES, code_by_name
 
 
@@ -75,14 +74,13 @@ def test_viterbi():
 
 
 def test_normalizer():
-    normalizer = MetricNormalizer()
+    from .fixed import metric_candidates
     metrics = np.array([2040, 0])
     trace = []
-    for _ in range(4):
-        new = metrics + 10
-        metrics = normalizer.step(metrics, new)
+    for _ in range(3):
+        metrics = metric_candidates(metrics, metrics, 10)
         trace.append(int(metrics[0]))
-    return check("normalization subtracts once, a step after the crossing", trace == [2050, 2060, 22, 32])
+    return check("normalization subtracts half range after the crossing", trace == [2050, 12, 22])
 
 
 def test_turbo():

@@ -1,11 +1,11 @@
 import numpy as np
 
-from .fixed import LLR_MAX, METRIC_MAX, MetricNormalizer, agree_metric
+from .fixed import LLR_MAX, METRIC_MAX, agree_metric, metric_candidates
 
 STATES = 8
 SUB_BLOCK = 64
 MAX_WINDOWS = 32
-MIN_WINDOW = 32
+MIN_WINDOW = 4
 KNOWN_STATE_METRIC = 1024
 
 # QPP interleaver parameters (f1, f2) of 3GPP TS 36.212, "Multiplexing and
@@ -30,7 +30,7 @@ def qpp(size, f1=None, f2=None):
 
 
 def default_windows(size):
-    """Most windows of 32, 16, 8, 4, 2, 1 that divide K into windows of 32 steps or more."""
+    """Most windows of 32, 16, 8, 4, 2, 1 that divide K into windows of 4 steps or more."""
     for count in (32, 16, 8, 4, 2, 1):
         if size % count == 0 and size // count >= MIN_WINDOW:
             return count
@@ -146,7 +146,6 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
     sub_blocks = -(-length // SUB_BLOCK)
     saved = HalfIterationState(windows, length)
     extrinsic = np.zeros((windows, length), dtype=np.int64)
-    normalizer = MetricNormalizer((windows,))
 
     alpha = state.window_alpha.copy()
     alpha[0] = 0
@@ -157,24 +156,23 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
         stop = min(start + SUB_BLOCK, length)
 
         stored = np.zeros((windows, stop - start, STATES), dtype=np.int64)
-        normalizer.reset()
         for k in range(start, stop):
             stored[:, k - start] = alpha
-            candidates = alpha[:, PREDECESSOR] + gamma[:, k][:, PREDECESSOR, PREDECESSOR_INPUT]
-            alpha = normalizer.step(alpha, candidates.max(axis=2))
+            candidates = metric_candidates(alpha, alpha[:, PREDECESSOR],
+                                           gamma[:, k][:, PREDECESSOR, PREDECESSOR_INPUT])
+            alpha = candidates.max(axis=2)
 
         if j == sub_blocks - 1:
             beta = np.roll(state.sub_block_beta[:, 0], -1, axis=0)
             beta[-1] = end_beta
         else:
             beta = state.sub_block_beta[:, j + 1].copy()
-        normalizer.reset()
         for k in range(stop - 1, start - 1, -1):
             a = stored[:, k - start]
             following = beta[:, NEXT_STATE]  # (windows, state, input)
             through = a[:, :, None] + parity_gamma[:, k] + following
             extrinsic[:, k] = through[:, :, 0].max(axis=1) - through[:, :, 1].max(axis=1)
-            beta = normalizer.step(beta, (gamma[:, k] + following).max(axis=2))
+            beta = metric_candidates(beta, following, gamma[:, k]).max(axis=2)
         saved.sub_block_beta[:, j] = beta
     saved.window_alpha = np.roll(alpha, 1, axis=0)
     return extrinsic.reshape(-1), saved

@@ -1,6 +1,6 @@
 import numpy as np
 
-from .fixed import MetricNormalizer, agree_metric
+from .fixed import metric_candidates, offset_metric
 
 CONSTRAINT = 7
 STATES = 64
@@ -54,12 +54,13 @@ def decode_tail_biting(llrs, polynomials, wrap):
 
     The trellis runs over steps N-W..N-1, 0..N-1, 0..W-1 from equal metrics,
     traces back from the best final state (the lowest index on a tie) and
-    returns the decisions of the middle N steps.
+    returns the decisions of the middle N steps. Candidates are clamped
+    before they are compared, so a tie after clamping selects predecessor 0.
     """
     rate = len(polynomials)
     llrs = np.asarray(llrs, dtype=np.int64).reshape(-1, rate)
     length = llrs.shape[0]
-    if length + 2 * wrap > SURVIVOR_STEPS or wrap > length:
+    if length + 2 * wrap > SURVIVOR_STEPS or wrap > length or wrap < 1:
         raise ValueError("block and wrap do not fit the survivor memory")
     outputs = branch_outputs(polynomials)
 
@@ -68,14 +69,12 @@ def decode_tail_biting(llrs, polynomials, wrap):
     predecessors = np.stack([((states & 31) << 1) | b for b in (0, 1)])  # (2, 64)
 
     metrics = np.zeros(STATES, dtype=np.int64)
-    normalizer = MetricNormalizer()
     decisions = []
     for step in wrap_steps(length, wrap):
-        branch = agree_metric(llrs[step][None, None, :], outputs).sum(axis=2)  # (64, 2)
-        candidates = metrics[predecessors] + branch[predecessors, inputs[None, :]]
+        branch = offset_metric(llrs[step][None, None, :], outputs).sum(axis=2)  # (64, 2)
+        candidates = metric_candidates(metrics, metrics[predecessors], branch[predecessors, inputs[None, :]])
         choice = (candidates[1] > candidates[0]).astype(np.uint8)
-        best = np.where(choice == 1, candidates[1], candidates[0])
-        metrics = normalizer.step(metrics, best)
+        metrics = np.where(choice == 1, candidates[1], candidates[0])
         decisions.append(choice)
 
     state = int(np.argmax(metrics))
