@@ -1,0 +1,196 @@
+// Posterior word store on eight 256x128 macros in two groups, read and written in alternate cycles.
+module posterior_store (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    input  wire          test_mode,
+
+    output reg           write_phase,      // the macros write in this cycle and read in the next
+
+    // READ PORT
+    input  wire [1:0]    read_enable,      // one bit per group, taken in read phases only
+    input  wire [7:0]    read_row_0,
+    input  wire [7:0]    read_row_1,
+    output reg  [1:0]    read_valid,       // read words loaded at the last edge
+    output reg  [511:0]  read_word_0,
+    output reg  [511:0]  read_word_1,
+
+    // WORD WRITES
+    input  wire          word_valid,
+    input  wire [8:0]    word_address,
+    input  wire [511:0]  word_data,
+    output wire          write_collision,  // a word overwrote one of its group that was still waiting
+
+    // LOAD BEATS
+    input  wire          load_valid,
+    input  wire [10:0]   load_address,     // word address, then the beat (macro) within the word
+    input  wire [127:0]  load_data,
+    output wire          load_ready
+);
+
+    // PHASE
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_phase <= 1'b0;
+        end else begin
+            write_phase <= ~write_phase;
+        end
+    end
+
+    // WRITE REGISTERS
+    // Each group holds one word until the next write phase, which is the pairing wait of 0 or 1 cycle.
+    // A word of the same group may follow only after a write phase, else the first is lost.
+    reg  [1:0]   pending;
+    wire [7:0]   pending_row [0:1];
+    wire [511:0] pending_data [0:1];
+    wire [1:0]   word_take;
+    wire [1:0]   word_lost;
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_group
+            wire         data_clk;
+            reg  [7:0]   row_q;
+            reg  [511:0] data_q;
+
+            assign word_take[g] = word_valid & (word_address[0] == g);
+            assign word_lost[g] = word_take[g] & pending[g] & ~write_phase;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pending[g] <= 1'b0;
+                end else if (word_take[g]) begin
+                    pending[g] <= 1'b1;
+                end else if (write_phase) begin
+                    pending[g] <= 1'b0;
+                end
+            end
+
+            clock_gate u_data_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (word_take[g]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                row_q <= word_address[8:1];
+                data_q <= word_data;
+            end
+
+            assign pending_row[g] = row_q;
+            assign pending_data[g] = data_q;
+        end
+    endgenerate
+
+    assign write_collision = |word_lost;
+
+    // LOAD REGISTER
+    // A load beat waits for a write phase in which the loop writes nothing to its group.
+    reg          load_pending;
+    reg  [10:0]  load_address_q;
+    reg  [127:0] load_data_q;
+    wire         load_group = load_address_q[2];
+    wire         load_written = load_pending & write_phase & ~pending[load_group];
+    wire         load_take = load_valid & load_ready;
+    wire         load_clk;
+
+    assign load_ready = ~load_pending | load_written;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            load_pending <= 1'b0;
+        end else if (load_take) begin
+            load_pending <= 1'b1;
+        end else if (load_written) begin
+            load_pending <= 1'b0;
+        end
+    end
+
+    clock_gate u_load_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load_take),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (load_clk)
+    );
+
+    always @(posedge load_clk) begin
+        load_address_q <= load_address;
+        load_data_q <= load_data;
+    end
+
+    // MACROS
+    // Macro 4g + k holds bits [128k + 127:128k] of the words of group g.
+    wire [511:0] macro_read [0:1];
+
+    genvar k;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_bank
+            wire [7:0] read_row = (g == 0) ? read_row_0 : read_row_1;
+
+            for (k = 0; k < 4; k = k + 1) begin : g_macro
+                wire       load_hit = load_pending & (load_address_q[2] == g) & (load_address_q[1:0] == k);
+                wire       macro_write = pending[g] | load_hit;
+                wire       macro_enable = write_phase ? macro_write : read_enable[g];
+                wire [7:0] write_row = pending[g] ? pending_row[g] : load_address_q[10:3];
+                wire [7:0] macro_address = write_phase ? write_row : read_row;
+                wire [127:0] macro_data = pending[g] ? pending_data[g][128*k +: 128] : load_data_q;
+
+                sram_256x128 u_sram (
+                    .clk        (clk),
+                    .enable     (macro_enable),
+                    .write      (write_phase),
+                    .address    (macro_address),
+                    .write_data (macro_data),
+                    .read_data  (macro_read[g][128*k +: 128])
+                );
+            end
+        end
+    endgenerate
+
+    // READ REGISTERS
+    reg  [1:0] read_issued;
+    wire       read_clk_0;
+    wire       read_clk_1;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_issued <= 2'b00;
+            read_valid <= 2'b00;
+        end else begin
+            read_issued <= read_enable & {2{~write_phase}};
+            read_valid <= read_issued;
+        end
+    end
+
+    clock_gate u_read_gate_0 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (read_issued[0]),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (read_clk_0)
+    );
+
+    clock_gate u_read_gate_1 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (read_issued[1]),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (read_clk_1)
+    );
+
+    always @(posedge read_clk_0) begin
+        read_word_0 <= macro_read[0];
+    end
+
+    always @(posedge read_clk_1) begin
+        read_word_1 <= macro_read[1];
+    end
+
+endmodule
