@@ -1,0 +1,44 @@
+// Saturating add-compare-select of one trellis state with registered half-range normalization.
+module acs_unit (
+  input  wire [11:0] metric_a,
+  input  wire [11:0] metric_b,
+  input  wire [8:0]  branch_a,
+  input  wire [8:0]  branch_b,
+  input  wire        normalize,
+  output wire [11:0] metric_new,
+  output wire        decision
+);
+
+wire [12:0] sum_a;
+wire [12:0] sum_b;
+wire [13:0] margin;
+wire [11:0] limited_a;
+wire [11:0] limited_b;
+
+// ADD
+assign sum_a = {1'b0, metric_a} + {4'd0, branch_a};
+assign sum_b = {1'b0, metric_b} + {4'd0, branch_b};
+
+// COMPARE
+// The compare is one three-operand sum, so that it runs beside the two adders rather than after them.
+assign margin = {2'b00, metric_a} - {2'b00, metric_b} + {5'd0, branch_a} - {5'd0, branch_b};
+assign decision = margin[13];
+
+// NORMALIZE, SATURATE AND SELECT
+// Both sums are reduced and clamped before the select, which equals clamping the larger one because the
+// clamp is monotonic, and leaves only the select behind the compare.
+acs_limit u_limit_a (
+  .sum       (sum_a),
+  .normalize (normalize),
+  .metric    (limited_a)
+);
+
+acs_limit u_limit_b (
+  .sum       (sum_b),
+  .normalize (normalize),
+  .metric    (limited_b)
+);
+
+assign metric_new = decision ? limited_b : limited_a;
+
+endmodule

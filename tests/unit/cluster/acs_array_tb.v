@@ -1,0 +1,160 @@
+// Self-checking testbench of the ACS array against a state-indexed trellis reference.
+`timescale 1ns/1ps
+module acs_array_tb;
+
+localparam LANES = 16;
+
+reg                 clk = 1'b0;
+reg                 rst_n = 1'b0;
+reg                 turbo = 1'b0;
+reg                 step = 1'b0;
+reg                 load = 1'b0;
+reg  [LANES*48-1:0] load_metric = 0;
+reg  [LANES/2-1:0]  load_flag = 0;
+reg  [LANES*72-1:0] branch_metric = 0;
+wire [LANES*48-1:0] metric;
+wire [LANES/2-1:0]  flag;
+wire [LANES*4-1:0]  decision;
+
+integer model_metric [0:63];
+integer model_next [0:63];
+integer model_decision [0:63];
+reg     model_flag [0:7];
+integer errors = 0;
+integer checks = 0;
+integer cycle;
+integer s;
+integer a;
+integer b;
+integer sa;
+integer sb;
+integer best;
+integer pass;
+integer seed = 7;
+
+acs_array #(.LANES(LANES)) dut (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .scan_en       (1'b0),
+  .test_mode     (1'b0),
+  .turbo         (turbo),
+  .step          (step),
+  .load          (load),
+  .load_metric   (load_metric),
+  .load_flag     (load_flag),
+  .branch_metric (branch_metric),
+  .metric        (metric),
+  .flag          (flag),
+  .decision      (decision)
+);
+
+always #0.4545 clk = ~clk;
+
+function integer limit;
+  input integer value;
+  input reg     normalize;
+  integer v;
+  begin
+    v = normalize ? value - 2048 : value;
+    if (v < 0)
+      v = 0;
+    if (v > 4095)
+      v = 4095;
+    limit = v;
+  end
+endfunction
+
+// Window mode holds eight 8-state trellises, Viterbi mode one of 64 states, both with predecessors
+// (s >> 1) and (s >> 1) + half of the trellis size.
+task model_step;
+  integer any_high [0:7];
+  integer w;
+  integer all_high;
+  begin
+    for (w = 0; w < 8; w = w + 1)
+      any_high[w] = 0;
+    all_high = 0;
+    for (s = 0; s < 64; s = s + 1) begin
+      if (model_metric[s] >= 2048) begin
+        any_high[s/8] = 1;
+        all_high = 1;
+      end
+    end
+    for (s = 0; s < 64; s = s + 1) begin
+      if (turbo) begin
+        a = (s / 8) * 8 + (s % 8) / 2;
+        b = a + 4;
+      end else begin
+        a = s / 2;
+        b = s / 2 + 32;
+      end
+      sa = model_metric[a] + branch_metric[(s*2)*9 +: 9];
+      sb = model_metric[b] + branch_metric[(s*2+1)*9 +: 9];
+      best = (sb > sa) ? sb : sa;
+      model_decision[s] = (sb > sa) ? 1 : 0;
+      model_next[s] = limit(best, model_flag[s/8]);
+    end
+    for (w = 0; w < 8; w = w + 1)
+      model_flag[w] = !model_flag[w] && (turbo ? any_high[w] != 0 : all_high != 0);
+    for (s = 0; s < 64; s = s + 1)
+      model_metric[s] = model_next[s];
+  end
+endtask
+
+task compare;
+  begin
+    for (s = 0; s < 64; s = s + 1) begin
+      checks = checks + 1;
+      if (metric[s*12 +: 12] !== model_metric[s][11:0] || decision[s] !== model_decision[s][0]) begin
+        errors = errors + 1;
+        if (errors < 10)
+          $display("mismatch cycle %0d state %0d: metric %0d expected %0d, decision %b expected %0d",
+                   cycle, s, metric[s*12 +: 12], model_metric[s], decision[s], model_decision[s]);
+      end
+    end
+  end
+endtask
+
+initial begin
+  for (s = 0; s < 8; s = s + 1)
+    model_flag[s] = 1'b0;
+  repeat (3) @(posedge clk);
+  rst_n <= 1'b1;
+  for (pass = 0; pass < 6; pass = pass + 1) begin
+    // LOAD
+    @(negedge clk);
+    turbo = pass[0];
+    load = 1'b1;
+    for (s = 0; s < 64; s = s + 1) begin
+      model_metric[s] = (pass < 2) ? (($random(seed) & 32'h7fffffff) % 512) :
+                        (pass < 4) ? 1800 + (($random(seed) & 32'h7fffffff) % 400) : 3700 + (($random(seed) & 32'h7fffffff) % 396);
+      load_metric[s*12 +: 12] = model_metric[s][11:0];
+    end
+    load_flag = (pass == 5) ? 8'ha5 : 8'h00;
+    for (s = 0; s < 8; s = s + 1)
+      model_flag[s] = load_flag[s];
+    @(negedge clk);
+    load = 1'b0;
+    @(negedge clk);
+    // RUN
+    for (cycle = 0; cycle < 300; cycle = cycle + 1) begin
+      step = ((($random(seed) & 32'h7fffffff) % 8)) != 0;
+      for (s = 0; s < 128; s = s + 1)
+        branch_metric[s*9 +: 9] = (pass == 3) ? 9'd381 - ((($random(seed) & 32'h7fffffff) % 40)) : (($random(seed) & 32'h7fffffff) % 382);
+      if (step)
+        model_step;
+      @(negedge clk);
+      if (step)
+        compare;
+    end
+    step = 1'b0;
+  end
+  $display("FIGURE acs_checks %0d", checks);
+  if (errors == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL %0d mismatches", errors);
+  $finish;
+end
+
+endmodule
