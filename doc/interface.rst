@@ -234,7 +234,7 @@ Edge bits  Field           Meaning
 
 An LDPC configuration is rejected if the length is not 1 + ceil(ceil(E/4)/2), if the number of last-in-row flags
 is not the row count, if edge E - 1 is not last in row, if a column is out of range or its group bit is wrong, or
-if a row has fewer than 2 or more than 20 edges. Two slots run if they were requested and the check records of
+if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below). Two slots run if they were requested and the check records of
 two codewords fit the check store, that is 2 x sum over rows of ceil((16 + d_r) / 8) <= 256 bytes. A two-slot
 request that does not fit is not rejected and runs as one slot, which the status beat shows. Base graph 1 at
 Z = 64 (316 edges, 46 rows) needs more than 128 bytes a codeword, so it always runs as one slot.
@@ -374,8 +374,12 @@ Viterbi, for 64 states. The state after step n is u_n 32 + u_(n-1) 16 + ... + u_
 state s are p0 = 2 (s mod 32) and p1 = p0 + 1, and the input bit of the step is s div 32.
 
 * Branch metric b = sum over code bits j of (127 + L_j) if the expected code bit is 0, else (127 - L_j).
-* Candidate from p: c_p = clamp(m(p) + b - a, 0, 4095), with a = 2048 if in the previous step some state's metric
-  was 2048 or more, else 0. The new metric is max(c_p0, c_p1), and the decision bit is 1 only if c_p1 > c_p0.
+* Candidate from p at step n: c_p = clamp(m(p) + b - a(n), 0, 4095). The new metric is max(c_p0, c_p1), and the
+  decision bit is 1 only if c_p1 > c_p0 (after the clamp).
+* The normalization flag is registered: F(n) = (some metric of m(n - 2) >= 2048) AND NOT F(n - 1), a(n) = 2048
+  if F(n) else 0, with F(0) = F(1) = 0 at the start of a run. In hardware the OR of bit 11 of the metric
+  registers, which hold m(n - 2) during the cycle that computes m(n - 1), is loaded into F at the same edge,
+  gated by NOT F, so no two steps in a row subtract. A Viterbi cluster has one flag for its 64 metrics.
 * All metrics start at 0. The run covers steps N - W to N - 1, then 0 to N - 1, then 0 to W - 1. Traceback starts
   from the state with the largest final metric (the lowest index on a tie), and the decisions of the middle N
   steps are the decoded bits u_0 to u_(N-1).
@@ -416,7 +420,7 @@ Bits         Field           Meaning
 [23:20]      type            the packet's type field as received
 [29:24]      iterations      LDPC or turbo iterations run; 0 otherwise
 [30]         parity          LDPC: the last iteration passed (every check satisfied); 0 otherwise
-[31]         two slots       LDPC: the block ran with two codewords in flight
+[31]         two slots       LDPC: two slots were requested and the code's records fit
 [32]         bank            settings bank used (block) or written (settings packet)
 [47:33]      reserved        0
 [55:48]      data beats      number of data beats sent before this status beat
@@ -434,3 +438,494 @@ leave in block order. Beats of different packets never interleave. ``m_bits_trea
 Then the output packer holds its beat, unloading stops, decoding continues until blocks wait for their unload,
 and finally the input FIFO fills and ``s_llr_tready`` falls. No beat is lost or repeated. There is no gap
 requirement between beats, and the tile may insert idle cycles anywhere in an output packet.
+
+Shared resources
+----------------
+
+Every store has one port, so the rules below decide who gets it in each cycle. Where two requests can never meet,
+the table says why. The kernel sequencer is the only unit that issues reads. Writes follow from data that returns
+with its own sideband, and load beats take whatever write cycle the other writes leave free.
+
+==========================  ==========================================  ===========================================================
+Resource                    Requesters                                  Rule and outcome
+==========================  ==========================================  ===========================================================
+posterior, each group       LDPC row reads, LDPC write-back, load       Macros read in even cycles and write in odd cycles (below).
+                            beats, unload reads, turbo and Viterbi      Reads are only issued by the sequencer, one command a read
+                            reads                                       cycle, at most one word per group. Write-back of a returned
+                                                                        pair goes first. A load beat takes an odd cycle in which the
+                                                                        write-back leaves its group free, else it waits
+                                                                        (``load_ready`` low). A read and a write of one address in
+                                                                        one cycle cannot occur, because they use cycles of different
+                                                                        parity. A read of a word with a write-back in flight is
+                                                                        prevented by the row-start rule. A load beat never targets a
+                                                                        word of a block in flight, because the ring hands out only
+                                                                        free words.
+check store                 LDPC record reads, record writes, zero      LDPC: record writes take the cycle in which their bytes
+                            records, turbo reads and writes, turbo      arrive; the sequencer knows these cycles and never issues a
+                            unload reads                                record read into them. Zero records use no port. Turbo:
+                                                                        reads go first, returned items wait in a four-entry queue in
+                                                                        the bank and are written in the next cycle without a read;
+                                                                        a half-iteration starts only when the queue is empty.
+schedule RAM                sequencer reads (committed or in-use        The sequencer's read goes first; the configuration decoder
+                            half), configuration decoder writes         holds its entry and the parser until a cycle without a
+                            (the other half)                            sequencer read. The two never touch the same half, so the
+                                                                        order is free as far as data is concerned. The sequencer
+                                                                        reads at most one entry in two cycles on average, so the
+                                                                        decoder is never starved.
+settings banks              configuration decoder writes, sequencer     Never the same bank, by the bank rule. When both banks are
+                            reads                                       free and none is committed (only after a core reset), bank 0
+                                                                        is written.
+input FIFO entry            link-side write, core-side read             An entry is read only after the synchronized write pointer
+                                                                        has passed it, at least two ``clk`` cycles after its write,
+                                                                        and written again only after the synchronized read pointer
+                                                                        has passed it. One entry is never read and written in one
+                                                                        cycle.
+return bus ``post_out``     LDPC posterior words, Viterbi decisions     One mode at a time.
+return bus ``msg_out``      LDPC records, turbo items                   One mode at a time.
+output stream               status beats, LDPC unload, turbo unload,    The packer takes one output command at a time, in packet
+                            Viterbi decisions                           order. Its sources never overlap.
+posterior ring              load of the next block, blocks in flight    Space is allocated in header order and freed in the same
+                                                                        order. A block that does not fit holds the input until it
+                                                                        does.
+clusters                    LDPC, turbo and Viterbi blocks              One mode at a time. A block of another mode waits until
+                                                                        every block before it has finished decoding (its output
+                                                                        may still be waiting).
+==========================  ==========================================  ===========================================================
+
+Posterior cycles
+~~~~~~~~~~~~~~~~
+
+The bank's ``write_phase`` register is low in the first cycle after the core logic leaves reset and toggles
+every cycle. A read edge ends a cycle with ``write_phase`` low, and a write edge one with it high. The sequencer
+keeps the same phase, reset together with it, and issues a posterior read command at edge e only when edge
+e + 2, at which the macros sample it, is a read edge. Write-back words and load beats use write edges.
+
+Partition buses
+---------------
+
+The sequencer issues commands ahead of the data. The bank executes each command a fixed number of cycles after it
+arrives and sends the data on with its sideband, and every unit after that works on the data in the order it
+arrives. All latencies below count register edges. Edge e is the one at which the sequencer's output register
+takes a command. Every partition port is registered at both ends, so a signal crosses the top in one cycle:
+loaded into the sender's output register at edge x, it is in the receiver's input register at edge x + 1.
+
+Parser to configuration decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the top, the parser frames packets and checks the type and TLAST. The configuration decoder makes every
+check that needs the settings, writes the settings banks and the schedule RAM, admits blocks and drives the
+bank's load bus. A beat moves at an edge where ``parse_valid`` and ``parse_ready`` are both high.
+
+=====================  =====  ===============================================================================
+Signal                 Width  Meaning
+=====================  =====  ===============================================================================
+``parse_valid``        1      a beat is offered
+``parse_ready``        1      from the decoder: the beat is taken
+``parse_data``         128    the beat
+``parse_header``       1      the beat is a header
+``parse_end``          1      the packet ends with this beat
+``parse_status``       2      with ``parse_end``: 0 correct end, 1 ``DROP_LENGTH``, 2 ``DROP_TYPE``
+=====================  =====  ===============================================================================
+
+For an unknown type the parser offers the header alone with ``parse_end`` and status 2. For a TLAST before beat n
+it ends the packet on that beat with status 1. For a missing TLAST on beat n it ends the packet on beat n with
+status 1. In the last two cases, and for an unknown type, it then discards the beats up to and including the
+next TLAST itself. The decoder decides the outcome from its own header checks first and takes the parser's
+status only for a packet that passed them.
+
+Load bus (top to bank)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  ===============================================================================
+Signal                 Width  Meaning
+=====================  =====  ===============================================================================
+``load_valid``         1      a payload beat for the posterior
+``load_address``       11     word address [10:2] (group = bit 2), macro of the group [1:0]
+``load_data``          128    the beat, written unchanged into one 128-bit macro row
+``load_ready``         1      from the bank: the beat is taken at this edge
+=====================  =====  ===============================================================================
+
+The bank writes a taken beat at the next write edge at which its group has no write-back, so a beat is in the
+macro at most four cycles after it is taken. The decoder reports a block to the sequencer as loaded only after its
+last beat has been taken and four more cycles have passed.
+
+Sequencer to bank (``ctrl_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One command word per cycle. The posterior fields describe one read of up to two words, the check fields one
+check store access, and the output fields one output command.
+
+==========================  =====  ===============================================================================
+Signal                      Width  Meaning
+==========================  =====  ===============================================================================
+``ctrl_mode``               2      0 idle, 1 LDPC, 2 turbo, 3 Viterbi; changes only with no block decoding
+``ctrl_post_read``          2      read group 0 and/or group 1 at edge e + 2
+``ctrl_post_row_0``         8      row address of group 0
+``ctrl_post_row_1``         8      row address of group 1
+``ctrl_post_first_group``   1      group whose word passes the forward rotator first
+``ctrl_post_rotation_0``    6      rotation of the group-0 word (LDPC, turbo tail)
+``ctrl_post_rotation_1``    6      rotation of the group-1 word
+``ctrl_post_target``        2      0 clusters, 1 output packer (unload), 2 turbo parity register
+``ctrl_post_write_back``    1      LDPC: the words return and are written back to the rows read
+``ctrl_post_side_0``        12     sideband of the first slot: [0] valid, [1] first, [2] last, [3] slot,
+                                   [11:4] ``post_in_info`` [7:0]
+``ctrl_post_side_1``        12     sideband of the second slot, same format
+``ctrl_turbo_info``         20     turbo: ``post_in_info`` of the step, sent with its check command
+``ctrl_check_op``           3      0 none, 1 LDPC record read, 2 LDPC zero record, 3 turbo read,
+                                   4 turbo unload read
+``ctrl_check_address``      8      check store row
+``ctrl_check_side``         3      record first byte, record last byte; turbo: zero a priori
+``ctrl_perm_square``        5      turbo, per block: e = f2 L mod W (a and b of each step are in
+                                   ``ctrl_turbo_info``)
+``ctrl_perm_windows``       3      turbo, per block: log2 W
+``ctrl_out_valid``          1      an output command
+``ctrl_out_op``             1      0 status beat, 1 Viterbi decisions of cluster ``ctrl_out_cluster``
+``ctrl_out_status``         64     the status beat (op 0)
+``ctrl_out_cluster``        2      op 1
+``ctrl_out_beats``          3      op 1: beats to take from the cluster
+==========================  =====  ===============================================================================
+
+======================  =====  ===================================================================================
+Signal (bank to top)    Width  Meaning
+======================  =====  ===================================================================================
+``stat_out_taken``      1      a beat left on ``m_bits`` in this cycle (credit for the packer's queue)
+``stat_check_idle``     1      turbo: no item waits in the write queue
+``stat_collision``      1      a posterior write-back word was lost or a check write met a read (never expected;
+                               the testbench fails on it)
+======================  =====  ===================================================================================
+
+Bank to clusters (``post`` and ``msg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cluster c takes bits [128c + 127:128c] of every 512-bit word after rotation, lane i of the cluster bits
+[8i + 7:8i] of its slice. The sideband travels with the data through the bank, so the clusters need no command
+of their own for the data they receive.
+
+=======================  =====  ============================================================================
+Cluster input            Width  Meaning
+=======================  =====  ============================================================================
+``post_in``              128    the cluster's slice of a rotated posterior word
+``post_in_valid``        1      the slot carries data (0 in a bubble slot of an LDPC row)
+``post_in_first``        1      LDPC first slot of a row; turbo first step of a sub-block; Viterbi first word
+                                of a run
+``post_in_last``         1      LDPC last slot of a row; turbo last step of a sub-block; Viterbi last word
+``post_in_slot``         1      LDPC codeword slot; turbo decoder (0 natural, 1 interleaved); Viterbi
+                                survivor macro and parameter set
+``post_in_info``         20     mode-dependent (below)
+``msg_in``               128    LDPC record bytes (lane i in bits [8i + 7:8i]); turbo items
+``msg_in_valid``         1      the cycle carries record bytes or items
+``msg_in_first``         1      first byte of a record
+``msg_in_last``          1      last byte of a record
+=======================  =====  ============================================================================
+
+``post_in_info`` by mode:
+
+=========  =========  ==========================================================================================
+Mode       Bits       Meaning
+=========  =========  ==========================================================================================
+LDPC       [2:0]      offset of the row's codeword (with the first slot)
+LDPC       [3]        the row is the last of an iteration
+turbo      [7:0]      check store row of the step (the write address of its result)
+turbo      [12:8]     a of the step's window map
+turbo      [17:13]    b of the step's window map
+turbo      [18]       last half-iteration (results are decisions)
+turbo      [19]       tail word (``post_in`` holds the tail LLRs of this half's decoder in lanes 0 to 5)
+Viterbi    [2:0]      first valid step in the slice
+Viterbi    [6:3]      number of valid steps in the slice (1 to 8)
+=========  =========  ==========================================================================================
+
+Clusters to bank and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ============================================================================
+Cluster output           Width  Meaning
+=======================  =====  ============================================================================
+``post_out``             128    LDPC L_new of the slot; Viterbi decisions in [63:0]
+``post_out_valid``       1      the slot carries data
+``post_out_first``       1      LDPC first slot of a row; Viterbi first decision beat
+``post_out_last``        1      LDPC last slot of a row; Viterbi last decision beat
+``post_out_slot``        1      LDPC codeword slot
+``msg_out``              128    LDPC new record bytes; turbo result items
+``msg_out_valid``        1      the cycle carries bytes or items
+``msg_out_first``        1      first byte of a record
+``msg_out_last``         1      last byte of a record
+``msg_out_info``         18     turbo: ``post_in_info`` [17:0] of the step, returned with its result
+``stat_row_valid``       1      LDPC: the last result of a row leaves in this cycle
+``stat_row_pass``        1      LDPC: in every lane the row's L_new signs XOR to 0 and none changed sign
+``stat_trellis_idle``    1      turbo: no step in flight and no result pending; Viterbi: forward and traceback
+                                done
+``stat_decisions``       1      Viterbi: decisions of the last run are held and ready to send
+=======================  =====  ============================================================================
+
+=======================  =====  ============================================================================
+Cluster control input    Width  Meaning
+=======================  =====  ============================================================================
+``ctrl_mode``            2      as for the bank
+``ctrl_param_valid``     1      write a parameter register
+``ctrl_param_select``    4      register: set (bit 3) and register index
+``ctrl_param_data``      32     value
+``ctrl_send``            1      Viterbi: send the held decisions on ``post_out`` now
+=======================  =====  ============================================================================
+
+Cluster parameter registers, two sets, each written only while no run uses that set: 0 Viterbi N and W, 1 rate
+and generators g0, g1, g2, 2 turbo L and log2 W, 3 turbo window count of this cluster and the cluster holding
+window W - 1.
+
+LDPC
+~~~~
+
+A row of degree d is read in pairs, two columns of one codeword a read, one from each group. The sequencer walks
+the row's edges in schedule order: an edge is read together with the next edge of the row if their groups
+differ, and alone otherwise, which leaves a bubble slot. With p reads the row takes D = 2p slots, one slot a
+cycle. The configuration decoder computes D for every row by the same rule and rejects a schedule with a row of
+D > d + 3 (``REJECT_SCHEDULE``), because that row would break the loop limit. Every LDPC posterior command gives
+exactly two slots on ``post_in``: the first word, then the second word or a bubble.
+
+Rows of one codeword follow the schedule order. With two slots the next row comes from the codeword that did not
+give the previous row, unless that codeword is waiting for an iteration result or its slot is empty, in which
+case it comes from the same codeword as before. The row-start rule below then fixes its first read.
+
+Timing of one row whose first pair is read at edge R (R = e + 2):
+
+===========================================================  ====================  ========
+Stage                                                        Edge (slot k)         Level
+===========================================================  ====================  ========
+macros sample the pair's addresses                           R + 2 floor(k/2)      bank
+read register holds both words                               + 1                   bank
+forward rotator to port register ``cN_post_out``             R + k + 2             bank
+top wire to cluster input register ``post_in``               R + k + 3             cluster
+Q = L - R_old in the Q register                              R + k + 4             cluster
+row minimum tracker takes slots 1 to D - 1                   to R + D + 3          cluster
+CNU final: last slot, select and offset                      R + D + 4             cluster
+R_new, L_new = Q + R_new, saturated, to ``post_out``         R + D + k + 5         cluster
+top wire to bank input register ``cN_post_in``               R + D + k + 6         bank
+reverse rotator to write register                            R + D + k + 7         bank
+second word of the pair in its write register                R + D + 2 floor(k/2)  bank
+                                                             + 8
+macro write                                                  R + D + 2 floor(k/2)  bank
+                                                             + 9
+===========================================================  ====================  ========
+
+Every column of the row is therefore written D + 9 edges after its read. The limit d + 12 holds because
+D <= d + 3 (the rejection rule above), and D = d or d + 1 for a row with balanced groups gives d + 10. A write
+edge R + D + 9 + 2j is odd when R is even, because D is even.
+
+The cluster's latency from ``post_in`` to ``post_out`` is exactly D + 2 cycles for every slot, the returned slots
+keep the input's valid pattern and sideband, and rows return in the order they entered. The bank keeps one
+write-back descriptor per pair (rows, groups, order, rotations) in a 16-entry queue and writes the pair at the
+edge after the second word enters its write register. The new record of the row leaves the cluster on
+``msg_out`` at edges R + D + 5 + j (byte j), reaches the bank at R + D + 6 + j and is written at R + D + 7 + j.
+``stat_row_valid`` and ``stat_row_pass`` leave the cluster at edge R + 2D + 4 and reach the sequencer at
+R + 2D + 5.
+
+Record reads: a record byte read at edge X is in the cluster's ``msg_in`` register at X + 3. The cluster holds
+two record buffers, used by consecutive rows in turn. All bytes of row r's record arrive after the first slot of
+the row before it and before row r's first slot, that is X in [R_prev, R_r - 1]. In the first iteration of a
+codeword the bank sends zero records (``ctrl_check_op`` 2) with the same timing and no macro access.
+
+**Row-start rule.** The sequencer starts row r at the smallest read edge R_r that satisfies all of:
+
+1. R_r >= R_prev + D_prev, where prev is the row before it in the stream (input slots are never shared).
+2. R_r + D_r >= R_prev + 2 D_prev, so the row's results follow the previous row's on the return bus without a gap
+   in either row and without waiting. Together with 1 this keeps every loop at exactly D + 9.
+3. For every edge of the row at slot k with a column whose write-back of the same codeword is still ahead at edge
+   W_c: R_r + 2 floor(k/2) > W_c. The write edge of a column at slot k of a row started at R is
+   R + 2 floor(k/2) + D + 9. With two slots and rows of the other codeword (D_other) in between, this means
+   D_other + 2 floor(k'/2) >= 2 floor(k/2) + 10 for a column at slot k of the earlier row and slot k' of the later.
+4. The row's record bytes can be read at edges in [R_prev, R_r - 1] that are not record write edges of earlier
+   rows, and after the record write of the same row in the previous iteration.
+5. With early stop, the first row of an iteration waits for the ``stat_row_*`` results of the previous iteration
+   of its codeword.
+6. Unload reads and the other slot's rows do not take the read edges R_r + 2j (j < D_r / 2).
+
+The first read of a row waits until it satisfies all of these, and after that the row streams without a stall.
+The model counts these waits (each rule separately), and the workload's throughput figure rests on them.
+
+**Early stop.** The sequencer ANDs ``stat_row_pass`` of the four clusters over all rows of an iteration of a
+codeword. If the iteration passed and early stop is set, or the iteration was the last, the codeword is done and
+waits for its unload.
+
+**Unload.** When every earlier packet's output has been sent, the sequencer reads the output columns of the
+codeword, up to two a read edge, with ``ctrl_post_target`` 1. The bank takes the sign bits of each word in lane
+order (LLR i to bit i) into the packer queue, the group-0 word first. Then the sequencer sends the status
+beat.
+
+Turbo
+~~~~~
+
+Window w runs in cluster w div 8, as two lanes of four states. One cycle advances all eight windows of a cluster
+by one step of one recursion, forward or backward. Each window is split into sub-blocks of 64 steps (the last one
+shorter), and one half-iteration runs as follows:
+
+* Phase 0: forward steps of sub-block 0, one a cycle.
+* Phase s, s = 1 to n - 1: one cycle without input, then the forward steps of sub-block s on every other
+  cycle. The cluster runs the backward steps of sub-block s - 1 in the cycles without input.
+* Phase n: no input. The cluster runs the backward steps of the last sub-block, one a cycle.
+
+The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
+sub-block order, so only the sequencer's input spacing sets the timetable. A half-iteration of L steps takes
+about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` is high in every cluster and
+``stat_check_idle`` in the bank, because the interleaved half reads results of every step of the natural one.
+
+The sequencer issues one command per forward step, with the step's check row and ``ctrl_turbo_info``, and with
+the posterior read that the step needs (a pair read of words t and t + 1 in the natural half, the bank keeping
+the second word for step t + 1). The step's inputs reach the cluster input registers together at edge e + 6,
+where e is the step's command edge, in both halves:
+
+* ``post_in[127:64]`` parity LLRs of the cluster's windows 0 to 7 (byte k for window 8c + k), ``post_in[63:0]``
+  unused.
+* ``msg_in`` eight 16-bit items, item k in bits [16k + 15:16k]: systematic LLR in [7:0], a priori value in
+  [15:8]. In the natural half the bank builds the items from the posterior's systematic LLRs and the stored
+  extrinsic values (zero in the first iteration); in the interleaved half they come from the check store
+  through the window permutation.
+
+The natural half at step t reads posterior word B + t and check row t. The interleaved half at step t reads
+check row o(t) and, every second step, the parity-2 word B + L + t div 2, which the bank keeps for the two
+steps and of which it sends slice bits [63:0] (even t) or [127:64] (odd t) as ``post_in[127:64]``. With q(t) = f1 t + f2 t^2, o(t) = q(t) mod L, and the window map is
+
+  sigma_t(w) = (b_t + a_t w + e w^2) mod W, with a_t = (f1 + 2 f2 t) mod W, b_t = floor(q(t) / L) mod W,
+  e = (f2 L) mod W,
+
+so that pi(wL + t) = sigma_t(w) L + o(t). The item of interleaved window w at step t is the item stored for
+natural window sigma_t(w) in row o(t) (gather), and its result is written back to the same place (scatter). The
+w^2 term is zero at K = 6144 but not in general (K = 1056 gives e = 2). The sequencer computes q, o, a and b for
+each step incrementally and sends them with the step.
+
+At the start of each half, the sequencer sends the tail word with ``post_in_info`` [19] set, rotated by
+(64 - 16 c_tail) mod 64 so that its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural
+half uses tail LLRs 0 to 5 and the interleaved half 6 to 11.
+
+Each backward step returns, on ``msg_out``, eight items of the same format (systematic LLR and the new extrinsic
+value, or in the last half-iteration the saturated a posteriori LLR whose sign is the decision), with the step's
+``post_in_info`` on ``msg_out_info``. All four clusters return a step in the same cycle. The bank writes the
+items to check row ``msg_out_info`` [7:0], through the scatter permutation in the interleaved half.
+
+Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4. The bank takes bit 15 of the items
+of windows 0 to W - 1 of each row and packs them, W bits a step, into 64-bit beats. The check store holds one
+block's values, so the next turbo block starts decoding only after this unload.
+
+Turbo arithmetic:
+
+* RSC state 4 s1 + 2 s2 + s3 (s1 newest). Input u gives a = u XOR s2 XOR s3, parity z = a XOR s1 XOR s3 and next
+  state (a, s1, s2).
+* V = Ls + La (9 bits, not saturated). Branch metric g(s, u) = (u agrees with V ? abs(V) : 0) + (z agrees with
+  Lp ? abs(Lp) : 0). A bit agrees with an LLR when it is 0 and the LLR positive or 1 and the LLR negative, and a zero
+  LLR gives 0. g is at most 381.
+* Forward and backward metrics are 12 bits with the normalization of the Viterbi metrics below, one flag per
+  window. A known state is 1024 with the others 0, and an unknown boundary in the first iteration is all 0.
+* alpha runs on across the sub-blocks of a window. The beta that starts a sub-block's backward pass is the beta at
+  the start of the following sub-block from the previous pass of the same decoder (the next window's first
+  sub-block for the last sub-block of a window, the tail beta for window W - 1). The alpha that starts window
+  w > 0 is the alpha that the previous pass of the same decoder ended window w - 1 with. Each decoder has its own
+  saved metrics. Window 0 starts in the known state 0.
+* Tail: beta_K from the 3 tail steps, each state taking its one tail branch (u = s2 XOR s3) from beta_(K+3) =
+  known state 0. The tail has no a priori value.
+* Extrinsic: x = max over transitions with u = 0 of (alpha + parity metric + beta), minus the same for u = 1, so
+  that the a posteriori LLR is V + x. Stored extrinsic = sign(x) floor(3 abs(x) / 4), saturated to [-127, 127].
+* The natural half uses La = stored extrinsic of the interleaved decoder (0 in the first iteration), the
+  interleaved half Ls'(i) = Ls(pi(i)) and La'(i) = Le1(pi(i)). Every iteration runs both halves.
+* Decision of bit pi(i): 1 when V'(i) + x2(i) < 0 in the last interleaved half (unscaled). That half stores
+  the a posteriori LLR saturated to [-127, 127] in place of the extrinsic value.
+
+Viterbi
+~~~~~~~
+
+Block j of a group runs in cluster j. The sequencer reads the group's words in the order of the run (steps
+N - W to N - 1, 0 to N - 1, 0 to W - 1), one word for each slice of up to S steps, with ``post_in_info``
+giving the first step and the count. The word reaches the cluster input register at edge e + 5 through the
+rotator at rotation 0. The cluster processes the steps of the words it receives back to back at one step a
+cycle, and the sequencer sends a word no earlier than the previous word's count of cycles after it, so the
+cluster holds at most two words. The survivor macro and parameter set are ``post_in_slot``, which the sequencer
+alternates from run to run.
+
+After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle
+N decisions and raises ``stat_decisions``. The traceback of one run overlaps the forward pass of the next in the
+other survivor macro. When the group is next in output order, the sequencer sends ``ctrl_send`` to cluster 0,
+then 1 and so on. Each cluster sends ceil(N/64) beats on ``post_out`` [63:0] (u_n at bit n mod 64 of beat
+n div 64) on consecutive cycles, first beat three edges after ``ctrl_send`` reaches it. The bank passes them to
+the packer (``ctrl_out_op`` 1 tells it how many to take from which cluster). A cluster drops
+``stat_decisions`` when it has sent them, and the next traceback into its decision register waits for that.
+
+
+Output packer
+~~~~~~~~~~~~~
+
+The packer holds a queue of 8 beats in front of ``m_bits``. Beats enter in the order of the commands that make
+them: a status beat (``ctrl_out_op`` 0) with TLAST, an LDPC unload word (a posterior read with
+``ctrl_post_target`` 1), a turbo unload beat (check reads with ``ctrl_check_op`` 4) or a Viterbi decision beat
+(``ctrl_out_op`` 1) without it. The sequencer keeps a credit count that starts at 8, takes one for every beat it
+commands and gives one back for every ``stat_out_taken``. It commands a beat only while it holds a credit, so the
+queue never overflows, and the output order is the command order. The sequencer
+issues the commands of one packet before any of the next, in header order (the retire queue below).
+
+Sequencer order of work
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration decoder enters every packet in a retire queue of 16 entries in header order: settings
+outcomes and drops with their status ready, blocks with a pointer to their slot. The sequencer sends the output
+of the head entry only, so a status beat for a drop goes out as soon as every earlier entry is done, and never
+waits for a later block. The input is held while the queue is full.
+
+Memory maps
+-----------
+
+Posterior
+~~~~~~~~~
+
+Word address A[8:0]: group A[0] (macros 0 to 3 for group 0, 4 to 7 for group 1), row A[8:1]. Macro 4g + j
+holds LLRs 16j to 16j + 15 of the words of group g, LLR 16j + k in bits [8k + 7:8k], so load beat j of a word
+is one macro row.
+
+The 512 words form a ring. Each block takes a contiguous run of words from an even base B, modulo 512, rounded up
+to an even count. Blocks are allocated at the head in header order and freed at the tail in the same order.
+
+=========  ==================================  ========================================================
+Block      Words                               Contents
+=========  ==================================  ========================================================
+LDPC       nb                                  column b at word B + b (home group b mod 2). Freed after
+                                               its unload.
+turbo      L + ceil(L/2) + 1                   input word t at B + t, parity-2 word m at B + L + m,
+                                               tail word at B + L + ceil(L/2). Freed after the last
+                                               half-iteration.
+Viterbi    ceil(N/S)                           word m at B + m, beat j for block j. Freed after the run.
+=========  ==================================  ========================================================
+
+At K = 6144 a turbo block takes 290 words, so the next one can load 222 words while it decodes. Three base
+graph 1 codewords at Z = 64 take 204 words.
+
+Check store
+~~~~~~~~~~~
+
+Row address 0 to 255. Macro m holds lanes 8m to 8m + 7 (LDPC) or items 4m to 4m + 3 (turbo), so cluster c
+reads and writes macros 2c and 2c + 1.
+
+LDPC: each lane keeps a byte stream. The record of a row takes ceil((16 + d) / 8) bytes (rows start on a byte
+boundary, so no write ever merges two rows): bits [4:0] min1, [9:5] min2, [14:10] pos, [15] sign product,
+[16 + k] sign of Q_k for k = 0 to d - 1, the rest 0. Byte j of a record is bits [8j + 7:8j]. The records of a
+codeword follow the schedule's row order from row address 0 (slot 0) or 128 (slot 1, two-slot mode).
+
+Turbo: check row t holds natural step t of every window, item of window w in bits [16(w mod 4) + 15:16(w mod 4)]
+of macro w div 4 (systematic LLR in the low byte, extrinsic value or decision LLR in the high byte). Rows 0 to
+L - 1 are used (at most 192).
+
+Schedule RAM
+~~~~~~~~~~~~
+
+Address 128h + i holds entry i of settings bank h, four edges in the edge format (edge j in bits
+[16j + 15:16j]). Only LDPC configurations use it.
+
+Forward metric and survivor macros (cluster)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ============  ==================================================================================
+Macro               Mode          Use
+==================  ============  ==================================================================================
+64x256 macros 0-2   turbo         alpha of one step, window k state s in bits [12(8k + s) + 11:12(8k + s)] of the
+                                  768-bit row. Step j of an even sub-block at row j, of an odd sub-block at row
+                                  63 - j, so that the next sub-block's forward pass writes each row right after the
+                                  backward pass has read it.
+64x256 macro 3      turbo         the step's inputs for the backward pass (V and Lp for eight windows) and the
+                                  step's ``post_in_info``, at the same row
+256x64 survivors    Viterbi       run step n at row n, bit s = decision of state s. Runs alternate between the two.
+256x64 survivors    turbo         saved boundary metrics of both decoders, two rows a window and boundary
+==================  ============  ==================================================================================
