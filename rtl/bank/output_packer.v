@@ -1,0 +1,207 @@
+// Output beat queue in command order in front of the m_bits stream.
+module output_packer (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    input  wire          test_mode,
+
+    // OUTPUT COMMANDS
+    input  wire          command_valid,
+    input  wire [1:0]    command_op,        // 0 status beat, 1 unload beat, 2 cluster decision beats
+    input  wire [63:0]   command_status,
+    input  wire [1:0]    command_cluster,
+    input  wire [2:0]    command_beats,
+    output reg  [3:0]    space,             // free entries after the reserved ones
+
+    // BEAT SOURCES
+    input  wire          unload_valid,
+    input  wire [63:0]   unload_data,
+    input  wire [3:0]    decision_valid,
+    input  wire [255:0]  decision_data,     // cluster c in bits [64c + 63:64c]
+
+    // STREAM
+    output reg  [63:0]   m_bits_tdata,
+    output reg           m_bits_tvalid,
+    output reg           m_bits_tlast,
+    input  wire          m_bits_tready
+);
+
+    localparam OP_STATUS = 2'd0;
+    localparam OP_UNLOAD = 2'd1;
+    localparam OP_DECISIONS = 2'd2;
+
+    // ALLOCATION
+    // Every command reserves its entries on arrival, so beats from sources of different latency still
+    // leave in command order.
+    reg  [2:0] tail;
+    reg  [2:0] head;
+    reg  [3:0] reserved;
+    reg  [7:0] filled;
+
+    wire       is_status = command_valid & (command_op == OP_STATUS);
+    wire       is_unload = command_valid & (command_op == OP_UNLOAD);
+    wire       is_decisions = command_valid & (command_op == OP_DECISIONS);
+    wire [3:0] command_count = is_decisions ? {1'b0, command_beats} : {3'b000, command_valid};
+
+    wire       stream_free = ~m_bits_tvalid | m_bits_tready;
+    wire       head_move = filled[head] & stream_free;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tail <= 3'd0;
+            head <= 3'd0;
+            reserved <= 4'd0;
+        end else begin
+            tail <= tail + command_count[2:0];
+            head <= head + {2'b00, head_move};
+            reserved <= reserved + command_count - {3'b000, head_move};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            space <= 4'd8;
+        end else begin
+            space <= 4'd8 - (reserved + command_count - {3'b000, head_move});
+        end
+    end
+
+    // UNLOAD SLOTS
+    reg  [2:0] unload_slot [0:7];
+    reg  [2:0] unload_write;
+    reg  [2:0] unload_read;
+    wire [2:0] unload_entry = unload_slot[unload_read];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            unload_write <= 3'd0;
+            unload_read <= 3'd0;
+        end else begin
+            unload_write <= unload_write + {2'b00, is_unload};
+            unload_read <= unload_read + {2'b00, unload_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (is_unload) begin
+            unload_slot[unload_write] <= tail;
+        end
+    end
+
+    // DECISION SLOTS
+    // One entry per command: first reserved entry, beat count and cluster.
+    reg  [2:0] decision_start [0:7];
+    reg  [2:0] decision_count [0:7];
+    reg  [1:0] decision_cluster [0:7];
+    reg  [2:0] decision_write;
+    reg  [2:0] decision_read;
+    reg  [2:0] decision_done;           // beats of the head command already taken
+
+    wire [1:0] decision_source = decision_cluster[decision_read];
+    wire       decision_pending = decision_write != decision_read;
+    wire       decision_take = decision_pending & decision_valid[decision_source];
+    wire       decision_finish = decision_take & (decision_done + 3'd1 == decision_count[decision_read]);
+    wire [2:0] decision_entry = decision_start[decision_read] + decision_done;
+    wire [63:0] decision_beat = decision_data[64*decision_source +: 64];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            decision_write <= 3'd0;
+            decision_read <= 3'd0;
+            decision_done <= 3'd0;
+        end else begin
+            decision_write <= decision_write + {2'b00, is_decisions};
+            if (decision_finish) begin
+                decision_read <= decision_read + 3'd1;
+                decision_done <= 3'd0;
+            end else if (decision_take) begin
+                decision_done <= decision_done + 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (is_decisions) begin
+            decision_start[decision_write] <= tail;
+            decision_count[decision_write] <= command_beats;
+            decision_cluster[decision_write] <= command_cluster;
+        end
+    end
+
+    // ENTRIES
+    wire [63:0] entry_data [0:7];
+    wire [7:0]  entry_last;
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_entry
+            wire        status_here = is_status & (tail == n);
+            wire        unload_here = unload_valid & (unload_entry == n);
+            wire        decision_here = decision_take & (decision_entry == n);
+            wire        entry_load = status_here | unload_here | decision_here;
+            wire        entry_clk;
+            reg  [63:0] data;
+            reg         last;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    filled[n] <= 1'b0;
+                end else if (entry_load) begin
+                    filled[n] <= 1'b1;
+                end else if (head_move & (head == n)) begin
+                    filled[n] <= 1'b0;
+                end
+            end
+
+            clock_gate u_entry_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (entry_load),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                last <= status_here;
+                if (status_here) begin
+                    data <= command_status;
+                end else if (unload_here) begin
+                    data <= unload_data;
+                end else begin
+                    data <= decision_beat;
+                end
+            end
+
+            assign entry_data[n] = data;
+            assign entry_last[n] = last;
+        end
+    endgenerate
+
+    // STREAM REGISTER
+    // m_bits_tready acts on this register in its own cycle, because a registered ready would repeat a beat.
+    wire stream_clk;
+
+    clock_gate u_stream_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (head_move),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (stream_clk)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            m_bits_tvalid <= 1'b0;
+        end else if (stream_free) begin
+            m_bits_tvalid <= filled[head];
+        end
+    end
+
+    always @(posedge stream_clk) begin
+        m_bits_tdata <= entry_data[head];
+        m_bits_tlast <= entry_last[head];
+    end
+
+endmodule
