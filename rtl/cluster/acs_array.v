@@ -7,38 +7,35 @@ module acs_array #(
   input  wire                  scan_en,
   input  wire                  test_mode,
   input  wire                  turbo,          // window shuffle from the next cycle on, else one trellis
-  input  wire                  step,
-  input  wire                  load,
+  input  wire                  step,           // advance the active metrics by one step
+  input  wire                  swap,           // exchange active and parked metrics (with step: after it)
+  input  wire [LANES/2-1:0]    load_window,    // active metrics of these windows take load_metric
   input  wire [LANES*48-1:0]   load_metric,
   input  wire [LANES/2-1:0]    load_flag,
-  input  wire [LANES*72-1:0]   branch_metric,  // lane, state, branch of 9 bits
+  input  wire [LANES*80-1:0]   branch_metric,  // lane, state, branch of 10 bits
   output wire [LANES*48-1:0]   metric,
+  output wire [LANES*48-1:0]   parked,
   output wire [LANES/2-1:0]    flag,
   output wire [LANES*4-1:0]    decision
 );
 
 localparam WINDOWS = LANES / 2;
 
-wire                  metric_clk;
-reg  [LANES*48-1:0]   metric_q;
+wire [LANES*48-1:0]   active_q;
+reg  [LANES*48-1:0]   parked_q;
 reg  [LANES*4-1:0]    decision_q;
 reg  [WINDOWS-1:0]    flag_q;
-reg  [LANES*4-1:0]    window_select;
-reg  [LANES*4-1:0]    trellis_select;
-wire [LANES*48-1:0]   metric_d;
+reg  [WINDOWS-1:0]    parked_flag_q;
+wire [WINDOWS-1:0]    flag_new;
+wire [LANES*48-1:0]   result;
 wire [LANES*4-1:0]    decision_d;
 wire [LANES*4-1:0]    high_bit;
 wire                  crossed_all;
 wire [WINDOWS-1:0]    crossed_window;
-
-clock_gate u_metric_gate (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .enable    (step | load),
-  .test_mode (test_mode),
-  .scan_en   (scan_en),
-  .gated_clk (metric_clk)
-);
+reg  [LANES*4-1:0]    window_select;
+reg  [LANES*4-1:0]    trellis_select;
+wire                  parked_clk;
+wire                  decision_clk;
 
 // MODE COPIES
 // Every state keeps its own pair of one-hot mode selects, so that no select net has more than 24 loads.
@@ -66,59 +63,110 @@ generate
       localparam INDEX      = lane * 4 + state;
       wire [11:0] source_a;
       wire [11:0] source_b;
-      wire [11:0] result;
-      wire        chosen;
 
-      assign source_a = ({12{window_select[INDEX]}} & metric_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
-                        ({12{trellis_select[INDEX]}} & metric_q[(VITERBI_A*4+POSITION)*12 +: 12]);
-      assign source_b = ({12{window_select[INDEX]}} & metric_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
-                        ({12{trellis_select[INDEX]}} & metric_q[(VITERBI_B*4+POSITION)*12 +: 12]);
+      assign source_a = ({12{window_select[INDEX]}} & active_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
+                        ({12{trellis_select[INDEX]}} & active_q[(VITERBI_A*4+POSITION)*12 +: 12]);
+      assign source_b = ({12{window_select[INDEX]}} & active_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
+                        ({12{trellis_select[INDEX]}} & active_q[(VITERBI_B*4+POSITION)*12 +: 12]);
 
       acs_unit u_acs (
         .metric_a   (source_a),
         .metric_b   (source_b),
-        .branch_a   (branch_metric[(INDEX*2)*9 +: 9]),
-        .branch_b   (branch_metric[(INDEX*2+1)*9 +: 9]),
+        .branch_a   (branch_metric[(INDEX*2)*10 +: 10]),
+        .branch_b   (branch_metric[(INDEX*2+1)*10 +: 10]),
         .normalize  (flag_q[lane/2]),
-        .metric_new (result),
-        .decision   (chosen)
+        .metric_new (result[INDEX*12 +: 12]),
+        .decision   (decision_d[INDEX])
       );
 
-      assign metric_d[INDEX*12 +: 12] = load ? load_metric[INDEX*12 +: 12] : result;
-      assign decision_d[INDEX] = chosen;
-      assign high_bit[INDEX] = metric_q[INDEX*12 + 11];
+      assign high_bit[INDEX] = active_q[INDEX*12 + 11];
     end
   end
 endgenerate
-
-// METRIC REGISTERS
-// Nothing reads the metrics or decisions before the first load, so they carry no reset.
-always @(posedge metric_clk) begin
-  metric_q <= metric_d;
-  decision_q <= decision_d;
-end
 
 // NORMALIZATION FLAGS
 // A flag is not set again in the step that applies it, because those metrics are not reduced yet.
 assign crossed_all = |high_bit;
 
+// ACTIVE METRICS
+// Nothing reads the metrics or decisions before the first load, so they carry no reset.
 genvar window;
 generate
   for (window = 0; window < WINDOWS; window = window + 1) begin : g_window
+    wire       window_clk;
+    reg [95:0] window_q;
+
     assign crossed_window[window] = |high_bit[window*8 +: 8];
+    assign flag_new[window] = ~flag_q[window] & (window_select[window*8] ? crossed_window[window] : crossed_all);
+
+    clock_gate u_active_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (step | swap | load_window[window]),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    always @(posedge window_clk) begin
+      if (load_window[window])
+        window_q <= load_metric[window*96 +: 96];
+      else if (swap)
+        window_q <= parked_q[window*96 +: 96];
+      else
+        window_q <= result[window*96 +: 96];
+    end
+
+    assign active_q[window*96 +: 96] = window_q;
 
     always @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         flag_q[window] <= 1'b0;
-      else if (load)
+        parked_flag_q[window] <= 1'b0;
+      end else if (load_window[window]) begin
         flag_q[window] <= load_flag[window];
-      else if (step)
-        flag_q[window] <= ~flag_q[window] & (window_select[window*8] ? crossed_window[window] : crossed_all);
+      end else if (swap) begin
+        flag_q[window] <= parked_flag_q[window];
+        parked_flag_q[window] <= step ? flag_new[window] : flag_q[window];
+      end else if (step) begin
+        flag_q[window] <= flag_new[window];
+      end
     end
   end
 endgenerate
 
-assign metric = metric_q;
+// PARKED METRICS
+clock_gate u_parked_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (swap),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (parked_clk)
+);
+
+always @(posedge parked_clk) begin
+  if (step)
+    parked_q <= result;
+  else
+    parked_q <= active_q;
+end
+
+// DECISIONS
+clock_gate u_decision_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (step),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (decision_clk)
+);
+
+always @(posedge decision_clk)
+  decision_q <= decision_d;
+
+assign metric = active_q;
+assign parked = parked_q;
 assign flag = flag_q;
 assign decision = decision_q;
 
