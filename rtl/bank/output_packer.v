@@ -6,12 +6,13 @@ module output_packer (
     input  wire          test_mode,
 
     // OUTPUT COMMANDS
+    input  wire [1:0]    unload_reserve,    // unload beats commanded in this cycle, ahead of the command below
     input  wire          command_valid,
-    input  wire [1:0]    command_op,        // 0 status beat, 1 unload beat, 2 cluster decision beats
+    input  wire          command_op,        // 0 status beat, 1 cluster decision beats
     input  wire [63:0]   command_status,
     input  wire [1:0]    command_cluster,
     input  wire [2:0]    command_beats,
-    output reg  [3:0]    space,             // free entries after the reserved ones
+    output wire          decision_unclaimed, // a decision beat came with no command waiting for it
 
     // BEAT SOURCES
     input  wire          unload_valid,
@@ -26,22 +27,21 @@ module output_packer (
     input  wire          m_bits_tready
 );
 
-    localparam OP_STATUS = 2'd0;
-    localparam OP_UNLOAD = 2'd1;
-    localparam OP_DECISIONS = 2'd2;
+    localparam OP_STATUS = 1'b0;
+    localparam OP_DECISIONS = 1'b1;
 
     // ALLOCATION
     // Every command reserves its entries on arrival, so beats from sources of different latency still
     // leave in command order.
+    // The sequencer holds one credit per entry, so the queue is never asked for more than it has.
     reg  [2:0] tail;
     reg  [2:0] head;
-    reg  [3:0] reserved;
     reg  [7:0] filled;
 
     wire       is_status = command_valid & (command_op == OP_STATUS);
-    wire       is_unload = command_valid & (command_op == OP_UNLOAD);
     wire       is_decisions = command_valid & (command_op == OP_DECISIONS);
-    wire [3:0] command_count = is_decisions ? {1'b0, command_beats} : {3'b000, command_valid};
+    wire [2:0] command_tail = tail + {1'b0, unload_reserve};
+    wire [2:0] command_count = is_decisions ? command_beats : {2'b00, command_valid};
 
     wire       stream_free = ~m_bits_tvalid | m_bits_tready;
     wire       head_move = filled[head] & stream_free;
@@ -50,23 +50,14 @@ module output_packer (
         if (!rst_n) begin
             tail <= 3'd0;
             head <= 3'd0;
-            reserved <= 4'd0;
         end else begin
-            tail <= tail + command_count[2:0];
+            tail <= command_tail + command_count;
             head <= head + {2'b00, head_move};
-            reserved <= reserved + command_count - {3'b000, head_move};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            space <= 4'd8;
-        end else begin
-            space <= 4'd8 - (reserved + command_count - {3'b000, head_move});
         end
     end
 
     // UNLOAD SLOTS
+    // Up to two unload beats are commanded at once (a read of both groups), the group-0 word first.
     reg  [2:0] unload_slot [0:7];
     reg  [2:0] unload_write;
     reg  [2:0] unload_read;
@@ -77,14 +68,17 @@ module output_packer (
             unload_write <= 3'd0;
             unload_read <= 3'd0;
         end else begin
-            unload_write <= unload_write + {2'b00, is_unload};
+            unload_write <= unload_write + {1'b0, unload_reserve};
             unload_read <= unload_read + {2'b00, unload_valid};
         end
     end
 
     always @(posedge clk) begin
-        if (is_unload) begin
+        if (unload_reserve != 2'd0) begin
             unload_slot[unload_write] <= tail;
+        end
+        if (unload_reserve == 2'd2) begin
+            unload_slot[unload_write + 3'd1] <= tail + 3'd1;
         end
     end
 
@@ -104,6 +98,8 @@ module output_packer (
     wire [2:0] decision_entry = decision_start[decision_read] + decision_done;
     wire [63:0] decision_beat = decision_data[64*decision_source +: 64];
 
+    assign decision_unclaimed = |(decision_valid & ~({3'b000, decision_pending} << decision_source));
+
     always @(posedge clk) begin
         if (!rst_n) begin
             decision_write <= 3'd0;
@@ -122,7 +118,7 @@ module output_packer (
 
     always @(posedge clk) begin
         if (is_decisions) begin
-            decision_start[decision_write] <= tail;
+            decision_start[decision_write] <= command_tail;
             decision_count[decision_write] <= command_beats;
             decision_cluster[decision_write] <= command_cluster;
         end
@@ -135,7 +131,7 @@ module output_packer (
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_entry
-            wire        status_here = is_status & (tail == n);
+            wire        status_here = is_status & (command_tail == n);
             wire        unload_here = unload_valid & (unload_entry == n);
             wire        decision_here = decision_take & (decision_entry == n);
             wire        entry_load = status_here | unload_here | decision_here;

@@ -3,12 +3,14 @@ module output_packer_tb;
 
 logic clk = 0;
 logic rst_n = 0;
+logic [1:0] unload_reserve = 0;
 logic command_valid = 0;
-logic [1:0] command_op = 0;
+logic command_op = 0;
 logic [63:0] command_status = 0;
 logic [1:0] command_cluster = 0;
 logic [2:0] command_beats = 0;
-logic [3:0] space;
+logic decision_unclaimed;
+int credits = 8;
 logic unload_valid = 0;
 logic [63:0] unload_data = 0;
 logic [3:0] decision_valid = 0;
@@ -23,12 +25,13 @@ output_packer u_dut (
   .rst_n           (rst_n),
   .scan_en         (1'b0),
   .test_mode       (1'b0),
+  .unload_reserve  (unload_reserve),
   .command_valid   (command_valid),
   .command_op      (command_op),
   .command_status  (command_status),
   .command_cluster (command_cluster),
   .command_beats   (command_beats),
-  .space           (space),
+  .decision_unclaimed (decision_unclaimed),
   .unload_valid    (unload_valid),
   .unload_data     (unload_data),
   .decision_valid  (decision_valid),
@@ -74,6 +77,11 @@ always @(posedge clk) begin
         void'(expected.pop_front());
       end
       beats_out++;
+      credits++;
+    end
+    if (decision_unclaimed) begin
+      errors++;
+      $display("decision beat unclaimed at cycle %0d", cycle);
     end
     previous_stall = m_bits_tvalid && !m_bits_tready;
     previous_beat = {m_bits_tlast, m_bits_tdata};
@@ -85,10 +93,6 @@ initial begin
   int stall_rate;
   repeat (3) @(negedge clk);
   rst_n = 1;
-  if (space != 8) begin
-    errors++;
-    $display("space after reset is %0d", space);
-  end
   for (int n = 0; n < 6000; n++) begin
     @(negedge clk);
     stall_rate = (n < 3000) ? 2 : 8;
@@ -114,29 +118,40 @@ initial begin
       decision_valid = 4'b0;
     end
 
+    unload_reserve = 0;
+    if (n < 5500 && $urandom_range(2) == 0) begin
+      int count;
+      count = $urandom_range(1, 2);
+      if (credits >= count) begin
+        unload_reserve = count;
+        credits -= count;
+        for (int b = 0; b < count; b++) begin
+          logic [63:0] value;
+          int due;
+          value = {$urandom, $urandom};
+          due = cycle + $urandom_range(2, 6);
+          if (unload_due.size() != 0 && unload_due[$] >= due) due = unload_due[$] + 1;
+          expected.push_back({1'b0, value});
+          unload_queue.push_back(value);
+          unload_due.push_back(due);
+        end
+      end
+    end
     if (n < 5500 && $urandom_range(1)) begin
       int op;
       int beats;
-      op = $urandom_range(2);
-      beats = (op == 2) ? $urandom_range(1, 4) : 1;
-      if (space >= beats) begin
+      op = $urandom_range(1);
+      beats = (op == 1) ? $urandom_range(1, 4) : 1;
+      if (credits >= beats) begin
         command_valid = 1;
         command_op = op;
         command_cluster = $urandom;
         command_beats = beats;
         command_status = {$urandom, $urandom};
+        credits -= beats;
         issued++;
         if (op == 0) begin
           expected.push_back({1'b1, command_status});
-        end else if (op == 1) begin
-          logic [63:0] value;
-          int due;
-          value = {$urandom, $urandom};
-          due = cycle + $urandom_range(1, 6);
-          if (unload_due.size() != 0 && unload_due[$] >= due) due = unload_due[$] + 1;
-          expected.push_back({1'b0, value});
-          unload_queue.push_back(value);
-          unload_due.push_back(due);
         end else begin
           int due;
           due = cycle + $urandom_range(1, 8);
@@ -154,15 +169,16 @@ initial begin
     end
   end
   command_valid = 0;
+  unload_reserve = 0;
   m_bits_tready = 1;
   repeat (100) @(negedge clk);
   if (expected.size() != 0) begin
     errors++;
     $display("%0d beats never left", expected.size());
   end
-  if (space != 8) begin
+  if (credits != 8) begin
     errors++;
-    $display("space at the end is %0d", space);
+    $display("credits at the end are %0d", credits);
   end
   $display("%0d commands, %0d beats", issued, beats_out);
   if (errors == 0 && beats_out > 1000) $display("BENCH PASS");

@@ -1,0 +1,73 @@
+// First-in first-out queue in clock-gated registers, with the head readable in the same cycle.
+module register_fifo #(
+    parameter WIDTH = 8,
+    parameter DEPTH_BITS = 3
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             scan_en,
+    input  wire             test_mode,
+
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    input  wire             pop,
+    output wire [WIDTH-1:0] head,
+    output wire             empty,
+    output wire             overflow     // a push into a full queue that no pop made room for
+);
+
+    localparam DEPTH = 1 << DEPTH_BITS;
+
+    // POINTERS
+    reg  [DEPTH_BITS:0] write_pointer;
+    reg  [DEPTH_BITS:0] read_pointer;
+    wire                full = (write_pointer[DEPTH_BITS] != read_pointer[DEPTH_BITS]) &
+                               (write_pointer[DEPTH_BITS-1:0] == read_pointer[DEPTH_BITS-1:0]);
+    wire                take = push & (~full | pop);
+
+    assign empty = write_pointer == read_pointer;
+    assign overflow = push & full & ~pop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= {(DEPTH_BITS+1){1'b0}};
+            read_pointer <= {(DEPTH_BITS+1){1'b0}};
+        end else begin
+            if (take) begin
+                write_pointer <= write_pointer + 1'b1;
+            end
+            if (pop & ~empty) begin
+                read_pointer <= read_pointer + 1'b1;
+            end
+        end
+    end
+
+    // ENTRIES
+    wire [WIDTH-1:0] entry [0:DEPTH-1];
+
+    genvar n;
+    generate
+        for (n = 0; n < DEPTH; n = n + 1) begin : g_entry
+            wire             entry_clk;
+            reg  [WIDTH-1:0] data;
+
+            clock_gate u_entry_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (take & (write_pointer[DEPTH_BITS-1:0] == n)),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= push_data;
+            end
+
+            assign entry[n] = data;
+        end
+    endgenerate
+
+    assign head = entry[read_pointer[DEPTH_BITS-1:0]];
+
+endmodule
