@@ -1,0 +1,95 @@
+BUILD ?= build
+FLOW_LEVELS := lane_cluster message_bank hasp_fec
+FLOW_STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route
+
+include tools/tools.mk
+
+# KIT
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS      := L R SL
+export TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS   := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl
+export TAP_CELL    := TAPCELL_ASAP7_75t_R
+KIT_LIBS = $(foreach vt,$(KIT_VTS),\
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export LIB_FILES := $(call KIT_LIBS,SS)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and the scan flops and the
+# larger clock gates are placed by the flow only. The smallest sizes crowd the pins of the rows.
+export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFL* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *x1p*_ASAP7* *xp*_ASAP7*
+
+# LEVELS
+lane_cluster_RTL    ?= $(wildcard rtl/cluster/*.v) $(wildcard rtl/common/*.v)
+message_bank_RTL    ?= $(wildcard rtl/bank/*.v) $(wildcard rtl/common/*.v)
+hasp_fec_RTL        ?= $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v) rtl/cluster/lane_cluster.v rtl/bank/message_bank.v
+lane_cluster_MACROS := fakeram7_64x256 fakeram_256x64
+message_bank_MACROS := fakeram_256x128 fakeram_256x64
+hasp_fec_MACROS     := fakeram_256x64 fakeregfile_64x64
+hasp_fec_BLOCKS     := lane_cluster message_bank
+
+# Environment of one level's runs.
+level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
+    SDC_FILE=constraints/$(1).func.sdc OUT_DIR=$(BUILD)/$(1) \
+    RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLOCKS)" \
+    MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+    MACRO_LIB_FILES="$(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib)" \
+    $(if $($(1)_BLOCKS),BLOCK_LEFS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
+                         BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib)")
+
+# One stage: its log is kept, and a failure shows the end of it.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@$(level_env) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_FLOW := flow/load.tcl flow/tile.tcl $(wildcard flow/$(1)/*.tcl)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_RTL) constraints/$(1).func.sdc constraints/environment.sdc tools/synth.tcl
+	@mkdir -p $$($(1)_DIR)/logs
+	@echo "[$(1)] synthesis"
+	@$$(call level_env,$(1)) $$(call SYNTH_RUN,$$($(1)_DIR)) > $$($(1)_DIR)/logs/synth.log 2>&1 \
+	    || { tail -40 $$($(1)_DIR)/logs/synth.log; exit 1; }
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v flow/floorplan.tcl flow/macro_procs.tcl flow/pin_procs.tcl flow/grid.tcl $$($(1)_FLOW) \
+        $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
+	$$(call run_stage,$(1),floorplan)
+$$($(1)_DIR)/3_scan_swap.odb: $$($(1)_DIR)/2_floorplan.odb flow/scan_swap.tcl
+	$$(call run_stage,$(1),scan_swap)
+$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/3_scan_swap.odb flow/global_place.tcl
+	$$(call run_stage,$(1),global_place)
+$$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb flow/scan_stitch.tcl
+	$$(call run_stage,$(1),scan_stitch)
+$$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+	$$(call run_stage,$(1),detail_place)
+$$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/6_detail_place.odb flow/global_route.tcl
+	$$(call run_stage,$(1),global_route)
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_detail_place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract)
+
+.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-place: $$($(1)_DIR)/6_detail_place.odb
+$(1)-route: $$($(1)_DIR)/7_global_route.odb
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-scan_swap: $$($(1)_DIR)/3_scan_swap.odb
+$(1)-global_place: $$($(1)_DIR)/4_global_place.odb
+$(1)-scan_stitch: $$($(1)_DIR)/5_scan_stitch.odb
+$(1)-detail_place: $$($(1)_DIR)/6_detail_place.odb
+$(1)-global_route: $$($(1)_DIR)/7_global_route.odb
+$(1)-abstract: $$($(1)_DIR)/$(1).lef
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: flow-place
+flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)

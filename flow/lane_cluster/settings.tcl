@@ -1,0 +1,24 @@
+# FLOORPLAN
+set settings(die)            [list 0 0 $tile(cluster_width) $tile(cluster_height)]
+set settings(halo)           2.0
+set settings(pin_halo)       5.0
+set settings(tap_distance)   25
+
+# PINS
+set settings(pin_layer)      M5
+set settings(pin_pitch)      0.144     ;# three M5 tracks
+set settings(pin_start)      1.020     ;# on an M5 track
+
+# POWER GRID
+set settings(grid_pins)      M6
+
+# ROUTING LAYERS
+set settings(signal_layers)  M2-M6
+set settings(clock_layers)   M4-M6
+
+# SCAN
+set settings(scan_chains)    {clk {0 1 2 3 4 5}}
+
+# PLACEMENT
+set settings(place_density)  0.72
+set settings(setup_margin)   0

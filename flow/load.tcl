@@ -1,0 +1,54 @@
+set level   $::env(LEVEL)
+set build   $::env(LEVEL_DIR)
+set flow    [file dirname [info script]]
+
+source $flow/tile.tcl
+source $flow/$level/settings.tcl
+
+foreach lef $::env(TECH_LEF) { read_lef -tech $lef }
+foreach lef $::env(CELL_LEFS) { read_lef -library $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef -library $lef }
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+if {[info exists ::env(BLOCK_LEFS)]} {
+    foreach lef $::env(BLOCK_LEFS) { read_lef -library $lef }
+    foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)
+
+proc stage_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
+
+proc read_stage {name} {
+    read_db $::build/$name.odb
+}
+
+proc write_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Timing setup for a stage that times: constraints of the functional mode, wire values of the kit.
+proc read_timing {} {
+    read_sdc $::env(SDC_FILE)
+    source $::env(SET_RC_TCL)
+    set_routing_layers -signal $::settings(signal_layers) -clock $::settings(clock_layers)
+    stage_hook timing
+}
+
+proc report_stage {name} {
+    set report $::build/reports/$name.txt
+    file mkdir [file dirname $report]
+    estimate_parasitics -placement
+    report_design_area > $report
+    report_worst_slack -max -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts "[string toupper $name]: [exec cat $report | grep -i -E {^(Design area|worst slack|tns)}]"
+}

@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] load.tcl]
+read_stage 4_global_place
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# CLOCK ROOTS
+# The port that a flop's clock comes from, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set input ""
+        foreach candidate {CLK A} {
+            set found [$cell findITerm $candidate]
+            if {$found ne "NULL" && $found ne ""} { set input $found; break }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SCAN FLOPS BY DOMAIN
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $settings(scan_chains) $root]} { error "scan flop [$inst getName] is clocked from '$root', which has no chain" }
+    dict lappend domains $root $inst
+}
+
+# CHAIN ORDER
+# A domain's flops are cut into as many horizontal bands as it has chains, and each band is
+# walked in rows of about 5 um, alternately east and west, so that chain wires stay short.
+proc order_band {insts row_dbu} {
+    set rows [dict create]
+    foreach inst $insts {
+        lassign [location $inst] x y
+        dict lappend rows [expr {$y / $row_dbu}] [list $x $inst]
+    }
+    set order {}
+    set east 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$east} { set sorted [lreverse $sorted] }
+        foreach entry $sorted { lappend order [lindex $entry 1] }
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+proc connect_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL" && $old ne ""} {
+        $bterm disconnect
+        # The RTL ties scan outputs low; the tie cell goes once nothing else reads it.
+        foreach iterm [$old getITerms] {
+            set cell [$iterm getInst]
+            if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy $cell
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+    $bterm connect $net
+}
+
+set chain_report {}
+dict for {root insts} $domains {
+    set chains [dict get $settings(scan_chains) $root]
+    set by_y [lsort -integer -index 0 [lmap inst $insts { list [lindex [location $inst] 1] $inst }]]
+    set count [llength $chains]
+    set size [expr {int(ceil(double([llength $by_y]) / $count))}]
+    for {set k 0} {$k < $count} {incr k} {
+        set band [lmap entry [lrange $by_y [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] { lindex $entry 1 }]
+        set chain [order_band $band [expr {5 * $dbu}]]
+
+        # A chain must not end on the first stage of a synchronizer.
+        if {[string match *first_stage* [[lindex $chain end] getName]] && [llength $chain] > 1} {
+            set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
+        }
+
+        set index [lindex $chains $k]
+        set input_name "scan_in\[$index\]"
+        set input [[$block findBTerm $input_name] getNet]
+        if {$input eq "NULL" || $input eq ""} {
+            set input [odb::dbNet_create $block scan_in_$index]
+            [$block findBTerm $input_name] connect $input
+        }
+        set previous $input
+        foreach inst $chain {
+            set si [$inst findITerm SI]
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL" || $previous eq ""} {
+                set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        connect_port "scan_out\[$index\]" $previous
+        lappend chain_report [format "chain %2d  %-10s %5d flops" $index $root [llength $chain]]
+    }
+}
+file mkdir $build/reports
+set report [open $build/reports/scan_chains.txt w]
+puts $report [join $chain_report \n]
+close $report
+puts "SCAN STITCH:\n[join $chain_report \n]"
+
+stage_hook scan_stitch
+write_stage 5_scan_stitch
