@@ -9,6 +9,7 @@ module acs_array #(
   input  wire                  turbo,          // window shuffle from the next cycle on, else one trellis
   input  wire                  step,           // advance the active metrics by one step
   input  wire                  swap,           // exchange active and parked metrics (with step: after it)
+  input  wire                  start,          // the step in the next cycle starts a run from zero metrics
   input  wire [LANES/2-1:0]    load_window,    // active metrics of these windows take load_metric
   input  wire [LANES*48-1:0]   load_metric,
   input  wire [LANES/2-1:0]    load_flag,
@@ -34,18 +35,23 @@ wire                  crossed_all;
 wire [WINDOWS-1:0]    crossed_window;
 reg  [LANES*4-1:0]    window_select;
 reg  [LANES*4-1:0]    trellis_select;
+reg                   first_step;
 wire                  parked_clk;
 wire                  decision_clk;
 
 // MODE COPIES
 // Every state keeps its own pair of one-hot mode selects, so that no select net has more than 24 loads.
+// Both selects low feed zero metrics into the first step of a run, so that a run can follow the last
+// step of the one before without a load cycle between them.
 always @(posedge clk) begin
   if (!rst_n) begin
     window_select <= {LANES*4{1'b0}};
     trellis_select <= {LANES*4{1'b0}};
+    first_step <= 1'b0;
   end else begin
-    window_select <= {LANES*4{turbo}};
-    trellis_select <= {LANES*4{~turbo}};
+    window_select <= {LANES*4{turbo & ~start}};
+    trellis_select <= {LANES*4{~turbo & ~start}};
+    first_step <= start | (first_step & ~step);
   end
 end
 
@@ -86,7 +92,8 @@ endgenerate
 
 // NORMALIZATION FLAGS
 // A flag is not set again in the step that applies it, because those metrics are not reduced yet.
-assign crossed_all = |high_bit;
+// The first step of a run reads zero metrics, whatever the registers still hold.
+assign crossed_all = |high_bit & ~first_step;
 
 // ACTIVE METRICS
 // Nothing reads the metrics or decisions before the first load, so they carry no reset.
@@ -96,7 +103,7 @@ generate
     wire       window_clk;
     reg [95:0] window_q;
 
-    assign crossed_window[window] = |high_bit[window*8 +: 8];
+    assign crossed_window[window] = |high_bit[window*8 +: 8] & ~first_step;
     assign flag_new[window] = ~flag_q[window] & (window_select[window*8] ? crossed_window[window] : crossed_all);
 
     clock_gate u_active_gate (
@@ -125,6 +132,8 @@ generate
         parked_flag_q[window] <= 1'b0;
       end else if (load_window[window]) begin
         flag_q[window] <= load_flag[window];
+      end else if (start) begin
+        flag_q[window] <= 1'b0;
       end else if (swap) begin
         flag_q[window] <= parked_flag_q[window];
         parked_flag_q[window] <= step ? flag_new[window] : flag_q[window];

@@ -9,6 +9,8 @@ reg                 rst_n = 1'b0;
 reg                 turbo = 1'b0;
 reg                 step = 1'b0;
 reg                 swap = 1'b0;
+reg                 start = 1'b0;
+reg                 start_pending = 1'b0;
 reg  [LANES/2-1:0]  load_window = 0;
 reg  [LANES*48-1:0] load_metric = 0;
 reg  [LANES/2-1:0]  load_flag = 0;
@@ -47,6 +49,7 @@ acs_array #(.LANES(LANES)) dut (
   .turbo         (turbo),
   .step          (step),
   .swap          (swap),
+  .start         (start),
   .load_window   (load_window),
   .load_metric   (load_metric),
   .load_flag     (load_flag),
@@ -130,8 +133,8 @@ task compare;
           decision[s] !== model_decision[s][0]) begin
         errors = errors + 1;
         if (errors < 10)
-          $display("mismatch cycle %0d state %0d: metric %0d expected %0d, decision %b expected %0d",
-                   cycle, s, metric[s*12 +: 12], model_metric[s], decision[s], model_decision[s]);
+          $display("mismatch cycle %0d pass %0d state %0d: metric %0d expected %0d, decision %b expected %0d",
+                   cycle, pass, s, metric[s*12 +: 12], model_metric[s], decision[s], model_decision[s]);
       end
     end
   end
@@ -186,8 +189,16 @@ initial begin
     @(negedge clk);
     // RUN
     for (cycle = 0; cycle < 300; cycle = cycle + 1) begin
-      step = ((($random(seed) & 32'h7fffffff) % 8)) != 0;
-      swap = turbo && ((($random(seed) & 32'h7fffffff) % 3) == 0);
+      start_pending = start;
+      step = start_pending || ((($random(seed) & 32'h7fffffff) % 8)) != 0;
+      swap = turbo && !start_pending && ((($random(seed) & 32'h7fffffff) % 3) == 0);
+      if (start_pending) begin
+        for (s = 0; s < 64; s = s + 1)
+          model_metric[s] = 0;
+        for (s = 0; s < 8; s = s + 1)
+          model_flag[s] = 1'b0;
+      end
+      start = !turbo && ((($random(seed) & 32'h7fffffff) % 25) == 0);
       for (s = 0; s < 128; s = s + 1)
         branch_metric[s*10 +: 10] = (pass == 3) ? 10'd762 - ((($random(seed) & 32'h7fffffff) % 40)) : (($random(seed) & 32'h7fffffff) % 763);
       if (step) begin
@@ -210,6 +221,8 @@ initial begin
     end
     step = 1'b0;
     swap = 1'b0;
+    start = 1'b0;
+    start_pending = 1'b0;
   end
   $display("FIGURE acs_checks %0d", checks);
   if (errors == 0)
