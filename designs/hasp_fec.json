@@ -1,0 +1,100 @@
+{
+  "top": "hasp_fec",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/common/sram_256x128.v",
+    "rtl/common/sram_256x64.v",
+    "rtl/common/sram_2clk_64x64.v",
+    "rtl/common/sram_64x256.v",
+    "rtl/common/sync_2ff.v",
+    "rtl/cluster/acs_array.v",
+    "rtl/cluster/acs_limit.v",
+    "rtl/cluster/acs_unit.v",
+    "rtl/cluster/best_of_eight.v",
+    "rtl/cluster/best_state.v",
+    "rtl/cluster/branch_metric.v",
+    "rtl/cluster/viterbi_feed.v",
+    "rtl/cluster/viterbi_traceback.v",
+    "rtl/bank/barrel_rotator.v",
+    "rtl/bank/check_store.v",
+    "rtl/bank/message_bank.v",
+    "rtl/bank/output_packer.v",
+    "rtl/bank/permutation_network.v",
+    "rtl/bank/posterior_store.v",
+    "rtl/bank/register_fifo.v",
+    "rtl/bank/turbo_unload_packer.v",
+    "rtl/top/config_decoder.v",
+    "rtl/top/input_fifo.v",
+    "rtl/top/packet_parser.v",
+    "rtl/top/settings_bank.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.356,
+      "target_ns": 1.356
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hasp_fec_tb",
+    "files": [
+      "tb/hasp_fec_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=turbo",
+      "+test=ldpc",
+      "+test=viterbi",
+      "+test=packets",
+      "+test=reset_link",
+      "+test=reset_core",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/__init__.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow.mk",
+    "sdc": [
+      "constraints/hasp_fec.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

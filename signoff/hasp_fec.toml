@@ -1,0 +1,55 @@
+include = "signoff/hasp_fec.limits.toml"
+design = "designs/hasp_fec.json"
+
+[files]
+synth = "build/hasp_fec/1_synth.v"
+def = "build/hasp_fec/final.def"
+gds = "build/hasp_fec/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hasp_fec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hasp_fec.shift.sdc"]
+
+# Ports that the specification leaves open: scan, resets and the stream handshakes.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.582]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized in its own domain"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "lane_cluster"
+lef = "build/lane_cluster/lane_cluster.lef"
+gds = "build/lane_cluster/final.gds"
+lib = { slow = "build/lane_cluster/lane_cluster_slow.lib", fast = "build/lane_cluster/lane_cluster_fast.lib", typical = "build/lane_cluster/lane_cluster_typical.lib" }
+
+[[macro]]
+name = "message_bank"
+lef = "build/message_bank/message_bank.lef"
+gds = "build/message_bank/final.gds"
+lib = { slow = "build/message_bank/message_bank_slow.lib", fast = "build/message_bank/message_bank_fast.lib", typical = "build/message_bank/message_bank_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
