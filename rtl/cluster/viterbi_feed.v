@@ -1,0 +1,112 @@
+// Two-word input queue that hands the Viterbi trellis one step of code LLRs a cycle.
+module viterbi_feed (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         word_valid,
+  input  wire [127:0] word,
+  input  wire         word_first,     // first word of a run
+  input  wire         word_last,      // last word of a run
+  input  wire         word_slot,
+  input  wire [2:0]   word_start,     // first valid step in the word
+  input  wire [3:0]   word_count,     // valid steps, 1 to 8
+  input  wire         rate_third,
+  output reg          step_valid,
+  output reg  [23:0]  step_llr,       // code bits 2, 1, 0
+  output reg          step_first,     // first step of a run
+  output reg          step_last,      // last step of a run
+  output reg          step_slot
+);
+
+reg  [127:0] word_q [0:1];
+reg  [2:0]   start_q [0:1];
+reg  [3:0]   count_q [0:1];
+reg  [1:0]   first_q;
+reg  [1:0]   last_q;
+reg  [1:0]   slot_q;
+reg  [1:0]   full;
+reg          head;
+reg          tail;
+reg  [2:0]   position;           // step within the head word
+reg  [3:0]   remaining;          // steps left in the head word
+wire         head_full;
+wire         head_done;
+wire         head_begin;
+wire [127:0] head_word;
+wire [2:0]   current;
+reg  [23:0]  selected;
+
+assign head_full = full[head];
+assign head_word = word_q[head];
+assign head_begin = (remaining == 4'd0);
+assign current = head_begin ? start_q[head] : position;
+assign head_done = head_full & (head_begin ? (count_q[head] == 4'd1) : (remaining == 4'd1));
+
+// QUEUE
+// The sequencer spaces the words so that at most two wait here.
+always @(posedge clk) begin
+  if (!rst_n) begin
+    full <= 2'b00;
+    head <= 1'b0;
+    tail <= 1'b0;
+  end else begin
+    if (word_valid) begin
+      tail <= ~tail;
+    end
+    if (head_done) begin
+      head <= ~head;
+    end
+    if (word_valid)
+      full[tail] <= 1'b1;
+    if (head_done)
+      full[head] <= 1'b0;
+  end
+end
+
+always @(posedge clk) begin
+  if (word_valid) begin
+    word_q[tail] <= word;
+    start_q[tail] <= word_start;
+    count_q[tail] <= word_count;
+    first_q[tail] <= word_first;
+    last_q[tail] <= word_last;
+    slot_q[tail] <= word_slot;
+  end
+end
+
+// STEP POINTER
+always @(posedge clk) begin
+  if (!rst_n) begin
+    position <= 3'd0;
+    remaining <= 4'd0;
+  end else if (head_full) begin
+    position <= current + 3'd1;
+    remaining <= head_done ? 4'd0 : (head_begin ? count_q[head] - 4'd1 : remaining - 4'd1);
+  end
+end
+
+// STEP SELECT
+always @(*) begin
+  if (rate_third)
+    selected = (current > 3'd4) ? 24'd0 : head_word[current*24 +: 24];
+  else
+    selected = {8'd0, head_word[current*16 +: 16]};
+end
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    step_valid <= 1'b0;
+    step_first <= 1'b0;
+    step_last <= 1'b0;
+    step_slot <= 1'b0;
+  end else begin
+    step_valid <= head_full;
+    step_first <= head_full & head_begin & first_q[head];
+    step_last <= head_done & last_q[head];
+    step_slot <= slot_q[head];
+  end
+end
+
+always @(posedge clk)
+  step_llr <= selected;
+
+endmodule
