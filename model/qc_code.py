@@ -238,20 +238,68 @@ def _makes_four_cycle(rows, r, c, s):
     return False
 
 
-def generate_dual_diagonal_code(name, seed, info_columns, row_degrees):
-    """Code whose whole parity part is the dual-diagonal core."""
+def generate_dual_diagonal_code(name, seed, info_columns, row_degrees, shared=1):
+    """Code whose whole parity part is the dual-diagonal core.
+
+    Neighbouring rows, the last and the first included, share at most
+    `shared` information columns, and column degrees are kept level, so that
+    a layered schedule can read every column well after the previous row
+    wrote it.
+    """
     rng = random.Random(seed)
     m = len(row_degrees)
     k = info_columns
     core = _dual_diagonal_core(k, m, 1 + rng.randrange(Z - 1))
     fixed_shifts = {(r, c): s for r, row in enumerate(core) for c, s in row}
-    skeleton = []
-    for r in range(m):
-        fixed = [c for c, _ in core[r]]
-        pick = _balanced_pick(rng, range(k), row_degrees[r] - len(fixed), fixed)
-        skeleton.append(fixed + pick)
+    for _ in range(1000):
+        degree = [0] * k
+        skeleton = []
+        for r in range(m):
+            fixed = [c for c, _ in core[r]]
+            count = row_degrees[r] - len(fixed)
+            previous = set(skeleton[-1]) if skeleton else set()
+            following = set(skeleton[0]) if r == m - 1 else set()
+            chosen = _level_pick(rng, k, count, fixed, previous | following, shared, degree)
+            if chosen is None:
+                break
+            for c in chosen:
+                degree[c] += 1
+            skeleton.append(fixed + chosen)
+        else:
+            if min(degree) >= 2:
+                break
+    else:
+        raise RuntimeError(f"{name}: no layered skeleton found")
     rows = _assign_shifts(rng, skeleton, fixed_shifts)
     return QcCode(name, k + m, rows, core_rows=m)
+
+
+def _level_pick(rng, k, count, fixed, neighbours, shared, degree):
+    """Information columns for one row: balanced groups, lowest degrees first."""
+    need = len(fixed) + count
+    for _ in range(200):
+        target_even = (need + rng.randrange(2)) // 2 if need % 2 else need // 2
+        want = {0: target_even - sum(1 for c in fixed if c % 2 == 0),
+                1: need - target_even - sum(1 for c in fixed if c % 2 == 1)}
+        if want[0] < 0 or want[1] < 0:
+            continue
+        chosen = []
+        overlap = 0
+        for group in (0, 1):
+            pool = [c for c in range(k) if c % 2 == group]
+            rng.shuffle(pool)
+            pool.sort(key=lambda c: degree[c])
+            for c in pool:
+                if len([x for x in chosen if x % 2 == group]) >= want[group]:
+                    break
+                if c in neighbours:
+                    if overlap >= shared:
+                        continue
+                    overlap += 1
+                chosen.append(c)
+        if len(chosen) == count:
+            return chosen
+    return None
 
 
 def generate_base_graph_shaped(name, seed, info_columns, row_degrees, punctured=2):
@@ -293,7 +341,7 @@ def workload_rate_half():
 
 
 def workload_rate_two_thirds():
-    return generate_dual_diagonal_code("ldpc_r23", 2301, 16, [12] * 8)
+    return generate_dual_diagonal_code("ldpc_r23", 2301, 16, [12] * 8, shared=16)
 
 
 def base_graph1_shaped():
