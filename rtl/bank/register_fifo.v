@@ -1,7 +1,8 @@
 // First-in first-out queue in clock-gated registers, with the head readable in the same cycle.
 module register_fifo #(
     parameter WIDTH = 8,
-    parameter DEPTH_BITS = 3
+    parameter DEPTH_BITS = 3,
+    parameter HEAD_REGISTER = 0   // 1: the head comes from a register of its own, not through the entry mux
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -68,6 +69,21 @@ module register_fifo #(
         end
     endgenerate
 
-    assign head = entry[read_pointer[DEPTH_BITS-1:0]];
+    // HEAD
+    generate
+        if (HEAD_REGISTER) begin : g_head_register
+            wire [DEPTH_BITS:0] read_next = read_pointer + {{DEPTH_BITS{1'b0}}, pop & ~empty};
+            wire                bypass = read_next == write_pointer;
+            reg  [WIDTH-1:0]    head_q;
+
+            always @(posedge clk) begin
+                head_q <= bypass ? push_data : entry[read_next[DEPTH_BITS-1:0]];
+            end
+
+            assign head = head_q;
+        end else begin : g_head_mux
+            assign head = entry[read_pointer[DEPTH_BITS-1:0]];
+        end
+    endgenerate
 
 endmodule

@@ -1,0 +1,1032 @@
+// Message bank partition: posterior and check stores, rotators, window permutation and output packer.
+module message_bank (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          scan_en,
+    input  wire          test_mode,
+    input  wire [5:0]    scan_in,
+    output wire [5:0]    scan_out,
+
+    // CLUSTER 0
+    output wire [127:0]  c0_post_out,
+    output wire          c0_post_out_valid,
+    output wire          c0_post_out_first,
+    output wire          c0_post_out_last,
+    output wire          c0_post_out_slot,
+    output wire [19:0]   c0_post_out_info,
+    input  wire [127:0]  c0_post_in,
+    input  wire          c0_post_in_valid,
+    input  wire          c0_post_in_first,
+    input  wire          c0_post_in_last,
+    input  wire          c0_post_in_slot,
+    output wire [127:0]  c0_msg_out,
+    output wire          c0_msg_out_valid,
+    output wire          c0_msg_out_first,
+    output wire          c0_msg_out_last,
+    input  wire [127:0]  c0_msg_in,
+    input  wire          c0_msg_in_valid,
+    input  wire          c0_msg_in_first,
+    input  wire          c0_msg_in_last,
+    input  wire [17:0]   c0_msg_in_info,
+
+    // CLUSTER 1
+    output wire [127:0]  c1_post_out,
+    output wire          c1_post_out_valid,
+    output wire          c1_post_out_first,
+    output wire          c1_post_out_last,
+    output wire          c1_post_out_slot,
+    output wire [19:0]   c1_post_out_info,
+    input  wire [127:0]  c1_post_in,
+    input  wire          c1_post_in_valid,
+    input  wire          c1_post_in_first,
+    input  wire          c1_post_in_last,
+    input  wire          c1_post_in_slot,
+    output wire [127:0]  c1_msg_out,
+    output wire          c1_msg_out_valid,
+    output wire          c1_msg_out_first,
+    output wire          c1_msg_out_last,
+    input  wire [127:0]  c1_msg_in,
+    input  wire          c1_msg_in_valid,
+    input  wire          c1_msg_in_first,
+    input  wire          c1_msg_in_last,
+    input  wire [17:0]   c1_msg_in_info,
+
+    // CLUSTER 2
+    output wire [127:0]  c2_post_out,
+    output wire          c2_post_out_valid,
+    output wire          c2_post_out_first,
+    output wire          c2_post_out_last,
+    output wire          c2_post_out_slot,
+    output wire [19:0]   c2_post_out_info,
+    input  wire [127:0]  c2_post_in,
+    input  wire          c2_post_in_valid,
+    input  wire          c2_post_in_first,
+    input  wire          c2_post_in_last,
+    input  wire          c2_post_in_slot,
+    output wire [127:0]  c2_msg_out,
+    output wire          c2_msg_out_valid,
+    output wire          c2_msg_out_first,
+    output wire          c2_msg_out_last,
+    input  wire [127:0]  c2_msg_in,
+    input  wire          c2_msg_in_valid,
+    input  wire          c2_msg_in_first,
+    input  wire          c2_msg_in_last,
+    input  wire [17:0]   c2_msg_in_info,
+
+    // CLUSTER 3
+    output wire [127:0]  c3_post_out,
+    output wire          c3_post_out_valid,
+    output wire          c3_post_out_first,
+    output wire          c3_post_out_last,
+    output wire          c3_post_out_slot,
+    output wire [19:0]   c3_post_out_info,
+    input  wire [127:0]  c3_post_in,
+    input  wire          c3_post_in_valid,
+    input  wire          c3_post_in_first,
+    input  wire          c3_post_in_last,
+    input  wire          c3_post_in_slot,
+    output wire [127:0]  c3_msg_out,
+    output wire          c3_msg_out_valid,
+    output wire          c3_msg_out_first,
+    output wire          c3_msg_out_last,
+    input  wire [127:0]  c3_msg_in,
+    input  wire          c3_msg_in_valid,
+    input  wire          c3_msg_in_first,
+    input  wire          c3_msg_in_last,
+    input  wire [17:0]   c3_msg_in_info,
+
+    // SEQUENCER
+    input  wire [1:0]    ctrl_mode,
+    input  wire [1:0]    ctrl_post_read,
+    input  wire [7:0]    ctrl_post_row_0,
+    input  wire [7:0]    ctrl_post_row_1,
+    input  wire          ctrl_post_first_group,
+    input  wire [5:0]    ctrl_post_rotation_0,
+    input  wire [5:0]    ctrl_post_rotation_1,
+    input  wire [1:0]    ctrl_post_target,
+    input  wire          ctrl_post_write_back,
+    input  wire [11:0]   ctrl_post_side_0,
+    input  wire [11:0]   ctrl_post_side_1,
+    input  wire [19:0]   ctrl_turbo_info,
+    input  wire [2:0]    ctrl_check_op,
+    input  wire [7:0]    ctrl_check_address,
+    input  wire [2:0]    ctrl_check_side,
+    input  wire [4:0]    ctrl_perm_square,
+    input  wire [2:0]    ctrl_perm_windows,
+    input  wire          ctrl_out_valid,
+    input  wire          ctrl_out_op,
+    input  wire [63:0]   ctrl_out_status,
+    input  wire [1:0]    ctrl_out_cluster,
+    input  wire [2:0]    ctrl_out_beats,
+    output reg           stat_out_taken,
+    output reg           stat_check_idle,
+    output reg           stat_collision,
+
+    // LOAD
+    input  wire          load_valid,
+    input  wire [10:0]   load_address,
+    input  wire [127:0]  load_data,
+    output reg           load_ready,
+
+    // OUTPUT STREAM
+    output wire [63:0]   m_bits_tdata,
+    output wire          m_bits_tvalid,
+    output wire          m_bits_tlast,
+    input  wire          m_bits_tready
+);
+
+    localparam MODE_LDPC = 2'd1;
+    localparam MODE_TURBO = 2'd2;
+    localparam MODE_VITERBI = 2'd3;
+
+    localparam TARGET_CLUSTERS = 2'd0;
+    localparam TARGET_UNLOAD = 2'd1;
+
+    localparam CHECK_RECORD = 3'd1;
+    localparam CHECK_ZERO = 3'd2;
+    localparam CHECK_TURBO = 3'd3;
+    localparam CHECK_UNLOAD = 3'd4;
+
+    // Chains are stitched after placement.
+    assign scan_out = 6'b000000;
+
+    // CLUSTER INPUT REGISTERS
+    wire [511:0] post_in_pins = {c3_post_in, c2_post_in, c1_post_in, c0_post_in};
+    wire [3:0]   post_in_valid_pins = {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid};
+    wire [511:0] msg_in_pins = {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in};
+    wire [3:0]   msg_in_valid_pins = {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid};
+
+    // The clusters run in step, so cluster 0's sideband stands for all four.
+    reg  [3:0]   post_in_valid;
+    reg          msg_in_valid;
+    reg          msg_in_first;
+    reg  [17:0]  msg_in_info;
+    wire [511:0] post_in_data;
+    wire [511:0] msg_in_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            post_in_valid <= 4'b0000;
+            msg_in_valid <= 1'b0;
+            msg_in_first <= 1'b0;
+        end else begin
+            post_in_valid <= post_in_valid_pins;
+            msg_in_valid <= c0_msg_in_valid;
+            msg_in_first <= c0_msg_in_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        msg_in_info <= c0_msg_in_info;
+    end
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_input
+            wire         post_clk;
+            wire         msg_clk;
+            reg  [127:0] post_slice;
+            reg  [127:0] msg_slice;
+
+            clock_gate u_post_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (post_in_valid_pins[c]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (post_clk)
+            );
+
+            clock_gate u_msg_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (msg_in_valid_pins[c]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (msg_clk)
+            );
+
+            always @(posedge post_clk) begin
+                post_slice <= post_in_pins[128*c +: 128];
+            end
+
+            always @(posedge msg_clk) begin
+                msg_slice <= msg_in_pins[128*c +: 128];
+            end
+
+            assign post_in_data[128*c +: 128] = post_slice;
+            assign msg_in_data[128*c +: 128] = msg_slice;
+        end
+    endgenerate
+
+    // COMMAND REGISTER
+    // Stage 1 holds the sequencer's command of edge e from edge e + 1. The posterior and check macros take
+    // their addresses from it directly and sample them at e + 2.
+    reg  [1:0]   mode;
+    reg  [1:0]   post_read;
+    reg  [7:0]   post_row_0;
+    reg  [7:0]   post_row_1;
+    reg          first_group;
+    reg  [5:0]   rotation_0;
+    reg  [5:0]   rotation_1;
+    reg  [1:0]   target;
+    reg          write_back;
+    reg  [11:0]  side_0;
+    reg  [11:0]  side_1;
+    reg  [19:0]  turbo_info;
+    reg  [2:0]   check_op;
+    reg  [7:0]   check_address;
+    reg  [2:0]   check_side;
+    reg  [4:0]   perm_square;
+    reg  [2:0]   perm_windows;
+    reg          out_valid;
+    reg          out_op;
+    reg  [63:0]  out_status;
+    reg  [1:0]   out_cluster;
+    reg  [2:0]   out_beats;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mode <= 2'd0;
+            post_read <= 2'b00;
+            check_op <= 3'd0;
+            out_valid <= 1'b0;
+            write_back <= 1'b0;
+        end else begin
+            mode <= ctrl_mode;
+            post_read <= ctrl_post_read;
+            check_op <= ctrl_check_op;
+            out_valid <= ctrl_out_valid;
+            write_back <= ctrl_post_write_back;
+        end
+    end
+
+    always @(posedge clk) begin
+        post_row_0 <= ctrl_post_row_0;
+        post_row_1 <= ctrl_post_row_1;
+        first_group <= ctrl_post_first_group;
+        rotation_0 <= ctrl_post_rotation_0;
+        rotation_1 <= ctrl_post_rotation_1;
+        target <= ctrl_post_target;
+        side_0 <= ctrl_post_side_0;
+        side_1 <= ctrl_post_side_1;
+        turbo_info <= ctrl_turbo_info;
+        check_address <= ctrl_check_address;
+        check_side <= ctrl_check_side;
+        perm_square <= ctrl_perm_square;
+        perm_windows <= ctrl_perm_windows;
+        out_op <= ctrl_out_op;
+        out_cluster <= ctrl_out_cluster;
+        out_beats <= ctrl_out_beats;
+    end
+
+    wire status_clk;
+
+    clock_gate u_status_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (ctrl_out_valid),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (status_clk)
+    );
+
+    always @(posedge status_clk) begin
+        out_status <= ctrl_out_status;
+    end
+
+    wire is_ldpc = mode == MODE_LDPC;
+    wire is_turbo = mode == MODE_TURBO;
+    wire is_viterbi = mode == MODE_VITERBI;
+
+    wire post_command = post_read != 2'b00;
+    wire turbo_step = is_turbo & (check_op == CHECK_TURBO);
+    wire check_read = (check_op == CHECK_RECORD) | (check_op == CHECK_TURBO) | (check_op == CHECK_UNLOAD);
+
+    // COMMAND PIPELINE
+    // Stage 2 is the macros' sampling edge, stage 3 the read registers, stage 4 the second slot.
+    reg          slot_0_stage_3;    // a word for the clusters passes the forward rotator
+    reg          slot_1_stage_3;
+    reg          slot_1_stage_4;
+    reg          unload_stage_3;    // LDPC unload words leave the read registers
+    reg          unload_both_stage_3;
+    reg          unload_stage_4;
+    reg          turbo_stage_3;     // a turbo step builds its inputs
+    reg          turbo_stage_4;
+    reg          record_stage_3;    // LDPC record bytes leave the check read register
+    reg          slot_0_stage_2;
+    reg          slot_1_stage_2;
+    reg          unload_stage_2;
+    reg          unload_both_stage_2;
+    reg          turbo_stage_2;
+    reg          record_stage_2;
+    reg          check_read_stage_2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_0_stage_2 <= 1'b0;
+            slot_1_stage_2 <= 1'b0;
+            unload_stage_2 <= 1'b0;
+            unload_both_stage_2 <= 1'b0;
+            turbo_stage_2 <= 1'b0;
+            record_stage_2 <= 1'b0;
+            check_read_stage_2 <= 1'b0;
+            slot_0_stage_3 <= 1'b0;
+            slot_1_stage_3 <= 1'b0;
+            unload_stage_3 <= 1'b0;
+            unload_both_stage_3 <= 1'b0;
+            turbo_stage_3 <= 1'b0;
+            record_stage_3 <= 1'b0;
+            slot_1_stage_4 <= 1'b0;
+            unload_stage_4 <= 1'b0;
+            turbo_stage_4 <= 1'b0;
+        end else begin
+            slot_0_stage_2 <= post_command & (target == TARGET_CLUSTERS);
+            slot_1_stage_2 <= post_command & (target == TARGET_CLUSTERS) & ~is_turbo;
+            unload_stage_2 <= post_command & (target == TARGET_UNLOAD);
+            unload_both_stage_2 <= (post_read == 2'b11) & (target == TARGET_UNLOAD);
+            turbo_stage_2 <= turbo_step;
+            record_stage_2 <= is_ldpc & ((check_op == CHECK_RECORD) | (check_op == CHECK_ZERO));
+            check_read_stage_2 <= check_read;
+            slot_0_stage_3 <= slot_0_stage_2;
+            slot_1_stage_3 <= slot_1_stage_2;
+            unload_stage_3 <= unload_stage_2;
+            unload_both_stage_3 <= unload_both_stage_2;
+            turbo_stage_3 <= turbo_stage_2;
+            record_stage_3 <= record_stage_2;
+            slot_1_stage_4 <= slot_1_stage_3;
+            unload_stage_4 <= unload_both_stage_3;
+            turbo_stage_4 <= turbo_stage_3;
+        end
+    end
+
+    reg  [1:0]   read_stage_2;
+    reg          first_group_stage_2;
+    reg  [5:0]   rotation_0_stage_2;
+    reg  [5:0]   rotation_1_stage_2;
+    reg  [11:0]  side_0_stage_2;
+    reg  [11:0]  side_1_stage_2;
+    reg  [19:0]  turbo_info_stage_2;
+    reg  [2:0]   check_side_stage_2;
+    reg          zero_record_stage_2;
+    reg  [1:0]   read_stage_3;
+    reg          first_group_stage_3;
+    reg  [5:0]   rotation_0_stage_3;
+    reg  [5:0]   rotation_1_stage_3;
+    reg  [11:0]  side_0_stage_3;
+    reg  [11:0]  side_1_stage_3;
+    reg  [19:0]  turbo_info_stage_3;
+    reg  [2:0]   check_side_stage_3;
+    reg          zero_record_stage_3;
+    reg  [11:0]  side_0_stage_4;
+    reg  [11:0]  side_1_stage_4;
+    reg  [19:0]  turbo_info_stage_4;
+
+    always @(posedge clk) begin
+        read_stage_2 <= post_read;
+        first_group_stage_2 <= first_group;
+        rotation_0_stage_2 <= rotation_0;
+        rotation_1_stage_2 <= rotation_1;
+        side_0_stage_2 <= side_0;
+        side_1_stage_2 <= side_1;
+        turbo_info_stage_2 <= turbo_info;
+        check_side_stage_2 <= check_side;
+        zero_record_stage_2 <= check_op == CHECK_ZERO;
+        read_stage_3 <= read_stage_2;
+        first_group_stage_3 <= first_group_stage_2;
+        rotation_0_stage_3 <= rotation_0_stage_2;
+        rotation_1_stage_3 <= rotation_1_stage_2;
+        side_0_stage_3 <= side_0_stage_2;
+        side_1_stage_3 <= side_1_stage_2;
+        turbo_info_stage_3 <= turbo_info_stage_2;
+        check_side_stage_3 <= check_side_stage_2;
+        zero_record_stage_3 <= zero_record_stage_2;
+        side_0_stage_4 <= side_0_stage_3;
+        side_1_stage_4 <= side_1_stage_3;
+        turbo_info_stage_4 <= turbo_info_stage_3;
+    end
+
+    // POSTERIOR STORE
+    wire         write_phase;
+    wire [511:0] read_word_0;
+    wire [511:0] read_word_1;
+    wire         word_valid;
+    wire [8:0]   word_address;
+    wire [511:0] word_data;
+    wire         write_collision;
+    reg          load_held;
+    reg  [10:0]  load_held_address;
+    reg  [127:0] load_held_data;
+    wire         store_load_ready;
+
+    posterior_store u_posterior (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .test_mode       (test_mode),
+        .write_phase     (write_phase),
+        .read_enable     (post_read),
+        .read_row_0      (post_row_0),
+        .read_row_1      (post_row_1),
+        .read_valid      (),
+        .read_word_0     (read_word_0),
+        .read_word_1     (read_word_1),
+        .word_valid      (word_valid),
+        .word_address    (word_address),
+        .word_data       (word_data),
+        .write_collision (write_collision),
+        .load_valid      (load_held),
+        .load_address    (load_held_address),
+        .load_data       (load_held_data),
+        .load_ready      (store_load_ready)
+    );
+
+    // A read command that reaches the macros in a write phase is lost.
+    wire read_misphased = post_command & write_phase;
+
+    // LOAD PORT
+    // The ready register is high only while the input register is empty, so a beat taken at any edge
+    // where the top sees it high always has room.
+    wire load_take = load_valid & load_ready;
+    wire load_held_next = load_take | (load_held & ~store_load_ready);
+    wire load_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            load_held <= 1'b0;
+            load_ready <= 1'b0;
+        end else begin
+            load_held <= load_held_next;
+            load_ready <= ~load_held_next;
+        end
+    end
+
+    clock_gate u_load_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (load_take),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (load_clk)
+    );
+
+    always @(posedge load_clk) begin
+        load_held_address <= load_address;
+        load_held_data <= load_data;
+    end
+
+    // FORWARD ROTATOR
+    // Slot 0 takes the first group's word in stage 3, slot 1 the other word in stage 4. The word select and
+    // the rotation are registered a cycle ahead, because they fan out to every bit of the rotator.
+    wire         forward_second = slot_1_stage_4;
+    wire         next_second = slot_1_stage_3;
+    wire         next_group = next_second ? ~first_group_stage_3 : first_group_stage_2;
+    wire [5:0]   next_rotation_0 = next_second ? rotation_0_stage_3 : rotation_0_stage_2;
+    wire [5:0]   next_rotation_1 = next_second ? rotation_1_stage_3 : rotation_1_stage_2;
+    reg          forward_group;
+    reg  [5:0]   forward_shift;
+
+    always @(posedge clk) begin
+        forward_group <= next_group;
+        forward_shift <= next_group ? next_rotation_1 : next_rotation_0;
+    end
+
+    wire [511:0] forward_word = forward_group ? read_word_1 : read_word_0;
+    wire [511:0] forward_rotated;
+
+    barrel_rotator #(
+        .ITEMS      (64),
+        .ITEM_BITS  (8),
+        .SHIFT_BITS (6),
+        .REVERSE    (0)
+    ) u_forward (
+        .shift    (forward_shift),
+        .data_in  (forward_word),
+        .data_out (forward_rotated)
+    );
+
+    // TURBO POSTERIOR WORD
+    // A step with a read takes the first word, the next step the word kept from that read: the second word
+    // of the pair in the natural half, the upper half of the same parity-2 word in the interleaved half.
+    reg          turbo_group;
+    reg          turbo_interleaved;
+
+    wire         step_has_read = read_stage_3 != 2'b00;
+    wire         step_interleaved = side_0_stage_3[3];
+    wire         step_group = step_has_read ? first_group_stage_3 : (step_interleaved ? turbo_group : ~turbo_group);
+    wire [511:0] step_word = step_group ? read_word_1 : read_word_0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            turbo_group <= 1'b0;
+        end else if (turbo_stage_3 & step_has_read) begin
+            turbo_group <= first_group_stage_3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            turbo_interleaved <= 1'b0;
+        end else if (turbo_step) begin
+            turbo_interleaved <= side_0[3];
+        end
+    end
+
+    wire [255:0] step_parity;
+    wire [255:0] step_systematic;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_turbo_slice
+            wire [127:0] slice = step_word[128*c +: 128];
+            wire         lower = step_interleaved & step_has_read;
+            assign step_parity[64*c +: 64] = lower ? slice[63:0] : slice[127:64];
+            assign step_systematic[64*c +: 64] = slice[63:0];
+        end
+    endgenerate
+
+    wire         parity_clk;
+    reg  [255:0] parity;
+
+    clock_gate u_parity_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (turbo_stage_3),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (parity_clk)
+    );
+
+    always @(posedge parity_clk) begin
+        parity <= step_parity;
+    end
+
+    // POSTERIOR PORT REGISTERS
+    wire         post_out_slot_0 = slot_0_stage_3;
+    wire         post_out_slot_1 = forward_second;
+    wire         post_out_turbo = turbo_stage_4;
+    wire         post_out_load = post_out_slot_0 | post_out_slot_1 | post_out_turbo;
+    wire [11:0]  post_out_side = post_out_slot_0 ? side_0_stage_3 : (post_out_slot_1 ? side_1_stage_4 : side_0_stage_4);
+    wire [19:0]  post_out_turbo_info = post_out_slot_0 ? turbo_info_stage_3 : turbo_info_stage_4;
+    wire [19:0]  post_out_info_next = is_turbo ? post_out_turbo_info : {12'd0, post_out_side[11:4]};
+    wire [511:0] post_out_data_next;
+    wire         post_out_clk;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_post_out_data
+            wire [127:0] turbo_slice = {parity[64*c +: 64], 64'd0};
+            assign post_out_data_next[128*c +: 128] = post_out_turbo ? turbo_slice : forward_rotated[128*c +: 128];
+        end
+    endgenerate
+
+    clock_gate u_post_out_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (post_out_load),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (post_out_clk)
+    );
+
+    reg [511:0] post_out_data;
+
+    always @(posedge post_out_clk) begin
+        post_out_data <= post_out_data_next;
+    end
+
+    // One copy of the sideband for each cluster, placed at its pins.
+    wire [3:0]  post_out_valid_port;
+    wire [3:0]  post_out_first_port;
+    wire [3:0]  post_out_last_port;
+    wire [3:0]  post_out_slot_port;
+    wire [79:0] post_out_info_port;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_post_out_side
+            reg        valid;
+            reg        first;
+            reg        last;
+            reg        slot;
+            reg [19:0] info;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    first <= 1'b0;
+                    last <= 1'b0;
+                    slot <= 1'b0;
+                    info <= 20'd0;
+                end else begin
+                    valid <= post_out_load & post_out_side[0];
+                    first <= post_out_load & post_out_side[1];
+                    last <= post_out_load & post_out_side[2];
+                    slot <= post_out_load & post_out_side[3];
+                    info <= post_out_load ? post_out_info_next : 20'd0;
+                end
+            end
+
+            assign post_out_valid_port[c] = valid;
+            assign post_out_first_port[c] = first;
+            assign post_out_last_port[c] = last;
+            assign post_out_slot_port[c] = slot;
+            assign post_out_info_port[20*c +: 20] = info;
+        end
+    endgenerate
+
+    assign c0_post_out = post_out_data[127:0];
+    assign c1_post_out = post_out_data[255:128];
+    assign c2_post_out = post_out_data[383:256];
+    assign c3_post_out = post_out_data[511:384];
+    assign {c3_post_out_valid, c2_post_out_valid, c1_post_out_valid, c0_post_out_valid} = post_out_valid_port;
+    assign {c3_post_out_first, c2_post_out_first, c1_post_out_first, c0_post_out_first} = post_out_first_port;
+    assign {c3_post_out_last, c2_post_out_last, c1_post_out_last, c0_post_out_last} = post_out_last_port;
+    assign {c3_post_out_slot, c2_post_out_slot, c1_post_out_slot, c0_post_out_slot} = post_out_slot_port;
+    assign {c3_post_out_info, c2_post_out_info, c1_post_out_info, c0_post_out_info} = post_out_info_port;
+
+    // WRITE-BACK DESCRIPTORS
+    // One entry per LDPC pair: rows, order and rotations. The returned slots of a pair follow
+    // each other, the first always valid, so a pair is found without a sideband of its own.
+    wire [28:0] descriptor_push = {post_row_1, post_row_0, first_group, rotation_1, rotation_0};
+    wire [28:0] descriptor;
+    wire        descriptor_empty;
+    wire        descriptor_overflow;
+    reg         return_second;
+    wire        return_valid = is_ldpc & post_in_valid[0];
+    wire        return_first = return_valid & ~return_second;
+    wire        return_pop = return_second;
+
+    register_fifo #(
+        .WIDTH         (29),
+        .DEPTH_BITS    (4),
+        .HEAD_REGISTER (1)
+    ) u_descriptors (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .push      (is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back),
+        .push_data (descriptor_push),
+        .pop       (return_pop),
+        .head      (descriptor),
+        .empty     (descriptor_empty),
+        .overflow  (descriptor_overflow)
+    );
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            return_second <= 1'b0;
+        end else begin
+            return_second <= return_first;
+        end
+    end
+
+    wire [7:0]  return_row_1 = descriptor[28:21];
+    wire [7:0]  return_row_0 = descriptor[20:13];
+    wire        return_first_group = descriptor[12];
+    wire [5:0]  return_rotation_1 = descriptor[11:6];
+    wire [5:0]  return_rotation_0 = descriptor[5:0];
+    wire        return_group = return_second ? ~return_first_group : return_first_group;
+    wire        return_orphan = return_valid & descriptor_empty;
+
+    assign word_valid = return_valid & ~descriptor_empty;
+    assign word_address = {return_group ? return_row_1 : return_row_0, return_group};
+
+    barrel_rotator #(
+        .ITEMS      (64),
+        .ITEM_BITS  (8),
+        .SHIFT_BITS (6),
+        .REVERSE    (1)
+    ) u_reverse (
+        .shift    (return_group ? return_rotation_1 : return_rotation_0),
+        .data_in  (post_in_data),
+        .data_out (word_data)
+    );
+
+    // CHECK STORE ACCESS
+    // Reads go first. LDPC record bytes are written in the cycle they arrive, turbo results wait in their
+    // queue for a cycle without a read.
+    wire         record_valid = is_ldpc & msg_in_valid;
+    wire [7:0]   record_head;
+    wire         record_empty;
+    wire         record_overflow;
+    reg  [7:0]   record_pointer;
+    wire [7:0]   record_address = msg_in_first ? record_head : record_pointer;
+    wire         record_orphan = record_valid & msg_in_first & record_empty;
+
+    register_fifo #(
+        .WIDTH      (8),
+        .DEPTH_BITS (3)
+    ) u_record_addresses (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .push      (is_ldpc & ((check_op == CHECK_RECORD) | (check_op == CHECK_ZERO)) & check_side[0]),
+        .push_data (check_address),
+        .pop       (record_valid & msg_in_first),
+        .head      (record_head),
+        .empty     (record_empty),
+        .overflow  (record_overflow)
+    );
+
+    always @(posedge clk) begin
+        if (record_valid) begin
+            record_pointer <= record_address + 8'd1;
+        end
+    end
+
+    wire [519:0] result_head;
+    wire         result_empty;
+    wire         result_write = ~check_read & ~record_valid & ~result_empty;
+    wire         check_write = record_valid | result_write;
+    wire         check_enable = check_read | check_write;
+    wire [7:0]   check_row = record_valid ? record_address : (check_read ? check_address : result_head[519:512]);
+    wire [511:0] check_write_data = record_valid ? msg_in_data : result_head[511:0];
+    wire         check_conflict = check_read & record_valid;
+    wire [511:0] check_read_data;
+
+    // A record write that meets a read keeps the write, and the read returns the written row's old value.
+    check_store u_check (
+        .clk        (clk),
+        .enable     ({4{check_enable}}),
+        .write      ({4{check_write}}),
+        .address    ({4{check_row}}),
+        .write_data (check_write_data),
+        .read_data  (check_read_data)
+    );
+
+    wire         check_read_clk;
+    reg  [511:0] check_word;
+
+    clock_gate u_check_read_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (check_read_stage_2),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (check_read_clk)
+    );
+
+    always @(posedge check_read_clk) begin
+        check_word <= check_read_data;
+    end
+
+    // GATHER NETWORK
+    // Block constants load with every turbo step, the step map one cycle before the check word arrives.
+    wire [511:0] gathered;
+
+    permutation_network u_gather (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .block_load   (turbo_step),
+        .window_log2  (perm_windows),
+        .square       (perm_square),
+        .step_load    (turbo_stage_2),
+        .scatter      (1'b0),
+        .linear       (turbo_info_stage_2[12:8]),
+        .offset       (turbo_info_stage_2[17:13]),
+        .data_in      (check_word),
+        .data_out     (gathered)
+    );
+
+    // TURBO ITEMS
+    // Natural half: systematic LLR from the posterior, a priori value from the check row. Interleaved half:
+    // both from the gathered check row.
+    wire         zero_a_priori = check_side_stage_3[2];
+    wire [511:0] items_next;
+
+    genvar k;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_item_slice
+            for (k = 0; k < 8; k = k + 1) begin : g_item
+                localparam ITEM = 128 * c + 16 * k;
+                wire [7:0] systematic = step_interleaved ? gathered[ITEM +: 8] : step_systematic[64*c + 8*k +: 8];
+                wire [7:0] a_priori = step_interleaved ? gathered[ITEM + 8 +: 8] : check_word[ITEM + 8 +: 8];
+                assign items_next[ITEM +: 16] = {zero_a_priori ? 8'd0 : a_priori, systematic};
+            end
+        end
+    endgenerate
+
+    wire         items_clk;
+    reg  [511:0] items;
+
+    clock_gate u_items_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (turbo_stage_3),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (items_clk)
+    );
+
+    always @(posedge items_clk) begin
+        items <= items_next;
+    end
+
+    // CHECK PORT REGISTERS
+    wire         msg_out_record = record_stage_3;
+    wire         msg_out_turbo = turbo_stage_4;
+    wire         msg_out_load = msg_out_record | msg_out_turbo;
+    wire [511:0] record_bytes = zero_record_stage_3 ? 512'd0 : check_word;
+    wire [511:0] msg_out_data_next = msg_out_turbo ? items : record_bytes;
+    wire         msg_out_first_next = msg_out_record & check_side_stage_3[0];
+    wire         msg_out_last_next = msg_out_record & check_side_stage_3[1];
+    wire         msg_out_clk;
+    reg  [511:0] msg_out_data;
+
+    clock_gate u_msg_out_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (msg_out_load),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (msg_out_clk)
+    );
+
+    always @(posedge msg_out_clk) begin
+        msg_out_data <= msg_out_data_next;
+    end
+
+    wire [3:0] msg_out_valid_port;
+    wire [3:0] msg_out_first_port;
+    wire [3:0] msg_out_last_port;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_msg_out_side
+            reg valid;
+            reg first;
+            reg last;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    first <= 1'b0;
+                    last <= 1'b0;
+                end else begin
+                    valid <= msg_out_load;
+                    first <= msg_out_first_next;
+                    last <= msg_out_last_next;
+                end
+            end
+
+            assign msg_out_valid_port[c] = valid;
+            assign msg_out_first_port[c] = first;
+            assign msg_out_last_port[c] = last;
+        end
+    endgenerate
+
+    assign c0_msg_out = msg_out_data[127:0];
+    assign c1_msg_out = msg_out_data[255:128];
+    assign c2_msg_out = msg_out_data[383:256];
+    assign c3_msg_out = msg_out_data[511:384];
+    assign {c3_msg_out_valid, c2_msg_out_valid, c1_msg_out_valid, c0_msg_out_valid} = msg_out_valid_port;
+    assign {c3_msg_out_first, c2_msg_out_first, c1_msg_out_first, c0_msg_out_first} = msg_out_first_port;
+    assign {c3_msg_out_last, c2_msg_out_last, c1_msg_out_last, c0_msg_out_last} = msg_out_last_port;
+
+    // TURBO RESULTS
+    // Results wait one cycle in the scatter register while the step's map is registered in the network.
+    wire         result_arrive = is_turbo & msg_in_valid;
+    reg          result_held;
+    reg  [7:0]   result_row;
+    reg  [511:0] result_items;
+    wire         result_clk;
+    wire [511:0] scattered;
+    wire         result_overflow;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_held <= 1'b0;
+        end else begin
+            result_held <= result_arrive;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (result_arrive),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_row <= msg_in_info[7:0];
+        result_items <= msg_in_data;
+    end
+
+    permutation_network u_scatter (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .test_mode    (test_mode),
+        .block_load   (turbo_step),
+        .window_log2  (perm_windows),
+        .square       (perm_square),
+        .step_load    (result_arrive),
+        .scatter      (1'b1),
+        .linear       (msg_in_info[12:8]),
+        .offset       (msg_in_info[17:13]),
+        .data_in      (result_items),
+        .data_out     (scattered)
+    );
+
+    register_fifo #(
+        .WIDTH      (520),
+        .DEPTH_BITS (2)
+    ) u_results (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .push      (result_held),
+        .push_data ({result_row, turbo_interleaved ? scattered : result_items}),
+        .pop       (result_write),
+        .head      (result_head),
+        .empty     (result_empty),
+        .overflow  (result_overflow)
+    );
+
+    // OUTPUT PACKER
+    wire         unload_beat_valid;
+    wire [63:0]  unload_beat;
+    wire         turbo_reserve;
+    wire         turbo_beat_valid;
+    wire [63:0]  turbo_beat;
+    wire [31:0]  row_signs;
+    wire [63:0]  signs_0;
+    wire [63:0]  signs_1;
+    wire [255:0] decision_data;
+    wire         decision_unclaimed;
+    wire [1:0]   ldpc_reserve = (is_ldpc & (target == TARGET_UNLOAD)) ? {post_read[0] & post_read[1], post_read[0] ^ post_read[1]} : 2'd0;
+
+    genvar i;
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : g_sign
+            assign signs_0[i] = read_word_0[8*i + 7];
+            assign signs_1[i] = read_word_1[8*i + 7];
+        end
+        for (i = 0; i < 32; i = i + 1) begin : g_decision
+            assign row_signs[i] = check_word[16*i + 15];
+        end
+        for (c = 0; c < 4; c = c + 1) begin : g_decision_slice
+            assign decision_data[64*c +: 64] = post_in_data[128*c +: 64];
+        end
+    endgenerate
+
+    // The group-0 word leaves first, so a read of both groups sends group 1 in stage 4.
+    assign unload_beat_valid = unload_stage_3 | unload_stage_4 | turbo_beat_valid;
+    assign unload_beat = turbo_beat_valid ? turbo_beat : ((unload_stage_4 | ~read_stage_3[0]) ? signs_1 : signs_0);
+
+    turbo_unload_packer u_turbo_unload (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .row_command  (is_turbo & (check_op == CHECK_UNLOAD)),
+        .row_last     (check_side[1]),
+        .window_log2  (perm_windows),
+        .beat_reserve (turbo_reserve),
+        .row_signs    (row_signs),
+        .beat_valid   (turbo_beat_valid),
+        .beat_data    (turbo_beat)
+    );
+
+    output_packer u_packer (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .unload_reserve     (ldpc_reserve | {1'b0, turbo_reserve}),
+        .command_valid      (out_valid),
+        .command_op         (out_op),
+        .command_status     (out_status),
+        .command_cluster    (out_cluster),
+        .command_beats      (out_beats),
+        .decision_unclaimed (decision_unclaimed),
+        .unload_valid       (unload_beat_valid),
+        .unload_data        (unload_beat),
+        .decision_valid     (post_in_valid & {4{is_viterbi}}),
+        .decision_data      (decision_data),
+        .m_bits_tdata       (m_bits_tdata),
+        .m_bits_tvalid      (m_bits_tvalid),
+        .m_bits_tlast       (m_bits_tlast),
+        .m_bits_tready      (m_bits_tready)
+    );
+
+    // STATUS
+    wire collision = write_collision | read_misphased | descriptor_overflow | return_orphan | check_conflict |
+                     record_overflow | record_orphan | result_overflow | decision_unclaimed;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stat_out_taken <= 1'b0;
+            stat_check_idle <= 1'b1;
+            stat_collision <= 1'b0;
+        end else begin
+            stat_out_taken <= m_bits_tvalid & m_bits_tready;
+            stat_check_idle <= result_empty & ~result_arrive & ~result_held;
+            stat_collision <= collision;
+        end
+    end
+
+endmodule
