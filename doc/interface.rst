@@ -250,6 +250,7 @@ Bits       Field         Range                        Meaning
 [46:43]    iterations    1 to 15
 =========  ============  ===========================  ================================================
 
+A K whose window length L exceeds 192 is rejected (every LTE size gives L <= 192).
 f1 and f2 must form a permutation for K, as the standard's table gives them. The decoder does not check this;
 other values give undefined decisions, but the block still completes and is reported.
 
@@ -345,7 +346,7 @@ Code    Name                    Cause
 4       ``DROP_NO_SETTINGS``    block packet with no bank committed
 5       ``DROP_MODE``           block type does not match the committed mode
 6       ``DROP_SIZE``           block length differs from the length given by the committed settings
-7       ``REJECT_FIELD``        settings field out of range (mode, sizes, iterations, N + 2W, W > N)
+7       ``REJECT_FIELD``        settings field out of range (mode, sizes, iterations, L > 192, N + 2W, W > N)
 8       ``REJECT_SCHEDULE``     schedule length, row count, last edge, column, group bit or row degree wrong
 ======  ======================  ============================================================================
 
@@ -498,7 +499,9 @@ Posterior cycles
 The bank's ``write_phase`` register is low in the first cycle after the core logic leaves reset and toggles
 every cycle. A read edge ends a cycle with ``write_phase`` low, and a write edge one with it high. The sequencer
 keeps the same phase, reset together with it, and issues a posterior read command at edge e only when edge
-e + 2, at which the macros sample it, is a read edge. Write-back words and load beats use write edges.
+e + 2, at which the macros sample it, is a read edge. Write-back words and load beats use write edges. The core
+reset must therefore release the bank and the top's own logic at the same edge, which the top's reset
+distribution ensures by giving both the same number of register stages.
 
 Partition buses
 ---------------
@@ -542,12 +545,13 @@ Signal                 Width  Meaning
 ``load_valid``         1      a payload beat for the posterior
 ``load_address``       11     word address [10:2] (group = bit 2), macro of the group [1:0]
 ``load_data``          128    the beat, written unchanged into one 128-bit macro row
-``load_ready``         1      from the bank: the beat is taken at this edge
+``load_credit``        1      from the bank: one beat has been written into its macro
 =====================  =====  ===============================================================================
 
-The bank writes a taken beat at the next write edge at which its group has no write-back, so a beat is in the
-macro at most four cycles after it is taken. The decoder reports a block to the sequencer as loaded only after its
-last beat has been taken and four more cycles have passed.
+Both ends register the bus, so it runs on credits. The bank queues up to four load beats and writes each at the
+next write edge at which its group has no write-back. The decoder starts with four credits, spends one for every
+beat it sends and gets one back with every ``load_credit``. It reports a block to the sequencer as loaded when all
+four credits are back after the block's last beat, so every word of the block is in the macros.
 
 Sequencer to bank (``ctrl_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -728,18 +732,29 @@ codeword the bank sends zero records (``ctrl_check_op`` 2) with the same timing 
 1. R_r >= R_prev + D_prev, where prev is the row before it in the stream (input slots are never shared).
 2. R_r + D_r >= R_prev + 2 D_prev, so the row's results follow the previous row's on the return bus without a gap
    in either row and without waiting. Together with 1 this keeps every loop at exactly D + 9.
-3. For every edge of the row at slot k with a column whose write-back of the same codeword is still ahead at edge
-   W_c: R_r + 2 floor(k/2) > W_c. The write edge of a column at slot k of a row started at R is
-   R + 2 floor(k/2) + D + 9. With two slots and rows of the other codeword (D_other) in between, this means
-   D_other + 2 floor(k'/2) >= 2 floor(k/2) + 10 for a column at slot k of the earlier row and slot k' of the later.
-4. The row's record bytes can be read at edges in [R_prev, R_r - 1] that are not record write edges of earlier
-   rows, and after the record write of the same row in the previous iteration.
+3. For every edge of the row at slot k whose column was last written by one of the four rows of the same
+   codeword before it, with its write-back at edge W_c: R_r + 2 floor(k/2) > W_c. The write edge of a column at
+   slot k of a row started at R is R + 2 floor(k/2) + D + 9. With two slots and rows of the other codeword
+   (D_other) in between, this means D_other + 2 floor(k'/2) >= 2 floor(k/2) + 10 for a column at slot k of the
+   earlier row and slot k' of the later. Rows of the same codeword five or more rows back must have finished all
+   their writes: R_r > R_q + 2 D_q + 7 and R_r > R_q + D_q + 6 + bytes_q for each such row q. (With two slots
+   this never binds for codes whose rows alternate with rows of equal degree.)
+4. The row's record bytes are read one a cycle at the free check store edges from R_prev on (edges that are not
+   record write edges R_q + D_q + 7 + j of earlier rows), and all before R_r. For a codeword of four rows or
+   fewer, the reads start only after the record writes of the same row in the previous iteration. In the first
+   iteration the zero records take the same edges without a macro access.
 5. With early stop, the first row of an iteration waits for the ``stat_row_*`` results of the previous iteration
    of its codeword.
-6. Unload reads and the other slot's rows do not take the read edges R_r + 2j (j < D_r / 2).
+6. Unload reads and the other slot's rows do not take the read edges R_r + 2j (j < D_r / 2). An unload read
+   takes any read edge at which no row is streaming, and a row whose start would fall on it moves on by two
+   cycles. The order between unload reads and row starts is otherwise free, because they never touch the same
+   words.
 
 The first read of a row waits until it satisfies all of these, and after that the row streams without a stall.
-The model counts these waits (each rule separately), and the workload's throughput figure rests on them.
+The model counts these waits (each rule separately), and the workload's throughput figure rests on them. The
+sequencer prepares each row (pairing, hazard terms) one row ahead of its codeword while earlier rows stream. A
+row whose preparation is not finished when the rules would let it start waits for it, and the sequencer counts
+those waits separately. The workload's codes never cause them.
 
 **Early stop.** The sequencer ANDs ``stat_row_pass`` of the four clusters over all rows of an iteration of a
 codeword. If the iteration passed and early stop is set, or the iteration was the last, the codeword is done and
