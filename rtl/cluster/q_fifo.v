@@ -1,0 +1,58 @@
+// Q FIFO of all lanes of a cluster, one clock-gated entry per write pointer value.
+module q_fifo #(
+  parameter WIDTH = 160,
+  parameter DEPTH = 24
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             scan_en,
+  input  wire             test_mode,
+  input  wire             push,
+  input  wire [WIDTH-1:0] push_data,
+  input  wire             pop,
+  output wire [WIDTH-1:0] head
+);
+
+reg  [4:0]       write_pointer;
+reg  [4:0]       read_pointer;
+wire [WIDTH-1:0] entry [0:DEPTH-1];
+
+// POINTERS
+always @(posedge clk) begin
+  if (!rst_n) begin
+    write_pointer <= 5'd0;
+    read_pointer <= 5'd0;
+  end else begin
+    if (push)
+      write_pointer <= (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+    if (pop)
+      read_pointer <= (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+  end
+end
+
+// ENTRIES
+genvar e;
+generate
+  for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
+    wire             entry_clk;
+    reg [WIDTH-1:0]  entry_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (push & (write_pointer == e)),
+      .test_mode (test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always @(posedge entry_clk)
+      entry_q <= push_data;
+
+    assign entry[e] = entry_q;
+  end
+endgenerate
+
+assign head = entry[read_pointer];
+
+endmodule
