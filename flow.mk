@@ -93,3 +93,18 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 .PHONY: flow-place
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
+
+# PICTURES
+# make LEVEL-picture STAGE=6_detail_place draws that stage's DEF with the open OpenROAD.
+STAGE ?= 6_detail_place
+PICTURE_RESOLUTION ?= 0.25
+define picture_rule
+.PHONY: $(1)-picture
+$(1)-picture:
+	@$$(call level_env,$(1)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$$(STAGE).def \
+	    PICTURE_PNG=$(BUILD)/$(1)/reports/$$(STAGE).png PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION) \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	@echo "[$(1)] $(BUILD)/$(1)/reports/$$(STAGE).png"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rule,$(level))))

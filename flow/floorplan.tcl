@@ -6,7 +6,7 @@ read_verilog $build/1_synth.v
 link_design $level
 
 # DIE AND ROWS
-initialize_floorplan -die_area $settings(die) -core_area $settings(die) -site asap7sc7p5t
+initialize_floorplan -die_area $settings(die) -core_area $settings(core) -site asap7sc7p5t
 source $::env(MAKE_TRACKS)
 read_timing
 

@@ -1,5 +1,7 @@
 # FLOORPLAN
 set settings(die)            [list 0 0 $tile(cluster_width) $tile(cluster_height)]
+# One row free at the north and south edges keeps the rails inside the die.
+set settings(core)           [list 0.108 0.27 [expr {$tile(cluster_width) - 0.108}] [expr {$tile(cluster_height) - 0.27}]]
 set settings(halo)           2.0
 set settings(pin_halo)       5.0
 set settings(tap_distance)   25
@@ -22,3 +24,4 @@ set settings(scan_chains)    {clk {0 1 2 3 4 5}}
 # PLACEMENT
 set settings(place_density)  0.72
 set settings(setup_margin)   0
+set settings(layer_adjustment) 0.25

@@ -1,0 +1,40 @@
+# MACRO ROW
+# One row across the middle of the bank: posterior macros and stacks of two check macros, in
+# mirrored pairs whose pins face one shared channel. The pairs follow the clusters' slices from
+# west to east (posterior macros m and m + 4 hold slice m of the two groups), and the check stacks
+# sit between the slices that they serve. Port registers take the bands above and below the row.
+set posterior [find_macros fakeram_256x128]
+set check [find_macros fakeram_256x64]
+lassign [master_size fakeram_256x128] post_width post_height
+lassign [master_size fakeram_256x64] check_width check_height
+
+set columns [list \
+    [list [lindex $posterior 0]] [list [lindex $posterior 4]] \
+    [list [lindex $check 0] [lindex $check 1]] [list [lindex $check 2] [lindex $check 3]] \
+    [list [lindex $posterior 1]] [list [lindex $posterior 5]] \
+    [list [lindex $posterior 2]] [list [lindex $posterior 6]] \
+    [list [lindex $check 4] [lindex $check 5]] [list [lindex $check 6] [lindex $check 7]] \
+    [list [lindex $posterior 3]] [list [lindex $posterior 7]]]
+
+set pair_width [expr {2 * $post_width + 2 * $settings(pin_halo)}]
+set row_width [expr {6 * $pair_width + 5 * $settings(pair_gap)}]
+set x [expr {([lindex $settings(die) 2] - $row_width) / 2}]
+set post_y [expr {([lindex $settings(die) 3] - $post_height) / 2}]
+set stack_y [expr {([lindex $settings(die) 3] - 2 * $check_height - 2 * $settings(halo)) / 2}]
+
+set index 0
+foreach column $columns {
+    set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    if {[llength $column] == 1} {
+        place_on_grid [lindex $column 0] $x $post_y $orient
+    } else {
+        place_on_grid [lindex $column 0] $x $stack_y $orient
+        place_on_grid [lindex $column 1] $x [expr {$stack_y + $check_height + 2 * $settings(halo)}] $orient
+    }
+    if {$index % 2 == 0} {
+        set x [expr {$x + $post_width + 2 * $settings(pin_halo)}]
+    } else {
+        set x [expr {$x + $post_width + $settings(pair_gap)}]
+    }
+    incr index
+}
