@@ -1,0 +1,831 @@
+// Self-checking top-level testbench of the decoder tile.
+module hasp_fec_tb;
+
+timeunit 1ns;
+timeprecision 1ps;
+
+// INTERFACE NUMBERS
+localparam real LINK_PERIOD = 1.356;
+localparam int CORE_RESET_CLK = 24;        // rst_n minimum, with 16 link cycles
+localparam int BOTH_RESET_LINK = 16;
+localparam int LINK_RESET_LINK = 2;        // link_rst_n alone
+localparam int READY_LOW_CLK = 5;          // s_llr_tready low after rst_n falls, plus 4 link cycles
+localparam int OUTPUT_QUIET_CLK = 9;       // m_bits quiet after rst_n falls, plus 4 link cycles
+localparam int READY_RISE_CLK = 4;         // s_llr_tready high after rst_n rises, plus 4 link cycles
+localparam int READY_RISE_LINK = 4;
+localparam int FIFO_BEATS = 128;
+
+localparam int TYPE_SETTINGS = 1;
+localparam int TYPE_LDPC = 2;
+localparam int TYPE_TURBO = 3;
+localparam int TYPE_VITERBI = 4;
+localparam int OUTCOME_DECODED = 0;
+localparam int OUTCOME_COMMITTED = 1;
+
+// BENCH LIMITS
+localparam int INPUT_DEPTH = 8192;
+localparam int OUTPUT_DEPTH = 4096;
+localparam int PACKET_DEPTH = 1024;
+localparam int STATUS_WAIT_CLK = 400;      // a status-only packet in lockstep
+localparam int IDLE_LIMIT_CLK = 20000;     // no beat in or out
+
+// PORTS
+logic         clk = 1'b0;
+logic         link_clk = 1'b0;
+logic         rst_n = 1'b0;
+logic         link_rst_n = 1'b0;
+logic [127:0] s_llr_tdata = '0;
+logic         s_llr_tvalid = 1'b0;
+logic         s_llr_tlast = 1'b0;
+wire          s_llr_tready;
+wire  [63:0]  m_bits_tdata;
+wire          m_bits_tvalid;
+wire          m_bits_tlast;
+logic         m_bits_tready = 1'b0;
+logic         scan_en = 1'b0;
+logic         test_mode = 1'b0;
+logic [31:0]  scan_in = '0;
+wire  [31:0]  scan_out;
+
+hasp_fec dut (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .link_clk      (link_clk),
+  .link_rst_n    (link_rst_n),
+  .s_llr_tdata   (s_llr_tdata),
+  .s_llr_tvalid  (s_llr_tvalid),
+  .s_llr_tlast   (s_llr_tlast),
+  .s_llr_tready  (s_llr_tready),
+  .m_bits_tdata  (m_bits_tdata),
+  .m_bits_tvalid (m_bits_tvalid),
+  .m_bits_tlast  (m_bits_tlast),
+  .m_bits_tready (m_bits_tready),
+  .scan_en       (scan_en),
+  .test_mode     (test_mode),
+  .scan_in       (scan_in),
+  .scan_out      (scan_out)
+);
+
+// RUN SETTINGS
+string test_name = "";
+int unsigned seed = 1;
+real clk_period = 0.909;
+real run_limit_ns = 20000.0;
+
+// CLOCKS
+// The core clock alternates rounded half periods, so that its mean period is exact to the picosecond.
+initial begin : core_clock
+  int period_ps;
+  real high_ns;
+  real low_ns;
+  if (!$value$plusargs("period_ns=%f", clk_period))
+    clk_period = 0.909;
+  period_ps = $rtoi(clk_period * 1000.0 + 0.5);
+  high_ns = (period_ps / 2) / 1000.0;
+  low_ns = (period_ps - period_ps / 2) / 1000.0;
+  clk = 1'b0;
+  forever begin
+    #(low_ns) clk = 1'b1;
+    #(high_ns) clk = 1'b0;
+  end
+end
+
+initial begin : link_clock
+  link_clk = 1'b0;
+  #0.311;
+  forever begin
+    #(LINK_PERIOD / 2.0) link_clk = 1'b1;
+    #(LINK_PERIOD / 2.0) link_clk = 1'b0;
+  end
+end
+
+longint clk_count = 0;
+longint link_count = 0;
+always @(posedge clk) clk_count <= clk_count + 1;
+always @(posedge link_clk) link_count <= link_count + 1;
+
+// RANDOM NUMBERS
+// Each clock domain has its own generator, so that one domain's draws do not shift the other's.
+int unsigned random_link = 32'h1;
+int unsigned random_core = 32'h2;
+int unsigned random_main = 32'h3;
+
+function automatic int unsigned next_random(inout int unsigned state);
+  state ^= state << 13;
+  state ^= state >> 17;
+  state ^= state << 5;
+  return state;
+endfunction
+
+function automatic int unsigned draw_main(int unsigned range);
+  return next_random(random_main) % range;
+endfunction
+
+// FAILURE
+task automatic fail(string message);
+  $display("BENCH FAIL: %s (at %0.3f ns)", message, $realtime);
+  $finish;
+endtask
+
+// CASE FILES
+// One line per beat: TLAST digit, then the data. Unwritten entries keep the sentinel digit f.
+logic [131:0] case_input [INPUT_DEPTH];
+logic [67:0]  case_output [OUTPUT_DEPTH];
+int input_beats = 0;
+int output_beats = 0;
+
+// Current case, as the bench parsed it
+string        case_name = "";
+int           case_packets = 0;
+int           packet_first_input [PACKET_DEPTH];
+int           packet_first_output [PACKET_DEPTH];
+logic [127:0] packet_header [PACKET_DEPTH];
+logic [63:0]  packet_status [PACKET_DEPTH];
+int           packet_data_beats [PACKET_DEPTH];
+longint       packet_check_updates [PACKET_DEPTH];
+longint       packet_state_steps [PACKET_DEPTH];
+real          packet_in_time [PACKET_DEPTH];     // TLAST taken on s_llr
+real          packet_out_time [PACKET_DEPTH];    // status beat taken on m_bits
+int           packets_in = 0;
+int           packets_out = 0;
+
+function automatic int ceil_div(int a, int b);
+  return (a + b - 1) / b;
+endfunction
+
+function automatic string packet_name(int p);
+  return $sformatf("%s packet %0d (type %0d, tag 0x%04h)", case_name, p, packet_header[p][3:0],
+                   packet_header[p][23:8]);
+endfunction
+
+function automatic string status_text(logic [63:0] status);
+  return $sformatf("tag 0x%04h outcome %0d type %0d iterations %0d parity %0d two-slot %0d bank %0d data beats %0d",
+                   status[15:0], status[19:16], status[23:20], status[29:24], status[30], status[31], status[32],
+                   status[55:48]);
+endfunction
+
+task automatic read_case(string name);
+  string input_path;
+  string output_path;
+  int file;
+  input_path = {"tests/cases/", name, "/input.hex"};
+  output_path = {"tests/cases/", name, "/output.hex"};
+  file = $fopen(input_path, "r");
+  if (file == 0)
+    fail({"cannot read ", input_path});
+  $fclose(file);
+  file = $fopen(output_path, "r");
+  if (file == 0)
+    fail({"cannot read ", output_path});
+  $fclose(file);
+
+  for (int i = 0; i < INPUT_DEPTH; i++)
+    case_input[i] = {4'hf, 128'h0};
+  for (int i = 0; i < OUTPUT_DEPTH; i++)
+    case_output[i] = {4'hf, 64'h0};
+  $readmemh(input_path, case_input);
+  $readmemh(output_path, case_output);
+
+  input_beats = 0;
+  while (input_beats < INPUT_DEPTH && case_input[input_beats][131:128] != 4'hf) begin
+    if (case_input[input_beats][131:129] != 3'b000)
+      fail($sformatf("%s line %0d: TLAST digit is not 0 or 1", input_path, input_beats + 1));
+    input_beats++;
+  end
+  output_beats = 0;
+  while (output_beats < OUTPUT_DEPTH && case_output[output_beats][67:64] != 4'hf) begin
+    if (case_output[output_beats][67:65] != 3'b000)
+      fail($sformatf("%s line %0d: TLAST digit is not 0 or 1", output_path, output_beats + 1));
+    output_beats++;
+  end
+  if (input_beats == 0 || output_beats == 0)
+    fail($sformatf("case %s is empty (%0d input, %0d output beats)", name, input_beats, output_beats));
+  if (input_beats == INPUT_DEPTH || output_beats == OUTPUT_DEPTH)
+    fail($sformatf("case %s is longer than the bench's arrays", name));
+  if (case_input[input_beats - 1][128] != 1'b1 || case_output[output_beats - 1][64] != 1'b1)
+    fail($sformatf("case %s does not end on a TLAST beat", name));
+endtask
+
+// Pairs input and output packets, checks that each status beat belongs to its packet, and counts the work
+// of every decoded block with the settings that the expected outcomes commit.
+task automatic parse_case(string name);
+  int in_beat;
+  int out_beat;
+  int p;
+  logic have_settings;
+  logic [127:0] settings;
+  in_beat = 0;
+  out_beat = 0;
+  p = 0;
+  have_settings = 1'b0;
+  settings = '0;
+  while (in_beat < input_beats) begin
+    logic [127:0] header;
+    logic [63:0] status;
+    int first_output;
+    int iterations;
+    if (p == PACKET_DEPTH)
+      fail($sformatf("case %s has more than %0d packets", name, PACKET_DEPTH));
+    if (out_beat >= output_beats)
+      fail($sformatf("case %s: input packet %0d has no output packet", name, p));
+    header = case_input[in_beat][127:0];
+    packet_first_input[p] = in_beat;
+    packet_header[p] = header;
+    while (case_input[in_beat][128] == 1'b0)
+      in_beat++;
+
+    first_output = out_beat;
+    while (case_output[out_beat][64] == 1'b0)
+      out_beat++;
+    status = case_output[out_beat][63:0];
+    packet_first_output[p] = first_output;
+    packet_status[p] = status;
+    packet_data_beats[p] = out_beat - first_output;
+    if (status[15:0] != header[23:8] || status[23:20] != header[3:0] || int'(status[55:48]) != out_beat - first_output)
+      fail($sformatf("case %s packet %0d: status beat (%s) does not match its header 0x%032h and %0d data beats",
+                     name, p, status_text(status), header, out_beat - first_output));
+
+    // Committed settings and work
+    packet_check_updates[p] = 0;
+    packet_state_steps[p] = 0;
+    iterations = int'(status[29:24]);
+    if (int'(header[3:0]) == TYPE_SETTINGS && int'(status[19:16]) == OUTCOME_COMMITTED) begin
+      settings = case_input[packet_first_input[p] + 1][127:0];
+      have_settings = 1'b1;
+    end
+    if (int'(header[3:0]) != TYPE_SETTINGS && int'(status[19:16]) == OUTCOME_DECODED) begin
+      if (!have_settings)
+        fail($sformatf("case %s packet %0d is decoded with no settings committed", name, p));
+      case (int'(header[3:0]))
+        TYPE_LDPC:
+          packet_check_updates[p] = longint'(iterations) * longint'(settings[34:25]);
+        TYPE_TURBO:
+          packet_state_steps[p] = 2 * 2 * 8 * longint'(settings[16:4]) * longint'(iterations);
+        TYPE_VITERBI:
+          packet_state_steps[p] = (longint'(header[41:40]) + 1) * 64 * (longint'(settings[12:4]) + 2 * longint'(settings[20:13]));
+        default:
+          fail($sformatf("case %s packet %0d: type %0d reported as decoded", name, p, header[3:0]));
+      endcase
+    end
+    in_beat++;
+    out_beat++;
+    p++;
+  end
+  if (out_beat != output_beats)
+    fail($sformatf("case %s: %0d output beats after the last packet", name, output_beats - out_beat));
+  case_packets = p;
+endtask
+
+// STREAM QUEUES
+typedef struct packed {
+  logic         discard;   // rest of a packet cut by a core reset, not counted
+  logic         last;
+  logic [127:0] data;
+  logic [15:0]  packet;
+  logic [15:0]  beat;
+} input_entry_t;
+
+typedef struct packed {
+  logic        last;
+  logic [63:0] data;
+  logic [15:0] packet;
+  logic [15:0] beat;
+} output_entry_t;
+
+input_entry_t  input_queue [$];
+output_entry_t output_queue [$];
+
+task automatic queue_case_output();
+  int p;
+  p = 0;
+  output_queue.delete();
+  for (int i = 0; i < output_beats; i++) begin
+    output_entry_t entry;
+    entry.last = case_output[i][64];
+    entry.data = case_output[i][63:0];
+    entry.packet = 16'(p);
+    entry.beat = 16'(i - packet_first_output[p]);
+    output_queue.push_back(entry);
+    if (entry.last)
+      p++;
+  end
+  packets_out = 0;
+endtask
+
+task automatic queue_case_input();
+  int p;
+  p = 0;
+  for (int i = 0; i < input_beats; i++) begin
+    input_entry_t entry;
+    entry.discard = 1'b0;
+    entry.last = case_input[i][128];
+    entry.data = case_input[i][127:0];
+    entry.packet = 16'(p);
+    entry.beat = 16'(i - packet_first_input[p]);
+    input_queue.push_back(entry);
+    if (entry.last)
+      p++;
+  end
+  packets_in = 0;
+endtask
+
+task automatic load_case(string name);
+  read_case(name);
+  case_name = name;
+  parse_case(name);
+  for (int p = 0; p < case_packets; p++) begin
+    packet_in_time[p] = -1.0;
+    packet_out_time[p] = -1.0;
+  end
+endtask
+
+// TRAFFIC PROFILE
+int gap_percent = 20;          // chance of an idle link cycle between beats
+int stall_percent = 25;        // chance that a new m_bits_tready period is low
+int stall_longest = 8;         // longest low or high period in clk cycles
+logic lockstep = 1'b0;         // a packet starts only after all earlier output arrived
+
+// RESET STATE SEEN BY THE CHECKERS
+real  core_fall_time = 0.0;
+real  core_rise_time = -1.0;
+real  link_rise_time = -1.0;
+logic checks_on = 1'b0;
+logic output_quiet = 1'b0;     // the core logic is in reset: m_bits_tvalid must be low
+logic [3:0] link_reset_history = 4'b0000;
+
+// LINK SIDE: INPUT DRIVER AND s_llr CHECKS
+logic       input_presenting = 1'b0;
+logic       input_at_boundary = 1'b1;
+logic       input_hold = 1'b0;          // start no new packet
+logic       input_abandon = 1'b0;       // master reset: drop the stream
+logic       input_trim = 1'b0;          // core reset: finish the cut packet, drop the rest
+int         trigger_packet = -1;
+int         trigger_beat = -1;
+logic       trigger_seen = 1'b0;
+logic       hold_at_trigger = 1'b0;
+real        trigger_time = 0.0;
+longint     beats_accepted = 0;
+longint     beats_since_flush = 0;
+real        status_deadline = -1.0;
+int         status_deadline_packet = -1;
+logic       ready_seen_high = 1'b0;
+
+always @(posedge link_clk) begin : input_driver
+  input_entry_t entry;
+  logic start_ok;
+  int p;
+
+  // Reset pin history: the link logic uses a three-stage synchronizer, so it is in reset at an edge whose
+  // third sample back was low, and the warning stage forces tready low from the second sample on.
+  link_reset_history = {link_reset_history[2:0], link_rst_n};
+  if (checks_on && s_llr_tready) begin
+    if (!link_reset_history[2] || !link_reset_history[3])
+      fail("s_llr_tready high while link_rst_n is being synchronized or the link logic is in reset");
+    if (!rst_n && $realtime - core_fall_time > READY_LOW_CLK * clk_period + 4 * LINK_PERIOD)
+      fail($sformatf("s_llr_tready high %0.3f ns after rst_n fell", $realtime - core_fall_time));
+  end
+  if (s_llr_tready)
+    ready_seen_high = 1'b1;
+
+  // Handshake of the beat presented before this edge
+  if (s_llr_tvalid && s_llr_tready) begin
+    if (input_queue.size() == 0)
+      fail("bench: beat taken with an empty input queue");
+    entry = input_queue.pop_front();
+    input_presenting = 1'b0;
+    input_at_boundary = entry.last;
+    beats_accepted++;
+    beats_since_flush++;
+    p = int'(entry.packet);
+    if (!entry.discard) begin
+      if (p == trigger_packet && int'(entry.beat) == trigger_beat) begin
+        trigger_seen = 1'b1;
+        trigger_time = $realtime;
+        if (hold_at_trigger)
+          input_hold = 1'b1;
+      end
+      if (entry.last) begin
+        packet_in_time[p] = $realtime;
+        packets_in = p + 1;
+        if (lockstep && packet_data_beats[p] == 0 && int'(packet_status[p][19:16]) != OUTCOME_DECODED) begin
+          status_deadline = $realtime + STATUS_WAIT_CLK * clk_period;
+          status_deadline_packet = p;
+        end
+      end
+    end
+  end
+
+  if (input_abandon) begin
+    input_queue.delete();
+    input_presenting = 1'b0;
+    input_at_boundary = 1'b1;
+    input_abandon = 1'b0;
+  end
+  if (input_trim) begin
+    int keep;
+    keep = 0;
+    if (input_presenting || !input_at_boundary) begin
+      while (keep < input_queue.size() && !input_queue[keep].last)
+        keep++;
+      keep++;
+    end
+    while (input_queue.size() > keep)
+      void'(input_queue.pop_back());
+    for (int i = 0; i < input_queue.size(); i++)
+      input_queue[i].discard = 1'b1;
+    input_trim = 1'b0;
+  end
+
+  // Next beat. A valid beat is held until taken.
+  if (!input_presenting && input_queue.size() != 0) begin
+    entry = input_queue[0];
+    start_ok = !input_at_boundary ||
+               (!input_hold && (!lockstep || entry.discard || packets_out >= int'(entry.packet)));
+    if (start_ok && int'(next_random(random_link) % 100) >= gap_percent) begin
+      input_presenting = 1'b1;
+      s_llr_tdata <= entry.data;
+      s_llr_tlast <= entry.last;
+    end
+  end
+  s_llr_tvalid <= input_presenting;
+end
+
+// CORE SIDE: OUTPUT RECEIVER AND m_bits CHECKS
+logic        output_waiting = 1'b0;     // beat seen valid and not taken at the last edge
+logic [64:0] output_held = '0;
+int          ready_period = 0;
+longint      beats_received = 0;
+
+always @(posedge clk) begin : output_receiver
+  output_entry_t expected;
+  int p;
+
+  if (checks_on) begin
+    if (output_waiting && rst_n && !output_quiet &&
+        (!m_bits_tvalid || {m_bits_tlast, m_bits_tdata} != output_held))
+      fail($sformatf("m_bits beat changed or withdrawn before it was taken (held %h, now valid %0d %h)",
+                     output_held, m_bits_tvalid, {m_bits_tlast, m_bits_tdata}));
+    if (output_quiet && m_bits_tvalid)
+      fail($sformatf("m_bits_tvalid high %0.3f ns after rst_n fell, with the core logic in reset",
+                     $realtime - core_fall_time));
+    if (m_bits_tvalid && output_queue.size() == 0)
+      fail($sformatf("m_bits_tvalid high with no output expected (beat %h, case %s)",
+                     {m_bits_tlast, m_bits_tdata}, case_name));
+    if (status_deadline > 0.0 && $realtime > status_deadline) begin
+      if (packets_out <= status_deadline_packet)
+        fail($sformatf("no status beat for %s within %0d clk cycles of its TLAST",
+                       packet_name(status_deadline_packet), STATUS_WAIT_CLK));
+      status_deadline = -1.0;
+    end
+  end
+
+  if (m_bits_tvalid && m_bits_tready && checks_on && output_queue.size() != 0) begin
+    expected = output_queue.pop_front();
+    p = int'(expected.packet);
+    beats_received++;
+    if ({m_bits_tlast, m_bits_tdata} != {expected.last, expected.data}) begin
+      if (expected.last)
+        fail($sformatf("%s, status beat: got last %0d %016h (%s), expected %016h (%s)",
+                       packet_name(p), m_bits_tlast, m_bits_tdata, status_text(m_bits_tdata),
+                       expected.data, status_text(expected.data)));
+      else
+        fail($sformatf("%s, data beat %0d: got last %0d %016h, expected last 0 %016h",
+                       packet_name(p), expected.beat, m_bits_tlast, m_bits_tdata, expected.data));
+    end
+    if (expected.last) begin
+      packet_out_time[p] = $realtime;
+      packets_out = p + 1;
+    end
+  end
+  output_waiting <= m_bits_tvalid && !m_bits_tready;
+  output_held <= {m_bits_tlast, m_bits_tdata};
+
+  // Back-pressure in random periods
+  if (ready_period == 0) begin
+    m_bits_tready <= int'(next_random(random_core) % 100) >= stall_percent;
+    ready_period = 1 + int'(next_random(random_core) % stall_longest);
+  end
+  ready_period--;
+end
+
+// WAITING
+task automatic wait_clk(int cycles);
+  repeat (cycles) @(posedge clk);
+endtask
+
+function automatic string stream_state();
+  return $sformatf("case %s: %0d of %0d packets in, %0d out; s_llr_tready %0d, m_bits_tvalid %0d, %0d beats queued in, %0d out",
+                   case_name, packets_in, case_packets, packets_out, s_llr_tready, m_bits_tvalid,
+                   input_queue.size(), output_queue.size());
+endfunction
+
+// Waits until every queued beat is sent and every expected beat received. Fails when nothing moves for too long.
+task automatic wait_drained();
+  longint progress;
+  int idle;
+  progress = -1;
+  idle = 0;
+  while (input_queue.size() != 0 || output_queue.size() != 0) begin
+    @(posedge clk);
+    if (beats_accepted + beats_received != progress) begin
+      progress = beats_accepted + beats_received;
+      idle = 0;
+    end else begin
+      idle++;
+    end
+    if (idle > IDLE_LIMIT_CLK) begin
+      if (beats_accepted == 0)
+        fail({"the design does not answer: s_llr_tready never rose; ", stream_state()});
+      else if (input_queue.size() != 0)
+        fail({"the design stopped taking input; ", stream_state()});
+      else
+        fail({"the design does not answer: output missing for ", packet_name(packets_out), "; ", stream_state()});
+    end
+  end
+endtask
+
+task automatic wait_trigger();
+  int idle;
+  idle = 0;
+  while (!trigger_seen) begin
+    @(posedge clk);
+    idle++;
+    if (idle > IDLE_LIMIT_CLK)
+      fail({"the design does not answer: trigger beat never taken; ", stream_state()});
+  end
+endtask
+
+// RESETS
+// Pins change between clock edges, and the offsets sweep their phase against both clocks.
+task automatic check_ready_rise(real bound_ns, string which);
+  ready_seen_high = 1'b0;
+  #(bound_ns);
+  if (!ready_seen_high && !s_llr_tready)
+    fail($sformatf("s_llr_tready still low %0.3f ns after %s rose", bound_ns, which));
+endtask
+
+// The master is not reset with the core, so it finishes the packet that it has begun.
+task automatic core_reset();
+  core_fall_time = $realtime;
+  rst_n = 1'b0;
+  input_hold = 1'b1;
+  input_trim = 1'b1;
+  #(OUTPUT_QUIET_CLK * clk_period + 4 * LINK_PERIOD);
+  output_quiet = 1'b1;
+  output_queue.delete();
+  #(CORE_RESET_CLK * clk_period - OUTPUT_QUIET_CLK * clk_period - 4 * LINK_PERIOD);
+  rst_n = 1'b1;
+  core_rise_time = $realtime;
+  output_quiet = 1'b0;
+  beats_since_flush = 0;
+endtask
+
+task automatic link_reset();
+  link_rst_n = 1'b0;
+  #(LINK_RESET_LINK * LINK_PERIOD);
+  link_rst_n = 1'b1;
+  link_rise_time = $realtime;
+endtask
+
+// Both pins low over one common interval of the minimum length. A positive skew lowers link_rst_n after rst_n,
+// and stays under the time that link_ack takes to rise, so that the two count as together.
+task automatic both_reset(real skew_ns, real rise_skew_ns);
+  real common_ns;
+  common_ns = CORE_RESET_CLK * clk_period;
+  if (BOTH_RESET_LINK * LINK_PERIOD > common_ns)
+    common_ns = BOTH_RESET_LINK * LINK_PERIOD;
+  input_hold = 1'b1;
+  input_abandon = 1'b1;
+  if (skew_ns < 0.0) begin
+    link_rst_n = 1'b0;
+    #(-skew_ns);
+  end
+  core_fall_time = $realtime;
+  rst_n = 1'b0;
+  if (skew_ns > 0.0) begin
+    #(skew_ns);
+    link_rst_n = 1'b0;
+  end
+  #(OUTPUT_QUIET_CLK * clk_period + 4 * LINK_PERIOD - (skew_ns > 0.0 ? skew_ns : 0.0));
+  output_quiet = 1'b1;
+  output_queue.delete();
+  #(common_ns - OUTPUT_QUIET_CLK * clk_period - 4 * LINK_PERIOD + (skew_ns > 0.0 ? skew_ns : 0.0));
+  if (rise_skew_ns >= 0.0) begin
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+    #(rise_skew_ns);
+    link_rst_n = 1'b1;
+    link_rise_time = $realtime;
+  end else begin
+    link_rst_n = 1'b1;
+    link_rise_time = $realtime;
+    #(-rise_skew_ns);
+    rst_n = 1'b1;
+    core_rise_time = $realtime;
+  end
+  output_quiet = 1'b0;
+  beats_since_flush = 0;
+endtask
+
+// Picks a trigger beat of the current case: a TLAST beat when at_end, else a beat inside a packet.
+task automatic pick_trigger(logic at_end);
+  int beat;
+  int p;
+  for (int tries = 0; tries < 1000; tries++) begin
+    beat = 1 + int'(draw_main(input_beats - 1));
+    if (case_input[beat][128] == at_end)
+      break;
+  end
+  p = 0;
+  while (p + 1 < case_packets && packet_first_input[p + 1] <= beat)
+    p++;
+  trigger_packet = p;
+  trigger_beat = beat - packet_first_input[p];
+endtask
+
+// After a core or both reset: the first case is queued at once, so its first beat waits at the port, and
+// s_llr_tready must rise within the interface's bound.
+// A trigger marks the beat after which a mid-traffic reset follows.
+task automatic start_after_reset(string name, logic with_trigger = 1'b0, logic trigger_at_end = 1'b0);
+  load_case(name);
+  trigger_packet = -1;
+  trigger_seen = 1'b0;
+  if (with_trigger)
+    pick_trigger(trigger_at_end);
+  queue_case_output();
+  queue_case_input();
+  input_hold = 1'b0;
+  check_ready_rise(READY_RISE_CLK * clk_period + READY_RISE_LINK * LINK_PERIOD, "rst_n");
+endtask
+
+// FIGURES
+real workload_start_ns = -1.0;
+real workload_end_ns = -1.0;
+
+task automatic phase_figure(string figure, logic trellis);
+  int first;
+  real cycles;
+  longint work;
+  first = -1;
+  work = 0;
+  for (int p = 0; p < case_packets; p++) begin
+    work += trellis ? packet_state_steps[p] : packet_check_updates[p];
+    if (first < 0 && (packet_check_updates[p] != 0 || packet_state_steps[p] != 0))
+      first = p;
+  end
+  if (first < 0 || work == 0)
+    fail({"case ", case_name, " has no decoded block to measure"});
+  cycles = (packet_out_time[case_packets - 1] - packet_in_time[first]) / clk_period;
+  if (cycles <= 0.0)
+    fail({"phase ", case_name, " has no measuring window"});
+  $display("phase %s: %0d units of work over %0.1f clk cycles, from packet %0d TLAST in to packet %0d status out",
+           case_name, work, cycles, first, case_packets - 1);
+  if (trellis)
+    $display("FIGURE %s %0.4f", figure, real'(work) / (64.0 * cycles));
+  else
+    $display("FIGURE %s %0.4f", figure, real'(work) / cycles);
+  if (workload_start_ns < 0.0)
+    workload_start_ns = packet_in_time[first];
+  workload_end_ns = packet_out_time[case_packets - 1];
+endtask
+
+// RUNS
+task automatic run_case(string name);
+  start_after_reset(name);
+  wait_drained();
+  $display("case %s: %0d packets, %0d input and %0d output beats checked", name, case_packets, input_beats,
+           output_beats);
+endtask
+
+task automatic idle_both_reset();
+  both_reset(real'(draw_main(4001)) / 1000.0 - 2.0, real'(draw_main(2001)) / 1000.0 - 1.0);
+endtask
+
+task automatic run_workload();
+  gap_percent = 5;
+  stall_percent = 10;
+  stall_longest = 4;
+  run_case("workload_ldpc");
+  phase_figure("check_updates_per_lane_cycle", 1'b0);
+  idle_both_reset();
+  run_case("workload_bg1");
+  phase_figure("bg1_check_updates_per_lane_cycle", 1'b0);
+  idle_both_reset();
+  run_case("workload_bg2");
+  phase_figure("bg2_check_updates_per_lane_cycle", 1'b0);
+  idle_both_reset();
+  run_case("workload_trellis");
+  phase_figure("state_steps_per_lane_cycle", 1'b1);
+  $display("FIGURE workload_start_ns %0.1f", workload_start_ns);
+  $display("FIGURE workload_end_ns %0.1f", workload_end_ns);
+endtask
+
+// Mid-traffic resets. Iteration i waits i mod sweep cycles (of the domain being reset) after the trigger
+// beat was taken, plus a fraction that moves the pin against the other clock, so that every stage of the beat's
+// crossing and of the reset handshake is hit.
+task automatic run_reset_sweep(string kind, int iterations, int sweep);
+  for (int i = 0; i < iterations; i++) begin
+    real offset;
+    if (kind == "core")
+      core_reset();
+    else
+      idle_both_reset();
+    hold_at_trigger = kind != "link";
+    start_after_reset("reset_traffic", 1'b1, i % 2 == 0);
+    wait_trigger();
+    if (kind == "link") begin
+      offset = ((i / 2) % sweep) * LINK_PERIOD + real'(draw_main(1000)) * LINK_PERIOD / 1000.0;
+      #(offset);
+      link_reset();
+      if (beats_since_flush < longint'(FIFO_BEATS))
+        check_ready_rise(READY_RISE_LINK * LINK_PERIOD, "link_rst_n");
+      wait_drained();
+    end else begin
+      offset = ((i / 2) % sweep) * clk_period + real'(draw_main(1000)) * clk_period / 1000.0;
+      #(offset);
+      if (kind == "core")
+        core_reset();
+      else
+        both_reset(real'(draw_main(6001)) / 1000.0 - 4.0, real'(draw_main(2001)) / 1000.0 - 1.0);
+      start_after_reset("recovery");
+      wait_drained();
+    end
+    $display("reset %s %0d: trigger %s beat %0d, offset %0.3f ns, %0d beats in, %0d out so far", kind, i,
+             i % 2 == 0 ? "TLAST" : "inner", trigger_beat, offset, beats_accepted, beats_received);
+  end
+endtask
+
+// WATCHDOG
+initial begin : watchdog
+  #1;
+  #(run_limit_ns);
+  fail({"watchdog: run ", test_name, " exceeded its time limit; ", stream_state()});
+end
+
+// MAIN
+initial begin : main
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "";
+  if (!$value$plusargs("seed=%d", seed))
+    seed = 1;
+  random_link = 32'h9e3779b9 ^ seed;
+  random_core = 32'h7f4a7c15 ^ (seed << 1);
+  random_main = 32'h94d049bb ^ (seed << 2);
+  if (random_link == 0) random_link = 1;
+  if (random_core == 0) random_core = 1;
+  if (random_main == 0) random_main = 1;
+  case (test_name)
+    "workload", "reset_link", "reset_core", "reset_both":
+      run_limit_ns = 100000.0;
+    default:
+      run_limit_ns = 50000.0;
+  endcase
+
+  // Power-up: both resets together from whatever state the design starts in
+  rst_n = 1'b0;
+  link_rst_n = 1'b0;
+  input_hold = 1'b1;
+  #(CORE_RESET_CLK * clk_period);
+  checks_on = 1'b1;
+  rst_n = 1'b1;
+  core_rise_time = $realtime;
+  #0.217;
+  link_rst_n = 1'b1;
+  link_rise_time = $realtime;
+
+  case (test_name)
+    "workload":
+      run_workload();
+    "turbo":
+      run_case("turbo_sizes");
+    "ldpc":
+      run_case("ldpc_cases");
+    "viterbi": begin
+      stall_percent = 50;
+      stall_longest = 600;
+      run_case("viterbi_cases");
+    end
+    "packets": begin
+      lockstep = 1'b1;
+      run_case("packets");
+    end
+    "reset_link":
+      run_reset_sweep("link", 12, 6);
+    "reset_core":
+      run_reset_sweep("core", 20, 10);
+    "reset_both":
+      run_reset_sweep("both", 20, 10);
+    default:
+      fail({"unknown or missing +test= plusarg: '", test_name, "'"});
+  endcase
+
+  wait_drained();
+  if (scan_out != 32'h0)
+    fail($sformatf("scan_out is %h in functional mode", scan_out));
+  $display("run %s: %0d beats in, %0d beats out, %0d clk cycles", test_name, beats_accepted, beats_received,
+           clk_count);
+  $display("BENCH PASS");
+  $finish;
+end
+
+endmodule
