@@ -221,7 +221,8 @@ module message_bank (
 
     // COMMAND REGISTER
     // Stage 1 holds the sequencer's command of edge e from edge e + 1. The posterior and check macros take
-    // their addresses from it directly and sample them at e + 2.
+    // their addresses from it directly and sample them at e + 2. A read of one group takes that group as its
+    // first, whatever ctrl_post_first_group says.
     reg  [1:0]   mode;
     reg  [1:0]   post_read;
     reg  [7:0]   post_row_0;
@@ -264,7 +265,7 @@ module message_bank (
     always @(posedge clk) begin
         post_row_0 <= ctrl_post_row_0;
         post_row_1 <= ctrl_post_row_1;
-        first_group <= ctrl_post_first_group;
+        first_group <= (ctrl_post_read == 2'b11) ? ctrl_post_first_group : ctrl_post_read[1];
         rotation_0 <= ctrl_post_rotation_0;
         rotation_1 <= ctrl_post_rotation_1;
         target <= ctrl_post_target;

@@ -498,6 +498,136 @@ initial begin
   status_beat(64'h0000_0000_0003_0042);
   repeat (20) step();
 
+  // TURBO
+  // Results of the natural half fill check rows 0 to 3 unpermuted, then interleaved steps gather them by the
+  // window map and take the parity from the lower half of a posterior word, and natural steps build items
+  // from the posterior's systematic LLRs and the stored values.
+  ctrl_mode = 2;
+  ctrl_perm_windows = 5;
+  ctrl_perm_square = 2;
+  step();
+  begin
+    logic [511:0] rows [4];
+    logic [511:0] rows_scattered;
+    ctrl_check_op = 3;
+    ctrl_check_address = 0;
+    ctrl_post_side_0 = 12'h001;
+    step();
+    repeat (8) step();
+    for (int r = 0; r < 4; r++) begin
+      rows[r] = random_word();
+      {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in} = rows[r];
+      {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b1111;
+      c0_msg_in_info = {10'd0, r[7:0]};
+      @(negedge clk);
+    end
+    {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b0000;
+    repeat (8) step();
+    if (!stat_check_idle) fail("check queue not idle");
+
+    for (int r = 0; r < 4; r++) begin
+      int a;
+      int b;
+      logic [511:0] expected_items;
+      logic [511:0] word;
+      a = 2 * $urandom_range(15) + 1;
+      b = $urandom_range(31);
+      for (int w = 0; w < 32; w++) begin
+        int source;
+        source = (b + a * w + 2 * w * w) % 32;
+        expected_items[16*w +: 16] = rows[r][16*source +: 16];
+      end
+      to_read_slot();
+      ctrl_check_op = 3;
+      ctrl_check_address = r;
+      ctrl_turbo_info = {2'b00, b[4:0], a[4:0], 8'd100 + r[7:0]};
+      ctrl_post_side_0 = 12'h00b;
+      ctrl_post_read = 2'b01;
+      ctrl_post_row_0 = r;
+      ctrl_post_target = 2;
+      word = model[2 * r];
+      repeat (5) step();
+      checks++;
+      if ({c3_msg_out, c2_msg_out, c1_msg_out, c0_msg_out} !== expected_items) fail("gathered items");
+      if (!c1_msg_out_valid) fail("item valid");
+      for (int c = 0; c < 4; c++) begin
+        logic [127:0] slice;
+        slice = {c3_post_out, c2_post_out, c1_post_out, c0_post_out} >> (128 * c);
+        if (slice[127:64] !== word[128*c +: 64]) fail("interleaved parity");
+      end
+      if (!c2_post_out_valid || !c3_post_out_slot || c0_post_out_info != {2'b00, b[4:0], a[4:0], 8'd100 + r[7:0]}) fail("step sideband");
+      step();
+    end
+
+    // interleaved results are scattered back to the natural windows of row 6
+    begin
+      logic [511:0] result;
+      logic [511:0] word;
+      logic [511:0] expected_items;
+      int a;
+      int b;
+      a = 2 * $urandom_range(15) + 1;
+      b = $urandom_range(31);
+      result = random_word();
+      {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in} = result;
+      {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b1111;
+      c0_msg_in_info = {b[4:0], a[4:0], 8'd6};
+      @(negedge clk);
+      {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b0000;
+      repeat (8) step();
+      for (int w = 0; w < 32; w++) rows_scattered[16*((b + a * w + 2 * w * w) % 32) +: 16] = result[16*w +: 16];
+      word = model[2 * 12];
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 8; k++)
+          expected_items[128*c + 16*k +: 16] = {rows_scattered[128*c + 16*k + 8 +: 8], word[128*c + 8*k +: 8]};
+      to_read_slot();
+      ctrl_post_read = 2'b01;
+      ctrl_post_row_0 = 12;
+      ctrl_post_target = 2;
+      ctrl_check_op = 3;
+      ctrl_check_address = 6;
+      ctrl_post_side_0 = 12'h001;
+      repeat (5) step();
+      checks++;
+      if ({c3_msg_out, c2_msg_out, c1_msg_out, c0_msg_out} !== expected_items) fail("scattered results");
+      repeat (2) step();
+    end
+
+    // natural steps: a pair read of words t and t + 1, then a step on the kept second word
+    for (int t = 0; t < 4; t += 2) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [511:0] word;
+        logic [511:0] expected_items;
+        word = model[2 * (t / 2 + 8) + half];
+        for (int c = 0; c < 4; c++)
+          for (int k = 0; k < 8; k++)
+            expected_items[128*c + 16*k +: 16] = {rows[t + half][128*c + 16*k + 8 +: 8], word[128*c + 8*k +: 8]};
+        if (half == 0) begin
+          to_read_slot();
+          ctrl_post_read = 2'b11;
+          ctrl_post_row_0 = t / 2 + 8;
+          ctrl_post_row_1 = t / 2 + 8;
+          ctrl_post_first_group = 0;
+          ctrl_post_target = 2;
+        end
+        ctrl_check_op = 3;
+        ctrl_check_address = t + half;
+        ctrl_turbo_info = 20'd0;
+        ctrl_post_side_0 = 12'h001;
+        repeat (5) step();
+        checks++;
+        if ({c3_msg_out, c2_msg_out, c1_msg_out, c0_msg_out} !== expected_items) fail("natural items");
+        for (int c = 0; c < 4; c++) begin
+          logic [127:0] slice;
+          slice = {c3_post_out, c2_post_out, c1_post_out, c0_post_out} >> (128 * c);
+          if (slice[127:64] !== word[128*c + 64 +: 64]) fail("natural parity");
+        end
+        if (half == 0) repeat (2) step();
+      end
+    end
+  end
+  repeat (4) step();
+
   // READ BACK EVERY WORD
   // Idle mode, so the stand-in returns nothing.
   ctrl_mode = 0;
