@@ -126,7 +126,7 @@ module message_bank (
     input  wire          load_valid,
     input  wire [10:0]   load_address,
     input  wire [127:0]  load_data,
-    output reg           load_ready,
+    output reg           load_credit,
 
     // OUTPUT STREAM
     output wire [63:0]   m_bits_tdata,
@@ -415,10 +415,10 @@ module message_bank (
     wire [8:0]   word_address;
     wire [511:0] word_data;
     wire         write_collision;
-    reg          load_held;
-    reg  [10:0]  load_held_address;
-    reg  [127:0] load_held_data;
+    wire         load_queued;
+    wire [138:0] load_head;
     wire         store_load_ready;
+    wire         store_load_written;
 
     posterior_store u_posterior (
         .clk             (clk),
@@ -436,45 +436,67 @@ module message_bank (
         .word_address    (word_address),
         .word_data       (word_data),
         .write_collision (write_collision),
-        .load_valid      (load_held),
-        .load_address    (load_held_address),
-        .load_data       (load_held_data),
-        .load_ready      (store_load_ready)
+        .load_valid      (load_queued),
+        .load_address    (load_head[138:128]),
+        .load_data       (load_head[127:0]),
+        .load_ready      (store_load_ready),
+        .load_written    (store_load_written)
     );
 
     // A read command that reaches the macros in a write phase is lost.
     wire read_misphased = post_command & write_phase;
 
     // LOAD PORT
-    // The ready register is high only while the input register is empty, so a beat taken at any edge
-    // where the top sees it high always has room.
-    wire load_take = load_valid & load_ready;
-    wire load_held_next = load_take | (load_held & ~store_load_ready);
-    wire load_clk;
+    // The bus runs on four credits, one returned for every beat written into its macro, so the queue of
+    // four behind the input register never overflows.
+    reg          load_in_valid;
+    reg  [10:0]  load_in_address;
+    reg  [127:0] load_in_data;
+    wire         load_clk;
+    wire         load_empty;
+    wire         load_overflow;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            load_held <= 1'b0;
-            load_ready <= 1'b0;
+            load_in_valid <= 1'b0;
+            load_credit <= 1'b0;
         end else begin
-            load_held <= load_held_next;
-            load_ready <= ~load_held_next;
+            load_in_valid <= load_valid;
+            load_credit <= store_load_written;
         end
     end
 
     clock_gate u_load_gate (
         .clk       (clk),
         .rst_n     (rst_n),
-        .enable    (load_take),
+        .enable    (load_valid),
         .scan_en   (scan_en),
         .test_mode (test_mode),
         .gated_clk (load_clk)
     );
 
     always @(posedge load_clk) begin
-        load_held_address <= load_address;
-        load_held_data <= load_data;
+        load_in_address <= load_address;
+        load_in_data <= load_data;
     end
+
+    register_fifo #(
+        .WIDTH      (139),
+        .DEPTH_BITS (2)
+    ) u_load_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .push      (load_in_valid),
+        .push_data ({load_in_address, load_in_data}),
+        .pop       (store_load_ready),
+        .head      (load_head),
+        .empty     (load_empty),
+        .overflow  (load_overflow)
+    );
+
+    assign load_queued = ~load_empty;
 
     // FORWARD ROTATOR
     // Slot 0 takes the first group's word in stage 3, slot 1 the other word in stage 4. The word select and
@@ -1016,7 +1038,7 @@ module message_bank (
 
     // STATUS
     wire collision = write_collision | read_misphased | descriptor_overflow | return_orphan | check_conflict |
-                     record_overflow | record_orphan | result_overflow | decision_unclaimed;
+                     record_overflow | record_orphan | result_overflow | decision_unclaimed | load_overflow;
 
     always @(posedge clk) begin
         if (!rst_n) begin

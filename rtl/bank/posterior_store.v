@@ -25,7 +25,8 @@ module posterior_store (
     input  wire          load_valid,
     input  wire [10:0]   load_address,     // word address, then the beat (macro) within the word
     input  wire [127:0]  load_data,
-    output wire          load_ready
+    output wire          load_ready,
+    output wire          load_written      // the held beat is written at this edge
 );
 
     // PHASE
@@ -93,7 +94,9 @@ module posterior_store (
     reg  [10:0]  load_address_q;
     reg  [127:0] load_data_q;
     wire         load_group = load_address_q[2];
-    wire         load_written = load_pending & write_phase & ~pending[load_group];
+
+    assign load_written = load_pending & write_phase & ~pending[load_group];
+
     wire         load_take = load_valid & load_ready;
     wire         load_clk;
 

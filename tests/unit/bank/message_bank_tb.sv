@@ -74,7 +74,8 @@ logic stat_collision;
 logic load_valid = 0;
 logic [10:0] load_address = 0;
 logic [127:0] load_data = 0;
-logic load_ready;
+logic load_credit;
+int credits = 4;
 logic [63:0] m_bits_tdata;
 logic m_bits_tvalid;
 logic m_bits_tlast;
@@ -196,7 +197,7 @@ message_bank u_dut (
   .load_valid            (load_valid),
   .load_address          (load_address),
   .load_data             (load_data),
-  .load_ready            (load_ready),
+  .load_credit           (load_credit),
   .m_bits_tdata          (m_bits_tdata),
   .m_bits_tvalid         (m_bits_tvalid),
   .m_bits_tlast          (m_bits_tlast),
@@ -306,15 +307,18 @@ task automatic to_read_slot();
   while (!phase) step();
 endtask
 
+always @(posedge clk) if (load_credit) credits++;
+
 task automatic load_word(int address, logic [511:0] value);
   for (int beat = 0; beat < 4; beat++) begin
+    while (credits == 0) @(negedge clk);
     load_valid = 1;
     load_address = {address[8:0], beat[1:0]};
     load_data = value[128*beat +: 128];
-    do @(posedge clk); while (!load_ready);
+    credits--;
     @(negedge clk);
+    load_valid = 0;
   end
-  load_valid = 0;
   model[address] = value;
 endtask
 
@@ -382,12 +386,14 @@ endtask
 initial begin
   repeat (4) step();
   rst_n = 1;
-  if (load_ready !== 1'b0) fail("load_ready high in reset");
+  if (load_credit !== 1'b0) fail("load_credit high after reset");
   step();
 
   // LOAD
   for (int a = 0; a < 32; a++) load_word(a, random_word());
   repeat (6) step();
+
+  while (credits != 4) step();
 
   // LDPC ROWS
   ctrl_mode = 1;

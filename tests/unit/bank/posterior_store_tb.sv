@@ -38,7 +38,8 @@ posterior_store u_dut (
   .load_valid      (load_valid),
   .load_address    (load_address),
   .load_data       (load_data),
-  .load_ready      (load_ready)
+  .load_ready      (load_ready),
+  .load_written    ()
 );
 
 always #5 clk = ~clk;
