@@ -32,17 +32,28 @@ def offset_metric(llr, bit):
     return np.where(np.asarray(bit) == 0, LLR_MAX + llr, LLR_MAX - llr)
 
 
-def half_range_offset(read_metrics):
-    """Offset for the metrics a step writes: half range when any metric it reads is at or above it.
+class Normalizer:
+    """Registered half-range normalization of 12-bit trellis metrics.
 
-    One offset per leading index (one per turbo window), the states on the
-    last axis.
+    Step n computes m(n) from m(n - 1) and subtracts a(n) = 2048 when
+    F(n) = (some metric of m(n - 2) >= 2048) and not F(n - 1), with
+    F(0) = F(1) = 0 at the start of a run. One flag is kept for every
+    leading index (one per turbo window), the states on the last axis.
     """
-    crossed = np.any(np.asarray(read_metrics) >= METRIC_HALF, axis=-1)
-    return np.where(crossed, METRIC_HALF, 0)
 
+    def __init__(self, shape=()):
+        self.shape = shape
+        self.reset()
 
-def metric_candidates(read_metrics, predecessor_metrics, branch):
-    offset = half_range_offset(read_metrics)
-    offset = np.reshape(offset, np.shape(offset) + (1,) * (np.ndim(branch) - np.ndim(offset)))
-    return np.clip(predecessor_metrics + branch - offset, 0, METRIC_MAX)
+    def reset(self):
+        self.flag = np.zeros(self.shape, dtype=bool)
+        self.steps = 0
+
+    def candidates(self, read_metrics, predecessor_metrics, branch):
+        offset = np.where(self.flag, METRIC_HALF, 0)
+        offset = np.reshape(offset, np.shape(offset) + (1,) * (np.ndim(predecessor_metrics) - np.ndim(offset)))
+        result = np.clip(predecessor_metrics + branch - offset, 0, METRIC_MAX)
+        crossed = np.any(np.asarray(read_metrics) >= METRIC_HALF, axis=-1)
+        self.flag = crossed & ~self.flag & (self.steps >= 1)
+        self.steps += 1
+        return result

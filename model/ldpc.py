@@ -66,14 +66,18 @@ def check_node(q_values, offset):
 
 
 def decode(code, llrs, offset, max_iterations, early_stop=True, layers=None):
+    if layers is None:
+        layers = default_layers(code)
+    return decode_layers(code.columns, code.info_columns, layers, llrs, offset, max_iterations, early_stop)
+
+
+def decode_layers(columns, info_columns, layers, llrs, offset, max_iterations, early_stop=True):
     """Layered offset min-sum decoding, bit-exact with the lanes.
 
     `layers` is the schedule: block rows in processing order, each with its
     edges (block column, rotation) in read order.
     """
-    if layers is None:
-        layers = default_layers(code)
-    posterior = load_llrs(llrs).reshape(code.columns, Z).copy()
+    posterior = load_llrs(llrs).reshape(columns, Z).copy()
     records = {}
     passes = []
     iterations = 0
@@ -109,7 +113,7 @@ def decode(code, llrs, offset, max_iterations, early_stop=True, layers=None):
     bits = (posterior.reshape(-1) < 0).astype(np.uint8)
     return LdpcResult(
         bits=bits,
-        info_bits=bits[:code.info_bits],
+        info_bits=bits[:info_columns * Z],
         iterations=iterations,
         passed=passed,
         posterior=posterior,

@@ -1,7 +1,7 @@
 """Schedule compiler: row order and column order for the LDPC sequencer.
 
 Columns of a row alternate between the two macro groups, so that every read
-slot and write slot serves two words. Within that, a column that the next
+of the row is a pair and the row takes d slots (d + 1 for odd d). Within that, a column that the next
 row of the codeword reads goes early and one that the previous row wrote goes
 late, and a hill climb over column swaps and row swaps then removes the
 stalls that the cycle model still counts.
@@ -42,15 +42,14 @@ def initial_layers(code, row_order):
 
 
 def cost(layers, two_slots, iterations=3):
-    jobs = [timing.Job(layers, 0, 0, iterations, iterations, False) for _ in range(2 if two_slots else 1)]
-    result = timing.Sequencer(jobs, two_slots).run()
-    last = max(issue.start + issue.degree for issue in result.issues)
+    jobs = [timing.Job(layers, 0, 0, iterations, False, two_slots) for _ in range(2 if two_slots else 1)]
+    result = timing.Sequencer(jobs).run()
+    last = max(issue.start + issue.slots for issue in result.issues)
     return last - result.first_issue
 
 
 def _valid(layers):
-    return all(not (timing.Sequencer.internal_conflict(0, edges) and timing.Sequencer.internal_conflict(1, edges))
-               for _, edges in layers)
+    return not timing.schedule_breaks_loop(layers)
 
 
 def _spread_order(code):

@@ -74,13 +74,16 @@ def test_viterbi():
 
 
 def test_normalizer():
-    from .fixed import metric_candidates
-    metrics = np.array([2040, 0])
+    from .fixed import Normalizer
+    normalizer = Normalizer()
+    metrics = np.array([2030, 0])
     trace = []
-    for _ in range(3):
-        metrics = metric_candidates(metrics, metrics, 10)
+    for _ in range(6):
+        metrics = normalizer.candidates(metrics, metrics, 10)
         trace.append(int(metrics[0]))
-    return check("normalization subtracts half range after the crossing", trace == [2050, 12, 22])
+    # m(1) = 2050 crosses, so step 3 subtracts, and step 4 does not subtract again.
+    return check("normalization subtracts once, two steps after the crossing",
+                 trace == [2040, 2050, 2060, 22, 32, 42])
 
 
 def test_turbo():

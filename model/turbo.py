@@ -1,6 +1,6 @@
 import numpy as np
 
-from .fixed import LLR_MAX, METRIC_MAX, agree_metric, metric_candidates
+from .fixed import LLR_MAX, METRIC_MAX, Normalizer, agree_metric
 
 STATES = 8
 SUB_BLOCK = 64
@@ -147,6 +147,10 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
     saved = HalfIterationState(windows, length)
     extrinsic = np.zeros((windows, length), dtype=np.int64)
 
+    # The forward run of a window spans its sub-blocks; every backward pass
+    # over a sub-block is a run of its own.
+    forward = Normalizer((windows,))
+    backward = Normalizer((windows,))
     alpha = state.window_alpha.copy()
     alpha[0] = 0
     alpha[0, 0] = KNOWN_STATE_METRIC
@@ -158,8 +162,8 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
         stored = np.zeros((windows, stop - start, STATES), dtype=np.int64)
         for k in range(start, stop):
             stored[:, k - start] = alpha
-            candidates = metric_candidates(alpha, alpha[:, PREDECESSOR],
-                                           gamma[:, k][:, PREDECESSOR, PREDECESSOR_INPUT])
+            candidates = forward.candidates(alpha, alpha[:, PREDECESSOR],
+                                            gamma[:, k][:, PREDECESSOR, PREDECESSOR_INPUT])
             alpha = candidates.max(axis=2)
 
         if j == sub_blocks - 1:
@@ -167,12 +171,13 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
             beta[-1] = end_beta
         else:
             beta = state.sub_block_beta[:, j + 1].copy()
+        backward.reset()
         for k in range(stop - 1, start - 1, -1):
             a = stored[:, k - start]
             following = beta[:, NEXT_STATE]  # (windows, state, input)
             through = a[:, :, None] + parity_gamma[:, k] + following
             extrinsic[:, k] = through[:, :, 0].max(axis=1) - through[:, :, 1].max(axis=1)
-            beta = metric_candidates(beta, following, gamma[:, k]).max(axis=2)
+            beta = backward.candidates(beta, following, gamma[:, k]).max(axis=2)
         saved.sub_block_beta[:, j] = beta
     saved.window_alpha = np.roll(alpha, 1, axis=0)
     return extrinsic.reshape(-1), saved

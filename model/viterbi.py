@@ -1,6 +1,6 @@
 import numpy as np
 
-from .fixed import metric_candidates, offset_metric
+from .fixed import Normalizer, offset_metric
 
 CONSTRAINT = 7
 STATES = 64
@@ -69,10 +69,11 @@ def decode_tail_biting(llrs, polynomials, wrap):
     predecessors = np.stack([((states & 31) << 1) | b for b in (0, 1)])  # (2, 64)
 
     metrics = np.zeros(STATES, dtype=np.int64)
+    normalizer = Normalizer()
     decisions = []
     for step in wrap_steps(length, wrap):
         branch = offset_metric(llrs[step][None, None, :], outputs).sum(axis=2)  # (64, 2)
-        candidates = metric_candidates(metrics, metrics[predecessors], branch[predecessors, inputs[None, :]])
+        candidates = normalizer.candidates(metrics, metrics[predecessors], branch[predecessors, inputs[None, :]])
         choice = (candidates[1] > candidates[0]).astype(np.uint8)
         metrics = np.where(choice == 1, candidates[1], candidates[0])
         decisions.append(choice)
