@@ -15,6 +15,9 @@ module q_fifo #(
 
 reg  [4:0]       write_pointer;
 reg  [4:0]       read_pointer;
+wire [4:0]       next_read;
+wire [4:0]       head_pointer;
+reg  [WIDTH-1:0] head_q;
 wire [WIDTH-1:0] entry [0:DEPTH-1];
 
 // POINTERS
@@ -26,7 +29,7 @@ always @(posedge clk) begin
     if (push)
       write_pointer <= (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
     if (pop)
-      read_pointer <= (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+      read_pointer <= next_read;
   end
 end
 
@@ -53,6 +56,19 @@ generate
   end
 endgenerate
 
-assign head = entry[read_pointer];
+// HEAD REGISTER
+// The head is read ahead into a register, so that the entry select is off the path behind the pop. An
+// entry written at the edge that makes it the head goes to the register directly.
+assign next_read = (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+assign head_pointer = pop ? next_read : read_pointer;
+
+always @(posedge clk) begin
+  if (push & (write_pointer == head_pointer))
+    head_q <= push_data;
+  else
+    head_q <= entry[head_pointer];
+end
+
+assign head = head_q;
 
 endmodule

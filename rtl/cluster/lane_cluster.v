@@ -1,0 +1,353 @@
+// Lane cluster: the check-node lanes, the trellis array and their port registers.
+module lane_cluster #(
+  parameter LANES = 16
+) (
+  input  wire               clk,
+  input  wire               rst_n,
+  input  wire               scan_en,
+  input  wire               test_mode,
+  input  wire [5:0]         scan_in,
+  output wire [5:0]         scan_out,
+  // posterior and message buses from the bank
+  input  wire [LANES*8-1:0] post_in,
+  input  wire               post_in_valid,
+  input  wire               post_in_first,
+  input  wire               post_in_last,
+  input  wire               post_in_slot,
+  input  wire [19:0]        post_in_info,
+  input  wire [LANES*8-1:0] msg_in,
+  input  wire               msg_in_valid,
+  input  wire               msg_in_first,
+  input  wire               msg_in_last,
+  // return buses to the bank
+  output reg  [LANES*8-1:0] post_out,
+  output reg                post_out_valid,
+  output reg                post_out_first,
+  output reg                post_out_last,
+  output reg                post_out_slot,
+  output reg  [LANES*8-1:0] msg_out,
+  output reg                msg_out_valid,
+  output reg                msg_out_first,
+  output reg                msg_out_last,
+  output reg  [17:0]        msg_out_info,
+  // sequencer
+  input  wire [1:0]         ctrl_mode,
+  input  wire               ctrl_param_valid,
+  input  wire [3:0]         ctrl_param_select,
+  input  wire [31:0]        ctrl_param_data,
+  input  wire               ctrl_send,
+  output reg                stat_row_valid,
+  output reg                stat_row_pass,
+  output reg                stat_trellis_idle,
+  output reg                stat_decisions
+);
+
+localparam MODE_LDPC    = 2'd1;
+localparam MODE_TURBO   = 2'd2;
+localparam MODE_VITERBI = 2'd3;
+
+// Scan chains are stitched after placement.
+assign scan_out = 6'd0;
+
+// INPUT REGISTERS
+reg  [LANES*8-1:0] post_in_q;
+reg                post_in_valid_q;
+reg                post_in_first_q;
+reg                post_in_last_q;
+reg                post_in_slot_q;
+reg  [19:0]        post_in_info_q;
+reg  [LANES*8-1:0] msg_in_q;
+reg                msg_in_valid_q;
+reg                msg_in_first_q;
+reg                msg_in_last_q;
+reg  [1:0]         mode_q;
+reg                param_valid_q;
+reg  [3:0]         param_select_q;
+reg  [31:0]        param_data_q;
+reg                send_q;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    post_in_valid_q <= 1'b0;
+    post_in_first_q <= 1'b0;
+    post_in_last_q <= 1'b0;
+    msg_in_valid_q <= 1'b0;
+    msg_in_first_q <= 1'b0;
+    msg_in_last_q <= 1'b0;
+    mode_q <= 2'd0;
+    param_valid_q <= 1'b0;
+    send_q <= 1'b0;
+  end else begin
+    post_in_valid_q <= post_in_valid;
+    post_in_first_q <= post_in_first;
+    post_in_last_q <= post_in_last;
+    msg_in_valid_q <= msg_in_valid;
+    msg_in_first_q <= msg_in_first;
+    msg_in_last_q <= msg_in_last;
+    mode_q <= ctrl_mode;
+    param_valid_q <= ctrl_param_valid;
+    send_q <= ctrl_send;
+  end
+end
+
+// Data and sideband fields carry no reset, because the valid bits above qualify them.
+always @(posedge clk) begin
+  post_in_q <= post_in;
+  post_in_slot_q <= post_in_slot;
+  post_in_info_q <= post_in_info;
+  msg_in_q <= msg_in;
+  param_select_q <= ctrl_param_select;
+  param_data_q <= ctrl_param_data;
+end
+
+// PARAMETER REGISTERS
+// Set s, register 0: N [8:0], W [23:16]. Register 1: rate [0], g0 [14:8], g1 [22:16], g2 [30:24].
+reg  [8:0]  length_q [0:1];
+reg  [7:0]  wrap_q [0:1];
+reg         rate_q [0:1];
+reg  [20:0] generator_q [0:1];
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    length_q[0] <= 9'd0;
+    length_q[1] <= 9'd0;
+    wrap_q[0] <= 8'd0;
+    wrap_q[1] <= 8'd0;
+    rate_q[0] <= 1'b0;
+    rate_q[1] <= 1'b0;
+    generator_q[0] <= 21'd0;
+    generator_q[1] <= 21'd0;
+  end else if (param_valid_q) begin
+    if (param_select_q[2:0] == 3'd0) begin
+      length_q[param_select_q[3]] <= param_data_q[8:0];
+      wrap_q[param_select_q[3]] <= param_data_q[23:16];
+    end
+    if (param_select_q[2:0] == 3'd1) begin
+      rate_q[param_select_q[3]] <= param_data_q[0];
+      generator_q[param_select_q[3]] <= {param_data_q[30:24], param_data_q[22:16], param_data_q[14:8]};
+    end
+  end
+end
+
+// LDPC LANES
+wire               ldpc_valid;
+wire               ldpc_first;
+wire               ldpc_last;
+wire               ldpc_slot;
+wire [LANES*8-1:0] ldpc_llr;
+wire               record_valid;
+wire               record_first;
+wire               record_last;
+wire [LANES*8-1:0] record_data;
+wire               row_valid;
+wire               row_pass;
+
+ldpc_lanes #(.LANES(LANES)) u_ldpc (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .scan_en          (scan_en),
+  .test_mode        (test_mode),
+  .enable           (mode_q == MODE_LDPC),
+  .in_valid         (post_in_valid_q),
+  .in_first         (post_in_first_q),
+  .in_last          (post_in_last_q),
+  .in_slot          (post_in_slot_q),
+  .in_info          (post_in_info_q[3:0]),
+  .in_llr           (post_in_q),
+  .record_valid     (msg_in_valid_q),
+  .record_first     (msg_in_first_q),
+  .record_last      (msg_in_last_q),
+  .record_data      (msg_in_q),
+  .out_valid        (ldpc_valid),
+  .out_first        (ldpc_first),
+  .out_last         (ldpc_last),
+  .out_slot         (ldpc_slot),
+  .out_llr          (ldpc_llr),
+  .out_record_valid (record_valid),
+  .out_record_first (record_first),
+  .out_record_last  (record_last),
+  .out_record       (record_data),
+  .row_valid        (row_valid),
+  .row_pass         (row_pass)
+);
+
+// VITERBI FEED
+wire        step_valid;
+wire [23:0] step_llr;
+wire        step_first;
+wire        step_last;
+wire        step_slot;
+reg         feed_slot;
+
+always @(posedge clk) begin
+  if (post_in_valid_q & post_in_first_q)
+    feed_slot <= post_in_slot_q;
+end
+
+viterbi_feed u_feed (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .word_valid (post_in_valid_q & (mode_q == MODE_VITERBI)),
+  .word       (post_in_q),
+  .word_first (post_in_first_q),
+  .word_last  (post_in_last_q),
+  .word_slot  (post_in_slot_q),
+  .word_start (post_in_info_q[2:0]),
+  .word_count (post_in_info_q[6:3]),
+  .rate_third (rate_q[post_in_first_q ? post_in_slot_q : feed_slot]),
+  .step_valid (step_valid),
+  .step_llr   (step_llr),
+  .step_first (step_first),
+  .step_last  (step_last),
+  .step_slot  (step_slot)
+);
+
+// BRANCH METRICS AND ACS
+wire [LANES*80-1:0] branch;
+wire [LANES*48-1:0] metric;
+wire [LANES*48-1:0] parked;
+wire [LANES/2-1:0]  flag;
+wire [LANES*4-1:0]  decision;
+reg                 acs_step;
+reg                 acs_first;
+reg                 acs_last;
+reg                 acs_slot;
+reg                 done_valid;
+reg                 done_first;
+reg                 done_last;
+reg                 done_slot;
+reg                 run_slot;
+
+branch_metric #(.LANES(LANES)) u_branch (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .scan_en       (scan_en),
+  .test_mode     (test_mode),
+  .enable        (step_valid),
+  .turbo         (mode_q == MODE_TURBO),
+  .backward      (1'b0),
+  .rate_third    (rate_q[step_slot]),
+  .generator     (generator_q[step_slot]),
+  .code_llr      (step_llr),
+  .window_sum    ({LANES*9/2{1'b0}}),
+  .window_parity ({LANES*4{1'b0}}),
+  .branch        (branch)
+);
+
+acs_array #(.LANES(LANES)) u_acs (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .scan_en       (scan_en),
+  .test_mode     (test_mode),
+  .turbo         (mode_q == MODE_TURBO),
+  .step          (acs_step),
+  .swap          (1'b0),
+  .start         (step_valid & step_first),
+  .load_window   ({LANES/2{1'b0}}),
+  .load_metric   ({LANES*48{1'b0}}),
+  .load_flag     ({LANES/2{1'b0}}),
+  .branch_metric (branch),
+  .metric        (metric),
+  .parked        (parked),
+  .flag          (flag),
+  .decision      (decision)
+);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    acs_step <= 1'b0;
+    done_valid <= 1'b0;
+  end else begin
+    acs_step <= step_valid;
+    done_valid <= acs_step;
+  end
+end
+
+always @(posedge clk) begin
+  acs_first <= step_first;
+  acs_last <= step_last;
+  acs_slot <= step_slot;
+  done_first <= acs_first;
+  done_last <= acs_last;
+  done_slot <= acs_slot;
+  if (done_valid & done_last)
+    run_slot <= done_slot;
+end
+
+// BEST STATE AND TRACEBACK
+wire        best_valid;
+wire [5:0]  best;
+wire        beat_valid;
+wire [63:0] beat;
+wire        beat_first;
+wire        beat_last;
+wire        held;
+wire        traceback_idle;
+
+best_state u_best (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .capture (done_valid & done_last),
+  .metric  (metric),
+  .valid   (best_valid),
+  .state   (best)
+);
+
+viterbi_traceback u_traceback (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .scan_en    (scan_en),
+  .test_mode  (test_mode),
+  .step_done  (done_valid),
+  .step_first (done_first),
+  .step_slot  (done_slot),
+  .decision   (decision),
+  .best_valid (best_valid),
+  .best       (best),
+  .length     (length_q[run_slot]),
+  .wrap       (wrap_q[run_slot]),
+  .send       (send_q),
+  .beat_valid (beat_valid),
+  .beat       (beat),
+  .beat_first (beat_first),
+  .beat_last  (beat_last),
+  .held       (held),
+  .idle       (traceback_idle)
+);
+
+// OUTPUT REGISTERS
+always @(posedge clk) begin
+  if (!rst_n) begin
+    post_out_valid <= 1'b0;
+    post_out_first <= 1'b0;
+    post_out_last <= 1'b0;
+    msg_out_valid <= 1'b0;
+    msg_out_first <= 1'b0;
+    msg_out_last <= 1'b0;
+    stat_row_valid <= 1'b0;
+    stat_row_pass <= 1'b0;
+    stat_trellis_idle <= 1'b1;
+    stat_decisions <= 1'b0;
+  end else begin
+    post_out_valid <= ldpc_valid | beat_valid;
+    post_out_first <= ldpc_first | beat_first;
+    post_out_last <= ldpc_last | beat_last;
+    msg_out_valid <= record_valid;
+    msg_out_first <= record_valid & record_first;
+    msg_out_last <= record_valid & record_last;
+    stat_row_valid <= row_valid;
+    stat_row_pass <= row_valid & row_pass;
+    stat_trellis_idle <= ~step_valid & ~acs_step & ~done_valid & ~best_valid & traceback_idle &
+                         ~(post_in_valid_q & (mode_q == MODE_VITERBI));
+    stat_decisions <= held;
+  end
+end
+
+always @(posedge clk) begin
+  post_out <= beat_valid ? {{LANES*8-64{1'b0}}, beat} : ldpc_llr;
+  post_out_slot <= ldpc_slot;
+  msg_out <= record_data;
+  msg_out_info <= 18'd0;
+end
+
+endmodule
