@@ -51,6 +51,7 @@ lane_cluster dut (
 always #0.4545 clk = ~clk;
 
 integer file;
+reg [8*256-1:0] path;
 integer code;
 integer horizon;
 integer n;
@@ -104,7 +105,9 @@ endtask
 
 initial begin
   // LDPC
-  file = $fopen("/var/cache/hasp_fec/cluster/ldpc_vectors.txt", "r");
+  if (!$value$plusargs("ldpc=%s", path))
+    path = "ldpc_vectors.txt";
+  file = $fopen(path, "r");
   if (file == 0) begin
     $display("BENCH FAIL no vectors");
     $finish;
@@ -157,7 +160,9 @@ initial begin
   // VITERBI
   @(negedge clk);
   ctrl_mode = 2'd3;
-  file = $fopen("/var/cache/hasp_fec/cluster/viterbi_vectors.txt", "r");
+  if (!$value$plusargs("viterbi=%s", path))
+    path = "viterbi_vectors.txt";
+  file = $fopen(path, "r");
   if (file == 0) begin
     $display("BENCH FAIL no vectors");
     $finish;

@@ -62,6 +62,7 @@ always @(posedge clk) begin
 end
 
 integer file;
+reg [8*256-1:0] path;
 integer code;
 integer horizon;
 integer n;
@@ -91,7 +92,9 @@ reg [3:0] s_rlast [0:2047];
 reg [127:0] s_rdata [0:2047];
 
 initial begin
-  file = $fopen("/var/cache/hasp_fec/cluster/ldpc_vectors.txt", "r");
+  if (!$value$plusargs("ldpc=%s", path))
+    path = "ldpc_vectors.txt";
+  file = $fopen(path, "r");
   if (file == 0) begin
     $display("BENCH FAIL no vectors");
     $finish;

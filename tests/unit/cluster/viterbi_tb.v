@@ -90,6 +90,7 @@ viterbi_traceback u_traceback (
 always #0.4545 clk = ~clk;
 
 integer file;
+reg [8*256-1:0] path;
 integer code;
 integer run;
 integer words;
@@ -109,7 +110,9 @@ integer expected_beats;
 integer got;
 
 initial begin
-  file = $fopen("/var/cache/hasp_fec/cluster/viterbi_vectors.txt", "r");
+  if (!$value$plusargs("viterbi=%s", path))
+    path = "viterbi_vectors.txt";
+  file = $fopen(path, "r");
   if (file == 0) begin
     $display("BENCH FAIL no vectors");
     $finish;
