@@ -739,12 +739,15 @@ codeword the bank sends zero records (``ctrl_check_op`` 2) with the same timing 
    earlier row and slot k' of the later. Rows of the same codeword five or more rows back must have finished all
    their writes: R_r > R_q + 2 D_q + 7 and R_r > R_q + D_q + 6 + bytes_q for each such row q. (With two slots
    this never binds for codes whose rows alternate with rows of equal degree.)
-4. The row's record bytes are read one a cycle at the free check store edges from R_prev on (edges that are not
-   record write edges R_q + D_q + 7 + j of earlier rows), and all before R_r. For a codeword of four rows or
-   fewer, the reads start only after the record writes of the same row in the previous iteration. In the first
-   iteration the zero records take the same edges without a macro access.
+4. The row's record bytes are read one a cycle at the free check store edges from R_prev + 1 on (edges that are
+   not record write edges R_q + D_q + 7 + j of earlier rows), and all before R_r. For the first row of a
+   codeword they start when the row is prepared. For a codeword of four rows or fewer, the reads start only after
+   the record writes of the same row in the previous iteration. In the first iteration the zero records take
+   the same edges without a macro access.
 5. With early stop, the first row of an iteration waits for the ``stat_row_*`` results of the previous iteration
-   of its codeword.
+   of its codeword, which reach the sequencer at R_last + 2 D_last + 5. Its record reads then begin at edge
+   R_last + 2 D_last + 10 at the earliest, and rule 4 places them. While it waits, its codeword is passed over
+   when the next row is chosen.
 6. Unload reads and the other slot's rows do not take the read edges R_r + 2j (j < D_r / 2). An unload read
    takes any read edge at which no row is streaming, and a row whose start would fall on it moves on by two
    cycles. The order between unload reads and row starts is otherwise free, because they never touch the same

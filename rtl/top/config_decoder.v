@@ -473,7 +473,7 @@ always @(posedge clk) begin
           row_open_group <= 1'b0;
           if (row_count != 8'd255)
             row_count <= row_count + 8'd1;
-          record_bytes <= record_bytes + {5'd0, (degree_next + 5'd23) >> 3};
+          record_bytes <= record_bytes + {4'd0, ({1'b0, degree_next} + 6'd23) >> 3};
         end else begin
           row_degree <= degree_next;
           row_reads <= reads_next;

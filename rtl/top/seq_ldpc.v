@@ -1,0 +1,655 @@
+// LDPC row issue: row-start rule, record reads, read commands, iteration results and unload reads.
+module seq_ldpc (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire [11:0]   now,                   // cycle count, even in cycles that issue posterior reads
+
+  // CODEWORD START
+  input  wire          start_valid,
+  input  wire          start_slot,
+  input  wire          start_bank,
+  input  wire [8:0]    start_base,
+  input  wire [6:0]    start_rows,
+  input  wire [9:0]    start_edges,
+  input  wire [5:0]    start_max_iterations,
+  input  wire [2:0]    start_offset,
+  input  wire          start_early_stop,
+  input  wire [6:0]    start_output_columns,
+
+  // SLOT STATE
+  output reg  [1:0]    active,
+  output reg  [1:0]    decoded,
+  output wire [5:0]    iterations_0,
+  output wire [5:0]    iterations_1,
+  output wire [1:0]    parity,
+
+  // UNLOAD
+  input  wire          unload_start,
+  input  wire          unload_slot,
+  input  wire          unload_allowed,        // the packer has room for two more beats
+  output wire          unload_issue,
+  output wire [1:0]    unload_words,
+  output reg           unload_done,
+
+  // ROW RESULTS
+  input  wire          stat_row_valid,
+  input  wire          stat_row_pass,
+
+  // POSTERIOR COMMAND
+  output wire          post_valid,
+  output wire [1:0]    post_read,
+  output wire [7:0]    post_row_0,
+  output wire [7:0]    post_row_1,
+  output wire          post_first_group,
+  output wire [5:0]    post_rotation_0,
+  output wire [5:0]    post_rotation_1,
+  output wire [1:0]    post_target,
+  output wire          post_write_back,
+  output wire [11:0]   post_side_0,
+  output wire [11:0]   post_side_1,
+
+  // CHECK STORE COMMAND
+  output wire [2:0]    check_op,
+  output wire [7:0]    check_address,
+  output wire [2:0]    check_side,
+
+  // SCHEDULE RAM
+  output wire          schedule_read,
+  output wire [7:0]    schedule_address,
+  input  wire [63:0]   schedule_data
+);
+
+// SLOT SETTINGS
+reg  [1:0]   bank;
+reg  [7:0]   base_row [0:1];
+reg  [6:0]   rows [0:1];
+reg  [9:0]   edges [0:1];
+reg  [5:0]   max_iterations [0:1];
+reg  [2:0]   offset [0:1];
+reg  [1:0]   early_stop;
+reg  [6:0]   output_columns [0:1];
+
+wire [1:0]   start;
+
+assign start = {start_valid & start_slot, start_valid & ~start_slot};
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    bank <= 2'b00;
+    early_stop <= 2'b00;
+  end else if (start_valid) begin
+    bank[start_slot] <= start_bank;
+    early_stop[start_slot] <= start_early_stop;
+  end
+end
+
+always @(posedge clk) begin
+  if (start_valid) begin
+    base_row[start_slot] <= start_base[8:1];
+    rows[start_slot] <= start_rows;
+    edges[start_slot] <= start_edges;
+    max_iterations[start_slot] <= start_max_iterations;
+    offset[start_slot] <= start_offset;
+    output_columns[start_slot] <= start_output_columns;
+  end
+end
+
+// ROW PREPARATION
+wire [1:0]   prepare_ready;
+wire [659:0] prepare_reads;
+wire [3:0]   prepare_count [0:1];
+wire [4:0]   prepare_degree [0:1];
+wire [7:0]   prepare_record [0:1];
+wire [23:0]  prepare_delta [0:1];
+wire [7:0]   prepare_sequence [0:1];
+wire [5:0]   prepare_iteration [0:1];
+wire [1:0]   prepare_first;
+wire [1:0]   prepare_last;
+wire [1:0]   prepare_take;
+
+seq_ldpc_prepare u_prepare (
+  .clk                    (clk),
+  .rst_n                  (rst_n),
+  .start                  (start),
+  .active                 (active),
+  .bank                   (bank),
+  .base_row               ({base_row[1], base_row[0]}),
+  .edges                  ({edges[1], edges[0]}),
+  .rows                   ({rows[1], rows[0]}),
+  .max_iterations         ({max_iterations[1], max_iterations[0]}),
+  .take                   (prepare_take),
+  .ready                  (prepare_ready),
+  .row_reads              (prepare_reads),
+  .row_read_count_0       (prepare_count[0]),
+  .row_read_count_1       (prepare_count[1]),
+  .row_degree_0           (prepare_degree[0]),
+  .row_degree_1           (prepare_degree[1]),
+  .row_record_0           (prepare_record[0]),
+  .row_record_1           (prepare_record[1]),
+  .row_delta_0            (prepare_delta[0]),
+  .row_delta_1            (prepare_delta[1]),
+  .row_sequence_0         (prepare_sequence[0]),
+  .row_sequence_1         (prepare_sequence[1]),
+  .row_iteration_0        (prepare_iteration[0]),
+  .row_iteration_1        (prepare_iteration[1]),
+  .row_first_of_iteration (prepare_first),
+  .row_last_of_iteration  (prepare_last),
+  .schedule_read          (schedule_read),
+  .schedule_address       (schedule_address),
+  .schedule_data          (schedule_data)
+);
+
+// TIME COMPARISON
+// Times are 12-bit cycle counts. A time ahead by less than 2048 counts as later.
+function later_or_equal;
+  input [11:0] a;
+  input [11:0] b;
+  reg   [11:0] difference;
+  begin
+    difference = a - b;
+    later_or_equal = ~difference[11];
+  end
+endfunction
+
+function [11:0] latest;
+  input [11:0] a;
+  input [11:0] b;
+  begin
+    latest = later_or_equal(a, b) ? a : b;
+  end
+endfunction
+
+wire         read_turn;
+wire [11:0]  read_edge;
+
+assign read_turn = ~now[0];
+assign read_edge = now + 12'd2;
+
+// ROW HISTORY OF EACH SLOT
+// Start, read slots and record bytes of the last four rows issued, by sequence number mod 4.
+reg  [11:0]  history_start [0:1][0:3];
+reg  [4:0]   history_slots [0:1][0:3];
+reg  [2:0]   history_bytes [0:1][0:3];
+reg  [2:0]   history_count [0:1];
+reg  [11:0]  fallback [0:1];
+reg  [1:0]   fallback_valid;
+reg  [11:0]  last_finish [0:1];           // last posterior write edge of the slot's rows
+
+// ISSUE STATE
+reg          streaming;
+reg          stream_slot;
+reg  [3:0]   stream_read;
+reg  [3:0]   stream_count;
+reg  [329:0] stream_reads;
+reg  [2:0]   stream_offset;
+reg          stream_last_row;
+reg  [11:0]  previous_start;
+reg  [4:0]   previous_slots;
+reg          previous_valid;
+reg          previous_slot;
+
+// ITERATION TRACKING
+reg  [5:0]   issue_iteration [0:1];       // iteration of the slot's next row to issue
+reg  [6:0]   issue_row [0:1];
+reg  [5:0]   complete [0:1];              // iterations whose results are in
+reg  [1:0]   pass_sum;
+reg  [1:0]   last_pass;
+reg  [1:0]   finishing;                   // results say stop; waiting for the last writes
+
+// SLOT SELECTION
+wire [1:0]   has_rows;
+wire [1:0]   waiting;
+wire [1:0]   eligible;
+reg          candidate_valid;
+reg          candidate_slot;
+wire         select_now;
+wire         select_slot;
+
+genvar s;
+generate
+  for (s = 0; s < 2; s = s + 1) begin : g_eligible
+    assign has_rows[s] = active[s] & ~decoded[s] & ~finishing[s] & (issue_iteration[s] <= max_iterations[s]);
+    assign waiting[s] = early_stop[s] & (issue_row[s] == 7'd0) & (issue_iteration[s] != 6'd1) & (complete[s] != issue_iteration[s] - 6'd1);
+    assign eligible[s] = has_rows[s] & ~waiting[s];
+  end
+endgenerate
+
+// The next row comes from the other codeword than the previous row, unless that one cannot go.
+wire         other_slot;
+wire         row_start;
+
+assign other_slot = ~previous_slot;
+assign select_now = ~candidate_valid & (eligible != 2'b00);
+assign select_slot = ~previous_valid ? ~eligible[0] :
+                     eligible[other_slot] ? other_slot : previous_slot;
+
+// CANDIDATE TERMS
+wire [3:0]   c_count;
+wire [4:0]   c_slots;
+wire [4:0]   c_degree;
+wire [2:0]   c_bytes;
+wire [7:0]   c_record;
+wire [23:0]  c_delta;
+wire [7:0]   c_sequence;
+wire [5:0]   c_iteration;
+wire         c_first;
+wire         c_last;
+wire         c_ready;
+wire [5:0]   c_degree_wide;
+
+assign c_count = prepare_count[candidate_slot];
+assign c_slots = {c_count, 1'b0};
+assign c_degree = prepare_degree[candidate_slot];
+assign c_degree_wide = {1'b0, c_degree} + 6'd23;
+assign c_bytes = c_degree_wide[5:3];
+assign c_record = prepare_record[candidate_slot];
+assign c_delta = prepare_delta[candidate_slot];
+assign c_sequence = prepare_sequence[candidate_slot];
+assign c_iteration = prepare_iteration[candidate_slot];
+assign c_first = prepare_first[candidate_slot];
+assign c_last = prepare_last[candidate_slot];
+assign c_ready = candidate_valid & prepare_ready[candidate_slot];
+
+// Stage A registers the terms, stage B their maximum.
+reg  [11:0]  term_input;
+reg  [11:0]  term_return;
+reg  [11:0]  term_lag [0:3];
+reg  [11:0]  term_fallback;
+reg          terms_valid;
+reg  [11:0]  earliest;
+reg          earliest_valid;
+integer l;
+
+wire [11:0]  previous_end;
+wire [1:0]   lag_index [0:3];
+
+assign previous_end = previous_start + {7'd0, previous_slots};
+
+genvar g;
+generate
+  for (g = 0; g < 4; g = g + 1) begin : g_lag
+    assign lag_index[g] = c_sequence[1:0] - (g[1:0] + 2'd1);
+  end
+endgenerate
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    terms_valid <= 1'b0;
+    earliest_valid <= 1'b0;
+  end else begin
+    terms_valid <= c_ready & ~row_start;
+    earliest_valid <= terms_valid & ~row_start;
+  end
+end
+
+always @(posedge clk) begin
+  term_input <= previous_valid ? previous_end : now;
+  term_return <= previous_valid ? (previous_end + {7'd0, previous_slots} - {7'd0, c_slots}) : now;
+  for (l = 0; l < 4; l = l + 1)
+    term_lag[l] <= ({1'b0, history_count[candidate_slot]} > l) ?
+                   history_start[candidate_slot][lag_index[l]] + {6'd0, c_delta[6 * l +: 6]} : now;
+  term_fallback <= fallback_valid[candidate_slot] ? fallback[candidate_slot] + 12'd1 : now;
+  earliest <= latest(latest(latest(term_input, term_return), latest(term_lag[0], term_lag[1])),
+                     latest(latest(term_lag[2], term_lag[3]), term_fallback));
+end
+
+// RECORD READS
+// Record bytes of the candidate go out one a cycle at check edges that carry no record write.
+reg  [39:0]  write_busy;                 // bit i: check edge now + i takes a record write
+reg  [2:0]   record_sent;
+reg          record_done;
+reg          record_allowed;
+wire         record_now;
+wire [11:0]  record_previous_done;
+wire [1:0]   same_row_index;
+
+assign same_row_index = c_sequence[1:0] - rows[candidate_slot][1:0];
+
+// A codeword of four rows or fewer reads a record only after its previous write.
+assign record_previous_done = history_start[candidate_slot][same_row_index] +
+                              {7'd0, history_slots[candidate_slot][same_row_index]} + 12'd6 +
+                              {9'd0, history_bytes[candidate_slot][same_row_index]};
+
+always @(*) begin
+  record_allowed = (rows[candidate_slot] > 7'd4) |
+                   ({1'b0, history_count[candidate_slot]} < {1'b0, rows[candidate_slot][2:0]}) |
+                   later_or_equal(read_edge, record_previous_done + 12'd1);
+end
+
+assign record_now = c_ready & record_allowed & ~record_done & ~write_busy[2] & ~row_start;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    record_sent <= 3'd0;
+    record_done <= 1'b0;
+  end else if (row_start | select_now) begin
+    record_sent <= 3'd0;
+    record_done <= 1'b0;
+  end else if (record_now) begin
+    record_sent <= record_sent + 3'd1;
+    if (record_sent + 3'd1 == c_bytes)
+      record_done <= 1'b1;
+  end
+end
+
+assign check_op = record_now ? ((c_iteration == 6'd1) ? 3'd2 : 3'd1) : 3'd0;
+assign check_address = c_record + {5'd0, record_sent};
+assign check_side = {1'b0, record_sent + 3'd1 == c_bytes, record_sent == 3'd0};
+
+// UNLOAD READS
+reg          unloading;
+reg          unload_which;
+reg  [6:0]   unload_column;
+wire         unload_take;
+wire [6:0]   unload_limit;
+
+assign unload_limit = output_columns[unload_which];
+assign unload_take = unloading & read_turn & ~streaming & unload_allowed;
+assign unload_issue = unload_take;
+assign unload_words = ((unload_column + 7'd1) < unload_limit) ? 2'd2 : 2'd1;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    unloading <= 1'b0;
+    unload_which <= 1'b0;
+    unload_column <= 7'd0;
+    unload_done <= 1'b0;
+  end else begin
+    unload_done <= 1'b0;
+    if (unload_start) begin
+      unloading <= 1'b1;
+      unload_which <= unload_slot;
+      unload_column <= 7'd0;
+    end else if (unload_take) begin
+      unload_column <= unload_column + 7'd2;
+      if (unload_column + 7'd2 >= unload_limit) begin
+        unloading <= 1'b0;
+        unload_done <= 1'b1;
+      end
+    end
+  end
+end
+
+// ROW START
+wire         results_ok;
+
+assign results_ok = ~(early_stop[candidate_slot] & c_first & (c_iteration != 6'd1)) |
+                    (complete[candidate_slot] == c_iteration - 6'd1);
+assign row_start = c_ready & earliest_valid & read_turn & ~streaming & ~unload_take & record_done &
+                   results_ok & later_or_equal(read_edge, earliest) & has_rows[candidate_slot];
+assign prepare_take = {row_start & candidate_slot, row_start & ~candidate_slot};
+
+// At a row start the next candidate is chosen at once, with the starting slot's state after this row.
+wire         same_rows_left;
+wire         same_waits;
+wire         same_eligible;
+wire         next_exists;
+wire         next_slot;
+
+assign same_rows_left = ~((issue_row[candidate_slot] == rows[candidate_slot] - 7'd1) &
+                          (issue_iteration[candidate_slot] == max_iterations[candidate_slot]));
+assign same_waits = early_stop[candidate_slot] & (issue_row[candidate_slot] == rows[candidate_slot] - 7'd1);
+assign same_eligible = same_rows_left & ~same_waits;
+assign next_exists = eligible[~candidate_slot] | same_eligible;
+assign next_slot = eligible[~candidate_slot] ? ~candidate_slot : candidate_slot;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    candidate_valid <= 1'b0;
+    candidate_slot <= 1'b0;
+  end else if (row_start) begin
+    candidate_valid <= next_exists;
+    candidate_slot <= next_slot;
+  end else if (candidate_valid & ~has_rows[candidate_slot]) begin
+    candidate_valid <= 1'b0;
+  end else if (select_now) begin
+    candidate_valid <= 1'b1;
+    candidate_slot <= select_slot;
+  end
+end
+
+// STREAMING
+wire [29:0]  current_read;
+wire [29:0]  start_read;
+wire [29:0]  command_read;
+wire         command_first;
+wire         command_last;
+wire         command_slot;
+wire [2:0]   command_offset;
+wire         command_last_row;
+
+assign start_read = candidate_slot ? prepare_reads[330 +: 30] : prepare_reads[0 +: 30];
+assign current_read = stream_reads[30 * stream_read +: 30];
+assign command_read = row_start ? start_read : current_read;
+assign command_first = row_start;
+assign command_last = row_start ? (c_count == 4'd1) : (stream_read + 4'd1 == stream_count);
+assign command_slot = row_start ? candidate_slot : stream_slot;
+assign command_offset = row_start ? offset[candidate_slot] : stream_offset;
+assign command_last_row = row_start ? c_last : stream_last_row;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    streaming <= 1'b0;
+    stream_slot <= 1'b0;
+    stream_read <= 4'd0;
+    stream_count <= 4'd0;
+    stream_offset <= 3'd0;
+    stream_last_row <= 1'b0;
+    previous_valid <= 1'b0;
+    previous_slot <= 1'b0;
+    previous_start <= 12'd0;
+    previous_slots <= 5'd0;
+  end else begin
+    if (row_start) begin
+      streaming <= c_count != 4'd1;
+      stream_slot <= candidate_slot;
+      stream_read <= 4'd1;
+      stream_count <= c_count;
+      stream_offset <= offset[candidate_slot];
+      stream_last_row <= c_last;
+      previous_valid <= 1'b1;
+      previous_slot <= candidate_slot;
+      previous_start <= read_edge;
+      previous_slots <= c_slots;
+    end else if (streaming & read_turn) begin
+      stream_read <= stream_read + 4'd1;
+      if (stream_read + 4'd1 == stream_count)
+        streaming <= 1'b0;
+    end
+    if (start_valid & (active == 2'b00))
+      previous_valid <= 1'b0;
+  end
+end
+
+always @(posedge clk) begin
+  if (row_start)
+    stream_reads <= candidate_slot ? prepare_reads[330 +: 330] : prepare_reads[0 +: 330];
+end
+
+// The first word of a read goes to its own group's address, the second to the other group's.
+wire         word_first_group;
+wire         word_second_valid;
+
+assign word_first_group = command_read[29];
+assign word_second_valid = command_read[14];
+
+assign post_valid = row_start | (streaming & read_turn) | unload_take;
+assign post_read = unload_take ? {unload_words == 2'd2, 1'b1} :
+                   {word_first_group | word_second_valid, ~word_first_group | word_second_valid};
+assign post_row_0 = unload_take ? base_row[unload_which] + {1'b0, unload_column[6:1]} :
+                    word_first_group ? command_read[13:6] : command_read[28:21];
+assign post_row_1 = unload_take ? base_row[unload_which] + {1'b0, unload_column[6:1]} :
+                    word_first_group ? command_read[28:21] : command_read[13:6];
+assign post_first_group = unload_take ? 1'b0 : word_first_group;
+assign post_rotation_0 = unload_take ? 6'd0 : (word_first_group ? command_read[5:0] : command_read[20:15]);
+assign post_rotation_1 = unload_take ? 6'd0 : (word_first_group ? command_read[20:15] : command_read[5:0]);
+assign post_target = unload_take ? 2'd1 : 2'd0;
+assign post_write_back = ~unload_take;
+assign post_side_0 = unload_take ? 12'd0 : {4'd0, command_last_row, command_offset, command_slot, 1'b0, command_first, 1'b1};
+assign post_side_1 = unload_take ? 12'd0 : {4'd0, command_last_row, command_offset, command_slot, command_last, 1'b0, word_second_valid};
+
+// HISTORY UPDATE AT ROW START
+wire [1:0]   new_index;
+wire [11:0]  retiring_finish;
+wire [11:0]  retiring_posterior;
+wire [11:0]  retiring_record;
+
+assign new_index = c_sequence[1:0];
+assign retiring_posterior = history_start[candidate_slot][new_index] + {6'd0, history_slots[candidate_slot][new_index], 1'b0} + 12'd7;
+assign retiring_record = history_start[candidate_slot][new_index] + {7'd0, history_slots[candidate_slot][new_index]} + 12'd6 +
+                         {9'd0, history_bytes[candidate_slot][new_index]};
+assign retiring_finish = latest(retiring_posterior, retiring_record);
+
+integer h;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    history_count[0] <= 3'd0;
+    history_count[1] <= 3'd0;
+    fallback_valid <= 2'b00;
+  end else begin
+    for (h = 0; h < 2; h = h + 1) begin
+      if (start[h]) begin
+        history_count[h] <= 3'd0;
+        fallback_valid[h] <= 1'b0;
+      end else if (row_start & (candidate_slot == h)) begin
+        if (history_count[h] != 3'd4)
+          history_count[h] <= history_count[h] + 3'd1;
+        if (history_count[h] == 3'd4)
+          fallback_valid[h] <= 1'b1;
+      end else if (fallback_valid[h] & later_or_equal(now, fallback[h] + 12'd1)) begin
+        fallback_valid[h] <= 1'b0;
+      end
+    end
+  end
+end
+
+always @(posedge clk) begin
+  if (row_start) begin
+    history_start[candidate_slot][new_index] <= read_edge;
+    history_slots[candidate_slot][new_index] <= c_slots;
+    history_bytes[candidate_slot][new_index] <= c_bytes;
+    last_finish[candidate_slot] <= read_edge + {6'd0, c_slots, 1'b0} + 12'd7;
+    if (history_count[candidate_slot] == 3'd4)
+      fallback[candidate_slot] <= fallback_valid[candidate_slot] ? latest(fallback[candidate_slot], retiring_finish) : retiring_finish;
+  end
+end
+
+// RECORD WRITE TIMELINE
+// Row bytes are written at check edges R + D + 7 + j, that is now + D + 9 + j at the row's start.
+integer b;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    write_busy <= 40'd0;
+  end else begin
+    write_busy <= write_busy >> 1;
+    if (row_start) begin
+      for (b = 0; b < 40; b = b + 1)
+        if ((b >= c_slots + 9) & (b < c_slots + 9 + c_bytes))
+          write_busy[b - 1] <= 1'b1;
+    end
+  end
+end
+
+// ROW RESULTS
+// Rows return their results in issue order, one entry each.
+reg  [1:0]   pending_slot [0:15];
+reg  [15:0]  pending_last;
+reg  [5:0]   pending_iteration [0:15];
+reg  [3:0]   pending_head;
+reg  [3:0]   pending_tail;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    pending_head <= 4'd0;
+    pending_tail <= 4'd0;
+  end else begin
+    if (row_start)
+      pending_tail <= pending_tail + 4'd1;
+    if (stat_row_valid)
+      pending_head <= pending_head + 4'd1;
+  end
+end
+
+always @(posedge clk) begin
+  if (row_start) begin
+    pending_slot[pending_tail] <= {1'b0, candidate_slot};
+    pending_last[pending_tail] <= c_last;
+    pending_iteration[pending_tail] <= c_iteration;
+  end
+end
+
+wire         result_slot;
+wire         result_last;
+wire [5:0]   result_iteration;
+wire         result_pass;
+wire         result_stop;
+
+assign result_slot = pending_slot[pending_head][0];
+assign result_last = pending_last[pending_head];
+assign result_iteration = pending_iteration[pending_head];
+assign result_pass = pass_sum[result_slot] & stat_row_pass;
+assign result_stop = (early_stop[result_slot] & result_pass) | (result_iteration == max_iterations[result_slot]);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    active <= 2'b00;
+    decoded <= 2'b00;
+    pass_sum <= 2'b11;
+    last_pass <= 2'b00;
+    finishing <= 2'b00;
+    complete[0] <= 6'd0;
+    complete[1] <= 6'd0;
+    issue_iteration[0] <= 6'd1;
+    issue_iteration[1] <= 6'd1;
+    issue_row[0] <= 7'd0;
+    issue_row[1] <= 7'd0;
+  end else begin
+    for (h = 0; h < 2; h = h + 1) begin
+      if (start[h]) begin
+        active[h] <= 1'b1;
+        decoded[h] <= 1'b0;
+        pass_sum[h] <= 1'b1;
+        finishing[h] <= 1'b0;
+        complete[h] <= 6'd0;
+        issue_iteration[h] <= 6'd1;
+        issue_row[h] <= 7'd0;
+      end else begin
+        if (row_start & (candidate_slot == h)) begin
+          if (issue_row[h] == rows[h] - 7'd1) begin
+            issue_row[h] <= 7'd0;
+            issue_iteration[h] <= issue_iteration[h] + 6'd1;
+          end else begin
+            issue_row[h] <= issue_row[h] + 7'd1;
+          end
+        end
+        if (stat_row_valid & (result_slot == h)) begin
+          if (result_last) begin
+            pass_sum[h] <= 1'b1;
+            complete[h] <= result_iteration;
+            last_pass[h] <= result_pass;
+            if (result_stop)
+              finishing[h] <= 1'b1;
+          end else begin
+            pass_sum[h] <= result_pass;
+          end
+        end
+        if (finishing[h] & later_or_equal(now, last_finish[h] + 12'd1)) begin
+          finishing[h] <= 1'b0;
+          decoded[h] <= 1'b1;
+        end
+        if (unload_done & (unload_which == h)) begin
+          active[h] <= 1'b0;
+          decoded[h] <= 1'b0;
+        end
+      end
+    end
+  end
+end
+
+assign iterations_0 = complete[0];
+assign iterations_1 = complete[1];
+assign parity = last_pass;
+
+endmodule

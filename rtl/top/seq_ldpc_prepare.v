@@ -1,0 +1,461 @@
+// LDPC row preparation: pairs a row's edges into reads and forms its hazard terms, one row ahead of issue.
+module seq_ldpc_prepare (
+  input  wire          clk,
+  input  wire          rst_n,
+
+  // SLOT SETTINGS, HELD WHILE A SLOT IS ACTIVE
+  input  wire [1:0]    start,                 // a codeword starts in this slot
+  input  wire [1:0]    active,
+  input  wire [1:0]    bank,
+  input  wire [15:0]   base_row,              // (B / 2) of each slot
+  input  wire [19:0]   edges,
+  input  wire [13:0]   rows,
+  input  wire [11:0]   max_iterations,
+
+  // PREPARED ROWS
+  input  wire [1:0]    take,                  // the issue unit copied the slot's row
+  output reg  [1:0]    ready,
+  output wire [659:0]  row_reads,             // 11 reads of 30 bits a slot
+  output wire [3:0]    row_read_count_0,
+  output wire [3:0]    row_read_count_1,
+  output wire [4:0]    row_degree_0,
+  output wire [4:0]    row_degree_1,
+  output wire [7:0]    row_record_0,
+  output wire [7:0]    row_record_1,
+  output wire [23:0]   row_delta_0,           // lags 1 to 4, 6 bits each
+  output wire [23:0]   row_delta_1,
+  output wire [7:0]    row_sequence_0,
+  output wire [7:0]    row_sequence_1,
+  output wire [5:0]    row_iteration_0,
+  output wire [5:0]    row_iteration_1,
+  output wire [1:0]    row_first_of_iteration,
+  output wire [1:0]    row_last_of_iteration,
+
+  // SCHEDULE RAM
+  output wire          schedule_read,
+  output wire [7:0]    schedule_address,
+  input  wire [63:0]   schedule_data          // valid in the cycle after schedule_read
+);
+
+localparam READ_BITS = 30;
+
+// SLOT PROGRESS
+reg  [9:0]   edge_pointer [0:1];
+reg  [6:0]   row_index [0:1];
+reg  [5:0]   iteration [0:1];
+reg  [7:0]   serial [0:1];
+reg  [7:0]   record_offset [0:1];
+reg  [1:0]   finished;
+reg  [4:0]   slot_degree [0:1][0:3];          // D of the last four prepared rows, by serial mod 4
+
+// PREPARED ROW STORE
+reg  [READ_BITS-1:0] store [0:1][0:10];
+reg  [3:0]   store_reads [0:1];
+reg  [4:0]   store_degree [0:1];
+reg  [7:0]   store_record [0:1];
+reg  [23:0]  store_delta [0:1];
+reg  [7:0]   store_sequence [0:1];
+reg  [5:0]   store_iteration [0:1];
+reg  [1:0]   store_first;
+reg  [1:0]   store_last;
+
+// UNIT STATE
+reg          busy;
+reg          slot;
+reg          fetching;
+reg  [7:0]   fetch_entry;
+reg  [1:0]   fetch_skip;
+reg          fetch_pending;
+reg          fetch_first;
+reg  [15:0]  fifo [0:7];
+reg  [3:0]   fifo_count;
+reg          row_open;
+reg          row_open_group;
+reg  [3:0]   row_read;
+reg          row_started;
+reg          row_ended;                       // stage 1 has passed the last edge
+reg          finishing;
+
+wire [9:0]   slot_edges;
+wire [6:0]   slot_rows;
+wire [5:0]   slot_max;
+wire [7:0]   slot_base;
+wire [7:0]   slot_sequence;
+
+assign slot_edges = slot ? edges[19:10] : edges[9:0];
+assign slot_rows = slot ? rows[13:7] : rows[6:0];
+assign slot_max = slot ? max_iterations[11:6] : max_iterations[5:0];
+assign slot_base = slot ? base_row[15:8] : base_row[7:0];
+assign slot_sequence = serial[slot];
+
+// SLOT CHOICE
+wire [1:0]   wants;
+wire         pick;
+wire         pick_slot;
+
+assign wants = active & ~ready & ~finished & ~start;
+assign pick = ~busy & (wants != 2'b00);
+assign pick_slot = (wants == 2'b10) | ((wants == 2'b11) & ~slot);
+
+// FETCH
+// An entry is asked for while the edge queue has room for all four of its edges.
+wire         fetch_now;
+wire [3:0]   fifo_room;
+
+assign fifo_room = 4'd8 - fifo_count - (fetch_pending ? 4'd4 : 4'd0);
+assign fetch_now = busy & fetching & ~row_ended & (fifo_room >= 4'd4);
+assign schedule_read = fetch_now;
+assign schedule_address = {bank[slot], fetch_entry[6:0]};
+
+// STAGE 1: PAIRING AND TABLE LOOKUP
+wire [15:0]  edge_0;
+wire [15:0]  edge_1;
+wire         take_0;
+wire         take_1;
+wire         pairs_0;
+wire         pairs_1;
+wire [3:0]   index_0;
+wire [3:0]   index_1;
+wire         open_after_0;
+wire         group_after_0;
+wire [3:0]   read_after_0;
+
+assign edge_0 = fifo[0];
+assign edge_1 = fifo[1];
+assign take_0 = busy & ~row_ended & (fifo_count != 4'd0);
+assign take_1 = take_0 & ~edge_0[13] & (fifo_count >= 4'd2);
+
+assign pairs_0 = row_started & row_open & (edge_0[14] != row_open_group);
+assign index_0 = pairs_0 ? row_read : (row_started ? row_read + 4'd1 : 4'd0);
+assign open_after_0 = ~pairs_0;
+assign group_after_0 = pairs_0 ? row_open_group : edge_0[14];
+assign read_after_0 = index_0;
+
+assign pairs_1 = open_after_0 & (edge_1[14] != group_after_0);
+assign index_1 = pairs_1 ? read_after_0 : read_after_0 + 4'd1;
+
+wire         table_valid_0 [0:1];
+wire         table_valid_1 [0:1];
+wire [7:0]   table_sequence_0 [0:1];
+wire [7:0]   table_sequence_1 [0:1];
+wire [3:0]   table_index_0 [0:1];
+wire [3:0]   table_index_1 [0:1];
+
+genvar s;
+generate
+  for (s = 0; s < 2; s = s + 1) begin : g_table
+    seq_column_table u_table (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .clear           (start[s]),
+      .read_column_0   (edge_0[6:0]),
+      .read_column_1   (edge_1[6:0]),
+      .read_valid_0    (table_valid_0[s]),
+      .read_valid_1    (table_valid_1[s]),
+      .read_sequence_0 (table_sequence_0[s]),
+      .read_sequence_1 (table_sequence_1[s]),
+      .read_index_0    (table_index_0[s]),
+      .read_index_1    (table_index_1[s]),
+      .write_0         (take_0 & (slot == s)),
+      .write_column_0  (edge_0[6:0]),
+      .write_1         (take_1 & (slot == s)),
+      .write_column_1  (edge_1[6:0]),
+      .write_sequence  (slot_sequence),
+      .write_index_0   (index_0),
+      .write_index_1   (index_1)
+    );
+  end
+endgenerate
+
+// Stage 1 registers, one set per edge of the cycle.
+reg  [1:0]   s1_valid;
+reg  [1:0]   s1_second;
+reg  [3:0]   s1_index [0:1];
+reg  [7:0]   s1_row [0:1];
+reg  [5:0]   s1_rotation [0:1];
+reg  [1:0]   s1_group;
+reg  [1:0]   s1_last;
+reg  [1:0]   s1_table_valid;
+reg  [7:0]   s1_table_sequence [0:1];
+reg  [3:0]   s1_table_index [0:1];
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    s1_valid <= 2'b00;
+  end else begin
+    s1_valid <= {take_1, take_0};
+  end
+end
+
+always @(posedge clk) begin
+  s1_second <= {pairs_1, pairs_0};
+  s1_index[0] <= index_0;
+  s1_index[1] <= index_1;
+  s1_row[0] <= slot_base + {2'd0, edge_0[6:1]};
+  s1_row[1] <= slot_base + {2'd0, edge_1[6:1]};
+  s1_rotation[0] <= edge_0[12:7];
+  s1_rotation[1] <= edge_1[12:7];
+  s1_group <= {edge_1[14], edge_0[14]};
+  s1_last <= {edge_1[13], edge_0[13]};
+  s1_table_valid <= {table_valid_1[slot], table_valid_0[slot]};
+  s1_table_sequence[0] <= table_sequence_0[slot];
+  s1_table_sequence[1] <= table_sequence_1[slot];
+  s1_table_index[0] <= table_index_0[slot];
+  s1_table_index[1] <= table_index_1[slot];
+end
+
+// STAGE 2: HAZARD TERMS
+// Term of an edge at read j whose column was last at read j_w of the row lag rows back:
+// 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
+reg  [23:0]  delta;
+reg  [4:0]   degree;
+wire [7:0]   lag [0:1];
+wire [7:0]   term [0:1];
+wire [1:0]   counts;
+wire [23:0]  delta_0;
+wire [23:0]  delta_1;
+
+genvar e;
+generate
+  for (e = 0; e < 2; e = e + 1) begin : g_term
+    assign lag[e] = slot_sequence - s1_table_sequence[e];
+    assign term[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[slot][s1_table_sequence[e][1:0]]} + 8'd10 - {3'd0, s1_index[e], 1'b0};
+    assign counts[e] = s1_valid[e] & s1_table_valid[e] & (lag[e] >= 8'd1) & (lag[e] <= 8'd4) & ~term[e][7];
+  end
+endgenerate
+
+function [23:0] raise;
+  input [23:0] current;
+  input        apply;
+  input [7:0]  lag_value;
+  input [7:0]  term_value;
+  reg   [1:0]  field;
+  begin
+    raise = current;
+    field = lag_value[1:0] - 2'd1;
+    if (apply & (term_value[5:0] > current[6 * field +: 6]))
+      raise[6 * field +: 6] = term_value[5:0];
+  end
+endfunction
+
+assign delta_0 = raise(delta, counts[0], lag[0], term[0]);
+assign delta_1 = raise(delta_0, counts[1], lag[1], term[1]);
+
+wire         s2_end;
+wire [4:0]   degree_after;
+wire [3:0]   reads_after;
+
+assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
+assign degree_after = degree + {4'd0, s1_valid[0]} + {4'd0, s1_valid[1]};
+assign reads_after = s1_valid[1] ? s1_index[1] + 4'd1 : s1_index[0] + 4'd1;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    delta <= 24'd0;
+    degree <= 5'd0;
+  end else if (pick) begin
+    delta <= 24'd0;
+    degree <= 5'd0;
+  end else if (s1_valid != 2'b00) begin
+    delta <= delta_1;
+    degree <= degree_after;
+  end
+end
+
+// STORE WRITES
+integer k;
+
+always @(posedge clk) begin
+  for (k = 0; k < 2; k = k + 1) begin
+    if (s1_valid[k] & ~s1_second[k])
+      store[slot][s1_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
+    if (s1_valid[k] & s1_second[k])
+      store[slot][s1_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
+  end
+end
+
+wire [5:0]   record_span_after;
+wire [5:0]   record_span_stored [0:1];
+wire [5:0]   next_iteration;
+wire         row_wraps;
+wire         last_row_prepared;
+
+assign record_span_after = {1'b0, degree_after} + 6'd23;
+assign record_span_stored[0] = {1'b0, store_degree[0]} + 6'd23;
+assign record_span_stored[1] = {1'b0, store_degree[1]} + 6'd23;
+assign row_wraps = row_index[slot] == (slot_rows - 7'd1);
+assign next_iteration = iteration[slot] + 6'd1;
+assign last_row_prepared = row_wraps & (iteration[slot] == slot_max);
+
+always @(posedge clk) begin
+  if (s2_end) begin
+    store_reads[slot] <= reads_after;
+    store_degree[slot] <= degree_after;
+    store_record[slot] <= {slot, 7'd0} + record_offset[slot];
+    store_delta[slot] <= delta_1;
+    store_sequence[slot] <= slot_sequence;
+    store_iteration[slot] <= iteration[slot];
+    store_first[slot] <= row_index[slot] == 7'd0;
+    store_last[slot] <= row_wraps;
+    slot_degree[slot][slot_sequence[1:0]] <= {reads_after, 1'b0};
+  end
+end
+
+// UNIT CONTROL
+integer m;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    busy <= 1'b0;
+    slot <= 1'b0;
+    fetching <= 1'b0;
+    fetch_entry <= 8'd0;
+    fetch_skip <= 2'd0;
+    fetch_pending <= 1'b0;
+    fetch_first <= 1'b0;
+    fifo_count <= 4'd0;
+    row_open <= 1'b0;
+    row_open_group <= 1'b0;
+    row_read <= 4'd0;
+    row_started <= 1'b0;
+    row_ended <= 1'b0;
+    finishing <= 1'b0;
+  end else begin
+    if (pick) begin
+      busy <= 1'b1;
+      slot <= pick_slot;
+      fetching <= 1'b1;
+      fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]};
+      fetch_skip <= edge_pointer[pick_slot][1:0];
+      fetch_first <= 1'b1;
+      fetch_pending <= 1'b0;
+      fifo_count <= 4'd0;
+      row_open <= 1'b0;
+      row_started <= 1'b0;
+      row_read <= 4'd0;
+      row_ended <= 1'b0;
+    end else if (busy) begin
+      // fetch returns and queue pops
+      fetch_pending <= fetch_now;
+      if (fetch_now) begin
+        fetch_entry <= fetch_entry + 8'd1;
+      end
+      if (fetch_pending & ~row_ended) begin
+        fetch_first <= 1'b0;
+      end
+      fifo_count <= fifo_count
+                    + ((fetch_pending & ~row_ended) ? (4'd4 - (fetch_first ? {2'd0, fetch_skip} : 4'd0)) : 4'd0)
+                    - {3'd0, take_0} - {3'd0, take_1};
+      if (take_0) begin
+        row_started <= 1'b1;
+        row_open <= take_1 ? ~pairs_1 : open_after_0;
+        row_open_group <= take_1 ? (pairs_1 ? group_after_0 : edge_1[14]) : group_after_0;
+        row_read <= take_1 ? index_1 : index_0;
+        if ((edge_0[13]) | (take_1 & edge_1[13])) begin
+          row_ended <= 1'b1;
+          fetching <= 1'b0;
+        end
+      end
+      if (row_ended & (s1_valid == 2'b00) & ~finishing) begin
+        finishing <= 1'b1;
+      end
+      if (finishing) begin
+        finishing <= 1'b0;
+        busy <= 1'b0;
+        fifo_count <= 4'd0;
+      end
+    end
+  end
+end
+
+// Edge queue: pops shift the queue down, and a returning entry lands behind what is left.
+wire [3:0]   pops;
+wire [3:0]   kept;
+wire [63:0]  arriving;
+
+assign pops = {3'd0, take_0} + {3'd0, take_1};
+assign kept = fifo_count - pops;
+assign arriving = (fetch_first ? (schedule_data >> {fetch_skip, 4'd0}) : schedule_data);
+
+always @(posedge clk) begin
+  for (m = 0; m < 8; m = m + 1) begin
+    if ({1'b0, m[2:0]} < kept)
+      fifo[m] <= fifo[m + pops];
+    else if ((fetch_pending & ~row_ended) & ({1'b0, m[2:0]} - kept < 4'd4))
+      fifo[m] <= arriving[16 * (m - kept) +: 16];
+  end
+end
+
+// SLOT PROGRESS
+wire         row_done;
+
+assign row_done = finishing;
+
+genvar t;
+generate
+  for (t = 0; t < 2; t = t + 1) begin : g_slot
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        edge_pointer[t] <= 10'd0;
+        row_index[t] <= 7'd0;
+        iteration[t] <= 6'd1;
+        serial[t] <= 8'd0;
+        record_offset[t] <= 8'd0;
+        finished[t] <= 1'b0;
+        ready[t] <= 1'b0;
+      end else if (start[t]) begin
+        edge_pointer[t] <= 10'd0;
+        row_index[t] <= 7'd0;
+        iteration[t] <= 6'd1;
+        serial[t] <= 8'd0;
+        record_offset[t] <= 8'd0;
+        finished[t] <= 1'b0;
+        ready[t] <= 1'b0;
+      end else begin
+        if (take[t])
+          ready[t] <= 1'b0;
+        if (row_done & (slot == t)) begin
+          ready[t] <= 1'b1;
+          serial[t] <= serial[t] + 8'd1;
+          if (row_wraps) begin
+            edge_pointer[t] <= 10'd0;
+            row_index[t] <= 7'd0;
+            iteration[t] <= next_iteration;
+            record_offset[t] <= 8'd0;
+            finished[t] <= last_row_prepared;
+          end else begin
+            edge_pointer[t] <= edge_pointer[t] + {5'd0, store_degree[t]};
+            row_index[t] <= row_index[t] + 7'd1;
+            record_offset[t] <= record_offset[t] + {5'd0, record_span_stored[t][5:3]};
+          end
+        end
+      end
+    end
+  end
+endgenerate
+
+// OUTPUTS
+genvar r;
+generate
+  for (r = 0; r < 11; r = r + 1) begin : g_out
+    assign row_reads[READ_BITS * r +: READ_BITS] = store[0][r];
+    assign row_reads[330 + READ_BITS * r +: READ_BITS] = store[1][r];
+  end
+endgenerate
+
+assign row_read_count_0 = store_reads[0];
+assign row_read_count_1 = store_reads[1];
+assign row_degree_0 = store_degree[0];
+assign row_degree_1 = store_degree[1];
+assign row_record_0 = store_record[0];
+assign row_record_1 = store_record[1];
+assign row_delta_0 = store_delta[0];
+assign row_delta_1 = store_delta[1];
+assign row_sequence_0 = store_sequence[0];
+assign row_sequence_1 = store_sequence[1];
+assign row_iteration_0 = store_iteration[0];
+assign row_iteration_1 = store_iteration[1];
+assign row_first_of_iteration = store_first;
+assign row_last_of_iteration = store_last;
+
+endmodule
