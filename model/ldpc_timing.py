@@ -171,7 +171,7 @@ class Sequencer:
         self.consumed = []            # cycle each input beat was taken by the decoder
         self.credits = load_credits
         self.load_credits = load_credits
-        self.credit_returns = []
+        self.credit_returns = {}
         self.queue = []               # (ready cycle, job, beat)
         self.written = [0] * len(jobs)
         self.sent = [0] * len(jobs)
@@ -182,7 +182,7 @@ class Sequencer:
         self.unload_next = 0          # next job in output order
         self.unloaded = [0] * len(jobs)
         self.packer_credits = PACKER_CREDITS
-        self.packer_returns = []
+        self.packer_returns = {}
         self.packer_queue = []        # cycles at which beats enter the packer queue
         self.mbits_free = 0
         self.retired = {}
@@ -209,8 +209,8 @@ class Sequencer:
         """Run the load bus, the bank's load queue, unload reads and m_bits up to `until`."""
         while self.cursor < until:
             c = self.cursor
-            self.credits += sum(1 for r in self.credit_returns if r == c)
-            self.packer_credits += sum(1 for r in self.packer_returns if r == c)
+            self.credits += self.credit_returns.pop(c, 0)
+            self.packer_credits += self.packer_returns.pop(c, 0)
 
             # decoder side of the load bus
             if self.next_beat < len(self.beats) and self._beat_arrival(self.next_beat) <= c:
@@ -237,7 +237,7 @@ class Sequencer:
                     group = (beat // 4) % 2
                     if ready < c and group not in busy:
                         self.written[job] += 1
-                        self.credit_returns.append(c + CREDIT_DELAY)
+                        self.credit_returns[c + CREDIT_DELAY] = self.credit_returns.get(c + CREDIT_DELAY, 0) + 1
                         if self.written[job] == 4 * self.jobs[job].words:
                             self.loaded_at[job] = c + CREDIT_DELAY
                     else:
@@ -286,7 +286,7 @@ class Sequencer:
     def _packer_beat(self, enter):
         leave = max(enter, self.mbits_free)
         self.mbits_free = leave + 1
-        self.packer_returns.append(leave + PACKER_CREDIT_DELAY)
+        self.packer_returns[leave + PACKER_CREDIT_DELAY] = self.packer_returns.get(leave + PACKER_CREDIT_DELAY, 0) + 1
         return leave
 
     def _load_starved(self, cycle, row_slots):

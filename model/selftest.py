@@ -99,8 +99,70 @@ def test_turbo():
     return ok
 
 
+def test_packets():
+    from . import packets
+    from .cases import RATE_HALF, ldpc_settings, turbo_settings
+    settings = ldpc_settings("ldpc_r12")
+    parsed, outcome = packets.parse_settings(packets.settings_payload(settings))
+    check("ldpc settings survive their packet",
+          outcome == packets.COMMITTED and [e for _, e in parsed.layers] == [e for _, e in settings.layers]
+          and parsed.offset == settings.offset)
+    for trellis in (turbo_settings(1056, 5), RATE_HALF):
+        parsed, outcome = packets.parse_settings(packets.settings_payload(trellis))
+        check(f"mode {trellis.mode} settings survive their packet", outcome == packets.COMMITTED and parsed == trellis)
+    llrs = np.arange(24 * 64) % 255 - 127
+    check("ldpc payload round trip", (packets.ldpc_block_llrs(packets.ldpc_block_payload(llrs, 24), 24) == llrs).all())
+    size = 1056
+    streams = [np.arange(size) % 200 - 100 + k for k in range(3)] + [np.arange(12) - 6]
+    back = packets.turbo_block_llrs(turbo_settings(size, 5),
+                                    packets.turbo_block_payload(turbo_settings(size, 5), *streams))
+    check("turbo payload round trip", all((a == b).all() for a, b in zip(streams, back)))
+    status = packets.Status(0x1234, packets.DROP_SIZE, 2, 17, True, True, 1, 200)
+    check("status beat round trip", packets.Status.parse(status.beat()) == status)
+
+
+def test_stream():
+    from . import packets
+    from .cases import ldpc_settings
+    from .stream import CORE_RESET, TileModel
+    settings = packets.settings_payload(ldpc_settings("ldpc_r12"))
+    block = [0] * 96
+    items = []
+    items += packets.build_packet(packets.TYPE_LDPC, 1, block).beats
+    items += packets.build_packet(packets.TYPE_SETTINGS, 2, settings).beats
+    items += packets.build_packet(packets.TYPE_LDPC, 3, block, cut=40).beats
+    items += packets.build_packet(7, 4, [1]).beats
+    items += packets.build_packet(packets.TYPE_TURBO, 5, [0] * 8).beats
+    items += packets.build_packet(packets.TYPE_LDPC, 6, block[:95]).beats
+    items += packets.build_packet(packets.TYPE_LDPC, 7, block).beats[:10] + [CORE_RESET]
+    items += packets.build_packet(packets.TYPE_LDPC, 8, block).beats
+    items += packets.build_packet(packets.TYPE_LDPC, 9, block).beats
+    outcomes = [(p.status.tag, p.status.outcome) for p in TileModel().run(items)]
+    expected = [(1, packets.DROP_NO_SETTINGS), (2, packets.COMMITTED), (3, packets.DROP_LENGTH),
+                (4, packets.DROP_TYPE), (5, packets.DROP_MODE), (6, packets.DROP_SIZE),
+                (9, packets.DROP_NO_SETTINGS)]
+    check("stream outcomes in header order, cut packet discarded after a core reset", outcomes == expected)
+
+
+def test_timing():
+    from . import ldpc_timing as timing
+    edges = [(0, 0), (1, 0), (2, 0), (3, 0), (4, 0), (5, 0)]
+    job = timing.Job([(0, edges), (1, edges)], 0, 0, 1, False, False)
+    result = timing.simulate([job])
+    first, second = result.issues
+    # Back to back in one slot, column 0 (pair 0) is written at R + 6 + 9 and read again at R' = R + 6.
+    check("one slot waits for the write-back of the previous row", second.start > first.start + 15
+          and second.start <= first.start + 18 and result.waits["hazard"] > 0)
+    check("loop is D + 9 edges", result.max_loop == 9)
+    paired = timing.pairs([(0, 0), (2, 0), (3, 0), (5, 0), (6, 0)])
+    check("pairing in schedule order leaves bubbles", paired == [(0,), (2, 3), (5, 6)])
+    check("a row of d + 4 slots is refused",
+          timing.schedule_breaks_loop([(0, [(0, 0), (2, 0), (4, 0), (6, 0)])]))
+
+
 def main():
-    for test in (test_codes, test_ldpc, test_viterbi, test_normalizer, test_turbo):
+    for test in (test_codes, test_ldpc, test_viterbi, test_normalizer, test_turbo, test_packets, test_stream,
+                 test_timing):
         test()
     print(f"{COUNTS['passed']} passed, {COUNTS['failed']} failed")
     return 0 if COUNTS["failed"] == 0 else 1

@@ -36,7 +36,7 @@ def encode_tail_biting(bits, polynomials):
     n = len(bits)
     state = 0
     for i in range(6):
-        state |= bits[n - 1 - i] << (5 - i)
+        state |= bits[(n - 1 - i) % n] << (5 - i)
     out = []
     for u in bits:
         register = (u << 6) | state
