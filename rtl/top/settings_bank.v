@@ -26,7 +26,6 @@ module settings_bank (
   output wire         ldpc_early_stop,
   output wire         ldpc_two_slots,
 
-  output wire [12:0]  turbo_size,
   output wire [12:0]  turbo_f1,
   output wire [12:0]  turbo_f2,
   output wire [3:0]   turbo_iterations,
@@ -90,7 +89,6 @@ assign ldpc_offset = parameter_q[43:41];
 assign ldpc_early_stop = parameter_q[44];
 assign ldpc_two_slots = fit_q;
 
-assign turbo_size = parameter_q[16:4];
 assign turbo_f1 = parameter_q[29:17];
 assign turbo_f2 = parameter_q[42:30];
 assign turbo_iterations = parameter_q[46:43];
