@@ -11,7 +11,8 @@ from dataclasses import dataclass, field
 WRITE_DELAY = 9                  # pair j written at R + D + 2j + 9
 RECORD_WRITE_DELAY = 7           # record byte j written at R + D + 7 + j
 STAT_DELAY = 5                   # stat_row_* of a row at the sequencer at R + 2D + 5
-STAT_TO_READ = 3                 # command at the edge after, macros sample two edges later
+STAT_TO_READ = 3                 # speculative option: result to the first read edge
+RESULT_TO_RECORDS = 10           # early stop: next iteration's record reads from R_last + 2D_last + 10
 CANCEL_DELAY = 2                 # speculative option: result to the bank's write-back queue
 LOAD_TO_QUEUE = 1                # load beat sent at x is in the bank queue at x + 1
 CREDIT_DELAY = 2                 # beat written at W, credit usable at W + 2
@@ -103,6 +104,12 @@ class TimingResult:
     max_loop: int
     retire: list
     record_hazards: int
+    port_start: float = 0.0
+
+    @property
+    def port_figure(self):
+        """Figure over the port window: first block's TLAST on s_llr to the last status beat."""
+        return self.useful_edges / (self.last_retire - self.port_start)
 
     @property
     def cycles(self):
@@ -126,6 +133,7 @@ class Codeword:
         self.result_ready = None # first read edge allowed after an iteration result
         self.old_done = -1       # last write of the rows five or more back
         self.not_before = 0
+        self.records_from = None # early stop: record reads of the next iteration start here
         self.done_at = None
         self.pending_done = None
         self.stat_time = None
@@ -318,12 +326,12 @@ class Sequencer:
                         return "hazard"
         if R <= codeword.old_done:
             return "hazard"
-        if codeword.result_ready is not None and R < codeword.result_ready:
-            if not self.speculate:
-                return "iteration_result"
+        if self.speculate and codeword.result_ready is not None and R < codeword.result_ready:
             # A row issued before the result must not write before the bank can cancel it.
             if R + D + RECORD_WRITE_DELAY <= codeword.stat_time + CANCEL_DELAY:
                 return "iteration_result"
+        if not self._records_fit(R, codeword, edges, previous) and codeword.records_from is not None:
+            return "iteration_result"
         if R < codeword.not_before:
             return "no_block"
         if not self._records_fit(R, codeword, edges, previous):
@@ -333,12 +341,16 @@ class Sequencer:
         return None
 
     def _record_window_start(self, codeword, row, previous):
-        start = previous[0] if previous is not None else 0
+        start = previous[0] + 1 if previous is not None else 0
+        if codeword.records_from is not None:
+            start = max(start, codeword.records_from)
         if len(codeword.job.layers) <= 4 and row in codeword.record_write:
             start = max(start, codeword.record_write[row] + record_bytes(len(codeword.job.layers[codeword.row][1])))
         return start
 
     def _records_fit(self, R, codeword, edges, previous):
+        if codeword.sequence == 0:
+            return True
         row = codeword.job.layers[codeword.row][0]
         start = self._record_window_start(codeword, row, previous)
         free = sum(1 for e in range(start, R) if e not in self.record_writes)
@@ -391,6 +403,8 @@ class Sequencer:
                 ready = stat + STAT_TO_READ
                 codeword.result_ready = ready + (ready % 2)
                 codeword.stat_time = stat
+                if not self.speculate:
+                    codeword.records_from = R + 2 * D + RESULT_TO_RECORDS
             if self.speculate and codeword.iteration == codeword.job.iterations and codeword.job.passed_early:
                 codeword.done_at = None
                 codeword.pending_done = max(last_write, stat) + 1
@@ -399,6 +413,7 @@ class Sequencer:
                 codeword.stat_time = stat
         elif codeword.job.early_stop and codeword.row == 1 and codeword.pending_done is None:
             codeword.result_ready = None
+            codeword.records_from = None
 
     # MAIN LOOP
 
@@ -464,10 +479,11 @@ class Sequencer:
 
             # the other codeword unless it waits for an iteration result
             def waiting(c):
-                return not self.speculate and c.result_ready is not None and c.result_ready > earliest
+                # Passed over while its record reads cannot yet have begun.
+                return c.records_from is not None and c.records_from >= earliest
             order = sorted(ready, key=lambda c: c is self.previous_codeword)
             choice = [c for c in order if not waiting(c)]
-            codeword = choice[0] if choice else min(order, key=lambda c: c.result_ready)
+            codeword = choice[0] if choice else min(order, key=lambda c: c.records_from)
             alone = len(ready) == 1 and codeword.job.two_slots and self.previous_codeword is codeword
 
             edges = codeword.job.layers[codeword.row][1]
@@ -501,8 +517,11 @@ class Sequencer:
         last_retire = max(self.retired.values())
         useful = sum(j.edges * j.iterations for j in self.jobs)
         retire = [self.retired[j] for j in range(len(self.jobs))]
+        port_start = 0.0
+        if self.jobs and self.jobs[0].words:
+            port_start = 4 * self.jobs[0].words * self.link_period
         return TimingResult(self.issues, first_issue, last_retire, useful, self.waits,
-                            self.max_loop, retire, self.record_hazards)
+                            self.max_loop, retire, self.record_hazards, port_start)
 
 
 def simulate(jobs, link_period=LINK_PERIOD, load_gap=False, load_credits=LOAD_CREDITS, speculate=False):
