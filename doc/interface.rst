@@ -489,8 +489,9 @@ posterior ring              load of the next block, blocks in flight    Space is
                                                                         order. A block that does not fit holds the input until it
                                                                         does.
 clusters                    LDPC, turbo and Viterbi blocks              One mode at a time. A block of another mode waits until
-                                                                        every block before it has finished decoding (its output
-                                                                        may still be waiting).
+                                                                        every block before it has been retired (its status beat
+                                                                        sent), so no unload of one mode meets decoding of
+                                                                        another on a store or on the clusters.
 ==========================  ==========================================  ===========================================================
 
 Posterior cycles
@@ -515,9 +516,11 @@ loaded into the sender's output register at edge x, it is in the receiver's inpu
 Parser to configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the top, the parser frames packets and checks the type and TLAST. The configuration decoder makes every
-check that needs the settings, writes the settings banks and the schedule RAM, admits blocks and drives the
-bank's load bus. A beat moves at an edge where ``parse_valid`` and ``parse_ready`` are both high.
+Inside the top, the parser frames packets and checks the type and TLAST. The top instantiates the kernel
+sequencer (``u_sequencer``), which holds the configuration decoder, both settings banks and the schedule RAM and
+has the parser bus, the load bus and every ``ctrl_*`` and ``stat_*`` signal below as its ports. The configuration
+decoder makes every check that needs the settings, writes the settings banks and the schedule RAM, admits blocks
+and drives the bank's load bus. A beat moves at an edge where ``parse_valid`` and ``parse_ready`` are both high.
 
 =====================  =====  ===============================================================================
 Signal                 Width  Meaning
@@ -671,9 +674,18 @@ Cluster control input    Width  Meaning
 ``ctrl_send``            1      Viterbi: send the held decisions on ``post_out`` now
 =======================  =====  ============================================================================
 
-Cluster parameter registers, two sets, each written only while no run uses that set: 0 Viterbi N and W, 1 rate
-and generators g0, g1, g2, 2 turbo L and log2 W, 3 turbo window count of this cluster and the cluster holding
-window W - 1.
+Cluster parameter registers (``ctrl_param_select`` [2:0]), with two sets (``ctrl_param_select`` [3]) for the
+Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of a block
+and hold different values in each cluster.
+
+==========  ====================================================================================================
+Register    Fields
+==========  ====================================================================================================
+0           Viterbi: [8:0] N, [23:16] W
+1           Viterbi: [0] rate 1/3, [14:8] g0, [22:16] g1, [30:24] g2
+2           turbo: [7:0] L, [10:8] log2 W
+3           turbo: [3:0] windows held by this cluster (0 to 8), [5:4] cluster holding window W - 1
+==========  ====================================================================================================
 
 LDPC
 ~~~~
@@ -775,15 +787,19 @@ Window w runs in cluster w div 8, as two lanes of four states. One cycle advance
 by one step of one recursion, forward or backward. Each window is split into sub-blocks of 64 steps (the last one
 shorter), and one half-iteration runs as follows:
 
-* Phase 0: forward steps of sub-block 0, one a cycle.
-* Phase s, s = 1 to n - 1: one cycle without input, then the forward steps of sub-block s on every other
-  cycle. The cluster runs the backward steps of sub-block s - 1 in the cycles without input.
+* Phase 0: forward steps of sub-block 0, one a cycle, from an even cycle (the step's command edge e is even).
+* Phase s, s = 1 to n - 1: the forward steps of sub-block s on every even cycle, the first of sub-block 1 at the
+  first even cycle at least two cycles after the last step of sub-block 0. The cluster runs the backward steps
+  of sub-block s - 1 in the cycles without input.
 * Phase n: no input. The cluster runs the backward steps of the last sub-block, one a cycle.
+
+Every even step therefore has its command on an even edge, where it can carry the posterior read.
 
 The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
 sub-block order, so only the sequencer's input spacing sets the timetable. A half-iteration of L steps takes
-about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` is high in every cluster and
-``stat_check_idle`` in the bank, because the interleaved half reads results of every step of the natural one.
+about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` has been high in every cluster and
+``stat_check_idle`` in the bank for eight cycles in a row, at least twelve cycles after the last step command,
+because the interleaved half reads results of every step of the natural one.
 
 The sequencer issues one command per forward step, with the step's check row and ``ctrl_turbo_info``, and with
 the posterior read that the step needs (a pair read of words t and t + 1 in the natural half, the bank keeping
@@ -809,9 +825,14 @@ natural window sigma_t(w) in row o(t) (gather), and its result is written back t
 w^2 term is zero at K = 6144 but not in general (K = 1056 gives e = 2). The sequencer computes q, o, a and b for
 each step incrementally and sends them with the step.
 
-At the start of each half, the sequencer sends the tail word with ``post_in_info`` [19] set, rotated by
-(64 - 16 c_tail) mod 64 so that its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural
-half uses tail LLRs 0 to 5 and the interleaved half 6 to 11.
+At the start of each half, on an even edge two cycles before step 0, the sequencer sends the tail word: a
+command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations
+(64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and ``ctrl_turbo_info``
+[19] set. The bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
+``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
+tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
+``ctrl_post_side_0`` ([0] valid, [1] first step of a sub-block, [2] last step, [3] decoder), also when it reads
+no posterior word, and ``ctrl_check_side`` [2] set in the first natural half (zero a priori values).
 
 Each backward step returns, on ``msg_out``, eight items of the same format (systematic LLR and the new extrinsic
 value, or in the last half-iteration the saturated a posteriori LLR whose sign is the decision), with the step's
@@ -852,9 +873,11 @@ Block j of a group runs in cluster j. The sequencer reads the group's words in t
 N - W to N - 1, 0 to N - 1, 0 to W - 1), one word for each slice of up to S steps, with ``post_in_info``
 giving the first step and the count. The word reaches the cluster input register at edge e + 5 through the
 rotator at rotation 0. The cluster processes the steps of the words it receives back to back at one step a
-cycle, and the sequencer sends a word no earlier than the previous word's count of cycles after it, so the
-cluster holds at most two words. The survivor macro and parameter set are ``post_in_slot``, which the sequencer
-alternates from run to run.
+cycle. The sequencer sends word k of a run at the last even edge not after T_k, where T_0 is two cycles after
+the run's two parameter writes and T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early
+and the cluster holds at most two words. The survivor macro and parameter set are ``post_in_slot``, which the
+sequencer alternates from run to run. A run starts only when the decisions of the run two before it have been
+sent.
 
 After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle
 N decisions and raises ``stat_decisions``. The traceback of one run overlaps the forward pass of the next in the
