@@ -1,0 +1,693 @@
+Hasp-FEC specification
+======================
+
+Hasp-FEC is the soft-decision decoder tile of the baseband processor. It decodes LDPC, LTE turbo and
+tail-biting convolutional codes on 8-bit LLRs in ASAP7 at 1.1 GHz. LLRs and code settings arrive in band on a
+128-bit AXI4-Stream in the link clock, and decoded bits and one status beat per packet leave on a 64-bit
+AXI4-Stream in the core clock. The processor carries two tiles.
+
+The tile is built as three hardened levels. Four copies of the lane cluster hold the arithmetic: 16 lanes each,
+every lane with its add-compare-select butterflies for the trellis codes and an offset min-sum check-node unit.
+The message bank holds the posterior LLRs and the compressed check messages, the two 512-bit rotators and the
+turbo window permutation, and sends decoded bits out. The top holds the input FIFO, the packet parser, the
+configuration decoder with its two settings banks, and the kernel sequencer that drives everything else.
+
+The outline is an L. The modem's HARQ buffer sits in a notch at the north-east corner, and the decoded bits leave
+on the notch floor, right above the bank. What is seen at the ports and on the partition buses is fixed in
+*Hasp-FEC interface*. This document is the plan behind it: how the work is split, where the time and the wires go,
+and how the tile is floorplanned, clocked, powered and verified.
+
+Targets
+-------
+
+=====================================  ============================================================================
+Item                                   Target
+=====================================  ============================================================================
+corner                                 SS, 0.63 V, 100 C with 5% OCV, and FF for hold
+core clock ``clk``                     1.1 GHz (0.909 ns), setup uncertainty 27 ps, hold 8 ps
+link clock ``link_clk``                737.28 MHz (1.356 ns), asynchronous to ``clk``
+scan shift                             100 MHz on both clock pins
+input delay, ``s_llr_*``               680 ps before the pin (link clock)
+output delay, ``m_bits_*``             320 ps after the pin (core clock)
+utilization at RTL freeze              62% lane cluster, 53% message bank (cells over core left free by macros
+                                       and halos)
+channels between partitions            12 um at most
+routing                                partitions M1 to M6, top M1 to M7, M8 and M9 power only
+SLVT share                             25% of the cells of each level at most
+static IR drop                         2.5% a rail, 0.8% in each partition and 1.7% in the top
+LDPC throughput                        0.9 check updates per lane per cycle (peak 1)
+trellis throughput                     3.6 state steps per lane per cycle (peak 4)
+LDPC loop                              a posterior written back at most d + 12 cycles after its read
+=====================================  ============================================================================
+
+Levels and units
+----------------
+
+=================  ================  ====================  ==============  ===========================================
+Level              Module            Instances             Planned cells   Macros
+=================  ================  ====================  ==============  ===========================================
+lane cluster       ``lane_cluster``  ``u_cluster_0`` to    50,000 each     4 ``fakeram7_64x256``, 2 ``fakeram_256x64``
+                                     ``u_cluster_3``
+message bank       ``message_bank``  ``u_bank``            60,000          8 ``fakeram_256x128``, 8 ``fakeram_256x64``
+top                ``hasp_fec``                            35,000 own      1 ``fakeram_256x64``, 4 ``fakeregfile_64x64``
+=================  ================  ====================  ==============  ===========================================
+
+That is 295,000 cells and 45 macros. The clusters take the parameter ``LANES`` (lanes per cluster, 8 to 16,
+planned 16), with Z = 4 x ``LANES`` = 64. The top instantiates every partition without a parameter override.
+
+The units of each level:
+
+* Lane cluster: 16 lanes of four ACS butterflies with the state shuffle across the lanes, the branch metric
+  stage, the check-node units with their Q FIFOs (depth 24, the largest row degree of 20 plus 4), the turbo
+  extrinsic unit, the Viterbi feed, best-state search and traceback, the forward metric store and the survivor
+  store, and the cluster control with two parameter sets.
+* Message bank: the posterior store and its write-back pairing, the check store, the forward and reverse 512-bit
+  cyclic rotators, the turbo gather and scatter networks, the load path and the output packer.
+* Top: the input FIFO, the two reset synchronizers with the core reset handshake, the packet parser, the
+  configuration decoder with the settings banks and the retire queue, the kernel sequencer with the schedule RAM,
+  and the retiming stages of the top's long wires.
+
+Every partition port is registered inside its partition, right after an input pin and right before an output
+pin, so that every top wire between two partitions is one register-to-register cycle. The buses are 128 bits a
+direction a cluster for the posterior (``post_in``, ``post_out``) and the same for the check messages
+(``msg_in``, ``msg_out``), plus sidebands and the sequencer's ``ctrl_*`` and ``stat_*`` signals (see
+*Hasp-FEC interface*, "Partition buses").
+
+Data flow
+---------
+
+Input and settings
+~~~~~~~~~~~~~~~~~~
+
+Beats are registered at the west pins in the link clock and written into the input FIFO (128 entries of 128 bits
+on four two-clock macros). The parser reads the FIFO in the core clock, frames packets on TLAST and hands them to
+the configuration decoder, which checks every field against the committed settings. Settings packets go into the
+settings bank that is neither committed nor in use by a block in flight. If there is no such bank, the input is
+held until a block retires. A packet commits only at a correct TLAST, so a dropped or rejected settings packet
+never changes what later blocks are decoded with. Block packets are admitted into the posterior ring and queued
+for the sequencer. Every packet, accepted or not, takes an entry in the retire queue in header order and gives
+exactly one status beat. The formats and outcome codes are in *Hasp-FEC interface*, "Packets on s_llr".
+
+LDPC
+~~~~
+
+The posterior store holds 512 words of 64 LLRs in two groups of four 256x128 macros. Block column b of a
+codeword at ring base B lives at word B + b, so its home group is b mod 2. The macros read in even cycles and
+write in odd ones, and each group serves one word a slot, so every read returns two columns of one codeword, one
+from each group.
+
+For each row of the schedule the sequencer reads the row's columns in pairs. The bank rotates each word by the
+edge's rotation (lane i takes LLR (i + s) mod 64) and sends cluster c bits [128c + 127:128c]. The check store
+sends the row's old record bytes ahead of the row. Each lane computes Q = L - R_old at 9 bits, tracks min1, min2,
+their position and the sign product while the row streams in at one column a cycle, and then returns
+L_new = Q + R_new, saturated to 8 bits, one column a cycle, together with the row's new record. The bank undoes
+the rotation and writes each pair back to the rows it was read from. Two codewords (slots) take alternate rows, so
+one codeword's row has the other's row in between to cover the loop latency. A codeword whose records do not fit
+twice into the check store runs alone.
+
+At the end of each row the clusters report whether the row's L_new signs satisfy the check and kept the signs
+that were read. The sequencer ANDs these over an iteration. With early stop the codeword ends after the first
+iteration that passes, otherwise after its maximum. Its output columns are then read once more and their sign
+bits sent as data beats, one word a beat.
+
+Turbo
+~~~~~
+
+A block of K bits runs in W windows of L = K / W steps, with W the largest of 32, 16, 8, 4, 2 and 1 that divides
+K and leaves L >= 4. Every LTE size is a multiple of 8, so W is 8, 16 or 32 and L is at most 192. Window w runs in
+cluster w div 8, eight windows of eight states filling the cluster's 64 ACS states. One cycle advances every
+window of a cluster by one step of one recursion.
+
+A half-iteration runs each window in sub-blocks of 64 steps: a forward pass that stores alpha (768 bits a step)
+in three of the forward metric macros, then a backward pass that reads it back and emits the extrinsic values.
+Window starts and sub-block ends take the boundary metrics saved by the previous pass of the same decoder. The
+forward pass of the next sub-block runs interleaved with the backward pass of the current one, so a
+half-iteration of L steps takes about 2L cycles. Systematic and parity-1 LLRs come from the posterior store, the
+a priori values from the check store, which holds the extrinsic value of every index (row t for step t, item w
+for window w).
+
+The interleaved half needs, at step t, the value of index pi(wL + t) for every window w. Because L divides K,
+pi(wL + t) mod L = pi(t) mod L, so every window reads the same check row o(t) = pi(t) mod L. The window that
+holds the value follows from writing pi(wL + t) = pi(t) + L (f1 w + 2 f2 t w + f2 L w^2) mod K:
+
+  sigma_t(w) = (b_t + a_t w + e w^2) mod W, with b_t = floor(pi(t) / L), a_t = f1 + 2 f2 t, e = f2 L,
+
+all mod W. The w^2 term vanishes at K = 6144 (f2 L = 480 x 192 is a multiple of 32) but not in general. At
+K = 1056 (f1 = 17, f2 = 66, L = 33) e = 2, and step 0 maps windows 0, 1, 2 to windows 0, 19, 10. A cyclic rotator
+cannot give such a map, so the bank has a 32-port gather network for the a priori items and a matching scatter
+network for the results, both set by a_t, b_t and e from the sequencer.
+
+Viterbi
+~~~~~~~
+
+A group carries one to four blocks with the same settings, block j in cluster j, so four blocks decode at once.
+The cluster advances its 64 states one step a cycle, the ACS recursion with the shuffle across all 16 lanes
+closing in one cycle. Metrics are 12 bits and saturate. The normalization flag is registered and applied one step
+later, because computing it in the same cycle would cost about 0.3 ns on this path. A block runs steps N - W to
+N - 1, then 0 to N - 1, then 0 to W - 1, and with N + 2W <= 256 the whole run fits one 256-row survivor macro.
+The traceback of one run then overlaps the forward pass of the next in the other survivor macro, and emits the
+middle N decisions.
+
+Output
+~~~~~~
+
+The output packer in the bank sits under the notch floor and drives ``m_bits_*`` straight to the pins. It takes
+one command at a time from the sequencer, in header order, so packets leave in input order whatever order blocks
+finish in. A dropped packet's status beat leaves as soon as every earlier packet's output has left.
+
+Memories
+--------
+
+=================  =============================  =====  ===============================================================
+Store              Macro                          Count  Organization
+=================  =============================  =====  ===============================================================
+posterior          ``fakeram_256x128``, bank      8      two groups of four macros, 512 words of 512 bits, macro 4g + j
+                                                         holding slice j (cluster j's 16 LLRs) of group g, used as a
+                                                         ring allocated by block size
+check store        ``fakeram_256x64``, bank       8      one byte a lane an address, macro m for lanes 8m to 8m + 7,
+                                                         holding LDPC records or turbo items (systematic LLR and
+                                                         extrinsic value)
+forward metrics    ``fakeram7_64x256``, cluster   4 x 4  three macros hold alpha (64 steps of 768 bits), the fourth the
+                                                         backward pass's inputs
+survivors          ``fakeram_256x64``, cluster    2 x 4  64 decisions a step, one Viterbi run each, or the saved turbo
+                                                         boundary metrics
+schedule           ``fakeram_256x64``, top        1      two halves of 128 entries, four 16-bit edges an entry, one
+                                                         half for each settings bank
+input FIFO         ``fakeregfile_64x64``, top     4      128 entries of 128 bits, two clocks, Gray pointers
+=================  =============================  =====  ===============================================================
+
+An LDPC record takes ceil((16 + d) / 8) bytes a lane for a row of degree d (5-bit min1, min2 and position, the
+sign product, then d edge signs), starting on a byte boundary. Two slots need twice the sum over the rows, at most
+256 bytes. Base graph 1 at Z = 64 needs 149 bytes a codeword and runs alone, and base graph 2 needs 128 and just
+fits twice. The record is read and rewritten through a port of one byte a lane a cycle, that is 2 ceil((16 + d) / 8)
+cycles a row against d cycles of streaming. This keeps up for d >= 6 and costs waits below that.
+
+The posterior ring keeps blocks in header order. A turbo block at K = 6144 takes 290 words, so the next one can
+load only 222 words while it decodes. The check store holds one turbo block's values, so the next turbo block
+starts only after the current one has been unloaded.
+
+Every macro is reached through its wrapper (``sram_64x256``, ``sram_256x64``, ``sram_256x128``,
+``sram_2clk_64x64``). Read data is valid one cycle after the sampling edge and is held while the macro is idle.
+A read and a write of one address never meet, because reads and writes use cycles of different parity. The
+macros have a typical-only timing view, so their delays carry a 10% derate and every figure that rests on them is
+an estimate. Who gets each store's port in which cycle is fixed in *Hasp-FEC interface*, "Shared resources".
+
+LDPC loop budget
+----------------
+
+A row of degree d is read in p pairs and takes D = 2p slots on the posterior bus, one slot a cycle. With the
+columns' groups alternating, D = d for even d and d + 1 for odd d. The configuration decoder rejects a schedule
+with a row of D > d + 3. The stages for the column in slot k of a row whose first pair the macros sample at edge
+R:
+
+===========================================================  ==========================  ========
+Stage                                                        Edge                        Level
+===========================================================  ==========================  ========
+macros sample the pair                                       R + 2 floor(k/2)            bank
+read register                                                + 1                         bank
+forward rotator to port register                             R + k + 2                   bank
+top wire to cluster input register                           R + k + 3                   cluster
+Q = L - R_old                                                R + k + 4                   cluster
+minimum tracker takes the rest of the row                    to R + D + 3                cluster
+final select and offset                                      R + D + 4                   cluster
+L_new = Q + R_new, saturated, to port register               R + D + k + 5               cluster
+top wire to bank input register                              R + D + k + 6               bank
+reverse rotator to write register                            R + D + k + 7               bank
+pair complete in the write register                          R + D + 2 floor(k/2) + 8    bank
+macro write                                                  R + D + 2 floor(k/2) + 9    bank
+===========================================================  ==========================  ========
+
+Every column is therefore written D + 9 cycles after it was read, that is d + 9 or d + 10 for a balanced row and
+d + 12 at most, against the limit of d + 12. The two spare cycles of the balanced case are not used for a
+retiming stage, because every bank-to-cluster wire crosses one channel of about 10 um.
+
+The write happens at a fixed edge only if the results never queue. A row behind a longer one would otherwise find
+the return bus still busy, and a stall inside a row would hold back columns already read. We therefore never stall
+a row once it has started, and instead delay its first read. The sequencer starts a row at the first read edge R
+at which all of these hold:
+
+#. The previous row in the stream has entered the lanes: R >= R_prev + D_prev.
+#. Its results follow the previous row's without a gap: R + D >= R_prev + 2 D_prev. A row of degree 4 behind one
+   of degree 10 waits 6 cycles here, which keeps its loop at D + 9.
+#. Every column it reads has been written back by the earlier rows of its codeword: R + 2 floor(k'/2) > W_c,
+   where W_c = R_q + 2 floor(k/2) + D_q + 9 is the write edge of that column at slot k of an earlier row q.
+#. Its record bytes have been read, one a cycle, at check store edges that no record write takes.
+#. With early stop, the first row of an iteration waits for the previous iteration's result.
+#. It does not land on read edges taken by unload reads.
+
+*Hasp-FEC interface*, "LDPC", gives the exact terms of each rule, and the model counts the waits of each rule
+separately. For two slots of equal degree d, rule 3 reads d + 2 floor(k'/2) >= 2 floor(k/2) + 10 for a column at
+slot k of one row and slot k' of the next row of its codeword. At d = 12 a column may keep its pair or move one
+pair earlier from row to row, which leaves the schedule search room to remove nearly every wait. At d = 8 it must
+move one pair later every row, so a column can appear in at most four consecutive rows of a codeword before a wait
+is unavoidable. With one slot the next row of
+the codeword follows directly, so a shared column needs 2 floor(k'/2) >= 2 floor(k/2) + 10, which base graph 1's
+core rows cannot meet.
+
+The schedule generator of the reference model orders the rows and each row's columns (groups alternating,
+columns shared with the next row early, those shared with the previous row late) and then searches swaps that
+lower the model's count of waits. The configuration decoder does not reorder anything. It only rejects rows that
+would break the loop limit.
+
+Throughput
+----------
+
+Figures
+~~~~~~~
+
+A lane completes one check-node update a cycle in LDPC mode and advances four trellis states a cycle in the
+trellis modes, forward or backward. The workload run prints two figures, which the testbench measures at the
+ports over a window that starts at the clock edge that takes the TLAST beat of the phase's first block packet
+and ends at the edge that takes the phase's last status beat:
+
+* ``check_updates_per_lane_cycle`` is the sum over the phase's LDPC blocks of the iterations in the status beat
+  times the edges E of the block's settings, divided by the window in ``clk`` cycles. One edge-iteration is one
+  update in each of the 64 lanes, so Z cancels. Goal 0.9.
+* ``state_steps_per_lane_cycle`` is [sum over turbo blocks of 2 decoders x 2 recursions x 8 states x K x
+  iterations + sum over Viterbi blocks of 64 states x (N + 2W)] / (64 x window cycles). Traceback and the turbo
+  tails are not counted. Goal 3.6.
+
+The window includes the input crossing of the first block and the unload of the last, so these figures can only
+understate the sequencer's own rate. The workload also prints ``bg1_check_updates_per_lane_cycle`` and
+``bg2_check_updates_per_lane_cycle``, which are reported and carry no goal, and ``workload_start_ns`` and
+``workload_end_ns``, the window of the activity used for power.
+
+The link carries 16 LLRs a ``link_clk`` cycle, 11.8 G LLR/s or 10.73 LLRs a ``clk`` cycle. Rate-1/3 Viterbi
+needs 3 LLRs a step in each of four clusters, 12 a cycle, so the link bounds it at 4 x 10.73 / 12 = 3.58 state
+steps, below the goal. The workload's trellis phase therefore uses turbo and rate-1/2 Viterbi.
+
+Workload
+~~~~~~~~
+
+All codes use Z = 64. The LDPC codes are made by the project's own generator: a dual-diagonal parity part, every
+row with its groups balanced. ``ldpc_r12`` has 12 rows of degree 8 over 24 columns (rate 1/2, 96 edges), and
+``ldpc_r23`` 8 rows of degree 12 over 24 columns (rate 2/3, 96 edges). The base-graph-shaped codes have the
+dimensions and row degrees of 5G base graph 1 (46 x 68, 316 edges, largest degree 19) and base graph 2 (42 x 52,
+197 edges), with column positions and rotations from the same generator. The repository carries none of the
+standard's tables.
+
+========================  ==================================================================================
+Phase (case)              Packets
+========================  ==================================================================================
+LDPC                      settings ``ldpc_r12`` (two slots, offset 1, 6 iterations, early stop off), 16 blocks,
+(``workload_ldpc``)       then settings ``ldpc_r23`` (the same), 16 blocks, sent behind them without a gap
+base graph 1              settings of the base-graph-1 code (one slot, 3 iterations, early stop off), 4 blocks
+(``workload_bg1``)
+base graph 2              settings of the base-graph-2 code (two slots, 3 iterations, early stop off), 4 blocks
+(``workload_bg2``)
+trellis                   turbo settings K = 6144 (f1 = 263, f2 = 480, 4 iterations), 2 blocks, then Viterbi
+(``workload_trellis``)    settings (rate 1/2, generators 133 and 171 octal, N = 192, W = 32), 4 groups of 4
+                          blocks
+========================  ==================================================================================
+
+Iterations are fixed so that the figure measures the decoder rather than the channel. A block that stops after
+one iteration would be bound by the link instead: a 24-column codeword is 96 beats, 143 ``clk`` cycles of link
+time, against 96 cycles of decoding an iteration.
+
+LDPC estimate
+~~~~~~~~~~~~~
+
+At full rate every read and write edge of both groups is taken by rows, so loading and unloading need gaps. A
+two-cycle gap before a row frees one read edge and, a row later, one write edge in each group. A 24-column
+codeword loads 24 words and unloads 12 or 16. If the load path can queue one word for each group and write a
+word's four beats at one write edge, 12 gaps (24 cycles) a codeword carry the loads, and the unload reads fit
+into the same gaps.
+
+==================================================  ========================  ==================
+Term, 32 codewords at 6 iterations                  Cycles                    Note
+==================================================  ========================  ==================
+decoding, 32 x 6 x 96                               18,432
+load gaps, 32 x 24                                  768                       estimate
+hazard waits of ``ldpc_r12``                        about 100                 estimate
+first codeword alone until the second has loaded    about 70                  estimate
+last row, unload and status beat                    about 40                  estimate
+window                                              about 19,410
+``check_updates_per_lane_cycle``                    about 0.95                estimate
+==================================================  ========================  ==================
+
+This rests on two rules that *Hasp-FEC interface* does not state yet. They are open points of the plan:
+
+* The sequencer opens a two-cycle gap before a row when a load word waits and no write edge is free ahead of it.
+  Without the gaps a load waits until the rows leave a write edge free, which at full rate happens only at the end
+  of a codeword. The other slot then runs alone and takes hazard waits. Under the interface's rules as they stand,
+  the model counts 0.838 for this phase (case list written by ``python3 -m model generate``), short of the goal.
+* The bank takes eight load credits, one word for each group. With four, each gap carries one word, the gaps
+  double to 1,536 cycles, and the estimate drops to 18,432 / 20,178 = 0.91, with little margin.
+
+Base graph 2 loses about a third of its cycles to rule 2 (rows of degree 8 and 10 beside rows of 3 and 4) and to
+the record reads of its many rows of degree below 6. Base graph 1 runs one slot and waits on nearly every core row
+(rule 3). The model counts 0.646 and 0.665 for them. Neither figure has a goal.
+
+Trellis estimate
+~~~~~~~~~~~~~~~~
+
+A half-iteration at K = 6144 (L = 192, three sub-blocks) takes 64 + 2 x 129 + 64 = 386 cycles for 384 steps, plus
+the drain before the next half may start, which we take as 12 cycles. Between two turbo blocks the first must be
+unloaded from the check store (192 row reads) and the second must load the 68 words that did not fit into the
+ring beside the first (272 beats, of which the FIFO already holds 128). We take 380 cycles for the two together.
+A Viterbi run is 256 steps, and the phase ends with one traceback of 256 cycles and the decision beats.
+
+==================================================  ========================  ==================
+Term                                                Cycles                    Note
+==================================================  ========================  ==================
+turbo, 2 blocks x 8 halves x 398                    6,368                     6,144 at peak
+gap between the turbo blocks                        about 380                 estimate
+Viterbi, 4 groups x (256 + 3)                       1,036                     1,024 at peak
+last traceback, decision beats, status              about 275                 estimate
+window                                              about 8,060
+``state_steps_per_lane_cycle``                      about 3.56                estimate
+==================================================  ========================  ==================
+
+This is short of the goal, and the turbo block gap is the cause: 380 cycles against 3,184 of decoding at 4
+iterations. Two rules of the plan would take it down to about 50 cycles and the figure to about 3.71. They are
+open points, because *Hasp-FEC interface* does not state them yet:
+
+* The sequencer sends the tail word just before the backward pass of the last sub-block instead of at the start
+  of each half. A block can then start its natural half as soon as its L input words are in the ring, which the
+  222 words loaded during the previous block allow, and only waits about 50 cycles for its tail.
+* The next block's first half-iteration runs while the previous block's decisions are unloaded. Its a priori
+  values are zero, so it reads nothing from the check store, and it writes check row t only in the backward pass
+  of t's sub-block, after the unload, which reads a row every cycle the writes leave free, has passed row t.
+
+Floorplan
+---------
+
+Macros and halos
+~~~~~~~~~~~~~~~~
+
+=========================  ===============  ========  ================================
+Macro                      Size (um)        Area      Pins
+=========================  ===============  ========  ================================
+``fakeram7_64x256``        33.25 x 46.80    1,556.1   523, west edge, M4
+``fakeram_256x128``        16.72 x 84.00    1,404.5   269, west edge, M4
+``fakeram_256x64``         16.72 x 42.00    702.2     141, west edge, M4
+``fakeregfile_64x64``      8.36 x 28.00     234.1     210, west edge, M4
+=========================  ===============  ========  ================================
+
+Every macro keeps a halo of 2 um, and 5 um on its pin side for the hold buffers that the macros' pins need (about
+50 ps of hold at every corner). Macros are placed in mirrored pairs whose pin sides face each other, so that both
+use one channel of 10 um that opens at both ends. The pin-side strip is a soft blockage, so placement leaves it
+to the hold buffers. Macros are only mirrored, never rotated, because ASAP7's layers have fixed directions.
+Utilization counts standard-cell area over the core minus every macro with its halo.
+
+Partitions
+~~~~~~~~~~
+
+Each partition's core is its cells' area over the target utilization plus the area that its macros block:
+core = A / u + blocked. The shapes below are those of the current tile geometry, set from trial synthesis. At RTL
+freeze they are set again from the synthesized areas.
+
+* Lane cluster, 104.112 x 190.08 um (core 103.896 x 189.54 = 19,692 um2). The four metric macros stand in two
+  columns at the south-west corner, the west column mirrored so that both face a shared pin channel: 78.5 x 99.6 =
+  7,819 um2 blocked. The survivor macros are stacked at the south-east corner with their pins facing west to the
+  traceback logic: 21.7 x 90.0 = 1,955 um2. That leaves 9,919 um2, which takes 6,150 um2 of cells at 62%
+  (about 50,800 cells at 0.121 um2, including 10% for scan, clock tree and repair). The lanes form a compact
+  array along the north edge, because the ACS shuffle crosses all 16 lanes in one cycle. The metric wires (1,536
+  data bits) come down over the metric columns on M5, and the survivor stack stands outside that band.
+* Message bank, 333.072 x 120.42 um (core 332.856 x 119.88 = 39,903 um2). One row of macros runs along the
+  middle: four pairs of posterior macros and two pairs of check stacks (two check macros stacked with one halo
+  between), 47.44 um a pair with halos and 4 um between pairs. The pairs follow the clusters' slices from west to
+  east (posterior macros m and m + 4 hold slice m), with the check stacks between the slices that they serve.
+  Blocked: 4 x 47.44 x 88 + 2 x 47.44 x 92 = 25,428 um2, free 14,475 um2, which takes 7,672 um2 of cells at 53%.
+  Port registers fill the bands above and below the row.
+* Top's own region, 112.752 x 102.06 um above C0. The FIFO macros stand as two mirrored pairs beside the west
+  pins, with room for the link-side input registers between them and the edge. The schedule macro sits in the
+  region's north-east corner against the notch wall, its pins facing west.
+
+At the planned cell counts (6,050 and 7,260 um2) the current shapes give 61.0% and 50.2%, so they will shrink a
+little once the synthesized areas are known.
+
+The bank's horizontal tracks across its middle set a second limit. Over the macro row only M6 is free (88 um, 1,375
+tracks), and the bands add M2, M4 and M6. We count about 2,200 usable tracks after straps and local routing. The two
+rotators in LLR order cross the middle with 2 x (2 x (1 + 2 + 4 + 8 + 16) + 64) x 8 = 2,016 wires. Placing the
+rotators' LLRs in bit-reversed order halves their own crossings, but the macros and the cluster ports are sliced
+by cluster, so about as many wires then cross to gather each slice. The bank's trial global route decides the
+order. A rotator that sends each half of the word across the middle once and rotates locally on each side needs
+512 crossing wires a rotator, which is the fallback.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The three south clusters stand in a row 4.32 um from the south edge, 10.368 um apart, with the bank 10.26 um
+above them and as wide as the row (3 x 104.112 + 2 x 10.368 = 333.072 um). C0 stands 10.26 um above the bank's
+west end, mirrored about X so that its bank pins face south. The top's own region lies above C0.
+
+===================================  ======================================================================
+Size                                 Derivation
+===================================  ======================================================================
+die width 341.712 um                 333.072 + 2 x 4.32
+bank at y = 204.66 um                4.32 + 190.08 + 10.26
+notch floor at y = 335.88 um         204.66 + 120.42 + 10.8 (gap under the floor for the ``m_bits`` wires)
+C0 at y = 335.34 um                  204.66 + 120.42 + 10.26
+die height 637.74 um                 335.34 + 190.08 + 10.26 + 102.06
+notch wall at x = 112.752 um         4.32 + 104.112 + 4.32
+notch 228.96 x 301.86 um             69,114 um2, 31.7% of the bounding box (217,924 um2)
+===================================  ======================================================================
+
+Every partition faces another across one channel of 10.26 or 10.368 um, inside the 12 um limit. Partition origins
+lie on a 0.432 um grid (a common multiple of the site width and the M3 and M5 pitches), so that partition pins
+land on the top's tracks, and heights are whole row pairs (0.54 um), so that C0 keeps its rail order when
+mirrored. The notch is kept out on every layer: no rows, cells, wires or grid.
+
+::
+
+   y=637.7 +--------------+...........................................+
+           | top: FIFO,   |                                           :
+           | parser,      |                 notch                     :
+           | sequencer    |              (HARQ buffer)                :
+           +--------------+                                           :
+           | C0 (MX)      |                                           :
+           | pins south   |                                           :
+   y=335.9 +--------------+-------------------------------------------+  notch floor: m_bits_*
+           |                 message bank, pins north and south       |
+           +--------------------+---------------------+---------------+
+           | C1 (R0)            | C2 (R0)             | C3 (R0)       |
+           | pins north         | pins north          | pins north    |
+   y=0     +--------------------+---------------------+---------------+
+           x=0        south edge: clk, rst_n, scan_en, test_mode, scan_*     x=341.7
+
+Pins
+~~~~
+
+=====================  ===============================================================================
+Edge                   Pins
+=====================  ===============================================================================
+west                   ``link_clk``, ``link_rst_n``, ``s_llr_*`` (133 pins), centred on the input FIFO,
+                       M4, 0.192 um pitch
+south                  ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` in the gap between C1 and C2, and each
+                       partition's scan ports under a south cluster (C0's and C1's under C1, C2's and the
+                       bank's under C2, C3's and the top's under C3), M5, 0.144 um pitch
+notch floor            ``m_bits_*`` (67 pins) straight above the bank's own stream pins, M5
+north, east, notch     none
+walls
+=====================  ===============================================================================
+
+A cluster has all its pins on its north edge (the bank side): the bus pins lane by lane, then clock, reset, scan,
+control and status. The bank's pins for each cluster lie on the edge that faces it at the same x offset, so that
+every bus wire crosses the channel straight. The bank's control and load pins lie on its north edge east of C0,
+where the top's wires come down past C0, and its stream pins under the notch floor. At 0.144 um pitch a cluster's
+624 pins take 90 um of its 104 um edge, a third of the M5 tracks.
+
+The top crosses a partition only on M7, which runs north and south, so its long east-west wires (the sequencer's
+``ctrl_*`` to C1 to C3, about 600 um from the top's region to C3) run in the channels and may take one retiming
+stage there.
+
+Clocking
+--------
+
+``clk`` enters on the south edge between C1 and C2. Each partition builds its own tree first. The top's tree then
+runs north through the gap between C1 and C2 into the channel under the bank, where C1 to C3 have their clock
+pins, climbs past the bank's west end into the channel between the bank and C0, where the bank's and C0's clock
+pins face each other, and goes on past C0 to the top's own region. It arrives at each partition's clock pin early
+by that partition's own insertion delay, taken from the partition's timing view, so that registers of every level
+see the clock together. We expect about 250 to 300 ps of insertion inside a partition (a BUFx12 tree with M5 wire
+parasitics), which the top's tree must match with its own trunk (estimate). Every bus wire runs from a port
+register in one partition to one in another, so we budget 30 ps of skew between such registers across levels,
+and the project's skew script measures it.
+
+SRAM clock pins are not left to the tree builder, which would put them on a macro tree of their own and clock
+them well ahead of their registers. In every level they are taken off the clock net before the tree is built and
+hung on leaf nets of the register tree afterwards. That covers the eight posterior and eight check macros, the six
+macros of each cluster, the schedule macro and the read side of the FIFO macros.
+
+``link_clk`` enters on the west edge beside the FIFO and clocks only the top's link side: the input registers at
+the pins, the FIFO's write side (write clocks of the four macros on the register tree), the write pointer and its
+Gray code, the ``inside`` flag, the link reset synchronizer and the synchronizers of the core's request and read
+pointer. The only crossings are the Gray pointers and the reset handshake, each through ``sync_2ff``, bounded by
+one core period.
+
+In shift mode both clock pins run at 10 ns, ``scan_en`` and ``test_mode`` are high, and every ``clock_gate``
+passes its clock through its test enable. Clock trees use M4 to M6 in the partitions and M4 to M7 in the top.
+
+Scan
+----
+
+There are 32 chains, each inside one level and one clock domain:
+
+==========  ===============  ============  ==========================================
+Chains      Level            Clock         Flops a chain (estimate, 20% of the cells)
+==========  ===============  ============  ==========================================
+0 to 5      ``u_cluster_0``  ``clk``       about 1,700
+6 to 11     ``u_cluster_1``  ``clk``       about 1,700
+12 to 17    ``u_cluster_2``  ``clk``       about 1,700
+18 to 23    ``u_cluster_3``  ``clk``       about 1,700
+24 to 29    ``u_bank``       ``clk``       about 2,000
+30          top              ``clk``       about 6,500
+31          top              ``link_clk``  about 500
+==========  ===============  ============  ==========================================
+
+Each partition has ``scan_in[5:0]`` and ``scan_out[5:0]``, and the top joins chain 6c + j to cluster c's chain j and
+chain 24 + j to the bank's chain j. Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement. A chain never ends on the first stage of a synchronizer. ASAP7's scan flop has only
+QN, so chains invert along their length, which the scan shift simulation counts. ``scan_out`` is gated by
+``scan_en``, so it stays low in functional mode. ``scan_en`` reaches every level through a buffer tree from its
+south pin.
+
+Chain 30 holds every ``clk`` flop of the top's own logic and is about four times longer than a partition's chain,
+so it sets the shift time (about 65 us a pattern at 100 MHz, estimate). The chain count is fixed, so we accept
+this.
+
+Power
+-----
+
+=============  ===========================================================================================
+Level          Grid
+=============  ===========================================================================================
+partitions     M1 and M2 rails along the rows, M5 straps 0.12 um wide and M6 straps 0.288 um wide, both at
+               5.4 um pitch. The M6 straps are the partition's power pins. Over each macro, M5 straps join its
+               M4 supply pins.
+top            the same rails and M5 and M6 straps in its own region and channels. M7 straps 0.544 um wide at
+               10.8 um pitch over the whole L join the partitions' M6 pins. M8 and M9 straps 1.6 um wide at
+               21.6 um pitch, fed at the bumps on M9
+=============  ===========================================================================================
+
+The 2.5% static drop a rail is shared out because the drops of the levels add: 0.8% inside each partition,
+measured from its M6 pins, and 1.7% in the top, from the bumps to the partitions' pins. The package's bumps are not
+known yet. For analysis we assume bump sites every 43.2 um (two M9 pitches) in both directions, VDD and VSS
+alternating, none over the notch, and model each bump as the M9 strap points under a 16 um pad. A bump as one
+point overstates the drop on this thin M9.
+
+==========================  ==========  ======  ==========  =========
+Macro                       Power       Count   Level       Sum
+==========================  ==========  ======  ==========  =========
+``fakeram7_64x256``         3 mW        16      clusters    48 mW
+``fakeram_256x64``          3 mW        8       clusters    24 mW
+``fakeram_256x64``          3 mW        8       bank        24 mW
+``fakeram_256x64``          3 mW        1       top         3 mW
+``fakeram_256x128``         5 mW        8       bank        40 mW
+``fakeregfile_64x64``       2 mW        4       top         8 mW
+total                                   45                  147 mW
+==========================  ==========  ======  ==========  =========
+
+These macro powers are estimates given for the IR analysis. For the logic we take 0.5 mW a thousand cells at
+1.1 GHz with the clock tree included, about 150 mW, so about 0.3 W in all, or 2 W/mm2 over the L's 0.149 mm2
+(estimate). A cluster then draws about 43 mW and the bank about 94 mW. The sign-off power comes from the workload
+run's activity between ``workload_start_ns`` and ``workload_end_ns``.
+
+Resets
+------
+
+``rst_n`` (south edge) and ``link_rst_n`` (west edge) are asynchronous pins. Each passes a three-stage synchronizer
+in its own domain, and every other flop resets synchronously, since ASAP7's scan flops have no asynchronous reset.
+The ``clock_gate`` wrapper ORs its domain's reset into the enable, so registers behind a closed gate still see the
+reset.
+
+* A link reset alone is seen at the port as back-pressure. The FIFO's write pointer, its contents and the
+  ``inside`` flag (the last beat written was not a TLAST beat) survive it, and the core side does not notice.
+* A core reset alone is a four-phase handshake with the link side. The link side lowers ``s_llr_tready`` and
+  freezes its pointer first, and only then does the core logic enter reset and flush the FIFO. If ``inside`` is
+  set, the link side discards the rest of the cut packet up to its TLAST. Otherwise the next beat is a header, so
+  a packet that arrives after an idle reset is never lost. Everything behind the parser is dropped without status.
+* Both resets together clear ``inside`` and the pointers. They must be applied together at power-up.
+
+The minimum low time is 2 ``link_clk`` cycles for a link reset alone and 24 ``clk`` cycles (and at least 16
+``link_clk`` cycles) for a core reset or both, derived in *Hasp-FEC interface*, "Minimum reset lengths". The top
+registers the synchronized core reset on its way to every partition like any other port, and the bank must leave
+reset at the same edge as the sequencer, because both derive the posterior's read and write phase from it
+(*Hasp-FEC interface*, "Posterior cycles"). The top's reset distribution gives both paths the same number of
+register stages.
+
+Late change
+-----------
+
+After the base revision signs off, the neighbour's HARQ buffer grows, and the notch floor moves south by a strip
+whose area is 9% of the bank's free area F. The RTL and netlists stay frozen and the clusters are reused as signed
+off. The bank and the top are implemented again from their frozen netlists, the bank at 58%. The floorplan, grid
+and pin scripts take the notch floor and the bank height as parameters from the first day (``NOTCH_FLOOR``,
+``BANK_HEIGHT``, and ``TOP_HEIGHT`` for the region that takes up the difference).
+
+With the current geometry F = 14,475 um2:
+
+====================================  ==================================================================
+Step                                  Arithmetic
+====================================  ==================================================================
+strip                                 0.09 x 14,475 = 1,303 um2
+notch floor moves south               1,303 / 228.96 = 5.69 um, floor from 335.88 to 330.19 um
+bank must lose                        F (1 - 0.53 / 0.58) = 8.6% of F = 1,248 um2, 3.75 um of its height
+bank height                           120.42 - 3.78 = 116.64 um (14 rows), 1,258 um2, utilization 58.0%
+C0 moves south                        3.78 um, so its channel to the bank stays 10.26 um
+top's region grows                    102.06 + 3.78 = 105.84 um, so the die keeps its outline
+gap under the notch floor             10.8 - 5.69 + 3.78 = 8.89 um
+====================================  ==================================================================
+
+If the bank's top edge followed the floor, it would lose 5.69 x 332.856 = 1,894 um2, 13.1% of F, and run at 61%.
+That is why the bank height is a parameter of its own. The clusters, the bank's south edge and everything south of
+it keep their places.
+
+Pins on the west, north and south edges keep their exact coordinates, and the notch-floor pins keep their order
+(they move south with the floor, at the same x). The pin script of the late revision must therefore take the west
+and south pin positions from the base revision and not from the FIFO, which moves down by half of the 3.78 um. A
+script of the project compares every pin of the two revisions' top abstracts and fails on any moved pin of a kept
+edge or any change of order on the notch floor. Both revisions are delivered, since the neighbour's growth still
+awaits approval, and each has its own sign-off configurations with the same limits, the late one with a
+``[frozen]`` table for the reused netlists.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact for the three decoders and the packet stream, and holds the cycle
+model of the LDPC sequencer that counts the waits of each row-start rule. It writes every case's input and
+expected output beats into ``tests/cases/``, and its generator is committed with them (``make cases``). Units are
+tested by their own benches under ``tests/unit/``. The top-level testbench ``tb/hasp_fec_tb.sv`` is written from
+this document and *Hasp-FEC interface* by an engineer other than the RTL's authors. It drives the two streams with
+random gaps and back-pressure, checks every beat and every port rule at the pins, and tests the partitions where
+they stand.
+
+==========================  ===================================================================================
+Run                         Covers
+==========================  ===================================================================================
+``+test=workload``          the four workload phases and their figures, and the activity for power
+``+test=turbo``             K = 512, 40 (8 windows of 5 steps) and 1056 (the w^2 term), bit-exact
+``+test=ldpc``              base graph 1 asked for two slots (runs one), settings between two blocks of
+                            different codes, saturated LLRs, a settings packet cut behind a committed one and a
+                            rejected schedule
+``+test=viterbi``           the longest block (N = 254, W = 1), rejected N + 2W = 257 and W > N, rate 1/3,
+                            long output back-pressure
+``+test=packets``           every drop and reject outcome, a header-only packet, two drops in a row, each
+                            status beat arriving without a later packet
+``+test=reset_link``        link resets in mid-traffic, swept over the cycles of a beat's crossing
+``+test=reset_core``        core resets in mid-traffic at the minimum length, swept the same way, with a packet
+                            cut and one not cut, and an access at the first ready edge after each
+``+test=reset_both``        both resets together at the minimum length with random skew between the pins
+==========================  ===================================================================================
+
+The sign-off command runs these on the RTL, on the synthesized and on the final netlists (the netlists from three
+random start states and from all ones), measures line and branch coverage, and draws mutants. Each level's last
+netlist is proved equal to its RTL.
+
+Planned and not yet in place:
+
+* an assertion on every LDPC posterior that its write edge comes at most d + 12 cycles after its read, and one that
+  the RTL's count of waits by rule equals the model's for the workload phases,
+* the RTL runs of the reset sweeps from a random start state (the netlist runs already start so),
+* the project's own scripts for a scan shift simulation through all 32 chains of the routed netlists, a
+  four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy from
+  each level's final netlist and parasitics, and skew at the port registers across levels,
+* the pin comparison of the two revisions.
+
+The congestion maps of the trial global routes of the cluster and the bank come from the project's own script.
+The floorplan checks (utilization, SLVT share, keep-outs including the notch, pin sides, macro orientation,
+channels, routing layers and scan chains) are being brought into CI on each level's placed database.
+
+No figure in this document comes from a sign-off run yet. Sizes come from the tile geometry, throughput and power
+from the arithmetic above, and they are estimates until the flow and the workload run replace them.
