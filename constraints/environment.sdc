@@ -14,8 +14,12 @@ if {[llength $typical_only]} {
 
 # DRIVERS AND LOADS
 # Every input, clocks included, is driven as by an x4 buffer. Outputs see a repeater's input and
-# up to 20 um of wire, as on the other side of a channel.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# up to 20 um of wire, as on the other side of a channel. A partition's timing views are written
+# without the drivers, because the view would count the driver into every arc and the top puts
+# its own cells there.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # OUTPUT SLEW

@@ -41,5 +41,9 @@ set_input_delay  {*}$outside -min 0   [get_ports m_bits_tready]
 # SCAN PORTS
 set_input_delay  {*}$outside -max 582 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en test_mode}]
+# A scan input reaches only SI pins (the stitch connects nothing else, and the project's scan
+# check traces it), and every SDFH takes D while scan_en is low, which functional mode holds.
+# No functional path starts at a scan input; shift mode times these paths.
+set_false_path -from [get_ports scan_in*]
 set_output_delay {*}$outside -max 582 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -1,0 +1,73 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name link_clk -period 1356 [get_ports link_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk link_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk link_clk}]
+
+# CLOCK CROSSINGS
+# The clocks are asynchronous. The only crossings are the FIFO's Gray pointers and the reset
+# handshake, each into a two-flop synchronizer. The bound of one core period keeps the bits of a
+# pointer within one cycle of each other at the synchronizer; a hold check has no meaning there.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
+
+# TEST CONTROLS
+# The scan enable and test mode are held low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+# RESETS
+# Both resets are asynchronous pins, each taken into a reset synchronizer of its own domain. The
+# bound of one period of that domain keeps the assertion within a cycle; release is synchronous
+# inside, so the pins have no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1356 -ignore_clock_latency -from [get_ports link_rst_n]
+set_false_path -hold -from [get_ports link_rst_n]
+
+set core [at_mean_arrival clk]
+set link [at_mean_arrival link_clk]
+
+# LLR STREAM
+# The specification's 680 ps before the pin leaves 649 ps inside. The ready goes back to the
+# demapper, which is as far away as the data source, so it gets the same 680 ps outside.
+set_input_delay  {*}$link -max 680 [get_ports {s_llr_tdata* s_llr_tvalid s_llr_tlast}]
+set_input_delay  {*}$link -min 0   [get_ports {s_llr_tdata* s_llr_tvalid s_llr_tlast}]
+set_output_delay {*}$link -max 680 [get_ports s_llr_tready]
+set_output_delay {*}$link -min 0   [get_ports s_llr_tready]
+
+# DECODED BITS
+# The HARQ buffer is adjacent: 320 ps outside for the data. Its ready comes from its own
+# register over a wire of the same length, and takes the top's 582 ps like every other port.
+set_output_delay {*}$core -max 320 [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
+set_output_delay {*}$core -min 0   [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
+set_input_delay  {*}$core -max 582 [get_ports m_bits_tready]
+set_input_delay  {*}$core -min 0   [get_ports m_bits_tready]
+
+# SCAN PORTS
+# Chain 31 runs in the link domain, every other chain in the core domain.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 582 [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay  {*}$core -min 0   [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_output_delay {*}$core -max 582 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+set_input_delay  {*}$link -max 582 [get_ports {scan_in[31]}]
+set_input_delay  {*}$link -min 0   [get_ports {scan_in[31]}]
+# A scan input reaches only SI pins, in the top's own chains and in the partitions (the stitch
+# connects nothing else, and the project's scan check traces it), and every SDFH takes D while
+# scan_en is low, which functional mode holds. No functional path starts at a scan input; shift
+# mode times these paths.
+set_false_path -from [get_ports {scan_in[*]}]
+set_output_delay {*}$link -max 582 [get_ports {scan_out[31]}]
+set_output_delay {*}$link -min 0   [get_ports {scan_out[31]}]

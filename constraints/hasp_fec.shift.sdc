@@ -1,0 +1,63 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name link_clk -period 10000 [get_ports link_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk link_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk link_clk}]
+
+# CLOCK CROSSINGS
+# The clocks stay asynchronous in shift, and no chain crosses between them. The functional
+# crossings keep the bound of the functional mode; a hold check has no meaning there.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks link_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
+
+# TEST CONTROLS
+# Scan shift: every flop takes its scan input, and every clock gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+# RESETS
+# Both resets are asynchronous pins, each taken into a reset synchronizer of its own domain. The
+# bound of one period of that domain keeps the assertion within a cycle; release is synchronous
+# inside, so the pins have no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1356 -ignore_clock_latency -from [get_ports link_rst_n]
+set_false_path -hold -from [get_ports link_rst_n]
+
+set core [at_mean_arrival clk]
+set link [at_mean_arrival link_clk]
+
+# PORT BUDGETS
+# The tester gives scan data and takes scan outputs at 30% of the shift period. Functional ports
+# keep delays of the same share, so that every path stays timed.
+set_input_delay  {*}$link -max 3000 [get_ports {s_llr_tdata* s_llr_tvalid s_llr_tlast}]
+set_input_delay  {*}$link -min 0    [get_ports {s_llr_tdata* s_llr_tvalid s_llr_tlast}]
+set_output_delay {*}$link -max 3000 [get_ports s_llr_tready]
+set_output_delay {*}$link -min 0    [get_ports s_llr_tready]
+set_output_delay {*}$core -max 3000 [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
+set_output_delay {*}$core -min 0    [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
+set_input_delay  {*}$core -max 3000 [get_ports m_bits_tready]
+set_input_delay  {*}$core -min 0    [get_ports m_bits_tready]
+
+# SCAN PORTS
+# Chain 31 runs in the link domain, every other chain in the core domain.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 3000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+set_input_delay  {*}$link -max 3000 [get_ports {scan_in[31]}]
+set_input_delay  {*}$link -min 0    [get_ports {scan_in[31]}]
+set_output_delay {*}$link -max 3000 [get_ports {scan_out[31]}]
+set_output_delay {*}$link -min 0    [get_ports {scan_out[31]}]
