@@ -41,7 +41,7 @@ level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
     MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
     MACRO_LIB_FILES="$(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib)" \
     $(if $($(1)_BLOCKS),BLOCK_LEFS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
-                         BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lib)")
+                         BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib)")
 
 # One stage: its log is kept, and a failure shows the end of it.
 define run_stage
@@ -74,7 +74,7 @@ $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/5_scan_stitch.odb flow/detail_plac
 	$$(call run_stage,$(1),detail_place)
 $$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/6_detail_place.odb flow/global_route.tcl
 	$$(call run_stage,$(1),global_route)
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_detail_place.odb flow/abstract.tcl
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_detail_place.odb flow/abstract.tcl constraints/environment.sdc
 	$$(call run_stage,$(1),abstract)
 
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
@@ -108,3 +108,16 @@ $(1)-picture:
 	@echo "[$(1)] $(BUILD)/$(1)/reports/$$(STAGE).png"
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rule,$(level))))
+
+# FLOORPLAN AND SCAN CHECKS
+# make LEVEL-checks [CHECK_STAGE=...] holds a stage's database to the floorplan and scan targets.
+CHECK_STAGE ?= 6_detail_place
+define check_rule
+.PHONY: $(1)-checks
+$(1)-checks:
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$$(call level_env,$(1)) CHECK_DB=$(BUILD)/$(1)/$$(CHECK_STAGE).odb CHECK_GUIDES=$(BUILD)/$(1)/7_global_route.guide \
+	    $(LAYOUT_RUN) scripts/floorplan_checks.tcl > $(BUILD)/$(1)/reports/checks.log 2>&1; \
+	    status=$$$$?; grep -E '^(PASS|FAIL|CHECKS)|Error' $(BUILD)/$(1)/reports/checks.log; exit $$$$status
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call check_rule,$(level))))

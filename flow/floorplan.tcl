@@ -13,11 +13,13 @@ read_timing
 # MACROS
 source $flow/$level/macros.tcl
 
+# KEEP-OUTS
+if {[file exists $flow/$level/keepouts.tcl]} { source $flow/$level/keepouts.tcl }
+
 # ROWS AROUND MACROS AND TAPS
 tapcell -distance $settings(tap_distance) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $settings(halo) -halo_width_y $settings(halo)
-pin_side_blockages [list fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64] $settings(halo) $settings(pin_halo)
-if {[file exists $flow/$level/keepouts.tcl]} { source $flow/$level/keepouts.tcl }
+pin_side_blockages [list fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64] $settings(halo) $settings(pin_halo) $::env(TAP_CELL)
 
 # PINS
 source $flow/$level/pins.tcl

@@ -16,29 +16,29 @@ proc master_size {master} {
 }
 
 # Places a macro with its lower left corner near {x y}: x on the site grid, and y so that the
-# pins, which are horizontal M4 shapes, sit on M4 tracks.
+# pins, which are horizontal M4 shapes, sit on M4 tracks. The macro moves up onto the tracks,
+# or down where that would leave the core.
 proc place_on_grid {name x y orient} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
-    set y [expr {round($y / 0.048) * 0.048}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
-    set pin_y {}
+    set pin_y ""
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
         set box [$iterm getBBox]
-        lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
         break
     }
     set track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
     set step [expr {[lindex $track 1] - [lindex $track 0]}]
-    set offset [expr {([lindex $pin_y 0] - [lindex $track 0]) % $step}]
-    if {$offset != 0} {
-        $inst setPlacementStatus PLACED
-        place_macro -macro_name $name -location [list $x [expr {$y + double($step - $offset) / $dbu}]] -orientation $orient -exact
-    }
-    $inst setPlacementStatus FIRM
+    set offset [expr {($pin_y - [lindex $track 0]) % $step}]
+    if {$offset == 0} { return }
+    set shift [expr {$step - $offset}]
+    if {[[$inst getBBox] yMax] + $shift > [[$block getCoreArea] yMax]} { set shift [expr {-$offset}] }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x [expr {$y + double($shift) / $dbu}]] -orientation $orient -exact
 }
 
 # The side of the placed instance on which its signal pins lie: west, east, south or north.
@@ -60,12 +60,15 @@ proc pin_side {inst} {
     lindex [lsort -integer -index 1 [lmap {side gap} $gaps {list $side $gap}]] 0 0
 }
 
-# The wider halo on the pin side is a soft blockage beyond the rows that tapcell cut, so that
-# placement keeps it free and later hold buffers can still be legalized into it.
-proc pin_side_blockages {masters halo pin_halo} {
+# The wider halo on the pin side is a placement blockage beyond the rows that tapcell cut. It is
+# kept free through placement, and the clock tree stage lifts it for the SRAMs' hold buffers.
+# The blockage stops short of the endcaps that tapcell put at the ends of the cut rows, with two
+# sites to spare for the rows' snapping to the site grid.
+proc pin_side_blockages {masters halo pin_halo endcap} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [$block getCoreArea]
+    set inner [expr {$halo + double([[[ord::get_db] findMaster $endcap] getWidth]) / $dbu + 0.108}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $masters} continue
         set box [$inst getBBox]
@@ -74,15 +77,15 @@ proc pin_side_blockages {masters halo pin_halo} {
         set x1 [expr {double([$box xMax]) / $dbu}]
         set y1 [expr {double([$box yMax]) / $dbu}]
         switch [pin_side $inst] {
-            west  { set region [list [expr {$x0 - $pin_halo}] [expr {$y0 - $halo}] [expr {$x0 - $halo}] [expr {$y1 + $halo}]] }
-            east  { set region [list [expr {$x1 + $halo}] [expr {$y0 - $halo}] [expr {$x1 + $pin_halo}] [expr {$y1 + $halo}]] }
-            south { set region [list [expr {$x0 - $halo}] [expr {$y0 - $pin_halo}] [expr {$x1 + $halo}] [expr {$y0 - $halo}]] }
-            north { set region [list [expr {$x0 - $halo}] [expr {$y1 + $halo}] [expr {$x1 + $halo}] [expr {$y1 + $pin_halo}]] }
+            west  { set region [list [expr {$x0 - $pin_halo}] [expr {$y0 - $halo}] [expr {$x0 - $inner}] [expr {$y1 + $halo}]] }
+            east  { set region [list [expr {$x1 + $inner}] [expr {$y0 - $halo}] [expr {$x1 + $pin_halo}] [expr {$y1 + $halo}]] }
+            south { set region [list [expr {$x0 - $halo}] [expr {$y0 - $pin_halo}] [expr {$x1 + $halo}] [expr {$y0 - $inner}]] }
+            north { set region [list [expr {$x0 - $halo}] [expr {$y1 + $inner}] [expr {$x1 + $halo}] [expr {$y1 + $pin_halo}]] }
         }
         set lx [expr {max([lindex $region 0], double([$core xMin]) / $dbu)}]
         set ly [expr {max([lindex $region 1], double([$core yMin]) / $dbu)}]
         set ux [expr {min([lindex $region 2], double([$core xMax]) / $dbu)}]
         set uy [expr {min([lindex $region 3], double([$core yMax]) / $dbu)}]
-        if {$ux > $lx && $uy > $ly} { create_blockage -region [list $lx $ly $ux $uy] -soft }
+        if {$ux > $lx && $uy > $ly} { create_blockage -region [list $lx $ly $ux $uy] }
     }
 }

@@ -12,15 +12,16 @@ proc cluster_side_name {bank_name} {
 
 proc is_bank_interface {name} { regexp {^(post|msg)_(in|out)} $name }
 
-# Sidebands first, then the data bits lane by lane (eight bits of each of the four buses).
+# The data bits lane by lane (eight bits of each of the four buses), then the sidebands, so that
+# the data stay aligned whatever sidebands either side has.
 proc bank_interface_order {names {lane_bits 8}} {
     set buses {post_in post_out msg_in msg_out}
     set keyed {}
     foreach name $names {
         if {[regexp {^(post_in|post_out|msg_in|msg_out)\[(\d+)\]$} $name -> bus bit]} {
-            lappend keyed [list [format "1 %04d %d %04d" [expr {$bit / $lane_bits}] [lsearch $buses $bus] $bit] $name]
+            lappend keyed [list [format "0 %04d %d %04d" [expr {$bit / $lane_bits}] [lsearch $buses $bus] $bit] $name]
         } else {
-            lappend keyed [list "0 $name" $name]
+            lappend keyed [list "1 $name" $name]
         }
     }
     lmap entry [lsort -dictionary -index 0 $keyed] { lindex $entry 1 }
@@ -45,4 +46,18 @@ proc place_row {names edge x0 pitch layer} {
         set x [expr {$x + $pitch}]
     }
     return $x
+}
+
+# Places the pins in order up a vertical edge (left or right), one every pitch microns from y0.
+proc place_column {names edge y0 pitch layer} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set x [expr {$edge eq "right" ? double([$die xMax]) / $dbu : double([$die xMin]) / $dbu}]
+    set y $y0
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+    return $y
 }

@@ -3,6 +3,7 @@ read_stage 4_global_place
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # CLOCK ROOTS
 # The port that a flop's clock comes from, through buffers, inverters and clock gates.
@@ -86,10 +87,12 @@ dict for {root insts} $domains {
         set band [lmap entry [lrange $by_y [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] { lindex $entry 1 }]
         set chain [order_band $band [expr {5 * $dbu}]]
 
-        # A chain must not end on the first stage of a synchronizer.
-        if {[string match *first_stage* [[lindex $chain end] getName]] && [llength $chain] > 1} {
-            set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
+        # A chain must not end on the first stage of a synchronizer: the last flop that is not
+        # one moves to the end.
+        for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+            if {![string match *first_stage* [[lindex $chain $last] getName]]} break
         }
+        if {$last >= 0} { set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]] }
 
         set index [lindex $chains $k]
         set input_name "scan_in\[$index\]"
@@ -108,10 +111,24 @@ dict for {root insts} $domains {
                 [$inst findITerm QN] connect $previous
             }
         }
-        connect_port "scan_out\[$index\]" $previous
+
+        # The interface holds scan outputs low in functional operation, so each chain leaves
+        # through an AND with the scan enable, placed at its port.
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $settings(scan_out_gate)] scan_out_gate_$index]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        set output [odb::dbNet_create $block scan_out_net_$index]
+        [$gate findITerm Y] connect $output
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $gate setLocation [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 2000)}] \
+                          [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
+        $gate setPlacementStatus PLACED
+        connect_port "scan_out\[$index\]" $output
         lappend chain_report [format "chain %2d  %-10s %5d flops" $index $root [llength $chain]]
     }
 }
+global_connect
 file mkdir $build/reports
 set report [open $build/reports/scan_chains.txt w]
 puts $report [join $chain_report \n]

@@ -25,3 +25,4 @@ set settings(scan_chains)    {clk {0 1 2 3 4 5}}
 set settings(place_density)  0.72
 set settings(setup_margin)   0
 set settings(layer_adjustment) 0.25
+set settings(scan_out_gate) AND2x2_ASAP7_75t_R

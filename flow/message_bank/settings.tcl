@@ -27,3 +27,4 @@ set settings(place_density)  0.62
 set settings(setup_margin)   0
 set settings(stream_gap)     4.992
 set settings(layer_adjustment) 0.25
+set settings(scan_out_gate) AND2x2_ASAP7_75t_R
