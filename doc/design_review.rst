@@ -193,5 +193,6 @@ in *Hasp-FEC specification*:
   in the model, under the goal of 0.9, unless the sequencer opens gaps for waiting load words and the bank holds a
   word for each group ("LDPC estimate").
 * The gap between two turbo blocks at K = 6144 (unload of the check store, load of the words that did not fit
-  into the ring) puts the trellis phase at about 3.56, under 3.6 ("Trellis estimate").
+  into the ring), the drain of every half-iteration and the wait at the change of mode put the committed trellis
+  phase at about 3.42, under 3.6 ("Trellis estimate").
 * Bit-reversed order in the bank may not reduce the rotators' crossings once the slices are gathered (finding 9).

@@ -341,33 +341,39 @@ the record reads of its many rows of degree below 6. Base graph 1 runs one slot 
 Trellis estimate
 ~~~~~~~~~~~~~~~~
 
-A half-iteration at K = 6144 (L = 192, three sub-blocks) takes 64 + 2 x 129 + 64 = 386 cycles for 384 steps, plus
-the drain before the next half may start, which we take as 12 cycles. Between two turbo blocks the first must be
-unloaded from the check store (192 row reads) and the second must load the 68 words that did not fit into the
-ring beside the first (272 beats, of which the FIFO already holds 128). We take 380 cycles for the two together.
+A half-iteration at K = 6144 (L = 192, three sub-blocks) takes 64 + 2 x 129 + 64 = 386 cycles for 384 steps.
+The next half may start only after every cluster and the bank have been idle for eight cycles, which with the
+last results on their way we take as 20 cycles. Between two turbo blocks the first must be unloaded from the
+check store (192 row reads) and the second must load the 68 words that did not fit into the ring beside the
+first (272 beats, of which the FIFO already holds 128). We take 380 cycles for the two together. The first
+Viterbi group waits until the last turbo block has been retired, that is unloaded and its status beat sent.
 A Viterbi run is 256 steps, and the phase ends with one traceback of 256 cycles and the decision beats.
 
 ==================================================  ========================  ==================
-Term                                                Cycles                    Note
+Term, ``workload_trellis``                          Cycles                    Note
 ==================================================  ========================  ==================
-turbo, 2 blocks x 8 halves x 398                    6,368                     6,144 at peak
+turbo, 2 blocks x 8 halves x 406                    6,496                     6,144 at peak
 gap between the turbo blocks                        about 380                 estimate
+Viterbi waits for the last turbo block to retire    about 200                 estimate
 Viterbi, 4 groups x (256 + 3)                       1,036                     1,024 at peak
 last traceback, decision beats, status              about 275                 estimate
-window                                              about 8,060
-``state_steps_per_lane_cycle``                      about 3.56                estimate
+window                                              about 8,390
+``state_steps_per_lane_cycle``                      about 3.42                estimate
 ==================================================  ========================  ==================
 
-This is short of the goal, and the turbo block gap is the cause: 380 cycles against 3,184 of decoding at 4
-iterations. Two rules of the plan would take it down to about 50 cycles and the figure to about 3.71. They are
-open points, because *Hasp-FEC interface* does not state them yet:
+This is short of the goal. The losses are the turbo block gap (380 cycles against 3,248 of decoding at 4
+iterations), the drain of every half-iteration (5%), and about 475 cycles that the phase pays once, at the change
+of mode and at its end. Three changes would meet the goal. They are open points of the plan, because *Hasp-FEC
+interface* does not state the first two and the committed case is shorter than the third needs:
 
-* The sequencer sends the tail word just before the backward pass of the last sub-block instead of at the start
-  of each half. A block can then start its natural half as soon as its L input words are in the ring, which the
+* The sequencer sends the tail word just before the backward pass of the last sub-block instead of two cycles
+  before step 0. A block can then start its natural half as soon as its L input words are in the ring, which the
   222 words loaded during the previous block allow, and only waits about 50 cycles for its tail.
 * The next block's first half-iteration runs while the previous block's decisions are unloaded. Its a priori
   values are zero, so it reads nothing from the check store, and it writes check row t only in the backward pass
   of t's sub-block, after the unload, which reads a row every cycle the writes leave free, has passed row t.
+* The phase is long enough for the once-paid cycles to weigh little. With 4 turbo blocks and 16 Viterbi groups
+  the estimate is about 3.69 with the first two changes (17,760 cycles for 16,384 at peak) and 3.50 without them.
 
 Floorplan
 ---------
