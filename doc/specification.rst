@@ -6,7 +6,7 @@ tail-biting convolutional codes on 8-bit LLRs in ASAP7 at 1.1 GHz. LLRs and code
 128-bit AXI4-Stream in the link clock, and decoded bits and one status beat per packet leave on a 64-bit
 AXI4-Stream in the core clock. The processor carries two tiles.
 
-The tile is built as three hardened levels. Four copies of the lane cluster hold the arithmetic: 16 lanes each,
+The tile is built as three hardened levels. Four copies of the lane cluster hold the arithmetic, 16 lanes each,
 every lane with its add-compare-select butterflies for the trellis codes and an offset min-sum check-node unit.
 The message bank holds the posterior LLRs and the compressed check messages, the two 512-bit rotators and the
 turbo window permutation, and sends decoded bits out. The top holds the input FIFO, the packet parser, the
@@ -655,7 +655,7 @@ The reference model (``model/``) is bit-exact for the three decoders and the pac
 model of the LDPC sequencer that counts the waits of each row-start rule. It writes every case's input and
 expected output beats into ``tests/cases/``, and its generator is committed with them (``make cases``). Units are
 tested by their own benches under ``tests/unit/``. The top-level testbench ``tb/hasp_fec_tb.sv`` is written from
-this document and *Hasp-FEC interface* by an engineer other than the RTL's authors. It drives the two streams with
+this document and *Hasp-FEC interface*, independently of the RTL. It drives the two streams with
 random gaps and back-pressure, checks every beat and every port rule at the pins, and tests the partitions where
 they stand.
 
