@@ -392,8 +392,8 @@ Macro                      Size (um)        Area      Pins
 
 Every macro keeps a halo of 2 um, and 5 um on its pin side for the hold buffers that the macros' pins need (about
 50 ps of hold at every corner). Macros are placed in mirrored pairs whose pin sides face each other, so that both
-use one channel of 10 um that opens at both ends. The pin-side strip is a soft blockage, so placement leaves it
-to the hold buffers. Macros are only mirrored, never rotated, because ASAP7's layers have fixed directions.
+use one channel of 10 um that opens at both ends. The pin-side strip is a placement blockage until the clock tree
+stage, which lifts it for the hold buffers. Macros are only mirrored, never rotated, because ASAP7's layers have fixed directions.
 Utilization counts standard-cell area over the core minus every macro with its halo.
 
 Partitions
