@@ -681,7 +681,8 @@ and hold different values in each cluster.
 ==========  ====================================================================================================
 Register    Fields
 ==========  ====================================================================================================
-0           Viterbi: [8:0] N, [23:16] W
+0           Viterbi: [8:0] N, [23:16] W, [24] this cluster has a block in the group (a cluster without one
+            ignores the run and raises no ``stat_decisions``)
 1           Viterbi: [0] rate 1/3, [14:8] g0, [22:16] g1, [30:24] g2
 2           turbo: [7:0] L, [10:8] log2 W
 3           turbo: [3:0] windows held by this cluster (0 to 8), [5:4] cluster holding window W - 1

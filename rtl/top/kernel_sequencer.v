@@ -470,7 +470,7 @@ wire         viterbi_decisions_sent;
 wire         viterbi_run_done;
 wire         viterbi_param_valid;
 wire [3:0]   viterbi_param_select;
-wire [31:0]  viterbi_param_data;
+wire [127:0] viterbi_param_data;
 wire         viterbi_post_valid;
 wire [7:0]   viterbi_post_row;
 wire         viterbi_post_group;
@@ -489,6 +489,7 @@ seq_viterbi u_viterbi (
   .start_g0          (head_g0),
   .start_g1          (head_g1),
   .start_g2          (head_g2),
+  .start_count       (block_count),
   .decisions_sent    (viterbi_decisions_sent),
   .run_done          (viterbi_run_done),
   .param_valid       (viterbi_param_valid),
@@ -719,7 +720,7 @@ always @(posedge clk) begin
     // cluster parameters and sends
     ctrl_param_valid <= viterbi_param_valid | turbo_param_valid;
     ctrl_param_select <= viterbi_param_valid ? viterbi_param_select : turbo_param_select;
-    ctrl_param_data <= viterbi_param_valid ? {4{viterbi_param_data}} : turbo_param_data;
+    ctrl_param_data <= viterbi_param_valid ? viterbi_param_data : turbo_param_data;
     ctrl_send <= cluster_send;
   end
 end

@@ -13,12 +13,13 @@ module seq_viterbi (
   input  wire [6:0]    start_g0,
   input  wire [6:0]    start_g1,
   input  wire [6:0]    start_g2,
+  input  wire [1:0]    start_count,         // blocks in the group minus one
   input  wire          decisions_sent,      // the output unit sent the decisions of the oldest unsent run
   output wire          run_done,            // the last word of a run has been read
 
   output wire          param_valid,
   output wire [3:0]    param_select,
-  output wire [31:0]   param_data,
+  output wire [127:0]  param_data,          // 32 bits a cluster
 
   output wire          post_valid,
   output wire [7:0]    post_row,
@@ -39,6 +40,7 @@ reg  [8:0]   length;
 reg  [7:0]   wrap;
 reg          rate_third;
 reg  [20:0]  generators;
+reg  [1:0]   count_q;
 
 // RUN POSITION
 // Segments: steps N - W to N - 1, then 0 to N - 1, then 0 to W - 1.
@@ -150,6 +152,7 @@ always @(posedge clk) begin
     wrap <= start_wrap;
     rate_third <= start_rate_third;
     generators <= {start_g2, start_g1, start_g0};
+    count_q <= start_count;
     wrap_start <= start_length - {1'b0, start_wrap};
   end
 end
@@ -169,8 +172,17 @@ assign run_done = send & last_word;
 // PARAMETERS
 assign param_valid = state == S_PARAM;
 assign param_select = {set, 2'b00, param_step};
-assign param_data = param_step ? {1'b0, generators[20:14], 1'b0, generators[13:7], 1'b0, generators[6:0], 7'd0, rate_third} :
-                                 {8'd0, wrap, 7'd0, length};
+// Register 0 bit 24 tells a cluster whether it has a block in the group.
+genvar c;
+generate
+  for (c = 0; c < 4; c = c + 1) begin : g_param
+    wire takes_part;
+    assign takes_part = c <= count_q;
+    assign param_data[32 * c +: 32] = param_step ?
+                                      {1'b0, generators[20:14], 1'b0, generators[13:7], 1'b0, generators[6:0], 7'd0, rate_third} :
+                                      {7'd0, takes_part, wrap, 7'd0, length};
+  end
+endgenerate
 
 // WORD COMMAND
 wire [8:0]   word_address;

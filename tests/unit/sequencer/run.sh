@@ -9,7 +9,7 @@ mkdir -p "$build"
 common="$root/rtl/common/sram_256x64.v $root/models/macros/fakeram_256x64.v"
 failed=0
 
-for bench in ${*:-config_decoder seq_ldpc}; do
+for bench in ${*:-config_decoder seq_ldpc kernel_sequencer}; do
   log=$build/$bench.log
   if ! verilator --binary --timing -Wno-fatal -j 4 --top-module ${bench}_tb -Mdir "$build/$bench" \
       "$here/${bench}_tb.sv" $(ls $root/rtl/top/config_decoder.v $root/rtl/top/settings_bank.v \
