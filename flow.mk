@@ -121,3 +121,38 @@ $(1)-checks:
 	    status=$$$$?; grep -E '^(PASS|FAIL|CHECKS)|Error' $(BUILD)/$(1)/reports/checks.log; exit $$$$status
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rule,$(level))))
+
+# Each check is seen to fail on a database that breaks its rule: make LEVEL-check-faults.
+CHECK_FAULTS := utilization slvt_share keepouts pin_sides macro_orientation routing_layers scan_chains
+lane_cluster_FAULTS := $(CHECK_FAULTS)
+message_bank_FAULTS := $(CHECK_FAULTS)
+hasp_fec_FAULTS     := $(filter-out utilization,$(CHECK_FAULTS)) channels
+define fault_rule
+.PHONY: $(1)-check-faults
+$(1)-check-faults:
+	@mkdir -p $(BUILD)/$(1)/faults
+	@missed=0; for fault in $($(1)_FAULTS); do \
+	    $$(call level_env,$(1)) CHECK_DB=$(BUILD)/$(1)/$$(CHECK_STAGE).odb CHECK_FAULT=$$$$fault \
+	        FAULT_DB=$(BUILD)/$(1)/faults/$$$$fault.odb \
+	        $(LAYOUT_RUN) scripts/floorplan_check_faults.tcl > $(BUILD)/$(1)/faults/$$$$fault.make.log 2>&1 \
+	        || { echo "could not make the fault $$$$fault"; missed=1; continue; }; \
+	    $$(call level_env,$(1)) CHECK_DB=$(BUILD)/$(1)/faults/$$$$fault.odb \
+	        $(LAYOUT_RUN) scripts/floorplan_checks.tcl > $(BUILD)/$(1)/faults/$$$$fault.log 2>&1; \
+	    if grep -q "^FAIL $$$$fault " $(BUILD)/$(1)/faults/$$$$fault.log; then \
+	        echo "seen:   $$$$(grep "^FAIL $$$$fault " $(BUILD)/$(1)/faults/$$$$fault.log)"; \
+	    else echo "missed: $$$$fault"; missed=1; fi; \
+	done; exit $$$$missed
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call fault_rule,$(level))))
+
+# CONGESTION MAP
+# make LEVEL-congestion draws the trial global route's congestion report over the placed DEF.
+define congestion_rule
+.PHONY: $(1)-congestion
+$(1)-congestion: $(BUILD)/$(1)/7_global_route.odb
+	@python3 scripts/congestion_map.py --def $(BUILD)/$(1)/6_detail_place.def \
+	    --report $(BUILD)/$(1)/reports/congestion.rpt \
+	    --lef $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	    --out $(BUILD)/$(1)/reports/congestion.png
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rule,$(level))))
