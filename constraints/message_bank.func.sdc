@@ -25,10 +25,10 @@ set_output_delay {*}$outside -max 582 [get_ports {c*_post_out* c*_msg_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {c*_post_out* c*_msg_out*}]
 
 # SEQUENCER AND LOAD PATH
-set_input_delay  {*}$outside -max 582 [get_ports {ctrl_* load_* rst_n}]
-set_input_delay  {*}$outside -min 0   [get_ports {ctrl_* load_* rst_n}]
-set_output_delay {*}$outside -max 582 [get_ports stat_*]
-set_output_delay {*}$outside -min 0   [get_ports stat_*]
+set_input_delay  {*}$outside -max 582 [get_ports {ctrl_* load_valid load_address* load_data* rst_n}]
+set_input_delay  {*}$outside -min 0   [get_ports {ctrl_* load_valid load_address* load_data* rst_n}]
+set_output_delay {*}$outside -max 582 [get_ports {stat_* load_credit}]
+set_output_delay {*}$outside -min 0   [get_ports {stat_* load_credit}]
 
 # OUTPUT STREAM
 # The stream passes to the top's notch-floor pins over about 11 um, so the bank's delay is the

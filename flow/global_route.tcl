@@ -11,6 +11,9 @@ global_route -allow_congestion -verbose \
     -congestion_report_file $build/reports/congestion.rpt \
     -guide_file $build/7_global_route.guide
 
+# The router writes no report where nothing is congested; an empty one then says so.
+if {![file exists $build/reports/congestion.rpt]} { close [open $build/reports/congestion.rpt w] }
+
 estimate_parasitics -global_routing
 write_db $build/7_global_route.odb
 report_stage 7_global_route
