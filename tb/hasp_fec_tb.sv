@@ -805,6 +805,13 @@ initial begin : main
       stall_longest = 600;
       run_case("viterbi_cases");
     end
+    "ldpc_decode":
+      run_case("ldpc_decode");
+    "modes": begin
+      stall_percent = 40;
+      stall_longest = 40;
+      run_case("modes");
+    end
     "packets": begin
       lockstep = 1'b1;
       run_case("packets");
