@@ -37,6 +37,10 @@ proc write_stage {name} {
 proc read_timing {} {
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
+    # The kit gives M8 and M9 no resistance, which stops the power analysis of a grid that uses
+    # them; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal $::settings(signal_layers) -clock $::settings(clock_layers)
     stage_hook timing
 }
