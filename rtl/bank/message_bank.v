@@ -415,6 +415,7 @@ module message_bank (
     wire [8:0]   word_address;
     wire [511:0] word_data;
     wire         write_collision;
+    wire [1:0]   word_written;
     wire         load_queued;
     wire [138:0] load_head;
     wire         store_load_ready;
@@ -436,6 +437,7 @@ module message_bank (
         .word_address    (word_address),
         .word_data       (word_data),
         .write_collision (write_collision),
+        .word_written    (word_written),
         .load_valid      (load_queued),
         .load_address    (load_head[138:128]),
         .load_data       (load_head[127:0]),
@@ -447,8 +449,8 @@ module message_bank (
     wire read_misphased = post_command & write_phase;
 
     // LOAD PORT
-    // The bus runs on four credits, one returned for every beat written into its macro, so the queue of
-    // four behind the input register never overflows.
+    // The bus runs on eight credits, one returned for every beat written into its macro, so the queue of
+    // eight behind the input register never overflows.
     reg          load_in_valid;
     reg  [10:0]  load_in_address;
     reg  [127:0] load_in_data;
@@ -482,7 +484,7 @@ module message_bank (
 
     register_fifo #(
         .WIDTH      (139),
-        .DEPTH_BITS (2)
+        .DEPTH_BITS (3)
     ) u_load_queue (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -723,6 +725,58 @@ module message_bank (
         .data_in  (post_in_data),
         .data_out (word_data)
     );
+
+    // LOOP LATENCY CHECK
+    // Every LDPC word that is written back must reach its macro at most d + 12 edges after its read, d
+    // being the degree (words read) of its row. The bookkeeping is local to this block and only the
+    // assertion reads it, so synthesis keeps none of it. Words of one group are written in read order.
+    always @(posedge clk) begin : loop_latency
+        reg [31:0] edge_number;
+        reg [4:0]  row;
+        reg [4:0]  degree [0:31];
+        reg [31:0] read_edge [0:1][0:31];
+        reg [4:0]  read_row [0:1][0:31];
+        reg [5:0]  read_tail [0:1];
+        reg [5:0]  read_head [0:1];
+        reg [31:0] latency;
+        reg [5:0]  limit;
+        integer    g;
+
+        if (!rst_n) begin
+            edge_number = 32'd0;
+            row = 5'd0;
+            for (g = 0; g < 2; g = g + 1) begin
+                read_tail[g] = 6'd0;
+                read_head[g] = 6'd0;
+            end
+        end else begin
+            edge_number = edge_number + 32'd1;
+
+            if (is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back) begin
+                if (side_0[1]) begin
+                    row = row + 5'd1;
+                    degree[row] = 5'd0;
+                end
+                for (g = 0; g < 2; g = g + 1) begin
+                    if (post_read[g]) begin
+                        degree[row] = degree[row] + 5'd1;
+                        read_edge[g][read_tail[g][4:0]] = edge_number;
+                        read_row[g][read_tail[g][4:0]] = row;
+                        read_tail[g] = read_tail[g] + 6'd1;
+                    end
+                end
+            end
+
+            for (g = 0; g < 2; g = g + 1) begin
+                if (word_written[g]) begin
+                    latency = edge_number - read_edge[g][read_head[g][4:0]];
+                    limit = {1'b0, degree[read_row[g][read_head[g][4:0]]]} + 6'd12;
+                    loop_limit: assert ((read_head[g] != read_tail[g]) && (latency <= {26'd0, limit}));
+                    read_head[g] = read_head[g] + 6'd1;
+                end
+            end
+        end
+    end
 
     // CHECK STORE ACCESS
     // Reads go first. LDPC record bytes are written in the cycle they arrive, turbo results wait in their

@@ -20,6 +20,7 @@ module posterior_store (
     input  wire [8:0]    word_address,
     input  wire [511:0]  word_data,
     output wire          write_collision,  // a word overwrote one of its group that was still waiting
+    output wire [1:0]    word_written,     // the waiting word of each group is written at this edge
 
     // LOAD BEATS
     input  wire          load_valid,
@@ -87,6 +88,7 @@ module posterior_store (
     endgenerate
 
     assign write_collision = |word_lost;
+    assign word_written = pending & {2{write_phase}};
 
     // LOAD REGISTER
     // A load beat waits for a write phase in which the loop writes nothing to its group.

@@ -75,7 +75,8 @@ logic load_valid = 0;
 logic [10:0] load_address = 0;
 logic [127:0] load_data = 0;
 logic load_credit;
-int credits = 4;
+int credits = 8;
+int credit_waits = 0;
 logic [63:0] m_bits_tdata;
 logic m_bits_tvalid;
 logic m_bits_tlast;
@@ -206,7 +207,7 @@ message_bank u_dut (
 
 always #5 clk = ~clk;
 
-localparam D = 6;                     // slots of the stand-in's rows
+localparam GAP = 14;                  // cycles between single-pair rows
 
 int cycle = 0;
 int errors = 0;
@@ -255,24 +256,57 @@ task automatic fail(string text);
 endtask
 
 // CLUSTER STAND-IN
-// Returns every LDPC slot D + 4 edges after the bank sent it, so each column is written D + 9 after its read.
-logic [511:0] sent_word [D + 3];
-logic sent_valid [D + 3];
+// Returns every LDPC slot D + 4 edges after the bank sent it, D being the slots of its row from first to
+// last, so each word is written D + 9 edges after its read. With +late_bubble the first row of one word
+// comes back four cycles late, which the bank's loop assertion must report once.
+bit late_bubble = 0;
+bit late_done = 0;
+bit in_row = 0;
+logic [511:0] row_word [$];
+logic row_valid [$];
+int row_cycle [$];
+logic [511:0] return_word [int];
+logic return_valid [int];
+
 always @(negedge clk) begin
-  logic [511:0] word;
-  logic valid;
-  word = {c3_post_out, c2_post_out, c1_post_out, c0_post_out};
-  valid = c0_post_out_valid & (ctrl_mode == 2'd1);
   if (ctrl_mode == 2'd1) begin
-    {c3_post_in, c2_post_in, c1_post_in, c0_post_in} = update(sent_word[D + 2]);
-    {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid} = {4{sent_valid[D + 2]}};
+    if (return_word.exists(cycle)) begin
+      {c3_post_in, c2_post_in, c1_post_in, c0_post_in} = update(return_word[cycle]);
+      {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid} = {4{return_valid[cycle]}};
+      return_word.delete(cycle);
+      return_valid.delete(cycle);
+    end else begin
+      {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid} = 4'b0000;
+    end
+
+    if (c0_post_out_first) in_row = 1;
+    if (in_row) begin
+      row_word.push_back({c3_post_out, c2_post_out, c1_post_out, c0_post_out});
+      row_valid.push_back(c0_post_out_valid);
+      row_cycle.push_back(cycle);
+    end
+    if (in_row && c0_post_out_last) begin
+      int slots;
+      int words;
+      int delay;
+      slots = row_word.size();
+      words = 0;
+      foreach (row_valid[k]) words += row_valid[k];
+      delay = slots + 3;
+      if (late_bubble && !late_done && words == 1) begin
+        delay += 4;
+        late_done = 1;
+      end
+      foreach (row_word[k]) begin
+        return_word[row_cycle[k] + delay] = row_word[k];
+        return_valid[row_cycle[k] + delay] = row_valid[k];
+      end
+      row_word.delete();
+      row_valid.delete();
+      row_cycle.delete();
+      in_row = 0;
+    end
   end
-  for (int n = D + 2; n > 0; n--) begin
-    sent_word[n] = sent_word[n - 1];
-    sent_valid[n] = sent_valid[n - 1];
-  end
-  sent_word[0] = word;
-  sent_valid[0] = valid;
 end
 
 // STREAM MONITOR
@@ -311,7 +345,10 @@ always @(posedge clk) if (load_credit) credits++;
 
 task automatic load_word(int address, logic [511:0] value);
   for (int beat = 0; beat < 4; beat++) begin
-    while (credits == 0) @(negedge clk);
+    while (credits == 0) begin
+      credit_waits++;
+      @(negedge clk);
+    end
     load_valid = 1;
     load_address = {address[8:0], beat[1:0]};
     load_data = value[128*beat +: 128];
@@ -384,6 +421,7 @@ task automatic status_beat(logic [63:0] value);
 endtask
 
 initial begin
+  late_bubble = $test$plusargs("late_bubble");
   repeat (4) step();
   rst_n = 1;
   if (load_credit !== 1'b0) fail("load_credit high after reset");
@@ -393,7 +431,8 @@ initial begin
   for (int a = 0; a < 32; a++) load_word(a, random_word());
   repeat (6) step();
 
-  while (credits != 4) step();
+  while (credits != 8) step();
+  if (credit_waits == 0) fail("the load queue never filled");
 
   // LDPC ROWS
   ctrl_mode = 1;
@@ -404,7 +443,7 @@ initial begin
     row_0 = $urandom_range(15);
     row_1 = $urandom_range(15);
     pair_read(row_0, row_1, $urandom_range(1), $urandom_range(63), $urandom_range(63), 1, $urandom_range(3) == 0);
-    repeat (D + 8) step();
+    repeat (GAP) step();
   end
 
   // back-to-back pairs of one row: reads on every read edge
@@ -419,14 +458,14 @@ initial begin
       ctrl_post_rotation_0 = 7 * p;
       ctrl_post_rotation_1 = 11 * p;
       ctrl_post_write_back = 1;
-      ctrl_post_side_0 = 12'h001;
-      ctrl_post_side_1 = 12'h001;
+      ctrl_post_side_0 = (p == 0) ? 12'h003 : 12'h001;
+      ctrl_post_side_1 = (p == 3) ? 12'h005 : 12'h001;
       model[2 * rows[p]] = update(model[2 * rows[p]]);
       model[2 * rows[p] + 1] = update(model[2 * rows[p] + 1]);
       step();
       step();
     end
-    repeat (D + 12) step();
+    repeat (GAP + 4) step();
   end
 
   // UNLOAD AND STATUS
