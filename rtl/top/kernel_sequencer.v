@@ -273,57 +273,114 @@ seq_queue #(.WIDTH(26), .DEPTH_BITS(4)) u_retire (
 );
 
 // BLOCK AT THE HEAD AND ITS SETTINGS
+// The head block is staged with its settings and output size one cycle before it can be dispatched.
+wire [1:0]   queue_kind;
+wire         queue_bank;
+reg          staged;
+reg  [22:0]  staged_entry;
+wire         stage_load;
 wire [1:0]   block_kind;
 wire         block_bank;
 wire [8:0]   block_base;
 wire [8:0]   block_words;
 wire [1:0]   block_count;
 
-assign block_kind = block_head[1:0];
-assign block_bank = block_head[2];
-assign block_base = block_head[11:3];
-assign block_words = block_head[20:12];
-assign block_count = block_head[22:21];
+assign queue_kind = block_head[1:0];
+assign queue_bank = block_head[2];
+assign block_kind = staged_entry[1:0];
+assign block_bank = staged_entry[2];
+assign block_base = staged_entry[11:3];
+assign block_words = staged_entry[20:12];
+assign block_count = staged_entry[22:21];
 
-wire [6:0]   head_rows;
-wire [9:0]   head_edges;
-wire [5:0]   head_max_iterations;
-wire [2:0]   head_offset;
-wire         head_early_stop;
-wire [6:0]   head_output_columns;
-wire         head_two_slots;
-wire [12:0]  head_f1;
-wire [12:0]  head_f2;
-wire [3:0]   head_iterations;
-wire [2:0]   head_window_log2;
-wire [7:0]   head_window_length;
-wire [4:0]   head_square;
-wire [8:0]   head_length;
-wire [7:0]   head_wrap;
-wire         head_rate_third;
-wire [6:0]   head_g0;
-wire [6:0]   head_g1;
-wire [6:0]   head_g2;
+reg  [6:0]   head_rows;
+reg  [9:0]   head_edges;
+reg  [5:0]   head_max_iterations;
+reg  [2:0]   head_offset;
+reg          head_early_stop;
+reg  [6:0]   head_output_columns;
+reg          head_two_slots;
+reg  [12:0]  head_f1;
+reg  [12:0]  head_f2;
+reg  [3:0]   head_iterations;
+reg  [2:0]   head_window_log2;
+reg  [7:0]   head_window_length;
+reg  [4:0]   head_square;
+reg  [8:0]   head_length;
+reg  [7:0]   head_wrap;
+reg          head_rate_third;
+reg  [6:0]   head_g0;
+reg  [6:0]   head_g1;
+reg  [6:0]   head_g2;
+reg  [7:0]   head_data_beats;
+reg  [2:0]   head_block_beats;
 
-assign head_rows = block_bank ? ldpc_rows_1 : ldpc_rows_0;
-assign head_edges = block_bank ? ldpc_edges_1 : ldpc_edges_0;
-assign head_max_iterations = block_bank ? ldpc_max_iterations_1 : ldpc_max_iterations_0;
-assign head_offset = block_bank ? ldpc_offset_1 : ldpc_offset_0;
-assign head_early_stop = block_bank ? ldpc_early_stop_1 : ldpc_early_stop_0;
-assign head_output_columns = block_bank ? ldpc_output_columns_1 : ldpc_output_columns_0;
-assign head_two_slots = block_bank ? ldpc_two_slots_1 : ldpc_two_slots_0;
-assign head_f1 = block_bank ? turbo_f1_1 : turbo_f1_0;
-assign head_f2 = block_bank ? turbo_f2_1 : turbo_f2_0;
-assign head_iterations = block_bank ? turbo_iterations_1 : turbo_iterations_0;
-assign head_window_log2 = block_bank ? turbo_window_log2_1 : turbo_window_log2_0;
-assign head_window_length = block_bank ? turbo_window_length_1 : turbo_window_length_0;
-assign head_square = block_bank ? turbo_square_1 : turbo_square_0;
-assign head_length = block_bank ? viterbi_length_1 : viterbi_length_0;
-assign head_wrap = block_bank ? viterbi_wrap_1 : viterbi_wrap_0;
-assign head_rate_third = block_bank ? viterbi_rate_third_1 : viterbi_rate_third_0;
-assign head_g0 = block_bank ? viterbi_g0_1 : viterbi_g0_0;
-assign head_g1 = block_bank ? viterbi_g1_1 : viterbi_g1_0;
-assign head_g2 = block_bank ? viterbi_g2_1 : viterbi_g2_0;
+wire [7:0]   turbo_beats;
+wire [8:0]   queue_length;
+wire [2:0]   viterbi_block_beats;
+wire [7:0]   viterbi_beats;
+wire [6:0]   queue_output_columns;
+wire [7:0]   queue_window_length;
+wire [2:0]   queue_window_log2;
+
+assign queue_length = queue_bank ? viterbi_length_1 : viterbi_length_0;
+assign queue_output_columns = queue_bank ? ldpc_output_columns_1 : ldpc_output_columns_0;
+assign queue_window_length = queue_bank ? turbo_window_length_1 : turbo_window_length_0;
+assign queue_window_log2 = queue_bank ? turbo_window_log2_1 : turbo_window_log2_0;
+// ceil(L W / 64) with W = 8, 16 or 32, and B times ceil(N / 64).
+wire [8:0]   turbo_rounded;
+
+assign turbo_rounded = (queue_window_log2 == 3'd5) ? {1'b0, queue_window_length} + 9'd1 :
+                       (queue_window_log2 == 3'd4) ? {1'b0, queue_window_length} + 9'd3 :
+                       {1'b0, queue_window_length} + 9'd7;
+assign turbo_beats = (queue_window_log2 == 3'd5) ? turbo_rounded[8:1] :
+                     (queue_window_log2 == 3'd4) ? {1'b0, turbo_rounded[8:2]} :
+                     {2'd0, turbo_rounded[8:3]};
+assign viterbi_block_beats = queue_length[8:6] + {2'd0, queue_length[5:0] != 6'd0};
+assign viterbi_beats = (block_head[22:21] == 2'd0) ? {5'd0, viterbi_block_beats} :
+                       (block_head[22:21] == 2'd1) ? {4'd0, viterbi_block_beats, 1'b0} :
+                       (block_head[22:21] == 2'd2) ? ({4'd0, viterbi_block_beats, 1'b0} + {5'd0, viterbi_block_beats}) :
+                       {3'd0, viterbi_block_beats, 2'b00};
+
+always @(posedge clk) begin
+  if (stage_load) begin
+    staged_entry <= block_head;
+    head_rows <= queue_bank ? ldpc_rows_1 : ldpc_rows_0;
+    head_edges <= queue_bank ? ldpc_edges_1 : ldpc_edges_0;
+    head_max_iterations <= queue_bank ? ldpc_max_iterations_1 : ldpc_max_iterations_0;
+    head_offset <= queue_bank ? ldpc_offset_1 : ldpc_offset_0;
+    head_early_stop <= queue_bank ? ldpc_early_stop_1 : ldpc_early_stop_0;
+    head_output_columns <= queue_output_columns;
+    head_two_slots <= queue_bank ? ldpc_two_slots_1 : ldpc_two_slots_0;
+    head_f1 <= queue_bank ? turbo_f1_1 : turbo_f1_0;
+    head_f2 <= queue_bank ? turbo_f2_1 : turbo_f2_0;
+    head_iterations <= queue_bank ? turbo_iterations_1 : turbo_iterations_0;
+    head_window_log2 <= queue_window_log2;
+    head_window_length <= queue_window_length;
+    head_square <= queue_bank ? turbo_square_1 : turbo_square_0;
+    head_length <= queue_length;
+    head_wrap <= queue_bank ? viterbi_wrap_1 : viterbi_wrap_0;
+    head_rate_third <= queue_bank ? viterbi_rate_third_1 : viterbi_rate_third_0;
+    head_g0 <= queue_bank ? viterbi_g0_1 : viterbi_g0_0;
+    head_g1 <= queue_bank ? viterbi_g1_1 : viterbi_g1_0;
+    head_g2 <= queue_bank ? viterbi_g2_1 : viterbi_g2_0;
+    head_block_beats <= viterbi_block_beats;
+    head_data_beats <= (queue_kind == KIND_LDPC) ? {1'b0, queue_output_columns} :
+                       (queue_kind == KIND_TURBO) ? turbo_beats : viterbi_beats;
+  end
+end
+
+always @(posedge clk) begin
+  if (!rst_n)
+    staged <= 1'b0;
+  else if (stage_load)
+    staged <= 1'b1;
+  else if (dispatch)
+    staged <= 1'b0;
+end
+
+assign stage_load = block_valid & (~staged | dispatch);
+
 
 // MODE UNITS
 wire [1:0]   ldpc_active;
@@ -569,11 +626,6 @@ wire         ldpc_slot_0_free;
 wire         ldpc_slot_1_free;
 wire         ldpc_can;
 wire         dispatch;
-wire [12:0]  turbo_size;
-wire [7:0]   turbo_beats;
-wire [2:0]   viterbi_block_beats;
-wire [7:0]   viterbi_beats;
-wire [7:0]   data_beats;
 
 assign mode_free = flight_empty | (flight_mode == block_kind);
 assign ldpc_slot_0_free = ~ldpc_active[0];
@@ -583,23 +635,17 @@ assign ldpc_can = head_two_slots ?
                   (ldpc_slot_0_free & ldpc_slot_1_free);
 assign ldpc_start_slot = ~ldpc_slot_0_free;
 
-assign dispatch = block_valid & flight_space & mode_free &
+assign dispatch = staged & flight_space & mode_free &
                   (((block_kind == KIND_LDPC) & ldpc_can) |
                    ((block_kind == KIND_TURBO) & turbo_start_ready) |
                    ((block_kind == KIND_VITERBI) & viterbi_start_ready));
-assign block_pop = dispatch;
+assign block_pop = stage_load;
 assign flight_push = dispatch;
 assign ldpc_start = dispatch & (block_kind == KIND_LDPC);
 assign turbo_start = dispatch & (block_kind == KIND_TURBO);
 assign viterbi_start = dispatch & (block_kind == KIND_VITERBI);
 
-assign turbo_size = {5'd0, head_window_length} << head_window_log2;
-assign turbo_beats = turbo_size[12:6] + {6'd0, turbo_size[5:0] != 6'd0};
-assign viterbi_block_beats = head_length[8:6] + {2'd0, head_length[5:0] != 6'd0};
-assign viterbi_beats = {5'd0, viterbi_block_beats} * ({6'd0, block_count} + 8'd1);
-assign data_beats = (block_kind == KIND_LDPC) ? {1'b0, head_output_columns} :
-                    (block_kind == KIND_TURBO) ? turbo_beats : viterbi_beats;
-assign flight_entry = {viterbi_block_beats, block_count, head_iterations, head_two_slots, data_beats, block_words,
+assign flight_entry = {head_block_beats, block_count, head_iterations, head_two_slots, head_data_beats, block_words,
                        block_bank, ldpc_start_slot, block_kind};
 
 always @(posedge clk) begin

@@ -159,11 +159,22 @@ function [11:0] latest;
   end
 endfunction
 
+// Edges two and three cycles ahead of now, kept as counters beside it.
 wire         read_turn;
-wire [11:0]  read_edge;
+reg  [11:0]  read_edge;
+reg  [11:0]  read_edge_next;
 
 assign read_turn = ~now[0];
-assign read_edge = now + 12'd2;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    read_edge <= 12'd2;
+    read_edge_next <= 12'd3;
+  end else begin
+    read_edge <= read_edge + 12'd1;
+    read_edge_next <= read_edge_next + 12'd1;
+  end
+end
 
 // ROW HISTORY OF EACH SLOT
 // Start, read slots and record bytes of the last four rows issued, by sequence number mod 4.
@@ -250,15 +261,13 @@ assign c_first = prepare_first[candidate_slot];
 assign c_last = prepare_last[candidate_slot];
 assign c_ready = candidate_valid & prepare_ready[candidate_slot];
 
-// Stage A registers the terms, stage B their maximum.
-reg  [11:0]  term_input;
-reg  [11:0]  term_return;
-reg  [11:0]  term_lag [0:3];
-reg  [11:0]  term_fallback;
+// Stage A registers the terms, already paired, and stage B their maximum.
+reg  [11:0]  term_previous;
+reg  [11:0]  term_early;
+reg  [11:0]  term_late;
 reg          terms_valid;
 reg  [11:0]  earliest;
 reg          earliest_valid;
-integer l;
 
 wire [11:0]  previous_end;
 wire [1:0]   lag_index [0:3];
@@ -282,15 +291,28 @@ always @(posedge clk) begin
   end
 end
 
+// Rules 1 and 2 together: the previous row's end, later by D_prev - D when this row is shorter.
+wire [11:0]  lag_term [0:3];
+wire [11:0]  previous_term;
+wire [4:0]   shorter_by;
+wire [11:0]  fallback_term;
+
+assign shorter_by = (previous_slots > c_slots) ? previous_slots - c_slots : 5'd0;
+assign previous_term = previous_valid ? previous_end + {7'd0, shorter_by} : now;
+assign fallback_term = fallback_valid[candidate_slot] ? fallback[candidate_slot] + 12'd1 : now;
+
+generate
+  for (g = 0; g < 4; g = g + 1) begin : g_lag_term
+    assign lag_term[g] = ({1'b0, history_count[candidate_slot]} > g) ?
+                         history_start[candidate_slot][lag_index[g]] + {6'd0, c_delta[6 * g +: 6]} : now;
+  end
+endgenerate
+
 always @(posedge clk) begin
-  term_input <= previous_valid ? previous_end : now;
-  term_return <= previous_valid ? (previous_end + {7'd0, previous_slots} - {7'd0, c_slots}) : now;
-  for (l = 0; l < 4; l = l + 1)
-    term_lag[l] <= ({1'b0, history_count[candidate_slot]} > l) ?
-                   history_start[candidate_slot][lag_index[l]] + {6'd0, c_delta[6 * l +: 6]} : now;
-  term_fallback <= fallback_valid[candidate_slot] ? fallback[candidate_slot] + 12'd1 : now;
-  earliest <= latest(latest(latest(term_input, term_return), latest(term_lag[0], term_lag[1])),
-                     latest(latest(term_lag[2], term_lag[3]), term_fallback));
+  term_previous <= latest(previous_term, fallback_term);
+  term_early <= latest(lag_term[0], lag_term[1]);
+  term_late <= latest(lag_term[2], lag_term[3]);
+  earliest <= latest(term_previous, latest(term_early, term_late));
 end
 
 // RECORD READS
@@ -340,6 +362,7 @@ assign check_side = {1'b0, record_sent + 3'd1 == c_bytes, record_sent == 3'd0};
 reg          unloading;
 reg          unload_which;
 reg  [6:0]   unload_column;
+reg  [7:0]   unload_row;
 wire         unload_take;
 wire [6:0]   unload_limit;
 
@@ -353,6 +376,7 @@ always @(posedge clk) begin
     unloading <= 1'b0;
     unload_which <= 1'b0;
     unload_column <= 7'd0;
+    unload_row <= 8'd0;
     unload_done <= 1'b0;
   end else begin
     unload_done <= 1'b0;
@@ -360,8 +384,10 @@ always @(posedge clk) begin
       unloading <= 1'b1;
       unload_which <= unload_slot;
       unload_column <= 7'd0;
+      unload_row <= base_row[unload_slot];
     end else if (unload_take) begin
       unload_column <= unload_column + 7'd2;
+      unload_row <= unload_row + 8'd1;
       if (unload_column + 7'd2 >= unload_limit) begin
         unloading <= 1'b0;
         unload_done <= 1'b1;
@@ -375,8 +401,19 @@ wire         results_ok;
 
 assign results_ok = ~(early_stop[candidate_slot] & c_first & (c_iteration != 6'd1)) |
                     (complete[candidate_slot] == c_iteration - 6'd1);
-assign row_start = c_ready & earliest_valid & read_turn & ~streaming & ~unload_take & record_done &
-                   results_ok & later_or_equal(read_edge, earliest) & has_rows[candidate_slot];
+// The candidate's own conditions are registered a cycle ahead. Record reads take at least three cycles after
+// a candidate is chosen and its terms two, so the register never delays a start.
+reg          start_ok;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    start_ok <= 1'b0;
+  else
+    start_ok <= c_ready & earliest_valid & results_ok & has_rows[candidate_slot] &
+                later_or_equal(read_edge_next, earliest) & ~row_start;
+end
+
+assign row_start = start_ok & read_turn & ~streaming & ~unload_take & record_done;
 assign prepare_take = {row_start & candidate_slot, row_start & ~candidate_slot};
 
 // At a row start the next candidate is chosen at once, with the starting slot's state after this row.
@@ -419,7 +456,14 @@ wire [2:0]   command_offset;
 wire         command_last_row;
 
 assign start_read = candidate_slot ? prepare_reads[330 +: 30] : prepare_reads[0 +: 30];
-assign current_read = stream_reads[30 * stream_read +: 30];
+// The read of the next read edge is taken from the row's store a cycle ahead.
+reg  [29:0]  current_read_q;
+
+always @(posedge clk) begin
+  current_read_q <= stream_reads[30 * stream_read +: 30];
+end
+
+assign current_read = current_read_q;
 assign command_read = row_start ? start_read : current_read;
 assign command_first = row_start;
 assign command_last = row_start ? (c_count == 4'd1) : (stream_read + 4'd1 == stream_count);
@@ -476,9 +520,9 @@ assign word_second_valid = command_read[14];
 assign post_valid = row_start | (streaming & read_turn) | unload_take;
 assign post_read = unload_take ? {unload_words == 2'd2, 1'b1} :
                    {word_first_group | word_second_valid, ~word_first_group | word_second_valid};
-assign post_row_0 = unload_take ? base_row[unload_which] + {1'b0, unload_column[6:1]} :
+assign post_row_0 = unload_take ? unload_row :
                     word_first_group ? command_read[13:6] : command_read[28:21];
-assign post_row_1 = unload_take ? base_row[unload_which] + {1'b0, unload_column[6:1]} :
+assign post_row_1 = unload_take ? unload_row :
                     word_first_group ? command_read[28:21] : command_read[13:6];
 assign post_first_group = unload_take ? 1'b0 : word_first_group;
 assign post_rotation_0 = unload_take ? 6'd0 : (word_first_group ? command_read[5:0] : command_read[20:15]);
@@ -539,17 +583,20 @@ end
 // Row bytes are written at check edges R + D + 7 + j, that is now + D + 9 + j at the row's start.
 integer b;
 
+reg  [39:0]  write_mask;
+
 always @(posedge clk) begin
-  if (!rst_n) begin
+  for (b = 0; b < 40; b = b + 1)
+    write_mask[b] <= (b + 1 >= c_slots + 9) & (b + 1 < c_slots + 9 + c_bytes);
+end
+
+always @(posedge clk) begin
+  if (!rst_n)
     write_busy <= 40'd0;
-  end else begin
+  else if (row_start)
+    write_busy <= (write_busy >> 1) | write_mask;
+  else
     write_busy <= write_busy >> 1;
-    if (row_start) begin
-      for (b = 0; b < 40; b = b + 1)
-        if ((b >= c_slots + 9) & (b < c_slots + 9 + c_bytes))
-          write_busy[b - 1] <= 1'b1;
-    end
-  end
 end
 
 // ROW RESULTS

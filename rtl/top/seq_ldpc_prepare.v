@@ -210,36 +210,70 @@ end
 reg  [23:0]  delta;
 reg  [4:0]   degree;
 wire [7:0]   lag [0:1];
-wire [7:0]   term [0:1];
 wire [1:0]   counts;
-wire [23:0]  delta_0;
 wire [23:0]  delta_1;
+
+// Stage 2 forms the lag and the writer's part of the term, stage 3 the rest and the row's maxima.
+wire [7:0]   writer [0:1];
 
 genvar e;
 generate
   for (e = 0; e < 2; e = e + 1) begin : g_term
     assign lag[e] = slot_sequence - s1_table_sequence[e];
-    assign term[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[slot][s1_table_sequence[e][1:0]]} + 8'd10 - {3'd0, s1_index[e], 1'b0};
-    assign counts[e] = s1_valid[e] & s1_table_valid[e] & (lag[e] >= 8'd1) & (lag[e] <= 8'd4) & ~term[e][7];
+    assign writer[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[slot][s1_table_sequence[e][1:0]]} + 8'd10;
+    assign counts[e] = s1_valid[e] & s1_table_valid[e] & (lag[e] >= 8'd1) & (lag[e] <= 8'd4);
   end
 endgenerate
 
-function [23:0] raise;
-  input [23:0] current;
-  input        apply;
-  input [7:0]  lag_value;
-  input [7:0]  term_value;
-  reg   [1:0]  field;
-  begin
-    raise = current;
-    field = lag_value[1:0] - 2'd1;
-    if (apply & (term_value[5:0] > current[6 * field +: 6]))
-      raise[6 * field +: 6] = term_value[5:0];
-  end
-endfunction
 
-assign delta_0 = raise(delta, counts[0], lag[0], term[0]);
-assign delta_1 = raise(delta_0, counts[1], lag[1], term[1]);
+reg  [1:0]   s2_counts;
+reg  [1:0]   s2_field [0:1];
+reg  [7:0]   s2_writer [0:1];
+reg  [7:0]   s2_reader [0:1];
+reg          s2_last;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    s2_counts <= 2'b00;
+    s2_last <= 1'b0;
+  end else begin
+    s2_counts <= counts;
+    s2_last <= s2_end;
+  end
+end
+
+always @(posedge clk) begin
+  s2_field[0] <= lag[0][1:0] - 2'd1;
+  s2_field[1] <= lag[1][1:0] - 2'd1;
+  s2_writer[0] <= writer[0];
+  s2_writer[1] <= writer[1];
+  s2_reader[0] <= {3'd0, s1_index[0], 1'b0};
+  s2_reader[1] <= {3'd0, s1_index[1], 1'b0};
+end
+
+// Each lag's term is the largest of its old value and the two edges' terms for it.
+wire [7:0]   edge_term [0:1];
+wire [1:0]   edge_counts;
+
+assign edge_term[0] = s2_writer[0] - s2_reader[0];
+assign edge_term[1] = s2_writer[1] - s2_reader[1];
+assign edge_counts[0] = s2_counts[0] & (s2_writer[0] > s2_reader[0]);
+assign edge_counts[1] = s2_counts[1] & (s2_writer[1] > s2_reader[1]);
+
+genvar f;
+generate
+  for (f = 0; f < 4; f = f + 1) begin : g_field
+    wire [5:0] old_term;
+    wire [5:0] term_0;
+    wire [5:0] term_1;
+    wire [5:0] larger_0;
+    assign old_term = delta[6 * f +: 6];
+    assign term_0 = (edge_counts[0] & (s2_field[0] == f)) ? edge_term[0][5:0] : 6'd0;
+    assign term_1 = (edge_counts[1] & (s2_field[1] == f)) ? edge_term[1][5:0] : 6'd0;
+    assign larger_0 = (term_0 > old_term) ? term_0 : old_term;
+    assign delta_1[6 * f +: 6] = (term_1 > larger_0) ? term_1 : larger_0;
+  end
+endgenerate
 
 wire         s2_end;
 wire [4:0]   degree_after;
@@ -256,9 +290,11 @@ always @(posedge clk) begin
   end else if (pick) begin
     delta <= 24'd0;
     degree <= 5'd0;
-  end else if (s1_valid != 2'b00) begin
-    delta <= delta_1;
-    degree <= degree_after;
+  end else begin
+    if (s2_counts != 2'b00)
+      delta <= delta_1;
+    if (s1_valid != 2'b00)
+      degree <= degree_after;
   end
 end
 
@@ -275,30 +311,43 @@ always @(posedge clk) begin
 end
 
 wire [5:0]   record_span_after;
-wire [5:0]   record_span_stored [0:1];
-wire [5:0]   next_iteration;
-wire         row_wraps;
-wire         last_row_prepared;
+wire         wraps_now;
 
 assign record_span_after = {1'b0, degree_after} + 6'd23;
-assign record_span_stored[0] = {1'b0, store_degree[0]} + 6'd23;
-assign record_span_stored[1] = {1'b0, store_degree[1]} + 6'd23;
-assign row_wraps = row_index[slot] == (slot_rows - 7'd1);
-assign next_iteration = iteration[slot] + 6'd1;
-assign last_row_prepared = row_wraps & (iteration[slot] == slot_max);
+assign wraps_now = row_index[slot] == (slot_rows - 7'd1);
+
+// The slot's next position is formed with the row's last edge and taken when the row is done.
+reg          row_wraps;
+reg          last_row_prepared;
+reg  [5:0]   next_iteration;
+reg  [9:0]   next_edge;
+reg  [6:0]   next_row;
+reg  [7:0]   next_record;
+
+always @(posedge clk) begin
+  if (s2_end) begin
+    row_wraps <= wraps_now;
+    last_row_prepared <= wraps_now & (iteration[slot] == slot_max);
+    next_iteration <= iteration[slot] + 6'd1;
+    next_edge <= edge_pointer[slot] + {5'd0, degree_after};
+    next_row <= row_index[slot] + 7'd1;
+    next_record <= record_offset[slot] + {5'd0, record_span_after[5:3]};
+  end
+end
 
 always @(posedge clk) begin
   if (s2_end) begin
     store_reads[slot] <= reads_after;
     store_degree[slot] <= degree_after;
     store_record[slot] <= {slot, 7'd0} + record_offset[slot];
-    store_delta[slot] <= delta_1;
     store_sequence[slot] <= slot_sequence;
     store_iteration[slot] <= iteration[slot];
     store_first[slot] <= row_index[slot] == 7'd0;
-    store_last[slot] <= row_wraps;
+    store_last[slot] <= wraps_now;
     slot_degree[slot][slot_sequence[1:0]] <= {reads_after, 1'b0};
   end
+  if (s2_last)
+    store_delta[slot] <= delta_1;
 end
 
 // UNIT CONTROL
@@ -356,7 +405,7 @@ always @(posedge clk) begin
           fetching <= 1'b0;
         end
       end
-      if (row_ended & (s1_valid == 2'b00) & ~finishing) begin
+      if (row_ended & (s1_valid == 2'b00) & ~s2_last & ~finishing) begin
         finishing <= 1'b1;
       end
       if (finishing) begin
@@ -424,9 +473,9 @@ generate
             record_offset[t] <= 8'd0;
             finished[t] <= last_row_prepared;
           end else begin
-            edge_pointer[t] <= edge_pointer[t] + {5'd0, store_degree[t]};
-            row_index[t] <= row_index[t] + 7'd1;
-            record_offset[t] <= record_offset[t] + {5'd0, record_span_stored[t][5:3]};
+            edge_pointer[t] <= next_edge;
+            row_index[t] <= next_row;
+            record_offset[t] <= next_record;
           end
         end
       end

@@ -146,19 +146,32 @@ always @(*) begin
     spend = spend + 4'd1;
 end
 
+wire [3:0]   credits_next;
+reg          ldpc_allowed_q;
+reg          turbo_allowed_q;
+
+assign credits_next = credits - spend + {3'd0, out_taken};
+
+// The unload allowances are registered from the next credit count, so they hold exactly the value that the
+// count will give in their cycle.
 always @(posedge clk) begin
-  if (!rst_n)
+  if (!rst_n) begin
     credits <= 4'd8;
-  else
-    credits <= credits - spend + {3'd0, out_taken};
+    ldpc_allowed_q <= 1'b0;
+    turbo_allowed_q <= 1'b0;
+  end else begin
+    credits <= credits_next;
+    ldpc_allowed_q <= credits_next >= 4'd4;
+    turbo_allowed_q <= credits_next >= 4'd2;
+  end
 end
 
 // The credit count already holds the beats of the output command issued in the last cycle.
 wire [3:0]   credits_now;
 
 assign credits_now = credits - (out_valid ? ((out_op == 1'b1) ? {1'b0, out_beats} : 4'd1) : 4'd0);
-assign ldpc_unload_allowed = (credits >= 4'd4);
-assign turbo_unload_allowed = (credits >= 4'd2);
+assign ldpc_unload_allowed = ldpc_allowed_q;
+assign turbo_unload_allowed = turbo_allowed_q;
 
 // RETIRE STATE
 reg  [2:0]   state;

@@ -74,6 +74,7 @@ assign tail_cluster = window_mask[4:3];
 // SETUP DIVISION
 // g(0) = f1 + f2 and h = 2 f2, both reduced mod K, in window and offset form (v = b L + o).
 reg  [13:0]  divide_value;
+reg  [13:0]  trial;                  // L shifted to the quotient bit of the cycle
 reg  [5:0]   divide_quotient;
 reg  [2:0]   divide_bit;
 reg          divide_second;
@@ -83,11 +84,13 @@ reg  [4:0]   h_window;
 reg  [7:0]   h_offset;
 wire [13:0]  divide_trial;
 wire         divide_fits;
+wire [13:0]  divide_rest;
 wire [13:0]  first_value;
 wire [13:0]  second_value;
 
-assign divide_trial = {6'd0, length} << divide_bit;
+assign divide_trial = trial;
 assign divide_fits = divide_value >= divide_trial;
+assign divide_rest = divide_value - divide_trial;
 assign first_value = {1'b0, f1} + {1'b0, f2};
 assign second_value = {f2, 1'b0};
 
@@ -228,20 +231,22 @@ always @(posedge clk) begin
   if ((state == S_IDLE) & start_valid) begin
     divide_value <= {1'b0, start_f1} + {1'b0, start_f2};
     divide_quotient <= 6'd0;
+    trial <= {1'b0, start_length, 5'd0};
   end else if (state == S_DIVIDE) begin
+    trial <= (divide_bit == 3'd0) ? {1'b0, length, 5'd0} : {1'b0, trial[13:1]};
     if (divide_fits) begin
-      divide_value <= divide_value - divide_trial;
+      divide_value <= divide_rest;
       divide_quotient[divide_bit] <= 1'b1;
     end
     if (divide_bit == 3'd0) begin
       if (~divide_second) begin
         g_window <= (divide_quotient[4:0] | (divide_fits ? 5'd1 : 5'd0)) & window_mask;
-        g_offset <= divide_fits ? divide_value[7:0] - length : divide_value[7:0];
+        g_offset <= divide_fits ? divide_rest[7:0] : divide_value[7:0];
         divide_value <= second_value;
         divide_quotient <= 6'd0;
       end else begin
         h_window <= (divide_quotient[4:0] | (divide_fits ? 5'd1 : 5'd0)) & window_mask;
-        h_offset <= divide_fits ? divide_value[7:0] - length : divide_value[7:0];
+        h_offset <= divide_fits ? divide_rest[7:0] : divide_value[7:0];
       end
     end
   end
