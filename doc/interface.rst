@@ -68,9 +68,10 @@ stage gives the early warning ``*_reset_early`` and its third the reset that eve
 uses. Let n be the first edge of the domain's clock that samples the pin low (one edge later if that sample is
 metastable). The warning is asserted after edge n + 1 and the domain's logic is first reset at edge n + 3.
 
-Two flags live on the link side and survive a reset of either domain alone:
+Three items live on the link side and survive a reset of either domain alone:
 
 * ``inside``: the last beat written into the FIFO was not a TLAST beat.
+* ``dropping``: the link side is discarding the rest of a packet cut by a core reset (below).
 * the write pointer of the FIFO.
 
 They are cleared only by both resets together, as defined below. The read pointer lives on the core side and is
@@ -103,14 +104,20 @@ taken as a header. A core reset alone drops every packet whose header had been r
 output and both settings banks, and sends no status beat for any of them. An output packet that was being sent
 is cut without its TLAST beat, so the receiver of ``m_bits`` must be reset with the core.
 
-**Both resets together.** The link side clears ``inside`` and its write pointer in the cycle in which it raises
-``link_ack`` while its own reset is asserted. That is the definition of both resets together. A link reset that
-begins after ``link_ack`` has risen, or ends before it, counts as a link reset alone. After both resets nothing is
-dropped, and the first beat is taken as a header. At power-up both resets must be applied together.
+**Both resets together.** The link side clears ``inside``, ``dropping`` and its write pointer in every
+``link_clk`` cycle in which its own reset (third stage) is asserted and it sees ``core_req`` high. That is the
+definition of both resets together, and it holds from any start state. A link reset that overlaps a core reset's
+handshake therefore counts as both together, even if it began after ``link_ack`` rose: the rest of a cut packet is
+then taken as a new header. After both resets nothing else is dropped, and the first beat is taken as a header. At
+power-up both resets must be applied together.
 
-The write pointer changes at or before the edge on which ``link_ack`` rises, and the core samples the synchronized
-write pointer one cycle after it first sees ``link_ack``, so the flush never takes a pointer that is still
-settling.
+Because the write pointer may clear after the core first sampled it, the core sets its read pointer to the
+synchronized write pointer in every cycle from the one after it sees ``link_ack`` until one cycle after it sees
+``link_ack`` low. The FIFO is empty and the link accepts nothing meanwhile, so no beat is lost. This relies on the
+link period being longer than the core period, so the first new write follows the fall of ``link_ack`` by at
+least one link cycle. For a defined start, the core handshake is forced into its reset state (``core_req`` high,
+core logic in reset) while its own reset is asserted and it has seen ``link_rst_n`` low for seven ``clk`` samples
+in a row.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -149,13 +156,15 @@ Ports during and after reset
 ========================  ===================================================  ==========================================
 Port                      During reset                                         After the pin rises
 ========================  ===================================================  ==========================================
-``s_llr_tready``          low from at most 2 ``link_clk`` edges after          high at most 4 ``link_clk`` cycles after
-                          ``link_rst_n`` falls, or at most 5 ``clk`` + 4       ``link_rst_n`` rises (link alone), or 4
-                          ``link_clk`` cycles after ``rst_n`` falls            ``clk`` + 4 ``link_clk`` cycles after
-                                                                               ``rst_n`` rises, if the FIFO is not full
+``s_llr_tready``          low after the second ``link_clk`` edge that          high 3 ``link_clk`` edges after
+                          samples ``link_rst_n`` low, or at most 3 ``clk`` +   ``link_rst_n`` rises (one more for a
+                          3 ``link_clk`` cycles after ``rst_n`` falls          metastable sample), or 4 ``clk`` + 3
+                                                                               ``link_clk`` edges after ``rst_n`` rises,
+                                                                               if the FIFO is not full
 ``m_bits_tvalid``         may complete transfers until the core logic enters   low until the first output packet
-                          reset (at most 9 ``clk`` + 4 ``link_clk`` cycles
-                          after ``rst_n`` falls), then low
+                          reset (at most 10 ``clk`` + 4 ``link_clk`` cycles
+                          after ``rst_n`` falls, one cycle more than the
+                          handshake for the bank's port register), then low
 ``m_bits_tdata``,         undefined while ``m_bits_tvalid`` is low             undefined while ``m_bits_tvalid`` is low
 ``m_bits_tlast``
 ``scan_out``              low in functional mode                               low in functional mode
@@ -535,8 +544,10 @@ Signal                 Width  Meaning
 
 For an unknown type the parser offers the header alone with ``parse_end`` and status 2. For a TLAST before beat n
 it ends the packet on that beat with status 1. For a missing TLAST on beat n it ends the packet on beat n with
-status 1. In the last two cases, and for an unknown type, it then discards the beats up to and including the
-next TLAST itself. The decoder decides the outcome from its own header checks first and takes the parser's
+status 1. After a missing TLAST, and after an unknown type whose header carried no TLAST, it discards the beats up
+to and including the next TLAST itself (an early TLAST has already ended the packet). A header of length 0 with
+TLAST ends correctly (status 0). ``parse_ready`` comes from a register of the decoder, which holds up to two
+beats, because it reaches the FIFO's read enable in the same cycle. The decoder decides the outcome from its own header checks first and takes the parser's
 status only for a packet that passed them.
 
 Load bus (top to bank)
@@ -551,10 +562,11 @@ Signal                 Width  Meaning
 ``load_credit``        1      from the bank: one beat has been written into its macro
 =====================  =====  ===============================================================================
 
-Both ends register the bus, so it runs on credits. The bank queues up to four load beats and writes each at the
-next write edge at which its group has no write-back. The decoder starts with four credits, spends one for every
+Both ends register the bus, so it runs on credits. The bank queues up to eight load beats and writes them at
+write edges at which their group has no write-back. The decoder starts with eight credits, spends one for every
 beat it sends and gets one back with every ``load_credit``. It reports a block to the sequencer as loaded when all
-four credits are back after the block's last beat, so every word of the block is in the macros.
+eight credits are back after the block's last beat, so every word of the block is in the macros. The decoder also
+tells the sequencer when it holds a load beat and has no credit left (rule 7 of the LDPC row start).
 
 Sequencer to bank (``ctrl_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,7 +756,9 @@ codeword the bank sends zero records (``ctrl_check_op`` 2) with the same timing 
 
 1. R_r >= R_prev + D_prev, where prev is the row before it in the stream (input slots are never shared).
 2. R_r + D_r >= R_prev + 2 D_prev, so the row's results follow the previous row's on the return bus without a gap
-   in either row and without waiting. Together with 1 this keeps every loop at exactly D + 9.
+   in either row and without waiting. Together with 1 this keeps every loop at exactly D + 9. Also
+   R_r + D_r >= R_prev + D_prev + bytes_prev, so the previous row's record has left the clusters on ``msg_out``
+   (one byte a lane a cycle) before this row's record starts (this binds only for D = 2).
 3. For every edge of the row at slot k whose column was last written by one of the four rows of the same
    codeword before it, with its write-back at edge W_c: R_r + 2 floor(k/2) > W_c. The write edge of a column at
    slot k of a row started at R is R + 2 floor(k/2) + D + 9. With two slots and rows of the other codeword
@@ -765,12 +779,19 @@ codeword the bank sends zero records (``ctrl_check_op`` 2) with the same timing 
    takes any read edge at which no row is streaming, and a row whose start would fall on it moves on by two
    cycles. The order between unload reads and row starts is otherwise free, because they never touch the same
    words.
+7. Load gap. When the row could start at R_r by rules 1 to 6, the decoder held a load beat without a credit in
+   cycle R_r - 4 (two cycles before the decision, through its register), and no write edge between R_r - 2 and R_r + D_r + 9 has a group
+   without write-back, the row starts two cycles later. The two-cycle hole in the read stream leaves one write edge
+   free in both groups D_r + 9 cycles later, where the bank writes queued load beats. Without this rule two
+   codewords of equal row degree take every write edge, and the next block would never load.
 
 The first read of a row waits until it satisfies all of these, and after that the row streams without a stall.
 The model counts these waits (each rule separately), and the workload's throughput figure rests on them. The
-sequencer prepares each row (pairing, hazard terms) one row ahead of its codeword while earlier rows stream. A
-row whose preparation is not finished when the rules would let it start waits for it, and the sequencer counts
-those waits separately. The workload's codes never cause them.
+sequencer prepares each row (pairing, hazard terms) one row ahead of its codeword while earlier rows stream. The
+preparation unit takes one row at a time, about 3 + ceil(d / 2) cycles a row, and starts the next row of a codeword
+once the previous one has been taken for issue, so with two codewords of degree 4 or more it keeps ahead of the
+stream. A row whose preparation is not finished when the rules would let it start waits for it; the workload's
+codes never cause such waits.
 
 **Early stop.** The sequencer ANDs ``stat_row_pass`` of the four clusters over all rows of an iteration of a
 codeword. If the iteration passed and early stop is set, or the iteration was the last, the codeword is done and
@@ -797,7 +818,8 @@ shorter), and one half-iteration runs as follows:
 Every even step therefore has its command on an even edge, where it can carry the posterior read.
 
 The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
-sub-block order, so only the sequencer's input spacing sets the timetable. A half-iteration of L steps takes
+sub-block order, so only the sequencer's input spacing sets the timetable. Every cycle a lane advances four states
+of one recursion, forward or backward, and both recursions count as state steps in the throughput figure. A half-iteration of L steps takes
 about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` has been high in every cluster and
 ``stat_check_idle`` in the bank for eight cycles in a row, at least twelve cycles after the last step command,
 because the interleaved half reads results of every step of the natural one.
@@ -829,7 +851,8 @@ each step incrementally and sends them with the step.
 At the start of each half, on an even edge two cycles before step 0, the sequencer sends the tail word: a
 command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations
 (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and ``ctrl_turbo_info``
-[19] set. The bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
+[19] set. A step command never comes within two cycles before it (it follows the previous half's drain). The
+bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
 ``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
 tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
 ``ctrl_post_side_0`` ([0] valid, [1] first step of a sub-block, [2] last step, [3] decoder), also when it reads
@@ -840,8 +863,9 @@ value, or in the last half-iteration the saturated a posteriori LLR whose sign i
 ``post_in_info`` on ``msg_out_info``. All four clusters return a step in the same cycle. The bank writes the
 items to check row ``msg_out_info`` [7:0], through the scatter permutation in the interleaved half.
 
-Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4. The bank takes bit 15 of the items
-of windows 0 to W - 1 of each row and packs them, W bits a step, into 64-bit beats. The check store holds one
+Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4, with ``ctrl_check_side`` [1] set on
+row L - 1. The bank takes bit 15 of the items of windows 0 to W - 1 of each row and packs them, W bits a step,
+into 64-bit beats, and sends a partial last beat after row L - 1. The check store holds one
 block's values, so the next turbo block starts decoding only after this unload.
 
 Turbo arithmetic:
@@ -852,7 +876,10 @@ Turbo arithmetic:
   Lp ? abs(Lp) : 0). A bit agrees with an LLR when it is 0 and the LLR positive or 1 and the LLR negative, and a zero
   LLR gives 0. g is at most 381.
 * Forward and backward metrics are 12 bits with the normalization of the Viterbi metrics below, one flag per
-  window. A known state is 1024 with the others 0, and an unknown boundary in the first iteration is all 0.
+  window and recursion. The forward recursion of a window is one run over the whole half-iteration (alpha and its
+  flag carry across sub-blocks); each backward pass over a sub-block is a run of its own, starting from a loaded
+  beta with F = 0. A known state is 1024 with the others 0, and an unknown boundary in the first iteration is
+  all 0.
 * alpha runs on across the sub-blocks of a window. The beta that starts a sub-block's backward pass is the beta at
   the start of the following sub-block from the previous pass of the same decoder (the next window's first
   sub-block for the last sub-block of a window, the tail beta for window W - 1). The alpha that starts window

@@ -16,6 +16,7 @@ module config_decoder (
   output reg  [10:0]  load_address,
   output reg  [127:0] load_data,
   input  wire         load_credit,
+  output reg          load_blocked,         // a load beat waits and no credit is left
 
   // SCHEDULE RAM WRITES
   output wire         schedule_write_valid,
@@ -96,6 +97,8 @@ localparam OUT_DROP_SIZE       = 4'd6;
 localparam OUT_REJECT_FIELD    = 4'd7;
 localparam OUT_REJECT_SCHEDULE = 4'd8;
 
+localparam LOAD_CREDITS = 4'd8;       // beats the bank's load queue holds
+
 localparam S_HEADER   = 3'd0;
 localparam S_PARAM    = 3'd1;
 localparam S_DERIVE   = 3'd2;
@@ -107,34 +110,66 @@ localparam S_FINISH   = 3'd7;
 
 reg  [2:0]   state;
 
-// BEAT REGISTER
-// Every beat is taken into beat_q first and handled from there, so parse_ready depends on registers only.
+// BEAT QUEUE
+// Beats wait in a queue of two (beat_q and a spare), so parse_ready comes straight from a register: it is
+// high when at most one beat will be held in the next cycle.
 reg          beat_valid;
 reg  [127:0] beat_q;
 reg          beat_header;
 reg          beat_end;
 reg  [1:0]   beat_status;
+reg          spare_valid;
+reg  [127:0] spare_q;
+reg          spare_header;
+reg          spare_end;
+reg  [1:0]   spare_status;
+reg          ready_q;
 wire         beat_take;
 wire         beat_done;
+wire         to_head;
+wire         to_spare;
+wire         spare_to_head;
+wire [1:0]   held_next;
 
-assign beat_take = parse_valid & parse_ready;
-assign parse_ready = ~beat_valid | beat_done;
+assign beat_take = parse_valid & ready_q;
+assign parse_ready = ready_q;
+assign spare_to_head = beat_done & spare_valid;
+assign to_head = beat_take & (~beat_valid | (beat_done & ~spare_valid));
+assign to_spare = beat_take & ~to_head;
+assign held_next = {1'b0, beat_valid} + {1'b0, spare_valid} + {1'b0, beat_take} - {1'b0, beat_done};
 
 always @(posedge clk) begin
-  if (!rst_n)
+  if (!rst_n) begin
     beat_valid <= 1'b0;
-  else if (beat_take)
-    beat_valid <= 1'b1;
-  else if (beat_done)
-    beat_valid <= 1'b0;
+    spare_valid <= 1'b0;
+    ready_q <= 1'b0;
+  end else begin
+    beat_valid <= to_head | spare_to_head | (beat_valid & ~beat_done);
+    spare_valid <= to_spare | (spare_valid & ~beat_done);
+    ready_q <= held_next <= 2'd1;
+  end
 end
 
 always @(posedge clk) begin
-  if (beat_take) begin
+  if (to_head) begin
     beat_q <= parse_data;
     beat_header <= parse_header;
     beat_end <= parse_end;
     beat_status <= parse_status;
+  end else if (spare_to_head) begin
+    beat_q <= spare_q;
+    beat_header <= spare_header;
+    beat_end <= spare_end;
+    beat_status <= spare_status;
+  end
+end
+
+always @(posedge clk) begin
+  if (to_spare) begin
+    spare_q <= parse_data;
+    spare_header <= parse_header;
+    spare_end <= parse_end;
+    spare_status <= parse_status;
   end
 end
 
@@ -488,10 +523,10 @@ end
 // BEAT COMPLETION
 wire         load_step;
 wire         schedule_beat_done;
-reg  [2:0]   credits;
+reg  [3:0]   credits;
 
 assign schedule_beat_done = edge_step & (edge_slot == 3'd7);
-assign load_step = (state == S_LOAD) & beat_valid & (credits != 3'd0);
+assign load_step = (state == S_LOAD) & beat_valid & (credits != 4'd0);
 
 // The last beat of a packet stays in beat_q until S_FINISH, which still reads its flags. The parameter beat
 // stays until S_DERIVE has written it into the bank.
@@ -563,7 +598,7 @@ always @(posedge clk) begin
           state <= (beat_status == 2'd0) ? S_LOADED : S_FINISH;
       end
       S_LOADED: begin
-        if (credits == 3'd4)
+        if (credits == LOAD_CREDITS)
           state <= S_FINISH;
       end
       S_DISCARD: begin
@@ -654,11 +689,19 @@ end
 
 always @(posedge clk) begin
   if (!rst_n)
-    credits <= 3'd4;
+    credits <= LOAD_CREDITS;
   else if (load_step & ~load_credit)
-    credits <= credits - 3'd1;
+    credits <= credits - 4'd1;
   else if (~load_step & load_credit)
-    credits <= credits + 3'd1;
+    credits <= credits + 4'd1;
+end
+
+// The row issue unit leaves a write edge free when load beats find none.
+always @(posedge clk) begin
+  if (!rst_n)
+    load_blocked <= 1'b0;
+  else
+    load_blocked <= (state == S_LOAD) & beat_valid & (credits == 4'd0);
 end
 
 // RING ALLOCATION

@@ -96,6 +96,7 @@ always @(posedge clk) begin
 end
 
 // CONFIGURATION DECODER
+wire         load_blocked;
 wire         schedule_write_valid;
 wire [7:0]   schedule_write_address;
 wire [63:0]  schedule_write_data;
@@ -167,6 +168,7 @@ config_decoder u_decoder (
   .load_address           (load_address),
   .load_data              (load_data),
   .load_credit            (load_credit),
+  .load_blocked           (load_blocked),
   .schedule_write_valid   (schedule_write_valid),
   .schedule_write_address (schedule_write_address),
   .schedule_write_data    (schedule_write_data),
@@ -436,6 +438,7 @@ seq_ldpc u_ldpc (
   .unload_issue         (ldpc_unload_issue),
   .unload_words         (ldpc_unload_words),
   .unload_done          (ldpc_unload_done),
+  .load_blocked         (load_blocked),
   .stat_row_valid       (row_valid_q),
   .stat_row_pass        (row_pass_q),
   .post_valid           (ldpc_post_valid),

@@ -8,8 +8,8 @@ module seq_column_table (
   input  wire [6:0]   read_column_1,
   output wire         read_valid_0,
   output wire         read_valid_1,
-  output wire [7:0]   read_sequence_0,
-  output wire [7:0]   read_sequence_1,
+  output wire [7:0]   read_serial_0,
+  output wire [7:0]   read_serial_1,
   output wire [3:0]   read_index_0,
   output wire [3:0]   read_index_1,
 
@@ -17,7 +17,7 @@ module seq_column_table (
   input  wire [6:0]   write_column_0,
   input  wire         write_1,
   input  wire [6:0]   write_column_1,
-  input  wire [7:0]   write_sequence,
+  input  wire [7:0]   write_serial,
   input  wire [3:0]   write_index_0,
   input  wire [3:0]   write_index_1
 );
@@ -44,19 +44,19 @@ end
 // Entries are read only where their valid bit is set, so they need no reset.
 always @(posedge clk) begin
   if (write_0) begin
-    serial[write_column_0] <= write_sequence;
+    serial[write_column_0] <= write_serial;
     index[write_column_0] <= write_index_0;
   end
   if (write_1) begin
-    serial[write_column_1] <= write_sequence;
+    serial[write_column_1] <= write_serial;
     index[write_column_1] <= write_index_1;
   end
 end
 
 assign read_valid_0 = valid[read_column_0];
 assign read_valid_1 = valid[read_column_1];
-assign read_sequence_0 = serial[read_column_0];
-assign read_sequence_1 = serial[read_column_1];
+assign read_serial_0 = serial[read_column_0];
+assign read_serial_1 = serial[read_column_1];
 assign read_index_0 = index[read_column_0];
 assign read_index_1 = index[read_column_1];
 

@@ -31,6 +31,9 @@ module seq_ldpc (
   output wire [1:0]    unload_words,
   output reg           unload_done,
 
+  // LOAD QUEUE
+  input  wire          load_blocked,          // the decoder holds a load beat and has no credit
+
   // ROW RESULTS
   input  wire          stat_row_valid,
   input  wire          stat_row_pass,
@@ -196,6 +199,7 @@ reg  [2:0]   stream_offset;
 reg          stream_last_row;
 reg  [11:0]  previous_start;
 reg  [4:0]   previous_slots;
+reg  [2:0]   previous_bytes;
 reg          previous_valid;
 reg          previous_slot;
 
@@ -291,13 +295,18 @@ always @(posedge clk) begin
   end
 end
 
-// Rules 1 and 2 together: the previous row's end, later by D_prev - D when this row is shorter.
+// Rules 1 and 2 together: the previous row's end, later by D_prev - D when this row is shorter, and later
+// by bytes_prev - D when the previous row's record would still be leaving the clusters.
 wire [11:0]  lag_term [0:3];
 wire [11:0]  previous_term;
 wire [4:0]   shorter_by;
+wire [4:0]   return_by;
+wire [4:0]   record_by;
 wire [11:0]  fallback_term;
 
-assign shorter_by = (previous_slots > c_slots) ? previous_slots - c_slots : 5'd0;
+assign return_by = (previous_slots > c_slots) ? previous_slots - c_slots : 5'd0;
+assign record_by = ({2'd0, previous_bytes} > c_slots) ? {2'd0, previous_bytes} - c_slots : 5'd0;
+assign shorter_by = (record_by > return_by) ? record_by : return_by;
 assign previous_term = previous_valid ? previous_end + {7'd0, shorter_by} : now;
 assign fallback_term = fallback_valid[candidate_slot] ? fallback[candidate_slot] + 12'd1 : now;
 
@@ -413,7 +422,52 @@ always @(posedge clk) begin
                 later_or_equal(read_edge_next, earliest) & ~row_start;
 end
 
-assign row_start = start_ok & read_turn & ~streaming & ~unload_take & record_done;
+// RULE 7: LOAD GAP
+// Write-back timeline of each group, bit i for the edge now + i. A candidate whose start would leave no
+// write edge free in either group before its own first write-back, while load beats wait, starts two cycles
+// later, which leaves one write edge free in both groups.
+reg  [55:0]  write_back_0;
+reg  [55:0]  write_back_1;
+reg  [55:0]  row_back_0;                  // the candidate's write-backs, placed as at its start
+reg  [55:0]  row_back_1;
+reg  [55:0]  window;                      // write edges before the candidate's first write-back
+reg          gap;
+wire [55:0]  back_next_0;
+wire [55:0]  back_next_1;
+wire         free_next;
+integer w;
+
+always @(posedge clk) begin
+  for (w = 0; w < 56; w = w + 1) begin
+    row_back_0[w] <= 1'b0;
+    row_back_1[w] <= 1'b0;
+    window[w] <= (w >= 1) & (w <= c_slots + 9) & (w % 2 == 1);
+  end
+  for (w = 0; w < 11; w = w + 1) begin
+    if (w < c_count) begin
+      row_back_0[c_slots + 10 + 2 * w] <= ~start_reads[30 * w + 29] | start_reads[30 * w + 14];
+      row_back_1[c_slots + 10 + 2 * w] <= start_reads[30 * w + 29] | start_reads[30 * w + 14];
+    end
+  end
+end
+
+assign back_next_0 = row_start ? (write_back_0 >> 1) | row_back_0 : write_back_0 >> 1;
+assign back_next_1 = row_start ? (write_back_1 >> 1) | row_back_1 : write_back_1 >> 1;
+assign free_next = |(window & ~(back_next_0 & back_next_1));
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    write_back_0 <= 56'd0;
+    write_back_1 <= 56'd0;
+    gap <= 1'b0;
+  end else begin
+    write_back_0 <= back_next_0;
+    write_back_1 <= back_next_1;
+    gap <= load_blocked & ~free_next;
+  end
+end
+
+assign row_start = start_ok & read_turn & ~streaming & ~unload_take & record_done & ~gap;
 assign prepare_take = {row_start & candidate_slot, row_start & ~candidate_slot};
 
 // At a row start the next candidate is chosen at once, with the starting slot's state after this row.
@@ -448,6 +502,7 @@ end
 // STREAMING
 wire [29:0]  current_read;
 wire [29:0]  start_read;
+wire [329:0] start_reads;
 wire [29:0]  command_read;
 wire         command_first;
 wire         command_last;
@@ -455,7 +510,8 @@ wire         command_slot;
 wire [2:0]   command_offset;
 wire         command_last_row;
 
-assign start_read = candidate_slot ? prepare_reads[330 +: 30] : prepare_reads[0 +: 30];
+assign start_reads = candidate_slot ? prepare_reads[330 +: 330] : prepare_reads[0 +: 330];
+assign start_read = start_reads[29:0];
 // The read of the next read edge is taken from the row's store a cycle ahead.
 reg  [29:0]  current_read_q;
 
@@ -483,6 +539,7 @@ always @(posedge clk) begin
     previous_slot <= 1'b0;
     previous_start <= 12'd0;
     previous_slots <= 5'd0;
+    previous_bytes <= 3'd0;
   end else begin
     if (row_start) begin
       streaming <= c_count != 4'd1;
@@ -495,6 +552,7 @@ always @(posedge clk) begin
       previous_slot <= candidate_slot;
       previous_start <= read_edge;
       previous_slots <= c_slots;
+      previous_bytes <= c_bytes;
     end else if (streaming & read_turn) begin
       stream_read <= stream_read + 4'd1;
       if (stream_read + 4'd1 == stream_count)
@@ -507,7 +565,7 @@ end
 
 always @(posedge clk) begin
   if (row_start)
-    stream_reads <= candidate_slot ? prepare_reads[330 +: 330] : prepare_reads[0 +: 330];
+    stream_reads <= start_reads;
 end
 
 // The first word of a read goes to its own group's address, the second to the other group's.

@@ -46,7 +46,8 @@ reg  [5:0]   iteration [0:1];
 reg  [7:0]   serial [0:1];
 reg  [7:0]   record_offset [0:1];
 reg  [1:0]   finished;
-reg  [4:0]   slot_degree [0:1][0:3];          // D of the last four prepared rows, by serial mod 4
+reg  [1:0]   preparing;                       // a row of the slot is between its pick and its last stage
+reg  [4:0]   slot_degree [0:1][0:3];          // D of the last four prepared rows, by row number mod 4
 
 // PREPARED ROW STORE
 reg  [READ_BITS-1:0] store [0:1][0:10];
@@ -54,15 +55,16 @@ reg  [3:0]   store_reads [0:1];
 reg  [4:0]   store_degree [0:1];
 reg  [7:0]   store_record [0:1];
 reg  [23:0]  store_delta [0:1];
-reg  [7:0]   store_sequence [0:1];
+reg  [7:0]   store_serial [0:1];
 reg  [5:0]   store_iteration [0:1];
 reg  [1:0]   store_first;
 reg  [1:0]   store_last;
 
-// UNIT STATE
+// FETCH STAGE
+// One row at a time takes the fetch stage; the next row may be picked while the last one's terms finish.
 reg          busy;
 reg          slot;
-reg          fetching;
+reg  [7:0]   slot_serial;
 reg  [7:0]   fetch_entry;
 reg  [1:0]   fetch_skip;
 reg          fetch_pending;
@@ -73,41 +75,30 @@ reg          row_open;
 reg          row_open_group;
 reg  [3:0]   row_read;
 reg          row_started;
-reg          row_ended;                       // stage 1 has passed the last edge
-reg          finishing;
 
-wire [9:0]   slot_edges;
-wire [6:0]   slot_rows;
-wire [5:0]   slot_max;
 wire [7:0]   slot_base;
-wire [7:0]   slot_sequence;
 
-assign slot_edges = slot ? edges[19:10] : edges[9:0];
-assign slot_rows = slot ? rows[13:7] : rows[6:0];
-assign slot_max = slot ? max_iterations[11:6] : max_iterations[5:0];
 assign slot_base = slot ? base_row[15:8] : base_row[7:0];
-assign slot_sequence = serial[slot];
 
 // SLOT CHOICE
 wire [1:0]   wants;
 wire         pick;
 wire         pick_slot;
 
-assign wants = active & ~ready & ~finished & ~start;
+assign wants = active & ~ready & ~finished & ~preparing & ~start;
 assign pick = ~busy & (wants != 2'b00);
 assign pick_slot = (wants == 2'b10) | ((wants == 2'b11) & ~slot);
 
-// FETCH
 // An entry is asked for while the edge queue has room for all four of its edges.
 wire         fetch_now;
 wire [3:0]   fifo_room;
 
 assign fifo_room = 4'd8 - fifo_count - (fetch_pending ? 4'd4 : 4'd0);
-assign fetch_now = busy & fetching & ~row_ended & (fifo_room >= 4'd4);
+assign fetch_now = busy & (fifo_room >= 4'd4);
 assign schedule_read = fetch_now;
 assign schedule_address = {bank[slot], fetch_entry[6:0]};
 
-// STAGE 1: PAIRING AND TABLE LOOKUP
+// PAIRING AND TABLE LOOKUP
 wire [15:0]  edge_0;
 wire [15:0]  edge_1;
 wire         take_0;
@@ -118,26 +109,26 @@ wire [3:0]   index_0;
 wire [3:0]   index_1;
 wire         open_after_0;
 wire         group_after_0;
-wire [3:0]   read_after_0;
+wire         row_end_taken;
 
 assign edge_0 = fifo[0];
 assign edge_1 = fifo[1];
-assign take_0 = busy & ~row_ended & (fifo_count != 4'd0);
+assign take_0 = busy & (fifo_count != 4'd0);
 assign take_1 = take_0 & ~edge_0[13] & (fifo_count >= 4'd2);
+assign row_end_taken = (take_0 & edge_0[13]) | (take_1 & edge_1[13]);
 
 assign pairs_0 = row_started & row_open & (edge_0[14] != row_open_group);
 assign index_0 = pairs_0 ? row_read : (row_started ? row_read + 4'd1 : 4'd0);
 assign open_after_0 = ~pairs_0;
 assign group_after_0 = pairs_0 ? row_open_group : edge_0[14];
-assign read_after_0 = index_0;
 
 assign pairs_1 = open_after_0 & (edge_1[14] != group_after_0);
-assign index_1 = pairs_1 ? read_after_0 : read_after_0 + 4'd1;
+assign index_1 = pairs_1 ? index_0 : index_0 + 4'd1;
 
 wire         table_valid_0 [0:1];
 wire         table_valid_1 [0:1];
-wire [7:0]   table_sequence_0 [0:1];
-wire [7:0]   table_sequence_1 [0:1];
+wire [7:0]   table_serial_0 [0:1];
+wire [7:0]   table_serial_1 [0:1];
 wire [3:0]   table_index_0 [0:1];
 wire [3:0]   table_index_1 [0:1];
 
@@ -145,30 +136,98 @@ genvar s;
 generate
   for (s = 0; s < 2; s = s + 1) begin : g_table
     seq_column_table u_table (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .clear           (start[s]),
-      .read_column_0   (edge_0[6:0]),
-      .read_column_1   (edge_1[6:0]),
-      .read_valid_0    (table_valid_0[s]),
-      .read_valid_1    (table_valid_1[s]),
-      .read_sequence_0 (table_sequence_0[s]),
-      .read_sequence_1 (table_sequence_1[s]),
-      .read_index_0    (table_index_0[s]),
-      .read_index_1    (table_index_1[s]),
-      .write_0         (take_0 & (slot == s)),
-      .write_column_0  (edge_0[6:0]),
-      .write_1         (take_1 & (slot == s)),
-      .write_column_1  (edge_1[6:0]),
-      .write_sequence  (slot_sequence),
-      .write_index_0   (index_0),
-      .write_index_1   (index_1)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (start[s]),
+      .read_column_0 (edge_0[6:0]),
+      .read_column_1 (edge_1[6:0]),
+      .read_valid_0  (table_valid_0[s]),
+      .read_valid_1  (table_valid_1[s]),
+      .read_serial_0 (table_serial_0[s]),
+      .read_serial_1 (table_serial_1[s]),
+      .read_index_0  (table_index_0[s]),
+      .read_index_1  (table_index_1[s]),
+      .write_0       (take_0 & (slot == s)),
+      .write_column_0 (edge_0[6:0]),
+      .write_1       (take_1 & (slot == s)),
+      .write_column_1 (edge_1[6:0]),
+      .write_serial  (slot_serial),
+      .write_index_0 (index_0),
+      .write_index_1 (index_1)
     );
   end
 endgenerate
 
-// Stage 1 registers, one set per edge of the cycle.
+always @(posedge clk) begin
+  if (!rst_n) begin
+    busy <= 1'b0;
+    slot <= 1'b0;
+    slot_serial <= 8'd0;
+    fetch_entry <= 8'd0;
+    fetch_skip <= 2'd0;
+    fetch_pending <= 1'b0;
+    fetch_first <= 1'b0;
+    fifo_count <= 4'd0;
+    row_open <= 1'b0;
+    row_open_group <= 1'b0;
+    row_read <= 4'd0;
+    row_started <= 1'b0;
+  end else if (pick) begin
+    busy <= 1'b1;
+    slot <= pick_slot;
+    slot_serial <= serial[pick_slot];
+    fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]};
+    fetch_skip <= edge_pointer[pick_slot][1:0];
+    fetch_first <= 1'b1;
+    fetch_pending <= 1'b0;
+    fifo_count <= 4'd0;
+    row_open <= 1'b0;
+    row_started <= 1'b0;
+    row_read <= 4'd0;
+  end else if (busy) begin
+    fetch_pending <= fetch_now & ~row_end_taken;
+    if (fetch_now)
+      fetch_entry <= fetch_entry + 8'd1;
+    if (fetch_pending)
+      fetch_first <= 1'b0;
+    fifo_count <= fifo_count
+                  + (fetch_pending ? (4'd4 - (fetch_first ? {2'd0, fetch_skip} : 4'd0)) : 4'd0)
+                  - {3'd0, take_0} - {3'd0, take_1};
+    if (take_0) begin
+      row_started <= 1'b1;
+      row_open <= take_1 ? ~pairs_1 : open_after_0;
+      row_open_group <= take_1 ? (pairs_1 ? group_after_0 : edge_1[14]) : group_after_0;
+      row_read <= take_1 ? index_1 : index_0;
+    end
+    if (row_end_taken)
+      busy <= 1'b0;
+  end
+end
+
+// Edge queue: pops shift the queue down, and a returning entry lands behind what is left.
+integer m;
+wire [3:0]   pops;
+wire [3:0]   kept;
+wire [63:0]  arriving;
+
+assign pops = {3'd0, take_0} + {3'd0, take_1};
+assign kept = fifo_count - pops;
+assign arriving = fetch_first ? (schedule_data >> {fetch_skip, 4'd0}) : schedule_data;
+
+always @(posedge clk) begin
+  for (m = 0; m < 8; m = m + 1) begin
+    if ({1'b0, m[2:0]} < kept)
+      fifo[m] <= fifo[m + pops];
+    else if (fetch_pending & ({1'b0, m[2:0]} - kept < 4'd4))
+      fifo[m] <= arriving[16 * (m - kept) +: 16];
+  end
+end
+
+// STAGE 1 REGISTERS
 reg  [1:0]   s1_valid;
+reg          s1_slot;
+reg  [7:0]   s1_serial;
+reg          s1_first;                        // the row's first edges
 reg  [1:0]   s1_second;
 reg  [3:0]   s1_index [0:1];
 reg  [7:0]   s1_row [0:1];
@@ -176,18 +235,20 @@ reg  [5:0]   s1_rotation [0:1];
 reg  [1:0]   s1_group;
 reg  [1:0]   s1_last;
 reg  [1:0]   s1_table_valid;
-reg  [7:0]   s1_table_sequence [0:1];
+reg  [7:0]   s1_table_serial [0:1];
 reg  [3:0]   s1_table_index [0:1];
 
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!rst_n)
     s1_valid <= 2'b00;
-  end else begin
+  else
     s1_valid <= {take_1, take_0};
-  end
 end
 
 always @(posedge clk) begin
+  s1_slot <= slot;
+  s1_serial <= slot_serial;
+  s1_first <= take_0 & ~row_started;
   s1_second <= {pairs_1, pairs_0};
   s1_index[0] <= index_0;
   s1_index[1] <= index_1;
@@ -198,47 +259,111 @@ always @(posedge clk) begin
   s1_group <= {edge_1[14], edge_0[14]};
   s1_last <= {edge_1[13], edge_0[13]};
   s1_table_valid <= {table_valid_1[slot], table_valid_0[slot]};
-  s1_table_sequence[0] <= table_sequence_0[slot];
-  s1_table_sequence[1] <= table_sequence_1[slot];
+  s1_table_serial[0] <= table_serial_0[slot];
+  s1_table_serial[1] <= table_serial_1[slot];
   s1_table_index[0] <= table_index_0[slot];
   s1_table_index[1] <= table_index_1[slot];
 end
 
-// STAGE 2: HAZARD TERMS
+// STAGE 2: STORE, DEGREE AND THE WRITER'S PART OF EACH TERM
 // Term of an edge at read j whose column was last at read j_w of the row lag rows back:
 // 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
-reg  [23:0]  delta;
 reg  [4:0]   degree;
+wire [4:0]   degree_base;
+wire [4:0]   degree_after;
+wire [3:0]   reads_after;
+wire         s2_end;
 wire [7:0]   lag [0:1];
-wire [1:0]   counts;
-wire [23:0]  delta_1;
-
-// Stage 2 forms the lag and the writer's part of the term, stage 3 the rest and the row's maxima.
 wire [7:0]   writer [0:1];
+wire [1:0]   counts;
+integer k;
+
+assign degree_base = s1_first ? 5'd0 : degree;
+assign degree_after = degree_base + {4'd0, s1_valid[0]} + {4'd0, s1_valid[1]};
+assign reads_after = s1_valid[1] ? s1_index[1] + 4'd1 : s1_index[0] + 4'd1;
+assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
 
 genvar e;
 generate
   for (e = 0; e < 2; e = e + 1) begin : g_term
-    assign lag[e] = slot_sequence - s1_table_sequence[e];
-    assign writer[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[slot][s1_table_sequence[e][1:0]]} + 8'd10;
+    assign lag[e] = s1_serial - s1_table_serial[e];
+    assign writer[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[s1_slot][s1_table_serial[e][1:0]]} + 8'd10;
     assign counts[e] = s1_valid[e] & s1_table_valid[e] & (lag[e] >= 8'd1) & (lag[e] <= 8'd4);
   end
 endgenerate
 
+always @(posedge clk) begin
+  if (!rst_n)
+    degree <= 5'd0;
+  else if (s1_valid != 2'b00)
+    degree <= degree_after;
+end
 
+always @(posedge clk) begin
+  for (k = 0; k < 2; k = k + 1) begin
+    if (s1_valid[k] & ~s1_second[k])
+      store[s1_slot][s1_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
+    if (s1_valid[k] & s1_second[k])
+      store[s1_slot][s1_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
+  end
+end
+
+wire [5:0]   record_span;
+wire         wraps_now;
+wire [6:0]   slot_rows;
+wire [5:0]   slot_max;
+
+assign record_span = {1'b0, degree_after} + 6'd23;
+assign slot_rows = s1_slot ? rows[13:7] : rows[6:0];
+assign slot_max = s1_slot ? max_iterations[11:6] : max_iterations[5:0];
+assign wraps_now = row_index[s1_slot] == (slot_rows - 7'd1);
+
+// The slot's next position is formed with the row's last edges and taken at its last stage.
+reg          row_wraps;
+reg          last_row_prepared;
+reg  [5:0]   next_iteration;
+reg  [9:0]   next_edge;
+reg  [6:0]   next_row;
+reg  [7:0]   next_record;
+
+always @(posedge clk) begin
+  if (s2_end) begin
+    store_reads[s1_slot] <= reads_after;
+    store_degree[s1_slot] <= degree_after;
+    store_record[s1_slot] <= {s1_slot, 7'd0} + record_offset[s1_slot];
+    store_serial[s1_slot] <= s1_serial;
+    store_iteration[s1_slot] <= iteration[s1_slot];
+    store_first[s1_slot] <= row_index[s1_slot] == 7'd0;
+    store_last[s1_slot] <= wraps_now;
+    slot_degree[s1_slot][s1_serial[1:0]] <= {reads_after, 1'b0};
+    row_wraps <= wraps_now;
+    last_row_prepared <= wraps_now & (iteration[s1_slot] == slot_max);
+    next_iteration <= iteration[s1_slot] + 6'd1;
+    next_edge <= edge_pointer[s1_slot] + {5'd0, degree_after};
+    next_row <= row_index[s1_slot] + 7'd1;
+    next_record <= record_offset[s1_slot] + {5'd0, record_span[5:3]};
+  end
+end
+
+// STAGE 2 REGISTERS
 reg  [1:0]   s2_counts;
 reg  [1:0]   s2_field [0:1];
 reg  [7:0]   s2_writer [0:1];
 reg  [7:0]   s2_reader [0:1];
 reg          s2_last;
+reg          s2_first;
+reg          s2_active;
+reg          s2_slot;
 
 always @(posedge clk) begin
   if (!rst_n) begin
     s2_counts <= 2'b00;
     s2_last <= 1'b0;
+    s2_active <= 1'b0;
   end else begin
     s2_counts <= counts;
     s2_last <= s2_end;
+    s2_active <= s1_valid != 2'b00;
   end
 end
 
@@ -249,12 +374,19 @@ always @(posedge clk) begin
   s2_writer[1] <= writer[1];
   s2_reader[0] <= {3'd0, s1_index[0], 1'b0};
   s2_reader[1] <= {3'd0, s1_index[1], 1'b0};
+  s2_first <= s1_first;
+  s2_slot <= s1_slot;
 end
 
+// STAGE 3: HAZARD TERMS
 // Each lag's term is the largest of its old value and the two edges' terms for it.
+reg  [23:0]  delta;
+wire [23:0]  delta_base;
+wire [23:0]  delta_1;
 wire [7:0]   edge_term [0:1];
 wire [1:0]   edge_counts;
 
+assign delta_base = s2_first ? 24'd0 : delta;
 assign edge_term[0] = s2_writer[0] - s2_reader[0];
 assign edge_term[1] = s2_writer[1] - s2_reader[1];
 assign edge_counts[0] = s2_counts[0] & (s2_writer[0] > s2_reader[0]);
@@ -267,7 +399,7 @@ generate
     wire [5:0] term_0;
     wire [5:0] term_1;
     wire [5:0] larger_0;
-    assign old_term = delta[6 * f +: 6];
+    assign old_term = delta_base[6 * f +: 6];
     assign term_0 = (edge_counts[0] & (s2_field[0] == f)) ? edge_term[0][5:0] : 6'd0;
     assign term_1 = (edge_counts[1] & (s2_field[1] == f)) ? edge_term[1][5:0] : 6'd0;
     assign larger_0 = (term_0 > old_term) ? term_0 : old_term;
@@ -275,171 +407,19 @@ generate
   end
 endgenerate
 
-wire         s2_end;
-wire [4:0]   degree_after;
-wire [3:0]   reads_after;
-
-assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
-assign degree_after = degree + {4'd0, s1_valid[0]} + {4'd0, s1_valid[1]};
-assign reads_after = s1_valid[1] ? s1_index[1] + 4'd1 : s1_index[0] + 4'd1;
-
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!rst_n)
     delta <= 24'd0;
-    degree <= 5'd0;
-  end else if (pick) begin
-    delta <= 24'd0;
-    degree <= 5'd0;
-  end else begin
-    if (s2_counts != 2'b00)
-      delta <= delta_1;
-    if (s1_valid != 2'b00)
-      degree <= degree_after;
-  end
-end
-
-// STORE WRITES
-integer k;
-
-always @(posedge clk) begin
-  for (k = 0; k < 2; k = k + 1) begin
-    if (s1_valid[k] & ~s1_second[k])
-      store[slot][s1_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
-    if (s1_valid[k] & s1_second[k])
-      store[slot][s1_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
-  end
-end
-
-wire [5:0]   record_span_after;
-wire         wraps_now;
-
-assign record_span_after = {1'b0, degree_after} + 6'd23;
-assign wraps_now = row_index[slot] == (slot_rows - 7'd1);
-
-// The slot's next position is formed with the row's last edge and taken when the row is done.
-reg          row_wraps;
-reg          last_row_prepared;
-reg  [5:0]   next_iteration;
-reg  [9:0]   next_edge;
-reg  [6:0]   next_row;
-reg  [7:0]   next_record;
-
-always @(posedge clk) begin
-  if (s2_end) begin
-    row_wraps <= wraps_now;
-    last_row_prepared <= wraps_now & (iteration[slot] == slot_max);
-    next_iteration <= iteration[slot] + 6'd1;
-    next_edge <= edge_pointer[slot] + {5'd0, degree_after};
-    next_row <= row_index[slot] + 7'd1;
-    next_record <= record_offset[slot] + {5'd0, record_span_after[5:3]};
-  end
+  else if (s2_active)
+    delta <= delta_1;
 end
 
 always @(posedge clk) begin
-  if (s2_end) begin
-    store_reads[slot] <= reads_after;
-    store_degree[slot] <= degree_after;
-    store_record[slot] <= {slot, 7'd0} + record_offset[slot];
-    store_sequence[slot] <= slot_sequence;
-    store_iteration[slot] <= iteration[slot];
-    store_first[slot] <= row_index[slot] == 7'd0;
-    store_last[slot] <= wraps_now;
-    slot_degree[slot][slot_sequence[1:0]] <= {reads_after, 1'b0};
-  end
   if (s2_last)
-    store_delta[slot] <= delta_1;
-end
-
-// UNIT CONTROL
-integer m;
-
-always @(posedge clk) begin
-  if (!rst_n) begin
-    busy <= 1'b0;
-    slot <= 1'b0;
-    fetching <= 1'b0;
-    fetch_entry <= 8'd0;
-    fetch_skip <= 2'd0;
-    fetch_pending <= 1'b0;
-    fetch_first <= 1'b0;
-    fifo_count <= 4'd0;
-    row_open <= 1'b0;
-    row_open_group <= 1'b0;
-    row_read <= 4'd0;
-    row_started <= 1'b0;
-    row_ended <= 1'b0;
-    finishing <= 1'b0;
-  end else begin
-    if (pick) begin
-      busy <= 1'b1;
-      slot <= pick_slot;
-      fetching <= 1'b1;
-      fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]};
-      fetch_skip <= edge_pointer[pick_slot][1:0];
-      fetch_first <= 1'b1;
-      fetch_pending <= 1'b0;
-      fifo_count <= 4'd0;
-      row_open <= 1'b0;
-      row_started <= 1'b0;
-      row_read <= 4'd0;
-      row_ended <= 1'b0;
-    end else if (busy) begin
-      // fetch returns and queue pops
-      fetch_pending <= fetch_now;
-      if (fetch_now) begin
-        fetch_entry <= fetch_entry + 8'd1;
-      end
-      if (fetch_pending & ~row_ended) begin
-        fetch_first <= 1'b0;
-      end
-      fifo_count <= fifo_count
-                    + ((fetch_pending & ~row_ended) ? (4'd4 - (fetch_first ? {2'd0, fetch_skip} : 4'd0)) : 4'd0)
-                    - {3'd0, take_0} - {3'd0, take_1};
-      if (take_0) begin
-        row_started <= 1'b1;
-        row_open <= take_1 ? ~pairs_1 : open_after_0;
-        row_open_group <= take_1 ? (pairs_1 ? group_after_0 : edge_1[14]) : group_after_0;
-        row_read <= take_1 ? index_1 : index_0;
-        if ((edge_0[13]) | (take_1 & edge_1[13])) begin
-          row_ended <= 1'b1;
-          fetching <= 1'b0;
-        end
-      end
-      if (row_ended & (s1_valid == 2'b00) & ~s2_last & ~finishing) begin
-        finishing <= 1'b1;
-      end
-      if (finishing) begin
-        finishing <= 1'b0;
-        busy <= 1'b0;
-        fifo_count <= 4'd0;
-      end
-    end
-  end
-end
-
-// Edge queue: pops shift the queue down, and a returning entry lands behind what is left.
-wire [3:0]   pops;
-wire [3:0]   kept;
-wire [63:0]  arriving;
-
-assign pops = {3'd0, take_0} + {3'd0, take_1};
-assign kept = fifo_count - pops;
-assign arriving = (fetch_first ? (schedule_data >> {fetch_skip, 4'd0}) : schedule_data);
-
-always @(posedge clk) begin
-  for (m = 0; m < 8; m = m + 1) begin
-    if ({1'b0, m[2:0]} < kept)
-      fifo[m] <= fifo[m + pops];
-    else if ((fetch_pending & ~row_ended) & ({1'b0, m[2:0]} - kept < 4'd4))
-      fifo[m] <= arriving[16 * (m - kept) +: 16];
-  end
+    store_delta[s2_slot] <= delta_1;
 end
 
 // SLOT PROGRESS
-wire         row_done;
-
-assign row_done = finishing;
-
 genvar t;
 generate
   for (t = 0; t < 2; t = t + 1) begin : g_slot
@@ -451,6 +431,7 @@ generate
         serial[t] <= 8'd0;
         record_offset[t] <= 8'd0;
         finished[t] <= 1'b0;
+        preparing[t] <= 1'b0;
         ready[t] <= 1'b0;
       end else if (start[t]) begin
         edge_pointer[t] <= 10'd0;
@@ -459,11 +440,15 @@ generate
         serial[t] <= 8'd0;
         record_offset[t] <= 8'd0;
         finished[t] <= 1'b0;
+        preparing[t] <= 1'b0;
         ready[t] <= 1'b0;
       end else begin
         if (take[t])
           ready[t] <= 1'b0;
-        if (row_done & (slot == t)) begin
+        if (pick & (pick_slot == t))
+          preparing[t] <= 1'b1;
+        if (s2_last & (s2_slot == t)) begin
+          preparing[t] <= 1'b0;
           ready[t] <= 1'b1;
           serial[t] <= serial[t] + 8'd1;
           if (row_wraps) begin
@@ -500,8 +485,8 @@ assign row_record_0 = store_record[0];
 assign row_record_1 = store_record[1];
 assign row_delta_0 = store_delta[0];
 assign row_delta_1 = store_delta[1];
-assign row_sequence_0 = store_sequence[0];
-assign row_sequence_1 = store_sequence[1];
+assign row_sequence_0 = store_serial[0];
+assign row_sequence_1 = store_serial[1];
 assign row_iteration_0 = store_iteration[0];
 assign row_iteration_1 = store_iteration[1];
 assign row_first_of_iteration = store_first;

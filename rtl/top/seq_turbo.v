@@ -359,6 +359,7 @@ end
 
 assign check_op = unload_now ? 3'd4 : (step_now ? 3'd3 : 3'd0);
 assign check_address = unload_now ? unload_row : step_row;
-assign check_side = {(half == 5'd0), 2'b00};
+// Side bit 2 gives zero a priori values in the first natural half, bit 1 marks the unload's last row.
+assign check_side = unload_now ? {1'b0, unload_row == length - 8'd1, 1'b0} : {(half == 5'd0), 2'b00};
 
 endmodule

@@ -48,7 +48,7 @@ config_decoder u_dut (
   .clk (clk), .rst_n (rst_n),
   .parse_valid (parse_valid), .parse_ready (parse_ready), .parse_data (parse_data),
   .parse_header (parse_header), .parse_end (parse_end), .parse_status (parse_status),
-  .load_valid (load_valid), .load_address (load_address), .load_data (load_data), .load_credit (load_credit),
+  .load_valid (load_valid), .load_address (load_address), .load_data (load_data), .load_credit (load_credit), .load_blocked (),
   .schedule_write_valid (schedule_write_valid), .schedule_write_address (schedule_write_address),
   .schedule_write_data (schedule_write_data), .schedule_write_ready (schedule_write_ready),
   .block_push (block_push), .block_entry (block_entry), .block_space (1'b1),

@@ -24,6 +24,7 @@ logic        unload_issue;
 logic [1:0]  unload_words;
 logic        unload_done;
 logic        stat_row_valid = 0;
+logic        load_blocked = 0;
 logic        stat_row_pass = 0;
 logic        post_valid;
 logic [1:0]  post_read;
@@ -48,7 +49,7 @@ seq_ldpc u_dut (
   .active (active), .decoded (decoded), .iterations_0 (iterations_0), .iterations_1 (iterations_1), .parity (parity),
   .unload_start (unload_start), .unload_slot (unload_slot), .unload_allowed (1'b1),
   .unload_issue (unload_issue), .unload_words (unload_words), .unload_done (unload_done),
-  .stat_row_valid (stat_row_valid), .stat_row_pass (stat_row_pass),
+  .load_blocked (load_blocked), .stat_row_valid (stat_row_valid), .stat_row_pass (stat_row_pass),
   .post_valid (post_valid), .post_read (post_read), .post_row_0 (post_row_0), .post_row_1 (post_row_1),
   .post_first_group (post_first_group), .post_rotation_0 (post_rotation_0), .post_rotation_1 (post_rotation_1),
   .post_target (post_target), .post_write_back (post_write_back), .post_side_0 (post_side_0), .post_side_1 (post_side_1),
@@ -145,9 +146,35 @@ task automatic make_code(input int bank, input int columns, input int rows, inpu
   end
 endtask
 
+// A code whose consecutive rows share no column, so that two codewords stream back to back.
+task automatic make_disjoint_code(input int bank, input int rows);
+  int e;
+  code_columns[bank] = 16;
+  code_rows[bank] = rows;
+  code_degree[bank] = {};
+  code_column[bank] = {};
+  for (int i = 0; i < 128; i++)
+    schedule[128 * bank + i] = 0;
+  e = 0;
+  for (int r = 0; r < rows; r++) begin
+    code_degree[bank].push_back(8);
+    for (int k = 0; k < 8; k++) begin
+      int c;
+      c = 8 * (r % 2) + k;
+      code_column[bank].push_back(c);
+      schedule[128 * bank + e / 4][16 * (e % 4) +: 16] = {1'b0, c[0], k == 7, 6'(k), 7'(c)};
+      e++;
+    end
+  end
+  code_edges[bank] = e;
+endtask
+
 // TIMING MODEL
 // Posterior words by address: the edge of the last write that the loop has scheduled.
 int word_write_edge [512];
+int group_write [2][int];               // write edges that carry a write-back, per group
+int load_gaps = 0;
+int load_delayed = 0;
 int record_write_edges [$];
 int check_edges [$];
 
@@ -158,6 +185,7 @@ int row_bytes [$];
 int row_records_seen [$];
 int open_row_reads;
 int open_records;
+int blocked_at_start;
 int open_hazard_term;
 int open_hazard_term_next;
 int later_starts = 0;
@@ -211,6 +239,7 @@ always @(posedge clk) begin
     if (post_side_0[1]) begin
       if (open_row_reads != 0)
         fail("row starts while another streams");
+      blocked_at_start = load_blocked;
       open_row_start = edge_r;
       open_row_slot = post_side_0[3];
       open_words = {};
@@ -245,6 +274,7 @@ always @(posedge clk) begin
       foreach (open_words[i]) begin
         int w;
         w = open_read_edges[i] + slots + 9;
+        group_write[open_words[i] % 2][w] = 1;
         word_write_edge[open_words[i]] = w;
         if (w - open_read_edges[i] > max_loop) max_loop = w - open_read_edges[i];
         if (w > last_write_of_slot[open_row_slot]) last_write_of_slot[open_row_slot] = w;
@@ -281,12 +311,24 @@ always @(posedge clk) begin
         end
         if (earliest % 2 != 0) earliest++;
         if (rows_seen > 0) begin
-          if (open_row_start - earliest > 0) later_starts++;
+          if (open_row_start - earliest > 0 && blocked_at_start && open_row_start - earliest == 2) load_delayed++;
+          else if (open_row_start - earliest > 0) later_starts++;
           if (open_row_start - earliest > 0 && later_starts < 12)
             $display("row %0d starts %0d cycles after rules 1 to 3 allow (binding rule %0d)", rows_seen,
                      open_row_start - earliest, rule);
           if (rule == 3) hazard_waits += earliest - last_row_start - last_row_slots;
         end
+      end
+      // rule 7: with loads waiting, some write edge before the first write-back has a free group
+      if (blocked_at_start) begin
+        int free;
+        free = 0;
+        for (int w = open_row_start - 1; w < open_row_start + slots + 9; w += 2)
+          if (w > cycle - slots && (!group_write[0].exists(w) || !group_write[1].exists(w)))
+            free = 1;
+        if (!free)
+          fail("row started with loads waiting and no free write edge ahead");
+        load_gaps++;
       end
       if (rows_seen < 0)
         $display("row %0d slot %0d start %0d slots %0d degree %0d gap %0d", rows_seen, open_row_slot, open_row_start, slots,
@@ -399,6 +441,15 @@ initial begin
   if (iterations_1 != 4 || parity[1] != 0)
     fail($sformatf("slot 1 ran %0d iterations", iterations_1));
 
+  // TWO SLOTS WITH LOAD BEATS WAITING ALL THE TIME (RULE 7)
+  make_disjoint_code(1, 4);
+  load_blocked <= 1;
+  start_codeword(0, 1, 128, 2, 0, 1 << 30);
+  start_codeword(1, 1, 256, 2, 0, 1 << 30);
+  unload(0);
+  unload(1);
+  load_blocked <= 0;
+
   // ONE SLOT WITH SHORT ROWS THAT SHARE COLUMNS
   make_code(0, 6, 3, 3, 5);
   start_codeword(0, 0, 300, 5, 0, 1 << 30);
@@ -411,9 +462,11 @@ initial begin
   start_codeword(1, 1, 400, 4, 0, 1 << 30);
   unload(1);
 
-  $display("rows %0d, unload reads %0d, longest loop %0d, rows later than rules 1-3: %0d, hazard wait cycles %0d",
-           rows_seen, unload_reads, max_loop, later_starts, hazard_waits);
-  if (unload_reads != 6 + 6 + 6 + 10 + 3 + 4)
+  $display("rows %0d, unload reads %0d, longest loop %0d, rows later than rules 1-4: %0d, hazard wait cycles %0d, rows started with loads waiting %0d (%0d moved by 2)",
+           rows_seen, unload_reads, max_loop, later_starts, hazard_waits, load_gaps, load_delayed);
+  if (load_delayed == 0)
+    fail("no row was delayed for waiting load beats");
+  if (unload_reads != 6 + 6 + 6 + 10 + 8 + 8 + 3 + 4)
     fail($sformatf("unload reads %0d", unload_reads));
   if (errors == 0)
     $display("BENCH PASS");
