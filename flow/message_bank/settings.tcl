@@ -23,7 +23,7 @@ set settings(clock_layers)   M4-M6
 set settings(scan_chains)    {clk {0 1 2 3 4 5}}
 
 # PLACEMENT
-set settings(place_density)  [tile_env PLACE_DENSITY 0.62]
+set settings(place_density)  0.62
 set settings(setup_margin)   0
 set settings(stream_gap)     4.992
 set settings(layer_adjustment) 0.25

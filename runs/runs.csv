@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold,overflow (gcell edges),DRC count,area (um2)
+r01,lane_cluster,trial global route (trial netlist),+7.9,0,not run,1319,not run,6246
+r02a,message_bank,trial global route (trial netlist with two shifters a way),+6.2,0,not run,206347,not run,8283
+r02b,message_bank,trial global route (trial netlist with one shifter a way),+14.2,0,not run,85525,not run,5491
+r03a,hasp_fec,detailed placement (trial netlists; bank 120.42 um),+46.9,0,not run,not run,not run,3384
+r03b,hasp_fec,detailed placement (trial netlists; bank 134.46 um),+77.2,0,not run,not run,not run,3390
+r07,lane_cluster,trial global route (RTL c6f0c5c),+8.0,0,not run,0,not run,8113
+r08a,message_bank,trial global route (RTL c6f0c5c; 120.42 um),-30.6,-5088,not run,300951,not run,10674
+r08b,message_bank,trial global route (RTL c6f0c5c; 134.46 um),-50.2,-4442,not run,147353,not run,10747
+r08c,message_bank,trial global route (RTL c6f0c5c; 134.46 um; density 0.52),-37.7,-1771,not run,210673,not run,10885
+r08d,message_bank,trial global route (RTL c6f0c5c; 134.46 um; row 7 um north),-127.6,-18856,not run,182970,not run,10579
