@@ -31,11 +31,13 @@ set_output_delay {*}$outside -max 582 [get_ports {stat_* load_credit}]
 set_output_delay {*}$outside -min 0   [get_ports {stat_* load_credit}]
 
 # OUTPUT STREAM
-# The stream passes to the top's notch-floor pins over about 11 um, so the bank's delay is the
-# specification's 320 ps at the top port plus 60 ps for that wire and its buffer.
-set_output_delay {*}$outside -max 380 [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
+# The stream passes to the top's notch-floor pins over about 11 um (60 ps with its buffer). The
+# decoded bits keep the partition budget of 582 ps, which leaves the top port 200 ps more than the
+# specification's 320 ps needs. The ready comes from the top port with 582 ps outside it, so the
+# bank adds the 60 ps of that hop.
+set_output_delay {*}$outside -max 582 [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
 set_output_delay {*}$outside -min 0   [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
-set_input_delay  {*}$outside -max 380 [get_ports m_bits_tready]
+set_input_delay  {*}$outside -max 642 [get_ports m_bits_tready]
 set_input_delay  {*}$outside -min 0   [get_ports m_bits_tready]
 
 # SCAN PORTS
