@@ -6,52 +6,68 @@ module acs_array #(
   input  wire                  rst_n,
   input  wire                  scan_en,
   input  wire                  test_mode,
-  input  wire                  turbo,          // window shuffle from the next cycle on, else one trellis
-  input  wire                  step,           // advance the active metrics by one step
-  input  wire                  swap,           // exchange active and parked metrics (with step: after it)
-  input  wire                  start,          // the step in the next cycle starts a run from zero metrics
-  input  wire [LANES/2-1:0]    load_window,    // active metrics of these windows take load_metric
-  input  wire [LANES*48-1:0]   load_metric,
-  input  wire [LANES/2-1:0]    load_flag,
-  input  wire [LANES*80-1:0]   branch_metric,  // lane, state, branch of 10 bits
+  input  wire                  step_next,       // a step in the next cycle
+  input  wire [3:0]            source_next,     // metrics it reads (one-hot, none for zero metrics)
+  input  wire                  park_next,       // the parked metrics take the active ones in the next cycle
+  input  wire [LANES*48-1:0]   initial_metric,
+  input  wire [LANES*124-1:0]  branch_metric,   // per state: difference [30:20], branch b [19:10], branch a [9:0]
   output wire [LANES*48-1:0]   metric,
   output wire [LANES*48-1:0]   parked,
-  output wire [LANES/2-1:0]    flag,
+  output wire [LANES*48-1:0]   read_metric,     // metrics read by the step of this cycle, window order
   output wire [LANES*4-1:0]    decision
 );
 
+// Source select bits: [0] active metrics through the trellis shuffle, [1] active metrics through the
+// window shuffle, [2] parked metrics, [3] initial metrics, both through the window shuffle.
 localparam WINDOWS = LANES / 2;
 
 wire [LANES*48-1:0]   active_q;
 reg  [LANES*48-1:0]   parked_q;
 reg  [LANES*4-1:0]    decision_q;
-reg  [WINDOWS-1:0]    flag_q;
-reg  [WINDOWS-1:0]    parked_flag_q;
-wire [WINDOWS-1:0]    flag_new;
+reg                   step_q;
+reg                   park_q;
+reg  [LANES*16-1:0]   select_q;         // four source selects per state
+reg  [LANES*4-1:0]    normalize_q;      // flag of the step, one copy per state
+reg  [WINDOWS*4-1:0]  read_select_q;    // source selects per window, for the flag and read_metric
+reg  [WINDOWS-1:0]    step_flag_q;      // flag of the step, per window
+reg  [WINDOWS-1:0]    active_flag_q;    // flag for the next step of the active metrics
+reg  [WINDOWS-1:0]    parked_flag_q;    // flag for the next step of the parked metrics
 wire [LANES*48-1:0]   result;
 wire [LANES*4-1:0]    decision_d;
-wire [LANES*4-1:0]    high_bit;
-wire                  crossed_all;
-wire [WINDOWS-1:0]    crossed_window;
-reg  [LANES*4-1:0]    window_select;
-reg  [LANES*4-1:0]    trellis_select;
-reg                   first_step;
+wire [WINDOWS-1:0]    active_high;
+wire [WINDOWS-1:0]    parked_high;
+wire                  active_high_all;
+wire [WINDOWS-1:0]    crossed;
+wire [WINDOWS-1:0]    flag_new;
+wire [WINDOWS-1:0]    active_flag_d;
+wire [WINDOWS-1:0]    parked_flag_d;
+wire [WINDOWS-1:0]    flag_next;
+wire [LANES*4-1:0]    flag_copies;
 wire                  parked_clk;
 wire                  decision_clk;
 
-// MODE COPIES
-// Every state keeps its own pair of one-hot mode selects, so that no select net has more than 24 loads.
-// Both selects low feed zero metrics into the first step of a run, so that a run can follow the last
-// step of the one before without a load cycle between them.
+// CONTROL COPIES
+// Every state keeps its own copy of the source selects and of the flag, so that no net in the loop has
+// more than 24 loads. The copies load every cycle, so a step reads them one cycle after its request.
 always @(posedge clk) begin
   if (!rst_n) begin
-    window_select <= {LANES*4{1'b0}};
-    trellis_select <= {LANES*4{1'b0}};
-    first_step <= 1'b0;
+    step_q <= 1'b0;
+    park_q <= 1'b0;
+    select_q <= {LANES*16{1'b0}};
+    normalize_q <= {LANES*4{1'b0}};
+    read_select_q <= {WINDOWS*4{1'b0}};
+    step_flag_q <= {WINDOWS{1'b0}};
+    active_flag_q <= {WINDOWS{1'b0}};
+    parked_flag_q <= {WINDOWS{1'b0}};
   end else begin
-    window_select <= {LANES*4{turbo & ~start}};
-    trellis_select <= {LANES*4{~turbo & ~start}};
-    first_step <= start | (first_step & ~step);
+    step_q <= step_next;
+    park_q <= park_next;
+    select_q <= {LANES*4{source_next}};
+    read_select_q <= {WINDOWS{source_next}};
+    normalize_q <= flag_copies;
+    step_flag_q <= flag_next;
+    active_flag_q <= active_flag_d;
+    parked_flag_q <= parked_flag_d;
   end
 end
 
@@ -67,80 +83,94 @@ generate
       localparam WINDOW_A   = lane - lane % 2;
       localparam WINDOW_B   = lane - lane % 2 + 1;
       localparam INDEX      = lane * 4 + state;
+      wire [3:0]  select;
       wire [11:0] source_a;
       wire [11:0] source_b;
+      wire [30:0] branch;
 
-      assign source_a = ({12{window_select[INDEX]}} & active_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
-                        ({12{trellis_select[INDEX]}} & active_q[(VITERBI_A*4+POSITION)*12 +: 12]);
-      assign source_b = ({12{window_select[INDEX]}} & active_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
-                        ({12{trellis_select[INDEX]}} & active_q[(VITERBI_B*4+POSITION)*12 +: 12]);
+      assign flag_copies[INDEX] = flag_next[lane/2];
+      assign select = select_q[INDEX*4 +: 4];
+      assign branch = branch_metric[INDEX*31 +: 31];
+      assign source_a = ({12{select[0]}} & active_q[(VITERBI_A*4+POSITION)*12 +: 12]) |
+                        ({12{select[1]}} & active_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
+                        ({12{select[2]}} & parked_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
+                        ({12{select[3]}} & initial_metric[(WINDOW_A*4+POSITION)*12 +: 12]);
+      assign source_b = ({12{select[0]}} & active_q[(VITERBI_B*4+POSITION)*12 +: 12]) |
+                        ({12{select[1]}} & active_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
+                        ({12{select[2]}} & parked_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
+                        ({12{select[3]}} & initial_metric[(WINDOW_B*4+POSITION)*12 +: 12]);
 
       acs_unit u_acs (
         .metric_a   (source_a),
         .metric_b   (source_b),
-        .branch_a   (branch_metric[(INDEX*2)*10 +: 10]),
-        .branch_b   (branch_metric[(INDEX*2+1)*10 +: 10]),
-        .normalize  (flag_q[lane/2]),
+        .branch_a   (branch[9:0]),
+        .branch_b   (branch[19:10]),
+        .difference (branch[30:20]),
+        .normalize  (normalize_q[INDEX]),
         .metric_new (result[INDEX*12 +: 12]),
         .decision   (decision_d[INDEX])
       );
-
-      assign high_bit[INDEX] = active_q[INDEX*12 + 11];
     end
   end
 endgenerate
 
 // NORMALIZATION FLAGS
-// A flag is not set again in the step that applies it, because those metrics are not reduced yet.
-// The first step of a run reads zero metrics, whatever the registers still hold.
-assign crossed_all = |high_bit & ~first_step;
+// The flag of the next step comes from the metrics that this step reads, as the step after it applies it.
+// The first step of a run reads initial or zero metrics and sets no flag. A step that reads the parked
+// metrics takes their flag, and a parked context keeps the flag its last step left.
+genvar window;
+generate
+  for (window = 0; window < WINDOWS; window = window + 1) begin : g_flag
+    wire [3:0] select;
+    wire [7:0] active_bits;
+    wire [7:0] parked_bits;
+    genvar k;
+
+    for (k = 0; k < 8; k = k + 1) begin : g_bit
+      assign active_bits[k] = active_q[(window*8+k)*12 + 11];
+      assign parked_bits[k] = parked_q[(window*8+k)*12 + 11];
+    end
+
+    assign select = read_select_q[window*4 +: 4];
+    assign active_high[window] = |active_bits;
+    assign parked_high[window] = |parked_bits;
+    assign crossed[window] = (select[0] & active_high_all) | (select[1] & active_high[window]) |
+                             (select[2] & parked_high[window]);
+    assign flag_new[window] = ~step_flag_q[window] & crossed[window];
+    assign active_flag_d[window] = step_q ? flag_new[window] : active_flag_q[window];
+    assign parked_flag_d[window] = park_q ? active_flag_q[window] : parked_flag_q[window];
+    assign flag_next[window] = ((source_next[0] | source_next[1]) & active_flag_d[window]) |
+                               (source_next[2] & parked_flag_d[window]);
+
+    // READ METRICS
+    assign read_metric[window*96 +: 96] = ({96{select[0] | select[1]}} & active_q[window*96 +: 96]) |
+                                          ({96{select[2]}} & parked_q[window*96 +: 96]) |
+                                          ({96{select[3]}} & initial_metric[window*96 +: 96]);
+  end
+endgenerate
+
+assign active_high_all = |active_high;
 
 // ACTIVE METRICS
-// Nothing reads the metrics or decisions before the first load, so they carry no reset.
-genvar window;
+// Nothing reads the metrics or decisions before the first step writes them, so they carry no reset.
 generate
   for (window = 0; window < WINDOWS; window = window + 1) begin : g_window
     wire       window_clk;
     reg [95:0] window_q;
 
-    assign crossed_window[window] = |high_bit[window*8 +: 8] & ~first_step;
-    assign flag_new[window] = ~flag_q[window] & (window_select[window*8] ? crossed_window[window] : crossed_all);
-
     clock_gate u_active_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (step | swap | load_window[window]),
+      .enable    (step_q),
       .test_mode (test_mode),
       .scan_en   (scan_en),
       .gated_clk (window_clk)
     );
 
-    always @(posedge window_clk) begin
-      if (load_window[window])
-        window_q <= load_metric[window*96 +: 96];
-      else if (swap)
-        window_q <= parked_q[window*96 +: 96];
-      else
-        window_q <= result[window*96 +: 96];
-    end
+    always @(posedge window_clk)
+      window_q <= result[window*96 +: 96];
 
     assign active_q[window*96 +: 96] = window_q;
-
-    always @(posedge clk) begin
-      if (!rst_n) begin
-        flag_q[window] <= 1'b0;
-        parked_flag_q[window] <= 1'b0;
-      end else if (load_window[window]) begin
-        flag_q[window] <= load_flag[window];
-      end else if (start) begin
-        flag_q[window] <= 1'b0;
-      end else if (swap) begin
-        flag_q[window] <= parked_flag_q[window];
-        parked_flag_q[window] <= step ? flag_new[window] : flag_q[window];
-      end else if (step) begin
-        flag_q[window] <= flag_new[window];
-      end
-    end
   end
 endgenerate
 
@@ -148,24 +178,20 @@ endgenerate
 clock_gate u_parked_gate (
   .clk       (clk),
   .rst_n     (rst_n),
-  .enable    (swap),
+  .enable    (park_q),
   .test_mode (test_mode),
   .scan_en   (scan_en),
   .gated_clk (parked_clk)
 );
 
-always @(posedge parked_clk) begin
-  if (step)
-    parked_q <= result;
-  else
-    parked_q <= active_q;
-end
+always @(posedge parked_clk)
+  parked_q <= active_q;
 
 // DECISIONS
 clock_gate u_decision_gate (
   .clk       (clk),
   .rst_n     (rst_n),
-  .enable    (step),
+  .enable    (step_q),
   .test_mode (test_mode),
   .scan_en   (scan_en),
   .gated_clk (decision_clk)
@@ -176,7 +202,6 @@ always @(posedge decision_clk)
 
 assign metric = active_q;
 assign parked = parked_q;
-assign flag = flag_q;
 assign decision = decision_q;
 
 endmodule

@@ -4,6 +4,7 @@ module acs_unit (
   input  wire [11:0] metric_b,
   input  wire [9:0]  branch_a,
   input  wire [9:0]  branch_b,
+  input  wire [10:0] difference,     // branch_a - branch_b, from the branch register
   input  wire        normalize,
   output wire [11:0] metric_new,
   output wire        decision
@@ -23,8 +24,9 @@ assign sum_a = {1'b0, metric_a} + {3'd0, branch_a};
 assign sum_b = {1'b0, metric_b} + {3'd0, branch_b};
 
 // COMPARE
-// The compare is one three-operand sum, so that it runs beside the two adders rather than after them.
-assign margin = {2'b00, metric_a} - {2'b00, metric_b} + {4'd0, branch_a} - {4'd0, branch_b};
+// The branch difference is registered with the branches, so the compare is one three-operand sum that
+// runs beside the two adders.
+assign margin = {2'b00, metric_a} - {2'b00, metric_b} + {{3{difference[10]}}, difference};
 assign larger_b = margin[13];
 
 // NORMALIZE, SATURATE AND SELECT

@@ -6,24 +6,30 @@ module branch_metric #(
   input  wire                 rst_n,
   input  wire                 scan_en,
   input  wire                 test_mode,
-  input  wire                 enable,          // take the metrics of the next step
-  input  wire                 turbo,
-  input  wire                 backward,        // turbo backward step
+  input  wire                 candidate_enable, // take the candidates of a step
+  input  wire                 turbo,            // held while a block decodes
+  input  wire                 backward,         // the candidates are of a turbo backward step
   input  wire                 rate_third,
-  input  wire [20:0]          generator,       // g2, g1, g0
-  input  wire [23:0]          code_llr,        // Viterbi code bits 2, 1, 0 of the step
-  input  wire [LANES*9/2-1:0] window_sum,      // turbo V = Ls + La of each window
-  input  wire [LANES*4-1:0]   window_parity,   // turbo parity LLR of each window
-  output wire [LANES*80-1:0]  branch
+  input  wire [23:0]          code_llr,         // Viterbi code bits 2, 1, 0 of the step
+  input  wire [LANES*9/2-1:0] window_sum,       // turbo V = Ls + La of each window
+  input  wire [LANES*4-1:0]   window_parity,    // turbo parity LLR of each window
+  input  wire                 branch_enable,    // take the branch metrics from the held candidates
+  input  wire [20:0]          generator,        // g2, g1, g0
+  output wire [LANES*124-1:0] branch            // per state: difference [30:20], branch b [19:10], branch a [9:0]
 );
 
 localparam WINDOWS = LANES / 2;
 
-wire                 branch_clk;
-reg  [LANES*80-1:0]  branch_q;
-wire [LANES*80-1:0]  branch_d;
-wire [79:0]          viterbi_candidate;
+wire                  candidate_clk;
+wire                  branch_clk;
+reg  [79:0]           viterbi_candidate_q;
+reg  [WINDOWS*40-1:0] window_candidate_q;
+reg  [LANES*124-1:0]  branch_q;
+reg  [LANES*4-1:0]    turbo_q;          // one copy of the mode and direction for each state
+reg  [LANES*4-1:0]    backward_q;
+wire [79:0]           viterbi_candidate;
 wire [WINDOWS*40-1:0] window_candidate;
+wire [LANES*124-1:0]  branch_d;
 
 // VITERBI CANDIDATES
 // Candidate c is the metric of expected code bits c[2:0]; bit 2 counts only at rate 1/3.
@@ -71,38 +77,71 @@ generate
   end
 endgenerate
 
+// CANDIDATE REGISTERS
+clock_gate u_candidate_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (candidate_enable),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (candidate_clk)
+);
+
+always @(posedge candidate_clk) begin
+  viterbi_candidate_q <= viterbi_candidate;
+  window_candidate_q <= window_candidate;
+  backward_q <= {LANES*4{backward}};
+end
+
+always @(posedge clk) begin
+  if (!rst_n)
+    turbo_q <= {LANES*4{1'b0}};
+  else
+    turbo_q <= {LANES*4{turbo}};
+end
+
 // TRANSITION LABELS
 // Lane i, position q holds Viterbi state m = 4i + q with the newest input in bit 0, reached from
 // (m >> 1) + 32b. Turbo positions hold RSC states bit-reversed going forward and as numbered going
 // backward, so both recursions use the same shuffle.
 genvar lane;
 genvar position;
-genvar side;
 generate
   for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
     for (position = 0; position < 4; position = position + 1) begin : g_position
-      for (side = 0; side < 2; side = side + 1) begin : g_side
-        localparam STATE = lane * 4 + position;
-        localparam LOCAL = (lane % 2) * 4 + position;
-        // Encoder register u_n .. u_(n-6) as seen by the generators, bit 6 newest.
-        localparam [6:0] REGISTER = {STATE[0], STATE[1], STATE[2], STATE[3], STATE[4], STATE[5], side[0]};
-        localparam FORWARD_U  = LOCAL % 2 ^ (LOCAL / 4) % 2 ^ side;
-        localparam FORWARD_Z  = LOCAL % 2 ^ (LOCAL / 2) % 2 ^ side;
-        localparam BACKWARD_U = LOCAL % 2 ^ (LOCAL / 2) % 2 ^ side;
-        localparam BACKWARD_Z = LOCAL % 2 ^ (LOCAL / 4) % 2 ^ side;
-        wire [2:0]  code;
-        wire [1:0]  turbo_label;
-        wire [9:0]  viterbi_value;
-        wire [9:0]  turbo_value;
+      localparam STATE = lane * 4 + position;
+      localparam LOCAL = (lane % 2) * 4 + position;
+      // Encoder register u_n .. u_(n-6) as seen by the generators, bit 6 newest.
+      localparam [6:0] REGISTER_A = {STATE[0], STATE[1], STATE[2], STATE[3], STATE[4], STATE[5], 1'b0};
+      localparam [6:0] REGISTER_B = {STATE[0], STATE[1], STATE[2], STATE[3], STATE[4], STATE[5], 1'b1};
+      localparam FORWARD_U_A  = LOCAL % 2 ^ (LOCAL / 4) % 2;
+      localparam FORWARD_Z_A  = LOCAL % 2 ^ (LOCAL / 2) % 2;
+      localparam BACKWARD_U_A = LOCAL % 2 ^ (LOCAL / 2) % 2;
+      localparam BACKWARD_Z_A = LOCAL % 2 ^ (LOCAL / 4) % 2;
+      wire [2:0]  code_a;
+      wire [2:0]  code_b;
+      wire [1:0]  label_a;
+      wire [1:0]  label_b;
+      wire [9:0]  value_a;
+      wire [9:0]  value_b;
+      wire [10:0] difference;
 
-        assign code[0] = ^(generator[6:0] & REGISTER);
-        assign code[1] = ^(generator[13:7] & REGISTER);
-        assign code[2] = ^(generator[20:14] & REGISTER);
-        assign turbo_label = backward ? {BACKWARD_U[0], BACKWARD_Z[0]} : {FORWARD_U[0], FORWARD_Z[0]};
-        assign viterbi_value = viterbi_candidate[code*10 +: 10];
-        assign turbo_value = window_candidate[(lane/2)*40 + turbo_label*10 +: 10];
-        assign branch_d[(STATE*2+side)*10 +: 10] = turbo ? turbo_value : viterbi_value;
-      end
+      assign code_a[0] = ^(generator[6:0] & REGISTER_A);
+      assign code_a[1] = ^(generator[13:7] & REGISTER_A);
+      assign code_a[2] = ^(generator[20:14] & REGISTER_A);
+      assign code_b[0] = ^(generator[6:0] & REGISTER_B);
+      assign code_b[1] = ^(generator[13:7] & REGISTER_B);
+      assign code_b[2] = ^(generator[20:14] & REGISTER_B);
+
+      // The second branch of a state has both labels inverted.
+      assign label_a = backward_q[STATE] ? {BACKWARD_U_A[0], BACKWARD_Z_A[0]} : {FORWARD_U_A[0], FORWARD_Z_A[0]};
+      assign label_b = ~label_a;
+      assign value_a = turbo_q[STATE] ? window_candidate_q[(lane/2)*40 + label_a*10 +: 10] :
+                                        viterbi_candidate_q[code_a*10 +: 10];
+      assign value_b = turbo_q[STATE] ? window_candidate_q[(lane/2)*40 + label_b*10 +: 10] :
+                                        viterbi_candidate_q[code_b*10 +: 10];
+      assign difference = {1'b0, value_a} - {1'b0, value_b};
+      assign branch_d[STATE*31 +: 31] = {difference, value_b, value_a};
     end
   end
 endgenerate
@@ -111,7 +150,7 @@ endgenerate
 clock_gate u_branch_gate (
   .clk       (clk),
   .rst_n     (rst_n),
-  .enable    (enable),
+  .enable    (branch_enable),
   .test_mode (test_mode),
   .scan_en   (scan_en),
   .gated_clk (branch_clk)

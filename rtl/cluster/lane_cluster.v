@@ -49,6 +49,21 @@ localparam MODE_VITERBI = 2'd3;
 // Scan chains are stitched after placement.
 assign scan_out = 6'd0;
 
+// RESET REGISTERS
+// The reset port is registered like every other port, in one copy for each group of logic, so that no
+// path runs from the pin into the whole cluster.
+reg reset_port_n;
+reg reset_ldpc_n;
+reg reset_trellis_n;
+reg reset_acs_n;
+
+always @(posedge clk) begin
+  reset_port_n <= rst_n;
+  reset_ldpc_n <= rst_n;
+  reset_trellis_n <= rst_n;
+  reset_acs_n <= rst_n;
+end
+
 // INPUT REGISTERS
 reg  [LANES*8-1:0] post_in_q;
 reg                post_in_valid_q;
@@ -61,13 +76,14 @@ reg                msg_in_valid_q;
 reg                msg_in_first_q;
 reg                msg_in_last_q;
 reg  [1:0]         mode_q;
+reg  [3:0]         turbo_q;          // decoded copies of the mode for the trellis units
 reg                param_valid_q;
 reg  [3:0]         param_select_q;
 reg  [31:0]        param_data_q;
 reg                send_q;
 
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!reset_port_n) begin
     post_in_valid_q <= 1'b0;
     post_in_first_q <= 1'b0;
     post_in_last_q <= 1'b0;
@@ -75,6 +91,7 @@ always @(posedge clk) begin
     msg_in_first_q <= 1'b0;
     msg_in_last_q <= 1'b0;
     mode_q <= 2'd0;
+    turbo_q <= 4'd0;
     param_valid_q <= 1'b0;
     send_q <= 1'b0;
   end else begin
@@ -85,6 +102,7 @@ always @(posedge clk) begin
     msg_in_first_q <= msg_in_first;
     msg_in_last_q <= msg_in_last;
     mode_q <= ctrl_mode;
+    turbo_q <= {4{ctrl_mode == MODE_TURBO}};
     param_valid_q <= ctrl_param_valid;
     send_q <= ctrl_send;
   end
@@ -102,13 +120,35 @@ end
 
 // PARAMETER REGISTERS
 // Set s, register 0: N [8:0], W [23:16]. Register 1: rate [0], g0 [14:8], g1 [22:16], g2 [30:24].
+// Register 2: turbo L [7:0], log2 W [10:8]. Register 3: this cluster holds window 0 [0], window W - 1 [1].
 reg  [8:0]  length_q [0:1];
 reg  [7:0]  wrap_q [0:1];
 reg         rate_q [0:1];
 reg  [20:0] generator_q [0:1];
+reg  [7:0]  turbo_length_q [0:1];
+reg         holds_first_q [0:1];
+reg         holds_last_q [0:1];
 
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!reset_port_n) begin
+    turbo_length_q[0] <= 8'd0;
+    turbo_length_q[1] <= 8'd0;
+    holds_first_q[0] <= 1'b0;
+    holds_first_q[1] <= 1'b0;
+    holds_last_q[0] <= 1'b0;
+    holds_last_q[1] <= 1'b0;
+  end else if (param_valid_q) begin
+    if (param_select_q[2:0] == 3'd2)
+      turbo_length_q[param_select_q[3]] <= param_data_q[7:0];
+    if (param_select_q[2:0] == 3'd3) begin
+      holds_first_q[param_select_q[3]] <= param_data_q[0];
+      holds_last_q[param_select_q[3]] <= param_data_q[1];
+    end
+  end
+end
+
+always @(posedge clk) begin
+  if (!reset_port_n) begin
     length_q[0] <= 9'd0;
     length_q[1] <= 9'd0;
     wrap_q[0] <= 8'd0;
@@ -144,7 +184,7 @@ wire               row_pass;
 
 ldpc_lanes #(.LANES(LANES)) u_ldpc (
   .clk              (clk),
-  .rst_n            (rst_n),
+  .rst_n            (reset_ldpc_n),
   .scan_en          (scan_en),
   .test_mode        (test_mode),
   .enable           (mode_q == MODE_LDPC),
@@ -172,6 +212,7 @@ ldpc_lanes #(.LANES(LANES)) u_ldpc (
 );
 
 // VITERBI FEED
+wire        turbo_mode = turbo_q[0];
 wire        step_valid;
 wire [23:0] step_llr;
 wire        step_first;
@@ -186,7 +227,7 @@ end
 
 viterbi_feed u_feed (
   .clk        (clk),
-  .rst_n      (rst_n),
+  .rst_n      (reset_trellis_n),
   .word_valid (post_in_valid_q & (mode_q == MODE_VITERBI)),
   .word       (post_in_q),
   .word_first (post_in_first_q),
@@ -202,77 +243,165 @@ viterbi_feed u_feed (
   .step_slot  (step_slot)
 );
 
-// BRANCH METRICS AND ACS
-wire [LANES*80-1:0] branch;
-wire [LANES*48-1:0] metric;
-wire [LANES*48-1:0] parked;
-wire [LANES/2-1:0]  flag;
-wire [LANES*4-1:0]  decision;
-reg                 acs_step;
-reg                 acs_first;
-reg                 acs_last;
-reg                 acs_slot;
-reg                 done_valid;
-reg                 done_first;
-reg                 done_last;
-reg                 done_slot;
-reg                 run_slot;
-
-branch_metric #(.LANES(LANES)) u_branch (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .scan_en       (scan_en),
-  .test_mode     (test_mode),
-  .enable        (step_valid),
-  .turbo         (mode_q == MODE_TURBO),
-  .backward      (1'b0),
-  .rate_third    (rate_q[step_slot]),
-  .generator     (generator_q[step_slot]),
-  .code_llr      (step_llr),
-  .window_sum    ({LANES*9/2{1'b0}}),
-  .window_parity ({LANES*4{1'b0}}),
-  .branch        (branch)
-);
-
-acs_array #(.LANES(LANES)) u_acs (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .scan_en       (scan_en),
-  .test_mode     (test_mode),
-  .turbo         (mode_q == MODE_TURBO),
-  .step          (acs_step),
-  .swap          (1'b0),
-  .start         (step_valid & step_first),
-  .load_window   ({LANES/2{1'b0}}),
-  .load_metric   ({LANES*48{1'b0}}),
-  .load_flag     ({LANES/2{1'b0}}),
-  .branch_metric (branch),
-  .metric        (metric),
-  .parked        (parked),
-  .flag          (flag),
-  .decision      (decision)
-);
+// VITERBI STEP PIPELINE
+// Candidates in the cycle after the feed, branch metrics one later, then the ACS cycle.
+reg         branch_valid;
+reg         branch_first;
+reg         branch_last;
+reg         branch_slot;
+reg  [20:0] branch_generator;         // generators of the step in the branch stage
+reg         acs_step;
+reg         acs_first;
+reg         acs_last;
+reg         acs_slot;
+reg         done_valid;
+reg         done_first;
+reg         done_last;
+reg         done_slot;
+reg         run_slot;
 
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!reset_trellis_n) begin
+    branch_valid <= 1'b0;
     acs_step <= 1'b0;
     done_valid <= 1'b0;
   end else begin
-    acs_step <= step_valid;
+    branch_valid <= step_valid;
+    acs_step <= branch_valid;
     done_valid <= acs_step;
   end
 end
 
 always @(posedge clk) begin
-  acs_first <= step_first;
-  acs_last <= step_last;
-  acs_slot <= step_slot;
+  branch_first <= step_first;
+  branch_last <= step_last;
+  branch_slot <= step_slot;
+  branch_generator <= generator_q[step_slot];
+  acs_first <= branch_first;
+  acs_last <= branch_last;
+  acs_slot <= branch_slot;
   done_first <= acs_first;
   done_last <= acs_last;
   done_slot <= acs_slot;
   if (done_valid & done_last)
     run_slot <= done_slot;
 end
+
+// TURBO CONTROL
+wire         turbo_candidate;
+wire [71:0]  turbo_sum;
+wire [63:0]  turbo_parity;
+wire         turbo_branch;
+wire         turbo_backward;
+wire         turbo_step_next;
+wire [3:0]   turbo_source_next;
+wire         turbo_park_next;
+wire [767:0] initial_metric;
+wire [767:0] metric;
+wire [767:0] parked;
+wire [767:0] read_metric;
+wire         result_step;
+wire [219:0] result_side;
+wire [767:0] alpha;
+wire         boundary_enable;
+wire         boundary_write;
+wire [7:0]   boundary_address;
+wire [95:0]  boundary_write_data;
+wire [95:0]  boundary_read_data;
+wire         turbo_busy;
+
+turbo_control u_turbo (
+  .clk                 (clk),
+  .rst_n               (reset_trellis_n),
+  .scan_en             (scan_en),
+  .test_mode           (test_mode),
+  .enable              (turbo_q[1]),
+  .in_valid            (post_in_valid_q),
+  .in_slot             (post_in_slot_q),
+  .in_info             (post_in_info_q),
+  .in_post             (post_in_q),
+  .in_items            (msg_in_q),
+  .window_length       (turbo_length_q[post_in_info_q[1]]),
+  .holds_first         (holds_first_q[post_in_info_q[1]]),
+  .holds_last          (holds_last_q[post_in_info_q[1]]),
+  .candidate_enable    (turbo_candidate),
+  .window_sum          (turbo_sum),
+  .window_parity       (turbo_parity),
+  .branch_enable       (turbo_branch),
+  .backward            (turbo_backward),
+  .step_next           (turbo_step_next),
+  .source_next         (turbo_source_next),
+  .park_next           (turbo_park_next),
+  .initial_metric      (initial_metric),
+  .active_metric       (metric),
+  .parked_metric       (parked),
+  .read_metric         (read_metric),
+  .result_step         (result_step),
+  .result_side         (result_side),
+  .alpha               (alpha),
+  .survivor_enable     (boundary_enable),
+  .survivor_write      (boundary_write),
+  .survivor_address    (boundary_address),
+  .survivor_write_data (boundary_write_data),
+  .survivor_read_data  (boundary_read_data),
+  .busy                (turbo_busy)
+);
+
+// BRANCH METRICS AND ACS
+wire [LANES*124-1:0] branch;
+wire [LANES*4-1:0]   decision;
+
+branch_metric #(.LANES(LANES)) u_branch (
+  .clk              (clk),
+  .rst_n            (reset_trellis_n),
+  .scan_en          (scan_en),
+  .test_mode        (test_mode),
+  .candidate_enable (turbo_mode ? turbo_candidate : step_valid),
+  .turbo            (turbo_q[2]),
+  .backward         (turbo_backward),
+  .rate_third       (rate_q[step_slot]),
+  .code_llr         (step_llr),
+  .window_sum       (turbo_sum),
+  .window_parity    (turbo_parity),
+  .branch_enable    (turbo_mode ? turbo_branch : branch_valid),
+  .generator        (branch_generator),
+  .branch           (branch)
+);
+
+acs_array #(.LANES(LANES)) u_acs (
+  .clk            (clk),
+  .rst_n          (reset_acs_n),
+  .scan_en        (scan_en),
+  .test_mode      (test_mode),
+  .step_next      (turbo_mode ? turbo_step_next : branch_valid),
+  .source_next    (turbo_mode ? turbo_source_next : {3'b000, ~branch_first}),
+  .park_next      (turbo_mode & turbo_park_next),
+  .initial_metric (initial_metric),
+  .branch_metric  (branch),
+  .metric         (metric),
+  .parked         (parked),
+  .read_metric    (read_metric),
+  .decision       (decision)
+);
+
+// EXTRINSIC VALUES
+wire         result_valid;
+wire [127:0] result_items;
+wire [17:0]  result_info;
+
+turbo_extrinsic #(.WINDOWS(LANES/2)) u_extrinsic (
+  .clk          (clk),
+  .rst_n        (reset_trellis_n),
+  .scan_en      (scan_en),
+  .test_mode    (test_mode),
+  .step         (result_step),
+  .beta         (read_metric),
+  .side         (result_side),
+  .alpha        (alpha),
+  .result_valid (result_valid),
+  .result_items (result_items),
+  .result_info  (result_info)
+);
 
 // BEST STATE AND TRACEBACK
 wire        best_valid;
@@ -286,7 +415,7 @@ wire        traceback_idle;
 
 best_state u_best (
   .clk     (clk),
-  .rst_n   (rst_n),
+  .rst_n   (reset_trellis_n),
   .capture (done_valid & done_last),
   .metric  (metric),
   .valid   (best_valid),
@@ -294,30 +423,36 @@ best_state u_best (
 );
 
 viterbi_traceback u_traceback (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .scan_en    (scan_en),
-  .test_mode  (test_mode),
-  .step_done  (done_valid),
-  .step_first (done_first),
-  .step_slot  (done_slot),
-  .decision   (decision),
-  .best_valid (best_valid),
-  .best       (best),
-  .length     (length_q[run_slot]),
-  .wrap       (wrap_q[run_slot]),
-  .send       (send_q),
-  .beat_valid (beat_valid),
-  .beat       (beat),
-  .beat_first (beat_first),
-  .beat_last  (beat_last),
-  .held       (held),
-  .idle       (traceback_idle)
+  .clk              (clk),
+  .rst_n            (reset_trellis_n),
+  .scan_en          (scan_en),
+  .test_mode        (test_mode),
+  .step_done        (done_valid),
+  .step_first       (done_first),
+  .step_slot        (done_slot),
+  .decision         (decision),
+  .best_valid       (best_valid),
+  .best             (best),
+  .length           (length_q[run_slot]),
+  .wrap             (wrap_q[run_slot]),
+  .send             (send_q),
+  .beat_valid       (beat_valid),
+  .beat             (beat),
+  .beat_first       (beat_first),
+  .beat_last        (beat_last),
+  .held             (held),
+  .idle             (traceback_idle),
+  .turbo            (turbo_q[3]),
+  .turbo_enable     (boundary_enable),
+  .turbo_write      (boundary_write),
+  .turbo_address    (boundary_address),
+  .turbo_write_data (boundary_write_data),
+  .turbo_read_data  (boundary_read_data)
 );
 
 // OUTPUT REGISTERS
 always @(posedge clk) begin
-  if (!rst_n) begin
+  if (!reset_port_n) begin
     post_out_valid <= 1'b0;
     post_out_first <= 1'b0;
     post_out_last <= 1'b0;
@@ -332,13 +467,13 @@ always @(posedge clk) begin
     post_out_valid <= ldpc_valid | beat_valid;
     post_out_first <= ldpc_first | beat_first;
     post_out_last <= ldpc_last | beat_last;
-    msg_out_valid <= record_valid;
+    msg_out_valid <= record_valid | result_valid;
     msg_out_first <= record_valid & record_first;
     msg_out_last <= record_valid & record_last;
     stat_row_valid <= row_valid;
     stat_row_pass <= row_valid & row_pass;
-    stat_trellis_idle <= ~step_valid & ~acs_step & ~done_valid & ~best_valid & traceback_idle &
-                         ~(post_in_valid_q & (mode_q == MODE_VITERBI));
+    stat_trellis_idle <= ~step_valid & ~branch_valid & ~acs_step & ~done_valid & ~best_valid & traceback_idle &
+                         ~(post_in_valid_q & (mode_q == MODE_VITERBI)) & ~turbo_busy & ~result_valid;
     stat_decisions <= held;
   end
 end
@@ -346,8 +481,8 @@ end
 always @(posedge clk) begin
   post_out <= beat_valid ? {{LANES*8-64{1'b0}}, beat} : ldpc_llr;
   post_out_slot <= ldpc_slot;
-  msg_out <= record_data;
-  msg_out_info <= 18'd0;
+  msg_out <= result_valid ? result_items : record_data;
+  msg_out_info <= result_info;
 end
 
 endmodule

@@ -18,7 +18,14 @@ module viterbi_traceback (
   output reg          beat_first,
   output reg          beat_last,
   output wire         held,           // decisions wait to be sent
-  output wire         idle            // no traceback pending or running
+  output wire         idle,           // no traceback pending or running
+  // turbo boundary metrics, which use the survivor macros in turbo mode
+  input  wire         turbo,
+  input  wire         turbo_enable,
+  input  wire         turbo_write,
+  input  wire [7:0]   turbo_address,
+  input  wire [95:0]  turbo_write_data,
+  output wire [95:0]  turbo_read_data
 );
 
 wire [63:0]  survivor_row;
@@ -88,23 +95,26 @@ assign write_1 = step_done & (step_first ? step_slot : write_slot);
 assign read_0 = reading & ~trace_slot;
 assign read_1 = reading & trace_slot;
 
+// In turbo mode macro 0 holds bits [63:0] of a boundary and macro 1 bits [95:64].
 sram_256x64 u_survivor_0 (
   .clk        (clk),
-  .enable     (write_0 | read_0),
-  .write      (write_0),
-  .address    (write_0 ? row_address : read_row),
-  .write_data (survivor_row),
+  .enable     (turbo ? turbo_enable : write_0 | read_0),
+  .write      (turbo ? turbo_write : write_0),
+  .address    (turbo ? turbo_address : write_0 ? row_address : read_row),
+  .write_data (turbo ? turbo_write_data[63:0] : survivor_row),
   .read_data  (read_data_0)
 );
 
 sram_256x64 u_survivor_1 (
   .clk        (clk),
-  .enable     (write_1 | read_1),
-  .write      (write_1),
-  .address    (write_1 ? row_address : read_row),
-  .write_data (survivor_row),
+  .enable     (turbo ? turbo_enable : write_1 | read_1),
+  .write      (turbo ? turbo_write : write_1),
+  .address    (turbo ? turbo_address : write_1 ? row_address : read_row),
+  .write_data (turbo ? {32'd0, turbo_write_data[95:64]} : survivor_row),
   .read_data  (read_data_1)
 );
+
+assign turbo_read_data = {read_data_1[31:0], read_data_0};
 
 // PENDING RUN
 // A finished run waits here while the decision register still holds the run before it.

@@ -13,5 +13,7 @@ verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --top-mo
   || { tail -30 "$build/build.log"; exit 1; }
 python3 "$root/tests/unit/cluster/viterbi_reference.py" 1 "$build/viterbi_vectors.txt" > "$build/reference.log"
 python3 "$root/tests/unit/cluster/ldpc_reference.py" 1 "$build/ldpc_vectors.txt" >> "$build/reference.log"
-"$build/V${bench}" +viterbi="$build/viterbi_vectors.txt" +ldpc="$build/ldpc_vectors.txt" | tee "$build/run.log"
+python3 "$root/tests/unit/cluster/turbo_reference.py" 1 "$build/turbo_vectors.txt" >> "$build/reference.log"
+"$build/V${bench}" +viterbi="$build/viterbi_vectors.txt" +ldpc="$build/ldpc_vectors.txt" +turbo="$build/turbo_vectors.txt" \
+  | tee "$build/run.log"
 grep -q "^BENCH PASS" "$build/run.log"

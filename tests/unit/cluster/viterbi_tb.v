@@ -22,11 +22,15 @@ wire [23:0]  step_llr;
 wire         step_first;
 wire         step_last;
 wire         step_slot;
-wire [1279:0] branch;
+wire [1983:0] branch;
 wire [767:0] metric;
 wire [767:0] parked;
-wire [7:0]   flag;
+wire [767:0] read_metric;
 wire [63:0]  decision;
+reg          branch_valid;
+reg          branch_first;
+reg          branch_last;
+reg          branch_slot;
 reg          acs_step;
 reg          done_valid;
 reg          done_first;
@@ -52,23 +56,26 @@ viterbi_feed u_feed (
 );
 
 branch_metric u_branch (
-  .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .enable (step_valid), .turbo (1'b0),
-  .backward (1'b0), .rate_third (rate_third), .generator (generator), .code_llr (step_llr),
-  .window_sum (72'd0), .window_parity (64'd0), .branch (branch)
+  .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .candidate_enable (step_valid), .turbo (1'b0),
+  .backward (1'b0), .rate_third (rate_third), .code_llr (step_llr), .window_sum (72'd0), .window_parity (64'd0),
+  .branch_enable (branch_valid), .generator (generator), .branch (branch)
 );
 
 acs_array u_acs (
-  .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .turbo (1'b0), .step (acs_step),
-  .swap (1'b0), .start (step_valid & step_first), .load_window (8'd0), .load_metric (768'd0),
-  .load_flag (8'd0), .branch_metric (branch), .metric (metric), .parked (parked), .flag (flag),
-  .decision (decision)
+  .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .step_next (branch_valid),
+  .source_next ({3'b000, ~branch_first}), .park_next (1'b0), .initial_metric (768'd0), .branch_metric (branch),
+  .metric (metric), .parked (parked), .read_metric (read_metric), .decision (decision)
 );
 
 always @(posedge clk) begin
-  acs_step <= step_valid;
-  acs_first <= step_first;
-  acs_last <= step_last;
-  acs_slot <= step_slot;
+  branch_valid <= step_valid;
+  branch_first <= step_first;
+  branch_last <= step_last;
+  branch_slot <= step_slot;
+  acs_step <= branch_valid;
+  acs_first <= branch_first;
+  acs_last <= branch_last;
+  acs_slot <= branch_slot;
   done_valid <= acs_step;
   done_first <= acs_first;
   done_last <= acs_last;
