@@ -150,34 +150,61 @@ module message_bank (
     // Chains are stitched after placement.
     assign scan_out = 6'b000000;
 
+    // RESET REGISTERS
+    // The reset port is registered like every other port, in one copy for each group of logic, so that no
+    // path runs from the pin into the whole bank. Only the posterior phase takes the pin itself, so that it
+    // keeps the sequencer's phase. The rest leaves reset one cycle later, before any command can arrive.
+    reg       reset_port_n;
+    reg       reset_command_n;
+    reg       reset_post_n;
+    reg       reset_turbo_n;
+    reg       reset_output_n;
+    reg [3:0] reset_check_n;   // one for each cluster's check port
+    reg [3:0] reset_side_n;    // one for each cluster's port sideband
+
+    always @(posedge clk) begin
+        reset_port_n <= rst_n;
+        reset_command_n <= rst_n;
+        reset_post_n <= rst_n;
+        reset_turbo_n <= rst_n;
+        reset_output_n <= rst_n;
+        reset_check_n <= {4{rst_n}};
+        reset_side_n <= {4{rst_n}};
+    end
+
     // CLUSTER INPUT REGISTERS
     wire [511:0] post_in_pins = {c3_post_in, c2_post_in, c1_post_in, c0_post_in};
     wire [3:0]   post_in_valid_pins = {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid};
     wire [511:0] msg_in_pins = {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in};
     wire [3:0]   msg_in_valid_pins = {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid};
+    wire [3:0]   msg_in_first_pins = {c3_msg_in_first, c2_msg_in_first, c1_msg_in_first, c0_msg_in_first};
+    wire [31:0]  msg_in_row_pins = {c3_msg_in_info[7:0], c2_msg_in_info[7:0], c1_msg_in_info[7:0], c0_msg_in_info[7:0]};
 
-    // The clusters run in step, so cluster 0's sideband stands for all four.
+    // The clusters run in step. Each cluster's own byte sideband steers its own check macros, and cluster 0's
+    // stands for all four elsewhere.
     reg  [3:0]   post_in_valid;
-    reg          msg_in_valid;
-    reg          msg_in_first;
-    reg  [17:0]  msg_in_info;
+    reg  [3:0]   msg_in_valid;
+    reg  [3:0]   msg_in_first;
+    reg  [31:0]  msg_in_row;
+    reg  [9:0]   msg_in_map;        // a and b of a returned turbo step
     wire [511:0] post_in_data;
     wire [511:0] msg_in_data;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_port_n) begin
             post_in_valid <= 4'b0000;
-            msg_in_valid <= 1'b0;
-            msg_in_first <= 1'b0;
+            msg_in_valid <= 4'b0000;
+            msg_in_first <= 4'b0000;
         end else begin
             post_in_valid <= post_in_valid_pins;
-            msg_in_valid <= c0_msg_in_valid;
-            msg_in_first <= c0_msg_in_first;
+            msg_in_valid <= msg_in_valid_pins;
+            msg_in_first <= msg_in_first_pins;
         end
     end
 
     always @(posedge clk) begin
-        msg_in_info <= c0_msg_in_info;
+        msg_in_map <= c0_msg_in_info[17:8];
+        msg_in_row <= msg_in_row_pins;
     end
 
     genvar c;
@@ -190,7 +217,7 @@ module message_bank (
 
             clock_gate u_post_gate (
                 .clk       (clk),
-                .rst_n     (rst_n),
+                .rst_n     (reset_port_n),
                 .enable    (post_in_valid_pins[c]),
                 .scan_en   (scan_en),
                 .test_mode (test_mode),
@@ -199,7 +226,7 @@ module message_bank (
 
             clock_gate u_msg_gate (
                 .clk       (clk),
-                .rst_n     (rst_n),
+                .rst_n     (reset_port_n),
                 .enable    (msg_in_valid_pins[c]),
                 .scan_en   (scan_en),
                 .test_mode (test_mode),
@@ -236,10 +263,9 @@ module message_bank (
     reg  [11:0]  side_1;
     reg  [19:0]  turbo_info;
     reg  [2:0]   check_op;
-    reg  [7:0]   check_address;
     reg  [2:0]   check_side;
-    reg  [4:0]   perm_square;
-    reg  [2:0]   perm_windows;
+    reg  [39:0]  perm_square;       // eight copies for the networks' port groups
+    reg  [23:0]  perm_windows;
     reg          out_valid;
     reg          out_op;
     reg  [63:0]  out_status;
@@ -247,7 +273,7 @@ module message_bank (
     reg  [2:0]   out_beats;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_command_n) begin
             mode <= 2'd0;
             post_read <= 2'b00;
             check_op <= 3'd0;
@@ -272,10 +298,9 @@ module message_bank (
         side_0 <= ctrl_post_side_0;
         side_1 <= ctrl_post_side_1;
         turbo_info <= ctrl_turbo_info;
-        check_address <= ctrl_check_address;
         check_side <= ctrl_check_side;
-        perm_square <= ctrl_perm_square;
-        perm_windows <= ctrl_perm_windows;
+        perm_square <= {8{ctrl_perm_square}};
+        perm_windows <= {8{ctrl_perm_windows}};
         out_op <= ctrl_out_op;
         out_cluster <= ctrl_out_cluster;
         out_beats <= ctrl_out_beats;
@@ -285,7 +310,7 @@ module message_bank (
 
     clock_gate u_status_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_command_n),
         .enable    (ctrl_out_valid),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -324,7 +349,7 @@ module message_bank (
     reg          check_read_stage_2;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_command_n) begin
             slot_0_stage_2 <= 1'b0;
             slot_1_stage_2 <= 1'b0;
             unload_stage_2 <= 1'b0;
@@ -377,7 +402,7 @@ module message_bank (
     reg  [11:0]  side_0_stage_3;
     reg  [11:0]  side_1_stage_3;
     reg  [19:0]  turbo_info_stage_3;
-    reg  [2:0]   check_side_stage_3;
+    reg  [1:0]   check_side_stage_3;
     reg          zero_record_stage_3;
     reg  [11:0]  side_0_stage_4;
     reg  [11:0]  side_1_stage_4;
@@ -400,7 +425,7 @@ module message_bank (
         side_0_stage_3 <= side_0_stage_2;
         side_1_stage_3 <= side_1_stage_2;
         turbo_info_stage_3 <= turbo_info_stage_2;
-        check_side_stage_3 <= check_side_stage_2;
+        check_side_stage_3 <= check_side_stage_2[1:0];
         zero_record_stage_3 <= zero_record_stage_2;
         side_0_stage_4 <= side_0_stage_3;
         side_1_stage_4 <= side_1_stage_3;
@@ -423,7 +448,8 @@ module message_bank (
 
     posterior_store u_posterior (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_post_n),
+        .phase_rst_n     (rst_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .write_phase     (write_phase),
@@ -459,7 +485,7 @@ module message_bank (
     wire         load_overflow;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_post_n) begin
             load_in_valid <= 1'b0;
             load_credit <= 1'b0;
         end else begin
@@ -470,7 +496,7 @@ module message_bank (
 
     clock_gate u_load_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_post_n),
         .enable    (load_valid),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -487,7 +513,7 @@ module message_bank (
         .DEPTH_BITS (3)
     ) u_load_queue (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_post_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
         .push      (load_in_valid),
@@ -508,22 +534,30 @@ module message_bank (
     wire         next_group = next_second ? ~first_group_stage_3 : first_group_stage_2;
     wire [5:0]   next_rotation_0 = next_second ? rotation_0_stage_3 : rotation_0_stage_2;
     wire [5:0]   next_rotation_1 = next_second ? rotation_1_stage_3 : rotation_1_stage_2;
-    reg          forward_group;
-    reg  [5:0]   forward_shift;
+    reg  [7:0]   forward_group;     // one copy for each 64 bits
+    reg  [95:0]  forward_shift;     // one copy for each sixteenth of the items
 
     always @(posedge clk) begin
-        forward_group <= next_group;
-        forward_shift <= next_group ? next_rotation_1 : next_rotation_0;
+        forward_group <= {8{next_group}};
+        forward_shift <= {16{next_group ? next_rotation_1 : next_rotation_0}};
     end
 
-    wire [511:0] forward_word = forward_group ? read_word_1 : read_word_0;
+    wire [511:0] forward_word;
     wire [511:0] forward_rotated;
+
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_forward_word
+            assign forward_word[64*n +: 64] = forward_group[n] ? read_word_1[64*n +: 64] : read_word_0[64*n +: 64];
+        end
+    endgenerate
 
     barrel_rotator #(
         .ITEMS      (64),
         .ITEM_BITS  (8),
         .SHIFT_BITS (6),
-        .REVERSE    (0)
+        .REVERSE    (0),
+        .COPIES     (16)
     ) u_forward (
         .shift    (forward_shift),
         .data_in  (forward_word),
@@ -534,28 +568,43 @@ module message_bank (
     // A step with a read takes the first word, the next step the word kept from that read: the second word
     // of the pair in the natural half, the upper half of the same parity-2 word in the interleaved half.
     reg          turbo_group;
-    reg          turbo_interleaved;
 
     wire         step_has_read = read_stage_3 != 2'b00;
-    wire         step_interleaved = side_0_stage_3[3];
-    wire         step_group = step_has_read ? first_group_stage_3 : (step_interleaved ? turbo_group : ~turbo_group);
-    wire [511:0] step_word = step_group ? read_word_1 : read_word_0;
+
+    // The selects of a step are settled one cycle ahead from stage 2, in one copy for each 64 bits of the
+    // word, because each steers hundreds of bits.
+    wire         next_has_read = read_stage_2 != 2'b00;
+    wire         next_interleaved = side_0_stage_2[3];
+    wire         kept_group = (turbo_stage_3 & step_has_read) ? first_group_stage_3 : turbo_group;
+    wire         next_step_group = next_has_read ? first_group_stage_2 : (next_interleaved ? kept_group : ~kept_group);
+    reg  [7:0]   step_group;
+    reg  [7:0]   step_lower;        // interleaved parity from the lower half of the word read
+    reg  [7:0]   step_interleaved;
+    reg  [7:0]   step_zero;         // zero a priori values
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        step_group <= {8{next_step_group}};
+        step_lower <= {8{next_interleaved & next_has_read}};
+        step_interleaved <= {8{next_interleaved}};
+        step_zero <= {8{check_side_stage_2[2]}};
+    end
+
+    wire [511:0] step_word;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_step_word
+            assign step_word[64*n +: 64] = step_group[n] ? read_word_1[64*n +: 64] : read_word_0[64*n +: 64];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!reset_turbo_n) begin
             turbo_group <= 1'b0;
         end else if (turbo_stage_3 & step_has_read) begin
             turbo_group <= first_group_stage_3;
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            turbo_interleaved <= 1'b0;
-        end else if (turbo_step) begin
-            turbo_interleaved <= side_0[3];
-        end
-    end
 
     wire [255:0] step_parity;
     wire [255:0] step_systematic;
@@ -563,8 +612,8 @@ module message_bank (
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_turbo_slice
             wire [127:0] slice = step_word[128*c +: 128];
-            wire         lower = step_interleaved & step_has_read;
-            assign step_parity[64*c +: 64] = lower ? slice[63:0] : slice[127:64];
+            assign step_parity[64*c +: 32] = step_lower[2*c] ? slice[31:0] : slice[95:64];
+            assign step_parity[64*c + 32 +: 32] = step_lower[2*c + 1] ? slice[63:32] : slice[127:96];
             assign step_systematic[64*c +: 64] = slice[63:0];
         end
     endgenerate
@@ -574,7 +623,7 @@ module message_bank (
 
     clock_gate u_parity_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_turbo_n),
         .enable    (turbo_stage_3),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -605,7 +654,7 @@ module message_bank (
 
     clock_gate u_post_out_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_output_n),
         .enable    (post_out_load),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -634,7 +683,7 @@ module message_bank (
             reg [19:0] info;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_side_n[c]) begin
                     valid <= 1'b0;
                     first <= 1'b0;
                     last <= 1'b0;
@@ -670,11 +719,31 @@ module message_bank (
     // WRITE-BACK DESCRIPTORS
     // One entry per LDPC pair: rows, order and rotations. The returned slots of a pair follow
     // each other, the first always valid, so a pair is found without a sideband of its own.
-    wire [28:0] descriptor_push = {post_row_1, post_row_0, first_group, rotation_1, rotation_0};
+    // The entry is kept in slot order, so a returned slot picks its fields with return_second alone. It is
+    // pushed one cycle after its command, long before the pair returns.
+    wire [7:0]  push_first_row = first_group ? post_row_1 : post_row_0;
+    wire [7:0]  push_second_row = first_group ? post_row_0 : post_row_1;
+    wire [5:0]  push_first_rotation = first_group ? rotation_1 : rotation_0;
+    wire [5:0]  push_second_rotation = first_group ? rotation_0 : rotation_1;
+    reg         descriptor_load;
+    reg  [28:0] descriptor_push;
+
+    always @(posedge clk) begin
+        if (!reset_post_n) begin
+            descriptor_load <= 1'b0;
+        end else begin
+            descriptor_load <= is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back;
+        end
+    end
+
+    always @(posedge clk) begin
+        descriptor_push <= {push_second_row, push_first_row, first_group, push_second_rotation, push_first_rotation};
+    end
     wire [28:0] descriptor;
     wire        descriptor_empty;
     wire        descriptor_overflow;
     reg         return_second;
+    reg  [15:0] return_second_copy;  // one copy for each sixteenth of the reverse rotator
     wire        return_valid = is_ldpc & post_in_valid[0];
     wire        return_first = return_valid & ~return_second;
     wire        return_pop = return_second;
@@ -685,10 +754,10 @@ module message_bank (
         .HEAD_REGISTER (1)
     ) u_descriptors (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_post_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
-        .push      (is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back),
+        .push      (descriptor_load),
         .push_data (descriptor_push),
         .pop       (return_pop),
         .head      (descriptor),
@@ -697,31 +766,41 @@ module message_bank (
     );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_post_n) begin
             return_second <= 1'b0;
+            return_second_copy <= 16'h0000;
         end else begin
             return_second <= return_first;
+            return_second_copy <= {16{return_first}};
         end
     end
 
-    wire [7:0]  return_row_1 = descriptor[28:21];
-    wire [7:0]  return_row_0 = descriptor[20:13];
+    wire [7:0]  return_second_row = descriptor[28:21];
+    wire [7:0]  return_first_row = descriptor[20:13];
     wire        return_first_group = descriptor[12];
-    wire [5:0]  return_rotation_1 = descriptor[11:6];
-    wire [5:0]  return_rotation_0 = descriptor[5:0];
+    wire [5:0]  return_second_rotation = descriptor[11:6];
+    wire [5:0]  return_first_rotation = descriptor[5:0];
     wire        return_group = return_second ? ~return_first_group : return_first_group;
     wire        return_orphan = return_valid & descriptor_empty;
+    wire [95:0] return_shift;
 
     assign word_valid = return_valid & ~descriptor_empty;
-    assign word_address = {return_group ? return_row_1 : return_row_0, return_group};
+    assign word_address = {return_second ? return_second_row : return_first_row, return_group};
+
+    generate
+        for (n = 0; n < 16; n = n + 1) begin : g_return_shift
+            assign return_shift[6*n +: 6] = return_second_copy[n] ? return_second_rotation : return_first_rotation;
+        end
+    endgenerate
 
     barrel_rotator #(
         .ITEMS      (64),
         .ITEM_BITS  (8),
         .SHIFT_BITS (6),
-        .REVERSE    (1)
+        .REVERSE    (1),
+        .COPIES     (16)
     ) u_reverse (
-        .shift    (return_group ? return_rotation_1 : return_rotation_0),
+        .shift    (return_shift),
         .data_in  (post_in_data),
         .data_out (word_data)
     );
@@ -742,7 +821,7 @@ module message_bank (
         reg [5:0]  limit;
         integer    g;
 
-        if (!rst_n) begin
+        if (!reset_post_n) begin
             edge_number = 32'd0;
             row = 5'd0;
             for (g = 0; g < 2; g = g + 1) begin
@@ -779,54 +858,161 @@ module message_bank (
     end
 
     // CHECK STORE ACCESS
-    // Reads go first. LDPC record bytes are written in the cycle they arrive, turbo results wait in their
-    // queue for a cycle without a read.
-    wire         record_valid = is_ldpc & msg_in_valid;
-    wire [7:0]   record_head;
-    wire         record_empty;
-    wire         record_overflow;
-    reg  [7:0]   record_pointer;
-    wire [7:0]   record_address = msg_in_first ? record_head : record_pointer;
-    wire         record_orphan = record_valid & msg_in_first & record_empty;
-
-    register_fifo #(
-        .WIDTH      (8),
-        .DEPTH_BITS (3)
-    ) u_record_addresses (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .push      (is_ldpc & ((check_op == CHECK_RECORD) | (check_op == CHECK_ZERO)) & check_side[0]),
-        .push_data (check_address),
-        .pop       (record_valid & msg_in_first),
-        .head      (record_head),
-        .empty     (record_empty),
-        .overflow  (record_overflow)
-    );
-
-    always @(posedge clk) begin
-        if (record_valid) begin
-            record_pointer <= record_address + 8'd1;
-        end
-    end
-
-    wire [519:0] result_head;
-    wire         result_empty;
-    wire         result_write = ~check_read & ~record_valid & ~result_empty;
-    wire         check_write = record_valid | result_write;
-    wire         check_enable = check_read | check_write;
-    wire [7:0]   check_row = record_valid ? record_address : (check_read ? check_address : result_head[519:512]);
-    wire [511:0] check_write_data = record_valid ? msg_in_data : result_head[511:0];
-    wire         check_conflict = check_read & record_valid;
+    // Each cluster's pair of check macros has its own copy of the access control (command registers, record
+    // address queue, result queue), so that no select runs to all eight macros. Reads go first. LDPC record
+    // bytes are written in the cycle they arrive, turbo results wait in their queue for a cycle without a read.
+    wire [3:0]   check_enable;
+    wire [3:0]   check_write;
+    wire [31:0]  check_row;
+    wire [511:0] check_write_data;
     wire [511:0] check_read_data;
+    wire [3:0]   check_idle;
+    wire [3:0]   check_fault;
+    reg  [511:0] result_items;
+    wire [511:0] scattered;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_check_port
+            reg  [1:0]   port_mode;
+            reg  [2:0]   port_op;
+            reg  [7:0]   port_address;
+            reg          port_first_byte;
+            reg  [7:0]   data_mode_ldpc;   // one copy for each 16 write-data bits
+            reg          port_interleaved;
+
+            always @(posedge clk) begin
+                if (!reset_check_n[c]) begin
+                    port_mode <= 2'd0;
+                    port_op <= 3'd0;
+                    data_mode_ldpc <= 8'h00;
+                end else begin
+                    port_mode <= ctrl_mode;
+                    port_op <= ctrl_check_op;
+                    data_mode_ldpc <= {8{ctrl_mode == MODE_LDPC}};
+                end
+            end
+
+            always @(posedge clk) begin
+                port_address <= ctrl_check_address;
+                port_first_byte <= ctrl_check_side[0];
+            end
+
+            wire port_ldpc = port_mode == MODE_LDPC;
+            wire port_turbo = port_mode == MODE_TURBO;
+            wire port_read = (port_op == CHECK_RECORD) | (port_op == CHECK_TURBO) | (port_op == CHECK_UNLOAD);
+
+            always @(posedge clk) begin
+                if (!reset_check_n[c]) begin
+                    port_interleaved <= 1'b0;
+                end else if (port_turbo & (port_op == CHECK_TURBO)) begin
+                    port_interleaved <= side_0[3];
+                end
+            end
+
+            // LDPC record bytes
+            wire       record_valid = port_ldpc & msg_in_valid[c];
+            wire       record_first = record_valid & msg_in_first[c];
+            wire [7:0] record_head;
+            wire       record_empty;
+            wire       record_overflow;
+            reg  [7:0] record_pointer;
+            wire [7:0] record_address = msg_in_first[c] ? record_head : record_pointer;
+
+            register_fifo #(
+                .WIDTH         (8),
+                .DEPTH_BITS    (3),
+                .HEAD_REGISTER (1)
+            ) u_record_addresses (
+                .clk       (clk),
+                .rst_n     (reset_check_n[c]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .push      (port_ldpc & ((port_op == CHECK_RECORD) | (port_op == CHECK_ZERO)) & port_first_byte),
+                .push_data (port_address),
+                .pop       (record_first),
+                .head      (record_head),
+                .empty     (record_empty),
+                .overflow  (record_overflow)
+            );
+
+            always @(posedge clk) begin
+                if (record_valid) begin
+                    record_pointer <= record_address + 8'd1;
+                end
+            end
+
+            // turbo results
+            wire         result_arrive = port_turbo & msg_in_valid[c];
+            reg          result_held;
+            wire [135:0] result_head;
+            wire         result_empty;
+            wire         result_overflow;
+            wire         result_write = ~port_read & ~record_valid & ~result_empty;
+
+            always @(posedge clk) begin
+                if (!reset_check_n[c]) begin
+                    result_held <= 1'b0;
+                end else begin
+                    result_held <= result_arrive;
+                end
+            end
+
+            wire result_row_clk;
+            reg  [7:0] result_row;
+
+            clock_gate u_result_row_gate (
+                .clk       (clk),
+                .rst_n     (reset_check_n[c]),
+                .enable    (result_arrive),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (result_row_clk)
+            );
+
+            always @(posedge result_row_clk) begin
+                result_row <= msg_in_row[8*c +: 8];
+            end
+
+            register_fifo #(
+                .WIDTH      (136),
+                .DEPTH_BITS (2),
+                .HEAD_COPIES (8)
+            ) u_results (
+                .clk       (clk),
+                .rst_n     (reset_check_n[c]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .push      (result_held),
+                .push_data ({result_row, port_interleaved ? scattered[128*c +: 128] : result_items[128*c +: 128]}),
+                .pop       (result_write),
+                .head      (result_head),
+                .empty     (result_empty),
+                .overflow  (result_overflow)
+            );
+
+            // macro access
+            assign check_write[c] = record_valid | result_write;
+            assign check_enable[c] = port_read | check_write[c];
+            assign check_row[8*c +: 8] = record_valid ? record_address : (port_read ? port_address : result_head[135:128]);
+
+            genvar h;
+            for (h = 0; h < 8; h = h + 1) begin : g_write_data
+                localparam BIT = 128 * c + 16 * h;
+                assign check_write_data[BIT +: 16] = data_mode_ldpc[h] ? msg_in_data[BIT +: 16] : result_head[16*h +: 16];
+            end
+
+            assign check_idle[c] = result_empty & ~result_arrive & ~result_held;
+            assign check_fault[c] = (port_read & record_valid) | record_overflow | (record_first & record_empty) |
+                                    result_overflow;
+        end
+    endgenerate
 
     // A record write that meets a read keeps the write, and the read returns the written row's old value.
     check_store u_check (
         .clk        (clk),
-        .enable     ({4{check_enable}}),
-        .write      ({4{check_write}}),
-        .address    ({4{check_row}}),
+        .enable     (check_enable),
+        .write      (check_write),
+        .address    (check_row),
         .write_data (check_write_data),
         .read_data  (check_read_data)
     );
@@ -836,7 +1022,7 @@ module message_bank (
 
     clock_gate u_check_read_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_check_n[0]),
         .enable    (check_read_stage_2),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -853,7 +1039,7 @@ module message_bank (
 
     permutation_network u_gather (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_turbo_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .block_load   (turbo_step),
@@ -870,7 +1056,6 @@ module message_bank (
     // TURBO ITEMS
     // Natural half: systematic LLR from the posterior, a priori value from the check row. Interleaved half:
     // both from the gathered check row.
-    wire         zero_a_priori = check_side_stage_3[2];
     wire [511:0] items_next;
 
     genvar k;
@@ -878,9 +1063,10 @@ module message_bank (
         for (c = 0; c < 4; c = c + 1) begin : g_item_slice
             for (k = 0; k < 8; k = k + 1) begin : g_item
                 localparam ITEM = 128 * c + 16 * k;
-                wire [7:0] systematic = step_interleaved ? gathered[ITEM +: 8] : step_systematic[64*c + 8*k +: 8];
-                wire [7:0] a_priori = step_interleaved ? gathered[ITEM + 8 +: 8] : check_word[ITEM + 8 +: 8];
-                assign items_next[ITEM +: 16] = {zero_a_priori ? 8'd0 : a_priori, systematic};
+                localparam COPY = 2 * c + k / 4;
+                wire [7:0] systematic = step_interleaved[COPY] ? gathered[ITEM +: 8] : step_systematic[64*c + 8*k +: 8];
+                wire [7:0] a_priori = step_interleaved[COPY] ? gathered[ITEM + 8 +: 8] : check_word[ITEM + 8 +: 8];
+                assign items_next[ITEM +: 16] = {step_zero[COPY] ? 8'd0 : a_priori, systematic};
             end
         end
     endgenerate
@@ -890,7 +1076,7 @@ module message_bank (
 
     clock_gate u_items_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_turbo_n),
         .enable    (turbo_stage_3),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -914,7 +1100,7 @@ module message_bank (
 
     clock_gate u_msg_out_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_output_n),
         .enable    (msg_out_load),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -936,7 +1122,7 @@ module message_bank (
             reg last;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_side_n[c]) begin
                     valid <= 1'b0;
                     first <= 1'b0;
                     last <= 1'b0;
@@ -963,25 +1149,12 @@ module message_bank (
 
     // TURBO RESULTS
     // Results wait one cycle in the scatter register while the step's map is registered in the network.
-    wire         result_arrive = is_turbo & msg_in_valid;
-    reg          result_held;
-    reg  [7:0]   result_row;
-    reg  [511:0] result_items;
+    wire         result_arrive = is_turbo & msg_in_valid[0];
     wire         result_clk;
-    wire [511:0] scattered;
-    wire         result_overflow;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            result_held <= 1'b0;
-        end else begin
-            result_held <= result_arrive;
-        end
-    end
 
     clock_gate u_result_gate (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_turbo_n),
         .enable    (result_arrive),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -989,13 +1162,12 @@ module message_bank (
     );
 
     always @(posedge result_clk) begin
-        result_row <= msg_in_info[7:0];
         result_items <= msg_in_data;
     end
 
     permutation_network u_scatter (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_turbo_n),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .block_load   (turbo_step),
@@ -1003,26 +1175,10 @@ module message_bank (
         .square       (perm_square),
         .step_load    (result_arrive),
         .scatter      (1'b1),
-        .linear       (msg_in_info[12:8]),
-        .offset       (msg_in_info[17:13]),
+        .linear       (msg_in_map[4:0]),
+        .offset       (msg_in_map[9:5]),
         .data_in      (result_items),
         .data_out     (scattered)
-    );
-
-    register_fifo #(
-        .WIDTH      (520),
-        .DEPTH_BITS (2)
-    ) u_results (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .push      (result_held),
-        .push_data ({result_row, turbo_interleaved ? scattered : result_items}),
-        .pop       (result_write),
-        .head      (result_head),
-        .empty     (result_empty),
-        .overflow  (result_overflow)
     );
 
     // OUTPUT PACKER
@@ -1058,10 +1214,10 @@ module message_bank (
 
     turbo_unload_packer u_turbo_unload (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_output_n),
         .row_command  (is_turbo & (check_op == CHECK_UNLOAD)),
         .row_last     (check_side[1]),
-        .window_log2  (perm_windows),
+        .window_log2  (perm_windows[2:0]),
         .beat_reserve (turbo_reserve),
         .row_signs    (row_signs),
         .beat_valid   (turbo_beat_valid),
@@ -1070,7 +1226,7 @@ module message_bank (
 
     output_packer u_packer (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_output_n),
         .scan_en            (scan_en),
         .test_mode          (test_mode),
         .unload_reserve     (ldpc_reserve | {1'b0, turbo_reserve}),
@@ -1091,17 +1247,17 @@ module message_bank (
     );
 
     // STATUS
-    wire collision = write_collision | read_misphased | descriptor_overflow | return_orphan | check_conflict |
-                     record_overflow | record_orphan | result_overflow | decision_unclaimed | load_overflow;
+    wire collision = write_collision | read_misphased | descriptor_overflow | return_orphan | (|check_fault) |
+                     decision_unclaimed | load_overflow;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_output_n) begin
             stat_out_taken <= 1'b0;
             stat_check_idle <= 1'b1;
             stat_collision <= 1'b0;
         end else begin
             stat_out_taken <= m_bits_tvalid & m_bits_tready;
-            stat_check_idle <= result_empty & ~result_arrive & ~result_held;
+            stat_check_idle <= &check_idle;
             stat_collision <= collision;
         end
     end

@@ -2,7 +2,8 @@
 module permutation_network #(
     parameter PORTS = 32,
     parameter PORT_BITS = 5,
-    parameter ITEM_BITS = 16
+    parameter ITEM_BITS = 16,
+    parameter BLOCK_COPIES = 8     // copies of the block inputs, copy k serving ports k PORTS/BLOCK_COPIES and on
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
@@ -10,11 +11,11 @@ module permutation_network #(
     input  wire                         test_mode,
 
     input  wire                         block_load,
-    input  wire [2:0]                   window_log2,   // log2 of the window count, 0 to PORT_BITS
-    input  wire [PORT_BITS-1:0]         square,        // e of sigma(w) = b + a w + e w^2
+    input  wire [BLOCK_COPIES*3-1:0]    window_log2,   // log2 of the window count, 0 to PORT_BITS, equal copies
+    input  wire [BLOCK_COPIES*PORT_BITS-1:0] square,   // e of sigma(w) = b + a w + e w^2, equal copies
 
     input  wire                         step_load,
-    input  wire                         scatter,       // 0: port v takes item sigma(v), 1: item w goes to port sigma(w)
+    input  wire                         scatter,       // 0: port v takes item sigma(v), 1: item w goes to port sigma(w); held
     input  wire [PORT_BITS-1:0]         linear,        // a
     input  wire [PORT_BITS-1:0]         offset,        // b
 
@@ -36,19 +37,20 @@ module permutation_network #(
         .gated_clk (block_clk)
     );
 
-    wire [PORT_BITS-1:0] window_mask_next = ~({PORT_BITS{1'b1}} << window_log2);
-
-    reg [PORT_BITS-1:0] window_mask;
+    // The map registers steer data only and are written before every step that uses them, so they have
+    // no reset.
+    reg [PORT_BITS-1:0] window_mask [0:BLOCK_COPIES-1];
     reg [PORT_BITS-1:0] square_term [0:PORTS-1];
     reg [PORTS-1:0]     active;
 
-    always @(posedge block_clk) begin
-        if (!rst_n) begin
-            window_mask <= {PORT_BITS{1'b0}};
-        end else begin
-            window_mask <= window_mask_next;
+    genvar k;
+    generate
+        for (k = 0; k < BLOCK_COPIES; k = k + 1) begin : g_mask
+            always @(posedge block_clk) begin
+                window_mask[k] <= ~({PORT_BITS{1'b1}} << window_log2[3*k +: 3]);
+            end
         end
-    end
+    endgenerate
 
     // STEP STAGE
     // The window map of a step is registered here, so its control must come one cycle ahead of its items.
@@ -64,7 +66,6 @@ module permutation_network #(
     );
 
     reg [PORT_BITS-1:0] sigma [0:PORTS-1];
-    reg                 scatter_q;
 
     genvar w;
     generate
@@ -72,40 +73,27 @@ module permutation_network #(
             localparam [PORT_BITS-1:0] INDEX = w;
             localparam integer SQUARED = (w * w) % PORTS;
             localparam [PORT_BITS-1:0] INDEX_SQUARED = SQUARED[PORT_BITS-1:0];
-            wire [PORT_BITS-1:0] square_product = square * INDEX_SQUARED;
+            localparam COPY = w * BLOCK_COPIES / PORTS;
+            wire [2:0]           port_log2 = window_log2[3*COPY +: 3];
+            wire [PORT_BITS-1:0] port_mask = ~({PORT_BITS{1'b1}} << port_log2);
+            wire [PORT_BITS-1:0] square_product = square[PORT_BITS*COPY +: PORT_BITS] * INDEX_SQUARED;
             wire [PORT_BITS-1:0] linear_term = linear * INDEX;
             wire [PORT_BITS-1:0] sum = offset + linear_term + square_term[w];
 
             always @(posedge block_clk) begin
-                if (!rst_n) begin
-                    square_term[w] <= {PORT_BITS{1'b0}};
-                    active[w] <= 1'b0;
-                end else begin
-                    square_term[w] <= square_product;
-                    active[w] <= (INDEX & ~window_mask_next) == {PORT_BITS{1'b0}};
-                end
+                square_term[w] <= square_product;
+                active[w] <= (INDEX & ~port_mask) == {PORT_BITS{1'b0}};
             end
 
             always @(posedge step_clk) begin
-                if (!rst_n) begin
-                    sigma[w] <= {PORT_BITS{1'b0}};
-                end else begin
-                    sigma[w] <= sum & window_mask;
-                end
+                sigma[w] <= sum & window_mask[COPY];
             end
         end
     endgenerate
 
-    always @(posedge step_clk) begin
-        if (!rst_n) begin
-            scatter_q <= 1'b0;
-        end else begin
-            scatter_q <= scatter;
-        end
-    end
-
     // SELECT MATRIX
-    // decode[x][y] is set where sigma(x) = y, and a scatter uses its transpose.
+    // decode[x][y] is set where sigma(x) = y, and a scatter uses its transpose. The direction is fixed for
+    // each instance, so it is not registered with the map.
     wire [PORTS-1:0] decode [0:PORTS-1];
     wire [PORTS-1:0] select [0:PORTS-1];
 
@@ -116,7 +104,7 @@ module permutation_network #(
             for (y = 0; y < PORTS; y = y + 1) begin : g_decode_bit
                 localparam [PORT_BITS-1:0] TARGET = y;
                 assign decode[x][y] = active[x] & (sigma[x] == TARGET);
-                assign select[x][y] = scatter_q ? decode[y][x] : decode[x][y];
+                assign select[x][y] = scatter ? decode[y][x] : decode[x][y];
             end
         end
     endgenerate

@@ -2,6 +2,7 @@
 module posterior_store (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          phase_rst_n,      // reset of the phase registers alone, in step with the sequencer's
     input  wire          scan_en,
     input  wire          test_mode,
 
@@ -31,11 +32,16 @@ module posterior_store (
 );
 
     // PHASE
+    // Each macro has its own copy of the phase, because it steers every address and data pin.
+    reg [7:0] macro_phase;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!phase_rst_n) begin
             write_phase <= 1'b0;
+            macro_phase <= 8'h00;
         end else begin
             write_phase <= ~write_phase;
+            macro_phase <= {8{~write_phase}};
         end
     end
 
@@ -43,6 +49,7 @@ module posterior_store (
     // Each group holds one word until the next write phase, which is the pairing wait of 0 or 1 cycle.
     // A word of the same group may follow only after a write phase, else the first is lost.
     reg  [1:0]   pending;
+    reg  [7:0]   macro_pending;         // a copy of pending for each macro, 4g + k
     wire [7:0]   pending_row [0:1];
     wire [511:0] pending_data [0:1];
     wire [1:0]   word_take;
@@ -61,10 +68,13 @@ module posterior_store (
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pending[g] <= 1'b0;
+                    macro_pending[4*g +: 4] <= 4'h0;
                 end else if (word_take[g]) begin
                     pending[g] <= 1'b1;
+                    macro_pending[4*g +: 4] <= 4'hf;
                 end else if (write_phase) begin
                     pending[g] <= 1'b0;
+                    macro_pending[4*g +: 4] <= 4'h0;
                 end
             end
 
@@ -138,17 +148,19 @@ module posterior_store (
             wire [7:0] read_row = (g == 0) ? read_row_0 : read_row_1;
 
             for (k = 0; k < 4; k = k + 1) begin : g_macro
+                wire       phase = macro_phase[4*g + k];
+                wire       word_here = macro_pending[4*g + k];
                 wire       load_hit = load_pending & (load_address_q[2] == g) & (load_address_q[1:0] == k);
-                wire       macro_write = pending[g] | load_hit;
-                wire       macro_enable = write_phase ? macro_write : read_enable[g];
-                wire [7:0] write_row = pending[g] ? pending_row[g] : load_address_q[10:3];
-                wire [7:0] macro_address = write_phase ? write_row : read_row;
-                wire [127:0] macro_data = pending[g] ? pending_data[g][128*k +: 128] : load_data_q;
+                wire       macro_write = word_here | load_hit;
+                wire       macro_enable = phase ? macro_write : read_enable[g];
+                wire [7:0] write_row = word_here ? pending_row[g] : load_address_q[10:3];
+                wire [7:0] macro_address = phase ? write_row : read_row;
+                wire [127:0] macro_data = word_here ? pending_data[g][128*k +: 128] : load_data_q;
 
                 sram_256x128 u_sram (
                     .clk        (clk),
                     .enable     (macro_enable),
-                    .write      (write_phase),
+                    .write      (phase),
                     .address    (macro_address),
                     .write_data (macro_data),
                     .read_data  (macro_read[g][128*k +: 128])

@@ -2,7 +2,8 @@
 module register_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH_BITS = 3,
-    parameter HEAD_REGISTER = 0   // 1: the head comes from a register of its own, not through the entry mux
+    parameter HEAD_REGISTER = 0,  // 1: the head comes from a register of its own, not through the entry mux
+    parameter HEAD_COPIES = 1     // without the head register: copies of the read pointer, each steering its share of the head
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -82,7 +83,27 @@ module register_fifo #(
 
             assign head = head_q;
         end else begin : g_head_mux
-            assign head = entry[read_pointer[DEPTH_BITS-1:0]];
+            reg [HEAD_COPIES*DEPTH_BITS-1:0] head_select;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    head_select <= {(HEAD_COPIES*DEPTH_BITS){1'b0}};
+                end else if (pop & ~empty) begin
+                    head_select <= {HEAD_COPIES{read_pointer[DEPTH_BITS-1:0] + 1'b1}};
+                end
+            end
+
+            genvar b;
+            for (b = 0; b < WIDTH; b = b + 1) begin : g_bit
+                localparam COPY = b * HEAD_COPIES / WIDTH;
+                wire [DEPTH-1:0] column;
+
+                for (n = 0; n < DEPTH; n = n + 1) begin : g_column
+                    assign column[n] = entry[n][b];
+                end
+
+                assign head[b] = column[head_select[COPY*DEPTH_BITS +: DEPTH_BITS]];
+            end
         end
     endgenerate
 

@@ -14,9 +14,14 @@ module turbo_unload_packer (
 );
 
     // ROW POSITION
-    // Position of the row within its beat, counted when the command arrives.
+    // Position of the row within its beat, counted when the command arrives. The window count is held for
+    // the whole block, so the last position is taken from it a cycle early.
     reg  [5:0] row_count;
-    wire [5:0] last_position = 6'd63 >> window_log2;
+    reg  [5:0] last_position;
+
+    always @(posedge clk) begin
+        last_position <= 6'd63 >> window_log2;
+    end
 
     assign beat_reserve = row_command & (row_last | (row_count == last_position));
 

@@ -502,13 +502,13 @@ initial begin
       bytes[j] = random_word();
       {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in} = bytes[j];
       {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b1111;
-      c0_msg_in_first = j == 0;
-      c0_msg_in_last = j == 2;
+      {c3_msg_in_first, c2_msg_in_first, c1_msg_in_first, c0_msg_in_first} = {4{j == 0}};
+      {c3_msg_in_last, c2_msg_in_last, c1_msg_in_last, c0_msg_in_last} = {4{j == 2}};
       @(negedge clk);
     end
     {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b0000;
-    c0_msg_in_first = 0;
-    c0_msg_in_last = 0;
+    {c3_msg_in_first, c2_msg_in_first, c1_msg_in_first, c0_msg_in_first} = 4'b0000;
+    {c3_msg_in_last, c2_msg_in_last, c1_msg_in_last, c0_msg_in_last} = 4'b0000;
     repeat (3) step();
     for (int j = 0; j < 3; j++) begin
       ctrl_check_op = 1;
@@ -563,7 +563,7 @@ initial begin
       rows[r] = random_word();
       {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in} = rows[r];
       {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b1111;
-      c0_msg_in_info = {10'd0, r[7:0]};
+      {c3_msg_in_info, c2_msg_in_info, c1_msg_in_info, c0_msg_in_info} = {4{10'd0, r[7:0]}};
       @(negedge clk);
     end
     {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b0000;
@@ -616,7 +616,7 @@ initial begin
       result = random_word();
       {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in} = result;
       {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b1111;
-      c0_msg_in_info = {b[4:0], a[4:0], 8'd6};
+      {c3_msg_in_info, c2_msg_in_info, c1_msg_in_info, c0_msg_in_info} = {4{b[4:0], a[4:0], 8'd6}};
       @(negedge clk);
       {c3_msg_in_valid, c2_msg_in_valid, c1_msg_in_valid, c0_msg_in_valid} = 4'b0000;
       repeat (8) step();

@@ -22,6 +22,7 @@ logic load_ready;
 posterior_store u_dut (
   .clk             (clk),
   .rst_n           (rst_n),
+  .phase_rst_n     (rst_n),
   .scan_en         (1'b0),
   .test_mode       (1'b0),
   .write_phase     (write_phase),
@@ -35,6 +36,7 @@ posterior_store u_dut (
   .word_address    (word_address),
   .word_data       (word_data),
   .write_collision (write_collision),
+  .word_written    (),
   .load_valid      (load_valid),
   .load_address    (load_address),
   .load_data       (load_data),
