@@ -9,3 +9,6 @@ r08a,message_bank,trial global route (RTL c6f0c5c; 120.42 um),-30.6,-5088,not ru
 r08b,message_bank,trial global route (RTL c6f0c5c; 134.46 um),-50.2,-4442,not run,147353,not run,10747
 r08c,message_bank,trial global route (RTL c6f0c5c; 134.46 um; density 0.52),-37.7,-1771,not run,210673,not run,10885
 r08d,message_bank,trial global route (RTL c6f0c5c; 134.46 um; row 7 um north),-127.6,-18856,not run,182970,not run,10579
+r09a,lane_cluster,trial global route (RTL 1171baa),+8.0,0,not run,0,not run,8113
+r09b,message_bank,trial global route (RTL 1171baa),-51.9,-4054,not run,206604,not run,10942
+r09c,hasp_fec,detailed placement (RTL 1171baa),+8.9,0,not run,not run,not run,6669
