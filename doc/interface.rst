@@ -508,10 +508,11 @@ Posterior cycles
 
 The bank's ``write_phase`` register is low in the first cycle after the core logic leaves reset and toggles
 every cycle. A read edge ends a cycle with ``write_phase`` low, and a write edge one with it high. The sequencer
-keeps the same phase, reset together with it, and issues a posterior read command at edge e only when edge
-e + 2, at which the macros sample it, is a read edge. Write-back words and load beats use write edges. The core
-reset must therefore release the bank and the top's own logic at the same edge, which the top's reset
-distribution ensures by giving both the same number of register stages.
+keeps the same phase and issues a posterior read command at edge e only when edge e + 2, at which the macros
+sample it, is a read edge. Write-back words and load beats use write edges. The bank's phase register takes the
+core reset at the bank's ``rst_n`` pin, and the sequencer's ``rst_n`` is the same reset one register later (the
+top's copy that matches the partitions' port registers). The sequencer's cycle count therefore restarts at 1, and
+read edges end the cycles in which it is even.
 
 Partition buses
 ---------------

@@ -59,12 +59,14 @@ localparam KIND_TURBO   = 2'd2;
 localparam KIND_VITERBI = 2'd3;
 
 // CYCLE COUNT
-// Its bit 0 is the posterior phase: a read command is taken into the output registers in even cycles.
+// Its bit 0 is the posterior phase: a read command is taken into the output registers in even cycles. The
+// bank's phase register takes the core reset at its pin, one register before this unit's reset, so the count
+// restarts at 1 to stay in step with it.
 reg  [11:0]  now;
 
 always @(posedge clk) begin
   if (!rst_n)
-    now <= 12'd0;
+    now <= 12'd1;
   else
     now <= now + 12'd1;
 end

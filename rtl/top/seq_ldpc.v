@@ -162,7 +162,7 @@ function [11:0] latest;
   end
 endfunction
 
-// Edges two and three cycles ahead of now, kept as counters beside it.
+// Edges two and three cycles ahead of now, kept as counters beside it (now restarts at 1).
 wire         read_turn;
 reg  [11:0]  read_edge;
 reg  [11:0]  read_edge_next;
@@ -171,8 +171,8 @@ assign read_turn = ~now[0];
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    read_edge <= 12'd2;
-    read_edge_next <= 12'd3;
+    read_edge <= 12'd3;
+    read_edge_next <= 12'd4;
   end else begin
     read_edge <= read_edge + 12'd1;
     read_edge_next <= read_edge_next + 12'd1;

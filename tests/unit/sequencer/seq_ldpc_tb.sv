@@ -68,7 +68,7 @@ assign schedule_data = schedule_q;
 int cycle = 0;
 always @(posedge clk) begin
   cycle <= cycle + 1;
-  now <= rst_n ? now + 12'd1 : 12'd0;
+  now <= rst_n ? now + 12'd1 : 12'd1;
 end
 
 int errors = 0;
@@ -309,7 +309,7 @@ always @(posedge clk) begin
           earliest = open_record_edge + 1;
           rule = 4;
         end
-        if (earliest % 2 != 0) earliest++;
+        if ((earliest - open_row_start) % 2 != 0) earliest++;
         if (rows_seen > 0) begin
           if (open_row_start - earliest > 0 && blocked_at_start && open_row_start - earliest == 2) load_delayed++;
           else if (open_row_start - earliest > 0) later_starts++;
