@@ -21,6 +21,8 @@ exceptions (endpoints)   5 (6)        5 (6)
 run time                 55 s         126 s
 =======================  ===========  ===========
 
-The early run judges no slack, clock latency or reference pin, so the port budgets that count from the
-mean clock arrival are judged only in a whole run. The bank's early run is in r08; the top's waits for
-the top's RTL.
+The bank's early run (r08) first failed on its stream budgets and passed once they followed the
+partition rule, with 53,824 timed endpoints. The early run judges no slack, clock latency or reference
+pin, so the port budgets that count from the mean clock arrival are judged only in a whole run. The
+top's early run was not made: its configuration reads the partitions' views from the shared build
+folder, which this flow's runs do not write.

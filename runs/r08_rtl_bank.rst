@@ -46,5 +46,13 @@ The partition rule registers every port right after its pin; a reset register at
 the tree a whole cycle. Until then the bank misses the -45 ps target on its reset input alone. A
 repair at the layout tool's high effort did not help (-57.4 ps).
 
-The early sign-off run on the 134.46 um placement passed its lock and tap checks; its constraint
-checks were still running when this record was written. Not run: clock tree, hold, detailed routing.
+The early sign-off run on the 134.46 um placement failed its constraint check on the stream ports,
+which had 380 ps outside against the partition rule of at least 582 ps::
+
+    FAIL  sdc          18 of 20 items passed, 274 s
+            fail input_delay/func: m_bits_tready: [0, 0.38] ns as written at SS (min at most 0, max at least 0.582)
+            fail output_delay/func: m_bits_tdata[0], m_bits_tdata[10], m_bits_tdata[11] and 63 more: [0, 0.38] ns ...
+
+The decoded bits now take 582 ps, which still leaves the top's 320 ps met, and the ready 642 ps. The
+early run on the placement of r09 then passed every early check (lock, taps, exceptions, constrained
+endpoints, constraints in both modes). Not run: clock tree, hold, detailed routing.

@@ -35,3 +35,12 @@ The top's own worst path runs inside the sequencer's configuration decoder (``co
 clusters' final height is known. Not run: clock trees, hold, detailed routing, the top's trial route
 and early sign-off of the top (its sign-off configuration reads the partitions' views from the shared
 build folder).
+
+Permutation networks held in the north band
+-------------------------------------------
+
+The north band carries little but cluster 0's ports, so one run held the gather network's registers
+over its west half and the scatter network's over its east half, as inclusive regions. Both tries
+made the bank worse, because the networks' inputs and outputs lie at the check macros and at the
+south pins: with the control registers alone the overflow rose to 367,279 edges (placed WNS -162.9 ps),
+with the 512 item registers as well to 547,113 edges (-197.6 ps). The regions were dropped.

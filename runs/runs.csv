@@ -12,3 +12,4 @@ r08d,message_bank,trial global route (RTL c6f0c5c; 134.46 um; row 7 um north),-1
 r09a,lane_cluster,trial global route (RTL 1171baa),+8.0,0,not run,0,not run,8113
 r09b,message_bank,trial global route (RTL 1171baa),-51.9,-4054,not run,206604,not run,10942
 r09c,hasp_fec,detailed placement (RTL 1171baa),+8.9,0,not run,not run,not run,6669
+r09d,message_bank,trial global route (RTL 1171baa; networks held north; dropped),-196.8,-100502,not run,547113,not run,not measured
