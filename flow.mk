@@ -91,8 +91,12 @@ $(1)-abstract: $$($(1)_DIR)/$(1).lef
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: flow-place
+.PHONY: flow flow-place
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
+
+# As far as each level goes today: the partitions to their trial global route and views, the top
+# to detailed placement on those views.
+flow: lane_cluster-route lane_cluster-abstract message_bank-route message_bank-abstract hasp_fec-place
 
 # PICTURES
 # make LEVEL-picture STAGE=6_detail_place draws that stage's DEF with the open OpenROAD.
@@ -156,3 +160,14 @@ $(1)-congestion: $(BUILD)/$(1)/7_global_route.odb
 	    --out $(BUILD)/$(1)/reports/congestion.png
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rule,$(level))))
+
+# AGGREGATES
+.PHONY: flow-checks flow-check-faults flow-early
+flow-checks: $(foreach level,$(FLOW_LEVELS),$(level)-checks)
+flow-check-faults: $(foreach level,$(FLOW_LEVELS),$(level)-check-faults)
+
+# The sign-off command's early run on each placed level.
+flow-early:
+	@for level in $(FLOW_LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/$(CHECK_STAGE).def || exit 1; \
+	done
