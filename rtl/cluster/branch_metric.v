@@ -11,10 +11,9 @@ module branch_metric #(
   input  wire                 backward,         // the candidates are of a turbo backward step
   input  wire                 rate_third,
   input  wire [23:0]          code_llr,         // Viterbi code bits 2, 1, 0 of the step
-  input  wire [LANES*9/2-1:0] window_sum,       // turbo V = Ls + La of each window
-  input  wire [LANES*4-1:0]   window_parity,    // turbo parity LLR of each window
+  input  wire [LANES*20-1:0]  window_candidate, // turbo candidates 2u + z of each window
+  input  wire [20:0]          generator,        // g2, g1, g0 of the step whose candidates are taken
   input  wire                 branch_enable,    // take the branch metrics from the held candidates
-  input  wire [20:0]          generator,        // g2, g1, g0
   output wire [LANES*124-1:0] branch            // per state: difference [30:20], branch b [19:10], branch a [9:0]
 );
 
@@ -23,12 +22,19 @@ localparam WINDOWS = LANES / 2;
 wire                  candidate_clk;
 wire                  branch_clk;
 reg  [79:0]           viterbi_candidate_q;
+reg  [87:0]           viterbi_difference_q;   // candidate c minus candidate c ^ flip
 reg  [WINDOWS*40-1:0] window_candidate_q;
+reg  [WINDOWS*44-1:0] window_difference_q;    // candidate l minus candidate 3 - l of each window
+wire [87:0]           viterbi_difference;
+wire [WINDOWS*44-1:0] window_difference;
+wire [2:0]            flip;
 reg  [LANES*124-1:0]  branch_q;
 reg  [LANES*4-1:0]    turbo_q;          // one copy of the mode and direction for each state
 reg  [LANES*4-1:0]    backward_q;
+reg  [LANES*12-1:0]   code_q;           // expected code bits of branch a of each state
+reg  [2:0]            flip_q;           // generator taps of the oldest bit, which flip them for branch b
+wire [LANES*12-1:0]   code_d;
 wire [79:0]           viterbi_candidate;
-wire [WINDOWS*40-1:0] window_candidate;
 wire [LANES*124-1:0]  branch_d;
 
 // VITERBI CANDIDATES
@@ -48,32 +54,30 @@ generate
   end
 endgenerate
 
-// TURBO CANDIDATES
-// Candidate 2u + z of a window: |V| when u agrees with V, plus |Lp| when z agrees with Lp.
-genvar window;
-generate
-  for (window = 0; window < WINDOWS; window = window + 1) begin : g_window
-    wire signed [8:0] sum;
-    wire signed [7:0] parity;
-    wire [8:0]        sum_size;
-    wire [7:0]        parity_size;
-    wire [8:0]        agree_sum_0;
-    wire [8:0]        agree_sum_1;
-    wire [7:0]        agree_parity_0;
-    wire [7:0]        agree_parity_1;
+// BRANCH DIFFERENCES
+// The second branch of a state has the first one's labels with the flip applied (the oldest bit's taps in
+// the trellis, both bits inverted in the windows), so the difference of the two depends on the first label
+// alone and is formed here, a stage ahead of the labels.
+assign flip = {generator[14], generator[7], generator[0]};
 
-    assign sum = window_sum[window*9 +: 9];
-    assign parity = window_parity[window*8 +: 8];
-    assign sum_size = sum[8] ? -sum : sum;
-    assign parity_size = parity[7] ? -parity : parity;
-    assign agree_sum_0 = (!sum[8] && sum != 9'sd0) ? sum_size : 9'd0;
-    assign agree_sum_1 = sum[8] ? sum_size : 9'd0;
-    assign agree_parity_0 = (!parity[7] && parity != 8'sd0) ? parity_size : 8'd0;
-    assign agree_parity_1 = parity[7] ? parity_size : 8'd0;
-    assign window_candidate[window*40 +: 10] = {1'b0, agree_sum_0} + {2'b00, agree_parity_0};
-    assign window_candidate[window*40 + 10 +: 10] = {1'b0, agree_sum_0} + {2'b00, agree_parity_1};
-    assign window_candidate[window*40 + 20 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_0};
-    assign window_candidate[window*40 + 30 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_1};
+generate
+  for (label = 0; label < 8; label = label + 1) begin : g_difference
+    localparam [2:0] LABEL = label;
+    wire [2:0] other = LABEL ^ flip;
+
+    assign viterbi_difference[label*11 +: 11] = {1'b0, viterbi_candidate[label*10 +: 10]} -
+                                                {1'b0, viterbi_candidate[other*10 +: 10]};
+  end
+endgenerate
+
+genvar window;
+genvar pair;
+generate
+  for (window = 0; window < WINDOWS; window = window + 1) begin : g_window_difference
+    for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
+      assign window_difference[window*44 + pair*11 +: 11] = {1'b0, window_candidate[window*40 + pair*10 +: 10]} -
+                                                          {1'b0, window_candidate[window*40 + (3-pair)*10 +: 10]};
+    end
   end
 endgenerate
 
@@ -89,8 +93,12 @@ clock_gate u_candidate_gate (
 
 always @(posedge candidate_clk) begin
   viterbi_candidate_q <= viterbi_candidate;
+  viterbi_difference_q <= viterbi_difference;
   window_candidate_q <= window_candidate;
+  window_difference_q <= window_difference;
   backward_q <= {LANES*4{backward}};
+  code_q <= code_d;
+  flip_q <= flip;
 end
 
 always @(posedge clk) begin
@@ -113,7 +121,6 @@ generate
       localparam LOCAL = (lane % 2) * 4 + position;
       // Encoder register u_n .. u_(n-6) as seen by the generators, bit 6 newest.
       localparam [6:0] REGISTER_A = {STATE[0], STATE[1], STATE[2], STATE[3], STATE[4], STATE[5], 1'b0};
-      localparam [6:0] REGISTER_B = {STATE[0], STATE[1], STATE[2], STATE[3], STATE[4], STATE[5], 1'b1};
       localparam FORWARD_U_A  = LOCAL % 2 ^ (LOCAL / 4) % 2;
       localparam FORWARD_Z_A  = LOCAL % 2 ^ (LOCAL / 2) % 2;
       localparam BACKWARD_U_A = LOCAL % 2 ^ (LOCAL / 2) % 2;
@@ -126,12 +133,11 @@ generate
       wire [9:0]  value_b;
       wire [10:0] difference;
 
-      assign code_a[0] = ^(generator[6:0] & REGISTER_A);
-      assign code_a[1] = ^(generator[13:7] & REGISTER_A);
-      assign code_a[2] = ^(generator[20:14] & REGISTER_A);
-      assign code_b[0] = ^(generator[6:0] & REGISTER_B);
-      assign code_b[1] = ^(generator[13:7] & REGISTER_B);
-      assign code_b[2] = ^(generator[20:14] & REGISTER_B);
+      assign code_d[STATE*3] = ^(generator[6:0] & REGISTER_A);
+      assign code_d[STATE*3+1] = ^(generator[13:7] & REGISTER_A);
+      assign code_d[STATE*3+2] = ^(generator[20:14] & REGISTER_A);
+      assign code_a = code_q[STATE*3 +: 3];
+      assign code_b = code_a ^ flip_q;
 
       // The second branch of a state has both labels inverted.
       assign label_a = backward_q[STATE] ? {BACKWARD_U_A[0], BACKWARD_Z_A[0]} : {FORWARD_U_A[0], FORWARD_Z_A[0]};
@@ -140,7 +146,8 @@ generate
                                         viterbi_candidate_q[code_a*10 +: 10];
       assign value_b = turbo_q[STATE] ? window_candidate_q[(lane/2)*40 + label_b*10 +: 10] :
                                         viterbi_candidate_q[code_b*10 +: 10];
-      assign difference = {1'b0, value_a} - {1'b0, value_b};
+      assign difference = turbo_q[STATE] ? window_difference_q[(lane/2)*44 + label_a*11 +: 11] :
+                                           viterbi_difference_q[code_a*11 +: 11];
       assign branch_d[STATE*31 +: 31] = {difference, value_b, value_a};
     end
   end

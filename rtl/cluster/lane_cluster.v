@@ -76,7 +76,9 @@ reg                msg_in_valid_q;
 reg                msg_in_first_q;
 reg                msg_in_last_q;
 reg  [1:0]         mode_q;
-reg  [3:0]         turbo_q;          // decoded copies of the mode for the trellis units
+reg  [2:0]         turbo_q;          // decoded copies of the mode for the trellis units
+reg                turbo_step_q;     // the input registers hold a turbo step
+reg                turbo_tail_q;     // the input registers hold a turbo tail word
 reg                param_valid_q;
 reg  [3:0]         param_select_q;
 reg  [31:0]        param_data_q;
@@ -91,7 +93,9 @@ always @(posedge clk) begin
     msg_in_first_q <= 1'b0;
     msg_in_last_q <= 1'b0;
     mode_q <= 2'd0;
-    turbo_q <= 4'd0;
+    turbo_q <= 3'd0;
+    turbo_step_q <= 1'b0;
+    turbo_tail_q <= 1'b0;
     param_valid_q <= 1'b0;
     send_q <= 1'b0;
   end else begin
@@ -102,7 +106,9 @@ always @(posedge clk) begin
     msg_in_first_q <= msg_in_first;
     msg_in_last_q <= msg_in_last;
     mode_q <= ctrl_mode;
-    turbo_q <= {4{ctrl_mode == MODE_TURBO}};
+    turbo_q <= {3{ctrl_mode == MODE_TURBO}};
+    turbo_step_q <= post_in_valid & (ctrl_mode == MODE_TURBO) & ~post_in_info[19];
+    turbo_tail_q <= post_in_valid & (ctrl_mode == MODE_TURBO) & post_in_info[19];
     param_valid_q <= ctrl_param_valid;
     send_q <= ctrl_send;
   end
@@ -249,7 +255,6 @@ reg         branch_valid;
 reg         branch_first;
 reg         branch_last;
 reg         branch_slot;
-reg  [20:0] branch_generator;         // generators of the step in the branch stage
 reg         acs_step;
 reg         acs_first;
 reg         acs_last;
@@ -276,7 +281,6 @@ always @(posedge clk) begin
   branch_first <= step_first;
   branch_last <= step_last;
   branch_slot <= step_slot;
-  branch_generator <= generator_q[step_slot];
   acs_first <= branch_first;
   acs_last <= branch_last;
   acs_slot <= branch_slot;
@@ -289,8 +293,7 @@ end
 
 // TURBO CONTROL
 wire         turbo_candidate;
-wire [71:0]  turbo_sum;
-wire [63:0]  turbo_parity;
+wire [319:0] turbo_window_candidate;
 wire         turbo_branch;
 wire         turbo_backward;
 wire         turbo_step_next;
@@ -315,8 +318,8 @@ turbo_control u_turbo (
   .rst_n               (reset_trellis_n),
   .scan_en             (scan_en),
   .test_mode           (test_mode),
-  .enable              (turbo_q[1]),
-  .in_valid            (post_in_valid_q),
+  .step_in             (turbo_step_q),
+  .tail_word           (turbo_tail_q),
   .in_slot             (post_in_slot_q),
   .in_info             (post_in_info_q),
   .in_post             (post_in_q),
@@ -325,8 +328,7 @@ turbo_control u_turbo (
   .holds_first         (holds_first_q[post_in_info_q[1]]),
   .holds_last          (holds_last_q[post_in_info_q[1]]),
   .candidate_enable    (turbo_candidate),
-  .window_sum          (turbo_sum),
-  .window_parity       (turbo_parity),
+  .window_candidate    (turbo_window_candidate),
   .branch_enable       (turbo_branch),
   .backward            (turbo_backward),
   .step_next           (turbo_step_next),
@@ -357,14 +359,13 @@ branch_metric #(.LANES(LANES)) u_branch (
   .scan_en          (scan_en),
   .test_mode        (test_mode),
   .candidate_enable (turbo_mode ? turbo_candidate : step_valid),
-  .turbo            (turbo_q[2]),
+  .turbo            (turbo_q[1]),
   .backward         (turbo_backward),
   .rate_third       (rate_q[step_slot]),
   .code_llr         (step_llr),
-  .window_sum       (turbo_sum),
-  .window_parity    (turbo_parity),
+  .window_candidate (turbo_window_candidate),
+  .generator        (generator_q[step_slot]),
   .branch_enable    (turbo_mode ? turbo_branch : branch_valid),
-  .generator        (branch_generator),
   .branch           (branch)
 );
 
@@ -442,7 +443,7 @@ viterbi_traceback u_traceback (
   .beat_last        (beat_last),
   .held             (held),
   .idle             (traceback_idle),
-  .turbo            (turbo_q[3]),
+  .turbo            (turbo_q[2]),
   .turbo_enable     (boundary_enable),
   .turbo_write      (boundary_write),
   .turbo_address    (boundary_address),

@@ -4,8 +4,8 @@ module turbo_control (
   input  wire          rst_n,
   input  wire          scan_en,
   input  wire          test_mode,
-  input  wire          enable,              // the cluster is in turbo mode
-  input  wire          in_valid,            // the input registers hold a step or the tail word
+  input  wire          step_in,             // the input registers hold a step
+  input  wire          tail_word,           // the input registers hold the tail word
   input  wire          in_slot,             // decoder
   input  wire [19:0]   in_info,
   input  wire [127:0]  in_post,
@@ -15,8 +15,7 @@ module turbo_control (
   input  wire          holds_last,          // this cluster holds window W - 1
   // candidate and branch stages
   output wire          candidate_enable,
-  output wire [71:0]   window_sum,
-  output wire [63:0]   window_parity,
+  output wire [319:0]  window_candidate,
   output wire          branch_enable,
   output wire          backward,            // the candidates are of a backward step
   // ACS array
@@ -50,8 +49,6 @@ localparam [1:0] FILL_KNOWN     = 2'd2;
 localparam [1:0] FILL_TAIL      = 2'd3;
 localparam [95:0] KNOWN_STATE   = {84'd0, 12'd1024};
 
-wire tail_word = enable & in_valid & in_info[19];
-wire step_in = enable & in_valid & ~in_info[19];
 
 // HALF-ITERATION STATE
 // The tail word opens a half-iteration. Its info bit 0 marks the first iteration of a block, in which
@@ -64,11 +61,11 @@ reg        first_window;
 reg        last_window;
 reg  [1:0] parity_slot;                     // per decoder, which of slots 0 and 3 takes sub-block 0
 wire [1:0] last_sub_block;
-wire [6:0] last_length;
+wire [5:0] last_final;                      // last step of the last sub-block
 wire       drain_done;
 
 assign last_sub_block = length[7:6] - {1'b0, length[5:0] == 6'd0};
-assign last_length = {length[5:0] == 6'd0, length[5:0]};
+assign last_final = length[5:0] - 6'd1;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -127,11 +124,10 @@ reg  [5:0] pass_step;
 reg        passes_done;
 reg        initial_ready;
 reg  [2:0] initial_owner;                   // 0 window start alpha, p + 1 pass p
-wire [6:0] pass_length = (pass == last_sub_block) ? last_length : 7'd64;
 wire       pass_inputs = (pass == last_sub_block) ? (forward_count == length) : (forward_count[7:6] > pass);
 wire       pass_initial = (pass_step != 6'd0) | (initial_ready & (initial_owner == {1'b0, pass} + 3'd1));
-wire       backward_go = half_active & ~in_valid & ~passes_done & pass_inputs & pass_initial;
-wire [5:0] pass_final = pass_length[5:0] - 6'd1;     // 64 steps wrap to 63
+wire       backward_go = half_active & ~step_in & ~tail_word & ~passes_done & pass_inputs & pass_initial;
+wire [5:0] pass_final = (pass == last_sub_block) ? last_final : 6'd63;
 wire       pass_end = (pass_step == pass_final);
 wire [5:0] backward_index = pass_final - pass_step;
 wire [5:0] backward_row = pass[0] ? ~backward_index : backward_index;
@@ -204,6 +200,8 @@ reg  [5:0]  row_2;
 reg  [5:0]  row_3;
 reg  [135:0] forward_input;
 reg  [7:0]   forward_select;            // copies of forward_1, one for each window's candidates
+wire [319:0] forward_candidate;
+wire [319:0] stored_candidate;
 reg  [219:0] side_2;
 reg  [219:0] side_3;
 
@@ -248,10 +246,23 @@ always @(posedge clk) begin
 end
 
 assign candidate_enable = forward_1 | backward_1;
+// Forward candidates come from the registered inputs, backward ones from the input store. The select
+// follows both, so its copies drive only the last mux.
+turbo_candidates u_forward_candidates (
+  .window_sum    (forward_input[71:0]),
+  .window_parity (forward_input[135:72]),
+  .candidate     (forward_candidate)
+);
+
+turbo_candidates u_stored_candidates (
+  .window_sum    (stored_row[135:64]),
+  .window_parity (stored_row[199:136]),
+  .candidate     (stored_candidate)
+);
+
 generate
   for (w = 0; w < 8; w = w + 1) begin : g_candidate
-    assign window_sum[w*9 +: 9] = forward_select[w] ? forward_input[w*9 +: 9] : stored_row[64 + w*9 +: 9];
-    assign window_parity[w*8 +: 8] = forward_select[w] ? forward_input[72 + w*8 +: 8] : stored_row[136 + w*8 +: 8];
+    assign window_candidate[w*40 +: 40] = forward_select[w] ? forward_candidate[w*40 +: 40] : stored_candidate[w*40 +: 40];
   end
 endgenerate
 
@@ -549,7 +560,7 @@ end
 
 assign initial_metric = initial_q;
 
-assign busy = half_active | in_valid | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3 |
+assign busy = half_active | step_in | tail_word | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3 |
               save_load[0] | save_busy | fill_busy | fill_pending | fill_write | (drain_state != 2'd0);
 
 endmodule

@@ -11,23 +11,26 @@ module turbo_extrinsic #(
   input  wire [219:0]         side,          // Ls [63:0], V [135:64], Lp [199:136], info [219:200]
   input  wire [WINDOWS*96-1:0] alpha,        // alpha_k, one cycle after step
   output reg                  result_valid,
-  output wire [WINDOWS*16-1:0] result_items,
-  output wire [17:0]          result_info
+  output reg  [WINDOWS*16-1:0] result_items,
+  output reg  [17:0]          result_info
 );
 
 reg                   valid_1;
 reg                   valid_2;
 reg                   valid_3;
+reg                   valid_4;
+wire [WINDOWS*16-1:0] items_d;
+wire                  result_clk;
 reg  [WINDOWS*96-1:0] beta_q;
 reg  [219:0]          side_1;
-reg  [155:0]          side_2;
-reg  [155:0]          side_3;
-reg  [155:0]          side_4;
-reg  [WINDOWS*112-1:0] pair_q;          // four pair maxima for u = 0, then four for u = 1
-reg  [WINDOWS*28-1:0] best_q;           // the maxima for u = 0 and u = 1
+reg  [219:0]          side_2;
+reg  [154:0]          side_3;
+reg  [154:0]          side_4;
+reg  [WINDOWS*104-1:0] pair_q;          // alpha + beta, the larger of states 2m and 2m + 1, for u = 0 then u = 1
+reg  [WINDOWS*56-1:0] best_q;           // with the parity metric, the larger of two pairs
 reg  [WINDOWS*15-1:0] raw_q;
-wire [WINDOWS*112-1:0] pair_d;
-wire [WINDOWS*28-1:0] best_d;
+wire [WINDOWS*104-1:0] pair_d;
+wire [WINDOWS*56-1:0] best_d;
 wire [WINDOWS*15-1:0] raw_d;
 wire                  beta_clk;
 wire                  pair_clk;
@@ -40,12 +43,14 @@ always @(posedge clk) begin
     valid_1 <= 1'b0;
     valid_2 <= 1'b0;
     valid_3 <= 1'b0;
+    valid_4 <= 1'b0;
     result_valid <= 1'b0;
   end else begin
     valid_1 <= step;
     valid_2 <= valid_1;
     valid_3 <= valid_2;
-    result_valid <= valid_3;
+    valid_4 <= valid_3;
+    result_valid <= valid_4;
   end
 end
 
@@ -87,6 +92,15 @@ clock_gate u_raw_gate (
   .gated_clk (raw_clk)
 );
 
+clock_gate u_result_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (valid_4),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (result_clk)
+);
+
 always @(posedge beta_clk) begin
   beta_q <= beta;
   side_1 <= side;
@@ -94,12 +108,12 @@ end
 
 always @(posedge pair_clk) begin
   pair_q <= pair_d;
-  side_2 <= {side_1[219:200], side_1[135:0]};
+  side_2 <= side_1;
 end
 
 always @(posedge best_clk) begin
   best_q <= best_d;
-  side_3 <= side_2;
+  side_3 <= {side_2[218:200], side_2[135:0]};
 end
 
 always @(posedge raw_clk) begin
@@ -115,57 +129,58 @@ generate
     wire signed [7:0] parity;
     wire [7:0]        agree_0;
     wire [7:0]        agree_1;
-    wire [13:0]       path [0:15];
-
-    assign parity = side_1[136 + w*8 +: 8];
-    assign agree_0 = parity[7] ? 8'd0 : parity;
-    assign agree_1 = parity[7] ? -parity : 8'd0;
+    wire [12:0]       path [0:15];
+    wire [13:0]       pair [0:7];
+    wire [13:0]       upper [0:3];
+    wire [13:0]       best_0;
+    wire [13:0]       best_1;
 
     // PATH METRICS
-    // Transition (s, u) leads to state 4a + 2 s1 + s2 with a = u ^ s2 ^ s3, and its parity is u ^ s1 ^ s2.
+    // Transition (s, u) leads to state 4a + 2 s1 + s2 with a = u ^ s2 ^ s3, and its parity is u ^ s1 ^ s2. States
+    // 2m and 2m + 1 share the parity, so their larger alpha + beta takes the parity metric once, a stage later.
     for (s = 0; s < 8; s = s + 1) begin : g_state
       for (u = 0; u < 2; u = u + 1) begin : g_input
-        localparam S1 = (s / 4) % 2;
         localparam S2 = (s / 2) % 2;
         localparam S3 = s % 2;
+        localparam S1 = (s / 4) % 2;
         localparam A = u ^ S2 ^ S3;
         localparam NEXT = 4 * A + 2 * S1 + S2;
-        localparam [0:0] Z = u ^ S1 ^ S2;
 
-        assign path[u*8+s] = {2'b00, alpha[(w*8+s)*12 +: 12]} + {2'b00, beta_q[(w*8+NEXT)*12 +: 12]} +
-                             {6'd0, Z ? agree_1 : agree_0};
+        assign path[u*8+s] = {1'b0, alpha[(w*8+s)*12 +: 12]} + {1'b0, beta_q[(w*8+NEXT)*12 +: 12]};
+      end
+    end
+
+    for (u = 0; u < 2; u = u + 1) begin : g_pair_input
+      for (s = 0; s < 4; s = s + 1) begin : g_pair
+        wire [12:0] first;
+        wire [12:0] second;
+
+        assign first = path[u*8 + 2*s];
+        assign second = path[u*8 + 2*s + 1];
+        assign pair_d[w*104 + (u*4+s)*13 +: 13] = (second > first) ? second : first;
       end
     end
 
     // MAXIMA
-    for (u = 0; u < 2; u = u + 1) begin : g_pair_input
-      for (s = 0; s < 4; s = s + 1) begin : g_pair
-        wire [13:0] first;
-        wire [13:0] second;
+    assign parity = side_2[136 + w*8 +: 8];
+    assign agree_0 = parity[7] ? 8'd0 : parity;
+    assign agree_1 = parity[7] ? -parity : 8'd0;
 
-        assign first = path[u*8 + 2*s];
-        assign second = path[u*8 + 2*s + 1];
-        assign pair_d[w*112 + (u*4+s)*14 +: 14] = (second > first) ? second : first;
-      end
+    for (s = 0; s < 8; s = s + 1) begin : g_metric
+      localparam integer Z = (s / 4) ^ (s / 2) % 2 ^ (s % 2);
+      assign pair[s] = {1'b0, pair_q[w*104 + s*13 +: 13]} + {6'd0, (Z != 0) ? agree_1 : agree_0};
     end
 
-    wire [13:0] pair [0:7];
-    wire [13:0] upper [0:3];
-    wire [13:0] best_0;
-    wire [13:0] best_1;
-
-    for (s = 0; s < 8; s = s + 1) begin : g_unpack
-      assign pair[s] = pair_q[w*112 + s*14 +: 14];
-    end
-
-    assign upper[0] = (pair[1] > pair[0]) ? pair[1] : pair[0];
-    assign upper[1] = (pair[3] > pair[2]) ? pair[3] : pair[2];
-    assign upper[2] = (pair[5] > pair[4]) ? pair[5] : pair[4];
-    assign upper[3] = (pair[7] > pair[6]) ? pair[7] : pair[6];
-    assign best_d[w*28 +: 14] = (upper[1] > upper[0]) ? upper[1] : upper[0];
-    assign best_d[w*28 + 14 +: 14] = (upper[3] > upper[2]) ? upper[3] : upper[2];
-    assign best_0 = best_q[w*28 +: 14];
-    assign best_1 = best_q[w*28 + 14 +: 14];
+    assign best_d[w*56 +: 14] = (pair[1] > pair[0]) ? pair[1] : pair[0];
+    assign best_d[w*56 + 14 +: 14] = (pair[3] > pair[2]) ? pair[3] : pair[2];
+    assign best_d[w*56 + 28 +: 14] = (pair[5] > pair[4]) ? pair[5] : pair[4];
+    assign best_d[w*56 + 42 +: 14] = (pair[7] > pair[6]) ? pair[7] : pair[6];
+    assign upper[0] = best_q[w*56 +: 14];
+    assign upper[1] = best_q[w*56 + 14 +: 14];
+    assign upper[2] = best_q[w*56 + 28 +: 14];
+    assign upper[3] = best_q[w*56 + 42 +: 14];
+    assign best_0 = (upper[1] > upper[0]) ? upper[1] : upper[0];
+    assign best_1 = (upper[3] > upper[2]) ? upper[3] : upper[2];
     assign raw_d[w*15 +: 15] = {1'b0, best_0} - {1'b0, best_1};
 
     // SCALING AND SATURATION
@@ -187,10 +202,13 @@ generate
     assign extrinsic = raw[14] ? -limited : limited;
     assign posterior = {{7{side_4[64 + w*9 + 8]}}, side_4[64 + w*9 +: 9]} + {raw[14], raw};
     assign decision = (posterior > 16'sd127) ? 8'd127 : (posterior < -16'sd127) ? 8'h81 : posterior[7:0];
-    assign result_items[w*16 +: 16] = {side_4[154] ? decision : extrinsic, side_4[w*8 +: 8]};
+    assign items_d[w*16 +: 16] = {side_4[154] ? decision : extrinsic, side_4[w*8 +: 8]};
   end
 endgenerate
 
-assign result_info = side_4[153:136];
+always @(posedge result_clk) begin
+  result_items <= items_d;
+  result_info <= side_4[153:136];
+end
 
 endmodule

@@ -25,13 +25,13 @@ assign parity = llr_q[24 + index*8 +: 8];
 genvar s;
 generate
   for (s = 0; s < 8; s = s + 1) begin : g_state
-    localparam [0:0] U = (s / 2) % 2 ^ s % 2;
-    localparam [0:0] Z = (s / 4) % 2 ^ s % 2;
+    localparam integer U = (s / 2) % 2 ^ s % 2;
+    localparam integer Z = (s / 4) % 2 ^ s % 2;
     wire [7:0] agree_u;
     wire [7:0] agree_z;
 
-    assign agree_u = U ? (systematic[7] ? -systematic : 8'd0) : ((!systematic[7]) ? systematic : 8'd0);
-    assign agree_z = Z ? (parity[7] ? -parity : 8'd0) : ((!parity[7]) ? parity : 8'd0);
+    assign agree_u = (U != 0) ? (systematic[7] ? -systematic : 8'd0) : ((!systematic[7]) ? systematic : 8'd0);
+    assign agree_z = (Z != 0) ? (parity[7] ? -parity : 8'd0) : ((!parity[7]) ? parity : 8'd0);
     assign beta_d[s*12 +: 12] = beta_q[(s/2)*12 +: 12] + {4'd0, agree_u} + {4'd0, agree_z};
   end
 endgenerate

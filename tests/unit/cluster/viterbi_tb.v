@@ -57,8 +57,8 @@ viterbi_feed u_feed (
 
 branch_metric u_branch (
   .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .candidate_enable (step_valid), .turbo (1'b0),
-  .backward (1'b0), .rate_third (rate_third), .code_llr (step_llr), .window_sum (72'd0), .window_parity (64'd0),
-  .branch_enable (branch_valid), .generator (generator), .branch (branch)
+  .backward (1'b0), .rate_third (rate_third), .code_llr (step_llr), .window_candidate (320'd0),
+  .generator (generator), .branch_enable (branch_valid), .branch (branch)
 );
 
 acs_array u_acs (
