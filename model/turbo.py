@@ -6,6 +6,7 @@ STATES = 8
 SUB_BLOCK = 64
 MAX_WINDOWS = 32
 MIN_WINDOW = 4
+CLUSTER_WINDOWS = 8
 KNOWN_STATE_METRIC = 1024
 
 # QPP interleaver parameters (f1, f2) of 3GPP TS 36.212, "Multiplexing and
@@ -135,7 +136,10 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
     64 steps in order: a forward pass that stores alpha, then a backward pass
     that emits the extrinsic values. Window starts take alpha and sub-block
     ends take beta from the previous pass of this decoder, except the
-    trellis start (state 0) and the trellis end (from the tail).
+    trellis start (state 0) and the trellis end (from the tail). Windows
+    8c .. 8c + 7 run in cluster c, which keeps the boundary metrics of its
+    own windows only, so a boundary between two clusters is unknown (all 0)
+    in every iteration.
     """
     size = systematic.size
     length = size // windows
@@ -168,6 +172,7 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
 
         if j == sub_blocks - 1:
             beta = np.roll(state.sub_block_beta[:, 0], -1, axis=0)
+            beta[CLUSTER_WINDOWS - 1::CLUSTER_WINDOWS] = 0
             beta[-1] = end_beta
         else:
             beta = state.sub_block_beta[:, j + 1].copy()
@@ -180,6 +185,7 @@ def half_iteration(systematic, parity, a_priori, windows, state, end_beta):
             beta = backward.candidates(beta, following, gamma[:, k]).max(axis=2)
         saved.sub_block_beta[:, j] = beta
     saved.window_alpha = np.roll(alpha, 1, axis=0)
+    saved.window_alpha[::CLUSTER_WINDOWS] = 0
     return extrinsic.reshape(-1), saved
 
 
