@@ -22,6 +22,11 @@ localparam int TYPE_VITERBI = 4;
 localparam int OUTCOME_DECODED = 0;
 localparam int OUTCOME_COMMITTED = 1;
 
+localparam int TRIGGER_NONE = 0;
+localparam int TRIGGER_TLAST = 1;
+localparam int TRIGGER_INNER = 2;
+localparam int TRIGGER_OUTPUT = 3;
+
 // BENCH LIMITS
 localparam int INPUT_DEPTH = 8192;
 localparam int OUTPUT_DEPTH = 4096;
@@ -363,6 +368,7 @@ int         trigger_packet = -1;
 int         trigger_beat = -1;
 logic       trigger_seen = 1'b0;
 logic       hold_at_trigger = 1'b0;
+logic       trigger_output = 1'b0;      // the trigger is an m_bits beat
 real        trigger_time = 0.0;
 longint     beats_accepted = 0;
 longint     beats_since_flush = 0;
@@ -398,7 +404,7 @@ always @(posedge link_clk) begin : input_driver
     beats_since_flush++;
     p = int'(entry.packet);
     if (!entry.discard) begin
-      if (p == trigger_packet && int'(entry.beat) == trigger_beat) begin
+      if (!trigger_output && p == trigger_packet && int'(entry.beat) == trigger_beat) begin
         trigger_seen = 1'b1;
         trigger_time = $realtime;
         if (hold_at_trigger)
@@ -492,6 +498,12 @@ always @(posedge clk) begin : output_receiver
         fail($sformatf("%s, data beat %0d: got last %0d %016h, expected last 0 %016h",
                        packet_name(p), expected.beat, m_bits_tlast, m_bits_tdata, expected.data));
     end
+    if (trigger_output && p == trigger_packet && int'(expected.beat) == trigger_beat) begin
+      trigger_seen = 1'b1;
+      trigger_time = $realtime;
+      if (hold_at_trigger)
+        input_hold = 1'b1;
+    end
     if (expected.last) begin
       packet_out_time[p] = $realtime;
       packets_out = p + 1;
@@ -536,10 +548,11 @@ task automatic wait_drained();
     if (idle > IDLE_LIMIT_CLK) begin
       if (beats_accepted == 0)
         fail({"the design does not answer: s_llr_tready never rose; ", stream_state()});
-      else if (input_queue.size() != 0)
-        fail({"the design stopped taking input; ", stream_state()});
+      else if (output_queue.size() == 0)
+        fail({"the design stopped taking input with no output outstanding; ", stream_state()});
       else
-        fail({"the design does not answer: output missing for ", packet_name(packets_out), "; ", stream_state()});
+        fail($sformatf("no beat in or out for %0d clk cycles: output missing for %s%s; %s", IDLE_LIMIT_CLK,
+                       packet_name(packets_out), input_queue.size() != 0 ? ", input held" : "", stream_state()));
     end
   end
 endtask
@@ -627,31 +640,45 @@ task automatic both_reset(real skew_ns, real rise_skew_ns);
   beats_since_flush = 0;
 endtask
 
-// Picks a trigger beat of the current case: a TLAST beat when at_end, else a beat inside a packet.
-task automatic pick_trigger(logic at_end);
+// Picks the beat of the current case after which a mid-traffic reset follows: an input TLAST beat, an input
+// beat inside a packet, or a data beat on m_bits.
+task automatic pick_trigger(int kind);
   int beat;
   int p;
+  if (kind == TRIGGER_OUTPUT) begin
+    for (int tries = 0; tries < 1000; tries++) begin
+      p = int'(draw_main(case_packets));
+      if (packet_data_beats[p] != 0)
+        break;
+    end
+    if (packet_data_beats[p] == 0)
+      fail({"case ", case_name, " has no data beat to trigger on"});
+    trigger_output = 1'b1;
+    trigger_packet = p;
+    trigger_beat = int'(draw_main(packet_data_beats[p]));
+    return;
+  end
   for (int tries = 0; tries < 1000; tries++) begin
     beat = 1 + int'(draw_main(input_beats - 1));
-    if (case_input[beat][128] == at_end)
+    if (case_input[beat][128] == (kind == TRIGGER_TLAST))
       break;
   end
   p = 0;
   while (p + 1 < case_packets && packet_first_input[p + 1] <= beat)
     p++;
+  trigger_output = 1'b0;
   trigger_packet = p;
   trigger_beat = beat - packet_first_input[p];
 endtask
 
 // After a core or both reset: the first case is queued at once, so its first beat waits at the port, and
 // s_llr_tready must rise within the interface's bound.
-// A trigger marks the beat after which a mid-traffic reset follows.
-task automatic start_after_reset(string name, logic with_trigger = 1'b0, logic trigger_at_end = 1'b0);
+task automatic start_after_reset(string name, int trigger_kind = TRIGGER_NONE);
   load_case(name);
   trigger_packet = -1;
   trigger_seen = 1'b0;
-  if (with_trigger)
-    pick_trigger(trigger_at_end);
+  if (trigger_kind != TRIGGER_NONE)
+    pick_trigger(trigger_kind);
   queue_case_output();
   queue_case_input();
   input_hold = 1'b0;
@@ -720,28 +747,31 @@ task automatic run_workload();
   $display("FIGURE workload_end_ns %0.1f", workload_end_ns);
 endtask
 
-// Mid-traffic resets. Iteration i waits i mod sweep cycles (of the domain being reset) after the trigger
-// beat was taken, plus a fraction that moves the pin against the other clock, so that every stage of the beat's
-// crossing and of the reset handshake is hit.
+// Mid-traffic resets. The trigger kind cycles with the iteration, and iteration i waits (i / 3) mod sweep
+// cycles of the domain being reset after the trigger beat, plus a fraction that moves the pin against the other
+// clock, so that every stage of the beat's crossing and of the reset handshake is hit.
 task automatic run_reset_sweep(string kind, int iterations, int sweep);
   for (int i = 0; i < iterations; i++) begin
     real offset;
+    string trigger_text;
     if (kind == "core")
       core_reset();
     else
       idle_both_reset();
     hold_at_trigger = kind != "link";
-    start_after_reset("reset_traffic", 1'b1, i % 2 == 0);
+    start_after_reset("reset_traffic", TRIGGER_TLAST + i % 3);
     wait_trigger();
+    trigger_text = $sformatf("beat %0d of packet %0d", trigger_beat, trigger_packet);
+    trigger_text = {trigger_output ? "output " : "input ", trigger_text};
     if (kind == "link") begin
-      offset = ((i / 2) % sweep) * LINK_PERIOD + real'(draw_main(1000)) * LINK_PERIOD / 1000.0;
+      offset = ((i / 3) % sweep) * LINK_PERIOD + real'(draw_main(1000)) * LINK_PERIOD / 1000.0;
       #(offset);
       link_reset();
       if (beats_since_flush < longint'(FIFO_BEATS))
         check_ready_rise(READY_RISE_LINK * LINK_PERIOD, "link_rst_n");
       wait_drained();
     end else begin
-      offset = ((i / 2) % sweep) * clk_period + real'(draw_main(1000)) * clk_period / 1000.0;
+      offset = ((i / 3) % sweep) * clk_period + real'(draw_main(1000)) * clk_period / 1000.0;
       #(offset);
       if (kind == "core")
         core_reset();
@@ -750,8 +780,8 @@ task automatic run_reset_sweep(string kind, int iterations, int sweep);
       start_after_reset("recovery");
       wait_drained();
     end
-    $display("reset %s %0d: trigger %s beat %0d, offset %0.3f ns, %0d beats in, %0d out so far", kind, i,
-             i % 2 == 0 ? "TLAST" : "inner", trigger_beat, offset, beats_accepted, beats_received);
+    $display("reset %s %0d: %0.3f ns after %s, %0d beats in, %0d out so far", kind, i, offset, trigger_text,
+             beats_accepted, beats_received);
   end
 endtask
 
@@ -817,11 +847,11 @@ initial begin : main
       run_case("packets");
     end
     "reset_link":
-      run_reset_sweep("link", 12, 6);
+      run_reset_sweep("link", 18, 6);
     "reset_core":
-      run_reset_sweep("core", 20, 10);
+      run_reset_sweep("core", 30, 10);
     "reset_both":
-      run_reset_sweep("both", 20, 10);
+      run_reset_sweep("both", 30, 10);
     default:
       fail({"unknown or missing +test= plusarg: '", test_name, "'"});
   endcase
