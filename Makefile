@@ -3,29 +3,44 @@ LEVELS    := lane_cluster message_bank hasp_fec
 BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
-JOBS      ?= 4
 
-.PHONY: all ci lint cases bench early checks signoff clean
+.PHONY: all ci ci-designs ci-function ci-flow cases signoff clean
 all: ci
 
--include tools/tools.mk
--include flow.mk
-
-# RTL LINT
-lint:
-	@for level in $(LEVELS); do \
-	  verilator --lint-only -Wno-fatal -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	    -f $(BUILD)/filelists/$$level.f --top-module $$level || exit 1; \
-	done
+include flow.mk
 
 # STIMULUS FROM THE REFERENCE MODEL
 cases:
-	$(PYTHON) -m model.generate --out tests/cases
+	$(PYTHON) -m model generate
+
+# DESIGN DESCRIPTIONS
+# designs/*.json are generated from the RTL tree; CI fails when the committed ones are stale.
+ci-designs:
+	$(PYTHON) scripts/design_json.py
+	git diff --exit-code -- designs
 
 # FUNCTION CHECKS BY THE SIGN-OFF COMMAND
-bench:
+FUNCTION_CHECKS ?= lock,design,bench
+ci-function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$$level.function \
+	    || exit 1; \
+	done
+
+# FLOW AT FULL SIZE, AS FAR AS EACH LEVEL GOES
+ci-flow:
+	@$(MAKE) lane_cluster-place lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
+	  $(MAKE) message_bank-place message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
+	  wait $$partition && test $$status = 0
+	$(MAKE) hasp_fec-place FLOW_THREADS=8
+	$(MAKE) flow-checks flow-early
+
+ci: ci-designs ci-function ci-flow
+
+# FULL SIGN-OFF, PARTITIONS FIRST
+signoff:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; \
 	done
 
 clean:

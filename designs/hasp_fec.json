@@ -13,6 +13,14 @@
     "rtl/cluster/best_of_eight.v",
     "rtl/cluster/best_state.v",
     "rtl/cluster/branch_metric.v",
+    "rtl/cluster/check_node.v",
+    "rtl/cluster/lane_cluster.v",
+    "rtl/cluster/ldpc_lanes.v",
+    "rtl/cluster/q_fifo.v",
+    "rtl/cluster/turbo_candidates.v",
+    "rtl/cluster/turbo_control.v",
+    "rtl/cluster/turbo_extrinsic.v",
+    "rtl/cluster/turbo_tail.v",
     "rtl/cluster/viterbi_feed.v",
     "rtl/cluster/viterbi_traceback.v",
     "rtl/bank/barrel_rotator.v",
@@ -24,8 +32,17 @@
     "rtl/bank/register_fifo.v",
     "rtl/bank/turbo_unload_packer.v",
     "rtl/top/config_decoder.v",
+    "rtl/top/hasp_fec.v",
     "rtl/top/input_fifo.v",
+    "rtl/top/kernel_sequencer.v",
     "rtl/top/packet_parser.v",
+    "rtl/top/seq_column_table.v",
+    "rtl/top/seq_ldpc.v",
+    "rtl/top/seq_ldpc_prepare.v",
+    "rtl/top/seq_output.v",
+    "rtl/top/seq_queue.v",
+    "rtl/top/seq_turbo.v",
+    "rtl/top/seq_viterbi.v",
     "rtl/top/settings_bank.v"
   ],
   "inc": [],

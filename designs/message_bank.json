@@ -38,11 +38,28 @@
       "rtl/cluster/best_of_eight.v",
       "rtl/cluster/best_state.v",
       "rtl/cluster/branch_metric.v",
+      "rtl/cluster/check_node.v",
+      "rtl/cluster/lane_cluster.v",
+      "rtl/cluster/ldpc_lanes.v",
+      "rtl/cluster/q_fifo.v",
+      "rtl/cluster/turbo_candidates.v",
+      "rtl/cluster/turbo_control.v",
+      "rtl/cluster/turbo_extrinsic.v",
+      "rtl/cluster/turbo_tail.v",
       "rtl/cluster/viterbi_feed.v",
       "rtl/cluster/viterbi_traceback.v",
       "rtl/top/config_decoder.v",
+      "rtl/top/hasp_fec.v",
       "rtl/top/input_fifo.v",
+      "rtl/top/kernel_sequencer.v",
       "rtl/top/packet_parser.v",
+      "rtl/top/seq_column_table.v",
+      "rtl/top/seq_ldpc.v",
+      "rtl/top/seq_ldpc_prepare.v",
+      "rtl/top/seq_output.v",
+      "rtl/top/seq_queue.v",
+      "rtl/top/seq_turbo.v",
+      "rtl/top/seq_viterbi.v",
       "rtl/top/settings_bank.v",
       "tb/hasp_fec_tb.sv"
     ],
