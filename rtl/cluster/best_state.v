@@ -9,11 +9,16 @@ module best_state (
 );
 
 wire [767:0] ordered;
-wire [95:0]  middle_metric;
-wire [23:0]  middle_state;
-reg  [95:0]  middle_metric_q;
-reg  [23:0]  middle_state_q;
-reg          middle_valid;
+wire [191:0] group_metric;
+wire [31:0]  group_state;
+reg  [191:0] group_metric_q;
+reg  [31:0]  group_state_q;
+wire [47:0]  quarter_metric;
+wire [15:0]  quarter_state;
+reg  [47:0]  quarter_metric_q;
+reg  [15:0]  quarter_state_q;
+reg          group_valid;
+reg          quarter_valid;
 wire [11:0]  final_metric;
 wire [5:0]   final_state;
 
@@ -26,39 +31,64 @@ generate
   end
 endgenerate
 
-// FIRST THREE LEVELS
-genvar group;
+// GROUPS OF FOUR STATES
+// Three stages of two compare levels each. Every stage loads in every cycle, so the metrics of the
+// capture cycle move through while the array goes on with the next run.
+genvar g;
 generate
-  for (group = 0; group < 8; group = group + 1) begin : g_group
-    best_of_eight u_best (
-      .metric      (ordered[group*96 +: 96]),
-      .best_metric (middle_metric[group*12 +: 12]),
-      .best_index  (middle_state[group*3 +: 3])
+  for (g = 0; g < 16; g = g + 1) begin : g_group
+    wire [2:0] index;
+
+    best_of_four #(.INDEX(1)) u_best (
+      .metric      (ordered[g*48 +: 48]),
+      .index       (4'd0),
+      .best_metric (group_metric[g*12 +: 12]),
+      .best_index  (index)
+    );
+
+    assign group_state[g*2 +: 2] = index[2:1];
+  end
+endgenerate
+
+always @(posedge clk) begin
+  group_metric_q <= group_metric;
+  group_state_q <= group_state;
+end
+
+// GROUPS OF SIXTEEN
+generate
+  for (g = 0; g < 4; g = g + 1) begin : g_quarter
+    best_of_four #(.INDEX(2)) u_best (
+      .metric      (group_metric_q[g*48 +: 48]),
+      .index       (group_state_q[g*8 +: 8]),
+      .best_metric (quarter_metric[g*12 +: 12]),
+      .best_index  (quarter_state[g*4 +: 4])
     );
   end
 endgenerate
 
 always @(posedge clk) begin
-  middle_metric_q <= middle_metric;
-  middle_state_q <= middle_state;
+  quarter_metric_q <= quarter_metric;
+  quarter_state_q <= quarter_state;
 end
 
-// LAST THREE LEVELS
-best_of_eight u_final (
-  .metric      (middle_metric_q),
+// ALL STATES
+best_of_four #(.INDEX(4)) u_final (
+  .metric      (quarter_metric_q),
+  .index       (quarter_state_q),
   .best_metric (final_metric),
-  .best_index  (final_state[5:3])
+  .best_index  (final_state)
 );
-
-assign final_state[2:0] = middle_state_q[final_state[5:3]*3 +: 3];
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    middle_valid <= 1'b0;
+    group_valid <= 1'b0;
+    quarter_valid <= 1'b0;
     valid <= 1'b0;
   end else begin
-    middle_valid <= capture;
-    valid <= middle_valid;
+    group_valid <= capture;
+    quarter_valid <= group_valid;
+    valid <= quarter_valid;
   end
 end
 

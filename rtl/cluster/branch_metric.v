@@ -12,6 +12,7 @@ module branch_metric #(
   input  wire                 rate_third,
   input  wire [23:0]          code_llr,         // Viterbi code bits 2, 1, 0 of the step
   input  wire [LANES*20-1:0]  window_candidate, // turbo candidates 2u + z of each window
+  input  wire [LANES*22-1:0]  window_difference,// turbo candidate l minus candidate 3 - l of each window
   input  wire [20:0]          generator,        // g2, g1, g0 of the step whose candidates are taken
   input  wire                 branch_enable,    // take the branch metrics from the held candidates
   output wire [LANES*124-1:0] branch            // per state: difference [30:20], branch b [19:10], branch a [9:0]
@@ -26,7 +27,6 @@ reg  [87:0]           viterbi_difference_q;   // candidate c minus candidate c ^
 reg  [WINDOWS*40-1:0] window_candidate_q;
 reg  [WINDOWS*44-1:0] window_difference_q;    // candidate l minus candidate 3 - l of each window
 wire [87:0]           viterbi_difference;
-wire [WINDOWS*44-1:0] window_difference;
 wire [2:0]            flip;
 reg  [LANES*124-1:0]  branch_q;
 reg  [LANES*4-1:0]    turbo_q;          // one copy of the mode and direction for each state
@@ -57,27 +57,30 @@ endgenerate
 // BRANCH DIFFERENCES
 // The second branch of a state has the first one's labels with the flip applied (the oldest bit's taps in
 // the trellis, both bits inverted in the windows), so the difference of the two depends on the first label
-// alone and is formed here, a stage ahead of the labels.
+// alone and is formed here, a stage ahead of the labels. In the trellis, code bit j adds +2 L_j (label bit 0)
+// or -2 L_j (label bit 1) where the flip inverts it, so the difference is a sum beside the candidates.
+wire signed [10:0] double_llr [0:2];
+wire signed [10:0] double_negative [0:2];
+wire [2:0]         counted;
+
 assign flip = {generator[14], generator[7], generator[0]};
+assign counted = {rate_third & flip[2], flip[1:0]};
 
+genvar code_bit;
 generate
-  for (label = 0; label < 8; label = label + 1) begin : g_difference
-    localparam [2:0] LABEL = label;
-    wire [2:0] other = LABEL ^ flip;
-
-    assign viterbi_difference[label*11 +: 11] = {1'b0, viterbi_candidate[label*10 +: 10]} -
-                                                {1'b0, viterbi_candidate[other*10 +: 10]};
+  for (code_bit = 0; code_bit < 3; code_bit = code_bit + 1) begin : g_double
+    assign double_llr[code_bit] = {{2{code_llr[code_bit*8 + 7]}}, code_llr[code_bit*8 +: 8], 1'b0};
+    assign double_negative[code_bit] = -double_llr[code_bit];
   end
-endgenerate
 
-genvar window;
-genvar pair;
-generate
-  for (window = 0; window < WINDOWS; window = window + 1) begin : g_window_difference
-    for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
-      assign window_difference[window*44 + pair*11 +: 11] = {1'b0, window_candidate[window*40 + pair*10 +: 10]} -
-                                                          {1'b0, window_candidate[window*40 + (3-pair)*10 +: 10]};
+  for (label = 0; label < 8; label = label + 1) begin : g_difference
+    wire [10:0] term [0:2];
+
+    for (code_bit = 0; code_bit < 3; code_bit = code_bit + 1) begin : g_term
+      assign term[code_bit] = !counted[code_bit] ? 11'd0 : ((label >> code_bit) % 2 != 0) ? double_negative[code_bit] : double_llr[code_bit];
     end
+
+    assign viterbi_difference[label*11 +: 11] = term[0] + term[1] + term[2];
   end
 endgenerate
 

@@ -224,13 +224,6 @@ wire [23:0] step_llr;
 wire        step_first;
 wire        step_last;
 wire        step_slot;
-reg         feed_slot;
-
-always @(posedge clk) begin
-  if (post_in_valid_q & post_in_first_q)
-    feed_slot <= post_in_slot_q;
-end
-
 viterbi_feed u_feed (
   .clk        (clk),
   .rst_n      (reset_trellis_n),
@@ -241,7 +234,7 @@ viterbi_feed u_feed (
   .word_slot  (post_in_slot_q),
   .word_start (post_in_info_q[2:0]),
   .word_count (post_in_info_q[6:3]),
-  .rate_third (rate_q[post_in_first_q ? post_in_slot_q : feed_slot]),
+  .word_rate  (rate_q[post_in_slot_q]),
   .step_valid (step_valid),
   .step_llr   (step_llr),
   .step_first (step_first),
@@ -294,6 +287,7 @@ end
 // TURBO CONTROL
 wire         turbo_candidate;
 wire [319:0] turbo_window_candidate;
+wire [351:0] turbo_window_difference;
 wire         turbo_branch;
 wire         turbo_backward;
 wire         turbo_step_next;
@@ -329,6 +323,7 @@ turbo_control u_turbo (
   .holds_last          (holds_last_q[post_in_info_q[1]]),
   .candidate_enable    (turbo_candidate),
   .window_candidate    (turbo_window_candidate),
+  .window_difference   (turbo_window_difference),
   .branch_enable       (turbo_branch),
   .backward            (turbo_backward),
   .step_next           (turbo_step_next),
@@ -364,6 +359,7 @@ branch_metric #(.LANES(LANES)) u_branch (
   .rate_third       (rate_q[step_slot]),
   .code_llr         (step_llr),
   .window_candidate (turbo_window_candidate),
+  .window_difference (turbo_window_difference),
   .generator        (generator_q[step_slot]),
   .branch_enable    (turbo_mode ? turbo_branch : branch_valid),
   .branch           (branch)

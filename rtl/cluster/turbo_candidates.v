@@ -4,7 +4,8 @@ module turbo_candidates #(
 ) (
   input  wire [WINDOWS*9-1:0]  window_sum,      // V = Ls + La of each window
   input  wire [WINDOWS*8-1:0]  window_parity,   // Lp of each window
-  output wire [WINDOWS*40-1:0] candidate        // candidate 2u + z of window w in bits [40w + 10(2u + z) +: 10]
+  output wire [WINDOWS*40-1:0] candidate,       // candidate 2u + z of window w in bits [40w + 10(2u + z) +: 10]
+  output wire [WINDOWS*44-1:0] difference       // candidate l minus candidate 3 - l in bits [44w + 11l +: 11]
 );
 
 genvar window;
@@ -31,6 +32,16 @@ generate
     assign candidate[window*40 + 10 +: 10] = {1'b0, agree_sum_0} + {2'b00, agree_parity_1};
     assign candidate[window*40 + 20 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_0};
     assign candidate[window*40 + 30 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_1};
+
+    // The two branches of a state always carry opposite labels, so their difference is one of these.
+    assign difference[window*44 +: 11] = {2'b00, agree_sum_0} + {3'd0, agree_parity_0} - {2'b00, agree_sum_1} -
+                                         {3'd0, agree_parity_1};
+    assign difference[window*44 + 11 +: 11] = {2'b00, agree_sum_0} + {3'd0, agree_parity_1} - {2'b00, agree_sum_1} -
+                                              {3'd0, agree_parity_0};
+    assign difference[window*44 + 22 +: 11] = {2'b00, agree_sum_1} + {3'd0, agree_parity_0} - {2'b00, agree_sum_0} -
+                                              {3'd0, agree_parity_1};
+    assign difference[window*44 + 33 +: 11] = {2'b00, agree_sum_1} + {3'd0, agree_parity_1} - {2'b00, agree_sum_0} -
+                                              {3'd0, agree_parity_0};
   end
 endgenerate
 

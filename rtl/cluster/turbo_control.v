@@ -16,6 +16,7 @@ module turbo_control (
   // candidate and branch stages
   output wire          candidate_enable,
   output wire [319:0]  window_candidate,
+  output wire [351:0]  window_difference,
   output wire          branch_enable,
   output wire          backward,            // the candidates are of a backward step
   // ACS array
@@ -199,9 +200,11 @@ reg  [5:0]  row_1;
 reg  [5:0]  row_2;
 reg  [5:0]  row_3;
 reg  [135:0] forward_input;
-reg  [7:0]   forward_select;            // copies of forward_1, one for each window's candidates
+reg  [15:0]  forward_select;            // copies of forward_1, two for each window's candidates
 wire [319:0] forward_candidate;
 wire [319:0] stored_candidate;
+wire [351:0] forward_difference;
+wire [351:0] stored_difference;
 reg  [219:0] side_2;
 reg  [219:0] side_3;
 
@@ -236,7 +239,7 @@ always @(posedge clk) begin
   end_3 <= end_2;
   pass_3 <= pass_2;
   row_3 <= row_2;
-  forward_select <= {8{step_in}};
+  forward_select <= {16{step_in}};
   if (step_in)
     forward_input <= {input_row[199:136], forward_sum};
   if (backward_1)
@@ -251,18 +254,23 @@ assign candidate_enable = forward_1 | backward_1;
 turbo_candidates u_forward_candidates (
   .window_sum    (forward_input[71:0]),
   .window_parity (forward_input[135:72]),
-  .candidate     (forward_candidate)
+  .candidate     (forward_candidate),
+  .difference    (forward_difference)
 );
 
 turbo_candidates u_stored_candidates (
   .window_sum    (stored_row[135:64]),
   .window_parity (stored_row[199:136]),
-  .candidate     (stored_candidate)
+  .candidate     (stored_candidate),
+  .difference    (stored_difference)
 );
 
 generate
   for (w = 0; w < 8; w = w + 1) begin : g_candidate
-    assign window_candidate[w*40 +: 40] = forward_select[w] ? forward_candidate[w*40 +: 40] : stored_candidate[w*40 +: 40];
+    assign window_candidate[w*40 +: 40] = forward_select[2*w] ? forward_candidate[w*40 +: 40] :
+                                                                stored_candidate[w*40 +: 40];
+    assign window_difference[w*44 +: 44] = forward_select[2*w+1] ? forward_difference[w*44 +: 44] :
+                                                               stored_difference[w*44 +: 44];
   end
 endgenerate
 

@@ -19,11 +19,17 @@ reg                   valid_1;
 reg                   valid_2;
 reg                   valid_3;
 reg                   valid_4;
+reg                   valid_5;
+reg  [WINDOWS*18-1:0] value_q;          // per window: decision LLR, |x| below 171, |x| >= 171, x < 0
+reg  [82:0]           side_5;           // info [82:64], Ls [63:0]
+wire [WINDOWS*18-1:0] value_d;
 wire [WINDOWS*16-1:0] items_d;
+wire                  value_clk;
 wire                  result_clk;
 reg  [WINDOWS*96-1:0] beta_q;
 reg  [219:0]          side_1;
-reg  [219:0]          side_2;
+reg  [283:0]          side_2;           // info [283:264], parity metrics [263:136], V and Ls [135:0]
+wire [127:0]          parity_metric;    // per window: metric of parity bit 1 [16w + 15:16w + 8], bit 0 [16w + 7:16w]
 reg  [154:0]          side_3;
 reg  [154:0]          side_4;
 reg  [WINDOWS*104-1:0] pair_q;          // alpha + beta, the larger of states 2m and 2m + 1, for u = 0 then u = 1
@@ -44,13 +50,15 @@ always @(posedge clk) begin
     valid_2 <= 1'b0;
     valid_3 <= 1'b0;
     valid_4 <= 1'b0;
+    valid_5 <= 1'b0;
     result_valid <= 1'b0;
   end else begin
     valid_1 <= step;
     valid_2 <= valid_1;
     valid_3 <= valid_2;
     valid_4 <= valid_3;
-    result_valid <= valid_4;
+    valid_5 <= valid_4;
+    result_valid <= valid_5;
   end
 end
 
@@ -92,10 +100,19 @@ clock_gate u_raw_gate (
   .gated_clk (raw_clk)
 );
 
-clock_gate u_result_gate (
+clock_gate u_value_gate (
   .clk       (clk),
   .rst_n     (rst_n),
   .enable    (valid_4),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (value_clk)
+);
+
+clock_gate u_result_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (valid_5),
   .test_mode (test_mode),
   .scan_en   (scan_en),
   .gated_clk (result_clk)
@@ -108,12 +125,12 @@ end
 
 always @(posedge pair_clk) begin
   pair_q <= pair_d;
-  side_2 <= side_1;
+  side_2 <= {side_1[219:200], parity_metric, side_1[135:0]};
 end
 
 always @(posedge best_clk) begin
   best_q <= best_d;
-  side_3 <= {side_2[218:200], side_2[135:0]};
+  side_3 <= {side_2[282:264], side_2[135:0]};
 end
 
 always @(posedge raw_clk) begin
@@ -162,9 +179,10 @@ generate
     end
 
     // MAXIMA
-    assign parity = side_2[136 + w*8 +: 8];
-    assign agree_0 = parity[7] ? 8'd0 : parity;
-    assign agree_1 = parity[7] ? -parity : 8'd0;
+    assign parity = side_1[136 + w*8 +: 8];
+    assign parity_metric[w*16 +: 16] = {parity[7] ? -parity : 8'd0, parity[7] ? 8'd0 : parity};
+    assign agree_0 = side_2[136 + w*16 +: 8];
+    assign agree_1 = side_2[136 + w*16 + 8 +: 8];
 
     for (s = 0; s < 8; s = s + 1) begin : g_metric
       localparam integer Z = (s / 4) ^ (s / 2) % 2 ^ (s % 2);
@@ -184,31 +202,39 @@ generate
     assign raw_d[w*15 +: 15] = {1'b0, best_0} - {1'b0, best_1};
 
     // SCALING AND SATURATION
-    // The stored extrinsic is 3/4 of x truncated toward zero. The last half-iteration returns V + x instead.
+    // The stored extrinsic is 3/4 of x truncated toward zero, which saturates from |x| = 171 on. The last
+    // half-iteration returns V + x instead.
     wire signed [14:0] raw;
     wire [14:0]        size;
-    wire [16:0]        triple;
-    wire [14:0]        scaled;
-    wire [7:0]         limited;
-    wire [7:0]         extrinsic;
     wire signed [15:0] posterior;
     wire [7:0]         decision;
+    wire [7:0]         size_low;
+    wire [9:0]         triple;
+    wire [7:0]         limited;
+    wire [7:0]         extrinsic;
 
     assign raw = raw_q[w*15 +: 15];
     assign size = raw[14] ? -raw : raw;
-    assign triple = {2'b00, size} + {1'b0, size, 1'b0};
-    assign scaled = triple[16:2];
-    assign limited = (scaled > 15'd127) ? 8'd127 : scaled[7:0];
-    assign extrinsic = raw[14] ? -limited : limited;
     assign posterior = {{7{side_4[64 + w*9 + 8]}}, side_4[64 + w*9 +: 9]} + {raw[14], raw};
     assign decision = (posterior > 16'sd127) ? 8'd127 : (posterior < -16'sd127) ? 8'h81 : posterior[7:0];
-    assign items_d[w*16 +: 16] = {side_4[154] ? decision : extrinsic, side_4[w*8 +: 8]};
+    assign value_d[w*18 +: 18] = {decision, size[7:0], size > 15'd170, raw[14]};
+
+    assign size_low = value_q[w*18 + 2 +: 8];
+    assign triple = {2'b00, size_low} + {1'b0, size_low, 1'b0};
+    assign limited = value_q[w*18 + 1] ? 8'd127 : {1'b0, triple[8:2]};
+    assign extrinsic = value_q[w*18] ? -limited : limited;
+    assign items_d[w*16 +: 16] = {side_5[82] ? value_q[w*18 + 10 +: 8] : extrinsic, side_5[w*8 +: 8]};
   end
 endgenerate
 
+always @(posedge value_clk) begin
+  value_q <= value_d;
+  side_5 <= {side_4[154:136], side_4[63:0]};
+end
+
 always @(posedge result_clk) begin
   result_items <= items_d;
-  result_info <= side_4[153:136];
+  result_info <= side_5[81:64];
 end
 
 endmodule

@@ -9,7 +9,7 @@ module viterbi_feed (
   input  wire         word_slot,
   input  wire [2:0]   word_start,     // first valid step in the word
   input  wire [3:0]   word_count,     // valid steps, 1 to 8
-  input  wire         rate_third,
+  input  wire         word_rate,      // rate 1/3 in the parameter set of the word's run
   output reg          step_valid,
   output reg  [23:0]  step_llr,       // code bits 2, 1, 0
   output reg          step_first,     // first step of a run
@@ -23,8 +23,9 @@ reg  [3:0]   count_q [0:1];
 reg  [1:0]   first_q;
 reg  [1:0]   last_q;
 reg  [1:0]   slot_q;
+reg  [1:0]   rate_q;
 reg  [1:0]   full;
-reg          head;
+reg  [8:0]   head_copy;          // copies of head for the word slices and the entry fields
 reg          tail;
 reg  [2:0]   position;           // step within the head word
 reg  [3:0]   remaining;          // steps left in the head word
@@ -33,32 +34,40 @@ wire         head_done;
 wire         head_begin;
 wire [127:0] head_word;
 wire [2:0]   current;
+wire         rate_third;
 reg  [23:0]  selected;
 
-assign head_full = full[head];
-assign head_word = word_q[head];
+assign head_full = full[head_copy[8]];
 assign head_begin = (remaining == 4'd0);
-assign current = head_begin ? start_q[head] : position;
-assign head_done = head_full & (head_begin ? (count_q[head] == 4'd1) : (remaining == 4'd1));
+assign current = head_begin ? start_q[head_copy[8]] : position;
+assign head_done = head_full & (head_begin ? (count_q[head_copy[8]] == 4'd1) : (remaining == 4'd1));
+assign rate_third = rate_q[head_copy[8]];
+
+genvar slice;
+generate
+  for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice
+    assign head_word[slice*16 +: 16] = head_copy[slice] ? word_q[1][slice*16 +: 16] : word_q[0][slice*16 +: 16];
+  end
+endgenerate
 
 // QUEUE
 // The sequencer spaces the words so that at most two wait here.
 always @(posedge clk) begin
   if (!rst_n) begin
     full <= 2'b00;
-    head <= 1'b0;
+    head_copy <= 9'd0;
     tail <= 1'b0;
   end else begin
     if (word_valid) begin
       tail <= ~tail;
     end
     if (head_done) begin
-      head <= ~head;
+      head_copy <= ~head_copy;
     end
     if (word_valid)
       full[tail] <= 1'b1;
     if (head_done)
-      full[head] <= 1'b0;
+      full[head_copy[8]] <= 1'b0;
   end
 end
 
@@ -70,6 +79,7 @@ always @(posedge clk) begin
     first_q[tail] <= word_first;
     last_q[tail] <= word_last;
     slot_q[tail] <= word_slot;
+    rate_q[tail] <= word_rate;
   end
 end
 
@@ -80,7 +90,7 @@ always @(posedge clk) begin
     remaining <= 4'd0;
   end else if (head_full) begin
     position <= current + 3'd1;
-    remaining <= head_done ? 4'd0 : (head_begin ? count_q[head] - 4'd1 : remaining - 4'd1);
+    remaining <= head_done ? 4'd0 : (head_begin ? count_q[head_copy[8]] - 4'd1 : remaining - 4'd1);
   end
 end
 
@@ -100,9 +110,9 @@ always @(posedge clk) begin
     step_slot <= 1'b0;
   end else begin
     step_valid <= head_full;
-    step_first <= head_full & head_begin & first_q[head];
-    step_last <= head_done & last_q[head];
-    step_slot <= slot_q[head];
+    step_first <= head_full & head_begin & first_q[head_copy[8]];
+    step_last <= head_done & last_q[head_copy[8]];
+    step_slot <= slot_q[head_copy[8]];
   end
 end
 

@@ -51,13 +51,13 @@ wire         idle;
 viterbi_feed u_feed (
   .clk (clk), .rst_n (rst_n), .word_valid (word_valid), .word (word), .word_first (word_first),
   .word_last (word_last), .word_slot (1'b0), .word_start (word_start), .word_count (word_count),
-  .rate_third (rate_third), .step_valid (step_valid), .step_llr (step_llr), .step_first (step_first),
+  .word_rate (rate_third), .step_valid (step_valid), .step_llr (step_llr), .step_first (step_first),
   .step_last (step_last), .step_slot (step_slot)
 );
 
 branch_metric u_branch (
   .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .candidate_enable (step_valid), .turbo (1'b0),
-  .backward (1'b0), .rate_third (rate_third), .code_llr (step_llr), .window_candidate (320'd0),
+  .backward (1'b0), .rate_third (rate_third), .code_llr (step_llr), .window_candidate (320'd0), .window_difference (352'd0),
   .generator (generator), .branch_enable (branch_valid), .branch (branch)
 );
 
