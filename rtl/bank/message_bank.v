@@ -157,8 +157,12 @@ module message_bank (
     reg       reset_port_n;
     reg       reset_command_n;
     reg       reset_post_n;
+    reg       reset_load_n;
+    reg       reset_return_n;
     reg       reset_turbo_n;
     reg       reset_output_n;
+    reg       reset_unload_n;
+    reg       reset_packer_n;
     reg [3:0] reset_check_n;   // one for each cluster's check port
     reg [3:0] reset_side_n;    // one for each cluster's port sideband
 
@@ -166,8 +170,12 @@ module message_bank (
         reset_port_n <= rst_n;
         reset_command_n <= rst_n;
         reset_post_n <= rst_n;
+        reset_load_n <= rst_n;
+        reset_return_n <= rst_n;
         reset_turbo_n <= rst_n;
         reset_output_n <= rst_n;
+        reset_unload_n <= rst_n;
+        reset_packer_n <= rst_n;
         reset_check_n <= {4{rst_n}};
         reset_side_n <= {4{rst_n}};
     end
@@ -186,7 +194,7 @@ module message_bank (
     reg  [3:0]   msg_in_valid;
     reg  [3:0]   msg_in_first;
     reg  [31:0]  msg_in_row;
-    reg  [9:0]   msg_in_map;        // a and b of a returned turbo step
+    reg  [79:0]  msg_in_map;        // a and b of a returned turbo step, eight copies
     wire [511:0] post_in_data;
     wire [511:0] msg_in_data;
 
@@ -203,7 +211,7 @@ module message_bank (
     end
 
     always @(posedge clk) begin
-        msg_in_map <= c0_msg_in_info[17:8];
+        msg_in_map <= {8{c0_msg_in_info[17:8]}};
         msg_in_row <= msg_in_row_pins;
     end
 
@@ -262,6 +270,7 @@ module message_bank (
     reg  [11:0]  side_0;
     reg  [11:0]  side_1;
     reg  [19:0]  turbo_info;
+    reg  [79:0]  turbo_map;         // a and b of the step, eight copies for the gather network
     reg  [2:0]   check_op;
     reg  [2:0]   check_side;
     reg  [39:0]  perm_square;       // eight copies for the networks' port groups
@@ -298,6 +307,7 @@ module message_bank (
         side_0 <= ctrl_post_side_0;
         side_1 <= ctrl_post_side_1;
         turbo_info <= ctrl_turbo_info;
+        turbo_map <= {8{ctrl_turbo_info[17:8]}};
         check_side <= ctrl_check_side;
         perm_square <= {8{ctrl_perm_square}};
         perm_windows <= {8{ctrl_perm_windows}};
@@ -391,14 +401,13 @@ module message_bank (
     reg  [5:0]   rotation_0_stage_2;
     reg  [5:0]   rotation_1_stage_2;
     reg  [11:0]  side_0_stage_2;
+    reg          interleaved_stage_2;   // side_0_stage_2[3] for the item select copies alone
     reg  [11:0]  side_1_stage_2;
     reg  [19:0]  turbo_info_stage_2;
     reg  [2:0]   check_side_stage_2;
     reg          zero_record_stage_2;
     reg  [1:0]   read_stage_3;
     reg          first_group_stage_3;
-    reg  [5:0]   rotation_0_stage_3;
-    reg  [5:0]   rotation_1_stage_3;
     reg  [11:0]  side_0_stage_3;
     reg  [11:0]  side_1_stage_3;
     reg  [19:0]  turbo_info_stage_3;
@@ -414,14 +423,13 @@ module message_bank (
         rotation_0_stage_2 <= rotation_0;
         rotation_1_stage_2 <= rotation_1;
         side_0_stage_2 <= side_0;
+        interleaved_stage_2 <= side_0[3];
         side_1_stage_2 <= side_1;
         turbo_info_stage_2 <= turbo_info;
         check_side_stage_2 <= check_side;
         zero_record_stage_2 <= check_op == CHECK_ZERO;
         read_stage_3 <= read_stage_2;
         first_group_stage_3 <= first_group_stage_2;
-        rotation_0_stage_3 <= rotation_0_stage_2;
-        rotation_1_stage_3 <= rotation_1_stage_2;
         side_0_stage_3 <= side_0_stage_2;
         side_1_stage_3 <= side_1_stage_2;
         turbo_info_stage_3 <= turbo_info_stage_2;
@@ -439,6 +447,7 @@ module message_bank (
     wire         word_valid;
     wire [8:0]   word_address;
     wire [511:0] word_data;
+    wire [5:0]   word_shift;
     wire         write_collision;
     wire [1:0]   word_written;
     wire         load_queued;
@@ -462,6 +471,7 @@ module message_bank (
         .word_valid      (word_valid),
         .word_address    (word_address),
         .word_data       (word_data),
+        .word_shift      (word_shift),
         .write_collision (write_collision),
         .word_written    (word_written),
         .load_valid      (load_queued),
@@ -485,7 +495,7 @@ module message_bank (
     wire         load_overflow;
 
     always @(posedge clk) begin
-        if (!reset_post_n) begin
+        if (!reset_load_n) begin
             load_in_valid <= 1'b0;
             load_credit <= 1'b0;
         end else begin
@@ -496,7 +506,7 @@ module message_bank (
 
     clock_gate u_load_gate (
         .clk       (clk),
-        .rst_n     (reset_post_n),
+        .rst_n     (reset_load_n),
         .enable    (load_valid),
         .scan_en   (scan_en),
         .test_mode (test_mode),
@@ -513,13 +523,14 @@ module message_bank (
         .DEPTH_BITS (3)
     ) u_load_queue (
         .clk       (clk),
-        .rst_n     (reset_post_n),
+        .rst_n     (reset_load_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
         .push      (load_in_valid),
         .push_data ({load_in_address, load_in_data}),
         .pop       (store_load_ready),
         .head      (load_head),
+        .head_next (),
         .empty     (load_empty),
         .overflow  (load_overflow)
     );
@@ -528,18 +539,23 @@ module message_bank (
 
     // FORWARD ROTATOR
     // Slot 0 takes the first group's word in stage 3, slot 1 the other word in stage 4. The word select and
-    // the rotation are registered a cycle ahead, because they fan out to every bit of the rotator.
+    // the rotation are settled two cycles ahead and then copied, because they fan out to every bit of the
+    // rotator.
     wire         forward_second = slot_1_stage_4;
-    wire         next_second = slot_1_stage_3;
-    wire         next_group = next_second ? ~first_group_stage_3 : first_group_stage_2;
-    wire [5:0]   next_rotation_0 = next_second ? rotation_0_stage_3 : rotation_0_stage_2;
-    wire [5:0]   next_rotation_1 = next_second ? rotation_1_stage_3 : rotation_1_stage_2;
-    reg  [7:0]   forward_group;     // one copy for each 64 bits
-    reg  [95:0]  forward_shift;     // one copy for each sixteenth of the items
+    wire         early_second = slot_1_stage_2;
+    wire         early_group = early_second ? ~first_group_stage_2 : first_group;
+    wire [5:0]   early_rotation_0 = early_second ? rotation_0_stage_2 : rotation_0;
+    wire [5:0]   early_rotation_1 = early_second ? rotation_1_stage_2 : rotation_1;
+    reg          next_group;
+    reg  [5:0]   next_shift;
+    reg  [31:0]  forward_group;     // one copy for each 16 bits
+    reg  [191:0] forward_shift;     // one copy for each two items
 
     always @(posedge clk) begin
-        forward_group <= {8{next_group}};
-        forward_shift <= {16{next_group ? next_rotation_1 : next_rotation_0}};
+        next_group <= early_group;
+        next_shift <= early_group ? early_rotation_1 : early_rotation_0;
+        forward_group <= {32{next_group}};
+        forward_shift <= {32{next_shift}};
     end
 
     wire [511:0] forward_word;
@@ -547,8 +563,8 @@ module message_bank (
 
     genvar n;
     generate
-        for (n = 0; n < 8; n = n + 1) begin : g_forward_word
-            assign forward_word[64*n +: 64] = forward_group[n] ? read_word_1[64*n +: 64] : read_word_0[64*n +: 64];
+        for (n = 0; n < 32; n = n + 1) begin : g_forward_word
+            assign forward_word[16*n +: 16] = forward_group[n] ? read_word_1[16*n +: 16] : read_word_0[16*n +: 16];
         end
     endgenerate
 
@@ -557,7 +573,7 @@ module message_bank (
         .ITEM_BITS  (8),
         .SHIFT_BITS (6),
         .REVERSE    (0),
-        .COPIES     (16)
+        .COPIES     (32)
     ) u_forward (
         .shift    (forward_shift),
         .data_in  (forward_word),
@@ -577,23 +593,23 @@ module message_bank (
     wire         next_interleaved = side_0_stage_2[3];
     wire         kept_group = (turbo_stage_3 & step_has_read) ? first_group_stage_3 : turbo_group;
     wire         next_step_group = next_has_read ? first_group_stage_2 : (next_interleaved ? kept_group : ~kept_group);
-    reg  [7:0]   step_group;
+    reg  [15:0]  step_group;        // one copy for each 32 bits
     reg  [7:0]   step_lower;        // interleaved parity from the lower half of the word read
-    reg  [7:0]   step_interleaved;
-    reg  [7:0]   step_zero;         // zero a priori values
+    reg  [31:0]  step_interleaved;  // one copy for each item
+    reg  [31:0]  step_zero;         // zero a priori values
 
     always @(posedge clk) begin
-        step_group <= {8{next_step_group}};
+        step_group <= {16{next_step_group}};
         step_lower <= {8{next_interleaved & next_has_read}};
-        step_interleaved <= {8{next_interleaved}};
-        step_zero <= {8{check_side_stage_2[2]}};
+        step_interleaved <= {32{interleaved_stage_2}};
+        step_zero <= {32{check_side_stage_2[2]}};
     end
 
     wire [511:0] step_word;
 
     generate
-        for (n = 0; n < 8; n = n + 1) begin : g_step_word
-            assign step_word[64*n +: 64] = step_group[n] ? read_word_1[64*n +: 64] : read_word_0[64*n +: 64];
+        for (n = 0; n < 16; n = n + 1) begin : g_step_word
+            assign step_word[32*n +: 32] = step_group[n] ? read_word_1[32*n +: 32] : read_word_0[32*n +: 32];
         end
     endgenerate
 
@@ -729,7 +745,7 @@ module message_bank (
     reg  [28:0] descriptor_push;
 
     always @(posedge clk) begin
-        if (!reset_post_n) begin
+        if (!reset_return_n) begin
             descriptor_load <= 1'b0;
         end else begin
             descriptor_load <= is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back;
@@ -743,7 +759,6 @@ module message_bank (
     wire        descriptor_empty;
     wire        descriptor_overflow;
     reg         return_second;
-    reg  [15:0] return_second_copy;  // one copy for each sixteenth of the reverse rotator
     wire        return_valid = is_ldpc & post_in_valid[0];
     wire        return_first = return_valid & ~return_second;
     wire        return_pop = return_second;
@@ -754,56 +769,35 @@ module message_bank (
         .HEAD_REGISTER (1)
     ) u_descriptors (
         .clk       (clk),
-        .rst_n     (reset_post_n),
+        .rst_n     (reset_return_n),
         .scan_en   (scan_en),
         .test_mode (test_mode),
         .push      (descriptor_load),
         .push_data (descriptor_push),
         .pop       (return_pop),
         .head      (descriptor),
+        .head_next (),
         .empty     (descriptor_empty),
         .overflow  (descriptor_overflow)
     );
 
     always @(posedge clk) begin
-        if (!reset_post_n) begin
+        if (!reset_return_n) begin
             return_second <= 1'b0;
-            return_second_copy <= 16'h0000;
         end else begin
             return_second <= return_first;
-            return_second_copy <= {16{return_first}};
         end
     end
 
     wire [7:0]  return_second_row = descriptor[28:21];
     wire [7:0]  return_first_row = descriptor[20:13];
     wire        return_first_group = descriptor[12];
-    wire [5:0]  return_second_rotation = descriptor[11:6];
-    wire [5:0]  return_first_rotation = descriptor[5:0];
     wire        return_group = return_second ? ~return_first_group : return_first_group;
     wire        return_orphan = return_valid & descriptor_empty;
-    wire [95:0] return_shift;
-
     assign word_valid = return_valid & ~descriptor_empty;
     assign word_address = {return_second ? return_second_row : return_first_row, return_group};
-
-    generate
-        for (n = 0; n < 16; n = n + 1) begin : g_return_shift
-            assign return_shift[6*n +: 6] = return_second_copy[n] ? return_second_rotation : return_first_rotation;
-        end
-    endgenerate
-
-    barrel_rotator #(
-        .ITEMS      (64),
-        .ITEM_BITS  (8),
-        .SHIFT_BITS (6),
-        .REVERSE    (1),
-        .COPIES     (16)
-    ) u_reverse (
-        .shift    (return_shift),
-        .data_in  (post_in_data),
-        .data_out (word_data)
-    );
+    assign word_data = post_in_data;
+    assign word_shift = return_second ? descriptor[11:6] : descriptor[5:0];
 
     // LOOP LATENCY CHECK
     // Every LDPC word that is written back must reach its macro at most d + 12 edges after its read, d
@@ -821,7 +815,7 @@ module message_bank (
         reg [5:0]  limit;
         integer    g;
 
-        if (!reset_post_n) begin
+        if (!reset_return_n) begin
             edge_number = 32'd0;
             row = 5'd0;
             for (g = 0; g < 2; g = g + 1) begin
@@ -868,9 +862,10 @@ module message_bank (
     wire [511:0] check_read_data;
     wire [3:0]   check_idle;
     wire [3:0]   check_fault;
-    reg  [511:0] result_items;
+    reg  [511:0] result_late;
     wire [511:0] scattered;
 
+    genvar h;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_check_port
             reg  [1:0]   port_mode;
@@ -878,7 +873,7 @@ module message_bank (
             reg  [7:0]   port_address;
             reg          port_first_byte;
             reg  [7:0]   data_mode_ldpc;   // one copy for each 16 write-data bits
-            reg          port_interleaved;
+            reg  [7:0]   port_interleaved;  // one copy for each 16 result bits
 
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
@@ -903,9 +898,9 @@ module message_bank (
 
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
-                    port_interleaved <= 1'b0;
+                    port_interleaved <= 8'h00;
                 end else if (port_turbo & (port_op == CHECK_TURBO)) begin
-                    port_interleaved <= side_0[3];
+                    port_interleaved <= {8{side_0[3]}};
                 end
             end
 
@@ -931,19 +926,25 @@ module message_bank (
                 .push_data (port_address),
                 .pop       (record_first),
                 .head      (record_head),
+                .head_next (),
                 .empty     (record_empty),
                 .overflow  (record_overflow)
             );
 
+            // Both increments start from registers, so only the choice follows the first flag.
+            wire [7:0] head_after = record_head + 8'd1;
+            wire [7:0] pointer_after = record_pointer + 8'd1;
+
             always @(posedge clk) begin
                 if (record_valid) begin
-                    record_pointer <= record_address + 8'd1;
+                    record_pointer <= msg_in_first[c] ? head_after : pointer_after;
                 end
             end
 
             // turbo results
             wire         result_arrive = port_turbo & msg_in_valid[c];
             reg          result_held;
+            reg          result_push;
             wire [135:0] result_head;
             wire         result_empty;
             wire         result_overflow;
@@ -952,8 +953,10 @@ module message_bank (
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
                     result_held <= 1'b0;
+                    result_push <= 1'b0;
                 end else begin
                     result_held <= result_arrive;
+                    result_push <= result_held;
                 end
             end
 
@@ -973,6 +976,29 @@ module message_bank (
                 result_row <= msg_in_row[8*c +: 8];
             end
 
+            wire result_late_clk;
+            reg  [7:0] result_row_late;
+
+            clock_gate u_result_late_gate (
+                .clk       (clk),
+                .rst_n     (reset_check_n[c]),
+                .enable    (result_held),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (result_late_clk)
+            );
+
+            always @(posedge result_late_clk) begin
+                result_row_late <= result_row;
+            end
+
+            wire [127:0] result_slice;
+
+            for (h = 0; h < 8; h = h + 1) begin : g_result_slice
+                localparam BIT = 128 * c + 16 * h;
+                assign result_slice[16*h +: 16] = port_interleaved[h] ? scattered[BIT +: 16] : result_late[BIT +: 16];
+            end
+
             register_fifo #(
                 .WIDTH      (136),
                 .DEPTH_BITS (2),
@@ -982,10 +1008,11 @@ module message_bank (
                 .rst_n     (reset_check_n[c]),
                 .scan_en   (scan_en),
                 .test_mode (test_mode),
-                .push      (result_held),
-                .push_data ({result_row, port_interleaved ? scattered[128*c +: 128] : result_items[128*c +: 128]}),
+                .push      (result_push),
+                .push_data ({result_row_late, result_slice}),
                 .pop       (result_write),
                 .head      (result_head),
+                .head_next (),
                 .empty     (result_empty),
                 .overflow  (result_overflow)
             );
@@ -995,13 +1022,12 @@ module message_bank (
             assign check_enable[c] = port_read | check_write[c];
             assign check_row[8*c +: 8] = record_valid ? record_address : (port_read ? port_address : result_head[135:128]);
 
-            genvar h;
             for (h = 0; h < 8; h = h + 1) begin : g_write_data
                 localparam BIT = 128 * c + 16 * h;
                 assign check_write_data[BIT +: 16] = data_mode_ldpc[h] ? msg_in_data[BIT +: 16] : result_head[16*h +: 16];
             end
 
-            assign check_idle[c] = result_empty & ~result_arrive & ~result_held;
+            assign check_idle[c] = result_empty & ~result_arrive & ~result_held & ~result_push;
             assign check_fault[c] = (port_read & record_valid) | record_overflow | (record_first & record_empty) |
                                     result_overflow;
         end
@@ -1034,10 +1060,27 @@ module message_bank (
     end
 
     // GATHER NETWORK
-    // Block constants load with every turbo step, the step map one cycle before the check word arrives.
+    // Block constants and the linear part of the step map load with every turbo step, and the map is
+    // settled one cycle before the check word arrives.
     wire [511:0] gathered;
 
-    permutation_network u_gather (
+    wire [39:0]  gather_linear;
+    wire [39:0]  gather_offset;
+    wire [39:0]  scatter_linear;
+    wire [39:0]  scatter_offset;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : g_map_copy
+            assign gather_linear[5*n +: 5] = turbo_map[10*n +: 5];
+            assign gather_offset[5*n +: 5] = turbo_map[10*n + 5 +: 5];
+            assign scatter_linear[5*n +: 5] = msg_in_map[10*n +: 5];
+            assign scatter_offset[5*n +: 5] = msg_in_map[10*n + 5 +: 5];
+        end
+    endgenerate
+
+    permutation_network #(
+        .SPLIT        (1)
+    ) u_gather (
         .clk          (clk),
         .rst_n        (reset_turbo_n),
         .scan_en      (scan_en),
@@ -1045,10 +1088,11 @@ module message_bank (
         .block_load   (turbo_step),
         .window_log2  (perm_windows),
         .square       (perm_square),
-        .step_load    (turbo_stage_2),
+        .step_load    (turbo_step),
+        .map_load     (turbo_stage_2),
         .scatter      (1'b0),
-        .linear       (turbo_info_stage_2[12:8]),
-        .offset       (turbo_info_stage_2[17:13]),
+        .linear       (gather_linear),
+        .offset       (gather_offset),
         .data_in      (check_word),
         .data_out     (gathered)
     );
@@ -1063,7 +1107,7 @@ module message_bank (
         for (c = 0; c < 4; c = c + 1) begin : g_item_slice
             for (k = 0; k < 8; k = k + 1) begin : g_item
                 localparam ITEM = 128 * c + 16 * k;
-                localparam COPY = 2 * c + k / 4;
+                localparam COPY = 8 * c + k;
                 wire [7:0] systematic = step_interleaved[COPY] ? gathered[ITEM +: 8] : step_systematic[64*c + 8*k +: 8];
                 wire [7:0] a_priori = step_interleaved[COPY] ? gathered[ITEM + 8 +: 8] : check_word[ITEM + 8 +: 8];
                 assign items_next[ITEM +: 16] = {step_zero[COPY] ? 8'd0 : a_priori, systematic};
@@ -1148,9 +1192,20 @@ module message_bank (
     assign {c3_msg_out_last, c2_msg_out_last, c1_msg_out_last, c0_msg_out_last} = msg_out_last_port;
 
     // TURBO RESULTS
-    // Results wait one cycle in the scatter register while the step's map is registered in the network.
+    // Results wait two cycles in the scatter registers while the step's map is settled in the network.
     wire         result_arrive = is_turbo & msg_in_valid[0];
+    reg          result_stage;
+    reg  [511:0] result_items;
     wire         result_clk;
+    wire         result_late_clk;
+
+    always @(posedge clk) begin
+        if (!reset_turbo_n) begin
+            result_stage <= 1'b0;
+        end else begin
+            result_stage <= result_arrive;
+        end
+    end
 
     clock_gate u_result_gate (
         .clk       (clk),
@@ -1161,11 +1216,26 @@ module message_bank (
         .gated_clk (result_clk)
     );
 
+    clock_gate u_result_late_gate (
+        .clk       (clk),
+        .rst_n     (reset_turbo_n),
+        .enable    (result_stage),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (result_late_clk)
+    );
+
     always @(posedge result_clk) begin
         result_items <= msg_in_data;
     end
 
-    permutation_network u_scatter (
+    always @(posedge result_late_clk) begin
+        result_late <= result_items;
+    end
+
+    permutation_network #(
+        .SPLIT        (1)
+    ) u_scatter (
         .clk          (clk),
         .rst_n        (reset_turbo_n),
         .scan_en      (scan_en),
@@ -1174,10 +1244,11 @@ module message_bank (
         .window_log2  (perm_windows),
         .square       (perm_square),
         .step_load    (result_arrive),
+        .map_load     (result_stage),
         .scatter      (1'b1),
-        .linear       (msg_in_map[4:0]),
-        .offset       (msg_in_map[9:5]),
-        .data_in      (result_items),
+        .linear       (scatter_linear),
+        .offset       (scatter_offset),
+        .data_in      (result_late),
         .data_out     (scattered)
     );
 
@@ -1214,7 +1285,7 @@ module message_bank (
 
     turbo_unload_packer u_turbo_unload (
         .clk          (clk),
-        .rst_n        (reset_output_n),
+        .rst_n        (reset_unload_n),
         .row_command  (is_turbo & (check_op == CHECK_UNLOAD)),
         .row_last     (check_side[1]),
         .window_log2  (perm_windows[2:0]),
@@ -1226,7 +1297,7 @@ module message_bank (
 
     output_packer u_packer (
         .clk                (clk),
-        .rst_n              (reset_output_n),
+        .rst_n              (reset_packer_n),
         .scan_en            (scan_en),
         .test_mode          (test_mode),
         .unload_reserve     (ldpc_reserve | {1'b0, turbo_reserve}),

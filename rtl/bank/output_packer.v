@@ -124,6 +124,36 @@ module output_packer (
         end
     end
 
+    // STATUS WRITE
+    // A status beat is written into its entry a cycle after its command, from registers, so that the
+    // allocation sum does not steer the entry's data pins in the same cycle.
+    reg         status_pending;
+    reg  [2:0]  status_entry;
+    reg  [63:0] status_data;
+    wire        status_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            status_pending <= 1'b0;
+        end else begin
+            status_pending <= is_status;
+        end
+    end
+
+    clock_gate u_status_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (is_status),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (status_clk)
+    );
+
+    always @(posedge status_clk) begin
+        status_entry <= command_tail;
+        status_data <= command_status;
+    end
+
     // ENTRIES
     wire [63:0] entry_data [0:7];
     wire [7:0]  entry_last;
@@ -131,7 +161,7 @@ module output_packer (
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : g_entry
-            wire        status_here = is_status & (command_tail == n);
+            wire        status_here = status_pending & (status_entry == n);
             wire        unload_here = unload_valid & (unload_entry == n);
             wire        decision_here = decision_take & (decision_entry == n);
             wire        entry_load = status_here | unload_here | decision_here;
@@ -161,7 +191,7 @@ module output_packer (
             always @(posedge entry_clk) begin
                 last <= status_here;
                 if (status_here) begin
-                    data <= command_status;
+                    data <= status_data;
                 end else if (unload_here) begin
                     data <= unload_data;
                 end else begin

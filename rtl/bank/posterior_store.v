@@ -19,7 +19,8 @@ module posterior_store (
     // WORD WRITES
     input  wire          word_valid,
     input  wire [8:0]    word_address,
-    input  wire [511:0]  word_data,
+    input  wire [511:0]  word_data,        // as returned, before the reverse rotation
+    input  wire [5:0]    word_shift,       // the rotation to undo (item i of the word takes item i - shift)
     output wire          write_collision,  // a word overwrote one of its group that was still waiting
     output wire [1:0]    word_written,     // the waiting word of each group is written at this edge
 
@@ -47,9 +48,11 @@ module posterior_store (
 
     // WRITE REGISTERS
     // Each group holds one word until the next write phase, which is the pairing wait of 0 or 1 cycle.
-    // A word of the same group may follow only after a write phase, else the first is lost.
+    // A word of the same group may follow only after a write phase, else the first is lost. The word is
+    // held as returned and passes the reverse rotator on its way to the macros, so that the rotation is
+    // steered by registers (sixteen copies of it) rather than by the choice of the returned slot.
     reg  [1:0]   pending;
-    reg  [7:0]   macro_pending;         // a copy of pending for each macro, 4g + k
+    reg  [31:0]  macro_pending;         // four copies of pending for each macro, 4g + k, one for each 32 data bits
     wire [7:0]   pending_row [0:1];
     wire [511:0] pending_data [0:1];
     wire [1:0]   word_take;
@@ -61,20 +64,20 @@ module posterior_store (
             wire         data_clk;
             reg  [7:0]   row_q;
             reg  [511:0] data_q;
-
+            reg  [95:0]  shift_q;
             assign word_take[g] = word_valid & (word_address[0] == g);
             assign word_lost[g] = word_take[g] & pending[g] & ~write_phase;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     pending[g] <= 1'b0;
-                    macro_pending[4*g +: 4] <= 4'h0;
+                    macro_pending[16*g +: 16] <= 16'h0000;
                 end else if (word_take[g]) begin
                     pending[g] <= 1'b1;
-                    macro_pending[4*g +: 4] <= 4'hf;
+                    macro_pending[16*g +: 16] <= 16'hffff;
                 end else if (write_phase) begin
                     pending[g] <= 1'b0;
-                    macro_pending[4*g +: 4] <= 4'h0;
+                    macro_pending[16*g +: 16] <= 16'h0000;
                 end
             end
 
@@ -90,10 +93,22 @@ module posterior_store (
             always @(posedge data_clk) begin
                 row_q <= word_address[8:1];
                 data_q <= word_data;
+                shift_q <= {16{word_shift}};
             end
 
+            barrel_rotator #(
+                .ITEMS      (64),
+                .ITEM_BITS  (8),
+                .SHIFT_BITS (6),
+                .REVERSE    (1),
+                .COPIES     (16)
+            ) u_reverse (
+                .shift    (shift_q),
+                .data_in  (data_q),
+                .data_out (pending_data[g])
+            );
+
             assign pending_row[g] = row_q;
-            assign pending_data[g] = data_q;
         end
     endgenerate
 
@@ -149,13 +164,18 @@ module posterior_store (
 
             for (k = 0; k < 4; k = k + 1) begin : g_macro
                 wire       phase = macro_phase[4*g + k];
-                wire       word_here = macro_pending[4*g + k];
+                wire [3:0] word_here = macro_pending[16*g + 4*k +: 4];
                 wire       load_hit = load_pending & (load_address_q[2] == g) & (load_address_q[1:0] == k);
-                wire       macro_write = word_here | load_hit;
+                wire       macro_write = word_here[0] | load_hit;
                 wire       macro_enable = phase ? macro_write : read_enable[g];
-                wire [7:0] write_row = word_here ? pending_row[g] : load_address_q[10:3];
+                wire [7:0] write_row = word_here[0] ? pending_row[g] : load_address_q[10:3];
                 wire [7:0] macro_address = phase ? write_row : read_row;
-                wire [127:0] macro_data = word_here ? pending_data[g][128*k +: 128] : load_data_q;
+                wire [127:0] macro_data;
+
+                genvar q;
+                for (q = 0; q < 4; q = q + 1) begin : g_quarter
+                    assign macro_data[32*q +: 32] = word_here[q] ? pending_data[g][128*k + 32*q +: 32] : load_data_q[32*q +: 32];
+                end
 
                 sram_256x128 u_sram (
                     .clk        (clk),

@@ -2,8 +2,9 @@
 module register_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH_BITS = 3,
-    parameter HEAD_REGISTER = 0,  // 1: the head comes from a register of its own, not through the entry mux
-    parameter HEAD_COPIES = 1     // without the head register: copies of the read pointer, each steering its share of the head
+    parameter HEAD_REGISTER = 0,  // n > 0: the head comes from n equal registers of its own, not through the entry mux
+    parameter HEAD_COPIES = 1,    // without the head register: copies of the read pointer, each steering its share of the head
+    parameter HEADS = (HEAD_REGISTER > 1) ? HEAD_REGISTER : 1
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -13,7 +14,8 @@ module register_fifo #(
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
-    output wire [WIDTH-1:0] head,
+    output wire [WIDTH*HEADS-1:0] head,  // HEADS equal copies
+    output wire [WIDTH-1:0] head_next,   // with the head register: the head after this edge
     output wire             empty,
     output wire             overflow     // a push into a full queue that no pop made room for
 );
@@ -72,18 +74,35 @@ module register_fifo #(
 
     // HEAD
     generate
-        if (HEAD_REGISTER) begin : g_head_register
-            wire [DEPTH_BITS:0] read_next = read_pointer + {{DEPTH_BITS{1'b0}}, pop & ~empty};
-            wire                bypass = read_next == write_pointer;
-            reg  [WIDTH-1:0]    head_q;
+        if (HEAD_REGISTER != 0) begin : g_head_register
+            // The pointer after the head is kept in a register of its own, so that a pop only chooses
+            // between two entries and two compares that are already settled.
+            reg  [DEPTH_BITS:0] read_after;
+            wire                advance = pop & ~empty;
+            wire                bypass = advance ? (read_after == write_pointer) : empty;
+            wire [WIDTH-1:0]    stay = entry[read_pointer[DEPTH_BITS-1:0]];
+            wire [WIDTH-1:0]    move = entry[read_after[DEPTH_BITS-1:0]];
+            reg  [WIDTH*HEADS-1:0] head_q;
 
             always @(posedge clk) begin
-                head_q <= bypass ? push_data : entry[read_next[DEPTH_BITS-1:0]];
+                if (!rst_n) begin
+                    read_after <= {{DEPTH_BITS{1'b0}}, 1'b1};
+                end else if (advance) begin
+                    read_after <= read_after + 1'b1;
+                end
+            end
+
+            assign head_next = bypass ? push_data : (advance ? move : stay);
+
+            always @(posedge clk) begin
+                head_q <= {HEADS{head_next}};
             end
 
             assign head = head_q;
         end else begin : g_head_mux
             reg [HEAD_COPIES*DEPTH_BITS-1:0] head_select;
+
+            assign head_next = {WIDTH{1'b0}};
 
             always @(posedge clk) begin
                 if (!rst_n) begin

@@ -9,7 +9,7 @@ module turbo_unload_packer (
     output wire          beat_reserve,    // this row completes a beat
 
     input  wire [31:0]   row_signs,       // bit 15 of each window's item, two cycles after the command
-    output wire          beat_valid,
+    output wire          beat_valid,      // three cycles after the command that completed the beat
     output wire [63:0]   beat_data
 );
 
@@ -36,10 +36,10 @@ module turbo_unload_packer (
     end
 
     // READ LATENCY
-    reg [1:0] valid_delay;
-    reg [1:0] complete_delay;
-    reg [5:0] position_delay [0:1];
-    reg [2:0] log2_delay [0:1];
+    reg [1:0]  valid_delay;
+    reg [1:0]  complete_delay;
+    reg [47:0] position_delay;    // eight copies, one for each byte of the beat
+    reg [23:0] log2_delay;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -52,43 +52,78 @@ module turbo_unload_packer (
     end
 
     always @(posedge clk) begin
-        position_delay[0] <= row_count;
-        position_delay[1] <= position_delay[0];
-        log2_delay[0] <= window_log2;
-        log2_delay[1] <= log2_delay[0];
+        position_delay <= {8{row_count}};
+        log2_delay <= {8{window_log2}};
     end
 
     // PLACEMENT
-    // Bit p of the beat is window p mod W of the row at position p div W.
-    wire [5:0]  position = position_delay[1];
-    wire [2:0]  log2 = log2_delay[1];
-    wire [4:0]  window_mask = ~(5'h1f << log2);
+    // Bit p of the beat is window p mod W of the row at position p div W. Which bits a row fills, and the
+    // window mask, are registered a cycle ahead of the row's signs, the mask in one copy for each byte.
+    wire [4:0]  window_mask_next = ~(5'h1f << log2_delay[2:0]);
+    reg  [39:0] window_mask;
+    reg  [63:0] row_here;
+    reg  [7:0]  beat_start;      // the row is the first of its beat, one copy for each byte
     wire [63:0] row_bits;
-    wire [63:0] row_here;
+
+    always @(posedge clk) begin
+        window_mask <= {8{window_mask_next}};
+        beat_start <= {8{position_delay[5:0] == 6'd0}};
+    end
 
     genvar p;
     generate
         for (p = 0; p < 64; p = p + 1) begin : g_bit
             localparam [5:0] PLACE = p;
-            wire [4:0] window = PLACE[4:0] & window_mask;
+            wire [4:0] window = PLACE[4:0] & window_mask[5*(p/8) +: 5];
+
+            always @(posedge clk) begin
+                row_here[p] <= (PLACE >> log2_delay[3*(p/8) +: 3]) == position_delay[6*(p/8) +: 6];
+            end
+
             assign row_bits[p] = row_signs[window];
-            assign row_here[p] = (PLACE >> log2) == position;
+        end
+    endgenerate
+
+    wire [63:0] beat_start_bits;
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_byte
+            assign beat_start_bits[8*p +: 8] = {8{beat_start[p]}};
         end
     endgenerate
 
     // ACCUMULATOR
+    // The first row of a beat starts it afresh, so the accumulator needs no reset or clear.
     reg  [63:0] gathered;
-    wire [63:0] merged = gathered | (row_bits & row_here);
+    wire [63:0] merged = (gathered & ~beat_start_bits) | (row_bits & row_here);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            gathered <= 64'd0;
-        end else if (valid_delay[1]) begin
-            gathered <= complete_delay[1] ? 64'd0 : merged;
+        if (valid_delay[1]) begin
+            gathered <= merged;
         end
     end
 
-    assign beat_valid = valid_delay[1] & complete_delay[1];
-    assign beat_data = merged;
+    // OUTPUT REGISTER
+    // A full beat leaves from a register of its own, a cycle after its last row, so that the placement
+    // logic stays out of the packer's entry path.
+    reg         beat_valid_q;
+    reg  [63:0] beat_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid_q <= 1'b0;
+        end else begin
+            beat_valid_q <= valid_delay[1] & complete_delay[1];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (valid_delay[1] & complete_delay[1]) begin
+            beat_q <= merged;
+        end
+    end
+
+    assign beat_valid = beat_valid_q;
+    assign beat_data = beat_q;
 
 endmodule

@@ -15,6 +15,9 @@ logic [4:0] offset = 0;
 logic [4:0] square = 0;
 logic [PORTS*BITS-1:0] data_in;
 logic [PORTS*BITS-1:0] data_out;
+logic split_step = 0;
+logic split_map = 0;
+logic [PORTS*BITS-1:0] split_out;
 
 integer errors = 0;
 integer checks = 0;
@@ -28,11 +31,32 @@ permutation_network u_dut (
   .window_log2  ({8{window_log2}}),
   .square       ({8{square}}),
   .step_load    (step_load),
+  .map_load     (1'b0),
   .scatter      (scatter),
-  .linear       (linear),
-  .offset       (offset),
+  .linear       ({8{linear}}),
+  .offset       ({8{offset}}),
   .data_in      (data_in),
   .data_out     (data_out)
+);
+
+// the same network with its map settled over two cycles
+permutation_network #(
+  .SPLIT        (1)
+) u_split (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .scan_en      (1'b0),
+  .test_mode    (1'b0),
+  .block_load   (block_load),
+  .window_log2  ({8{window_log2}}),
+  .square       ({8{square}}),
+  .step_load    (split_step),
+  .map_load     (split_map),
+  .scatter      (scatter),
+  .linear       ({8{linear}}),
+  .offset       ({8{offset}}),
+  .data_in      (data_in),
+  .data_out     (split_out)
 );
 
 always #5 clk = ~clk;
@@ -65,13 +89,18 @@ task automatic check_step(int k, int f1, int f2, int windows, int log2w, int t, 
   length = k / windows;
   c = longint'(f1) * t + longint'(f2) * t * t;
 
-  // step control one cycle ahead of its items
+  // step control two cycles (split) or one cycle ahead of its items
   @(negedge clk);
-  step_load = 1;
+  split_step = 1;
   scatter = scatter_step;
   linear = (f1 + 2 * f2 * t) % windows;
   offset = (c / length) % windows;
   @(negedge clk);
+  split_step = 0;
+  split_map = 1;
+  step_load = 1;
+  @(negedge clk);
+  split_map = 0;
   step_load = 0;
   for (int w = 0; w < PORTS; w++)
     data_in[w*BITS +: BITS] = $urandom;
@@ -98,6 +127,10 @@ task automatic check_step(int k, int f1, int f2, int windows, int log2w, int t, 
   if (data_out !== expected) begin
     errors++;
     if (errors < 5) $display("mismatch k %0d windows %0d t %0d scatter %0d", k, windows, t, scatter_step);
+  end
+  if (split_out !== expected) begin
+    errors++;
+    if (errors < 5) $display("split mismatch k %0d windows %0d t %0d scatter %0d", k, windows, t, scatter_step);
   end
 endtask
 

@@ -9,7 +9,7 @@ common="$here/ICGx1_ASAP7_75t_R.v $root/rtl/common/clock_gate.v $root/rtl/common
 failed=0
 
 # UNIT BENCHES
-for bench in ${*:-barrel_rotator permutation_network posterior_store output_packer message_bank}; do
+for bench in ${*:-barrel_rotator permutation_network posterior_store output_packer turbo_unload_packer message_bank}; do
   log=$build/$bench.log
   if ! verilator --binary --timing -Wno-fatal -j 4 --top-module ${bench}_tb -Mdir "$build/$bench" \
       "$here/${bench}_tb.sv" $root/rtl/bank/*.v $common >"$build/$bench.build.log" 2>&1; then
