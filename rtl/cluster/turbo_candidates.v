@@ -33,15 +33,12 @@ generate
     assign candidate[window*40 + 20 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_0};
     assign candidate[window*40 + 30 +: 10] = {1'b0, agree_sum_1} + {2'b00, agree_parity_1};
 
-    // The two branches of a state always carry opposite labels, so their difference is one of these.
-    assign difference[window*44 +: 11] = {2'b00, agree_sum_0} + {3'd0, agree_parity_0} - {2'b00, agree_sum_1} -
-                                         {3'd0, agree_parity_1};
-    assign difference[window*44 + 11 +: 11] = {2'b00, agree_sum_0} + {3'd0, agree_parity_1} - {2'b00, agree_sum_1} -
-                                              {3'd0, agree_parity_0};
-    assign difference[window*44 + 22 +: 11] = {2'b00, agree_sum_1} + {3'd0, agree_parity_0} - {2'b00, agree_sum_0} -
-                                              {3'd0, agree_parity_1};
-    assign difference[window*44 + 33 +: 11] = {2'b00, agree_sum_1} + {3'd0, agree_parity_1} - {2'b00, agree_sum_0} -
-                                              {3'd0, agree_parity_0};
+    // The two branches of a state always carry opposite labels, so their difference is one of these. The
+    // agree terms of one bit differ by the LLR itself.
+    assign difference[window*44 +: 11] = {{2{sum[8]}}, sum} + {{3{parity[7]}}, parity};
+    assign difference[window*44 + 11 +: 11] = {{2{sum[8]}}, sum} - {{3{parity[7]}}, parity};
+    assign difference[window*44 + 22 +: 11] = {{3{parity[7]}}, parity} - {{2{sum[8]}}, sum};
+    assign difference[window*44 + 33 +: 11] = 11'd0 - {{2{sum[8]}}, sum} - {{3{parity[7]}}, parity};
   end
 endgenerate
 

@@ -21,7 +21,7 @@ module turbo_control (
   output wire          backward,            // the candidates are of a backward step
   // ACS array
   output wire          step_next,
-  output reg  [3:0]    source_next,
+  output reg  [3:0]    source_next,         // held in stage 2
   output wire          park_next,
   output wire [767:0]  initial_metric,
   input  wire [767:0]  active_metric,
@@ -280,9 +280,13 @@ assign backward = backward_1;
 // METRIC SOURCES
 // The active metrics hold the context of the last step. A step of the other context reads the parked
 // metrics, and the active ones are parked while their context is still needed: the forward metrics until
-// the half-iteration ends, a backward pass until its last step.
+// the half-iteration ends, a backward pass until its last step. The sources are decided in stage 1, against
+// the step ahead in stage 2, so that the ACS array receives them from registers.
 reg        last_forward;
 reg        last_live;
+reg        park_2;
+wire       previous_forward = (forward_2 | backward_2) ? forward_2 : last_forward;
+wire       previous_live = (forward_2 | backward_2) ? (forward_2 | ~end_2) : last_live;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -290,23 +294,29 @@ always @(posedge clk) begin
     last_live <= 1'b0;
   end else if (tail_word) begin
     last_live <= 1'b0;
-  end else if (forward_2 | backward_2) begin
-    last_forward <= forward_2;
-    last_live <= forward_2 | ~end_2;
+  end else begin
+    last_forward <= previous_forward;
+    last_live <= previous_live;
   end
 end
 
-always @(*) begin
-  if (initial_2)
-    source_next = SOURCE_INITIAL;
-  else if (forward_2 == last_forward)
-    source_next = SOURCE_ACTIVE;
-  else
-    source_next = SOURCE_PARKED;
+always @(posedge clk) begin
+  if (!rst_n) begin
+    source_next <= 4'd0;
+    park_2 <= 1'b0;
+  end else begin
+    if (initial_1)
+      source_next <= SOURCE_INITIAL;
+    else if (forward_1 == previous_forward)
+      source_next <= SOURCE_ACTIVE;
+    else
+      source_next <= SOURCE_PARKED;
+    park_2 <= (forward_1 | backward_1) & (initial_1 | (forward_1 != previous_forward)) & previous_live & ~tail_word;
+  end
 end
 
 assign step_next = forward_2 | backward_2;
-assign park_next = step_next & ~source_next[1] & last_live;
+assign park_next = park_2;
 
 // FORWARD METRIC STORE
 // Macros 0 to 2 hold alpha of a step in state order. Forward positions of the array are bit-reversed.

@@ -17,8 +17,8 @@ wire [7:0]  parity;
 
 // The steps run from K + 2 down to K, so the last byte of each group comes first.
 assign index = steps - 2'd1;
-assign systematic = llr_q[index*8 +: 8];
-assign parity = llr_q[24 + index*8 +: 8];
+assign systematic = (index == 2'd2) ? llr_q[23:16] : (index == 2'd1) ? llr_q[15:8] : llr_q[7:0];
+assign parity = (index == 2'd2) ? llr_q[47:40] : (index == 2'd1) ? llr_q[39:32] : llr_q[31:24];
 
 // TAIL STEP
 // Each state takes its one tail branch, u = s2 XOR s3, which leads to state s >> 1 with parity s1 XOR s3.

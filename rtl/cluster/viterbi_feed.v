@@ -95,11 +95,20 @@ always @(posedge clk) begin
 end
 
 // STEP SELECT
+// Rate 1/3 words hold five steps, so positions 5 to 7 select nothing.
 always @(*) begin
-  if (rate_third)
-    selected = (current > 3'd4) ? 24'd0 : head_word[current*24 +: 24];
-  else
+  if (rate_third) begin
+    case (current)
+      3'd0:    selected = head_word[23:0];
+      3'd1:    selected = head_word[47:24];
+      3'd2:    selected = head_word[71:48];
+      3'd3:    selected = head_word[95:72];
+      3'd4:    selected = head_word[119:96];
+      default: selected = 24'd0;
+    endcase
+  end else begin
     selected = {8'd0, head_word[current*16 +: 16]};
+  end
 end
 
 always @(posedge clk) begin
