@@ -26,7 +26,7 @@ reg  [LANES*48-1:0]   parked_q;
 reg  [LANES*4-1:0]    decision_q;
 reg                   step_q;
 reg                   park_q;
-reg  [LANES*16-1:0]   select_q;         // four source selects per state
+reg  [LANES*32-1:0]   select_q;         // four source selects per state and branch
 reg  [LANES*4-1:0]    normalize_q;      // flag of the step, one copy per state
 reg  [WINDOWS*4-1:0]  read_select_q;    // source selects per window, for the flag and read_metric
 reg  [WINDOWS-1:0]    step_flag_q;      // flag of the step, per window
@@ -47,13 +47,14 @@ wire                  parked_clk;
 wire                  decision_clk;
 
 // CONTROL COPIES
-// Every state keeps its own copy of the source selects and of the flag, so that no net in the loop has
-// more than 24 loads. The copies load every cycle, so a step reads them one cycle after its request.
+// Every branch of a state keeps its own copy of the source selects, and every state one of the flag, so
+// that no net in the loop has more than 26 loads and no select more than 12. The copies load every cycle,
+// so a step reads them one cycle after its request.
 always @(posedge clk) begin
   if (!rst_n) begin
     step_q <= 1'b0;
     park_q <= 1'b0;
-    select_q <= {LANES*16{1'b0}};
+    select_q <= {LANES*32{1'b0}};
     normalize_q <= {LANES*4{1'b0}};
     read_select_q <= {WINDOWS*4{1'b0}};
     step_flag_q <= {WINDOWS{1'b0}};
@@ -62,7 +63,7 @@ always @(posedge clk) begin
   end else begin
     step_q <= step_next;
     park_q <= park_next;
-    select_q <= {LANES*4{source_next}};
+    select_q <= {LANES*8{source_next}};
     read_select_q <= {WINDOWS{source_next}};
     normalize_q <= flag_copies;
     step_flag_q <= flag_next;
@@ -83,22 +84,24 @@ generate
       localparam WINDOW_A   = lane - lane % 2;
       localparam WINDOW_B   = lane - lane % 2 + 1;
       localparam INDEX      = lane * 4 + state;
-      wire [3:0]  select;
+      wire [3:0]  select_a;
+      wire [3:0]  select_b;
       wire [11:0] source_a;
       wire [11:0] source_b;
       wire [30:0] branch;
 
       assign flag_copies[INDEX] = flag_next[lane/2];
-      assign select = select_q[INDEX*4 +: 4];
+      assign select_a = select_q[INDEX*8 +: 4];
+      assign select_b = select_q[INDEX*8 + 4 +: 4];
       assign branch = branch_metric[INDEX*31 +: 31];
-      assign source_a = ({12{select[0]}} & active_q[(VITERBI_A*4+POSITION)*12 +: 12]) |
-                        ({12{select[1]}} & active_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
-                        ({12{select[2]}} & parked_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
-                        ({12{select[3]}} & initial_metric[(WINDOW_A*4+POSITION)*12 +: 12]);
-      assign source_b = ({12{select[0]}} & active_q[(VITERBI_B*4+POSITION)*12 +: 12]) |
-                        ({12{select[1]}} & active_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
-                        ({12{select[2]}} & parked_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
-                        ({12{select[3]}} & initial_metric[(WINDOW_B*4+POSITION)*12 +: 12]);
+      assign source_a = ({12{select_a[0]}} & active_q[(VITERBI_A*4+POSITION)*12 +: 12]) |
+                        ({12{select_a[1]}} & active_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
+                        ({12{select_a[2]}} & parked_q[(WINDOW_A*4+POSITION)*12 +: 12]) |
+                        ({12{select_a[3]}} & initial_metric[(WINDOW_A*4+POSITION)*12 +: 12]);
+      assign source_b = ({12{select_b[0]}} & active_q[(VITERBI_B*4+POSITION)*12 +: 12]) |
+                        ({12{select_b[1]}} & active_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
+                        ({12{select_b[2]}} & parked_q[(WINDOW_B*4+POSITION)*12 +: 12]) |
+                        ({12{select_b[3]}} & initial_metric[(WINDOW_B*4+POSITION)*12 +: 12]);
 
       acs_unit u_acs (
         .metric_a   (source_a),

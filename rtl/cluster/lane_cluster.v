@@ -77,7 +77,7 @@ reg                msg_in_first_q;
 reg                msg_in_last_q;
 reg  [1:0]         mode_q;
 reg  [2:0]         turbo_q;          // decoded copies of the mode for the trellis units
-reg                turbo_step_q;     // the input registers hold a turbo step
+reg  [3:0]         turbo_step_q;     // the input registers hold a turbo step, one copy per use
 reg                turbo_tail_q;     // the input registers hold a turbo tail word
 reg                param_valid_q;
 reg  [3:0]         param_select_q;
@@ -94,7 +94,7 @@ always @(posedge clk) begin
     msg_in_last_q <= 1'b0;
     mode_q <= 2'd0;
     turbo_q <= 3'd0;
-    turbo_step_q <= 1'b0;
+    turbo_step_q <= 4'd0;
     turbo_tail_q <= 1'b0;
     param_valid_q <= 1'b0;
     send_q <= 1'b0;
@@ -107,7 +107,7 @@ always @(posedge clk) begin
     msg_in_last_q <= msg_in_last;
     mode_q <= ctrl_mode;
     turbo_q <= {3{ctrl_mode == MODE_TURBO}};
-    turbo_step_q <= post_in_valid & (ctrl_mode == MODE_TURBO) & ~post_in_info[19];
+    turbo_step_q <= {4{post_in_valid & (ctrl_mode == MODE_TURBO) & ~post_in_info[19]}};
     turbo_tail_q <= post_in_valid & (ctrl_mode == MODE_TURBO) & post_in_info[19];
     param_valid_q <= ctrl_param_valid;
     send_q <= ctrl_send;
@@ -224,6 +224,8 @@ wire [23:0] step_llr;
 wire        step_first;
 wire        step_last;
 wire        step_slot;
+wire        step_rate;
+wire [20:0] step_generator;
 viterbi_feed u_feed (
   .clk        (clk),
   .rst_n      (reset_trellis_n),
@@ -235,11 +237,14 @@ viterbi_feed u_feed (
   .word_start (post_in_info_q[2:0]),
   .word_count (post_in_info_q[6:3]),
   .word_rate  (rate_q[post_in_slot_q]),
+  .word_generator (generator_q[post_in_slot_q]),
   .step_valid (step_valid),
   .step_llr   (step_llr),
   .step_first (step_first),
   .step_last  (step_last),
-  .step_slot  (step_slot)
+  .step_slot  (step_slot),
+  .step_rate  (step_rate),
+  .step_generator (step_generator)
 );
 
 // VITERBI STEP PIPELINE
@@ -312,7 +317,7 @@ turbo_control u_turbo (
   .rst_n               (reset_trellis_n),
   .scan_en             (scan_en),
   .test_mode           (test_mode),
-  .step_in             (turbo_step_q),
+  .step_copy           (turbo_step_q),
   .tail_word           (turbo_tail_q),
   .in_slot             (post_in_slot_q),
   .in_info             (post_in_info_q),
@@ -356,11 +361,11 @@ branch_metric #(.LANES(LANES)) u_branch (
   .candidate_enable (turbo_mode ? turbo_candidate : step_valid),
   .turbo            (turbo_q[1]),
   .backward         (turbo_backward),
-  .rate_third       (rate_q[step_slot]),
+  .rate_third       (step_rate),
   .code_llr         (step_llr),
   .window_candidate (turbo_window_candidate),
   .window_difference (turbo_window_difference),
-  .generator        (generator_q[step_slot]),
+  .generator        (step_generator),
   .branch_enable    (turbo_mode ? turbo_branch : branch_valid),
   .branch           (branch)
 );

@@ -4,7 +4,7 @@ module turbo_control (
   input  wire          rst_n,
   input  wire          scan_en,
   input  wire          test_mode,
-  input  wire          step_in,             // the input registers hold a step
+  input  wire [3:0]    step_copy,           // the input registers hold a step: schedule, input capture, selects
   input  wire          tail_word,           // the input registers hold the tail word
   input  wire          in_slot,             // decoder
   input  wire [19:0]   in_info,
@@ -50,6 +50,7 @@ localparam [1:0] FILL_KNOWN     = 2'd2;
 localparam [1:0] FILL_TAIL      = 2'd3;
 localparam [95:0] KNOWN_STATE   = {84'd0, 12'd1024};
 
+wire step_in = step_copy[0];
 
 // HALF-ITERATION STATE
 // The tail word opens a half-iteration. Its info bit 0 marks the first iteration of a block, in which
@@ -200,10 +201,11 @@ reg  [5:0]  row_1;
 reg  [5:0]  row_2;
 reg  [5:0]  row_3;
 reg  [135:0] forward_input;
-reg  [15:0]  forward_select;            // copies of forward_1, two for each window's candidates
+reg  [63:0]  forward_select;            // copies of forward_1, one for each candidate and difference
 wire [319:0] forward_candidate;
 wire [319:0] stored_candidate;
 wire [351:0] forward_difference;
+wire         forward_clk;
 wire [351:0] stored_difference;
 reg  [219:0] side_2;
 reg  [219:0] side_3;
@@ -239,9 +241,7 @@ always @(posedge clk) begin
   end_3 <= end_2;
   pass_3 <= pass_2;
   row_3 <= row_2;
-  forward_select <= {16{step_in}};
-  if (step_in)
-    forward_input <= {input_row[199:136], forward_sum};
+  forward_select <= {{32{step_copy[3]}}, {32{step_copy[2]}}};
   if (backward_1)
     side_2 <= stored_row[219:0];
   if (backward_2)
@@ -249,6 +249,18 @@ always @(posedge clk) begin
 end
 
 assign candidate_enable = forward_1 | backward_1;
+clock_gate u_forward_gate (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .enable    (step_copy[1]),
+  .test_mode (test_mode),
+  .scan_en   (scan_en),
+  .gated_clk (forward_clk)
+);
+
+always @(posedge forward_clk)
+  forward_input <= {input_row[199:136], forward_sum};
+
 // Forward candidates come from the registered inputs, backward ones from the input store. The select
 // follows both, so its copies drive only the last mux.
 turbo_candidates u_forward_candidates (
@@ -267,10 +279,13 @@ turbo_candidates u_stored_candidates (
 
 generate
   for (w = 0; w < 8; w = w + 1) begin : g_candidate
-    assign window_candidate[w*40 +: 40] = forward_select[2*w] ? forward_candidate[w*40 +: 40] :
-                                                                stored_candidate[w*40 +: 40];
-    assign window_difference[w*44 +: 44] = forward_select[2*w+1] ? forward_difference[w*44 +: 44] :
-                                                               stored_difference[w*44 +: 44];
+    genvar k;
+    for (k = 0; k < 4; k = k + 1) begin : g_label
+      assign window_candidate[w*40 + k*10 +: 10] = forward_select[w*8 + k] ? forward_candidate[w*40 + k*10 +: 10] :
+                                                                           stored_candidate[w*40 + k*10 +: 10];
+      assign window_difference[w*44 + k*11 +: 11] = forward_select[w*8 + 4 + k] ? forward_difference[w*44 + k*11 +: 11] :
+                                                                                 stored_difference[w*44 + k*11 +: 11];
+    end
   end
 endgenerate
 
@@ -578,7 +593,7 @@ end
 
 assign initial_metric = initial_q;
 
-assign busy = half_active | step_in | tail_word | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3 |
+assign busy = half_active | step_copy[0] | tail_word | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3 |
               save_load[0] | save_busy | fill_busy | fill_pending | fill_write | (drain_state != 2'd0);
 
 endmodule

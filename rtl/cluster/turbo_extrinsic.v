@@ -167,14 +167,25 @@ generate
       end
     end
 
+    // The pair compare takes alpha_2m - alpha_(2m+1) + beta_n0 - beta_n1, whose beta part comes from the
+    // register, so the compare runs beside the two sums instead of after them.
     for (u = 0; u < 2; u = u + 1) begin : g_pair_input
       for (s = 0; s < 4; s = s + 1) begin : g_pair
+        localparam S1 = s / 2;
+        localparam S2 = s % 2;
+        localparam NEXT_0 = 4 * (u ^ S2) + 2 * S1 + S2;
+        localparam NEXT_1 = 4 * (u ^ S2 ^ 1) + 2 * S1 + S2;
         wire [12:0] first;
         wire [12:0] second;
+        wire [13:0] beta_margin;
+        wire [14:0] margin;
 
         assign first = path[u*8 + 2*s];
         assign second = path[u*8 + 2*s + 1];
-        assign pair_d[w*104 + (u*4+s)*13 +: 13] = (second > first) ? second : first;
+        assign beta_margin = {2'b00, beta_q[(w*8+NEXT_0)*12 +: 12]} - {2'b00, beta_q[(w*8+NEXT_1)*12 +: 12]};
+        assign margin = {3'b000, alpha[(w*8+2*s)*12 +: 12]} - {3'b000, alpha[(w*8+2*s+1)*12 +: 12]} +
+                        {beta_margin[13], beta_margin};
+        assign pair_d[w*104 + (u*4+s)*13 +: 13] = margin[14] ? second : first;
       end
     end
 

@@ -11,14 +11,12 @@ reg  [47:0] llr_q;
 reg  [95:0] beta_q;
 reg  [1:0]  steps;
 wire [95:0] beta_d;
-wire [1:0]  index;
 wire [7:0]  systematic;
 wire [7:0]  parity;
 
-// The steps run from K + 2 down to K, so the last byte of each group comes first.
-assign index = steps - 2'd1;
-assign systematic = (index == 2'd2) ? llr_q[23:16] : (index == 2'd1) ? llr_q[15:8] : llr_q[7:0];
-assign parity = (index == 2'd2) ? llr_q[47:40] : (index == 2'd1) ? llr_q[39:32] : llr_q[31:24];
+// The steps run from K + 2 down to K, so the last byte of each group comes first and the groups shift up.
+assign systematic = llr_q[23:16];
+assign parity = llr_q[47:40];
 
 // TAIL STEP
 // Each state takes its one tail branch, u = s2 XOR s3, which leads to state s >> 1 with parity s1 XOR s3.
@@ -52,6 +50,7 @@ always @(posedge clk) begin
     llr_q <= tail_llr;
     beta_q <= {84'd0, 12'd1024};
   end else if (steps != 2'd0) begin
+    llr_q <= {llr_q[39:24], 8'd0, llr_q[15:0], 8'd0};
     beta_q <= beta_d;
   end
 end

@@ -10,11 +10,14 @@ module viterbi_feed (
   input  wire [2:0]   word_start,     // first valid step in the word
   input  wire [3:0]   word_count,     // valid steps, 1 to 8
   input  wire         word_rate,      // rate 1/3 in the parameter set of the word's run
+  input  wire [20:0]  word_generator, // g2, g1, g0 of that set
   output reg          step_valid,
   output reg  [23:0]  step_llr,       // code bits 2, 1, 0
   output reg          step_first,     // first step of a run
   output reg          step_last,      // last step of a run
-  output reg          step_slot
+  output reg          step_slot,
+  output reg          step_rate,      // rate and generators of the step's run
+  output reg  [20:0]  step_generator
 );
 
 reg  [127:0] word_q [0:1];
@@ -24,6 +27,7 @@ reg  [1:0]   first_q;
 reg  [1:0]   last_q;
 reg  [1:0]   slot_q;
 reg  [1:0]   rate_q;
+reg  [20:0]  generator_q [0:1];
 reg  [1:0]   full;
 reg  [8:0]   head_copy;          // copies of head for the word slices and the entry fields
 reg          tail;
@@ -80,6 +84,7 @@ always @(posedge clk) begin
     last_q[tail] <= word_last;
     slot_q[tail] <= word_slot;
     rate_q[tail] <= word_rate;
+    generator_q[tail] <= word_generator;
   end
 end
 
@@ -125,7 +130,10 @@ always @(posedge clk) begin
   end
 end
 
-always @(posedge clk)
+always @(posedge clk) begin
   step_llr <= selected;
+  step_rate <= rate_third;
+  step_generator <= generator_q[head_copy[8]];
+end
 
 endmodule

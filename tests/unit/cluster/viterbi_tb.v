@@ -51,8 +51,8 @@ wire         idle;
 viterbi_feed u_feed (
   .clk (clk), .rst_n (rst_n), .word_valid (word_valid), .word (word), .word_first (word_first),
   .word_last (word_last), .word_slot (1'b0), .word_start (word_start), .word_count (word_count),
-  .word_rate (rate_third), .step_valid (step_valid), .step_llr (step_llr), .step_first (step_first),
-  .step_last (step_last), .step_slot (step_slot)
+  .word_rate (rate_third), .word_generator (generator), .step_valid (step_valid), .step_llr (step_llr), .step_first (step_first),
+  .step_last (step_last), .step_slot (step_slot), .step_rate (), .step_generator ()
 );
 
 branch_metric u_branch (
