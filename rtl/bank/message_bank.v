@@ -447,7 +447,7 @@ module message_bank (
     wire         word_valid;
     wire [8:0]   word_address;
     wire [511:0] word_data;
-    wire [5:0]   word_shift;
+    wire [11:0]  word_shift;
     wire         write_collision;
     wire [1:0]   word_written;
     wire         load_queued;
@@ -594,13 +594,13 @@ module message_bank (
     wire         kept_group = (turbo_stage_3 & step_has_read) ? first_group_stage_3 : turbo_group;
     wire         next_step_group = next_has_read ? first_group_stage_2 : (next_interleaved ? kept_group : ~kept_group);
     reg  [15:0]  step_group;        // one copy for each 32 bits
-    reg  [7:0]   step_lower;        // interleaved parity from the lower half of the word read
+    reg  [15:0]  step_lower;        // interleaved parity from the lower half of the word read
     reg  [31:0]  step_interleaved;  // one copy for each item
     reg  [31:0]  step_zero;         // zero a priori values
 
     always @(posedge clk) begin
         step_group <= {16{next_step_group}};
-        step_lower <= {8{next_interleaved & next_has_read}};
+        step_lower <= {16{next_interleaved & next_has_read}};
         step_interleaved <= {32{interleaved_stage_2}};
         step_zero <= {32{check_side_stage_2[2]}};
     end
@@ -628,8 +628,10 @@ module message_bank (
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_turbo_slice
             wire [127:0] slice = step_word[128*c +: 128];
-            assign step_parity[64*c +: 32] = step_lower[2*c] ? slice[31:0] : slice[95:64];
-            assign step_parity[64*c + 32 +: 32] = step_lower[2*c + 1] ? slice[63:32] : slice[127:96];
+            assign step_parity[64*c +: 16] = step_lower[4*c] ? slice[15:0] : slice[79:64];
+            assign step_parity[64*c + 16 +: 16] = step_lower[4*c + 1] ? slice[31:16] : slice[95:80];
+            assign step_parity[64*c + 32 +: 16] = step_lower[4*c + 2] ? slice[47:32] : slice[111:96];
+            assign step_parity[64*c + 48 +: 16] = step_lower[4*c + 3] ? slice[63:48] : slice[127:112];
             assign step_systematic[64*c +: 64] = slice[63:0];
         end
     endgenerate
@@ -735,12 +737,8 @@ module message_bank (
     // WRITE-BACK DESCRIPTORS
     // One entry per LDPC pair: rows, order and rotations. The returned slots of a pair follow
     // each other, the first always valid, so a pair is found without a sideband of its own.
-    // The entry is kept in slot order, so a returned slot picks its fields with return_second alone. It is
-    // pushed one cycle after its command, long before the pair returns.
-    wire [7:0]  push_first_row = first_group ? post_row_1 : post_row_0;
-    wire [7:0]  push_second_row = first_group ? post_row_0 : post_row_1;
-    wire [5:0]  push_first_rotation = first_group ? rotation_1 : rotation_0;
-    wire [5:0]  push_second_rotation = first_group ? rotation_0 : rotation_1;
+    // The entry is pushed one cycle after its command, long before the pair returns. Each group's rotation
+    // goes straight from the head register to the copies in its write register.
     reg         descriptor_load;
     reg  [28:0] descriptor_push;
 
@@ -753,7 +751,7 @@ module message_bank (
     end
 
     always @(posedge clk) begin
-        descriptor_push <= {push_second_row, push_first_row, first_group, push_second_rotation, push_first_rotation};
+        descriptor_push <= {post_row_1, post_row_0, first_group, rotation_1, rotation_0};
     end
     wire [28:0] descriptor;
     wire        descriptor_empty;
@@ -789,15 +787,15 @@ module message_bank (
         end
     end
 
-    wire [7:0]  return_second_row = descriptor[28:21];
-    wire [7:0]  return_first_row = descriptor[20:13];
+    wire [7:0]  return_row_1 = descriptor[28:21];
+    wire [7:0]  return_row_0 = descriptor[20:13];
     wire        return_first_group = descriptor[12];
     wire        return_group = return_second ? ~return_first_group : return_first_group;
     wire        return_orphan = return_valid & descriptor_empty;
     assign word_valid = return_valid & ~descriptor_empty;
-    assign word_address = {return_second ? return_second_row : return_first_row, return_group};
+    assign word_address = {return_group ? return_row_1 : return_row_0, return_group};
     assign word_data = post_in_data;
-    assign word_shift = return_second ? descriptor[11:6] : descriptor[5:0];
+    assign word_shift = descriptor[11:0];
 
     // LOOP LATENCY CHECK
     // Every LDPC word that is written back must reach its macro at most d + 12 edges after its read, d
@@ -868,21 +866,32 @@ module message_bank (
     genvar h;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_check_port
-            reg  [1:0]   port_mode;
-            reg  [2:0]   port_op;
+            // The mode and operation are decoded on their way into these registers, so that the macro pins
+            // are only a choice away from them.
+            reg          port_ldpc;
+            reg          port_turbo;
+            reg          port_read;
+            reg          port_record;        // LDPC record read or zero record
+            reg          port_step;          // turbo step read
             reg  [7:0]   port_address;
             reg          port_first_byte;
-            reg  [7:0]   data_mode_ldpc;   // one copy for each 16 write-data bits
-            reg  [7:0]   port_interleaved;  // one copy for each 16 result bits
+            reg  [7:0]   data_mode_ldpc;     // one copy for each 16 write-data bits
+            reg  [7:0]   port_interleaved;   // one copy for each 16 result bits
 
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
-                    port_mode <= 2'd0;
-                    port_op <= 3'd0;
+                    port_ldpc <= 1'b0;
+                    port_turbo <= 1'b0;
+                    port_read <= 1'b0;
+                    port_record <= 1'b0;
+                    port_step <= 1'b0;
                     data_mode_ldpc <= 8'h00;
                 end else begin
-                    port_mode <= ctrl_mode;
-                    port_op <= ctrl_check_op;
+                    port_ldpc <= ctrl_mode == MODE_LDPC;
+                    port_turbo <= ctrl_mode == MODE_TURBO;
+                    port_read <= (ctrl_check_op == CHECK_RECORD) | (ctrl_check_op == CHECK_TURBO) | (ctrl_check_op == CHECK_UNLOAD);
+                    port_record <= (ctrl_check_op == CHECK_RECORD) | (ctrl_check_op == CHECK_ZERO);
+                    port_step <= ctrl_check_op == CHECK_TURBO;
                     data_mode_ldpc <= {8{ctrl_mode == MODE_LDPC}};
                 end
             end
@@ -892,14 +901,10 @@ module message_bank (
                 port_first_byte <= ctrl_check_side[0];
             end
 
-            wire port_ldpc = port_mode == MODE_LDPC;
-            wire port_turbo = port_mode == MODE_TURBO;
-            wire port_read = (port_op == CHECK_RECORD) | (port_op == CHECK_TURBO) | (port_op == CHECK_UNLOAD);
-
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
                     port_interleaved <= 8'h00;
-                end else if (port_turbo & (port_op == CHECK_TURBO)) begin
+                end else if (port_turbo & port_step) begin
                     port_interleaved <= {8{side_0[3]}};
                 end
             end
@@ -922,7 +927,7 @@ module message_bank (
                 .rst_n     (reset_check_n[c]),
                 .scan_en   (scan_en),
                 .test_mode (test_mode),
-                .push      (port_ldpc & ((port_op == CHECK_RECORD) | (port_op == CHECK_ZERO)) & port_first_byte),
+                .push      (port_ldpc & port_record & port_first_byte),
                 .push_data (port_address),
                 .pop       (record_first),
                 .head      (record_head),
@@ -1288,7 +1293,7 @@ module message_bank (
         .rst_n        (reset_unload_n),
         .row_command  (is_turbo & (check_op == CHECK_UNLOAD)),
         .row_last     (check_side[1]),
-        .window_log2  (perm_windows[2:0]),
+        .window_log2  (perm_windows),
         .beat_reserve (turbo_reserve),
         .row_signs    (row_signs),
         .beat_valid   (turbo_beat_valid),

@@ -58,10 +58,17 @@ module output_packer (
 
     // UNLOAD SLOTS
     // Up to two unload beats are commanded at once (a read of both groups), the group-0 word first.
+    // The entry of the next unload beat is registered from the slot list. A beat comes at least two cycles
+    // after its command, so its slot is always written a cycle before it is read here.
     reg  [2:0] unload_slot [0:7];
     reg  [2:0] unload_write;
     reg  [2:0] unload_read;
-    wire [2:0] unload_entry = unload_slot[unload_read];
+    reg  [2:0] unload_entry;
+    wire [2:0] unload_read_next = unload_read + {2'b00, unload_valid};
+
+    always @(posedge clk) begin
+        unload_entry <= unload_slot[unload_read_next];
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -69,7 +76,7 @@ module output_packer (
             unload_read <= 3'd0;
         end else begin
             unload_write <= unload_write + {1'b0, unload_reserve};
-            unload_read <= unload_read + {2'b00, unload_valid};
+            unload_read <= unload_read_next;
         end
     end
 
@@ -91,11 +98,22 @@ module output_packer (
     reg  [2:0] decision_read;
     reg  [2:0] decision_done;           // beats of the head command already taken
 
-    wire [1:0] decision_source = decision_cluster[decision_read];
+    // The head command's fields are registered from the list. A command reaches the bank at least four
+    // cycles before its first beat, so its fields are always settled a cycle after it is written.
+    reg  [1:0] decision_source;
+    reg  [2:0] decision_last;           // beats of the head command minus one
+    reg  [2:0] decision_first_entry;
     wire       decision_pending = decision_write != decision_read;
     wire       decision_take = decision_pending & decision_valid[decision_source];
-    wire       decision_finish = decision_take & (decision_done + 3'd1 == decision_count[decision_read]);
-    wire [2:0] decision_entry = decision_start[decision_read] + decision_done;
+    wire       decision_finish = decision_take & (decision_done == decision_last);
+    wire [2:0] decision_entry = decision_first_entry + decision_done;
+    wire [2:0] decision_read_next = decision_read + {2'b00, decision_finish};
+
+    always @(posedge clk) begin
+        decision_source <= decision_cluster[decision_read_next];
+        decision_last <= decision_count[decision_read_next] - 3'd1;
+        decision_first_entry <= decision_start[decision_read_next];
+    end
     wire [63:0] decision_beat = decision_data[64*decision_source +: 64];
 
     assign decision_unclaimed = |(decision_valid & ~({3'b000, decision_pending} << decision_source));
@@ -108,7 +126,7 @@ module output_packer (
         end else begin
             decision_write <= decision_write + {2'b00, is_decisions};
             if (decision_finish) begin
-                decision_read <= decision_read + 3'd1;
+                decision_read <= decision_read_next;
                 decision_done <= 3'd0;
             end else if (decision_take) begin
                 decision_done <= decision_done + 3'd1;

@@ -20,7 +20,7 @@ module posterior_store (
     input  wire          word_valid,
     input  wire [8:0]    word_address,
     input  wire [511:0]  word_data,        // as returned, before the reverse rotation
-    input  wire [5:0]    word_shift,       // the rotation to undo (item i of the word takes item i - shift)
+    input  wire [11:0]   word_shift,       // the rotation to undo for each group (item i takes item i - shift)
     output wire          write_collision,  // a word overwrote one of its group that was still waiting
     output wire [1:0]    word_written,     // the waiting word of each group is written at this edge
 
@@ -93,7 +93,7 @@ module posterior_store (
             always @(posedge data_clk) begin
                 row_q <= word_address[8:1];
                 data_q <= word_data;
-                shift_q <= {16{word_shift}};
+                shift_q <= {16{word_shift[6*g +: 6]}};
             end
 
             barrel_rotator #(

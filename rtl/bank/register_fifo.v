@@ -23,14 +23,31 @@ module register_fifo #(
     localparam DEPTH = 1 << DEPTH_BITS;
 
     // POINTERS
+    // The fill level is kept beside the pointers, with its empty and full flags in registers of their own,
+    // so that no pointer compare lies on the push and pop paths.
     reg  [DEPTH_BITS:0] write_pointer;
     reg  [DEPTH_BITS:0] read_pointer;
-    wire                full = (write_pointer[DEPTH_BITS] != read_pointer[DEPTH_BITS]) &
-                               (write_pointer[DEPTH_BITS-1:0] == read_pointer[DEPTH_BITS-1:0]);
+    reg  [DEPTH_BITS:0] count;
+    reg                 none;
+    reg                 full;
     wire                take = push & (~full | pop);
+    wire                advance = pop & ~none;
+    wire [DEPTH_BITS:0] count_next = count + {{DEPTH_BITS{1'b0}}, take} - {{DEPTH_BITS{1'b0}}, advance};
 
-    assign empty = write_pointer == read_pointer;
+    assign empty = none;
     assign overflow = push & full & ~pop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            count <= {(DEPTH_BITS+1){1'b0}};
+            none <= 1'b1;
+            full <= 1'b0;
+        end else begin
+            count <= count_next;
+            none <= count_next == {(DEPTH_BITS+1){1'b0}};
+            full <= count_next == DEPTH[DEPTH_BITS:0];
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -40,7 +57,7 @@ module register_fifo #(
             if (take) begin
                 write_pointer <= write_pointer + 1'b1;
             end
-            if (pop & ~empty) begin
+            if (advance) begin
                 read_pointer <= read_pointer + 1'b1;
             end
         end
@@ -75,11 +92,19 @@ module register_fifo #(
     // HEAD
     generate
         if (HEAD_REGISTER != 0) begin : g_head_register
-            // The pointer after the head is kept in a register of its own, so that a pop only chooses
-            // between two entries and two compares that are already settled.
+            // The pointer after the head is kept in a register of its own, so that a pop only chooses between
+            // two entries and two flags that are already settled.
             reg  [DEPTH_BITS:0] read_after;
-            wire                advance = pop & ~empty;
-            wire                bypass = advance ? (read_after == write_pointer) : empty;
+            reg                 single;         // one entry left
+            wire                bypass = advance ? single : none;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    single <= 1'b0;
+                end else begin
+                    single <= count_next == {{DEPTH_BITS{1'b0}}, 1'b1};
+                end
+            end
             wire [WIDTH-1:0]    stay = entry[read_pointer[DEPTH_BITS-1:0]];
             wire [WIDTH-1:0]    move = entry[read_after[DEPTH_BITS-1:0]];
             reg  [WIDTH*HEADS-1:0] head_q;
@@ -107,7 +132,7 @@ module register_fifo #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     head_select <= {(HEAD_COPIES*DEPTH_BITS){1'b0}};
-                end else if (pop & ~empty) begin
+                end else if (advance) begin
                     head_select <= {HEAD_COPIES{read_pointer[DEPTH_BITS-1:0] + 1'b1}};
                 end
             end

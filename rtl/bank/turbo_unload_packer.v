@@ -5,7 +5,7 @@ module turbo_unload_packer (
 
     input  wire          row_command,     // an unload read of the next row, in the bank's command register
     input  wire          row_last,        // the last row of the block
-    input  wire [2:0]    window_log2,
+    input  wire [23:0]   window_log2,     // eight equal copies, held for the block
     output wire          beat_reserve,    // this row completes a beat
 
     input  wire [31:0]   row_signs,       // bit 15 of each window's item, two cycles after the command
@@ -15,31 +15,40 @@ module turbo_unload_packer (
 
     // ROW POSITION
     // Position of the row within its beat, counted when the command arrives. The window count is held for
-    // the whole block, so the last position is taken from it a cycle early.
-    reg  [5:0] row_count;
-    reg  [5:0] last_position;
+    // the whole block, so the last position is taken from it a cycle early, and whether the next row ends
+    // its beat is settled as the count moves. The row's first bit in the beat (position times W) is kept
+    // beside the count.
+    reg  [5:0]  row_count;
+    reg  [5:0]  last_position;
+    reg         at_last;
+    reg  [5:0]  window_size;
+    reg  [5:0]  row_start;
+
+    wire [5:0]  count_next = beat_reserve ? 6'd0 : (row_command ? row_count + 6'd1 : row_count);
+    wire [5:0]  start_next = beat_reserve ? 6'd0 : (row_command ? row_start + window_size : row_start);
+
+    assign beat_reserve = row_command & (row_last | at_last);
 
     always @(posedge clk) begin
-        last_position <= 6'd63 >> window_log2;
+        last_position <= 6'd63 >> window_log2[2:0];
+        window_size <= 6'd1 << window_log2[2:0];
     end
-
-    assign beat_reserve = row_command & (row_last | (row_count == last_position));
 
     always @(posedge clk) begin
         if (!rst_n) begin
             row_count <= 6'd0;
-        end else if (beat_reserve) begin
-            row_count <= 6'd0;
-        end else if (row_command) begin
-            row_count <= row_count + 6'd1;
+            at_last <= 1'b0;
+            row_start <= 6'd0;
+        end else begin
+            row_count <= count_next;
+            at_last <= count_next == last_position;
+            row_start <= start_next;
         end
     end
 
     // READ LATENCY
     reg [1:0]  valid_delay;
     reg [1:0]  complete_delay;
-    reg [47:0] position_delay;    // eight copies, one for each byte of the beat
-    reg [23:0] log2_delay;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -51,33 +60,37 @@ module turbo_unload_packer (
         end
     end
 
-    always @(posedge clk) begin
-        position_delay <= {8{row_count}};
-        log2_delay <= {8{window_log2}};
-    end
-
     // PLACEMENT
-    // Bit p of the beat is window p mod W of the row at position p div W. Which bits a row fills, and the
-    // window mask, are registered a cycle ahead of the row's signs, the mask in one copy for each byte.
-    wire [4:0]  window_mask_next = ~(5'h1f << log2_delay[2:0]);
-    reg  [39:0] window_mask;
+    // Bit p of the beat is window p mod W of the row at position p div W. Which bits the row fills is
+    // registered a cycle ahead of its signs, so that only the choice of a sign remains when they arrive.
+    reg  [47:0] start_delay;     // one copy for each byte
+    reg  [39:0] window_mask;     // W - 1, one copy for each byte
+    reg  [7:0]  first_row;       // the row is the first of its beat
+    reg  [7:0]  beat_start;
     reg  [63:0] row_here;
-    reg  [7:0]  beat_start;      // the row is the first of its beat, one copy for each byte
     wire [63:0] row_bits;
 
     always @(posedge clk) begin
-        window_mask <= {8{window_mask_next}};
-        beat_start <= {8{position_delay[5:0] == 6'd0}};
+        start_delay <= {8{row_start}};
+        first_row <= {8{row_count == 6'd0}};
+        beat_start <= first_row;
     end
 
     genvar p;
     generate
+        for (p = 0; p < 8; p = p + 1) begin : g_mask
+            always @(posedge clk) begin
+                window_mask[5*p +: 5] <= ~(5'h1f << window_log2[3*p +: 3]);
+            end
+        end
+
         for (p = 0; p < 64; p = p + 1) begin : g_bit
             localparam [5:0] PLACE = p;
-            wire [4:0] window = PLACE[4:0] & window_mask[5*(p/8) +: 5];
+            wire [4:0] mask = window_mask[5*(p/8) +: 5];
+            wire [4:0] window = PLACE[4:0] & mask;
 
             always @(posedge clk) begin
-                row_here[p] <= (PLACE >> log2_delay[3*(p/8) +: 3]) == position_delay[6*(p/8) +: 6];
+                row_here[p] <= (PLACE & ~{1'b0, mask}) == start_delay[6*(p/8) +: 6];
             end
 
             assign row_bits[p] = row_signs[window];
@@ -94,14 +107,31 @@ module turbo_unload_packer (
 
     // ACCUMULATOR
     // The first row of a beat starts it afresh, so the accumulator needs no reset or clear.
+    // The load enables of both registers come in one copy for each byte, registered with the delay line.
     reg  [63:0] gathered;
+    reg  [7:0]  gather_load;
+    reg  [7:0]  beat_load;
     wire [63:0] merged = (gathered & ~beat_start_bits) | (row_bits & row_here);
 
     always @(posedge clk) begin
-        if (valid_delay[1]) begin
-            gathered <= merged;
+        if (!rst_n) begin
+            gather_load <= 8'h00;
+            beat_load <= 8'h00;
+        end else begin
+            gather_load <= {8{valid_delay[0]}};
+            beat_load <= {8{valid_delay[0] & complete_delay[0]}};
         end
     end
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_gather_byte
+            always @(posedge clk) begin
+                if (gather_load[p]) begin
+                    gathered[8*p +: 8] <= merged[8*p +: 8];
+                end
+            end
+        end
+    endgenerate
 
     // OUTPUT REGISTER
     // A full beat leaves from a register of its own, a cycle after its last row, so that the placement
@@ -117,11 +147,15 @@ module turbo_unload_packer (
         end
     end
 
-    always @(posedge clk) begin
-        if (valid_delay[1] & complete_delay[1]) begin
-            beat_q <= merged;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_beat_byte
+            always @(posedge clk) begin
+                if (beat_load[p]) begin
+                    beat_q[8*p +: 8] <= merged[8*p +: 8];
+                end
+            end
         end
-    end
+    endgenerate
 
     assign beat_valid = beat_valid_q;
     assign beat_data = beat_q;

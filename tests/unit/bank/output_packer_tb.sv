@@ -154,7 +154,7 @@ initial begin
           expected.push_back({1'b1, command_status});
         end else begin
           int due;
-          due = cycle + $urandom_range(1, 8);
+          due = cycle + $urandom_range(2, 8);   // the bank sees a command at least four cycles before its beats
           if (decision_due.size() != 0 && decision_due[$] >= due) due = decision_due[$] + 1;
           for (int b = 0; b < beats; b++) begin
             logic [63:0] value;

@@ -35,7 +35,7 @@ posterior_store u_dut (
   .word_valid      (word_valid),
   .word_address    (word_address),
   .word_data       (word_data),
-  .word_shift      (6'd0),
+  .word_shift      (12'd0),
   .write_collision (write_collision),
   .word_written    (),
   .load_valid      (load_valid),

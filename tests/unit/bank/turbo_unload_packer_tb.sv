@@ -16,7 +16,7 @@ turbo_unload_packer u_dut (
   .rst_n        (rst_n),
   .row_command  (row_command),
   .row_last     (row_last),
-  .window_log2  (window_log2),
+  .window_log2  ({8{window_log2}}),
   .beat_reserve (beat_reserve),
   .row_signs    (row_signs),
   .beat_valid   (beat_valid),
