@@ -7,7 +7,7 @@ module acs_array #(
   input  wire                  scan_en,
   input  wire                  test_mode,
   input  wire                  step_next,       // a step in the next cycle
-  input  wire [3:0]            source_next,     // metrics it reads (one-hot, none for zero metrics)
+  input  wire [3:0]            source_early,    // metrics read by the step two cycles later (one-hot, none: zero)
   input  wire                  park_next,       // the parked metrics take the active ones in the next cycle
   input  wire [LANES*48-1:0]   initial_metric,
   input  wire [LANES*124-1:0]  branch_metric,   // per state: difference [30:20], branch b [19:10], branch a [9:0]
@@ -26,6 +26,7 @@ reg  [LANES*48-1:0]   parked_q;
 reg  [LANES*4-1:0]    decision_q;
 reg                   step_q;
 reg                   park_q;
+reg  [LANES*4-1:0]    lane_source_q;    // source selects of the next cycle, one copy per lane
 reg  [LANES*32-1:0]   select_q;         // four source selects per state and branch
 reg  [LANES*4-1:0]    normalize_q;      // flag of the step, one copy per state
 reg  [WINDOWS*4-1:0]  read_select_q;    // source selects per window, for the flag and read_metric
@@ -43,33 +44,38 @@ wire [WINDOWS-1:0]    active_flag_d;
 wire [WINDOWS-1:0]    parked_flag_d;
 wire [WINDOWS-1:0]    flag_next;
 wire [LANES*4-1:0]    flag_copies;
+wire [LANES*32-1:0]   select_copies;
+wire [WINDOWS*4-1:0]  source_next;      // the step of the next cycle, one copy per window
 wire                  parked_clk;
 wire                  decision_clk;
 
 // CONTROL COPIES
-// Every branch of a state keeps its own copy of the source selects, and every state one of the flag, so
-// that no net in the loop has more than 26 loads and no select more than 12. The copies load every cycle,
-// so a step reads them one cycle after its request.
+// The source selects fan out in two register levels, one copy per lane and then one per branch of a
+// state, and the flag in one copy per state, so that no net in the loop has more than 26 loads, no select
+// more than 12 and no copy's input more than 32. The copies load every cycle. Those in the loop need no
+// reset, because nothing is written before the first step, which follows their first load.
 always @(posedge clk) begin
   if (!rst_n) begin
     step_q <= 1'b0;
     park_q <= 1'b0;
-    select_q <= {LANES*32{1'b0}};
-    normalize_q <= {LANES*4{1'b0}};
-    read_select_q <= {WINDOWS*4{1'b0}};
+    lane_source_q <= {LANES*4{1'b0}};
     step_flag_q <= {WINDOWS{1'b0}};
     active_flag_q <= {WINDOWS{1'b0}};
     parked_flag_q <= {WINDOWS{1'b0}};
   end else begin
     step_q <= step_next;
     park_q <= park_next;
-    select_q <= {LANES*8{source_next}};
-    read_select_q <= {WINDOWS{source_next}};
-    normalize_q <= flag_copies;
+    lane_source_q <= {LANES{source_early}};
     step_flag_q <= flag_next;
     active_flag_q <= active_flag_d;
     parked_flag_q <= parked_flag_d;
   end
+end
+
+always @(posedge clk) begin
+  select_q <= select_copies;
+  read_select_q <= source_next;
+  normalize_q <= flag_copies;
 end
 
 // SHUFFLE AND ACS
@@ -91,6 +97,7 @@ generate
       wire [30:0] branch;
 
       assign flag_copies[INDEX] = flag_next[lane/2];
+      assign select_copies[INDEX*8 +: 8] = {2{lane_source_q[lane*4 +: 4]}};
       assign select_a = select_q[INDEX*8 +: 4];
       assign select_b = select_q[INDEX*8 + 4 +: 4];
       assign branch = branch_metric[INDEX*31 +: 31];
@@ -135,6 +142,7 @@ generate
     end
 
     assign select = read_select_q[window*4 +: 4];
+    assign source_next[window*4 +: 4] = lane_source_q[(2*window+1)*4 +: 4];
     assign active_high[window] = |active_bits;
     assign parked_high[window] = |parked_bits;
     assign crossed[window] = (select[0] & active_high_all) | (select[1] & active_high[window]) |
@@ -142,8 +150,8 @@ generate
     assign flag_new[window] = ~step_flag_q[window] & crossed[window];
     assign active_flag_d[window] = step_q ? flag_new[window] : active_flag_q[window];
     assign parked_flag_d[window] = park_q ? active_flag_q[window] : parked_flag_q[window];
-    assign flag_next[window] = ((source_next[0] | source_next[1]) & active_flag_d[window]) |
-                               (source_next[2] & parked_flag_d[window]);
+    assign flag_next[window] = ((source_next[window*4] | source_next[window*4+1]) & active_flag_d[window]) |
+                               (source_next[window*4+2] & parked_flag_d[window]);
 
     // READ METRICS
     assign read_metric[window*96 +: 96] = ({96{select[0] | select[1]}} & active_q[window*96 +: 96]) |

@@ -296,7 +296,7 @@ wire [351:0] turbo_window_difference;
 wire         turbo_branch;
 wire         turbo_backward;
 wire         turbo_step_next;
-wire [3:0]   turbo_source_next;
+wire [3:0]   turbo_source_early;
 wire         turbo_park_next;
 wire [767:0] initial_metric;
 wire [767:0] metric;
@@ -332,7 +332,7 @@ turbo_control u_turbo (
   .branch_enable       (turbo_branch),
   .backward            (turbo_backward),
   .step_next           (turbo_step_next),
-  .source_next         (turbo_source_next),
+  .source_early        (turbo_source_early),
   .park_next           (turbo_park_next),
   .initial_metric      (initial_metric),
   .active_metric       (metric),
@@ -376,7 +376,7 @@ acs_array #(.LANES(LANES)) u_acs (
   .scan_en        (scan_en),
   .test_mode      (test_mode),
   .step_next      (turbo_mode ? turbo_step_next : branch_valid),
-  .source_next    (turbo_mode ? turbo_source_next : {3'b000, ~branch_first}),
+  .source_early   (turbo_mode ? turbo_source_early : {3'b000, ~step_first}),
   .park_next      (turbo_mode & turbo_park_next),
   .initial_metric (initial_metric),
   .branch_metric  (branch),

@@ -21,7 +21,7 @@ module turbo_control (
   output wire          backward,            // the candidates are of a backward step
   // ACS array
   output wire          step_next,
-  output reg  [3:0]    source_next,         // held in stage 2
+  output reg  [3:0]    source_early,        // sources of the step in stage 1, for the ACS two cycles later
   output wire          park_next,
   output wire [767:0]  initial_metric,
   input  wire [767:0]  active_metric,
@@ -229,7 +229,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-  initial_1 <= step_in ? (forward_count == 8'd0) : (pass_step == 6'd0);
+  initial_1 <= initial_0;
   end_1 <= backward_go & pass_end;
   pass_1 <= pass;
   row_1 <= step_in ? forward_row : backward_row;
@@ -295,13 +295,15 @@ assign backward = backward_1;
 // METRIC SOURCES
 // The active metrics hold the context of the last step. A step of the other context reads the parked
 // metrics, and the active ones are parked while their context is still needed: the forward metrics until
-// the half-iteration ends, a backward pass until its last step. The sources are decided in stage 1, against
-// the step ahead in stage 2, so that the ACS array receives them from registers.
+// the half-iteration ends, a backward pass until its last step. The sources are decided when a step is
+// scheduled, against the step ahead in stage 1, so that the ACS array copies them through two registers.
 reg        last_forward;
 reg        last_live;
+reg        park_1;
 reg        park_2;
-wire       previous_forward = (forward_2 | backward_2) ? forward_2 : last_forward;
-wire       previous_live = (forward_2 | backward_2) ? (forward_2 | ~end_2) : last_live;
+wire       initial_0 = step_in ? (forward_count == 8'd0) : (pass_step == 6'd0);
+wire       previous_forward = (forward_1 | backward_1) ? forward_1 : last_forward;
+wire       previous_live = (forward_1 | backward_1) ? (forward_1 | ~end_1) : last_live;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -317,16 +319,18 @@ end
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    source_next <= 4'd0;
+    source_early <= 4'd0;
+    park_1 <= 1'b0;
     park_2 <= 1'b0;
   end else begin
-    if (initial_1)
-      source_next <= SOURCE_INITIAL;
-    else if (forward_1 == previous_forward)
-      source_next <= SOURCE_ACTIVE;
+    if (initial_0)
+      source_early <= SOURCE_INITIAL;
+    else if (step_in == previous_forward)
+      source_early <= SOURCE_ACTIVE;
     else
-      source_next <= SOURCE_PARKED;
-    park_2 <= (forward_1 | backward_1) & (initial_1 | (forward_1 != previous_forward)) & previous_live & ~tail_word;
+      source_early <= SOURCE_PARKED;
+    park_1 <= (step_in | backward_go) & (initial_0 | (step_in != previous_forward)) & previous_live;
+    park_2 <= park_1;
   end
 end
 

@@ -7,6 +7,7 @@ localparam LANES = 16;
 reg                  clk = 1'b0;
 reg                  rst_n = 1'b0;
 reg                  step_next = 1'b0;
+reg  [3:0]           source_early = 4'd0;
 reg  [3:0]           source_next = 4'd0;
 reg                  park_next = 1'b0;
 reg  [LANES*48-1:0]  initial_metric = 0;
@@ -52,7 +53,7 @@ acs_array #(.LANES(LANES)) dut (
   .scan_en        (1'b0),
   .test_mode      (1'b0),
   .step_next      (step_next),
-  .source_next    (source_next),
+  .source_early   (source_early),
   .park_next      (park_next),
   .initial_metric (initial_metric),
   .branch_metric  (branch_metric),
@@ -182,12 +183,14 @@ initial begin
           flag_active[w] = flag_new[w];
       end
       // CONTROLS OF THE NEXT CYCLE
+      // The sources go in two cycles ahead of their step, the other controls one.
       step_next = random_below(8) != 0;
+      source_next = source_early;
       if (pass == 0)
-        source_next = (random_below(30) == 0) ? 4'b0000 : 4'b0001;
+        source_early = (random_below(30) == 0) ? 4'b0000 : 4'b0001;
       else begin
         a = random_below(10);
-        source_next = (a < 5) ? 4'b0010 : (a < 8) ? 4'b0100 : (a < 9) ? 4'b1000 : 4'b0000;
+        source_early = (a < 5) ? 4'b0010 : (a < 8) ? 4'b0100 : (a < 9) ? 4'b1000 : 4'b0000;
       end
       park_next = (pass != 0) && random_below(3) == 0;
       if (cycle == 399) begin

@@ -63,7 +63,7 @@ branch_metric u_branch (
 
 acs_array u_acs (
   .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .step_next (branch_valid),
-  .source_next ({3'b000, ~branch_first}), .park_next (1'b0), .initial_metric (768'd0), .branch_metric (branch),
+  .source_early ({3'b000, ~step_first}), .park_next (1'b0), .initial_metric (768'd0), .branch_metric (branch),
   .metric (metric), .parked (parked), .read_metric (read_metric), .decision (decision)
 );
 
