@@ -460,6 +460,8 @@ end
 logic        output_waiting = 1'b0;     // beat seen valid and not taken at the last edge
 logic [64:0] output_held = '0;
 int          ready_period = 0;
+logic        all_mismatches = 1'b0;    // +all_mismatches
+int          mismatches = 0;
 longint      beats_received = 0;
 
 always @(posedge clk) begin : output_receiver
@@ -490,13 +492,21 @@ always @(posedge clk) begin : output_receiver
     p = int'(expected.packet);
     beats_received++;
     if ({m_bits_tlast, m_bits_tdata} != {expected.last, expected.data}) begin
+      string message;
       if (expected.last)
-        fail($sformatf("%s, status beat: got last %0d %016h (%s), expected %016h (%s)",
-                       packet_name(p), m_bits_tlast, m_bits_tdata, status_text(m_bits_tdata),
-                       expected.data, status_text(expected.data)));
+        message = $sformatf("%s, status beat: got last %0d %016h (%s), expected %016h (%s)", packet_name(p),
+                            m_bits_tlast, m_bits_tdata, status_text(m_bits_tdata), expected.data,
+                            status_text(expected.data));
       else
-        fail($sformatf("%s, data beat %0d: got last %0d %016h, expected last 0 %016h",
-                       packet_name(p), expected.beat, m_bits_tlast, m_bits_tdata, expected.data));
+        message = $sformatf("%s, data beat %0d: got last %0d %016h, expected last 0 %016h", packet_name(p),
+                            expected.beat, m_bits_tlast, m_bits_tdata, expected.data);
+      // Debugging aid: list every wrong beat of the run while the framing still agrees.
+      if (all_mismatches && m_bits_tlast == expected.last) begin
+        $display("mismatch: %s", message);
+        mismatches++;
+      end else begin
+        fail(message);
+      end
     end
     if (trigger_output && p == trigger_packet && int'(expected.beat) == trigger_beat) begin
       trigger_seen = 1'b1;
@@ -798,6 +808,7 @@ initial begin : main
     test_name = "";
   if (!$value$plusargs("seed=%d", seed))
     seed = 1;
+  all_mismatches = $test$plusargs("all_mismatches");
   random_link = 32'h9e3779b9 ^ seed;
   random_core = 32'h7f4a7c15 ^ (seed << 1);
   random_main = 32'h94d049bb ^ (seed << 2);
@@ -857,6 +868,8 @@ initial begin : main
   endcase
 
   wait_drained();
+  if (mismatches != 0)
+    fail($sformatf("%0d output beats differ from the model's", mismatches));
   if (scan_out != 32'h0)
     fail($sformatf("scan_out is %h in functional mode", scan_out));
   $display("run %s: %0d beats in, %0d beats out, %0d clk cycles", test_name, beats_accepted, beats_received,
