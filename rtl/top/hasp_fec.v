@@ -458,9 +458,19 @@ message_bank u_bank (
 );
 
 // BANK COLLISION CHECK
-// A lost write-back word or a check write meeting a read is a sequencer fault.
+// A lost write-back word or a check write meeting a read is a sequencer fault. The flag is judged only
+// once the core logic has been in reset since the pin last fell, because every register starts at an
+// unknown value. Only the assertion reads collision_armed.
+reg collision_armed;
+
 always @(posedge clk)
-  if (top_rst_n)
+  if (!rst_n)
+    collision_armed <= 1'b0;
+  else if (!top_rst_n)
+    collision_armed <= 1'b1;
+
+always @(posedge clk)
+  if (rst_n & collision_armed & top_rst_n)
     assert (!stat_collision);
 
 // TOP SCAN CHAINS
