@@ -811,6 +811,7 @@ module message_bank (
         reg [5:0]  read_head [0:1];
         reg [31:0] latency;
         reg [5:0]  limit;
+        reg        in_time;
         integer    g;
 
         if (!reset_return_n) begin
@@ -838,14 +839,18 @@ module message_bank (
                 end
             end
 
+            in_time = 1'b1;
             for (g = 0; g < 2; g = g + 1) begin
                 if (word_written[g]) begin
                     latency = edge_number - read_edge[g][read_head[g][4:0]];
                     limit = {1'b0, degree[read_row[g][read_head[g][4:0]]]} + 6'd12;
-                    loop_limit: assert ((read_head[g] != read_tail[g]) && (latency <= {26'd0, limit}));
+                    if ((read_head[g] == read_tail[g]) || (latency > {26'd0, limit})) begin
+                        in_time = 1'b0;
+                    end
                     read_head[g] = read_head[g] + 6'd1;
                 end
             end
+            loop_limit: assert (in_time);
         end
     end
 
