@@ -120,27 +120,30 @@ assign track_final = track_slot & track_last;
 
 // SLOT FIFO
 // Every slot of a row, bubbles included, returns D + 2 cycles after it entered, so the slot pattern is
-// queued here while the lanes keep only valid edges.
+// queued here while the lanes keep only valid edges. The head entry is read a cycle ahead into registers,
+// because its bits steer all lanes; an entry is read at least two cycles after its write.
 reg  [3:0]  slot_entry [0:31];
 reg  [4:0]  slot_write;
 reg  [4:0]  slot_read;
 reg         emitting;
-wire [3:0]  slot_head;
-wire        emit_valid;
-wire        emit_first;
-wire        emit_last;
+reg         emit_valid;
+reg         emit_first;
+reg         emit_last;
+reg         emit_side;
 reg  [4:0]  emit_count;
 wire [4:0]  emit_edge;
+wire        emitting_next;
+wire [4:0]  slot_read_next;
+wire [3:0]  head_next;
 
 always @(posedge clk) begin
   if (track_slot)
     slot_entry[slot_write] <= {track_side, track_last, track_first, track_valid};
 end
 
-assign slot_head = slot_entry[slot_read];
-assign emit_valid = emitting & slot_head[0];
-assign emit_first = emitting & slot_head[1];
-assign emit_last = emitting & slot_head[2];
+assign emitting_next = track_final | (emitting & ~emit_last);
+assign slot_read_next = slot_read + {4'd0, emitting};
+assign head_next = slot_entry[slot_read_next];
 assign emit_edge = emit_first ? 5'd0 : emit_count;
 
 always @(posedge clk) begin
@@ -148,16 +151,20 @@ always @(posedge clk) begin
     slot_write <= 5'd0;
     slot_read <= 5'd0;
     emitting <= 1'b0;
+    emit_valid <= 1'b0;
+    emit_first <= 1'b0;
+    emit_last <= 1'b0;
+    emit_side <= 1'b0;
     emit_count <= 5'd0;
   end else begin
     if (track_slot)
       slot_write <= slot_write + 5'd1;
-    if (emitting)
-      slot_read <= slot_read + 5'd1;
-    if (track_final)
-      emitting <= 1'b1;
-    else if (emit_last)
-      emitting <= 1'b0;
+    slot_read <= slot_read_next;
+    emitting <= emitting_next;
+    emit_valid <= emitting_next & head_next[0];
+    emit_first <= emitting_next & head_next[1];
+    emit_last <= emitting_next & head_next[2];
+    emit_side <= emitting_next & head_next[3];
     if (emitting)
       emit_count <= emit_edge + {4'd0, emit_valid};
   end
@@ -246,7 +253,7 @@ endgenerate
 assign out_valid = emit_valid;
 assign out_first = emit_first;
 assign out_last = emit_last;
-assign out_slot = emitting & slot_head[3];
+assign out_slot = emit_side;
 assign row_valid = emit_last;
 assign row_pass = ~|lane_parity & ~|lane_changed;
 
