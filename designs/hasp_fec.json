@@ -10,7 +10,7 @@
     "rtl/cluster/acs_array.v",
     "rtl/cluster/acs_limit.v",
     "rtl/cluster/acs_unit.v",
-    "rtl/cluster/best_of_eight.v",
+    "rtl/cluster/best_of_four.v",
     "rtl/cluster/best_state.v",
     "rtl/cluster/branch_metric.v",
     "rtl/cluster/check_node.v",
