@@ -208,6 +208,7 @@ q_fifo #(.WIDTH(LANES*10), .DEPTH(24)) u_q_fifo (
   .push      (track_valid),
   .push_data (q_entries),
   .pop       (emit_valid),
+  .pop_next  (emitting_next & head_next[0]),
   .head      (q_head)
 );
 

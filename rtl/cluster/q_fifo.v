@@ -10,13 +10,16 @@ module q_fifo #(
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
   input  wire             pop,
+  input  wire             pop_next,       // pop in the next cycle
   output wire [WIDTH-1:0] head
 );
 
 reg  [4:0]       write_pointer;
 reg  [4:0]       read_pointer;
 wire [4:0]       next_read;
-wire [4:0]       head_pointer;
+wire [4:0]       read_after;
+wire [4:0]       after_next;
+reg  [4:0]       head_pointer;
 reg  [WIDTH-1:0] head_q;
 wire [WIDTH-1:0] entry [0:DEPTH-1];
 
@@ -57,10 +60,19 @@ generate
 endgenerate
 
 // HEAD REGISTER
-// The head is read ahead into a register, so that the entry select is off the path behind the pop. An
-// entry written at the edge that makes it the head goes to the register directly.
+// The head is read ahead into a register, so that the entry select is off the path behind the pop. The
+// entry pointer of that read is itself a register, because the pop of the next cycle is known a cycle
+// early. An entry written at the edge that makes it the head goes to the register directly.
 assign next_read = (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
-assign head_pointer = pop ? next_read : read_pointer;
+assign read_after = pop ? next_read : read_pointer;
+assign after_next = (read_after == DEPTH - 1) ? 5'd0 : read_after + 5'd1;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    head_pointer <= 5'd0;
+  else
+    head_pointer <= pop_next ? after_next : read_after;
+end
 
 always @(posedge clk) begin
   if (push & (write_pointer == head_pointer))
