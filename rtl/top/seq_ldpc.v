@@ -99,6 +99,7 @@ end
 
 // ROW PREPARATION
 wire [1:0]   prepare_ready;
+wire [1:0]   prepare_terms_ready;
 wire [659:0] prepare_reads;
 wire [3:0]   prepare_count [0:1];
 wire [4:0]   prepare_degree [0:1];
@@ -122,6 +123,7 @@ seq_ldpc_prepare u_prepare (
   .max_iterations         ({max_iterations[1], max_iterations[0]}),
   .take                   (prepare_take),
   .ready                  (prepare_ready),
+  .terms_ready            (prepare_terms_ready),
   .row_reads              (prepare_reads),
   .row_read_count_0       (prepare_count[0]),
   .row_read_count_1       (prepare_count[1]),
@@ -250,6 +252,7 @@ wire [5:0]   c_iteration;
 wire         c_first;
 wire         c_last;
 wire         c_ready;
+wire         c_terms_ready;
 wire [5:0]   c_degree_wide;
 
 assign c_count = prepare_count[candidate_slot];
@@ -264,6 +267,7 @@ assign c_iteration = prepare_iteration[candidate_slot];
 assign c_first = prepare_first[candidate_slot];
 assign c_last = prepare_last[candidate_slot];
 assign c_ready = candidate_valid & prepare_ready[candidate_slot];
+assign c_terms_ready = candidate_valid & prepare_terms_ready[candidate_slot];
 
 // Stage A registers the terms, already paired, and stage B their maximum.
 reg  [11:0]  term_previous;
@@ -290,7 +294,7 @@ always @(posedge clk) begin
     terms_valid <= 1'b0;
     earliest_valid <= 1'b0;
   end else begin
-    terms_valid <= c_ready & ~row_start;
+    terms_valid <= c_terms_ready & ~row_start;
     earliest_valid <= terms_valid & ~row_start;
   end
 end
@@ -418,7 +422,7 @@ always @(posedge clk) begin
   if (!rst_n)
     start_ok <= 1'b0;
   else
-    start_ok <= c_ready & earliest_valid & results_ok & has_rows[candidate_slot] &
+    start_ok <= c_terms_ready & earliest_valid & results_ok & has_rows[candidate_slot] &
                 later_or_equal(read_edge_next, earliest) & ~row_start;
 end
 

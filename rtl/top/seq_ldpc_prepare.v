@@ -14,7 +14,8 @@ module seq_ldpc_prepare (
 
   // PREPARED ROWS
   input  wire [1:0]    take,                  // the issue unit copied the slot's row
-  output reg  [1:0]    ready,
+  output reg  [1:0]    ready,                 // the row's reads and sizes are stored
+  output reg  [1:0]    terms_ready,           // its hazard terms too, one cycle later
   output wire [659:0]  row_reads,             // 11 reads of 30 bits a slot
   output wire [3:0]    row_read_count_0,
   output wire [3:0]    row_read_count_1,
@@ -85,7 +86,8 @@ wire [1:0]   wants;
 wire         pick;
 wire         pick_slot;
 
-assign wants = active & ~ready & ~finished & ~preparing & ~start;
+// A slot's next row may be picked in the cycle its stored row is taken.
+assign wants = active & (~ready | take) & ~finished & ~preparing & ~start;
 assign pick = ~busy & (wants != 2'b00);
 assign pick_slot = (wants == 2'b10) | ((wants == 2'b11) & ~slot);
 
@@ -93,10 +95,11 @@ assign pick_slot = (wants == 2'b10) | ((wants == 2'b11) & ~slot);
 wire         fetch_now;
 wire [3:0]   fifo_room;
 
+// The first entry of a row is asked for in the cycle the row is picked.
 assign fifo_room = 4'd8 - fifo_count - (fetch_pending ? 4'd4 : 4'd0);
-assign fetch_now = busy & (fifo_room >= 4'd4);
+assign fetch_now = pick | (busy & (fifo_room >= 4'd4));
 assign schedule_read = fetch_now;
-assign schedule_address = {bank[slot], fetch_entry[6:0]};
+assign schedule_address = pick ? {bank[pick_slot], edge_pointer[pick_slot][8:2]} : {bank[slot], fetch_entry[6:0]};
 
 // PAIRING AND TABLE LOOKUP
 wire [15:0]  edge_0;
@@ -176,10 +179,10 @@ always @(posedge clk) begin
     busy <= 1'b1;
     slot <= pick_slot;
     slot_serial <= serial[pick_slot];
-    fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]};
+    fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]} + 8'd1;
     fetch_skip <= edge_pointer[pick_slot][1:0];
     fetch_first <= 1'b1;
-    fetch_pending <= 1'b0;
+    fetch_pending <= 1'b1;
     fifo_count <= 4'd0;
     row_open <= 1'b0;
     row_started <= 1'b0;
@@ -433,6 +436,7 @@ generate
         finished[t] <= 1'b0;
         preparing[t] <= 1'b0;
         ready[t] <= 1'b0;
+        terms_ready[t] <= 1'b0;
       end else if (start[t]) begin
         edge_pointer[t] <= 10'd0;
         row_index[t] <= 7'd0;
@@ -442,14 +446,19 @@ generate
         finished[t] <= 1'b0;
         preparing[t] <= 1'b0;
         ready[t] <= 1'b0;
+        terms_ready[t] <= 1'b0;
       end else begin
-        if (take[t])
+        if (take[t]) begin
           ready[t] <= 1'b0;
+          terms_ready[t] <= 1'b0;
+        end
+        if (s2_end & (s1_slot == t))
+          ready[t] <= 1'b1;
         if (pick & (pick_slot == t))
           preparing[t] <= 1'b1;
         if (s2_last & (s2_slot == t)) begin
           preparing[t] <= 1'b0;
-          ready[t] <= 1'b1;
+          terms_ready[t] <= 1'b1;
           serial[t] <= serial[t] + 8'd1;
           if (row_wraps) begin
             edge_pointer[t] <= 10'd0;
