@@ -17,6 +17,7 @@
     "rtl/cluster/lane_cluster.v",
     "rtl/cluster/ldpc_lanes.v",
     "rtl/cluster/q_fifo.v",
+    "rtl/cluster/turbo_agree.v",
     "rtl/cluster/turbo_candidates.v",
     "rtl/cluster/turbo_control.v",
     "rtl/cluster/turbo_extrinsic.v",
@@ -86,7 +87,9 @@
   "model": "model/__init__.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

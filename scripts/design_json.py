@@ -7,12 +7,16 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# The wrappers in rtl/common name every macro kind, so each level lists all four.
+SRAMS = ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"]
+
 LEVELS = {
-    "lane_cluster": {"dirs": ["rtl/cluster"], "macros": ["fakeram7_64x256", "fakeram_256x64"],
+    "lane_cluster": {"dirs": ["rtl/cluster"], "macros": SRAMS,
                      "instance": "dut.u_cluster_0"},
-    "message_bank": {"dirs": ["rtl/bank"], "macros": ["fakeram_256x128", "fakeram_256x64"],
+    "message_bank": {"dirs": ["rtl/bank"], "macros": SRAMS,
                      "instance": "dut.u_bank"},
-    "hasp_fec": {"dirs": ["rtl/top"], "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+    "hasp_fec": {"dirs": ["rtl/top"], "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeram7_64x256",
+                                                  "fakeram_256x128", "lane_cluster", "message_bank"],
                  "instance": None},
 }
 
