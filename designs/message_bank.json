@@ -42,7 +42,6 @@
       "rtl/cluster/lane_cluster.v",
       "rtl/cluster/ldpc_lanes.v",
       "rtl/cluster/q_fifo.v",
-      "rtl/cluster/turbo_agree.v",
       "rtl/cluster/turbo_candidates.v",
       "rtl/cluster/turbo_control.v",
       "rtl/cluster/turbo_extrinsic.v",
@@ -76,6 +75,8 @@
       "+test=ldpc",
       "+test=viterbi",
       "+test=packets",
+      "+test=ldpc_decode",
+      "+test=modes",
       "+test=reset_link",
       "+test=reset_core",
       "+test=reset_both"

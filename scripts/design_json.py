@@ -29,6 +29,7 @@ def sources(directory):
 
 
 BENCH_RUNS = ["+test=workload", "+test=turbo", "+test=ldpc", "+test=viterbi", "+test=packets",
+              "+test=ldpc_decode", "+test=modes",
               "+test=reset_link", "+test=reset_core", "+test=reset_both"]
 
 
