@@ -34,6 +34,7 @@ ci-flow:
 	  wait $$partition && test $$status = 0
 	$(MAKE) hasp_fec-place FLOW_THREADS=8
 	$(MAKE) flow-checks flow-early
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) $(LEVELS)
 
 ci: ci-designs ci-function ci-flow
 
