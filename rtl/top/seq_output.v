@@ -16,8 +16,8 @@ module seq_output (
   output wire [3:0]    flight_index,        // entry that the next push takes
   input  wire          posterior_mark,      // a block no longer reads the posterior
   input  wire [3:0]    posterior_index,
-  output wire          ring_free_valid,
-  output wire [8:0]    ring_free_words,
+  output reg           ring_free_valid,
+  output reg  [8:0]    ring_free_words,
   output reg           bank_release_valid,
   output reg           bank_release_index,
 
@@ -97,8 +97,20 @@ assign current_block_beats = current[30:28];
 assign flight_space = live < 5'd15;
 assign flight_empty = live == 5'd0;
 assign flight_index = tail;
-assign ring_free_valid = (free_pointer != tail) & posterior_done[free_pointer];
-assign ring_free_words = flight[free_pointer][12:4];
+// Frees leave through a register, one cycle after the block's posterior is done.
+wire         free_now;
+
+assign free_now = (free_pointer != tail) & posterior_done[free_pointer];
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    ring_free_valid <= 1'b0;
+    ring_free_words <= 9'd0;
+  end else begin
+    ring_free_valid <= free_now;
+    ring_free_words <= flight[free_pointer][12:4];
+  end
+end
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -116,7 +128,7 @@ always @(posedge clk) begin
       posterior_done[posterior_index] <= 1'b1;
     if (ldpc_unload_done)
       posterior_done[head] <= 1'b1;
-    if (ring_free_valid)
+    if (free_now)
       free_pointer <= free_pointer + 4'd1;
     if (head_pop)
       head <= head + 4'd1;
