@@ -431,6 +431,7 @@ viterbi_traceback u_traceback (
   .test_mode        (test_mode),
   .step_done        (done_valid),
   .step_first       (done_first),
+  .step_last        (done_last),
   .step_slot        (done_slot),
   .decision         (decision),
   .best_valid       (best_valid),

@@ -6,6 +6,7 @@ module viterbi_traceback (
   input  wire         test_mode,
   input  wire         step_done,      // the decisions of a forward step are in decision
   input  wire         step_first,     // that step is the first of its run
+  input  wire         step_last,      // that step is the last of its run
   input  wire         step_slot,      // survivor macro of the run
   input  wire [63:0]  decision,       // position m holds state bit-reverse(m)
   input  wire         best_valid,     // best final state of the run just ended
@@ -41,6 +42,8 @@ reg  [8:0]   pending_length;
 reg  [7:0]   pending_wrap;
 reg  [8:0]   pending_steps;
 reg  [8:0]   run_steps;
+reg  [8:0]   ended_steps;
+reg          ended_slot;
 reg          tracing;
 reg          trace_slot;
 reg  [7:0]   read_row;
@@ -116,6 +119,15 @@ sram_256x64 u_survivor_1 (
 
 assign turbo_read_data = {read_data_1[31:0], read_data_0};
 
+// ENDED RUN
+// The next run's first step can come before the best state of this one, so its count and macro are kept here.
+always @(posedge clk) begin
+  if (step_done & step_last) begin
+    ended_steps <= step_first ? 9'd1 : run_steps + 9'd1;
+    ended_slot <= step_first ? step_slot : write_slot;
+  end
+end
+
 // PENDING RUN
 // A finished run waits here while the decision register still holds the run before it.
 always @(posedge clk) begin
@@ -130,11 +142,11 @@ end
 
 always @(posedge clk) begin
   if (best_valid) begin
-    pending_slot <= write_slot;
+    pending_slot <= ended_slot;
     pending_best <= best;
     pending_length <= length;
     pending_wrap <= wrap;
-    pending_steps <= run_steps;
+    pending_steps <= ended_steps;
   end
 end
 

@@ -89,7 +89,8 @@ best_state u_best (
 
 viterbi_traceback u_traceback (
   .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .test_mode (1'b0), .step_done (done_valid),
-  .step_first (done_first), .step_slot (done_slot), .decision (decision), .best_valid (best_valid),
+  .step_first (done_first), .step_last (done_last), .step_slot (done_slot), .decision (decision),
+  .best_valid (best_valid),
   .best (best), .length (length), .wrap (wrap), .send (send), .beat_valid (beat_valid), .beat (beat),
   .beat_first (beat_first), .beat_last (beat_last), .held (held), .idle (idle)
 );
