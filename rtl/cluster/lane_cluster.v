@@ -125,9 +125,11 @@ always @(posedge clk) begin
 end
 
 // PARAMETER REGISTERS
-// Set s, register 0: N [8:0], W [23:16]. Register 1: rate [0], g0 [14:8], g1 [22:16], g2 [30:24].
-// Register 2: turbo L [7:0], log2 W [10:8]. Register 3: this cluster holds window 0 [0], window W - 1 [1].
+// Set s, register 0: N [8:0], W [23:16], a block in this cluster [24]. Register 1: rate [0], g0 [14:8],
+// g1 [22:16], g2 [30:24]. Register 2: turbo L [7:0], log2 W [10:8]. Register 3: this cluster holds window 0 [0],
+// window W - 1 [1].
 reg  [8:0]  length_q [0:1];
+reg         block_q [0:1];      // this cluster has a block in the group
 reg  [7:0]  wrap_q [0:1];
 reg         rate_q [0:1];
 reg  [20:0] generator_q [0:1];
@@ -159,6 +161,8 @@ always @(posedge clk) begin
     length_q[1] <= 9'd0;
     wrap_q[0] <= 8'd0;
     wrap_q[1] <= 8'd0;
+    block_q[0] <= 1'b0;
+    block_q[1] <= 1'b0;
     rate_q[0] <= 1'b0;
     rate_q[1] <= 1'b0;
     generator_q[0] <= 21'd0;
@@ -167,6 +171,7 @@ always @(posedge clk) begin
     if (param_select_q[2:0] == 3'd0) begin
       length_q[param_select_q[3]] <= param_data_q[8:0];
       wrap_q[param_select_q[3]] <= param_data_q[23:16];
+      block_q[param_select_q[3]] <= param_data_q[24];
     end
     if (param_select_q[2:0] == 3'd1) begin
       rate_q[param_select_q[3]] <= param_data_q[0];
@@ -434,7 +439,7 @@ viterbi_traceback u_traceback (
   .step_last        (done_last),
   .step_slot        (done_slot),
   .decision         (decision),
-  .best_valid       (best_valid),
+  .best_valid       (best_valid & block_q[run_slot]),
   .best             (best),
   .length           (length_q[run_slot]),
   .wrap             (wrap_q[run_slot]),

@@ -170,7 +170,7 @@ initial begin
   repeat (3) @(negedge clk);
   for (run = 0; run < 4; run = run + 1) begin
     code = $fscanf(file, " %c %h %h %h %h %h", kind, a, b, c, d, words);
-    write_param({run[0], 3'd0}, {8'd0, b[7:0], 7'd0, a[8:0]});
+    write_param({run[0], 3'd0}, {7'd0, 1'b1, b[7:0], 7'd0, a[8:0]});
     write_param({run[0], 3'd1}, {1'b0, d[20:14], 1'b0, d[13:7], 1'b0, d[6:0], 7'd0, c[0]});
     for (index = 0; index < words; index = index + 1) begin
       code = $fscanf(file, " %c %h %h %h %h %h", kind, value, a, b, c, d);
