@@ -1,10 +1,17 @@
 source [file join [file dirname [info script]] load.tcl]
+source $flow/macro_procs.tcl
 read_stage 3_scan_swap
 read_timing
 
 # GLOBAL PLACEMENT
+# A level's placement guides are partial blockages that steer global placement alone; they go
+# before legalization, which would take them for hard ones.
+if {[file exists $flow/$level/place_guides.tcl]} { source $flow/$level/place_guides.tcl }
 stage_hook global_place
 global_placement -timing_driven -routability_driven -density $settings(place_density)
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 
 write_stage 4_global_place
 report_stage 4_global_place

@@ -15,7 +15,7 @@ set tile(grid_y)          0.54
 # PARTITION SIZES
 # Sized from trial synthesis for the specification's utilization (scripts/size_floorplan.py).
 set tile(cluster_width)   [tile_env CLUSTER_WIDTH 104.112]
-set tile(cluster_height)  [tile_env CLUSTER_HEIGHT 190.08]
+set tile(cluster_height)  [tile_env CLUSTER_HEIGHT 305.1]
 set tile(cluster_gap)     10.368      ;# between C1, C2 and C3
 set tile(channel)         10.26       ;# between a cluster and the bank
 set tile(edge)            4.32        ;# die edge to the partitions, for the top's pins and port cells

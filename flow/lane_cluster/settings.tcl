@@ -26,3 +26,5 @@ set settings(place_density)  0.72
 set settings(setup_margin)   0
 set settings(layer_adjustment) 0.25
 set settings(scan_out_gate) AND2x2_ASAP7_75t_R
+set settings(wire_band)      30.0      ;# above the metric macros
+set settings(wire_band_density) 25        ;# percent
