@@ -1,4 +1,4 @@
-run,level,stage reached,WNS (ps),TNS (ps),hold,overflow (gcell edges),DRC count,area (um2)
+run,level,stage reached,WNS (ps),TNS (ps),hold,overflow (gcell edges),DRC count,placed cell area with taps (um2)
 r01,lane_cluster,trial global route (trial netlist),+7.9,0,not run,1319,not run,6246
 r02a,message_bank,trial global route (trial netlist with two shifters a way),+6.2,0,not run,206347,not run,8283
 r02b,message_bank,trial global route (trial netlist with one shifter a way),+14.2,0,not run,85525,not run,5491
@@ -13,3 +13,7 @@ r09a,lane_cluster,trial global route (RTL 1171baa),+8.0,0,not run,0,not run,8113
 r09b,message_bank,trial global route (RTL 1171baa),-51.9,-4054,not run,206604,not run,10942
 r09c,hasp_fec,detailed placement (RTL 1171baa),+8.9,0,not run,not run,not run,6669
 r09d,message_bank,trial global route (RTL 1171baa; networks held north; dropped),-196.8,-100502,not run,547113,not run,not measured
+r10a,lane_cluster,trial global route (RTL 23ad23d; 305.1 um; no band),+21.2,0,not run,17462,not run,14271
+r10b,lane_cluster,trial global route (RTL 23ad23d; 305.1 um; band 30 um at 25%),+16.8,0,not run,12974,not run,14302
+r10c,message_bank,trial global route (RTL 23ad23d; 134.46 um),+0.8,0,not run,182414,not run,11205
+r10d,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um),-369.8,-103512,not run,not run,not run,7101
