@@ -324,6 +324,7 @@ turbo_control u_turbo (
   .test_mode           (test_mode),
   .step_copy           (turbo_step_q),
   .tail_word           (turbo_tail_q),
+  .block_start         (param_valid_q & (param_select_q[2:0] == 3'd2)),
   .in_slot             (post_in_slot_q),
   .in_info             (post_in_info_q),
   .in_post             (post_in_q),

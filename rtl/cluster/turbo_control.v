@@ -6,6 +6,7 @@ module turbo_control (
   input  wire          test_mode,
   input  wire [3:0]    step_copy,           // the input registers hold a step: schedule, input capture, selects
   input  wire          tail_word,           // the input registers hold the tail word
+  input  wire          block_start,         // turbo register 2 is written: a new block begins
   input  wire          in_slot,             // decoder
   input  wire [19:0]   in_info,
   input  wire [127:0]  in_post,
@@ -52,9 +53,23 @@ localparam [95:0] KNOWN_STATE   = {84'd0, 12'd1024};
 
 wire step_in = step_copy[0];
 
+// FIRST ITERATION
+// The turbo registers are written at the start of every block, so the first tail word of each decoder after
+// that write opens the block's first iteration, in which every saved boundary is unknown.
+reg  [1:0] decoder_started;
+wire       first_tail = tail_word & ~decoder_started[in_slot];
+
+always @(posedge clk) begin
+  if (!rst_n)
+    decoder_started <= 2'b00;
+  else if (block_start)
+    decoder_started <= 2'b00;
+  else if (tail_word)
+    decoder_started[in_slot] <= 1'b1;
+end
+
 // HALF-ITERATION STATE
-// The tail word opens a half-iteration. Its info bit 0 marks the first iteration of a block, in which
-// every saved boundary is unknown.
+// The tail word opens a half-iteration.
 reg        half_active;
 reg        decoder;
 reg        first_iteration;
@@ -75,7 +90,7 @@ always @(posedge clk) begin
     parity_slot <= 2'b00;
   end else if (tail_word) begin
     half_active <= 1'b1;
-    parity_slot[in_slot] <= ~in_info[0] & ~parity_slot[in_slot];
+    parity_slot[in_slot] <= ~first_tail & ~parity_slot[in_slot];
   end else if (drain_done) begin
     half_active <= 1'b0;
   end
@@ -84,7 +99,7 @@ end
 always @(posedge clk) begin
   if (tail_word) begin
     decoder <= in_slot;
-    first_iteration <= in_info[0];
+    first_iteration <= first_tail;
     length <= window_length;
     first_window <= holds_first;
     last_window <= holds_last;
@@ -567,14 +582,14 @@ generate
     clock_gate u_initial_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    ((tail_word & in_info[0]) | (fill_write & (fill_write_window == w))),
+      .enable    (first_tail | (fill_write & (fill_write_window == w))),
       .test_mode (test_mode),
       .scan_en   (scan_en),
       .gated_clk (initial_clk)
     );
 
     always @(posedge initial_clk)
-      window_q <= (tail_word & in_info[0]) ? initial_clear[w*96 +: 96] : fill_data;
+      window_q <= first_tail ? initial_clear[w*96 +: 96] : fill_data;
 
     assign initial_q[w*96 +: 96] = window_q;
   end
