@@ -377,7 +377,7 @@ module message_bank (
             unload_stage_4 <= 1'b0;
             turbo_stage_4 <= 1'b0;
         end else begin
-            slot_0_stage_2 <= post_command & (target == TARGET_CLUSTERS);
+            slot_0_stage_2 <= post_command & (target == TARGET_CLUSTERS) & ~turbo_step;
             slot_1_stage_2 <= post_command & (target == TARGET_CLUSTERS) & ~is_turbo;
             unload_stage_2 <= post_command & (target == TARGET_UNLOAD);
             unload_both_stage_2 <= (post_read == 2'b11) & (target == TARGET_UNLOAD);
