@@ -688,8 +688,10 @@ Cluster control input    Width  Meaning
 =======================  =====  ============================================================================
 
 Cluster parameter registers (``ctrl_param_select`` [2:0]), with two sets (``ctrl_param_select`` [3]) for the
-Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of a block
-and hold different values in each cluster.
+Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of every
+block and register 3 holds different values in each cluster. The clusters are identical and do not know their own
+index, so register 3 tells each one its role. The first tail word of each decoder after a write of register 2
+opens the block's first iteration, in which every saved boundary of that decoder is unknown.
 
 ==========  ====================================================================================================
 Register    Fields
@@ -698,7 +700,7 @@ Register    Fields
             ignores the run and raises no ``stat_decisions``)
 1           Viterbi: [0] rate 1/3, [14:8] g0, [22:16] g1, [30:24] g2
 2           turbo: [7:0] L, [10:8] log2 W
-3           turbo: [3:0] windows held by this cluster (0 to 8), [5:4] cluster holding window W - 1
+3           turbo: [0] this cluster holds window 0, [1] this cluster holds window W - 1
 ==========  ====================================================================================================
 
 LDPC
@@ -886,6 +888,9 @@ Turbo arithmetic:
   sub-block for the last sub-block of a window, the tail beta for window W - 1). The alpha that starts window
   w > 0 is the alpha that the previous pass of the same decoder ended window w - 1 with. Each decoder has its own
   saved metrics. Window 0 starts in the known state 0.
+* A cluster keeps the saved metrics of its own windows only, and no bus carries them to another cluster. A
+  boundary between two clusters is therefore unknown (all 0) in every iteration: window 8c (c > 0) starts with an
+  unknown alpha, and window 8c + 7 ends with an unknown beta unless it is window W - 1.
 * Tail: beta_K from the 3 tail steps, each state taking its one tail branch (u = s2 XOR s3) from beta_(K+3) =
   known state 0. The tail has no a priori value.
 * Extrinsic: x = max over transitions with u = 0 of (alpha + parity metric + beta), minus the same for u = 1, so

@@ -270,17 +270,16 @@ always @(posedge clk) begin
 end
 
 // PARAMETERS
-// Register 2: L and log2 W. Register 3, per cluster: its windows and the cluster that holds window W - 1.
+// Register 2: L and log2 W. Register 3, per cluster: it holds window 0 [0], it holds window W - 1 [1]. The
+// clusters are identical and do not know their own index, so each is told its role.
 wire [31:0]  param_cluster [0:3];
 
 genvar c;
 generate
   for (c = 0; c < 4; c = c + 1) begin : g_param
-    wire [6:0] windows_above;
-    wire [3:0] windows_here;
-    assign windows_above = ({2'd0, window_mask} + 7'd1) - 7'd8 * c;
-    assign windows_here = windows_above[6] ? 4'd0 : ((windows_above > 7'd8) ? 4'd8 : windows_above[3:0]);
-    assign param_cluster[c] = (state == S_PARAM) ? {26'd0, tail_cluster, windows_here} : {21'd0, perm_windows, length};
+    wire holds_first = c == 0;
+    wire holds_last = tail_cluster == c;
+    assign param_cluster[c] = (state == S_PARAM) ? {30'd0, holds_last, holds_first} : {21'd0, perm_windows, length};
     assign param_data[32 * c +: 32] = param_cluster[c];
   end
 endgenerate
