@@ -74,17 +74,18 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=turbo",
-      "+test=ldpc",
-      "+test=viterbi",
-      "+test=packets",
-      "+test=ldpc_decode",
-      "+test=modes",
-      "+test=reset_link",
-      "+test=reset_core",
-      "+test=reset_both"
+      "+test=workload +seed=1",
+      "+test=turbo +seed=2",
+      "+test=ldpc +seed=3",
+      "+test=viterbi +seed=4",
+      "+test=packets +seed=5",
+      "+test=ldpc_decode +seed=9",
+      "+test=modes +seed=10",
+      "+test=reset_link +seed=6",
+      "+test=reset_core +seed=7 +verilator+rand+reset+1",
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ],
     "timescale": "1ns/1ps"
   },

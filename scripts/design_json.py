@@ -28,9 +28,11 @@ def sources(directory):
     return [os.path.relpath(f, ROOT) for f in files]
 
 
-BENCH_RUNS = ["+test=workload", "+test=turbo", "+test=ldpc", "+test=viterbi", "+test=packets",
-              "+test=ldpc_decode", "+test=modes",
-              "+test=reset_link", "+test=reset_core", "+test=reset_both"]
+BENCH_RUNS = ["+test=workload +seed=1", "+test=turbo +seed=2", "+test=ldpc +seed=3", "+test=viterbi +seed=4",
+              "+test=packets +seed=5", "+test=ldpc_decode +seed=9", "+test=modes +seed=10",
+              "+test=reset_link +seed=6",
+              "+test=reset_core +seed=7 +verilator+rand+reset+1",
+              "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"]
 
 
 def main():
@@ -47,7 +49,7 @@ def main():
             files = common + every_level[name]
             rest = [f for other, fl in every_level.items() if other != name for f in fl]
         bench = {"top": "hasp_fec_tb", "files": rest + bench_files, "inc": ["tb"], "data": ["tests/cases"],
-                 "plusargs": runs, "timescale": "1ns/1ps"}
+                 "seconds": 40, "plusargs": runs, "timescale": "1ns/1ps"}
         if spec["instance"]:
             bench["instance"] = spec["instance"]
         design = {
