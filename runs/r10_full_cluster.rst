@@ -59,14 +59,22 @@ same logic met the clock with +8.9 ps. In the taller tile the placer stretches t
 registers from the top's own region down the west column towards the partitions' control pins, and
 the table's inner paths grow buffer chains. Tried and dropped:
 
-=======================================  ===========
-try                                      placed WNS
-=======================================  ===========
-own region 140.4 um tall (die +38 um)    -242.1 ps
-inclusive region for the whole top logic  legalization failed (DPL-0036, region too full)
-inclusive region for ``u_prepare``       -1030.9 ps
-=======================================  ===========
+=========================================  ==============================================
+try                                        placed WNS
+=========================================  ==============================================
+own region 140.4 um tall (die +38 um)      -242.1 ps
+inclusive region for the whole top logic   legalization failed (DPL-0036, region too full)
+inclusive region for ``u_prepare``         -1030.9 ps
+placement density 0.85 or 0.45 (of 0.60)   -253.3 ps, -297.9 ps (with high-effort repair)
+timing repair at the tool's high effort    -107.9 ps (kept)
+=========================================  ==============================================
+
+The high-effort repair is kept for the top (``tools/hooks/detail_place.tcl``); the worst paths then
+run from ``u_ldpc.rows`` to ``record_done`` and still through the row preparation.
 
 A pipeline stage in the row preparation, or registers on the long control wires (the plan allows one
 retiming stage on a top wire), would settle it; both are RTL changes. Not run: clock trees, hold,
 detailed routing, the top's trial route.
+
+The early sign-off run on the cluster of this record passed every early check with 77,512 timed
+endpoints.

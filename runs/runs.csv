@@ -17,3 +17,4 @@ r10a,lane_cluster,trial global route (RTL 23ad23d; 305.1 um; no band),+21.2,0,no
 r10b,lane_cluster,trial global route (RTL 23ad23d; 305.1 um; band 30 um at 25%),+16.8,0,not run,12974,not run,14302
 r10c,message_bank,trial global route (RTL 23ad23d; 134.46 um),+0.8,0,not run,182414,not run,11205
 r10d,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um),-369.8,-103512,not run,not run,not run,7101
+r10e,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um; repair at high effort),-107.9,-10648,not run,not run,not run,7238
