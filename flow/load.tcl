@@ -33,7 +33,7 @@ proc write_stage {name} {
     write_def $::build/$name.def
 }
 
-# Timing setup for a stage that times: constraints of the functional mode, wire values of the kit.
+# TIMING SETUP
 proc read_timing {} {
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
@@ -54,5 +54,8 @@ proc report_stage {name} {
     report_tns -digits 1 >> $report
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    puts "[string toupper $name]: [exec cat $report | grep -i -E {^(Design area|worst slack|tns)}]"
+    set channel [open $report]
+    set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^(Design area|worst slack|tns)}]
+    close $channel
+    puts "[string toupper $name]: [join $lines {, }]"
 }

@@ -63,11 +63,17 @@ switch $fault {
         place_pin -pin_name [$bterm getName] -layer M4 -location [list [expr {double([$core xMax]) / $dbu}] 50] -force_to_die_boundary
     }
     macro_orientation {
-        # The first SRAM turned round, so that its pins no longer face its partner's channel.
+        # The first SRAM mirrored in place, so that its pins face away from where they belong.
         set inst [first_macro fake*]
+        set box [$inst getBBox]
         set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
         $inst setPlacementStatus PLACED
+        set x0 [$box xMin]
+        set y0 [$box yMin]
         $inst setOrient $orient
+        lassign [$inst getLocation] x y
+        set moved [$inst getBBox]
+        $inst setLocation [expr {$x + $x0 - [$moved xMin]}] [expr {$y + $y0 - [$moved yMin]}]
     }
     channels {
         # The east cluster moved 4 um further east, which widens its channel to 14 um.
