@@ -259,8 +259,14 @@ wire         header_block_go;
 wire         header_drop_now;
 wire         header_discard;
 
+// The queues count a push one cycle after the finish that makes it, so a header in that cycle waits for it.
+wire         retire_room;
+wire         block_room;
+
+assign retire_room = retire_space & ~retire_push;
+assign block_room = block_space & ~block_push;
 assign header_state = (state == S_HEADER) & beat_valid & beat_header;
-assign header_spaces = retire_space & block_space;
+assign header_spaces = retire_room & block_room;
 
 assign header_block_outcome = ~committed_valid ? OUT_DROP_NO_SETTING :
                               (committed_mode != header_mode) ? OUT_DROP_MODE :
@@ -268,9 +274,9 @@ assign header_block_outcome = ~committed_valid ? OUT_DROP_NO_SETTING :
                               4'd0;
 assign header_block_drop = header_block_outcome != 4'd0;
 
-assign header_settings_go = header_state & retire_space & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any;
+assign header_settings_go = header_state & retire_room & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any;
 assign header_block_go = header_state & header_spaces & header_is_block & (beat_status != 2'd2) & ~header_block_drop & ring_fits;
-assign header_drop_now = header_state & retire_space & ((beat_status == 2'd2) | ~(header_is_block | (header_type == TYPE_SETTINGS)) | (header_is_block & header_block_drop));
+assign header_drop_now = header_state & retire_room & ((beat_status == 2'd2) | ~(header_is_block | (header_type == TYPE_SETTINGS)) | (header_is_block & header_block_drop));
 assign header_discard = header_drop_now & ~beat_end;
 
 // PARAMETER BEAT
