@@ -560,14 +560,16 @@ Signal                 Width  Meaning
 ``load_valid``         1      a payload beat for the posterior
 ``load_address``       11     word address [10:2] (group = bit 2), macro of the group [1:0]
 ``load_data``          128    the beat, written unchanged into one 128-bit macro row
-``load_credit``        1      from the bank: one beat has been written into its macro
+``load_credit``        4      from the bank: number of beats written into their macros at this edge (0 to 8)
 =====================  =====  ===============================================================================
 
-Both ends register the bus, so it runs on credits. The bank queues up to eight load beats and writes them at
-write edges at which their group has no write-back. The decoder starts with eight credits, spends one for every
-beat it sends and gets one back with every ``load_credit``. It reports a block to the sequencer as loaded when all
-eight credits are back after the block's last beat, so every word of the block is in the macros. The decoder also
-tells the sequencer when it holds a load beat and has no credit left (rule 7 of the LDPC row start).
+Both ends register the bus, so it runs on credits. The bank queues up to eight load beats in order and moves the
+head beat into a slot of its own macro when that slot is free, one beat a cycle. At every write edge it writes the
+beat of each full slot whose group has no write-back, so one free edge in both groups takes two whole words. The
+decoder starts with eight credits, spends one for every beat it sends and gets back ``load_credit`` of them. It
+reports a block to the sequencer as loaded when all eight credits are back after the block's last beat, so every
+word of the block is in the macros. The decoder also tells the sequencer when it holds a load beat and has no
+credit left (rule 7 of the LDPC row start).
 
 Sequencer to bank (``ctrl_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

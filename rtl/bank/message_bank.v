@@ -126,7 +126,7 @@ module message_bank (
     input  wire          load_valid,
     input  wire [10:0]   load_address,
     input  wire [127:0]  load_data,
-    output reg           load_credit,
+    output reg  [3:0]    load_credit,
 
     // OUTPUT STREAM
     output wire [63:0]   m_bits_tdata,
@@ -453,7 +453,7 @@ module message_bank (
     wire         load_queued;
     wire [138:0] load_head;
     wire         store_load_ready;
-    wire         store_load_written;
+    wire [3:0]   store_load_written;
 
     posterior_store u_posterior (
         .clk             (clk),
@@ -485,8 +485,8 @@ module message_bank (
     wire read_misphased = post_command & write_phase;
 
     // LOAD PORT
-    // The bus runs on eight credits, one returned for every beat written into its macro, so the queue of
-    // eight behind the input register never overflows.
+    // The bus runs on eight credits, returned as the count of beats written into their macros at each edge,
+    // so the queue of eight behind the input register never overflows.
     reg          load_in_valid;
     reg  [10:0]  load_in_address;
     reg  [127:0] load_in_data;
@@ -497,7 +497,7 @@ module message_bank (
     always @(posedge clk) begin
         if (!reset_load_n) begin
             load_in_valid <= 1'b0;
-            load_credit <= 1'b0;
+            load_credit <= 4'd0;
         end else begin
             load_in_valid <= load_valid;
             load_credit <= store_load_written;

@@ -29,7 +29,7 @@ module posterior_store (
     input  wire [10:0]   load_address,     // word address, then the beat (macro) within the word
     input  wire [127:0]  load_data,
     output wire          load_ready,
-    output wire          load_written      // the held beat is written at this edge
+    output wire [3:0]    load_written      // beats written into their macros at this edge (0 to 8)
 );
 
     // PHASE
@@ -115,43 +115,53 @@ module posterior_store (
     assign write_collision = |word_lost;
     assign word_written = pending & {2{write_phase}};
 
-    // LOAD REGISTER
-    // A load beat waits for a write phase in which the loop writes nothing to its group.
-    reg          load_pending;
-    reg  [10:0]  load_address_q;
-    reg  [127:0] load_data_q;
-    wire         load_group = load_address_q[2];
-
-    assign load_written = load_pending & write_phase & ~pending[load_group];
-
+    // LOAD SLOTS
+    // Each macro has a slot for one load beat. Every write edge writes the beats of all slots whose group has
+    // no write-back, so a free edge in both groups takes two whole words. A beat waits at the queue head
+    // while the slot of its macro is still full.
+    reg  [7:0]   load_full;
+    reg  [7:0]   load_row [0:7];
+    reg  [127:0] load_beat [0:7];
+    wire [2:0]   load_slot = {load_address[2], load_address[1:0]};
+    wire [7:0]   load_write = load_full & {{4{~pending[1]}}, {4{~pending[0]}}} & {8{write_phase}};
     wire         load_take = load_valid & load_ready;
-    wire         load_clk;
 
-    assign load_ready = ~load_pending | load_written;
+    assign load_ready = ~load_full[load_slot] | load_write[load_slot];
+    assign load_written = {3'd0, load_write[0]} + {3'd0, load_write[1]} + {3'd0, load_write[2]} +
+                          {3'd0, load_write[3]} + {3'd0, load_write[4]} + {3'd0, load_write[5]} +
+                          {3'd0, load_write[6]} + {3'd0, load_write[7]};
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            load_pending <= 1'b0;
-        end else if (load_take) begin
-            load_pending <= 1'b1;
-        end else if (load_written) begin
-            load_pending <= 1'b0;
+    genvar m;
+    generate
+        for (m = 0; m < 8; m = m + 1) begin : g_load
+            wire slot_take = load_take & (load_slot == m);
+            wire slot_clk;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    load_full[m] <= 1'b0;
+                end else if (slot_take) begin
+                    load_full[m] <= 1'b1;
+                end else if (load_write[m]) begin
+                    load_full[m] <= 1'b0;
+                end
+            end
+
+            clock_gate u_slot_gate (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .enable    (slot_take),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                load_row[m] <= load_address[10:3];
+                load_beat[m] <= load_data;
+            end
         end
-    end
-
-    clock_gate u_load_gate (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (load_take),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .gated_clk (load_clk)
-    );
-
-    always @(posedge load_clk) begin
-        load_address_q <= load_address;
-        load_data_q <= load_data;
-    end
+    endgenerate
 
     // MACROS
     // Macro 4g + k holds bits [128k + 127:128k] of the words of group g.
@@ -165,16 +175,16 @@ module posterior_store (
             for (k = 0; k < 4; k = k + 1) begin : g_macro
                 wire       phase = macro_phase[4*g + k];
                 wire [3:0] word_here = macro_pending[16*g + 4*k +: 4];
-                wire       load_hit = load_pending & (load_address_q[2] == g) & (load_address_q[1:0] == k);
+                wire       load_hit = load_full[4*g + k];
                 wire       macro_write = word_here[0] | load_hit;
                 wire       macro_enable = phase ? macro_write : read_enable[g];
-                wire [7:0] write_row = word_here[0] ? pending_row[g] : load_address_q[10:3];
+                wire [7:0] write_row = word_here[0] ? pending_row[g] : load_row[4*g + k];
                 wire [7:0] macro_address = phase ? write_row : read_row;
                 wire [127:0] macro_data;
 
                 genvar q;
                 for (q = 0; q < 4; q = q + 1) begin : g_quarter
-                    assign macro_data[32*q +: 32] = word_here[q] ? pending_data[g][128*k + 32*q +: 32] : load_data_q[32*q +: 32];
+                    assign macro_data[32*q +: 32] = word_here[q] ? pending_data[g][128*k + 32*q +: 32] : load_beat[4*g + k][32*q +: 32];
                 end
 
                 sram_256x128 u_sram (

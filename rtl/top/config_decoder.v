@@ -15,7 +15,7 @@ module config_decoder (
   output reg          load_valid,
   output reg  [10:0]  load_address,
   output reg  [127:0] load_data,
-  input  wire         load_credit,
+  input  wire [3:0]   load_credit,          // beats written into the macros
   output reg          load_blocked,         // a load beat waits and no credit is left
 
   // SCHEDULE RAM WRITES
@@ -696,10 +696,8 @@ end
 always @(posedge clk) begin
   if (!rst_n)
     credits <= LOAD_CREDITS;
-  else if (load_step & ~load_credit)
-    credits <= credits - 4'd1;
-  else if (~load_step & load_credit)
-    credits <= credits + 4'd1;
+  else
+    credits <= credits - {3'd0, load_step} + load_credit;
 end
 
 // The row issue unit leaves a write edge free when load beats find none.

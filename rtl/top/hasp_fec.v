@@ -73,7 +73,7 @@ packet_parser u_parser (
 wire         load_valid;
 wire [10:0]  load_address;
 wire [127:0] load_data;
-wire         load_credit;
+wire [3:0]   load_credit;
 
 wire [1:0]   ctrl_mode;
 wire [1:0]   ctrl_post_read;

@@ -15,7 +15,7 @@ module kernel_sequencer (
   output wire          load_valid,
   output wire [10:0]   load_address,
   output wire [127:0]  load_data,
-  input  wire          load_credit,
+  input  wire [3:0]    load_credit,
 
   // BANK CONTROL
   output reg  [1:0]    ctrl_mode,

@@ -74,7 +74,7 @@ logic stat_collision;
 logic load_valid = 0;
 logic [10:0] load_address = 0;
 logic [127:0] load_data = 0;
-logic load_credit;
+logic [3:0] load_credit;
 int credits = 8;
 int credit_waits = 0;
 logic [63:0] m_bits_tdata;
@@ -341,7 +341,13 @@ task automatic to_read_slot();
   while (!phase) step();
 endtask
 
-always @(posedge clk) if (load_credit) credits++;
+int credit_most = 0;
+
+always @(posedge clk) begin
+  credits += load_credit;
+  if (load_credit > credit_most)
+    credit_most = load_credit;
+end
 
 task automatic load_word(int address, logic [511:0] value);
   for (int beat = 0; beat < 4; beat++) begin
@@ -432,7 +438,7 @@ initial begin
   repeat (6) step();
 
   while (credits != 8) step();
-  if (credit_waits == 0) fail("the load queue never filled");
+  if (credit_most < 2) fail("no write edge took more than one load beat");
 
   // LDPC ROWS
   ctrl_mode = 1;
