@@ -18,11 +18,9 @@ def figure(name, iterations, early_stop=False, spread=None, **options):
 def main():
     rows = [
         ("ldpc_r12", "interface rules", {}),
-        ("ldpc_r12", "with load gap", {"load_gap": True}),
-        ("ldpc_r12", "with load gap, 8 credits", {"load_gap": True, "load_credits": 8}),
+        ("ldpc_r12", "no load gap, 4 credits", {"load_gap": False, "load_credits": 4}),
         ("ldpc_r23", "interface rules", {}),
-        ("ldpc_r23", "with load gap", {"load_gap": True}),
-        ("ldpc_r23", "with load gap, 8 credits", {"load_gap": True, "load_credits": 8}),
+        ("ldpc_r23", "no load gap, 4 credits", {"load_gap": False, "load_credits": 4}),
         ("bg2_shaped", "interface rules", {}),
         ("bg1_shaped", "interface rules", {}),
     ]
@@ -35,8 +33,7 @@ def main():
         print(f"{name:12} {2 if two_slots else 1:5} {label:28} {result.check_updates_per_lane_cycle:7.3f}  {waits}")
     spread = [4 + (7 * i) % 5 for i in range(BLOCKS)]
     for label, options in (("early stop, interface rules", {}),
-                           ("early stop, speculative, load gap, 8 credits",
-                            {"speculate": True, "load_gap": True, "load_credits": 8})):
+                           ("early stop, speculative", {"speculate": True})):
         result, _ = figure("ldpc_r12", 0, early_stop=True, spread=spread, **options)
         print(f"{'ldpc_r12':12} {2:5} {label:28} {result.check_updates_per_lane_cycle:7.3f}  "
               f"(4 to 8 iterations)")

@@ -16,7 +16,7 @@ RESULT_TO_RECORDS = 10           # early stop: next iteration's record reads fro
 CANCEL_DELAY = 2                 # speculative option: result to the bank's write-back queue
 LOAD_TO_QUEUE = 1                # load beat sent at x is in the bank queue at x + 1
 CREDIT_DELAY = 2                 # beat written at W, credit usable at W + 2
-LOAD_CREDITS = 4
+LOAD_CREDITS = 8
 LOADED_TO_READ = 3               # block reported loaded at x, first read edge x + 3 or later
 UNLOAD_TO_PACKER = 4             # unload read at X, its beats in the packer queue at X + 4
 PACKER_CREDITS = 8
@@ -146,7 +146,7 @@ class Codeword:
 class Sequencer:
     """The LDPC part of the kernel sequencer, with the load bus and the unload path."""
 
-    def __init__(self, jobs, link_period=LINK_PERIOD, load_gap=False, load_credits=LOAD_CREDITS,
+    def __init__(self, jobs, link_period=LINK_PERIOD, load_gap=True, load_credits=LOAD_CREDITS,
                  speculate=False):
         self.jobs = jobs
         self.speculate = speculate
@@ -524,7 +524,7 @@ class Sequencer:
                             self.max_loop, retire, self.record_hazards, port_start)
 
 
-def simulate(jobs, link_period=LINK_PERIOD, load_gap=False, load_credits=LOAD_CREDITS, speculate=False):
+def simulate(jobs, link_period=LINK_PERIOD, load_gap=True, load_credits=LOAD_CREDITS, speculate=False):
     sequencer = Sequencer(jobs, link_period, load_gap, load_credits, speculate)
     result = sequencer.run()
     result.cancelled = sequencer.cancelled
