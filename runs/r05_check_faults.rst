@@ -2,7 +2,7 @@ Floorplan checks against their faults
 =====================================
 
 ``make LEVEL-check-faults`` makes one faulty copy of a level's placed database for each check
-(``scripts/floorplan_check_faults.tcl``) and requires that check to fail on it. All twenty-two faults
+(``scripts/floorplan_check_faults.tcl``) and requires that check to fail on it. All twenty-one faults
 were caught, on the placed trial databases of r01 to r03::
 
     seen:   FAIL utilization          111.7% (11085 um2 of cells over 9922 um2 free), target 62.0% +- 3.0
@@ -31,3 +31,17 @@ scan_chains         failed        failed        failed
 The top has no utilization target in the specification, so that check only reports there. The
 routing-layer fault raises a pin; a route above the top layer is judged from the trial route's guides,
 which no fault exercised.
+
+Repeated on the placed RTL databases of r10, the orientation fault slipped through on the cluster::
+
+    missed: macro_orientation
+
+Mirrored about its origin, the faulted survivor macro had moved onto free core, where its pins
+faced logic, which the rule allows. The fault now mirrors the macro within its own outline, so that
+its pins face the core edge, and all twenty-one faults are caught on the RTL databases too::
+
+    seen:   FAIL macro_orientation    6 macros, 1 wrong ({u_traceback.u_survivor_0.u_macro:pins face the core edge})
+    seen:   FAIL utilization          100.1% (21897 um2 of cells over 21872 um2 free), target 62.0% +- 3.0
+    seen:   FAIL channels             6 facing pairs, widest 14.37 um, limit 12 um
+
+The orientation check does not look for overlapping macros; the sign-off command's macro check does.
