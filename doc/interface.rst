@@ -464,12 +464,12 @@ posterior, each group       LDPC row reads, LDPC write-back, load       Macros r
                             reads                                       cycle, at most one word per group. Write-back of a returned
                                                                         pair goes first. A load beat takes an odd cycle in which the
                                                                         write-back leaves its group free, else it waits
-                                                                        (``load_ready`` low). A read and a write of one address in
+                                                                        (in its load slot). A read and a write of one address in
                                                                         one cycle cannot occur, because they use cycles of different
                                                                         parity. A read of a word with a write-back in flight is
                                                                         prevented by the row-start rule. A load beat never targets a
                                                                         word of a block in flight, because the ring hands out only
-                                                                        free words.
+                                                                        free words (posterior ring, below).
 check store                 LDPC record reads, record writes, zero      LDPC: record writes take the cycle in which their bytes
                             records, turbo reads and writes, turbo      arrive; the sequencer knows these cycles and never issues a
                             unload reads                                record read into them. Zero records use no port. Turbo:
@@ -495,8 +495,11 @@ return bus ``msg_out``      LDPC records, turbo items                   One mode
 output stream               status beats, LDPC unload, turbo unload,    The packer takes one output command at a time, in packet
                             Viterbi decisions                           order. Its sources never overlap.
 posterior ring              load of the next block, blocks in flight    Space is allocated in header order and freed in the same
-                                                                        order. A block that does not fit holds the input until it
-                                                                        does.
+                                                                        order. A header is admitted while a word is free and no
+                                                                        earlier block waits for space. The words of its block past
+                                                                        the free space are loaded one by one as the oldest blocks
+                                                                        free theirs, so the next block loads while the last one
+                                                                        decodes and no load beat meets a word in flight.
 clusters                    LDPC, turbo and Viterbi blocks              One mode at a time. A block of another mode waits until
                                                                         every block before it has been retired (its status beat
                                                                         sent), so no unload of one mode meets decoding of
@@ -967,7 +970,8 @@ turbo      L + ceil(L/2) + 1                   input word t at B + t, parity-2 w
 Viterbi    ceil(N/S)                           word m at B + m, beat j for block j. Freed after the run.
 =========  ==================================  ========================================================
 
-At K = 6144 a turbo block takes 290 words, so the next one can load 222 words while it decodes. Three base
+At K = 6144 a turbo block takes 290 words, so the next one loads 222 words while it decodes and the rest as its
+predecessor's words are freed after the last half-iteration. Three base
 graph 1 codewords at Z = 64 take 204 words.
 
 Check store

@@ -241,13 +241,13 @@ assign block_beats = (header_type == TYPE_VITERBI) ? viterbi_beats : committed_b
 // RING
 reg  [8:0]   ring_head;
 reg  [9:0]   ring_used;
-wire [9:0]   ring_free_space;
 wire         ring_fits;
 wire         ring_allocate;
 wire         ring_rollback;
 
-assign ring_free_space = 10'd512 - ring_used;
-assign ring_fits = ring_free_space >= {1'b0, committed_words};
+// A block is admitted while the ring has a free word and no block waits for space. Its words past the free
+// space are loaded as the oldest blocks free theirs, so the next block loads while the last one decodes.
+assign ring_fits = ~ring_used[9];
 
 // HEADER DECISION
 wire         header_state;
@@ -530,9 +530,10 @@ end
 wire         load_step;
 wire         schedule_beat_done;
 reg  [3:0]   credits;
+reg          load_room;                  // the word of the next load beat is free in the ring
 
 assign schedule_beat_done = edge_step & (edge_slot == 3'd7);
-assign load_step = (state == S_LOAD) & beat_valid & (credits != 4'd0);
+assign load_step = (state == S_LOAD) & beat_valid & (credits != 4'd0) & load_room;
 
 // The last beat of a packet stays in beat_q until S_FINISH, which still reads its flags. The parameter beat
 // stays until S_DERIVE has written it into the bank.
@@ -657,22 +658,43 @@ end
 
 // LOAD BUS
 reg  [8:0]   load_word;
+reg  [8:0]   load_offset;                // word of the block that the next beat belongs to
 reg  [1:0]   load_macro;
 wire [1:0]   load_macro_last;
+wire         load_word_done;
+wire [8:0]   load_offset_next;
+wire [8:0]   ring_over;                  // words of the newest block still held by the oldest ones
 
 assign load_macro_last = (type_q == TYPE_VITERBI) ? count_q : 2'd3;
+assign load_word_done = load_step & (load_macro == load_macro_last);
+assign load_offset_next = load_word_done ? load_offset + 9'd1 : load_offset;
+assign ring_over = ring_used[9] ? ring_used[8:0] : 9'd0;
+
+// The room is registered from the ring count of this cycle. Frees only lower it while a block loads, so the
+// registered value is never too generous, and the allocation cycle itself gives no room.
+always @(posedge clk) begin
+  if (!rst_n)
+    load_room <= 1'b0;
+  else if (header_block_go)
+    load_room <= 1'b0;
+  else
+    load_room <= ({1'b0, load_offset_next} + {1'b0, ring_over}) < {1'b0, words_q};
+end
 
 always @(posedge clk) begin
   if (!rst_n) begin
     load_word <= 9'd0;
+    load_offset <= 9'd0;
     load_macro <= 2'd0;
   end else if (header_block_go) begin
     load_word <= ring_head;
+    load_offset <= 9'd0;
     load_macro <= 2'd0;
   end else if (load_step) begin
     if (load_macro == load_macro_last) begin
       load_macro <= 2'd0;
       load_word <= load_word + 9'd1;
+      load_offset <= load_offset + 9'd1;
     end else begin
       load_macro <= load_macro + 2'd1;
     end
