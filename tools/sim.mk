@@ -1,0 +1,133 @@
+ifndef SIM_MK
+SIM_MK := 1
+
+# SETTINGS
+SIMULATOR       ?= poppy
+SIM_CPUS        ?= $(firstword $(subst -, ,$(subst $(sim_comma), ,$(FLOW_CPUS))))
+KIT_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+KIT_SEQ_MODEL   := $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_RTL          = $(wildcard rtl/common/*.v rtl/cluster/*.v rtl/bank/*.v rtl/top/*.v)
+SIM_MACROS       = $(wildcard models/macros/*.v)
+sim_comma := ,
+
+# FOUR-STATE RUN
+# The bench's short run on the RTL from an unknown start: tests/fourstate/fourstate_monitor.sv
+# fails it when a control signal is unknown at a clk edge after the core reset, and the run
+# must still end in BENCH PASS. The kit's model serves the RTL's clock gate cell.
+FOURSTATE_TEST ?= packets
+FOURSTATE_DIR   = $(BUILD)/fourstate
+
+define fourstate_run
+	@mkdir -p $(1)
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top hasp_fec_tb --top fourstate_monitor -nospecify -Itb \
+	    tb/hasp_fec_tb.sv tests/fourstate/fourstate_monitor.sv $(2) $(SIM_MACROS) $(KIT_SEQ_MODEL) \
+	    +test=$(FOURSTATE_TEST) > $(1)/run.log 2>&1; echo $$? > $(1)/status
+	@grep -E '^(FOURSTATE|BENCH) ' $(1)/run.log || echo "no result line in $(1)/run.log"
+endef
+
+.PHONY: fourstate fourstate-fault
+fourstate:
+	$(call fourstate_run,$(FOURSTATE_DIR),$(SIM_RTL))
+	@test "$$(cat $(FOURSTATE_DIR)/status)" = 0 && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/run.log \
+	    && grep -q '^BENCH PASS' $(FOURSTATE_DIR)/run.log \
+	    || { grep -m 20 'FOURSTATE: \|ERROR' $(FOURSTATE_DIR)/run.log; echo "fourstate FAILED, see $(FOURSTATE_DIR)/run.log"; exit 1; }
+
+# A scratch copy of the cluster without the reset of stat_row_valid must be caught.
+fourstate-fault:
+	@mkdir -p $(FOURSTATE_DIR)/fault
+	@sed '/if (!reset_port_n) begin/,/end else begin/{/^    stat_row_valid <= 1.b0;$$/d}' \
+	    rtl/cluster/lane_cluster.v > $(FOURSTATE_DIR)/fault/lane_cluster.v
+	@! cmp -s rtl/cluster/lane_cluster.v $(FOURSTATE_DIR)/fault/lane_cluster.v || { echo "no reset line to remove"; exit 1; }
+	$(call fourstate_run,$(FOURSTATE_DIR)/fault,$(filter-out rtl/cluster/lane_cluster.v,$(SIM_RTL)) $(FOURSTATE_DIR)/fault/lane_cluster.v)
+	@grep -q 'FOURSTATE: u_cluster_0.stat_row_valid is' $(FOURSTATE_DIR)/fault/run.log \
+	    && echo "the unreset stat_row_valid was found" \
+	    || { echo "the unreset stat_row_valid was missed, see $(FOURSTATE_DIR)/fault/run.log"; exit 1; }
+
+# SCAN SHIFT
+# tests/scan/scan_flush_tb.sv shifts through every chain of the stitched netlist in test mode. The
+# kit has cell models for RVT only, so a copy is made for each threshold under its cell names.
+SCAN_STAGE   ?= 5_scan_stitch
+SCAN_CELLS    = $(BUILD)/scan_cells
+SCAN_KINDS   := SIMPLE AO OA INVBUF SEQ
+lane_cluster_SCAN_CHAINS := 6
+message_bank_SCAN_CHAINS := 6
+hasp_fec_SCAN_CHAINS     := 32
+hasp_fec_SCAN_DEFINES    := -DSCAN_LINK_CLOCK
+lane_cluster_SCAN_FAULT  := 1
+message_bank_SCAN_FAULT  := 1
+hasp_fec_SCAN_FAULT      := 31
+
+# The top's run holds the partitions' netlists too, so that all 32 chains are shifted from its
+# ports. Each partition's chains take the top's indices from its first one.
+hasp_fec_SCAN_PARTS := lane_cluster:0 lane_cluster:6 lane_cluster:12 lane_cluster:18 message_bank:24
+scan_part_level = $(firstword $(subst :, ,$(1)))
+scan_part_first = $(lastword $(subst :, ,$(1)))
+
+$(SCAN_CELLS)/models.f:
+	@mkdir -p $(SCAN_CELLS)
+	@for kind in $(SCAN_KINDS); do for vt in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_MODELS)/asap7sc7p5t_$${kind}_RVT_TT_*.v > $(SCAN_CELLS)/$${kind}_$$vt.v \
+	    && echo $(SCAN_CELLS)/$${kind}_$$vt.v; done; done > $@
+
+define scanflush_rules
+$(1)_SCAN := $(BUILD)/$(1)/scanflush
+
+$$($(1)_SCAN)/netlist.v: $(BUILD)/$(1)/$(SCAN_STAGE).odb tools/eqcheck/write_netlist.tcl
+	@mkdir -p $$($(1)_SCAN)
+	@NETLIST_DB=$(BUILD)/$(1)/$(SCAN_STAGE).odb NETLIST_OUT=$$@ \
+	    $(LAYOUT_RUN) tools/eqcheck/write_netlist.tcl > $$($(1)_SCAN)/netlist.log 2>&1 \
+	    || { tail -20 $$($(1)_SCAN)/netlist.log; exit 1; }
+
+$$($(1)_SCAN)/chains.txt: $(BUILD)/$(1)/reports/scan_chains.txt \
+        $(foreach part,$($(1)_SCAN_PARTS),$(BUILD)/$(call scan_part_level,$(part))/reports/scan_chains.txt)
+	@mkdir -p $$($(1)_SCAN)
+	@grep '^chain' $(BUILD)/$(1)/reports/scan_chains.txt > $$@
+	@$(foreach part,$($(1)_SCAN_PARTS),awk -v first=$(call scan_part_first,$(part)) \
+	    '/^chain/ { printf "chain %2d  %-10s %5d flops\n", $$$$2 + first, $$$$3, $$$$4 }' \
+	    $(BUILD)/$(call scan_part_level,$(part))/reports/scan_chains.txt >> $$@;)
+
+.PHONY: $(1)-scanflush
+$(1)-scanflush: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
+        $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
+	@echo "[$(1)] scan shift through $$$$(grep -c '^chain' $$($(1)_SCAN)/chains.txt) chains of $(SCAN_STAGE)"
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
+	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/netlist.v \
+	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
+	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt \
+	    $$(SCAN_PLUSARGS) > $$($(1)_SCAN)/run.log 2>&1; \
+	    status=$$$$?; grep -E '^SCAN (chain|PASS|FAIL)' $$($(1)_SCAN)/run.log; \
+	    if [ $$$$status -ne 0 ] || ! grep -q '^SCAN PASS' $$($(1)_SCAN)/run.log; then \
+	        grep -m 10 'SCAN: \|ERROR\|rror:' $$($(1)_SCAN)/run.log; \
+	        echo "[$(1)] scan shift FAILED, see $$($(1)_SCAN)/run.log"; exit 1; fi
+
+# BROKEN CHAIN
+# make LEVEL-scanflush-fault leaves one flop of a chain that the level stitches out of a copy of
+# the netlist, and passes only when the bench reports that chain. The chain must have passed in
+# the level's own run first, or the fault would show nothing.
+.PHONY: $(1)-scanflush-fault
+$(1)-scanflush-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
+        $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
+	@grep -qE '^SCAN chain +$($(1)_SCAN_FAULT):.* 0 wrong' $$($(1)_SCAN)/run.log 2>/dev/null \
+	    || { echo "[$(1)] chain $($(1)_SCAN_FAULT) has not passed make $(1)-scanflush, so a fault in it proves nothing"; exit 1; }
+	@mkdir -p $$($(1)_SCAN)/fault
+	@NETLIST_DB=$(BUILD)/$(1)/$(SCAN_STAGE).odb NETLIST_OUT=$$($(1)_SCAN)/fault/netlist.v \
+	    FAULT_CHAIN=$($(1)_SCAN_FAULT) FAULT_POSITION=100 \
+	    $(LAYOUT_RUN) tools/sim/break_chain.tcl > $$($(1)_SCAN)/fault/netlist.log 2>&1 \
+	    || { tail -20 $$($(1)_SCAN)/fault/netlist.log; exit 1; }
+	@grep '^chain' $$($(1)_SCAN)/fault/netlist.log
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
+	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/fault/netlist.v \
+	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
+	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt > $$($(1)_SCAN)/fault/run.log 2>&1; \
+	    if grep -q 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; then \
+	        grep -m 1 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; echo "[$(1)] the broken chain was found"; \
+	    else echo "[$(1)] the broken chain was missed, see $$($(1)_SCAN)/fault/run.log"; exit 1; fi
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call scanflush_rules,$(level))))
+
+.PHONY: flow-scanflush
+flow-scanflush: $(foreach level,$(FLOW_LEVELS),$(level)-scanflush)
+
+endif
