@@ -800,7 +800,11 @@ module message_bank (
     // LOOP LATENCY CHECK
     // Every LDPC word that is written back must reach its macro at most d + 12 edges after its read, d
     // being the degree (words read) of its row. The bookkeeping is local to this block and only the
-    // assertion reads it, so synthesis keeps none of it. Words of one group are written in read order.
+    // assertion reads it, so synthesis keeps none of it. Words of one group are written in read order. The
+    // check arms after four reset cycles in a row and only through a pattern that the reset branch writes, so
+    // a random start state with a stray reset sample does not judge registers that no reset has reached.
+    localparam [31:0] LOOP_ARMED = 32'h5a3c_96e1;
+
     always @(posedge clk) begin : loop_latency
         reg [31:0] edge_number;
         reg [4:0]  row;
@@ -812,9 +816,17 @@ module message_bank (
         reg [31:0] latency;
         reg [5:0]  limit;
         reg        in_time;
+        reg [31:0] armed;
+        reg [31:0] reset_cycles;
         integer    g;
 
         if (!reset_return_n) begin
+            if (reset_cycles > 32'd4)
+                reset_cycles = 32'd0;
+            else if (reset_cycles < 32'd4)
+                reset_cycles = reset_cycles + 32'd1;
+            else
+                armed = LOOP_ARMED;
             edge_number = 32'd0;
             row = 5'd0;
             for (g = 0; g < 2; g = g + 1) begin
@@ -822,6 +834,8 @@ module message_bank (
                 read_head[g] = 6'd0;
             end
         end else begin
+            if (armed != LOOP_ARMED)
+                reset_cycles = 32'd0;
             edge_number = edge_number + 32'd1;
 
             if (is_ldpc & post_command & (target == TARGET_CLUSTERS) & write_back) begin
@@ -850,7 +864,7 @@ module message_bank (
                     read_head[g] = read_head[g] + 6'd1;
                 end
             end
-            loop_limit: assert (in_time);
+            loop_limit: assert (in_time || (armed != LOOP_ARMED));
         end
     end
 
