@@ -18,3 +18,6 @@ r10b,lane_cluster,trial global route (RTL 23ad23d; 305.1 um; band 30 um at 25%),
 r10c,message_bank,trial global route (RTL 23ad23d; 134.46 um),+0.8,0,not run,182414,not run,11205
 r10d,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um),-369.8,-103512,not run,not run,not run,7101
 r10e,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um; repair at high effort),-107.9,-10648,not run,not run,not run,7238
+r11a,lane_cluster,detailed placement (RTL 58e4619; 305.1 um; checks),+19.1,0,not run,not run,not run,not measured
+r11b,message_bank,detailed placement (RTL 58e4619; 134.46 um; checks),-13.7,-161.9,not run,not run,not run,not measured
+r11c,hasp_fec,detailed placement (RTL 58e4619; checks),-472.9,-60578.4,not run,not run,not run,not measured
