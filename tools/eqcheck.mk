@@ -9,6 +9,9 @@ EQCHECK_WALL_S  ?= 300
 EQCHECK_THREADS ?= $(FLOW_THREADS)
 EQCHECK_CPUS    ?= $(FLOW_CPUS)
 
+# The search for the planted difference took 8 minutes in the cluster.
+EQCHECK_FAULT_WALL_S ?= 1200
+
 lane_cluster_CLOCKS := clk
 message_bank_CLOCKS := clk
 hasp_fec_CLOCKS     := clk link_clk
@@ -98,7 +101,7 @@ $(1)-eqcheck-fault: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_
 	@awk '!done && /^ *AND2x2_ASAP7_75t_(R|L|SL) / && !/scan_out_gate/ { print "changed:", $$$$2 > "/dev/stderr"; sub(/AND2x2/, "OR2x2"); done = 1 } 1' \
 	    $$($(1)_EQ)/in/netlist.v > $$($(1)_EQ)/fault/in/netlist.v
 	@cmp -s $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/fault/in/netlist.v && { echo "[$(1)] no gate to change"; exit 1; } || true
-	@cp $$($(1)_EQ)/job.yaml $$($(1)_EQ)/fault/job.yaml
+	@sed 's/^budget_wall_s: .*/budget_wall_s: $(EQCHECK_FAULT_WALL_S)/' $$($(1)_EQ)/job.yaml > $$($(1)_EQ)/fault/job.yaml
 	@cd $$$$(realpath $$($(1)_EQ)/fault) && taskset -c $(EQCHECK_CPUS) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$$$?; grep -h 'Verdict' $$($(1)_EQ)/fault/run.log | tail -1; \
 	    if [ $$$$status -ne 1 ]; then echo "[$(1)] the changed gate was not found (exit $$$$status)"; exit 1; fi
