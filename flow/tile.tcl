@@ -15,14 +15,14 @@ set tile(grid_y)          0.54
 # PARTITION SIZES
 # Sized from trial synthesis for the specification's utilization (scripts/size_floorplan.py).
 set tile(cluster_width)   [tile_env CLUSTER_WIDTH 104.112]
-set tile(cluster_height)  [tile_env CLUSTER_HEIGHT 305.1]
+set tile(cluster_height)  [tile_env CLUSTER_HEIGHT 330.48]
 set tile(cluster_gap)     10.368      ;# between C1, C2 and C3
 set tile(channel)         10.26       ;# between a cluster and the bank
 set tile(edge)            4.32        ;# die edge to the partitions, for the top's pins and port cells
 
 # The bank height and the notch floor are parameters of their own, because the late change moves them.
 set tile(bank_width)      [expr {3 * $tile(cluster_width) + 2 * $tile(cluster_gap)}]
-set tile(bank_height)     [tile_env BANK_HEIGHT 134.46]
+set tile(bank_height)     [tile_env BANK_HEIGHT 143.64]
 set tile(notch_gap)       [tile_env NOTCH_GAP 10.8]  ;# bank top edge to the notch floor
 
 # PLACEMENTS IN THE TOP
