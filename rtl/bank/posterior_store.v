@@ -119,9 +119,9 @@ module posterior_store (
     // Each macro has a slot for one load beat. Every write edge writes the beats of all slots whose group has
     // no write-back, so a free edge in both groups takes two whole words. A beat waits at the queue head
     // while the slot of its macro is still full.
-    reg  [7:0]   load_full;
-    reg  [7:0]   load_row [0:7];
-    reg  [127:0] load_beat [0:7];
+    wire [7:0]   load_full;
+    wire [63:0]  load_row;               // 8 bits a slot
+    wire [1023:0] load_beat;             // 128 bits a slot
     wire [2:0]   load_slot = {load_address[2], load_address[1:0]};
     wire [7:0]   load_write = load_full & {{4{~pending[1]}}, {4{~pending[0]}}} & {8{write_phase}};
     wire         load_take = load_valid & load_ready;
@@ -134,16 +134,19 @@ module posterior_store (
     genvar m;
     generate
         for (m = 0; m < 8; m = m + 1) begin : g_load
-            wire slot_take = load_take & (load_slot == m);
-            wire slot_clk;
+            wire         slot_take = load_take & (load_slot == m);
+            wire         slot_clk;
+            reg          full;
+            reg  [7:0]   row;
+            reg  [127:0] beat;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    load_full[m] <= 1'b0;
+                    full <= 1'b0;
                 end else if (slot_take) begin
-                    load_full[m] <= 1'b1;
+                    full <= 1'b1;
                 end else if (load_write[m]) begin
-                    load_full[m] <= 1'b0;
+                    full <= 1'b0;
                 end
             end
 
@@ -157,9 +160,13 @@ module posterior_store (
             );
 
             always @(posedge slot_clk) begin
-                load_row[m] <= load_address[10:3];
-                load_beat[m] <= load_data;
+                row <= load_address[10:3];
+                beat <= load_data;
             end
+
+            assign load_full[m] = full;
+            assign load_row[8*m +: 8] = row;
+            assign load_beat[128*m +: 128] = beat;
         end
     endgenerate
 
@@ -178,13 +185,13 @@ module posterior_store (
                 wire       load_hit = load_full[4*g + k];
                 wire       macro_write = word_here[0] | load_hit;
                 wire       macro_enable = phase ? macro_write : read_enable[g];
-                wire [7:0] write_row = word_here[0] ? pending_row[g] : load_row[4*g + k];
+                wire [7:0] write_row = word_here[0] ? pending_row[g] : load_row[8*(4*g + k) +: 8];
                 wire [7:0] macro_address = phase ? write_row : read_row;
                 wire [127:0] macro_data;
 
                 genvar q;
                 for (q = 0; q < 4; q = q + 1) begin : g_quarter
-                    assign macro_data[32*q +: 32] = word_here[q] ? pending_data[g][128*k + 32*q +: 32] : load_beat[4*g + k][32*q +: 32];
+                    assign macro_data[32*q +: 32] = word_here[q] ? pending_data[g][128*k + 32*q +: 32] : load_beat[128*(4*g + k) + 32*q +: 32];
                 end
 
                 sram_256x128 u_sram (
