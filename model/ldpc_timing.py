@@ -211,6 +211,9 @@ class Sequencer:
     def _resident_words(self):
         return sum(self.jobs[j].words for j in self.admitted if j not in self.retired)
 
+    def _ring_over(self):
+        return max(0, self._resident_words() - POSTERIOR_WORDS)
+
     # PER-CYCLE PORTS
 
     def _advance(self, until):
@@ -224,13 +227,14 @@ class Sequencer:
             if self.next_beat < len(self.beats) and self._beat_arrival(self.next_beat) <= c:
                 job, beat = self.beats[self.next_beat]
                 if beat is None:
+                    # A header is admitted while a word is free; its block's words past the free space
+                    # load as the oldest blocks free theirs.
                     in_flight = len(self.admitted) - len(self.retired)
-                    if (self._resident_words() + self.jobs[job].words <= POSTERIOR_WORDS
-                            and in_flight < RETIRE_QUEUE):
+                    if self._resident_words() < POSTERIOR_WORDS and in_flight < RETIRE_QUEUE:
                         self.admitted.add(job)
                         self.consumed.append(c)
                         self.next_beat += 1
-                elif self.credits > 0:
+                elif self.credits > 0 and beat // 4 + self._ring_over() < self.jobs[job].words:
                     self.credits -= 1
                     self.queue.append((c + LOAD_TO_QUEUE, job, beat))
                     self.sent[job] += 1
