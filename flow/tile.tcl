@@ -22,7 +22,7 @@ set tile(edge)            4.32        ;# die edge to the partitions, for the top
 
 # The bank height and the notch floor are parameters of their own, because the late change moves them.
 set tile(bank_width)      [expr {3 * $tile(cluster_width) + 2 * $tile(cluster_gap)}]
-set tile(bank_height)     [tile_env BANK_HEIGHT 143.64]
+set tile(bank_height)     [tile_env BANK_HEIGHT 149.04]
 set tile(notch_gap)       [tile_env NOTCH_GAP 10.8]  ;# bank top edge to the notch floor
 
 # PLACEMENTS IN THE TOP
