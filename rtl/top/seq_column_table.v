@@ -1,15 +1,17 @@
-// Last row of a codeword that touched each block column: row serial number and read index.
+// Last row of a codeword that touched each block column: row number mod 8 and read index, read a cycle after its address.
 module seq_column_table (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         clear,
+  input  wire         clear,                  // a codeword starts in the slot
+  input  wire         retire,                 // a row of the slot was picked
+  input  wire [2:0]   retire_serial,          // row number mod 8 that leaves the hazard window
 
-  input  wire [6:0]   read_column_0,
+  input  wire [6:0]   read_column_0,          // taken at the edge, data valid in the next cycle
   input  wire [6:0]   read_column_1,
   output wire         read_valid_0,
   output wire         read_valid_1,
-  output wire [7:0]   read_serial_0,
-  output wire [7:0]   read_serial_1,
+  output wire [2:0]   read_serial_0,
+  output wire [2:0]   read_serial_1,
   output wire [3:0]   read_index_0,
   output wire [3:0]   read_index_1,
 
@@ -17,26 +19,63 @@ module seq_column_table (
   input  wire [6:0]   write_column_0,
   input  wire         write_1,
   input  wire [6:0]   write_column_1,
-  input  wire [7:0]   write_serial,
+  input  wire [2:0]   write_serial,
   input  wire [3:0]   write_index_0,
   input  wire [3:0]   write_index_1
 );
 
 reg [127:0] valid;
-reg [7:0]   serial [0:127];
+reg [2:0]   serial [0:127];
 reg [3:0]   index [0:127];
 
+// READ ADDRESSES
+// Each field has its own copy of the address register, so that the table can sit away from the
+// logic that forms the address without one select net reaching every entry.
+reg [6:0]   column_serial_0;
+reg [6:0]   column_serial_1;
+reg [6:0]   column_index_0;
+reg [6:0]   column_index_1;
+
+always @(posedge clk) begin
+  column_serial_0 <= read_column_0;
+  column_serial_1 <= read_column_1;
+  column_index_0 <= read_column_0;
+  column_index_1 <= read_column_1;
+end
+
+// RETIRE
+// A row picked at edge P retires the row five back at edge P + 2, before the new row's first read.
+reg         retire_q;
+reg [2:0]   retire_serial_q;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    retire_q <= 1'b0;
+  else
+    retire_q <= retire;
+end
+
+always @(posedge clk) begin
+  retire_serial_q <= retire_serial;
+end
+
 // VALID BITS
+// An entry stays valid for the four rows after its writer only, so three bits of the row number
+// tell its distance without aliasing.
+integer i;
+
 always @(posedge clk) begin
   if (!rst_n)
     valid <= 128'd0;
   else if (clear)
     valid <= 128'd0;
   else begin
-    if (write_0)
-      valid[write_column_0] <= 1'b1;
-    if (write_1)
-      valid[write_column_1] <= 1'b1;
+    for (i = 0; i < 128; i = i + 1) begin
+      if ((write_0 & (write_column_0 == i)) | (write_1 & (write_column_1 == i)))
+        valid[i] <= 1'b1;
+      else if (retire_q & (serial[i] == retire_serial_q))
+        valid[i] <= 1'b0;
+    end
   end
 end
 
@@ -53,11 +92,11 @@ always @(posedge clk) begin
   end
 end
 
-assign read_valid_0 = valid[read_column_0];
-assign read_valid_1 = valid[read_column_1];
-assign read_serial_0 = serial[read_column_0];
-assign read_serial_1 = serial[read_column_1];
-assign read_index_0 = index[read_column_0];
-assign read_index_1 = index[read_column_1];
+assign read_valid_0 = valid[column_serial_0];
+assign read_valid_1 = valid[column_serial_1];
+assign read_serial_0 = serial[column_serial_0];
+assign read_serial_1 = serial[column_serial_1];
+assign read_index_0 = index[column_index_0];
+assign read_index_1 = index[column_index_1];
 
 endmodule

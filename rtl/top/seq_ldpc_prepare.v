@@ -15,7 +15,7 @@ module seq_ldpc_prepare (
   // PREPARED ROWS
   input  wire [1:0]    take,                  // the issue unit copied the slot's row
   output reg  [1:0]    ready,                 // the row's reads and sizes are stored
-  output reg  [1:0]    terms_ready,           // its hazard terms too, one cycle later
+  output reg  [1:0]    terms_ready,           // its hazard terms too, two cycles later
   output wire [659:0]  row_reads,             // 11 reads of 30 bits a slot
   output wire [3:0]    row_read_count_0,
   output wire [3:0]    row_read_count_1,
@@ -128,12 +128,20 @@ assign group_after_0 = pairs_0 ? row_open_group : edge_0[14];
 assign pairs_1 = open_after_0 & (edge_1[14] != group_after_0);
 assign index_1 = pairs_1 ? index_0 : index_0 + 4'd1;
 
+// The tables take the popped columns at the take edge and answer in the next cycle. Entries are written a
+// cycle after the take from the stage 1 registers, so a read never sees its own row's write.
 wire         table_valid_0 [0:1];
 wire         table_valid_1 [0:1];
-wire [7:0]   table_serial_0 [0:1];
-wire [7:0]   table_serial_1 [0:1];
+wire [2:0]   table_serial_0 [0:1];
+wire [2:0]   table_serial_1 [0:1];
 wire [3:0]   table_index_0 [0:1];
 wire [3:0]   table_index_1 [0:1];
+reg  [1:0]   picked;                          // the slot's row was picked at the last edge
+reg  [1:0]   s1_valid;
+reg          s1_slot;
+reg  [7:0]   s1_serial;
+reg  [3:0]   s1_index [0:1];
+reg  [6:0]   s1_column [0:1];
 
 genvar s;
 generate
@@ -142,6 +150,8 @@ generate
       .clk           (clk),
       .rst_n         (rst_n),
       .clear         (start[s]),
+      .retire        (picked[s]),
+      .retire_serial (slot_serial[2:0] - 3'd5),
       .read_column_0 (edge_0[6:0]),
       .read_column_1 (edge_1[6:0]),
       .read_valid_0  (table_valid_0[s]),
@@ -150,16 +160,23 @@ generate
       .read_serial_1 (table_serial_1[s]),
       .read_index_0  (table_index_0[s]),
       .read_index_1  (table_index_1[s]),
-      .write_0       (take_0 & (slot == s)),
-      .write_column_0 (edge_0[6:0]),
-      .write_1       (take_1 & (slot == s)),
-      .write_column_1 (edge_1[6:0]),
-      .write_serial  (slot_serial),
-      .write_index_0 (index_0),
-      .write_index_1 (index_1)
+      .write_0       (s1_valid[0] & (s1_slot == s)),
+      .write_column_0 (s1_column[0]),
+      .write_1       (s1_valid[1] & (s1_slot == s)),
+      .write_column_1 (s1_column[1]),
+      .write_serial  (s1_serial[2:0]),
+      .write_index_0 (s1_index[0]),
+      .write_index_1 (s1_index[1])
     );
   end
 endgenerate
+
+always @(posedge clk) begin
+  if (!rst_n)
+    picked <= 2'b00;
+  else
+    picked <= {pick & pick_slot, pick & ~pick_slot};
+end
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -227,19 +244,12 @@ always @(posedge clk) begin
 end
 
 // STAGE 1 REGISTERS
-reg  [1:0]   s1_valid;
-reg          s1_slot;
-reg  [7:0]   s1_serial;
 reg          s1_first;                        // the row's first edges
 reg  [1:0]   s1_second;
-reg  [3:0]   s1_index [0:1];
 reg  [7:0]   s1_row [0:1];
 reg  [5:0]   s1_rotation [0:1];
 reg  [1:0]   s1_group;
 reg  [1:0]   s1_last;
-reg  [1:0]   s1_table_valid;
-reg  [7:0]   s1_table_serial [0:1];
-reg  [3:0]   s1_table_index [0:1];
 
 always @(posedge clk) begin
   if (!rst_n)
@@ -255,45 +265,28 @@ always @(posedge clk) begin
   s1_second <= {pairs_1, pairs_0};
   s1_index[0] <= index_0;
   s1_index[1] <= index_1;
+  s1_column[0] <= edge_0[6:0];
+  s1_column[1] <= edge_1[6:0];
   s1_row[0] <= slot_base + {2'd0, edge_0[6:1]};
   s1_row[1] <= slot_base + {2'd0, edge_1[6:1]};
   s1_rotation[0] <= edge_0[12:7];
   s1_rotation[1] <= edge_1[12:7];
   s1_group <= {edge_1[14], edge_0[14]};
   s1_last <= {edge_1[13], edge_0[13]};
-  s1_table_valid <= {table_valid_1[slot], table_valid_0[slot]};
-  s1_table_serial[0] <= table_serial_0[slot];
-  s1_table_serial[1] <= table_serial_1[slot];
-  s1_table_index[0] <= table_index_0[slot];
-  s1_table_index[1] <= table_index_1[slot];
 end
 
-// STAGE 2: STORE, DEGREE AND THE WRITER'S PART OF EACH TERM
-// Term of an edge at read j whose column was last at read j_w of the row lag rows back:
-// 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
+// STAGE 1: STORE, DEGREE AND TABLE READ
 reg  [4:0]   degree;
 wire [4:0]   degree_base;
 wire [4:0]   degree_after;
 wire [3:0]   reads_after;
 wire         s2_end;
-wire [7:0]   lag [0:1];
-wire [7:0]   writer [0:1];
-wire [1:0]   counts;
 integer k;
 
 assign degree_base = s1_first ? 5'd0 : degree;
 assign degree_after = degree_base + {4'd0, s1_valid[0]} + {4'd0, s1_valid[1]};
 assign reads_after = s1_valid[1] ? s1_index[1] + 4'd1 : s1_index[0] + 4'd1;
 assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
-
-genvar e;
-generate
-  for (e = 0; e < 2; e = e + 1) begin : g_term
-    assign lag[e] = s1_serial - s1_table_serial[e];
-    assign writer[e] = {3'd0, s1_table_index[e], 1'b0} + {3'd0, slot_degree[s1_slot][s1_table_serial[e][1:0]]} + 8'd10;
-    assign counts[e] = s1_valid[e] & s1_table_valid[e] & (lag[e] >= 8'd1) & (lag[e] <= 8'd4);
-  end
-endgenerate
 
 always @(posedge clk) begin
   if (!rst_n)
@@ -349,10 +342,12 @@ always @(posedge clk) begin
 end
 
 // STAGE 2 REGISTERS
-reg  [1:0]   s2_counts;
-reg  [1:0]   s2_field [0:1];
-reg  [7:0]   s2_writer [0:1];
-reg  [7:0]   s2_reader [0:1];
+reg  [1:0]   s2_valid;
+reg  [1:0]   s2_table_valid;
+reg  [2:0]   s2_table_serial [0:1];
+reg  [3:0]   s2_table_index [0:1];
+reg  [2:0]   s2_serial;
+reg  [3:0]   s2_index [0:1];
 reg          s2_last;
 reg          s2_first;
 reg          s2_active;
@@ -360,25 +355,80 @@ reg          s2_slot;
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    s2_counts <= 2'b00;
+    s2_valid <= 2'b00;
     s2_last <= 1'b0;
     s2_active <= 1'b0;
   end else begin
-    s2_counts <= counts;
+    s2_valid <= s1_valid;
     s2_last <= s2_end;
     s2_active <= s1_valid != 2'b00;
   end
 end
 
 always @(posedge clk) begin
-  s2_field[0] <= lag[0][1:0] - 2'd1;
-  s2_field[1] <= lag[1][1:0] - 2'd1;
-  s2_writer[0] <= writer[0];
-  s2_writer[1] <= writer[1];
-  s2_reader[0] <= {3'd0, s1_index[0], 1'b0};
-  s2_reader[1] <= {3'd0, s1_index[1], 1'b0};
+  s2_table_valid <= {table_valid_1[s1_slot], table_valid_0[s1_slot]};
+  s2_table_serial[0] <= table_serial_0[s1_slot];
+  s2_table_serial[1] <= table_serial_1[s1_slot];
+  s2_table_index[0] <= table_index_0[s1_slot];
+  s2_table_index[1] <= table_index_1[s1_slot];
+  s2_serial <= s1_serial[2:0];
+  s2_index[0] <= s1_index[0];
+  s2_index[1] <= s1_index[1];
   s2_first <= s1_first;
   s2_slot <= s1_slot;
+end
+
+// STAGE 2: EDGE TERMS
+// Term of an edge at read j whose column was last at read j_w of the row lag rows back:
+// 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
+// Only a positive term of a lag from 1 to 4 counts.
+wire [1:0]   found_valid;
+wire [2:0]   found_serial [0:1];
+wire [3:0]   found_index [0:1];
+wire [2:0]   lag [0:1];
+wire [7:0]   writer [0:1];
+wire [8:0]   difference [0:1];
+wire [1:0]   counts;
+
+genvar e;
+generate
+  for (e = 0; e < 2; e = e + 1) begin : g_term
+    assign found_valid[e] = s2_table_valid[e];
+    assign found_serial[e] = s2_table_serial[e];
+    assign found_index[e] = s2_table_index[e];
+    assign lag[e] = s2_serial - found_serial[e];
+    assign writer[e] = {3'd0, found_index[e], 1'b0} + {3'd0, slot_degree[s2_slot][found_serial[e][1:0]]} + 8'd10;
+    assign difference[e] = {1'b0, writer[e]} - {4'd0, s2_index[e], 1'b0};
+    assign counts[e] = s2_valid[e] & found_valid[e] & (lag[e] >= 3'd1) & (lag[e] <= 3'd4) &
+                       ~difference[e][8] & (difference[e][7:0] != 8'd0);
+  end
+endgenerate
+
+// STAGE 3 REGISTERS
+reg  [5:0]   s3_term [0:1];
+reg  [1:0]   s3_field [0:1];
+reg          s3_last;
+reg          s3_first;
+reg          s3_active;
+reg          s3_slot;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    s3_last <= 1'b0;
+    s3_active <= 1'b0;
+  end else begin
+    s3_last <= s2_last;
+    s3_active <= s2_active;
+  end
+end
+
+always @(posedge clk) begin
+  s3_term[0] <= counts[0] ? difference[0][5:0] : 6'd0;
+  s3_term[1] <= counts[1] ? difference[1][5:0] : 6'd0;
+  s3_field[0] <= lag[0][1:0] - 2'd1;
+  s3_field[1] <= lag[1][1:0] - 2'd1;
+  s3_first <= s2_first;
+  s3_slot <= s2_slot;
 end
 
 // STAGE 3: HAZARD TERMS
@@ -386,14 +436,8 @@ end
 reg  [23:0]  delta;
 wire [23:0]  delta_base;
 wire [23:0]  delta_1;
-wire [7:0]   edge_term [0:1];
-wire [1:0]   edge_counts;
 
-assign delta_base = s2_first ? 24'd0 : delta;
-assign edge_term[0] = s2_writer[0] - s2_reader[0];
-assign edge_term[1] = s2_writer[1] - s2_reader[1];
-assign edge_counts[0] = s2_counts[0] & (s2_writer[0] > s2_reader[0]);
-assign edge_counts[1] = s2_counts[1] & (s2_writer[1] > s2_reader[1]);
+assign delta_base = s3_first ? 24'd0 : delta;
 
 genvar f;
 generate
@@ -403,8 +447,8 @@ generate
     wire [5:0] term_1;
     wire [5:0] larger_0;
     assign old_term = delta_base[6 * f +: 6];
-    assign term_0 = (edge_counts[0] & (s2_field[0] == f)) ? edge_term[0][5:0] : 6'd0;
-    assign term_1 = (edge_counts[1] & (s2_field[1] == f)) ? edge_term[1][5:0] : 6'd0;
+    assign term_0 = (s3_field[0] == f) ? s3_term[0] : 6'd0;
+    assign term_1 = (s3_field[1] == f) ? s3_term[1] : 6'd0;
     assign larger_0 = (term_0 > old_term) ? term_0 : old_term;
     assign delta_1[6 * f +: 6] = (term_1 > larger_0) ? term_1 : larger_0;
   end
@@ -413,13 +457,13 @@ endgenerate
 always @(posedge clk) begin
   if (!rst_n)
     delta <= 24'd0;
-  else if (s2_active)
+  else if (s3_active)
     delta <= delta_1;
 end
 
 always @(posedge clk) begin
-  if (s2_last)
-    store_delta[s2_slot] <= delta_1;
+  if (s3_last)
+    store_delta[s3_slot] <= delta_1;
 end
 
 // SLOT PROGRESS
@@ -456,9 +500,10 @@ generate
           ready[t] <= 1'b1;
         if (pick & (pick_slot == t))
           preparing[t] <= 1'b1;
+        if (s3_last & (s3_slot == t))
+          terms_ready[t] <= 1'b1;
         if (s2_last & (s2_slot == t)) begin
           preparing[t] <= 1'b0;
-          terms_ready[t] <= 1'b1;
           serial[t] <= serial[t] + 8'd1;
           if (row_wraps) begin
             edge_pointer[t] <= 10'd0;
