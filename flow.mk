@@ -51,6 +51,14 @@ define run_stage
 	    || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# One timing view of a partition, in a session with that corner's cells alone: with several
+# corners loaded, the fast view would take the slow clock-to-output.
+define run_view
+	@echo "[$(1)] $(2) timing view"
+	@$(level_env) VIEW_CORNER=$(2) LIB_FILES="$(call KIT_LIBS,$(3))" $(LAYOUT_RUN) flow/abstract.tcl \
+	    > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
+endef
+
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_FLOW := flow/load.tcl flow/tile.tcl $(wildcard flow/$(1)/*.tcl)
@@ -76,6 +84,8 @@ $$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/6_detail_place.odb flow/global_rou
 	$$(call run_stage,$(1),global_route)
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_detail_place.odb flow/abstract.tcl constraints/environment.sdc
 	$$(call run_stage,$(1),abstract)
+	$$(call run_view,$(1),typical,TT)
+	$$(call run_view,$(1),fast,FF)
 
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
 $(1)-synth: $$($(1)_DIR)/1_synth.v
