@@ -26,11 +26,20 @@ Planted faults
 Check          Fault                                                     Result
 =============  ========================================================  =====================================
 equivalence    cluster netlist, its first AND2x2 made an OR2x2           difference at msg_out[124], after 8 min
+                                                                         (3 threads); no answer within 1200 s
+                                                                         on a repeat with 2 threads
+equivalence    bank netlist, the same change                             difference at c2_post_out[4], 81 s
+equivalence    top netlist, the same change                              difference at the write enable of an
+                                                                         input FIFO macro, 77 s
 four-state     cluster without the reset of stat_row_valid (copy)        unknown in all four clusters at the
                                                                          first edge after the core reset
 scan shift     cluster chain 1 without its 100th flop, on the copy       chain 1 wrong in 1744 of 3432 bits,
                whose clock gates have SE on scan_en                      the other five chains clean
 =============  ========================================================  =====================================
+
+A check that ends without an answer fails too, so the changed cluster netlist never passed, but
+the search in the cluster is slow and its length varies. Synthesis writes no hints of the clock
+gates it infers, which the checker then has to pair by search, and that is the likely cause.
 
 The scan fault was run by hand on that copy, because no chain passes on the netlist as stitched
 (below)::
@@ -71,14 +80,20 @@ compares the half count with the iteration setting, and neither is set by the re
     BENCH FAIL: no beat in or out for 20000 clk cycles: output missing for packets packet 2 (type 4, tag 0x0012)
 
 The same run in two states from all zeros passes (30 packets, 3689 cycles), so the stall rests on
-values that no reset sets. Every top output and every valid, first and last at the partitions'
-ports was known throughout.
+values that no reset sets. A probe inside the bank's output packer shows the loop that keeps the
+unknown. ``decision_source`` has no reset and is loaded from the command list at
+``decision_read_next``, which follows ``decision_take``, and that reads
+``decision_valid[decision_source]``. So once the Viterbi command is queued (404 ns), take, finish and ``decision_read_next`` are
+unknown and ``decision_source`` never settles. The first decision beat (407 ns) then makes
+``decision_unclaimed``, and with it ``stat_collision``, unknown. Hardware is not caught there, since
+``decision_source`` takes the queued entry one clock after it is written, whatever its start value,
+but the simulation is. A reset of ``decision_source`` would clear it. Every top output and every valid, first and last
+at the partitions' ports was known throughout.
 
 Not checked
 -----------
 
-* Equivalence of a routed netlist, since no level is routed yet, and the equivalence fault on the
-  bank and the top.
+* Equivalence of a routed netlist, since no level is routed yet.
 * The four-state run of the other bench runs, and the scan shift after the repairs of detailed
   placement (the check reads the stitched database).
 * Capture in test mode, and shift timing, since the bench runs without delays.
