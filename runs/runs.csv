@@ -21,3 +21,6 @@ r10e,hasp_fec,detailed placement (RTL 23ad23d; die 881.82 um; repair at high eff
 r11a,lane_cluster,detailed placement (RTL 58e4619; 305.1 um; checks),+19.1,0,not run,not run,not run,not measured
 r11b,message_bank,detailed placement (RTL 58e4619; 134.46 um; checks),-13.7,-161.9,not run,not run,not run,not measured
 r11c,hasp_fec,detailed placement (RTL 58e4619; checks),-472.9,-60578.4,not run,not run,not run,not measured
+r12a,lane_cluster,detailed placement (RTL 37a4012; 330.48 um),+18.5,0,not run,not run,not run,15176
+r12b,message_bank,detailed placement (RTL 37a4012; 149.04 um),+2.9,0,not run,not run,not run,12608
+r12c,hasp_fec,detailed placement (RTL 37a4012; die 947.16 um),-289.2,-84757,not run,not run,not run,6735
