@@ -55,6 +55,13 @@ top                ``hasp_fec``                            35,000 own      1 ``f
 That is 295,000 cells and 45 macros. The clusters take the parameter ``LANES`` (lanes per cluster, 8 to 16,
 planned 16), with Z = 4 x ``LANES`` = 64. The top instantiates every partition without a parameter override.
 
+The first synthesis of the full RTL gave 82,308 cells a cluster, 63,732 for the bank and 29,130 for the top's own
+logic (run r12), against the estimates above. We keep ``LANES`` at 16 even so. A Viterbi block of K = 7 runs in one
+cluster, and its 64 states take 16 lanes of four states, so fewer lanes would split a trellis across clusters and
+take the state shuffle over the top's wires. The bank, the rotators and the posterior words are built for Z = 64 as
+well. The partitions are sized for their utilization targets from the measured cell areas instead, which makes the
+die taller than planned (see Floorplan).
+
 The units of each level:
 
 * Lane cluster: 16 lanes of four ACS butterflies with the state shuffle across the lanes, the branch metric
