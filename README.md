@@ -9,6 +9,10 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Placed tile](doc/images/hasp_fec_placed.png)
 
+The placed tile of run r12, drawn by `make hasp_fec-picture` and reduced to 45%: the top's own region with the
+input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and clusters 1 to 3 along the
+south edge. The notch (purple) is kept out on every layer.
+
 **Status: not signed off.** Every level is synthesized and placed at full size. Routing, the clock trees and
 the sign-off runs of the layout are not done yet, and the RTL is not frozen. Open items stand in
 `signoff/pending`.
