@@ -25,8 +25,8 @@ First review
      - serious
      - Two posterior groups with their own addresses, a home group per column, one read returning two columns of
        one codeword, codewords alternating row by row. Every column is written D + 9 cycles after its read.
-     - ``+test=ldpc`` and ``+test=workload``, bit-exact. Planned: an assertion of the d + 12 limit on every
-       posterior write.
+     - ``+test=ldpc`` and ``+test=workload``, bit-exact, with the bank's assertion that every posterior is
+       written back at most d + 12 cycles after its read, active in every run.
    * - 2
      - Cyclic rotators cannot carry the QPP interleaver: K = 512 in 8 windows needs the window order reversed at
        step 0, and K = 6144 needs w to 71w + q.
@@ -67,23 +67,24 @@ First review
      - A four-phase reset handshake through the FIFO, a flush, and minimum reset lengths derived from the round
        trip.
      - ``+test=reset_link``, ``+test=reset_core``, ``+test=reset_both`` (minimum lengths, swept over a beat's
-       crossing, first access at the first ready edge); the netlist runs start from random states. Planned:
-       random start state in the RTL runs.
+       crossing, first access at the first ready edge); ``reset_core`` starts from all ones and ``reset_both``
+       from a random state.
    * - 8
      - The cluster's 2,304 metric and survivor wires had to cross about 2,220 vertical tracks above the macros.
      - serious
      - Metrics stored at 12 bits (1,536 wires). The survivor macros stand at the south-east corner, out of the
        band.
-     - Trial global route of the cluster with its congestion map (``make lane_cluster-route``). Planned: the run
-       on the full RTL, recorded in ``runs/``.
+     - Trial global route of the cluster with its congestion map (``make lane_cluster-route``), run r10 on the
+       full RTL: 12,974 overflowing gcell edges, worst 162% over the west metric column's pin edge. Open.
    * - 9
      - Two 512-bit rotators in LLR order cross the bank's middle with 2,016 wires against about 2,200 tracks.
      - serious
      - Bit-reversed LLR order and the rotators over the macro row on M6. Still open: the slice gathering that
        bit reversal adds may cancel its gain, and the fallback is a rotator that crosses the middle with half a
        word each way.
-     - Trial global route of the bank with its congestion map (``make message_bank-route``). Planned: the run on
-       the full RTL, recorded in ``runs/``.
+     - Trial global route of the bank with its congestion map (``make message_bank-route``), runs r09 and r10 on
+       the full RTL: 182,414 overflowing gcell edges, 53% of the bank above capacity along its south port band
+       and at both ends, with the bit-reversed order not yet applied. Open.
    * - 10
      - With the bank's top edge following the moved notch floor, the bank lost 13.1% of its free area and ran at
        61%, and C0's channel grew to 16.6 um.
