@@ -1,4 +1,4 @@
-// Last row of a codeword that touched each block column: row number mod 8 and read index, read a cycle after its address.
+// Last row of a codeword that touched each block column: row number mod 8 and read index.
 module seq_column_table (
   input  wire         clk,
   input  wire         rst_n,
@@ -6,8 +6,10 @@ module seq_column_table (
   input  wire         retire,                 // a row of the slot was picked
   input  wire [2:0]   retire_serial,          // row number mod 8 that leaves the hazard window
 
-  input  wire [6:0]   read_column_0,          // taken at the edge, data valid in the next cycle
-  input  wire [6:0]   read_column_1,
+  input  wire [6:0]   read_serial_column_0,   // address of the valid and serial fields
+  input  wire [6:0]   read_serial_column_1,
+  input  wire [6:0]   read_index_column_0,    // the same address, for the index field
+  input  wire [6:0]   read_index_column_1,
   output wire         read_valid_0,
   output wire         read_valid_1,
   output wire [2:0]   read_serial_0,
@@ -28,23 +30,10 @@ reg [127:0] valid;
 reg [2:0]   serial [0:127];
 reg [3:0]   index [0:127];
 
-// READ ADDRESSES
-// Each field has its own copy of the address register, so that the table can sit away from the
-// logic that forms the address without one select net reaching every entry.
-reg [6:0]   column_serial_0;
-reg [6:0]   column_serial_1;
-reg [6:0]   column_index_0;
-reg [6:0]   column_index_1;
-
-always @(posedge clk) begin
-  column_serial_0 <= read_column_0;
-  column_serial_1 <= read_column_1;
-  column_index_0 <= read_column_0;
-  column_index_1 <= read_column_1;
-end
-
 // RETIRE
-// A row picked at edge P retires the row five back at edge P + 2, before the new row's first read.
+// A row picked at edge P clears the entries of the row five back at edge P + 2. An entry is read
+// correctly up to seven rows after its writer, so the clear only has to come before the picked row's
+// successors look up.
 reg         retire_q;
 reg [2:0]   retire_serial_q;
 
@@ -92,11 +81,11 @@ always @(posedge clk) begin
   end
 end
 
-assign read_valid_0 = valid[column_serial_0];
-assign read_valid_1 = valid[column_serial_1];
-assign read_serial_0 = serial[column_serial_0];
-assign read_serial_1 = serial[column_serial_1];
-assign read_index_0 = index[column_index_0];
-assign read_index_1 = index[column_index_1];
+assign read_valid_0 = valid[read_serial_column_0];
+assign read_valid_1 = valid[read_serial_column_1];
+assign read_serial_0 = serial[read_serial_column_0];
+assign read_serial_1 = serial[read_serial_column_1];
+assign read_index_0 = index[read_index_column_0];
+assign read_index_1 = index[read_index_column_1];
 
 endmodule

@@ -15,7 +15,7 @@ module seq_ldpc_prepare (
   // PREPARED ROWS
   input  wire [1:0]    take,                  // the issue unit copied the slot's row
   output reg  [1:0]    ready,                 // the row's reads and sizes are stored
-  output reg  [1:0]    terms_ready,           // its hazard terms too, two cycles later
+  output reg  [1:0]    terms_ready,           // its hazard terms too, one cycle later
   output wire [659:0]  row_reads,             // 11 reads of 30 bits a slot
   output wire [3:0]    row_read_count_0,
   output wire [3:0]    row_read_count_1,
@@ -71,6 +71,8 @@ reg  [1:0]   fetch_skip;
 reg          fetch_pending;
 reg          fetch_first;
 reg  [15:0]  fifo [0:7];
+reg  [6:0]   head_serial_column [0:1][0:1];   // copies of the head edges' columns, by table and edge
+reg  [6:0]   head_index_column [0:1][0:1];
 reg  [3:0]   fifo_count;
 reg          row_open;
 reg          row_open_group;
@@ -128,8 +130,9 @@ assign group_after_0 = pairs_0 ? row_open_group : edge_0[14];
 assign pairs_1 = open_after_0 & (edge_1[14] != group_after_0);
 assign index_1 = pairs_1 ? index_0 : index_0 + 4'd1;
 
-// The tables take the popped columns at the take edge and answer in the next cycle. Entries are written a
-// cycle after the take from the stage 1 registers, so a read never sees its own row's write.
+// Each table reads the two head edges from its own copies of their column fields, so that no select
+// net of the edge queue reaches every entry. Entries are written a cycle after the take, from the
+// stage 1 registers.
 wire         table_valid_0 [0:1];
 wire         table_valid_1 [0:1];
 wire [2:0]   table_serial_0 [0:1];
@@ -152,8 +155,10 @@ generate
       .clear         (start[s]),
       .retire        (picked[s]),
       .retire_serial (slot_serial[2:0] - 3'd5),
-      .read_column_0 (edge_0[6:0]),
-      .read_column_1 (edge_1[6:0]),
+      .read_serial_column_0 (head_serial_column[s][0]),
+      .read_serial_column_1 (head_serial_column[s][1]),
+      .read_index_column_0 (head_index_column[s][0]),
+      .read_index_column_1 (head_index_column[s][1]),
       .read_valid_0  (table_valid_0[s]),
       .read_valid_1  (table_valid_1[s]),
       .read_serial_0 (table_serial_0[s]),
@@ -243,6 +248,23 @@ always @(posedge clk) begin
   end
 end
 
+// The column copies follow fifo[0] and fifo[1] exactly.
+integer c;
+
+always @(posedge clk) begin
+  for (c = 0; c < 2; c = c + 1) begin
+    for (m = 0; m < 2; m = m + 1) begin
+      if ({1'b0, m[2:0]} < kept) begin
+        head_serial_column[c][m] <= fifo[m + pops][6:0];
+        head_index_column[c][m] <= fifo[m + pops][6:0];
+      end else if (fetch_pending & ({1'b0, m[2:0]} - kept < 4'd4)) begin
+        head_serial_column[c][m] <= arriving[16 * (m - kept) +: 7];
+        head_index_column[c][m] <= arriving[16 * (m - kept) +: 7];
+      end
+    end
+  end
+end
+
 // STAGE 1 REGISTERS
 reg          s1_first;                        // the row's first edges
 reg  [1:0]   s1_second;
@@ -250,6 +272,9 @@ reg  [7:0]   s1_row [0:1];
 reg  [5:0]   s1_rotation [0:1];
 reg  [1:0]   s1_group;
 reg  [1:0]   s1_last;
+reg  [1:0]   s1_table_valid [0:1];            // by table, then edge
+reg  [2:0]   s1_table_serial [0:1][0:1];
+reg  [3:0]   s1_table_index [0:1][0:1];
 
 always @(posedge clk) begin
   if (!rst_n)
@@ -275,18 +300,56 @@ always @(posedge clk) begin
   s1_last <= {edge_1[13], edge_0[13]};
 end
 
-// STAGE 1: STORE, DEGREE AND TABLE READ
+// Both tables' answers are registered, and the slot picks one in stage 1, which keeps the slot select
+// away from the tables.
+integer q;
+
+always @(posedge clk) begin
+  for (q = 0; q < 2; q = q + 1) begin
+    s1_table_valid[q] <= {table_valid_1[q], table_valid_0[q]};
+    s1_table_serial[q][0] <= table_serial_0[q];
+    s1_table_serial[q][1] <= table_serial_1[q];
+    s1_table_index[q][0] <= table_index_0[q];
+    s1_table_index[q][1] <= table_index_1[q];
+  end
+end
+
+// STAGE 2: STORE, DEGREE AND EDGE TERMS
+// Term of an edge at read j whose column was last at read j_w of the row lag rows back:
+// 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
+// Only a positive term of a lag from 1 to 4 counts.
 reg  [4:0]   degree;
 wire [4:0]   degree_base;
 wire [4:0]   degree_after;
 wire [3:0]   reads_after;
 wire         s2_end;
+wire [1:0]   found_valid;
+wire [2:0]   found_serial [0:1];
+wire [3:0]   found_index [0:1];
+wire [2:0]   lag [0:1];
+wire [7:0]   writer [0:1];
+wire [8:0]   difference [0:1];
+wire [1:0]   counts;
 integer k;
 
 assign degree_base = s1_first ? 5'd0 : degree;
 assign degree_after = degree_base + {4'd0, s1_valid[0]} + {4'd0, s1_valid[1]};
 assign reads_after = s1_valid[1] ? s1_index[1] + 4'd1 : s1_index[0] + 4'd1;
 assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
+
+genvar e;
+generate
+  for (e = 0; e < 2; e = e + 1) begin : g_term
+    assign found_valid[e] = s1_table_valid[s1_slot][e];
+    assign found_serial[e] = s1_table_serial[s1_slot][e];
+    assign found_index[e] = s1_table_index[s1_slot][e];
+    assign lag[e] = s1_serial[2:0] - found_serial[e];
+    assign writer[e] = {3'd0, found_index[e], 1'b0} + {3'd0, slot_degree[s1_slot][found_serial[e][1:0]]} + 8'd10;
+    assign difference[e] = {1'b0, writer[e]} - {4'd0, s1_index[e], 1'b0};
+    assign counts[e] = s1_valid[e] & found_valid[e] & (lag[e] >= 3'd1) & (lag[e] <= 3'd4) &
+                       ~difference[e][8] & (difference[e][7:0] != 8'd0);
+  end
+endgenerate
 
 always @(posedge clk) begin
   if (!rst_n)
@@ -342,12 +405,8 @@ always @(posedge clk) begin
 end
 
 // STAGE 2 REGISTERS
-reg  [1:0]   s2_valid;
-reg  [1:0]   s2_table_valid;
-reg  [2:0]   s2_table_serial [0:1];
-reg  [3:0]   s2_table_index [0:1];
-reg  [2:0]   s2_serial;
-reg  [3:0]   s2_index [0:1];
+reg  [5:0]   s2_term [0:1];
+reg  [1:0]   s2_field [0:1];
 reg          s2_last;
 reg          s2_first;
 reg          s2_active;
@@ -355,80 +414,21 @@ reg          s2_slot;
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    s2_valid <= 2'b00;
     s2_last <= 1'b0;
     s2_active <= 1'b0;
   end else begin
-    s2_valid <= s1_valid;
     s2_last <= s2_end;
     s2_active <= s1_valid != 2'b00;
   end
 end
 
 always @(posedge clk) begin
-  s2_table_valid <= {table_valid_1[s1_slot], table_valid_0[s1_slot]};
-  s2_table_serial[0] <= table_serial_0[s1_slot];
-  s2_table_serial[1] <= table_serial_1[s1_slot];
-  s2_table_index[0] <= table_index_0[s1_slot];
-  s2_table_index[1] <= table_index_1[s1_slot];
-  s2_serial <= s1_serial[2:0];
-  s2_index[0] <= s1_index[0];
-  s2_index[1] <= s1_index[1];
+  s2_term[0] <= counts[0] ? difference[0][5:0] : 6'd0;
+  s2_term[1] <= counts[1] ? difference[1][5:0] : 6'd0;
+  s2_field[0] <= lag[0][1:0] - 2'd1;
+  s2_field[1] <= lag[1][1:0] - 2'd1;
   s2_first <= s1_first;
   s2_slot <= s1_slot;
-end
-
-// STAGE 2: EDGE TERMS
-// Term of an edge at read j whose column was last at read j_w of the row lag rows back:
-// 2 j_w + D_w + 10 - 2 j, the distance from that row's first read to this row's first read.
-// Only a positive term of a lag from 1 to 4 counts.
-wire [1:0]   found_valid;
-wire [2:0]   found_serial [0:1];
-wire [3:0]   found_index [0:1];
-wire [2:0]   lag [0:1];
-wire [7:0]   writer [0:1];
-wire [8:0]   difference [0:1];
-wire [1:0]   counts;
-
-genvar e;
-generate
-  for (e = 0; e < 2; e = e + 1) begin : g_term
-    assign found_valid[e] = s2_table_valid[e];
-    assign found_serial[e] = s2_table_serial[e];
-    assign found_index[e] = s2_table_index[e];
-    assign lag[e] = s2_serial - found_serial[e];
-    assign writer[e] = {3'd0, found_index[e], 1'b0} + {3'd0, slot_degree[s2_slot][found_serial[e][1:0]]} + 8'd10;
-    assign difference[e] = {1'b0, writer[e]} - {4'd0, s2_index[e], 1'b0};
-    assign counts[e] = s2_valid[e] & found_valid[e] & (lag[e] >= 3'd1) & (lag[e] <= 3'd4) &
-                       ~difference[e][8] & (difference[e][7:0] != 8'd0);
-  end
-endgenerate
-
-// STAGE 3 REGISTERS
-reg  [5:0]   s3_term [0:1];
-reg  [1:0]   s3_field [0:1];
-reg          s3_last;
-reg          s3_first;
-reg          s3_active;
-reg          s3_slot;
-
-always @(posedge clk) begin
-  if (!rst_n) begin
-    s3_last <= 1'b0;
-    s3_active <= 1'b0;
-  end else begin
-    s3_last <= s2_last;
-    s3_active <= s2_active;
-  end
-end
-
-always @(posedge clk) begin
-  s3_term[0] <= counts[0] ? difference[0][5:0] : 6'd0;
-  s3_term[1] <= counts[1] ? difference[1][5:0] : 6'd0;
-  s3_field[0] <= lag[0][1:0] - 2'd1;
-  s3_field[1] <= lag[1][1:0] - 2'd1;
-  s3_first <= s2_first;
-  s3_slot <= s2_slot;
 end
 
 // STAGE 3: HAZARD TERMS
@@ -437,7 +437,7 @@ reg  [23:0]  delta;
 wire [23:0]  delta_base;
 wire [23:0]  delta_1;
 
-assign delta_base = s3_first ? 24'd0 : delta;
+assign delta_base = s2_first ? 24'd0 : delta;
 
 genvar f;
 generate
@@ -447,8 +447,8 @@ generate
     wire [5:0] term_1;
     wire [5:0] larger_0;
     assign old_term = delta_base[6 * f +: 6];
-    assign term_0 = (s3_field[0] == f) ? s3_term[0] : 6'd0;
-    assign term_1 = (s3_field[1] == f) ? s3_term[1] : 6'd0;
+    assign term_0 = (s2_field[0] == f) ? s2_term[0] : 6'd0;
+    assign term_1 = (s2_field[1] == f) ? s2_term[1] : 6'd0;
     assign larger_0 = (term_0 > old_term) ? term_0 : old_term;
     assign delta_1[6 * f +: 6] = (term_1 > larger_0) ? term_1 : larger_0;
   end
@@ -457,13 +457,13 @@ endgenerate
 always @(posedge clk) begin
   if (!rst_n)
     delta <= 24'd0;
-  else if (s3_active)
+  else if (s2_active)
     delta <= delta_1;
 end
 
 always @(posedge clk) begin
-  if (s3_last)
-    store_delta[s3_slot] <= delta_1;
+  if (s2_last)
+    store_delta[s2_slot] <= delta_1;
 end
 
 // SLOT PROGRESS
@@ -500,10 +500,9 @@ generate
           ready[t] <= 1'b1;
         if (pick & (pick_slot == t))
           preparing[t] <= 1'b1;
-        if (s3_last & (s3_slot == t))
-          terms_ready[t] <= 1'b1;
         if (s2_last & (s2_slot == t)) begin
           preparing[t] <= 1'b0;
+          terms_ready[t] <= 1'b1;
           serial[t] <= serial[t] + 8'd1;
           if (row_wraps) begin
             edge_pointer[t] <= 10'd0;
