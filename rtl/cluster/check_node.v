@@ -33,8 +33,10 @@ module check_node (
   input  wire        record_shift
 );
 
-reg  [39:0] buffer_q [0:1];
+wire [39:0] buffer_0;
+wire [39:0] buffer_1;
 wire [39:0] buffer;
+wire [31:0] old_signs;
 wire [4:0]  old_min1;
 wire [4:0]  old_min2;
 wire [4:0]  old_position;
@@ -75,18 +77,34 @@ wire        emit_negative;
 wire [9:0]  sum;
 
 // RECORD BUFFERS
-always @(posedge clk) begin
-  if (byte_valid)
-    buffer_q[byte_buffer][byte_index*8 +: 8] <= byte_in;
-end
+// Each byte has its own register and decoded enable. A variable part-select write into a memory word
+// is read by synthesis as a shift by a negative amount, which the netlist simulation loses.
+genvar b;
+generate
+  for (b = 0; b < 5; b = b + 1) begin : g_byte
+    reg [7:0] byte_0;
+    reg [7:0] byte_1;
+
+    always @(posedge clk) begin
+      if (byte_valid & ~byte_buffer & (byte_index == b))
+        byte_0 <= byte_in;
+      if (byte_valid & byte_buffer & (byte_index == b))
+        byte_1 <= byte_in;
+    end
+
+    assign buffer_0[b*8 +: 8] = byte_0;
+    assign buffer_1[b*8 +: 8] = byte_1;
+  end
+endgenerate
 
 // Q STAGE
-assign buffer = buffer_q[q_buffer];
+assign buffer = q_buffer ? buffer_1 : buffer_0;
 assign old_min1 = buffer[4:0];
 assign old_min2 = buffer[9:5];
 assign old_position = buffer[14:10];
 assign old_product = buffer[15];
-assign old_sign = old_product ^ buffer[16 + q_edge];
+assign old_signs = {12'd0, buffer[35:16]};
+assign old_sign = old_product ^ old_signs[q_edge];
 assign old_size = (q_edge == old_position) ? old_min2 : old_min1;
 assign r_old = old_sign ? -{4'd0, old_size} : {4'd0, old_size};
 assign q_value = {llr[7], llr} - r_old;
