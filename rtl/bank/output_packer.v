@@ -134,8 +134,18 @@ module output_packer (
         end
     end
 
+    // The list has a reset because the head fields are loaded from it before the first command, and the
+    // take then reads decision_valid at decision_source.
+    integer entry;
+
     always @(posedge clk) begin
-        if (is_decisions) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                decision_start[entry] <= 3'd0;
+                decision_count[entry] <= 3'd0;
+                decision_cluster[entry] <= 2'd0;
+            end
+        end else if (is_decisions) begin
             decision_start[decision_write] <= command_tail;
             decision_count[decision_write] <= command_beats;
             decision_cluster[decision_write] <= command_cluster;

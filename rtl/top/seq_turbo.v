@@ -221,8 +221,15 @@ always @(posedge clk) begin
     length <= start_length;
     f1 <= start_f1;
     f2 <= start_f2;
-    iterations <= start_iterations;
   end
+end
+
+// The iteration count has a reset because the bank's turbo info carries the last-half flag while idle.
+always @(posedge clk) begin
+  if (!rst_n)
+    iterations <= 4'd0;
+  else if (start_valid & start_ready)
+    iterations <= start_iterations;
 end
 
 // Division and the step map registers.
