@@ -8,6 +8,8 @@ SIGNOFF   ?= signoff
 all: ci
 
 include flow.mk
+include tools/eqcheck.mk
+include tools/sim.mk
 
 # STIMULUS FROM THE REFERENCE MODEL
 cases:
