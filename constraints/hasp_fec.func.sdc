@@ -23,10 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] environment.sdc]
 
 # RESETS
-# Both resets are asynchronous pins, each taken into a reset synchronizer of its own domain. The
-# bound of one period of that domain keeps the assertion within a cycle; release is synchronous
-# inside, so the pins have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# Both resets are asynchronous pins, each taken into a reset synchronizer of its own domain, and
+# release is synchronous inside, so the pins have no hold check. link_rst_n has one link period.
+# rst_n enters on the south edge and reaches the input FIFO's synchronizer at the north-west
+# corner, about 950 um away, so it has two core periods, which the minimum reset length counts.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1356 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]

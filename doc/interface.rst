@@ -129,16 +129,18 @@ more than its stages for a metastable first sample.
 ===================================================  ==========  ===============
 Step of a core reset                                 clk cycles  link_clk cycles
 ===================================================  ==========  ===============
+``rst_n`` from the pin to its synchronizer           2
 ``rst_n`` sampled, warning stage                     3
 ``core_req`` registered                              1
 ``core_req`` synchronized                                        3
 tready low, pointer frozen, ``link_ack`` registered              1
 ``link_ack`` synchronized                            3
 core logic in reset, flush one cycle later           2
-total                                                9           4
+total                                                11          4
 ===================================================  ==========  ===============
 
-This is 9 x 0.909 + 4 x 1.356 = 13.6 ns. We set the minimum to 16 ``link_clk`` cycles (21.7 ns), which is 24
+This is 11 x 0.909 + 4 x 1.356 = 15.4 ns. The pin's two cycles are the bound that the constraints put on
+the wire from the south edge to the synchronizer. We set the minimum to 16 ``link_clk`` cycles (21.7 ns), which is 24
 ``clk`` cycles, to leave room for the clocks' phases.
 
 ================================  ============================  =====================================
