@@ -73,7 +73,7 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 	   then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $$(call yaml_list,$($(1)_CLOCKS))"; \
-	   echo "constants: {scan_en: 0}"; \
+	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['in/stages']"; \
 	   $(if $($(1)_EQCHECK_KEYS),echo "$($(1)_EQCHECK_KEYS)";) \
 	   echo "threads: $(EQCHECK_THREADS)"; \
