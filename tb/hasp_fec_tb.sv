@@ -356,7 +356,7 @@ real  core_rise_time = -1.0;
 real  link_rise_time = -1.0;
 logic checks_on = 1'b0;
 logic output_quiet = 1'b0;     // the core logic is in reset: m_bits_tvalid must be low
-logic [3:0] link_reset_history = 4'b0000;
+logic [4:0] link_reset_history = 5'b00000;
 
 // LINK SIDE: INPUT DRIVER AND s_llr CHECKS
 logic       input_presenting = 1'b0;
@@ -383,13 +383,19 @@ always @(posedge link_clk) begin : input_driver
 
   // Reset pin history: the link logic uses a three-stage synchronizer, so it is in reset at an edge whose
   // third sample back was low, and the warning stage forces tready low from the second sample on.
-  link_reset_history = {link_reset_history[2:0], link_rst_n};
+  link_reset_history = {link_reset_history[3:0], link_rst_n};
   if (checks_on && s_llr_tready) begin
     if (!link_reset_history[2] || !link_reset_history[3])
       fail("s_llr_tready high while link_rst_n is being synchronized or the link logic is in reset");
     if (!rst_n && $realtime - core_fall_time > READY_LOW_CLK * clk_period + 4 * LINK_PERIOD)
       fail($sformatf("s_llr_tready high %0.3f ns after rst_n fell", $realtime - core_fall_time));
   end
+
+  // Out of reset, tready falls only when the FIFO is full, which takes 128 beats since the last flush.
+  if (checks_on && !s_llr_tready && rst_n && link_reset_history == 5'b11111 &&
+      $realtime - core_rise_time > READY_RISE_CLK * clk_period + READY_RISE_LINK * LINK_PERIOD &&
+      beats_since_flush < longint'(FIFO_BEATS))
+    fail($sformatf("s_llr_tready low with %0d beats taken since the last flush and no reset", beats_since_flush));
   if (s_llr_tready)
     ready_seen_high = 1'b1;
 
