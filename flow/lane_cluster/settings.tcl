@@ -5,6 +5,7 @@ set settings(core)           [list 0.108 0.27 [expr {$tile(cluster_width) - 0.10
 set settings(halo)           2.0
 set settings(pin_halo)       5.0
 set settings(tap_distance)   25
+set settings(metric_row_gap) 40.0      ;# logic between the two rows of metric macros
 
 # PINS
 set settings(pin_layer)      M5
