@@ -1,6 +1,6 @@
 BUILD ?= build
 FLOW_LEVELS := lane_cluster message_bank hasp_fec
-FLOW_STAGES := floorplan scan_swap global_place scan_stitch detail_place global_route
+FLOW_STAGES := floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route final
 
 include tools/tools.mk
 
@@ -13,6 +13,8 @@ export CELL_LEFS   := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl
 export TAP_CELL    := TAPCELL_ASAP7_75t_R
+KLAYOUT_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS           := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LIBS = $(foreach vt,$(KIT_VTS),\
     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -43,60 +45,99 @@ level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
     $(if $($(1)_BLOCKS),BLOCK_LEFS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
                          BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib)")
 
-# One stage: its log is kept, and a failure shows the end of it.
+# One stage: its log is kept, and a failure shows the end of it. Stages behind the clock tree
+# time the fast corner too, for hold.
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "[$(1)] $(2)"
-	@$(level_env) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@$(level_env) $(3) $(LAYOUT_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
+HOLD_CORNER = HOLD_LIB_FILES="$(call KIT_LIBS,FF)"
 
 # One timing view of a partition, in a session with that corner's cells alone: with several
 # corners loaded, the fast view would take the slow clock-to-output.
 define run_view
 	@echo "[$(1)] $(2) timing view"
-	@$(level_env) VIEW_CORNER=$(2) LIB_FILES="$(call KIT_LIBS,$(3))" $(LAYOUT_RUN) flow/abstract.tcl \
-	    > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
+	@$(level_env) ABSTRACT_STAGE=$($(1)_ABSTRACT_STAGE) VIEW_CORNER=$(2) LIB_FILES="$(call KIT_LIBS,$(3))" \
+	    $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
 endef
+
+# A partition's views come from its routed database once it routes, and from placement before.
+lane_cluster_ABSTRACT_STAGE ?= 10_final
+message_bank_ABSTRACT_STAGE ?= 6_detail_place
+
+# STAMPS
+# Stages depend on stamps of their scripts, which change only with the content, so that a file that
+# is touched or checked out again restarts nothing.
+STAMPS = $(BUILD)/stamps
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+$(STAMPS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_FLOW := flow/load.tcl flow/tile.tcl $(wildcard flow/$(1)/*.tcl)
+$(1)_FLOW := flow/load.tcl flow/tile.tcl $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
+$(1)_ROUTE_FLOW := $(wildcard flow/$(1)/route_settings.tcl)
 
-$$($(1)_DIR)/1_synth.v: $$($(1)_RTL) constraints/$(1).func.sdc constraints/environment.sdc tools/synth.tcl
+$$($(1)_DIR)/1_synth.v: $$(call stamps,$$($(1)_RTL) constraints/$(1).func.sdc constraints/environment.sdc tools/synth.tcl)
 	@mkdir -p $$($(1)_DIR)/logs
 	@echo "[$(1)] synthesis"
 	@$$(call level_env,$(1)) $$(call SYNTH_RUN,$$($(1)_DIR)) > $$($(1)_DIR)/logs/synth.log 2>&1 \
 	    || { tail -40 $$($(1)_DIR)/logs/synth.log; exit 1; }
 
-$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v flow/floorplan.tcl flow/macro_procs.tcl flow/pin_procs.tcl flow/grid.tcl $$($(1)_FLOW) \
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v \
+        $$(call stamps,flow/floorplan.tcl flow/macro_procs.tcl flow/pin_procs.tcl flow/grid.tcl $$($(1)_FLOW)) \
         $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
 	$$(call run_stage,$(1),floorplan)
-$$($(1)_DIR)/3_scan_swap.odb: $$($(1)_DIR)/2_floorplan.odb flow/scan_swap.tcl
+$$($(1)_DIR)/3_scan_swap.odb: $$($(1)_DIR)/2_floorplan.odb $$(call stamps,flow/scan_swap.tcl)
 	$$(call run_stage,$(1),scan_swap)
-$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/3_scan_swap.odb flow/global_place.tcl
+$$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/3_scan_swap.odb $$(call stamps,flow/global_place.tcl)
 	$$(call run_stage,$(1),global_place)
-$$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb flow/scan_stitch.tcl
+$$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb $$(call stamps,flow/scan_stitch.tcl)
 	$$(call run_stage,$(1),scan_stitch)
-$$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+$$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/5_scan_stitch.odb $$(call stamps,flow/detail_place.tcl)
 	$$(call run_stage,$(1),detail_place)
-$$($(1)_DIR)/7_global_route.odb: $$($(1)_DIR)/6_detail_place.odb flow/global_route.tcl
-	$$(call run_stage,$(1),global_route)
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_detail_place.odb flow/abstract.tcl constraints/environment.sdc
-	$$(call run_stage,$(1),abstract)
+$$($(1)_DIR)/trial_route.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flow/trial_route.tcl)
+	$$(call run_stage,$(1),trial_route)
+
+# From the clock tree on, the level's route settings count too.
+$$($(1)_DIR)/7_clock_tree.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flow/clock_tree.tcl $$($(1)_ROUTE_FLOW))
+	$$(call run_stage,$(1),clock_tree,$$(HOLD_CORNER))
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,flow/global_route.tcl)
+	$$(call run_stage,$(1),global_route,$$(HOLD_CORNER))
+$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/8_global_route.odb $$(call stamps,flow/detail_route.tcl $$(wildcard $$(FLOW_HOOKS)/routed_timing.tcl))
+	$$(call run_stage,$(1),detail_route,$$(HOLD_CORNER))
+$$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/final.tcl)
+	$$(call run_stage,$(1),final,$$(HOLD_CORNER))
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py)
+	@echo "[$(1)] GDS"
+	@$$(PYTHON_EXE) flow/merge_gds.py --def $$($(1)_DIR)/final.def --tech $$(KLAYOUT_TECH) --out $$@ \
+	    --lef $$(TECH_LEF) $$(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	    --gds $$(CELL_GDS) \
+	    > $$($(1)_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/merge_gds.log; exit 1; }
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb \
+        $$(call stamps,flow/abstract.tcl constraints/$(1).func.sdc constraints/environment.sdc)
+	$$(call run_stage,$(1),abstract,ABSTRACT_STAGE=$$($(1)_ABSTRACT_STAGE))
 	$$(call run_view,$(1),typical,TT)
 	$$(call run_view,$(1),fast,FF)
 
-.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
+.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-trial_route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-place: $$($(1)_DIR)/6_detail_place.odb
-$(1)-route: $$($(1)_DIR)/7_global_route.odb
+$(1)-route: $$($(1)_DIR)/final.gds
+$(1)-trial_route: $$($(1)_DIR)/trial_route.odb
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-scan_swap: $$($(1)_DIR)/3_scan_swap.odb
 $(1)-global_place: $$($(1)_DIR)/4_global_place.odb
 $(1)-scan_stitch: $$($(1)_DIR)/5_scan_stitch.odb
 $(1)-detail_place: $$($(1)_DIR)/6_detail_place.odb
-$(1)-global_route: $$($(1)_DIR)/7_global_route.odb
+$(1)-clock_tree: $$($(1)_DIR)/7_clock_tree.odb
+$(1)-global_route: $$($(1)_DIR)/8_global_route.odb
+$(1)-detail_route: $$($(1)_DIR)/9_detail_route.odb
+$(1)-final: $$($(1)_DIR)/10_final.odb
 $(1)-abstract: $$($(1)_DIR)/$(1).lef
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -104,9 +145,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: flow flow-place
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
 
-# As far as each level goes today: the partitions to their trial global route and views, the top
-# to detailed placement on those views.
-flow: lane_cluster-route lane_cluster-abstract message_bank-route message_bank-abstract hasp_fec-place
+# As far as each level goes today: the cluster routed with its views, the bank to its trial global
+# route and placed views, the top to detailed placement on those views.
+flow: lane_cluster-route lane_cluster-abstract message_bank-trial_route message_bank-abstract hasp_fec-place
 
 # PICTURES
 # make LEVEL-picture STAGE=6_detail_place draws that stage's DEF with the open OpenROAD.
@@ -130,7 +171,7 @@ define check_rule
 .PHONY: $(1)-checks
 $(1)-checks:
 	@mkdir -p $(BUILD)/$(1)/reports
-	@$$(call level_env,$(1)) CHECK_DB=$(BUILD)/$(1)/$$(CHECK_STAGE).odb CHECK_GUIDES=$(BUILD)/$(1)/7_global_route.guide \
+	@$$(call level_env,$(1)) CHECK_DB=$(BUILD)/$(1)/$$(CHECK_STAGE).odb CHECK_GUIDES=$(BUILD)/$(1)/trial_route.guide \
 	    $(LAYOUT_RUN) scripts/floorplan_checks.tcl > $(BUILD)/$(1)/reports/checks.log 2>&1; \
 	    status=$$$$?; grep -E '^(PASS|FAIL|CHECKS)|Error' $(BUILD)/$(1)/reports/checks.log; exit $$$$status
 endef
@@ -163,7 +204,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call fault_rule,$(level))))
 # make LEVEL-congestion draws the trial global route's congestion report over the placed DEF.
 define congestion_rule
 .PHONY: $(1)-congestion
-$(1)-congestion: $(BUILD)/$(1)/7_global_route.odb
+$(1)-congestion: $(BUILD)/$(1)/trial_route.odb
 	@python3 scripts/congestion_map.py --def $(BUILD)/$(1)/6_detail_place.def \
 	    --report $(BUILD)/$(1)/reports/congestion.rpt \
 	    --lef $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \

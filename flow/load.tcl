@@ -4,15 +4,31 @@ set flow    [file dirname [info script]]
 
 source $flow/tile.tcl
 source $flow/$level/settings.tcl
+if {[file exists $flow/$level/route_settings.tcl]} { source $flow/$level/route_settings.tcl }
 
 foreach lef $::env(TECH_LEF) { read_lef -tech $lef }
 foreach lef $::env(CELL_LEFS) { read_lef -library $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef -library $lef }
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
 if {[info exists ::env(BLOCK_LEFS)]} {
     foreach lef $::env(BLOCK_LEFS) { read_lef -library $lef }
-    foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
+}
+
+# CORNERS
+# Stages behind the clock tree repair hold at the fast corner too. The SRAMs have one view, which
+# serves both corners.
+if {[info exists ::env(HOLD_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) { read_liberty -corner slow $lib }
+    foreach lib $::env(HOLD_LIB_FILES) { read_liberty -corner fast $lib }
+    foreach corner {slow fast} {
+        foreach lib $::env(MACRO_LIB_FILES) { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) { read_liberty $lib }
+    foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
+    if {[info exists ::env(BLOCK_LIBS)]} {
+        foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
+    }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -43,15 +59,23 @@ proc read_timing {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal $::settings(signal_layers) -clock $::settings(clock_layers)
     stage_hook timing
+    # Clock trunks run on M5, whose resistance is well under the kit's average for clock wires.
+    set_wire_rc -clock -layer M5
 }
 
-proc report_stage {name} {
+# Wires are estimated from placement, or from global routes; extracted ones are read beforehand.
+proc report_stage {name {wires placement}} {
     set report $::build/reports/$name.txt
     file mkdir [file dirname $report]
-    estimate_parasitics -placement
+    if {$wires ne "extracted"} { estimate_parasitics -$wires }
     report_design_area > $report
     report_worst_slack -max -digits 1 >> $report
     report_tns -digits 1 >> $report
+    if {[info exists ::clock_tree_built]} {
+        report_worst_slack -min -digits 1 >> $report
+        report_tns -min -digits 1 >> $report
+        report_clock_skew -digits 1 >> $report
+    }
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     set channel [open $report]
