@@ -410,25 +410,27 @@ Each partition's core is its cells' area over the target utilization plus the ar
 core = A / u + blocked. The shapes below are those of the current tile geometry, set from trial synthesis. At RTL
 freeze they are set again from the synthesized areas.
 
-* Lane cluster, 104.112 x 190.08 um (core 103.896 x 189.54 = 19,692 um2). The four metric macros stand in two
-  columns at the south-west corner, the west column mirrored so that both face a shared pin channel: 78.5 x 99.6 =
-  7,819 um2 blocked. The survivor macros are stacked at the south-east corner with their pins facing west to the
-  traceback logic: 21.7 x 90.0 = 1,955 um2. That leaves 9,919 um2, which takes 6,150 um2 of cells at 62%
-  (about 50,800 cells at 0.121 um2, including 10% for scan, clock tree and repair). The lanes form a compact
+* Lane cluster, 104.112 x 330.48 um (core 103.896 x 329.94 = 34,279 um2). The four metric macros stand in two
+  columns at the south-west corner, the west column mirrored so that both face a shared pin channel. The survivor
+  macros are stacked at the south-east corner with their pins facing west to the traceback logic. Macros and
+  halos block 9,770 um2 and leave 24,509 um2, which takes 15,196 um2 of cells at 62%. The placed cluster of run
+  r12 holds 15,103 um2 (82,308 synthesized cells with 16 lanes). The lanes form a compact
   array along the north edge, because the ACS shuffle crosses all 16 lanes in one cycle. The metric wires (1,536
   data bits) come down over the metric columns on M5, and the survivor stack stands outside that band.
-* Message bank, 333.072 x 120.42 um (core 332.856 x 119.88 = 39,903 um2). One row of macros runs along the
+* Message bank, 333.072 x 149.04 um (core 332.856 x 148.50 = 49,429 um2). One row of macros runs along the
   middle: four pairs of posterior macros and two pairs of check stacks (two check macros stacked with one halo
   between), 47.44 um a pair with halos and 4 um between pairs. The pairs follow the clusters' slices from west to
   east (posterior macros m and m + 4 hold slice m), with the check stacks between the slices that they serve.
-  Blocked: 4 x 47.44 x 88 + 2 x 47.44 x 92 = 25,428 um2, free 14,475 um2, which takes 7,672 um2 of cells at 53%.
-  Port registers fill the bands above and below the row.
-* Top's own region, 112.752 x 102.06 um above C0. The FIFO macros stand as two mirrored pairs beside the west
+  Blocked: 25,416 um2, free 24,013 um2, which takes 12,727 um2 of cells at 53%. The placed bank of run r12 holds
+  12,618 um2 (63,732 synthesized cells). Port registers fill the bands above and below the row.
+* Top's own region, 112.752 x 145.8 um above C0 (with the channel above C0). It holds about 6,500 um2 of the
+  top's own cells at about 50%, beside the FIFO and schedule macros, so that the sequencer is not spread into the
+  channels. The FIFO macros stand as two mirrored pairs beside the west
   pins, with room for the link-side input registers between them and the edge. The schedule macro sits in the
   region's north-east corner against the notch wall, its pins facing west.
 
-At the planned cell counts (6,050 and 7,260 um2) the current shapes give 61.0% and 50.2%, so they will shrink a
-little once the synthesized areas are known.
+The first synthesis gave 64% more cells a cluster than planned, with the lane count kept at 16 (see "Levels and units"), so
+the partitions grew from the planned 190.08 and 120.42 um heights to the shapes above.
 
 The bank's horizontal tracks across its middle set a second limit. Over the macro row only M6 is free (88 um, 1,375
 tracks), and the bands add M2, M4 and M6. We count about 2,200 usable tracks after straps and local routing. The two
@@ -449,12 +451,12 @@ west end, mirrored about X so that its bank pins face south. The top's own regio
 Size                                 Derivation
 ===================================  ======================================================================
 die width 341.712 um                 333.072 + 2 x 4.32
-bank at y = 204.66 um                4.32 + 190.08 + 10.26
-notch floor at y = 335.88 um         204.66 + 120.42 + 10.8 (gap under the floor for the ``m_bits`` wires)
-C0 at y = 335.34 um                  204.66 + 120.42 + 10.26
-die height 637.74 um                 335.34 + 190.08 + 10.26 + 102.06
+bank at y = 345.06 um                4.32 + 330.48 + 10.26
+notch floor at y = 504.9 um          345.06 + 149.04 + 10.8 (gap under the floor for the ``m_bits`` wires)
+C0 at y = 504.36 um                  345.06 + 149.04 + 10.26
+die height 990.9 um                  504.36 + 330.48 + 10.26 + 145.8
 notch wall at x = 112.752 um         4.32 + 104.112 + 4.32
-notch 228.96 x 301.86 um             69,114 um2, 31.7% of the bounding box (217,924 um2)
+notch 228.96 x 486.0 um              111,275 um2, 32.9% of the bounding box (338,602 um2)
 ===================================  ======================================================================
 
 Every partition faces another across one channel of 10.26 or 10.368 um, inside the 12 um limit. Partition origins
@@ -464,14 +466,14 @@ mirrored. The notch is kept out on every layer: no rows, cells, wires or grid.
 
 ::
 
-   y=637.7 +--------------+...........................................+
+   y=990.9 +--------------+...........................................+
            | top: FIFO,   |                                           :
            | parser,      |                 notch                     :
            | sequencer    |              (HARQ buffer)                :
            +--------------+                                           :
            | C0 (MX)      |                                           :
            | pins south   |                                           :
-   y=335.9 +--------------+-------------------------------------------+  notch floor: m_bits_*
+   y=504.9 +--------------+-------------------------------------------+  notch floor: m_bits_*
            |                 message bank, pins north and south       |
            +--------------------+---------------------+---------------+
            | C1 (R0)            | C2 (R0)             | C3 (R0)       |
@@ -629,27 +631,27 @@ off. The bank and the top are implemented again from their frozen netlists, the 
 and pin scripts take the notch floor and the bank height as parameters from the first day (``NOTCH_FLOOR``,
 ``BANK_HEIGHT``, and ``TOP_HEIGHT`` for the region that takes up the difference).
 
-With the current geometry F = 14,475 um2:
+With the current geometry F = 24,013 um2:
 
 ====================================  ==================================================================
 Step                                  Arithmetic
 ====================================  ==================================================================
-strip                                 0.09 x 14,475 = 1,303 um2
-notch floor moves south               1,303 / 228.96 = 5.69 um, floor from 335.88 to 330.19 um
-bank must lose                        F (1 - 0.53 / 0.58) = 8.6% of F = 1,248 um2, 3.75 um of its height
-bank height                           120.42 - 3.78 = 116.64 um (14 rows), 1,258 um2, utilization 58.0%
-C0 moves south                        3.78 um, so its channel to the bank stays 10.26 um
-top's region grows                    102.06 + 3.78 = 105.84 um, so the die keeps its outline
-gap under the notch floor             10.8 - 5.69 + 3.78 = 8.89 um
+strip                                 0.09 x 24,013 = 2,161 um2
+notch floor moves south               2,161 / 228.96 = 9.44 um, floor from 504.9 to 495.46 um
+bank must lose                        F (1 - 0.53 / 0.58) = 8.6% of F = 2,070 um2, 6.22 um of its height
+bank height                           149.04 - 6.48 = 142.56 um (24 rows), 2,157 um2, utilization 58.2%
+C0 moves south                        6.48 um, so its channel to the bank stays 10.26 um
+top's region grows                    145.8 + 6.48 = 152.28 um, so the die keeps its outline
+gap under the notch floor             10.8 - 9.44 + 6.48 = 7.84 um
 ====================================  ==================================================================
 
-If the bank's top edge followed the floor, it would lose 5.69 x 332.856 = 1,894 um2, 13.1% of F, and run at 61%.
+If the bank's top edge followed the floor, it would lose 9.44 x 332.856 = 3,142 um2, 13.1% of F, and run at 61%.
 That is why the bank height is a parameter of its own. The clusters, the bank's south edge and everything south of
 it keep their places.
 
 Pins on the west, north and south edges keep their exact coordinates, and the notch-floor pins keep their order
 (they move south with the floor, at the same x). The pin script of the late revision must therefore take the west
-and south pin positions from the base revision and not from the FIFO, which moves down by half of the 3.78 um. A
+and south pin positions from the base revision and not from the FIFO, which moves down by half of the 6.48 um. A
 script of the project compares every pin of the two revisions' top abstracts and fails on any moved pin of a kept
 edge or any change of order on the notch floor. Both revisions are delivered, since the neighbour's growth still
 awaits approval, and each has its own sign-off configurations with the same limits, the late one with a

@@ -42,7 +42,7 @@ set tile(cluster0,orient) MX
 # DIE AND NOTCH
 set tile(notch_floor)     [tile_env NOTCH_FLOOR [expr {$tile(bank,y) + $tile(bank_height) + $tile(notch_gap)}]]
 set tile(notch_x)         [expr {$tile(edge) + $tile(cluster_width) + $tile(edge)}]
-set tile(top_height)      [tile_env TOP_HEIGHT 102.06]  ;# own region above C0
+set tile(top_height)      [tile_env TOP_HEIGHT 145.8]   ;# own region above C0
 set tile(die_width)       [expr {$tile(bank_width) + 2 * $tile(edge)}]
 set tile(die_height)      [expr {$tile(cluster0,y) + $tile(cluster_height) + $tile(channel) + $tile(top_height)}]
 
