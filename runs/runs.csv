@@ -24,3 +24,5 @@ r11c,hasp_fec,detailed placement (RTL 58e4619; checks),-472.9,-60578.4,not run,n
 r12a,lane_cluster,detailed placement (RTL 37a4012; 330.48 um),+18.5,0,not run,not run,not run,15176
 r12b,message_bank,detailed placement (RTL 37a4012; 149.04 um),+2.9,0,not run,not run,not run,12608
 r12c,hasp_fec,detailed placement (RTL 37a4012; die 947.16 um),-289.2,-84757,not run,not run,not run,6735
+r40a,hasp_fec,detailed placement (RTL 9d1ce5b; die 947.16 um),-226.0,-32466,not run,not run,not run,not measured
+r40b,hasp_fec,detailed placement (RTL d54f1c8 with sequencer work in progress; die 990.9 um),-168.4,-16549,not run,not run,not run,not measured
