@@ -22,13 +22,13 @@ We raised ``TOP_HEIGHT`` to 145.8 um, which adds 4,930 um2 to the region and bri
 placed the top on the partition views of the 9d1ce5b run, with the sequencer's pipelining in progress in the
 same tree, so part of the gain is the RTL's.
 
-==============================  ===============  ===============
+==============================  ================  ================
 top, detailed placement         r40a (102.06 um)  r40b (145.8 um)
-==============================  ===============  ===============
-worst setup slack (ps)          -226.0           -168.4
-total negative slack (ps)       -32,466          -16,549
-failing endpoints               592              257
-==============================  ===============  ===============
+==============================  ================  ================
+worst setup slack (ps)          -226.0            -168.4
+total negative slack (ps)       -32,466           -16,549
+failing endpoints               592               257
+==============================  ================  ================
 
 The first run also placed reset ``rst_n`` 63 ps late into the input FIFO's core-reset synchronizer, about
 950 um from the pin. That path now has a bound of two core periods, which the minimum reset length counts
