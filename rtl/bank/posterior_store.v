@@ -48,9 +48,21 @@ module posterior_store (
 
     // WRITE REGISTERS
     // Each group holds one word until the next write phase, which is the pairing wait of 0 or 1 cycle.
-    // A word of the same group may follow only after a write phase, else the first is lost. The word is
-    // held as returned and passes the reverse rotator on its way to the macros, so that the rotation is
-    // steered by registers (sixteen copies of it) rather than by the choice of the returned slot.
+    // A word of the same group may follow only after a write phase, else the first is lost. Words arrive
+    // one at a time, so one reverse rotator serves both groups on the way into their write registers.
+    wire [511:0] word_restored;
+
+    barrel_rotator #(
+        .ITEMS      (64),
+        .ITEM_BITS  (8),
+        .SHIFT_BITS (6),
+        .REVERSE    (1)
+    ) u_reverse (
+        .shift    (word_address[0] ? word_shift[11:6] : word_shift[5:0]),
+        .data_in  (word_data),
+        .data_out (word_restored)
+    );
+
     reg  [1:0]   pending;
     reg  [31:0]  macro_pending;         // four copies of pending for each macro, 4g + k, one for each 32 data bits
     wire [7:0]   pending_row [0:1];
@@ -64,7 +76,6 @@ module posterior_store (
             wire         data_clk;
             reg  [7:0]   row_q;
             reg  [511:0] data_q;
-            reg  [95:0]  shift_q;
             assign word_take[g] = word_valid & (word_address[0] == g);
             assign word_lost[g] = word_take[g] & pending[g] & ~write_phase;
 
@@ -92,23 +103,11 @@ module posterior_store (
 
             always @(posedge data_clk) begin
                 row_q <= word_address[8:1];
-                data_q <= word_data;
-                shift_q <= {16{word_shift[6*g +: 6]}};
+                data_q <= word_restored;
             end
 
-            barrel_rotator #(
-                .ITEMS      (64),
-                .ITEM_BITS  (8),
-                .SHIFT_BITS (6),
-                .REVERSE    (1),
-                .COPIES     (16)
-            ) u_reverse (
-                .shift    (shift_q),
-                .data_in  (data_q),
-                .data_out (pending_data[g])
-            );
-
             assign pending_row[g] = row_q;
+            assign pending_data[g] = data_q;
         end
     endgenerate
 

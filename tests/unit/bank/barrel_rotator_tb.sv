@@ -1,4 +1,4 @@
-// Forward and reverse rotators against an index reference, then each other.
+// Forward and reverse rotators against an index reference, then each other, with the forward one's shift in copies.
 module barrel_rotator_tb;
 
 localparam ITEMS = 64;
@@ -11,8 +11,8 @@ logic [ITEMS*BITS-1:0] restored;
 logic [ITEMS*BITS-1:0] expected;
 integer errors = 0;
 
-barrel_rotator #(.ITEMS(ITEMS), .ITEM_BITS(BITS), .SHIFT_BITS(6), .REVERSE(0)) u_forward (
-  .shift    (shift),
+barrel_rotator #(.ITEMS(ITEMS), .ITEM_BITS(BITS), .SHIFT_BITS(6), .REVERSE(0), .COPIES(32)) u_forward (
+  .shift    ({32{shift}}),
   .data_in  (word),
   .data_out (forward)
 );

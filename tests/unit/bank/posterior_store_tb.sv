@@ -1,4 +1,4 @@
-// Posterior store against a word array: loads, paired word writes, reads in both groups, and collisions.
+// Posterior store against a word array: loads, rotated paired word writes, reads in both groups, and collisions.
 module posterior_store_tb;
 
 logic clk = 0;
@@ -13,6 +13,7 @@ logic [511:0] read_word_1;
 logic word_valid = 0;
 logic [8:0] word_address = 0;
 logic [511:0] word_data = 0;
+logic [11:0] word_shift = 0;
 logic write_collision;
 logic load_valid = 0;
 logic [10:0] load_address = 0;
@@ -35,7 +36,7 @@ posterior_store u_dut (
   .word_valid      (word_valid),
   .word_address    (word_address),
   .word_data       (word_data),
-  .word_shift      (12'd0),
+  .word_shift      (word_shift),
   .write_collision (write_collision),
   .word_written    (),
   .load_valid      (load_valid),
@@ -66,6 +67,14 @@ function automatic logic [511:0] random_word();
   for (int i = 0; i < 16; i++)
     value[32*i +: 32] = $urandom;
   return value;
+endfunction
+
+// the word as stored: item i of the returned word moves to item i + shift
+function automatic logic [511:0] restored(logic [511:0] value, logic [5:0] shift);
+  logic [511:0] result;
+  for (int i = 0; i < 64; i++)
+    result[8*((i + shift) % 64) +: 8] = value[8*i +: 8];
+  return result;
 endfunction
 
 always @(posedge clk) cycle <= cycle + 1;
@@ -167,8 +176,9 @@ initial begin
         if (group == last_group && last_in_write_phase) group = 1 - group;
         word_address = {$urandom_range(255), group[0]};
         word_data = random_word();
+        word_shift = {6'($urandom), 6'($urandom)};
         word_valid = 1;
-        model[word_address] = word_data;
+        model[word_address] = restored(word_data, word_shift[6*group +: 6]);
         touched[word_address] = cycle;
         last_group = group;
         last_in_write_phase = write_phase;
@@ -201,7 +211,7 @@ initial begin
         word_valid = 1;
         word_address = {8'd7, n[0]};
         word_data = random_word();
-        model[word_address] = word_data;
+        model[word_address] = restored(word_data, word_shift[6*n[0] +: 6]);
         step();
         if (n > 40 && loads_done < 8 + WORDS && n % 16 == 0) begin
           // leave one write phase of each group free now and then
