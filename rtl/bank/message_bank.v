@@ -559,6 +559,7 @@ module message_bank (
     end
 
     wire [511:0] forward_word;
+    wire [511:0] forward_source;    // forward_word, or the check word while a turbo step gathers it
     wire [511:0] forward_rotated;
 
     genvar n;
@@ -576,7 +577,7 @@ module message_bank (
         .COPIES     (32)
     ) u_forward (
         .shift    (forward_shift),
-        .data_in  (forward_word),
+        .data_in  (forward_source),
         .data_out (forward_rotated)
     );
 
@@ -739,6 +740,7 @@ module message_bank (
     // each other, the first always valid, so a pair is found without a sideband of its own.
     // The entry is pushed one cycle after its command, long before the pair returns. Each group's rotation
     // goes straight from the head register to the copies in its write register.
+    wire [511:0] return_source;     // post_in_data, or the turbo results while the scatter network takes them
     reg         descriptor_load;
     reg  [28:0] descriptor_push;
 
@@ -794,7 +796,7 @@ module message_bank (
     wire        return_orphan = return_valid & descriptor_empty;
     assign word_valid = return_valid & ~descriptor_empty;
     assign word_address = {return_group ? return_row_1 : return_row_0, return_group};
-    assign word_data = post_in_data;
+    assign word_data = return_source;
     assign word_shift = descriptor[11:0];
 
     // LOOP LATENCY CHECK
@@ -1083,6 +1085,26 @@ module message_bank (
         check_word <= check_read_data;
     end
 
+    // SHARED FORWARD BUS
+    // The rotator and the gather network never take a word in the same cycle, because a block of another
+    // mode is dispatched only when every block in flight has retired. They therefore share one 512-bit
+    // bus from the macros to the clusters' port registers, and the choice is made at each source slice.
+    reg  [31:0]  forward_bus_check;   // one copy for each 16 bits
+
+    always @(posedge clk) begin
+        if (!reset_turbo_n) begin
+            forward_bus_check <= 32'd0;
+        end else begin
+            forward_bus_check <= {32{turbo_stage_2}};
+        end
+    end
+
+    generate
+        for (n = 0; n < 32; n = n + 1) begin : g_forward_source
+            assign forward_source[16*n +: 16] = forward_bus_check[n] ? check_word[16*n +: 16] : forward_word[16*n +: 16];
+        end
+    endgenerate
+
     // GATHER NETWORK
     // Block constants and the linear part of the step map load with every turbo step, and the map is
     // settled one cycle before the check word arrives.
@@ -1117,7 +1139,7 @@ module message_bank (
         .scatter      (1'b0),
         .linear       (gather_linear),
         .offset       (gather_offset),
-        .data_in      (check_word),
+        .data_in      (forward_source),
         .data_out     (gathered)
     );
 
@@ -1257,8 +1279,28 @@ module message_bank (
         result_late <= result_items;
     end
 
+    // SHARED RETURN BUS
+    // Likewise the reverse rotator takes LDPC words and the scatter network turbo results over one bus from
+    // the clusters' port registers, the results in the cycle after result_stage.
+    reg  [31:0]  return_bus_result;   // one copy for each 16 bits
+
+    always @(posedge clk) begin
+        if (!reset_turbo_n) begin
+            return_bus_result <= 32'd0;
+        end else begin
+            return_bus_result <= {32{result_stage}};
+        end
+    end
+
+    generate
+        for (n = 0; n < 32; n = n + 1) begin : g_return_source
+            assign return_source[16*n +: 16] = return_bus_result[n] ? result_late[16*n +: 16] : post_in_data[16*n +: 16];
+        end
+    endgenerate
+
     permutation_network #(
-        .SPLIT        (1)
+        .SPLIT        (1),
+        .BINARY_MAP   (1)
     ) u_scatter (
         .clk          (clk),
         .rst_n        (reset_turbo_n),
@@ -1272,7 +1314,7 @@ module message_bank (
         .scatter      (1'b1),
         .linear       (scatter_linear),
         .offset       (scatter_offset),
-        .data_in      (result_late),
+        .data_in      (return_source),
         .data_out     (scattered)
     );
 

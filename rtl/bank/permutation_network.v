@@ -4,7 +4,8 @@ module permutation_network #(
     parameter PORT_BITS = 5,
     parameter ITEM_BITS = 16,
     parameter COPIES = 8,          // copies of the control inputs, copy k serving ports k PORTS/COPIES and on
-    parameter SPLIT = 0            // 1: the map is settled over two cycles (step_load, then map_load)
+    parameter SPLIT = 0,           // 1: the map is settled over two cycles (step_load, then map_load)
+    parameter BINARY_MAP = 0       // with SPLIT, 1: each port's target is held in binary and decoded at every port
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
@@ -113,8 +114,6 @@ module permutation_network #(
                 wire [PORT_BITS-1:0] target;
                 reg  [PORT_BITS-1:0] part;
                 reg                  active;
-                reg  [3:0]           low_hot [0:1];             // one-hot of target bits [1:0], a copy for each half
-                reg  [HIGH_PORTS-1:0] high_hot [0:1];           // one-hot of the upper target bits, 0 if inactive
 
                 always @(posedge block_clk) begin
                     active <= active_next[w];
@@ -127,16 +126,37 @@ module permutation_network #(
                 assign sum = part + square_term[w];
                 assign target = sum & window_mask[COPY];
 
-                always @(posedge map_clk) begin
-                    low_hot[0] <= 4'b0001 << target[1:0];
-                    low_hot[1] <= 4'b0001 << target[1:0];
-                    high_hot[0] <= {{(HIGH_PORTS-1){1'b0}}, active} << target[PORT_BITS-1:2];
-                    high_hot[1] <= {{(HIGH_PORTS-1){1'b0}}, active} << target[PORT_BITS-1:2];
-                end
+                // A scatter reads every port's row of the map at every output port, so there the target is
+                // sent in binary (six wires a port) rather than as one-hot selects (24 wires a port).
+                if (BINARY_MAP) begin : g_binary
+                    reg [PORT_BITS-1:0] target_q;
+                    reg                 live;
 
-                for (y = 0; y < PORTS; y = y + 1) begin : g_decode_bit
-                    assign decode[0][w][y] = high_hot[0][y / 4] & low_hot[0][y % 4];
-                    assign decode[1][w][y] = high_hot[1][y / 4] & low_hot[1][y % 4];
+                    always @(posedge map_clk) begin
+                        target_q <= target;
+                        live <= active;
+                    end
+
+                    for (y = 0; y < PORTS; y = y + 1) begin : g_decode_bit
+                        localparam [PORT_BITS-1:0] TARGET = y;
+                        assign decode[0][w][y] = live & (target_q == TARGET);
+                        assign decode[1][w][y] = live & (target_q == TARGET);
+                    end
+                end else begin : g_one_hot
+                    reg [3:0]            low_hot [0:1];     // one-hot of target bits [1:0], a copy for each half
+                    reg [HIGH_PORTS-1:0] high_hot [0:1];    // one-hot of the upper target bits, 0 if inactive
+
+                    always @(posedge map_clk) begin
+                        low_hot[0] <= 4'b0001 << target[1:0];
+                        low_hot[1] <= 4'b0001 << target[1:0];
+                        high_hot[0] <= {{(HIGH_PORTS-1){1'b0}}, active} << target[PORT_BITS-1:2];
+                        high_hot[1] <= {{(HIGH_PORTS-1){1'b0}}, active} << target[PORT_BITS-1:2];
+                    end
+
+                    for (y = 0; y < PORTS; y = y + 1) begin : g_decode_bit
+                        assign decode[0][w][y] = high_hot[0][y / 4] & low_hot[0][y % 4];
+                        assign decode[1][w][y] = high_hot[1][y / 4] & low_hot[1][y % 4];
+                    end
                 end
             end
         end else begin : g_single

@@ -1,4 +1,4 @@
-// Window exchange against the full QPP formula, both directions, all window counts.
+// Window exchange against the full QPP formula, both directions, all window counts, with each map form.
 module permutation_network_tb;
 
 localparam PORTS = 32;
@@ -18,6 +18,7 @@ logic [PORTS*BITS-1:0] data_out;
 logic split_step = 0;
 logic split_map = 0;
 logic [PORTS*BITS-1:0] split_out;
+logic [PORTS*BITS-1:0] binary_out;
 
 integer errors = 0;
 integer checks = 0;
@@ -57,6 +58,27 @@ permutation_network #(
   .offset       ({8{offset}}),
   .data_in      (data_in),
   .data_out     (split_out)
+);
+
+// the split network with its targets held in binary
+permutation_network #(
+  .SPLIT        (1),
+  .BINARY_MAP   (1)
+) u_binary (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .scan_en      (1'b0),
+  .test_mode    (1'b0),
+  .block_load   (block_load),
+  .window_log2  ({8{window_log2}}),
+  .square       ({8{square}}),
+  .step_load    (split_step),
+  .map_load     (split_map),
+  .scatter      (scatter),
+  .linear       ({8{linear}}),
+  .offset       ({8{offset}}),
+  .data_in      (data_in),
+  .data_out     (binary_out)
 );
 
 always #5 clk = ~clk;
@@ -131,6 +153,10 @@ task automatic check_step(int k, int f1, int f2, int windows, int log2w, int t, 
   if (split_out !== expected) begin
     errors++;
     if (errors < 5) $display("split mismatch k %0d windows %0d t %0d scatter %0d", k, windows, t, scatter_step);
+  end
+  if (binary_out !== expected) begin
+    errors++;
+    if (errors < 5) $display("binary map mismatch k %0d windows %0d t %0d scatter %0d", k, windows, t, scatter_step);
   end
 endtask
 
