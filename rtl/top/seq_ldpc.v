@@ -27,8 +27,8 @@ module seq_ldpc (
   input  wire          unload_start,
   input  wire          unload_slot,
   input  wire          unload_allowed,        // the packer has room for two more beats
-  output wire          unload_issue,
-  output wire [1:0]    unload_words,
+  output reg           unload_issue,          // an unload read went out at the last edge
+  output reg  [1:0]    unload_words,          // its words
   output reg           unload_done,
 
   // LOAD QUEUE
@@ -182,14 +182,16 @@ always @(posedge clk) begin
 end
 
 // ROW HISTORY OF EACH SLOT
-// Start, read slots and record bytes of the last four rows issued, by sequence number mod 4.
+// Start and end edges of the last four rows issued, by sequence number mod 4. The end edges are formed
+// at the row's start, so that the rules only compare.
 reg  [11:0]  history_start [0:1][0:3];
-reg  [4:0]   history_slots [0:1][0:3];
-reg  [2:0]   history_bytes [0:1][0:3];
+reg  [11:0]  history_record_end [0:1][0:3];   // first edge after the row's last record write
+reg  [11:0]  history_finish [0:1][0:3];       // first edge after the last posterior or record write
 reg  [2:0]   history_count [0:1];
-reg  [11:0]  fallback [0:1];
+reg  [11:0]  fallback [0:1];               // first edge after the writes of rows that left the window
 reg  [1:0]   fallback_valid;
-reg  [11:0]  last_finish [0:1];           // last posterior write edge of the slot's rows
+reg  [11:0]  last_finish [0:1];           // last posterior write edge of the slot's rows, plus two
+reg  [1:0]   writes_done;                 // now is past the slot's last posterior write
 
 // ISSUE STATE
 reg          streaming;
@@ -199,9 +201,9 @@ reg  [3:0]   stream_count;
 reg  [329:0] stream_reads;
 reg  [2:0]   stream_offset;
 reg          stream_last_row;
-reg  [11:0]  previous_start;
-reg  [4:0]   previous_slots;
-reg  [2:0]   previous_bytes;
+reg  [11:0]  previous_end;                // R_prev + D_prev
+reg  [11:0]  previous_limit;              // R_prev + D_prev + the larger of D_prev and bytes_prev
+reg  [4:0]   previous_span;               // the larger of D_prev and bytes_prev
 reg          previous_valid;
 reg          previous_slot;
 
@@ -214,11 +216,19 @@ reg  [1:0]   last_pass;
 reg  [1:0]   finishing;                   // results say stop; waiting for the last writes
 
 // SLOT SELECTION
+// The candidate slot is kept in several equal registers, each driving one group of selects, because one
+// register would fan out to every field of both slots.
 wire [1:0]   has_rows;
 wire [1:0]   waiting;
 wire [1:0]   eligible;
+wire [1:0]   last_row;
+wire [1:0]   same_eligible_slot;
 reg          candidate_valid;
-reg          candidate_slot;
+reg          candidate_slot;              // selection and the preparation's take
+reg          candidate_term;              // hazard terms and the start condition
+reg          candidate_record;            // record reads
+reg          candidate_issue;             // state written at the row start
+reg          candidate_reads;             // the row's reads
 wire         select_now;
 wire         select_slot;
 
@@ -228,6 +238,8 @@ generate
     assign has_rows[s] = active[s] & ~decoded[s] & ~finishing[s] & (issue_iteration[s] <= max_iterations[s]);
     assign waiting[s] = early_stop[s] & (issue_row[s] == 7'd0) & (issue_iteration[s] != 6'd1) & (complete[s] != issue_iteration[s] - 6'd1);
     assign eligible[s] = has_rows[s] & ~waiting[s];
+    assign last_row[s] = issue_row[s] == rows[s] - 7'd1;
+    assign same_eligible_slot[s] = ~(last_row[s] & (issue_iteration[s] == max_iterations[s])) & ~(early_stop[s] & last_row[s]);
   end
 endgenerate
 
@@ -240,54 +252,78 @@ assign select_now = ~candidate_valid & (eligible != 2'b00);
 assign select_slot = ~previous_valid ? ~eligible[0] :
                      eligible[other_slot] ? other_slot : previous_slot;
 
-// CANDIDATE TERMS
-wire [3:0]   c_count;
-wire [4:0]   c_slots;
-wire [4:0]   c_degree;
-wire [2:0]   c_bytes;
-wire [7:0]   c_record;
-wire [23:0]  c_delta;
-wire [7:0]   c_sequence;
-wire [5:0]   c_iteration;
-wire         c_first;
-wire         c_last;
-wire         c_ready;
-wire         c_terms_ready;
-wire [5:0]   c_degree_wide;
+// PREPARED ROW OF EACH SLOT
+wire [2:0]   slot_bytes [0:1];
+wire [4:0]   slot_slots [0:1];
 
-assign c_count = prepare_count[candidate_slot];
-assign c_slots = {c_count, 1'b0};
-assign c_degree = prepare_degree[candidate_slot];
-assign c_degree_wide = {1'b0, c_degree} + 6'd23;
-assign c_bytes = c_degree_wide[5:3];
-assign c_record = prepare_record[candidate_slot];
-assign c_delta = prepare_delta[candidate_slot];
-assign c_sequence = prepare_sequence[candidate_slot];
-assign c_iteration = prepare_iteration[candidate_slot];
-assign c_first = prepare_first[candidate_slot];
-assign c_last = prepare_last[candidate_slot];
-assign c_ready = candidate_valid & prepare_ready[candidate_slot];
-assign c_terms_ready = candidate_valid & prepare_terms_ready[candidate_slot];
+generate
+  for (s = 0; s < 2; s = s + 1) begin : g_sizes
+    wire [5:0] degree_wide;
+    assign degree_wide = {1'b0, prepare_degree[s]} + 6'd23;
+    assign slot_bytes[s] = degree_wide[5:3];
+    assign slot_slots[s] = {prepare_count[s], 1'b0};
+  end
+endgenerate
 
-// Stage A registers the terms, already paired, and stage B their maximum.
+// CANDIDATE ROW AT ITS START
+// Registered copies of the candidate's row. A row starts at least three cycles after its candidate was
+// chosen and four after its row was stored, so these copies, one or two registers behind, always hold
+// the starting row.
+reg  [3:0]   row_count;
+reg  [4:0]   row_slots;
+reg  [2:0]   row_bytes;
+reg  [1:0]   row_index;
+reg  [5:0]   row_iteration;
+reg          row_last;
+reg  [2:0]   row_offset;
+reg  [10:0]  row_groups;                  // group of each read's first word
+reg  [10:0]  row_pairs;                   // each read has a second word
+reg  [5:0]   row_post_span;               // two past the last posterior write, after the start
+reg  [5:0]   row_finish_span;             // first edge after the last posterior or record write
+reg  [4:0]   row_span;                    // the larger of D and the record bytes
+reg  [5:0]   row_limit_span;              // D and row_span
+reg  [5:0]   row_record_span;             // first edge after the last record write, after the start
+integer w;
+
+always @(posedge clk) begin
+  row_count <= prepare_count[candidate_issue];
+  row_slots <= slot_slots[candidate_issue];
+  row_bytes <= slot_bytes[candidate_issue];
+  row_index <= prepare_sequence[candidate_issue][1:0];
+  row_iteration <= prepare_iteration[candidate_issue];
+  row_last <= prepare_last[candidate_issue];
+  row_offset <= offset[candidate_issue];
+  for (w = 0; w < 11; w = w + 1) begin
+    row_groups[w] <= prepare_reads[330 * candidate_issue + 30 * w + 29];
+    row_pairs[w] <= prepare_reads[330 * candidate_issue + 30 * w + 14];
+  end
+  row_post_span <= {slot_slots[candidate_issue], 1'b0} + 6'd9;
+  row_record_span <= {1'b0, slot_slots[candidate_issue]} + {3'd0, slot_bytes[candidate_issue]} + 6'd7;
+  row_finish_span <= ({slot_slots[candidate_issue], 1'b0} + 6'd1 > {1'b0, slot_slots[candidate_issue]} + {3'd0, slot_bytes[candidate_issue]}) ?
+                     {slot_slots[candidate_issue], 1'b0} + 6'd8 :
+                     {1'b0, slot_slots[candidate_issue]} + {3'd0, slot_bytes[candidate_issue]} + 6'd7;
+  row_span <= (slot_slots[candidate_issue] > {2'd0, slot_bytes[candidate_issue]}) ?
+              slot_slots[candidate_issue] : {2'd0, slot_bytes[candidate_issue]};
+  row_limit_span <= {1'b0, slot_slots[candidate_issue]} +
+                    ((slot_slots[candidate_issue] > {2'd0, slot_bytes[candidate_issue]}) ?
+                     {1'b0, slot_slots[candidate_issue]} : {3'd0, slot_bytes[candidate_issue]});
+end
+
+// HAZARD TERMS
+// Stage A registers the terms, already paired, and stage B their maximum. Each slot forms its own terms
+// and the candidate picks one set at the stage A registers.
 reg  [11:0]  term_previous;
 reg  [11:0]  term_early;
 reg  [11:0]  term_late;
 reg          terms_valid;
 reg  [11:0]  earliest;
 reg          earliest_valid;
+wire [11:0]  slot_previous [0:1];
+wire [11:0]  slot_early [0:1];
+wire [11:0]  slot_late [0:1];
+wire         c_terms_ready;
 
-wire [11:0]  previous_end;
-wire [1:0]   lag_index [0:3];
-
-assign previous_end = previous_start + {7'd0, previous_slots};
-
-genvar g;
-generate
-  for (g = 0; g < 4; g = g + 1) begin : g_lag
-    assign lag_index[g] = c_sequence[1:0] - (g[1:0] + 2'd1);
-  end
-endgenerate
+assign c_terms_ready = candidate_valid & prepare_terms_ready[candidate_term];
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -300,32 +336,53 @@ always @(posedge clk) begin
 end
 
 // Rules 1 and 2 together: the previous row's end, later by D_prev - D when this row is shorter, and later
-// by bytes_prev - D when the previous row's record would still be leaving the clusters.
-wire [11:0]  lag_term [0:3];
-wire [11:0]  previous_term;
-wire [4:0]   shorter_by;
-wire [4:0]   return_by;
-wire [4:0]   record_by;
-wire [11:0]  fallback_term;
-
-assign return_by = (previous_slots > c_slots) ? previous_slots - c_slots : 5'd0;
-assign record_by = ({2'd0, previous_bytes} > c_slots) ? {2'd0, previous_bytes} - c_slots : 5'd0;
-assign shorter_by = (record_by > return_by) ? record_by : return_by;
-assign previous_term = previous_valid ? previous_end + {7'd0, shorter_by} : now;
-assign fallback_term = fallback_valid[candidate_slot] ? fallback[candidate_slot] + 12'd1 : now;
-
+// by bytes_prev - D when the previous row's record would still be leaving the clusters. Both sums are
+// formed at the previous row's start.
+genvar g;
 generate
-  for (g = 0; g < 4; g = g + 1) begin : g_lag_term
-    assign lag_term[g] = ({1'b0, history_count[candidate_slot]} > g) ?
-                         history_start[candidate_slot][lag_index[g]] + {6'd0, c_delta[6 * g +: 6]} : now;
+  for (s = 0; s < 2; s = s + 1) begin : g_terms
+    wire [11:0] previous_term;
+    wire [11:0] fallback_term;
+    wire [11:0] lag_term [0:3];
+
+    assign previous_term = ~previous_valid ? now :
+                           (previous_span > slot_slots[s]) ? previous_limit - {7'd0, slot_slots[s]} : previous_end;
+    assign fallback_term = fallback_valid[s] ? fallback[s] : now;
+    assign slot_previous[s] = latest(previous_term, fallback_term);
+
+    // The start of the row g + 1 back is picked a cycle ahead. Its inputs change only at the slot's own row
+    // start or when its next row is stored, and the terms are first used a cycle after either.
+    for (g = 0; g < 4; g = g + 1) begin : g_lag
+      wire [1:0] lag_index;
+      reg  [11:0] lag_start;
+      reg         lag_live;
+      assign lag_index = prepare_sequence[s][1:0] - (g[1:0] + 2'd1);
+      always @(posedge clk) begin
+        lag_start <= history_start[s][lag_index];
+        lag_live <= {1'b0, history_count[s]} > g;
+      end
+      assign lag_term[g] = lag_live ? lag_start + {6'd0, prepare_delta[s][6 * g +: 6]} : now;
+    end
+
+    assign slot_early[s] = latest(lag_term[0], lag_term[1]);
+    assign slot_late[s] = latest(lag_term[2], lag_term[3]);
   end
 endgenerate
 
+// The latest of the three, with the three comparisons side by side.
+wire         previous_early;
+wire         previous_late;
+wire         late_early;
+
+assign previous_early = later_or_equal(term_previous, term_early);
+assign previous_late = later_or_equal(term_previous, term_late);
+assign late_early = later_or_equal(term_early, term_late);
+
 always @(posedge clk) begin
-  term_previous <= latest(previous_term, fallback_term);
-  term_early <= latest(lag_term[0], lag_term[1]);
-  term_late <= latest(lag_term[2], lag_term[3]);
-  earliest <= latest(term_previous, latest(term_early, term_late));
+  term_previous <= slot_previous[candidate_term];
+  term_early <= slot_early[candidate_term];
+  term_late <= slot_late[candidate_term];
+  earliest <= (late_early ? previous_early : previous_late) ? term_previous : (late_early ? term_early : term_late);
 end
 
 // RECORD READS
@@ -333,25 +390,34 @@ end
 reg  [39:0]  write_busy;                 // bit i: check edge now + i takes a record write
 reg  [2:0]   record_sent;
 reg          record_done;
-reg          record_allowed;
+wire [1:0]   slot_record_allowed;
 wire         record_now;
-wire [11:0]  record_previous_done;
-wire [1:0]   same_row_index;
+wire         c_ready;
+wire [2:0]   c_bytes;
 
-assign same_row_index = c_sequence[1:0] - rows[candidate_slot][1:0];
+assign c_ready = candidate_valid & prepare_ready[candidate_record];
+assign c_bytes = slot_bytes[candidate_record];
 
-// A codeword of four rows or fewer reads a record only after its previous write.
-assign record_previous_done = history_start[candidate_slot][same_row_index] +
-                              {7'd0, history_slots[candidate_slot][same_row_index]} + 12'd6 +
-                              {9'd0, history_bytes[candidate_slot][same_row_index]};
+// A codeword of four rows or fewer reads a record only after its previous write. The slot's conditions
+// are registered a cycle ahead: rows and the history change only at a start or a row start of the slot,
+// and the slot's next row is never ready in the cycle after either.
+generate
+  for (s = 0; s < 2; s = s + 1) begin : g_record
+    wire [1:0] same_row_index;
+    reg        record_free;
+    reg  [3:0] record_passed;              // by history entry: its record writes are done
+    integer    i;
+    always @(posedge clk) begin
+      record_free <= (rows[s] > 7'd4) | ({1'b0, history_count[s]} < {1'b0, rows[s][2:0]});
+      for (i = 0; i < 4; i = i + 1)
+        record_passed[i] <= later_or_equal(read_edge_next, history_record_end[s][i]);
+    end
+    assign same_row_index = prepare_sequence[s][1:0] - rows[s][1:0];
+    assign slot_record_allowed[s] = record_free | record_passed[same_row_index];
+  end
+endgenerate
 
-always @(*) begin
-  record_allowed = (rows[candidate_slot] > 7'd4) |
-                   ({1'b0, history_count[candidate_slot]} < {1'b0, rows[candidate_slot][2:0]}) |
-                   later_or_equal(read_edge, record_previous_done + 12'd1);
-end
-
-assign record_now = c_ready & record_allowed & ~record_done & ~write_busy[2] & ~row_start;
+assign record_now = c_ready & slot_record_allowed[candidate_record] & ~record_done & ~write_busy[2] & ~row_start;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -367,8 +433,8 @@ always @(posedge clk) begin
   end
 end
 
-assign check_op = record_now ? ((c_iteration == 6'd1) ? 3'd2 : 3'd1) : 3'd0;
-assign check_address = c_record + {5'd0, record_sent};
+assign check_op = record_now ? ((prepare_iteration[candidate_record] == 6'd1) ? 3'd2 : 3'd1) : 3'd0;
+assign check_address = prepare_record[candidate_record] + {5'd0, record_sent};
 assign check_side = {1'b0, record_sent + 3'd1 == c_bytes, record_sent == 3'd0};
 
 // UNLOAD READS
@@ -376,13 +442,27 @@ reg          unloading;
 reg          unload_which;
 reg  [6:0]   unload_column;
 reg  [7:0]   unload_row;
+reg          unload_pair;                 // the next read takes two columns
+reg          unload_last;                 // the next read is the codeword's last
 wire         unload_take;
 wire [6:0]   unload_limit;
+wire [6:0]   start_limit;
 
 assign unload_limit = output_columns[unload_which];
+assign start_limit = output_columns[unload_slot];
 assign unload_take = unloading & read_turn & ~streaming & unload_allowed;
-assign unload_issue = unload_take;
-assign unload_words = ((unload_column + 7'd1) < unload_limit) ? 2'd2 : 2'd1;
+
+// The packer's credits take the read a cycle late. Unload reads go out on read edges only, so the count is
+// whole again before the next one is decided.
+always @(posedge clk) begin
+  if (!rst_n) begin
+    unload_issue <= 1'b0;
+    unload_words <= 2'd0;
+  end else begin
+    unload_issue <= unload_take;
+    unload_words <= unload_pair ? 2'd2 : 2'd1;
+  end
+end
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -390,6 +470,8 @@ always @(posedge clk) begin
     unload_which <= 1'b0;
     unload_column <= 7'd0;
     unload_row <= 8'd0;
+    unload_pair <= 1'b0;
+    unload_last <= 1'b0;
     unload_done <= 1'b0;
   end else begin
     unload_done <= 1'b0;
@@ -398,10 +480,14 @@ always @(posedge clk) begin
       unload_which <= unload_slot;
       unload_column <= 7'd0;
       unload_row <= base_row[unload_slot];
+      unload_pair <= start_limit > 7'd1;
+      unload_last <= start_limit <= 7'd2;
     end else if (unload_take) begin
       unload_column <= unload_column + 7'd2;
       unload_row <= unload_row + 8'd1;
-      if (unload_column + 7'd2 >= unload_limit) begin
+      unload_pair <= {1'b0, unload_column} + 8'd3 < {1'b0, unload_limit};
+      unload_last <= {1'b0, unload_column} + 8'd4 >= {1'b0, unload_limit};
+      if (unload_last) begin
         unloading <= 1'b0;
         unload_done <= 1'b1;
       end
@@ -410,10 +496,15 @@ always @(posedge clk) begin
 end
 
 // ROW START
-wire         results_ok;
+wire [1:0]   results_ok;
 
-assign results_ok = ~(early_stop[candidate_slot] & c_first & (c_iteration != 6'd1)) |
-                    (complete[candidate_slot] == c_iteration - 6'd1);
+generate
+  for (s = 0; s < 2; s = s + 1) begin : g_results
+    assign results_ok[s] = ~(early_stop[s] & prepare_first[s] & (prepare_iteration[s] != 6'd1)) |
+                           (complete[s] == prepare_iteration[s] - 6'd1);
+  end
+endgenerate
+
 // The candidate's own conditions are registered a cycle ahead. Record reads take at least three cycles after
 // a candidate is chosen and its terms two, so the register never delays a start.
 reg          start_ok;
@@ -422,7 +513,7 @@ always @(posedge clk) begin
   if (!rst_n)
     start_ok <= 1'b0;
   else
-    start_ok <= c_terms_ready & earliest_valid & results_ok & has_rows[candidate_slot] &
+    start_ok <= c_terms_ready & earliest_valid & results_ok[candidate_term] & has_rows[candidate_term] &
                 later_or_equal(read_edge_next, earliest) & ~row_start;
 end
 
@@ -439,18 +530,17 @@ reg          gap;
 wire [55:0]  back_next_0;
 wire [55:0]  back_next_1;
 wire         free_next;
-integer w;
 
 always @(posedge clk) begin
   for (w = 0; w < 56; w = w + 1) begin
     row_back_0[w] <= 1'b0;
     row_back_1[w] <= 1'b0;
-    window[w] <= (w >= 1) & (w <= c_slots + 9) & (w % 2 == 1);
+    window[w] <= (w >= 1) & (w <= row_slots + 9) & (w % 2 == 1);
   end
   for (w = 0; w < 11; w = w + 1) begin
-    if (w < c_count) begin
-      row_back_0[c_slots + 10 + 2 * w] <= ~start_reads[30 * w + 29] | start_reads[30 * w + 14];
-      row_back_1[c_slots + 10 + 2 * w] <= start_reads[30 * w + 29] | start_reads[30 * w + 14];
+    if (w < row_count) begin
+      row_back_0[row_slots + 10 + 2 * w] <= ~row_groups[w] | row_pairs[w];
+      row_back_1[row_slots + 10 + 2 * w] <= row_groups[w] | row_pairs[w];
     end
   end
 end
@@ -475,38 +565,42 @@ assign row_start = start_ok & read_turn & ~streaming & ~unload_take & record_don
 assign prepare_take = {row_start & candidate_slot, row_start & ~candidate_slot};
 
 // At a row start the next candidate is chosen at once, with the starting slot's state after this row.
-wire         same_rows_left;
-wire         same_waits;
 wire         same_eligible;
 wire         next_exists;
 wire         next_slot;
+wire         next_valid;
+wire         next_load;
 
-assign same_rows_left = ~((issue_row[candidate_slot] == rows[candidate_slot] - 7'd1) &
-                          (issue_iteration[candidate_slot] == max_iterations[candidate_slot]));
-assign same_waits = early_stop[candidate_slot] & (issue_row[candidate_slot] == rows[candidate_slot] - 7'd1);
-assign same_eligible = same_rows_left & ~same_waits;
+assign same_eligible = same_eligible_slot[candidate_slot];
 assign next_exists = eligible[~candidate_slot] | same_eligible;
-assign next_slot = eligible[~candidate_slot] ? ~candidate_slot : candidate_slot;
+assign next_slot = row_start ? (eligible[~candidate_slot] ? ~candidate_slot : candidate_slot) : select_slot;
+assign next_valid = row_start ? next_exists : ~(candidate_valid & ~has_rows[candidate_slot]);
+assign next_load = row_start | (candidate_valid & ~has_rows[candidate_slot]) | select_now;
 
 always @(posedge clk) begin
   if (!rst_n) begin
     candidate_valid <= 1'b0;
     candidate_slot <= 1'b0;
-  end else if (row_start) begin
-    candidate_valid <= next_exists;
-    candidate_slot <= next_slot;
-  end else if (candidate_valid & ~has_rows[candidate_slot]) begin
-    candidate_valid <= 1'b0;
-  end else if (select_now) begin
-    candidate_valid <= 1'b1;
-    candidate_slot <= select_slot;
+    candidate_term <= 1'b0;
+    candidate_record <= 1'b0;
+    candidate_issue <= 1'b0;
+    candidate_reads <= 1'b0;
+  end else if (next_load) begin
+    candidate_valid <= next_valid;
+    if (row_start | select_now) begin
+      candidate_slot <= next_slot;
+      candidate_term <= next_slot;
+      candidate_record <= next_slot;
+      candidate_issue <= next_slot;
+      candidate_reads <= next_slot;
+    end
   end
 end
 
 // STREAMING
 wire [29:0]  current_read;
 wire [29:0]  start_read;
-wire [329:0] start_reads;
+wire [329:0] stream_source;
 wire [29:0]  command_read;
 wire         command_first;
 wire         command_last;
@@ -514,22 +608,29 @@ wire         command_slot;
 wire [2:0]   command_offset;
 wire         command_last_row;
 
-assign start_reads = candidate_slot ? prepare_reads[330 +: 330] : prepare_reads[0 +: 330];
-assign start_read = start_reads[29:0];
-// The read of the next read edge is taken from the row's store a cycle ahead.
+assign start_read = candidate_reads ? prepare_reads[330 +: 30] : prepare_reads[0 +: 30];
+// The read of the next read edge is taken from the row's store a cycle ahead. The row's reads are copied
+// from the preparation's store a cycle after its start, from the slot that started, and in that cycle the
+// next read comes from the store itself. The preparation rewrites that store three cycles after the start
+// at the earliest.
 reg  [29:0]  current_read_q;
+reg          stream_copy;                 // the row started at the last edge
+wire [329:0] slot_reads;
+
+assign slot_reads = stream_slot ? prepare_reads[330 +: 330] : prepare_reads[0 +: 330];
+assign stream_source = stream_copy ? slot_reads : stream_reads;
 
 always @(posedge clk) begin
-  current_read_q <= stream_reads[30 * stream_read +: 30];
+  current_read_q <= stream_source[30 * stream_read +: 30];
 end
 
 assign current_read = current_read_q;
 assign command_read = row_start ? start_read : current_read;
 assign command_first = row_start;
-assign command_last = row_start ? (c_count == 4'd1) : (stream_read + 4'd1 == stream_count);
-assign command_slot = row_start ? candidate_slot : stream_slot;
-assign command_offset = row_start ? offset[candidate_slot] : stream_offset;
-assign command_last_row = row_start ? c_last : stream_last_row;
+assign command_last = row_start ? (row_count == 4'd1) : (stream_read + 4'd1 == stream_count);
+assign command_slot = row_start ? candidate_issue : stream_slot;
+assign command_offset = row_start ? row_offset : stream_offset;
+assign command_last_row = row_start ? row_last : stream_last_row;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -541,22 +642,22 @@ always @(posedge clk) begin
     stream_last_row <= 1'b0;
     previous_valid <= 1'b0;
     previous_slot <= 1'b0;
-    previous_start <= 12'd0;
-    previous_slots <= 5'd0;
-    previous_bytes <= 3'd0;
+    previous_end <= 12'd0;
+    previous_limit <= 12'd0;
+    previous_span <= 5'd0;
   end else begin
     if (row_start) begin
-      streaming <= c_count != 4'd1;
-      stream_slot <= candidate_slot;
+      streaming <= row_count != 4'd1;
+      stream_slot <= candidate_issue;
       stream_read <= 4'd1;
-      stream_count <= c_count;
-      stream_offset <= offset[candidate_slot];
-      stream_last_row <= c_last;
+      stream_count <= row_count;
+      stream_offset <= row_offset;
+      stream_last_row <= row_last;
       previous_valid <= 1'b1;
-      previous_slot <= candidate_slot;
-      previous_start <= read_edge;
-      previous_slots <= c_slots;
-      previous_bytes <= c_bytes;
+      previous_slot <= candidate_issue;
+      previous_end <= read_edge + {7'd0, row_slots};
+      previous_limit <= read_edge + {6'd0, row_limit_span};
+      previous_span <= row_span;
     end else if (streaming & read_turn) begin
       stream_read <= stream_read + 4'd1;
       if (stream_read + 4'd1 == stream_count)
@@ -568,8 +669,15 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-  if (row_start)
-    stream_reads <= start_reads;
+  if (!rst_n)
+    stream_copy <= 1'b0;
+  else
+    stream_copy <= row_start;
+end
+
+always @(posedge clk) begin
+  if (stream_copy)
+    stream_reads <= slot_reads;
 end
 
 // The first word of a read goes to its own group's address, the second to the other group's.
@@ -580,7 +688,7 @@ assign word_first_group = command_read[29];
 assign word_second_valid = command_read[14];
 
 assign post_valid = row_start | (streaming & read_turn) | unload_take;
-assign post_read = unload_take ? {unload_words == 2'd2, 1'b1} :
+assign post_read = unload_take ? {unload_pair, 1'b1} :
                    {word_first_group | word_second_valid, ~word_first_group | word_second_valid};
 assign post_row_0 = unload_take ? unload_row :
                     word_first_group ? command_read[13:6] : command_read[28:21];
@@ -595,18 +703,11 @@ assign post_side_0 = unload_take ? 12'd0 : {4'd0, command_last_row, command_offs
 assign post_side_1 = unload_take ? 12'd0 : {4'd0, command_last_row, command_offset, command_slot, command_last, 1'b0, word_second_valid};
 
 // HISTORY UPDATE AT ROW START
-wire [1:0]   new_index;
+// The row that leaves the four-row window passes its last write edge to the slot's fallback term.
 wire [11:0]  retiring_finish;
-wire [11:0]  retiring_posterior;
-wire [11:0]  retiring_record;
-
-assign new_index = c_sequence[1:0];
-assign retiring_posterior = history_start[candidate_slot][new_index] + {6'd0, history_slots[candidate_slot][new_index], 1'b0} + 12'd7;
-assign retiring_record = history_start[candidate_slot][new_index] + {7'd0, history_slots[candidate_slot][new_index]} + 12'd6 +
-                         {9'd0, history_bytes[candidate_slot][new_index]};
-assign retiring_finish = latest(retiring_posterior, retiring_record);
-
 integer h;
+
+assign retiring_finish = history_finish[candidate_issue][row_index];
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -618,12 +719,12 @@ always @(posedge clk) begin
       if (start[h]) begin
         history_count[h] <= 3'd0;
         fallback_valid[h] <= 1'b0;
-      end else if (row_start & (candidate_slot == h)) begin
+      end else if (row_start & (candidate_issue == h)) begin
         if (history_count[h] != 3'd4)
           history_count[h] <= history_count[h] + 3'd1;
         if (history_count[h] == 3'd4)
           fallback_valid[h] <= 1'b1;
-      end else if (fallback_valid[h] & later_or_equal(now, fallback[h] + 12'd1)) begin
+      end else if (fallback_valid[h] & later_or_equal(now, fallback[h])) begin
         fallback_valid[h] <= 1'b0;
       end
     end
@@ -632,12 +733,12 @@ end
 
 always @(posedge clk) begin
   if (row_start) begin
-    history_start[candidate_slot][new_index] <= read_edge;
-    history_slots[candidate_slot][new_index] <= c_slots;
-    history_bytes[candidate_slot][new_index] <= c_bytes;
-    last_finish[candidate_slot] <= read_edge + {6'd0, c_slots, 1'b0} + 12'd7;
-    if (history_count[candidate_slot] == 3'd4)
-      fallback[candidate_slot] <= fallback_valid[candidate_slot] ? latest(fallback[candidate_slot], retiring_finish) : retiring_finish;
+    history_start[candidate_issue][row_index] <= read_edge;
+    history_record_end[candidate_issue][row_index] <= read_edge + {6'd0, row_record_span};
+    history_finish[candidate_issue][row_index] <= read_edge + {6'd0, row_finish_span};
+    last_finish[candidate_issue] <= read_edge + {6'd0, row_post_span};
+    if (history_count[candidate_issue] == 3'd4)
+      fallback[candidate_issue] <= fallback_valid[candidate_issue] ? latest(fallback[candidate_issue], retiring_finish) : retiring_finish;
   end
 end
 
@@ -649,7 +750,7 @@ reg  [39:0]  write_mask;
 
 always @(posedge clk) begin
   for (b = 0; b < 40; b = b + 1)
-    write_mask[b] <= (b + 1 >= c_slots + 9) & (b + 1 < c_slots + 9 + c_bytes);
+    write_mask[b] <= (b + 1 >= row_slots + 9) & (b + 1 < row_slots + 9 + row_bytes);
 end
 
 always @(posedge clk) begin
@@ -659,6 +760,13 @@ always @(posedge clk) begin
     write_busy <= (write_busy >> 1) | write_mask;
   else
     write_busy <= write_busy >> 1;
+end
+
+// A slot's last write is compared a cycle ahead, against the read edge, which runs two cycles ahead of now.
+// Its last row starts long before the results that set finishing.
+always @(posedge clk) begin
+  writes_done[0] <= later_or_equal(read_edge, last_finish[0]);
+  writes_done[1] <= later_or_equal(read_edge, last_finish[1]);
 end
 
 // ROW RESULTS
@@ -683,9 +791,9 @@ end
 
 always @(posedge clk) begin
   if (row_start) begin
-    pending_slot[pending_tail] <= {1'b0, candidate_slot};
-    pending_last[pending_tail] <= c_last;
-    pending_iteration[pending_tail] <= c_iteration;
+    pending_slot[pending_tail] <= {1'b0, candidate_issue};
+    pending_last[pending_tail] <= row_last;
+    pending_iteration[pending_tail] <= row_iteration;
   end
 end
 
@@ -725,7 +833,7 @@ always @(posedge clk) begin
         issue_iteration[h] <= 6'd1;
         issue_row[h] <= 7'd0;
       end else begin
-        if (row_start & (candidate_slot == h)) begin
+        if (row_start & (candidate_issue == h)) begin
           if (issue_row[h] == rows[h] - 7'd1) begin
             issue_row[h] <= 7'd0;
             issue_iteration[h] <= issue_iteration[h] + 6'd1;
@@ -744,7 +852,7 @@ always @(posedge clk) begin
             pass_sum[h] <= result_pass;
           end
         end
-        if (finishing[h] & later_or_equal(now, last_finish[h] + 12'd1)) begin
+        if (finishing[h] & writes_done[h]) begin
           finishing[h] <= 1'b0;
           decoded[h] <= 1'b1;
         end

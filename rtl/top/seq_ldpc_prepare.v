@@ -79,9 +79,7 @@ reg          row_open_group;
 reg  [3:0]   row_read;
 reg          row_started;
 
-wire [7:0]   slot_base;
-
-assign slot_base = slot ? base_row[15:8] : base_row[7:0];
+reg  [7:0]   slot_base;                       // base row of the slot being prepared, taken at the pick
 
 // SLOT CHOICE
 wire [1:0]   wants;
@@ -140,11 +138,23 @@ wire [2:0]   table_serial_1 [0:1];
 wire [3:0]   table_index_0 [0:1];
 wire [3:0]   table_index_1 [0:1];
 reg  [1:0]   picked;                          // the slot's row was picked at the last edge
+reg  [1:0]   clear;                           // a codeword started in the slot at the last edge
 reg  [1:0]   s1_valid;
 reg          s1_slot;
 reg  [7:0]   s1_serial;
 reg  [3:0]   s1_index [0:1];
 reg  [6:0]   s1_column [0:1];
+reg          s1_term_slot;                    // copy of s1_slot for the table answers and the terms
+
+// Each table and the row store take their own copies of the stage 1 write fields, with the slot already
+// decoded, because these fields fan out to every entry.
+reg  [1:0]   table_write [0:1];               // by table, then edge
+reg  [6:0]   table_column [0:1][0:1];
+reg  [3:0]   table_index [0:1][0:1];
+reg  [2:0]   table_serial [0:1];
+reg  [1:0]   store_write [0:1];               // by slot, then edge
+reg  [1:0]   store_second;
+reg  [3:0]   store_index [0:1];
 
 genvar s;
 generate
@@ -152,7 +162,7 @@ generate
     seq_column_table u_table (
       .clk           (clk),
       .rst_n         (rst_n),
-      .clear         (start[s]),
+      .clear         (clear[s]),
       .retire        (picked[s]),
       .retire_serial (slot_serial[2:0] - 3'd5),
       .read_serial_column_0 (head_serial_column[s][0]),
@@ -165,22 +175,27 @@ generate
       .read_serial_1 (table_serial_1[s]),
       .read_index_0  (table_index_0[s]),
       .read_index_1  (table_index_1[s]),
-      .write_0       (s1_valid[0] & (s1_slot == s)),
-      .write_column_0 (s1_column[0]),
-      .write_1       (s1_valid[1] & (s1_slot == s)),
-      .write_column_1 (s1_column[1]),
-      .write_serial  (s1_serial[2:0]),
-      .write_index_0 (s1_index[0]),
-      .write_index_1 (s1_index[1])
+      .write_0       (table_write[s][0]),
+      .write_column_0 (table_column[s][0]),
+      .write_1       (table_write[s][1]),
+      .write_column_1 (table_column[s][1]),
+      .write_serial  (table_serial[s]),
+      .write_index_0 (table_index[s][0]),
+      .write_index_1 (table_index[s][1])
     );
   end
 endgenerate
 
+// A table is cleared a cycle after its codeword starts, which keeps the start's fan-out off the valid bits.
+// The codeword's first lookup comes at least two cycles after its first pick, and so after the clear.
 always @(posedge clk) begin
-  if (!rst_n)
+  if (!rst_n) begin
     picked <= 2'b00;
-  else
+    clear <= 2'b00;
+  end else begin
     picked <= {pick & pick_slot, pick & ~pick_slot};
+    clear <= start;
+  end
 end
 
 always @(posedge clk) begin
@@ -201,6 +216,7 @@ always @(posedge clk) begin
     busy <= 1'b1;
     slot <= pick_slot;
     slot_serial <= serial[pick_slot];
+    slot_base <= pick_slot ? base_row[15:8] : base_row[7:0];
     fetch_entry <= {1'b0, edge_pointer[pick_slot][8:2]} + 8'd1;
     fetch_skip <= edge_pointer[pick_slot][1:0];
     fetch_first <= 1'b1;
@@ -277,10 +293,35 @@ reg  [2:0]   s1_table_serial [0:1][0:1];
 reg  [3:0]   s1_table_index [0:1][0:1];
 
 always @(posedge clk) begin
-  if (!rst_n)
+  if (!rst_n) begin
     s1_valid <= 2'b00;
-  else
+    table_write[0] <= 2'b00;
+    table_write[1] <= 2'b00;
+    store_write[0] <= 2'b00;
+    store_write[1] <= 2'b00;
+  end else begin
     s1_valid <= {take_1, take_0};
+    table_write[0] <= {take_1, take_0} & {2{~slot}};
+    table_write[1] <= {take_1, take_0} & {2{slot}};
+    store_write[0] <= {take_1, take_0} & {2{~slot}};
+    store_write[1] <= {take_1, take_0} & {2{slot}};
+  end
+end
+
+integer n;
+
+always @(posedge clk) begin
+  for (n = 0; n < 2; n = n + 1) begin
+    table_column[n][0] <= edge_0[6:0];
+    table_column[n][1] <= edge_1[6:0];
+    table_index[n][0] <= index_0;
+    table_index[n][1] <= index_1;
+    table_serial[n] <= slot_serial[2:0];
+  end
+  store_second <= {pairs_1, pairs_0};
+  store_index[0] <= index_0;
+  store_index[1] <= index_1;
+  s1_term_slot <= slot;
 end
 
 always @(posedge clk) begin
@@ -340,11 +381,11 @@ assign s2_end = (s1_valid[0] & s1_last[0]) | (s1_valid[1] & s1_last[1]);
 genvar e;
 generate
   for (e = 0; e < 2; e = e + 1) begin : g_term
-    assign found_valid[e] = s1_table_valid[s1_slot][e];
-    assign found_serial[e] = s1_table_serial[s1_slot][e];
-    assign found_index[e] = s1_table_index[s1_slot][e];
+    assign found_valid[e] = s1_table_valid[s1_term_slot][e];
+    assign found_serial[e] = s1_table_serial[s1_term_slot][e];
+    assign found_index[e] = s1_table_index[s1_term_slot][e];
     assign lag[e] = s1_serial[2:0] - found_serial[e];
-    assign writer[e] = {3'd0, found_index[e], 1'b0} + {3'd0, slot_degree[s1_slot][found_serial[e][1:0]]} + 8'd10;
+    assign writer[e] = {3'd0, found_index[e], 1'b0} + {3'd0, slot_degree[s1_term_slot][found_serial[e][1:0]]} + 8'd10;
     assign difference[e] = {1'b0, writer[e]} - {4'd0, s1_index[e], 1'b0};
     assign counts[e] = s1_valid[e] & found_valid[e] & (lag[e] >= 3'd1) & (lag[e] <= 3'd4) &
                        ~difference[e][8] & (difference[e][7:0] != 8'd0);
@@ -360,10 +401,12 @@ end
 
 always @(posedge clk) begin
   for (k = 0; k < 2; k = k + 1) begin
-    if (s1_valid[k] & ~s1_second[k])
-      store[s1_slot][s1_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
-    if (s1_valid[k] & s1_second[k])
-      store[s1_slot][s1_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
+    for (n = 0; n < 2; n = n + 1) begin
+      if (store_write[n][k] & ~store_second[k])
+        store[n][store_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
+      if (store_write[n][k] & store_second[k])
+        store[n][store_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
+    end
   end
 end
 
