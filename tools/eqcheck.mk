@@ -4,13 +4,25 @@ EQCHECK_MK := 1
 # SETTINGS
 EQCHECK_TOOL    ?= eqcheck
 REFERENCE_TOOL  ?= gatesyn
-EQCHECK_STAGE   ?= 6_detail_place
 EQCHECK_WALL_S  ?= 300
 EQCHECK_THREADS ?= $(FLOW_THREADS)
 EQCHECK_CPUS    ?= $(FLOW_CPUS)
 
-# The search for the planted difference took 8 minutes in the cluster.
+# The search for the planted difference took up to 4 minutes in the cluster.
 EQCHECK_FAULT_WALL_S ?= 1200
+
+# STAGE
+# Each level is compared at its last netlist: a partition at the stage its views come from (the
+# routed database once it routes), any other level at detailed placement. EQCHECK_STAGE given on
+# the command line takes every level to that stage.
+EQCHECK_STAGE ?=
+eqcheck_stage = $(or $(EQCHECK_STAGE),$($(1)_ABSTRACT_STAGE),6_detail_place)
+
+# FUNCTIONAL MODE
+# scan_en and test_mode are low in functional operation. The scan swap joins SE of every clock gate
+# that synthesis inferred to test_mode | scan_en, so with test_mode high the netlist clocks
+# registers that the RTL holds, and the two are compared with both inputs low.
+EQCHECK_CONSTANTS := {scan_en: 0, test_mode: 0}
 
 lane_cluster_CLOCKS := clk
 message_bank_CLOCKS := clk
@@ -30,16 +42,23 @@ eqcheck_comma := ,
 
 define eqcheck_rules
 $(1)_EQ := $(BUILD)/$(1)/eqcheck
+$(1)_EQ_STAGE := $(call eqcheck_stage,$(1))
 
 # NETLIST
 # The full netlist goes beside the database. The compared copy has no scan outputs, which the RTL
 # ties low, and lies one folder below the check's own, where the checker wants its inputs.
-$$($(1)_EQ)/in/netlist.v: $(BUILD)/$(1)/$(EQCHECK_STAGE).odb tools/eqcheck/write_netlist.tcl
+$$($(1)_EQ)/in/netlist.v: $(BUILD)/$(1)/$$($(1)_EQ_STAGE).odb $$($(1)_EQ)/stage tools/eqcheck/write_netlist.tcl
 	@mkdir -p $$($(1)_EQ)/in
-	@echo "[$(1)] netlist of $(EQCHECK_STAGE)"
-	@NETLIST_DB=$(BUILD)/$(1)/$(EQCHECK_STAGE).odb NETLIST_OUT=$(BUILD)/$(1)/$(EQCHECK_STAGE).v \
+	@echo "[$(1)] netlist of $$($(1)_EQ_STAGE)"
+	@NETLIST_DB=$(BUILD)/$(1)/$$($(1)_EQ_STAGE).odb NETLIST_OUT=$(BUILD)/$(1)/$$($(1)_EQ_STAGE).v \
 	    NETLIST_COMPARED=$$@ $(LAYOUT_RUN) tools/eqcheck/write_netlist.tcl > $$($(1)_EQ)/netlist.log 2>&1 \
 	    || { tail -20 $$($(1)_EQ)/netlist.log; exit 1; }
+
+# The file stage names the stage of the compared netlist and changes only with it, so that a check
+# of another stage writes its netlist anew even where the database is older.
+$$($(1)_EQ)/stage: FORCE
+	@mkdir -p $$(@D)
+	@echo $$($(1)_EQ_STAGE) | cmp -s - $$@ || echo $$($(1)_EQ_STAGE) > $$@
 
 # REFERENCE
 # The top's partitions are black boxes here, compared at their pins.
@@ -73,7 +92,7 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 	   then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: $$(call yaml_list,$($(1)_CLOCKS))"; \
-	   echo "constants: {scan_en: 0, test_mode: 0}"; \
+	   echo "constants: $(EQCHECK_CONSTANTS)"; \
 	   echo "hints: ['in/stages']"; \
 	   $(if $($(1)_EQCHECK_KEYS),echo "$($(1)_EQCHECK_KEYS)";) \
 	   echo "threads: $(EQCHECK_THREADS)"; \
@@ -82,19 +101,21 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 	   echo "log_file: 'eqcheck.log'"; } > $$@
 
 # CHECK
-# scan_en is held low, so the functional mode is compared. Only a proof passes: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or job.
+# Only a proof passes: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or job.
 .PHONY: $(1)-eqcheck
 $(1)-eqcheck: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in/stages/hints.lec $$($(1)_EQ)/job.yaml
-	@echo "[$(1)] equivalence of $(EQCHECK_STAGE) with the RTL"
+	@echo "[$(1)] equivalence of $$($(1)_EQ_STAGE) with the RTL"
 	@cd $$$$(realpath $$($(1)_EQ)) && taskset -c $(EQCHECK_CPUS) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$$$?; grep -h 'Verdict' $$($(1)_EQ)/run.log | tail -1; \
 	    if [ $$$$status -ne 0 ]; then echo "[$(1)] equivalence FAILED (exit $$$$status), see $$($(1)_EQ)/eqcheck.log"; exit 1; fi
 	@echo "[$(1)] equivalence PASSED"
+
 # BROKEN NETLIST
 # make LEVEL-eqcheck-fault turns the first plain AND2x2 of the compared netlist into an OR2x2 and
-# passes only when the checker finds the difference (exit 1).
+# passes only when the checker finds the difference (exit 1). The level's own check has to pass
+# first, since a difference that the unchanged netlist already shows would pass here too.
 .PHONY: $(1)-eqcheck-fault
-$(1)-eqcheck-fault: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in/stages/hints.lec $$($(1)_EQ)/job.yaml
+$(1)-eqcheck-fault: $(1)-eqcheck
 	@rm -rf $$($(1)_EQ)/fault
 	@mkdir -p $$($(1)_EQ)/fault
 	@cp -r $$($(1)_EQ)/in $$($(1)_EQ)/fault/in
@@ -108,6 +129,8 @@ $(1)-eqcheck-fault: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_
 	@echo "[$(1)] the changed gate was found"
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+FORCE:
 
 .PHONY: flow-eqcheck
 flow-eqcheck: $(foreach level,$(FLOW_LEVELS),$(level)-eqcheck)
