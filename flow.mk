@@ -38,7 +38,7 @@ hasp_fec_BLOCKS     := lane_cluster message_bank
 
 # Environment of one level's runs.
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
-    SDC_FILE=constraints/$(1).func.sdc OUT_DIR=$(BUILD)/$(1) \
+    SDC_FILE=constraints/$(1).func.sdc SHIFT_SDC_FILE=constraints/$(1).shift.sdc OUT_DIR=$(BUILD)/$(1) \
     RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLOCKS)" \
     MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
     MACRO_LIB_FILES="$(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib)" \
@@ -104,7 +104,8 @@ $$($(1)_DIR)/trial_route.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flo
 	$$(call run_stage,$(1),trial_route)
 
 # From the clock tree on, the level's route settings count too.
-$$($(1)_DIR)/7_clock_tree.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flow/clock_tree.tcl $$($(1)_ROUTE_FLOW))
+$$($(1)_DIR)/7_clock_tree.odb: $$($(1)_DIR)/6_detail_place.odb \
+        $$(call stamps,flow/clock_tree.tcl constraints/$(1).shift.sdc $$($(1)_ROUTE_FLOW))
 	$$(call run_stage,$(1),clock_tree,$$(HOLD_CORNER))
 $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,flow/global_route.tcl)
 	$$(call run_stage,$(1),global_route,$$(HOLD_CORNER))

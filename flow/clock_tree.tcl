@@ -5,6 +5,30 @@ read_timing
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# PORT BUFFERS
+# Every port that is not a clock meets a buffer of its own: an input drives one buffer alone, and
+# an output is driven by a buffer that drives nothing else.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]] && [llength [$net getBTerms]] == 1} continue
+    insert_buffer -net [$net getName] -buffer_cell $settings(port_buffer) -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+}
+puts "CLOCK TREE: $port_buffers ports given a buffer"
+
+# TEST CONTROLS
+# scan_en and the clock gates' test enable are constant in both modes, so repair passes their nets
+# by, while sign-off still holds them to the slew limit. They are repaired with the controls free;
+# the constraints, read again after the tree, hold them once more.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the registers
 # that they exchange data with. Their clock pins leave the clock net while the tree is built and
@@ -119,6 +143,7 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
 # the tree is built.
 read_sdc $::env(SDC_FILE)
+read_shift_mode
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 8_global_route
 set ::clock_tree_built 1
 read_timing
+read_shift_mode
 
 # DETAILED ROUTE
 lassign [split $settings(signal_layers) -] bottom top

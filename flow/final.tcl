@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 9_detail_route
 set ::clock_tree_built 1
 read_timing
+read_shift_mode
 
 # FILL
 # Every row is filled, as the layout checks want; the fill cells carry only the rails.

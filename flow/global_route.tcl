@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 7_clock_tree
 set ::clock_tree_built 1
 read_timing
+read_shift_mode
 
 # GLOBAL ROUTE
 # Unlike the trial route, this one must end without overflow.

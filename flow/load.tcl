@@ -63,6 +63,19 @@ proc read_timing {} {
     set_wire_rc -clock -layer M5
 }
 
+# SHIFT MODE
+# Stages behind the clock tree time the shift mode beside the functional one, because the
+# functional constraints leave the scan paths out and their hold must be repaired too. The first
+# named mode replaces the default one, so the functional constraints are read again under it.
+proc read_shift_mode {} {
+    if {![info exists ::env(SHIFT_SDC_FILE)] || ![info exists ::env(HOLD_LIB_FILES)]} return
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    define_scene shift_slow -mode shift -liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(HOLD_LIB_FILES) $::env(MACRO_LIB_FILES)]
+    set_mode func
+}
+
 # Wires are estimated from placement, or from global routes; extracted ones are read beforehand.
 proc report_stage {name {wires placement}} {
     set report $::build/reports/$name.txt
