@@ -19,21 +19,27 @@ reg [WIDTH-1:0]      entry [0:DEPTH-1];
 reg [DEPTH_BITS-1:0] read_pointer;
 reg [DEPTH_BITS-1:0] write_pointer;
 reg [DEPTH_BITS:0]   count;
+reg                  valid_q;
+reg [WIDTH-1:0]      head_q;
+wire                 take;
+wire [DEPTH_BITS:0]  count_next;
+
+assign take = pop & valid_q;
+assign count_next = count + {{DEPTH_BITS{1'b0}}, push} - {{DEPTH_BITS{1'b0}}, take};
 
 always @(posedge clk) begin
   if (!rst_n) begin
     read_pointer <= {DEPTH_BITS{1'b0}};
     write_pointer <= {DEPTH_BITS{1'b0}};
     count <= {(DEPTH_BITS + 1){1'b0}};
+    valid_q <= 1'b0;
   end else begin
     if (push)
       write_pointer <= write_pointer + 1'b1;
-    if (pop & valid)
+    if (take)
       read_pointer <= read_pointer + 1'b1;
-    if (push & ~(pop & valid))
-      count <= count + 1'b1;
-    else if (~push & (pop & valid))
-      count <= count - 1'b1;
+    count <= count_next;
+    valid_q <= count_next != {(DEPTH_BITS + 1){1'b0}};
   end
 end
 
@@ -42,8 +48,18 @@ always @(posedge clk) begin
     entry[write_pointer] <= push_data;
 end
 
-assign valid = count != {(DEPTH_BITS + 1){1'b0}};
-assign head = entry[read_pointer];
+// HEAD REGISTER
+// A copy of the head entry, so that a pop only enables a register instead of steering a multiplexer. A push
+// into a queue that is empty, or empties behind the pop, goes straight into it.
+always @(posedge clk) begin
+  if (take)
+    head_q <= (count == {{DEPTH_BITS{1'b0}}, 1'b1}) ? push_data : entry[read_pointer + 1'b1];
+  else if (~valid_q)
+    head_q <= push_data;
+end
+
+assign valid = valid_q;
+assign head = head_q;
 assign space = count != DEPTH[DEPTH_BITS:0];
 
 endmodule
