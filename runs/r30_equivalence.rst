@@ -57,11 +57,25 @@ bank, detailed placement               not run                     proved, 23 s
 top, detailed placement                not run                     proved, 16 s
 =====================================  ==========================  ==========================
 
+We then ran the whole flow of 18819b5 in a build of its own on two threads (14.5 minutes), with the
+committed routed flow for the cluster, and checked each level's last netlist there:
+
+=====================================  ==========================  ==========================
+Level and stage                        Proof                       Planted fault
+=====================================  ==========================  ==========================
+cluster, routed (``10_final``)         57 s                        found, 252 s
+bank, detailed placement               45 s                        found, 117 s
+top, detailed placement                22 s                        found, 124 s
+=====================================  ==========================  ==========================
+
+The three proofs together took 131 s, and the three fault targets 10.4 minutes with their own
+proofs. No run took more than 3.4 GB.
+
 Planted faults
 --------------
 
 One AND2x2 of a copy of the compared netlist is made an OR2x2. Every run first proved the unchanged
-netlist, and then ended in a difference:
+netlist, and then ended in a difference. On the build of f4e9a3a:
 
 =====================================  ===========  ==============================================
 Netlist                                Time         Difference found at
@@ -75,7 +89,7 @@ top, detailed placement                104 s        write enable of an input FIF
 =====================================  ===========  ==============================================
 
 The cluster's planted fault took 8 minutes in r11 and once had no answer within 1200 s. Here it
-took under 4 minutes in all three runs, but its length can vary, and a run without an answer fails.
+took 3 to 4.2 minutes in all four runs, but its length can vary, and a run without an answer fails.
 
 Not checked
 -----------
