@@ -19,8 +19,10 @@ high for the second only, with ``scan_en`` low throughout.
 
 Both inputs are low in functional operation, as the interface notes say, and the sign-off holds
 them so where it compares the netlist's inserted scan logic with the RTL. The job now holds ``test_mode`` low too, and the same netlist was
-proved in 55 s on one thread, with nothing else changed. No RTL construct is involved, so no
-netlist simulation was run and nothing is asked of the RTL.
+proved in 55 s on one thread, with nothing else changed. The cluster's synthesis netlist of 18819b5, before the scan swap and
+with its scan outputs taken off, was proved with ``test_mode`` free and ``scan_en`` alone held low
+(70 s). So synthesis matches the RTL in test mode too, and the difference comes in at the scan swap.
+No RTL construct is involved, so no netlist simulation was run and nothing is asked of the RTL.
 
 The other lines of the failing report (904 registers without partner, 256 inferred clock gates
 among them, registers of the reference with generated names) come the same in the planted-fault
@@ -89,7 +91,7 @@ top, detailed placement                104 s        write enable of an input FIF
 =====================================  ===========  ==============================================
 
 The cluster's planted fault took 8 minutes in r11 and once had no answer within 1200 s. Here it
-took 3 to 4.2 minutes in all four runs, but its length can vary, and a run without an answer fails.
+took 2.9 to 4.2 minutes in all four runs, but its length can vary, and a run without an answer fails.
 
 Not checked
 -----------
