@@ -405,6 +405,94 @@ task automatic unload(input int slot);
   @(posedge clk);
 endtask
 
+// LOOK-AHEAD REGISTERS
+// The issue unit keeps registered copies of values that it would otherwise form in the cycle of use. Each
+// copy is checked against the value it stands for in every cycle in which it is used.
+function automatic logic later_or_equal(input logic [11:0] a, input logic [11:0] b);
+  logic [11:0] d;
+  d = a - b;
+  return ~d[11];
+endfunction
+
+int lookahead_checks = 0;
+logic [329:0] started_reads;
+logic         copy_due = 0;
+
+task automatic check_lag(input int s, input int g, input logic [11:0] start, input logic live);
+  logic [1:0] index;
+  index = u_dut.prepare_sequence[s][1:0] - 2'(g + 1);
+  if (start !== u_dut.history_start[s][index] || live !== (u_dut.history_count[s] > 3'(g)))
+    fail($sformatf("lag %0d of slot %0d stale when its terms are used", g, s));
+endtask
+
+always @(posedge clk) begin
+  if (rst_n) begin
+    // the starting row's fields, registered ahead of the start
+    if (u_dut.row_start) begin
+      int c;
+      logic [4:0] slots;
+      logic [2:0] bytes;
+      c = u_dut.candidate_issue;
+      slots = {u_dut.prepare_count[c], 1'b0};
+      bytes = 3'((u_dut.prepare_degree[c] + 23) >> 3);
+      if (u_dut.candidate_term !== u_dut.candidate_slot || u_dut.candidate_record !== u_dut.candidate_slot ||
+          u_dut.candidate_reads !== u_dut.candidate_slot || c !== u_dut.candidate_slot)
+        fail("candidate copies differ");
+      if (u_dut.row_count !== u_dut.prepare_count[c] || u_dut.row_slots !== slots || u_dut.row_bytes !== bytes ||
+          u_dut.row_index !== u_dut.prepare_sequence[c][1:0] || u_dut.row_iteration !== u_dut.prepare_iteration[c] ||
+          u_dut.row_last !== u_dut.prepare_last[c] || u_dut.row_offset !== u_dut.offset[c])
+        fail("registered row fields differ from the starting row");
+      for (int w = 0; w < 11; w++)
+        if (u_dut.row_groups[w] !== u_dut.prepare_reads[330 * c + 30 * w + 29] ||
+            u_dut.row_pairs[w] !== u_dut.prepare_reads[330 * c + 30 * w + 14])
+          fail("registered read groups differ from the starting row");
+      if (u_dut.row_post_span !== 6'(2 * slots + 9) || u_dut.row_record_span !== 6'(slots + bytes + 7) ||
+          u_dut.row_finish_span !== ((2 * slots + 8 > slots + bytes + 7) ? 6'(2 * slots + 8) : 6'(slots + bytes + 7)) ||
+          u_dut.row_span !== ((slots > bytes) ? slots : 5'(bytes)) ||
+          u_dut.row_limit_span !== 6'(slots + ((slots > bytes) ? slots : bytes)))
+        fail("registered spans differ from the starting row");
+      started_reads = u_dut.prepare_reads[330 * c +: 330];
+      lookahead_checks++;
+    end
+    // the row's reads are copied from its slot's store a cycle after the start
+    if (copy_due && u_dut.slot_reads !== started_reads)
+      fail("the slot's store changed before the row's reads were copied");
+    copy_due = u_dut.row_start;
+    // record conditions, when a record read may go out
+    if (u_dut.c_ready && !u_dut.record_done) begin
+      int c;
+      logic [1:0] same;
+      logic allowed;
+      c = u_dut.candidate_record;
+      same = u_dut.prepare_sequence[c][1:0] - u_dut.rows[c][1:0];
+      allowed = (u_dut.rows[c] > 4) || ({1'b0, u_dut.history_count[c]} < {1'b0, u_dut.rows[c][2:0]}) ||
+                later_or_equal(u_dut.read_edge, u_dut.history_record_end[c][same]);
+      if (u_dut.slot_record_allowed[c] !== allowed)
+        fail("registered record condition differs");
+      lookahead_checks++;
+    end
+    // the hazard terms' row starts, when the terms are used
+    if (u_dut.c_terms_ready) begin
+      if (u_dut.candidate_term == 0) begin
+        check_lag(0, 0, u_dut.g_terms[0].g_lag[0].lag_start, u_dut.g_terms[0].g_lag[0].lag_live);
+        check_lag(0, 1, u_dut.g_terms[0].g_lag[1].lag_start, u_dut.g_terms[0].g_lag[1].lag_live);
+        check_lag(0, 2, u_dut.g_terms[0].g_lag[2].lag_start, u_dut.g_terms[0].g_lag[2].lag_live);
+        check_lag(0, 3, u_dut.g_terms[0].g_lag[3].lag_start, u_dut.g_terms[0].g_lag[3].lag_live);
+      end else begin
+        check_lag(1, 0, u_dut.g_terms[1].g_lag[0].lag_start, u_dut.g_terms[1].g_lag[0].lag_live);
+        check_lag(1, 1, u_dut.g_terms[1].g_lag[1].lag_start, u_dut.g_terms[1].g_lag[1].lag_live);
+        check_lag(1, 2, u_dut.g_terms[1].g_lag[2].lag_start, u_dut.g_terms[1].g_lag[2].lag_live);
+        check_lag(1, 3, u_dut.g_terms[1].g_lag[3].lag_start, u_dut.g_terms[1].g_lag[3].lag_live);
+      end
+      lookahead_checks++;
+    end
+    // the last write of a finishing slot
+    for (int h = 0; h < 2; h++)
+      if (u_dut.finishing[h] && u_dut.writes_done[h] !== later_or_equal(now, u_dut.last_finish[h] - 12'd1))
+        fail($sformatf("registered write-done of slot %0d differs", h));
+  end
+end
+
 int first_cycle;
 int edges_done;
 
@@ -464,6 +552,9 @@ initial begin
 
   $display("rows %0d, unload reads %0d, longest loop %0d, rows later than rules 1-4: %0d, hazard wait cycles %0d, rows started with loads waiting %0d (%0d moved by 2)",
            rows_seen, unload_reads, max_loop, later_starts, hazard_waits, load_gaps, load_delayed);
+  $display("look-ahead register checks: %0d", lookahead_checks);
+  if (lookahead_checks < 100)
+    fail("too few look-ahead register checks");
   if (load_delayed == 0)
     fail("no row was delayed for waiting load beats");
   if (unload_reads != 6 + 6 + 6 + 10 + 8 + 8 + 3 + 4)
