@@ -56,6 +56,31 @@ task automatic fail(input string text);
   errors++;
 endtask
 
+// REGISTER COPIES
+// Each queue keeps its head entry in a register of its own, and the row preparation clears a slot's column
+// table a cycle after the slot's codeword starts. Both are checked wherever they are read.
+int copy_checks = 0;
+
+always @(posedge clk) begin
+  if (rst_n) begin
+    if (u_dut.u_blocks.valid && u_dut.u_blocks.head !== u_dut.u_blocks.entry[u_dut.u_blocks.read_pointer])
+      fail("block queue head register differs from its entry");
+    if (u_dut.u_retire.valid && u_dut.u_retire.head !== u_dut.u_retire.entry[u_dut.u_retire.read_pointer])
+      fail("retire queue head register differs from its entry");
+    if (u_dut.u_blocks.valid !== (u_dut.u_blocks.count != 0) || u_dut.u_retire.valid !== (u_dut.u_retire.count != 0))
+      fail("queue valid register differs from its count");
+    for (int t = 0; t < 2; t++)
+      if (u_dut.u_ldpc.u_prepare.clear[t]) begin
+        if (u_dut.u_ldpc.u_prepare.table_write[t] != 2'b00 ||
+            (u_dut.u_ldpc.u_prepare.take_0 && u_dut.u_ldpc.u_prepare.slot == t))
+          fail($sformatf("column table %0d used in the cycle of its clear", t));
+        copy_checks++;
+      end
+    if (u_dut.u_blocks.valid || u_dut.u_retire.valid)
+      copy_checks++;
+  end
+end
+
 // LOAD CREDITS
 int credit_due [$];
 always @(posedge clk) begin
@@ -412,6 +437,9 @@ initial begin
   if (turbo_halves != 4)
     fail($sformatf("turbo ran %0d half-iterations", turbo_halves));
   $display("statuses %0d, cycles %0d, most beats queued %0d", statuses, cycle, most_queued);
+  $display("register copy checks %0d", copy_checks);
+  if (copy_checks < 100)
+    fail("too few register copy checks");
   if (errors == 0)
     $display("BENCH PASS");
   else
