@@ -71,7 +71,8 @@ top, detailed placement                22 s                        found, 124 s
 =====================================  ==========================  ==========================
 
 The three proofs together took 131 s, and the three fault targets 10.4 minutes with their own
-proofs. No run took more than 3.4 GB.
+proofs. Two repeats of the cluster's fault target on the same build took 57 and 73 s for the proof
+and 237 and 246 s for the planted fault. No run took more than 3.4 GB.
 
 Planted faults
 --------------
@@ -91,7 +92,7 @@ top, detailed placement                104 s        write enable of an input FIF
 =====================================  ===========  ==============================================
 
 The cluster's planted fault took 8 minutes in r11 and once had no answer within 1200 s. Here it
-took 2.9 to 4.2 minutes in all four runs, but its length can vary, and a run without an answer fails.
+took 2.9 to 4.2 minutes in all six runs, but its length can vary, and a run without an answer fails.
 
 Not checked
 -----------
