@@ -18,11 +18,12 @@ difference shows exactly that case: ``rst_n`` is released at the first clock and
 high for the second only, with ``scan_en`` low throughout.
 
 Both inputs are low in functional operation, as the interface notes say, and the sign-off holds
-them so where it compares the netlist's inserted scan logic with the RTL. The job now holds ``test_mode`` low too, and the same netlist was
-proved in 55 s on one thread, with nothing else changed. The cluster's synthesis netlist of 18819b5, before the scan swap and
-with its scan outputs taken off, was proved with ``test_mode`` free and ``scan_en`` alone held low
-(70 s). So synthesis matches the RTL in test mode too, and the difference comes in at the scan swap.
-No RTL construct is involved, so no netlist simulation was run and nothing is asked of the RTL.
+them so where it compares the netlist's inserted scan logic with the RTL. The job now holds
+``test_mode`` low too, and the same netlist was proved in 55 s on one thread, with nothing else
+changed. The cluster's synthesis netlist of 18819b5, before the scan swap and with its scan outputs
+taken off, was proved with ``test_mode`` free and ``scan_en`` alone held low (70 s). So synthesis
+matches the RTL in test mode too, and the difference comes in at the scan swap. No RTL construct is
+involved, so no netlist simulation was run and nothing is asked of the RTL.
 
 The other lines of the failing report (904 registers without partner, 256 inferred clock gates
 among them, registers of the reference with generated names) come the same in the planted-fault
@@ -37,8 +38,9 @@ Fix
   the routed database for the cluster, and the top at detailed placement. A change of stage writes
   the compared netlist anew.
 * The planted fault of a level counts only after that level's own check has passed, because a fault
-  run on an input that already differs would pass as well. Before this fix, the planted fault of the
-  cluster would have passed on the failing setup.
+  run on an input that already differs would pass as well. On the failing setup the cluster's
+  planted fault would most likely have passed, since the unchanged netlist already ended in a
+  difference.
 
 Results
 -------
@@ -77,8 +79,8 @@ and 237 and 246 s for the planted fault. No run took more than 3.4 GB.
 Planted faults
 --------------
 
-One AND2x2 of a copy of the compared netlist is made an OR2x2. Every run first proved the unchanged
-netlist, and then ended in a difference. On the build of f4e9a3a:
+One AND2x2 of a copy of the compared netlist is made an OR2x2. Every fault run followed a proof of
+the unchanged netlist on the same inputs, and ended in a difference. On the build of f4e9a3a:
 
 =====================================  ===========  ==============================================
 Netlist                                Time         Difference found at
