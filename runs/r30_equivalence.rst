@@ -17,8 +17,8 @@ registers load on every clock, while the RTL holds them until their enable is hi
 difference shows exactly that case: ``rst_n`` is released at the first clock and ``test_mode`` is
 high for the second only, with ``scan_en`` low throughout.
 
-Both inputs are low in functional operation, as the interface notes say, and the sign-off holds
-them so where it compares the netlist's inserted scan logic with the RTL. The job now holds
+Both inputs are low in functional operation, as the interface notes say, and the sign-off's settings
+for the scan logic inserted in layout hold them so. The job now holds
 ``test_mode`` low too, and the same netlist was proved in 55 s on one thread, with nothing else
 changed. The cluster's synthesis netlist of 18819b5, before the scan swap and with its scan outputs
 taken off, was proved with ``test_mode`` free and ``scan_en`` alone held low (70 s). So synthesis
