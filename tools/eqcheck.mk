@@ -13,10 +13,10 @@ EQCHECK_FAULT_WALL_S ?= 1200
 
 # STAGE
 # Each level is compared at its last netlist: a partition at the stage its views come from (the
-# routed database once it routes), any other level at detailed placement. EQCHECK_STAGE given on
-# the command line takes every level to that stage.
+# routed database once it routes), any other level at detailed placement unless LEVEL_EQCHECK_STAGE
+# names another. EQCHECK_STAGE given on the command line takes every level to that stage.
 EQCHECK_STAGE ?=
-eqcheck_stage = $(or $(EQCHECK_STAGE),$($(1)_ABSTRACT_STAGE),6_detail_place)
+eqcheck_stage = $(or $(EQCHECK_STAGE),$($(1)_EQCHECK_STAGE),$($(1)_ABSTRACT_STAGE),6_detail_place)
 
 # FUNCTIONAL MODE
 # scan_en and test_mode are low in functional operation. The scan swap joins SE of every clock gate
