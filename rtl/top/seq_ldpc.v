@@ -146,7 +146,7 @@ seq_ldpc_prepare u_prepare (
 
 // TIME COMPARISON
 // Times are 12-bit cycle counts. A time ahead by less than 2048 counts as later.
-function later_or_equal;
+function automatic later_or_equal;
   input [11:0] a;
   input [11:0] b;
   reg   [11:0] difference;
@@ -156,7 +156,7 @@ function later_or_equal;
   end
 endfunction
 
-function [11:0] latest;
+function automatic [11:0] latest;
   input [11:0] a;
   input [11:0] b;
   begin
@@ -531,16 +531,18 @@ wire [55:0]  back_next_0;
 wire [55:0]  back_next_1;
 wire         free_next;
 
+integer v;
+
 always @(posedge clk) begin
-  for (w = 0; w < 56; w = w + 1) begin
-    row_back_0[w] <= 1'b0;
-    row_back_1[w] <= 1'b0;
-    window[w] <= (w >= 1) & (w <= row_slots + 9) & (w % 2 == 1);
+  for (v = 0; v < 56; v = v + 1) begin
+    row_back_0[v] <= 1'b0;
+    row_back_1[v] <= 1'b0;
+    window[v] <= (v >= 1) & (v <= row_slots + 9) & (v % 2 == 1);
   end
-  for (w = 0; w < 11; w = w + 1) begin
-    if (w < row_count) begin
-      row_back_0[row_slots + 10 + 2 * w] <= ~row_groups[w] | row_pairs[w];
-      row_back_1[row_slots + 10 + 2 * w] <= row_groups[w] | row_pairs[w];
+  for (v = 0; v < 11; v = v + 1) begin
+    if (v < row_count) begin
+      row_back_0[row_slots + 10 + 2 * v] <= ~row_groups[v] | row_pairs[v];
+      row_back_1[row_slots + 10 + 2 * v] <= row_groups[v] | row_pairs[v];
     end
   end
 end
@@ -809,6 +811,8 @@ assign result_iteration = pending_iteration[pending_head];
 assign result_pass = pass_sum[result_slot] & stat_row_pass;
 assign result_stop = (early_stop[result_slot] & result_pass) | (result_iteration == max_iterations[result_slot]);
 
+integer t;
+
 always @(posedge clk) begin
   if (!rst_n) begin
     active <= 2'b00;
@@ -823,42 +827,42 @@ always @(posedge clk) begin
     issue_row[0] <= 7'd0;
     issue_row[1] <= 7'd0;
   end else begin
-    for (h = 0; h < 2; h = h + 1) begin
-      if (start[h]) begin
-        active[h] <= 1'b1;
-        decoded[h] <= 1'b0;
-        pass_sum[h] <= 1'b1;
-        finishing[h] <= 1'b0;
-        complete[h] <= 6'd0;
-        issue_iteration[h] <= 6'd1;
-        issue_row[h] <= 7'd0;
+    for (t = 0; t < 2; t = t + 1) begin
+      if (start[t]) begin
+        active[t] <= 1'b1;
+        decoded[t] <= 1'b0;
+        pass_sum[t] <= 1'b1;
+        finishing[t] <= 1'b0;
+        complete[t] <= 6'd0;
+        issue_iteration[t] <= 6'd1;
+        issue_row[t] <= 7'd0;
       end else begin
-        if (row_start & (candidate_issue == h)) begin
-          if (issue_row[h] == rows[h] - 7'd1) begin
-            issue_row[h] <= 7'd0;
-            issue_iteration[h] <= issue_iteration[h] + 6'd1;
+        if (row_start & (candidate_issue == t)) begin
+          if (issue_row[t] == rows[t] - 7'd1) begin
+            issue_row[t] <= 7'd0;
+            issue_iteration[t] <= issue_iteration[t] + 6'd1;
           end else begin
-            issue_row[h] <= issue_row[h] + 7'd1;
+            issue_row[t] <= issue_row[t] + 7'd1;
           end
         end
-        if (stat_row_valid & (result_slot == h)) begin
+        if (stat_row_valid & (result_slot == t)) begin
           if (result_last) begin
-            pass_sum[h] <= 1'b1;
-            complete[h] <= result_iteration;
-            last_pass[h] <= result_pass;
+            pass_sum[t] <= 1'b1;
+            complete[t] <= result_iteration;
+            last_pass[t] <= result_pass;
             if (result_stop)
-              finishing[h] <= 1'b1;
+              finishing[t] <= 1'b1;
           end else begin
-            pass_sum[h] <= result_pass;
+            pass_sum[t] <= result_pass;
           end
         end
-        if (finishing[h] & writes_done[h]) begin
-          finishing[h] <= 1'b0;
-          decoded[h] <= 1'b1;
+        if (finishing[t] & writes_done[t]) begin
+          finishing[t] <= 1'b0;
+          decoded[t] <= 1'b1;
         end
-        if (unload_done & (unload_which == h)) begin
-          active[h] <= 1'b0;
-          decoded[h] <= 1'b0;
+        if (unload_done & (unload_which == t)) begin
+          active[t] <= 1'b0;
+          decoded[t] <= 1'b0;
         end
       end
     end

@@ -266,16 +266,17 @@ end
 
 // The column copies follow fifo[0] and fifo[1] exactly.
 integer c;
+integer j;
 
 always @(posedge clk) begin
   for (c = 0; c < 2; c = c + 1) begin
-    for (m = 0; m < 2; m = m + 1) begin
-      if ({1'b0, m[2:0]} < kept) begin
-        head_serial_column[c][m] <= fifo[m + pops][6:0];
-        head_index_column[c][m] <= fifo[m + pops][6:0];
-      end else if (fetch_pending & ({1'b0, m[2:0]} - kept < 4'd4)) begin
-        head_serial_column[c][m] <= arriving[16 * (m - kept) +: 7];
-        head_index_column[c][m] <= arriving[16 * (m - kept) +: 7];
+    for (j = 0; j < 2; j = j + 1) begin
+      if ({1'b0, j[2:0]} < kept) begin
+        head_serial_column[c][j] <= fifo[j + pops][6:0];
+        head_index_column[c][j] <= fifo[j + pops][6:0];
+      end else if (fetch_pending & ({1'b0, j[2:0]} - kept < 4'd4)) begin
+        head_serial_column[c][j] <= arriving[16 * (j - kept) +: 7];
+        head_index_column[c][j] <= arriving[16 * (j - kept) +: 7];
       end
     end
   end
@@ -399,13 +400,15 @@ always @(posedge clk) begin
     degree <= degree_after;
 end
 
+integer u;
+
 always @(posedge clk) begin
   for (k = 0; k < 2; k = k + 1) begin
-    for (n = 0; n < 2; n = n + 1) begin
-      if (store_write[n][k] & ~store_second[k])
-        store[n][store_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
-      if (store_write[n][k] & store_second[k])
-        store[n][store_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
+    for (u = 0; u < 2; u = u + 1) begin
+      if (store_write[u][k] & ~store_second[k])
+        store[u][store_index[k]] <= {s1_group[k], s1_row[k], s1_rotation[k], 1'b0, 8'd0, 6'd0};
+      if (store_write[u][k] & store_second[k])
+        store[u][store_index[k]][14:0] <= {1'b1, s1_row[k], s1_rotation[k]};
     end
   end
 end
