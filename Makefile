@@ -4,7 +4,7 @@ BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 
-.PHONY: all ci ci-designs ci-function ci-flow cases signoff clean
+.PHONY: all ci ci-designs ci-function ci-fourstate ci-flow cases signoff clean
 all: ci
 
 include flow.mk
@@ -37,8 +37,13 @@ ci-flow:
 	$(MAKE) hasp_fec-place FLOW_THREADS=8
 	$(MAKE) flow-checks flow-early
 	$(PYTHON) scripts/slack_gate.py --build $(BUILD) $(LEVELS)
+	$(MAKE) flow-eqcheck flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
 
-ci: ci-designs ci-function ci-flow
+# FOUR-STATE RUN OF THE RTL
+ci-fourstate:
+	$(MAKE) fourstate FLOW_CPUS=0
+
+ci: ci-designs ci-function ci-fourstate ci-flow
 
 # FULL SIGN-OFF, PARTITIONS FIRST
 signoff:
