@@ -5,6 +5,11 @@ read_timing
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # PORT BUFFERS
 # Every port that is not a clock meets a buffer of its own: an input drives one buffer alone, and
 # an output is driven by a buffer that drives nothing else.
@@ -19,15 +24,6 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "CLOCK TREE: $port_buffers ports given a buffer"
-
-# TEST CONTROLS
-# scan_en and the clock gates' test enable are constant in both modes, so repair passes their nets
-# by, while sign-off still holds them to the slew limit. They are repaired with the controls free;
-# the constraints, read again after the tree, hold them once more.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the registers
@@ -82,11 +78,6 @@ proc register_tree_nets {root} {
     return $found
 }
 
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc late_arrival {iterm} {
     get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -138,6 +129,173 @@ foreach {iterm root} $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# TEST CONTROLS
+# scan_en and the clock gates' test enable are constant in both modes, so repair neither sizes
+# their buffers for slew nor keeps them, while sign-off still holds every SE pin to the slew limit.
+# Their buffers and inverters are replaced by trees of their own, built by location and kept from
+# later repairs. They are built once the clock tree has moved the clock gates.
+proc control_sinks {root} {
+    set sinks {0 {} 1 {}}
+    set old {}
+    set nets [list $root 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend old $inst
+                lappend nets [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {INV} $master]}]
+            } else {
+                dict lappend sinks $inverted $iterm
+            }
+        }
+    }
+    list $sinks $old
+}
+
+proc group_center {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Halves a group across its longer side until each part has at most size pins within span um.
+proc split_group {iterms size span} {
+    if {[llength $iterms] == 1} { return [list $iterms] }
+    set points [lmap iterm $iterms { concat [pin_center $iterm] [list $iterm] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {[llength $iterms] <= $size && $width + $height <= $span * $dbu} { return [list $iterms] }
+    set index [expr {$width > $height ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_group [lrange $sorted $half end] $size $span]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [list $iterm] } }
+    foreach bterm [$net getBTerms] { return [list [lindex [$bterm getBPins] 0]] }
+}
+
+# Drives the sinks from net through levels of buffers, each of a fanout of at most control_fanout,
+# up to a single buffer that the net's own driver sees. Returns the new nets.
+proc build_control_tree {net sinks name} {
+    set block [ord::get_db_block]
+    set level 0
+    set made {}
+    while {[llength $sinks] > 1} {
+        set drivers {}
+        set span [expr {$level == 0 ? $::settings(control_span) : 1e9}]
+        set fanout [expr {$level == 0 ? $::settings(control_fanout) : $::settings(control_upper_fanout)}]
+        foreach group [split_group $sinks $fanout $span] {
+            set cell [lindex $::settings(control_buffers) [expr {min($level, [llength $::settings(control_buffers)] - 1)}]]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_[llength $made]]
+            set output [odb::dbNet_create $block ${name}_net_[llength $made]]
+            [$buffer findITerm Y] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lassign [group_center $group] x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            lappend drivers [$buffer findITerm A]
+            lappend made $output
+        }
+        set sinks $drivers
+        incr level
+    }
+
+    # A last buffer by the net's driver takes the long wire to the top of the tree.
+    if {[llength $made]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::settings(control_buffers) end]] ${name}_[llength $made]]
+        set output [odb::dbNet_create $block ${name}_net_[llength $made]]
+        [$buffer findITerm Y] connect $output
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lassign [group_center [net_driver $net]] x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set sinks [list [$buffer findITerm A]]
+        lappend made $output
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend made $net
+    return $made
+}
+
+# The trees start behind the port buffer of scan_en and at the output of the test enable's OR.
+set kept {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [$scan_enable getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set scan_enable [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+set roots [list scan_enable $scan_enable]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SE] getNet]
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend roots test_enable $net
+        break
+    }
+}
+foreach {name root} $roots {
+    lassign [control_sinks $root] sinks old
+    foreach inst $old {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$iterm getSigType] in {POWER GROUND}} continue
+            $iterm disconnect
+            if {[$iterm isOutputSignal]} { odb::dbNet_destroy $net }
+        }
+        odb::dbInst_destroy $inst
+    }
+    set tree [build_control_tree $root [dict get $sinks 0] ${name}_buffer]
+    set kept [concat $kept $tree]
+    if {[llength [dict get $sinks 1]]} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $settings(control_inverter)] ${name}_inverter]
+        set inverted [odb::dbNet_create $block ${name}_inverted]
+        [$inverter findITerm A] connect [lindex $tree [expr {[llength $tree] > 1 ? "end-1" : "end"}]]
+        [$inverter findITerm Y] connect $inverted
+        lassign [group_center [net_driver [[$inverter findITerm A] getNet]]] x y
+        $inverter setLocation [expr {int($x)}] [expr {int($y)}]
+        $inverter setPlacementStatus PLACED
+        set kept [concat $kept [build_control_tree $inverted [dict get $sinks 1] ${name}_inverted_buffer]]
+    }
+    puts "CLOCK TREE: $name to [llength [dict get $sinks 0]] pins and [llength [dict get $sinks 1]] inverted, [llength $old] old cells replaced"
+}
+global_connect
+detailed_placement
+set kept_cells {}
+foreach net $kept {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend kept_cells [[$iterm getInst] getName] }
+    }
+}
+set_dont_touch [get_nets [lmap net $kept { $net getName }]]
+set_dont_touch [get_cells $kept_cells]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
