@@ -444,6 +444,9 @@ module message_bank (
     wire         write_phase;
     wire [511:0] read_word_0;
     wire [511:0] read_word_1;
+    wire [511:0] read_data_0;
+    wire [511:0] read_data_1;
+    wire [511:0] check_read_data;
     wire         word_valid;
     wire [8:0]   word_address;
     wire [511:0] word_data;
@@ -468,6 +471,8 @@ module message_bank (
         .read_valid      (),
         .read_word_0     (read_word_0),
         .read_word_1     (read_word_1),
+        .read_data_0     (read_data_0),
+        .read_data_1     (read_data_1),
         .word_valid      (word_valid),
         .word_address    (word_address),
         .word_data       (word_data),
@@ -538,36 +543,53 @@ module message_bank (
     assign load_queued = ~load_empty;
 
     // FORWARD ROTATOR
-    // Slot 0 takes the first group's word in stage 3, slot 1 the other word in stage 4. The word select and
-    // the rotation are settled two cycles ahead and then copied, because they fan out to every bit of the
-    // rotator.
+    // Slot 0 takes the first group's word in stage 3, slot 1 the other word in stage 4. The rotation is
+    // settled two cycles ahead and then copied, because it fans out to every bit of the rotator.
     wire         forward_second = slot_1_stage_4;
     wire         early_second = slot_1_stage_2;
     wire         early_group = early_second ? ~first_group_stage_2 : first_group;
     wire [5:0]   early_rotation_0 = early_second ? rotation_0_stage_2 : rotation_0;
     wire [5:0]   early_rotation_1 = early_second ? rotation_1_stage_2 : rotation_1;
-    reg          next_group;
     reg  [5:0]   next_shift;
-    reg  [31:0]  forward_group;     // one copy for each 16 bits
     reg  [191:0] forward_shift;     // one copy for each two items
 
     always @(posedge clk) begin
-        next_group <= early_group;
         next_shift <= early_group ? early_rotation_1 : early_rotation_0;
-        forward_group <= {32{next_group}};
         forward_shift <= {32{next_shift}};
     end
 
-    wire [511:0] forward_word;
-    wire [511:0] forward_source;    // forward_word, or the check word while a turbo step gathers it
+    // FORWARD BUS
+    // The rotator and the gather network never take a word in the same cycle, because a block of another
+    // mode is dispatched only when every block in flight has retired. They share one 512-bit bus from the
+    // macros to the clusters' port registers, driven by a register of its own: the first group's word or
+    // the check word from the macros at the read edge, the second word from its read register a cycle
+    // later. A bus driven by logic was copied by synthesis for its 40 loads a bit, and each copy crossed
+    // the bank on its own tracks.
+    wire         forward_take = turbo_stage_2 | slot_0_stage_2 | slot_1_stage_3;
+    wire         forward_clk;
+    reg  [511:0] forward_source;
     wire [511:0] forward_rotated;
 
-    genvar n;
-    generate
-        for (n = 0; n < 32; n = n + 1) begin : g_forward_word
-            assign forward_word[16*n +: 16] = forward_group[n] ? read_word_1[16*n +: 16] : read_word_0[16*n +: 16];
+    clock_gate u_forward_gate (
+        .clk       (clk),
+        .rst_n     (reset_command_n),
+        .enable    (forward_take),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (forward_clk)
+    );
+
+    always @(posedge forward_clk) begin
+        if (turbo_stage_2) begin
+            forward_source <= check_read_data;
+        end else if (slot_1_stage_3) begin
+            forward_source <= first_group_stage_3 ? read_word_0 : read_word_1;
+        end else begin
+            forward_source <= first_group_stage_2 ? read_data_1 : read_data_0;
         end
-    endgenerate
+    end
+
+    genvar n;
 
     barrel_rotator #(
         .ITEMS      (64),
@@ -740,7 +762,7 @@ module message_bank (
     // each other, the first always valid, so a pair is found without a sideband of its own.
     // The entry is pushed one cycle after its command, long before the pair returns. Each group's rotation
     // goes straight from the head register to the copies in its write register.
-    wire [511:0] return_source;     // post_in_data, or the turbo results while the scatter network takes them
+    wire [511:0] return_source;     // the LDPC word returned, or the turbo results while the scatter network takes them
     reg         descriptor_load;
     reg  [28:0] descriptor_push;
 
@@ -878,10 +900,8 @@ module message_bank (
     wire [3:0]   check_write;
     wire [31:0]  check_row;
     wire [511:0] check_write_data;
-    wire [511:0] check_read_data;
     wire [3:0]   check_idle;
     wire [3:0]   check_fault;
-    reg  [511:0] result_late;
     wire [511:0] scattered;
 
     genvar h;
@@ -1022,7 +1042,7 @@ module message_bank (
 
             for (h = 0; h < 8; h = h + 1) begin : g_result_slice
                 localparam BIT = 128 * c + 16 * h;
-                assign result_slice[16*h +: 16] = port_interleaved[h] ? scattered[BIT +: 16] : result_late[BIT +: 16];
+                assign result_slice[16*h +: 16] = port_interleaved[h] ? scattered[BIT +: 16] : return_source[BIT +: 16];
             end
 
             register_fifo #(
@@ -1084,26 +1104,6 @@ module message_bank (
     always @(posedge check_read_clk) begin
         check_word <= check_read_data;
     end
-
-    // SHARED FORWARD BUS
-    // The rotator and the gather network never take a word in the same cycle, because a block of another
-    // mode is dispatched only when every block in flight has retired. They therefore share one 512-bit
-    // bus from the macros to the clusters' port registers, and the choice is made at each source slice.
-    reg  [31:0]  forward_bus_check;   // one copy for each 16 bits
-
-    always @(posedge clk) begin
-        if (!reset_turbo_n) begin
-            forward_bus_check <= 32'd0;
-        end else begin
-            forward_bus_check <= {32{turbo_stage_2}};
-        end
-    end
-
-    generate
-        for (n = 0; n < 32; n = n + 1) begin : g_forward_source
-            assign forward_source[16*n +: 16] = forward_bus_check[n] ? check_word[16*n +: 16] : forward_word[16*n +: 16];
-        end
-    endgenerate
 
     // GATHER NETWORK
     // Block constants and the linear part of the step map load with every turbo step, and the map is
@@ -1238,12 +1238,12 @@ module message_bank (
     assign {c3_msg_out_last, c2_msg_out_last, c1_msg_out_last, c0_msg_out_last} = msg_out_last_port;
 
     // TURBO RESULTS
-    // Results wait two cycles in the scatter registers while the step's map is settled in the network.
+    // Results wait two cycles, in the result register and then on the return bus, while the step's map is
+    // settled in the network.
     wire         result_arrive = is_turbo & msg_in_valid[0];
     reg          result_stage;
     reg  [511:0] result_items;
     wire         result_clk;
-    wire         result_late_clk;
 
     always @(posedge clk) begin
         if (!reset_turbo_n) begin
@@ -1262,39 +1262,33 @@ module message_bank (
         .gated_clk (result_clk)
     );
 
-    clock_gate u_result_late_gate (
-        .clk       (clk),
-        .rst_n     (reset_turbo_n),
-        .enable    (result_stage),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .gated_clk (result_late_clk)
-    );
-
     always @(posedge result_clk) begin
         result_items <= msg_in_data;
     end
 
-    always @(posedge result_late_clk) begin
-        result_late <= result_items;
-    end
-
-    // SHARED RETURN BUS
-    // Likewise the reverse rotator takes LDPC words and the scatter network turbo results over one bus from
-    // the clusters' port registers, the results in the cycle after result_stage.
-    reg  [31:0]  return_bus_result;   // one copy for each 16 bits
-
-    always @(posedge clk) begin
-        if (!reset_turbo_n) begin
-            return_bus_result <= 32'd0;
-        end else begin
-            return_bus_result <= {32{result_stage}};
-        end
-    end
-
+    // RETURN BUS
+    // Likewise the reverse rotator takes LDPC words and the scatter network turbo results over one bus,
+    // driven by registers of its own: each cluster's returned word as its port register takes it, or the
+    // results in the cycle after result_stage. Returned words and results never meet, as the modes differ.
     generate
-        for (n = 0; n < 32; n = n + 1) begin : g_return_source
-            assign return_source[16*n +: 16] = return_bus_result[n] ? result_late[16*n +: 16] : post_in_data[16*n +: 16];
+        for (c = 0; c < 4; c = c + 1) begin : g_return
+            wire         return_clk;
+            reg  [127:0] slice;
+
+            clock_gate u_return_gate (
+                .clk       (clk),
+                .rst_n     (reset_port_n),
+                .enable    (result_stage | post_in_valid_pins[c]),
+                .scan_en   (scan_en),
+                .test_mode (test_mode),
+                .gated_clk (return_clk)
+            );
+
+            always @(posedge return_clk) begin
+                slice <= result_stage ? result_items[128*c +: 128] : post_in_pins[128*c +: 128];
+            end
+
+            assign return_source[128*c +: 128] = slice;
         end
     endgenerate
 

@@ -15,6 +15,8 @@ module posterior_store (
     output reg  [1:0]    read_valid,       // read words loaded at the last edge
     output reg  [511:0]  read_word_0,
     output reg  [511:0]  read_word_1,
+    output wire [511:0]  read_data_0,      // the macros' outputs, which the read registers take
+    output wire [511:0]  read_data_1,
 
     // WORD WRITES
     input  wire          word_valid,
@@ -241,6 +243,9 @@ module posterior_store (
     always @(posedge read_clk_0) begin
         read_word_0 <= macro_read[0];
     end
+
+    assign read_data_0 = macro_read[0];
+    assign read_data_1 = macro_read[1];
 
     always @(posedge read_clk_1) begin
         read_word_1 <= macro_read[1];
