@@ -485,6 +485,8 @@ always @(posedge clk) begin : output_receiver
     if (m_bits_tvalid && output_queue.size() == 0)
       fail($sformatf("m_bits_tvalid high with no output expected (beat %h, case %s)",
                      {m_bits_tlast, m_bits_tdata}, case_name));
+    if (scan_out != 32'h0)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (status_deadline > 0.0 && $realtime > status_deadline) begin
       if (packets_out <= status_deadline_packet)
         fail($sformatf("no status beat for %s within %0d clk cycles of its TLAST",
