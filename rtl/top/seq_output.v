@@ -72,7 +72,7 @@ reg  [3:0]   tail;
 reg  [3:0]   free_pointer;
 reg  [4:0]   live;
 
-wire [30:0]  current;
+reg  [30:0]  current;                     // copy of the head entry
 wire [1:0]   current_kind;
 wire         current_slot;
 wire         current_bank;
@@ -83,7 +83,6 @@ wire [1:0]   current_count;
 wire [2:0]   current_block_beats;
 wire         head_pop;
 
-assign current = flight[head];
 assign current_kind = current[1:0];
 assign current_slot = current[2];
 assign current_bank = current[3];
@@ -94,8 +93,16 @@ assign current_count = current[27:26];
 assign current_block_beats = current[30:28];
 
 // One entry stays unused, so a free pointer that has caught up with the tail is never taken for a full list.
-assign flight_space = live < 5'd15;
-assign flight_empty = live == 5'd0;
+// Both flags are registered from the next count, because dispatch, which reaches every mode unit, hangs on them.
+reg          space_q;
+reg          empty_q;
+reg          head_freed;                  // the free pointer has passed the head block
+wire [4:0]   live_next;
+
+assign live_next = (flight_push & ~head_pop) ? live + 5'd1 :
+                   (~flight_push & head_pop) ? live - 5'd1 : live;
+assign flight_space = space_q;
+assign flight_empty = empty_q;
 assign flight_index = tail;
 // Frees leave through a register, one cycle after the block's posterior is done.
 wire         free_now;
@@ -118,8 +125,15 @@ always @(posedge clk) begin
     tail <= 4'd0;
     free_pointer <= 4'd0;
     live <= 5'd0;
+    space_q <= 1'b1;
+    empty_q <= 1'b1;
+    head_freed <= 1'b0;
     posterior_done <= 16'd0;
   end else begin
+    live <= live_next;
+    space_q <= live_next < 5'd15;
+    empty_q <= live_next == 5'd0;
+    head_freed <= (free_pointer + {3'd0, free_now}) != (head + {3'd0, head_pop});
     if (flight_push) begin
       tail <= tail + 4'd1;
       posterior_done[tail] <= 1'b0;
@@ -132,16 +146,21 @@ always @(posedge clk) begin
       free_pointer <= free_pointer + 4'd1;
     if (head_pop)
       head <= head + 4'd1;
-    if (flight_push & ~head_pop)
-      live <= live + 5'd1;
-    else if (~flight_push & head_pop)
-      live <= live - 5'd1;
   end
 end
 
 always @(posedge clk) begin
   if (flight_push)
     flight[tail] <= flight_entry;
+end
+
+// The head entry is kept in a register of its own, so that the status beat and the retire state read no
+// multiplexer over the list. A push into an empty list, or one that a pop empties, goes straight into it.
+always @(posedge clk) begin
+  if (head_pop)
+    current <= (live == 5'd1) ? flight_entry : flight[head + 4'd1];
+  else if (empty_q)
+    current <= flight_entry;
 end
 
 // PACKER CREDITS
@@ -178,10 +197,19 @@ always @(posedge clk) begin
   end
 end
 
-// The credit count already holds the beats of the output command issued in the last cycle.
-wire [3:0]   credits_now;
+// Credits left once the output command of the last cycle is counted, registered from the next count less
+// the command that this cycle issues.
+reg  [3:0]   credits_now;
+wire         decisions_now;
+wire [3:0]   command_beats;
 
-assign credits_now = credits - (out_valid ? ((out_op == 1'b1) ? {1'b0, out_beats} : 4'd1) : 4'd0);
+always @(posedge clk) begin
+  if (!rst_n)
+    credits_now <= 4'd8;
+  else
+    credits_now <= credits_next - command_beats;
+end
+
 assign ldpc_unload_allowed = ldpc_allowed_q;
 assign turbo_unload_allowed = turbo_allowed_q;
 
@@ -205,11 +233,14 @@ assign entry_outcome = retire_entry[19:16];
 assign entry_tag = retire_entry[15:0];
 
 assign status_now = retire_valid & (credits_now >= 4'd2) & ~out_valid &
-                    (((state == O_IDLE) & ~entry_block) | ((state == O_STATUS) & (free_pointer != head)));
+                    (((state == O_IDLE) & ~entry_block) | ((state == O_STATUS) & head_freed));
 assign status_word = entry_block ?
                      {8'd0, current_beats, 15'd0, current_bank, current_two & (current_kind == KIND_LDPC),
                       captured_parity, captured_iterations, entry_type, 4'd0, entry_tag} :
                      {31'd0, entry_bank, 8'd0, entry_type, entry_outcome, entry_tag};
+assign decisions_now = (state == O_VITERBI) & cluster_decisions[cluster] & ~out_valid &
+                       (credits_now >= {1'b0, current_block_beats} + 4'd1);
+assign command_beats = status_now ? 4'd1 : (decisions_now ? {1'b0, current_block_beats} : 4'd0);
 assign retire_pop = status_now;
 assign head_pop = status_now & entry_block;
 
@@ -271,7 +302,7 @@ always @(posedge clk) begin
           state <= O_STATUS;
       end
       O_VITERBI: begin
-        if (cluster_decisions[cluster] & ~out_valid & (credits_now >= {1'b0, current_block_beats} + 4'd1)) begin
+        if (decisions_now) begin
           cluster_send[cluster] <= 1'b1;
           out_valid <= 1'b1;
           out_op <= 1'b1;
