@@ -57,8 +57,9 @@ task automatic fail(input string text);
 endtask
 
 // REGISTER COPIES
-// Each queue keeps its head entry in a register of its own, and the row preparation clears a slot's column
-// table a cycle after the slot's codeword starts. Both are checked wherever they are read.
+// Each queue and the output order keep their head entry in a register of its own, the output order also its
+// flags and credit count, and the row preparation clears a slot's column table a cycle after the slot's
+// codeword starts. All are checked wherever they are read.
 int copy_checks = 0;
 
 always @(posedge clk) begin
@@ -77,6 +78,18 @@ always @(posedge clk) begin
         copy_checks++;
       end
     if (u_dut.u_blocks.valid || u_dut.u_retire.valid)
+      copy_checks++;
+    // the output order's registered head entry, flags and credit count
+    if (!u_dut.u_output.flight_empty && u_dut.u_output.current !== u_dut.u_output.flight[u_dut.u_output.head])
+      fail("flight list head register differs from its entry");
+    if (u_dut.u_output.flight_space !== (u_dut.u_output.live < 15) || u_dut.u_output.flight_empty !== (u_dut.u_output.live == 0))
+      fail("flight list flags differ from its count");
+    if (u_dut.u_output.head_freed !== (u_dut.u_output.free_pointer != u_dut.u_output.head))
+      fail("registered head-freed flag differs");
+    if (u_dut.u_output.credits_now !== 4'(u_dut.u_output.credits -
+        (u_dut.u_output.out_valid ? (u_dut.u_output.out_op ? {1'b0, u_dut.u_output.out_beats} : 4'd1) : 4'd0)))
+      fail("registered packer credit count differs");
+    if (!u_dut.u_output.flight_empty)
       copy_checks++;
   end
 end
