@@ -1,8 +1,9 @@
 # MACRO ROW
-# One row across the middle of the bank: posterior macros and stacks of two check macros, in
+# One row across the whole width of the bank: posterior macros and stacks of two check macros, in
 # mirrored pairs whose pins face one shared channel. The pairs follow the clusters' slices from
 # west to east (posterior macros m and m + 4 hold slice m of the two groups), and the check stacks
-# sit between the slices that they serve. Port registers take the bands above and below the row.
+# sit between the slices that they serve. Cells fill the gaps between the pairs, and the bands
+# above and below the row take the port registers and the buses.
 set posterior [find_macros fakeram_256x128]
 set check [find_macros fakeram_256x64]
 lassign [master_size fakeram_256x128] post_width post_height
@@ -16,11 +17,11 @@ set columns [list \
     [list [lindex $check 4] [lindex $check 5]] [list [lindex $check 6] [lindex $check 7]] \
     [list [lindex $posterior 3]] [list [lindex $posterior 7]]]
 
-set pair_width [expr {2 * $post_width + 2 * $settings(pin_halo)}]
-set row_width [expr {6 * $pair_width + 5 * $settings(pair_gap)}]
+set row_width [expr {12 * $post_width + 12 * $settings(pin_halo) + 5 * $settings(pair_gap)}]
+foreach channel $settings(pair_channels) { set row_width [expr {$row_width + $channel}] }
 set x [expr {([lindex $settings(die) 2] - $row_width) / 2}]
-set post_y [expr {([lindex $settings(die) 3] - $post_height) / 2}]
-set stack_y [expr {([lindex $settings(die) 3] - 2 * $check_height - 2 * $settings(halo)) / 2}]
+set post_y [expr {([lindex $settings(die) 3] - $post_height) / 2 + $settings(row_offset)}]
+set stack_y [expr {([lindex $settings(die) 3] - 2 * $check_height - 2 * $settings(halo)) / 2 + $settings(row_offset)}]
 
 set index 0
 foreach column $columns {
@@ -32,7 +33,7 @@ foreach column $columns {
         place_on_grid [lindex $column 1] $x [expr {$stack_y + $check_height + 2 * $settings(halo)}] $orient
     }
     if {$index % 2 == 0} {
-        set x [expr {$x + $post_width + 2 * $settings(pin_halo)}]
+        set x [expr {$x + $post_width + 2 * $settings(pin_halo) + [lindex $settings(pair_channels) [expr {$index / 2}]]}]
     } else {
         set x [expr {$x + $post_width + $settings(pair_gap)}]
     }

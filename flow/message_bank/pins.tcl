@@ -15,7 +15,7 @@ foreach cluster {0 1 2 3} {
 # North edge, between cluster 0 and the notch floor, where the top's wires come down past cluster 0.
 set other [lsearch -all -inline -not -regexp $names {^(c[0-3]_(post|msg)_|m_bits_)}]
 set x [expr {$tile(cluster_width) + $settings(pin_start)}]
-set x [place_row $other top $x $settings(pin_pitch) $settings(pin_layer)]
+set x [place_row $other top $x $settings(north_pin_pitch) $settings(pin_layer)]
 
 # OUTPUT STREAM
 # Under the notch floor, where the top's m_bits pins stand at the same x.
