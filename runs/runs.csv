@@ -26,3 +26,48 @@ r12b,message_bank,detailed placement (RTL 37a4012; 149.04 um),+2.9,0,not run,not
 r12c,hasp_fec,detailed placement (RTL 37a4012; die 947.16 um),-289.2,-84757,not run,not run,not run,6735
 r40a,hasp_fec,detailed placement (RTL 9d1ce5b; die 947.16 um),-226.0,-32466,not run,not run,not run,not measured
 r40b,hasp_fec,detailed placement (RTL d54f1c8 with sequencer work in progress; die 990.9 um),-168.4,-16549,not run,not run,not run,not measured
+r20a,message_bank,trial global route (RTL 4d3a727; 149.04 um; WNS at placement),-18.0,-34.5,not run,84577,not run,12829
+r20b,message_bank,trial global route (one reverse rotator; WNS at placement),-32.1,-855.6,not run,83213,not run,12533
+r20c,message_bank,trial global route (r20b + slice-window rotators; WNS at placement),+0.2,0,not run,93085,not run,12534
+r20d,message_bank,trial global route (r20c + regions for port and macro registers; WNS at placement),-104.2,-1056.2,not run,359916,not run,13060
+r20e,message_bank,trial global route (shared buses; WNS at placement),+20.7,0,not run,65295,not run,12860
+r20f,message_bank,trial global route (r20e + regions for write registers; WNS at placement),-79.8,-643.3,not run,186224,not run,13100
+r20g,message_bank,trial global route (binary scatter map; RTL 76cbb33; WNS at placement),+25.8,0,not run,56423,not run,12587
+r20h,message_bank,trial global route (r20g + row 4 um south; WNS at placement),+17.5,0,not run,53725,not run,12506
+r20i,message_bank,trial global route (r20h + regions for write registers and load queue; WNS at placement),-25.0,-287.7,not run,142931,not run,13042
+r20j,message_bank,trial global route (r20h + regions for load queue and packer; WNS at placement),-0.5,-1.4,not run,146224,not run,12722
+r20k,message_bank,trial global route (r20h at density 0.56; WNS at placement),+29.5,0,not run,52029,not run,12634
+r20l,message_bank,trial global route (r20k + north band guide at 40%; WNS at placement),-44.6,-361.2,not run,50634,not run,12621
+r20m,message_bank,detailed placement failed (r20l with two pairs of a posterior macro and a check stack; taps under the pin-side blockage; DPL-0033),not run,not run,not run,not run,not run,not measured
+r20n,message_bank,trial global route (r20l + north pins at 0.288 um; WNS at placement),+26.4,0,not run,38726,not run,12597
+r20o,message_bank,trial global route (r20n + check pair and slice 2 swapped; WNS at placement),-106.1,-891.4,not run,44588,not run,12604
+r20p,message_bank,trial global route (r20n + south band guide at 40%; WNS at placement),+13.3,0,not run,52964,not run,12596
+r20q,message_bank,trial global route (r20n with north pins at 0.432 um; WNS at placement),-7.1,-53.1,not run,52127,not run,12640
+r20r,message_bank,trial global route (r20n with the row centred; WNS at placement),+20.7,0,not run,60170,not run,12677
+r20s,message_bank,trial global route (r20n on RTL f240b24 with register-driven buses; WNS at placement),+11.5,0,not run,60035,not run,12757
+r20t,message_bank,trial global route (r20s at density 0.58; WNS at placement),+18.5,0,not run,39568,not run,12676
+r20u,message_bank,trial global route (r20t without band guide; WNS at placement),+18.1,0,not run,54129,not run,12685
+r20v,message_bank,trial global route (r20s at density 0.60; WNS at placement),-4.9,-11.3,not run,62426,not run,12690
+r20w,message_bank,trial global route (r20t with north pins at 0.144 um; WNS at placement),-19.3,-88.0,not run,92232,not run,12759
+r20x,message_bank,trial global route (r20t with pairs spread over the width; WNS at placement),+22.4,0,not run,27447,not run,12611
+r20y,message_bank,trial global route (r20x at density 0.56; WNS at placement),+29.4,0,not run,19607,not run,12629
+r20z,message_bank,trial global route (r20y without band guide; WNS at placement),+24.6,0,not run,22532,not run,12587
+r21a,message_bank,trial global route (r20x at density 0.54; WNS at placement),+31.1,0,not run,19714,not run,12601
+r21b,message_bank,trial global route (r20y with 8.5 um cell channels inside the pairs; WNS at placement),+33.4,0,not run,10993,not run,12520
+r21c,message_bank,trial global route (r20y with 4.6 um channels and 8.8 um gaps; WNS at placement),+23.1,0,not run,14967,not run,12618
+r21d,message_bank,trial global route (r21b at density 0.58; WNS at placement),+32.8,0,not run,15100,not run,12531
+r21e,message_bank,trial global route (r21b without band guide; WNS at placement),+39.0,0,not run,16588,not run,12476
+r21f,message_bank,trial global route (r21b with band guide at 60%; WNS at placement),+21.1,0,not run,18333,not run,12850
+r21g,message_bank,trial global route (r21b with the row 2 um south; WNS at placement),+27.4,0,not run,11143,not run,12513
+r21h,message_bank,trial global route (r21g with channels from 14 to 5 um; WNS at placement),-11.5,-36.0,not run,16858,not run,12860
+r21i,message_bank,trial global route (r21g with north pins at 0.432 um; WNS at placement),+22.3,0,not run,15193,not run,12658
+r21j,message_bank,trial global route (r21g with west band guides at 45%; WNS at placement),-0.9,-0.9,not run,33165,not run,12513
+r21k,message_bank,trial global route (r21j plus north band guide; WNS at placement),+18.7,0,not run,49304,not run,12718
+r21l,message_bank,trial global route (r21g at density 0.54; WNS at placement),-1.9,-2.7,not run,9559,not run,12524
+r21m,message_bank,trial global route (r21g at density 0.58; WNS at placement),+22.2,0,not run,10933,not run,12784
+r21n,message_bank,trial global route (r21l with the row centred; WNS at placement),-7.2,-7.2,not run,10628,not run,12504
+r21o,message_bank,trial global route (r21l without band guide; WNS at placement),+42.1,0,not run,17490,not run,12509
+r21p,message_bank,trial global route (r21l with its settings as plain values and 4 threads; WNS at placement),-1.9,-2.7,not run,9559,not run,12524
+r21q,message_bank,trial global route (r21l without cell channels; pairs 13.6 um apart; WNS at placement),+26.8,0,not run,41499,not run,12643
+r21r,message_bank,trial global route (r21q at density 0.56; WNS at placement),+16.1,0,not run,16268,not run,12637
+r21s,message_bank,trial global route (r21r from the committed settings; floorplan 65560ab; WNS at placement),+16.1,0,not run,16268,not run,12637
