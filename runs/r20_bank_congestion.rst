@@ -72,7 +72,9 @@ die above 100%            41.5%           30.7%           35.0%           16.4%
 total wirelength (um)     2,115,592       2,061,449       2,204,679       1,782,253
 ========================  ==============  ==============  ==============  ==============
 
-Every floorplan and scan check passes on r21s. Its congestion report::
+Every floorplan and scan check passes on r21s, and the early sign-off run on its placed DEF passed
+every early check (lock, placement, exceptions, constrained endpoints, constraints: 71,512 timed
+endpoints). Its congestion report::
 
     M4              848974        557418           65.66%             3 /  0 / 6118
     M6              769560        539724           70.13%             2 /  0 / 6866
@@ -85,9 +87,9 @@ overflow. Placed WNS is the target's figure (at least -45 ps) and is given for e
 
 Each setting was judged by a single placement, and single placements differ by much: the same RTL
 and floorplan gave 60,035 and 39,568 at densities 0.56 and 0.58 (r20s, r20t), and the spread row
-gave 16,268 and 41,499 at 0.56 and 0.54 (r21r, r21q). The spread row is kept because all four of
-its draws (r20x, r20y, r21a, r21r) stayed between 16,268 and 27,447, against 39,568 to 92,232 for
-the packed row on the same RTL.
+gave 16,268 and 41,499 at 0.56 and 0.54 (r21r, r21q). The spread row is kept because its draws on
+this RTL stayed between 16,268 and 27,447 (r20x, r20y, r21a, r21r, r21t, r21u) but for the one at
+0.54 and 2 um south, against 39,568 to 92,232 for the packed row on the same RTL.
 
 Cells between the pin halos of each pair (8.5 um channels, r21b to r21p) did better still, 9,559
 to 11,143 over five draws near the kept settings. The project's floorplan check holds each pin
@@ -103,8 +105,12 @@ What failed or stays open
   x = 120 to 170 um and in both bands at x = 30 to 90 um, where clusters 0 and 1 both end.
 - Mixed pairs (a posterior macro facing a check stack) failed detailed placement, with taps under
   the taller macro's pin-side blockage (r20m).
-- Regions for register groups, band guides in the west and in the south band, uneven channels and
-  pins at 0.432 um were tried and dropped (see ``runs.csv``).
+- Regions for register groups, band guides in the west and in the south band, uneven channels,
+  pins at 0.432 um and the check pair of clusters 0 and 1 at the west end were tried and dropped
+  (see ``runs.csv``).
+- The remaining crowding follows the tile: clusters 0 and 1 face the same 104 um at the west end,
+  so cluster 1's rotator slice and cluster 2's gather ports are placed one cluster further east
+  than their pins (r21s: cluster 1's post_out registers at x = 143 um, its pins at 1 to 82 um).
 - Spreading the north pins moves the top's wires to them further east under the notch floor; the
   top was not placed against this bank view.
 - Not run: the clock tree, detailed routing, the equivalence check of the new bank RTL, and the

@@ -71,3 +71,7 @@ r21p,message_bank,trial global route (r21l with its settings as plain values and
 r21q,message_bank,trial global route (r21l without cell channels; pairs 13.6 um apart; WNS at placement),+26.8,0,not run,41499,not run,12643
 r21r,message_bank,trial global route (r21q at density 0.56; WNS at placement),+16.1,0,not run,16268,not run,12637
 r21s,message_bank,trial global route (r21r from the committed settings; floorplan 65560ab; WNS at placement),+16.1,0,not run,16268,not run,12637
+r21t,message_bank,trial global route (r21s with the row centred; WNS at placement),+27.8,0,not run,16958,not run,12592
+r21u,message_bank,trial global route (r21s at density 0.58; WNS at placement),+6.2,0,not run,16470,not run,12603
+r21v,message_bank,trial global route (r21s with slice 0 and the check pair of clusters 0 and 1 swapped; WNS at placement),+33.4,0,not run,17777,not run,12646
+r21w,message_bank,trial global route (r21v at density 0.58; WNS at placement),+38.1,0,not run,23142,not run,12618
