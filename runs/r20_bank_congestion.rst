@@ -107,7 +107,8 @@ What failed or stays open
   the taller macro's pin-side blockage (r20m).
 - Regions for register groups, band guides in the west and in the south band, uneven channels,
   pins at 0.432 um and the check pair of clusters 0 and 1 at the west end were tried and dropped
-  (see ``runs.csv``).
+  (see ``runs.csv``). Wider gaps in the west than in the east gave 8,874 once (r21x) but 18,503
+  and 32,835 on the next draws (r21z, r22a), so the gaps stay even.
 - The remaining crowding follows the tile: clusters 0 and 1 face the same 104 um at the west end,
   so cluster 1's rotator slice and cluster 2's gather ports are placed one cluster further east
   than their pins (r21s: cluster 1's post_out registers at x = 143 um, its pins at 1 to 82 um).

@@ -75,3 +75,7 @@ r21t,message_bank,trial global route (r21s with the row centred; WNS at placemen
 r21u,message_bank,trial global route (r21s at density 0.58; WNS at placement),+6.2,0,not run,16470,not run,12603
 r21v,message_bank,trial global route (r21s with slice 0 and the check pair of clusters 0 and 1 swapped; WNS at placement),+33.4,0,not run,17777,not run,12646
 r21w,message_bank,trial global route (r21v at density 0.58; WNS at placement),+38.1,0,not run,23142,not run,12618
+r21x,message_bank,trial global route (r21s with gaps of 20 16 13 10 9 um west to east; WNS at placement),+26.1,0,not run,8874,not run,12580
+r21y,message_bank,trial global route (r21s with its gaps given as a list; same result; WNS at placement),+16.1,0,not run,16268,not run,12637
+r21z,message_bank,trial global route (r21x at density 0.58; WNS at placement),+9.4,0,not run,18503,not run,12615
+r22a,message_bank,trial global route (r21s with gaps of 24 18 12 8 6 um; WNS at placement),+25.6,0,not run,32835,not run,12692
