@@ -72,7 +72,9 @@ die above 100%            41.5%           30.7%           35.0%           16.4%
 total wirelength (um)     2,115,592       2,061,449       2,204,679       1,782,253
 ========================  ==============  ==============  ==============  ==============
 
-Every floorplan and scan check passes on r21s, and the early sign-off run on its placed DEF passed
+A build from commit 0933620 reproduced r21s exactly, and its placed netlist was proved equal to the
+RTL (``make message_bank-eqcheck``: EQUIVALENT, exit 0). Every floorplan and scan check passes on
+r21s, and the early sign-off run on its placed DEF passed
 every early check (lock, placement, exceptions, constrained endpoints, constraints: 71,512 timed
 endpoints). Its congestion report::
 
@@ -114,5 +116,5 @@ What failed or stays open
   than their pins (r21s: cluster 1's post_out registers at x = 143 um, its pins at 1 to 82 um).
 - Spreading the north pins moves the top's wires to them further east under the notch floor; the
   top was not placed against this bank view.
-- Not run: the clock tree, detailed routing, the equivalence check of the new bank RTL, and the
-  late change's smaller outline, which this margin does not yet cover.
+- Not run: the clock tree, detailed routing, the top's placement against the new bank view, and
+  the late change's smaller outline, which this margin does not yet cover.
