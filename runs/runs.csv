@@ -26,6 +26,11 @@ r12b,message_bank,detailed placement (RTL 37a4012; 149.04 um),+2.9,0,not run,not
 r12c,hasp_fec,detailed placement (RTL 37a4012; die 947.16 um),-289.2,-84757,not run,not run,not run,6735
 r40a,hasp_fec,detailed placement (RTL 9d1ce5b; die 947.16 um),-226.0,-32466,not run,not run,not run,not measured
 r40b,hasp_fec,detailed placement (RTL d54f1c8 with sequencer work in progress; die 990.9 um),-168.4,-16549,not run,not run,not run,not measured
+r13a,lane_cluster,trial global route (RTL 9d1ce5b; metric rows stacked),-76.3,-833.0,not run,13134,not run,not measured
+r13b,lane_cluster,trial global route (RTL 9d1ce5b; upper metric row 40 um higher),-46.7,-2258.1,not run,8780,not run,not measured
+r13c,lane_cluster,trial global route (RTL 9d1ce5b; upper metric row 80 um higher; dropped),-83.6,-7229.5,not run,28075,not run,not measured
+r13d,lane_cluster,trial global route (RTL 9d1ce5b; 40 um higher; band above each row),-5.1,-5.1,not run,1233,not run,not measured
+r13e,lane_cluster,routed final (RTL 9d1ce5b; flow 3ae64ec; sign-off slack and electrical),+2.8,0,+9.0,0 short of tracks (1165 over adjusted capacity),0,16387
 r20a,message_bank,trial global route (RTL 4d3a727; 149.04 um; WNS at placement),-18.0,-34.5,not run,84577,not run,12829
 r20b,message_bank,trial global route (one reverse rotator; WNS at placement),-32.1,-855.6,not run,83213,not run,12533
 r20c,message_bank,trial global route (r20b + slice-window rotators; WNS at placement),+0.2,0,not run,93085,not run,12534
