@@ -4,6 +4,7 @@ set flow    [file dirname [info script]]
 
 source $flow/tile.tcl
 source $flow/$level/settings.tcl
+source $flow/route_settings.tcl
 if {[file exists $flow/$level/route_settings.tcl]} { source $flow/$level/route_settings.tcl }
 
 foreach lef $::env(TECH_LEF) { read_lef -tech $lef }
