@@ -4,7 +4,7 @@ BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 
-.PHONY: all ci ci-designs ci-function ci-fourstate ci-flow cases signoff clean
+.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants cases signoff clean
 all: ci
 
 include flow.mk
@@ -22,28 +22,51 @@ ci-designs:
 	git diff --exit-code -- designs
 
 # FUNCTION CHECKS BY THE SIGN-OFF COMMAND
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage
+FUNCTION_THREADS ?= 8
 ci-function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$$level.function \
-	    || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) \
+	    --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
-# FLOW AT FULL SIZE, AS FAR AS EACH LEVEL GOES
-ci-flow:
-	@$(MAKE) lane_cluster-place lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
-	  $(MAKE) message_bank-place message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
-	  wait $$partition && test $$status = 0
-	$(MAKE) hasp_fec-place FLOW_THREADS=8
-	$(MAKE) flow-checks flow-early
-	$(PYTHON) scripts/slack_gate.py --build $(BUILD) $(LEVELS)
-	$(MAKE) flow-eqcheck flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
+# MUTANTS
+# The partitions' draws run first on most cores. The top's proofs build the whole tile and need about
+# 17 GB a thread, so its draw runs on one core beside the flow.
+MUTANT_THREADS ?= 6
+ci-mutants:
+	@for level in lane_cluster message_bank; do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(MUTANT_THREADS) \
+	    --out $(BUILD)/signoff/$$level.mutants || exit 1; \
+	done
 
 # FOUR-STATE RUN OF THE RTL
 ci-fourstate:
 	$(MAKE) fourstate FLOW_CPUS=0
 
-ci: ci-designs ci-function ci-fourstate ci-flow
+# FLOW AT FULL SIZE, AS FAR AS EACH LEVEL GOES
+# The cluster is routed and its views come from the routed database; the bank stops at placement,
+# and the top is placed on the partitions' views.
+ci-flow:
+	@$(MAKE) lane_cluster-route lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
+	  $(MAKE) message_bank-place message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
+	  wait $$partition && test $$status = 0
+	$(MAKE) hasp_fec-place FLOW_THREADS=8 FLOW_CPUS=0-7
+	$(MAKE) flow-checks flow-early
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank hasp_fec
+	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster
+	$(MAKE) flow-eqcheck flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
+
+ci-flow-top-mutants:
+	@mkdir -p $(BUILD)/logs
+	@taskset -c 14 $(SIGNOFF) run signoff/hasp_fec.toml --only mutants -j 1 --out $(BUILD)/signoff/hasp_fec.mutants \
+	    > $(BUILD)/logs/hasp_fec.mutants.log 2>&1 & mutants=$$!; \
+	  $(MAKE) ci-flow; status=$$?; \
+	  wait $$mutants; mutant_status=$$?; \
+	  tail -n 4 $(BUILD)/logs/hasp_fec.mutants.log; \
+	  test $$status = 0 && test $$mutant_status = 0
+
+ci: ci-designs ci-function ci-fourstate ci-mutants ci-flow-top-mutants
 
 # FULL SIGN-OFF, PARTITIONS FIRST
 signoff:

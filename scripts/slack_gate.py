@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Fails when a level's placed setup slack is negative and signoff/pending does not list it."""
+"""Fails when a level's setup or hold slack at a stage is negative and signoff/pending does not list it."""
 import argparse
 import os
 import re
 import sys
 
-WORST = re.compile(r"^worst slack max\s+(-?[0-9.]+)\s*$")
+STAGE_NAMES = {"6_detail_place": "placed", "10_final": "routed"}
+LINES = {"setup": re.compile(r"^worst slack max\s+(-?[0-9.]+)\s*$"),
+         "hold": re.compile(r"^worst slack min\s+(-?[0-9.]+)\s*$")}
 
 
 def pending_keys(path):
@@ -18,41 +20,56 @@ def pending_keys(path):
     return keys
 
 
-def worst_slack(report):
+def worst_slacks(report):
+    found = {}
     with open(report) as handle:
         for line in handle:
-            match = WORST.match(line.strip())
-            if match:
-                return float(match.group(1))
-    raise ValueError("no 'worst slack max' line in " + report)
+            for kind, pattern in LINES.items():
+                match = pattern.match(line.strip())
+                if match and kind not in found:
+                    found[kind] = float(match.group(1))
+    if "setup" not in found:
+        raise ValueError("no 'worst slack max' line in " + report)
+    return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
-    parser.add_argument("--stage", default="6_detail_place")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL:STAGE (default stage 6_detail_place)")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)
     failed = False
-    for level in args.levels:
-        report = os.path.join(args.build, level, "reports", args.stage + ".txt")
+    for item in args.levels:
+        level, _, stage = item.partition(":")
+        stage = stage or "6_detail_place"
+        if stage not in STAGE_NAMES:
+            print("FAIL %s: unknown stage %s" % (level, stage))
+            failed = True
+            continue
+        report = os.path.join(args.build, level, "reports", stage + ".txt")
         try:
-            slack = worst_slack(report)
+            slacks = worst_slacks(report)
         except (OSError, ValueError) as error:
             print("FAIL %s: %s" % (level, error))
             failed = True
             continue
-        key = "%s placed_setup_slack" % level
-        if slack >= 0:
-            print("PASS %s: worst placed setup slack %+.1f ps" % (level, slack))
-        elif key in listed:
-            print("OPEN %s: worst placed setup slack %+.1f ps (listed in %s)" % (level, slack, args.pending))
-        else:
-            print("FAIL %s: worst placed setup slack %+.1f ps, not listed as '%s'" % (level, slack, key))
+        # Hold is judged only behind the clock tree, where the report gives it.
+        if stage != "6_detail_place" and "hold" not in slacks:
+            print("FAIL %s: no 'worst slack min' line in %s" % (level, report))
             failed = True
+        for kind, slack in sorted(slacks.items()):
+            key = "%s %s_%s_slack" % (level, STAGE_NAMES[stage], kind)
+            text = "worst %s %s slack %+.1f ps" % (STAGE_NAMES[stage], kind, slack)
+            if slack >= 0:
+                print("PASS %s: %s" % (level, text))
+            elif key in listed:
+                print("OPEN %s: %s (listed in %s)" % (level, text, args.pending))
+            else:
+                print("FAIL %s: %s, not listed as '%s'" % (level, text, key))
+                failed = True
     return 1 if failed else 0
 
 
