@@ -74,17 +74,20 @@ First review
      - serious
      - Metrics stored at 12 bits (1,536 wires). The survivor macros stand at the south-east corner, out of the
        band.
-     - Trial global route of the cluster with its congestion map (``make lane_cluster-route``), run r10 on the
-       full RTL: 12,974 overflowing gcell edges, worst 162% over the west metric column's pin edge. Open.
+     - Trial global route of the cluster with its congestion map (``make lane_cluster-trial_route``): 12,974
+       overflowing gcell edges in r10, 1,233 in r13d with the upper macro row 40 um higher and a low-density band
+       above each row. The cluster then routed with no router DRC violation (r13).
    * - 9
      - Two 512-bit rotators in LLR order cross the bank's middle with 2,016 wires against about 2,200 tracks.
      - serious
-     - Bit-reversed LLR order and the rotators over the macro row on M6. Still open: the slice gathering that
-       bit reversal adds may cancel its gain, and the fallback is a rotator that crosses the middle with half a
-       word each way.
-     - Trial global route of the bank with its congestion map (``make message_bank-route``), runs r09 and r10 on
-       the full RTL: 182,414 overflowing gcell edges, 53% of the bank above capacity along its south port band
-       and at both ends, with the bit-reversed order not yet applied. Open.
+     - Bit-reversed order does not fit, because the macros hold natural slices and each cluster takes its own 16
+       LLRs in place, so a reversal is needed at both ends. Instead one reverse rotator serves both write
+       registers, each rotator picks two of four input slices and shifts a window inside each output slice (512
+       crossing wires, the bisection bound), the rotators share their buses with the window networks, and the
+       macro pairs are spread over the bank's width.
+     - Trial global route of the bank with its congestion map (``make message_bank-trial_route``): 182,414
+       overflowing gcell edges in r10, 84,577 at the start of r20 and 16,268 in r21s, at most 3 tracks over on
+       any edge. Open: no bank route without overflow yet.
    * - 10
      - With the bank's top edge following the moved notch floor, the bank lost 13.1% of its free area and ran at
        61%, and C0's channel grew to 16.6 um.
