@@ -199,4 +199,5 @@ in *Hasp-FEC specification*:
 * The gap between two turbo blocks at K = 6144 (unload of the check store, load of the words that did not fit
   into the ring), the drain of every half-iteration and the wait at the change of mode put the committed trellis
   phase at about 3.42, under 3.6 ("Trellis estimate").
-* Bit-reversed order in the bank may not reduce the rotators' crossings once the slices are gathered (finding 9).
+* Bit-reversed order in the bank does not reduce the rotators' crossings once the slices are gathered, so the
+  rotators were rebuilt from slices instead (finding 9).

@@ -419,14 +419,14 @@ freeze they are set again from the synthesized areas.
   data bits) come down over the metric columns on M5, and the survivor stack stands outside that band.
 * Message bank, 333.072 x 149.04 um (core 332.856 x 148.50 = 49,429 um2). One row of macros runs along the
   middle: four pairs of posterior macros and two pairs of check stacks (two check macros stacked with one halo
-  between), 47.44 um a pair with halos and 4 um between pairs. The pairs follow the clusters' slices from west to
+  between), 47.44 um a pair with halos, spread over the bank's width about 13.6 um apart. The pairs follow the clusters' slices from west to
   east (posterior macros m and m + 4 hold slice m), with the check stacks between the slices that they serve.
   Blocked: 25,416 um2, free 24,013 um2, which takes 12,727 um2 of cells at 53%. The placed bank of run r12 holds
   12,618 um2 (63,732 synthesized cells). Port registers fill the bands above and below the row.
 * Top's own region, 112.752 x 145.8 um above C0 (with the channel above C0). It holds about 6,500 um2 of the
   top's own cells at about 50%, beside the FIFO and schedule macros, so that the sequencer is not spread into the
-  channels. The FIFO macros stand as two mirrored pairs beside the west
-  pins, with room for the link-side input registers between them and the edge. The schedule macro sits in the
+  channels. Global placement keeps the top's own cells inside the region. The FIFO macros stand as two mirrored
+  pairs beside the west pins, with room for the link-side input registers between them and the edge. The schedule macro sits in the
   region's north-east corner against the notch wall, its pins facing west.
 
 The first synthesis gave 64% more cells a cluster than planned, with the lane count kept at 16 (see "Levels and units"), so
@@ -434,11 +434,12 @@ the partitions grew from the planned 190.08 and 120.42 um heights to the shapes 
 
 The bank's horizontal tracks across its middle set a second limit. Over the macro row only M6 is free (88 um, 1,375
 tracks), and the bands add M2, M4 and M6. We count about 2,200 usable tracks after straps and local routing. The two
-rotators in LLR order cross the middle with 2 x (2 x (1 + 2 + 4 + 8 + 16) + 64) x 8 = 2,016 wires. Placing the
-rotators' LLRs in bit-reversed order halves their own crossings, but the macros and the cluster ports are sliced
-by cluster, so about as many wires then cross to gather each slice. The bank's trial global route decides the
-order. A rotator that sends each half of the word across the middle once and rotates locally on each side needs
-512 crossing wires a rotator, which is the fallback.
+rotators as log shifters in LLR order would cross the middle with 2 x (2 x (1 + 2 + 4 + 8 + 16) + 64) x 8 = 2,016
+wires. Bit-reversed order does not help, because the macros hold natural slices and each cluster takes its own
+16 LLRs in place, so a reversal would be needed at both ends. Each rotator is therefore built as a choice of two
+of the four input slices for each output slice followed by a window shift inside it, which crosses the middle
+with 512 wires, the bisection bound. One reverse rotator serves both posterior write registers, and each rotator
+shares its bus with the turbo window network of the same direction, since the two never run together.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
