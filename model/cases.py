@@ -95,25 +95,39 @@ class CaseBuilder:
         self.sent[self.tag] = [info]
         self._add(build_packet(TYPE_LDPC, self.tag, ldpc_block_payload(llrs, code.columns), **kwargs))
 
-    def turbo(self, settings, ebn0, **kwargs):
+    def turbo(self, settings, ebn0, erased=0, tail_scale=None, **kwargs):
         self._tag(kwargs)
         bits = self.rng.integers(0, 2, settings.size)
         streams = turbo.encode(bits, settings.f1, settings.f2)
         channel = Channel(self.seed * 1000 + self.tag, ebn0, 1 / 3, TRELLIS_SCALE)
         systematic, parity1, parity2, tail = (channel.transmit(s) for s in streams)
+        if tail_scale is not None:
+            tail = Channel(self.seed * 1000 + self.tag + 7, ebn0, 1 / 3, tail_scale).transmit(streams[3])
+
+        # Erased last steps of both decoders leave their decisions to the tail metrics alone.
+        interleaver = turbo.qpp(settings.size, settings.f1, settings.f2)
+        for k in range(settings.size - erased, settings.size):
+            systematic[k] = systematic[interleaver[k]] = parity1[k] = parity2[k] = 0
         self.sent[self.tag] = [bits]
         payload = turbo_block_payload(settings, systematic, parity1, parity2, tail)
         self._add(build_packet(TYPE_TURBO, self.tag, payload, **kwargs))
 
-    def viterbi(self, settings, blocks, ebn0, **kwargs):
+    def viterbi(self, settings, blocks, ebn0, end_states=None, scale=TRELLIS_SCALE, pattern=None, **kwargs):
         self._tag(kwargs)
         rate = 3 if settings.rate_third else 2
         sent = []
         streams = []
         for j in range(blocks):
             bits = self.rng.integers(0, 2, settings.length)
+            if pattern is not None:
+                shift = int(self.rng.integers(0, len(pattern)))
+                bits = np.resize(np.roll(pattern, shift), settings.length)
+            if end_states is not None:
+                # The run ends after step W - 1, in the state of the last six inputs up to it.
+                for k in range(6):
+                    bits[(settings.wrap - 1 - k) % settings.length] = (end_states[j] >> (5 - k)) & 1
             coded = viterbi.encode_tail_biting(bits, settings.used_polynomials)
-            channel = Channel(self.seed * 1000 + self.tag * 4 + j, ebn0, 1 / rate, TRELLIS_SCALE)
+            channel = Channel(self.seed * 1000 + self.tag * 4 + j, ebn0, 1 / rate, scale)
             streams.append(channel.transmit(coded))
             sent.append(bits)
         self.sent[self.tag] = sent
@@ -228,11 +242,20 @@ def case_workload_trellis():
 
 def case_turbo_sizes():
     case = CaseBuilder("turbo_sizes", "turbo K = 512, 40 (8 windows of 5 steps) and 1056 (w^2 term of the "
-                       "window map), 3 iterations, noisy", 41)
+                       "window map), 3 iterations, noisy; K = 40 blocks whose last step is erased and "
+                       "whose tails are weak, one iteration", 41)
     for size, ebn0 in ((512, 1.4), (40, 2.5), (1056, 1.2)):
         settings = turbo_settings(size, 3)
         case.settings(settings)
         case.turbo(settings, ebn0)
+    short = turbo_settings(40, 1)
+    case.settings(short)
+    for _ in range(24):
+        case.turbo(short, 1.0, erased=1, tail_scale=4)
+    wide = turbo_settings(512, 2)
+    case.settings(wide)
+    for ebn0 in (0.6, 0.8, 1.0, 1.2):
+        case.turbo(wide, ebn0)
     return case
 
 
@@ -270,7 +293,7 @@ def case_ldpc_cases():
 
 def case_viterbi_cases():
     case = CaseBuilder("viterbi_cases", "longest block, wide wrap, rejected settings keep the committed ones, "
-                       "rate 1/3, a one-step block", 21)
+                       "rate 1/3, a one-step block, other generators, chosen end states, full-scale LLRs", 21)
     longest = viterbi_settings(254, 1)
     case.settings(longest)
     case.viterbi(longest, 4, 4.0)
@@ -286,6 +309,25 @@ def case_viterbi_cases():
     single = viterbi_settings(1, 1)
     case.settings(single)
     case.viterbi(single, 1, 6.0)
+
+    # Generators other than LTE's, runs ending in chosen states with almost no wrap, so that the best
+    # state decides the last decisions, and full-scale LLRs at rate 1/3, which drive the metrics to
+    # their clamp.
+    other = ViterbiSettings(96, 6, False, (0o172, 0o056, 0))
+    case.settings(other)
+    case.viterbi(other, 4, 1.0)
+    for wrap in (1, 2):
+        ending = viterbi_settings(64, wrap)
+        case.settings(ending)
+        case.viterbi(ending, 4, 3.0, end_states=(3, 23, 3, 23))
+    loud = viterbi_settings(120, 16, rate_third=True)
+    case.settings(loud)
+    case.viterbi(loud, 4, 2.0, scale=96)
+    case.viterbi(loud, 4, 6.0, scale=127)
+
+    # A periodic input keeps the best path in six states while its metric crosses the clamp.
+    for _ in range(16):
+        case.viterbi(loud, 1, 4.0, scale=127, pattern=np.array([0, 1, 1, 0, 0, 0]))
     return case
 
 
@@ -321,6 +363,8 @@ def case_packets():
     case.raw(8, [], tag=6)
     case.viterbi(small, 1, 3.0)
     case.raw(TYPE_TURBO, [0] * 8)
+    case.viterbi(small, 1, 3.0)
+    case.raw(TYPE_VITERBI, [0, 0], blocks=1, length=0)
     case.viterbi(small, 1, 3.0)
     return case
 
