@@ -43,3 +43,8 @@ model = ["models/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["ctrl_param_data[15]", "ctrl_param_data[31]"]
+reason = "no cluster parameter register has a field at bit 15 or bit 31 (interface, cluster parameter registers)"
