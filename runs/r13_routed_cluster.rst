@@ -164,9 +164,26 @@ The three failures are not the layout's. Two inputs of the cluster are unread in
 bench lets eight of thirty mutants survive (three of them on the clock gates' test input and the
 port reset), and the run was not recorded with ``--record``.
 
+Message bank on the same flow
+-----------------------------
+
+Run r13f took the bank of 65560ab (the bank's own floorplan work of that commit) through the same
+stages, with the same route settings. Its trial route still had 15,555 edges over the adjusted
+capacity, none short of tracks, and the routed one 23,234. Detailed routing ended clean, but the
+bank does not close::
+
+    9_DETAIL_ROUTE: Design area 31712 um^2 64% utilization., worst slack max -55.0, tns max -15262.1, worst slack min 2.8
+    fail setup/func/SS: -0.052728 ns (at least 0), c0_post_in_valid to g_input[0].u_post_gate.u_cell/ENA; 705 of 34545 endpoints miss
+    fail port_buffers: 31 ports meet logic with no buffer or pad between: c0_post_in_valid, c1_post_in[0], ...
+
+The worst paths run from input ports straight into clock gate enables. A gate's clock arrives
+well before the registers' mean, from which the port budget counts, so such a port loses that
+gap. The repair of those paths took out the port buffers that the clock tree stage had put in,
+which the cluster's run did not show. Keeping the port buffers from repair is the next change to
+the clock tree stage; the paths themselves want a register at the port, as the plan has it.
+
 Not checked
 -----------
 
 * Timing at the top on the routed views.
-* The bank through the routed flow (its trial route still had 15,555 edges over the adjusted
-  capacity).
+* The bank's whole sign-off, since its slack and port buffers fail.
