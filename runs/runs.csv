@@ -84,4 +84,4 @@ r21x,message_bank,trial global route (r21s with gaps of 20 16 13 10 9 um west to
 r21y,message_bank,trial global route (r21s with its gaps given as a list; same result; WNS at placement),+16.1,0,not run,16268,not run,12637
 r21z,message_bank,trial global route (r21x at density 0.58; WNS at placement),+9.4,0,not run,18503,not run,12615
 r22a,message_bank,trial global route (r21s with gaps of 24 18 12 8 6 um; WNS at placement),+25.6,0,not run,32835,not run,12692
-r13f,message_bank,routed final (RTL 65560ab; flow e54d0e6; sign-off slack and electrical fail),-52.7,-15262,+1.1,0 short of tracks (23234 over adjusted capacity),0,not measured
+r13f,message_bank,routed final (RTL 65560ab; flow e54d0e6; sign-off slack and electrical fail),-52.7,-8503,+1.1,0 short of tracks (23234 over adjusted capacity),0,not measured
