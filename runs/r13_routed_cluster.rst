@@ -148,7 +148,7 @@ clock skew                  57 ps
 port skew                   34 ps
 clock slew                  36 ps
 cell area                   16,387 um2
-utilisation with macros     70.5%
+utilization with macros     70.5%
 wire length                 1.05 m
 router and DRC violations   0 and 0
 power                       57.4 mW
