@@ -33,3 +33,9 @@ failing endpoints               592               257
 The first run also placed reset ``rst_n`` 63 ps late into the input FIFO's core-reset synchronizer, about
 950 um from the pin. That path now has a bound of two core periods, which the minimum reset length counts
 (*Hasp-FEC interface*, "Minimum reset lengths"). Not run: trial routes of the top, clock trees, hold.
+
+Even in the taller region, global placement put about half of the top's own cells outside it. A partial
+blockage over everything south of the region during global placement (``flow/hasp_fec/place_guides.tcl``) keeps
+them in; it is removed before repair and detailed placement. On the RTL of 3fa2b4f the top then placed at
++53.6 ps with no failing endpoint (r40c), and eight placements with small neutral changes to the netlist gave
++24 to +54 ps, against -18 to -471 ps without the guide.

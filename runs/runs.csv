@@ -85,3 +85,7 @@ r21y,message_bank,trial global route (r21s with its gaps given as a list; same r
 r21z,message_bank,trial global route (r21x at density 0.58; WNS at placement),+9.4,0,not run,18503,not run,12615
 r22a,message_bank,trial global route (r21s with gaps of 24 18 12 8 6 um; WNS at placement),+25.6,0,not run,32835,not run,12692
 r13f,message_bank,routed final (RTL 65560ab; flow e54d0e6; sign-off slack and electrical fail),-52.7,-8503,+1.1,0 short of tracks (23234 over adjusted capacity),0,not measured
+r40c,hasp_fec,detailed placement (RTL 3fa2b4f with the top placement guide; placed partition views),+53.6,0,not run,not run,not run,not measured
+r41a,lane_cluster,routed final (CI run of d252a49; flow figures),+0.4,0,+15.1,not read,0,not measured
+r41b,message_bank,detailed placement (CI run of d252a49),+16.1,0,not run,not run,not run,not measured
+r41c,hasp_fec,detailed placement (CI run of d252a49; routed cluster views),-41.9,-115.9,not run,not run,not run,not measured

@@ -9,52 +9,62 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Placed tile](doc/images/hasp_fec_placed.png)
 
-The placed tile of run r12, drawn by `make hasp_fec-picture` and reduced to 45%: the top's own region with the
-input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and clusters 1 to 3 along the
-south edge. The notch (purple) is kept out on every layer.
+The placed tile of run r41, drawn by `make hasp_fec-picture` at 0.5 um a pixel and reduced to 90%: the top's own region with the input
+FIFO at the north-west, cluster 0 below it, the bank across the notch floor and clusters 1 to 3 along the south
+edge. The notch (purple) is kept out on every layer.
 
-**Status: not signed off.** Every level is synthesized and placed at full size. Routing, the clock trees and
-the sign-off runs of the layout are not done yet, and the RTL is not frozen. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** Every level is synthesized and placed at full size. The lane cluster is routed and
+passes every layout, timing and power check of the sign-off command. The bank is routed once but misses setup,
+and the top has no clock tree or routing yet. The RTL is not frozen. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/`). Timing at placement uses ideal clocks at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty; SRAM figures rest on typical-only models and are
-estimates.
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty. SRAM figures rest on typical-only models, and power
+and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at placement (slow corner, ideal clocks) | 0.909 ns, no negative slack | cluster +18.5 ps, bank +2.9 ps, top -289.2 ps (sequencer's LDPC row preparation) | r12 |
-| Link clock at placement | 1.356 ns | met (top) | r12 |
-| Setup and hold with parasitics, SS and FF | no negative slack | not run (no clock tree or routing yet) | |
-| Utilization at RTL freeze | 62% cluster, 53% bank | 61.9%, 52.5% (RTL not frozen) | r12 |
-| Channels between partitions | at most 12 um | 10.37 um widest | r12 |
-| SLVT share | at most 25% a level | 9.0%, 5.8%, 16.9% | r12 |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | settings checked; nothing routed yet | r12 |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | not run | |
-| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | bench, workload run |
-| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.20 (open) | bench, workload run |
+| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +2.8 ps, hold +9.0 ps | r13e |
+| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
+| Core clock, routed bank | no negative slack | setup -52.7 ps (input ports into clock gate enables) | r13f |
+| Link clock at placement | 1.356 ns | met (top) | r41 |
+| Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement (RTL not frozen) | r41 |
+| Channels between partitions | at most 12 um | 10.37 um widest | r41 |
+| SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
+| Router and sign-off DRC, LVS | clean | cluster: 0 router violations, DRC and LVS pass | r13e |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster 0.43% (estimate) | r13e |
+| Bank trial global route | no overflow | 16,268 gcell edges over capacity (open) | r21s |
+| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.9055 | bench, workload run |
+| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.198 (open) | bench, workload run |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 82,308, 63,732, 29,130 (synthesized) | r12 |
-| Die | L in a 330 x 662 um box (plan) | 341.712 x 947.16 um box | r12 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 25, bank 24, top 24; control 15, 17, 17 (open) | r41 |
+| Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
+| Equivalence of each level's last netlist | proved | proved at every level | r30, r41 |
+| Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
+| Die | L in a 330 x 662 um box (plan) | 341.712 x 990.9 um box, notch 32.9% | r41 |
 
-Bench figures come from the sign-off command's bench check on the RTL of commit 83effd0 and later.
+Bench figures come from the sign-off command's bench check on the RTL of commit 0c7cf99 and later. Run r41 is
+the continuous-integration run of commit d252a49.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench) at every level, the flow at full size as far as each level goes, the floorplan and scan checks, early sign-off on each placed level and the placed-slack gate |
+| `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench, coverage) and mutants at every level, the four-state run, the flow at full size as far as each level goes (the cluster routed, the bank and the top placed), the floorplan and scan checks, early sign-off on each placed level, the slack and router DRC gates, equivalence of each level's last netlist and the scan shift through every chain |
 | `make LEVEL-place` | Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement of one level (`lane_cluster`, `message_bank`, `hasp_fec`) into `build/LEVEL/` |
-| `make LEVEL-route`, `make LEVEL-congestion` | Trial global route and its congestion map |
+| `make LEVEL-route` | Clock tree, global route, detailed route, fill, final DEF, netlist and GDS |
+| `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
+| `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
+| `make LEVEL-eqcheck`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
 | `make signoff` | Every sign-off check at every level, partitions first |
 
 The project needs these tools on the machine: the `signoff` command, which is the project's sign-off and the
 only judge of SIGNOFF PASS; the synthesis, place-and-route, simulation and equivalence tools named with their
-versions in `tools/README.rst`; OpenROAD (pictures), Verilator, and Python 3 with NumPy. `build/` may be a
+versions in `tools/README.rst`; OpenROAD (pictures), KLayout (GDS merge), Verilator, and Python 3 with NumPy. `build/` may be a
 link to a cache folder; every result is rebuilt from committed files.
 
 ## Layout of the repository
@@ -67,7 +77,7 @@ link to a cache folder; every result is rebuilt from committed files.
 | `model/` | The bit-exact reference model and the stimulus generator |
 | `tests/` | `cases/` (generated stimulus and expected output), `unit/` (unit benches of each partition) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan and placement scripts |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and view scripts |
 | `tools/` | Tool-specific make include, synthesis script and hooks |
 | `scripts/` | The project's own checks and generators |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the open items |
