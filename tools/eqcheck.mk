@@ -102,8 +102,8 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 
 # CHECK
 # Only a proof passes: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or job.
-.PHONY: $(1)-eqcheck
-$(1)-eqcheck: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in/stages/hints.lec $$($(1)_EQ)/job.yaml
+.PHONY: $(1)-equivalence
+$(1)-equivalence: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in/stages/hints.lec $$($(1)_EQ)/job.yaml
 	@echo "[$(1)] equivalence of $$($(1)_EQ_STAGE) with the RTL"
 	@cd $$$$(realpath $$($(1)_EQ)) && taskset -c $(EQCHECK_CPUS) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$$$?; grep -h 'Verdict' $$($(1)_EQ)/run.log | tail -1; \
@@ -111,11 +111,11 @@ $(1)-eqcheck: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in
 	@echo "[$(1)] equivalence PASSED"
 
 # BROKEN NETLIST
-# make LEVEL-eqcheck-fault turns the first plain AND2x2 of the compared netlist into an OR2x2 and
+# make LEVEL-equivalence-fault turns the first plain AND2x2 of the compared netlist into an OR2x2 and
 # passes only when the checker finds the difference (exit 1). The level's own check has to pass
 # first, since a difference that the unchanged netlist already shows would pass here too.
-.PHONY: $(1)-eqcheck-fault
-$(1)-eqcheck-fault: $(1)-eqcheck
+.PHONY: $(1)-equivalence-fault
+$(1)-equivalence-fault: $(1)-equivalence
 	@rm -rf $$($(1)_EQ)/fault
 	@mkdir -p $$($(1)_EQ)/fault
 	@cp -r $$($(1)_EQ)/in $$($(1)_EQ)/fault/in
@@ -132,7 +132,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 FORCE:
 
-.PHONY: flow-eqcheck
-flow-eqcheck: $(foreach level,$(FLOW_LEVELS),$(level)-eqcheck)
+.PHONY: flow-equivalence
+flow-equivalence: $(foreach level,$(FLOW_LEVELS),$(level)-equivalence)
 
 endif
