@@ -55,7 +55,7 @@ ci-flow:
 	$(MAKE) flow-checks flow-early
 	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank hasp_fec
 	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster
-	$(MAKE) flow-eqcheck flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
+	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
 
 ci-flow-top-mutants:
 	@mkdir -p $(BUILD)/logs

@@ -15,7 +15,7 @@ scan shift, clock gates' SE on scan_en     passed        passed        passed
 =========================================  ============  ============  ============
 
 The four-state run of the tile failed. The figures above are from one run each, with the netlists
-that ``make LEVEL-eqcheck`` and ``make LEVEL-scanflush`` write. The scan shift at the top holds the
+that ``make LEVEL-equivalence`` and ``make LEVEL-scanflush`` write. The scan shift at the top holds the
 partitions' netlists, so its row covers all 32 chains from the tile's ports. Its runs took about
 5 s for a partition and 70 s for the top.
 

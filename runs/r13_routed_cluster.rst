@@ -122,7 +122,7 @@ The routed database holds 104,874 cells at 66.9% of the free core, against the 6
 placed. The floorplan check holds the placed figure to the specification's 62% and fails the
 routed one.
 
-The routed netlist (``EQCHECK_STAGE=10_final``) was proved equal to the RTL in 27 s, with
+The routed netlist (the equivalence stage set to ``10_final``) was proved equal to the RTL in 27 s, with
 ``scan_en`` and ``test_mode`` held low.
 
 Whole sign-off

@@ -73,7 +73,7 @@ total wirelength (um)     2,115,592       2,061,449       2,204,679       1,782,
 ========================  ==============  ==============  ==============  ==============
 
 A build from commit 0933620 reproduced r21s exactly, and its placed netlist was proved equal to the
-RTL (``make message_bank-eqcheck``: EQUIVALENT, exit 0). Every floorplan and scan check passes on
+RTL (``make message_bank-equivalence``: proved). Every floorplan and scan check passes on
 r21s, and the early sign-off run on its placed DEF passed
 every early check (lock, placement, exceptions, constrained endpoints, constraints: 71,512 timed
 endpoints). Its congestion report::

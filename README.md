@@ -58,7 +58,7 @@ the continuous-integration run of commit d252a49.
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
 | `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
-| `make LEVEL-eqcheck`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
+| `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
 | `make signoff` | Every sign-off check at every level, partitions first |
 
