@@ -20,4 +20,8 @@ SYNTH_RUN  = taskset -c $(FLOW_CPUS) $(SYNTHESIS_TOOL) --run-record $(1)/logs/sy
 export FLOW_HOOKS ?= $(CURDIR)/tools/hooks
 LAYOUT_RUN = taskset -c $(FLOW_CPUS) $(LAYOUT_TOOL) -exit
 
+# CHECKS OF THE FLOW'S RESULTS
+# Included by the Makefile after the flow's rules, whose level lists they use.
+TOOL_CHECKS_MK := tools/eqcheck.mk tools/sim.mk
+
 endif
