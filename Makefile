@@ -8,8 +8,7 @@ SIGNOFF   ?= signoff
 all: ci
 
 include flow.mk
-include tools/eqcheck.mk
-include tools/sim.mk
+include $(TOOL_CHECKS_MK)
 
 # STIMULUS FROM THE REFERENCE MODEL
 cases:
