@@ -48,6 +48,23 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 Bench figures come from the sign-off command's bench check on the RTL of commit 0c7cf99 and later. Run r41 is
 the continuous-integration run of commit d252a49.
 
+## Known weaknesses
+
+* A turbo window boundary between two clusters is unknown in every iteration, because the clusters have no
+  neighbour bus. The reference model does the same, so the bench cannot show the loss of decoding gain.
+* The bench compares output bits and status beats only, so faults that change soft values without changing a
+  decision go unseen (several mutant survivors are of this kind).
+* The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
+* The bank's global route still overflows, and the routed bank misses setup by 52.7 ps on input ports that drive
+  clock gate enables (r13f).
+* Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
+  preparation. The workload as a whole meets its goal.
+* The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
+* The top's reset synchronizers have no test bypass.
+* Equivalence is proved with `test_mode` low. In test mode the inferred clock gates open by design, and that mode
+  is not compared with the RTL.
+* The routed cluster sits at 66.9% after hold buffers and clock trees, against 62% judged at placement.
+
 ## Using the repository
 
 | Command | What it does |
