@@ -2,7 +2,7 @@ Continuous-integration run of d252a49
 =====================================
 
 We ran the test command of the README (``.ci/run``, which calls ``make ci``) on a fresh clone of d252a49 with
-an empty home folder, on 15 cores. It is the first run in which the cluster is routed, the mutants of every
+an empty home folder, on 15 cores. It ended with exit 0 after 68.5 minutes, most of it the top's mutants. It is the first run in which the cluster is routed, the mutants of every
 level are drawn, and the last netlist of each level is proved equal to its RTL.
 
 ==================================  ===========================================================================
@@ -14,7 +14,7 @@ lock, design, bench, coverage       pass at every level, about 7 minutes; covera
 four-state run (``packets``)        pass, no control output unknown after the core reset
 mutants, lane cluster               25 of 30, control 15 of 20, 8 minutes at six jobs (open)
 mutants, message bank               24 of 30, control 17 of 20, 4 minutes at six jobs (open)
-mutants, top                        see below
+mutants, top                        24 of 30, control 17 of 20, 52 minutes on one core beside the flow (open)
 cluster: placement to routed GDS    setup +0.4 ps, hold +15.1 ps (flow figures), no router DRC violation
 bank: placement and views           setup +16.1 ps, 51.5% of the free core
 top: placement on those views       setup -41.9 ps, TNS -115.9 ps (listed)
