@@ -2,8 +2,9 @@ Continuous-integration run of d252a49
 =====================================
 
 We ran the test command of the README (``.ci/run``, which calls ``make ci``) on a fresh clone of d252a49 with
-an empty home folder, on 15 cores. It ended with exit 0 after 68.5 minutes, most of it the top's mutants. It is the first run in which the cluster is routed, the mutants of every
-level are drawn, and the last netlist of each level is proved equal to its RTL.
+an empty home folder, on 15 cores. It ended with exit 0 after 68.5 minutes, most of it the top's mutants. It is
+the first run in which the cluster is routed, the mutants of every level are drawn, and the last netlist of
+each level is proved equal to its RTL.
 
 ==================================  ===========================================================================
 Step                                Result
