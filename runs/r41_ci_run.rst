@@ -40,3 +40,6 @@ views (run r40, one placement) the same top placed at +53.6 ps.
 
 Not run: the top's and the bank's clock trees and routing in this run (the bank's routed trial is r13f), flat
 timing across the levels, and the whole sign-off of any level (the cluster's is r13e).
+
+A second run on cb5703d, after the equivalence targets were renamed, gave the same figures at every step through
+the scan shift. Its draw of the top's mutants was still running when this record was written.
