@@ -79,8 +79,8 @@ $(STAMPS)/%.sha: %
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_FLOW := flow/load.tcl flow/tile.tcl $(filter-out %/route_settings.tcl,$(wildcard flow/$(1)/*.tcl))
-$(1)_ROUTE_FLOW := flow/route_settings.tcl $(wildcard flow/$(1)/route_settings.tcl)
+$(1)_FLOW := flow/load.tcl flow/tile.tcl $(filter-out %/route_settings.tcl %/clock_tree.tcl,$(wildcard flow/$(1)/*.tcl))
+$(1)_ROUTE_FLOW := flow/route_settings.tcl $(wildcard flow/$(1)/route_settings.tcl flow/$(1)/clock_tree.tcl)
 
 $$($(1)_DIR)/1_synth.v: $$(call stamps,$$($(1)_RTL) constraints/$(1).func.sdc constraints/environment.sdc tools/synth.tcl)
 	@mkdir -p $$($(1)_DIR)/logs

@@ -25,6 +25,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "CLOCK TREE: $port_buffers ports given a buffer"
 
+# Setup repair would take port buffers out again where a port feeds a single gate, so they are
+# kept from later repairs. Repair can still size or buffer the nets behind them.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_cells [$inst getName] }
+    }
+}
+
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own, clocked well before the registers
 # that they exchange data with. Their clock pins leave the clock net while the tree is built and
@@ -44,6 +56,10 @@ puts "CLOCK TREE: [expr {[llength $macro_clocks] / 2}] macro clock pins off the 
 # TREE
 stage_hook clock_tree
 clock_tree_synthesis -max_skew $settings(max_skew)
+
+# A level's own steps between the tree and the macros, such as feeding hardened blocks ahead of
+# the registers by their insertion delay.
+if {[file exists $flow/$level/clock_tree.tcl]} { source $flow/$level/clock_tree.tcl }
 
 # MACROS ON THE REGISTER TREE
 # The macros' clock pins lie in their halos, far from any register. Each macro gets a buffer of
@@ -296,6 +312,7 @@ foreach net $kept {
 }
 set_dont_touch [get_nets [lmap net $kept { $net getName }]]
 set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_cells $port_cells]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
