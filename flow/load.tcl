@@ -15,6 +15,11 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 
 # CORNERS
+proc block_libs {corner} {
+    if {![info exists ::env(BLOCK_LIBS)]} { return {} }
+    lmap lib $::env(BLOCK_LIBS) { string map [list _slow.lib _$corner.lib] $lib }
+}
+
 # Stages behind the clock tree repair hold at the fast corner too. The SRAMs have one view, which
 # serves both corners.
 if {[info exists ::env(HOLD_LIB_FILES)]} {
@@ -24,6 +29,9 @@ if {[info exists ::env(HOLD_LIB_FILES)]} {
     foreach corner {slow fast} {
         foreach lib $::env(MACRO_LIB_FILES) { read_liberty -corner $corner $lib }
     }
+    # A hardened block has a view for each corner, written beside the slow one.
+    foreach lib [block_libs slow] { read_liberty -corner slow $lib }
+    foreach lib [block_libs fast] { read_liberty -corner fast $lib }
 } else {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
     foreach lib $::env(MACRO_LIB_FILES) { read_liberty $lib }
@@ -72,8 +80,8 @@ proc read_shift_mode {} {
     if {![info exists ::env(SHIFT_SDC_FILE)] || ![info exists ::env(HOLD_LIB_FILES)]} return
     read_sdc -mode func $::env(SDC_FILE)
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-    define_scene shift_slow -mode shift -liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
-    define_scene shift_fast -mode shift -liberty [concat $::env(HOLD_LIB_FILES) $::env(MACRO_LIB_FILES)]
+    define_scene shift_slow -mode shift -liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) [block_libs slow]]
+    define_scene shift_fast -mode shift -liberty [concat $::env(HOLD_LIB_FILES) $::env(MACRO_LIB_FILES) [block_libs fast]]
     set_mode func
 }
 
