@@ -43,3 +43,9 @@ model = ["models/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.v"]
+
+# The bank at its own ports, where the tile's ports cannot see it.
+[[extra_bench]]
+top = "message_bank_ports_tb"
+files = ["tests/extra/message_bank_ports_tb.sv"]
+plusargs = ["+test=tail_word +seed=1", "+test=items +seed=2"]
