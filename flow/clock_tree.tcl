@@ -77,10 +77,10 @@ proc register_tree_nets {root} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet] [expr {$inverted ^ [string match INV* $master]}]
+                        lappend nets [$output getNet] [expr {$inverted ^ [regexp {INV} $master]}]
                     }
                 }
             }
@@ -100,17 +100,29 @@ proc late_arrival {iterm} {
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set arrivals {}
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend arrivals [late_arrival [$inst findITerm CLK]] }
+# Each clock's registers have their own mean, which the macros on that clock's tree aim at.
+set targets {}
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    dict set targets $port [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "CLOCK TREE: registers' mean late arrival %.1f on %s" [dict get $targets $port] [get_name $clock]]
 }
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "CLOCK TREE: registers' mean late arrival %.1f" $target]
 
 foreach {iterm root} $macro_clocks {
     lassign [pin_center $iterm] x y
     set name [[$iterm getInst] getName]
-    regsub -all {[^A-Za-z0-9_]+} $name _ label
+    # A two-clock macro gets a buffer for each clock pin.
+    set clock_pins 0
+    foreach {other other_root} $macro_clocks { if {[$other getInst] eq [$iterm getInst]} { incr clock_pins } }
+    set label $name
+    if {$clock_pins > 1} { append label _[[$iterm getMTerm] getName] }
+    regsub -all {[^A-Za-z0-9_]+} $label _ label
+    set target [dict get $targets [[lindex [$root getBTerms] 0] getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $settings(macro_clock_buffer)] clkbuf_macro_$label]
     set net [odb::dbNet_create $block clknet_macro_$label]
     $net setSigType CLOCK
