@@ -89,3 +89,4 @@ r40c,hasp_fec,detailed placement (RTL 3fa2b4f with the top placement guide; plac
 r41a,lane_cluster,routed final (CI run of d252a49; flow figures),+0.4,0,+15.1,not read,0,not measured
 r41b,message_bank,detailed placement (CI run of d252a49),+16.1,0,not run,not run,not run,not measured
 r41c,hasp_fec,detailed placement (CI run of d252a49; routed cluster views),-41.9,-115.9,not run,not run,not run,not measured
+r80a,lane_cluster,whole sign-off (flow af102ce; SIGNOFF OPEN on mutants),+15.7,0,+8.7,1367 over the adjusted capacity at global route (none short of tracks),0,16632 (routed)
