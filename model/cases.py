@@ -8,6 +8,7 @@ import numpy as np
 
 from . import ldpc_timing, schedule, turbo, viterbi
 from .channel import Channel
+from .fixed import METRIC_MAX, Normalizer, offset_metric
 from .packets import (
     TYPE_LDPC, TYPE_SETTINGS, TYPE_TURBO, TYPE_VITERBI, OUTCOME_NAMES, LdpcSettings, TurboSettings,
     ViterbiSettings, build_packet, ldpc_block_payload, settings_payload, turbo_block_payload,
@@ -61,6 +62,7 @@ class CaseBuilder:
         self.tag = 1
         self.sent = {}
         self.notes = []
+        self.figure = None
 
     def _add(self, packet):
         self.items.extend(packet.beats)
@@ -134,6 +136,18 @@ class CaseBuilder:
         payload = viterbi_block_payload(settings, streams)
         self._add(build_packet(TYPE_VITERBI, self.tag, payload, blocks=blocks, **kwargs))
 
+    def viterbi_llrs(self, settings, bits, streams, **kwargs):
+        self._tag(kwargs)
+        self.sent[self.tag] = bits
+        payload = viterbi_block_payload(settings, streams)
+        self._add(build_packet(TYPE_VITERBI, self.tag, payload, blocks=len(streams), **kwargs))
+
+    def turbo_llrs(self, settings, bits, systematic, parity1, parity2, tail, **kwargs):
+        self._tag(kwargs)
+        self.sent[self.tag] = [bits]
+        payload = turbo_block_payload(settings, systematic, parity1, parity2, tail)
+        self._add(build_packet(TYPE_TURBO, self.tag, payload, **kwargs))
+
     # EXPECTED OUTPUT
 
     def expected(self):
@@ -167,6 +181,10 @@ class CaseBuilder:
             handle.write(banner + "// one beat a line: tlast, then tdata[63:0]\n")
             for data, last in beats_out:
                 handle.write(f"{last:1x}{data:016x}\n")
+        if self.figure is not None:
+            with open(folder / "figure.txt", "w") as handle:
+                handle.write(banner + "// check_updates_per_lane_cycle of the cycle model over the port window\n")
+                handle.write(f"{self.figure:.4f}\n")
         summary = " ".join(f"{k}={v}" for k, v in sorted(outcomes.items()))
         return {
             "name": self.name, "inputs": len(beats_in), "outputs": len(beats_out),
@@ -190,7 +208,7 @@ RATE_HALF = viterbi_settings(192, 32)
 
 
 def ldpc_figure(case, phases):
-    """Cycle model figure of an LDPC phase: [(settings, iterations, blocks), ...]."""
+    """Cycle model figure of an LDPC phase: [(settings, iterations, blocks), ...]. Returns the port window's."""
     jobs = []
     for settings, iterations, blocks in phases:
         jobs += [ldpc_timing.Job(settings.layers, settings.columns, settings.output_columns, iterations,
@@ -198,6 +216,105 @@ def ldpc_figure(case, phases):
     result = ldpc_timing.simulate(jobs)
     case.notes.append(f"model check_updates_per_lane_cycle {result.check_updates_per_lane_cycle:.3f} "
                       f"(issue to retire), {result.port_figure:.3f} (port window)")
+    return result.port_figure
+
+
+# CLAMP AND BOUNDARY STIMULUS
+
+REPETITION = (0o100, 0o100, 0o100)
+CLAMP_STATE = 53   # newest input in bit 5; the ACS array holds it as state 43, newest input in bit 0
+
+
+def clamp_steps(llrs, settings, state):
+    """Run steps of a Viterbi block at which both candidates into `state` reach the clamp in a normalized
+    step and the candidate of predecessor 1 is the larger (the tie rule's own region)."""
+    polynomials = settings.used_polynomials
+    llrs = np.asarray(llrs, dtype=np.int64).reshape(-1, len(polynomials))
+    outputs = viterbi.branch_outputs(polynomials)
+    states = np.arange(viterbi.STATES)
+    inputs = states >> 5
+    predecessors = np.stack([((states & 31) << 1) | b for b in (0, 1)])
+    metrics = np.zeros(viterbi.STATES, dtype=np.int64)
+    normalizer = Normalizer()
+    found = []
+    for index, step in enumerate(viterbi.wrap_steps(settings.length, settings.wrap)):
+        branch = offset_metric(llrs[step][None, None, :], outputs).sum(axis=2)[predecessors, inputs[None, :]]
+        sums = metrics[predecessors] + branch
+        if normalizer.flag and sums[0, state] >= METRIC_MAX and sums[1, state] > sums[0, state]:
+            found.append(index)
+        candidates = normalizer.candidates(metrics, metrics[predecessors], branch)
+        metrics = np.maximum(candidates[0], candidates[1])
+    return found
+
+
+def clamp_block(rng, settings, state, weak=1):
+    """Bits and full-scale LLRs of a repetition-coded block that reaches `state` from predecessor 1 in as
+    many normalized steps as it can. Each visit is prepared by a weak step six steps earlier, where the
+    oldest bit of the state is decided by a few units, so that both candidates stay within the clamp's
+    reach of each other while the other steps keep the metrics growing at full rate."""
+    length = settings.length
+    # Inputs u(n-6) .. u(n) into the state with the newest bit in bit 5, from predecessor 1.
+    pattern = [1] + [(state >> k) & 1 for k in range(6)]
+    bits = rng.integers(0, 2, length)
+    weak_steps = []
+
+    def llrs_of(candidate_bits, steps):
+        coded = viterbi.encode_tail_biting(candidate_bits, settings.used_polynomials).astype(np.int64)
+        values = (1 - 2 * coded) * 127
+        rate = len(settings.used_polynomials)
+        for p in steps:
+            values[rate * p:rate * p + rate] = (1 - 2 * coded[rate * p:rate * p + rate]) * weak
+        return values
+
+    hits = 0
+    p = 0
+    while p + 7 <= length:
+        trial = bits.copy()
+        trial[p:p + 7] = pattern
+        found = clamp_steps(llrs_of(trial, weak_steps + [p]), settings, state)
+        if len(found) > hits:
+            bits = trial
+            weak_steps.append(p)
+            hits = len(found)
+            p += 8
+        else:
+            p += 1
+    return bits, llrs_of(bits, weak_steps), hits
+
+
+def boundary_turbo_block(rng, settings, weak=3, flip=0.2):
+    """Bits and LLRs of a turbo block in which the forward metrics of every window but the first reach half
+    range exactly at the last step of the window's first sub-block, in the first natural half. The two
+    steps after it carry no information, and the rest of the block is weak and noisy, so the metrics that
+    the normalization at the sub-block boundary leaves decide the decisions that follow it."""
+    size = settings.size
+    length = settings.window_length
+    bits = rng.integers(0, 2, size)
+    systematic, parity1, parity2, tail = turbo.encode(bits, settings.f1, settings.f2)
+    sign = lambda values: 1 - 2 * values.astype(np.int64)
+    magnitude_s = rng.integers(0, weak + 1, size)
+    magnitude_1 = rng.integers(0, weak + 1, size)
+    magnitude_2 = rng.integers(0, weak + 1, size)
+    wrong_s = rng.random(size) < flip
+    wrong_1 = rng.random(size) < flip
+    wrong_2 = rng.random(size) < flip
+    climbing = np.zeros(size, dtype=bool)
+    last = turbo.SUB_BLOCK - 1
+    for w in range(1, settings.windows):
+        base = w * length
+        # 126 LLRs of 16 or 17 that sum to half range plus a few, the last step's pair at 16, so that the
+        # metric read by step 63 is the first at or above half range.
+        values = np.full(2 * last, 16)
+        values[rng.choice(2 * last - 2, 2048 + int(rng.integers(0, 6)) - 16 * 2 * last, replace=False)] += 1
+        magnitude_s[base:base + last] = values[0::2]
+        magnitude_1[base:base + last] = values[1::2]
+        magnitude_s[base + last:base + last + 2] = 0
+        magnitude_1[base + last:base + last + 2] = 0
+        climbing[base:base + last] = True
+    llr_s = sign(systematic) * magnitude_s * np.where(wrong_s & ~climbing, -1, 1)
+    llr_1 = sign(parity1) * magnitude_1 * np.where(wrong_1 & ~climbing, -1, 1)
+    llr_2 = sign(parity2) * magnitude_2 * np.where(wrong_2, -1, 1)
+    return bits, llr_s, llr_1, llr_2, sign(tail) * 20
 
 
 def case_workload_ldpc():
@@ -243,7 +360,8 @@ def case_workload_trellis():
 def case_turbo_sizes():
     case = CaseBuilder("turbo_sizes", "turbo K = 512, 40 (8 windows of 5 steps) and 1056 (w^2 term of the "
                        "window map), 3 iterations, noisy; K = 40 blocks whose last step is erased and "
-                       "whose tails are weak, one iteration", 41)
+                       "whose tails are weak, one iteration; two K = 6144 blocks whose forward metrics reach half "
+                       "range at the first sub-block boundary of every window", 41)
     for size, ebn0 in ((512, 1.4), (40, 2.5), (1056, 1.2)):
         settings = turbo_settings(size, 3)
         case.settings(settings)
@@ -256,6 +374,13 @@ def case_turbo_sizes():
     case.settings(wide)
     for ebn0 in (0.6, 0.8, 1.0, 1.2):
         case.turbo(wide, ebn0)
+
+    # Forward metrics at half range on a sub-block boundary, where a window's parked normalization flag
+    # decides the metrics that weak steps then turn into decisions. Only K > 2048 has that boundary.
+    boundary = turbo_settings(6144, 1)
+    case.settings(boundary)
+    for seed in (4, 6):
+        case.turbo_llrs(boundary, *boundary_turbo_block(np.random.default_rng(seed), boundary))
     return case
 
 
@@ -293,7 +418,8 @@ def case_ldpc_cases():
 
 def case_viterbi_cases():
     case = CaseBuilder("viterbi_cases", "longest block, wide wrap, rejected settings keep the committed ones, "
-                       "rate 1/3, a one-step block, other generators, chosen end states, full-scale LLRs", 21)
+                       "rate 1/3, a one-step block, other generators, chosen end states, full-scale LLRs, a repetition "
+                       "code whose candidates pass the clamp together", 21)
     longest = viterbi_settings(254, 1)
     case.settings(longest)
     case.viterbi(longest, 4, 4.0)
@@ -328,6 +454,24 @@ def case_viterbi_cases():
     # A periodic input keeps the best path in six states while its metric crosses the clamp.
     for _ in range(16):
         case.viterbi(loud, 1, 4.0, scale=127, pattern=np.array([0, 1, 1, 0, 0, 0]))
+
+    # A repetition code at full scale, where both candidates into state 43 (lane 10, position 3) pass the
+    # clamp in normalized steps and differ by a few units, in every cluster.
+    repeated = ViterbiSettings(120, 8, True, REPETITION)
+    case.settings(repeated)
+    blocks = [clamp_block(np.random.default_rng(seed), repeated, CLAMP_STATE) for seed in range(1, 5)]
+    case.viterbi_llrs(repeated, [bits for bits, _, _ in blocks], [llrs for _, llrs, _ in blocks])
+    return case
+
+
+def case_ldpc_rate():
+    case = CaseBuilder("ldpc_rate", "rows of degree 6 in two slots, where the check store has no edge to spare: "
+                       "8 blocks of ldpc_r13, 6 iterations, early stop off", 13)
+    settings = ldpc_settings("ldpc_r13", early_stop=False, max_iterations=6)
+    case.settings(settings)
+    for _ in range(8):
+        case.ldpc("ldpc_r13", 2.0)
+    case.figure = ldpc_figure(case, [(settings, 6, 8)])
     return case
 
 
@@ -430,7 +574,7 @@ CASES = [
     case_workload_ldpc,
     lambda: case_workload_base_graph("bg1_shaped", "bg1", 4, False, 51),
     lambda: case_workload_base_graph("bg2_shaped", "bg2", 4, True, 52),
-    case_workload_trellis, case_turbo_sizes, case_ldpc_cases, case_viterbi_cases, case_packets,
+    case_workload_trellis, case_turbo_sizes, case_ldpc_cases, case_ldpc_rate, case_viterbi_cases, case_packets,
     case_reset_traffic, case_recovery, case_ldpc_decode, case_modes,
 ]
 INPUT_LIMIT = 8192

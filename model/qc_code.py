@@ -344,6 +344,10 @@ def workload_rate_two_thirds():
     return generate_dual_diagonal_code("ldpc_r23", 2301, 16, [12] * 8, shared=16)
 
 
+def rate_third_degree_six():
+    return generate_dual_diagonal_code("ldpc_r13", 1301, 8, [6] * 16)
+
+
 def base_graph1_shaped():
     return generate_base_graph_shaped("bg1_shaped", 4601, 22, BG1_ROW_DEGREES)
 
@@ -355,6 +359,7 @@ def base_graph2_shaped():
 CODES = {
     "ldpc_r12": workload_rate_half,
     "ldpc_r23": workload_rate_two_thirds,
+    "ldpc_r13": rate_third_degree_six,
     "bg1_shaped": base_graph1_shaped,
     "bg2_shaped": base_graph2_shaped,
 }
