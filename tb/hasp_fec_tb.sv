@@ -127,7 +127,11 @@ function automatic int unsigned draw_main(int unsigned range);
 endfunction
 
 // FAILURE
+// The simulator ends the time step after $finish, so the flag keeps the main block from passing in it.
+logic failed = 1'b0;
+
 task automatic fail(string message);
+  failed = 1'b1;
   $display("BENCH FAIL: %s (at %0.3f ns)", message, $realtime);
   $finish;
 endtask
@@ -707,7 +711,7 @@ endtask
 real workload_start_ns = -1.0;
 real workload_end_ns = -1.0;
 
-task automatic phase_figure(string figure, logic trellis);
+task automatic phase_rate(input logic trellis, output real rate);
   int first;
   real cycles;
   longint work;
@@ -725,13 +729,39 @@ task automatic phase_figure(string figure, logic trellis);
     fail({"phase ", case_name, " has no measuring window"});
   $display("phase %s: %0d units of work over %0.1f clk cycles, from packet %0d TLAST in to packet %0d status out",
            case_name, work, cycles, first, case_packets - 1);
-  if (trellis)
-    $display("FIGURE %s %0.4f", figure, real'(work) / (64.0 * cycles));
-  else
-    $display("FIGURE %s %0.4f", figure, real'(work) / cycles);
+  rate = trellis ? real'(work) / (64.0 * cycles) : real'(work) / cycles;
+endtask
+
+task automatic phase_figure(string figure, logic trellis);
+  int first;
+  real rate;
+  phase_rate(trellis, rate);
+  $display("FIGURE %s %0.4f", figure, rate);
+  first = 0;
+  while (packet_check_updates[first] == 0 && packet_state_steps[first] == 0)
+    first++;
   if (workload_start_ns < 0.0)
     workload_start_ns = packet_in_time[first];
   workload_end_ns = packet_out_time[case_packets - 1];
+endtask
+
+// The cycle model's figure for a case, written beside it by the generator.
+task automatic read_model_figure(input string name, output real value);
+  string path;
+  string line;
+  int file;
+  path = {"tests/cases/", name, "/figure.txt"};
+  file = $fopen(path, "r");
+  if (file == 0)
+    fail({"cannot read ", path});
+  value = -1.0;
+  while (value < 0.0 && $fgets(line, file) != 0) begin
+    if (line.len() > 1 && line.substr(0, 1) != "//" && $sscanf(line, "%f", value) != 1)
+      fail({path, ": unreadable line ", line});
+  end
+  $fclose(file);
+  if (value <= 0.0)
+    fail({path, " holds no figure"});
 endtask
 
 // RUNS
@@ -763,6 +793,26 @@ task automatic run_workload();
   phase_figure("state_steps_per_lane_cycle", 1'b1);
   $display("FIGURE workload_start_ns %0.1f", workload_start_ns);
   $display("FIGURE workload_end_ns %0.1f", workload_end_ns);
+endtask
+
+// A phase that the cycle model times by the interface's row-start rule must run at least at the model's
+// figure, less a margin for the link crossing and the traffic gaps that the model does not draw.
+localparam real RATE_MARGIN = 0.03;
+
+task automatic run_rate(string name);
+  real rate;
+  real expected;
+  idle_both_reset();
+  gap_percent = 5;
+  stall_percent = 10;
+  stall_longest = 4;
+  run_case(name);
+  phase_rate(1'b0, rate);
+  read_model_figure(name, expected);
+  $display("phase %s: %0.4f check updates a lane a cycle, cycle model %0.4f", name, rate, expected);
+  if (rate < expected * (1.0 - RATE_MARGIN))
+    fail($sformatf("phase %s runs at %0.4f check updates a lane a cycle, below the cycle model's %0.4f less %0.0f%%",
+                   name, rate, expected, RATE_MARGIN * 100.0));
 endtask
 
 // Mid-traffic resets. The trigger kind cycles with the iteration, and iteration i waits (i / 3) mod sweep
@@ -847,8 +897,10 @@ initial begin : main
       run_workload();
     "turbo":
       run_case("turbo_sizes");
-    "ldpc":
+    "ldpc": begin
       run_case("ldpc_cases");
+      run_rate("ldpc_rate");
+    end
     "viterbi": begin
       stall_percent = 50;
       stall_longest = 600;
@@ -882,7 +934,8 @@ initial begin : main
     fail($sformatf("scan_out is %h in functional mode", scan_out));
   $display("run %s: %0d beats in, %0d beats out, %0d clk cycles", test_name, beats_accepted, beats_received,
            clk_count);
-  $display("BENCH PASS");
+  if (!failed)
+    $display("BENCH PASS");
   $finish;
 end
 
