@@ -1,0 +1,110 @@
+# FLAT TIMING AND SKEW ACROSS THE LEVELS
+# Each level is read from its own sign-off run folder (its final netlist, extracted parasitics and
+# report), so make signoff must have run every level first. Setting FLAT_TOP=lane_cluster times the
+# cluster alone against its own sign-off.
+FLAT_TOP    ?= hasp_fec
+FLAT_OUT    ?= $(BUILD)/flat
+FLAT_MODES  ?= func shift
+FLAT_PATHS  ?= 20
+FLAT_CPUS   ?= 14
+FLAT_RUN_lane_cluster ?= $(BUILD)/signoff/lane_cluster
+FLAT_RUN_message_bank ?= $(BUILD)/signoff/message_bank
+FLAT_RUN_hasp_fec     ?= $(BUILD)/signoff/hasp_fec
+FLAT_LEVELS  = $(FLAT_TOP) $($(FLAT_TOP)_BLOCKS)
+FLAT_RUNS    = $(foreach level,$(FLAT_LEVELS),$(level) $(FLAT_RUN_$(level)))
+
+# The specification's budget for skew between port registers across levels (Clocking).
+FLAT_SKEW_LIMIT ?= 30
+# Every loaded net has parasitics once the partitions' nets are joined to the top's.
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# CELLS
+# OpenSTA passes no rising edge through a clock gate whose ENA or SE is held at 1, which leaves the
+# registers behind it untimed in shift mode. The session reads copies of the sequential cells
+# without the condition on that arc.
+FLAT_SEQ = $(foreach corner,SS FF,$(foreach vt,$(KIT_VTS),$(FLAT_OUT)/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+$(FLAT_OUT)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@.tmp
+	@test $$(wc -l < $<) -gt $$(wc -l < $@.tmp) || { echo "$<: no clock gate arc condition found"; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+FLAT_MACRO_LIBS = $(foreach macro,$(sort $(foreach level,$(FLOW_LEVELS),$($(level)_MACROS))),$(KIT_LIB_DIR)/$(macro).lib)
+flat_liberty = $(patsubst $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(FLAT_OUT)/liberty/asap7sc7p5t_SEQ_%,$(call KIT_LIBS,$(1))) \
+    $(FLAT_MACRO_LIBS)
+
+# SESSIONS
+# One corner a session: setup at the slow corner and hold at the fast one, in each mode.
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(mode)_setup $(mode)_hold)
+flat_corner_setup := SS
+flat_corner_hold  := FF
+flat_delay_setup  := max
+flat_delay_hold   := min
+flat_mode  = $(word 1,$(subst _, ,$(1)))
+flat_check = $(word 2,$(subst _, ,$(1)))
+
+# One session: $(1) is the mode and check (func_setup), $(2) the report folder, $(3) the level
+# folders and $(4) any SDC read after the top's.
+flat_session = FLAT_TOP=$(FLAT_TOP) FLAT_RUNS="$(3)" FLAT_MODE=$(call flat_mode,$(1)) \
+    FLAT_CORNER=$(flat_corner_$(call flat_check,$(1))) FLAT_DELAY=$(flat_delay_$(call flat_check,$(1))) \
+    FLAT_LIBERTY="$(call flat_liberty,$(flat_corner_$(call flat_check,$(1))))" \
+    FLAT_SDC="constraints/$(FLAT_TOP).$(call flat_mode,$(1)).sdc $(4)" \
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+    FLAT_PATHS=$(FLAT_PATHS) FLAT_PYTHON=$(PYTHON) FLAT_REPORTS=$(2) \
+    /usr/bin/time -o $(2)/session.time -f "%e s, %M kB" taskset -c $(FLAT_CPUS) \
+    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(2)/session.log 2>&1
+
+$(FLAT_OUT)/%/timing.verdict: scripts/flat_timing.tcl scripts/stitch_spef.py $(FLAT_SEQ) $(wildcard constraints/*.sdc) \
+        $(wildcard $(foreach level,$(FLAT_LEVELS),$(FLAT_RUN_$(level))/report.json))
+	@mkdir -p $(@D)
+	@echo "[flat] $(FLAT_TOP) $*"
+	@$(call flat_session,$*,$(@D),$(FLAT_RUNS)) || { grep -v '^Warning' $(@D)/session.log | tail -20; rm -f $@; exit 1; }
+
+$(FLAT_OUT)/%/skew.verdict: $(FLAT_OUT)/%/timing.verdict
+	@test -f $@
+
+# A check passes only where every session's verdict is PASS.
+define flat_judge
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  printf '%-12s %s\n' $$session "$$(cat $(FLAT_OUT)/$$session/$(1).verdict)"; \
+	  grep -qx PASS $(FLAT_OUT)/$$session/$(1).verdict || status=1; \
+	done; exit $$status
+endef
+
+.PHONY: flat-timing flat-skew flat-timing-fault flat-skew-fault
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/timing.verdict)
+	$(call flat_judge,timing)
+
+flat-skew: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/skew.verdict)
+	$(call flat_judge,skew)
+
+# PLANTED FAULTS
+# Each check must fail on its own fault, for the reason given, in the functional setup session.
+# The timing fault is the top's parasitics cut off halfway at a net boundary, as an extraction that
+# stopped would leave them.
+FLAT_FAULT_TIMING = $(FLAT_OUT)/fault_timing
+FLAT_FAULT_RUNS   = $(foreach level,$(FLAT_LEVELS),$(level) $(if $(filter $(FLAT_TOP),$(level)),$(FLAT_FAULT_TIMING)/run,$(FLAT_RUN_$(level))))
+flat-timing-fault: $(FLAT_SEQ)
+	@rm -rf $(FLAT_FAULT_TIMING) && mkdir -p $(FLAT_FAULT_TIMING)/run/parasitics
+	@ln -s $(abspath $(FLAT_RUN_$(FLAT_TOP)))/layout $(abspath $(FLAT_RUN_$(FLAT_TOP)))/report.json $(FLAT_FAULT_TIMING)/run/
+	@spef=$(FLAT_RUN_$(FLAT_TOP))/parasitics/SS.spef; \
+	  awk -v keep=$$(( $$(grep -c '^\*D_NET' $$spef) / 2 )) '/^\*D_NET/ && ++nets > keep { exit } { print }' \
+	    $$spef > $(FLAT_FAULT_TIMING)/run/parasitics/SS.spef
+	@echo "[flat] $(FLAT_TOP) func_setup with the top's parasitics cut off halfway"
+	@-$(call flat_session,func_setup,$(FLAT_FAULT_TIMING),$(FLAT_FAULT_RUNS))
+	@cat $(FLAT_FAULT_TIMING)/timing.verdict
+	@grep -q 'loaded nets without full parasitics, over' $(FLAT_FAULT_TIMING)/timing.verdict \
+	    && echo "flat-timing-fault: caught"
+
+# The skew fault is one partition copy whose clock tree runs a quarter slower than its own
+# sign-off saw, early and late.
+FLAT_FAULT_SKEW     = $(FLAT_OUT)/fault_skew
+FLAT_FAULT_INSTANCE ?= u_cluster_2
+flat-skew-fault: $(FLAT_SEQ)
+	@rm -rf $(FLAT_FAULT_SKEW) && mkdir -p $(FLAT_FAULT_SKEW)
+	@printf 'set_timing_derate -early 1.25 -cell_delay [get_cells {%s/clkbuf*}]\nset_timing_derate -late 1.25 -cell_delay [get_cells {%s/clkbuf*}]\n' \
+	    $(FLAT_FAULT_INSTANCE) $(FLAT_FAULT_INSTANCE) > $(FLAT_FAULT_SKEW)/slow_partition_clock.sdc
+	@echo "[flat] $(FLAT_TOP) func_setup with the clock tree of $(FLAT_FAULT_INSTANCE) a quarter slower"
+	@-$(call flat_session,func_setup,$(FLAT_FAULT_SKEW),$(FLAT_RUNS),$(FLAT_FAULT_SKEW)/slow_partition_clock.sdc)
+	@cat $(FLAT_FAULT_SKEW)/skew.verdict
+	@grep -q 'ps of skew' $(FLAT_FAULT_SKEW)/skew.verdict && echo "flat-skew-fault: caught"
