@@ -1,0 +1,278 @@
+# PARTITION CLOCK PINS
+# A partition's registers see the clock its own insertion delay after its clock pin, as its view
+# step measured. Its pin is therefore taken off the macro list and fed that much ahead of the top's
+# registers. The feed starts at the latest net of the register tree that can still reach the pin in
+# time, runs through repeaters along the channels to a driver beside the pin, and delay buffers
+# ahead of that driver make up what remains. A late tap keeps most of the path common to both sides.
+proc partition_insertion {master} {
+    foreach lef $::env(BLOCK_LEFS) {
+        if {[file rootname [file tail $lef]] ne $master} continue
+        set path [file join [file dirname $lef] ${master}_slow.insertion]
+        set channel [open $path]
+        set value [string trim [read $channel]]
+        close $channel
+        if {![string is double -strict $value]} { error "no insertion delay in $path" }
+        return $value
+    }
+    error "no view of $master among BLOCK_LEFS"
+}
+
+# Arrival of the clock's rising edge at a pin at the slow corner, midway between early and late as
+# the insertion delays are, which an inverted net carries as a fall.
+proc edge_arrival {iterm {inverted 0}} {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+        error "no arrival of clk at $pin"
+    }
+    if {$inverted} { return [expr {($fall_early + $fall_late) / 2}] }
+    expr {($rise_early + $rise_late) / 2}
+}
+
+# Driving pins of the register tree's nets, through buffers and inverters from the root, each with
+# its polarity. Partition feeds already built are left out.
+proc tree_drivers {root} {
+    set found {}
+    set nets [list $root 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clk*_partition_* [$inst getName]]} continue
+            if {[$iterm isOutputSignal]} {
+                lappend found $iterm $inverted
+                continue
+            }
+            if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet] [expr {$inverted ^ [regexp {INV} $master]}]
+            }
+        }
+    }
+    return $found
+}
+
+proc inside_partition {x y} {
+    foreach box $::partition_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+# Repeater points on an L-shaped path between two points, at most a span apart where the path runs
+# outside the partitions. Over a partition no cell can stand, so the wire crosses it in one span.
+# Of the two turns, the one with the shorter longest span is taken.
+proc channel_path {from_x from_y to_x to_y span} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set step [expr {$dbu / 2}]
+    set span [expr {$span * $dbu}]
+    set best ""
+    foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
+        lassign $corner corner_x corner_y
+        set path {}
+        foreach {x0 y0 x1 y1} [list $from_x $from_y $corner_x $corner_y $corner_x $corner_y $to_x $to_y] {
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            for {set along 0} {$along < $length} {incr along $step} {
+                set x [expr {$x0 + ($x1 > $x0 ? $along : ($x1 < $x0 ? -$along : 0))}]
+                set y [expr {$y0 + ($y1 > $y0 ? $along : ($y1 < $y0 ? -$along : 0))}]
+                lappend path [list $x $y [inside_partition $x $y]]
+            }
+        }
+        lappend path [list $to_x $to_y 0]
+
+        # Greedy: each repeater as far along as the span allows, on a free point.
+        set points {}
+        set last 0
+        set longest 0
+        set count [llength $path]
+        while {$last < $count - 1} {
+            set next ""
+            for {set k [expr {$last + 1}]} {$k < $count && ($k - $last) * $step <= $span} {incr k} {
+                if {![lindex $path $k 2]} { set next $k }
+            }
+            if {$next eq ""} {
+                for {set k [expr {$last + 1}]} {$k < $count && [lindex $path $k 2]} {incr k} {}
+                set next $k
+            }
+            set longest [expr {max($longest, ($next - $last) * $step)}]
+            if {$next < $count - 1} { lappend points [lrange [lindex $path $next] 0 1] }
+            set last $next
+        }
+        if {$best eq "" || $longest < $best_longest} {
+            set best $points
+            set best_longest $longest
+        }
+    }
+    return $best
+}
+
+proc new_clock_cell {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc remove_clock_cells {insts} {
+    foreach inst $insts {
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+
+# LONG CLOCK SPANS
+# The tree builder sizes its cells for wires on M5, but a span past C0 or over the bank runs on M7
+# for 150 to 350 um and came out with cells as small as INVx1 (240 ps in one stage). Every tree cell
+# that drives such a span is given the largest cell of its kind.
+set resized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master] || ![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $settings(long_clock_span) * $dbu} continue
+    set strong [expr {[string match BUF* $master] ? $settings(long_span_buffer) : $settings(long_span_inverter)}]
+    if {$master ne $strong} {
+        $inst swapMaster [[ord::get_db] findMaster $strong]
+        incr resized
+    }
+}
+puts "CLOCK TREE: $resized tree cells on spans over $settings(long_clock_span) um made the largest of their kind"
+
+# A partition on placed views is timed under an ideal clock, so it stays with the SRAMs on the
+# register tree until its routed views come.
+set partition_masters {lane_cluster message_bank}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} continue
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set partition_clocks {}
+set sram_clocks {}
+foreach {iterm root} $macro_clocks {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $partition_masters && [partition_insertion [$master getName]] > 0} {
+        lappend partition_clocks $iterm
+    } else {
+        lappend sram_clocks $iterm $root
+    }
+}
+set macro_clocks $sram_clocks
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival clk slow]
+puts [format "CLOCK TREE: registers' mean arrival %.1f ps at the slow corner" $register_arrival]
+
+set clock_root [[$block findBTerm clk] getNet]
+foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set target [expr {$register_arrival - [partition_insertion [[$inst getMaster] getName]] + $settings(partition_clock_lag)}]
+    lassign [pin_center $iterm] pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? 1 : -1}]
+    set feed_x $pin_x
+    set feed_y [expr {int($pin_y + $side * $settings(partition_clock_offset) * $dbu)}]
+
+    # Tap candidates: early enough by estimate, the latest first.
+    set ranked {}
+    foreach {driver inverted} [tree_drivers $clock_root] {
+        lassign [pin_center $driver] driver_x driver_y
+        set distance [expr {double(abs($driver_x - $feed_x) + abs($driver_y - $feed_y)) / $dbu}]
+        if {$distance > $settings(partition_tap_radius)} continue
+        set guess [expr {[edge_arrival $driver $inverted] + $settings(macro_clock_delay) + $settings(macro_clock_delay_per_um) * $distance}]
+        if {$guess <= $target} { lappend ranked [list [expr {$target - $guess}] $driver $inverted] }
+    }
+
+    # Each of the best few is built and timed; the one that lands nearest below the target stays.
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(macro_clock_tries) - 1}]] {
+        lassign $entry guess driver inverted
+        lassign [pin_center $driver] driver_x driver_y
+        set points [channel_path $driver_x $driver_y $feed_x $feed_y $settings(partition_repeater_span)]
+        set cells {}
+        set input [$driver getNet]
+        foreach point $points {
+            set repeater [new_clock_cell $settings(partition_clock_buffer) clkrep_partition_${name}_[llength $cells] {*}$point]
+            [$repeater findITerm A] connect $input
+            set input [[$repeater findITerm Y] getNet]
+            lappend cells $repeater
+        }
+        set master [expr {$inverted ? $settings(partition_clock_inverter) : $settings(partition_clock_buffer)}]
+        set feed [new_clock_cell $master clkbuf_partition_$name $feed_x $feed_y]
+        [$feed findITerm A] connect $input
+        $iterm disconnect
+        $iterm connect [[$feed findITerm Y] getNet]
+        lappend cells $feed
+        estimate_parasitics -placement
+        set slack [expr {$target - [edge_arrival $iterm]}]
+        set rank [expr {$slack >= -$settings(partition_clock_tolerance) ? abs($slack) : 1e6 - $slack}]
+        if {$best eq "" || $rank < $best_rank} {
+            set best_rank $rank
+            set best $entry
+        }
+        $iterm disconnect
+        remove_clock_cells $cells
+    }
+    if {$best eq ""} { error "no register tree net near the clock pin of $name" }
+
+    lassign $best guess driver inverted
+    lassign [pin_center $driver] driver_x driver_y
+    set points [channel_path $driver_x $driver_y $feed_x $feed_y $settings(partition_repeater_span)]
+    set input [$driver getNet]
+    foreach point $points {
+        set repeater [new_clock_cell $settings(partition_clock_buffer) clkrep_partition_${name}_[incr repeaters($name)] {*}$point]
+        [$repeater findITerm A] connect $input
+        set input [[$repeater findITerm Y] getNet]
+    }
+    set master [expr {$inverted ? $settings(partition_clock_inverter) : $settings(partition_clock_buffer)}]
+    set feed [new_clock_cell $master clkbuf_partition_$name $feed_x $feed_y]
+    [$feed findITerm A] connect $input
+    $iterm connect [[$feed findITerm Y] getNet]
+    estimate_parasitics -placement
+
+    # Delay buffers in front of the feed driver, one at a time, while each brings the pin nearer.
+    set delays 0
+    set delay_y [expr {int($feed_y + $side * $settings(partition_clock_offset) * $dbu)}]
+    while {[edge_arrival $iterm] < $target} {
+        set before [edge_arrival $iterm]
+        set input [[$feed findITerm A] getNet]
+        set delay [new_clock_cell $settings(partition_delay_buffer) clkdly_partition_${name}_$delays $feed_x $delay_y]
+        [$feed findITerm A] disconnect
+        [$delay findITerm A] connect $input
+        [$feed findITerm A] connect [[$delay findITerm Y] getNet]
+        estimate_parasitics -placement
+        if {abs([edge_arrival $iterm] - $target) < abs($before - $target)} {
+            incr delays
+            continue
+        }
+        [$feed findITerm A] disconnect
+        remove_clock_cells [list $delay]
+        [$feed findITerm A] connect $input
+        estimate_parasitics -placement
+        break
+    }
+    puts [format "CLOCK TREE: %s from %s (%.1f ps) through %d repeaters and %d delay buffers, %.1f ps at its pin against %.1f" \
+        $name [[$driver getNet] getName] [edge_arrival $driver $inverted] [llength $points] $delays [edge_arrival $iterm] $target]
+}

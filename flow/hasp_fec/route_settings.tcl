@@ -1,0 +1,17 @@
+# CLOCK TREE
+set settings(partition_clock_buffer)    BUFx12f_ASAP7_75t_R
+set settings(partition_clock_inverter)  INVx13_ASAP7_75t_R
+set settings(partition_delay_buffer)    BUFx2_ASAP7_75t_R
+set settings(partition_clock_offset)    1.5     ;# um from the pin into the channel
+set settings(partition_tap_radius)      600.0   ;# um
+set settings(partition_repeater_span)   80.0    ;# um
+set settings(partition_clock_tolerance) 5.0     ;# ps
+set settings(long_clock_span)           100.0   ;# um
+set settings(long_span_buffer)          BUFx24_ASAP7_75t_R
+set settings(long_span_inverter)        CKINVDCx20_ASAP7_75t_R
+# The partitions are clocked this much after the top's registers. Every wire between the top's
+# region and a partition crosses C0, and for C1 to C3 the bank too. Balanced exactly, the wires into
+# the clusters missed by up to 170 ps at global route while those out of them had 120 ps or more to
+# spare; at 100 ps the routed top had 70 ps left into the clusters and missed 100 ps out of the bank.
+# The lag is the same for every partition, so the buses between them keep their balance.
+set settings(partition_clock_lag)       50.0    ;# ps
