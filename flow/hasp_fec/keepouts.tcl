@@ -23,3 +23,23 @@ foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     odb::dbObstruction_create $block $layer $wall $floor [expr {round($notch_right * $dbu)}] [expr {round($notch_top * $dbu)}]
 }
+
+# STRIPS BESIDE C0
+# The strips between C0 and the die edge and between C0 and the notch wall are a few sites wide.
+# Left with rows, repair fills them with the buffers of every wire that passes C0, and the wires
+# that hop between those buffers overflow the strips. Left open below M7, the router runs such a
+# wire down a strip on M3, over three times the resistance of M7. The strips therefore get no rows
+# and are kept out up to M6, so that every wire past C0 crosses it on M7 in one span.
+set strip_bottom [expr {round($tile(cluster0,y) * $dbu)}]
+set strip_top [expr {round(($tile(cluster0,y) + $tile(cluster_height)) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} { odb::dbRow_destroy $row }
+}
+set cluster0_left [expr {round($tile(cluster0,x) * $dbu)}]
+set cluster0_right [expr {round(($tile(cluster0,x) + $tile(cluster_width)) * $dbu)}]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} continue
+    odb::dbObstruction_create $block $layer 0 $strip_bottom $cluster0_left $strip_top
+    odb::dbObstruction_create $block $layer $cluster0_right $strip_bottom $wall $strip_top
+}
