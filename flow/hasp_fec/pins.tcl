@@ -29,10 +29,10 @@ place_row {clk rst_n scan_en test_mode} bottom [expr {round($gap_x / 0.048) * 0.
 
 # NOTCH FLOOR
 # The decoded bits stand on the notch floor straight above the bank's own stream pins, their
-# top edge two spacings below the keep-out.
+# top edge 0.144 um below the keep-out, which as a wide shape needs 0.072 um on M5.
 set bank [$block findInst [lindex [find_macros message_bank] 0]]
 foreach name [lsearch -all -inline -regexp $names {^m_bits_}] {
     set box [[$bank findITerm $name] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $name -layer $settings(pin_layer) -location [list $x [expr {$tile(notch_floor) - 0.192}]] -pin_size {0.024 0.288}
+    place_pin -pin_name $name -layer $settings(pin_layer) -location [list $x [expr {$tile(notch_floor) - 0.288}]] -pin_size {0.024 0.288}
 }
