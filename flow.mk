@@ -60,13 +60,16 @@ HOLD_CORNER = HOLD_LIB_FILES="$(call KIT_LIBS,FF)"
 define run_view
 	@echo "[$(1)] $(2) timing view"
 	@$(level_env) ABSTRACT_STAGE=$($(1)_ABSTRACT_STAGE) VIEW_CORNER=$(2) LIB_FILES="$(call KIT_LIBS,$(3))" \
+	    $(if $($(1)_BLOCKS),BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_$(2).lib)") \
 	    $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
 endef
 
 # A partition's views come from its routed database once it routes, and from placement before.
+# The top's views for the chip come from its routed database.
 lane_cluster_ABSTRACT_STAGE ?= 10_final
 message_bank_ABSTRACT_STAGE ?= 6_detail_place
+hasp_fec_ABSTRACT_STAGE     ?= 10_final
 
 # STAMPS
 # Stages depend on stamps of their scripts, which change only with the content, so that a file that
@@ -113,11 +116,15 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/8_global_route.odb $$(call stamps,
 	$$(call run_stage,$(1),detail_route,$$(HOLD_CORNER))
 $$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/final.tcl)
 	$$(call run_stage,$(1),final,$$(HOLD_CORNER))
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py)
+# The top takes the partitions' own GDS, and its input FIFO macros have no layout.
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py) \
+        $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)
 	@echo "[$(1)] GDS"
 	@$$(PYTHON_EXE) flow/merge_gds.py --def $$($(1)_DIR)/final.def --tech $$(KLAYOUT_TECH) --out $$@ \
 	    --lef $$(TECH_LEF) $$(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+	          $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef) \
 	    --gds $$(CELL_GDS) \
+	    $(if $($(1)_BLOCKS),--blocks $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds) --allow-empty 'fake.*') \
 	    > $$($(1)_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/merge_gds.log; exit 1; }
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb \
         $$(call stamps,flow/abstract.tcl constraints/$(1).func.sdc constraints/environment.sdc)
@@ -149,6 +156,14 @@ flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
 # As far as each level goes today: the cluster routed with its views, the bank to its trial global
 # route and placed views, the top to detailed placement on those views.
 flow: lane_cluster-route lane_cluster-abstract message_bank-trial_route message_bank-abstract hasp_fec-place
+
+# ASSUMED BUMPS
+# The IR check's feed points at the bump sites that the specification assumes (Power), on the
+# top's M9 straps in its final DEF. The file is committed; run this after the grid changes.
+.PHONY: hasp_fec-bumps
+hasp_fec-bumps: $(BUILD)/hasp_fec/10_final.odb
+	$(PYTHON_EXE) scripts/bump_sources.py --def $(BUILD)/hasp_fec/final.def --pitch 43.2 --pad 16 \
+	    --out signoff/hasp_fec.bumps.toml
 
 # PICTURES
 # make LEVEL-picture STAGE=6_detail_place draws that stage's DEF with the open OpenROAD.
