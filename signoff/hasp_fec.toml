@@ -1,4 +1,4 @@
-include = "signoff/hasp_fec.limits.toml"
+include = ["signoff/hasp_fec.limits.toml", "signoff/hasp_fec.bumps.toml"]
 design = "designs/hasp_fec.json"
 
 [files]
