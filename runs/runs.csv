@@ -90,3 +90,7 @@ r41a,lane_cluster,routed final (CI run of d252a49; flow figures),+0.4,0,+15.1,no
 r41b,message_bank,detailed placement (CI run of d252a49),+16.1,0,not run,not run,not run,not measured
 r41c,hasp_fec,detailed placement (CI run of d252a49; routed cluster views),-41.9,-115.9,not run,not run,not run,not measured
 r80a,lane_cluster,whole sign-off (flow af102ce; SIGNOFF OPEN on mutants),+15.7,0,+8.7,1367 over the adjusted capacity at global route (none short of tracks),0,16632 (routed)
+r60a,hasp_fec,global route stopped (RTL af102ce; routed cluster views and a routed bank of its committed RTL as stand-in; rows beside C0),-283.7 at the clock tree,-14297.5 at the clock tree,+4.7 at the clock tree,28118,not run,not measured
+r60b,hasp_fec,routed final (r60a with the strips beside C0 kept out to M6, long clock spans on the largest cells and a partition lag of 100 ps),-176.4,-543.1,-2.4,2,67,not measured
+r60c,hasp_fec,routed final (r60b with a lag of 50 ps and the decoded-bit pins 0.144 um below the notch),-46.3,-117.2,-41.5,3,0,not measured
+r60d,hasp_fec,routed final (the committed flow of 4aef0d0; same as r60c),-46.3,-117.2,-41.5,3,0,not measured
