@@ -98,6 +98,34 @@ partitions clean::
 
     SCAN PASS: 32 chains, 16358 shift edges
 
+Sign-off slack and electrical
+-----------------------------
+
+We ran ``signoff run signoff/hasp_fec.toml --only slack,electrical`` on r60d (7 minutes, two jobs).
+Both fail, and setup reads far worse than in the flow's own report::
+
+    fail setup/func/SS: -0.17683 ns (at least 0), u_sequencer.u_turbo.state[0]$_DFFE_PP_/QN to
+        u_sequencer.ctrl_param_data[67]$_DFF_P_/D; 25 of 21190 endpoints miss, by 1.631 ns in all
+    fail hold/func/SS: -0.05145 ns (at least 0), m_bits_tready to u_bank/m_bits_tready
+    fail hold/func/FF: -0.011722 ns (at least 0), u_sequencer.ctrl_param_data[64]$_DFF_P_/QN to u_cluster_2/ctrl_param_data[0]
+    fail min_period/func/SS: -0.03324 ns (at least 0), u_bank/clk
+    fail slew/func/SS: 335 pins over; worst scan_enable_buffer_1058/A 2.231 ns (at most 0.32)
+
+The same path reads -12.4 ps in the flow. Timed in one session on each set of parasitics, the
+difference is one net, the 600 um wire from the top's region across C0 (84 fF in the flow, 90 fF in
+sign-off)::
+
+    flow extraction      rebuffer4907/Y (BUFx3_ASAP7_75t_SL)  221.8 ps   slack  -12.4
+    sign-off SS.spef     rebuffer4907/Y (BUFx3_ASAP7_75t_SL)  395.5 ps   slack -176.8
+
+The flow's extraction puts about half the resistance that sign-off finds on such a wire, so its
+repair leaves every unbuffered span past C0 short by up to 170 ps and over the slew limit. Most of
+the 335 slew misses are the far ends of those spans; 15 are the scan and test enable trees, whose
+buffers are placed by location and also cross C0 in one span. The bank's minimum period comes from
+its own view, which misses by 55 ps inside. Keeping the strips free of cells is what makes these
+spans. They need repeaters partway, which the 4.3 um strips cannot hold without the overflow of
+r60a.
+
 Views and GDS
 -------------
 
@@ -120,7 +148,9 @@ Not run and open
   0.25 as well. They are M6 jogs over C0, which has no M6 capacity, or the channel corner at the
   notch wall. The wires to the bank's north pins under the notch crowd the east 50 um of C0 and the
   channel beneath the notch floor.
-- The top has not been run on the bank's fixed views, nor through the sign-off command's slack,
-  electrical or IR checks. Flat timing across the levels was not run here.
+- The top has not been run on the bank's fixed views, nor through the sign-off command's IR check
+  or the rest of its checks. Flat timing across the levels was not run here.
+- With a lag of 30 ps (r60e) the flow read -90.3 ps setup and met hold, with six overflowing edges,
+  so the lag stays at 50 ps. Single runs of this flow move by tens of picoseconds.
 - The lag and the tap choice rest on placement estimates. A top rebuilt on other partition views
   will choose other taps.

@@ -94,3 +94,5 @@ r60a,hasp_fec,global route stopped (RTL af102ce; routed cluster views and a rout
 r60b,hasp_fec,routed final (r60a with the strips beside C0 kept out to M6, long clock spans on the largest cells and a partition lag of 100 ps),-176.4,-543.1,-2.4,2,67,not measured
 r60c,hasp_fec,routed final (r60b with a lag of 50 ps and the decoded-bit pins 0.144 um below the notch),-46.3,-117.2,-41.5,3,0,not measured
 r60d,hasp_fec,routed final (the committed flow of 4aef0d0; same as r60c),-46.3,-117.2,-41.5,3,0,not measured
+r60e,hasp_fec,routed final (r60d with a partition lag of 30 ps; not kept),-90.3,-182.8,+4.2,6,0,not measured
+r60f,hasp_fec,sign-off slack and electrical on r60d (both fail; 335 slew misses),-176.8,-1631,-51.5,not read,not run,not measured
