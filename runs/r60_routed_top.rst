@@ -98,6 +98,11 @@ partitions clean::
 
     SCAN PASS: 32 chains, 16358 shift edges
 
+``make hasp_fec-equivalence``, which now takes the top at 10_final, proved the routed netlist equal to
+the RTL in 16 s::
+
+    [hasp_fec] equivalence PASSED
+
 Sign-off slack and electrical
 -----------------------------
 
