@@ -144,7 +144,10 @@ SDC without driving cells.
 
 The IR check's sources are written by ``make hasp_fec-bumps`` from the final DEF: 56 VDD and 59
 VSS bumps, 10 points on each strap under a pad. Three sites under the notch floor are left out,
-because the straps of their net stop short of the pad.
+because the straps of their net stop short of the pad. Read back against the routed database, each
+of the 1,150 points lies on an M9 strap of its own net (a one-off check in the layout tool, which
+flagged a point moved by 3.2 um). ``signoff validate`` reads the file through the configuration's
+include list. The IR check itself was not run.
 
 Not run and open
 ----------------
