@@ -80,6 +80,20 @@ direction a cluster for the posterior (``post_in``, ``post_out``) and the same f
 (``msg_in``, ``msg_out``), plus sidebands and the sequencer's ``ctrl_*`` and ``stat_*`` signals (see
 *Hasp-FEC interface*, "Partition buses").
 
+In the bank no input register sits behind a clock gate. A gate's clock arrives well ahead of the registers' mean,
+against which the port budget counts, so a gate enabled from a pin would lose that gap. Fields that the bank
+decodes, such as the mode and the check operation, are registered as they come and decoded behind the register.
+Two inputs keep a gate in front of their registers:
+
+* The ``post_in`` registers also drive the return bus, and take the turbo results through a 2:1 choice whose
+  select is a register. A port register of its own would add a cycle to the LDPC loop, which has none to spare
+  for a row of D = d + 3.
+* ``m_bits_tready`` selects between the head entry of the output queue and the one after it in front of the
+  stream register, because a registered ready would repeat a beat.
+
+Valid and command registers also keep their synchronous reset, so that no port takes a transfer while the logic
+behind it is in reset.
+
 Data flow
 ---------
 

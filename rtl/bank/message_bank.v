@@ -181,6 +181,9 @@ module message_bank (
     end
 
     // CLUSTER INPUT REGISTERS
+    // No input register has a clock gate, because a gate's clock arrives well ahead of the registers' mean,
+    // against which the port budget counts, so a gate enabled by a pin would lose that gap. The data registers
+    // load at every edge, and the logic behind them qualifies their data with the registered valid.
     wire [511:0] post_in_pins = {c3_post_in, c2_post_in, c1_post_in, c0_post_in};
     wire [3:0]   post_in_valid_pins = {c3_post_in_valid, c2_post_in_valid, c1_post_in_valid, c0_post_in_valid};
     wire [511:0] msg_in_pins = {c3_msg_in, c2_msg_in, c1_msg_in, c0_msg_in};
@@ -195,8 +198,7 @@ module message_bank (
     reg  [3:0]   msg_in_first;
     reg  [31:0]  msg_in_row;
     reg  [79:0]  msg_in_map;        // a and b of a returned turbo step, eight copies
-    wire [511:0] post_in_data;
-    wire [511:0] msg_in_data;
+    reg  [511:0] msg_in_data;
 
     always @(posedge clk) begin
         if (!reset_port_n) begin
@@ -213,56 +215,17 @@ module message_bank (
     always @(posedge clk) begin
         msg_in_map <= {8{c0_msg_in_info[17:8]}};
         msg_in_row <= msg_in_row_pins;
+        msg_in_data <= msg_in_pins;
     end
-
-    genvar c;
-    generate
-        for (c = 0; c < 4; c = c + 1) begin : g_input
-            wire         post_clk;
-            wire         msg_clk;
-            reg  [127:0] post_slice;
-            reg  [127:0] msg_slice;
-
-            clock_gate u_post_gate (
-                .clk       (clk),
-                .rst_n     (reset_port_n),
-                .enable    (post_in_valid_pins[c]),
-                .scan_en   (scan_en),
-                .test_mode (test_mode),
-                .gated_clk (post_clk)
-            );
-
-            clock_gate u_msg_gate (
-                .clk       (clk),
-                .rst_n     (reset_port_n),
-                .enable    (msg_in_valid_pins[c]),
-                .scan_en   (scan_en),
-                .test_mode (test_mode),
-                .gated_clk (msg_clk)
-            );
-
-            always @(posedge post_clk) begin
-                post_slice <= post_in_pins[128*c +: 128];
-            end
-
-            always @(posedge msg_clk) begin
-                msg_slice <= msg_in_pins[128*c +: 128];
-            end
-
-            assign post_in_data[128*c +: 128] = post_slice;
-            assign msg_in_data[128*c +: 128] = msg_slice;
-        end
-    endgenerate
 
     // COMMAND REGISTER
     // Stage 1 holds the sequencer's command of edge e from edge e + 1. The posterior and check macros take
-    // their addresses from it directly and sample them at e + 2. A read of one group takes that group as its
-    // first, whatever ctrl_post_first_group says.
+    // their addresses from it directly and sample them at e + 2.
     reg  [1:0]   mode;
     reg  [1:0]   post_read;
     reg  [7:0]   post_row_0;
     reg  [7:0]   post_row_1;
-    reg          first_group;
+    reg          first_group_field;
     reg  [5:0]   rotation_0;
     reg  [5:0]   rotation_1;
     reg  [1:0]   target;
@@ -300,7 +263,7 @@ module message_bank (
     always @(posedge clk) begin
         post_row_0 <= ctrl_post_row_0;
         post_row_1 <= ctrl_post_row_1;
-        first_group <= (ctrl_post_read == 2'b11) ? ctrl_post_first_group : ctrl_post_read[1];
+        first_group_field <= ctrl_post_first_group;
         rotation_0 <= ctrl_post_rotation_0;
         rotation_1 <= ctrl_post_rotation_1;
         target <= ctrl_post_target;
@@ -314,22 +277,11 @@ module message_bank (
         out_op <= ctrl_out_op;
         out_cluster <= ctrl_out_cluster;
         out_beats <= ctrl_out_beats;
-    end
-
-    wire status_clk;
-
-    clock_gate u_status_gate (
-        .clk       (clk),
-        .rst_n     (reset_command_n),
-        .enable    (ctrl_out_valid),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .gated_clk (status_clk)
-    );
-
-    always @(posedge status_clk) begin
         out_status <= ctrl_out_status;
     end
+
+    // A read of one group takes that group as its first, whatever ctrl_post_first_group says.
+    wire first_group = (post_read == 2'b11) ? first_group_field : post_read[1];
 
     wire is_ldpc = mode == MODE_LDPC;
     wire is_turbo = mode == MODE_TURBO;
@@ -495,7 +447,6 @@ module message_bank (
     reg          load_in_valid;
     reg  [10:0]  load_in_address;
     reg  [127:0] load_in_data;
-    wire         load_clk;
     wire         load_empty;
     wire         load_overflow;
 
@@ -509,16 +460,7 @@ module message_bank (
         end
     end
 
-    clock_gate u_load_gate (
-        .clk       (clk),
-        .rst_n     (reset_load_n),
-        .enable    (load_valid),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .gated_clk (load_clk)
-    );
-
-    always @(posedge load_clk) begin
+    always @(posedge clk) begin
         load_in_address <= load_address;
         load_in_data <= load_data;
     end
@@ -589,6 +531,7 @@ module message_bank (
         end
     end
 
+    genvar c;
     genvar n;
 
     barrel_rotator #(
@@ -907,35 +850,32 @@ module message_bank (
     genvar h;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_check_port
-            // The mode and operation are decoded on their way into these registers, so that the macro pins
-            // are only a choice away from them.
-            reg          port_ldpc;
-            reg          port_turbo;
-            reg          port_read;
-            reg          port_record;        // LDPC record read or zero record
-            reg          port_step;          // turbo step read
+            // The mode and operation are registered as they come and decoded behind the registers, so that
+            // the pins reach registers alone.
+            reg  [1:0]   port_mode;
+            reg  [2:0]   port_op;
             reg  [7:0]   port_address;
             reg          port_first_byte;
-            reg  [7:0]   data_mode_ldpc;     // one copy for each 16 write-data bits
+            reg  [15:0]  data_mode;          // one copy of the mode for each 16 write-data bits
             reg  [7:0]   port_interleaved;   // one copy for each 16 result bits
 
             always @(posedge clk) begin
                 if (!reset_check_n[c]) begin
-                    port_ldpc <= 1'b0;
-                    port_turbo <= 1'b0;
-                    port_read <= 1'b0;
-                    port_record <= 1'b0;
-                    port_step <= 1'b0;
-                    data_mode_ldpc <= 8'h00;
+                    port_mode <= 2'd0;
+                    port_op <= 3'd0;
+                    data_mode <= 16'h0000;
                 end else begin
-                    port_ldpc <= ctrl_mode == MODE_LDPC;
-                    port_turbo <= ctrl_mode == MODE_TURBO;
-                    port_read <= (ctrl_check_op == CHECK_RECORD) | (ctrl_check_op == CHECK_TURBO) | (ctrl_check_op == CHECK_UNLOAD);
-                    port_record <= (ctrl_check_op == CHECK_RECORD) | (ctrl_check_op == CHECK_ZERO);
-                    port_step <= ctrl_check_op == CHECK_TURBO;
-                    data_mode_ldpc <= {8{ctrl_mode == MODE_LDPC}};
+                    port_mode <= ctrl_mode;
+                    port_op <= ctrl_check_op;
+                    data_mode <= {8{ctrl_mode}};
                 end
             end
+
+            wire port_ldpc = port_mode == MODE_LDPC;
+            wire port_turbo = port_mode == MODE_TURBO;
+            wire port_read = (port_op == CHECK_RECORD) | (port_op == CHECK_TURBO) | (port_op == CHECK_UNLOAD);
+            wire port_record = (port_op == CHECK_RECORD) | (port_op == CHECK_ZERO);  // LDPC record read or zero record
+            wire port_step = port_op == CHECK_TURBO;                                  // turbo step read
 
             always @(posedge clk) begin
                 port_address <= ctrl_check_address;
@@ -1070,7 +1010,7 @@ module message_bank (
 
             for (h = 0; h < 8; h = h + 1) begin : g_write_data
                 localparam BIT = 128 * c + 16 * h;
-                assign check_write_data[BIT +: 16] = data_mode_ldpc[h] ? msg_in_data[BIT +: 16] : result_head[16*h +: 16];
+                assign check_write_data[BIT +: 16] = (data_mode[2*h +: 2] == MODE_LDPC) ? msg_in_data[BIT +: 16] : result_head[16*h +: 16];
             end
 
             assign check_idle[c] = result_empty & ~result_arrive & ~result_held & ~result_push;
@@ -1268,23 +1208,16 @@ module message_bank (
 
     // RETURN BUS
     // Likewise the reverse rotator takes LDPC words and the scatter network turbo results over one bus,
-    // driven by registers of its own: each cluster's returned word as its port register takes it, or the
-    // results in the cycle after result_stage. Returned words and results never meet, as the modes differ.
+    // driven by registers of its own. These are also the post_in port registers, which take each cluster's
+    // slice at every edge but those that load the results, in the cycle after result_stage. Returned words
+    // and results never meet, as the modes differ. A port register ahead of the bus register would add a
+    // cycle to the LDPC loop, which has none to spare at D = d + 3, so the pins pass this one choice, whose
+    // select comes from a register.
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_return
-            wire         return_clk;
             reg  [127:0] slice;
 
-            clock_gate u_return_gate (
-                .clk       (clk),
-                .rst_n     (reset_port_n),
-                .enable    (result_stage | post_in_valid_pins[c]),
-                .scan_en   (scan_en),
-                .test_mode (test_mode),
-                .gated_clk (return_clk)
-            );
-
-            always @(posedge return_clk) begin
+            always @(posedge clk) begin
                 slice <= result_stage ? result_items[128*c +: 128] : post_in_pins[128*c +: 128];
             end
 
@@ -1335,7 +1268,7 @@ module message_bank (
             assign row_signs[i] = check_word[16*i + 15];
         end
         for (c = 0; c < 4; c = c + 1) begin : g_decision_slice
-            assign decision_data[64*c +: 64] = post_in_data[128*c +: 64];
+            assign decision_data[64*c +: 64] = return_source[128*c +: 64];
         end
     endgenerate
 
@@ -1378,8 +1311,18 @@ module message_bank (
     );
 
     // STATUS
-    wire collision = write_collision | read_misphased | descriptor_overflow | return_orphan | (|check_fault) |
-                     decision_unclaimed | load_overflow;
+    // The faults come from every corner of the bank, so they are registered before they are joined, and a
+    // fault shows one cycle later.
+    reg  [9:0] faults;
+
+    always @(posedge clk) begin
+        if (!reset_output_n) begin
+            faults <= 10'd0;
+        end else begin
+            faults <= {write_collision, read_misphased, descriptor_overflow, return_orphan, check_fault,
+                       decision_unclaimed, load_overflow};
+        end
+    end
 
     always @(posedge clk) begin
         if (!reset_output_n) begin
@@ -1389,7 +1332,7 @@ module message_bank (
         end else begin
             stat_out_taken <= m_bits_tvalid & m_bits_tready;
             stat_check_idle <= &check_idle;
-            stat_collision <= collision;
+            stat_collision <= |faults;
         end
     end
 

@@ -34,8 +34,11 @@ module output_packer (
     // Every command reserves its entries on arrival, so beats from sources of different latency still
     // leave in command order.
     // The sequencer holds one credit per entry, so the queue is never asked for more than it has.
+    // A beat keeps its entry until it leaves on the stream. The head pointer and the entry's release follow
+    // the transfer one edge later, from a register, so that m_bits_tready reaches no enable.
     reg  [2:0] tail;
-    reg  [2:0] head;
+    reg  [2:0] head_taken;             // entry of the beat on the stream, before the last transfer
+    reg        taken;                  // a beat left at the last edge
     reg  [7:0] filled;
 
     wire       is_status = command_valid & (command_op == OP_STATUS);
@@ -43,16 +46,19 @@ module output_packer (
     wire [2:0] command_tail = tail + {1'b0, unload_reserve};
     wire [2:0] command_count = is_decisions ? command_beats : {2'b00, command_valid};
 
-    wire       stream_free = ~m_bits_tvalid | m_bits_tready;
-    wire       head_move = filled[head] & stream_free;
+    wire [2:0] head = head_taken + {2'b00, taken};
+    wire [2:0] head_after = head + 3'd1;
+    wire       transfer = m_bits_tvalid & m_bits_tready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             tail <= 3'd0;
-            head <= 3'd0;
+            head_taken <= 3'd0;
+            taken <= 1'b0;
         end else begin
             tail <= command_tail + command_count;
-            head <= head + {2'b00, head_move};
+            head_taken <= head;
+            taken <= transfer;
         end
     end
 
@@ -202,7 +208,7 @@ module output_packer (
                     filled[n] <= 1'b0;
                 end else if (entry_load) begin
                     filled[n] <= 1'b1;
-                end else if (head_move & (head == n)) begin
+                end else if (taken & (head_taken == n)) begin
                     filled[n] <= 1'b0;
                 end
             end
@@ -234,28 +240,29 @@ module output_packer (
 
     // STREAM REGISTER
     // m_bits_tready acts on this register in its own cycle, because a registered ready would repeat a beat.
-    wire stream_clk;
-
-    clock_gate u_stream_gate (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (head_move),
-        .scan_en   (scan_en),
-        .test_mode (test_mode),
-        .gated_clk (stream_clk)
-    );
+    // The register takes the head entry at every edge, or the one after it when a beat leaves. The choice that
+    // needs only registers is made first, so the ready pin only selects between two words at the register. It
+    // has no clock gate, because a gate's clock arrives ahead of the registers' mean, against which the budget
+    // of the ready input counts.
+    wire       head_valid = filled[head];
+    wire       ready_valid = m_bits_tvalid ? filled[head_after] : filled[head];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             m_bits_tvalid <= 1'b0;
-        end else if (stream_free) begin
-            m_bits_tvalid <= filled[head];
+        end else begin
+            m_bits_tvalid <= m_bits_tready ? ready_valid : head_valid;
         end
     end
 
-    always @(posedge stream_clk) begin
-        m_bits_tdata <= entry_data[head];
-        m_bits_tlast <= entry_last[head];
+    // The words are kept as wires, so that synthesis leaves the ready's choice at the register and does not
+    // let it steer the entry selects behind it.
+    (* keep *) wire [64:0] head_word = {entry_last[head], entry_data[head]};
+    (* keep *) wire [64:0] next_word = {entry_last[head_after], entry_data[head_after]};
+    (* keep *) wire [64:0] ready_word = m_bits_tvalid ? next_word : head_word;
+
+    always @(posedge clk) begin
+        {m_bits_tlast, m_bits_tdata} <= m_bits_tready ? ready_word : head_word;
     end
 
 endmodule

@@ -35,17 +35,20 @@ module posterior_store (
 );
 
     // PHASE
-    // Each macro has its own copy of the phase, because it steers every address and data pin.
+    // Each macro has its own copy of the phase, because it steers every address and data pin. The copies
+    // follow write_phase from the first reset edge on, so the reset pin reaches one register alone.
     reg [7:0] macro_phase;
 
     always @(posedge clk) begin
         if (!phase_rst_n) begin
             write_phase <= 1'b0;
-            macro_phase <= 8'h00;
         end else begin
             write_phase <= ~write_phase;
-            macro_phase <= {8{~write_phase}};
         end
+    end
+
+    always @(posedge clk) begin
+        macro_phase <= {8{~write_phase}};
     end
 
     // WRITE REGISTERS
