@@ -96,3 +96,11 @@ r60c,hasp_fec,routed final (r60b with a lag of 50 ps and the decoded-bit pins 0.
 r60d,hasp_fec,routed final (the committed flow of 4aef0d0; same as r60c),-46.3,-117.2,-41.5,3,0,not measured
 r60e,hasp_fec,routed final (r60d with a partition lag of 30 ps; not kept),-90.3,-182.8,+4.2,6,0,not measured
 r60f,hasp_fec,sign-off slack and electrical on r60d (both fail; 335 slew misses),-176.8,-1631,-51.5,not read,not run,not measured
+r50a,message_bank,global route (input registers without clock gates; stream register on a hold enable; flow af102ce),-119.8,-70615.2,-24.3 at global route,9271,not run,not measured
+r50b,message_bank,clock tree (r50a with the stream register choosing two words; synthesis merged the choice into the entry selects; global route figures disturbed by a second run in the same folder),-102.4 at the clock tree,-6530.2 at the clock tree,+8.6 at the clock tree,43234,not run,not measured
+r50c,message_bank,global route (r50b with the two words kept as wires),-107.4,-48584.6,-60.6 at global route,20560,not run,not measured
+r50d,message_bank,routed final (r50c with the tree evened by skew alone before repair),-78.2,-55548.8,-0.2,19540,0,not measured
+r50e,message_bank,routed final (r50c to the end with the flow's own tree; 41 outputs over the slew limit),-17.3,-1032.0,-3.4,20554,0,not measured
+r50g,message_bank,routed final (ready selects between two words; faults registered before they are joined; port buffers BUFx6f; sign-off slack and electrical fail),-28.5,-2883,-34.8,11744,0,not measured
+r50h,message_bank,clock tree (r50g with a buffer on the stream register's clock; stopped),-23.8 at the clock tree,-975.8 at the clock tree,-97.6 at the clock tree,not run,not run,not measured
+r50i,message_bank,routed final (r50g with the tree of SLVT buffers; flow figures),-9.1,-104.2,+15.1,14169,0,not measured
