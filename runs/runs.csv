@@ -104,3 +104,7 @@ r50e,message_bank,routed final (r50c to the end with the flow's own tree; 41 out
 r50g,message_bank,routed final (ready selects between two words; faults registered before they are joined; port buffers BUFx6f; sign-off slack and electrical fail),-28.5,-2883,-34.8,11744,0,not measured
 r50h,message_bank,clock tree (r50g with a buffer on the stream register's clock; stopped),-23.8 at the clock tree,-975.8 at the clock tree,-97.6 at the clock tree,not run,not run,not measured
 r50i,message_bank,routed final (r50g with the tree of SLVT buffers; flow figures),-9.1,-104.2,+15.1,14169,0,not measured
+r70a,lane_cluster,flat timing of the routed cluster alone (sign-off run r13e; func),+0.6,0,+9.0,not run,not run,not measured
+r70b,hasp_fec,flat timing of the tile (clusters r13e; bank r13f; early routed top; func),-161.5,-3986.1,-6.1,not run,not run,not measured
+r70c,lane_cluster,flat timing planted fault (SPEF cut off halfway; caught),not run,not run,not run,not run,not run,not measured
+r70d,hasp_fec,flat skew planted fault (C2 clock tree 25% slower; caught),not run,not run,not run,not run,not run,not measured
