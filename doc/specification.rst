@@ -705,19 +705,20 @@ The sign-off command runs these on the RTL, on the synthesized and on the final 
 random start states and from all ones), measures line and branch coverage, and draws mutants. Each level's last
 netlist is proved equal to its RTL.
 
+The bank asserts on every LDPC posterior that its write edge comes at most d + 12 cycles after its read. The
+project's own scripts shift a pattern through all 32 chains of the routed netlists, run a four-state simulation in
+which no control output may be unknown after reset, time the tile flat from each level's final netlist and
+parasitics, and measure the clock skew at the port registers across levels.
+
 Planned and not yet in place:
 
-* an assertion on every LDPC posterior that its write edge comes at most d + 12 cycles after its read, and one that
-  the RTL's count of waits by rule equals the model's for the workload phases,
+* an assertion that the RTL's count of waits by rule equals the model's for the workload phases,
 * the RTL runs of the reset sweeps from a random start state (the netlist runs already start so),
-* the project's own scripts for a scan shift simulation through all 32 chains of the routed netlists, a
-  four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy from
-  each level's final netlist and parasitics, and skew at the port registers across levels,
 * the pin comparison of the two revisions.
 
 The congestion maps of the trial global routes of the cluster and the bank come from the project's own script.
 The floorplan checks (utilization, SLVT share, keep-outs including the notch, pin sides, macro orientation,
-channels, routing layers and scan chains) are being brought into CI on each level's placed database.
+channels, routing layers and scan chains) run in CI on each level's placed database.
 
 No figure in this document comes from a sign-off run yet. Sizes come from the tile geometry, throughput and power
 from the arithmetic above, and they are estimates until the flow and the workload run replace them.
