@@ -26,3 +26,19 @@ The figures went to runs/signoff.csv, which the command writes. The flow's own r
 setup +1.0 ps and hold +15.0 ps; sign-off's extraction read setup 14.7 ps better and hold 6.3 ps
 worse. The routed cluster uses 67.9% of its free core (floorplan checks on 10_final), against 61.3%
 at placement, where the utilization target is judged.
+
+r80b: lane cluster with the new cases
+-------------------------------------
+
+The same routed cluster was signed off again on 687cc41, whose bench carries the new turbo case at
+the sub-block boundary and the other new cases. The mutant bar now passes, and the verdict was FAIL
+only because signoff/pending still listed the mutant bar as open::
+
+    FAIL  mutants      2 of 3 items passed, 5365 s
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+            fail pending/all: nothing fails under the pending row lane_cluster:mutants:all: remove the row
+    SIGNOFF FAIL lane_cluster (not signed off): 25 passed; failed: mutants
+
+Every other check passed with the figures of r80a, and runs/signoff.csv was unchanged. The row was
+removed afterwards. The run was not repeated, so SIGNOFF PASS on the cluster has not been seen yet.

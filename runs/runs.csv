@@ -108,3 +108,4 @@ r70a,lane_cluster,flat timing of the routed cluster alone (sign-off run r13e; fu
 r70b,hasp_fec,flat timing of the tile (clusters r13e; bank r13f; early routed top; func),-161.5,-3986.1,-6.1,not run,not run,not measured
 r70c,lane_cluster,flat timing planted fault (SPEF cut off halfway; caught),not run,not run,not run,not run,not run,not measured
 r70d,hasp_fec,flat skew planted fault (C2 clock tree 25% slower; caught),not run,not run,not run,not run,not run,not measured
+r80b,lane_cluster,whole sign-off (commit 687cc41; mutants 26 of 30; FAIL on the stale pending row only),+15.7,0,+8.7,1367 over the adjusted capacity at global route (none short of tracks),0,16632 (routed)
