@@ -106,7 +106,7 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 $(1)-equivalence: $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/in/reference.v $$($(1)_EQ)/in/stages/hints.lec $$($(1)_EQ)/job.yaml
 	@echo "[$(1)] equivalence of $$($(1)_EQ_STAGE) with the RTL"
 	@cd $$$$(realpath $$($(1)_EQ)) && taskset -c $(EQCHECK_CPUS) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
-	    status=$$$$?; grep -h 'Verdict' $$($(1)_EQ)/run.log | tail -1; \
+	    status=$$$$?; grep -h 'Verdict' run.log | tail -1; \
 	    if [ $$$$status -ne 0 ]; then echo "[$(1)] equivalence FAILED (exit $$$$status), see $$($(1)_EQ)/eqcheck.log"; exit 1; fi
 	@echo "[$(1)] equivalence PASSED"
 
@@ -124,7 +124,7 @@ $(1)-equivalence-fault: $(1)-equivalence
 	@cmp -s $$($(1)_EQ)/in/netlist.v $$($(1)_EQ)/fault/in/netlist.v && { echo "[$(1)] no gate to change"; exit 1; } || true
 	@sed 's/^budget_wall_s: .*/budget_wall_s: $(EQCHECK_FAULT_WALL_S)/' $$($(1)_EQ)/job.yaml > $$($(1)_EQ)/fault/job.yaml
 	@cd $$$$(realpath $$($(1)_EQ)/fault) && taskset -c $(EQCHECK_CPUS) $(EQCHECK_TOOL) --config job.yaml > run.log 2>&1; \
-	    status=$$$$?; grep -h 'Verdict' $$($(1)_EQ)/fault/run.log | tail -1; \
+	    status=$$$$?; grep -h 'Verdict' run.log | tail -1; \
 	    if [ $$$$status -ne 1 ]; then echo "[$(1)] the changed gate was not found (exit $$$$status)"; exit 1; fi
 	@echo "[$(1)] the changed gate was found"
 endef
