@@ -9,6 +9,7 @@ all: ci
 
 include flow.mk
 include $(TOOL_CHECKS_MK)
+include flow/checks.mk
 
 # STIMULUS FROM THE REFERENCE MODEL
 cases:
@@ -43,18 +44,19 @@ ci-mutants:
 ci-fourstate:
 	$(MAKE) fourstate FLOW_CPUS=0
 
-# FLOW AT FULL SIZE, AS FAR AS EACH LEVEL GOES
-# The cluster is routed and its views come from the routed database; the bank stops at placement,
-# and the top is placed on the partitions' views.
+# FLOW AT FULL SIZE
+# Both partitions are routed side by side and their views come from the routed databases; the top
+# is then routed on them. Slack and router violations fail unless signoff/pending lists them. The
+# scan shift runs on the routed netlists.
 ci-flow:
 	@$(MAKE) lane_cluster-route lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
-	  $(MAKE) message_bank-place message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
+	  $(MAKE) message_bank-route message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
 	  wait $$partition && test $$status = 0
-	$(MAKE) hasp_fec-place FLOW_THREADS=8 FLOW_CPUS=0-7
+	$(MAKE) hasp_fec-route hasp_fec-abstract FLOW_THREADS=8 FLOW_CPUS=0-7
 	$(MAKE) flow-checks flow-early
-	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank hasp_fec
-	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster
-	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final
+	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec
+	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final
 
 ci-flow-top-mutants:
 	@mkdir -p $(BUILD)/logs

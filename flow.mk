@@ -68,7 +68,7 @@ endef
 # A partition's views come from its routed database once it routes, and from placement before.
 # The top's views for the chip come from its routed database.
 lane_cluster_ABSTRACT_STAGE ?= 10_final
-message_bank_ABSTRACT_STAGE ?= 6_detail_place
+message_bank_ABSTRACT_STAGE ?= 10_final
 hasp_fec_ABSTRACT_STAGE     ?= 10_final
 
 # STAMPS
