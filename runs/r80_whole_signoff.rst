@@ -42,3 +42,39 @@ only because signoff/pending still listed the mutant bar as open::
 
 Every other check passed with the figures of r80a, and runs/signoff.csv was unchanged. The row was
 removed afterwards. The run was not repeated, so SIGNOFF PASS on the cluster has not been seen yet.
+
+r80c: the bank's mutants on the frozen RTL
+------------------------------------------
+
+The bank's draw on the RTL of 5e33aea with the bank port bench (``--only mutants``, six threads,
+252 s) passes both bars, so its pending row is removed::
+
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught
+
+r80d: the flow through detailed routing at every level
+------------------------------------------------------
+
+``make ci-flow`` in the main build on 32d6c08 (the cluster already routed, the bank and the top from
+synthesis, the top on the routed bank with port registers) took 24.8 minutes and passed its gates,
+with the misses that signoff/pending lists::
+
+    PASS lane_cluster: worst routed setup slack +1.0 ps
+    OPEN message_bank: worst routed setup slack -9.1 ps (listed in signoff/pending)
+    OPEN hasp_fec: worst routed hold slack -69.4 ps (listed in signoff/pending)
+    OPEN hasp_fec: worst routed setup slack -74.8 ps (listed in signoff/pending)
+    PASS hasp_fec: no router DRC violation
+    [hasp_fec] equivalence PASSED
+    SCAN PASS: 32 chains, 16358 shift edges
+
+The bank repeated r50i to the last digit. At the top, the worst setup and the only hold miss are
+the tile's ``m_bits_tready`` input into the bank, whose registers are clocked by the bank's own
+insertion delay after the tile's ports, and the next setup misses are the bank's outputs into the
+sequencer's credit registers (-59.9 ps). The routed top's report also shows the ``scan_en`` tree
+over the slew limit (1,248 ps at one buffer), which the flow's gates do not judge. Global routes
+ended with 15,828 (bank) and 4 (top) gcell edges over the adjusted capacity, none short of raw
+tracks.
+
+Utilization at placement (floorplan checks): cluster 61.3%, bank 51.5%, top's own region 20.6% of
+its free core (no target). Outlines: cluster 104.112 by 330.48 um, bank 333.072 by 149.04 um, die
+341.712 by 990.9 um (a bounding box of 338,601 um2, of which the notch takes 32.9%).

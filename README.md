@@ -13,9 +13,13 @@ The placed tile of run r41, drawn by `make hasp_fec-picture` at 0.5 um a pixel a
 FIFO at the north-west, cluster 0 below it, the bank across the notch floor and clusters 1 to 3 along the south
 edge. The notch (purple) is kept out on every layer.
 
-**Status: not signed off.** Every level is synthesized and placed at full size. The lane cluster is routed and
-passes every layout, timing and power check of the sign-off command. The bank is routed once but misses setup,
-and the top has no clock tree or routing yet. The RTL is not frozen. Open items stand in `signoff/pending`.
+**Status: not signed off.** Every level is synthesized, placed and routed at full size. The lane cluster passes
+every check of the sign-off command, the mutant bar included (run r80b, whose verdict failed only on a pending row
+that has since been removed). The bank and the top route with no router violation but miss setup, and the top
+misses hold. Open items stand in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 5e33aea (2026-12-24), the bank's port registers. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -25,28 +29,30 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +2.8 ps, hold +9.0 ps | r13e |
+| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r80a, r80b |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
-| Core clock, routed bank | no negative slack | setup -52.7 ps (input ports into clock gate enables) | r13f |
+| Core clock, routed bank | no negative slack | setup -9.1 ps, hold +15.1 ps (flow's routed report; was -52.7 ps before the port registers) | r50i |
+| Core clock, routed top | no negative slack | flow: setup -74.8 ps, hold -69.4 ps (the `m_bits_tready` input into the bank); sign-off slack check on an earlier top: setup -176.8 ps | r80d, r60f |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
-| Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement (RTL not frozen) | r41 |
+| Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
-| Router and sign-off DRC, LVS | clean | cluster: 0 router violations, DRC and LVS pass | r13e |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster 0.43% (estimate) | r13e |
-| Bank trial global route | no overflow | 16,268 gcell edges over capacity (open) | r21s |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster, not run on bank and top | r80a, r80d |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes (estimate); bank and top not run; the top's bump feed points are generated | r80a |
+| Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | script in place; on an early routed top, setup -161.5 ps, hold -6.1 ps, skew up to 183 ps (open) | r70b |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.9055 | bench, workload run |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.198 (open) | bench, workload run |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 25, bank 24, top 24; control 15, 17, 17 (open) | r41 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 and 15, bank 27 and 18; top 24 and 17 before its new cases | r80b, r80c, r41 |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
-| Equivalence of each level's last netlist | proved | proved at every level | r30, r41 |
+| Equivalence of each level's last netlist | proved | proved at every level, the routed bank and top included | r30, r50i, r60 |
 | Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
 | Die | L in a 330 x 662 um box (plan) | 341.712 x 990.9 um box, notch 32.9% | r41 |
 
 Bench figures come from the sign-off command's bench check on the RTL of commit 0c7cf99 and later. Run r41 is
-the continuous-integration run of commit d252a49.
+the continuous-integration run of commit d252a49, and run r80d the flow's CI target on commit 32d6c08.
 
 ## Known weaknesses
 
@@ -55,8 +61,16 @@ the continuous-integration run of commit d252a49.
 * The bench compares output bits and status beats only, so faults that change soft values without changing a
   decision go unseen (several mutant survivors are of this kind).
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
-* The bank's global route still overflows, and the routed bank misses setup by 52.7 ps on input ports that drive
-  clock gate enables (r13f).
+* The global route overflows at every level (the bank most), though detailed routing ends with no violation.
+* The routed bank misses setup by 9.1 ps on port paths (r50i), and its own clock tree is built from SLVT buffers.
+* The top's wires across C0 run in one span on M7. The flow's extraction reads them up to 170 ps faster than
+  sign-off does, so an earlier routed top missed setup by 176.8 ps at sign-off (r60f), and its scan and test enable
+  trees cross C0 with up to 2.2 ns of slew.
+* The tile's `m_bits_tready` input goes straight into the bank, whose registers are clocked by the bank's own
+  insertion delay after the tile's ports, so the routed top misses both setup and hold there (r80d).
+* Flat timing and the skew across levels have run only on an early routed top (r70b), and fail.
+* Whole sign-off runs of the bank and the top have not been made, nor a whole mutant draw of the top since its
+  new cases.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
@@ -69,13 +83,15 @@ the continuous-integration run of commit d252a49.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench, coverage) and mutants at every level, the four-state run, the flow at full size as far as each level goes (the cluster routed, the bank and the top placed), the floorplan and scan checks, early sign-off on each placed level, the slack and router DRC gates, equivalence of each level's last netlist and the scan shift through every chain |
+| `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench, coverage) and mutants at every level, the four-state run, the flow at full size through detailed routing at every level, the floorplan and scan checks, early sign-off on each placed level, the routed slack and router DRC gates, equivalence of each level's routed netlist and the scan shift through every chain of the routed netlists |
 | `make LEVEL-place` | Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement of one level (`lane_cluster`, `message_bank`, `hasp_fec`) into `build/LEVEL/` |
 | `make LEVEL-route` | Clock tree, global route, detailed route, fill, final DEF, netlist and GDS |
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
 | `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
 | `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
+| `make flat-timing`, `make flat-skew` | Flat timing across the levels and clock skew at the port registers across levels, from each level's whole sign-off run under `build/signoff/`; each has a `-fault` target that must be caught |
+| `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
 | `make signoff` | Every sign-off check at every level, partitions first |
 
