@@ -7,11 +7,12 @@ with one status beat per packet leave on a 64-bit AXI4-Stream in the core clock.
 hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 lanes each), the message bank
 (`message_bank`) and the top (`hasp_fec`), with 45 SRAM macros in all.
 
-![Placed tile](doc/images/hasp_fec_placed.png)
+![Routed tile](doc/images/hasp_fec_routed.png)
 
-The placed tile of run r41, drawn by `make hasp_fec-picture` at 0.5 um a pixel and reduced to 90%: the top's own region with the input
-FIFO at the north-west, cluster 0 below it, the bank across the notch floor and clusters 1 to 3 along the south
-edge. The notch (purple) is kept out on every layer.
+The routed tile of run r80d, drawn by `make hasp_fec-picture STAGE=9_detail_route PICTURE_RESOLUTION=0.5`: the
+top's own region with the input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and
+clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L. The notch (purple) is kept out on
+every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
 **Status: not signed off.** Every level is synthesized, placed and routed at full size. The lane cluster passes
 every check of the sign-off command, the mutant bar included (run r80b, whose verdict failed only on a pending row
