@@ -78,3 +78,16 @@ tracks.
 Utilization at placement (floorplan checks): cluster 61.3%, bank 51.5%, top's own region 20.6% of
 its free core (no target). Outlines: cluster 104.112 by 330.48 um, bank 333.072 by 149.04 um, die
 341.712 by 990.9 um (a bounding box of 338,601 um2, of which the notch takes 32.9%).
+
+r80e: the top's mutants on the frozen RTL
+-----------------------------------------
+
+The top's draw on 32d6c08 (``--only mutants``, one thread, 48 minutes) passes both bars, so its
+pending row is removed::
+
+    all: 86.667 % (at least 85), 26 of 30 caught
+    control: 90 % (at least 70), 18 of 20 caught
+
+The survivors are those that the testbench notes argue unreachable (the traceback's extra read
+enable, the turbo candidate constant, the settings table reset, the column table entry) and two in
+control logic (the posterior word valid and the emit count condition).

@@ -111,3 +111,4 @@ r70d,hasp_fec,flat skew planted fault (C2 clock tree 25% slower; caught),not run
 r80b,lane_cluster,whole sign-off (commit 687cc41; mutants 26 of 30; FAIL on the stale pending row only),+15.7,0,+8.7,1367 over the adjusted capacity at global route (none short of tracks),0,16632 (routed)
 r80c,message_bank,mutant draw (RTL 5e33aea; 27 of 30 and 18 of 20),not run,not run,not run,not run,not run,not measured
 r80d,hasp_fec,routed final (ci-flow on 32d6c08; routed partition views),-74.8,-271.9,-69.4,4 over the adjusted capacity (bank 15828),0,not measured
+r80e,hasp_fec,mutant draw (commit 32d6c08; 26 of 30 and 18 of 20),not run,not run,not run,not run,not run,not measured

@@ -46,7 +46,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.9055 | bench, workload run |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.198 (open) | bench, workload run |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 and 15, bank 27 and 18; top 24 and 17 before its new cases | r80b, r80c, r41 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 and 15, bank 27 and 18, top 26 and 18 | r80b, r80c, r80e |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
 | Equivalence of each level's last netlist | proved | proved at every level, the routed bank and top included | r30, r50i, r60 |
 | Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
@@ -70,8 +70,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The tile's `m_bits_tready` input goes straight into the bank, whose registers are clocked by the bank's own
   insertion delay after the tile's ports, so the routed top misses both setup and hold there (r80d).
 * Flat timing and the skew across levels have run only on an early routed top (r70b), and fail.
-* Whole sign-off runs of the bank and the top have not been made, nor a whole mutant draw of the top since its
-  new cases.
+* Whole sign-off runs of the bank and the top have not been made.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
