@@ -188,7 +188,9 @@ set clock_root [[$block findBTerm clk] getNet]
 foreach iterm $partition_clocks {
     set inst [$iterm getInst]
     set name [$inst getName]
-    set target [expr {$register_arrival - [partition_insertion [[$inst getMaster] getName]] + $settings(partition_clock_lag)}]
+    set master_name [[$inst getMaster] getName]
+    set lag [expr {[info exists settings(partition_clock_lag,$master_name)] ? $settings(partition_clock_lag,$master_name) : $settings(partition_clock_lag)}]
+    set target [expr {$register_arrival - [partition_insertion $master_name] + $lag}]
     lassign [pin_center $iterm] pin_x pin_y
     set box [$inst getBBox]
     set side [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? 1 : -1}]

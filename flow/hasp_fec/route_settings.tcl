@@ -13,5 +13,10 @@ set settings(long_span_inverter)        CKINVDCx20_ASAP7_75t_R
 # region and a partition crosses C0, and for C1 to C3 the bank too. Balanced exactly, the wires into
 # the clusters missed by up to 170 ps at global route while those out of them had 120 ps or more to
 # spare; at 100 ps the routed top had 70 ps left into the clusters and missed 100 ps out of the bank.
-# The lag is the same for every partition, so the buses between them keep their balance.
+# The clusters share one lag, so the buses between them keep their balance.
 set settings(partition_clock_lag)       50.0    ;# ps
+# The bank is clocked at the mean instead. Its outputs into the sequencer's credit registers missed
+# setup by up to 59.9 ps at a lag of 50 ps (r80d), while every wire from the sequencer and the
+# clusters into the bank had 84 ps or more to spare and its outputs into the clusters kept 73 ps of
+# hold.
+set settings(partition_clock_lag,message_bank) 0.0  ;# ps
