@@ -43,7 +43,8 @@
     "rtl/top/seq_queue.v",
     "rtl/top/seq_turbo.v",
     "rtl/top/seq_viterbi.v",
-    "rtl/top/settings_bank.v"
+    "rtl/top/settings_bank.v",
+    "rtl/top/stream_slice.v"
   ],
   "inc": [],
   "clocks": [

@@ -61,6 +61,7 @@
       "rtl/top/seq_turbo.v",
       "rtl/top/seq_viterbi.v",
       "rtl/top/settings_bank.v",
+      "rtl/top/stream_slice.v",
       "tb/hasp_fec_tb.sv"
     ],
     "inc": [

@@ -335,6 +335,11 @@ lane_cluster u_cluster_3 (
 );
 
 // MESSAGE BANK
+wire [63:0]  bank_bits_data;
+wire         bank_bits_valid;
+wire         bank_bits_last;
+wire         bank_bits_ready;
+
 message_bank u_bank (
   .clk                   (clk),
   .rst_n                 (core_rst_n),
@@ -451,10 +456,25 @@ message_bank u_bank (
   .load_address          (load_address),
   .load_data             (load_data),
   .load_credit           (load_credit),
-  .m_bits_tdata          (m_bits_tdata),
-  .m_bits_tvalid         (m_bits_tvalid),
-  .m_bits_tlast          (m_bits_tlast),
-  .m_bits_tready         (m_bits_tready)
+  .m_bits_tdata          (bank_bits_data),
+  .m_bits_tvalid         (bank_bits_valid),
+  .m_bits_tlast          (bank_bits_last),
+  .m_bits_tready         (bank_bits_ready)
+);
+
+// OUTPUT SLICE
+// m_bits_tready ends at the slice's registers, and the bank's stream port sees only a register.
+stream_slice u_bits_slice (
+  .clk       (clk),
+  .rst_n     (top_rst_n),
+  .in_data   (bank_bits_data),
+  .in_last   (bank_bits_last),
+  .in_valid  (bank_bits_valid),
+  .in_ready  (bank_bits_ready),
+  .out_data  (m_bits_tdata),
+  .out_last  (m_bits_tlast),
+  .out_valid (m_bits_tvalid),
+  .out_ready (m_bits_tready)
 );
 
 // BANK COLLISION CHECK
