@@ -61,6 +61,8 @@ Ports                        Edge, layer            Clock        Timing at the p
 The timing assumes an x4 buffer driving each input and 5 fF beyond each output, with at most 80 ps of slew at the
 output pins. No pin stands on the north or east edges or on the notch walls. ``m_bits_*`` stand in order along
 the notch floor, straight above the block's own stream registers, so the HARQ buffer's pins should face them.
+These registers form a two-entry register slice, so ``m_bits_tready`` drives registers only and the stream behaves
+as any AXI4-Stream source whose data and valid come from registers.
 
 Clocks
 ------

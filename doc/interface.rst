@@ -166,7 +166,7 @@ Port                      During reset                                         A
 ``m_bits_tvalid``         may complete transfers until the core logic enters   low until the first output packet
                           reset (at most 10 ``clk`` + 4 ``link_clk`` cycles
                           after ``rst_n`` falls, one cycle more than the
-                          handshake for the bank's port register), then low
+                          handshake for the top's reset register), then low
 ``m_bits_tdata``,         undefined while ``m_bits_tvalid`` is low             undefined while ``m_bits_tvalid`` is low
 ``m_bits_tlast``
 ``scan_out``              low in functional mode                               low in functional mode
@@ -447,9 +447,33 @@ Ordering, TLAST and back-pressure
 Output packets leave in the order in which their headers were read, whatever the order in which blocks finish
 decoding (two LDPC codewords with different iteration counts, for example). Within a Viterbi group the blocks
 leave in block order. Beats of different packets never interleave. ``m_bits_tready`` may be held low for any time.
-Then the output packer holds its beat, unloading stops, decoding continues until blocks wait for their unload,
-and finally the input FIFO fills and ``s_llr_tready`` falls. No beat is lost or repeated. There is no gap
-requirement between beats, and the tile may insert idle cycles anywhere in an output packet.
+Then the output slice fills, the output packer holds its beat, unloading stops, decoding continues until blocks
+wait for their unload, and finally the input FIFO fills and ``s_llr_tready`` falls. No beat is lost or repeated.
+There is no gap requirement between beats, and the tile may insert idle cycles anywhere in an output packet.
+
+Output slice
+~~~~~~~~~~~~
+
+The packer's beats reach the pins through a register slice of two entries in the top, placed next to the
+``m_bits`` pins. Its output registers drive ``m_bits_tdata``, ``m_bits_tvalid`` and ``m_bits_tlast``, and
+``m_bits_tready`` goes only into its registers. A beat reaches the pins one cycle after the packer's stream
+register, so the slice adds one cycle to the tile's output latency. With ``m_bits_tready`` high it passes one beat
+a cycle.
+
+=================  ===========================================================================================
+Register           Function
+=================  ===========================================================================================
+``out_data``,      the beat on the pins, held while ``m_bits_tvalid`` is high and ``m_bits_tready`` low, else
+``out_last``       loaded from the skid entry when it is full and from the packer when it is not
+``out_valid``      ``m_bits_tvalid``
+``skid_data``,     the beat that the packer sent while the pins held theirs
+``skid_last``
+``in_ready``       the bank's ``m_bits_tready``, high while the skid entry is free
+=================  ===========================================================================================
+
+The packer sees the slice as an AXI4-Stream receiver whose ready is a register: a beat leaves the packer at an
+edge where its valid and ``in_ready`` are both high. The core reset clears ``out_valid`` and sets ``in_ready`` at
+the same edge as the packer's own reset, so beats in the slice are dropped with the rest of the output.
 
 Shared resources
 ----------------
@@ -615,7 +639,7 @@ Signal                      Width  Meaning
 ======================  =====  ===================================================================================
 Signal (bank to top)    Width  Meaning
 ======================  =====  ===================================================================================
-``stat_out_taken``      1      a beat left on ``m_bits`` in this cycle (credit for the packer's queue)
+``stat_out_taken``      1      a beat left the packer for the output slice (credit for the packer's queue)
 ``stat_check_idle``     1      turbo: no item waits in the write queue
 ``stat_collision``      1      a posterior write-back word was lost or a check write met a read (never expected;
                                the testbench fails on it)
@@ -932,8 +956,8 @@ the packer (``ctrl_out_op`` 1 tells it how many to take from which cluster). A c
 Output packer
 ~~~~~~~~~~~~~
 
-The packer holds a queue of 8 beats in front of ``m_bits``. Beats enter in the order of the commands that make
-them: a status beat (``ctrl_out_op`` 0) with TLAST, an LDPC unload word (a posterior read with
+The packer holds a queue of 8 beats in front of the output slice. Beats enter in the order of the commands that
+make them: a status beat (``ctrl_out_op`` 0) with TLAST, an LDPC unload word (a posterior read with
 ``ctrl_post_target`` 1), a turbo unload beat (check reads with ``ctrl_check_op`` 4) or a Viterbi decision beat
 (``ctrl_out_op`` 1) without it. The sequencer keeps a credit count that starts at 8, takes one for every beat it
 commands and gives one back for every ``stat_out_taken``. It commands a beat only while it holds a credit, so the

@@ -72,7 +72,7 @@ The units of each level:
   cyclic rotators, the turbo gather and scatter networks, the load path and the output packer.
 * Top: the input FIFO, the two reset synchronizers with the core reset handshake, the packet parser, the
   configuration decoder with the settings banks and the retire queue, the kernel sequencer with the schedule RAM,
-  and the retiming stages of the top's long wires.
+  the retiming stages of the top's long wires, and the output slice in front of the ``m_bits`` pins.
 
 Every partition port is registered inside its partition, right after an input pin and right before an output
 pin, so that every top wire between two partitions is one register-to-register cycle. The buses are 128 bits a
@@ -88,8 +88,8 @@ Two inputs keep a gate in front of their registers:
 * The ``post_in`` registers also drive the return bus, and take the turbo results through a 2:1 choice whose
   select is a register. A port register of its own would add a cycle to the LDPC loop, which has none to spare
   for a row of D = d + 3.
-* ``m_bits_tready`` selects between the head entry of the output queue and the one after it in front of the
-  stream register, because a registered ready would repeat a beat.
+* ``m_bits_tready`` (from a register of the top's output slice) selects between the head entry of the output
+  queue and the one after it in front of the stream register, because a registered ready would repeat a beat.
 
 Valid and command registers also keep their synchronous reset, so that no port takes a transfer while the logic
 behind it is in reset.
@@ -172,9 +172,19 @@ middle N decisions.
 Output
 ~~~~~~
 
-The output packer in the bank sits under the notch floor and drives ``m_bits_*`` straight to the pins. It takes
-one command at a time from the sequencer, in header order, so packets leave in input order whatever order blocks
-finish in. A dropped packet's status beat leaves as soon as every earlier packet's output has left.
+The output packer in the bank sits under the notch floor. It takes one command at a time from the sequencer, in
+header order, so packets leave in input order whatever order blocks finish in. A dropped packet's status beat
+leaves as soon as every earlier packet's output has left.
+
+The packer's stream register feeds a two-entry register slice in the top, whose registers are placed in the strip
+between the bank and the notch floor, next to the ``m_bits`` pins. The slice drives ``m_bits_*`` from its own
+registers, and ``m_bits_tready`` goes into nothing else. We added it because the pin could not drive the bank's
+stream register directly. That register is clocked about 280 ps behind the bank's clock pin, its ready input needs
+73 ps of setup and 225 ps of hold at SS, and the top's clock reaches the bank through about 900 ps of tree with 5%
+OCV on each side. Setup and hold together needed more than the cycle leaves, so no clock placement or buffering
+could meet both (the top's sign-off timing of run r80d: setup -85.1 ps and hold -60.1 ps at SS, hold -13.4 ps at
+FF). The slice adds one cycle of output latency and passes one beat a cycle, so the throughput is unchanged. Its
+registers are tabled in *Hasp-FEC interface*, "Output slice".
 
 Memories
 --------
@@ -507,7 +517,8 @@ west                   ``link_clk``, ``link_rst_n``, ``s_llr_*`` (133 pins), cen
 south                  ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` in the gap between C1 and C2, and each
                        partition's scan ports under a south cluster (C0's and C1's under C1, C2's and the
                        bank's under C2, C3's and the top's under C3), M5, 0.144 um pitch
-notch floor            ``m_bits_*`` (67 pins) straight above the bank's own stream pins, M5
+notch floor            ``m_bits_*`` (67 pins) straight above the bank's own stream pins, M5, with the top's
+                       output slice between them
 north, east, notch     none
 walls
 =====================  ===============================================================================

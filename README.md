@@ -19,8 +19,9 @@ every check of the sign-off command, the mutant bar included (run r80b, whose ve
 that has since been removed). The bank and the top route with no router violation but miss setup, and the top
 misses hold. Open items stand in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit 5e33aea (2026-12-24), the bank's port registers. A later RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit 8d75ef8 (2026-12-24), the register slice on `m_bits` in the top,
+added because the top's sign-off timing of run r80d showed that `m_bits_tready` could not meet both setup and hold
+at the bank's stream register. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
