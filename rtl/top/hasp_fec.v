@@ -73,7 +73,17 @@ packet_parser u_parser (
 wire         load_valid;
 wire [10:0]  load_address;
 wire [127:0] load_data;
-wire [3:0]   load_credit;
+wire [3:0]   bank_load_credit;
+reg  [3:0]   load_credit;
+
+// CREDIT RETURN
+// The bank's credits reach the sequencer across C0, so a register beside the bank takes them first.
+// The sequencer then sees each credit one cycle later, which only holds back its load beats.
+always @(posedge clk)
+  if (!top_rst_n)
+    load_credit <= 4'd0;
+  else
+    load_credit <= bank_load_credit;
 
 wire [1:0]   ctrl_mode;
 wire [1:0]   ctrl_post_read;
@@ -455,7 +465,7 @@ message_bank u_bank (
   .load_valid            (load_valid),
   .load_address          (load_address),
   .load_data             (load_data),
-  .load_credit           (load_credit),
+  .load_credit           (bank_load_credit),
   .m_bits_tdata          (bank_bits_data),
   .m_bits_tvalid         (bank_bits_valid),
   .m_bits_tlast          (bank_bits_last),
