@@ -7,51 +7,54 @@ module stream_slice (
   input  wire [63:0] in_data,
   input  wire        in_last,
   input  wire        in_valid,
-  output reg         in_ready,       // the skid entry is free
+  output reg         in_ready,       // an entry is free
 
   // TO THE PINS
-  output reg  [63:0] out_data,
-  output reg         out_last,
+  output wire [63:0] out_data,
+  output wire        out_last,
   output reg         out_valid,
   input  wire        out_ready
 );
 
-reg  [63:0] skid_data;
-reg         skid_last;
-wire        hold;
+// The slice is a two-entry queue with registered pointers. out_ready reaches only the pointer and
+// count registers, and the pins take the entry that the read pointer selects. A slice that holds its
+// output register instead fans out_ready to every data bit, which the pin's budget cannot carry
+// across the top's clock tree.
+reg  [64:0] entry_0;
+reg  [64:0] entry_1;
+reg         write_pointer;
+reg         read_pointer;
+reg  [1:0]  count;
 
-assign hold = out_valid & ~out_ready;
+wire        push = in_valid & in_ready;
+wire        pop = out_valid & out_ready;
+wire [1:0]  count_next = count + {1'b0, push} - {1'b0, pop};
 
-// HANDSHAKE
-// The skid entry is full exactly when in_ready is low. A beat taken from the bank while the output holds
-// goes into it, and it empties into the output at the next transfer.
+// POINTERS AND FLAGS
 always @(posedge clk) begin
   if (!rst_n) begin
-    out_valid <= 1'b0;
+    write_pointer <= 1'b0;
+    read_pointer <= 1'b0;
+    count <= 2'd0;
     in_ready <= 1'b1;
+    out_valid <= 1'b0;
   end else begin
-    out_valid <= hold | ~in_ready | in_valid;
-    in_ready <= ~(hold & (~in_ready | in_valid));
+    write_pointer <= write_pointer ^ push;
+    read_pointer <= read_pointer ^ pop;
+    count <= count_next;
+    in_ready <= count_next != 2'd2;
+    out_valid <= count_next != 2'd0;
   end
 end
 
-// SKID ENTRY
+// ENTRIES
 always @(posedge clk) begin
-  if (in_ready) begin
-    skid_data <= in_data;
-    skid_last <= in_last;
-  end
+  if (push & ~write_pointer)
+    entry_0 <= {in_last, in_data};
+  if (push & write_pointer)
+    entry_1 <= {in_last, in_data};
 end
 
-// OUTPUT REGISTER
-// out_ready only chooses between two words at the register. The words are kept as wires, so that synthesis
-// does not turn the choice into an enable with a clock gate, whose clock would arrive ahead of the
-// registers against which the budget of the out_ready pin counts.
-(* keep *) wire [64:0] fill_word = in_ready ? {in_last, in_data} : {skid_last, skid_data};
-(* keep *) wire [64:0] held_word = out_valid ? {out_last, out_data} : fill_word;
-
-always @(posedge clk) begin
-  {out_last, out_data} <= out_ready ? fill_word : held_word;
-end
+assign {out_last, out_data} = read_pointer ? entry_1 : entry_0;
 
 endmodule
