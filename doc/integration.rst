@@ -62,7 +62,8 @@ The timing assumes an x4 buffer driving each input and 5 fF beyond each output, 
 output pins. No pin stands on the north or east edges or on the notch walls. ``m_bits_*`` stand in order along
 the notch floor, straight above the block's own stream registers, so the HARQ buffer's pins should face them.
 These registers form a two-entry register slice, so ``m_bits_tready`` drives registers only and the stream behaves
-as any AXI4-Stream source whose data and valid come from registers.
+as any AXI4-Stream source whose valid comes from a register and whose data passes one 2:1 multiplexer after its
+registers.
 
 Clocks
 ------

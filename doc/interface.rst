@@ -455,24 +455,26 @@ Output slice
 ~~~~~~~~~~~~
 
 The packer's beats reach the pins through a register slice of two entries in the top, placed next to the
-``m_bits`` pins. Its output registers drive ``m_bits_tdata``, ``m_bits_tvalid`` and ``m_bits_tlast``, and
-``m_bits_tready`` goes only into its registers. A beat reaches the pins one cycle after the packer's stream
-register, so the slice adds one cycle to the tile's output latency. With ``m_bits_tready`` high it passes one beat
-a cycle.
+``m_bits`` pins. The slice is a queue: the packer's beats are written into the entries in turn, and the pins show
+the entry that the read pointer selects. ``m_bits_tvalid`` comes from a register, and ``m_bits_tdata`` and
+``m_bits_tlast`` from the entries through one 2:1 multiplexer. ``m_bits_tready`` goes only into the pointer and
+count registers. A beat reaches the pins one cycle after the packer's stream register, so the slice adds one cycle
+to the tile's output latency. With ``m_bits_tready`` high it passes one beat a cycle.
 
-=================  ===========================================================================================
-Register           Function
-=================  ===========================================================================================
-``out_data``,      the beat on the pins, held while ``m_bits_tvalid`` is high and ``m_bits_tready`` low, else
-``out_last``       loaded from the skid entry when it is full and from the packer when it is not
-``out_valid``      ``m_bits_tvalid``
-``skid_data``,     the beat that the packer sent while the pins held theirs
-``skid_last``
-``in_ready``       the bank's ``m_bits_tready``, high while the skid entry is free
-=================  ===========================================================================================
+====================  ========================================================================================
+Register              Function
+====================  ========================================================================================
+``entry_0``,          a beat and its TLAST, written from the packer when the write pointer selects the entry
+``entry_1``
+``write_pointer``     the entry that the packer's next beat goes into
+``read_pointer``      the entry on the pins, advanced by each transfer on the pins
+``count``             beats held (0 to 2)
+``out_valid``         ``m_bits_tvalid``, high while a beat is held
+``in_ready``          the bank's ``m_bits_tready``, high while an entry is free
+====================  ========================================================================================
 
 The packer sees the slice as an AXI4-Stream receiver whose ready is a register: a beat leaves the packer at an
-edge where its valid and ``in_ready`` are both high. The core reset clears ``out_valid`` and sets ``in_ready`` at
+edge where its valid and ``in_ready`` are both high. The core reset empties the queue and sets ``in_ready`` at
 the same edge as the packer's own reset, so beats in the slice are dropped with the rest of the output.
 
 Shared resources

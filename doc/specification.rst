@@ -177,14 +177,15 @@ header order, so packets leave in input order whatever order blocks finish in. A
 leaves as soon as every earlier packet's output has left.
 
 The packer's stream register feeds a two-entry register slice in the top, whose registers are placed in the strip
-between the bank and the notch floor, next to the ``m_bits`` pins. The slice drives ``m_bits_*`` from its own
-registers, and ``m_bits_tready`` goes into nothing else. We added it because the pin could not drive the bank's
+between the bank and the notch floor, next to the ``m_bits`` pins. The slice is a queue with registered pointers,
+so ``m_bits_*`` come from its registers and ``m_bits_tready`` reaches only its pointer and count registers. We added it because the pin could not drive the bank's
 stream register directly. That register is clocked about 280 ps behind the bank's clock pin, its ready input needs
 73 ps of setup and 225 ps of hold at SS, and the top's clock reaches the bank through about 900 ps of tree with 5%
 OCV on each side. Setup and hold together needed more than the cycle leaves, so no clock placement or buffering
 could meet both (the top's sign-off timing of run r80d: setup -85.1 ps and hold -60.1 ps at SS, hold -13.4 ps at
-FF). The slice adds one cycle of output latency and passes one beat a cycle, so the throughput is unchanged. Its
-registers are tabled in *Hasp-FEC interface*, "Output slice".
+FF). A first slice that held its output register fanned ``m_bits_tready`` out to all 65 data registers, and the
+routed top missed setup there by 154 ps (run r90e). The slice adds one cycle of output latency and passes one beat
+a cycle, so the throughput is unchanged. Its registers are tabled in *Hasp-FEC interface*, "Output slice".
 
 Memories
 --------
