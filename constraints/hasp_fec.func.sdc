@@ -45,10 +45,13 @@ set_output_delay {*}$link -min 0   [get_ports s_llr_tready]
 
 # DECODED BITS
 # The HARQ buffer is adjacent: 320 ps outside for the data. Its ready comes from its own
-# register over a wire of the same length, and takes the top's 582 ps like every other port.
+# register over a wire of the same length, so it gets the same 320 ps. At 582 ps the window
+# between setup and hold at the slice's registers closed: the top's clock reaches them through
+# about 950 ps of tree with 5% OCV on each side, and the reference register's and the slice's
+# early and late arrivals differ by 251 ps at SS (run r90f).
 set_output_delay {*}$core -max 320 [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
 set_output_delay {*}$core -min 0   [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
-set_input_delay  {*}$core -max 582 [get_ports m_bits_tready]
+set_input_delay  {*}$core -max 320 [get_ports m_bits_tready]
 set_input_delay  {*}$core -min 0   [get_ports m_bits_tready]
 
 # SCAN PORTS

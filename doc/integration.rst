@@ -47,7 +47,7 @@ Ports                        Edge, layer            Clock        Timing at the p
 ``m_bits_tdata[63:0]``,      notch floor, M5        clk          leaves the block in time for 320 ps outside
 ``m_bits_tvalid``,
 ``m_bits_tlast``
-``m_bits_tready``            notch floor, M5        clk          arrive at most 582 ps after the clock edge
+``m_bits_tready``            notch floor, M5        clk          arrive at most 320 ps after the clock edge
 ``clk``, ``rst_n``           south, M5, between     \-           clock, and asynchronous reset
                              the first two
                              clusters

@@ -14,7 +14,14 @@ sdc = ["constraints/hasp_fec.func.sdc"]
 name = "shift"
 sdc = ["constraints/hasp_fec.shift.sdc"]
 
-# Ports that the specification leaves open: scan, resets and the stream handshakes.
+# The HARQ buffer's ready comes from its own register over the same short wire as the decoded
+# bits, so it takes their 320 ps.
+[[timing.port]]
+name = "m_bits_tready"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
+# Ports that the specification leaves open: scan, resets and the LLR stream's ready.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.582]
