@@ -278,3 +278,106 @@ foreach iterm $partition_clocks {
     puts [format "CLOCK TREE: %s from %s (%.1f ps) through %d repeaters and %d delay buffers, %.1f ps at its pin against %.1f" \
         $name [[$driver getNet] getName] [edge_arrival $driver $inverted] [llength $points] $delays [edge_arrival $iterm] $target]
 }
+
+# PORT REGISTERS
+# The output slice's registers stand beside the m_bits pins, where the tree reaches them up to 75 ps
+# ahead of the registers' mean (run r90f), and sign-off holds port registers to 5% of the period
+# around it. They are moved, with the clock gates in front of them, to a driver of their own, fed
+# from one level above their leaves through delay buffers that bring them to the mean.
+proc clock_sink {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $iterm
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+set port_sinks {}
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match $settings(port_register_pattern) [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq "" || [$clock_pin getNet] eq "NULL"} continue
+    lappend port_clock_pins $clock_pin
+    set sink [clock_sink $clock_pin]
+    if {$sink ni $port_sinks} { lappend port_sinks $sink }
+}
+
+if {[llength $port_sinks]} {
+    # The leaf that drives most of the sinks, and the net one level above it.
+    set count [dict create]
+    foreach sink $port_sinks { dict incr count [[$sink getNet] getName] }
+    set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
+    set leaf [net_driver_inst $leaf_net]
+    set feed_net [[$leaf findITerm A] getNet]
+
+    set xs {}
+    set ys {}
+    foreach sink $port_sinks {
+        lassign [pin_center $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set port_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+    set port_y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+    set port_driver [new_clock_cell $settings(port_register_clock_buffer) clkbuf_port_registers $port_x $port_y]
+    [$port_driver findITerm A] connect $feed_net
+    set old_nets {}
+    foreach sink $port_sinks {
+        set old [$sink getNet]
+        if {$old ni $old_nets} { lappend old_nets $old }
+        $sink disconnect
+        $sink connect [[$port_driver findITerm Y] getNet]
+    }
+
+    # Tree cells left without a load go, up the tree.
+    while {[llength $old_nets]} {
+        set old_nets [lassign $old_nets old]
+        if {[llength [$old getITerms]] > 1 || [llength [$old getBTerms]]} continue
+        set inst [net_driver_inst $old]
+        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set above [[$inst findITerm A] getNet]
+        remove_clock_cells [list $inst]
+        if {$above ne "NULL"} { lappend old_nets $above }
+    }
+    estimate_parasitics -placement
+
+    proc port_arrival {} {
+        set total 0.0
+        foreach pin $::port_clock_pins { set total [expr {$total + [edge_arrival $pin]}] }
+        expr {$total / [llength $::port_clock_pins]}
+    }
+    set delays 0
+    while {[port_arrival] < $register_arrival} {
+        set before [port_arrival]
+        set input [[$port_driver findITerm A] getNet]
+        set delay [new_clock_cell $settings(partition_delay_buffer) clkdly_port_registers_$delays $port_x $port_y]
+        [$port_driver findITerm A] disconnect
+        [$delay findITerm A] connect $input
+        [$port_driver findITerm A] connect [[$delay findITerm Y] getNet]
+        estimate_parasitics -placement
+        if {abs([port_arrival] - $register_arrival) < abs($before - $register_arrival)} {
+            incr delays
+            continue
+        }
+        [$port_driver findITerm A] disconnect
+        remove_clock_cells [list $delay]
+        [$port_driver findITerm A] connect $input
+        estimate_parasitics -placement
+        break
+    }
+    puts [format "CLOCK TREE: %d port registers (%d sinks) from %s through %d delay buffers, %.1f ps against %.1f" \
+        [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $delays [port_arrival] $register_arrival]
+}

@@ -20,3 +20,6 @@ set settings(partition_clock_lag)       50.0    ;# ps
 # clusters into the bank had 84 ps or more to spare and its outputs into the clusters kept 73 ps of
 # hold.
 set settings(partition_clock_lag,message_bank) 0.0  ;# ps
+# The output slice's registers are the tile's clk port registers.
+set settings(port_register_pattern)      u_bits_slice.*
+set settings(port_register_clock_buffer) BUFx12f_ASAP7_75t_R
