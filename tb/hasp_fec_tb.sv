@@ -479,8 +479,11 @@ always @(posedge clk) begin : output_receiver
   int p;
 
   if (checks_on) begin
+    if ($isunknown(m_bits_tvalid) || (m_bits_tvalid && $isunknown({m_bits_tlast, m_bits_tdata})))
+      fail($sformatf("m_bits has unknown bits: valid %b, last %b, data %h", m_bits_tvalid, m_bits_tlast,
+                     m_bits_tdata));
     if (output_waiting && rst_n && !output_quiet &&
-        (!m_bits_tvalid || {m_bits_tlast, m_bits_tdata} != output_held))
+        (!m_bits_tvalid || {m_bits_tlast, m_bits_tdata} !== output_held))
       fail($sformatf("m_bits beat changed or withdrawn before it was taken (held %h, now valid %0d %h)",
                      output_held, m_bits_tvalid, {m_bits_tlast, m_bits_tdata}));
     if (output_quiet && m_bits_tvalid)
@@ -503,7 +506,7 @@ always @(posedge clk) begin : output_receiver
     expected = output_queue.pop_front();
     p = int'(expected.packet);
     beats_received++;
-    if ({m_bits_tlast, m_bits_tdata} != {expected.last, expected.data}) begin
+    if ({m_bits_tlast, m_bits_tdata} !== {expected.last, expected.data}) begin
       string message;
       if (expected.last)
         message = $sformatf("%s, status beat: got last %0d %016h (%s), expected %016h (%s)", packet_name(p),
