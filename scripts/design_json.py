@@ -32,7 +32,8 @@ BENCH_RUNS = ["+test=workload +seed=1", "+test=turbo +seed=2", "+test=ldpc +seed
               "+test=packets +seed=5", "+test=ldpc_decode +seed=9", "+test=modes +seed=10",
               "+test=reset_link +seed=6",
               "+test=reset_core +seed=7 +verilator+rand+reset+1",
-              "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8"]
+              "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+              "+test=stalls +seed=11"]
 
 
 def main():

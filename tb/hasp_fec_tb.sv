@@ -27,12 +27,23 @@ localparam int TRIGGER_TLAST = 1;
 localparam int TRIGGER_INNER = 2;
 localparam int TRIGGER_OUTPUT = 3;
 
+// m_bits_tready patterns
+localparam int STALL_RANDOM = 0;           // random low and high periods
+localparam int STALL_NONE = 1;             // always high
+localparam int STALL_PULSE = 2;            // high for single cycles between low periods
+localparam int STALL_DIP = 3;              // low for single cycles between high periods
+localparam int STALL_ALTERNATE = 4;        // low and high in alternate cycles
+localparam int STALL_LONG = 5;             // low for 20 to 200 cycles
+localparam int STALL_FIRST = 6;            // low when the first beat of a packet appears
+localparam int STALL_PATTERNS = 7;
+
 // BENCH LIMITS
 localparam int INPUT_DEPTH = 8192;
 localparam int OUTPUT_DEPTH = 4096;
 localparam int PACKET_DEPTH = 1024;
 localparam int STATUS_WAIT_CLK = 400;      // a status-only packet in lockstep
 localparam int IDLE_LIMIT_CLK = 20000;     // no beat in or out
+localparam int RELEASE_HOLD_CLK = 16;      // a hold that fills the output slice
 
 // PORTS
 logic         clk = 1'b0;
@@ -46,7 +57,7 @@ wire          s_llr_tready;
 wire  [63:0]  m_bits_tdata;
 wire          m_bits_tvalid;
 wire          m_bits_tlast;
-logic         m_bits_tready = 1'b0;
+wire          m_bits_tready;
 logic         scan_en = 1'b0;
 logic         test_mode = 1'b0;
 logic [31:0]  scan_in = '0;
@@ -352,6 +363,12 @@ endtask
 int gap_percent = 20;          // chance of an idle link cycle between beats
 int stall_percent = 25;        // chance that a new m_bits_tready period is low
 int stall_longest = 8;         // longest low or high period in clk cycles
+int stall_pattern = STALL_RANDOM;   // when not cycling
+logic stall_cycling = 1'b0;    // the pattern moves on with every output packet
+int stall_offset = 0;          // pattern of the first packet when cycling
+logic stall_at_trigger = 1'b0; // m_bits_tready low from an output trigger beat until the next case
+logic ready_probing = 1'b0;    // invert m_bits_tready between edges
+logic release_judged = 1'b0;   // a release after a long hold must run at full rate
 logic lockstep = 1'b0;         // a packet starts only after all earlier output arrived
 
 // RESET STATE SEEN BY THE CHECKERS
@@ -469,7 +486,16 @@ end
 // CORE SIDE: OUTPUT RECEIVER AND m_bits CHECKS
 logic        output_waiting = 1'b0;     // beat seen valid and not taken at the last edge
 logic [64:0] output_held = '0;
+logic        ready_chosen = 1'b0;       // m_bits_tready at the next edge
+logic        ready_inverted = 1'b0;     // set by the probe between edges
 int          ready_period = 0;
+int          pattern_now = STALL_RANDOM;
+int          first_waited = 0;          // edges at which a packet's first beat stood untaken
+int          first_hold = 1;
+int          held_edges = 0;            // edges at which the current beat stood untaken
+logic        release_due = 1'b0;        // a data beat left after a long hold
+int          releases = 0;
+string       release_text = "";
 logic        all_mismatches = 1'b0;    // +all_mismatches
 int          mismatches = 0;
 longint      beats_received = 0;
@@ -502,9 +528,26 @@ always @(posedge clk) begin : output_receiver
     end
   end
 
+  // Full rate after a stall: a long hold fills the output slice, so once the held data beat is taken the
+  // next beat of its packet must be valid at the following edge.
+  if (release_due && m_bits_tready && rst_n && !output_quiet) begin
+    releases++;
+    if (!m_bits_tvalid && release_judged)
+      fail({"m_bits_tvalid low at the edge after ", release_text, " was taken, although the output slice was full"});
+  end
+  release_due = 1'b0;
+  if (!rst_n || output_quiet)
+    held_edges = 0;
+  else if (m_bits_tvalid && !m_bits_tready)
+    held_edges++;
+
   if (m_bits_tvalid && m_bits_tready && checks_on && output_queue.size() != 0) begin
     expected = output_queue.pop_front();
     p = int'(expected.packet);
+    release_due = held_edges >= RELEASE_HOLD_CLK && !expected.last;
+    if (release_due)
+      release_text = $sformatf("%s, data beat %0d, held for %0d edges", packet_name(p), expected.beat, held_edges);
+    held_edges = 0;
     beats_received++;
     if ({m_bits_tlast, m_bits_tdata} !== {expected.last, expected.data}) begin
       string message;
@@ -537,12 +580,80 @@ always @(posedge clk) begin : output_receiver
   output_waiting <= m_bits_tvalid && !m_bits_tready;
   output_held <= {m_bits_tlast, m_bits_tdata};
 
-  // Back-pressure in random periods
-  if (ready_period == 0) begin
-    m_bits_tready <= int'(next_random(random_core) % 100) >= stall_percent;
-    ready_period = 1 + int'(next_random(random_core) % stall_longest);
+  // Back-pressure
+  if (stall_cycling && (stall_offset + packets_out) % STALL_PATTERNS != pattern_now) begin
+    pattern_now = (stall_offset + packets_out) % STALL_PATTERNS;
+    ready_period = 0;
+  end else if (!stall_cycling && stall_pattern != pattern_now) begin
+    pattern_now = stall_pattern;
+    ready_period = 0;
   end
-  ready_period--;
+
+  if (stall_at_trigger && trigger_output && trigger_seen) begin
+    ready_chosen <= 1'b0;
+  end else if (pattern_now == STALL_FIRST) begin
+    // Low while the next beat due is the first of its packet, until it has stood for first_hold edges
+    if (output_queue.size() != 0 && output_queue[0].beat == 16'd0) begin
+      if (m_bits_tvalid && !m_bits_tready)
+        first_waited++;
+      ready_chosen <= first_waited >= first_hold;
+    end else begin
+      first_waited = 0;
+      first_hold = 1 + int'(next_random(random_core) % 3);
+      ready_chosen <= 1'b1;
+    end
+  end else begin
+    if (ready_period == 0) begin
+      case (pattern_now)
+        STALL_NONE: begin
+          ready_chosen <= 1'b1;
+          ready_period = 1;
+        end
+        STALL_PULSE: begin
+          ready_chosen <= !ready_chosen;
+          ready_period = ready_chosen ? 1 + int'(next_random(random_core) % 4) : 1;
+        end
+        STALL_DIP: begin
+          ready_chosen <= !ready_chosen;
+          ready_period = ready_chosen ? 1 : 1 + int'(next_random(random_core) % 4);
+        end
+        STALL_ALTERNATE: begin
+          ready_chosen <= !ready_chosen;
+          ready_period = 1;
+        end
+        STALL_LONG: begin
+          ready_chosen <= !ready_chosen;
+          ready_period = ready_chosen ? 20 + int'(next_random(random_core) % 180) :
+                                        1 + int'(next_random(random_core) % 8);
+        end
+        default: begin
+          ready_chosen <= int'(next_random(random_core) % 100) >= stall_percent;
+          ready_period = 1 + int'(next_random(random_core) % stall_longest);
+        end
+      endcase
+    end
+    ready_period--;
+  end
+end
+
+assign m_bits_tready = ready_chosen ^ ready_inverted;
+
+// m_bits_tvalid, m_bits_tlast and m_bits_tdata come from registers. The probe inverts m_bits_tready for part of
+// the high phase of clk, where no clock gate latch is open, and fails when the outputs follow it. It runs in the
+// stalls run only, because its events slow the simulation by about half.
+always @(posedge clk) if (ready_probing) begin : ready_probe
+  logic [65:0] settled;
+  logic [65:0] probed;
+  #(0.15 * clk_period);
+  settled = {m_bits_tvalid, m_bits_tlast, m_bits_tdata};
+  ready_inverted = 1'b1;
+  #(0.15 * clk_period);
+  probed = {m_bits_tvalid, m_bits_tlast, m_bits_tdata};
+  ready_inverted = 1'b0;
+  if (checks_on && (probed[65] !== settled[65] || (settled[65] && probed !== settled)))
+    fail({"m_bits follows m_bits_tready between edges: ",
+          $sformatf("valid %b last %b data %h with ready %0d, ", settled[65], settled[64], settled[63:0], ready_chosen),
+          $sformatf("valid %b last %b data %h with ready %0d", probed[65], probed[64], probed[63:0], !ready_chosen)});
 end
 
 // WAITING
@@ -820,8 +931,9 @@ endtask
 
 // Mid-traffic resets. The trigger kind cycles with the iteration, and iteration i waits (i / 3) mod sweep
 // cycles of the domain being reset after the trigger beat, plus a fraction that moves the pin against the other
-// clock, so that every stage of the beat's crossing and of the reset handshake is hit.
-task automatic run_reset_sweep(string kind, int iterations, int sweep);
+// clock, so that every stage of the beat's crossing and of the reset handshake is hit. With output_stalled every
+// trigger is an m_bits beat, after which m_bits_tready stays low, so the reset meets a full output path.
+task automatic run_reset_sweep(string kind, int iterations, int sweep, logic output_stalled = 1'b0);
   for (int i = 0; i < iterations; i++) begin
     real offset;
     string trigger_text;
@@ -830,7 +942,11 @@ task automatic run_reset_sweep(string kind, int iterations, int sweep);
     else
       idle_both_reset();
     hold_at_trigger = kind != "link";
-    start_after_reset("reset_traffic", TRIGGER_TLAST + i % 3);
+    stall_at_trigger = output_stalled;
+    if (output_stalled)
+      start_after_reset("reset_traffic", TRIGGER_OUTPUT);
+    else
+      start_after_reset("reset_traffic", TRIGGER_TLAST + i % 3);
     wait_trigger();
     trigger_text = $sformatf("beat %0d of packet %0d", trigger_beat, trigger_packet);
     trigger_text = {trigger_output ? "output " : "input ", trigger_text};
@@ -848,12 +964,36 @@ task automatic run_reset_sweep(string kind, int iterations, int sweep);
         core_reset();
       else
         both_reset(real'(draw_main(6001)) / 1000.0 - 4.0, real'(draw_main(2001)) / 1000.0 - 1.0);
+      stall_at_trigger = 1'b0;
       start_after_reset("recovery");
       wait_drained();
     end
     $display("reset %s %0d: %0.3f ns after %s, %0d beats in, %0d out so far", kind, i, offset, trigger_text,
              beats_accepted, beats_received);
   end
+endtask
+
+// Back-pressure patterns. Each pass sends the modes case, whose packets cycle through the patterns from a
+// different offset, so every packet meets every pattern once over the passes. Then core resets hit a full output
+// path, and each recovery packet meets m_bits_tready low as its first beat appears.
+task automatic run_stalls();
+  gap_percent = 5;
+  ready_probing = 1'b1;
+  release_judged = 1'b1;
+  stall_cycling = 1'b1;
+  for (int pass = 0; pass < STALL_PATTERNS; pass++) begin
+    idle_both_reset();
+    stall_offset = pass;
+    run_case("modes");
+  end
+  stall_cycling = 1'b0;
+  stall_pattern = STALL_FIRST;
+  run_reset_sweep("core", 10, 10, 1'b1);
+  $display("stalls: %0d data beats taken after a hold of %0d edges or more, each followed by a beat at the next edge",
+           releases, RELEASE_HOLD_CLK);
+  if (releases < 5)
+    fail($sformatf("only %0d data beats were held for %0d edges, too few to judge the output rate", releases,
+                   RELEASE_HOLD_CLK));
 endtask
 
 // WATCHDOG
@@ -877,7 +1017,7 @@ initial begin : main
   if (random_core == 0) random_core = 1;
   if (random_main == 0) random_main = 1;
   case (test_name)
-    "workload", "reset_link", "reset_core", "reset_both":
+    "workload", "reset_link", "reset_core", "reset_both", "stalls":
       run_limit_ns = 100000.0;
     default:
       run_limit_ns = 50000.0;
@@ -926,6 +1066,8 @@ initial begin : main
       run_reset_sweep("core", 30, 10);
     "reset_both":
       run_reset_sweep("both", 30, 10);
+    "stalls":
+      run_stalls();
     default:
       fail({"unknown or missing +test= plusarg: '", test_name, "'"});
   endcase
