@@ -316,12 +316,19 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $port_sinks]} {
-    # The leaf that drives most of the sinks, and the net one level above it.
+    # The leaf that drives most of the sinks, and the nets above it of the same polarity.
     set count [dict create]
     foreach sink $port_sinks { dict incr count [[$sink getNet] getName] }
-    set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
-    set leaf [net_driver_inst $leaf_net]
-    set feed_net [[$leaf findITerm A] getNet]
+    set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
+    set ancestors {}
+    set inverted 0
+    for {set level 0} {$level < $settings(port_register_levels)} {incr level} {
+        set inst [net_driver_inst $net]
+        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
+        set inverted [expr {$inverted ^ [regexp {INV} [[$inst getMaster] getName]]}]
+        set net [[$inst findITerm A] getNet]
+        if {!$inverted} { lappend ancestors $net }
+    }
 
     set xs {}
     set ys {}
@@ -333,32 +340,52 @@ if {[llength $port_sinks]} {
     set port_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
     set port_y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
     set port_driver [new_clock_cell $settings(port_register_clock_buffer) clkbuf_port_registers $port_x $port_y]
-    [$port_driver findITerm A] connect $feed_net
     set old_nets {}
     foreach sink $port_sinks {
-        set old [$sink getNet]
+        set old [[$sink getNet] getName]
         if {$old ni $old_nets} { lappend old_nets $old }
         $sink disconnect
         $sink connect [[$port_driver findITerm Y] getNet]
     }
-
-    # Tree cells left without a load go, up the tree.
-    while {[llength $old_nets]} {
-        set old_nets [lassign $old_nets old]
-        if {[llength [$old getITerms]] > 1 || [llength [$old getBTerms]]} continue
-        set inst [net_driver_inst $old]
-        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-        set above [[$inst findITerm A] getNet]
-        remove_clock_cells [list $inst]
-        if {$above ne "NULL"} { lappend old_nets $above }
-    }
-    estimate_parasitics -placement
 
     proc port_arrival {} {
         set total 0.0
         foreach pin $::port_clock_pins { set total [expr {$total + [edge_arrival $pin]}] }
         expr {$total / [llength $::port_clock_pins]}
     }
+
+    # The feed is the latest of those nets that still reaches the registers before the mean, or the
+    # earliest if none does.
+    set feed_net ""
+    foreach net $ancestors {
+        [$port_driver findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [port_arrival]
+        [$port_driver findITerm A] disconnect
+        set early [expr {$arrival <= $register_arrival}]
+        if {$feed_net eq "" || ($early && (!$feed_early || $arrival > $feed_arrival)) ||
+            (!$early && !$feed_early && $arrival < $feed_arrival)} {
+            set feed_net $net
+            set feed_arrival $arrival
+            set feed_early $early
+        }
+    }
+    [$port_driver findITerm A] connect $feed_net
+
+    # Tree cells left without a load go, up the tree.
+    while {[llength $old_nets]} {
+        set old_nets [lassign $old_nets name]
+        set old [$block findNet $name]
+        if {$old eq "NULL" || $old eq ""} continue
+        if {[llength [$old getITerms]] > 1 || [llength [$old getBTerms]]} continue
+        set inst [net_driver_inst $old]
+        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set above [[$inst findITerm A] getNet]
+        remove_clock_cells [list $inst]
+        if {$above ne "NULL"} { lappend old_nets [$above getName] }
+    }
+    estimate_parasitics -placement
+
     set delays 0
     while {[port_arrival] < $register_arrival} {
         set before [port_arrival]

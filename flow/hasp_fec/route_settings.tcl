@@ -22,4 +22,5 @@ set settings(partition_clock_lag)       50.0    ;# ps
 set settings(partition_clock_lag,message_bank) 0.0  ;# ps
 # The output slice's registers are the tile's clk port registers.
 set settings(port_register_pattern)      u_bits_slice.*
-set settings(port_register_clock_buffer) BUFx12f_ASAP7_75t_R
+set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_R
+set settings(port_register_levels)       6
