@@ -216,12 +216,214 @@ proc net_driver {net} {
     foreach bterm [$net getBTerms] { return [list [lindex [$bterm getBPins] 0]] }
 }
 
-# Drives the sinks from net through levels of buffers, each of a fanout of at most control_fanout,
-# up to a single buffer that the net's own driver sees. Returns the new nets.
-proc build_control_tree {net sinks name} {
+proc new_control_buffer {cell name index x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_net_$index]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# REGIONS BETWEEN PARTITIONS
+# A grid over the die tells where rows stand. A cell without rows over a partition or a strip can be
+# crossed on the top signal layer, and one under an obstruction of that layer (the notch) cannot.
+# The rows that a partition cuts apart form regions, and each region gets a tree of its own.
+proc control_grid {} {
+    global control_grid settings
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set step [expr {round($settings(control_grid) * $dbu)}]
+    set die [$block getDieArea]
+    set columns [expr {[$die xMax] / $step}]
+    set lines [expr {[$die yMax] / $step}]
+    array set control_grid [list step $step columns $columns lines $lines]
+
+    set row_spans [dict create]
+    set row_height 0
+    set row_base [$die yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        set row_height [expr {max($row_height, [$box yMax] - [$box yMin])}]
+        set row_base [expr {min($row_base, [$box yMin])}]
+    }
+    set top_layer [lindex [split $settings(signal_layers) -] end]
+    set walls {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $top_layer} { lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    for {set line 0} {$line < $lines} {incr line} {
+        set y [expr {$line * $step + $step / 2}]
+        set row_bottom [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
+        set spans {}
+        if {$y >= $row_base && [dict exists $row_spans $row_bottom]} { set spans [dict get $row_spans $row_bottom] }
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$column * $step + $step / 2}]
+            set state 1
+            foreach span $spans { if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set state 2 } }
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set state 1 }
+            }
+            foreach box $walls {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set state 0 }
+            }
+            set control_grid(state,[expr {$line * $columns + $column}]) $state
+        }
+    }
+
+    # Regions: cells with rows joined through their four neighbours.
+    set region 0
+    for {set cell 0} {$cell < $columns * $lines} {incr cell} {
+        if {$control_grid(state,$cell) != 2 || [info exists control_grid(region,$cell)]} continue
+        incr region
+        set control_grid(region,$cell) $region
+        set queue [list $cell]
+        while {[llength $queue]} {
+            set queue [lassign $queue here]
+            foreach next [control_neighbours $here] {
+                if {$control_grid(state,$next) == 2 && ![info exists control_grid(region,$next)]} {
+                    set control_grid(region,$next) $region
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    set control_grid(regions) $region
+}
+
+proc control_neighbours {cell} {
+    global control_grid
+    set columns $control_grid(columns)
+    set column [expr {$cell % $columns}]
+    set found {}
+    if {$column > 0} { lappend found [expr {$cell - 1}] }
+    if {$column < $columns - 1} { lappend found [expr {$cell + 1}] }
+    if {$cell >= $columns} { lappend found [expr {$cell - $columns}] }
+    if {$cell + $columns < $columns * $control_grid(lines)} { lappend found [expr {$cell + $columns}] }
+    return $found
+}
+
+proc control_cell {x y} {
+    global control_grid
+    set column [expr {min($control_grid(columns) - 1, max(0, int($x) / $control_grid(step)))}]
+    set line [expr {min($control_grid(lines) - 1, max(0, int($y) / $control_grid(step)))}]
+    expr {$line * $control_grid(columns) + $column}
+}
+
+proc control_point {cell} {
+    global control_grid
+    set step $control_grid(step)
+    list [expr {($cell % $control_grid(columns)) * $step + $step / 2}] [expr {($cell / $control_grid(columns)) * $step + $step / 2}]
+}
+
+# Nearest cell with rows, of the given region if one is named.
+proc control_free_cell {x y {region ""}} {
+    global control_grid
+    set start [control_cell $x $y]
+    set seen($start) 1
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue here]
+        if {[info exists control_grid(region,$here)] && ($region eq "" || $control_grid(region,$here) == $region)} { return $here }
+        foreach next [control_neighbours $here] {
+            if {![info exists seen($next)]} {
+                set seen($next) 1
+                lappend queue $next
+            }
+        }
+    }
+    return $start
+}
+
+proc control_region {iterm} {
+    global control_grid
+    set cell [control_free_cell {*}[pin_center $iterm]]
+    return $control_grid(region,$cell)
+}
+
+# Cheapest path between two points, a cell without rows counting three times one with rows.
+proc control_path {from to} {
+    global control_grid
+    set distance($from) 0
+    set buckets [dict create 0 [list $from]]
+    set level 0
+    while {![info exists done($to)]} {
+        if {![dict exists $buckets $level]} {
+            if {[dict size $buckets] == 0} { error "no path between grid cells $from and $to" }
+            incr level
+            continue
+        }
+        set queue [dict get $buckets $level]
+        dict unset buckets $level
+        foreach here $queue {
+            if {[info exists done($here)] || $distance($here) != $level} continue
+            set done($here) 1
+            foreach next [control_neighbours $here] {
+                set state $control_grid(state,$next)
+                if {$state == 0} continue
+                set cost [expr {$level + ($state == 2 ? 1 : 3)}]
+                if {![info exists distance($next)] || $cost < $distance($next)} {
+                    set distance($next) $cost
+                    set previous($next) $here
+                    dict lappend buckets $cost $next
+                }
+            }
+        }
+        incr level
+    }
+    set path [list $to]
+    while {[lindex $path 0] != $from} { set path [linsert $path 0 $previous([lindex $path 0])] }
+    return $path
+}
+
+# Repeater points along the path between two points: each as far along as the repeater span allows
+# on a cell with rows. Where no such cell lies within reach, the wire crosses to the first cell with
+# rows beyond, and the cell before it drives a long span. Returns {x y long} for the driver's end and
+# for each repeater.
+proc control_repeaters {x0 y0 x1 y1} {
+    global control_grid settings
+    set path [control_path [control_cell $x0 $y0] [control_cell $x1 $y1]]
+    set reach [expr {int($settings(control_repeater_span) * [[ord::get_db_tech] getDbUnitsPerMicron] / $control_grid(step))}]
+    set last [expr {[llength $path] - 1}]
+    set points {}
+    set here 0
+    set position [list $x0 $y0]
+    while {$here < $last} {
+        set next ""
+        for {set k [expr {$here + 1}]} {$k <= min($last, $here + $reach)} {incr k} {
+            if {$k == $last || $control_grid(state,[lindex $path $k]) == 2} { set next $k }
+        }
+        set long 0
+        if {$next eq ""} {
+            for {set next [expr {$here + 1}]} {$next < $last && $control_grid(state,[lindex $path $next]) != 2} {incr next} {}
+            set long 1
+        }
+        lappend points [concat $position $long]
+        set position [control_point [lindex $path $next]]
+        set here $next
+    }
+    return $points
+}
+
+# Levels of buffers over the sinks, each of a fanout of at most control_fanout, up to a single pin.
+# The nets made are appended to made. Buffers stand at the centre of their group, or, where regions
+# are told apart, on the nearest cell with rows of the group's region.
+proc control_levels {sinks name made_name {region ""}} {
+    upvar $made_name made
     set block [ord::get_db_block]
     set level 0
-    set made {}
     while {[llength $sinks] > 1} {
         set drivers {}
         set span [expr {$level == 0 ? $::settings(control_span) : 1e9}]
@@ -236,6 +438,7 @@ proc build_control_tree {net sinks name} {
                 $iterm connect $output
             }
             lassign [group_center $group] x y
+            if {$region ne ""} { lassign [control_point [control_free_cell $x $y $region]] x y }
             $buffer setLocation [expr {int($x)}] [expr {int($y)}]
             $buffer setPlacementStatus PLACED
             lappend drivers [$buffer findITerm A]
@@ -244,28 +447,81 @@ proc build_control_tree {net sinks name} {
         set sinks $drivers
         incr level
     }
+    return [lindex $sinks 0]
+}
 
-    # A last buffer by the net's driver takes the long wire to the top of the tree.
-    if {[llength $made]} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::settings(control_buffers) end]] ${name}_[llength $made]]
-        set output [odb::dbNet_create $block ${name}_net_[llength $made]]
-        [$buffer findITerm Y] connect $output
-        foreach iterm $sinks {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        lassign [group_center [net_driver $net]] x y
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set sinks [list [$buffer findITerm A]]
-        lappend made $output
-    }
+# Drives the sinks from net through the levels of each region, up to a single buffer per region that
+# the net's own driver sees. Returns the new nets, the one by the net's driver last but one.
+proc build_control_tree {net sinks name} {
+    global settings control_grid
+    set block [ord::get_db_block]
+    set made {}
+    set regions [dict create]
     foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $net
+        dict lappend regions [expr {[info exists control_grid(regions)] ? [control_region $iterm] : ""}] $iterm
     }
-    lappend made $net
+    lassign [group_center [net_driver $net]] driver_x driver_y
+
+    # One region: a last buffer by the net's driver takes the long wire to the top of the tree.
+    if {[dict size $regions] == 1} {
+        set top [control_levels $sinks $name made]
+        if {[llength $made]} {
+            set buffer [new_control_buffer [lindex $settings(control_buffers) end] $name [llength $made] $driver_x $driver_y]
+            set output [[$buffer findITerm Y] getNet]
+            $top disconnect
+            $top connect $output
+            set top [$buffer findITerm A]
+            lappend made $output
+        }
+        $top disconnect
+        $top connect $net
+        lappend made $net
+        return $made
+    }
+
+    # Several regions: each region's top is reached from the driver over repeaters, and a repeater
+    # that drives a wire over a partition is the largest buffer, with a spacing rule on that wire.
+    set spans {}
+    set roots {}
+    foreach region [dict keys $regions] {
+        set top [control_levels [dict get $regions $region] $name made $region]
+        lassign [pin_center $top] top_x top_y
+        set load $top
+        foreach point [lreverse [control_repeaters $driver_x $driver_y $top_x $top_y]] {
+            lassign $point x y long
+            set cell [expr {$long ? $settings(control_span_buffer) : [lindex $settings(control_buffers) end]}]
+            set buffer [new_control_buffer $cell $name [llength $made] $x $y]
+            set output [[$buffer findITerm Y] getNet]
+            $load disconnect
+            $load connect $output
+            set load [$buffer findITerm A]
+            lappend made $output
+            if {$long} { lappend spans $output }
+        }
+        lappend roots $load
+    }
+    set root_net [lindex $made end]
+    foreach load $roots {
+        $load disconnect
+        $load connect $net
+    }
+    if {[llength $spans] && [$block findNonDefaultRule control_span] eq "NULL"} {
+        create_ndr -name control_span -spacing $settings(control_span_spacing)
+    }
+    foreach span $spans { assign_ndr -ndr control_span -net [$span getName] }
+    puts "CLOCK TREE: $name over [dict size $regions] regions, [llength $spans] spans over partitions"
+    lappend made $root_net $net
     return $made
+}
+
+# Regions are told apart only at a level that holds hardened partitions.
+set partition_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : {}}]} { incr partition_count }
+}
+if {$partition_count} {
+    control_grid
+    puts "CLOCK TREE: $control_grid(regions) regions with rows between the partitions"
 }
 
 # The trees start behind the port buffer of scan_en and at the output of the test enable's OR.
