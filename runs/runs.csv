@@ -112,3 +112,8 @@ r80b,lane_cluster,whole sign-off (commit 687cc41; mutants 26 of 30; FAIL on the 
 r80c,message_bank,mutant draw (RTL 5e33aea; 27 of 30 and 18 of 20),not run,not run,not run,not run,not run,not measured
 r80d,hasp_fec,routed final (ci-flow on 32d6c08; routed partition views),-74.8,-271.9,-69.4,4 over the adjusted capacity (bank 15828),0,not measured
 r80e,hasp_fec,mutant draw (commit 32d6c08; 26 of 30 and 18 of 20),not run,not run,not run,not run,not run,not measured
+r91,hasp_fec,routed final (flow of eaaa42e from the main build's placement; sign-off setup -171.8 and 293 slew pins),-161.8,-368.3,+10.8,3 over the adjusted capacity,0,not measured
+r91a,hasp_fec,routed final (r91 with M7 coupling x1.75 in extraction; sign-off setup -121.2 and 315 slew pins),-134.3,-540.0,-10.3,3 over the adjusted capacity,0,not measured
+r91b,hasp_fec,routed final (r91a with control trees by region and a spacing rule on the C0 spans before repair; sign-off setup -163.6),-152.5,-4047.0,+4.9,6 over the adjusted capacity,0,not measured
+r91c,hasp_fec,routed final (r91b with the spacing rule after repair and the spans kept; sign-off setup -310.3),-188.6,-2453.5,+15.0,5 over the adjusted capacity,8 at the router's last pass,not measured
+r91d,hasp_fec,routed final (r91a with control trees by region; sign-off setup -154.4 and 281 slew pins; no enable pin over),-168.5,-890.5,+11.3,1165 over the adjusted capacity (2 short of tracks),0,not measured
