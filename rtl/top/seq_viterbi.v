@@ -88,6 +88,14 @@ assign send = (state == S_WORDS) & ~now[0] & (~lateness[11] | (lateness == 12'hf
 
 assign start_ready = (state == S_IDLE) & (unsent != 2'd2);
 
+// A run's first word is due no earlier than the ideal cycle after the last step of the run before, whose
+// words the clusters may still hold. Due follows now while idle to keep the 12-bit compare in range.
+wire [11:0]  start_due;
+wire [11:0]  backlog;
+
+assign start_due = now + 12'd2;
+assign backlog = due - start_due;
+
 always @(posedge clk) begin
   if (!rst_n) begin
     state <= S_IDLE;
@@ -105,6 +113,8 @@ always @(posedge clk) begin
           state <= S_PARAM;
           param_step <= 1'b0;
         end
+        if (~lateness[11])
+          due <= now;
       end
       S_PARAM: begin
         param_step <= 1'b1;
@@ -115,7 +125,7 @@ always @(posedge clk) begin
           segment_end <= length;
           word_index <= wrap_word;
           first_in_word <= wrap_first;
-          due <= now + 12'd2;
+          due <= backlog[11] ? start_due : due;
           first_word <= 1'b1;
         end
       end
