@@ -19,12 +19,13 @@ every check of the sign-off command, the mutant bar included (run r80b, whose ve
 that has since been removed). The bank and the top route with no router violation but miss setup, and the top
 misses hold. Open items stand in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit 2294636 (2026-12-24). Its last changes came from the top's sign-off
-timing of run r80d and the routed top of run r90e: a two-entry register slice on `m_bits` in the top, because
-`m_bits_tready` could not meet both setup and hold at the bank's stream register (8d75ef8, made a queue with
-registered pointers in 2294636 so that the pin reaches five registers), and a register on the bank's load credits
-beside the bank, because their wire across C0 missed setup by 103 ps (26d19cc). A later RTL change needs a reason
-from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit 7b9c7bb (2026-12-24). Its last changes came from reports and a
+failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
+and hold at the bank's stream register (the top's sign-off timing of run r80d; 8d75ef8, made a queue with
+registered pointers in 2294636 after the routed top of run r90e), a register on the bank's load credits beside the
+bank, because their wire across C0 missed setup by 103 ps (26d19cc), and a Viterbi run held until the run before
+it has left the clusters' feeds, because `+test=viterbi` failed at 21 of seeds 1 to 26 (7b9c7bb). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
