@@ -82,7 +82,8 @@
       "+test=reset_link +seed=6",
       "+test=reset_core +seed=7 +verilator+rand+reset+1",
       "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=stalls +seed=11"
+      "+test=stalls +seed=11",
+      "+test=viterbi +seed=1"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_cluster_0"

@@ -941,8 +941,9 @@ N - W to N - 1, 0 to N - 1, 0 to W - 1), one word for each slice of up to S step
 giving the first step and the count. The word reaches the cluster input register at edge e + 5 through the
 rotator at rotation 0. The cluster processes the steps of the words it receives back to back at one step a
 cycle. The sequencer sends word k of a run at the last even edge not after T_k, where T_0 is two cycles after
-the run's two parameter writes and T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early
-and the cluster holds at most two words. The survivor macro and parameter set are ``post_in_slot``, which the
+the run's two parameter writes, or the cycle after the last step of the run before if that is later, and
+T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
+words. The survivor macro and parameter set are ``post_in_slot``, which the
 sequencer alternates from run to run. A run starts only when the decisions of the run two before it have been
 sent.
 

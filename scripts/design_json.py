@@ -33,7 +33,7 @@ BENCH_RUNS = ["+test=workload +seed=1", "+test=turbo +seed=2", "+test=ldpc +seed
               "+test=reset_link +seed=6",
               "+test=reset_core +seed=7 +verilator+rand+reset+1",
               "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-              "+test=stalls +seed=11"]
+              "+test=stalls +seed=11", "+test=viterbi +seed=1"]
 
 
 def main():
