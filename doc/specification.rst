@@ -704,13 +704,16 @@ Run                         Covers
                             different codes, saturated LLRs, a settings packet cut behind a committed one and a
                             rejected schedule
 ``+test=viterbi``           the longest block (N = 254, W = 1), rejected N + 2W = 257 and W > N, rate 1/3,
-                            long output back-pressure
+                            long output back-pressure; seed 1 also a short group right behind a long one
 ``+test=packets``           every drop and reject outcome, a header-only packet, two drops in a row, each
                             status beat arriving without a later packet
 ``+test=reset_link``        link resets in mid-traffic, swept over the cycles of a beat's crossing
 ``+test=reset_core``        core resets in mid-traffic at the minimum length, swept the same way, with a packet
                             cut and one not cut, and an access at the first ready edge after each
 ``+test=reset_both``        both resets together at the minimum length with random skew between the pins
+``+test=stalls``            ``m_bits_tready`` patterns (single-cycle pulses and dips, alternate cycles, long
+                            stalls, low as a packet's first beat appears), core resets into a full output
+                            slice, no output change between edges and full rate after a long hold
 ==========================  ===================================================================================
 
 The sign-off command runs these on the RTL, on the synthesized and on the final netlists (the netlists from three
