@@ -30,6 +30,26 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_req", "u_fifo.link_ack", "u_fifo.read_gray", "u_fifo.write_gray"]
+modes = ["func"]
+reason = "the input FIFO's Gray pointers and the core reset handshake's request and acknowledge, each into a two-flop synchronizer of the other domain (specification, input FIFO and resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.last_flags"]
+to = ["u_fifo.beat_last_reg"]
+modes = ["func"]
+reason = "the TLAST flags are FIFO words beside the macros' data: a flag is read only at an entry that the synchronized write pointer shows as written, and it holds until the read pointer passes it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank.scan_out", "u_cluster_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each partition's scan outputs leave through an AND with scan_en, which functional mode holds at 0, so they are constant there; the chains are timed in the shift mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_rst_n"]
 modes = ["func"]
