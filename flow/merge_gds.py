@@ -56,6 +56,7 @@ def merge_cell(source_layout, source, target):
         target.insert(array)
 
 
+block_names = set()
 for path in args.blocks:
     block = db.Layout()
     block.read(path)
@@ -68,7 +69,44 @@ for path in args.blocks:
     if not target.is_empty():
         sys.exit(f"{path}: {block_top.name} already has a layout")
     merge_cell(block, block_top, target)
+    block_names.add(block_top.name)
     print(f"{path}: {block_top.name} merged, {block_top.child_cells()} cells below it")
+
+# BLOCK PLACEMENT
+# The DEF reader anchors a block of no SYMMETRY at its placement point whatever its orientation, so a
+# flipped block lands beside its place. Each block is placed again from its component's orientation,
+# its LEF size and the lower-left corner that the DEF gives.
+ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FN": (2, True), "FW": (3, True), "FS": (0, True), "FE": (1, True)}
+sizes = {}
+for path in args.lef:
+    with open(path) as lef:
+        for name, width, height in re.findall(r"^\s*MACRO\s+(\S+)\s.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", lef.read(),
+                                              re.MULTILINE | re.DOTALL):
+            sizes.setdefault(name, (float(width), float(height)))
+with open(args.def_file) as def_file:
+    def_text = def_file.read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+components = re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                        def_text, re.MULTILINE)
+for name in block_names:
+    width, height = sizes[name]
+    wanted = [(int(x) / def_units, int(y) / def_units, orientation) for master, x, y, orientation in components
+              if master == name]
+    instances = [instance for instance in top.each_inst() if instance.cell.name == name]
+    if len(instances) != len(wanted):
+        sys.exit(f"{name}: {len(instances)} instances in the layout against {len(wanted)} in the DEF")
+    for instance in instances:
+        origin = instance.dcplx_trans.disp
+        match = [entry for entry in wanted if abs(entry[0] - origin.x) < 1e-3 and
+                 (abs(entry[1] - origin.y) < 1e-3 or abs(entry[1] + height - origin.y) < 1e-3)]
+        if len(match) != 1:
+            sys.exit(f"{name}: no single DEF component at {origin}")
+        x, y, orientation = match[0]
+        wanted.remove(match[0])
+        rotation, mirror = ORIENTATIONS[orientation]
+        turned = db.DTrans(rotation, mirror, 0, 0) * db.DBox(0, 0, width, height)
+        instance.dcplx_trans = db.DCplxTrans(db.DTrans(rotation, mirror, x - turned.left, y - turned.bottom))
 
 allowed = re.compile(args.allow_empty)
 used = {instance.cell.name for instance in top.each_inst()}
