@@ -38,6 +38,33 @@ foreach row [$block getRows] {
 }
 set cluster0_left [expr {round($tile(cluster0,x) * $dbu)}]
 set cluster0_right [expr {round(($tile(cluster0,x) + $tile(cluster_width)) * $dbu)}]
+
+# The rows that touch the strips' ends share their rail with the strip, which the keep-out below
+# cuts, so their pieces in the strips lose the supply. Those pieces go too.
+proc cut_row {row from to} {
+    set block [ord::get_db_block]
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set end [expr {$x + [$row getSiteCount] * $spacing}]
+    if {$to <= $x || $from >= $end} return
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set before [expr {($from - $x) / $spacing}]
+    if {$before > 0} { odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $before $spacing }
+    set start [expr {$x + int(ceil(double($to - $x) / $spacing)) * $spacing}]
+    set after [expr {($end - $start) / $spacing}]
+    if {$after > 0} { odb::dbRow_create $block ${name}_after $site $start $y $orient HORIZONTAL $after $spacing }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] == $strip_bottom || [$box yMin] == $strip_top} { cut_row $row 0 $cluster0_left }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] == $strip_bottom || [$box yMin] == $strip_top} { cut_row $row $cluster0_right $wall }
+}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 6} continue
     odb::dbObstruction_create $block $layer 0 $strip_bottom $cluster0_left $strip_top
