@@ -117,3 +117,13 @@ r91a,hasp_fec,routed final (r91 with M7 coupling x1.75 in extraction; sign-off s
 r91b,hasp_fec,routed final (r91a with control trees by region and a spacing rule on the C0 spans before repair; sign-off setup -163.6),-152.5,-4047.0,+4.9,6 over the adjusted capacity,0,not measured
 r91c,hasp_fec,routed final (r91b with the spacing rule after repair and the spans kept; sign-off setup -310.3),-188.6,-2453.5,+15.0,5 over the adjusted capacity,8 at the router's last pass,not measured
 r91d,hasp_fec,routed final (r91a with control trees by region; sign-off setup -154.4 and 281 slew pins; no enable pin over),-168.5,-890.5,+11.3,1165 over the adjusted capacity (2 short of tracks),0,not measured
+r90a,message_bank,whole sign-off (544953e; FAIL on ir 0.818%, setup -7.7 and port skew 60.4 ps; 24 passed),-7.7,-62.4,+7.6,not measured,0,not measured
+r90b,lane_cluster,whole sign-off (134b8af; SIGNOFF PASS; 27 passed),+15.7,0,+8.7,not measured,0,16632 (routed)
+r90c,hasp_fec,sign-off slack and electrical on the routed top of r80d (credits -103.3; m_bits_tready hold -60.1; 301 slew pins),-103.3,-754.8,-60.1,not measured,not run,not measured
+r90d,hasp_fec,routed final (r80d's placement with the bank clocked at the mean),-161.8,-368.3,+10.8,not measured,0,not measured
+r90e,hasp_fec,routed final (slice holding its output register and credit register; RTL 26d19cc),-154.1,-8967.8,+16.1,not measured,0,not measured
+r90f,hasp_fec,routed final (slice as a queue; RTL 2294636; sign-off setup -192.6 and port skew 74.8 ps at FF),-129.8,-585.0,+15.4,not measured,0,not measured
+r90g,hasp_fec,routed final (m_bits_tready at 320 ps outside; slice registers on their own driver),-65.8,-398.7,+15.4,not measured,0,not measured
+r90h,hasp_fec,routed final (flow extraction with sign-off's M7 coupling; control trees by region),-188.1,-21889.7,+5.8,not measured,0,not measured
+r90j,hasp_fec,routed final (frozen RTL 7b9c7bb),-184.7,-14391.8,-1.8,16 over the adjusted capacity (2 short of tracks),0,not measured
+r90k,hasp_fec,whole sign-off of r90j (5c35e78; see the run record),-238.1,-3171.0,-11.0,not measured,not finished,not measured

@@ -1,9 +1,9 @@
 name,figure,value
-lane_cluster,bench_bg1_check_updates_per_lane_cycle,0.5083
-lane_cluster,bench_bg2_check_updates_per_lane_cycle,0.5704
-lane_cluster,bench_check_updates_per_lane_cycle,0.9055
-lane_cluster,bench_state_steps_per_lane_cycle,3.1982
-lane_cluster,bench_workload_end_ns,39953.7
+lane_cluster,bench_bg1_check_updates_per_lane_cycle,0.5087
+lane_cluster,bench_bg2_check_updates_per_lane_cycle,0.5672
+lane_cluster,bench_check_updates_per_lane_cycle,0.907
+lane_cluster,bench_state_steps_per_lane_cycle,3.2001
+lane_cluster,bench_workload_end_ns,39935.6
 lane_cluster,bench_workload_start_ns,186.8
 lane_cluster,cell_area_um2,16631.7
 lane_cluster,core_area_um2,34279.4
@@ -12,8 +12,26 @@ lane_cluster,excepted_endpoints,6
 lane_cluster,exceptions,5
 lane_cluster,hold_slack_ns,0.008748
 lane_cluster,period_ns,0.909
-lane_cluster,power_mw,57.699
+lane_cluster,power_mw,57.7063
 lane_cluster,setup_slack_ns,0.015689
 lane_cluster,synth_cells,81900
 lane_cluster,timed_endpoints,84606
 lane_cluster,wire_length_um,1.05466e+06
+message_bank,bench_bg1_check_updates_per_lane_cycle,0.5083
+message_bank,bench_bg2_check_updates_per_lane_cycle,0.5704
+message_bank,bench_check_updates_per_lane_cycle,0.9055
+message_bank,bench_state_steps_per_lane_cycle,3.1982
+message_bank,bench_workload_end_ns,39953.7
+message_bank,bench_workload_start_ns,186.8
+message_bank,cell_area_um2,14026.5
+message_bank,core_area_um2,49429.1
+message_bank,die_area_um2,49641.1
+message_bank,excepted_endpoints,6
+message_bank,exceptions,5
+message_bank,hold_slack_ns,0.007568
+message_bank,period_ns,0.909
+message_bank,power_mw,157.909
+message_bank,setup_slack_ns,-0.007678
+message_bank,synth_cells,62150
+message_bank,timed_endpoints,70656
+message_bank,wire_length_um,1.49853e+06

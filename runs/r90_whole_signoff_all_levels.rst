@@ -1,0 +1,111 @@
+Whole sign-off at every level
+=============================
+
+We ran the sign-off command whole, with ``--record``, on the bank and the cluster, and then on the top
+built on the frozen RTL. The top's own timing took most of the work in between: its port paths and the
+bank's credit outputs could not be closed by the clock tree alone, which led to the last RTL changes.
+
+r90a: message bank
+------------------
+
+The bank's routed layout of r80d, signed off on 544953e (four threads, 70 minutes). The first attempt
+failed the structure check on 46 interface inputs that the bank does not read. They are now allowed in
+the bank's configuration with their reasons, and the run was started again. Every other check passed,
+except three::
+
+    FAIL  slack     setup/func/SS: -0.007678 ns, 21 of 34117 endpoints miss, by 0.06237 ns in all
+    FAIL  ir        drop/VSS: 0.81786 % (at most 0.8), 5.72 mV at clkbuf_macro_u_check_g_macro_6_u_sram_u_macro
+    FAIL  clocks    port_skew/func/SS/clk: 0.060392 ns (at most 0.04545), 322 of 2933 port registers over
+    PASS  drc, lvs, equiv, rtl, gatesim, bench, coverage (99.5% lines, 99.6% branches), mutants, power (157.9 mW)
+    SIGNOFF FAIL message_bank (not signed off): 24 passed; failed: ir, slack, clocks
+
+The IR miss is one row fragment between check macro 6 and a posterior macro, next to the BUFx12f on the
+macro's clock pin. Only six nodes are over the limit and the average drop is 0.35 mV. The setup misses are
+the scatter map's target registers into the check ports' result entries. All three are listed in
+signoff/pending.
+
+r90b: lane cluster
+------------------
+
+The cluster's routed layout of r80a, signed off on 134b8af (five threads, 58 minutes)::
+
+    SIGNOFF PASS lane_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A first attempt beside r90a was stopped when free memory fell to 2 GB; two whole runs do not fit this
+machine together. The figures went to runs/signoff.csv.
+
+r90c to r90j: the top's ports and credits
+-----------------------------------------
+
+Sign-off timing of the routed top of r80d (``--only slack,electrical``, r90c) read setup -103.3 ps on
+the bank's ``load_credit`` into the sequencer's credit counter, and setup -85.1 and hold -60.1 ps at
+``m_bits_tready`` into the bank. The bank's pin needs 73 ps of setup and 225 ps of hold at SS, because its
+stream register sits about 280 ps of its own tree behind the pin, and no clock placement meets both.
+
+=====  ==================================================================  ==============  =========
+Run    Change                                                              Setup (flow)    Hold
+=====  ==================================================================  ==============  =========
+r90d   bank clocked at the mean instead of 50 ps after it                  -161.8          +10.8
+r90e   register slice on m_bits (8d75ef8), credit register (26d19cc)       -154.1          +16.1
+r90f   slice as a queue with registered pointers (2294636)                 -129.8          +15.4
+r90g   m_bits_tready at 320 ps outside; slice registers on own driver      -65.8           +15.4
+r90h   flow extraction with sign-off's M7 coupling; control trees by       -188.1          +5.8
+       region (run record r91)
+r90j   Viterbi fix (7b9c7bb), the frozen RTL                               -184.7          -1.8
+=====  ==================================================================  ==============  =========
+
+In r90d the bank moved 56 ps earlier, but repair then padded ``m_bits_tready`` for hold and setup read
+-161.8 ps there. The first slice (r90e) held its output register, so the pin fanned out to all 65 data
+registers through six levels of buffers. The queue (r90f) takes the pin into five registers, and sign-off
+then showed why the 582 ps budget could not work: the reference register's and the slice's early and late
+arrivals differ by 251 ps at SS over the top's 950 ps tree with 5% OCV, while the cycle leaves 250 ps for
+both. The HARQ buffer's ready comes from its own register over the same short wire as the decoded bits, so
+it now takes their 320 ps (r90g). From r90h on, the flow's own extraction reads the spans across C0 as
+sign-off does, so the flow's figures fell to sign-off's.
+
+r90k: the top
+-------------
+
+The routed top of r90j, signed off on 5c35e78 (four threads)::
+
+    FAIL  crossings    176 crossings with no [[crossing]] entry (FIFO synchronizers, TLAST flags, partitions' scan outputs)
+    FAIL  electrical   slew/func/SS: 347 pins over; worst load_slew7760/A 1.206 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.23814 ns, 58 of 21525 endpoints; output_setup/func/SS: -0.1156 ns, 55 of 67;
+                       hold/func/SS: -0.010974 ns at m_bits_tready; min_period/func/SS: -0.009081 ns at u_bank/clk
+    FAIL  grid         connected/VDD: 27 pins and shapes are cut off (rows touching the strips beside C0)
+    FAIL  lvs          gds/cells: u_cluster_0 is not at its place in the GDS
+    FAIL  constrained  endpoints/func and shift: 30 endpoints unconstrained (scan_out of the partitions' chains)
+    FAIL  clocks       port_skew/func/SS/clk: 69.1 ps early (at most 45.45), TT 114 ps, FF 125 ps;
+                       slew/func/TT: 122.65 ps at the slice's registers (at most 60)
+    FAIL  ir           VDD not in one piece; drop/VSS: 13.746 % (at most 1.7), 96.2 mV at u_bank
+    PASS  lock, size, structure, design, equiv, placement, parasitics, corners, rtl, exceptions, sdc, coverage,
+          routing, power, bench, macros, gatesim, mutants
+
+Fixed since, each seen on a rebuilt or partial run:
+
+* crossings: the FIFO's synchronizers, its TLAST flags as qualified FIFO words and the partitions' gated
+  scan outputs are listed with their reasons (r90m, ``--only crossings``: 6 of 6 passed).
+* grid: the pieces in the strips of the two rows that touch the strips' ends are cut (r90n, on the top
+  rebuilt in a scratch folder: grid 7 of 7 passed).
+* lvs: the GDS merge drew the flipped C0 from its placement point downward, over the channel. It now places
+  each block from its DEF orientation and size (r90n).
+* clock slew at the slice: its 136 registers are split over leaf buffers of 24 (r90o).
+
+Open, in signoff/pending:
+
+* Setup on the wires across C0 (-238 ps at SS). The strips beside C0 have no rows, so every wire between
+  the top's region and the bank or C1 to C3 crosses C0 on M7 in one span, up to 600 um. Repeater rows in the
+  strips, or fewer and shorter spans, are the fix; a spacing rule on M7 did not help (run record r91).
+* Output setup of the slice (-115.6 ps): after the queue, the read pointer fans out to the 65 output
+  multiplexers, and hold repair padded each output by up to 350 ps for the 0 ps minimum outside.
+* Port skew of the slice: its registers arrive 69 ps early at SS and 125 ps early at FF after routing,
+  while they were at the mean at the clock tree stage. Their short local tree scales with the corner
+  unlike the top's long wire-dominated tree.
+* The partitions' timing views leave their scan outputs without a clock, so 30 scan outputs are
+  unconstrained at the top in both modes.
+* IR at the top: 13.7% on VSS at the bank and 6.2% in the channel above it, where no bump stands under
+  the notch. The grid over the bank and the channel needs its own work.
+* Slew: 347 pins over, the far ends of the spans across C0.
+* drc and levels: the deck covers 700 windows at the top, about four times the bank's, and had reached 169
+  of them after 30 minutes. Its result and the verdict are added below when the run ends. Levels is open
+  at least for the bank, whose run failed.

@@ -14,10 +14,11 @@ top's own region with the input FIFO at the north-west, cluster 0 below it, the 
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
-**Status: not signed off.** Every level is synthesized, placed and routed at full size. The lane cluster passes
-every check of the sign-off command, the mutant bar included (run r80b, whose verdict failed only on a pending row
-that has since been removed). The bank and the top route with no router violation but miss setup, and the top
-misses hold. Open items stand in `signoff/pending`.
+**Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
+routed and run whole through the sign-off command. The lane cluster passes every check (SIGNOFF PASS, run r90b).
+The bank fails three checks by small margins (IR drop, setup, port skew; run r90a). The top fails timing on its
+wires across C0 and at the output slice, its IR drop and some port checks (run r90k). Open items stand in
+`signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 7b9c7bb (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -35,23 +36,23 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r80a, r80b |
+| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
-| Core clock, routed bank | no negative slack | setup -9.1 ps, hold +15.1 ps (flow's routed report; was -52.7 ps before the port registers) | r50i |
-| Core clock, routed top | no negative slack | flow: setup -74.8 ps, hold -69.4 ps (the `m_bits_tready` input into the bank); sign-off slack check on an earlier top: setup -176.8 ps | r80d, r60f |
+| Core clock, routed bank | no negative slack | sign-off: setup -7.7 ps (21 endpoints), hold +7.6 ps | r90a |
+| Core clock, routed top | no negative slack | sign-off: setup -238.1 ps (58 endpoints, wires across C0), output setup -115.6 ps, hold -11.0 ps | r90k |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster, not run on bank and top | r80a, r80d |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes (estimate); bank and top not run; the top's bump feed points are generated | r80a |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top LVS failed on the GDS merge (fixed, r90n) and DRC had not finished | r90a, r90b, r90k |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 13.7% on VSS at the bank, fed from the assumed bumps (estimates) | r90a, r90b, r90k |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | script in place; on an early routed top, setup -161.5 ps, hold -6.1 ps, skew up to 183 ps (open) | r70b |
-| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.9055 | bench, workload run |
-| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.198 (open) | bench, workload run |
+| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
+| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 and 15, bank 27 and 18, top 26 and 18 | r80b, r80c, r80e |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | all three levels pass both bars in their whole runs | r90a, r90b, r90k |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
 | Equivalence of each level's last netlist | proved | proved at every level, the routed bank and top included | r30, r50i, r60 |
 | Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
@@ -68,14 +69,20 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   decision go unseen (several mutant survivors are of this kind).
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
 * The global route overflows at every level (the bank most), though detailed routing ends with no violation.
-* The routed bank misses setup by 9.1 ps on port paths (r50i), and its own clock tree is built from SLVT buffers.
-* The top's wires across C0 run in one span on M7. The flow's extraction reads them up to 170 ps faster than
-  sign-off does, so an earlier routed top missed setup by 176.8 ps at sign-off (r60f), and its scan and test enable
-  trees cross C0 with up to 2.2 ns of slew.
-* The tile's `m_bits_tready` input goes straight into the bank, whose registers are clocked by the bank's own
-  insertion delay after the tile's ports, so the routed top misses both setup and hold there (r80d).
+* The bank misses setup by 7.7 ps, IR drop by 0.018 points and port skew by 15 ps at sign-off (r90a), and its own
+  clock tree is built from SLVT buffers.
+* The top's wires across C0 run in one span of up to 600 um on M7, because the strips beside C0 have no rows.
+  Sign-off's extraction puts a straight segment's coupling at its far end, and reads them up to 238 ps short
+  of the cycle (r90k). The flow's extraction now agrees with it on those wires (run record r91), so the flow no
+  longer hides them. Repeater rows in the strips, or shorter spans, are the open fix.
+* The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
+  why `m_bits_tready` takes 320 ps outside, like the decoded bits, and why the output slice misses output setup
+  after hold padding and its registers miss port skew at sign-off (r90k).
+* The partitions' timing views leave their scan outputs without a clock, so 30 scan outputs are unconstrained at
+  the top (r90k).
+* The top's IR drop on VSS reaches 13.7% at the bank from the assumed bumps (r90k); the grid over the bank and the
+  channel under the notch floor needs its own design.
 * Flat timing and the skew across levels have run only on an early routed top (r70b), and fail.
-* Whole sign-off runs of the bank and the top have not been made.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
