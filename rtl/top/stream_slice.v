@@ -20,8 +20,10 @@ module stream_slice (
 // count registers, and the pins take the entry that the read pointer selects. A slice that holds its
 // output register instead fans out_ready to every data bit, which the pin's budget cannot carry
 // across the top's clock tree.
-reg  [64:0] entry_0;
-reg  [64:0] entry_1;
+reg  [63:0] data_0;
+reg  [63:0] data_1;
+reg         last_0;
+reg         last_1;
 reg         write_pointer;
 reg         read_pointer;
 reg  [1:0]  count;
@@ -48,13 +50,27 @@ always @(posedge clk) begin
 end
 
 // ENTRIES
+// The TLAST flags are reset so that m_bits_tlast is known from reset on; the data need not be.
 always @(posedge clk) begin
   if (push & ~write_pointer)
-    entry_0 <= {in_last, in_data};
+    data_0 <= in_data;
   if (push & write_pointer)
-    entry_1 <= {in_last, in_data};
+    data_1 <= in_data;
 end
 
-assign {out_last, out_data} = read_pointer ? entry_1 : entry_0;
+always @(posedge clk) begin
+  if (!rst_n) begin
+    last_0 <= 1'b0;
+    last_1 <= 1'b0;
+  end else begin
+    if (push & ~write_pointer)
+      last_0 <= in_last;
+    if (push & write_pointer)
+      last_1 <= in_last;
+  end
+end
+
+assign out_data = read_pointer ? data_1 : data_0;
+assign out_last = read_pointer ? last_1 : last_0;
 
 endmodule
