@@ -464,8 +464,10 @@ to the tile's output latency. With ``m_bits_tready`` high it passes one beat a c
 ====================  ========================================================================================
 Register              Function
 ====================  ========================================================================================
-``entry_0``,          a beat and its TLAST, written from the packer when the write pointer selects the entry
-``entry_1``
+``data_0``,           a beat, written from the packer when the write pointer selects the entry
+``data_1``
+``last_0``,           the beat's TLAST, cleared by the core reset
+``last_1``
 ``write_pointer``     the entry that the packer's next beat goes into
 ``read_pointer``      the entry on the pins, advanced by each transfer on the pins
 ``count``             beats held (0 to 2)

@@ -20,13 +20,14 @@ The bank fails three checks by small margins (IR drop, setup, port skew; run r90
 wires across C0 and at the output slice, its IR drop and some port checks (run r90k). Open items stand in
 `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen at commit 7b9c7bb (2026-12-24). Its last changes came from reports and a
+**RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
 and hold at the bank's stream register (the top's sign-off timing of run r80d; 8d75ef8, made a queue with
 registered pointers in 2294636 after the routed top of run r90e), a register on the bank's load credits beside the
 bank, because their wire across C0 missed setup by 103 ps (26d19cc), and a Viterbi run held until the run before
-it has left the clusters' feeds, because `+test=viterbi` failed at 21 of seeds 1 to 26 (7b9c7bb). A later RTL
-change needs a reason from a report, a review or a failing test.
+it has left the clusters' feeds, because `+test=viterbi` failed at 21 of seeds 1 to 26 (7b9c7bb). The slice's
+TLAST flags were given a reset last, because the four-state run found `m_bits_tlast` unknown after reset. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
