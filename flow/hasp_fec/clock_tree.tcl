@@ -344,8 +344,27 @@ if {[llength $port_sinks]} {
     foreach sink $port_sinks {
         set old [[$sink getNet] getName]
         if {$old ni $old_nets} { lappend old_nets $old }
-        $sink disconnect
-        $sink connect [[$port_driver findITerm Y] getNet]
+    }
+
+    # One driver takes at most port_register_fanout sinks, in groups along the strip, so that the
+    # clock slew at the registers stays within its limit (a single BUFx24 for all 136 gave 122.65 ps
+    # at TT, run r90k).
+    set ordered [lsort -integer -index 1 [lmap sink $port_sinks { list $sink [lindex [pin_center $sink] 0] }]]
+    set groups [expr {int(ceil(double([llength $ordered]) / $settings(port_register_fanout)))}]
+    set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { lindex [pin_center [lindex $member 0]] 1 }]
+        set leaf [new_clock_cell $settings(port_register_leaf_buffer) clkbuf_port_registers_$group \
+            [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+            [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]]
+        [$leaf findITerm A] connect [[$port_driver findITerm Y] getNet]
+        foreach member $members {
+            set sink [lindex $member 0]
+            $sink disconnect
+            $sink connect [[$leaf findITerm Y] getNet]
+        }
     }
 
     proc port_arrival {} {

@@ -24,3 +24,5 @@ set settings(partition_clock_lag,message_bank) 0.0  ;# ps
 set settings(port_register_pattern)      u_bits_slice.*
 set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_R
 set settings(port_register_levels)       6
+set settings(port_register_fanout)       24
+set settings(port_register_leaf_buffer)  BUFx12f_ASAP7_75t_R
