@@ -91,6 +91,14 @@ Fixed since, each seen on a rebuilt or partial run:
   each block from its DEF orientation and size (r90n).
 * clock slew at the slice: its 136 registers are split over leaf buffers of 24 (r90o).
 
+Two RTL changes came after r90k's layout, both in the top. The bench's Viterbi run failed at 21 of seeds 1
+to 26: behind a long group, the next run's first word reached the clusters' two-word feeds while they still
+held the run before, and one word was lost. The sequencer now holds a run's first word until then
+(7b9c7bb, the RTL of r90j and r90k), and ``+test=viterbi +seed=1`` is a bench run. The four-state run then
+found ``m_bits_tlast`` unknown for 20 edges after the core reset, because the queue's TLAST flags had no
+reset; they now have one (c57c2dc). The top's design and bench checks pass on the new bench, before that
+change (r90l) and after it (r90p, 16 of 16 items each), and the four-state run passes.
+
 Open, in signoff/pending:
 
 * Setup on the wires across C0 (-238 ps at SS). The strips beside C0 have no rows, so every wire between

@@ -127,3 +127,7 @@ r90g,hasp_fec,routed final (m_bits_tready at 320 ps outside; slice registers on 
 r90h,hasp_fec,routed final (flow extraction with sign-off's M7 coupling; control trees by region),-188.1,-21889.7,+5.8,not measured,0,not measured
 r90j,hasp_fec,routed final (frozen RTL 7b9c7bb),-184.7,-14391.8,-1.8,16 over the adjusted capacity (2 short of tracks),0,not measured
 r90k,hasp_fec,whole sign-off of r90j (5c35e78; see the run record),-238.1,-3171.0,-11.0,not measured,not finished,not measured
+r90l,hasp_fec,design and bench checks (RTL 7b9c7bb with +test=viterbi +seed=1 and +test=stalls; 16 of 16),not run,not run,not run,not run,not run,not measured
+r90m,hasp_fec,crossings check on the layout of r90j with the crossings listed (6 of 6),not run,not run,not run,not run,not run,not measured
+r90n,hasp_fec,grid and placement checks on the top rebuilt with the strip rows cut (grid 7 of 7),-84.1,-1119.7,+18.1,not measured,0,not measured
+r90p,hasp_fec,design and bench checks (RTL c57c2dc; 16 of 16),not run,not run,not run,not run,not run,not measured
