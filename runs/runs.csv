@@ -131,3 +131,4 @@ r90l,hasp_fec,design and bench checks (RTL 7b9c7bb with +test=viterbi +seed=1 an
 r90m,hasp_fec,crossings check on the layout of r90j with the crossings listed (6 of 6),not run,not run,not run,not run,not run,not measured
 r90n,hasp_fec,grid and placement checks on the top rebuilt with the strip rows cut (grid 7 of 7),-84.1,-1119.7,+18.1,not measured,0,not measured
 r90p,hasp_fec,design and bench checks (RTL c57c2dc; 16 of 16),not run,not run,not run,not run,not run,not measured
+r92a,message_bank,routed final and abstract (r90a placement; clock tree kept from repair, BUFx4f macro clock buffers, setup margin 10 ps; sign-off setup -11.8 on 27 endpoints, VSS drop 0.834%, port skew not judged; not committed),-8.9,-17.5,+15.1,14083 over the adjusted capacity (0 short of tracks),0,31040 (routed)
