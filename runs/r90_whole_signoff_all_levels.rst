@@ -89,7 +89,11 @@ Fixed since, each seen on a rebuilt or partial run:
   rebuilt in a scratch folder: grid 7 of 7 passed).
 * lvs: the GDS merge drew the flipped C0 from its placement point downward, over the channel. It now places
   each block from its DEF orientation and size (r90n).
-* clock slew at the slice: its 136 registers are split over leaf buffers of 24 (r90o).
+* clock slew and port skew at the slice: its 136 registers are split over leaf buffers of 24. On the top
+  rebuilt with the committed flow (r90o, ``--only clocks,slack,electrical``) the clocks check passes 16 of 16
+  items, output setup and hold pass, setup reads -76.6 ps at SS (14 endpoints, the load bus into the bank
+  across C0) and 261 pins are over the slew limit. LVS passes on the rebuilt top with the merge fixed (r90n,
+  7 of 7 items).
 
 Two RTL changes came after r90k's layout, both in the top. The bench's Viterbi run failed at 21 of seeds 1
 to 26: behind a long group, the next run's first word reached the clusters' two-word feeds while they still
