@@ -40,7 +40,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
 | Core clock, routed bank | no negative slack | sign-off: setup -7.7 ps (21 endpoints), hold +7.6 ps | r90a |
-| Core clock, routed top | no negative slack | sign-off: setup -238.1 ps (58 endpoints, wires across C0), output setup -115.6 ps, hold -11.0 ps | r90k |
+| Core clock, routed top | no negative slack | sign-off: setup -238.1 ps (58 endpoints, wires across C0), output setup -115.6 ps, hold -11.0 ps; with the committed flow setup -76.6 ps (14 endpoints), hold +15.0 ps | r90k, r90o |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
@@ -77,8 +77,8 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   of the cycle (r90k). The flow's extraction now agrees with it on those wires (run record r91), so the flow no
   longer hides them. Repeater rows in the strips, or shorter spans, are the open fix.
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
-  why `m_bits_tready` takes 320 ps outside, like the decoded bits, and why the output slice misses output setup
-  after hold padding and its registers miss port skew at sign-off (r90k).
+  why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers have their own
+  leaf buffers, and the clocks check passes (r90o), but their margin rests on the slow corner's alignment.
 * The partitions' timing views leave their scan outputs without a clock, so 30 scan outputs are unconstrained at
   the top (r90k).
 * The top's IR drop on VSS reaches 13.7% at the bank from the assumed bumps (r90k); the grid over the bank and the
