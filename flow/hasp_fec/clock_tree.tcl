@@ -317,54 +317,17 @@ foreach inst [$block getInsts] {
 
 if {[llength $port_sinks]} {
     # The leaf that drives most of the sinks, and the nets above it of the same polarity.
-    set count [dict create]
-    foreach sink $port_sinks { dict incr count [[$sink getNet] getName] }
-    set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
-    set ancestors {}
-    set inverted 0
-    for {set level 0} {$level < $settings(port_register_levels)} {incr level} {
-        set inst [net_driver_inst $net]
-        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} break
-        set inverted [expr {$inverted ^ [regexp {INV} [[$inst getMaster] getName]]}]
-        set net [[$inst findITerm A] getNet]
-        if {!$inverted} { lappend ancestors $net }
-    }
-
-    set xs {}
-    set ys {}
-    foreach sink $port_sinks {
-        lassign [pin_center $sink] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set port_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
-    set port_y [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
-    set port_driver [new_clock_cell $settings(port_register_clock_buffer) clkbuf_port_registers $port_x $port_y]
-    set old_nets {}
-    foreach sink $port_sinks {
-        set old [[$sink getNet] getName]
-        if {$old ni $old_nets} { lappend old_nets $old }
-    }
-
-    # One driver takes at most port_register_fanout sinks, in groups along the strip, so that the
-    # clock slew at the registers stays within its limit (a single BUFx24 for all 136 gave 122.65 ps
-    # at TT, run r90k).
-    set ordered [lsort -integer -index 1 [lmap sink $port_sinks { list $sink [lindex [pin_center $sink] 0] }]]
-    set groups [expr {int(ceil(double([llength $ordered]) / $settings(port_register_fanout)))}]
-    set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set xs [lmap member $members { lindex $member 1 }]
-        set ys [lmap member $members { lindex [pin_center [lindex $member 0]] 1 }]
-        set leaf [new_clock_cell $settings(port_register_leaf_buffer) clkbuf_port_registers_$group \
-            [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
-            [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]]
-        [$leaf findITerm A] connect [[$port_driver findITerm Y] getNet]
-        foreach member $members {
-            set sink [lindex $member 0]
-            $sink disconnect
-            $sink connect [[$leaf findITerm Y] getNet]
-        }
+    set port_count [dict create]
+    foreach port_sink $port_sinks { dict incr port_count [[$port_sink getNet] getName] }
+    set port_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_count] 0]]
+    set port_ancestors {}
+    set port_inverted 0
+    for {set port_level 0} {$port_level < $settings(port_register_levels)} {incr port_level} {
+        set port_inst [net_driver_inst $port_net]
+        if {$port_inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$port_inst getMaster] getName]]} break
+        set port_inverted [expr {$port_inverted ^ [regexp {INV} [[$port_inst getMaster] getName]]}]
+        set port_net [[$port_inst findITerm A] getNet]
+        if {!$port_inverted} { lappend port_ancestors $port_net }
     }
 
     proc port_arrival {} {
@@ -372,58 +335,111 @@ if {[llength $port_sinks]} {
         foreach pin $::port_clock_pins { set total [expr {$total + [edge_arrival $pin]}] }
         expr {$total / [llength $::port_clock_pins]}
     }
+    set tree_arrival [port_arrival]
+
+    set port_xs {}
+    set port_ys {}
+    foreach port_sink $port_sinks {
+        lassign [pin_center $port_sink] sink_x sink_y
+        lappend port_xs $sink_x
+        lappend port_ys $sink_y
+    }
+    set port_x [expr {int(([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2)}]
+    set port_y [expr {int(([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2)}]
+    set port_driver [new_clock_cell $settings(port_register_clock_buffer) clkbuf_port_registers $port_x $port_y]
+    set port_register_cells [list $port_driver]
+    set sink_nets [lmap port_sink $port_sinks { [$port_sink getNet] getName }]
+
+    # One driver takes at most port_register_fanout sinks, in groups along the strip, so that the
+    # clock slew at the registers stays within its limit (a single BUFx24 for all 136 gave 122.65 ps
+    # at TT, run r90k).
+    set port_ordered [lsort -integer -index 1 [lmap port_sink $port_sinks { list $port_sink [lindex [pin_center $port_sink] 0] }]]
+    set port_groups [expr {int(ceil(double([llength $port_ordered]) / $settings(port_register_fanout)))}]
+    set port_size [expr {int(ceil(double([llength $port_ordered]) / $port_groups))}]
+    for {set port_group 0} {$port_group < $port_groups} {incr port_group} {
+        set port_members [lrange $port_ordered [expr {$port_group * $port_size}] [expr {($port_group + 1) * $port_size - 1}]]
+        set port_xs [lmap port_member $port_members { lindex $port_member 1 }]
+        set port_ys [lmap port_member $port_members { lindex [pin_center [lindex $port_member 0]] 1 }]
+        set port_leaf [new_clock_cell $settings(port_register_leaf_buffer) clkbuf_port_registers_$port_group \
+            [expr {int(([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2)}] \
+            [expr {int(([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2)}]]
+        [$port_leaf findITerm A] connect [[$port_driver findITerm Y] getNet]
+        lappend port_register_cells $port_leaf
+        foreach port_member $port_members {
+            set port_sink [lindex $port_member 0]
+            $port_sink disconnect
+            $port_sink connect [[$port_leaf findITerm Y] getNet]
+        }
+    }
 
     # The feed is the latest of those nets that still reaches the registers before the mean, or the
     # earliest if none does.
     set feed_net ""
-    foreach net $ancestors {
-        [$port_driver findITerm A] connect $net
+    foreach port_net $port_ancestors {
+        [$port_driver findITerm A] connect $port_net
         estimate_parasitics -placement
-        set arrival [port_arrival]
+        set trial_arrival [port_arrival]
         [$port_driver findITerm A] disconnect
-        set early [expr {$arrival <= $register_arrival}]
-        if {$feed_net eq "" || ($early && (!$feed_early || $arrival > $feed_arrival)) ||
-            (!$early && !$feed_early && $arrival < $feed_arrival)} {
-            set feed_net $net
-            set feed_arrival $arrival
-            set feed_early $early
+        set port_early [expr {$trial_arrival <= $register_arrival}]
+        if {$feed_net eq "" || ($port_early && (!$feed_early || $trial_arrival > $feed_arrival)) ||
+            (!$port_early && !$feed_early && $trial_arrival < $feed_arrival)} {
+            set feed_net $port_net
+            set feed_arrival $trial_arrival
+            set feed_early $port_early
         }
     }
     [$port_driver findITerm A] connect $feed_net
-
-    # Tree cells left without a load go, up the tree.
-    while {[llength $old_nets]} {
-        set old_nets [lassign $old_nets name]
-        set old [$block findNet $name]
-        if {$old eq "NULL" || $old eq ""} continue
-        if {[llength [$old getITerms]] > 1 || [llength [$old getBTerms]]} continue
-        set inst [net_driver_inst $old]
-        if {$inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-        set above [[$inst findITerm A] getNet]
-        remove_clock_cells [list $inst]
-        if {$above ne "NULL"} { lappend old_nets [$above getName] }
-    }
     estimate_parasitics -placement
 
-    set delays 0
+    set port_delays 0
     while {[port_arrival] < $register_arrival} {
-        set before [port_arrival]
-        set input [[$port_driver findITerm A] getNet]
-        set delay [new_clock_cell $settings(partition_delay_buffer) clkdly_port_registers_$delays $port_x $port_y]
+        set port_before [port_arrival]
+        set port_input [[$port_driver findITerm A] getNet]
+        set port_delay [new_clock_cell $settings(partition_delay_buffer) clkdly_port_registers_$port_delays $port_x $port_y]
         [$port_driver findITerm A] disconnect
-        [$delay findITerm A] connect $input
-        [$port_driver findITerm A] connect [[$delay findITerm Y] getNet]
+        [$port_delay findITerm A] connect $port_input
+        [$port_driver findITerm A] connect [[$port_delay findITerm Y] getNet]
         estimate_parasitics -placement
-        if {abs([port_arrival] - $register_arrival) < abs($before - $register_arrival)} {
-            incr delays
+        if {abs([port_arrival] - $register_arrival) < abs($port_before - $register_arrival)} {
+            lappend port_register_cells $port_delay
+            incr port_delays
             continue
         }
         [$port_driver findITerm A] disconnect
-        remove_clock_cells [list $delay]
-        [$port_driver findITerm A] connect $input
+        remove_clock_cells [list $port_delay]
+        [$port_driver findITerm A] connect $port_input
         estimate_parasitics -placement
         break
     }
-    puts [format "CLOCK TREE: %d port registers (%d sinks) from %s through %d delay buffers, %.1f ps against %.1f" \
-        [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $delays [port_arrival] $register_arrival]
+
+    # The registers go back on the tree if their own driver brings them no nearer the mean (in one
+    # build it left them 330 ps late).
+    set port_result [port_arrival]
+    if {abs($port_result - $register_arrival) >= abs($tree_arrival - $register_arrival)} {
+        foreach port_sink $port_sinks port_name $sink_nets {
+            $port_sink disconnect
+            $port_sink connect [$block findNet $port_name]
+        }
+        remove_clock_cells $port_register_cells
+        estimate_parasitics -placement
+        puts [format "CLOCK TREE: %d port registers kept on the tree at %.1f ps against %.1f (their own driver gave %.1f)" \
+            [llength $port_clock_pins] [port_arrival] $register_arrival $port_result]
+    } else {
+        # Tree cells left without a load go, up the tree.
+        set port_old_nets [lsort -unique $sink_nets]
+        while {[llength $port_old_nets]} {
+            set port_old_nets [lassign $port_old_nets port_name]
+            set port_old [$block findNet $port_name]
+            if {$port_old eq "NULL" || $port_old eq ""} continue
+            if {[llength [$port_old getITerms]] > 1 || [llength [$port_old getBTerms]]} continue
+            set port_inst [net_driver_inst $port_old]
+            if {$port_inst eq "" || ![regexp {^(BUF|INV|CKINV)} [[$port_inst getMaster] getName]]} continue
+            set port_above [[$port_inst findITerm A] getNet]
+            remove_clock_cells [list $port_inst]
+            if {$port_above ne "NULL"} { lappend port_old_nets [$port_above getName] }
+        }
+        estimate_parasitics -placement
+        puts [format "CLOCK TREE: %d port registers (%d sinks) from %s through %d delay buffers, %.1f ps against %.1f" \
+            [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $port_delays $port_result $register_arrival]
+    }
 }
