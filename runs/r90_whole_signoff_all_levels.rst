@@ -118,6 +118,24 @@ Open, in signoff/pending:
 * IR at the top: 13.7% on VSS at the bank and 6.2% in the channel above it, where no bump stands under
   the notch. The grid over the bank and the channel needs its own work.
 * Slew: 347 pins over, the far ends of the spans across C0.
-* drc and levels: the deck covers 700 windows at the top, about four times the bank's, and had reached 169
-  of them after 30 minutes. Its result and the verdict are added below when the run ends. Levels is open
-  at least for the bank, whose run failed.
+* drc: the deck ran on 700 windows at the top in 105 minutes and failed 47 rules, with markers in the
+  channel under C0, where the misplaced C0 of the merged GDS lay over the channel's cells. The merge is
+  fixed, but the deck has not run again.
+* levels: the bank's run failed, and both partitions' runs predate the top's last RTL changes, which their
+  benches include.
+
+The run ended::
+
+    FAIL  drc          2 of 49 items passed, 6332 s
+    FAIL  levels       0 of 2 items passed
+    OPEN  goals        bench_state_steps_per_lane_cycle: 3.2001 (at least 3.6)
+    figures: ... synth_cells=30079 power_mw=435.49 setup_slack_ns=-0.23814 hold_slack_ns=-0.010974
+    SIGNOFF FAIL hasp_fec (not signed off): 18 passed; failed: crossings, grid, ir, drc, lvs, slack, clocks,
+    electrical, constrained, levels; open: goals
+
+The flow's CI target, run in a clean clone of b9ddac3, built every level from the RTL in 30 minutes and
+passed its gates, but the top's slice registers came out 330 ps after the mean there and the outputs missed
+setup by 433 ps. The slice's registers now go back on the tree when their own driver brings them no nearer
+the mean; with that (5f26c2a) the same clone's top reads -206.2 ps setup and +4.5 ps hold in the flow, with
+no router violation, equivalence proved and scan shift passing (r90q). The top's routed setup moves between
+-65 and -433 ps from one build to another, all on the spans across C0.

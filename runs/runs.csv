@@ -126,10 +126,11 @@ r90f,hasp_fec,routed final (slice as a queue; RTL 2294636; sign-off setup -192.6
 r90g,hasp_fec,routed final (m_bits_tready at 320 ps outside; slice registers on their own driver),-65.8,-398.7,+15.4,not measured,0,not measured
 r90h,hasp_fec,routed final (flow extraction with sign-off's M7 coupling; control trees by region),-188.1,-21889.7,+5.8,not measured,0,not measured
 r90j,hasp_fec,routed final (frozen RTL 7b9c7bb),-184.7,-14391.8,-1.8,16 over the adjusted capacity (2 short of tracks),0,not measured
-r90k,hasp_fec,whole sign-off of r90j (5c35e78; see the run record),-238.1,-3171.0,-11.0,not measured,not finished,not measured
+r90k,hasp_fec,whole sign-off of r90j (5c35e78; SIGNOFF FAIL; 18 passed),-238.1,-3171.0,-11.0,not measured,47 rules (C0 misplaced in the GDS),not measured
 r90l,hasp_fec,design and bench checks (RTL 7b9c7bb with +test=viterbi +seed=1 and +test=stalls; 16 of 16),not run,not run,not run,not run,not run,not measured
 r90m,hasp_fec,crossings check on the layout of r90j with the crossings listed (6 of 6),not run,not run,not run,not run,not run,not measured
 r90n,hasp_fec,grid placement and LVS checks on the top rebuilt with the strip rows cut and the merge fixed (grid 7 of 7; LVS 7 of 7),-84.1,-1119.7,+18.1,not measured,0,not measured
 r90p,hasp_fec,design and bench checks (RTL c57c2dc; 16 of 16),not run,not run,not run,not run,not run,not measured
 r92a,message_bank,routed final and abstract (r90a placement; clock tree kept from repair, BUFx4f macro clock buffers, setup margin 10 ps; sign-off setup -11.8 on 27 endpoints, VSS drop 0.834%, port skew not judged; not committed),-8.9,-17.5,+15.1,14083 over the adjusted capacity (0 short of tracks),0,31040 (routed)
 r90o,hasp_fec,sign-off clocks slack and electrical on the top rebuilt with the committed flow (clocks 16 of 16; 261 slew pins),-76.6,-494.8,+15.0,not measured,0,not measured
+r90q,hasp_fec,routed final in a clean clone (5f26c2a; CI's flow target for the top; gates passed),-206.2,not measured,+4.5,not measured,0,not measured

@@ -46,7 +46,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top LVS failed on the GDS merge (fixed, r90n) and DRC had not finished | r90a, r90b, r90k |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 13.7% on VSS at the bank, fed from the assumed bumps (estimates) | r90a, r90b, r90k |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | script in place; on an early routed top, setup -161.5 ps, hold -6.1 ps, skew up to 183 ps (open) | r70b |
