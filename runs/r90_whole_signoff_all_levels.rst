@@ -139,3 +139,22 @@ setup by 433 ps. The slice's registers now go back on the tree when their own dr
 the mean; with that (5f26c2a) the same clone's top reads -206.2 ps setup and +4.5 ps hold in the flow, with
 no router violation, equivalence proved and scan shift passing (r90q). The top's routed setup moves between
 -65 and -433 ps from one build to another, all on the spans across C0.
+
+r90r: flat timing across the levels
+------------------------------------
+
+``make flat-timing flat-skew`` on the whole runs r90a, r90b and r90k, each level's final netlist with its
+sign-off parasitics, one corner a session. Every session fails on its own first line, because r90k had not
+yet written its report when they started, so the figures below are read from an unfinished top run::
+
+    Level          Instance           Flat (ps) Violating   TNS (ps)    Own (ps)  Flat - own
+    hasp_fec       (own logic)           -238.1        66    -3377.9      -238.1        -0.0
+    message_bank   u_bank                 -55.2        34     -459.2        -7.7       -47.5
+    lane_cluster   u_cluster_1           -144.8         1     -144.8       +15.7      -160.5
+    lane_cluster   u_cluster_3            -96.3        12     -814.5       +15.7      -112.0
+    worst setup slack -238.1 ps, 123 violating endpoints (func, SS)
+    worst hold slack +4.2 ps, 0 violating endpoints (func, FF)
+
+Inside the partitions, the flat misses are their input registers, fed by the top's wires across C0 and
+the bank's outputs. Hold meets at every level. The shift sessions meet setup, and the shift hold session and
+the skew check had not finished at this stop.

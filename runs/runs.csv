@@ -134,3 +134,4 @@ r90p,hasp_fec,design and bench checks (RTL c57c2dc; 16 of 16),not run,not run,no
 r92a,message_bank,routed final and abstract (r90a placement; clock tree kept from repair, BUFx4f macro clock buffers, setup margin 10 ps; sign-off setup -11.8 on 27 endpoints, VSS drop 0.834%, port skew not judged; not committed),-8.9,-17.5,+15.1,14083 over the adjusted capacity (0 short of tracks),0,31040 (routed)
 r90o,hasp_fec,sign-off clocks slack and electrical on the top rebuilt with the committed flow (clocks 16 of 16; 261 slew pins),-76.6,-494.8,+15.0,not measured,0,not measured
 r90q,hasp_fec,routed final in a clean clone (5f26c2a; CI's flow target for the top; gates passed),-206.2,not measured,+4.5,not measured,0,not measured
+r90r,hasp_fec,flat timing of the tile (r90a r90b r90k; func; each session failed because r90k's report was not yet written),-238.1,-5126.2,+4.2,not run,not run,not measured

@@ -49,7 +49,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 13.7% on VSS at the bank, fed from the assumed bumps (estimates) | r90a, r90b, r90k |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | script in place; on an early routed top, setup -161.5 ps, hold -6.1 ps, skew up to 183 ps (open) | r70b |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
@@ -83,7 +83,8 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   the top (r90k).
 * The top's IR drop on VSS reaches 13.7% at the bank from the assumed bumps (r90k); the grid over the bank and the
   channel under the notch floor needs its own design.
-* Flat timing and the skew across levels have run only on an early routed top (r70b), and fail.
+* Flat timing across the levels fails setup by 238 ps on the final runs (r90r), and the skew across levels was
+  not measured on them.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
