@@ -18,7 +18,6 @@ set settings(pin_start)      1.020
 
 # POWER GRID
 set settings(grid_pins)      {}
-set settings(top_grid)       1
 
 # ROUTING LAYERS
 set settings(signal_layers)  M2-M7
