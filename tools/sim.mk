@@ -124,6 +124,25 @@ $(1)-scanflush-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CE
 	    if grep -q 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; then \
 	        grep -m 1 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; echo "[$(1)] the broken chain was found"; \
 	    else echo "[$(1)] the broken chain was missed, see $$($(1)_SCAN)/fault/run.log"; exit 1; fi
+
+# UNGATED OUTPUT
+# make LEVEL-scanflush-gate-fault ties the scan enable input of one chain's output gate high
+# in a copy of the netlist, and passes only when the bench sees that output move with scan_en low.
+.PHONY: $(1)-scanflush-gate-fault
+$(1)-scanflush-gate-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
+        $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
+	@mkdir -p $$($(1)_SCAN)/gate_fault
+	@awk '/ scan_out_gate_$($(1)_SCAN_FAULT) \(/ { inside = 1 } inside && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(1'"'"'b1)"); inside = 0; done = 1 } { print } \
+	    END { exit !done }' $$($(1)_SCAN)/netlist.v > $$($(1)_SCAN)/gate_fault/netlist.v \
+	    || { echo "[$(1)] no scan_out_gate_$($(1)_SCAN_FAULT) in the netlist"; exit 1; }
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
+	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/gate_fault/netlist.v \
+	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
+	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt > $$($(1)_SCAN)/gate_fault/run.log 2>&1; \
+	    if grep -q 'SCAN: chain $($(1)_SCAN_FAULT) gave 1 at its output' $$($(1)_SCAN)/gate_fault/run.log; then \
+	        echo "[$(1)] the ungated scan output was found"; \
+	    else echo "[$(1)] the ungated scan output was missed, see $$($(1)_SCAN)/gate_fault/run.log"; exit 1; fi
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call scanflush_rules,$(level))))
 
