@@ -75,3 +75,7 @@ set_input_delay  {*}$link -min 0   [get_ports {scan_in[31]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_output_delay {*}$link -max 582 [get_ports {scan_out[31]}]
 set_output_delay {*}$link -min 0   [get_ports {scan_out[31]}]
+# Every chain leaves its level through an AND with scan_en, so the partitions' scan outputs are
+# as constant here as the top's own. Their timing views carry the shift arcs and can't show the
+# gate. The scan shift bench checks every scan output low while scan_en is low.
+set_case_analysis 0 [get_pins {u_bank/scan_out[*] u_cluster_*/scan_out[*]}]

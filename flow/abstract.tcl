@@ -12,6 +12,10 @@ set routed [expr {$stage in {9_detail_route 10_final}}]
 if {$routed} { set ::clock_tree_built 1 }
 set ::env(TIMING_VIEW) 1
 read_timing
+
+# The functional constraints hold scan_en low, which leaves the scan outputs constant and out of
+# the view. Both test controls are set free, so that the top times its chains in shift mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 if {$routed} {
     extract_parasitics -for_timing
 } else {

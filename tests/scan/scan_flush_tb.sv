@@ -7,6 +7,7 @@ timeprecision 1ps;
 localparam int CHAINS = `SCAN_CHAINS;
 localparam real SHIFT_PERIOD = 10.0;       // 100 MHz scan shift
 localparam int FIXED_BITS = 64;            // 0011 repeated, then drawn bits
+localparam int GATED_EDGES = 8;            // functional edges with scan_en low after the shift
 
 logic              clk = 1'b0;
 logic              scan_en = 1'b0;
@@ -87,6 +88,7 @@ int edges = 0;
 int checked [CHAINS];
 int wrong [CHAINS];
 int errors = 0;
+int gated_wrong = 0;
 
 initial begin : shift
   int total;
@@ -118,8 +120,32 @@ initial begin : shift
     end
   end
 
+  // GATED OUTPUTS
+  // Every chain leaves through an AND with scan_en, so each scan output must stay low while
+  // scan_en is low, as in functional operation. The top's functional constraints rely on it.
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  for (int k = 0; k <= GATED_EDGES; k++) begin
+    if (k > 0) begin
+      #(SHIFT_PERIOD / 2.0) clk = 1'b1;
+      #(SHIFT_PERIOD / 2.0) clk = 1'b0;
+    end else begin
+      #(SHIFT_PERIOD / 2.0);
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      if (scan_out[c] !== 1'b0) begin
+        errors++;
+        gated_wrong++;
+        if (errors <= 20)
+          $error("SCAN: chain %0d gave %b at its output %0d functional edges after scan_en fell",
+                 c, scan_out[c], k);
+      end
+    end
+  end
+
   for (int c = 0; c < CHAINS; c++)
     $display("SCAN chain %2d: %5d flops, %5d bits checked, %5d wrong", c, lengths[c], checked[c], wrong[c]);
+  $display("SCAN outputs with scan_en low: %0d edges, %0d wrong", GATED_EDGES, gated_wrong);
   if (errors == 0) begin
     $display("SCAN PASS: %0d chains, %0d shift edges", CHAINS, edges);
   end else begin
