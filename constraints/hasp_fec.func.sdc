@@ -78,4 +78,13 @@ set_output_delay {*}$link -min 0   [get_ports {scan_out[31]}]
 # Every chain leaves its level through an AND with scan_en, so the partitions' scan outputs are
 # as constant here as the top's own. Their timing views carry the shift arcs and can't show the
 # gate. The scan shift bench checks every scan output low while scan_en is low.
-set_case_analysis 0 [get_pins {u_bank/scan_out[*] u_cluster_*/scan_out[*]}]
+# The layout flow's wire estimates leave constant nets out, and these run 300 to 500 um to the
+# south pins, so repair would never buffer them. The flow takes them as false paths instead.
+set partition_scan_out [get_pins {u_bank/scan_out[*] u_cluster_*/scan_out[*]}]
+if {[info exists ::env(LEVEL_DIR)]} {
+    # Layout flow: the gated scan outputs, false in functional mode
+    set_false_path -through $partition_scan_out
+} else {
+    # Sign-off: the gated scan outputs, constant in functional mode
+    set_case_analysis 0 $partition_scan_out
+}
