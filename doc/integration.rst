@@ -128,7 +128,8 @@ View                       Content
 =========================  =================================================================================
 GDS                        the whole block, partitions and macros merged
 LEF                        the top abstract, with the L outline, pins and obstructions
-Liberty                    timing views at the slow, typical and fast corners, each written on its own
+Liberty                    timing views at the slow, typical and fast corners, each written on its own, with
+                           scan_en and test_mode free so that the scan arcs are in the view
 Verilog                    the routed netlist with scan, partitions as instances
 SPEF                       parasitics at each corner
 SDC                        the functional and shift constraints

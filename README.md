@@ -79,8 +79,6 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
   why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers have their own
   leaf buffers, and the clocks check passes (r90o), but their margin rests on the slow corner's alignment.
-* The partitions' timing views leave their scan outputs without a clock, so 30 scan outputs are unconstrained at
-  the top (r90k).
 * The top's IR drop on VSS reaches 13.7% at the bank from the assumed bumps (r90k); the grid over the bank and the
   channel under the notch floor needs its own design.
 * Flat timing across the levels fails setup by 238 ps on the final runs (r90r), and the skew across levels was
