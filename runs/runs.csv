@@ -135,3 +135,7 @@ r92a,message_bank,routed final and abstract (r90a placement; clock tree kept fro
 r90o,hasp_fec,sign-off clocks slack and electrical on the top rebuilt with the committed flow (clocks 16 of 16; 261 slew pins),-76.6,-494.8,+15.0,not measured,0,not measured
 r90q,hasp_fec,routed final in a clean clone (5f26c2a; CI's flow target for the top; gates passed),-206.2,not measured,+4.5,not measured,0,not measured
 r90r,hasp_fec,flat timing of the tile (r90a r90b r90k; func; each session failed because r90k's report was not yet written),-238.1,-5126.2,+4.2,not run,not run,not measured
+r96c,hasp_fec,sign-off constrained slack and electrical on the main top with scan arcs in the views (constrained passes; 359 slew pins with the 30 partition scan outputs),-148.7,-2238,+10.1,not measured,not measured,not measured
+r96d,hasp_fec,routed final on 0713480 (partition scan outputs repaired; slice registers scattered from over the notch),-477.4,-8519.3,+7.4,not measured,0,not measured
+r96e,hasp_fec,routed final in a scratch build (cells over the notch moved under its floor; not committed),-327.3,-13040.1,+11.2,not measured,not measured,not measured
+r96f,hasp_fec,routed final in a scratch build (cells over the notch moved to the nearer side; not committed),-547.1,-76977.4,-152.6,not measured,not measured,not measured
