@@ -108,3 +108,38 @@ flat-skew-fault: $(FLAT_SEQ)
 	@-$(call flat_session,func_setup,$(FLAT_FAULT_SKEW),$(FLAT_RUNS),$(FLAT_FAULT_SKEW)/slow_partition_clock.sdc)
 	@cat $(FLAT_FAULT_SKEW)/skew.verdict
 	@grep -q 'ps of skew' $(FLAT_FAULT_SKEW)/skew.verdict && echo "flat-skew-fault: caught"
+
+# TOP IR DROP WITH THE BLOCKS' CURRENT SPREAD
+# The sign-off command's IR check joins a macro's whole current at one node to a single point of
+# each pin shape, so a partition's current enters the top's grid at its middle. This check draws
+# each partition's and SRAM's power through every via on its pins instead, from the top's sign-off
+# run (layout and power) and the assumed bumps, at the limit of the top's IR share.
+IR_RUN      ?= $(BUILD)/signoff/hasp_fec
+IR_OUT      ?= $(BUILD)/ir_spread
+IR_CPUS     ?= 4-6
+IR_SOURCES  ?= signoff/hasp_fec.bumps.toml
+# The power is computed at the typical corner, whose supply this is.
+IR_SUPPLY   ?= 0.7
+IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(hasp_fec_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
+    $(foreach b,$(hasp_fec_BLOCKS),$(BUILD)/$(b)/$(b).lef)
+IR_BLOCKS    = $(foreach b,$(hasp_fec_BLOCKS),$(b) $(BUILD)/signoff/$(b)/report.json)
+
+# One run: $(1) is the feed points and $(2) the report folder.
+ir_spread = mkdir -p $(2) && IR_LEFS="$(IR_LEFS)" IR_DEF=$(IR_RUN)/layout/final.def \
+    IR_POWER=$(IR_RUN)/power/instances.tsv IR_BLOCKS="$(IR_BLOCKS)" IR_LIMITS=signoff/hasp_fec.limits.toml \
+    IR_SOURCES=$(1) IR_RC=$(SET_RC_TCL) IR_SUPPLY=$(IR_SUPPLY) IR_OUT=$(2) \
+    taskset -c $(IR_CPUS) openroad -no_splash -threads 3 -exit scripts/ir_spread.tcl > $(2)/session.log 2>&1
+
+.PHONY: ir-spread ir-spread-fault
+ir-spread:
+	@$(call ir_spread,$(IR_SOURCES),$(IR_OUT)); status=$$?; grep -E '^(PASS|FAIL)|IR SPREAD' $(IR_OUT)/session.log; exit $$status
+
+# PLANTED FAULT
+# Only the bumps within 100 um of the south edge feed the grid, so the top's own region lies
+# hundreds of microns from its feed: the check must fail on the drop.
+ir-spread-fault:
+	@mkdir -p $(IR_OUT)/fault
+	@awk -F', ' '/^  \["/ && $$3 + 0 >= 100 { next } { print }' $(IR_SOURCES) > $(IR_OUT)/fault/bumps.toml
+	@-$(call ir_spread,$(IR_OUT)/fault/bumps.toml,$(IR_OUT)/fault)
+	@grep -E '^(PASS|FAIL)|IR SPREAD' $(IR_OUT)/fault/session.log
+	@grep -q '^FAIL drop/' $(IR_OUT)/fault/session.log && echo "ir-spread-fault: caught"
