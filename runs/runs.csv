@@ -139,3 +139,11 @@ r96c,hasp_fec,sign-off constrained slack and electrical on the main top with sca
 r96d,hasp_fec,routed final on 0713480 (partition scan outputs repaired; slice registers scattered from over the notch),-477.4,-8519.3,+7.4,not measured,0,not measured
 r96e,hasp_fec,routed final in a scratch build (cells over the notch moved under its floor; not committed),-327.3,-13040.1,+11.2,not measured,not measured,not measured
 r96f,hasp_fec,routed final in a scratch build (cells over the notch moved to the nearer side; not committed),-547.1,-76977.4,-152.6,not measured,not measured,not measured
+r94a,hasp_fec,routed final on 784ee18 with the new top grid (M8 and M9 2 um every 6 um; SRAM and channel straps),-688.3,-15661.1,+17.8,10 (2 short of tracks),0,not measured
+r94b,lane_cluster,sign-off power alone on the main build's cluster (57.706 mW),not run,not run,not run,not run,not run,not measured
+r94c,hasp_fec,sign-off ir alone on r94a (VDD 6.065% and VSS 6.282% at u_bank's single node; the clusters given 0 W),not run,not run,not run,not run,not run,not measured
+r94d,hasp_fec,own IR check (make ir-spread) on r94c: passes at 1.477% (VDD) and 1.207% (VSS) against 1.7%,not run,not run,not run,not run,not run,not measured
+r94e,hasp_fec,own IR check's planted fault (bumps south of y = 100 um alone): fails at 114.2%,not run,not run,not run,not run,not run,not measured
+r94f,hasp_fec,routed final on ce04b4f (the new top grid),-341.2,-21614.5,-26.7,64 (39 short of tracks),0,not measured
+r94g,hasp_fec,sign-off ir alone on r94f with the clusters' power of r94b in a scratch configuration (VDD 6.074% and VSS 6.299% at u_bank's single node; 9.63 mV elsewhere),not run,not run,not run,not run,not run,not measured
+r94h,hasp_fec,own IR check on r94g: passes at 1.485% (VDD) and 1.135% (VSS),not run,not run,not run,not run,not run,not measured
