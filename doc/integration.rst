@@ -107,12 +107,17 @@ Power
 -----
 
 There is one supply pair, VDD and VSS, with no power domains. The block's grid ends in VDD and VSS straps on M8
-(horizontal) and M9 (vertical), 1.6 um wide at a 21.6 um pitch, over the whole L. Bumps land on the M9 straps.
+(horizontal) and M9 (vertical), 2 um wide with a VDD and a VSS strap every 6 um, over the whole L. Bumps land on
+the M9 straps.
 
 Of the 2.5% static drop allowed a rail, the block takes all of it internally: 0.8% in each partition and 1.7% from
 the M9 bumps down. The package and bumps are therefore outside the block's budget. Our analysis assumes bump sites
 every 43.2 um in both directions, VDD and VSS alternating and none over the notch. Chip integration must give the
 real bump sites, and the block's drop is then computed again from them.
+
+The sign-off command's IR check joins a partition's whole current at one node, which overstates the drop at the
+partitions. ``make ir-spread`` draws each partition's and SRAM's power through every via on its supply pins instead
+(run record r94).
 
 For planning the chip's power, take about 0.3 W a block at 1.1 GHz (147 mW of macros and about 150 mW of logic,
 an estimate until the workload's activity is analysed). The sign-off report of each revision gives the figure from

@@ -598,15 +598,17 @@ Level          Grid
 partitions     M1 and M2 rails along the rows, M5 straps 0.12 um wide and M6 straps 0.288 um wide, both at
                5.4 um pitch. The M6 straps are the partition's power pins. Over each macro, M5 straps join its
                M4 supply pins.
-top            the same rails and M5 and M6 straps in its own region and channels. M7 straps 0.544 um wide at
-               10.8 um pitch over the whole L join the partitions' M6 pins. M8 and M9 straps 1.6 um wide at
-               21.6 um pitch, fed at the bumps on M9
+top            the same rails and M5 and M6 straps in its own region and channels, with one more M6 pair in
+               the channel between the bank and C0 and one above C0. M7 straps 0.544 um wide at 10.8 um pitch
+               over the whole L join the partitions' M6 pins. M8 and M9 straps 2 um wide and 1 um apart, a
+               VDD and a VSS strap every 6 um, fed at the bumps on M9. Over the top's SRAMs, M5 straps every
+               1.08 um and M7 straps every 2.7 um
 =============  ===========================================================================================
 
 The 2.5% static drop a rail is shared out because the drops of the levels add: 0.8% inside each partition,
 measured from its M6 pins, and 1.7% in the top, from the bumps to the partitions' pins. The package's bumps are not
-known yet. For analysis we assume bump sites every 43.2 um (two M9 pitches) in both directions, VDD and VSS
-alternating, none over the notch, and model each bump as the M9 strap points under a 16 um pad. A bump as one
+known yet. For analysis we assume bump sites every 43.2 um in both directions on a lattice centred on the die, VDD
+and VSS alternating, none over the notch, and model each bump as the M9 strap points under a 16 um pad. A bump as one
 point overstates the drop on this thin M9.
 
 ==========================  ==========  ======  ==========  =========

@@ -47,7 +47,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 13.7% on VSS at the bank, fed from the assumed bumps (estimates) | r90a, r90b, r90k |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r90a, r90b, r94g, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
@@ -79,8 +79,10 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
   why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers have their own
   leaf buffers, and the clocks check passes (r90o), but their margin rests on the slow corner's alignment.
-* The top's IR drop on VSS reaches 13.7% at the bank from the assumed bumps (r90k); the grid over the bank and the
-  channel under the notch floor needs its own design.
+* The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
+  node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
+  partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
+  The item stays open as a fault of the command.
 * Flat timing across the levels fails setup by 238 ps on the final runs (r90r), and the skew across levels was
   not measured on them.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
