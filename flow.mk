@@ -159,9 +159,10 @@ flow: lane_cluster-route lane_cluster-abstract message_bank-trial_route message_
 
 # ASSUMED BUMPS
 # The IR check's feed points at the bump sites that the specification assumes (Power), on the
-# top's M9 straps in its final DEF. The file is committed; run this after the grid changes.
+# top's M9 straps in its final DEF. The file is committed; run this after the grid changes. It reads
+# the DEF as it stands, so that it never restarts a level's build.
 .PHONY: hasp_fec-bumps
-hasp_fec-bumps: $(BUILD)/hasp_fec/10_final.odb
+hasp_fec-bumps: $(BUILD)/hasp_fec/final.def
 	$(PYTHON_EXE) scripts/bump_sources.py --def $(BUILD)/hasp_fec/final.def --pitch 43.2 --pad 16 \
 	    --out signoff/hasp_fec.bumps.toml
 
