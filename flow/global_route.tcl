@@ -7,8 +7,14 @@ read_shift_mode
 # GLOBAL ROUTE
 # Unlike the trial route, this one must end without overflow.
 set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
+# A level can set single layers apart, after the common share.
+if {[info exists settings(layer_adjustments)]} {
+    foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
+}
 stage_hook global_route
-global_route -verbose -congestion_report_file $build/reports/8_congestion.rpt
+# A level may leave the last overflow to detailed routing.
+set congestion [expr {[info exists settings(allow_congestion)] && $settings(allow_congestion) ? "-allow_congestion" : ""}]
+global_route -verbose {*}$congestion -congestion_report_file $build/reports/8_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES

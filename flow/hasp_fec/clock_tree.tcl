@@ -443,3 +443,214 @@ if {[llength $port_sinks]} {
             [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $port_delays $port_result $register_arrival]
     }
 }
+
+# SPANS ACROSS C0
+# Every signal net with pins on both sides of C0 gets a driver at C0's edge on its source side and
+# a receiver at the other edge, so that the wire over C0 runs between two buffers and is no longer
+# than C0 with its halos. Repair left such spans 335 to 360 um long, with loads beyond the far edge
+# on the same wire, and the comb's spacing holds the slew under the limit only up to about 340 um.
+# Both buffers and the span are kept from later repairs. The scan and test enable trees are left
+# out, because the flow builds them anew by region after this step, and so are the clock nets.
+set span_bottom [expr {round($tile(cluster0,y) * $dbu)}]
+set span_top [expr {round(($tile(cluster0,y) + $tile(cluster_height)) * $dbu)}]
+set span_middle [expr {($span_bottom + $span_top) / 2}]
+set span_right [expr {round($tile(notch_x) * $dbu)}]
+
+set control_nets [dict create]
+set pending {}
+set scan_port [$block findBTerm scan_en]
+if {$scan_port ne "NULL"} { lappend pending [$scan_port getNet] }
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    while 1 {
+        set driver [net_driver_inst $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    lappend pending $net
+    break
+}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $control_nets [$net getName]]} continue
+    dict set control_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+# Nets across, each with its driver, the pins on the far side and the place of its span.
+set crossings {}
+set clock_spans {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $control_nets [$net getName]] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set sides {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_center $iterm] x y
+        set side [expr {$y > $span_middle}]
+        dict lappend sides $side [list $iterm $x]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            set driver_x $x
+            set driver_side $side
+        }
+    }
+    if {$driver eq "" || [dict size $sides] < 2} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_spans $net
+        continue
+    }
+    set far [dict get $sides [expr {!$driver_side}]]
+    set far_x [expr {([tcl::mathop::+ {*}[lmap pin $far { lindex $pin 1 }]]) / double([llength $far])}]
+    set x [expr {min(max(($driver_x + $far_x) / 2, 0), $span_right)}]
+    lappend crossings [list $net $driver_side [lmap pin $far { lindex $pin 0 }] $x]
+}
+
+# Free M7 tracks over C0, which neither the comb nor a strap covers. Spread over C0's width without
+# regard to them, some spans stood under straps, and global route sent them sideways over C0.
+set span_layer [[ord::get_db_tech] findLayer M7]
+set taken {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $span_layer || [$box yMin] > $span_bottom || [$box yMax] < $span_top} continue
+    lappend taken [list [$box xMin] [$box xMax]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $span_layer} continue
+            if {[$wire yMax] <= $span_bottom || [$wire yMin] >= $span_top} continue
+            lappend taken [list [$wire xMin] [$wire xMax]]
+        }
+    }
+}
+set tracks {}
+foreach x [[$block findTrackGrid $span_layer] getGridX] {
+    if {$x <= 0 || $x >= $span_right} continue
+    set free 1
+    foreach box $taken { if {$x >= [lindex $box 0] && $x <= [lindex $box 1]} { set free 0; break } }
+    if {$free} { lappend tracks $x }
+}
+# The clock nets across C0 keep the free tracks beside their own pins, so that no span runs next
+# to them.
+set clearance [expr {round($settings(span_clock_clearance) * $dbu)}]
+foreach net $clock_spans {
+    foreach iterm [$net getITerms] {
+        set pin_x [lindex [pin_center $iterm] 0]
+        set kept {}
+        foreach x $tracks { if {abs($x - $pin_x) > $clearance} { lappend kept $x } }
+        set tracks $kept
+    }
+}
+set span_count [llength $crossings]
+if {$span_count > [llength $tracks]} { error "SPANS: $span_count nets across C0 and only [llength $tracks] free M7 tracks over it" }
+set crossings [lsort -real -index 3 $crossings]
+
+# Rows beside each edge of C0, nearest first, with the fixed cells in them. A buffer stands with its
+# span's pin under the span's track, in the nearest row that has room there, or else as little aside
+# as can be, and is made FIRM, so that legalization moves the other cells instead. Where the two pins
+# of a span stood apart, global route turned some spans sideways over C0.
+set reach [expr {round($settings(span_row_reach) * $dbu)}]
+set north_rows {}
+set south_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= 0 || [$box xMin] >= $span_right} continue
+    if {[$box yMin] >= $span_top && [$box yMax] <= $span_top + $reach} { lappend north_rows [list $row [$box yMin]] }
+    if {[$box yMax] <= $span_bottom && [$box yMin] >= $span_bottom - $reach} { lappend south_rows [list $row [$box yMin]] }
+}
+set span_rows(1) [lmap entry [lsort -integer -index 1 $north_rows] { lindex $entry 0 }]
+set span_rows(0) [lmap entry [lsort -integer -decreasing -index 1 $south_rows] { lindex $entry 0 }]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach side {0 1} {
+        foreach row $span_rows($side) {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+                dict lappend row_cells [$row getName] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+proc place_span_buffer {inst pin track side} {
+    global span_rows row_cells settings
+    set master [$inst getMaster]
+    set pin_box [[$master findMTerm $pin] getBBox]
+    set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set width [$master getWidth]
+    for {set step 0} {$step <= 2 * $settings(span_shift_sites)} {incr step} {
+        foreach row $span_rows($side) {
+            set row_box [$row getBBox]
+            set spacing [$row getSpacing]
+            set origin [$row_box xMin]
+            set wanted [expr {$origin + round(double($track - $offset - $origin) / $spacing) * $spacing}]
+            set x [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing}]
+            if {$x < $origin || $x + $width > [$row_box xMax]} continue
+            set free 1
+            foreach cell [expr {[dict exists $row_cells [$row getName]] ? [dict get $row_cells [$row getName]] : {}}] {
+                if {$x < [lindex $cell 1] && $x + $width > [lindex $cell 0]} { set free 0; break }
+            }
+            if {!$free} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            dict lappend row_cells [$row getName] [list $x [expr {$x + $width}]]
+            return
+        }
+    }
+    error "SPANS: no room for [$inst getName] within reach of C0"
+}
+
+# Spans are spread evenly over the free tracks in the order of their wanted places. Packed onto the
+# nearest free tracks, 176 of 382 spans were routed over C0 more than 5 um from their buffers, up to
+# 94 um, with the way there and back in the channels on the span's own wire (r95b). Both buffers of
+# a span stand in the middle of the global router's column that holds its track, so that the router
+# sees the span in that column at both ends.
+set gcell [expr {round($settings(span_gcell) * $dbu)}]
+set index 0
+set span_cells {}
+set span_nets {}
+foreach crossing $crossings {
+    lassign $crossing net driver_side far_pins wanted_x
+    set track_x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $span_count)}]]
+    set column_x [expr {round((floor(double($track_x) / $gcell) + 0.5) * $gcell)}]
+    set receiver [odb::dbInst_create $block [[ord::get_db] findMaster $settings(span_receiver)] span_receiver_$index]
+    set load_net [odb::dbNet_create $block span_load_net_$index]
+    foreach iterm $far_pins {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    [$receiver findITerm Y] connect $load_net
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $settings(span_driver)] span_driver_$index]
+    set span_net [odb::dbNet_create $block span_net_$index]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $span_net
+    [$receiver findITerm A] connect $span_net
+    place_span_buffer $driver Y $column_x $driver_side
+    place_span_buffer $receiver A $column_x [expr {!$driver_side}]
+    lappend span_cells [$driver getName] [$receiver getName]
+    lappend span_nets [$span_net getName]
+    incr index
+}
+if {$span_count} {
+    set_dont_touch [get_cells $span_cells]
+    set_dont_touch [get_nets $span_nets]
+}
+
+# The tree's rule doubles the spacing on every layer, which no track of the comb offers on M7. Over
+# C0 the comb keeps neighbours further off than the rule would.
+if {[llength $clock_spans]} {
+    create_ndr -name clock_span -spacing $settings(clock_span_spacing)
+    foreach net $clock_spans { assign_ndr -ndr clock_span -net [$net getName] }
+}
+puts "SPANS: $span_count nets across C0 given a $settings(span_driver) and a $settings(span_receiver) at its edges, [llength $clock_spans] clock nets across it on the comb's spacing, [dict size $control_nets] enable tree nets left to their trees"

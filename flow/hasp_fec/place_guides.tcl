@@ -4,3 +4,6 @@
 # repairs still use the channels once the guide is removed.
 lassign $settings(core) core_x core_y core_right core_top
 create_blockage -region [list $core_x $core_y $core_right $settings(own_region_y)] -max_density 5
+
+# M7 COMB OVER C0
+source $flow/$level/spans.tcl

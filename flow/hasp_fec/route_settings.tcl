@@ -26,3 +26,25 @@ set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_R
 set settings(port_register_levels)       6
 set settings(port_register_fanout)       24
 set settings(port_register_leaf_buffer)  BUFx12f_ASAP7_75t_R
+
+# SPANS ACROSS C0
+set settings(span_driver)           BUFx24_ASAP7_75t_R
+set settings(span_receiver)         BUFx8_ASAP7_75t_R    ;# 0.8 fF on the span's far end, against 2.2 for a BUFx12f
+set settings(span_row_reach)      6.0     ;# um from C0's edge, for the buffers at its ends
+set settings(span_shift_sites)      20      ;# sites aside from a span's track, at most
+set settings(span_gcell)            0.57    ;# um, the global router's gcell at the top
+set settings(clock_span_spacing)    {M1:M6 *2}
+set settings(span_clock_clearance)  0.6     ;# um each side of a clock span's pins kept free of spans
+# The comb over C0 keeps every span's neighbours at least 0.16 um off on M7, and a rule that asks
+# for more finds no track in it.
+set settings(control_span_spacing)  {M7 *1}
+
+# GLOBAL ROUTE
+# Over C0, M7 has only the comb's free tracks, one in three, and the spans need four in five of
+# them. With the common share held back, a gcell kept three of its five free tracks and global
+# route overflowed on 34,300 M7 edges over C0. M7 carries under a tenth of the top's wire elsewhere.
+set settings(layer_adjustments)     {M7 0.0}
+# Global route ends with a few spans stepping between two neighbouring tracks over C0, where no
+# layer runs across, while each of them has a free track of its own; detailed routing keeps them
+# straight.
+set settings(allow_congestion)      1
