@@ -147,3 +147,11 @@ r94e,hasp_fec,own IR check's planted fault (bumps south of y = 100 um alone): fa
 r94f,hasp_fec,routed final on ce04b4f (the new top grid),-341.2,-21614.5,-26.7,64 (39 short of tracks),0,not measured
 r94g,hasp_fec,sign-off ir alone on r94f with the clusters' power of r94b in a scratch configuration (VDD 6.074% and VSS 6.299% at u_bank's single node; 9.63 mV elsewhere),not run,not run,not run,not run,not run,not measured
 r94h,hasp_fec,own IR check on r94g: passes at 1.485% (VDD) and 1.135% (VSS),not run,not run,not run,not run,not run,not measured
+r95a,hasp_fec,sign-off slack and electrical on the main build r93 (committed flow 784ee18; 273 slew pins; output setup -67.2),-221.4,-5089.0,+3.1,not measured,0,not measured
+r95b,hasp_fec,routed final (M7 comb over C0; a BUFx24 and a BUFx12f at C0's edges on each span; spans packed on the nearest free tracks; sign-off setup -22.1 and 229 slew pins),-28.8,-112.8,+15.1,2 over the adjusted capacity (2 short of tracks),0,not measured
+r95c,hasp_fec,routed final (r95b with the spans spread evenly and global route allowed to end with overflow; sign-off setup -17.4 and 171 slew pins),+0.5,0,+15.3,12 over the adjusted capacity (12 short of tracks),0,not measured
+r95d,hasp_fec,routed final (r95c with BUFx8 receivers and buffers in the middle of a gcell column; lags 30 and -25 ps; sign-off setup -129.6 and 16 slew pins),-128.4,-3777.6,+16.2,30 over the adjusted capacity (24 short of tracks),0,not measured
+r95e,hasp_fec,routed final (r95d with the lags of r95a; sign-off setup -30.3 and 14 slew pins; output setup met),-8.1,-8.1,+16.4,8 over the adjusted capacity (8 short of tracks),0,not measured
+r95f,hasp_fec,routed final (r95e with each span's buffers moved under the column of a trial global route; sign-off setup -97.5 and 18 slew pins; not kept),-89.5,-2512.4,+9.5,15 over the adjusted capacity (14 short of tracks),0,not measured
+r95g,hasp_fec,routed final (flow of r95e on ce04b4f: scan-arc views and new grid; cells over the notch scattered; sign-off setup -811.0 on 110 endpoints and 20 slew pins; output setup -181.0),-821.8,-21863.4,+14.2,71 over the adjusted capacity (71 short of tracks),0,not measured
+r95h,hasp_fec,routed final (committed flow of ce04b4f without the spans; sign-off setup -297.2 on 132 endpoints and 366 slew pins; output setup -129.7 on 36),-341.2,-21614.5,-26.7,64 over the adjusted capacity (39 short of tracks),0,not measured
