@@ -4,14 +4,16 @@ read_stage 3_scan_swap
 read_timing
 
 # GLOBAL PLACEMENT
-# A level's placement guides are partial blockages that steer global placement alone; they go
-# before legalization, which would take them for hard ones.
+# A level's placement guides are partial blockages and fences that steer global placement alone;
+# they go before legalization, which would take them for hard ones.
 if {[file exists $flow/$level/place_guides.tcl]} { source $flow/$level/place_guides.tcl }
 stage_hook global_place
 global_placement -timing_driven -routability_driven -density $settings(place_density)
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
+foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
+foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
 
 write_stage 4_global_place
 report_stage 4_global_place
