@@ -155,3 +155,8 @@ r95e,hasp_fec,routed final (r95d with the lags of r95a; sign-off setup -30.3 and
 r95f,hasp_fec,routed final (r95e with each span's buffers moved under the column of a trial global route; sign-off setup -97.5 and 18 slew pins; not kept),-89.5,-2512.4,+9.5,15 over the adjusted capacity (14 short of tracks),0,not measured
 r95g,hasp_fec,routed final (flow of r95e on ce04b4f: scan-arc views and new grid; cells over the notch scattered; sign-off setup -811.0 on 110 endpoints and 20 slew pins; output setup -181.0),-821.8,-21863.4,+14.2,71 over the adjusted capacity (71 short of tracks),0,not measured
 r95h,hasp_fec,routed final (committed flow of ce04b4f without the spans; sign-off setup -297.2 on 132 endpoints and 366 slew pins; output setup -129.7 on 36),-341.2,-21614.5,-26.7,64 over the adjusted capacity (39 short of tracks),0,not measured
+r93b,message_bank,routed final and abstract (r90a placement; clock tree kept from repair; sign-off setup -1.1 ps on 2 endpoints and hold +8.2; clocks check ended in a disk-full error),+4.7,0,+15.1,16865 over the adjusted capacity (0 short of tracks),0,31161 (routed)
+r93h,message_bank,routed final and abstract (M5 straps at the rail ends placed the bank anew; clock tree kept from repair; sign-off VSS drop 0.429% and VDD 0.418%; m_bits_tready padded for hold at its root),-34.6,-1079.3,+15.0,11871 over the adjusted capacity (0 short of tracks),0,31498 (routed)
+r93e,message_bank,routed final (r93h placement; m_bits_tready's buffer tree kept from repair; not signed off),-12.1,-27.9,+5.9,11720 over the adjusted capacity (0 short of tracks),0,31231 (routed)
+r93f,message_bank,routed final and abstract (r93h placement; nets of m_bits_tready's buffer tree kept from repair; sign-off setup +3.7 ps and hold +6.1 ps; VSS drop 0.441% and VDD 0.415%; port skew 36.8 ps at SS),-8.8,-9.5,+7.5,11879 over the adjusted capacity (0 short of tracks),0,31378 (routed)
+r93g,message_bank,clock tree and global route (r90a placement; cells kept off the weak rail ends in the clock tree stage left 446 hold fixes without room; stopped),-110.6 (global route),-4317.6 (global route),-0.6 (clock tree),not measured,not run,30791 (clock tree)
