@@ -15,10 +15,10 @@ clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L. T
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
 **Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
-routed and run whole through the sign-off command. The lane cluster passes every check (SIGNOFF PASS, run r90b).
-The bank fails three checks by small margins (IR drop, setup, port skew; run r90a). The top fails timing on its
-wires across C0 and at the output slice, its IR drop and some port checks (run r90k). Open items stand in
-`signoff/pending`.
+routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL (SIGNOFF
+PASS, run r96i). The bank's three misses of r90a (IR drop, setup, port skew) pass on its rebuilt layout in
+partial runs (run record r93). The top misses setup by 138 ps on controls into C3, 15 slew pins and the output
+slice's port skew at FF (run r96k), and has not run whole since r90k. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -37,17 +37,17 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b |
+| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
-| Core clock, routed bank | no negative slack | sign-off: setup -7.7 ps (21 endpoints), hold +7.6 ps | r90a |
-| Core clock, routed top | no negative slack | sign-off: setup -238.1 ps (58 endpoints, wires across C0), output setup -115.6 ps, hold -11.0 ps; with the committed flow setup -76.6 ps (14 endpoints), hold +15.0 ps | r90k, r90o |
+| Core clock, routed bank | no negative slack | sign-off: setup +3.7 ps, hold +6.1 ps on the rebuilt bank (setup -7.7 ps in r90a) | r93f |
+| Core clock, routed top | no negative slack | sign-off: setup -138.3 ps (30 endpoints, controls into C3), output setup and hold met, hold +17.3 ps; -238.1 ps in r90k | r96k, r90k |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.818% on VSS at one row fragment; top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r90a, r90b, r94g, r94h |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.441% VSS, 0.415% VDD on the rebuilt bank (0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r93f, r90b, r94g, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
@@ -70,15 +70,20 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   decision go unseen (several mutant survivors are of this kind).
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
 * The global route overflows at every level (the bank most), though detailed routing ends with no violation.
-* The bank misses setup by 7.7 ps, IR drop by 0.018 points and port skew by 15 ps at sign-off (r90a), and its own
-  clock tree is built from SLVT buffers.
-* The top's wires across C0 run in one span of up to 600 um on M7, because the strips beside C0 have no rows.
-  Sign-off's extraction puts a straight segment's coupling at its far end, and reads them up to 238 ps short
-  of the cycle (r90k). The flow's extraction now agrees with it on those wires (run record r91), so the flow no
-  longer hides them. Repeater rows in the strips, or shorter spans, are the open fix.
+* The bank's closure rests on thin margins: setup +3.7 ps and hold +6.1 ps at sign-off on one placement draw
+  (r93f), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
+* The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
+  have no rows. They now run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run
+  record r95). That leaves about 10 ps of slew margin a span, and 15 pins stay over the limit where global
+  route ran a span off its buffers' track (r96k). Setup still misses by up to 138 ps on controls that go on
+  across the bank into C3.
+* Global placement left about 600 cells over the notch, and legalization scattered them. The top's cells are
+  now fenced into the L for global placement (run record r96), but the fence is a guide and about 70 cells still
+  end over the notch's edge.
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
-  why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers have their own
-  leaf buffers, and the clocks check passes (r90o), but their margin rests on the slow corner's alignment.
+  why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers get their own
+  leaf buffers only where these bring them nearer the mean. In r96k they stayed on the tree and missed port skew
+  at FF by 10.6 ps.
 * The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
