@@ -56,10 +56,40 @@ r96e puts the slice at the registers' mean, but the sequencer's output logic tha
 notch then sits under its floor, 350 um from the rest of the sequencer, and its credit paths miss by
 327 ps. Neither is committed. The fix must keep cells from the notch during global placement itself.
 
+A lower overflow target for global placement halved the cells over the notch (575 to 298). A fence that
+holds the top's cells in the L for global placement alone left 70, at the notch's edge, and is committed
+(91a1d90). The fence stops two rows short of the die's top, because the placer refuses a fence that leaves
+its top level no free row (GPL-0303), and it is removed before legalization, which would keep repair
+buffers out of it. On 91a1d90, with the spans across C0 on their comb (run record r95):
+
+=====  ==================================================  ==========  ==========  ==========  ===============
+run    build                                               flow WNS    flow TNS    flow hold   slice clock
+=====  ==================================================  ==========  ==========  ==========  ===============
+r96j   top of 91a1d90 on the bank of r90a                  -189.7 ps   -2,367 ps   +16.4 ps    880 against 838
+r96m   the same on the rebuilt bank (run record r93)       -64.3 ps    -1,083 ps   +14.3 ps    768 against 781
+=====  ==================================================  ==========  ==========  ==========  ===============
+
+r96j and a build on four threads of the same commit came out identical. Sign-off of r96j (r96k,
+``--only slack,electrical,constrained,clocks,ir,routing``)::
+
+    fail setup/func/SS: -0.13829 ns, u_sequencer.ctrl_mode[1]$_DFFE_PP_/QN to u_cluster_3/ctrl_mode[1]; 30 of 21439 endpoints miss
+    fail slew/func/SS: 15 pins over; worst span_receiver_155/A 0.4819 ns (at most 0.32)
+    fail port_skew/func/FF/clk: 0.056027 ns (at most 0.04545), u_bits_slice.data_1[1]$_DFFE_PP_/CLK at 0.4571, mean 0.5132
+    fail drop/VSS: 6.2991 % (at most 1.7), 44.1 mV at u_bank   (the check's one-node model, run record r94)
+    PASS constrained, routing; output setup and hold met, hold +17.3 ps
+
+The slice's registers stayed on the tree in r96j, because their own driver came out 6 ps later than the
+tree at SS. Their short local tree then runs early at FF. r96m has not been signed off.
+
 Whole runs
 ----------
 
 Two whole sign-off runs of the cluster on the final RTL (r96a, r96b) were stopped by the kernel's
 out-of-memory killer: the sign-off process alone held 16 GB, while other runs shared the machine. The
 second empty start removed r90b's reports from the build folder, so the cluster's power for the top's
-IR check was made again by ``--only power`` (r96h).
+IR check was made again by ``--only power`` (r96h, 57.7 mW). A third run into a folder of its own, with no
+other sign-off beside it, passed (r96i, 65 minutes on four threads)::
+
+    SIGNOFF PASS lane_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures lie within 2% of runs/signoff.csv, so the record did not change.

@@ -160,3 +160,7 @@ r93h,message_bank,routed final and abstract (M5 straps at the rail ends placed t
 r93e,message_bank,routed final (r93h placement; m_bits_tready's buffer tree kept from repair; not signed off),-12.1,-27.9,+5.9,11720 over the adjusted capacity (0 short of tracks),0,31231 (routed)
 r93f,message_bank,routed final and abstract (r93h placement; nets of m_bits_tready's buffer tree kept from repair; sign-off setup +3.7 ps and hold +6.1 ps; VSS drop 0.441% and VDD 0.415%; port skew 36.8 ps at SS),-8.8,-9.5,+7.5,11879 over the adjusted capacity (0 short of tracks),0,31378 (routed)
 r93g,message_bank,clock tree and global route (r90a placement; cells kept off the weak rail ends in the clock tree stage left 446 hold fixes without room; stopped),-110.6 (global route),-4317.6 (global route),-0.6 (clock tree),not measured,not run,30791 (clock tree)
+r96i,lane_cluster,whole sign-off on the frozen RTL (ce04b4f; SIGNOFF PASS 27 checks),+15.7,0,+8.7,not measured,0,not measured
+r96j,hasp_fec,routed final on 91a1d90 (comb and fence; bank of r90a),-189.7,-2367.1,+16.4,not measured,0,not measured
+r96k,hasp_fec,sign-off slack electrical constrained clocks ir routing on r96j (15 slew pins; port skew at FF 56.0 ps; IR at the bank's node only),-138.3,-1061,+17.3,not measured,0,not measured
+r96m,hasp_fec,routed final on bdb8ff3 with the rebuilt bank (r93f),-64.3,-1082.9,+14.3,not measured,not measured,not measured
