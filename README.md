@@ -9,9 +9,9 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Routed tile](doc/images/hasp_fec_routed.png)
 
-The routed tile of run r90j (the frozen RTL but for the slice's TLAST reset), drawn by `make hasp_fec-picture STAGE=9_detail_route PICTURE_RESOLUTION=0.5`: the
+The routed tile of run r96m (the frozen RTL, the bank rebuilt in run record r93), drawn by `make hasp_fec-picture STAGE=9_detail_route PICTURE_RESOLUTION=0.5`: the
 top's own region with the input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and
-clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L. The notch (purple) is kept out on
+clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
 **Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
