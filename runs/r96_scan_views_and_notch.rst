@@ -93,3 +93,14 @@ other sign-off beside it, passed (r96i, 65 minutes on four threads)::
     SIGNOFF PASS lane_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Its figures lie within 2% of runs/signoff.csv, so the record did not change.
+
+The bank's whole sign-off on its rebuilt layout (r96l, the committed bank flow of run record r93, 65 minutes on
+six threads) passed every check but one::
+
+    fail slew/func/SS: 14 pins over; worst c2_post_out[2] 0.1278 ns (at most 0.08), c2_post_out[11] 0.1048 ns (at most 0.08)
+    figures: ... power_mw=158.83 ... setup_slack_ns=0.00371 hold_slack_ns=0.006051
+    SIGNOFF FAIL message_bank (not signed off): 26 passed; failed: electrical
+
+The 14 are output ports over the SDC's 80 ps limit, each driven by a small repair buffer some way from its pin
+(``c2_post_out[2]`` from a BUFx3 12 um away). The bank's closure runs did not include the electrical check. IR,
+setup, hold, port skew, DRC, LVS and the function checks pass, and runs/signoff.csv holds the new figures.

@@ -36,21 +36,21 @@ lane_cluster,setup_slack_ns,0.015689
 lane_cluster,synth_cells,81900
 lane_cluster,timed_endpoints,84606
 lane_cluster,wire_length_um,1.05466e+06
-message_bank,bench_bg1_check_updates_per_lane_cycle,0.5083
-message_bank,bench_bg2_check_updates_per_lane_cycle,0.5704
-message_bank,bench_check_updates_per_lane_cycle,0.9055
-message_bank,bench_state_steps_per_lane_cycle,3.1982
-message_bank,bench_workload_end_ns,39953.7
+message_bank,bench_bg1_check_updates_per_lane_cycle,0.5087
+message_bank,bench_bg2_check_updates_per_lane_cycle,0.5672
+message_bank,bench_check_updates_per_lane_cycle,0.907
+message_bank,bench_state_steps_per_lane_cycle,3.2001
+message_bank,bench_workload_end_ns,39935.6
 message_bank,bench_workload_start_ns,186.8
-message_bank,cell_area_um2,14026.5
+message_bank,cell_area_um2,14256.2
 message_bank,core_area_um2,49429.1
 message_bank,die_area_um2,49641.1
 message_bank,excepted_endpoints,6
 message_bank,exceptions,5
-message_bank,hold_slack_ns,0.007568
+message_bank,hold_slack_ns,0.006051
 message_bank,period_ns,0.909
-message_bank,power_mw,157.909
-message_bank,setup_slack_ns,-0.007678
+message_bank,power_mw,158.83
+message_bank,setup_slack_ns,0.00371
 message_bank,synth_cells,62150
 message_bank,timed_endpoints,70656
-message_bank,wire_length_um,1.49853e+06
+message_bank,wire_length_um,1.4903e+06
