@@ -16,8 +16,8 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
 **Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
 routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL (SIGNOFF
-PASS, run r96i). The bank's three misses of r90a (IR drop, setup, port skew) pass on its rebuilt layout in
-partial runs (run record r93). The top misses setup by 138 ps on controls into C3, 15 slew pins and the output
+PASS, run r96i). The bank's three misses of r90a (IR drop, setup, port skew) pass on its rebuilt layout, whose
+whole run passes 26 checks and fails one: 14 output ports over the 80 ps output slew (run r96l). The top misses setup by 138 ps on controls into C3, 15 slew pins and the output
 slice's port skew at FF (run r96k), and has not run whole since r90k. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
@@ -39,7 +39,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
-| Core clock, routed bank | no negative slack | sign-off: setup +3.7 ps, hold +6.1 ps on the rebuilt bank (setup -7.7 ps in r90a) | r93f |
+| Core clock, routed bank | no negative slack | sign-off: setup +3.7 ps, hold +6.1 ps on the rebuilt bank (setup -7.7 ps in r90a) | r93f, r96l |
 | Core clock, routed top | no negative slack | sign-off: setup -138.3 ps (30 endpoints, controls into C3), output setup and hold met, hold +17.3 ps; -238.1 ps in r90k | r96k, r90k |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
@@ -47,7 +47,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.441% VSS, 0.415% VDD on the rebuilt bank (0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r93f, r90b, r94g, r94h |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.441% VSS, 0.415% VDD on the rebuilt bank (0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r93f, r96l, r90b, r94g, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
