@@ -165,3 +165,4 @@ r96j,hasp_fec,routed final on 91a1d90 (comb and fence; bank of r90a),-189.7,-236
 r96k,hasp_fec,sign-off slack electrical constrained clocks ir routing on r96j (15 slew pins; port skew at FF 56.0 ps; IR at the bank's node only),-138.3,-1061,+17.3,not measured,0,not measured
 r96m,hasp_fec,routed final on bdb8ff3 with the rebuilt bank (r93f),-64.3,-1082.9,+14.3,not measured,not measured,not measured
 r96l,message_bank,whole sign-off of the rebuilt bank (bdb8ff3; 26 passed; 14 output ports over the 80 ps output slew),+3.7,0,+6.1,not measured,0,14256 (routed)
+r96o,hasp_fec,sign-off slack electrical clocks on r96m (clocks pass; 8 slew pins),-20.1,-81.8,+13.8,not measured,not measured,not measured
