@@ -104,3 +104,12 @@ six threads) passed every check but one::
 The 14 are output ports over the SDC's 80 ps limit, each driven by a small repair buffer some way from its pin
 (``c2_post_out[2]`` from a BUFx3 12 um away). The bank's closure runs did not include the electrical check. IR,
 setup, hold, port skew, DRC, LVS and the function checks pass, and runs/signoff.csv holds the new figures.
+
+The top on the rebuilt bank (r96m, its flow at -64.3 ps) was signed off for slack, electrical and clocks
+(r96o)::
+
+    fail setup/func/SS: -0.020056 ns, u_sequencer.u_viterbi.state[0]$_DFFE_PP_/QN to u_sequencer.ctrl_param_data[125]$_DFF_P_/D; 10 of 21439 endpoints miss
+    fail slew/func/SS: 8 pins over; worst span_receiver_161/A 0.4246 ns (at most 0.32)
+    PASS clocks (port skew within 5% at every corner); hold +13.8 ps
+
+With the bank's new views the top's worst paths moved from the controls into C3 to the sequencer's own region.

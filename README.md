@@ -17,8 +17,9 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 **Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
 routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL (SIGNOFF
 PASS, run r96i). The bank's three misses of r90a (IR drop, setup, port skew) pass on its rebuilt layout, whose
-whole run passes 26 checks and fails one: 14 output ports over the 80 ps output slew (run r96l). The top misses setup by 138 ps on controls into C3, 15 slew pins and the output
-slice's port skew at FF (run r96k), and has not run whole since r90k. Open items stand in `signoff/pending`.
+whole run passes 26 checks and fails one: 14 output ports over the 80 ps output slew (run r96l). On the rebuilt bank the top misses setup by 20.1 ps on 10
+endpoints and has 8 slew pins over the limit, and its clocks check passes (run r96o). It has not run whole since
+r90k. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -40,7 +41,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
 | Core clock, routed bank | no negative slack | sign-off: setup +3.7 ps, hold +6.1 ps on the rebuilt bank (setup -7.7 ps in r90a) | r93f, r96l |
-| Core clock, routed top | no negative slack | sign-off: setup -138.3 ps (30 endpoints, controls into C3), output setup and hold met, hold +17.3 ps; -238.1 ps in r90k | r96k, r90k |
+| Core clock, routed top | no negative slack | sign-off: setup -20.1 ps (10 endpoints) on the rebuilt bank, hold +13.8 ps, output setup met; -138.3 ps on the bank of r90a (r96k), -238.1 ps in r90k | r96o, r96k, r90k |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
@@ -74,16 +75,16 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   (r93f), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
 * The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
   have no rows. They now run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run
-  record r95). That leaves about 10 ps of slew margin a span, and 15 pins stay over the limit where global
-  route ran a span off its buffers' track (r96k). Setup still misses by up to 138 ps on controls that go on
-  across the bank into C3.
+  record r95). That leaves about 10 ps of slew margin a span, and pins stay over the limit where global route
+  ran a span off its buffers' track (15 in r96k, 8 in r96o). Setup missed by 138 ps on controls into C3 on the
+  bank of r90a and by 20.1 ps on the rebuilt bank, so the margin moves with each partition's views.
 * Global placement left about 600 cells over the notch, and legalization scattered them. The top's cells are
   now fenced into the L for global placement (run record r96), but the fence is a guide and about 70 cells still
   end over the notch's edge.
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
   why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers get their own
   leaf buffers only where these bring them nearer the mean. In r96k they stayed on the tree and missed port skew
-  at FF by 10.6 ps.
+  at FF by 10.6 ps; in r96o the clocks check passes.
 * The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
