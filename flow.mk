@@ -1,6 +1,6 @@
 BUILD ?= build
 FLOW_LEVELS := lane_cluster message_bank hasp_fec
-FLOW_STAGES := floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route final
+FLOW_STAGES := floorplan scan_swap global_place scan_stitch detail_place clock_tree global_route detail_route eco final
 
 include tools/tools.mk
 
@@ -114,7 +114,9 @@ $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,fl
 	$$(call run_stage,$(1),global_route,$$(HOLD_CORNER))
 $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/8_global_route.odb $$(call stamps,flow/detail_route.tcl $$(wildcard $$(FLOW_HOOKS)/routed_timing.tcl))
 	$$(call run_stage,$(1),detail_route,$$(HOLD_CORNER))
-$$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/final.tcl)
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/eco.tcl)
+	$$(call run_stage,$(1),eco,$$(HOLD_CORNER))
+$$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_eco.odb $$(call stamps,flow/final.tcl)
 	$$(call run_stage,$(1),final,$$(HOLD_CORNER))
 # The top takes the partitions' own GDS, and its input FIFO macros have no layout.
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py) \
@@ -145,6 +147,7 @@ $(1)-detail_place: $$($(1)_DIR)/6_detail_place.odb
 $(1)-clock_tree: $$($(1)_DIR)/7_clock_tree.odb
 $(1)-global_route: $$($(1)_DIR)/8_global_route.odb
 $(1)-detail_route: $$($(1)_DIR)/9_detail_route.odb
+$(1)-eco: $$($(1)_DIR)/9_eco.odb
 $(1)-final: $$($(1)_DIR)/10_final.odb
 $(1)-abstract: $$($(1)_DIR)/$(1).lef
 endef

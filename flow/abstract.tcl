@@ -8,7 +8,7 @@ read_stage $stage
 # pins cut out. Each corner's timing view comes from a session of its own. A routed partition is
 # timed on extracted wires through its built clock tree. A placed one is timed on estimated wires
 # under ideal clocks, so the top's figures that rest on it are estimates until it is routed.
-set routed [expr {$stage in {9_detail_route 10_final}}]
+set routed [expr {$stage in {9_detail_route 9_eco 10_final}}]
 if {$routed} { set ::clock_tree_built 1 }
 set ::env(TIMING_VIEW) 1
 read_timing

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage 9_detail_route
+read_stage 9_eco
 set ::clock_tree_built 1
 read_timing
 read_shift_mode

@@ -17,3 +17,9 @@ set settings(macro_clock_delay) 95     ;# buffer and wire at the slow corner, fi
 set settings(macro_clock_delay_per_um) 0.25
 set settings(macro_clock_tries) 6
 set settings(hold_margin)    15        ;# sign-off read a port path 10 ps worse than the flow
+
+# ECO
+# Output ports whose slew on the flow's extracted wires is over this get their driver moved to the
+# pin: 90% of the SDC's 80 ps output limit, since sign-off read the bank's ports up to 10 ps apart
+# from the flow (r96l).
+set settings(eco_output_slew) 72
