@@ -41,6 +41,168 @@ proc net_driver_iterm {net} {
     return ""
 }
 
+# USEFUL SKEW
+# At the top, a register that a long wire feeds can have its clock delayed where its output has
+# time to spare, and one that drives a long wire can take its clock one buffer earlier where its
+# input has time to spare. The partitions set no target and get no such edit. Each edit is bounded
+# by the slack on the other side, setup and hold, both corners, func and shift modes.
+set skew_late {}
+set skew_early {}
+set scan_pads {}
+proc register_pins {name} {
+    set out [get_pins -quiet $name/QN]
+    if {[llength $out] == 0} { set out [get_pins -quiet $name/Q] }
+    list [get_pins -quiet $name/CLK] [get_pins -quiet "$name/D $name/SI"] $out
+}
+# The worst slack of the paths to (or through) the pins that don't start (or end) at the register
+# itself or at the registers whose clock moves with it: those keep their slack.
+proc other_slack {inst kind pins {group {}}} {
+    set delay [expr {$kind in {to_max through_max} ? "max" : "min"}]
+    set side [expr {[string match to_* $kind] ? "to" : "through"}]
+    foreach path [find_timing_paths -path_delay $delay -$side $pins -group_path_count 50 \
+            -endpoint_path_count 10 -sort_by_slack] {
+        set other [pin_instance [get_property $path [expr {$side eq "to" ? "startpoint" : "endpoint"}]]]
+        if {$other ne "NULL" && ([$other getName] eq [$inst getName] || [$other getName] in $group)} continue
+        return [get_property $path slack]
+    }
+    return 1e9
+}
+proc pin_instance {pin} {
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    if {$cut < 0} { return NULL }
+    [ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]
+}
+# The port registers' clocks are set by the clock tree stage for port skew, and stay.
+proc is_register {inst} {
+    if {[info exists ::settings(port_register_pattern)] && [string match $::settings(port_register_pattern) [$inst getName]]} {
+        return 0
+    }
+    regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+if {[info exists settings(eco_skew_target)]} {
+    set target $settings(eco_skew_target)
+    set seen {}
+    set wanted {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $target -sort_by_slack] {
+        set slack [get_property $path slack]
+        set end [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        set end_inst [pin_instance $end]
+        set start_inst [pin_instance $start]
+        # A register at the end: its clock goes later by buffers of its own.
+        if {$end_inst ne "NULL" && [is_register $end_inst] && ![dict exists $seen [$end_inst getName]]} {
+            dict set seen [$end_inst getName] 1
+            set buffers [expr {int(ceil(($target - $slack) / $settings(eco_skew_step)))}]
+            if {$buffers <= $settings(eco_skew_most)} {
+                dict set wanted [$end_inst getName] $buffers
+            } else {
+                puts [format "ECO: skew %s %.1f ps: needs %d buffers; left" [$end_inst getName] $slack $buffers]
+            }
+            continue
+        }
+        # A register at the start whose path ends elsewhere: its clock comes one buffer up the tree.
+        if {$start_inst ne "NULL" && [is_register $start_inst] && ![dict exists $seen [$start_inst getName]]} {
+            dict set seen [$start_inst getName] 1
+            lassign [register_pins [$start_inst getName]] clk data out
+            set leaf [[$start_inst findITerm CLK] getNet]
+            set leaf_driver [net_driver_iterm $leaf]
+            if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+                puts [format "ECO: skew %s %.1f ps: its clock driver is no buffer; left" [$start_inst getName] $slack]
+                continue
+            }
+            set gain [expr {[get_property [get_pins [[$leaf_driver getInst] getName]/Y] arrival_max_rise] \
+                - [get_property [get_pins [[$leaf_driver getInst] getName]/A] arrival_max_rise]}]
+            set setup_room [expr {[other_slack $start_inst to_max $data] - $settings(eco_skew_margin)}]
+            # Hold after it counts at functional inputs; scan inputs that fall short get hold buffers.
+            set hold_room 1e9
+            set pads {}
+            foreach path [find_timing_paths -path_delay min -through $out -group_path_count 50 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+                set path_slack [get_property $path slack]
+                set end_pin [get_full_name [get_property $path endpoint]]
+                set other [pin_instance [get_property $path endpoint]]
+                if {$other ne "NULL" && [$other getName] eq [$start_inst getName]} continue
+                if {[string match */SI $end_pin] && $other ne "NULL"} {
+                    set short [expr {$gain + $settings(eco_skew_hold_margin) - $path_slack}]
+                    if {$short > 0} { lappend pads $other [expr {int(ceil($short / $settings(eco_hold_step)))}] }
+                    continue
+                }
+                set hold_room [expr {min($hold_room, $path_slack - $settings(eco_skew_hold_margin))}]
+                if {$path_slack > $gain + $settings(eco_skew_hold_margin)} break
+            }
+            if {$gain <= $setup_room && $gain <= $hold_room} {
+                lappend skew_early $start_inst
+                set scan_pads [concat $scan_pads $pads]
+                puts [format "ECO: skew %s %.1f ps: one buffer earlier, %.1f ps (%.1f ps of setup before it, %.1f of hold after it, %d scan inputs padded)" \
+                    [$start_inst getName] $slack $gain $setup_room $hold_room [expr {[llength $pads] / 2}]]
+            } else {
+                puts [format "ECO: skew %s %.1f ps: one buffer earlier gains %.1f ps, %.1f ps of setup before it, %.1f of hold after it; left" \
+                    [$start_inst getName] $slack $gain $setup_room $hold_room]
+            }
+        }
+    }
+    # A late register's whole leaf net goes later by one chain, so the registers on it keep their
+    # skew among themselves (the scan chain's neighbours are mostly on the same leaf). The chain is
+    # as long as the longest that a late register on it needs, and shorter where another register
+    # on the leaf has no room for that: setup after it at SS, hold before it at FF.
+    set groups {}
+    dict for {name buffers} $wanted {
+        set leaf [[[$block findInst $name] findITerm CLK] getNet]
+        dict set groups $leaf [expr {max($buffers, [dict exists $groups $leaf] ? [dict get $groups $leaf] : 0)}]
+    }
+    dict for {leaf chain} $groups {
+        set sinks {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            if {![is_register $sink] || [[$iterm getMTerm] getName] ne "CLK"} {
+                set sinks {}
+                puts "ECO: skew [$leaf getName]: [$sink getName] is a port register or no register; left"
+                break
+            }
+            lappend sinks $sink
+        }
+        if {[llength [lmap sink $sinks { expr {$sink in $skew_early ? $sink : [continue]} }]]} {
+            puts "ECO: skew [$leaf getName]: a register on it comes earlier; left"
+            continue
+        }
+        set names [lmap sink $sinks { $sink getName }]
+        # Hold before the leaf counts at the functional inputs only: a scan input that comes from
+        # another leaf gets hold buffers of its own instead (its shift path has 10 ns).
+        set setup_room 1e9
+        set hold_room 1e9
+        foreach sink $sinks {
+            lassign [register_pins [$sink getName]] clk data out
+            set setup_room [expr {min($setup_room, [other_slack $sink through_max $out $names] - $settings(eco_skew_margin))}]
+            set functional [get_pins -quiet [$sink getName]/D]
+            set hold_room [expr {min($hold_room, [other_slack $sink to_min $functional $names] - $settings(eco_skew_hold_margin))}]
+        }
+        set fits [expr {min($chain, int(floor($setup_room / $settings(eco_skew_step_max))), \
+            int(floor($hold_room / $settings(eco_skew_step_fast))))}]
+        if {[llength $sinks] == 0} continue
+        if {$fits < 1} {
+            puts [format "ECO: skew %s: %d registers, %.1f ps of setup after them and %.1f of hold before them; left" \
+                [$leaf getName] [llength $sinks] $setup_room $hold_room]
+            continue
+        }
+        foreach sink $sinks {
+            lappend skew_late $sink $fits
+            set scan [get_pins -quiet [$sink getName]/SI]
+            if {[llength $scan] == 0} continue
+            set short [expr {$fits * $settings(eco_skew_step_fast) + $settings(eco_skew_hold_margin) \
+                - [other_slack $sink to_min $scan $names]}]
+            if {$short > 0} { lappend scan_pads $sink [expr {int(ceil($short / $settings(eco_hold_step)))}] }
+        }
+        puts [format "ECO: skew %s: %d registers %d buffers later (%d wanted; %.1f ps of setup after them, %.1f of hold before them)" \
+            [$leaf getName] [llength $sinks] $fits $chain $setup_room $hold_room]
+    }
+}
+puts "ECO: [expr {[llength $skew_late] / 2}] registers clocked later, [llength $skew_early] earlier, [expr {[llength $scan_pads] / 2}] scan inputs padded"
+
+set edits [expr {[llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads]}]
+
 set moved {}
 set touched_nets {}
 set core [$block getCoreArea]
@@ -49,7 +211,7 @@ set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adj
 if {[info exists settings(layer_adjustments)]} {
     foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
 }
-if {[llength $late]} { global_route -start_incremental }
+if {$edits} { global_route -start_incremental }
 set count 0
 foreach {port slew} $late {
     set bterm [$block findBTerm $port]
@@ -84,12 +246,87 @@ foreach {port slew} $late {
     incr count
 }
 
-if {[llength $moved]} {
+
+# Later: registers on one leaf net share a chain of the longest length among them.
+set chains {}
+set chain_sinks {}
+foreach {inst buffers} $skew_late {
+    set key [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $chains $key] || [dict get $chains $key] < $buffers} { dict set chains $key $buffers }
+    dict lappend chain_sinks $key $inst
+}
+set delay_master [[ord::get_db] findMaster [expr {[info exists settings(eco_skew_buffer)] ? $settings(eco_skew_buffer) : $settings(port_buffer)}]]
+set chain_count 0
+dict for {key length} $chains {
+    set leaf [$block findNet $key]
+    set sinks [dict get $chain_sinks $key]
+    set x 0; set y 0
+    foreach inst $sinks { lassign [$inst getLocation] ix iy; incr x $ix; incr y $iy }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set from $leaf
+    for {set i 0} {$i < $length} {incr i} {
+        set buffer [odb::dbInst_create $block $delay_master eco_skew_buffer_${chain_count}_$i]
+        set net [odb::dbNet_create $block eco_skew_net_${chain_count}_$i]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend moved $buffer
+        set from $net
+    }
+    foreach inst $sinks {
+        set clk [$inst findITerm CLK]
+        $clk disconnect
+        $clk connect $from
+    }
+    lappend touched_nets $leaf
+    incr chain_count
+}
+# Scan inputs from outside a later leaf get hold buffers next to the register.
+set pads {}
+foreach {inst buffers} $scan_pads {
+    if {![dict exists $pads $inst] || [dict get $pads $inst] < $buffers} { dict set pads $inst $buffers }
+}
+set pad_count 0
+dict for {inst buffers} $pads {
+    set scan [$inst findITerm SI]
+    set from [$scan getNet]
+    lappend touched_nets $from
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $buffers} {incr i} {
+        set buffer [odb::dbInst_create $block $delay_master eco_hold_buffer_${pad_count}_$i]
+        set net [odb::dbNet_create $block eco_hold_net_${pad_count}_$i]
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend moved $buffer
+        set from $net
+    }
+    $scan disconnect
+    $scan connect $from
+    puts "ECO: [$inst getName]/SI behind $buffers hold buffers"
+    incr pad_count
+}
+# Earlier: the register joins the net ahead of its leaf buffer.
+foreach inst $skew_early {
+    set clk [$inst findITerm CLK]
+    set leaf [$clk getNet]
+    set parent [[[net_driver_iterm $leaf] getInst] findITerm A]
+    set parent [$parent getNet]
+    $clk disconnect
+    $clk connect $parent
+    lappend touched_nets $leaf $parent
+}
+
+if {$edits} {
     global_connect
     # Only the new cells are legalized: every other cell is locked around the placer.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match eco_port_buffer_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -101,7 +338,7 @@ if {[llength $moved]} {
         puts [format "ECO: %s legalized at (%.2f, %.2f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     # The old wire ran from the old driver to the pin.
-    foreach net $touched_nets {
+    foreach net [lsort -unique $touched_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }

@@ -48,3 +48,18 @@ set settings(layer_adjustments)     {M7 0.0}
 # layer runs across, while each of them has a free track of its own; detailed routing keeps them
 # straight.
 set settings(allow_congestion)      1
+
+# ECO
+# Useful skew on the routed top. The sequencer's parameter registers for C1 to C3 sit by the
+# clusters, 600 um of wire from the logic that feeds them, with 390 ps or more to spare on their
+# outputs; the core reset register drives C3 from the top's region. The flow read them at -56 and
+# -64 ps, sign-off at -20.1 and -10.4 ps (r96m, r96o).
+set settings(eco_skew_target)      15      ;# ps of setup aimed at
+set settings(eco_skew_buffer)      BUFx2_ASAP7_75t_R
+set settings(eco_skew_step)        20      ;# ps a delay buffer gives at least, at SS
+set settings(eco_skew_step_max)    30      ;# ps it gives at most, at SS
+set settings(eco_skew_step_fast)   15      ;# ps it gives at most, at FF
+set settings(eco_skew_most)        4       ;# buffers on one leaf
+set settings(eco_skew_margin)      30      ;# ps of setup kept on the other side
+set settings(eco_skew_hold_margin) 15      ;# ps of hold kept on the other side, as the flow's hold margin
+set settings(eco_hold_step)        10      ;# ps a hold buffer on a scan input gives at least, at FF
