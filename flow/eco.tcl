@@ -264,9 +264,14 @@ dict for {key length} $chains {
     foreach inst $sinks { lassign [$inst getLocation] ix iy; incr x $ix; incr y $iy }
     set x [expr {$x / [llength $sinks]}]
     set y [expr {$y / [llength $sinks]}]
+    # The chain's last buffer drives the leaf's registers, so it is as large as the leaf's own driver,
+    # which now drives the chain's first buffer alone; a BUFx2 there took 27.6 ps at FF (r97d).
+    set leaf_master [[[net_driver_iterm $leaf] getInst] getMaster]
+    if {![string match BUF* [$leaf_master getName]]} { set leaf_master $delay_master }
     set from $leaf
     for {set i 0} {$i < $length} {incr i} {
-        set buffer [odb::dbInst_create $block $delay_master eco_skew_buffer_${chain_count}_$i]
+        set cell [expr {$i == $length - 1 ? $leaf_master : $delay_master}]
+        set buffer [odb::dbInst_create $block $cell eco_skew_buffer_${chain_count}_$i]
         set net [odb::dbNet_create $block eco_skew_net_${chain_count}_$i]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $from
