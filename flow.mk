@@ -110,9 +110,10 @@ $$($(1)_DIR)/trial_route.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flo
 $$($(1)_DIR)/7_clock_tree.odb: $$($(1)_DIR)/6_detail_place.odb \
         $$(call stamps,flow/clock_tree.tcl constraints/$(1).shift.sdc $$($(1)_ROUTE_FLOW))
 	$$(call run_stage,$(1),clock_tree,$$(HOLD_CORNER))
-$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,flow/global_route.tcl)
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,flow/global_route.tcl $$(wildcard $$(FLOW_HOOKS)/global_route.tcl))
 	$$(call run_stage,$(1),global_route,$$(HOLD_CORNER))
-$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/8_global_route.odb $$(call stamps,flow/detail_route.tcl $$(wildcard $$(FLOW_HOOKS)/routed_timing.tcl))
+$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/8_global_route.odb \
+        $$(call stamps,flow/detail_route.tcl $$(wildcard $$(FLOW_HOOKS)/routed_timing.tcl $$(FLOW_HOOKS)/detail_route.tcl $$(FLOW_HOOKS)/global_route.tcl))
 	$$(call run_stage,$(1),detail_route,$$(HOLD_CORNER))
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/eco.tcl)
 	$$(call run_stage,$(1),eco,$$(HOLD_CORNER))

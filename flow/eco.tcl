@@ -48,6 +48,7 @@ proc net_driver_iterm {net} {
 # by the slack on the other side, setup and hold, both corners, func and shift modes.
 set skew_late {}
 set skew_early {}
+set early_insts {}
 set scan_pads {}
 proc register_pins {name} {
     set out [get_pins -quiet $name/QN]
@@ -80,6 +81,31 @@ proc is_register {inst} {
     }
     regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
+proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+# The registers that a clock net reaches through buffers, inverters and clock gates; a sink of any other kind
+# (a macro, a partition, a port register) makes it an empty list.
+proc clock_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_register $inst] && $pin eq "CLK"} {
+            lappend found $inst
+        } elseif {[is_clock_gate $inst] && $pin eq "CLK"} {
+            set below [clock_registers [[$inst findITerm GCLK] getNet]]
+            if {[llength $below] == 0} { return {} }
+            set found [concat $found $below]
+        } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && $pin eq "A"} {
+            set below [clock_registers [[$inst findITerm Y] getNet]]
+            if {[llength $below] == 0} { return {} }
+            set found [concat $found $below]
+        } else {
+            return {}
+        }
+    }
+    return $found
+}
 if {[info exists settings(eco_skew_target)]} {
     set target $settings(eco_skew_target)
     set seen {}
@@ -92,7 +118,8 @@ if {[info exists settings(eco_skew_target)]} {
         set end_inst [pin_instance $end]
         set start_inst [pin_instance $start]
         # A register at the end: its clock goes later by buffers of its own.
-        if {$end_inst ne "NULL" && [is_register $end_inst] && ![dict exists $seen [$end_inst getName]]} {
+        if {$end_inst ne "NULL" && ([is_register $end_inst] || [is_clock_gate $end_inst]) \
+                && ![dict exists $seen [$end_inst getName]]} {
             dict set seen [$end_inst getName] 1
             set buffers [expr {int(ceil(($target - $slack) / $settings(eco_skew_step)))}]
             if {$buffers <= $settings(eco_skew_most)} {
@@ -102,22 +129,32 @@ if {[info exists settings(eco_skew_target)]} {
             }
             continue
         }
-        # A register at the start whose path ends elsewhere: its clock comes one buffer up the tree.
+        # A register at the start whose path ends elsewhere: its clock comes from higher up the tree,
+        # one buffer or more, as far as the buffers stand within reach of it.
         if {$start_inst ne "NULL" && [is_register $start_inst] && ![dict exists $seen [$start_inst getName]]} {
             dict set seen [$start_inst getName] 1
             lassign [register_pins [$start_inst getName]] clk data out
-            set leaf [[$start_inst findITerm CLK] getNet]
-            set leaf_driver [net_driver_iterm $leaf]
-            if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-                puts [format "ECO: skew %s %.1f ps: its clock driver is no buffer; left" [$start_inst getName] $slack]
+            set arrival [get_property [get_pins [$start_inst getName]/CLK] arrival_max_rise]
+            lassign [$start_inst getLocation] rx ry
+            set ups {}
+            set net [[$start_inst findITerm CLK] getNet]
+            while {[llength $ups] < $settings(eco_skew_most)} {
+                set driver [net_driver_iterm $net]
+                if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+                lassign [[$driver getInst] getLocation] dx dy
+                if {(abs($dx - $rx) + abs($dy - $ry)) / double($dbu) > $settings(eco_skew_reach)} break
+                set net [[[$driver getInst] findITerm A] getNet]
+                lappend ups $net [expr {$arrival - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]}]
+            }
+            if {[llength $ups] == 0} {
+                puts [format "ECO: skew %s %.1f ps: no buffer above it within reach; left" [$start_inst getName] $slack]
                 continue
             }
-            set gain [expr {[get_property [get_pins [[$leaf_driver getInst] getName]/Y] arrival_max_rise] \
-                - [get_property [get_pins [[$leaf_driver getInst] getName]/A] arrival_max_rise]}]
+            set most [lindex $ups end]
             set setup_room [expr {[other_slack $start_inst to_max $data] - $settings(eco_skew_margin)}]
-            # Hold after it counts at functional inputs; scan inputs that fall short get hold buffers.
+            # Hold after it counts at functional inputs; scan inputs get hold buffers.
             set hold_room 1e9
-            set pads {}
+            set scans {}
             foreach path [find_timing_paths -path_delay min -through $out -group_path_count 50 \
                     -endpoint_path_count 1 -sort_by_slack] {
                 set path_slack [get_property $path slack]
@@ -125,81 +162,125 @@ if {[info exists settings(eco_skew_target)]} {
                 set other [pin_instance [get_property $path endpoint]]
                 if {$other ne "NULL" && [$other getName] eq [$start_inst getName]} continue
                 if {[string match */SI $end_pin] && $other ne "NULL"} {
-                    set short [expr {$gain + $settings(eco_skew_hold_margin) - $path_slack}]
-                    if {$short > 0} { lappend pads $other [expr {int(ceil($short / $settings(eco_hold_step)))}] }
+                    lappend scans $other SI $path_slack
+                    continue
+                }
+                # A functional input whose own setup has room for hold buffers gets them too.
+                if {$other ne "NULL" && [string match */D $end_pin] && [is_register $other]
+                        && [get_property [get_pins $end_pin] slack_max] > 2 * $most + $settings(eco_skew_margin)} {
+                    lappend scans $other D $path_slack
                     continue
                 }
                 set hold_room [expr {min($hold_room, $path_slack - $settings(eco_skew_hold_margin))}]
-                if {$path_slack > $gain + $settings(eco_skew_hold_margin)} break
+                if {$path_slack > $most + $settings(eco_skew_hold_margin)} break
             }
-            if {$gain <= $setup_room && $gain <= $hold_room} {
-                lappend skew_early $start_inst
-                set scan_pads [concat $scan_pads $pads]
-                puts [format "ECO: skew %s %.1f ps: one buffer earlier, %.1f ps (%.1f ps of setup before it, %.1f of hold after it, %d scan inputs padded)" \
-                    [$start_inst getName] $slack $gain $setup_room $hold_room [expr {[llength $pads] / 2}]]
-            } else {
-                puts [format "ECO: skew %s %.1f ps: one buffer earlier gains %.1f ps, %.1f ps of setup before it, %.1f of hold after it; left" \
-                    [$start_inst getName] $slack $gain $setup_room $hold_room]
+            # The least climb that closes the path, else the most that the rooms allow.
+            set room [expr {min($setup_room, $hold_room)}]
+            set pick ""
+            foreach {up gain} $ups {
+                if {$gain > $room} break
+                set pick [list $up $gain]
+                if {$slack + $gain >= $target} break
             }
+            if {$pick eq ""} {
+                puts [format "ECO: skew %s %.1f ps: one buffer up gains %.1f ps, %.1f ps of setup before it, %.1f of hold after it; left" \
+                    [$start_inst getName] $slack [lindex $ups 1] $setup_room $hold_room]
+                continue
+            }
+            lassign $pick up gain
+            lappend skew_early $start_inst $up
+            lappend early_insts $start_inst
+            set padded 0
+            foreach {other pin path_slack} $scans {
+                set short [expr {$gain + $settings(eco_skew_hold_margin) - $path_slack}]
+                if {$short > 0} { lappend scan_pads $other $pin [expr {int(ceil($short / $settings(eco_hold_step)))}]; incr padded }
+            }
+            puts [format "ECO: skew %s %.1f ps: %d buffers earlier, %.1f ps (%.1f ps of setup before it, %.1f of hold after it, %d scan inputs padded)" \
+                [$start_inst getName] $slack [expr {[lsearch $ups $up] / 2 + 1}] $gain $setup_room $hold_room $padded]
         }
     }
     # A late register's whole leaf net goes later by one chain, so the registers on it keep their
     # skew among themselves (the scan chain's neighbours are mostly on the same leaf). The chain is
     # as long as the longest that a late register on it needs, and shorter where another register
-    # on the leaf has no room for that: setup after it at SS, hold before it at FF.
+    # on the leaf has no room for that: setup after it at SS, hold before it at FF. A late clock
+    # gate's enable is served the same way, and the registers behind the gate count as the leaf's.
     set groups {}
+    set claimed {}
     dict for {name buffers} $wanted {
-        set leaf [[[$block findInst $name] findITerm CLK] getNet]
-        dict set groups $leaf [expr {max($buffers, [dict exists $groups $leaf] ? [dict get $groups $leaf] : 0)}]
+        set inst [$block findInst $name]
+        # A late clock gate gets a chain of its own; late registers share their leaf's.
+        set key [expr {[is_clock_gate $inst] ? "gate $name" : "leaf [[[$inst findITerm CLK] getNet] getName]"}]
+        dict set groups $key [expr {max($buffers, [dict exists $groups $key] ? [dict get $groups $key] : 0)}]
     }
-    dict for {leaf chain} $groups {
-        set sinks {}
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set sink [$iterm getInst]
-            if {![is_register $sink] || [[$iterm getMTerm] getName] ne "CLK"} {
-                set sinks {}
-                puts "ECO: skew [$leaf getName]: [$sink getName] is a port register or no register; left"
-                break
+    dict for {key chain} $groups {
+        lassign $key kind name
+        if {$kind eq "gate"} {
+            set gate [$block findInst $name]
+            set leaf [[$gate findITerm CLK] getNet]
+            set registers [clock_registers [[$gate findITerm GCLK] getNet]]
+            set sinks [list $gate]
+            set sink_pins [list [$gate findITerm CLK]]
+            set gates [list $gate]
+        } else {
+            set leaf [$block findNet $name]
+            set registers [clock_registers $leaf]
+            set sinks {}
+            set sink_pins {}
+            set gates {}
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lappend sinks [$iterm getInst]
+                lappend sink_pins $iterm
+                if {[is_clock_gate [$iterm getInst]]} { lappend gates [$iterm getInst] }
             }
-            lappend sinks $sink
         }
-        if {[llength [lmap sink $sinks { expr {$sink in $skew_early ? $sink : [continue]} }]]} {
-            puts "ECO: skew [$leaf getName]: a register on it comes earlier; left"
+        if {[llength $registers] == 0} {
+            puts "ECO: skew $name: it reaches a macro, a partition, a port register or no register; left"
             continue
         }
-        set names [lmap sink $sinks { $sink getName }]
+        if {[llength [lmap inst [concat $sinks $registers] { expr {$inst in $early_insts ? $inst : [continue]} }]]} {
+            puts "ECO: skew $name: a register behind it comes earlier; left"
+            continue
+        }
+        set names [lmap inst [concat $registers $gates] { $inst getName }]
         # Hold before the leaf counts at the functional inputs only: a scan input that comes from
         # another leaf gets hold buffers of its own instead (its shift path has 10 ns).
         set setup_room 1e9
         set hold_room 1e9
-        foreach sink $sinks {
-            lassign [register_pins [$sink getName]] clk data out
-            set setup_room [expr {min($setup_room, [other_slack $sink through_max $out $names] - $settings(eco_skew_margin))}]
-            set functional [get_pins -quiet [$sink getName]/D]
-            set hold_room [expr {min($hold_room, [other_slack $sink to_min $functional $names] - $settings(eco_skew_hold_margin))}]
+        foreach register $registers {
+            lassign [register_pins [$register getName]] clk data out
+            set setup_room [expr {min($setup_room, [other_slack $register through_max $out $names] - $settings(eco_skew_margin))}]
+            set functional [get_pins -quiet [$register getName]/D]
+            set hold_room [expr {min($hold_room, [other_slack $register to_min $functional $names] - $settings(eco_skew_hold_margin))}]
+        }
+        foreach gate $gates {
+            set enable [get_pins -quiet [$gate getName]/ENA]
+            set hold_room [expr {min($hold_room, [other_slack $gate to_min $enable $names] - $settings(eco_skew_hold_margin))}]
         }
         set fits [expr {min($chain, int(floor($setup_room / $settings(eco_skew_step_max))), \
             int(floor($hold_room / $settings(eco_skew_step_fast))))}]
-        if {[llength $sinks] == 0} continue
         if {$fits < 1} {
             puts [format "ECO: skew %s: %d registers, %.1f ps of setup after them and %.1f of hold before them; left" \
-                [$leaf getName] [llength $sinks] $setup_room $hold_room]
+                $name [llength $registers] $setup_room $hold_room]
             continue
         }
-        foreach sink $sinks {
-            lappend skew_late $sink $fits
-            set scan [get_pins -quiet [$sink getName]/SI]
+        if {[llength [lmap pin $sink_pins { expr {$pin in $claimed ? $pin : [continue]} }]]} {
+            puts "ECO: skew $name: a clock pin of it moves with another group; left"
+            continue
+        }
+        foreach pin $sink_pins { lappend skew_late $pin $fits $key; lappend claimed $pin }
+        foreach register $registers {
+            set scan [get_pins -quiet [$register getName]/SI]
             if {[llength $scan] == 0} continue
             set short [expr {$fits * $settings(eco_skew_step_fast) + $settings(eco_skew_hold_margin) \
-                - [other_slack $sink to_min $scan $names]}]
-            if {$short > 0} { lappend scan_pads $sink [expr {int(ceil($short / $settings(eco_hold_step)))}] }
+                - [other_slack $register to_min $scan $names]}]
+            if {$short > 0} { lappend scan_pads $register SI [expr {int(ceil($short / $settings(eco_hold_step)))}] }
         }
-        puts [format "ECO: skew %s: %d registers %d buffers later (%d wanted; %.1f ps of setup after them, %.1f of hold before them)" \
-            [$leaf getName] [llength $sinks] $fits $chain $setup_room $hold_room]
+        puts [format "ECO: skew %s: %d registers (%d clock gates) %d buffers later (%d wanted; %.1f ps of setup after them, %.1f of hold before them)" \
+            $name [llength $registers] [llength $gates] $fits $chain $setup_room $hold_room]
     }
 }
-puts "ECO: [expr {[llength $skew_late] / 2}] registers clocked later, [llength $skew_early] earlier, [expr {[llength $scan_pads] / 2}] scan inputs padded"
+puts "ECO: [expr {[llength $skew_late] / 3}] clock sinks later, [llength $early_insts] registers earlier, [expr {[llength $scan_pads] / 3}] inputs padded for hold"
 
 set edits [expr {[llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads]}]
 
@@ -247,27 +328,26 @@ foreach {port slew} $late {
 }
 
 
-# Later: registers on one leaf net share a chain of the longest length among them.
+# Later: the clock pins of one group move behind a chain of the group's length.
 set chains {}
 set chain_sinks {}
-foreach {inst buffers} $skew_late {
-    set key [[[$inst findITerm CLK] getNet] getName]
-    if {![dict exists $chains $key] || [dict get $chains $key] < $buffers} { dict set chains $key $buffers }
-    dict lappend chain_sinks $key $inst
+foreach {pin buffers key} $skew_late {
+    dict set chains $key $buffers
+    dict lappend chain_sinks $key $pin
 }
 set delay_master [[ord::get_db] findMaster [expr {[info exists settings(eco_skew_buffer)] ? $settings(eco_skew_buffer) : $settings(port_buffer)}]]
 set chain_count 0
 dict for {key length} $chains {
-    set leaf [$block findNet $key]
     set sinks [dict get $chain_sinks $key]
+    set leaf [[lindex $sinks 0] getNet]
     set x 0; set y 0
-    foreach inst $sinks { lassign [$inst getLocation] ix iy; incr x $ix; incr y $iy }
+    foreach pin $sinks { lassign [[$pin getInst] getLocation] ix iy; incr x $ix; incr y $iy }
     set x [expr {$x / [llength $sinks]}]
     set y [expr {$y / [llength $sinks]}]
     # The chain's last buffer drives the leaf's registers, so it is as large as the leaf's own driver,
     # which now drives the chain's first buffer alone; a BUFx2 there took 27.6 ps at FF (r97d).
     set leaf_master [[[net_driver_iterm $leaf] getInst] getMaster]
-    if {![string match BUF* [$leaf_master getName]]} { set leaf_master $delay_master }
+    if {![string match BUF* [$leaf_master getName]]} { set leaf_master [[ord::get_db] findMaster $settings(eco_skew_drive_buffer)] }
     set from $leaf
     for {set i 0} {$i < $length} {incr i} {
         set cell [expr {$i == $length - 1 ? $leaf_master : $delay_master}]
@@ -281,23 +361,25 @@ dict for {key length} $chains {
         lappend moved $buffer
         set from $net
     }
-    foreach inst $sinks {
-        set clk [$inst findITerm CLK]
-        $clk disconnect
-        $clk connect $from
+    foreach pin $sinks {
+        $pin disconnect
+        $pin connect $from
     }
     lappend touched_nets $leaf
     incr chain_count
 }
-# Scan inputs from outside a later leaf get hold buffers next to the register.
+# Inputs that a moved clock leaves short of hold get hold buffers next to their register: scan
+# inputs behind a later leaf or after an earlier register, and functional inputs with setup to spare.
 set pads {}
-foreach {inst buffers} $scan_pads {
-    if {![dict exists $pads $inst] || [dict get $pads $inst] < $buffers} { dict set pads $inst $buffers }
+foreach {inst pin buffers} $scan_pads {
+    set key [list $inst $pin]
+    if {![dict exists $pads $key] || [dict get $pads $key] < $buffers} { dict set pads $key $buffers }
 }
 set pad_count 0
-dict for {inst buffers} $pads {
-    set scan [$inst findITerm SI]
-    set from [$scan getNet]
+dict for {key buffers} $pads {
+    lassign $key inst pin
+    set input [$inst findITerm $pin]
+    set from [$input getNet]
     lappend touched_nets $from
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $buffers} {incr i} {
@@ -310,20 +392,18 @@ dict for {inst buffers} $pads {
         lappend moved $buffer
         set from $net
     }
-    $scan disconnect
-    $scan connect $from
-    puts "ECO: [$inst getName]/SI behind $buffers hold buffers"
+    $input disconnect
+    $input connect $from
+    puts "ECO: [$inst getName]/$pin behind $buffers hold buffers"
     incr pad_count
 }
-# Earlier: the register joins the net ahead of its leaf buffer.
-foreach inst $skew_early {
+# Earlier: the register joins a net higher up its tree.
+foreach {inst up} $skew_early {
     set clk [$inst findITerm CLK]
     set leaf [$clk getNet]
-    set parent [[[net_driver_iterm $leaf] getInst] findITerm A]
-    set parent [$parent getNet]
     $clk disconnect
-    $clk connect $parent
-    lappend touched_nets $leaf $parent
+    $clk connect $up
+    lappend touched_nets $leaf $up
 }
 
 if {$edits} {

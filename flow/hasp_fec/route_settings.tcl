@@ -48,6 +48,9 @@ set settings(layer_adjustments)     {M7 0.0}
 # layer runs across, while each of them has a free track of its own; detailed routing keeps them
 # straight.
 set settings(allow_congestion)      1
+# A span's wire may be this much longer than the distance between its buffers (their pins stand up to
+# a gcell apart across, and up to 1.2 um from C0's edges).
+set settings(span_length_slack)     4.0     ;# um
 
 # ECO
 # Useful skew on the routed top. The sequencer's parameter registers for C1 to C3 sit by the
@@ -56,10 +59,12 @@ set settings(allow_congestion)      1
 # -64 ps, sign-off at -20.1 and -10.4 ps (r96m, r96o).
 set settings(eco_skew_target)      15      ;# ps of setup aimed at
 set settings(eco_skew_buffer)      BUFx2_ASAP7_75t_R
+set settings(eco_skew_drive_buffer) BUFx8_ASAP7_75t_R   ;# last of a chain on a leaf that a clock gate drives
 set settings(eco_skew_step)        20      ;# ps a delay buffer gives at least, at SS
 set settings(eco_skew_step_max)    30      ;# ps it gives at most, at SS
 set settings(eco_skew_step_fast)   15      ;# ps it gives at most, at FF
-set settings(eco_skew_most)        4       ;# buffers on one leaf
+set settings(eco_skew_most)        4       ;# buffers on one leaf, or up a register's tree
+set settings(eco_skew_reach)       60.0    ;# um from a register to a tree buffer it may be fed above
 set settings(eco_skew_margin)      30      ;# ps of setup kept on the other side
 set settings(eco_skew_hold_margin) 15      ;# ps of hold kept on the other side, as the flow's hold margin
 set settings(eco_hold_step)        10      ;# ps a hold buffer on a scan input gives at least, at FF
