@@ -81,6 +81,19 @@ proc is_register {inst} {
     }
     regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
+proc clock_mean {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { set total [expr {$total + $arrival}]; incr count }
+    }
+    if {$count == 0} {
+        puts "Error: ECO: no clock arrival to average"
+        exit 1
+    }
+    expr {$total / $count}
+}
 proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
 # The registers that a clock net reaches through buffers, inverters and clock gates; a sink of any other kind
 # (a macro, a partition, a port register) makes it an empty list.
@@ -282,7 +295,60 @@ if {[info exists settings(eco_skew_target)]} {
 }
 puts "ECO: [expr {[llength $skew_late] / 3}] clock sinks later, [llength $early_insts] registers earlier, [expr {[llength $scan_pads] / 3}] inputs padded for hold"
 
-set edits [expr {[llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads]}]
+# PORT REGISTERS
+# The clock tree stage brings the port registers to the registers' mean on estimated wires; after
+# routing they came 99 ps early at SS (r97g, against 45.45 ps allowed), and a leaf of theirs with
+# sinks spread along the strip gave 104 ps of clock slew at SS (85 ps at TT, against 60). Here a
+# leaf of theirs whose clock slew is over the target is split in two, and the whole group is
+# moved later by a chain of delay buffers ahead of its root when it is early by over the aim.
+set port_splits {}
+set port_chain 0
+if {[info exists settings(eco_port_root)]} {
+    set root [$block findInst $settings(eco_port_root)]
+    if {$root eq "NULL"} {
+        puts "Error: ECO: no port register clock root $settings(eco_port_root)"
+        exit 1
+    }
+    set registers_mean [clock_mean [all_registers -clock [get_clocks clk] -clock_pins]]
+    set port_pins [get_pins $settings(port_register_pattern)/CLK]
+    set port_mean [clock_mean $port_pins]
+    set early [expr {$registers_mean - $port_mean}]
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set leaf_inst [$iterm getInst]
+        set worst 0
+        foreach sink [[[$leaf_inst findITerm Y] getNet] getITerms] {
+            if {[$sink isOutputSignal]} continue
+            set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $settings(eco_clock_slew)} {
+            lappend port_splits $leaf_inst
+            puts [format "ECO: port leaf %s: clock slew %.1f ps at SS; split" [$leaf_inst getName] $worst]
+        }
+    }
+    if {$early > $settings(eco_port_aim)} {
+        set port_chain [expr {int(round($early / $settings(eco_port_step)))}]
+        # The chain is bounded like any late group's: setup after the registers, hold before them.
+        set names [lmap pin $port_pins { get_full_name [get_cells -of_objects $pin] }]
+        set setup_room 1e9
+        set hold_room 1e9
+        foreach name $names {
+            set register [$block findInst $name]
+            lassign [register_pins $name] clk data out
+            set setup_room [expr {min($setup_room, [other_slack $register through_max $out $names] - $settings(eco_skew_margin))}]
+            set hold_room [expr {min($hold_room, [other_slack $register to_min $data $names] - $settings(eco_skew_hold_margin))}]
+        }
+        set fits [expr {min(int(floor($setup_room / $settings(eco_skew_step_max))), int(floor($hold_room / $settings(eco_skew_step_fast))))}]
+        puts [format "ECO: port registers %.1f ps ahead of the registers' mean at SS: %d delay buffers wanted, %d fit (%.1f ps of setup after them, %.1f of hold before them)" \
+            $early $port_chain $fits $setup_room $hold_room]
+        set port_chain [expr {max(0, min($port_chain, $fits))}]
+    } else {
+        puts [format "ECO: port registers %.1f ps ahead of the registers' mean at SS" $early]
+    }
+}
+
+set edits [expr {[llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads] + [llength $port_splits] + $port_chain}]
 
 set moved {}
 set touched_nets {}
@@ -397,6 +463,58 @@ dict for {key buffers} $pads {
     puts "ECO: [$inst getName]/$pin behind $buffers hold buffers"
     incr pad_count
 }
+# Port registers: split leaves, then the chain ahead of the root.
+set split_count 0
+foreach leaf_inst $port_splits {
+    set leaf_net [[$leaf_inst findITerm Y] getNet]
+    lassign [$leaf_inst getLocation] lx ly
+    set far {}
+    foreach sink [$leaf_net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [[$sink getInst] getLocation] sx sy
+        lappend far [list $sink [expr {abs($sx - $lx) + abs($sy - $ly)}]]
+    }
+    set far [lsort -integer -index 1 -decreasing $far]
+    set moving [lmap entry [lrange $far 0 [expr {[llength $far] / 2 - 1}]] { lindex $entry 0 }]
+    set twin [odb::dbInst_create $block [$leaf_inst getMaster] eco_port_leaf_$split_count]
+    set twin_net [odb::dbNet_create $block eco_port_leaf_net_$split_count]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf_inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set x 0; set y 0
+    foreach sink $moving {
+        lassign [[$sink getInst] getLocation] sx sy
+        incr x $sx; incr y $sy
+        $sink disconnect
+        $sink connect $twin_net
+    }
+    $twin setLocation [expr {$x / [llength $moving]}] [expr {$y / [llength $moving]}]
+    $twin setPlacementStatus PLACED
+    lappend moved $twin
+    lappend touched_nets $leaf_net [[$leaf_inst findITerm A] getNet]
+    incr split_count
+}
+if {$port_chain} {
+    set input [$root findITerm A]
+    set from [$input getNet]
+    lappend touched_nets $from
+    lassign [$root getLocation] x y
+    for {set i 0} {$i < $port_chain} {incr i} {
+        set buffer [odb::dbInst_create $block $delay_master eco_port_delay_$i]
+        set net [odb::dbNet_create $block eco_port_delay_net_$i]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend moved $buffer
+        set from $net
+    }
+    $input disconnect
+    $input connect $from
+    puts "ECO: port registers behind $port_chain delay buffers"
+}
+
 # Earlier: the register joins a net higher up its tree.
 foreach {inst up} $skew_early {
     set clk [$inst findITerm CLK]

@@ -67,4 +67,10 @@ set settings(eco_skew_most)        4       ;# buffers on one leaf, or up a regis
 set settings(eco_skew_reach)       60.0    ;# um from a register to a tree buffer it may be fed above
 set settings(eco_skew_margin)      30      ;# ps of setup kept on the other side
 set settings(eco_skew_hold_margin) 15      ;# ps of hold kept on the other side, as the flow's hold margin
+# The port registers' clock after routing, against sign-off's 45.45 ps of port skew and 60 ps of
+# clock slew at TT (about 73 ps at SS).
+set settings(eco_port_root)        clkbuf_port_registers
+set settings(eco_port_aim)         20      ;# ps ahead of the registers' mean left alone
+set settings(eco_port_step)        25      ;# ps a delay buffer ahead of the root gives at SS
+set settings(eco_clock_slew)       65      ;# ps at SS, over which a port leaf is split
 set settings(eco_hold_step)        10      ;# ps a hold buffer on a scan input gives at least, at FF
