@@ -43,13 +43,6 @@ modes = ["func"]
 reason = "the TLAST flags are FIFO words beside the macros' data: a flag is read only at an entry that the synchronized write pointer shows as written, and it holds until the read pointer passes it"
 
 [[crossing]]
-scheme = "static"
-from = ["u_bank.scan_out", "u_cluster_*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each partition's scan outputs leave through an AND with scan_en, which functional mode holds at 0, so they are constant there; the chains are timed in the shift mode"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_rst_n"]
 modes = ["func"]
