@@ -166,3 +166,13 @@ r96k,hasp_fec,sign-off slack electrical constrained clocks ir routing on r96j (1
 r96m,hasp_fec,routed final on bdb8ff3 with the rebuilt bank (r93f),-64.3,-1082.9,+14.3,not measured,not measured,not measured
 r96l,message_bank,whole sign-off of the rebuilt bank (bdb8ff3; 26 passed; 14 output ports over the 80 ps output slew),+3.7,0,+6.1,not measured,0,14256 (routed)
 r96o,hasp_fec,sign-off slack electrical clocks on r96m (clocks pass; 8 slew pins),-20.1,-81.8,+13.8,not measured,not measured,not measured
+r97a,message_bank,ECO stage on r93f's routed bank (46 output ports given a port buffer at the pin; 0 router violations),-8.8,-11.4,+7.5,not measured,0,31385 (routed)
+r97b,message_bank,sign-off slack electrical clocks on r97a (slack and slews pass; clocks stopped for r97c),+4.9,0,not measured,not measured,not measured,not measured
+r97c,message_bank,whole sign-off on d29eedd (SIGNOFF PASS 27 checks),+4.9,0,+5.7,not measured,0,14263 (routed)
+r97d,hasp_fec,routed final on 96a4e09 with the ECO stage (bank of r97a; 50 registers later and 12 earlier),-46.3,-177.2,+7.0,not measured,0,196681 (routed)
+r97e,hasp_fec,sign-off slack electrical clocks on r97d (14 slew pins; port skew of the slice 115.5 ps),-34.8,-51.2,+6.8,not measured,not measured,not measured
+r97f,hasp_fec,routed final on 2b3123f (spans held to their buffers' distance; ECO stage),-15.8,-126.6,+12.8,not measured,0,196759 (routed)
+r97g,hasp_fec,sign-off slack electrical clocks on r97f (1 slew pin; port skew of the slice 99.2 ps; clock slew 85.3 ps at TT),-5.4,-14.9,+12.7,not measured,not measured,not measured
+r97h,hasp_fec,routed final on b79998b (r97f with three port leaves split),-15.8,-126.2,+12.2,not measured,0,196760 (routed)
+r97i,hasp_fec,whole sign-off of r97h on b79998b (21 passed; DRC LVS levels routing mutants pass; failed crossings on a stale entry and clocks; open slack electrical IR goals),-5.4,-14.9,+10.6,not measured,0,not measured
+r97j,hasp_fec,sign-off crossings on r97h with the stale entry gone (9459419),not measured,not measured,not measured,not measured,not measured,not measured

@@ -9,17 +9,15 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Routed tile](doc/images/hasp_fec_routed.png)
 
-The routed tile of run r96m (the frozen RTL, the bank rebuilt in run record r93), drawn by `make hasp_fec-picture STAGE=9_detail_route PICTURE_RESOLUTION=0.5`: the
+The routed tile of run r97h (the frozen RTL, the bank of run r97a, after the ECO stage), drawn by `make hasp_fec-picture STAGE=final PICTURE_RESOLUTION=0.5`: the
 top's own region with the input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
-**Status: the lane cluster is signed off; the bank and the top are not.** Every level is synthesized, placed,
-routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL (SIGNOFF
-PASS, run r96i). The bank's three misses of r90a (IR drop, setup, port skew) pass on its rebuilt layout, whose
-whole run passes 26 checks and fails one: 14 output ports over the 80 ps output slew (run r96l). On the rebuilt bank the top misses setup by 20.1 ps on 10
-endpoints and has 8 slew pins over the limit, and its clocks check passes (run r96o). It has not run whole since
-r90k. Open items stand in `signoff/pending`.
+**Status: the lane cluster and the message bank are signed off; the top is not.** Every level is synthesized,
+placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
+(SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
+gives its outputs port buffers at their pins (run record r97). The top's whole run (r97i) passes 21 checks, DRC, LVS, levels, routing and mutants among them, and its crossings failure was an unused entry of its configuration, which went (r97j). It misses setup by 5.4 ps on 4 endpoints, 1 pin is over the slew limit, the output slice's registers miss port skew and clock slew, and IR is open as a fault of the command. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -40,14 +38,14 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
-| Core clock, routed bank | no negative slack | sign-off: setup +3.7 ps, hold +6.1 ps on the rebuilt bank (setup -7.7 ps in r90a) | r93f, r96l |
-| Core clock, routed top | no negative slack | sign-off: setup -20.1 ps (10 endpoints) on the rebuilt bank, hold +13.8 ps, output setup met; -138.3 ps on the bank of r90a (r96k), -238.1 ps in r90k | r96o, r96k, r90k |
+| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
+| Core clock, routed top | no negative slack | sign-off: setup -5.4 ps (4 endpoints, -14.9 ps in all), hold +12.7 ps after the ECO stage's useful skew; -20.1 ps on 10 endpoints before it (r96o), -238.1 ps in r90k | r97i, r97g, r96o |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | cluster routed on M1-M6; settings checked at every level | r13e, r41 |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass on the cluster and the bank; at the top both failed on a GDS merge that drew C0 over the channel below it; with the merge fixed LVS passes (r90n) and DRC has not run again | r90a, r90b, r90k, r90n |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r97i |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.441% VSS, 0.415% VDD on the rebuilt bank (0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r93f, r96l, r90b, r94g, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
@@ -71,20 +69,26 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   decision go unseen (several mutant survivors are of this kind).
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
 * The global route overflows at every level (the bank most), though detailed routing ends with no violation.
-* The bank's closure rests on thin margins: setup +3.7 ps and hold +6.1 ps at sign-off on one placement draw
-  (r93f), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
+* The bank's closure rests on thin margins: setup +4.9 ps and hold +5.7 ps at sign-off on one placement draw
+  (r97c), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
 * The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
-  have no rows. They now run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run
-  record r95). That leaves about 10 ps of slew margin a span, and pins stay over the limit where global route
-  ran a span off its buffers' track (15 in r96k, 8 in r96o). Setup missed by 138 ps on controls into C3 on the
-  bank of r90a and by 20.1 ps on the rebuilt bank, so the margin moves with each partition's views.
+  have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
+  r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
+  slew margin a span.
+* The top's setup closes only with useful skew from the ECO stage: 82 clock pins later and 10 registers up
+  to two buffers earlier, each bounded by the setup and hold of its other paths, with 33 inputs given hold
+  buffers (r97h). Sign-off reads -5.4 ps on 4 endpoints. The margins are those of one placement draw: the
+  top's detailed route varies from -56 to -85 ps between draws that differ only in a partition's views.
+* The output slice's registers arrive 99 ps ahead of the registers' mean after routing, against 45.45 ps
+  allowed, although the clock tree stage read them 123 ps after it on estimated wires (r97i). Eleven of them
+  stand 154 um from their clock gates, across the bank, at 90.9 ps of clock slew at TT against 60.
 * Global placement left about 600 cells over the notch, and legalization scattered them. The top's cells are
   now fenced into the L for global placement (run record r96), but the fence is a guide and about 70 cells still
   end over the notch's edge.
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
   why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers get their own
-  leaf buffers only where these bring them nearer the mean. In r96k they stayed on the tree and missed port skew
-  at FF by 10.6 ps; in r96o the clocks check passes.
+  leaf buffers only where these bring them nearer the mean on estimated wires; their routed arrival has been
+  within the limit (r96o) and 99 ps early (r97i).
 * The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
@@ -105,7 +109,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 |---|---|
 | `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench, coverage) and mutants at every level, the four-state run, the flow at full size through detailed routing at every level, the floorplan and scan checks, early sign-off on each placed level, the routed slack and router DRC gates, equivalence of each level's routed netlist and the scan shift through every chain of the routed netlists |
 | `make LEVEL-place` | Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement of one level (`lane_cluster`, `message_bank`, `hasp_fec`) into `build/LEVEL/` |
-| `make LEVEL-route` | Clock tree, global route, detailed route, fill, final DEF, netlist and GDS |
+| `make LEVEL-route` | Clock tree, global route, detailed route, the ECO stage on the routed database (port buffers at output pins, useful skew and hold buffers at the top), fill, final DEF, netlist and GDS |
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
 | `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
@@ -130,7 +134,7 @@ link to a cache folder; every result is rebuilt from committed files.
 | `model/` | The bit-exact reference model and the stimulus generator |
 | `tests/` | `cases/` (generated stimulus and expected output), `unit/` (unit benches of each partition) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing and view scripts |
+| `flow/` | Floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `tools/` | Tool-specific make include, synthesis script and hooks |
 | `scripts/` | The project's own checks and generators |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the open items |
