@@ -140,7 +140,7 @@ was taken back. The gates' placement beside their registers is the fix, and it i
 The top's whole sign-off
 ------------------------
 
-r97i ran every check on r97h (b79998b, four threads, 91 minutes, ``--record``), after the cluster's r96i and
+r97i ran every check on r97h (b79998b, four threads, 97 minutes, ``--record``), after the cluster's r96i and
 the bank's r97c::
 
     PASS  equiv        6 of 6 items passed, 86 s
@@ -163,3 +163,29 @@ levels went. The crossings entry for the partitions' scan outputs was left over 
 at 0 in functional mode; with it gone the check passes 5 of 5 (r97j, 9459419). What stands between the top and
 sign-off: setup -5.4 ps on 4 endpoints, one enable buffer over the slew limit, the slice's port skew and clock
 slew, the IR check's model of a partition (the tool row), and the trellis goal.
+
+Flat timing and skew across the levels
+--------------------------------------
+
+r97k: ``make flat-timing flat-skew`` on the whole runs r96i (cluster), r97c (bank) and r97i (top), 572,732 cells,
+four sessions of one thread side by side (21 minutes, 8.2 GB each at most)::
+
+    Level          Instance           Flat (ps) Violating   TNS (ps)    Own (ps)  Flat - own
+    hasp_fec       (own logic)             -5.4         4      -14.9        -5.4        -0.0
+    message_bank   u_bank                 +16.2         0       +0.0        +4.9       +11.3
+    lane_cluster   u_cluster_0            +15.7         0       +0.0       +15.7        +0.0
+    lane_cluster   u_cluster_3             -6.9         2      -10.7       +15.7       -22.6
+    func_setup   FAIL worst setup slack -6.9 ps
+    func_hold    PASS
+    shift_setup  PASS
+    shift_hold   PASS
+    func_setup   FAIL 2541 register paths across levels have more than 30 ps of skew, worst +194.3 ps
+    func_hold    FAIL 865 register paths across levels have more than 30 ps of skew, worst -105.7 ps
+
+Flat setup misses by 6.9 ps into C3 (``ctrl_param_select[1]`` to ``param_select_q[1]``) and by 3.9 ps on the
+core reset into C3, where the top's own run read the partition's pin at -5.4 ps at worst; hold passes in both
+modes (r90r: setup -238.1 ps on 123 endpoints). The skew across levels is far over the specification's 30 ps:
+the partitions are clocked 50 ps after the top's registers by design (the clusters' lag), and the ECO stage's
+useful skew moves the top's control registers into the clusters up to two buffers earlier, which is where the
+worst figures lie (``ctrl_mode`` into C0 +194.3 ps, into C1 +176.5 ps). The skew budget and useful skew at the
+partitions' edges are at odds, and this run record does not settle it.

@@ -176,3 +176,4 @@ r97g,hasp_fec,sign-off slack electrical clocks on r97f (1 slew pin; port skew of
 r97h,hasp_fec,routed final on b79998b (r97f with three port leaves split),-15.8,-126.2,+12.2,not measured,0,196760 (routed)
 r97i,hasp_fec,whole sign-off of r97h on b79998b (21 passed; DRC LVS levels routing mutants pass; failed crossings on a stale entry and clocks; open slack electrical IR goals),-5.4,-14.9,+10.6,not measured,0,not measured
 r97j,hasp_fec,sign-off crossings on r97h with the stale entry gone (9459419),not measured,not measured,not measured,not measured,not measured,not measured
+r97k,hasp_fec,flat timing and skew on r96i r97c r97i (hold met; 2541 register paths across levels over 30 ps of skew; worst +194.3 ps),-6.9,-25.6,met,not measured,not measured,not measured

@@ -48,7 +48,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r97i |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank 0.441% VSS, 0.415% VDD on the rebuilt bank (0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r93f, r96l, r90b, r94g, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -238.1 ps (123 endpoints; the clusters' and the bank's inputs lose up to 160 ps against their own runs), hold +4.2 ps; skew not finished (open) | r90r |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -6.9 ps (6 endpoints, into C3 and the top's own), hold met in both modes; skew up to +194.3 ps, 2541 register paths over 30 ps (open) | r97k (on r96i, r97c, r97i) |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
@@ -93,8 +93,9 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
   The item stays open as a fault of the command.
-* Flat timing across the levels fails setup by 238 ps on the final runs (r90r), and the skew across levels was
-  not measured on them.
+* Flat timing across the levels misses setup by 6.9 ps into C3 on the final runs, and the skew between port
+  registers across levels reaches 194.3 ps against 30: the clusters are clocked 50 ps after the top by design,
+  and the ECO stage's useful skew moves the top's control registers into them earlier still.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
