@@ -189,3 +189,14 @@ the partitions are clocked 50 ps after the top's registers by design (the cluste
 useful skew moves the top's control registers into the clusters up to two buffers earlier, which is where the
 worst figures lie (``ctrl_mode`` into C0 +194.3 ps, into C1 +176.5 ps). The skew budget and useful skew at the
 partitions' edges are at odds, and this run record does not settle it.
+
+Rebuilt from a clean clone
+--------------------------
+
+``make ci-flow`` in a clean clone of f0926ed, with a build folder of its own (31 minutes, exit 0), rebuilt all three levels from the
+RTL; the final DEFs of the cluster, the bank and the top came out byte for byte the same as those of r96i,
+r97c and r97h, which the whole runs judged. The top's flow report read setup -15.8 ps, TNS -126.2 ps and hold
++12.2 ps, as r97h did.
+Its gates passed: the floorplan and scan checks and early sign-off at every level, the slack gate (the bank's
+-8.8 ps and the top's -15.8 ps listed), 0 router violations at every level, equivalence proved at every level,
+and the scan shift through all 32 chains of the routed netlists.
