@@ -394,6 +394,26 @@ foreach {port slew} $late {
 }
 
 
+# A chain of buffers from a net, one cell a stage, each on a new net named from net_prefix, placed at
+# one point; returns the last net. The buffers join the cells that are legalized.
+proc buffer_chain {from cells prefix net_prefix x y clock} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach cell $cells {
+        set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
+        set net [odb::dbNet_create $block ${net_prefix}_$index]
+        if {$clock} { $net setSigType CLOCK }
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::moved $buffer
+        set from $net
+        incr index
+    }
+    return $from
+}
+
 # Later: the clock pins of one group move behind a chain of the group's length.
 set chains {}
 set chain_sinks {}
@@ -414,19 +434,8 @@ dict for {key length} $chains {
     # which now drives the chain's first buffer alone; a BUFx2 there took 27.6 ps at FF (r97d).
     set leaf_master [[[net_driver_iterm $leaf] getInst] getMaster]
     if {![string match BUF* [$leaf_master getName]]} { set leaf_master [[ord::get_db] findMaster $settings(eco_skew_drive_buffer)] }
-    set from $leaf
-    for {set i 0} {$i < $length} {incr i} {
-        set cell [expr {$i == $length - 1 ? $leaf_master : $delay_master}]
-        set buffer [odb::dbInst_create $block $cell eco_skew_buffer_${chain_count}_$i]
-        set net [odb::dbNet_create $block eco_skew_net_${chain_count}_$i]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $from
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend moved $buffer
-        set from $net
-    }
+    set cells [concat [lrepeat [expr {$length - 1}] $delay_master] [list $leaf_master]]
+    set from [buffer_chain $leaf $cells eco_skew_buffer_${chain_count} eco_skew_net_${chain_count} $x $y 1]
     foreach pin $sinks {
         $pin disconnect
         $pin connect $from
@@ -448,16 +457,7 @@ dict for {key buffers} $pads {
     set from [$input getNet]
     lappend touched_nets $from
     lassign [$inst getLocation] x y
-    for {set i 0} {$i < $buffers} {incr i} {
-        set buffer [odb::dbInst_create $block $delay_master eco_hold_buffer_${pad_count}_$i]
-        set net [odb::dbNet_create $block eco_hold_net_${pad_count}_$i]
-        [$buffer findITerm A] connect $from
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend moved $buffer
-        set from $net
-    }
+    set from [buffer_chain $from [lrepeat $buffers $delay_master] eco_hold_buffer_${pad_count} eco_hold_net_${pad_count} $x $y 0]
     $input disconnect
     $input connect $from
     puts "ECO: [$inst getName]/$pin behind $buffers hold buffers"
@@ -499,17 +499,7 @@ if {$port_chain} {
     set from [$input getNet]
     lappend touched_nets $from
     lassign [$root getLocation] x y
-    for {set i 0} {$i < $port_chain} {incr i} {
-        set buffer [odb::dbInst_create $block $delay_master eco_port_delay_$i]
-        set net [odb::dbNet_create $block eco_port_delay_net_$i]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $from
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend moved $buffer
-        set from $net
-    }
+    set from [buffer_chain $from [lrepeat $port_chain $delay_master] eco_port_delay eco_port_delay_net $x $y 1]
     $input disconnect
     $input connect $from
     puts "ECO: port registers behind $port_chain delay buffers"
