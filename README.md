@@ -39,7 +39,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
 | Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
-| Core clock, routed top | no negative slack | sign-off: setup -5.4 ps (4 endpoints, -14.9 ps in all), hold +12.7 ps after the ECO stage's useful skew; -20.1 ps on 10 endpoints before it (r96o), -238.1 ps in r90k | r97i, r97g, r96o |
+| Core clock, routed top | no negative slack | sign-off: setup -5.4 ps (4 endpoints, -14.9 ps in all), hold +10.6 ps after the ECO stage's useful skew; -20.1 ps on 10 endpoints before it (r96o), -238.1 ps in r90k | r97i, r97g, r96o |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
