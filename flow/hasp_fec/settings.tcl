@@ -29,5 +29,8 @@ set settings(scan_chains)    {clk {30} link_clk {31}}
 
 # PLACEMENT
 set settings(place_density)  0.60
+set settings(slice_pattern)  u_bits_slice.*  ;# the output slice's registers, fenced with their logic
+set settings(slice_depth)    4         ;# gates from a register
+set settings(slice_net_pins) 16        ;# a net with more pins is not followed
 set settings(setup_margin)   0
 set settings(scan_out_gate) AND2x2_ASAP7_75t_R
