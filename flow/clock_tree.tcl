@@ -481,6 +481,8 @@ proc build_control_tree {net sinks name} {
 
     # Several regions: each region's top is reached from the driver over repeaters, and a repeater
     # that drives a wire over a partition is the largest buffer, with a spacing rule on that wire.
+    # A level may place such a span itself (control_span_hook, given the span's driver): it returns
+    # the net of any receiver that it puts at the far end.
     set spans {}
     set roots {}
     foreach region [dict keys $regions] {
@@ -494,6 +496,7 @@ proc build_control_tree {net sinks name} {
             set output [[$buffer findITerm Y] getNet]
             $load disconnect
             $load connect $output
+            if {$long && [llength [info procs ::control_span_hook]]} { lappend made {*}[::control_span_hook $buffer] }
             set load [$buffer findITerm A]
             lappend made $output
             if {$long} { lappend spans $output }

@@ -19,9 +19,9 @@ proc partition_insertion {master} {
 
 # Arrival of the clock's rising edge at a pin at the slow corner, midway between early and late as
 # the insertion delays are, which an inverted net carries as a fall.
-proc edge_arrival {iterm {inverted 0}} {
+proc edge_arrival {iterm {inverted 0} {scene slow}} {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
         error "no arrival of clk at $pin"
     }
@@ -157,6 +157,191 @@ foreach inst [$block getInsts] {
     }
 }
 puts "CLOCK TREE: $resized tree cells on spans over $settings(long_clock_span) um made the largest of their kind"
+
+# C0'S SPANS
+# Where C0 lies, its free M7 tracks and the rows at its edges, which the spans of clocks, enable
+# trees and signals share below.
+set span_bottom [expr {round($tile(cluster0,y) * $dbu)}]
+set span_top [expr {round(($tile(cluster0,y) + $tile(cluster_height)) * $dbu)}]
+set span_middle [expr {($span_bottom + $span_top) / 2}]
+set span_right [expr {round($tile(notch_x) * $dbu)}]
+
+# Free M7 tracks over C0, which neither the comb nor a strap covers. Spread over C0's width without
+# regard to them, some spans stood under straps, and global route sent them sideways over C0.
+set span_layer [[ord::get_db_tech] findLayer M7]
+set taken {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $span_layer || [$box yMin] > $span_bottom || [$box yMax] < $span_top} continue
+    lappend taken [list [$box xMin] [$box xMax]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $span_layer} continue
+            if {[$wire yMax] <= $span_bottom || [$wire yMin] >= $span_top} continue
+            lappend taken [list [$wire xMin] [$wire xMax]]
+        }
+    }
+}
+set tracks {}
+foreach x [[$block findTrackGrid $span_layer] getGridX] {
+    if {$x <= 0 || $x >= $span_right} continue
+    set free 1
+    foreach box $taken { if {$x >= [lindex $box 0] && $x <= [lindex $box 1]} { set free 0; break } }
+    if {$free} { lappend tracks $x }
+}
+
+# Rows beside each edge of C0, nearest first, with the fixed cells in them. A buffer stands with its
+# span's pin under the span's track, in the nearest row that has room there, or else as little aside
+# as can be, and is made FIRM, so that legalization moves the other cells instead. Where the two pins
+# of a span stood apart, global route turned some spans sideways over C0.
+set reach [expr {round($settings(span_row_reach) * $dbu)}]
+set north_rows {}
+set south_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= 0 || [$box xMin] >= $span_right} continue
+    if {[$box yMin] >= $span_top && [$box yMax] <= $span_top + $reach} { lappend north_rows [list $row [$box yMin]] }
+    if {[$box yMax] <= $span_bottom && [$box yMin] >= $span_bottom - $reach} { lappend south_rows [list $row [$box yMin]] }
+}
+set span_rows(1) [lmap entry [lsort -integer -index 1 $north_rows] { lindex $entry 0 }]
+set span_rows(0) [lmap entry [lsort -integer -decreasing -index 1 $south_rows] { lindex $entry 0 }]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach side {0 1} {
+        foreach row $span_rows($side) {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+                dict lappend row_cells [$row getName] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+
+proc place_span_buffer {inst pin track side} {
+    global span_rows row_cells settings
+    set master [$inst getMaster]
+    set pin_box [[$master findMTerm $pin] getBBox]
+    set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set width [$master getWidth]
+    for {set step 0} {$step <= 2 * $settings(span_shift_sites)} {incr step} {
+        foreach row $span_rows($side) {
+            set row_box [$row getBBox]
+            set spacing [$row getSpacing]
+            set origin [$row_box xMin]
+            set wanted [expr {$origin + round(double($track - $offset - $origin) / $spacing) * $spacing}]
+            set x [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing}]
+            if {$x < $origin || $x + $width > [$row_box xMax]} continue
+            set free 1
+            foreach cell [expr {[dict exists $row_cells [$row getName]] ? [dict get $row_cells [$row getName]] : {}}] {
+                if {$x < [lindex $cell 1] && $x + $width > [lindex $cell 0]} { set free 0; break }
+            }
+            if {!$free} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            dict lappend row_cells [$row getName] [list $x [expr {$x + $width}]]
+            return
+        }
+    }
+    error "SPANS: no room for [$inst getName] within reach of C0"
+}
+
+
+# KEPT TRACKS
+# The clock nets that the tree builder runs across C0, and the scan and test enable trees, which are
+# built after this step, each cross C0 on one wire between two cells. Left to the router, the test
+# enable's span lay between two signal spans on the free tracks beside it, and sign-off read 336 ps
+# of slew at its receiver against the 320 ps limit (r97i): each neighbour put 7.8 fF of coupling at
+# the far end, where the scan enable's span, with one neighbour, read 280 ps. A clock span that
+# stood at C0's right edge went round a loop through the strip beside C0 (340 ps in r98e). A few
+# free tracks are kept for these wires, each with the free tracks on both sides blocked, so that
+# their nearest neighbours stand beyond the extraction rules' coupling tables, and both cells of
+# each such wire stand in the global router's column of its track at C0's edges. Clock spans take
+# theirs here, before any clock arrival is measured; control_span_hook places the enable trees' spans.
+set kept_tracks {}
+set kept_blocked {}
+foreach share $settings(span_kept_shares) {
+    set k [expr {int($share * [llength $tracks])}]
+    lappend kept_tracks [lindex $tracks $k]
+    lappend kept_blocked [lindex $tracks [expr {$k - 1}]] [lindex $tracks [expr {$k + 1}]]
+}
+set span_width [$span_layer getWidth]
+foreach x $kept_blocked {
+    odb::dbObstruction_create $block $span_layer [expr {$x - $span_width / 2}] $span_bottom [expr {$x + $span_width / 2}] $span_top
+}
+set tracks [lmap x $tracks { expr {$x in $kept_tracks || $x in $kept_blocked ? [continue] : $x} }]
+
+# The kept track nearest x, taken from the list, with the middle of its global router's column.
+proc take_kept_track {x what} {
+    global kept_tracks settings
+    if {![llength $kept_tracks]} { error "SPANS: no kept track left for $what" }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set track [lindex [lsort -integer -index 1 [lmap kept $kept_tracks { list $kept [expr {abs($kept - $x)}] }]] 0 0]
+    set kept_tracks [lsearch -all -inline -not -exact $kept_tracks $track]
+    set gcell [expr {round($settings(span_gcell) * $dbu)}]
+    list $track [expr {round((floor(double($track) / $gcell) + 0.5) * $gcell)}]
+}
+
+# Clock nets across C0: one driver on one side and one receiver on the other.
+set kept_clock 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set near {}
+    set far {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_center $driver] driver_x driver_y
+    set driver_side [expr {$driver_y > $span_middle}]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set across [lmap iterm $loads { expr {([lindex [pin_center $iterm] 1] > $span_middle) != $driver_side ? $iterm : [continue]} }]
+    if {![llength $across]} continue
+    if {[llength $loads] != 1} {
+        puts "SPANS: clock net [$net getName] crosses C0 with [llength $loads] loads; left to the router"
+        continue
+    }
+    lassign [take_kept_track $driver_x [$net getName]] track column_x
+    place_span_buffer [$driver getInst] [[$driver getMTerm] getName] $column_x $driver_side
+    place_span_buffer [[lindex $loads 0] getInst] [[[lindex $loads 0] getMTerm] getName] $column_x [expr {!$driver_side}]
+    puts [format "SPANS: clock net %s across C0 on the kept track at %.3f um" [$net getName] [expr {double($track) / $dbu}]]
+    incr kept_clock
+}
+
+proc control_span_hook {driver} {
+    global span_bottom span_top span_right settings
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set output [[$driver findITerm Y] getNet]
+    lassign [pin_center [$driver findITerm Y]] x y
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set far_y [lindex [pin_center [lindex $loads 0]] 1]
+    # Only a span across C0 is placed here.
+    if {$x > $span_right || !(($y < $span_bottom && $far_y > $span_top) || ($y > $span_top && $far_y < $span_bottom))} {
+        return {}
+    }
+    lassign [take_kept_track $x [$driver getName]] track column_x
+    set side [expr {$y > $span_top}]
+    set receiver [odb::dbInst_create $block [[ord::get_db] findMaster $settings(span_receiver)] [$driver getName]_receiver]
+    set received [odb::dbNet_create $block [$output getName]_received]
+    foreach load $loads {
+        $load disconnect
+        $load connect $received
+    }
+    [$receiver findITerm Y] connect $received
+    [$receiver findITerm A] connect $output
+    place_span_buffer $driver Y $column_x $side
+    place_span_buffer $receiver A $column_x [expr {!$side}]
+    puts [format "SPANS: %s across C0 on the kept track at %.3f um" [$driver getName] [expr {double($track) / $dbu}]]
+    return [list $received]
+}
+
 
 # A partition on placed views is timed under an ideal clock, so it stays with the SRAMs on the
 # register tree until its routed views come.
@@ -316,6 +501,15 @@ foreach inst [$block getInsts] {
 }
 
 if {[llength $port_sinks]} {
+    # The partitions' feeds load the tree's upper nets, which moves the registers' mean (from 977.5 to
+    # 1063.4 ps in r97h's build), so it is measured again, at both corners: sign-off holds the port
+    # registers to the mean at each. Most registers take their clock over a span across C0, whose
+    # wire delay changes less between the corners than a cell's does, and a slice balanced at the slow
+    # corner alone through RVT delay buffers came 58 ps early at the fast one (r98d). Its own cells are
+    # therefore SLVT, whose delay changes less too, and its feed is chosen for the larger of the two
+    # errors.
+    set register_arrival [mean_clock_arrival clk slow]
+    set register_arrival_fast [mean_clock_arrival clk fast]
     # The leaf that drives most of the sinks, and the nets above it of the same polarity.
     set port_count [dict create]
     foreach port_sink $port_sinks { dict incr port_count [[$port_sink getNet] getName] }
@@ -330,12 +524,17 @@ if {[llength $port_sinks]} {
         if {!$port_inverted} { lappend port_ancestors $port_net }
     }
 
-    proc port_arrival {} {
+    proc port_arrival {{scene slow}} {
         set total 0.0
-        foreach pin $::port_clock_pins { set total [expr {$total + [edge_arrival $pin]}] }
+        foreach pin $::port_clock_pins { set total [expr {$total + [edge_arrival $pin 0 $scene]}] }
         expr {$total / [llength $::port_clock_pins]}
     }
+    # The larger of the errors against the registers' mean at the two corners.
+    proc port_error {} {
+        expr {max(abs([port_arrival slow] - $::register_arrival), abs([port_arrival fast] - $::register_arrival_fast))}
+    }
     set tree_arrival [port_arrival]
+    set tree_error [port_error]
 
     set port_xs {}
     set port_ys {}
@@ -344,22 +543,34 @@ if {[llength $port_sinks]} {
         lappend port_xs $sink_x
         lappend port_ys $sink_y
     }
-    set port_x [expr {int(([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2)}]
-    set port_y [expr {int(([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2)}]
+    # The driver stands at the sinks' median, which a few registers far from the rest do not move.
+    set port_x [lindex [lsort -integer $port_xs] [expr {[llength $port_xs] / 2}]]
+    set port_y [lindex [lsort -integer $port_ys] [expr {[llength $port_ys] / 2}]]
     set port_driver [new_clock_cell $settings(port_register_clock_buffer) clkbuf_port_registers $port_x $port_y]
     set port_register_cells [list $port_driver]
     set sink_nets [lmap port_sink $port_sinks { [$port_sink getNet] getName }]
 
-    # One driver takes at most port_register_fanout sinks, in groups along the strip, so that the
-    # clock slew at the registers stays within its limit (a single BUFx24 for all 136 gave 122.65 ps
-    # at TT, run r90k).
-    set port_ordered [lsort -integer -index 1 [lmap port_sink $port_sinks { list $port_sink [lindex [pin_center $port_sink] 0] }]]
-    set port_groups [expr {int(ceil(double([llength $port_ordered]) / $settings(port_register_fanout)))}]
-    set port_size [expr {int(ceil(double([llength $port_ordered]) / $port_groups))}]
-    for {set port_group 0} {$port_group < $port_groups} {incr port_group} {
-        set port_members [lrange $port_ordered [expr {$port_group * $port_size}] [expr {($port_group + 1) * $port_size - 1}]]
+    # One leaf buffer takes at most port_register_fanout sinks within port_register_span um (half
+    # perimeter), so that the clock slew at the registers stays within its limit: a single BUFx24 for
+    # all 136 gave 122.65 ps at TT (run r90k), and groups cut along the strip by count alone gave one
+    # leaf 11 registers that legalization had left 154 um away, below the bank, at 90.9 ps (r97i).
+    # A group is halved across its longer side until it fits.
+    proc port_groups {members size span} {
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { lindex $member 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $members] <= $size && $width + $height <= $span} { return [list $members] }
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+        set half [expr {[llength $sorted] / 2}]
+        concat [port_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+            [port_groups [lrange $sorted $half end] $size $span]
+    }
+    set port_members_all [lmap port_sink $port_sinks { concat [list $port_sink] [pin_center $port_sink] }]
+    set port_group 0
+    foreach port_members [port_groups $port_members_all $settings(port_register_fanout) [expr {round($settings(port_register_span) * $dbu)}]] {
         set port_xs [lmap port_member $port_members { lindex $port_member 1 }]
-        set port_ys [lmap port_member $port_members { lindex [pin_center [lindex $port_member 0]] 1 }]
+        set port_ys [lmap port_member $port_members { lindex $port_member 2 }]
         set port_leaf [new_clock_cell $settings(port_register_leaf_buffer) clkbuf_port_registers_$port_group \
             [expr {int(([tcl::mathfunc::min {*}$port_xs] + [tcl::mathfunc::max {*}$port_xs]) / 2)}] \
             [expr {int(([tcl::mathfunc::min {*}$port_ys] + [tcl::mathfunc::max {*}$port_ys]) / 2)}]]
@@ -370,52 +581,72 @@ if {[llength $port_sinks]} {
             $port_sink disconnect
             $port_sink connect [[$port_leaf findITerm Y] getNet]
         }
+        incr port_group
     }
+    puts "CLOCK TREE: port registers' sinks in $port_group leaf groups"
 
-    # The feed is the latest of those nets that still reaches the registers before the mean, or the
-    # earliest if none does.
-    set feed_net ""
+    # The new cells stood at their groups' centres, which may lie over a partition, and legalization
+    # took them up to 150 um away after they had been timed (the slice 149 ps earlier than measured in
+    # r97h's build). They are legalized before any arrival is measured.
+    detailed_placement
+    set port_x [lindex [$port_driver getLocation] 0]
+    set port_y [lindex [$port_driver getLocation] 1]
+
+    # Each net above the leaf is tried as the feed, with delay buffers added ahead of the driver one at
+    # a time while each lowers the error; the feed and the count with the least error are kept.
+    proc port_delay_chain {count} {
+        global settings port_x port_y port_driver
+        set cells {}
+        for {set index 0} {$index < $count} {incr index} {
+            set input [[$port_driver findITerm A] getNet]
+            set delay [new_clock_cell $settings(port_register_delay_buffer) clkdly_port_registers_$index $port_x $port_y]
+            [$port_driver findITerm A] disconnect
+            [$delay findITerm A] connect $input
+            [$port_driver findITerm A] connect [[$delay findITerm Y] getNet]
+            lappend cells $delay
+        }
+        estimate_parasitics -placement
+        return $cells
+    }
+    proc port_unchain {cells} {
+        global port_driver
+        if {![llength $cells]} return
+        set input [[[lindex $cells 0] findITerm A] getNet]
+        [$port_driver findITerm A] disconnect
+        remove_clock_cells $cells
+        [$port_driver findITerm A] connect $input
+    }
+    set best ""
     foreach port_net $port_ancestors {
         [$port_driver findITerm A] connect $port_net
+        set count 0
+        set cells {}
         estimate_parasitics -placement
-        set trial_arrival [port_arrival]
-        [$port_driver findITerm A] disconnect
-        set port_early [expr {$trial_arrival <= $register_arrival}]
-        if {$feed_net eq "" || ($port_early && (!$feed_early || $trial_arrival > $feed_arrival)) ||
-            (!$port_early && !$feed_early && $trial_arrival < $feed_arrival)} {
-            set feed_net $port_net
-            set feed_arrival $trial_arrival
-            set feed_early $port_early
+        set error [port_error]
+        while {$count < $settings(port_register_delays)} {
+            port_unchain $cells
+            set cells [port_delay_chain [expr {$count + 1}]]
+            set trial [port_error]
+            if {$trial >= $error} break
+            set error $trial
+            incr count
         }
+        port_unchain $cells
+        set cells [port_delay_chain $count]
+        puts [format "CLOCK TREE: port registers from %s through %d delay buffers: %.1f ps off at slow, %.1f at fast" \
+            [$port_net getName] $count [expr {[port_arrival slow] - $register_arrival}] [expr {[port_arrival fast] - $register_arrival_fast}]]
+        port_unchain $cells
+        [$port_driver findITerm A] disconnect
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $port_net $count] }
     }
+    lassign $best port_error_best feed_net port_delays
     [$port_driver findITerm A] connect $feed_net
-    estimate_parasitics -placement
-
-    set port_delays 0
-    while {[port_arrival] < $register_arrival} {
-        set port_before [port_arrival]
-        set port_input [[$port_driver findITerm A] getNet]
-        set port_delay [new_clock_cell $settings(partition_delay_buffer) clkdly_port_registers_$port_delays $port_x $port_y]
-        [$port_driver findITerm A] disconnect
-        [$port_delay findITerm A] connect $port_input
-        [$port_driver findITerm A] connect [[$port_delay findITerm Y] getNet]
-        estimate_parasitics -placement
-        if {abs([port_arrival] - $register_arrival) < abs($port_before - $register_arrival)} {
-            lappend port_register_cells $port_delay
-            incr port_delays
-            continue
-        }
-        [$port_driver findITerm A] disconnect
-        remove_clock_cells [list $port_delay]
-        [$port_driver findITerm A] connect $port_input
-        estimate_parasitics -placement
-        break
-    }
+    set port_register_cells [concat $port_register_cells [port_delay_chain $port_delays]]
 
     # The registers go back on the tree if their own driver brings them no nearer the mean (in one
     # build it left them 330 ps late).
     set port_result [port_arrival]
-    if {abs($port_result - $register_arrival) >= abs($tree_arrival - $register_arrival)} {
+    if {$port_error_best >= $tree_error} {
         foreach port_sink $port_sinks port_name $sink_nets {
             $port_sink disconnect
             $port_sink connect [$block findNet $port_name]
@@ -439,8 +670,9 @@ if {[llength $port_sinks]} {
             if {$port_above ne "NULL"} { lappend port_old_nets [$port_above getName] }
         }
         estimate_parasitics -placement
-        puts [format "CLOCK TREE: %d port registers (%d sinks) from %s through %d delay buffers, %.1f ps against %.1f" \
-            [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $port_delays $port_result $register_arrival]
+        puts [format "CLOCK TREE: %d port registers (%d sinks) from %s through %d delay buffers, %.1f ps against %.1f at slow, %.1f against %.1f at fast" \
+            [llength $port_clock_pins] [llength $port_sinks] [$feed_net getName] $port_delays $port_result $register_arrival \
+            [port_arrival fast] $register_arrival_fast]
     }
 }
 
@@ -451,10 +683,6 @@ if {[llength $port_sinks]} {
 # on the same wire, and the comb's spacing holds the slew under the limit only up to about 340 um.
 # Both buffers and the span are kept from later repairs. The scan and test enable trees are left
 # out, because the flow builds them anew by region after this step, and so are the clock nets.
-set span_bottom [expr {round($tile(cluster0,y) * $dbu)}]
-set span_top [expr {round(($tile(cluster0,y) + $tile(cluster_height)) * $dbu)}]
-set span_middle [expr {($span_bottom + $span_top) / 2}]
-set span_right [expr {round($tile(notch_x) * $dbu)}]
 
 set control_nets [dict create]
 set pending {}
@@ -512,32 +740,6 @@ foreach net [$block getNets] {
     lappend crossings [list $net $driver_side [lmap pin $far { lindex $pin 0 }] $x]
 }
 
-# Free M7 tracks over C0, which neither the comb nor a strap covers. Spread over C0's width without
-# regard to them, some spans stood under straps, and global route sent them sideways over C0.
-set span_layer [[ord::get_db_tech] findLayer M7]
-set taken {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $span_layer || [$box yMin] > $span_bottom || [$box yMax] < $span_top} continue
-    lappend taken [list [$box xMin] [$box xMax]]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [$wire getTechLayer] ne $span_layer} continue
-            if {[$wire yMax] <= $span_bottom || [$wire yMin] >= $span_top} continue
-            lappend taken [list [$wire xMin] [$wire xMax]]
-        }
-    }
-}
-set tracks {}
-foreach x [[$block findTrackGrid $span_layer] getGridX] {
-    if {$x <= 0 || $x >= $span_right} continue
-    set free 1
-    foreach box $taken { if {$x >= [lindex $box 0] && $x <= [lindex $box 1]} { set free 0; break } }
-    if {$free} { lappend tracks $x }
-}
 # The clock nets across C0 keep the free tracks beside their own pins, so that no span runs next
 # to them.
 set clearance [expr {round($settings(span_clock_clearance) * $dbu)}]
@@ -552,64 +754,6 @@ foreach net $clock_spans {
 set span_count [llength $crossings]
 if {$span_count > [llength $tracks]} { error "SPANS: $span_count nets across C0 and only [llength $tracks] free M7 tracks over it" }
 set crossings [lsort -real -index 3 $crossings]
-
-# Rows beside each edge of C0, nearest first, with the fixed cells in them. A buffer stands with its
-# span's pin under the span's track, in the nearest row that has room there, or else as little aside
-# as can be, and is made FIRM, so that legalization moves the other cells instead. Where the two pins
-# of a span stood apart, global route turned some spans sideways over C0.
-set reach [expr {round($settings(span_row_reach) * $dbu)}]
-set north_rows {}
-set south_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= 0 || [$box xMin] >= $span_right} continue
-    if {[$box yMin] >= $span_top && [$box yMax] <= $span_top + $reach} { lappend north_rows [list $row [$box yMin]] }
-    if {[$box yMax] <= $span_bottom && [$box yMin] >= $span_bottom - $reach} { lappend south_rows [list $row [$box yMin]] }
-}
-set span_rows(1) [lmap entry [lsort -integer -index 1 $north_rows] { lindex $entry 0 }]
-set span_rows(0) [lmap entry [lsort -integer -decreasing -index 1 $south_rows] { lindex $entry 0 }]
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach side {0 1} {
-        foreach row $span_rows($side) {
-            set row_box [$row getBBox]
-            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-                dict lappend row_cells [$row getName] [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-}
-
-proc place_span_buffer {inst pin track side} {
-    global span_rows row_cells settings
-    set master [$inst getMaster]
-    set pin_box [[$master findMTerm $pin] getBBox]
-    set offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set width [$master getWidth]
-    for {set step 0} {$step <= 2 * $settings(span_shift_sites)} {incr step} {
-        foreach row $span_rows($side) {
-            set row_box [$row getBBox]
-            set spacing [$row getSpacing]
-            set origin [$row_box xMin]
-            set wanted [expr {$origin + round(double($track - $offset - $origin) / $spacing) * $spacing}]
-            set x [expr {$wanted + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $spacing}]
-            if {$x < $origin || $x + $width > [$row_box xMax]} continue
-            set free 1
-            foreach cell [expr {[dict exists $row_cells [$row getName]] ? [dict get $row_cells [$row getName]] : {}}] {
-                if {$x < [lindex $cell 1] && $x + $width > [lindex $cell 0]} { set free 0; break }
-            }
-            if {!$free} continue
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x [$row_box yMin]
-            $inst setPlacementStatus FIRM
-            dict lappend row_cells [$row getName] [list $x [expr {$x + $width}]]
-            return
-        }
-    }
-    error "SPANS: no room for [$inst getName] within reach of C0"
-}
 
 # Spans are spread evenly over the free tracks in the order of their wanted places. Packed onto the
 # nearest free tracks, 176 of 382 spans were routed over C0 more than 5 um from their buffers, up to

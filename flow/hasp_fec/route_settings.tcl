@@ -22,10 +22,13 @@ set settings(partition_clock_lag)       50.0    ;# ps
 set settings(partition_clock_lag,message_bank) 0.0  ;# ps
 # The output slice's registers are the tile's clk port registers.
 set settings(port_register_pattern)      u_bits_slice.*
-set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_R
+set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_SL
 set settings(port_register_levels)       6
 set settings(port_register_fanout)       24
-set settings(port_register_leaf_buffer)  BUFx12f_ASAP7_75t_R
+set settings(port_register_leaf_buffer)  BUFx12f_ASAP7_75t_SL
+set settings(port_register_delay_buffer) BUFx4_ASAP7_75t_SL
+set settings(port_register_delays)       12      ;# delay buffers at most
+set settings(port_register_span)         40.0    ;# um, half perimeter of a leaf's sinks
 
 # SPANS ACROSS C0
 set settings(span_driver)           BUFx24_ASAP7_75t_R
@@ -36,8 +39,13 @@ set settings(span_gcell)            0.57    ;# um, the global router's gcell at 
 set settings(clock_span_spacing)    {M1:M6 *2}
 set settings(span_clock_clearance)  0.6     ;# um each side of a clock span's pins kept free of spans
 # The comb over C0 keeps every span's neighbours at least 0.16 um off on M7, and a rule that asks
-# for more finds no track in it.
-set settings(control_span_spacing)  {M7 *1}
+# for more finds no track in it. On M7 the enable trees' spans stand on kept tracks with both
+# neighbours blocked (below), so the rule leaves M7 alone.
+set settings(control_span_spacing)  {M1:M6 *1}
+# Shares of the free tracks over C0, left to right, that are kept for the clock nets across it and
+# the enable trees' spans, each with its neighbours blocked: three clock nets and two trees crossed
+# in the builds of run record r98.
+set settings(span_kept_shares)      {0.15 0.25 0.35 0.45 0.55 0.65 0.75 0.85}
 
 # GLOBAL ROUTE
 # Over C0, M7 has only the comb's free tracks, one in three, and the spans need four in five of
@@ -67,10 +75,15 @@ set settings(eco_skew_most)        4       ;# buffers on one leaf, or up a regis
 set settings(eco_skew_reach)       60.0    ;# um from a register to a tree buffer it may be fed above
 set settings(eco_skew_margin)      30      ;# ps of setup kept on the other side
 set settings(eco_skew_hold_margin) 15      ;# ps of hold kept on the other side, as the flow's hold margin
+# The enable trees' buffers: sign-off read 7 to 10 ps more slew than the flow at the same pins (r98j).
+set settings(eco_tree_slew)        300     ;# ps at SS on a tree buffer's input, over which its driver is made the largest
+set settings(eco_tree_driver)      BUFx24_ASAP7_75t_R
 # The port registers' clock after routing, against sign-off's 45.45 ps of port skew and 60 ps of
 # clock slew at TT (about 73 ps at SS).
 set settings(eco_port_root)        clkbuf_port_registers
-set settings(eco_port_aim)         20      ;# ps ahead of the registers' mean left alone
-set settings(eco_port_step)        25      ;# ps a delay buffer ahead of the root gives at SS
+set settings(eco_port_gain)        3       ;# ps that a change of the port registers' delay must gain
+set settings(eco_port_pad_setup)   120     ;# ps of setup that an input after the port registers needs to take hold buffers
+set settings(eco_port_most)        8       ;# delay buffers added at most
+set settings(eco_port_step)        25      ;# ps a delay buffer ahead of the root gives at SS, without a chain to measure
 set settings(eco_clock_slew)       65      ;# ps at SS, over which a port leaf is split
 set settings(eco_hold_step)        10      ;# ps a hold buffer on a scan input gives at least, at FF
