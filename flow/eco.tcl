@@ -41,6 +41,31 @@ proc net_driver_iterm {net} {
     return ""
 }
 
+# KEPT TREES OVER THE SLEW LIMIT
+# The scan and test enable trees are kept from repair. At the top, an upper level of the scan
+# enable's tree spans the bank, where no row stands, and sign-off read 327.6 ps at a BUFx12f's input
+# there against the 320 ps limit (r98j). A tree buffer whose input is over the level's target on
+# extracted wires gets the largest buffer as its driver (310.7 ps on sign-off's parasitics).
+set strong {}
+if {[info exists settings(eco_tree_slew)]} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(scan|test)_enable_(inverted_)?buffer_} $name]} continue
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set slew [get_property [get_pins $name/A] slew_max]
+        if {![string is double -strict $slew] || $slew <= $settings(eco_tree_slew)} continue
+        set driver [net_driver_iterm [$input getNet]]
+        if {$driver eq ""} continue
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]] || [[$cell getMaster] getName] eq $settings(eco_tree_driver)} continue
+        if {[lsearch -exact $strong $cell] < 0} {
+            lappend strong $cell
+            puts [format "ECO: %s/A %.1f ps: its driver %s (%s) becomes a %s" $name $slew [$cell getName] [[$cell getMaster] getName] $settings(eco_tree_driver)]
+        }
+    }
+}
+
 # USEFUL SKEW
 # At the top, a register that a long wire feeds can have its clock delayed where its output has
 # time to spare, and one that drives a long wire can take its clock one buffer earlier where its
@@ -137,13 +162,13 @@ if {[info exists settings(eco_skew_target)]} {
             set buffers [expr {int(ceil(($target - $slack) / $settings(eco_skew_step)))}]
             if {$buffers <= $settings(eco_skew_most)} {
                 dict set wanted [$end_inst getName] $buffers
-            } else {
-                puts [format "ECO: skew %s %.1f ps: needs %d buffers; left" [$end_inst getName] $slack $buffers]
+                continue
             }
-            continue
+            puts [format "ECO: skew %s %.1f ps: needs %d buffers; its start is tried" [$end_inst getName] $slack $buffers]
         }
-        # A register at the start whose path ends elsewhere: its clock comes from higher up the tree,
-        # one buffer or more, as far as the buffers stand within reach of it.
+        # A register at the start, whose path ends elsewhere or at a register that cannot go late
+        # enough: its clock comes from higher up the tree, one buffer or more, as far as the buffers
+        # stand within reach of it.
         if {$start_inst ne "NULL" && [is_register $start_inst] && ![dict exists $seen [$start_inst getName]]} {
             dict set seen [$start_inst getName] 1
             lassign [register_pins [$start_inst getName]] clk data out
@@ -272,6 +297,38 @@ if {[info exists settings(eco_skew_target)]} {
         }
         set fits [expr {min($chain, int(floor($setup_room / $settings(eco_skew_step_max))), \
             int(floor($hold_room / $settings(eco_skew_step_fast))))}]
+        # Where another register on the leaf has no room, the late registers alone take a chain from
+        # the leaf, their scan inputs padded like any other (a bank output into the top's load credit
+        # register missed by 1.9 ps at sign-off, r98j, its leaf held by a neighbour's 5.2 ps).
+        if {$fits < 1 && $kind eq "leaf"} {
+            set alone [lmap register $registers { expr {[dict exists $wanted [$register getName]] ? $register : [continue]} }]
+            if {[llength $alone] && [llength $alone] < [llength $registers]} {
+                set alone_names [lmap register $alone { $register getName }]
+                set alone_setup 1e9
+                set alone_hold 1e9
+                foreach register $alone {
+                    lassign [register_pins [$register getName]] clk data out
+                    set alone_setup [expr {min($alone_setup, [other_slack $register through_max $out $alone_names] - $settings(eco_skew_margin))}]
+                    set functional [get_pins -quiet [$register getName]/D]
+                    set alone_hold [expr {min($alone_hold, [other_slack $register to_min $functional $alone_names] - $settings(eco_skew_hold_margin))}]
+                }
+                set alone_fits [expr {min($chain, int(floor($alone_setup / $settings(eco_skew_step_max))), \
+                    int(floor($alone_hold / $settings(eco_skew_step_fast))))}]
+                if {$alone_fits >= 1} {
+                    puts [format "ECO: skew %s: %d registers, %.1f ps of setup after them; %d late registers of it alone %d buffers later (%.1f ps of setup after them, %.1f of hold before them)" \
+                        $name [llength $registers] $setup_room [llength $alone] $alone_fits $alone_setup $alone_hold]
+                    set key "alone $name"
+                    set registers $alone
+                    set names $alone_names
+                    set sink_pins [lmap register $alone { $register findITerm CLK }]
+                    set gates {}
+                    set fits $alone_fits
+                    set chain $alone_fits
+                    set setup_room $alone_setup
+                    set hold_room $alone_hold
+                }
+            }
+        }
         if {$fits < 1} {
             puts [format "ECO: skew %s: %d registers, %.1f ps of setup after them and %.1f of hold before them; left" \
                 $name [llength $registers] $setup_room $hold_room]
@@ -299,20 +356,38 @@ puts "ECO: [expr {[llength $skew_late] / 3}] clock sinks later, [llength $early_
 # The clock tree stage brings the port registers to the registers' mean on estimated wires; after
 # routing they came 99 ps early at SS (r97g, against 45.45 ps allowed), and a leaf of theirs with
 # sinks spread along the strip gave 104 ps of clock slew at SS (85 ps at TT, against 60). Here a
-# leaf of theirs whose clock slew is over the target is split in two, and the whole group is
-# moved later by a chain of delay buffers ahead of its root when it is early by over the aim.
+# leaf of theirs whose clock slew is over the target is split in two. Sign-off holds them to the
+# mean at every corner, and the estimates put clock wires across C0 on M5 while they run on M7, so
+# the group came 56 ps late at SS after routing and 3 ps early at FF (r98g). The delay ahead of the
+# group's root is set again on extracted wires: buffers of the clock tree stage's chain are taken
+# out, or more are added, whichever leaves the smaller of the larger errors at SS and FF, bounded
+# by the setup and hold on the other side of the registers.
 set port_splits {}
 set port_chain 0
+set port_removed {}
+set port_trims {}
+proc scene_mean {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            puts "Error: ECO: no clock arrival at [get_full_name $pin] at $scene"
+            exit 1
+        }
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    expr {$total / [llength $pins]}
+}
 if {[info exists settings(eco_port_root)]} {
     set root [$block findInst $settings(eco_port_root)]
     if {$root eq "NULL"} {
         puts "Error: ECO: no port register clock root $settings(eco_port_root)"
         exit 1
     }
-    set registers_mean [clock_mean [all_registers -clock [get_clocks clk] -clock_pins]]
     set port_pins [get_pins $settings(port_register_pattern)/CLK]
-    set port_mean [clock_mean $port_pins]
-    set early [expr {$registers_mean - $port_mean}]
+    foreach scene {slow fast} {
+        set port_late($scene) [expr {[scene_mean $port_pins $scene] - [mean_clock_arrival clk $scene]}]
+    }
     foreach iterm [[[$root findITerm Y] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set leaf_inst [$iterm getInst]
@@ -327,28 +402,166 @@ if {[info exists settings(eco_port_root)]} {
             puts [format "ECO: port leaf %s: clock slew %.1f ps at SS; split" [$leaf_inst getName] $worst]
         }
     }
-    if {$early > $settings(eco_port_aim)} {
-        set port_chain [expr {int(round($early / $settings(eco_port_step)))}]
-        # The chain is bounded like any late group's: setup after the registers, hold before them.
-        set names [lmap pin $port_pins { get_full_name [get_cells -of_objects $pin] }]
-        set setup_room 1e9
-        set hold_room 1e9
-        foreach name $names {
-            set register [$block findInst $name]
-            lassign [register_pins $name] clk data out
-            set setup_room [expr {min($setup_room, [other_slack $register through_max $out $names] - $settings(eco_skew_margin))}]
-            set hold_room [expr {min($hold_room, [other_slack $register to_min $data $names] - $settings(eco_skew_hold_margin))}]
+    # The chain ahead of the root, nearest the root first, with each buffer's delay at SS and FF.
+    set port_delay_chain {}
+    set net [[$root findITerm A] getNet]
+    while 1 {
+        set driver [net_driver_iterm $net]
+        if {$driver eq "" || ![string match clkdly_port_registers_* [[$driver getInst] getName]]} break
+        set inst [$driver getInst]
+        set delays {}
+        foreach scene {slow fast} {
+            lappend delays [expr {[scene_mean [get_pins [$inst getName]/Y] $scene] - [scene_mean [get_pins [$inst getName]/A] $scene]}]
         }
-        set fits [expr {min(int(floor($setup_room / $settings(eco_skew_step_max))), int(floor($hold_room / $settings(eco_skew_step_fast))))}]
-        puts [format "ECO: port registers %.1f ps ahead of the registers' mean at SS: %d delay buffers wanted, %d fit (%.1f ps of setup after them, %.1f of hold before them)" \
-            $early $port_chain $fits $setup_room $hold_room]
-        set port_chain [expr {max(0, min($port_chain, $fits))}]
+        lappend port_delay_chain [concat [list $inst] $delays]
+        set net [[$inst findITerm A] getNet]
+    }
+    if {[llength $port_delay_chain]} {
+        set port_delay_master [[lindex $port_delay_chain 0 0] getMaster]
+        set step(slow) [expr {[tcl::mathop::+ {*}[lmap entry $port_delay_chain { lindex $entry 1 }]] / [llength $port_delay_chain]}]
+        set step(fast) [expr {[tcl::mathop::+ {*}[lmap entry $port_delay_chain { lindex $entry 2 }]] / [llength $port_delay_chain]}]
     } else {
-        puts [format "ECO: port registers %.1f ps ahead of the registers' mean at SS" $early]
+        set port_delay_master [[ord::get_db] findMaster $settings(eco_skew_buffer)]
+        set step(slow) $settings(eco_port_step)
+        set step(fast) $settings(eco_skew_step_fast)
+    }
+    # Room on the other side of the registers: later costs setup after them and hold before them,
+    # earlier costs setup before them and hold after them.
+    # Layout names, escaped as other_slack compares them.
+    set names [lmap pin $port_pins { [pin_instance $pin] getName }]
+    # Hold after them counts at functional inputs: a scan input out of the group whose hold an earlier
+    # clock takes gets hold buffers, as behind an earlier register above (its shift path has 10 ns).
+    foreach kind {through_max to_min to_max through_min} { set port_room($kind) 1e9 }
+    set port_scan_after {}
+    foreach name $names {
+        set register [$block findInst $name]
+        lassign [register_pins $name] clk data out
+        foreach {kind pins} [list through_max $out to_min $data to_max $data] {
+            set port_room($kind) [expr {min($port_room($kind), [other_slack $register $kind $pins $names])}]
+        }
+        foreach path [find_timing_paths -path_delay min -through $out -group_path_count 50 \
+                -endpoint_path_count 1 -sort_by_slack] {
+            set path_slack [get_property $path slack]
+            set end_pin [get_full_name [get_property $path endpoint]]
+            set other [pin_instance [get_property $path endpoint]]
+            if {$other ne "NULL" && [$other getName] in $names} continue
+            if {[string match */SI $end_pin] && $other ne "NULL"} {
+                lappend port_scan_after $other SI $path_slack
+                continue
+            }
+            # A functional input, of a register or a partition, whose own setup has room for hold
+            # buffers gets them too.
+            if {$other ne "NULL" && [get_property [get_pins $end_pin] slack_max] > $settings(eco_port_pad_setup)} {
+                lappend port_scan_after $other [file tail $end_pin] $path_slack
+                continue
+            }
+            if {$path_slack < $port_room(through_min)} {
+                set port_room(through_min) $path_slack
+                set port_hold_end $end_pin
+            }
+            break
+        }
+    }
+    set later_setup [expr {$port_room(through_max) - $settings(eco_skew_margin)}]
+    set later_hold [expr {$port_room(to_min) - $settings(eco_skew_hold_margin)}]
+    set earlier_setup [expr {$port_room(to_max) - $settings(eco_skew_margin)}]
+    set earlier_hold [expr {$port_room(through_min) - $settings(eco_skew_hold_margin)}]
+    # Hold buffers on the paths into the group can give the setup back that an earlier clock takes.
+    # The flow reads the port budgets against one register at every corner, which at FF stood 46 ps
+    # before the registers' mean in r98h, and hold repair padded m_bits_tready into the group with
+    # eight buffers against it, leaving 10.8 ps of setup at SS. A hold buffer on a short path goes
+    # where the hold through it, raised by the group's earlier clock at FF, stays over the margin
+    # without it; the plan for an option is kept, and is carried out only if that option is taken.
+    proc port_trim_plan {data_pins need gain_fast} {
+        global settings
+        set plan {}
+        set spent 0.0
+        set budget 1e9
+        set unmet 0
+        foreach path [find_timing_paths -path_delay max -to $data_pins -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $need -sort_by_slack] {
+            set short [expr {$need - [get_property $path slack]}]
+            set buffers {}
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                set name [get_full_name $pin]
+                if {[string match hold*/Y $name] && $previous ne ""} {
+                    lappend buffers [list [file dirname $name] [expr {$arrival - $previous}]]
+                }
+                set previous $arrival
+            }
+            foreach entry [lsort -real -decreasing -index 1 $buffers] {
+                if {$short <= 0} break
+                lassign $entry name delay
+                if {$name in $plan} { set short [expr {$short - $delay}]; continue }
+                set fast [expr {[scene_mean [get_pins $name/Y] fast] - [scene_mean [get_pins $name/A] fast]}]
+                set slack [get_property [get_pins $name/Y] slack_min]
+                set room [expr {min($budget, $slack + $gain_fast - $settings(eco_skew_hold_margin))}]
+                if {$spent + $fast > $room} continue
+                set budget $room
+                set spent [expr {$spent + $fast}]
+                lappend plan $name
+                set short [expr {$short - $delay}]
+            }
+            if {$short > 0} { incr unmet }
+        }
+        list $unmet $plan
+    }
+    set port_data_pins [concat {*}[lmap name $names { lindex [register_pins $name] 1 }]]
+    set port_trims {}
+
+    # Options: n > 0 adds n buffers, n < 0 takes -n out of the chain.
+    set best 0
+    set best_error [expr {max(abs($port_late(slow)), abs($port_late(fast)))}]
+    for {set n [expr {-[llength $port_delay_chain]}]} {$n <= $settings(eco_port_most)} {incr n} {
+        if {$n == 0} continue
+        if {$n > 0} {
+            set shift(slow) [expr {$n * $step(slow)}]
+            set shift(fast) [expr {$n * $step(fast)}]
+            if {$shift(slow) > $later_setup || $shift(fast) > $later_hold} continue
+        } else {
+            set shift(slow) 0.0
+            set shift(fast) 0.0
+            foreach entry [lrange $port_delay_chain 0 [expr {-$n - 1}]] {
+                set shift(slow) [expr {$shift(slow) - [lindex $entry 1]}]
+                set shift(fast) [expr {$shift(fast) - [lindex $entry 2]}]
+            }
+            if {-$shift(fast) > $earlier_hold} continue
+            set trims {}
+            if {-$shift(slow) > $earlier_setup} {
+                lassign [port_trim_plan $port_data_pins [expr {-$shift(slow) + $settings(eco_skew_margin)}] [expr {-$shift(fast)}]] unmet trims
+                if {$unmet} continue
+            }
+        }
+        set error [expr {max(abs($port_late(slow) + $shift(slow)), abs($port_late(fast) + $shift(fast)))}]
+        if {$error < $best_error - $settings(eco_port_gain)} {
+            set best $n
+            set best_error $error
+            set port_trims [expr {$n < 0 ? $trims : {}}]
+        }
+    }
+    puts [format "ECO: port registers %+.1f ps from the registers' mean at SS and %+.1f at FF; %d delay buffers ahead of the root (%+d), %.1f ps off at worst on this estimate" \
+        $port_late(slow) $port_late(fast) [llength $port_delay_chain] $best $best_error]
+    puts [format "ECO: port registers' room: later %.1f ps of setup and %.1f of hold, earlier %.1f of setup and %.1f of hold; a chain buffer %.1f ps at SS, %.1f at FF" \
+        $later_setup $later_hold $earlier_setup $earlier_hold $step(slow) $step(fast)]
+    if {[info exists port_hold_end]} { puts [format "ECO: port registers' hold after them: %.1f ps at %s" $port_room(through_min) $port_hold_end] }
+    if {[llength $port_trims]} { puts "ECO: port registers' inputs give up [llength $port_trims] hold buffers: $port_trims" }
+    if {$best > 0} {
+        set port_chain $best
+    } elseif {$best < 0} {
+        set port_removed [lmap entry [lrange $port_delay_chain 0 [expr {-$best - 1}]] { lindex $entry 0 }]
+        set gain 0.0
+        foreach entry [lrange $port_delay_chain 0 [expr {-$best - 1}]] { set gain [expr {$gain + [lindex $entry 2]}] }
+        foreach {other pin path_slack} $port_scan_after {
+            set short [expr {$gain + $settings(eco_skew_hold_margin) - $path_slack}]
+            if {$short > 0} { lappend scan_pads $other $pin [expr {int(ceil($short / $settings(eco_hold_step)))}] }
+        }
     }
 }
 
-set edits [expr {[llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads] + [llength $port_splits] + $port_chain}]
+set edits [expr {[llength $strong] + [llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads] + [llength $port_splits] + $port_chain + [llength $port_removed] + [llength $port_trims]}]
 
 set moved {}
 set touched_nets {}
@@ -359,6 +572,16 @@ if {[info exists settings(layer_adjustments)]} {
     foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
 }
 if {$edits} { global_route -start_incremental }
+foreach cell $strong {
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $settings(eco_tree_driver)]
+    $cell setDoNotTouch $kept
+    lappend moved $cell
+    foreach iterm [$cell getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { lappend touched_nets [$iterm getNet] }
+    }
+}
 set count 0
 foreach {port slew} $late {
     set bterm [$block findBTerm $port]
@@ -456,7 +679,10 @@ dict for {key buffers} $pads {
     set input [$inst findITerm $pin]
     set from [$input getNet]
     lappend touched_nets $from
-    lassign [$inst getLocation] x y
+    # Next to the pin, which on a partition is far from the instance's origin.
+    set box [$input getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set from [buffer_chain $from [lrepeat $buffers $delay_master] eco_hold_buffer_${pad_count} eco_hold_net_${pad_count} $x $y 0]
     $input disconnect
     $input connect $from
@@ -499,10 +725,40 @@ if {$port_chain} {
     set from [$input getNet]
     lappend touched_nets $from
     lassign [$root getLocation] x y
-    set from [buffer_chain $from [lrepeat $port_chain $delay_master] eco_port_delay eco_port_delay_net $x $y 1]
+    set from [buffer_chain $from [lrepeat $port_chain $port_delay_master] eco_port_delay eco_port_delay_net $x $y 1]
     $input disconnect
     $input connect $from
-    puts "ECO: port registers behind $port_chain delay buffers"
+    puts "ECO: port registers behind $port_chain more delay buffers"
+}
+# A hold buffer taken out: its loads go on its input net.
+foreach name $port_trims {
+    set inst [$block findInst $name]
+    set from [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach load $loads { $load connect $from }
+    lappend touched_nets $from
+}
+if {[llength $port_removed]} {
+    set input [$root findITerm A]
+    set from [[[lindex $port_removed end] findITerm A] getNet]
+    $input disconnect
+    foreach inst $port_removed {
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    }
+    $input connect $from
+    lappend touched_nets $from
+    puts "ECO: port registers behind [llength $port_removed] fewer delay buffers"
 }
 
 # Earlier: the register joins a net higher up its tree.
