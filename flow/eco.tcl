@@ -472,14 +472,31 @@ if {[info exists settings(eco_port_root)]} {
     # eight buffers against it, leaving 10.8 ps of setup at SS. A hold buffer on a short path goes
     # where the hold through it, raised by the group's earlier clock at FF, stays over the margin
     # without it; the plan for an option is kept, and is carried out only if that option is taken.
-    proc port_trim_plan {data_pins need gain_fast} {
+    # The hold through a buffer, the worst of its paths. Sign-off times the ports against another
+    # register at each corner than the flow's one, and read the hold from m_bits_tready into the slice
+    # 7.4 ps better than the flow at SS (r98r), where a correction by the registers' mean had
+    # promised 79 ps; the flow's own figure is kept.
+    proc port_hold_through {name} {
+        set slack [get_property [get_pins $name/Y] slack_min]
+        if {![string is double -strict $slack]} {
+            puts "Error: ECO: no hold slack through $name"
+            exit 1
+        }
+        return $slack
+    }
+    proc port_trim_plan {data_pins need gain_fast {ports_only 0} {plan {}}} {
         global settings
-        set plan {}
+        # Buffers already planned count against the hold they leave.
         set spent 0.0
         set budget 1e9
+        foreach name $plan {
+            set spent [expr {$spent + [scene_mean [get_pins $name/Y] fast] - [scene_mean [get_pins $name/A] fast]}]
+            set budget [expr {min($budget, [port_hold_through $name] + $gain_fast - $settings(eco_skew_hold_margin))}]
+        }
         set unmet 0
         foreach path [find_timing_paths -path_delay max -to $data_pins -group_path_count 100 \
                 -endpoint_path_count 1 -slack_max $need -sort_by_slack] {
+            if {$ports_only && ![llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} continue
             set short [expr {$need - [get_property $path slack]}]
             set buffers {}
             set previous ""
@@ -497,7 +514,7 @@ if {[info exists settings(eco_port_root)]} {
                 lassign $entry name delay
                 if {$name in $plan} { set short [expr {$short - $delay}]; continue }
                 set fast [expr {[scene_mean [get_pins $name/Y] fast] - [scene_mean [get_pins $name/A] fast]}]
-                set slack [get_property [get_pins $name/Y] slack_min]
+                set slack [port_hold_through $name]
                 set room [expr {min($budget, $slack + $gain_fast - $settings(eco_skew_hold_margin))}]
                 if {$spent + $fast > $room} continue
                 set budget $room
@@ -546,6 +563,25 @@ if {[info exists settings(eco_port_root)]} {
         $port_late(slow) $port_late(fast) [llength $port_delay_chain] $best $best_error]
     puts [format "ECO: port registers' room: later %.1f ps of setup and %.1f of hold, earlier %.1f of setup and %.1f of hold; a chain buffer %.1f ps at SS, %.1f at FF" \
         $later_setup $later_hold $earlier_setup $earlier_hold $step(slow) $step(fast)]
+    # Inputs from the tile's ports into the group keep eco_port_input_setup of setup where the hold
+    # through their buffers allows: flat timing over the whole tile reads the ports against a later
+    # mean than the top's own, and m_bits_tready into the slice missed by 35.3 ps there (r98o), behind
+    # six hold buffers.
+    if {[info exists settings(eco_port_input_setup)]} {
+        set shift_best(slow) 0.0
+        set shift_best(fast) 0.0
+        if {$best < 0} {
+            foreach entry [lrange $port_delay_chain 0 [expr {-$best - 1}]] {
+                set shift_best(slow) [expr {$shift_best(slow) + [lindex $entry 1]}]
+                set shift_best(fast) [expr {$shift_best(fast) + [lindex $entry 2]}]
+            }
+        } elseif {$best > 0} {
+            set shift_best(slow) [expr {-$best * $step(slow)}]
+            set shift_best(fast) [expr {-$best * $step(fast)}]
+        }
+        lassign [port_trim_plan $port_data_pins [expr {$settings(eco_port_input_setup) + $shift_best(slow)}] $shift_best(fast) 1 $port_trims] unmet port_trims
+        if {$unmet} { puts "ECO: port registers: $unmet inputs from the ports stay under $settings(eco_port_input_setup) ps of setup" }
+    }
     if {[info exists port_hold_end]} { puts [format "ECO: port registers' hold after them: %.1f ps at %s" $port_room(through_min) $port_hold_end] }
     if {[llength $port_trims]} { puts "ECO: port registers' inputs give up [llength $port_trims] hold buffers: $port_trims" }
     if {$best > 0} {

@@ -83,6 +83,10 @@ set settings(eco_tree_driver)      BUFx24_ASAP7_75t_R
 set settings(eco_port_root)        clkbuf_port_registers
 set settings(eco_port_gain)        3       ;# ps that a change of the port registers' delay must gain
 set settings(eco_port_pad_setup)   120     ;# ps of setup that an input after the port registers needs to take hold buffers
+# Inputs from the tile's ports into the port registers keep this much setup, hold allowing: flat timing
+# reads the ports against the whole tile's mean, which the clusters' lag puts later than the top's own;
+# m_bits_tready into the slice read +68.2 ps in the flow and -35.3 ps flat (r98k, r98o).
+set settings(eco_port_input_setup) 130     ;# ps
 set settings(eco_port_most)        8       ;# delay buffers added at most
 set settings(eco_port_step)        25      ;# ps a delay buffer ahead of the root gives at SS, without a chain to measure
 set settings(eco_clock_slew)       65      ;# ps at SS, over which a port leaf is split
