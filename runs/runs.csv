@@ -177,3 +177,26 @@ r97h,hasp_fec,routed final on b79998b (r97f with three port leaves split),-15.8,
 r97i,hasp_fec,whole sign-off of r97h on b79998b (21 passed; DRC LVS levels routing mutants pass; failed crossings on a stale entry and clocks; open slack electrical IR goals),-5.4,-14.9,+10.6,not measured,0,not measured
 r97j,hasp_fec,sign-off crossings on r97h with the stale entry gone (9459419),not measured,not measured,not measured,not measured,not measured,not measured
 r97k,hasp_fec,flat timing and skew on r96i r97c r97i (hold met; 2541 register paths across levels over 30 ps of skew; worst +194.3 ps),-6.9,-25.6,met,not measured,not measured,not measured
+r98a,hasp_fec,sign-off ir alone on r97h with the command's version 1.6d (6.110% VDD and 6.337% VSS at u_bank's node; the one-node model again),not measured,not measured,not measured,not measured,not measured,not measured
+r98b,hasp_fec,detailed placement with the strip between the bank and the notch floor left out of the placement guide (2687 cells in the strip; stopped),-880.0,-186502.8,not measured,not measured,not measured,not measured
+r98c,hasp_fec,ECO stage on r97h's placement with the slice's clock cells grouped by place and legalized before timing,-17.6,-57.0,+12.2,not measured,0,196622 (routed)
+r98d,hasp_fec,ECO stage with the output slice fenced into its strip (527 cells; slice 3 ps late at SS and 58 ps early at FF),-57.8,-444.0,+11.6,not measured,0,not measured
+r98e,hasp_fec,ECO stage with the slice's clock from SLVT cells balanced at SS and FF (+26.3 and -16.2 ps),-71.0,-176.4,+14.4,not measured,0,not measured
+r98f,hasp_fec,ECO stage trying the start of a path whose end cannot go late enough (no room at decisions_q[3]),-71.0,-176.4,+14.4,not measured,0,not measured
+r98g,hasp_fec,clock tree with clock nets and enable spans across C0 on kept M7 tracks (detailed route +1.0 ps; enable spans aside at 430 and 353 ps),+1.0,0,+13.9,not measured,0,not measured
+r98h,hasp_fec,ECO stage setting the slice's delay at SS and FF on extracted wires (two chain buffers and two input hold buffers out),+2.3,0,+13.9,not measured,0,not measured
+r98i,hasp_fec,routed final with enable spans and clock nets held to their cells' distance (no slew pin in the flow; slice +36.3 ps at SS and -13.4 at FF),+0.5,0,+14.2,not measured,0,not measured
+r98j,hasp_fec,sign-off slack electrical clocks on r98i (clocks pass; 1 slew pin; 1 endpoint misses),-1.9,-1.9,+12.7,not measured,not measured,not measured
+r98k,hasp_fec,ECO stage on r98i with a BUFx24 for an enable tree buffer over 300 ps and late registers alone off a held leaf,+11.3,0,+14.2,not measured,0,196606 (routed)
+r98l,hasp_fec,sign-off slack electrical clocks on r98k (every item passes; port skew 40.5 ps at SS),+8.6,0,+12.7,not measured,not measured,not measured
+r98m,hasp_fec,routed final in the main build on 1493c13 (final DEF byte for byte r98k's),+11.3,0,+14.2,1,0,196606 (routed)
+r98n,hasp_fec,whole sign-off on 7102540 (stopped by the out-of-memory killer while flat timing ran beside it; lock size design crossings grid had passed),not measured,not measured,not measured,not measured,not measured,not measured
+r98o,hasp_fec,flat timing and skew on r96i r97c r98l (hold met; 3 endpoints miss: m_bits_tready into the slice; 2904 register paths across levels over 30 ps of skew; worst +197.1 ps),-35.3,-57.5,met,not measured,not measured,not measured
+r98p,hasp_fec,scan shift through all 32 chains and equivalence of r98m's routed netlists (both pass),not measured,not measured,not measured,not measured,not measured,not measured
+r98q,hasp_fec,ECO stage counting a port path's hold against the registers' mean (four input hold buffers out; taken back),+11.3,0,-22.5,not measured,0,not measured
+r98r,hasp_fec,sign-off slack electrical clocks on r98q (hold -15.1 ps at SS from m_bits_tready into the slice),+8.6,0,-15.1,not measured,not measured,not measured
+r98s,hasp_fec,ECO stage keeping 130 ps of setup on port inputs into the slice as the flow's hold allows (two input hold buffers out),+11.3,0,+1.9,not measured,0,not measured
+r98t,hasp_fec,sign-off slack electrical clocks on r98s (every item passes; port skew 40.5 ps at SS),+8.6,0,+8.8,not measured,not measured,not measured
+r98u,hasp_fec,routed final in the main build on 1c09bdc (final DEF byte for byte r98s's),+11.3,0,+1.9,1,0,196606 (routed)
+r98w,hasp_fec,flat timing and skew on r96i r97c r98t (hold met; 1 endpoint misses: m_bits_tready into the slice; 2904 register paths across levels over 30 ps of skew; worst +197.1 ps),-10.1,-10.1,met,not measured,not measured,not measured
+r98v,hasp_fec,whole sign-off of r98u on 1c09bdc (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured

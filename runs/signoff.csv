@@ -5,19 +5,19 @@ hasp_fec,bench_check_updates_per_lane_cycle,0.907
 hasp_fec,bench_state_steps_per_lane_cycle,3.2001
 hasp_fec,bench_workload_end_ns,39935.6
 hasp_fec,bench_workload_start_ns,186.8
-hasp_fec,cell_area_um2,7394.95
+hasp_fec,cell_area_um2,7241.38
 hasp_fec,core_area_um2,338204
 hasp_fec,die_area_um2,338602
 hasp_fec,excepted_endpoints,90
 hasp_fec,exceptions,22
-hasp_fec,hold_slack_ns,0.010589
+hasp_fec,hold_slack_ns,0.008791
 hasp_fec,max_delays_ns,4.083
 hasp_fec,period_ns,0.909
-hasp_fec,power_mw,437.842
-hasp_fec,setup_slack_ns,-0.00542
+hasp_fec,power_mw,436.956
+hasp_fec,setup_slack_ns,0.008641
 hasp_fec,synth_cells,30409
 hasp_fec,timed_endpoints,43046
-hasp_fec,wire_length_um,519900
+hasp_fec,wire_length_um,514515
 lane_cluster,bench_bg1_check_updates_per_lane_cycle,0.5087
 lane_cluster,bench_bg2_check_updates_per_lane_cycle,0.5672
 lane_cluster,bench_check_updates_per_lane_cycle,0.907

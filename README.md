@@ -9,7 +9,7 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Routed tile](doc/images/hasp_fec_routed.png)
 
-The routed tile of run r97h (the frozen RTL, the bank of run r97a, after the ECO stage), drawn by `make hasp_fec-picture STAGE=final PICTURE_RESOLUTION=0.5`: the
+The routed tile of run r98u (the frozen RTL, the bank of run r97a, after the ECO stage), drawn by `make hasp_fec-picture STAGE=final PICTURE_RESOLUTION=0.5`: the
 top's own region with the input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
@@ -17,7 +17,7 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 **Status: the lane cluster and the message bank are signed off; the top is not.** Every level is synthesized,
 placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
 (SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
-gives its outputs port buffers at their pins (run record r97). The top's whole run (r97i) passes 21 checks, DRC, LVS, levels, routing and mutants among them, and its crossings failure was an unused entry of its configuration, which went (r97j). It misses setup by 5.4 ps on 4 endpoints, 1 pin is over the slew limit, the output slice's registers miss port skew and clock slew, and IR is open as a fault of the command. Open items stand in `signoff/pending`.
+gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -37,24 +37,24 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
-| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps, top -41.9 ps (against the routed cluster's insertion delay) | r41 |
+| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
 | Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
-| Core clock, routed top | no negative slack | sign-off: setup -5.4 ps (4 endpoints, -14.9 ps in all), hold +10.6 ps after the ECO stage's useful skew; -20.1 ps on 10 endpoints before it (r96o), -238.1 ps in r90k | r97i, r97g, r96o |
+| Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
-| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r97i |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r97i |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r97i, r94h |
+| Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r94h |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -6.9 ps (6 endpoints, into C3 and the top's own), hold met in both modes; skew up to +194.3 ps, 2541 register paths over 30 ps (open) | r97k (on r96i, r97c, r97i) |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t) |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | all three levels pass both bars in their whole runs | r96i, r97c, r97i |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | all three levels pass both bars in their whole runs | r96i, r97c, r98v |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
-| Equivalence of each level's last netlist | proved | proved at every level, on the routed netlists after the ECO stage | r97 (ci-flow), r97c, r97i |
+| Equivalence of each level's last netlist | proved | proved at every level, on the routed netlists after the ECO stage | r97 (ci-flow), r97c, r98v |
 | Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
 | Die | L in a 330 x 662 um box (plan) | 341.712 x 990.9 um box, notch 32.9% | r41 |
 
@@ -75,26 +75,35 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
   r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
   slew margin a span.
-* The top's setup closes only with useful skew from the ECO stage: 82 clock pins later and 10 registers up
-  to two buffers earlier, each bounded by the setup and hold of its other paths, with 33 inputs given hold
-  buffers (r97h). Sign-off reads -5.4 ps on 4 endpoints. The margins are those of one placement draw: the
-  top's detailed route varies from -56 to -85 ps between draws that differ only in a partition's views.
-* The output slice's registers arrive 99 ps ahead of the registers' mean after routing, against 45.45 ps
-  allowed, although the clock tree stage read them 123 ps after it on estimated wires (r97i). Eleven of them
-  stand 154 um from their clock gates, across the bank, at 90.9 ps of clock slew at TT against 60.
+* The top's setup closes with useful skew from the ECO stage: clock pins later, a few registers earlier and
+  inputs given hold buffers, each edit bounded by the setup and hold of its other paths (run records r97 and
+  r98). Sign-off reads +8.6 ps (r98t). The margins are those of one placement draw: the top's detailed route
+  read from -94.3 to +1.0 ps between the draws of run record r98.
+* The output slice's port skew passes with 5 ps to spare at SS (40.5 ps against 45.45, r98t): the flow's mean
+  at SS reads 30 ps later than sign-off's, and the slice stands between the bank's `m_bits_tready` hold and the
+  outputs' setup, so the ECO stage could take only one buffer out of its clock's delay chain.
+* The flow reads the port budgets against one register at every corner, which stood 46 ps before the
+  registers' mean at FF in r98h, while sign-off chooses its register at each corner. Hold repair therefore
+  padded `m_bits_tready` into the slice with six buffers, two of which the ECO stage gives back (run record
+  r98), and the flow's hold at the ports differs from sign-off's (7.4 ps at SS on that input, r98r).
+* The clock nets that the tree builder runs across C0 (three in run record r98) and the enable trees' spans
+  stand on eight kept M7 tracks; a draw with more crossing clock nets would leave the rest to the router.
 * Global placement left about 600 cells over the notch, and legalization scattered them. The top's cells are
   now fenced into the L for global placement (run record r96), but the fence is a guide and about 70 cells still
-  end over the notch's edge.
+  end over the notch's edge. Cells over the partitions are legalized to the nearest row too: in r98u 98 cells
+  stood over a partition after global placement, and one moved 212.5 um.
 * The top's clock tree is about 950 ps deep, so 5% OCV takes about 250 ps from every port path's window. This is
-  why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers get their own
-  leaf buffers only where these bring them nearer the mean on estimated wires; their routed arrival has been
-  within the limit (r96o) and 99 ps early (r97i).
+  why `m_bits_tready` takes 320 ps outside, like the decoded bits. The output slice's registers are fenced
+  into their strip for placement, get their own SLVT clock driver balanced at SS and FF, and have that delay
+  set again on extracted wires in the ECO stage (run record r98).
 * The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
   The item stays open as a fault of the command.
-* Flat timing across the levels misses setup by 6.9 ps into C3 on the final runs, and the skew between port
-  registers across levels reaches 194.3 ps against 30: the clusters are clocked 50 ps after the top by design,
+* Flat timing across the levels misses setup by 10.1 ps at one endpoint, `m_bits_tready` into the output slice
+  (r98w): it reads the ports against the whole tile's mean, which the clusters' lag puts later than the top's
+  own, and the flow's hold through the input's last four hold buffers keeps them there. The skew between port
+  registers across levels reaches 197.1 ps against 30: the clusters are clocked 50 ps after the top by design,
   and the ECO stage's useful skew moves the top's control registers into them earlier still.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
