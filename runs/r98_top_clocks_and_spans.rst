@@ -142,7 +142,8 @@ of setup on inputs from the ports into the slice where the hold through their bu
   paths over 30 ps, worst +197.1 ps (the clusters' 50 ps lag and the ECO stage's useful skew).
 
 The committed flow rebuilt the top in the main build as r98u, with a ``final.def`` byte for byte r98s's. The
-scan shift through all 32 chains and equivalence with the RTL passed on r98m's routed netlists (r98p).
+scan shift through all 32 chains and equivalence with the RTL passed on r98m's routed netlists (r98p) and
+again on r98u's (r98x).
 
 The top's whole sign-off
 ------------------------
