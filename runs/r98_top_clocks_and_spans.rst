@@ -143,7 +143,10 @@ of setup on inputs from the ports into the slice where the hold through their bu
 
 The committed flow rebuilt the top in the main build as r98u, with a ``final.def`` byte for byte r98s's. The
 scan shift through all 32 chains and equivalence with the RTL passed on r98m's routed netlists (r98p) and
-again on r98u's (r98x).
+again on r98u's (r98x). ``make ci-flow`` in a clean clone of afde45e, with a build folder of its own (r98y, 23
+minutes, exit 0), rebuilt all three levels to final DEFs byte for byte those of r96i, r97c and r98u, and passed
+its gates: the floorplan and scan checks, early sign-off, the slack and router gates, equivalence at every level
+and the scan shift through all 32 chains.
 
 The top's whole sign-off
 ------------------------

@@ -201,3 +201,4 @@ r98u,hasp_fec,routed final in the main build on 1c09bdc (final DEF byte for byte
 r98w,hasp_fec,flat timing and skew on r96i r97c r98t (hold met; 1 endpoint misses: m_bits_tready into the slice; 2904 register paths across levels over 30 ps of skew; worst +197.1 ps),-10.1,-10.1,met,not measured,not measured,not measured
 r98v,hasp_fec,whole sign-off of r98u on 1c09bdc (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r98x,hasp_fec,scan shift through all 32 chains and equivalence of r98u's routed netlists (both pass),not measured,not measured,not measured,not measured,not measured,not measured
+r98y,all,make ci-flow in a clean clone of afde45e (23 minutes; final DEFs byte for byte r96i r97c r98u; every gate passes),not measured,not measured,not measured,not measured,0,not measured
