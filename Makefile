@@ -4,7 +4,7 @@ BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 
-.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants cases signoff clean
+.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants flow-build cases signoff handoff clean
 all: ci
 
 include flow.mk
@@ -48,11 +48,13 @@ ci-fourstate:
 # Both partitions are routed side by side and their views come from the routed databases; the top
 # is then routed on them. Slack and router violations fail unless signoff/pending lists them. The
 # scan shift runs on the routed netlists.
-ci-flow:
+flow-build:
 	@$(MAKE) lane_cluster-route lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
 	  $(MAKE) message_bank-route message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
 	  wait $$partition && test $$status = 0
 	$(MAKE) hasp_fec-route hasp_fec-abstract FLOW_THREADS=8 FLOW_CPUS=0-7
+
+ci-flow: flow-build
 	$(MAKE) flow-checks flow-early
 	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final
 	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec
@@ -69,10 +71,52 @@ ci-flow-top-mutants:
 
 ci: ci-designs ci-function ci-fourstate ci-mutants ci-flow-top-mutants
 
-# FULL SIGN-OFF, PARTITIONS FIRST
+# FULL SIGN-OFF
+# Every level is rebuilt to GDS and views, the ECO stage included. The sign-off command then runs
+# whole on the two partitions side by side, and on the top alone, since its run needs most of the
+# machine's memory. The project's own checks follow, on the same layouts and sign-off runs. Every
+# step runs into its own log, and make fails at the end if any step failed.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS = $(BUILD)/logs/signoff
+define signoff_step
+{ ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  if test $$? = 0; then verdict=PASS; else verdict=FAIL; echo $(1) >> $(SIGNOFF_LOGS)/failed; fi; \
+  printf '%-14s %s  %s\n' $(1) $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; }
+endef
+signoff_level = $(call signoff_step,$(1),taskset -c $(2) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) \
+    --out $(BUILD)/signoff/$(1))
+
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed
+	@$(call signoff_step,flow,$(MAKE) flow-build)
+	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: the flow failed, see $(SIGNOFF_LOGS)/flow.log"; exit 1; }
+	@$(call signoff_level,lane_cluster,0-6) & $(call signoff_level,message_bank,7-13); wait
+	@$(call signoff_level,hasp_fec,0-13)
+	@$(call signoff_step,floorplan,$(MAKE) flow-checks)
+	@$(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final)
+	@$(call signoff_step,fourstate,$(MAKE) fourstate FLOW_CPUS=0)
+	@$(call signoff_step,flat_timing,$(MAKE) flat-timing -j 4 FLAT_CPUS=0-13)
+	@$(call signoff_step,flat_skew,$(MAKE) flat-skew)
+	@$(call signoff_step,ir_spread,$(MAKE) ir-spread)
+	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; }
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty at three corners, netlist and constraints by mode, and the
+# parasitics of its sign-off run's extraction, into build/handoff/LEVEL/.
+HANDOFF = $(BUILD)/handoff
+handoff:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || exit 1; \
+	  folder=$(HANDOFF)/$$level; rm -rf $$folder && mkdir -p $$folder/constraints || exit 1; \
+	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds && cp $(BUILD)/$$level/final.v $$folder/$$level.v \
+	    && cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
+	          $(BUILD)/$$level/$${level}_fast.lib $$folder/ \
+	    && cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/environment.sdc $$folder/constraints/ \
+	    || exit 1; \
+	  for corner in SS FF; do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$folder/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	done
 
 clean:
