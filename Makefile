@@ -73,9 +73,10 @@ ci: ci-designs ci-function ci-fourstate ci-mutants ci-flow-top-mutants
 
 # FULL SIGN-OFF
 # Every level is rebuilt to GDS and views, the ECO stage included. The sign-off command then runs
-# whole on the two partitions side by side, and on the top alone, since its run needs most of the
-# machine's memory. The project's own checks follow, on the same layouts and sign-off runs. Every
-# step runs into its own log, and make fails at the end if any step failed.
+# whole on each level in turn, partitions first. One run needs most of the machine's memory: with
+# both partitions side by side, the kernel stopped the bank's RTL reader for lack of memory. The
+# project's own checks follow, on the same layouts and sign-off runs. Every step runs into its own
+# log, and make fails at the end if any step failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_LOGS = $(BUILD)/logs/signoff
 define signoff_step
@@ -90,7 +91,8 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed
 	@$(call signoff_step,flow,$(MAKE) flow-build)
 	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: the flow failed, see $(SIGNOFF_LOGS)/flow.log"; exit 1; }
-	@$(call signoff_level,lane_cluster,0-6) & $(call signoff_level,message_bank,7-13); wait
+	@$(call signoff_level,lane_cluster,0-13)
+	@$(call signoff_level,message_bank,0-13)
 	@$(call signoff_level,hasp_fec,0-13)
 	@$(call signoff_step,floorplan,$(MAKE) flow-checks)
 	@$(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final)

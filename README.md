@@ -127,7 +127,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make flat-timing`, `make flat-skew` | Flat timing across the levels and clock skew at the port registers across levels, from each level's whole sign-off run under `build/signoff/`; each has a `-fault` target that must be caught |
 | `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
-| `make signoff` | Rebuilds every level to GDS and views, ECO stage included, runs the sign-off command whole at every level (the partitions side by side, then the top), then the project's own checks: floorplan and scan targets, scan shift, four-state run, flat timing, skew across levels and the top's IR with the blocks' current spread, and the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
+| `make signoff` | Rebuilds every level to GDS and views, ECO stage included, runs the sign-off command whole at every level in turn, partitions first, then the project's own checks: floorplan and scan targets, scan shift, four-state run, flat timing, skew across levels and the top's IR with the blocks' current spread, and the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
 | `make handoff` | Each level's GDS, LEF, Liberty at three corners, netlist, constraints by mode and sign-off parasitics (SS, FF) into `build/handoff/LEVEL/`, after its sign-off run |
 
 The project needs these tools on the machine: the `signoff` command, which is the project's sign-off and the
