@@ -91,7 +91,7 @@ r41b,message_bank,detailed placement (CI run of d252a49),+16.1,0,not run,not run
 r41c,hasp_fec,detailed placement (CI run of d252a49; routed cluster views),-41.9,-115.9,not run,not run,not run,not measured
 r80a,lane_cluster,whole sign-off (flow af102ce; SIGNOFF OPEN on mutants),+15.7,0,+8.7,1367 over the adjusted capacity at global route (none short of tracks),0,16632 (routed)
 r60a,hasp_fec,global route stopped (RTL af102ce; routed cluster views and a routed bank of its committed RTL as stand-in; rows beside C0),-283.7 at the clock tree,-14297.5 at the clock tree,+4.7 at the clock tree,28118,not run,not measured
-r60b,hasp_fec,routed final (r60a with the strips beside C0 kept out to M6, long clock spans on the largest cells and a partition lag of 100 ps),-176.4,-543.1,-2.4,2,67,not measured
+r60b,hasp_fec,routed final (r60a with the strips beside C0 kept out to M6; long clock spans on the largest cells and a partition lag of 100 ps),-176.4,-543.1,-2.4,2,67,not measured
 r60c,hasp_fec,routed final (r60b with a lag of 50 ps and the decoded-bit pins 0.144 um below the notch),-46.3,-117.2,-41.5,3,0,not measured
 r60d,hasp_fec,routed final (the committed flow of 4aef0d0; same as r60c),-46.3,-117.2,-41.5,3,0,not measured
 r60e,hasp_fec,routed final (r60d with a partition lag of 30 ps; not kept),-90.3,-182.8,+4.2,6,0,not measured
@@ -117,7 +117,7 @@ r91a,hasp_fec,routed final (r91 with M7 coupling x1.75 in extraction; sign-off s
 r91b,hasp_fec,routed final (r91a with control trees by region and a spacing rule on the C0 spans before repair; sign-off setup -163.6),-152.5,-4047.0,+4.9,6 over the adjusted capacity,0,not measured
 r91c,hasp_fec,routed final (r91b with the spacing rule after repair and the spans kept; sign-off setup -310.3),-188.6,-2453.5,+15.0,5 over the adjusted capacity,8 at the router's last pass,not measured
 r91d,hasp_fec,routed final (r91a with control trees by region; sign-off setup -154.4 and 281 slew pins; no enable pin over),-168.5,-890.5,+11.3,1165 over the adjusted capacity (2 short of tracks),0,not measured
-r90a,message_bank,whole sign-off (544953e; FAIL on ir 0.818%, setup -7.7 and port skew 60.4 ps; 24 passed),-7.7,-62.4,+7.6,not measured,0,not measured
+r90a,message_bank,whole sign-off (544953e; FAIL on ir 0.818% and setup -7.7 and port skew 60.4 ps; 24 passed),-7.7,-62.4,+7.6,not measured,0,not measured
 r90b,lane_cluster,whole sign-off (134b8af; SIGNOFF PASS; 27 passed),+15.7,0,+8.7,not measured,0,16632 (routed)
 r90c,hasp_fec,sign-off slack and electrical on the routed top of r80d (credits -103.3; m_bits_tready hold -60.1; 301 slew pins),-103.3,-754.8,-60.1,not measured,not run,not measured
 r90d,hasp_fec,routed final (r80d's placement with the bank clocked at the mean),-161.8,-368.3,+10.8,not measured,0,not measured
@@ -131,7 +131,7 @@ r90l,hasp_fec,design and bench checks (RTL 7b9c7bb with +test=viterbi +seed=1 an
 r90m,hasp_fec,crossings check on the layout of r90j with the crossings listed (6 of 6),not run,not run,not run,not run,not run,not measured
 r90n,hasp_fec,grid placement and LVS checks on the top rebuilt with the strip rows cut and the merge fixed (grid 7 of 7; LVS 7 of 7),-84.1,-1119.7,+18.1,not measured,0,not measured
 r90p,hasp_fec,design and bench checks (RTL c57c2dc; 16 of 16),not run,not run,not run,not run,not run,not measured
-r92a,message_bank,routed final and abstract (r90a placement; clock tree kept from repair, BUFx4f macro clock buffers, setup margin 10 ps; sign-off setup -11.8 on 27 endpoints, VSS drop 0.834%, port skew not judged; not committed),-8.9,-17.5,+15.1,14083 over the adjusted capacity (0 short of tracks),0,31040 (routed)
+r92a,message_bank,routed final and abstract (r90a placement; clock tree kept from repair; BUFx4f macro clock buffers; setup margin 10 ps; sign-off setup -11.8 on 27 endpoints; VSS drop 0.834%; port skew not judged; not committed),-8.9,-17.5,+15.1,14083 over the adjusted capacity (0 short of tracks),0,31040 (routed)
 r90o,hasp_fec,sign-off clocks slack and electrical on the top rebuilt with the committed flow (clocks 16 of 16; 261 slew pins),-76.6,-494.8,+15.0,not measured,0,not measured
 r90q,hasp_fec,routed final in a clean clone (5f26c2a; CI's flow target for the top; gates passed),-206.2,not measured,+4.5,not measured,0,not measured
 r90r,hasp_fec,flat timing of the tile (r90a r90b r90k; func; each session failed because r90k's report was not yet written),-238.1,-5126.2,+4.2,not run,not run,not measured
@@ -202,3 +202,9 @@ r98w,hasp_fec,flat timing and skew on r96i r97c r98t (hold met; 1 endpoint misse
 r98v,hasp_fec,whole sign-off of r98u on 1c09bdc (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r98x,hasp_fec,scan shift through all 32 chains and equivalence of r98u's routed netlists (both pass),not measured,not measured,not measured,not measured,not measured,not measured
 r98y,all,make ci-flow in a clean clone of afde45e (23 minutes; final DEFs byte for byte r96i r97c r98u; every gate passes),not measured,not measured,not measured,not measured,0,not measured
+r99,all,make signoff from a clean clone of 0e56116: flow to GDS and views in 10 minutes (final DEFs byte for byte r96i r97c r98u) and every project check (floorplan scan shift four-state spread IR hand-off pass; flat timing and skew fail as in r98w),not measured,not measured,not measured,not measured,0,not measured
+r99,lane_cluster,whole sign-off in make signoff beside the bank (SIGNOFF PASS: 27 passed),+15.7,0,+8.7,not measured,0,not measured
+r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL: rtl check's reader killed by the out-of-memory killer; 26 passed),+4.9,0,+5.7,not measured,0,not measured
+r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
+r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured

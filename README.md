@@ -17,7 +17,7 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 **Status: the lane cluster and the message bank are signed off; the top is not.** Every level is synthesized,
 placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
 (SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
-gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. Open items stand in `signoff/pending`.
+gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -46,9 +46,9 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.485% VDD and 1.135% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r94h |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t) |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t), r99 |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
@@ -98,7 +98,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   set again on extracted wires in the ECO stage (run record r98).
 * The sign-off command's IR check joins a partition's whole current at one node, and reads 6.3% at the bank's
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
-  partition's current through its pin vias, passes at 1.485% and 1.135% against 1.7% (`make ir-spread`, r94h).
+  partition's current through its pin vias, passes at 1.490% and 1.122% against 1.7% (`make ir-spread`, r99).
   The item stays open as a fault of the command.
 * Flat timing across the levels misses setup by 10.1 ps at one endpoint, `m_bits_tready` into the output slice
   (r98w): it reads the ports against the whole tile's mean, which the clusters' lag puts later than the top's
