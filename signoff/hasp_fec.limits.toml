@@ -48,3 +48,7 @@ min = 0.9
 [[goal]]
 figure = "bench_state_steps_per_lane_cycle"
 min = 3.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 338603
