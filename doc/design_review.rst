@@ -1,9 +1,8 @@
 Hasp-FEC design review
 ======================
 
-The plan was reviewed twice before design work, by engineers who had no part in it and worked from the
-requirements and the plan alone. Each row below is one failing case that they showed, what we changed, and the
-testbench run or flow run that covers it. Runs named ``+test=...`` are those of the top-level testbench. Where the
+The plan was reviewed twice before design work, from the requirements and the plan alone. Each row below is
+one failing case that the review showed, what we changed, and the testbench run or flow run that covers it. Runs named ``+test=...`` are those of the top-level testbench. Where the
 covering check does not exist yet, the row says so. The rules themselves are in *Hasp-FEC specification* and
 *Hasp-FEC interface*.
 

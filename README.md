@@ -55,7 +55,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | all three levels pass both bars in their whole runs | r96i, r97c, r98v |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
 | Equivalence of each level's last netlist | proved | proved at every level, on the routed netlists after the ECO stage | r97 (ci-flow), r97c, r98v |
-| Cells | 50,000 a cluster, 60,000 bank, 35,000 top's own | 90,828, 76,560, 36,013 placed, buffers and taps included | r41 |
+| Cells | about 295,000 in the tile: 50,000 a cluster, 60,000 bank, 35,000 top's own (estimates); synthesized cells at most 100,000, 120,000 and 70,000 (limits) | synthesized 81,847, 62,041 and 30,405 logic cells; placed 90,828, 76,560 and 36,013 with buffers and taps, 475,885 in the tile. The clusters keep 16 lanes because a K = 7 Viterbi block's 64 states take 16 lanes of four states, and fewer lanes would split a trellis across clusters | r99, r41 |
 | Die | L in a 330 x 662 um box (plan) | 341.712 x 990.9 um box, notch 32.9% | r41 |
 
 Bench figures come from the sign-off command's bench check on the RTL of commit 0c7cf99 and later. Run r41 is
