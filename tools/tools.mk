@@ -20,6 +20,15 @@ SYNTH_RUN  = taskset -c $(FLOW_CPUS) $(SYNTHESIS_TOOL) --run-record $(1)/logs/sy
 export FLOW_HOOKS ?= $(CURDIR)/tools/hooks
 LAYOUT_RUN = taskset -c $(FLOW_CPUS) $(LAYOUT_TOOL) -exit
 
+# FINAL TIMING
+# The final layout is timed in OpenROAD, which sign-off's extractor and timer are. On the bank's
+# final layout (run r102a), with sign-off's own SPEF and reference register, laypnr read the worst
+# setup 4.8 ps under sign-off's figure and an output port's setup 32.5 ps under it, because it takes
+# an output budget from the reference register's early clock arrival with reconvergence credit,
+# where OpenSTA takes the late arrival.
+TIMING_TOOL ?= openroad
+TIMING_RUN  = taskset -c $(FLOW_CPUS) $(TIMING_TOOL) -no_splash -threads $(FLOW_THREADS) -exit
+
 # CHECKS OF THE FLOW'S RESULTS
 # Included by the Makefile after the flow's rules, whose level lists they use.
 TOOL_CHECKS_MK := tools/eqcheck.mk tools/sim.mk
