@@ -56,7 +56,7 @@ flow-build:
 
 ci-flow: flow-build
 	$(MAKE) flow-checks flow-early
-	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final_timing message_bank:10_final_timing hasp_fec:10_final_timing
 	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec
 	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final
 

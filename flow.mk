@@ -55,6 +55,14 @@ define run_stage
 endef
 HOLD_CORNER = HOLD_LIB_FILES="$(call KIT_LIBS,FF)"
 
+# One mode of the final timing, on wires extracted from the final layout.
+define run_timing
+	@echo "[$(1)] final timing, $(2) mode"
+	@$(level_env) $(HOLD_CORNER) TIMING_MODE=$(2) TIMING_SDC=$(3) \
+	    $(TIMING_RUN) flow/final_timing.tcl > $(BUILD)/$(1)/logs/final_timing_$(2).log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/logs/final_timing_$(2).log; exit 1; }
+endef
+
 # One timing view of a partition, in a session with that corner's cells alone: with several
 # corners loaded, the fast view would take the slow clock-to-output.
 define run_view
@@ -119,6 +127,12 @@ $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_detail_route.odb $$(call stamps,flow/eco.
 	$$(call run_stage,$(1),eco,$$(HOLD_CORNER))
 $$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_eco.odb $$(call stamps,flow/final.tcl)
 	$$(call run_stage,$(1),final,$$(HOLD_CORNER))
+# The final timing reads the final DEF in sessions of its own, the functional one first, since it
+# writes the SPEF that the shift session reads.
+$$($(1)_DIR)/reports/10_final_timing.txt: $$($(1)_DIR)/10_final.odb \
+        $$(call stamps,flow/final_timing.tcl flow/parasitics.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/environment.sdc)
+	$$(call run_timing,$(1),func,constraints/$(1).func.sdc)
+	$$(call run_timing,$(1),shift,constraints/$(1).shift.sdc)
 # The top takes the partitions' own GDS, and its input FIFO macros have no layout.
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py) \
         $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)
@@ -138,7 +152,7 @@ $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb \
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-trial_route $(1)-checks $(addprefix $(1)-,$(FLOW_STAGES))
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-place: $$($(1)_DIR)/6_detail_place.odb
-$(1)-route: $$($(1)_DIR)/final.gds
+$(1)-route: $$($(1)_DIR)/final.gds $$($(1)_DIR)/reports/10_final_timing.txt
 $(1)-trial_route: $$($(1)_DIR)/trial_route.odb
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-scan_swap: $$($(1)_DIR)/3_scan_swap.odb
@@ -149,7 +163,7 @@ $(1)-clock_tree: $$($(1)_DIR)/7_clock_tree.odb
 $(1)-global_route: $$($(1)_DIR)/8_global_route.odb
 $(1)-detail_route: $$($(1)_DIR)/9_detail_route.odb
 $(1)-eco: $$($(1)_DIR)/9_eco.odb
-$(1)-final: $$($(1)_DIR)/10_final.odb
+$(1)-final: $$($(1)_DIR)/10_final.odb $$($(1)_DIR)/reports/10_final_timing.txt
 $(1)-abstract: $$($(1)_DIR)/$(1).lef
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-STAGE_NAMES = {"6_detail_place": "placed", "10_final": "routed"}
+STAGE_NAMES = {"6_detail_place": "placed", "10_final_timing": "routed"}
 LINES = {"setup": re.compile(r"^worst slack max\s+(-?[0-9.]+)\s*$"),
          "hold": re.compile(r"^worst slack min\s+(-?[0-9.]+)\s*$")}
 
@@ -26,8 +26,10 @@ def worst_slacks(report):
         for line in handle:
             for kind, pattern in LINES.items():
                 match = pattern.match(line.strip())
-                if match and kind not in found:
-                    found[kind] = float(match.group(1))
+                # A report of several modes gives a line for each, and the worst counts.
+                if match:
+                    slack = float(match.group(1))
+                    found[kind] = min(slack, found.get(kind, slack))
     if "setup" not in found:
         raise ValueError("no 'worst slack max' line in " + report)
     return found
