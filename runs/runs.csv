@@ -208,3 +208,7 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r102a,message_bank,diagnosis on the final layout of r99b: sign-off's SPEF in the layout tool and in OpenROAD (setup +0.1 and +4.9 ps with sign-off's reference register),+4.9,0,+30.7 (SS),not measured,not measured,not measured
+r102b,message_bank,final timing on extracted wires (OpenROAD) of the final layout of r99b,+4.5,0,+4.4,not measured,0,not measured
+r102c,lane_cluster,final timing on extracted wires (OpenROAD) of the final layout of r99,+13.1,0,+5.5,not measured,0,not measured
+r102d,hasp_fec,final timing on extracted wires (OpenROAD) of the final layout of r99c,+8.6,0,+11.7,not measured,0,not measured

@@ -39,7 +39,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
 | Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
-| Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
+| Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow's final timing on extracted wires reads +8.6 ps and +11.7 ps | r98v, r102d |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
@@ -70,7 +70,12 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
 * The global route overflows at every level (the bank most), though detailed routing ends with no violation.
 * The bank's closure rests on thin margins: setup +4.9 ps and hold +5.7 ps at sign-off on one placement draw
-  (r97c), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
+  (r97c), and the flow's final timing reads +4.5 ps and +4.4 ps (r102b). Its own clock tree is built from SLVT buffers.
+* The flow's final timing (run record r102) reads each mode with both corners in one session, so the port
+  budgets count from one reference register for both corners where sign-off chooses one at each corner. It
+  reads the top's hold at SS 3.6 ps better than sign-off (+12.4 against +8.8 ps, on `m_bits_tready`) and the
+  cluster's setup 2.6 ps and hold at FF 3.2 ps worse. In shift mode it leaves the registers behind clock
+  gates untimed, since their test enable is high.
 * The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
   have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
   r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
@@ -119,7 +124,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 |---|---|
 | `make ci` | The test command that CI runs: design descriptions, the sign-off command's function checks (lock, design, bench, coverage) and mutants at every level, the four-state run, the flow at full size through detailed routing at every level, the floorplan and scan checks, early sign-off on each placed level, the routed slack and router DRC gates, equivalence of each level's routed netlist and the scan shift through every chain of the routed netlists |
 | `make LEVEL-place` | Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement of one level (`lane_cluster`, `message_bank`, `hasp_fec`) into `build/LEVEL/` |
-| `make LEVEL-route` | Clock tree, global route, detailed route, the ECO stage on the routed database (port buffers at output pins, useful skew and hold buffers at the top), fill, final DEF, netlist and GDS |
+| `make LEVEL-route` | Clock tree, global route, detailed route, the ECO stage on the routed database (port buffers at output pins, useful skew and hold buffers at the top), fill, final DEF, netlist and GDS, and the final timing of both modes on wires extracted from the final layout (`reports/10_final_timing.txt`, which the routed slack gate reads) |
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
 | `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
