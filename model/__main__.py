@@ -1,7 +1,7 @@
 """Hasp-FEC reference model.
 
 python3 -m model generate [--out tests/cases] [case ...]   write the testbench cases
-python3 -m model figures                                   print the LDPC throughput figures
+python3 -m model figures                                   print the LDPC and trellis throughput figures
 python3 -m model.selftest                                  quick self-tests
 """
 import argparse
@@ -14,7 +14,7 @@ def main():
     generate = commands.add_parser("generate", help="write tests/cases")
     generate.add_argument("--out", default="tests/cases")
     generate.add_argument("cases", nargs="*")
-    commands.add_parser("figures", help="LDPC throughput figures of the cycle model")
+    commands.add_parser("figures", help="LDPC and trellis throughput figures of the timing models")
     arguments = parser.parse_args()
 
     if arguments.command == "generate":
@@ -22,7 +22,10 @@ def main():
         write_cases(arguments.out, arguments.cases or None)
     else:
         from .figures import main as figures
+        from .trellis_timing import main as trellis
         figures()
+        print()
+        trellis()
     return 0
 
 

@@ -160,9 +160,23 @@ def test_timing():
           timing.schedule_breaks_loop([(0, [(0, 0), (2, 0), (4, 0), (6, 0)])]))
 
 
+def test_trellis_timing():
+    from . import trellis_timing as trellis
+    interface = trellis.simulate(rules=trellis.INTERFACE)
+    check("trellis timing of the interface rules is the RTL's window within 10 cycles",
+          abs(interface.window - trellis.MEASURED_WINDOW) <= 10)
+    check("trellis losses add up to the window over the peak",
+          sum(interface.losses.values()) == interface.window - interface.work // 256)
+    revised = trellis.simulate(rules=trellis.REVISED)
+    check("revised trellis sequencing reaches the goal of 3.6", revised.state_steps_per_lane_cycle >= 3.6)
+    times, unload_end = trellis.overlapped_half(100, 192, 110)
+    check("overlapped half holds the last step of a sub-block for the unload",
+          times[63] >= 110 + 63 and unload_end > times[-1])
+
+
 def main():
     for test in (test_codes, test_ldpc, test_viterbi, test_normalizer, test_turbo, test_packets, test_stream,
-                 test_timing):
+                 test_timing, test_trellis_timing):
         test()
     print(f"{COUNTS['passed']} passed, {COUNTS['failed']} failed")
     return 0 if COUNTS["failed"] == 0 else 1

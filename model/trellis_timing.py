@@ -1,0 +1,272 @@
+"""Timing model of the workload's trellis phase: turbo half-iterations, the change between turbo blocks,
+the change to Viterbi and the Viterbi runs with their traceback and decision sends.
+
+Times are core cycles. Offsets that the interface leaves to a unit (parser, cluster drain, traceback) are
+those of the RTL as the workload run of r90l records them, so that the sequencing of the interface
+reproduces the measured window. The revised sequencing changes only the rules between these events.
+"""
+from dataclasses import dataclass, field
+
+SUB_BLOCK = 64
+POSTERIOR_WORDS = 512
+
+# INPUT AND DISPATCH
+TLAST_TO_PUSH = 17               # TLAST beat at the pin to the block entry at the sequencer
+PUSH_TO_DISPATCH = 2
+DIVIDE = 12                      # QPP set-up division, two quotients of six bits
+SETUP = DIVIDE + 3               # dispatch to the first step command (division, parameters, tail word)
+LOAD_LATENCY = 10                # ring words freed to the first waiting beat taken, and the last beat to the block entry
+
+# HALF-ITERATION (offsets from the last step command of a half)
+STEP_TO_BACKWARD = 7             # last forward step at the cluster input (e + 6), first free cycle after it
+RESULT_DELAY = 14                # backward step to its result written in the check store
+CLUSTER_DRAIN = 33               # last backward step to the cluster idle: saves and the next alpha prefetch
+IDLE_SEEN = 4                    # cluster idle to stat_trellis_idle in the sequencer's register
+IDLE_WINDOW = 8                  # idle cycles in a row before the next half-iteration
+TAIL_TO_STEP = 2                 # tail word command to the first step command
+DECODED_AFTER_IDLE = 1
+CHECK_READ_DELAY = 2             # check command at e, macro read at e + 2
+
+# TURBO UNLOAD
+UNLOAD_START = 2                 # decoded to the first unload read
+UNLOAD_END = 1                   # last row read to unload done
+STATUS_COMMAND = 3               # unload done (or last send) to the status command
+STATUS_OUT = 7                   # status command to the status beat taken at the pin
+TAIL_LEAD = 4                    # revised: tail word command at least this many cycles before the last step
+
+# VITERBI
+RUN_FROM_IDLE = 251              # dispatch to the last word read of a run
+RUN_STEPS = 256                  # N + 2W at N = 192, W = 32
+TRACEBACK_AFTER_RUN = 281        # last word read to decisions held (forward end and N + 2W traceback steps)
+TRACEBACK_AFTER_DROP = 258       # previous decisions sent to the next decisions held
+DECISIONS_SEEN = 3               # stat_decisions to ctrl_send
+SEND_SPACING = 10                # ctrl_send of one cluster to the next
+SEND_TO_DROP = 6
+SEND_TO_NEXT_RUN = 9             # last send of a group to the dispatch of the run that reuses its macro
+VITERBI_STATUS = 10              # last send of a group to its status command
+VITERBI_STATUS_OUT = 5
+CLUSTERS = 4
+
+
+@dataclass
+class Rules:
+    """Sequencing rules. The defaults are those of the interface as the RTL implements them."""
+    fixed_turnaround: bool = False   # next half-iteration at a fixed count after the last step command
+    late_tail: bool = False          # tail word before the last sub-block; next block overlaps the unload
+    viterbi_overlap: bool = False    # first Viterbi run while the last turbo block is unloaded
+    traceback_start: bool = False    # a run reuses a survivor macro once its traceback has ended
+    setup_ahead: bool = False        # QPP set-up computed when the settings commit, not at dispatch
+
+
+INTERFACE = Rules()
+REVISED = Rules(True, True, True, True, True)
+
+
+@dataclass
+class Result:
+    window: float
+    work: int
+    events: dict = field(default_factory=dict)
+    losses: dict = field(default_factory=dict)
+
+    @property
+    def state_steps_per_lane_cycle(self):
+        return self.work / 64 / self.window
+
+
+def step_span(length):
+    """First to last step command of a half-iteration: sub-block 0 at one step a cycle, then every second
+    cycle after a two-cycle gap. The one extra cycle is the phase slip that the RTL shows."""
+    if length <= SUB_BLOCK:
+        return length - 1
+    return 2 * length - SUB_BLOCK + 1
+
+
+def last_sub_block(length):
+    return length - SUB_BLOCK * ((length - 1) // SUB_BLOCK)
+
+
+def turnaround(length, rules):
+    """Last step command of a half to the first step command of the next."""
+    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
+    if rules.fixed_turnaround:
+        return backward_end + RESULT_DELAY - CHECK_READ_DELAY + 1
+    idle = backward_end + CLUSTER_DRAIN + IDLE_SEEN + IDLE_WINDOW - 1
+    return idle + TAIL_TO_STEP
+
+
+def decoded_after(length, rules):
+    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
+    if rules.fixed_turnaround:
+        return backward_end + RESULT_DELAY + 1
+    return backward_end + CLUSTER_DRAIN + IDLE_SEEN + IDLE_WINDOW - 1 + DECODED_AFTER_IDLE
+
+
+def overlapped_half(start, length, unload_start):
+    """Step commands of a first half-iteration that runs beside the previous block's unload.
+
+    The unload reads a row in every cycle whose check store edge no result write takes. The last step of
+    sub-block j waits until the unload has read every row of sub-block j, because the backward pass that
+    follows writes them. Returns the step times and the cycle after the last unload read.
+    """
+    times = []
+    writes = set()
+    row = 0
+    cycle = min(start, unload_start)
+    t = 0
+    next_time = start
+    pending = []                      # backward steps of finished sub-blocks, rows descending
+    while t < length or row < length:
+        step_here = t < length and cycle >= next_time
+        if step_here:
+            block = t // SUB_BLOCK
+            end = min(SUB_BLOCK * (block + 1), length)
+            if t == end - 1 and row < end:
+                step_here = False
+        if step_here:
+            times.append(cycle)
+            if t == end - 1:
+                pending.extend(range(end - 1, SUB_BLOCK * block - 1, -1))
+            t += 1
+            next_time = cycle + (1 if t < SUB_BLOCK else (3 if t == SUB_BLOCK else 2))
+        elif pending:
+            pending.pop(0)
+            writes.add(cycle + STEP_TO_BACKWARD + RESULT_DELAY)
+        if row < length and cycle >= unload_start and (cycle + CHECK_READ_DELAY) not in writes:
+            row += 1
+        cycle += 1
+    return times, cycle
+
+
+def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups=4, rules=INTERFACE):
+    length = size // windows
+    words = length + (length + 1) // 2 + 1
+    ring_words = words + words % 2
+    events = {}
+
+    tlast = 0.0
+    # The next block loads beside the current one into the free part of the ring.
+    ahead = POSTERIOR_WORDS - ring_words
+    rest_beats = 4 * max(0, words - ahead)
+
+    setup = SETUP - DIVIDE if rules.setup_ahead else SETUP
+    first_step = tlast + TLAST_TO_PUSH + PUSH_TO_DISPATCH + setup
+    losses = {"TLAST to the first step command": first_step - tlast}
+    block_starts = []
+    status_command = None
+    decoded = None
+    for block in range(turbo_blocks):
+        half_start = first_step
+        block_starts.append(first_step)
+        for half in range(2 * iterations):
+            if block > 0 and half == 0 and rules.late_tail:
+                times, unload_end = overlapped_half(half_start, length, decoded + UNLOAD_START)
+                tail_ready = loaded + TAIL_LEAD
+                last = max(times[-1], tail_ready)
+                previous_unload_done = unload_end + UNLOAD_END
+                status_command = previous_unload_done + STATUS_COMMAND
+                events[f"turbo {block - 1} status out"] = status_command + STATUS_OUT
+                events[f"turbo {block} half 0 stalls"] = last - (half_start + step_span(length))
+            else:
+                last = half_start + step_span(length)
+            if half < 2 * iterations - 1:
+                half_start = last + turnaround(length, rules)
+        decoded = last + decoded_after(length, rules)
+        events[f"turbo {block} decoded"] = decoded
+        ring_free = decoded + UNLOAD_START
+        loaded = ring_free + rest_beats + LOAD_LATENCY
+        if not rules.late_tail or block == turbo_blocks - 1:
+            unload_done = decoded + UNLOAD_START + length + UNLOAD_END
+            status_command = unload_done + STATUS_COMMAND
+            events[f"turbo {block} status out"] = status_command + STATUS_OUT
+        if block < turbo_blocks - 1:
+            if rules.late_tail:
+                first_step = last + turnaround(length, rules)
+            else:
+                first_step = max(loaded + PUSH_TO_DISPATCH, unload_done + 2) + setup
+        events[f"turbo {block} last step"] = last
+    turbo_last_status = status_command
+
+    # losses against the peak of one state step of four states a lane a cycle
+    backward_end = last + STEP_TO_BACKWARD + last_sub_block(length)
+    halves = turbo_blocks * 2 * iterations
+    block_change = sum(block_starts[b] - events[f"turbo {b - 1} last step"] - turnaround(length, rules)
+                       for b in range(1, turbo_blocks))
+    turbo_loss = backward_end - block_starts[0] - halves * 2 * length
+    losses["half-iteration turnarounds"] = turbo_loss - block_change
+    losses["turbo block change beyond a turnaround"] = block_change
+
+    # Viterbi runs, two survivor macros a cluster in turn
+    if rules.viterbi_overlap:
+        dispatch = decoded + 1
+    else:
+        dispatch = unload_done + 2
+    losses["turbo to the first Viterbi run"] = dispatch - backward_end
+    first_dispatch = dispatch
+    run_done = []
+    raised = []
+    sent = []
+    previous_status = turbo_last_status
+    for group in range(viterbi_groups):
+        if group >= 2:
+            if rules.traceback_start:
+                dispatch = max(dispatch, max(raised[group - 2]) + DECISIONS_SEEN)
+            else:
+                dispatch = max(dispatch, sent[group - 2][-1] + SEND_TO_NEXT_RUN)
+        done = dispatch + RUN_FROM_IDLE
+        if run_done:
+            done = max(done, run_done[-1] + RUN_STEPS)
+        run_done.append(done)
+        dispatch = done + 1
+        events[f"viterbi {group} run done"] = done
+        # decisions of this run, then its sends in output order
+        group_raised = []
+        for c in range(CLUSTERS):
+            ready = done + TRACEBACK_AFTER_RUN
+            if group >= 1:
+                ready = max(ready, sent[group - 1][c] + SEND_TO_DROP + TRACEBACK_AFTER_DROP)
+            group_raised.append(ready)
+        raised.append(group_raised)
+        # sends need the previous group's decisions sent (order), computed lazily below
+        group_sent = []
+        start = previous_status + 1
+        for c in range(CLUSTERS):
+            at = max(group_raised[c] + DECISIONS_SEEN, start if c == 0 else group_sent[-1] + SEND_SPACING)
+            group_sent.append(at)
+        sent.append(group_sent)
+        previous_status = group_sent[-1] + VITERBI_STATUS
+        events[f"viterbi {group} status out"] = previous_status + VITERBI_STATUS_OUT
+
+    window = previous_status + VITERBI_STATUS_OUT - tlast
+    losses["Viterbi runs waiting for a survivor macro"] = run_done[-1] - first_dispatch - viterbi_groups * RUN_STEPS
+    losses["last run to the last status beat"] = window + tlast - run_done[-1]
+    work = turbo_blocks * iterations * 2 * 2 * 8 * size + viterbi_groups * CLUSTERS * 64 * RUN_STEPS
+    return Result(window, work, events, losses)
+
+
+CHANGES = [
+    ("interface rules (as the RTL)", INTERFACE),
+    ("+ fixed half-iteration turnaround", Rules(True, False, False, False)),
+    ("+ tail word late, next block beside the unload", Rules(True, True, False, False)),
+    ("+ first Viterbi run beside the turbo unload", Rules(True, True, True, False)),
+    ("+ survivor macro reused after its traceback", Rules(True, True, True, True, False)),
+    ("+ QPP set-up at commit (revised)", REVISED),
+]
+
+
+MEASURED_WINDOW = 8959.3           # r90l, the workload run's trellis phase
+
+
+def main():
+    print("workload_trellis: 2 turbo blocks at K = 6144 (4 iterations), 4 Viterbi groups of 4 (N = 192, W = 32)")
+    print(f"window in clk cycles, peak {7168} (the RTL of r90l: {MEASURED_WINDOW})")
+    print(f"{'rules':48} {'window':>7} {'figure':>7}")
+    for label, rules in CHANGES:
+        result = simulate(rules=rules)
+        print(f"{label:48} {result.window:7.0f} {result.state_steps_per_lane_cycle:7.3f}")
+    interface = simulate(rules=INTERFACE)
+    revised = simulate(rules=REVISED)
+    print(f"{'cycles over the peak':48} {'now':>7} {'revised':>7}")
+    for name in interface.losses:
+        print(f"{name:48} {interface.losses[name]:7.0f} {revised.losses[name]:7.0f}")
+    print(f"{'total':48} {sum(interface.losses.values()):7.0f} {sum(revised.losses.values()):7.0f}")
