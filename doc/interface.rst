@@ -32,7 +32,7 @@ Port                      Dir    Width  Clock        Function
 ``m_bits_tlast``          out    1      clk          status beat (last beat of an output packet)
 ``m_bits_tready``         in     1      clk          receiver takes the beat at this edge
 ``scan_en``               in     1      \-           scan shift enable, south edge
-``test_mode``             in     1      \-           test mode (clock gates pass their clock)
+``test_mode``             in     1      \-           test mode (clock gates pass their clock, resets follow their pins)
 ``scan_in``               in     32     \-           scan chain inputs, south edge
 ``scan_out``              out    32     \-           scan chain outputs, south edge
 ========================  =====  =====  ===========  ===========================================================
@@ -118,6 +118,11 @@ link period being longer than the core period, so the first new write follows th
 least one link cycle. For a defined start, the core handshake is forced into its reset state (``core_req`` high,
 core logic in reset) while its own reset is asserted and it has seen ``link_rst_n`` low for seven ``clk`` samples
 in a row.
+
+**Test mode.** With ``test_mode`` high each synchronized reset follows its pin: the core logic, the FIFO flush
+and the registers that carry the core reset to the partitions take ``rst_n``, and the link logic takes
+``link_rst_n``, without the synchronizers and without the handshake. The link-side items are then cleared while
+``link_rst_n`` is low. These rules hold for scan and never in functional operation, where ``test_mode`` is low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +509,14 @@ check store                 LDPC record reads, record writes, zero      LDPC: re
                             records, turbo reads and writes, turbo      arrive; the sequencer knows these cycles and never issues a
                             unload reads                                record read into them. Zero records use no port. Turbo:
                                                                         reads go first, returned items wait in a four-entry queue in
-                                                                        the bank and are written in the next cycle without a read;
-                                                                        a half-iteration starts only when the queue is empty.
+                                                                        the bank and are written in the next cycle without a read.
+                                                                        A half-iteration's first check read samples at the edge
+                                                                        after the previous half's last result write (fixed
+                                                                        turnaround, below). A first half with zero a priori values
+                                                                        reads nothing, and an unload read beside it takes only an
+                                                                        edge without a result write. A result write of row t waits
+                                                                        for nothing, because the sequencer holds the step that
+                                                                        starts t's backward pass until the unload has read row t.
 schedule RAM                sequencer reads (committed or in-use        The sequencer's read goes first; the configuration decoder
                             half), configuration decoder writes         holds its entry and the parser until a cycle without a
                             (the other half)                            sequencer read. The two never touch the same half, so the
@@ -532,8 +543,11 @@ posterior ring              load of the next block, blocks in flight    Space is
                                                                         decodes and no load beat meets a word in flight.
 clusters                    LDPC, turbo and Viterbi blocks              One mode at a time. A block of another mode waits until
                                                                         every block before it has been retired (its status beat
-                                                                        sent), so no unload of one mode meets decoding of
-                                                                        another on a store or on the clusters.
+                                                                        sent), except a Viterbi group after a turbo block, which
+                                                                        starts once the turbo block's last result is written and
+                                                                        runs beside its unload. The unload uses only the check
+                                                                        store and the packer, and the group uses neither before
+                                                                        its decisions, which leave after the turbo status beat.
 ==========================  ==========================================  ===========================================================
 
 Posterior cycles
@@ -601,8 +615,10 @@ head beat into a slot of its own macro when that slot is free, one beat a cycle.
 beat of each full slot whose group has no write-back, so one free edge in both groups takes two whole words. The
 decoder starts with eight credits, spends one for every beat it sends and gets back ``load_credit`` of them. It
 reports a block to the sequencer as loaded when all eight credits are back after the block's last beat, so every
-word of the block is in the macros. The decoder also tells the sequencer when it holds a load beat and has no
-credit left (rule 7 of the LDPC row start).
+word of the block is in the macros. For a turbo block it also reports when its first L input words are in the
+macros, after the credits of word L - 1 are back, which lets the block start beside the previous turbo block
+(see "Turbo"). The decoder also tells the sequencer when it holds a load beat and has no credit left (rule 7 of
+the LDPC row start).
 
 Sequencer to bank (``ctrl_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,7 +643,8 @@ Signal                      Width  Meaning
 ``ctrl_post_side_1``        12     sideband of the second slot, same format
 ``ctrl_turbo_info``         20     turbo: ``post_in_info`` of the step, sent with its check command
 ``ctrl_check_op``           3      0 none, 1 LDPC record read, 2 LDPC zero record, 3 turbo read,
-                                   4 turbo unload read
+                                   4 turbo unload read, 5 turbo step with zero a priori values and
+                                   an unload read of row ``ctrl_check_address`` in the same cycle
 ``ctrl_check_address``      8      check store row
 ``ctrl_check_side``         3      record first byte, record last byte; turbo: zero a priori
 ``ctrl_perm_square``        5      turbo, per block: e = f2 L mod W (a and b of each step are in
@@ -725,7 +742,7 @@ Cluster control input    Width  Meaning
 Cluster parameter registers (``ctrl_param_select`` [2:0]), with two sets (``ctrl_param_select`` [3]) for the
 Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of every
 block and register 3 holds different values in each cluster. The clusters are identical and do not know their own
-index, so register 3 tells each one its role. The first tail word of each decoder after a write of register 2
+index, so register 3 tells each one its role. The first step of each decoder after a write of register 2
 opens the block's first iteration, in which every saved boundary of that decoder is unknown.
 
 ==========  ====================================================================================================
@@ -858,9 +875,17 @@ Every even step therefore has its command on an even edge, where it can carry th
 The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
 sub-block order, so only the sequencer's input spacing sets the timetable. Every cycle a lane advances four states
 of one recursion, forward or backward, and both recursions count as state steps in the throughput figure. A half-iteration of L steps takes
-about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` has been high in every cluster and
-``stat_check_idle`` in the bank for eight cycles in a row, at least twelve cycles after the last step command,
-because the interleaved half reads results of every step of the natural one.
+about 2L cycles. A step that reaches a cluster with no half-iteration active opens one.
+
+The next half-iteration starts at a fixed count, because the interleaved half reads results of every step of the
+natural one and the other way round. With ls the length of the last sub-block (L - 64 floor((L - 1) / 64)) and
+e the last step command of a half, the cluster takes the last sub-block's backward steps at e + 7 to e + 6 + ls,
+the bank writes the result of a backward step taken at b at edge b + 14, so the last at e + ls + 20, and the
+sequencer issues the first step command of the next half at e + ls + 20, whose check read samples at
+e + ls + 22. The cluster must take the new half's forward input at e + ls + 26, so it fetches the window start
+alpha of the other decoder during the last backward pass and saves the final beta and the window end alpha from
+registers while the new half runs. ``stat_trellis_idle`` and ``stat_check_idle`` are status only, and both are
+high at the first check read of every half-iteration.
 
 The sequencer issues one command per forward step, with the step's check row and ``ctrl_turbo_info``, and with
 the posterior read that the step needs (a pair read of words t and t + 1 in the natural half, the bank keeping
@@ -886,10 +911,12 @@ natural window sigma_t(w) in row o(t) (gather), and its result is written back t
 w^2 term is zero at K = 6144 but not in general (K = 1056 gives e = 2). The sequencer computes q, o, a and b for
 each step incrementally and sends them with the step.
 
-At the start of each half, on an even edge two cycles before step 0, the sequencer sends the tail word: a
-command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations
-(64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and ``ctrl_turbo_info``
-[19] set. A step command never comes within two cycles before it (it follows the previous half's drain). The
+In every half, on a free even edge at least four cycles before the last step command, the sequencer sends the
+tail word: a command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both
+rotations (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and
+``ctrl_turbo_info`` [19] set. It takes an even edge without a step command and holds the next step for two
+cycles. The last step command waits for the tail word, and the tail word waits until the block is reported
+loaded. The cluster computes the tail beta from it and uses it only in the last sub-block's backward pass. The
 bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
 ``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
 tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
@@ -903,8 +930,18 @@ items to check row ``msg_out_info`` [7:0], through the scatter permutation in th
 
 Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4, with ``ctrl_check_side`` [1] set on
 row L - 1. The bank takes bit 15 of the items of windows 0 to W - 1 of each row and packs them, W bits a step,
-into 64-bit beats, and sends a partial last beat after row L - 1. The check store holds one
-block's values, so the next turbo block starts decoding only after this unload.
+into 64-bit beats, and sends a partial last beat after row L - 1. It keeps W of the unload from its first row.
+
+Next block beside the unload. A turbo block whose W equals that of the turbo block before it starts its first
+half-iteration one fixed turnaround after that block's last step command, once its first L input words are
+loaded, while the block before is unloaded. It starts before its own TLAST beat only then. Its step commands
+read nothing from the check store (zero a priori values), so each goes as ``ctrl_check_op`` 5 when an unload row
+is ready and its check store edge has no result write, and as 3 otherwise. The unload reads alone (op 4) in
+cycles without a step command whose edge has no result write. The sequencer holds the last step command of
+sub-block j (step min(64j + 63, L - 1)) until the unload has read every row of sub-block j, because the backward
+pass that follows writes them. If the block is dropped at its TLAST beat (``DROP_LENGTH``), the sequencer sends no
+further step of it and no tail word, and the next block starts one fixed turnaround after its last step
+command. The output unit sends the unload and status beat of the block before first, as header order requires.
 
 Turbo arithmetic:
 
@@ -946,8 +983,9 @@ cycle. The sequencer sends word k of a run at the last even edge not after T_k, 
 the run's two parameter writes, or the cycle after the last step of the run before if that is later, and
 T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
 words. The survivor macro and parameter set are ``post_in_slot``, which the
-sequencer alternates from run to run. A run starts only when the decisions of the run two before it have been
-sent.
+sequencer alternates from run to run. A run starts only when the traceback of the run two before it has ended
+in every cluster (the rise of ``stat_decisions`` for that run, which the sequencer counts), because it writes the survivor macro that the traceback reads. The
+first run of a group after a turbo block starts once the turbo block's last result is written.
 
 After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle
 N decisions and raises ``stat_decisions``. The traceback of one run overlaps the forward pass of the next in the

@@ -216,7 +216,7 @@ cycles a row against d cycles of streaming. This keeps up for d >= 6 and costs w
 
 The posterior ring keeps blocks in header order. A turbo block at K = 6144 takes 290 words, so the next one can
 load only 222 words while it decodes. The check store holds one turbo block's values, so the next turbo block
-starts only after the current one has been unloaded.
+writes a row only after the current one's unload has read it (see "Trellis sequencing hazards").
 
 Every macro is reached through its wrapper (``sram_64x256``, ``sram_256x64``, ``sram_256x128``,
 ``sram_2clk_64x64``). Read data is valid one cycle after the sampling edge and is held while the macro is idle.
@@ -373,39 +373,143 @@ the record reads of its many rows of degree below 6. Base graph 1 runs one slot 
 Trellis estimate
 ~~~~~~~~~~~~~~~~
 
-A half-iteration at K = 6144 (L = 192, three sub-blocks) takes 64 + 2 x 129 + 64 = 386 cycles for 384 steps.
-The next half may start only after every cluster and the bank have been idle for eight cycles, which with the
-last results on their way we take as 20 cycles. Between two turbo blocks the first must be unloaded from the
-check store (192 row reads) and the second must load the 68 words that did not fit into the ring beside the
-first (272 beats, of which the FIFO already holds 128). We take 380 cycles for the two together. The first
-Viterbi group waits until the last turbo block has been retired, that is unloaded and its status beat sent.
-A Viterbi run is 256 steps, and the phase ends with one traceback of 256 cycles and the decision beats.
+The workload's trellis phase has 7,168 cycles of work at the peak (two turbo blocks of 8 half-iterations of
+384 ACS cycles, and four Viterbi runs of 256 steps), so the goal of 3.6 allows a window of 7,964 cycles. The RTL of
+the frozen revision takes 8,959.3 (3.200, workload run of r90l). The timing model of the reference model
+(``python3 -m model figures``, run r105a) follows the same sequencing with the units' latencies as that run
+records them, and gives 8,955 cycles. Its split of the cycles over the peak:
 
-==================================================  ========================  ==================
-Term, ``workload_trellis``                          Cycles                    Note
-==================================================  ========================  ==================
-turbo, 2 blocks x 8 halves x 406                    6,496                     6,144 at peak
-gap between the turbo blocks                        about 380                 estimate
-Viterbi waits for the last turbo block to retire    about 200                 estimate
-Viterbi, 4 groups x (256 + 3)                       1,036                     1,024 at peak
-last traceback, decision beats, status              about 275                 estimate
-window                                              about 8,390
-``state_steps_per_lane_cycle``                      about 3.42                estimate
-==================================================  ========================  ==================
+==================================================  ==========  ==========  ==============================
+Cycles over the peak, ``workload_trellis``          Frozen RTL  Revised     Change
+==================================================  ==========  ==========  ==============================
+TLAST to the first step command                     34          22          QPP set-up at commit
+half-iteration turnarounds (15)                     818         327         fixed turnaround
+turbo block change beyond a turnaround              296         0           late tail word, overlap
+turbo to the first Viterbi run                      242         16          Viterbi beside the unload
+Viterbi runs waiting for a survivor macro           68          59          reuse after the traceback
+last run to the last status beat                    329         329
+window                                              8,955       7,921
+``state_steps_per_lane_cycle``                      3.202       3.620
+==================================================  ==========  ==========  ==============================
 
-This is short of the goal. The losses are the turbo block gap (380 cycles against 3,248 of decoding at 4
-iterations), the drain of every half-iteration (5%), and about 475 cycles that the phase pays once, at the change
-of mode and at its end. Three changes would meet the goal. They are open points of the plan, because *Hasp-FEC
-interface* does not state the first two and the committed case is shorter than the third needs:
+The earlier estimate of this section (20 cycles of drain a half-iteration) was short of what the units take.
+Between the last step command of a half-iteration and the first of the next the frozen RTL takes 117 cycles, of
+which only 71 bring the last sub-block's backward pass through the cluster:
 
-* The sequencer sends the tail word just before the backward pass of the last sub-block instead of two cycles
-  before step 0. A block can then start its natural half as soon as its L input words are in the ring, which the
-  222 words loaded during the previous block allow, and only waits about 50 cycles for its tail.
-* The next block's first half-iteration runs while the previous block's decisions are unloaded. Its a priori
-  values are zero, so it reads nothing from the check store, and it writes check row t only in the backward pass
-  of t's sub-block, after the unload, which reads a row every cycle the writes leave free, has passed row t.
-* The phase is long enough for the once-paid cycles to weigh little. With 4 turbo blocks and 16 Viterbi groups
-  the estimate is about 3.69 with the first two changes (17,760 cycles for 16,384 at peak) and 3.50 without them.
+* The last result is written into the check store 14 cycles after the last backward step.
+* The cluster then saves the final beta and the window end alpha and fetches the other decoder's window start
+  alpha, one window a cycle, and reports idle 33 cycles after its last backward step.
+* The sequencer sees ``stat_trellis_idle`` 4 cycles later, waits for eight idle cycles in a row and sends the
+  tail word two cycles before the first step.
+
+Between the two turbo blocks the second block waits for the 268 beats that did not fit into the ring beside the
+first, which load only after the first has freed its words. The first block's unload (193 cycles) is hidden in
+that wait. The first Viterbi run waits until the last turbo block has been unloaded and its status beat sent.
+Every second Viterbi run waits until the decisions of the run before the last have been sent, because it writes
+the same survivor macro. The phase ends with the last run's traceback (256 steps) and four decision sends.
+
+The revised sequencing below removes most of these losses without a change of the workload. The model gives
+3.620 with it, 43 cycles inside the goal's window. Without the cluster's part of the fixed turnaround the
+turnaround stays at about 102 cycles and the model gives 3.50, so the clusters must change too.
+
+Revised trellis sequencing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision keeps every port, mode, packet format and decoding result. Only the order of work on the
+partition buses changes, and one check store command is added. The output of every case is unchanged, so the
+committed cases stay as they are (``python3 -m model generate`` rewrites them byte for byte).
+
+Fixed turnaround. The sequencer issues the first step command of a half-iteration exactly ``ls + 20`` cycles
+after the last step command of the previous one, where ``ls`` is the length of the last sub-block (64 at
+K = 6144). The last result of the previous half is then written at ``ls + 21`` and the new half's first check read
+samples at ``ls + 22``. It no longer waits for ``stat_trellis_idle`` and ``stat_check_idle``. These stay as
+status, and the testbench asserts that both are high at the first step's check read. The cluster must take the
+forward input of the new half at ``ls + 26``, 19 cycles after its last backward step. It therefore fetches the
+other decoder's window start alpha during the last backward pass, and saves the final beta and the window end
+alpha from capture registers while the new half's forward steps run.
+
+Late tail word. The tail word is sent in a free even cycle at least four cycles before the last step command of
+every half-iteration, instead of two cycles before step 0. The cluster computes the tail beta then and uses it
+only for the last sub-block's backward pass. A half-iteration is opened by its first step (``post_in_first``
+while the cluster has no half-iteration active), and the first step of each decoder after a write of parameter
+register 2 opens the block's first iteration. A block can then start its natural half as soon as its first L
+input words are in the ring. At K = 6144 the 222 words that load beside the previous block hold them, and the
+tail word, the last of the payload, loads during that first half.
+
+Next block beside the unload. When the block after a turbo block is a turbo block with the same window count
+W, its first half-iteration starts after one fixed turnaround, while the previous block's decisions are
+unloaded. Its a priori values are zero, so its step commands read nothing from the check store, and the unload
+reads one row in every cycle whose check store edge no result write takes. The hazards of the overlap and their
+rules are listed under "Trellis sequencing hazards".
+
+First Viterbi run beside the unload. A Viterbi group after a turbo block may start its first run once the turbo
+block's last result has been written, while the bank unloads it. The bank accepts unload reads in any mode.
+
+Survivor macro reuse. A Viterbi run starts when the traceback of the run two before it has ended in every
+cluster (``stat_decisions`` high), and no longer waits until those decisions have been sent. The cluster already
+holds the next traceback until its decision register has been sent.
+
+QPP set-up at commit. The sequencer computes the division of the QPP set-up (g(0) and h in window and offset form)
+when a turbo settings packet commits and keeps it with the settings bank, so a dispatched block starts three
+cycles later instead of fifteen.
+
+==============================================  ==========================================  =================
+Change                                          RTL                                         Level
+==============================================  ==========================================  =================
+fixed turnaround                                ``seq_turbo``, ``turbo_control``            top, lane cluster
+late tail word, half opened by its first step   ``seq_turbo``, ``turbo_control``            top, lane cluster
+dispatch after L input words, block abort       ``config_decoder``, ``kernel_sequencer``    top
+next block beside the unload, row hold          ``seq_turbo``, ``seq_output``               top
+check command 5, unload in any mode             ``message_bank``                            message bank
+first Viterbi run beside the unload             ``kernel_sequencer``                        top
+survivor macro reuse                            ``seq_viterbi``                             top
+QPP set-up at commit                            ``seq_turbo``, ``settings_bank``            top
+reset synchronizer bypass (see Resets)          ``hasp_fec`` and its reset synchronizers    top
+==============================================  ==========================================  =================
+
+Every level's RTL changes, so every level is synthesized, implemented and signed off again. The cluster is one
+partition placed four times, so it is implemented once. The late revision's partitions are reused from the
+base revision as it is signed off, so it follows this revision.
+
+Trellis sequencing hazards
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two turbo blocks are in flight during the overlap: block N is decoded and unloads, block N + 1 runs its first
+half-iteration. Each hazard below has the rule that avoids it.
+
+* Check store rows against the unload. Block N + 1 writes row t only in the backward pass of t's sub-block. The
+  sequencer holds the last step command of sub-block j of that half until the unload has read every row of
+  sub-block j, because the backward pass that follows writes them. A stalled output stream therefore stalls the
+  new block and never overwrites a decision.
+* Check store port. The unload reads only in cycles whose check store edge no result write takes, and the step
+  commands of a zero a priori half read nothing. A step and an unload read in one cycle go as check command 5,
+  which carries the unload row in ``ctrl_check_address`` and the step's write row in ``ctrl_turbo_info``.
+* Metrics and survivors. The unload reads only the check store. The forward metric and survivor macros of the
+  clusters hold only block N + 1, because block N's last result was written before N + 1's first step. The
+  posterior words of block N are freed at its last result, after its last read.
+* Unload packing. The bank packs W bits a row, so it keeps W of the unload at the unload's first row. Block
+  N + 1 overlaps only when its W equals block N's, otherwise it waits for the unload.
+* Settings banks. Two blocks may hold both settings banks. A settings packet that arrives during the overlap
+  then finds no free bank and holds the input until block N retires, as the settings bank rule already says.
+  The packet is behind block N + 1 in the stream, so N + 1 is loaded and the hold cannot stall it.
+* Early start and its drop. Block N + 1 starts before its TLAST beat has been checked. Its tail word is the last
+  word of the payload, so the tail word command waits for the block to be reported loaded, and a wrong TLAST is
+  known before it. A block dropped then (``DROP_LENGTH``) is abandoned: the sequencer issues no further step
+  command, frees its words after one fixed turnaround, and its status beat carries the drop like any other. Block
+  N + 1 starts early only while block N is in flight, so a block that arrives at an idle tile starts at its TLAST
+  as before.
+* Status order. The output unit sends the commands of one packet before any of the next, in header order, so
+  block N's unload and status beat come before anything of block N + 1, whatever the overlap.
+* Core reset in the overlap. It drops both blocks, their output and both settings banks and sends no status for
+  either, as for any block in flight. The hold counters of the overlap are reset with the sequencer.
+* Link reset in the overlap. It is back-pressure only. If block N + 1 is still loading, its tail word waits and
+  its first half-iteration holds at its last step command until the load completes.
+* Early stop. Turbo blocks run their set number of iterations. LDPC early stop is unaffected, because an LDPC
+  block still waits until every earlier block has been retired.
+* A block of another mode. A Viterbi group starts beside the last turbo block's unload (above), and its decisions
+  leave only after the turbo block's status beat. An LDPC block waits until the turbo block has been retired,
+  because its records use the check store. A turbo block after a Viterbi group waits as before.
+
 
 Floorplan
 ---------
@@ -651,6 +755,16 @@ reset at the same edge as the sequencer, because both derive the posterior's rea
 (*Hasp-FEC interface*, "Posterior cycles"). The top's reset distribution gives both paths the same number of
 register stages.
 
+In test mode each synchronized reset follows its pin. A 2:1 choice behind the last stage of each of the two
+reset synchronizers takes the pin when ``test_mode`` is high, and the core reset handshake passes ``rst_n``
+straight to the core logic and the FIFO flush. Full scan needs the reset of every core and link flop under the
+control of the pins, and a synchronizer or a handshake in between would hide it. The registers that carry the
+core reset to the partitions are scan flops like the rest. Only the top's RTL changes (the reset synchronizers
+and the handshake in ``hasp_fec``), and the partitions keep theirs. In functional mode ``test_mode`` is low and
+the choice is a constant, so equivalence is proved with ``test_mode`` low as before. The constraints of the
+shift mode time the path from each reset pin through the choice, and those of the functional mode set
+``test_mode`` to 0.
+
 Late change
 -----------
 
@@ -726,6 +840,32 @@ The bank asserts on every LDPC posterior that its write edge comes at most d + 1
 project's own scripts shift a pattern through all 32 chains of the routed netlists, run a four-state simulation in
 which no control output may be unknown after reset, time the tile flat from each level's final netlist and
 parasitics, and measure the clock skew at the port registers across levels.
+
+The revised trellis sequencing needs these cycle-level cases in the testbench, each checked bit-exact and at the
+ports, and with the named assertion where one is given:
+
+* Two K = 6144 blocks back to back with ``m_bits_tready`` low for 300 cycles from the first unload beat. The new
+  block holds at the last step of its sub-block 0, and no decision of the first block changes.
+* The same with ``m_bits_tready`` toggling every cycle, so that the hold releases in every sub-block.
+* An assertion on every check store write of a first half-iteration: its row has been read by the unload.
+* An assertion at the first check read of every half-iteration: ``stat_check_idle`` and ``stat_trellis_idle``
+  are high, and the previous half's last result was written at the edge before.
+* Two turbo blocks of different W (K = 6144, then K = 40), where the second waits for the unload.
+* A turbo block whose TLAST beat comes one beat early or late behind a turbo block in flight: it is abandoned
+  with ``DROP_LENGTH``, the next block decodes and the first is unloaded intact.
+* A settings packet right behind the second turbo block, for a Viterbi code, then a Viterbi group: the input
+  holds until the first block retires and the group decodes with the new settings.
+* A core reset at the minimum length in the overlap, swept over the first 200 cycles of the unload and over the
+  tail word command, then a good block. No status beat for either turbo block.
+* A link reset in the overlap while the second block's last words load, swept over the tail word's beats.
+* A turbo block followed by a Viterbi group and by an LDPC block, with the unload stalled as above: the Viterbi
+  decisions and the LDPC block follow the turbo status beat.
+* A turbo block of one iteration behind another, so that the overlap ends in the block's last half-iteration.
+* Four Viterbi groups with ``m_bits_tready`` low during the sends: a run reuses a survivor macro only after its
+  traceback has ended, and no decision is lost.
+* The workload run with its figures: ``state_steps_per_lane_cycle`` at least 3.6 and
+  ``check_updates_per_lane_cycle`` at least 0.9.
+* In the scan shift and the four-state runs, each synchronized reset following its pin with ``test_mode`` high.
 
 Planned and not yet in place:
 
