@@ -208,3 +208,4 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r105a,hasp_fec,reference model timing of workload_trellis (interface rules 8955 cycles 3.202; revised sequencing 7921 cycles 3.620; the RTL rerun of r90l 8959.3 cycles 3.200),not run,not run,not run,not run,not run,not measured
