@@ -570,12 +570,104 @@ def case_modes():
     return case
 
 
+# REVISED TRELLIS SEQUENCING
+
+def turbo_wrong_end(case, settings, ebn0, late):
+    """A turbo block whose TLAST comes one beat early, or one beat late behind an extra beat."""
+    bits = case.rng.integers(0, 2, settings.size)
+    streams = turbo.encode(bits, settings.f1, settings.f2)
+    channel = Channel(case.seed * 1000 + case.tag, ebn0, 1 / 3, TRELLIS_SCALE)
+    payload = turbo_block_payload(settings, *(channel.transmit(s) for s in streams))
+    if late:
+        case.raw(TYPE_TURBO, payload + [0], length=len(payload))
+    else:
+        case.raw(TYPE_TURBO, payload, cut=len(payload) - 1)
+
+
+def case_trellis_overlap():
+    case = CaseBuilder("trellis_overlap", "K = 6144 blocks back to back (2 iterations), a settings packet of one "
+                       "iteration in the overlap, a one-iteration block behind a two-iteration block, then Viterbi "
+                       "settings behind it that find both banks in use, and a Viterbi group", 61)
+    two = turbo_settings(6144, 2)
+    case.settings(two)
+    case.turbo(two, 0.8)
+    case.turbo(two, 0.8)
+    one = turbo_settings(6144, 1)
+    case.settings(one)
+    case.turbo(one, 1.2)
+    case.settings(RATE_HALF)
+    case.viterbi(RATE_HALF, 4, 3.0)
+    return case
+
+
+def case_trellis_modes():
+    case = CaseBuilder("trellis_modes", "a K = 6144 block followed by one of K = 40 (other W), by a Viterbi "
+                       "group and by an LDPC block, each behind its settings", 62)
+    big = turbo_settings(6144, 1)
+    small = turbo_settings(40, 3)
+    case.settings(big)
+    case.turbo(big, 1.2)
+    case.settings(small)
+    case.turbo(small, 2.0)
+    case.settings(big)
+    case.turbo(big, 1.2)
+    case.settings(RATE_HALF)
+    case.viterbi(RATE_HALF, 4, 3.0)
+    case.settings(big)
+    case.turbo(big, 1.2)
+    case.settings(ldpc_settings("ldpc_r12"))
+    case.ldpc("ldpc_r12", 3.0)
+    return case
+
+
+def case_trellis_drop():
+    case = CaseBuilder("trellis_drop", "K = 6144 blocks, 2 iterations: a block whose TLAST comes one beat early "
+                       "and one whose TLAST comes one beat late, each behind a block in flight and followed by "
+                       "a good block", 63)
+    two = turbo_settings(6144, 2)
+    case.settings(two)
+    case.turbo(two, 0.8)
+    turbo_wrong_end(case, two, 0.8, late=False)
+    case.turbo(two, 0.8)
+    turbo_wrong_end(case, two, 0.8, late=True)
+    case.turbo(two, 0.8)
+    return case
+
+
+def case_trellis_survivor():
+    case = CaseBuilder("trellis_survivor", "four rate-1/2 Viterbi groups of 4 blocks (N = 192, W = 32) back to "
+                       "back", 64)
+    case.settings(RATE_HALF)
+    for _ in range(4):
+        case.viterbi(RATE_HALF, 4, 3.0)
+    return case
+
+
+def case_trellis_reset():
+    case = CaseBuilder("trellis_reset", "two K = 6144 blocks of one iteration back to back, for resets in "
+                       "their overlap", 65)
+    one = turbo_settings(6144, 1)
+    case.settings(one)
+    case.turbo(one, 1.2)
+    case.turbo(one, 1.2)
+    return case
+
+
+def case_trellis_recovery():
+    case = CaseBuilder("trellis_recovery", "a short turbo block after a reset", 66)
+    short = turbo_settings(512, 1)
+    case.settings(short)
+    case.turbo(short, 2.0)
+    return case
+
+
 CASES = [
     case_workload_ldpc,
     lambda: case_workload_base_graph("bg1_shaped", "bg1", 4, False, 51),
     lambda: case_workload_base_graph("bg2_shaped", "bg2", 4, True, 52),
     case_workload_trellis, case_turbo_sizes, case_ldpc_cases, case_ldpc_rate, case_viterbi_cases, case_packets,
-    case_reset_traffic, case_recovery, case_ldpc_decode, case_modes,
+    case_reset_traffic, case_recovery, case_ldpc_decode, case_modes, case_trellis_overlap, case_trellis_modes,
+    case_trellis_drop, case_trellis_survivor, case_trellis_reset, case_trellis_recovery,
 ]
 INPUT_LIMIT = 8192
 OUTPUT_LIMIT = 4096
