@@ -37,6 +37,11 @@ localparam int STALL_LONG = 5;             // low for 20 to 200 cycles
 localparam int STALL_FIRST = 6;            // low when the first beat of a packet appears
 localparam int STALL_PATTERNS = 7;
 
+// Unload plans of the trellis runs, from the first data beat of a packet
+localparam int PLAN_FREE = 0;              // the run's m_bits_tready pattern
+localparam int PLAN_HOLD = 1;              // low for unload_hold_clk cycles, then high
+localparam int PLAN_TOGGLE = 2;            // low and high in alternate cycles
+
 // BENCH LIMITS
 localparam int INPUT_DEPTH = 8192;
 localparam int OUTPUT_DEPTH = 4096;
@@ -44,6 +49,11 @@ localparam int PACKET_DEPTH = 1024;
 localparam int STATUS_WAIT_CLK = 400;      // a status-only packet in lockstep
 localparam int IDLE_LIMIT_CLK = 20000;     // no beat in or out
 localparam int RELEASE_HOLD_CLK = 16;      // a hold that fills the output slice
+localparam int UNLOAD_HOLD_CLK = 300;      // m_bits_tready low from a turbo block's first unload beat
+
+// SPECIFICATION GOALS
+localparam real STATE_STEPS_GOAL = 3.6;
+localparam real CHECK_UPDATES_GOAL = 0.9;
 
 // PORTS
 logic         clk = 1'b0;
@@ -166,6 +176,7 @@ longint       packet_check_updates [PACKET_DEPTH];
 longint       packet_state_steps [PACKET_DEPTH];
 real          packet_in_time [PACKET_DEPTH];     // TLAST taken on s_llr
 real          packet_out_time [PACKET_DEPTH];    // status beat taken on m_bits
+int           packet_plan [PACKET_DEPTH];        // unload plan
 int           packets_in = 0;
 int           packets_out = 0;
 
@@ -356,7 +367,19 @@ task automatic load_case(string name);
   for (int p = 0; p < case_packets; p++) begin
     packet_in_time[p] = -1.0;
     packet_out_time[p] = -1.0;
+    packet_plan[p] = PLAN_FREE;
   end
+endtask
+
+// Gives the decoded packets of one type the plans in turn, starting again with every case.
+task automatic plan_unloads(int packet_type, int first_plan, int second_plan);
+  int count;
+  count = 0;
+  for (int p = 0; p < case_packets; p++)
+    if (int'(packet_header[p][3:0]) == packet_type && packet_data_beats[p] != 0) begin
+      packet_plan[p] = count % 2 == 0 ? first_plan : second_plan;
+      count++;
+    end
 endtask
 
 // TRAFFIC PROFILE
@@ -370,6 +393,7 @@ logic stall_at_trigger = 1'b0; // m_bits_tready low from an output trigger beat 
 logic ready_probing = 1'b0;    // invert m_bits_tready between edges
 logic release_judged = 1'b0;   // a release after a long hold must run at full rate
 logic lockstep = 1'b0;         // a packet starts only after all earlier output arrived
+int unload_hold_clk = UNLOAD_HOLD_CLK;
 
 // RESET STATE SEEN BY THE CHECKERS
 real  core_fall_time = 0.0;
@@ -390,6 +414,7 @@ int         trigger_beat = -1;
 logic       trigger_seen = 1'b0;
 logic       hold_at_trigger = 1'b0;
 logic       trigger_output = 1'b0;      // the trigger is an m_bits beat
+logic       trigger_on_valid = 1'b0;    // an m_bits trigger beat counts when it appears, not when taken
 real        trigger_time = 0.0;
 longint     beats_accepted = 0;
 longint     beats_since_flush = 0;
@@ -499,6 +524,8 @@ string       release_text = "";
 logic        all_mismatches = 1'b0;    // +all_mismatches
 int          mismatches = 0;
 longint      beats_received = 0;
+int          plan_packet = -1;          // packet whose unload plan runs
+int          plan_edges = 0;            // edges since its first data beat appeared
 
 always @(posedge clk) begin : output_receiver
   output_entry_t expected;
@@ -527,6 +554,31 @@ always @(posedge clk) begin : output_receiver
       status_deadline = -1.0;
     end
   end
+
+  if (trigger_output && trigger_on_valid && !trigger_seen && m_bits_tvalid && output_queue.size() != 0 &&
+      int'(output_queue[0].packet) == trigger_packet && int'(output_queue[0].beat) == trigger_beat) begin
+    trigger_seen = 1'b1;
+    trigger_time = $realtime;
+    if (hold_at_trigger)
+      input_hold = 1'b1;
+  end
+
+  // An unload plan starts when its packet's first data beat is due, with m_bits_tready low until the beat
+  // appears, and ends when the packet's status beat has been taken. Here the head of the queue is the beat at
+  // the port.
+  if (plan_packet >= 0 && packets_out > plan_packet) begin
+    $display("%s: unload %s from its first data beat, status beat taken %0d edges later", packet_name(plan_packet),
+             packet_plan[plan_packet] == PLAN_HOLD ? $sformatf("held %0d cycles", unload_hold_clk) : "toggled",
+             plan_edges);
+    plan_packet = -1;
+  end
+  if (plan_packet < 0 && output_queue.size() != 0 && output_queue[0].beat == 16'd0 && !output_queue[0].last &&
+      packet_plan[output_queue[0].packet] != PLAN_FREE) begin
+    plan_packet = int'(output_queue[0].packet);
+    plan_edges = 0;
+  end
+  if (plan_packet >= 0 && (plan_edges != 0 || m_bits_tvalid))
+    plan_edges++;
 
   // Full rate after a stall: a long hold fills the output slice, so once the held data beat is taken the
   // next beat of its packet must be valid at the following edge.
@@ -566,7 +618,7 @@ always @(posedge clk) begin : output_receiver
         fail(message);
       end
     end
-    if (trigger_output && p == trigger_packet && int'(expected.beat) == trigger_beat) begin
+    if (trigger_output && !trigger_on_valid && p == trigger_packet && int'(expected.beat) == trigger_beat) begin
       trigger_seen = 1'b1;
       trigger_time = $realtime;
       if (hold_at_trigger)
@@ -591,6 +643,13 @@ always @(posedge clk) begin : output_receiver
 
   if (stall_at_trigger && trigger_output && trigger_seen) begin
     ready_chosen <= 1'b0;
+  end else if (plan_packet >= 0) begin
+    if (plan_edges == 0)
+      ready_chosen <= 1'b0;
+    else if (packet_plan[plan_packet] == PLAN_HOLD)
+      ready_chosen <= plan_edges >= unload_hold_clk;
+    else
+      ready_chosen <= plan_edges % 2 == 0;
   end else if (pattern_now == STALL_FIRST) begin
     // Low while the next beat due is the first of its packet, until it has stood for first_hold edges
     if (output_queue.size() != 0 && output_queue[0].beat == 16'd0) begin
@@ -722,6 +781,7 @@ task automatic core_reset();
   #(OUTPUT_QUIET_CLK * clk_period + 4 * LINK_PERIOD);
   output_quiet = 1'b1;
   output_queue.delete();
+  plan_packet = -1;
   #(CORE_RESET_CLK * clk_period - OUTPUT_QUIET_CLK * clk_period - 4 * LINK_PERIOD);
   rst_n = 1'b1;
   core_rise_time = $realtime;
@@ -758,6 +818,7 @@ task automatic both_reset(real skew_ns, real rise_skew_ns);
   #(OUTPUT_QUIET_CLK * clk_period + 4 * LINK_PERIOD - (skew_ns > 0.0 ? skew_ns : 0.0));
   output_quiet = 1'b1;
   output_queue.delete();
+  plan_packet = -1;
   #(common_ns - OUTPUT_QUIET_CLK * clk_period - 4 * LINK_PERIOD + (skew_ns > 0.0 ? skew_ns : 0.0));
   if (rise_skew_ns >= 0.0) begin
     rst_n = 1'b1;
@@ -807,14 +868,28 @@ task automatic pick_trigger(int kind);
   trigger_beat = beat - packet_first_input[p];
 endtask
 
+task automatic apply_plans();
+  case (test_name)
+    "trellis_overlap", "trellis_drop":
+      plan_unloads(TYPE_TURBO, PLAN_HOLD, PLAN_TOGGLE);
+    "trellis_modes", "trellis_reset_core", "trellis_reset_link":
+      plan_unloads(TYPE_TURBO, PLAN_HOLD, PLAN_HOLD);
+    "trellis_survivor":
+      plan_unloads(TYPE_VITERBI, PLAN_HOLD, PLAN_HOLD);
+    default: ;
+  endcase
+endtask
+
 // After a core or both reset: the first case is queued at once, so its first beat waits at the port, and
 // s_llr_tready must rise within the interface's bound.
 task automatic start_after_reset(string name, int trigger_kind = TRIGGER_NONE);
   load_case(name);
   trigger_packet = -1;
   trigger_seen = 1'b0;
+  trigger_on_valid = 1'b0;
   if (trigger_kind != TRIGGER_NONE)
     pick_trigger(trigger_kind);
+  apply_plans();
   queue_case_output();
   queue_case_input();
   input_hold = 1'b0;
@@ -846,9 +921,8 @@ task automatic phase_rate(input logic trellis, output real rate);
   rate = trellis ? real'(work) / (64.0 * cycles) : real'(work) / cycles;
 endtask
 
-task automatic phase_figure(string figure, logic trellis);
+task automatic phase_figure(input string figure, input logic trellis, output real rate);
   int first;
-  real rate;
   phase_rate(trellis, rate);
   $display("FIGURE %s %0.4f", figure, rate);
   first = 0;
@@ -891,22 +965,31 @@ task automatic idle_both_reset();
 endtask
 
 task automatic run_workload();
+  real check_updates;
+  real state_steps;
+  real rate;
   gap_percent = 5;
   stall_percent = 10;
   stall_longest = 4;
   run_case("workload_ldpc");
-  phase_figure("check_updates_per_lane_cycle", 1'b0);
+  phase_figure("check_updates_per_lane_cycle", 1'b0, check_updates);
   idle_both_reset();
   run_case("workload_bg1");
-  phase_figure("bg1_check_updates_per_lane_cycle", 1'b0);
+  phase_figure("bg1_check_updates_per_lane_cycle", 1'b0, rate);
   idle_both_reset();
   run_case("workload_bg2");
-  phase_figure("bg2_check_updates_per_lane_cycle", 1'b0);
+  phase_figure("bg2_check_updates_per_lane_cycle", 1'b0, rate);
   idle_both_reset();
   run_case("workload_trellis");
-  phase_figure("state_steps_per_lane_cycle", 1'b1);
+  phase_figure("state_steps_per_lane_cycle", 1'b1, state_steps);
   $display("FIGURE workload_start_ns %0.1f", workload_start_ns);
   $display("FIGURE workload_end_ns %0.1f", workload_end_ns);
+  if (check_updates < CHECK_UPDATES_GOAL)
+    fail($sformatf("check_updates_per_lane_cycle %0.4f is below the specification's %0.1f", check_updates,
+                   CHECK_UPDATES_GOAL));
+  if (state_steps < STATE_STEPS_GOAL)
+    fail($sformatf("state_steps_per_lane_cycle %0.4f is below the specification's %0.1f", state_steps,
+                   STATE_STEPS_GOAL));
 endtask
 
 // A phase that the cycle model times by the interface's row-start rule must run at least at the model's
@@ -996,6 +1079,79 @@ task automatic run_stalls();
                    RELEASE_HOLD_CLK));
 endtask
 
+// TRELLIS OVERLAP
+task automatic run_trellis(string name);
+  gap_percent = 5;
+  stall_percent = 10;
+  stall_longest = 4;
+  run_case(name);
+endtask
+
+// Core resets in the overlap of two turbo blocks. The first block's unload stays stalled for longer than the
+// sweep, so neither block may give a status beat. Iterations 0 to 19 sweep the first 200 cycles after the first
+// unload beat appears, and 20 to 27 the cycles in which the second block's last words load and its tail word
+// command is sent, while it holds at the end of its sub-block 0.
+localparam int TRELLIS_CORE_RESETS = 28;
+localparam int TRELLIS_LINK_RESETS = 20;
+localparam int TURBO_TAIL_BEAT = 1153;     // first tail word beat of a K = 6144 packet (header is beat 0)
+
+task automatic run_trellis_core_resets();
+  gap_percent = 5;
+  stall_percent = 10;
+  stall_longest = 4;
+  unload_hold_clk = 800;
+  for (int i = 0; i < TRELLIS_CORE_RESETS; i++) begin
+    int cycles;
+    real offset;
+    idle_both_reset();
+    hold_at_trigger = 1'b1;
+    start_after_reset("trellis_reset");
+    trigger_output = 1'b1;
+    trigger_on_valid = 1'b1;
+    trigger_packet = 1;
+    trigger_beat = 0;
+    wait_trigger();
+    if (i < 20)
+      cycles = 10 * i + int'(draw_main(10));
+    else
+      cycles = 250 + 50 * (i - 20) + int'(draw_main(50));
+    offset = cycles * clk_period + real'(draw_main(1000)) * clk_period / 1000.0;
+    #(offset);
+    core_reset();
+    start_after_reset("trellis_recovery");
+    wait_drained();
+    $display("trellis core reset %0d: %0.3f ns after the first unload beat appeared, %0d beats in, %0d out so far",
+             i, offset, beats_accepted, beats_received);
+  end
+endtask
+
+// Link resets while the second block's tail word crosses the port, in the overlap: beats 1152 to 1156 of its
+// packet, 0 to 3 link cycles after the beat is taken. A link reset alone is back-pressure, so the output is
+// the case's own.
+task automatic run_trellis_link_resets();
+  gap_percent = 5;
+  stall_percent = 10;
+  stall_longest = 4;
+  for (int i = 0; i < TRELLIS_LINK_RESETS; i++) begin
+    real offset;
+    idle_both_reset();
+    hold_at_trigger = 1'b0;
+    start_after_reset("trellis_reset");
+    trigger_output = 1'b0;
+    trigger_packet = 2;
+    trigger_beat = TURBO_TAIL_BEAT - 1 + i % 5;
+    wait_trigger();
+    offset = (i / 5) * LINK_PERIOD + real'(draw_main(1000)) * LINK_PERIOD / 1000.0;
+    #(offset);
+    link_reset();
+    if (beats_since_flush < longint'(FIFO_BEATS))
+      check_ready_rise(READY_RISE_LINK * LINK_PERIOD, "link_rst_n");
+    wait_drained();
+    $display("trellis link reset %0d: %0.3f ns after beat %0d of packet 2, %0d beats in, %0d out so far", i, offset,
+             trigger_beat, beats_accepted, beats_received);
+  end
+endtask
+
 // WATCHDOG
 initial begin : watchdog
   #1;
@@ -1019,6 +1175,8 @@ initial begin : main
   case (test_name)
     "workload", "reset_link", "reset_core", "reset_both", "stalls":
       run_limit_ns = 100000.0;
+    "trellis_reset_core", "trellis_reset_link":
+      run_limit_ns = 250000.0;
     default:
       run_limit_ns = 50000.0;
   endcase
@@ -1068,6 +1226,12 @@ initial begin : main
       run_reset_sweep("both", 30, 10);
     "stalls":
       run_stalls();
+    "trellis_overlap", "trellis_modes", "trellis_drop", "trellis_survivor":
+      run_trellis(test_name);
+    "trellis_reset_core":
+      run_trellis_core_resets();
+    "trellis_reset_link":
+      run_trellis_link_resets();
     default:
       fail({"unknown or missing +test= plusarg: '", test_name, "'"});
   endcase
