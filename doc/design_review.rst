@@ -1,9 +1,9 @@
 Hasp-FEC design review
 ======================
 
-The plan was reviewed twice before design work, by engineers who had no part in it and worked from the
-requirements and the plan alone. Each row below is one failing case that they showed, what we changed, and the
-testbench run or flow run that covers it. Runs named ``+test=...`` are those of the top-level testbench. Where the
+The plan was reviewed twice before design work, from the requirements and the plan alone, and a later change of
+the architecture was reviewed the same way. Each row below is one failing case that a review showed, the fix, and
+the testbench run or flow run that covers it. Runs named ``+test=...`` are those of the top-level testbench. Where the
 covering check does not exist yet, the row says so. The rules themselves are in *Hasp-FEC specification* and
 *Hasp-FEC interface*.
 
@@ -201,3 +201,160 @@ in *Hasp-FEC specification*:
   phase at about 3.42, under 3.6 ("Trellis estimate").
 * Bit-reversed order in the bank does not reduce the rotators' crossings once the slices are gathered, so the
   rotators were rebuilt from slices instead (finding 9).
+
+Review of the revised trellis sequencing
+----------------------------------------
+
+The revised trellis sequencing and the test-mode bypass of the reset synchronizers (*Hasp-FEC specification*,
+"Revised trellis sequencing", "Trellis sequencing hazards" and "Resets") were reviewed from the requirements, the
+specification, the interface and the change to the reference model alone, without the RTL of the change. The
+fixes below are proposals. The rows stay open until the specification and the interface take them.
+
+We recomputed the workload's trellis window from the interface's rules. A half-iteration at L = 192 runs 320
+cycles from its first to its last step command (sub-block 0 one step a cycle, step 64 at the first even edge two
+cycles later, then every even edge), where the model takes the frozen RTL's 321. The fixed turnaround is
+64 + 20 = 84 cycles and lands on an even edge. The second block's first half holds 5 cycles at the end of
+sub-block 0 for the unload, and 2 more for its tail word, which follows the load in sub-block 2. With the
+model's other offsets (dispatch, unload and Viterbi, measured on the frozen RTL and not derived again here) the
+window is about 7,908 cycles (3.63), against 7,921 (3.620) in the model's run r105a and the 7,964 that the goal
+allows. The figure holds at K = 6144. Findings T1 and T2 concern other block sizes and leave it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - K = 3072 (L = 96, sub-blocks of 64 and 32). The last sub-block's forward steps leave sub-block 0's backward
+       pass only 33 free cycles, so 63 backward steps are pending at the last forward input (e + 6). The last
+       backward step falls at e + 69, not e + 6 + ls = e + 38, and the last result is written at e + 83. The
+       fixed turnaround starts the next half at e + 52. Its check reads from e + 54 take results not yet
+       written, and its forward inputs from e + 58, one a cycle for 64 cycles, hold off the 12 backward steps
+       still pending. These then read alpha rows 52 to 63 after the new half has rewritten them. Every L above
+       64 that is not a multiple of 64 fails (the last backward step is at e + 69 for two sub-blocks and e + 70
+       for more), which is 62 of the 188 LTE sizes (K = 2112 to 6080 except 4096).
+     - serious
+     - The next half's first step at the first even edge at least min(L, 64) + 20 cycles after the last step
+       command, that is 84 for every L above 64. The interface's "e + 7 to e + 6 + ls" and the model's
+       turnaround are corrected to match. L = 192 keeps 84.
+     - Not covered yet. ``+test=turbo`` has only L <= 64 and the workload only L = 192. Add K = 3072 (L = 96)
+       and K = 5120 (L = 160), two iterations or more, bit-exact.
+   * - T2
+     - For L <= 64 a half is one sub-block, one step a cycle from an even edge, so its last step command e is
+       odd and e + ls + 20 is odd. At K = 40 (L = 5) one half's steps run at e0 to e0 + 4 and the next half's
+       first step comes at e0 + 29. Its posterior read (the parity-2 word of an interleaved half's step 0, or
+       the input pair of a natural half's) samples at e0 + 31, a write edge, where a load beat of a later block
+       may also be written. Every K <= 2048 fails (124 of the 188 LTE sizes), and so does every L above 64 with
+       an odd last sub-block (K = 1000, L = 125).
+     - serious
+     - Round the next half's first step up to an even edge (part of the T1 fix), and say so where the fixed
+       turnaround is defined.
+     - ``+test=turbo`` (K = 40, 512 and 1056, bit-exact), from the second half-iteration on.
+   * - T3
+     - The fixed turnaround is stated twice with different numbers. The specification writes the last result
+       at ls + 21 and takes the next forward input 19 cycles after the last backward step. The interface writes
+       it at e + ls + 20 (last backward step e + 6 + ls, result 14 cycles later) and takes the input at
+       e + ls + 26, 20 cycles after. The listed assertion that the last result was written at the edge before
+       the first check read (e + ls + 22) then fails on RTL built to the interface. The assertion that
+       ``stat_check_idle`` and ``stat_trellis_idle`` are high at that read names no point of observation, and
+       ``stat_trellis_idle`` does not say whether the saves now deferred into the next half keep it low. The
+       frozen cluster raised it only after its saves, 33 cycles after its last backward step.
+     - minor
+     - State the edges once, in the interface: last backward step, last result write, first step with its even
+       rounding, first check read, first forward input. The assertion checks that the last write comes at
+       least two edges before the first check read and samples both status bits at the partition outputs at
+       that edge. Say whether deferred saves count as busy.
+     - The two listed assertions at the first check read of every half-iteration, once restated.
+   * - T4
+     - A tail word reaches the cluster input 5 edges after its command, like an LDPC word, and a step's inputs
+       6 edges after theirs. A tail word at even edge e_t therefore meets a step command at e_t - 1 in the
+       bank's ``cN_post_out`` register. The revised rule (a free even edge, the next step held two cycles)
+       allows this. For L above 64 the only even edge without a step command inside a half is e0 + 64, right
+       after step 63 at e0 + 63, and both words reach ``post_in`` at e0 + 69. For L <= 64 every even edge
+       inside the half follows a step. The frozen rule kept step commands out of the two cycles before the tail
+       word.
+     - serious
+     - The tail word takes an even edge e_t with no step command at e_t - 1 or e_t, and later steps move by two
+       cycles. Except in the first half of a block started beside an unload, the edge two cycles before the
+       half's first step satisfies this and costs nothing.
+     - Not forced by any listed case. The workload and ``+test=turbo`` fail only if the sequencer picks such an
+       edge. Add a bank assertion that no cluster input cycle carries both a tail word and a step.
+   * - T5
+     - The overlap needs the same W but not the same L, and the hold rule assumes the same L. (a) N at
+       K = 2048 (L = 64), then N + 1 at K = 6144 (L = 192), both W = 32: the unload reads rows 0 to 63 and ends,
+       and step 127 of N + 1 waits for rows 64 to 127, which N does not have. N + 1 never finishes. (b) N at
+       K = 6144 with ``m_bits_tready`` low once its unload has passed row 63, then N + 1 and N + 2 at K = 2048,
+       one iteration. N + 1 completes beside the stalled unload and waits for its own unload, and N + 2 starts
+       one turnaround after N + 1's last step. Three turbo blocks are in flight, against the two that the
+       hazard list assumes. If N + 2's holds count the unload in progress (N's, past row 63), its backward pass
+       overwrites N + 1's decisions in rows 0 to 63 before they are sent. The rule says only "the unload".
+     - serious
+     - A turbo block starts beside an unload only when the block before it is the oldest block in flight. Each
+       hold waits until that block's unload has read rows 64j to min(64j + 63, L - 1) of its own L, or has
+       ended. Requiring the same K is the simpler alternative.
+     - Not covered yet. The listed case of different W (K = 6144, then K = 40) never overlaps. Add (a), and
+       (b) with ``m_bits_tready`` low. The listed one-iteration case can end its overlap in the last
+       half-iteration only with the shorter block second, as in (b).
+   * - T6
+     - A Viterbi run waits for the rise of ``stat_decisions`` for the run two before it in every cluster, but a
+       cluster without a block in the group raises none (register 0, bit 24). With three groups of one block
+       each, the third run waits for rises from clusters 1 to 3 that never come. With groups of 4, 1, 4 and 4
+       blocks, the rises counted in each cluster no longer match run numbers.
+     - serious
+     - Wait for the rise in each cluster that holds a block of that run, matching a cluster's rises to the runs
+       in which it has a block, and state that ``stat_decisions`` is low for at least one cycle between two
+       runs' decisions.
+     - Not covered yet. The listed survivor reuse case has four groups of four blocks. Add three groups of one
+       block, and groups of 4, 1, 4 and 4 blocks with ``m_bits_tready`` low during the sends.
+   * - T7
+     - A block started early and dropped at its TLAST (``DROP_LENGTH``) is abandoned inside its first half. At
+       K = 6144 the TLAST beat comes about 280 cycles after the block's first step, in sub-block 2, so the
+       cluster holds forward steps of a sub-block whose last step never comes. Nothing closes that
+       half-iteration: a first step opens one only while none is active, and a half ends with its last
+       sub-block's backward pass. The next turbo block's first step therefore reaches a cluster with a half
+       still active and does not open one. A Viterbi group as the next block meets the same state.
+     - serious
+     - A write of parameter register 2 or a change of ``ctrl_mode`` closes an open half-iteration and drops its
+       pending steps. The next block's first step comes one fixed turnaround (T1) after the abandoned block's
+       last step command, which also covers the backward steps still pending.
+     - The listed case of a TLAST one beat early or late behind a turbo block in flight (next block
+       bit-exact). Not covered yet with a Viterbi group as the next block.
+
+Resets in the overlap. We worked a core reset of 24 ``clk`` cycles, a link reset of 2 ``link_clk`` cycles and both
+together through the tail word's command, the first rows of the unload and the holds. The bank, the clusters and
+the sequencer enter and leave reset at one edge. The next block's first natural half reads no a priori value, and
+its first iteration takes every saved boundary as unknown, so stale check rows, metrics and survivors are never
+read. A link reset alone only delays the load, and the tail word and the last step wait for it. A turbo block
+followed by an LDPC block, and the QPP set-up at commit (12 cycles, against at least 4L + 1 = 17 parser beats
+before any turbo dispatch), gave no failing case either.
+
+Reset bypass. With ``test_mode`` low each choice passes the synchronizer's third stage or the handshake's output
+unchanged, so every register has the next state of the frozen design, and the equivalence proof with
+``test_mode`` low covers every register. In test mode the bypass adds two paths, each inside one domain:
+``rst_n`` to the ``clk`` logic, the FIFO flush and the registers that carry the core reset to the partitions, and
+``link_rst_n`` to the link logic. The handshake's own signals and the core's copy of the link reset still pass
+their ``sync_2ff``, so neither pin reaches the other domain's flops without a synchronizer. The functional
+constraints must set ``test_mode`` to 0, as stated, and the shift constraints must give ``rst_n`` an input delay
+on ``clk`` and ``link_rst_n`` one on ``link_clk``, since in that mode both reach data inputs of scan flops. We
+found no failing case.
+
+Questions that the review could not settle:
+
+* After a block's last half the cluster still has its deferred saves (the final beta and the window-end alpha,
+  one window a cycle). A Viterbi run that starts at the last result writes its first survivor row at about
+  e + ls + 30. Saves timed as the rule words them, while the next half's forward steps run, would go from
+  e + ls + 26 for about 16 cycles into the same macros. Are they skipped after the last half (``post_in_info``
+  [18]) or finished by then?
+* Does a tail word's arrival take one of the cluster's backward cycles? The sequencer places unload reads (check
+  commands 4 and 5) on edges without a result write by predicting those cycles, and a tail word in the middle of
+  the first half shifts them by one if it does.
+* Capture with ``test_mode`` high and ``scan_en`` low, the case that the bypass exists for, has no constraint mode
+  of its own. Does the crossing check read the functional mode's ``test_mode`` of 0? Without it, the check sees
+  ``rst_n`` and ``link_rst_n`` reach flops through the choice without a synchronizer.
+* With ``scan_en`` high a synchronous reset reaches no flop, so the scan shift run can show the bypass only on
+  the choice's output. The four-state run with ``test_mode`` high shows it at the flops. The four-state run with
+  ``test_mode`` low is still needed for the functional reset.
