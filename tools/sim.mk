@@ -43,6 +43,27 @@ fourstate-fault:
 	    && echo "the unreset stat_row_valid was found" \
 	    || { echo "the unreset stat_row_valid was missed, see $(FOURSTATE_DIR)/fault/run.log"; exit 1; }
 
+# TRELLIS MONITOR
+# The bench's trellis runs on the RTL with tests/trellis/trellis_monitor.sv, which asserts the
+# half-iteration turnaround and the unloaded check rows at the partition ports. Each run must end in
+# BENCH PASS and TRELLIS PASS. The overlap runs must also show results written beside an unload.
+TRELLIS_DIR      = $(BUILD)/trellis
+TRELLIS_TESTS   ?= trellis_overlap trellis_modes trellis_drop trellis_survivor trellis_reset_core trellis_reset_link
+TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_core trellis_reset_link
+
+.PHONY: trellis-monitor
+trellis-monitor:
+	@mkdir -p $(TRELLIS_DIR)
+	@failed=0; for test in $(TRELLIS_TESTS); do \
+	    case " $(TRELLIS_OVERLAP) " in *" $$test "*) overlap=+trellis_overlap_expected ;; *) overlap= ;; esac; \
+	    taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top hasp_fec_tb --top trellis_monitor -nospecify -Itb \
+	        tb/hasp_fec_tb.sv tests/trellis/trellis_monitor.sv $(SIM_RTL) $(SIM_MACROS) $(KIT_SEQ_MODEL) \
+	        +test=$$test +seed=1 $$overlap > $(TRELLIS_DIR)/$$test.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(TRELLIS_DIR)/$$test.log && grep -q '^TRELLIS PASS' $(TRELLIS_DIR)/$$test.log; then \
+	        echo "$$test: pass"; \
+	    else echo "$$test: FAILED, see $(TRELLIS_DIR)/$$test.log"; grep -m 3 'TRELLIS: \|BENCH FAIL' $(TRELLIS_DIR)/$$test.log; failed=1; fi; \
+	done; exit $$failed
+
 # SCAN SHIFT
 # tests/scan/scan_flush_tb.sv shifts through every chain of the stitched netlist in test mode. The
 # kit has cell models for RVT only, so a copy is made for each threshold under its cell names.
