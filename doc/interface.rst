@@ -123,6 +123,13 @@ in a row.
 and the registers that carry the core reset to the partitions take ``rst_n``, and the link logic takes
 ``link_rst_n``, without the synchronizers and without the handshake. The link-side items are then cleared while
 ``link_rst_n`` is low. These rules hold for scan and never in functional operation, where ``test_mode`` is low.
+In test mode ``rst_n`` reaches only ``clk`` flops and ``link_rst_n`` only ``link_clk`` flops. The handshake's
+request and acknowledge and the core's copy of the link reset still pass their ``sync_2ff``, so neither pin
+reaches the other domain without a synchronizer. The tester changes either pin only while ``scan_en`` is high,
+and holds it from the last shift edge before ``scan_en`` falls until after the capture edge, so in capture both
+pins are static. With ``scan_en`` high the synchronous resets reach no flop, and a pin is seen only at the
+output of its choice. With ``scan_en`` low and ``test_mode`` high the flops of its domain are held in reset while
+the pin is low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -724,9 +731,12 @@ Cluster output           Width  Meaning
 ``msg_out_info``         18     turbo: ``post_in_info`` [17:0] of the step, returned with its result
 ``stat_row_valid``       1      LDPC: the last result of a row leaves in this cycle
 ``stat_row_pass``        1      LDPC: in every lane the row's L_new signs XOR to 0 and none changed sign
-``stat_trellis_idle``    1      turbo: no step in flight and no result pending; Viterbi: forward and traceback
-                                done
-``stat_decisions``       1      Viterbi: decisions of the last run are held and ready to send
+``stat_trellis_idle``    1      turbo: no half-iteration active and no step, tail word or result in the
+                                pipeline (boundary saves and fetches do not count); Viterbi: forward and
+                                traceback done
+``stat_decisions``       1      Viterbi: decisions of the last run are held and ready to send. Low for at least
+                                one cycle between two runs' decisions, since it falls when they have been sent
+                                and the next traceback into the decision register waits for that
 =======================  =====  ============================================================================
 
 =======================  =====  ============================================================================
@@ -743,7 +753,8 @@ Cluster parameter registers (``ctrl_param_select`` [2:0]), with two sets (``ctrl
 Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of every
 block and register 3 holds different values in each cluster. The clusters are identical and do not know their own
 index, so register 3 tells each one its role. The first step of each decoder after a write of register 2
-opens the block's first iteration, in which every saved boundary of that decoder is unknown.
+opens the block's first iteration, in which every saved boundary of that decoder is unknown. A write of
+register 2 also closes a half-iteration still active (see "Turbo" below).
 
 ==========  ====================================================================================================
 Register    Fields
@@ -864,28 +875,57 @@ Window w runs in cluster w div 8, as two lanes of four states. One cycle advance
 by one step of one recursion, forward or backward. Each window is split into sub-blocks of 64 steps (the last one
 shorter), and one half-iteration runs as follows:
 
-* Phase 0: forward steps of sub-block 0, one a cycle, from an even cycle (the step's command edge e is even).
-* Phase s, s = 1 to n - 1: the forward steps of sub-block s on every even cycle, the first of sub-block 1 at the
-  first even cycle at least two cycles after the last step of sub-block 0. The cluster runs the backward steps
+* Phase 0: forward steps of sub-block 0, one a cycle, the first on an even edge.
+* Phase s, s = 1 to n - 1: the forward steps of sub-block s on even edges only, the first of sub-block 1 at the
+  first even edge at least two cycles after the last step of sub-block 0. The cluster runs the backward steps
   of sub-block s - 1 in the cycles without input.
-* Phase n: no input. The cluster runs the backward steps of the last sub-block, one a cycle.
+* Phase n: no input. The cluster runs the backward steps still pending, one a cycle.
 
-Every even step therefore has its command on an even edge, where it can carry the posterior read.
+Every even step therefore has its command on an even edge, where it can carry the posterior read. Without a hold
+the last step command of a half comes L - 1 cycles after its first for L <= 64 and 2L - 64 cycles after it for
+L > 64 (320 at L = 192).
 
 The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
 sub-block order, so only the sequencer's input spacing sets the timetable. Every cycle a lane advances four states
 of one recursion, forward or backward, and both recursions count as state steps in the throughput figure. A half-iteration of L steps takes
-about 2L cycles. A step that reaches a cluster with no half-iteration active opens one.
+about 2L cycles. A step that reaches a cluster with no half-iteration active opens one, and the half stays active
+until its last backward step. A tail word in the input registers is not a forward input. It takes no cycle of
+the recursion, so a backward step may run in the cycle in which the tail word arrives, and the sequencer
+predicts the backward cycles (and the result write edges) without counting tail words.
 
-The next half-iteration starts at a fixed count, because the interleaved half reads results of every step of the
-natural one and the other way round. With ls the length of the last sub-block (L - 64 floor((L - 1) / 64)) and
-e the last step command of a half, the cluster takes the last sub-block's backward steps at e + 7 to e + 6 + ls,
-the bank writes the result of a backward step taken at b at edge b + 14, so the last at e + ls + 20, and the
-sequencer issues the first step command of the next half at e + ls + 20, whose check read samples at
-e + ls + 22. The cluster must take the new half's forward input at e + ls + 26, so it fetches the window start
-alpha of the other decoder during the last backward pass and saves the final beta and the window end alpha from
-registers while the new half runs. ``stat_trellis_idle`` and ``stat_check_idle`` are status only, and both are
-high at the first check read of every half-iteration.
+**Fixed turnaround.** The next half-iteration starts at a fixed count, because the interleaved half reads results
+of every step of the natural one and the other way round. Let e be the last step command of a half and
+m = min(L, 64). The bank writes the result of a backward step taken at cycle b at edge b + 14. The edges of every
+turnaround are these, and no other rule states them:
+
+=====================================================  ==========================================================
+Event                                                  Edge
+=====================================================  ==========================================================
+last backward step of the half (b_last)                e + 6 + L for L <= 64, e + 69 for 64 < L < 128, e + 70 for
+                                                       L >= 128; at most e + 6 + m in every case
+last result written into the check store               b_last + 14, at most e + m + 20
+first step command of the next half (e')               the first even edge at or after e + m + 20
+first check read of the next half                      e' + 2, at least two edges after the last result write
+first forward input of the next half at the cluster    e' + 6, at least 20 cycles after b_last
+=====================================================  ==========================================================
+
+For L > 64 the last step command is on an even edge, so e' = e + 84 whatever ls is (84 at K = 6144). For
+L <= 64 and a half without holds, e + L + 20 is odd and e' = e + L + 21. The bound on b_last holds because, for
+L > 64, the backward pass of the second to last sub-block has as many free cycles as the last sub-block has
+forward steps (one more when these are sub-blocks 0 and 1), so 64 backward steps are pending at the last forward
+input (63 for 64 < L < 128) whatever the length of the last sub-block. A hold only adds free cycles before the
+last input and never makes b_last later than e + 6 + m.
+
+At edge e' + 2 of every half-iteration, ``stat_trellis_idle`` of every cluster and
+``stat_check_idle`` of the bank are high at the partitions' output ports. Both are status only, and the
+sequencer does not wait for them.
+
+In every half but the last of a block, the cluster fetches the window start alpha of the other decoder during
+the last backward pass, and saves the final beta and the window end alpha from capture registers, one window a
+cycle, while the next half's forward steps run. Neither the fetch nor the saves hold ``stat_trellis_idle`` low.
+In the last half-iteration (``post_in_info`` [18]) the cluster neither fetches nor saves, because the next block's
+first iteration takes every saved boundary as unknown. Its survivor macros are therefore free from its last
+backward step on, and a Viterbi run can write them from then.
 
 The sequencer issues one command per forward step, with the step's check row and ``ctrl_turbo_info``, and with
 the posterior read that the step needs (a pair read of words t and t + 1 in the natural half, the bank keeping
@@ -911,13 +951,18 @@ natural window sigma_t(w) in row o(t) (gather), and its result is written back t
 w^2 term is zero at K = 6144 but not in general (K = 1056 gives e = 2). The sequencer computes q, o, a and b for
 each step incrementally and sends them with the step.
 
-In every half, on a free even edge at least four cycles before the last step command, the sequencer sends the
-tail word: a command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both
-rotations (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and
-``ctrl_turbo_info`` [19] set. It takes an even edge without a step command and holds the next step for two
-cycles. The last step command waits for the tail word, and the tail word waits until the block is reported
-loaded. The cluster computes the tail beta from it and uses it only in the last sub-block's backward pass. The
-bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
+In every half the sequencer sends one tail word: a command with ``ctrl_check_op`` 0, a read of word
+B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid
+with the decoder in its slot bit, and ``ctrl_turbo_info`` [19] set. It goes on an even edge e_t with no step
+command at e_t - 1 or e_t, at least four cycles before the half's last step command, and only once the block is
+reported loaded. The last step command waits for it. A step commanded at e_t - 1 would reach the cluster input at
+e_t + 5 like the tail word, and both would meet in the bank's ``cN_post_out`` register. When the block is loaded
+by then, the tail word goes at e' - 2, two cycles before the half's first step, where it costs nothing. Otherwise
+(the first half of a block started beside an unload, whose tail word loads during that half) it goes at the
+first edge after the load that meets the rule. The step that would have gone at e_t - 1 or e_t and every later
+step of the half then move by two cycles, so such a tail word costs two cycles. The cluster computes the tail
+beta from it and uses it only in the last sub-block's backward pass. The
+bank passes it to the clusters like an LDPC word (edge e_t + 5) with ``post_in_info`` =
 ``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
 tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
 ``ctrl_post_side_0`` ([0] valid, [1] first step of a sub-block, [2] last step, [3] decoder), also when it reads
@@ -932,16 +977,34 @@ Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4, with
 row L - 1. The bank takes bit 15 of the items of windows 0 to W - 1 of each row and packs them, W bits a step,
 into 64-bit beats, and sends a partial last beat after row L - 1. It keeps W of the unload from its first row.
 
-Next block beside the unload. A turbo block whose W equals that of the turbo block before it starts its first
-half-iteration one fixed turnaround after that block's last step command, once its first L input words are
-loaded, while the block before is unloaded. It starts before its own TLAST beat only then. Its step commands
-read nothing from the check store (zero a priori values), so each goes as ``ctrl_check_op`` 5 when an unload row
-is ready and its check store edge has no result write, and as 3 otherwise. The unload reads alone (op 4) in
-cycles without a step command whose edge has no result write. The sequencer holds the last step command of
-sub-block j (step min(64j + 63, L - 1)) until the unload has read every row of sub-block j, because the backward
-pass that follows writes them. If the block is dropped at its TLAST beat (``DROP_LENGTH``), the sequencer sends no
-further step of it and no tail word, and the next block starts one fixed turnaround after its last step
-command. The output unit sends the unload and status beat of the block before first, as header order requires.
+Next block beside the unload. Let P be the last turbo block before a new turbo block in header order that was
+not dropped. The new block starts its first half-iteration while P is unloaded when P has the same W and P is
+the oldest block in flight (every block before P has retired). It starts at the first even edge at least one
+fixed turnaround after P's last step command at which these hold and its first L input words are loaded, and it
+starts before its own TLAST beat only then. Otherwise it waits until P has retired. At most two turbo blocks
+with results are therefore in flight, and the unload that the holds below count is always P's. L may differ
+between P and the new block.
+
+The new block's step commands read nothing from the check store (zero a priori values), so each goes as
+``ctrl_check_op`` 5 when an unload row is ready and its check store edge has no result write, and as 3 otherwise.
+The unload reads alone (op 4) in cycles without a step command whose edge has no result write. With L the new
+block's and L_P P's window length, the sequencer holds the last step command of sub-block j
+(step min(64j + 63, L - 1)) until P's unload has read rows 0 to min(64j + 63, L - 1, L_P - 1) or has ended,
+because the backward pass that follows writes rows 64j to min(64j + 63, L - 1). Rows from L_P on hold nothing of
+P, so a sub-block beyond them is never held.
+
+The sequencer writes registers 2 and 3 for a turbo block after edge e + 6 + m of the half before it (its last
+backward step) and before the block's first command, whether a step or a tail word. A write of register 2, or a
+change of ``ctrl_mode``, closes a half-iteration that is still active: the cluster drops the forward steps of a
+sub-block whose last step never came and writes the results of the backward steps it has taken. It drops no
+backward step, because all of them have been taken by e + 6 + m.
+
+If the block is dropped at its TLAST beat (``DROP_LENGTH``), the sequencer sends no further step of it and no
+tail word. The drop is always known inside the block's first half, before its tail word, so no saves of it are
+pending. The next block's first step (or for a Viterbi group, its first run and the change of ``ctrl_mode``)
+comes no earlier than the first even edge at or after e + m + 20, e the dropped block's last step command, when
+every result of it has been written. The output unit sends the unload and status beat of P first, as header
+order requires.
 
 Turbo arithmetic:
 
@@ -983,9 +1046,14 @@ cycle. The sequencer sends word k of a run at the last even edge not after T_k, 
 the run's two parameter writes, or the cycle after the last step of the run before if that is later, and
 T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
 words. The survivor macro and parameter set are ``post_in_slot``, which the
-sequencer alternates from run to run. A run starts only when the traceback of the run two before it has ended
-in every cluster (the rise of ``stat_decisions`` for that run, which the sequencer counts), because it writes the survivor macro that the traceback reads. The
-first run of a group after a turbo block starts once the turbo block's last result is written.
+sequencer alternates from run to run, so run r uses survivor macro r mod 2 in each cluster in which it has a
+block. A run starts only when, in each such cluster, the traceback of the last earlier run with a block in that
+cluster on the same macro has ended, because the run writes the survivor macro that the traceback reads. The
+sequencer sees that end as the rise of the cluster's ``stat_decisions``. It matches each cluster's rises, in
+order, to the runs in which that cluster has a block (register 0, bit 24), since a cluster without a block
+raises none for a run. With groups of 4, 1, 4 and 4 blocks, run 2 waits for run 0 in clusters 0 to 3, and run 3
+waits for run 1 in cluster 0 only. The first run of a group after a turbo block starts once the turbo block's
+last result is written (edge e + m + 20 after its last step command, also for a dropped block).
 
 After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle
 N decisions and raises ``stat_decisions``. The traceback of one run overlaps the forward pass of the next in the

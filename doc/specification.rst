@@ -419,35 +419,42 @@ The revision keeps every port, mode, packet format and decoding result. Only the
 partition buses changes, and one check store command is added. The output of every case is unchanged, so the
 committed cases stay as they are (``python3 -m model generate`` rewrites them byte for byte).
 
-Fixed turnaround. The sequencer issues the first step command of a half-iteration exactly ``ls + 20`` cycles
-after the last step command of the previous one, where ``ls`` is the length of the last sub-block (64 at
-K = 6144). The last result of the previous half is then written at ``ls + 21`` and the new half's first check read
-samples at ``ls + 22``. It no longer waits for ``stat_trellis_idle`` and ``stat_check_idle``. These stay as
-status, and the testbench asserts that both are high at the first step's check read. The cluster must take the
-forward input of the new half at ``ls + 26``, 19 cycles after its last backward step. It therefore fetches the
-other decoder's window start alpha during the last backward pass, and saves the final beta and the window end
-alpha from capture registers while the new half's forward steps run.
+Fixed turnaround. The sequencer issues the first step command of a half-iteration at a fixed count after the
+last step command of the previous one, at the first even edge at least min(L, 64) + 20 cycles later (84 cycles
+for every L above 64, and L + 21 for L <= 64). It no longer waits for ``stat_trellis_idle`` and
+``stat_check_idle``, which stay as status. The count covers the last backward step for every L, since with a
+short last sub-block the backward pass of the sub-block before it is still running when the input ends, and the
+even edge keeps the posterior reads on read edges. The cluster takes the new half's forward input 20 cycles
+after its last backward step at the latest. It therefore fetches the other decoder's window start alpha during
+the last backward pass, saves the final beta and the window end alpha from capture registers while the new
+half's forward steps run, and does neither after a block's last half. The edges are given in
+*Hasp-FEC interface*, "Turbo".
 
-Late tail word. The tail word is sent in a free even cycle at least four cycles before the last step command of
-every half-iteration, instead of two cycles before step 0. The cluster computes the tail beta then and uses it
-only for the last sub-block's backward pass. A half-iteration is opened by its first step (``post_in_first``
-while the cluster has no half-iteration active), and the first step of each decoder after a write of parameter
-register 2 opens the block's first iteration. A block can then start its natural half as soon as its first L
-input words are in the ring. At K = 6144 the 222 words that load beside the previous block hold them, and the
+Late tail word. The tail word may come at any even edge with no step command in the cycle before, at least
+four cycles before the last step command of its half. It still goes two cycles before step 0 when the block is
+loaded by then. In the first half of a block started beside an unload it goes after the load, inside the half,
+and the steps after it move by two cycles. It takes no cycle of the cluster's recursion. The cluster computes
+the tail beta then and uses it only for the last sub-block's backward pass. A half-iteration is opened by its
+first step (``post_in_first`` while the cluster has no half-iteration active), and the first step of each
+decoder after a write of parameter register 2 opens the block's first iteration. A block can then start its
+natural half as soon as its first L input words are in the ring. At K = 6144 the 222 words that load beside the previous block hold them, and the
 tail word, the last of the payload, loads during that first half.
 
 Next block beside the unload. When the block after a turbo block is a turbo block with the same window count
 W, its first half-iteration starts after one fixed turnaround, while the previous block's decisions are
-unloaded. Its a priori values are zero, so its step commands read nothing from the check store, and the unload
-reads one row in every cycle whose check store edge no result write takes. The hazards of the overlap and their
+unloaded, provided that the previous block is the oldest block in flight. The two blocks may differ in L. Its
+a priori values are zero, so its step commands read nothing from the check store, and the unload reads one row
+in every cycle whose check store edge no result write takes. The hazards of the overlap and their
 rules are listed under "Trellis sequencing hazards".
 
 First Viterbi run beside the unload. A Viterbi group after a turbo block may start its first run once the turbo
 block's last result has been written, while the bank unloads it. The bank accepts unload reads in any mode.
 
-Survivor macro reuse. A Viterbi run starts when the traceback of the run two before it has ended in every
-cluster (``stat_decisions`` high), and no longer waits until those decisions have been sent. The cluster already
-holds the next traceback until its decision register has been sent.
+Survivor macro reuse. A Viterbi run starts when, in every cluster in which it has a block, the last earlier
+run on the same survivor macro has ended its traceback (the rise of ``stat_decisions``), and no longer waits
+until those decisions have been sent. A cluster without a block in a run raises nothing for it, so the sequencer
+matches each cluster's rises to the runs in which that cluster has a block. The cluster already holds the next
+traceback until its decision register has been sent.
 
 QPP set-up at commit. The sequencer computes the division of the QPP set-up (g(0) and h in window and offset form)
 when a turbo settings packet commits and keeps it with the settings bank, so a dispatched block starts three
@@ -478,9 +485,12 @@ Two turbo blocks are in flight during the overlap: block N is decoded and unload
 half-iteration. Each hazard below has the rule that avoids it.
 
 * Check store rows against the unload. Block N + 1 writes row t only in the backward pass of t's sub-block. The
-  sequencer holds the last step command of sub-block j of that half until the unload has read every row of
-  sub-block j, because the backward pass that follows writes them. A stalled output stream therefore stalls the
-  new block and never overwrites a decision.
+  sequencer holds the last step command of sub-block j of that half until block N's unload has read those rows
+  of sub-block j that block N has (its L may be smaller), or has ended, because the backward pass that follows
+  writes them. A stalled output stream therefore stalls the new block and never overwrites a decision.
+* Blocks in flight. A turbo block overlaps only the unload of the oldest block in flight. Behind a stalled
+  unload a short block can finish beside it, and the block after that then waits until the stalled block has
+  retired, so a third turbo block never starts and the holds always count one unload.
 * Check store port. The unload reads only in cycles whose check store edge no result write takes, and the step
   commands of a zero a priori half read nothing. A step and an unload read in one cycle go as check command 5,
   which carries the unload row in ``ctrl_check_address`` and the step's write row in ``ctrl_turbo_info``.
@@ -494,10 +504,13 @@ half-iteration. Each hazard below has the rule that avoids it.
   The packet is behind block N + 1 in the stream, so N + 1 is loaded and the hold cannot stall it.
 * Early start and its drop. Block N + 1 starts before its TLAST beat has been checked. Its tail word is the last
   word of the payload, so the tail word command waits for the block to be reported loaded, and a wrong TLAST is
-  known before it. A block dropped then (``DROP_LENGTH``) is abandoned: the sequencer issues no further step
-  command, frees its words after one fixed turnaround, and its status beat carries the drop like any other. Block
-  N + 1 starts early only while block N is in flight, so a block that arrives at an idle tile starts at its TLAST
-  as before.
+  known before it. A block dropped then (``DROP_LENGTH``) is abandoned inside its first half: the sequencer
+  issues no further step command, frees its words after one fixed turnaround, and its status beat carries the
+  drop like any other. The cluster still has that half open, with forward steps of a sub-block whose last step
+  never comes, so the next block's write of parameter register 2, or the change of mode for a Viterbi or LDPC
+  block, closes it. The next block starts one fixed turnaround after the abandoned block's last step command,
+  when every backward step of it has been taken and its results written. Block N + 1 starts early only while
+  block N is in flight, so a block that arrives at an idle tile starts at its TLAST as before.
 * Status order. The output unit sends the commands of one packet before any of the next, in header order, so
   block N's unload and status beat come before anything of block N + 1, whatever the overlap.
 * Core reset in the overlap. It drops both blocks, their output and both settings banks and sends no status for
@@ -761,9 +774,14 @@ straight to the core logic and the FIFO flush. Full scan needs the reset of ever
 control of the pins, and a synchronizer or a handshake in between would hide it. The registers that carry the
 core reset to the partitions are scan flops like the rest. Only the top's RTL changes (the reset synchronizers
 and the handshake in ``hasp_fec``), and the partitions keep theirs. In functional mode ``test_mode`` is low and
-the choice is a constant, so equivalence is proved with ``test_mode`` low as before. The constraints of the
-shift mode time the path from each reset pin through the choice, and those of the functional mode set
-``test_mode`` to 0.
+the choice is a constant, so equivalence is proved with ``test_mode`` low as before. The functional
+constraints set ``test_mode`` to 0, and the crossing check runs in the functional mode only, so it sees each
+reset pin only through its synchronizer. The bypass adds no crossing, because each pin reaches only flops of its
+own domain (*Hasp-FEC interface*, "Resets"). The shift constraints bound the wire from each pin as the
+functional ones do. Capture with ``test_mode`` high and ``scan_en`` low has no constraint mode of its own: the
+tester holds both pins static over the capture, so the paths from the pins through the choices need no timing
+at speed. With ``scan_en`` high the resets reach no flop, so the scan shift run can observe the bypass only at the
+choice's output, and the four-state run with ``test_mode`` high observes it at the flops.
 
 Late change
 -----------
@@ -848,11 +866,22 @@ ports, and with the named assertion where one is given:
   block holds at the last step of its sub-block 0, and no decision of the first block changes.
 * The same with ``m_bits_tready`` toggling every cycle, so that the hold releases in every sub-block.
 * An assertion on every check store write of a first half-iteration: its row has been read by the unload.
-* An assertion at the first check read of every half-iteration: ``stat_check_idle`` and ``stat_trellis_idle``
-  are high, and the previous half's last result was written at the edge before.
+* An assertion at the first check read of every half-iteration (edge e' + 2 of *Hasp-FEC interface*, "Turbo"):
+  the previous half's last result was written at least two edges before, and ``stat_check_idle`` and every
+  cluster's ``stat_trellis_idle`` are high at the partitions' output ports at that edge.
+* K = 3072 (L = 96, a last sub-block of 32 behind one of 64), K = 5120 (L = 160) and K = 1000 (f1 = 3,
+  f2 = 10, L = 125, an odd last sub-block, not an LTE size but allowed at the port), each of two iterations or
+  more and bit-exact, with the turnaround monitor reading 84 cycles.
+* A bank assertion that no cycle at a cluster input carries both a tail word and a step, and a block beside an
+  unload whose tail word loads during sub-block 0, so that it goes inside the half.
+* K = 2048 then K = 6144, both W = 32, the second beside the first's unload, whose sub-blocks 1 and 2 are never
+  held.
+* K = 6144 with ``m_bits_tready`` low from row 64 of its unload, then two K = 2048 blocks of one iteration: the
+  third block waits until the first has retired, and no decision of the first two changes.
 * Two turbo blocks of different W (K = 6144, then K = 40), where the second waits for the unload.
 * A turbo block whose TLAST beat comes one beat early or late behind a turbo block in flight: it is abandoned
-  with ``DROP_LENGTH``, the next block decodes and the first is unloaded intact.
+  with ``DROP_LENGTH``, the next block decodes and the first is unloaded intact. The same with a Viterbi group as
+  the next block, and with the dropped block at K = 1056 (dropped inside sub-block 0).
 * A settings packet right behind the second turbo block, for a Viterbi code, then a Viterbi group: the input
   holds until the first block retires and the group decodes with the new settings.
 * A core reset at the minimum length in the overlap, swept over the first 200 cycles of the unload and over the
@@ -863,6 +892,8 @@ ports, and with the named assertion where one is given:
 * A turbo block of one iteration behind another, so that the overlap ends in the block's last half-iteration.
 * Four Viterbi groups with ``m_bits_tready`` low during the sends: a run reuses a survivor macro only after its
   traceback has ended, and no decision is lost.
+* Three Viterbi groups of one block each, and groups of 4, 1, 4 and 4 blocks with ``m_bits_tready`` low during the
+  sends: every run starts and decodes bit-exact.
 * The workload run with its figures: ``state_steps_per_lane_cycle`` at least 3.6 and
   ``check_updates_per_lane_cycle`` at least 0.9.
 * In the scan shift and the four-state runs, each synchronized reset following its pin with ``test_mode`` high.
