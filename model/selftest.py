@@ -169,9 +169,43 @@ def test_trellis_timing():
           sum(interface.losses.values()) == interface.window - interface.work // 256)
     revised = trellis.simulate(rules=trellis.REVISED)
     check("revised trellis sequencing reaches the goal of 3.6", revised.state_steps_per_lane_cycle >= 3.6)
-    times, unload_end = trellis.overlapped_half(100, 192, 110)
+    times, unload_end, _ = trellis.overlapped_half(100, 192, 110)
     check("overlapped half holds the last step of a sub-block for the unload",
           times[63] >= 110 + 63 and unload_end > times[-1])
+    check("overlapped half keeps the steps of later sub-blocks on even edges",
+          all(c % 2 == 0 for c in times[64:]))
+
+    # turnaround against the cluster's backward steps, every K that the port takes
+    def turnaround_covers(rule):
+        for size in range(40, 6145, 8):
+            length = size // turbo.default_windows(size)
+            if length > 192:
+                continue
+            steps = trellis.step_commands(100, length)
+            last = trellis.cluster_backward(steps, length)[-1]
+            start = rule(steps[-1], length)
+            if start % 2 or start < last + trellis.RESULT_DELAY:
+                return False
+        return True
+
+    check("fixed turnaround: even first step after the last result write for every K",
+          turnaround_covers(trellis.next_start))
+    check("the turnaround check fails the earlier rule of ls + 20 cycles",
+          not turnaround_covers(lambda last, length: last + trellis.last_sub_block(length) + 20))
+    check("closed form of the last backward step matches the cluster's schedule for L = 65, 96, 160",
+          all(trellis.last_backward(trellis.step_commands(0, n)[-1], n)
+              == trellis.cluster_backward(trellis.step_commands(0, n), n)[-1] for n in (65, 96, 160)))
+
+    # tail word inside an overlapped half
+    times, _, tail = trellis.overlapped_half(100, 192, 103, tail_ready=130)
+    check("tail word on an even edge with no step in the cycle before, at least four before the last step",
+          tail % 2 == 0 and tail - 1 not in times and tail not in times and times[-1] >= tail + trellis.TAIL_LEAD)
+
+    # survivor reuse counts only the clusters with a block
+    single = trellis.simulate(rules=trellis.REVISED, group_blocks=[1, 1, 1])
+    mixed = trellis.simulate(rules=trellis.REVISED, group_blocks=[4, 1, 4, 4])
+    check("Viterbi groups of one block and of 4, 1, 4, 4 blocks finish",
+          single.window < revised.window and "viterbi 3 status out" in mixed.events)
 
 
 def main():

@@ -24,6 +24,7 @@ CLUSTER_DRAIN = 33               # last backward step to the cluster idle: saves
 IDLE_SEEN = 4                    # cluster idle to stat_trellis_idle in the sequencer's register
 IDLE_WINDOW = 8                  # idle cycles in a row before the next half-iteration
 TAIL_TO_STEP = 2                 # tail word command to the first step command
+TURNAROUND_MARGIN = 20           # revised: next first step at the first even edge min(L, 64) + 20 after the last
 DECODED_AFTER_IDLE = 1
 CHECK_READ_DELAY = 2             # check command at e, macro read at e + 2
 
@@ -33,6 +34,7 @@ UNLOAD_END = 1                   # last row read to unload done
 STATUS_COMMAND = 3               # unload done (or last send) to the status command
 STATUS_OUT = 7                   # status command to the status beat taken at the pin
 TAIL_LEAD = 4                    # revised: tail word command at least this many cycles before the last step
+TAIL_COST = 2                    # revised: a tail word inside a half moves the later steps by two cycles
 
 # VITERBI
 RUN_FROM_IDLE = 251              # dispatch to the last word read of a run
@@ -74,71 +76,159 @@ class Result:
         return self.work / 64 / self.window
 
 
-def step_span(length):
-    """First to last step command of a half-iteration: sub-block 0 at one step a cycle, then every second
-    cycle after a two-cycle gap. The one extra cycle is the phase slip that the RTL shows."""
+def step_span(length, rules=INTERFACE):
+    """First to last step command of a half-iteration: sub-block 0 at one step a cycle, then on even edges from
+    the first even edge two cycles after step 63. The frozen RTL shows one cycle more, which the revised
+    sequencer no longer has."""
     if length <= SUB_BLOCK:
         return length - 1
-    return 2 * length - SUB_BLOCK + 1
+    return 2 * length - SUB_BLOCK + (0 if rules.fixed_turnaround else 1)
+
+
+def last_backward(last_step, length):
+    """Cycle of the last backward step at the cluster, from the last step command of a half without holds.
+    With a short last sub-block the backward pass of the one before it is still running when the input ends."""
+    if length <= SUB_BLOCK:
+        return last_step + 6 + length
+    if length < 2 * SUB_BLOCK:
+        return last_step + 6 + SUB_BLOCK - 1
+    return last_step + 6 + SUB_BLOCK
+
+
+def step_commands(start, length):
+    """Step command cycles of a half without holds, from an even first cycle."""
+    times = []
+    cycle = start
+    for t in range(length):
+        if t == SUB_BLOCK:
+            cycle += 1 + (cycle + 1) % 2
+        elif t > SUB_BLOCK:
+            cycle += 1
+        times.append(cycle)
+        cycle += 1
+    return times
+
+
+def cluster_backward(times, length):
+    """Cycles of the cluster's backward steps for the given step commands: a forward input at c + 6, and a
+    backward step in every other cycle while one is pending, in sub-block order."""
+    inputs = {c + 6: t for t, c in enumerate(times)}
+    pending = 0
+    backward = []
+    cycle = min(inputs)
+    while len(backward) < length:
+        if cycle in inputs:
+            t = inputs[cycle]
+            if t == length - 1 or t % SUB_BLOCK == SUB_BLOCK - 1:
+                pending += t % SUB_BLOCK + 1
+        elif pending:
+            pending -= 1
+            backward.append(cycle)
+        cycle += 1
+    return backward
+
+
+def next_start(last_step, length):
+    """Revised: first step command of the next half, at the first even edge min(L, 64) + 20 after the last."""
+    earliest = last_step + min(length, SUB_BLOCK) + TURNAROUND_MARGIN
+    return earliest + earliest % 2
 
 
 def last_sub_block(length):
     return length - SUB_BLOCK * ((length - 1) // SUB_BLOCK)
 
 
-def turnaround(length, rules):
+def turnaround(length, rules, last_step=0):
     """Last step command of a half to the first step command of the next."""
-    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
     if rules.fixed_turnaround:
-        return backward_end + RESULT_DELAY - CHECK_READ_DELAY + 1
+        return next_start(last_step, length) - last_step
+    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
     idle = backward_end + CLUSTER_DRAIN + IDLE_SEEN + IDLE_WINDOW - 1
     return idle + TAIL_TO_STEP
 
 
-def decoded_after(length, rules):
-    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
+def backward_after(length, rules, last_step=0):
+    """Last step command to the cycle after the last backward step."""
     if rules.fixed_turnaround:
-        return backward_end + RESULT_DELAY + 1
+        return last_backward(last_step, length) + 1 - last_step
+    return STEP_TO_BACKWARD + last_sub_block(length)
+
+
+def decoded_after(length, rules, last_step=0):
+    """Last step command to the cycle after the last result write."""
+    if rules.fixed_turnaround:
+        return last_backward(last_step, length) + RESULT_DELAY + 1 - last_step
+    backward_end = STEP_TO_BACKWARD + last_sub_block(length)
     return backward_end + CLUSTER_DRAIN + IDLE_SEEN + IDLE_WINDOW - 1 + DECODED_AFTER_IDLE
 
 
-def overlapped_half(start, length, unload_start):
+def overlapped_half(start, length, unload_start, previous_length=None, tail_ready=None):
     """Step commands of a first half-iteration that runs beside the previous block's unload.
 
     The unload reads a row in every cycle whose check store edge no result write takes. The last step of
-    sub-block j waits until the unload has read every row of sub-block j, because the backward pass that
-    follows writes them. Returns the step times and the cycle after the last unload read.
+    sub-block j waits until the unload has read the rows of sub-block j that the previous block has (its
+    length may be smaller), or has ended, because the backward pass that follows writes them. The tail word
+    goes on the first even edge from tail_ready with no step command in the cycle before, and moves the later
+    steps by two cycles. A step commanded at c reaches the cluster at c + 6, and a backward step there writes
+    its result 14 cycles later. Returns the step times, the cycle after the last unload read and the tail
+    word's cycle.
     """
+    previous_length = length if previous_length is None else previous_length
     times = []
     writes = set()
     row = 0
     cycle = min(start, unload_start)
     t = 0
     next_time = start
+    tail_at = None if tail_ready is not None else start - TAIL_TO_STEP
     pending = []                      # backward steps of finished sub-blocks, rows descending
-    while t < length or row < length:
+    while t < length or row < previous_length:
         step_here = t < length and cycle >= next_time
+        tail_here = (tail_at is None and cycle >= tail_ready and cycle % 2 == 0
+                     and (not times or times[-1] != cycle - 1))
+        if step_here and tail_at is None and cycle % 2 and cycle + 1 >= tail_ready:
+            # keep the cycle before the tail word free of a step
+            next_time = cycle + TAIL_COST
+            step_here = False
+        if tail_here:
+            tail_at = cycle
+            if step_here:
+                next_time = cycle + TAIL_COST
+            step_here = False
+        if step_here and t >= SUB_BLOCK and cycle % 2:
+            step_here = False
         if step_here:
             block = t // SUB_BLOCK
             end = min(SUB_BLOCK * (block + 1), length)
-            if t == end - 1 and row < end:
-                step_here = False
+            if t == end - 1:
+                if row < min(end, previous_length):
+                    step_here = False
+                if t == length - 1 and (tail_at is None or cycle < tail_at + TAIL_LEAD):
+                    step_here = False
         if step_here:
             times.append(cycle)
             if t == end - 1:
                 pending.extend(range(end - 1, SUB_BLOCK * block - 1, -1))
             t += 1
-            next_time = cycle + (1 if t < SUB_BLOCK else (3 if t == SUB_BLOCK else 2))
+            if t < SUB_BLOCK:
+                next_time = cycle + 1
+            elif t == SUB_BLOCK:
+                next_time = cycle + 2 + cycle % 2      # first even edge two cycles after step 63
+            else:
+                next_time = cycle + 2
         elif pending:
             pending.pop(0)
-            writes.add(cycle + STEP_TO_BACKWARD + RESULT_DELAY)
-        if row < length and cycle >= unload_start and (cycle + CHECK_READ_DELAY) not in writes:
+            writes.add(cycle + 6 + RESULT_DELAY)
+        if row < previous_length and cycle >= unload_start and (cycle + CHECK_READ_DELAY) not in writes:
             row += 1
         cycle += 1
-    return times, cycle
+    return times, cycle, tail_at
 
 
-def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups=4, rules=INTERFACE):
+def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups=4, rules=INTERFACE,
+             group_blocks=None):
+    group_blocks = group_blocks or [CLUSTERS] * viterbi_groups
+    viterbi_groups = len(group_blocks)
     length = size // windows
     words = length + (length + 1) // 2 + 1
     ring_words = words + words % 2
@@ -160,18 +250,18 @@ def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups
         block_starts.append(first_step)
         for half in range(2 * iterations):
             if block > 0 and half == 0 and rules.late_tail:
-                times, unload_end = overlapped_half(half_start, length, decoded + UNLOAD_START)
-                tail_ready = loaded + TAIL_LEAD
-                last = max(times[-1], tail_ready)
+                times, unload_end, _ = overlapped_half(half_start, length, decoded + UNLOAD_START,
+                                                       tail_ready=loaded)
+                last = times[-1]
                 previous_unload_done = unload_end + UNLOAD_END
                 status_command = previous_unload_done + STATUS_COMMAND
                 events[f"turbo {block - 1} status out"] = status_command + STATUS_OUT
-                events[f"turbo {block} half 0 stalls"] = last - (half_start + step_span(length))
+                events[f"turbo {block} half 0 stalls"] = last - (half_start + step_span(length, rules))
             else:
-                last = half_start + step_span(length)
+                last = half_start + step_span(length, rules)
             if half < 2 * iterations - 1:
-                half_start = last + turnaround(length, rules)
-        decoded = last + decoded_after(length, rules)
+                half_start = last + turnaround(length, rules, last)
+        decoded = last + decoded_after(length, rules, last)
         events[f"turbo {block} decoded"] = decoded
         ring_free = decoded + UNLOAD_START
         loaded = ring_free + rest_beats + LOAD_LATENCY
@@ -181,16 +271,21 @@ def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups
             events[f"turbo {block} status out"] = status_command + STATUS_OUT
         if block < turbo_blocks - 1:
             if rules.late_tail:
-                first_step = last + turnaround(length, rules)
+                # beside the unload of the oldest block in flight only
+                first_step = last + turnaround(length, rules, last)
+                if block >= 1:
+                    oldest_out = events[f"turbo {block - 1} status out"] - STATUS_OUT
+                    first_step = max(first_step, oldest_out + (oldest_out % 2))
             else:
                 first_step = max(loaded + PUSH_TO_DISPATCH, unload_done + 2) + setup
         events[f"turbo {block} last step"] = last
     turbo_last_status = status_command
 
     # losses against the peak of one state step of four states a lane a cycle
-    backward_end = last + STEP_TO_BACKWARD + last_sub_block(length)
+    backward_end = last + backward_after(length, rules, last)
     halves = turbo_blocks * 2 * iterations
-    block_change = sum(block_starts[b] - events[f"turbo {b - 1} last step"] - turnaround(length, rules)
+    block_change = sum(block_starts[b] - events[f"turbo {b - 1} last step"]
+                       - turnaround(length, rules, events[f"turbo {b - 1} last step"])
                        for b in range(1, turbo_blocks))
     turbo_loss = backward_end - block_starts[0] - halves * 2 * length
     losses["half-iteration turnarounds"] = turbo_loss - block_change
@@ -204,15 +299,20 @@ def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups
     losses["turbo to the first Viterbi run"] = dispatch - backward_end
     first_dispatch = dispatch
     run_done = []
-    raised = []
-    sent = []
+    raised = []                       # per run, cluster to the rise of stat_decisions
+    sent = []                         # per run, cluster to its ctrl_send
     previous_status = turbo_last_status
-    for group in range(viterbi_groups):
+    for group, blocks in enumerate(group_blocks):
+        clusters = range(blocks)
         if group >= 2:
             if rules.traceback_start:
-                dispatch = max(dispatch, max(raised[group - 2]) + DECISIONS_SEEN)
+                # in each cluster of this run, the last earlier run there on the same survivor macro
+                for c in clusters:
+                    earlier = [k for k in range(group - 2, -1, -2) if c in raised[k]]
+                    if earlier:
+                        dispatch = max(dispatch, raised[earlier[0]][c] + DECISIONS_SEEN)
             else:
-                dispatch = max(dispatch, sent[group - 2][-1] + SEND_TO_NEXT_RUN)
+                dispatch = max(dispatch, max(sent[group - 2].values()) + SEND_TO_NEXT_RUN)
         done = dispatch + RUN_FROM_IDLE
         if run_done:
             done = max(done, run_done[-1] + RUN_STEPS)
@@ -220,27 +320,27 @@ def simulate(turbo_blocks=2, iterations=4, size=6144, windows=32, viterbi_groups
         dispatch = done + 1
         events[f"viterbi {group} run done"] = done
         # decisions of this run, then its sends in output order
-        group_raised = []
-        for c in range(CLUSTERS):
+        group_raised = {}
+        for c in clusters:
             ready = done + TRACEBACK_AFTER_RUN
-            if group >= 1:
-                ready = max(ready, sent[group - 1][c] + SEND_TO_DROP + TRACEBACK_AFTER_DROP)
-            group_raised.append(ready)
+            before = [k for k in range(group - 1, -1, -1) if c in sent[k]]
+            if before:
+                ready = max(ready, sent[before[0]][c] + SEND_TO_DROP + TRACEBACK_AFTER_DROP)
+            group_raised[c] = ready
         raised.append(group_raised)
-        # sends need the previous group's decisions sent (order), computed lazily below
-        group_sent = []
-        start = previous_status + 1
-        for c in range(CLUSTERS):
-            at = max(group_raised[c] + DECISIONS_SEEN, start if c == 0 else group_sent[-1] + SEND_SPACING)
-            group_sent.append(at)
+        group_sent = {}
+        at = previous_status + 1 - SEND_SPACING
+        for c in clusters:
+            at = max(group_raised[c] + DECISIONS_SEEN, at + SEND_SPACING if c else previous_status + 1)
+            group_sent[c] = at
         sent.append(group_sent)
-        previous_status = group_sent[-1] + VITERBI_STATUS
+        previous_status = at + VITERBI_STATUS
         events[f"viterbi {group} status out"] = previous_status + VITERBI_STATUS_OUT
 
     window = previous_status + VITERBI_STATUS_OUT - tlast
     losses["Viterbi runs waiting for a survivor macro"] = run_done[-1] - first_dispatch - viterbi_groups * RUN_STEPS
     losses["last run to the last status beat"] = window + tlast - run_done[-1]
-    work = turbo_blocks * iterations * 2 * 2 * 8 * size + viterbi_groups * CLUSTERS * 64 * RUN_STEPS
+    work = turbo_blocks * iterations * 2 * 2 * 8 * size + sum(group_blocks) * 64 * RUN_STEPS
     return Result(window, work, events, losses)
 
 
