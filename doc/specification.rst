@@ -376,20 +376,21 @@ Trellis estimate
 The workload's trellis phase has 7,168 cycles of work at the peak (two turbo blocks of 8 half-iterations of
 384 ACS cycles, and four Viterbi runs of 256 steps), so the goal of 3.6 allows a window of 7,964 cycles. The RTL of
 the frozen revision takes 8,959.3 (3.200, workload run of r90l). The timing model of the reference model
-(``python3 -m model figures``, run r105a) follows the same sequencing with the units' latencies as that run
-records them, and gives 8,955 cycles. Its split of the cycles over the peak:
+(``python3 -m model figures``, runs r105a and r108a) follows the same sequencing with the units' latencies as
+that run records them, and gives 8,955 cycles. Its split of the cycles over the peak, with the revised column
+from r108a:
 
 ==================================================  ==========  ==========  ==============================
 Cycles over the peak, ``workload_trellis``          Frozen RTL  Revised     Change
 ==================================================  ==========  ==========  ==============================
 TLAST to the first step command                     34          22          QPP set-up at commit
-half-iteration turnarounds (15)                     818         327         fixed turnaround
+half-iteration turnarounds (15)                     818         313         fixed turnaround
 turbo block change beyond a turnaround              296         0           late tail word, overlap
-turbo to the first Viterbi run                      242         16          Viterbi beside the unload
+turbo to the first Viterbi run                      242         15          Viterbi beside the unload
 Viterbi runs waiting for a survivor macro           68          59          reuse after the traceback
 last run to the last status beat                    329         329
-window                                              8,955       7,921
-``state_steps_per_lane_cycle``                      3.202       3.620
+window                                              8,955       7,906
+``state_steps_per_lane_cycle``                      3.202       3.627
 ==================================================  ==========  ==========  ==============================
 
 The earlier estimate of this section (20 cycles of drain a half-iteration) was short of what the units take.
@@ -409,7 +410,8 @@ Every second Viterbi run waits until the decisions of the run before the last ha
 the same survivor macro. The phase ends with the last run's traceback (256 steps) and four decision sends.
 
 The revised sequencing below removes most of these losses without a change of the workload. The model gives
-3.620 with it, 43 cycles inside the goal's window. Without the cluster's part of the fixed turnaround the
+3.627 with it, 58 cycles inside the goal's window. At K = 6144 the turnaround is the same 84 cycles for every
+rule, and the second block's tail word costs two cycles inside its first half. Without the cluster's part of the fixed turnaround the
 turnaround stays at about 102 cycles and the model gives 3.50, so the clusters must change too.
 
 Revised trellis sequencing
