@@ -238,9 +238,11 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        64 that is not a multiple of 64 fails (the last backward step is at e + 69 for two sub-blocks and e + 70
        for more), which is 62 of the 188 LTE sizes (K = 2112 to 6080 except 4096).
      - serious
-     - The next half's first step at the first even edge at least min(L, 64) + 20 cycles after the last step
-       command, that is 84 for every L above 64. The interface's "e + 7 to e + 6 + ls" and the model's
-       turnaround are corrected to match. L = 192 keeps 84.
+     - Taken. The next half's first step is at the first even edge at least min(L, 64) + 20 cycles after the
+       last step command (84 for every L above 64), and the last backward step is given as e + 69 for
+       64 < L < 128 and e + 70 above (*Hasp-FEC interface*, "Turbo", fixed turnaround). The model's
+       turnaround follows it, and its self-test checks it against the cluster's backward schedule for every
+       K that the port takes. L = 192 keeps 84.
      - Not covered yet. ``+test=turbo`` has only L <= 64 and the workload only L = 192. Add K = 3072 (L = 96)
        and K = 5120 (L = 160), two iterations or more, bit-exact.
    * - T2
@@ -251,8 +253,8 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        may also be written. Every K <= 2048 fails (124 of the 188 LTE sizes), and so does every L above 64 with
        an odd last sub-block (K = 1000, L = 125).
      - serious
-     - Round the next half's first step up to an even edge (part of the T1 fix), and say so where the fixed
-       turnaround is defined.
+     - Taken with T1: the rounding to an even edge is part of the one turnaround rule, which gives L + 21
+       cycles for L <= 64 without holds.
      - ``+test=turbo`` (K = 40, 512 and 1056, bit-exact), from the second half-iteration on.
    * - T3
      - The fixed turnaround is stated twice with different numbers. The specification writes the last result
@@ -264,10 +266,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        ``stat_trellis_idle`` does not say whether the saves now deferred into the next half keep it low. The
        frozen cluster raised it only after its saves, 33 cycles after its last backward step.
      - minor
-     - State the edges once, in the interface: last backward step, last result write, first step with its even
-       rounding, first check read, first forward input. The assertion checks that the last write comes at
-       least two edges before the first check read and samples both status bits at the partition outputs at
-       that edge. Say whether deferred saves count as busy.
+     - Taken. The edges are in one table of the interface ("Turbo"), and the specification refers to it.
+       Both status bits are sampled at the partitions' output ports at edge e' + 2, the last write at least
+       two edges before. Boundary saves and fetches do not hold ``stat_trellis_idle`` low, and none are made
+       after a block's last half.
      - The two listed assertions at the first check read of every half-iteration, once restated.
    * - T4
      - A tail word reaches the cluster input 5 edges after its command, like an LDPC word, and a step's inputs
@@ -278,9 +280,9 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        inside the half follows a step. The frozen rule kept step commands out of the two cycles before the tail
        word.
      - serious
-     - The tail word takes an even edge e_t with no step command at e_t - 1 or e_t, and later steps move by two
-       cycles. Except in the first half of a block started beside an unload, the edge two cycles before the
-       half's first step satisfies this and costs nothing.
+     - Taken as proposed (*Hasp-FEC interface*, "Turbo"). The tail word goes at e' - 2 when the block is
+       loaded, otherwise inside the half at a cost of two cycles, which the model now counts. It takes no
+       cycle of the cluster's recursion.
      - Not forced by any listed case. The workload and ``+test=turbo`` fail only if the sequencer picks such an
        edge. Add a bank assertion that no cluster input cycle carries both a tail word and a step.
    * - T5
@@ -293,9 +295,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        hazard list assumes. If N + 2's holds count the unload in progress (N's, past row 63), its backward pass
        overwrites N + 1's decisions in rows 0 to 63 before they are sent. The rule says only "the unload".
      - serious
-     - A turbo block starts beside an unload only when the block before it is the oldest block in flight. Each
-       hold waits until that block's unload has read rows 64j to min(64j + 63, L - 1) of its own L, or has
-       ended. Requiring the same K is the simpler alternative.
+     - Taken as proposed, with L allowed to differ. The block overlaps the unload of the last turbo block
+       before it that was not dropped, only while that block is the oldest in flight, and each hold waits for
+       rows up to min(64j + 63, L - 1, L_P - 1) or the unload's end (*Hasp-FEC interface*, "Turbo", next
+       block beside the unload).
      - Not covered yet. The listed case of different W (K = 6144, then K = 40) never overlaps. Add (a), and
        (b) with ``m_bits_tready`` low. The listed one-iteration case can end its overlap in the last
        half-iteration only with the shorter block second, as in (b).
@@ -305,9 +308,9 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        each, the third run waits for rises from clusters 1 to 3 that never come. With groups of 4, 1, 4 and 4
        blocks, the rises counted in each cluster no longer match run numbers.
      - serious
-     - Wait for the rise in each cluster that holds a block of that run, matching a cluster's rises to the runs
-       in which it has a block, and state that ``stat_decisions`` is low for at least one cycle between two
-       runs' decisions.
+     - Taken, stated per survivor macro: a run waits, in each cluster where it has a block, for the last
+       earlier run with a block there on the same macro. ``stat_decisions`` is low for at least one cycle
+       between two runs (*Hasp-FEC interface*, "Viterbi" and "Clusters to bank and sequencer").
      - Not covered yet. The listed survivor reuse case has four groups of four blocks. Add three groups of one
        block, and groups of 4, 1, 4 and 4 blocks with ``m_bits_tready`` low during the sends.
    * - T7
@@ -318,9 +321,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        sub-block's backward pass. The next turbo block's first step therefore reaches a cluster with a half
        still active and does not open one. A Viterbi group as the next block meets the same state.
      - serious
-     - A write of parameter register 2 or a change of ``ctrl_mode`` closes an open half-iteration and drops its
-       pending steps. The next block's first step comes one fixed turnaround (T1) after the abandoned block's
-       last step command, which also covers the backward steps still pending.
+     - Taken. A write of register 2 or a change of ``ctrl_mode`` closes the half, and drops only forward steps
+       of the unfinished sub-block, since the writes come after e + 6 + m, when every backward step has been
+       taken. The next block, or a Viterbi group's first run, comes one fixed turnaround after the abandoned
+       block's last step command.
      - The listed case of a TLAST one beat early or late behind a turbo block in flight (next block
        bit-exact). Not covered yet with a Viterbi group as the next block.
 
