@@ -993,8 +993,8 @@ block's and L_P P's window length, the sequencer holds the last step command of 
 because the backward pass that follows writes rows 64j to min(64j + 63, L - 1). Rows from L_P on hold nothing of
 P, so a sub-block beyond them is never held.
 
-The sequencer writes registers 2 and 3 for a turbo block after edge e + 6 + m of the half before it (its last
-backward step) and before the block's first command, whether a step or a tail word. A write of register 2, or a
+The sequencer writes registers 2 and 3 for a turbo block after edge e + 6 + m of the turbo half before it, if
+any (its last backward step), and before the block's first command, whether a step or a tail word. A write of register 2, or a
 change of ``ctrl_mode``, closes a half-iteration that is still active: the cluster drops the forward steps of a
 sub-block whose last step never came and writes the results of the backward steps it has taken. It drops no
 backward step, because all of them have been taken by e + 6 + m.
