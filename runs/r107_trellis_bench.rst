@@ -69,7 +69,7 @@ mode in a partition. The chains are shifted through again afterwards. We ran it 
 netlists of r98u (frozen RTL), with the same command as ``make flow-scanflush``, because this branch has no routed
 netlist of its own. Every chain still shifts (0 wrong bits). The reset check fails in both partitions: 2,917 flops
 of the cluster and 546 of the bank hold their loaded value after the test-mode pulse, although the same pulse in
-functional mode sets them. The cause is not found yet. The top's run had not ended when this record was written.
+functional mode sets them. The cause is not found yet. At the top every chain shifts as well, and the reset check fails on 20,682 flops: 20,681 in the ``clk`` chains after the ``rst_n`` pulse (the frozen RTL has no bypass) and one of the 161 flops of chain 31 after the ``link_rst_n`` pulse. The top's reference also sets about a third to two thirds of each partition chain's flops without the bypass, so it counts flops that settle in four edges for other reasons, and the check's reading needs work before it can judge the revised RTL.
 
 Not done
 --------

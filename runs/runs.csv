@@ -211,4 +211,4 @@ r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed;
 r105a,hasp_fec,reference model timing of workload_trellis (interface rules 8955 cycles 3.202; revised sequencing 7921 cycles 3.620; the RTL rerun of r90l 8959.3 cycles 3.200),not run,not run,not run,not run,not run,not measured
 r107a,hasp_fec,bench check on the RTL of e9c372e (design PASS; bench 15 of 16: workload fails on state_steps_per_lane_cycle 3.2001 below 3.6 as the goal now judged; the six trellis runs of the extra bench are not run by the bench check),not run,not run,not run,not run,not run,not measured
 r107b,hasp_fec,trellis runs in Verilator with r107a's bench build (all six BENCH PASS on the committed RTL) and in the simulator with the trellis monitor (turnaround 38 edges against 1 and no overlap on the committed RTL: TRELLIS FAIL as expected),not run,not run,not run,not run,not run,not measured
-r107c,lane_cluster message_bank hasp_fec,scan shift with test-mode reset pulses on the routed netlists of r98u (frozen RTL): shift passes on every chain; resets in test mode fail (cluster 2917 and bank 546 flops not set by the pulse),not run,not run,not run,not run,not run,not measured
+r107c,lane_cluster message_bank hasp_fec,scan shift with test-mode reset pulses on the routed netlists of r98u (frozen RTL): shift passes on every chain; resets in test mode fail (cluster 2917 and bank 546 and top 20682 flops not set by the pulse),not run,not run,not run,not run,not run,not measured
