@@ -661,13 +661,80 @@ def case_trellis_recovery():
     return case
 
 
+# LTE interleaver parameters of sizes that only these cases use (f1, f2), and K = 1000, which the port takes
+# although it is no LTE size.
+QPP_MORE = {2048: (31, 64), 3072: (47, 96), 5120: (39, 80), 1000: (3, 10)}
+
+
+def more_turbo_settings(size, iterations):
+    f1, f2 = QPP_MORE[size]
+    return TurboSettings(size, f1, f2, iterations)
+
+
+def case_trellis_sizes():
+    case = CaseBuilder("trellis_sizes", "turbo K = 3072 (L = 96, a last sub-block of 32), K = 5120 (L = 160) and "
+                       "K = 1000 (f1 = 3, f2 = 10, L = 125, an odd last sub-block), two or three iterations", 67)
+    for size, iterations, ebn0 in ((3072, 2, 0.9), (5120, 2, 0.8), (1000, 3, 1.2)):
+        settings = more_turbo_settings(size, iterations)
+        case.settings(settings)
+        case.turbo(settings, ebn0)
+    return case
+
+
+def case_trellis_unequal():
+    case = CaseBuilder("trellis_unequal", "blocks of one W and unequal L beside an unload: K = 2048 then "
+                       "K = 6144; then K = 6144 whose unload stalls from row 64, followed by two one-iteration "
+                       "K = 2048 blocks", 68)
+    short = more_turbo_settings(2048, 2)
+    long = turbo_settings(6144, 2)
+    case.settings(short)
+    case.turbo(short, 1.0)
+    case.settings(long)
+    case.turbo(long, 0.8)
+    case.settings(turbo_settings(6144, 1))
+    case.turbo(turbo_settings(6144, 1), 1.2)
+    quick = more_turbo_settings(2048, 1)
+    case.settings(quick)
+    case.turbo(quick, 1.4)
+    case.turbo(quick, 1.4)
+    return case
+
+
+def case_trellis_drop_modes():
+    case = CaseBuilder("trellis_drop_modes", "a K = 6144 block dropped at its TLAST behind a block in flight and "
+                       "followed by a Viterbi group, then a K = 1056 block dropped behind a K = 1056 block of one "
+                       "iteration and followed by a good one", 69)
+    two = turbo_settings(6144, 2)
+    case.settings(two)
+    case.turbo(two, 0.8)
+    turbo_wrong_end(case, two, 0.8, late=False)
+    case.settings(RATE_HALF)
+    case.viterbi(RATE_HALF, 4, 3.0)
+    small = turbo_settings(1056, 1)
+    case.settings(small)
+    case.turbo(small, 1.4)
+    turbo_wrong_end(case, small, 1.4, late=False)
+    case.turbo(small, 1.4)
+    return case
+
+
+def case_trellis_groups():
+    case = CaseBuilder("trellis_groups", "rate-1/2 Viterbi groups (N = 192, W = 32) of one block three times, then "
+                       "of 4, 1, 4 and 4 blocks", 70)
+    case.settings(RATE_HALF)
+    for blocks in (1, 1, 1, 4, 1, 4, 4):
+        case.viterbi(RATE_HALF, blocks, 3.0)
+    return case
+
+
 CASES = [
     case_workload_ldpc,
     lambda: case_workload_base_graph("bg1_shaped", "bg1", 4, False, 51),
     lambda: case_workload_base_graph("bg2_shaped", "bg2", 4, True, 52),
     case_workload_trellis, case_turbo_sizes, case_ldpc_cases, case_ldpc_rate, case_viterbi_cases, case_packets,
     case_reset_traffic, case_recovery, case_ldpc_decode, case_modes, case_trellis_overlap, case_trellis_modes,
-    case_trellis_drop, case_trellis_survivor, case_trellis_reset, case_trellis_recovery,
+    case_trellis_drop, case_trellis_survivor, case_trellis_reset, case_trellis_recovery, case_trellis_sizes,
+    case_trellis_unequal, case_trellis_drop_modes, case_trellis_groups,
 ]
 INPUT_LIMIT = 8192
 OUTPUT_LIMIT = 4096
