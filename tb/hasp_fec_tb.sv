@@ -39,7 +39,7 @@ localparam int STALL_PATTERNS = 7;
 
 // Unload plans of the trellis runs, from the first data beat of a packet
 localparam int PLAN_FREE = 0;              // the run's m_bits_tready pattern
-localparam int PLAN_HOLD = 1;              // low for unload_hold_clk cycles, then high
+localparam int PLAN_HOLD = 1;              // low for packet_hold cycles from beat packet_from, then high
 localparam int PLAN_TOGGLE = 2;            // low and high in alternate cycles
 
 // BENCH LIMITS
@@ -50,6 +50,10 @@ localparam int STATUS_WAIT_CLK = 400;      // a status-only packet in lockstep
 localparam int IDLE_LIMIT_CLK = 20000;     // no beat in or out
 localparam int RELEASE_HOLD_CLK = 16;      // a hold that fills the output slice
 localparam int UNLOAD_HOLD_CLK = 300;      // m_bits_tready low from a turbo block's first unload beat
+localparam int LATE_HOLD_CLK = 2000;       // m_bits_tready low from row 64 of an unload
+localparam int LATE_HOLD_BEAT = 32;        // rows 64 and 65 of a W = 32 unload
+localparam int TEST_RESET_CLK = 4;         // pins low in test mode, shorter than any synchronizer path
+localparam int TEST_MODE_CLK = 12;         // edges in test mode after the pins rise
 
 // SPECIFICATION GOALS
 localparam real STATE_STEPS_GOAL = 3.6;
@@ -177,6 +181,8 @@ longint       packet_state_steps [PACKET_DEPTH];
 real          packet_in_time [PACKET_DEPTH];     // TLAST taken on s_llr
 real          packet_out_time [PACKET_DEPTH];    // status beat taken on m_bits
 int           packet_plan [PACKET_DEPTH];        // unload plan
+int           packet_from [PACKET_DEPTH];        // data beat at which the plan starts
+int           packet_hold [PACKET_DEPTH];        // edges of m_bits_tready low
 int           packets_in = 0;
 int           packets_out = 0;
 
@@ -368,6 +374,8 @@ task automatic load_case(string name);
     packet_in_time[p] = -1.0;
     packet_out_time[p] = -1.0;
     packet_plan[p] = PLAN_FREE;
+    packet_from[p] = 0;
+    packet_hold[p] = unload_hold_clk;
   end
 endtask
 
@@ -567,15 +575,10 @@ always @(posedge clk) begin : output_receiver
   // appears, and ends when the packet's status beat has been taken. Here the head of the queue is the beat at
   // the port.
   if (plan_packet >= 0 && packets_out > plan_packet) begin
-    $display("%s: unload %s from its first data beat, status beat taken %0d edges later", packet_name(plan_packet),
-             packet_plan[plan_packet] == PLAN_HOLD ? $sformatf("held %0d cycles", unload_hold_clk) : "toggled",
-             plan_edges);
+    $display("%s: unload %s from data beat %0d, status beat taken %0d edges later", packet_name(plan_packet),
+             packet_plan[plan_packet] == PLAN_HOLD ? $sformatf("held %0d cycles", packet_hold[plan_packet]) :
+             "toggled", packet_from[plan_packet], plan_edges);
     plan_packet = -1;
-  end
-  if (plan_packet < 0 && output_queue.size() != 0 && output_queue[0].beat == 16'd0 && !output_queue[0].last &&
-      packet_plan[output_queue[0].packet] != PLAN_FREE) begin
-    plan_packet = int'(output_queue[0].packet);
-    plan_edges = 0;
   end
   if (plan_packet >= 0 && (plan_edges != 0 || m_bits_tvalid))
     plan_edges++;
@@ -629,6 +632,13 @@ always @(posedge clk) begin : output_receiver
       packets_out = p + 1;
     end
   end
+  // The plan starts once its beat is the next one due, so that m_bits_tready is low before the beat appears.
+  if (plan_packet < 0 && output_queue.size() != 0 && !output_queue[0].last &&
+      packet_plan[output_queue[0].packet] != PLAN_FREE &&
+      int'(output_queue[0].beat) == packet_from[output_queue[0].packet]) begin
+    plan_packet = int'(output_queue[0].packet);
+    plan_edges = 0;
+  end
   output_waiting <= m_bits_tvalid && !m_bits_tready;
   output_held <= {m_bits_tlast, m_bits_tdata};
 
@@ -647,7 +657,7 @@ always @(posedge clk) begin : output_receiver
     if (plan_edges == 0)
       ready_chosen <= 1'b0;
     else if (packet_plan[plan_packet] == PLAN_HOLD)
-      ready_chosen <= plan_edges >= unload_hold_clk;
+      ready_chosen <= plan_edges >= packet_hold[plan_packet];
     else
       ready_chosen <= plan_edges % 2 == 0;
   end else if (pattern_now == STALL_FIRST) begin
@@ -869,13 +879,22 @@ task automatic pick_trigger(int kind);
 endtask
 
 task automatic apply_plans();
-  case (test_name)
-    "trellis_overlap", "trellis_drop":
+  case (case_name)
+    "trellis_overlap", "trellis_drop", "trellis_drop_modes":
       plan_unloads(TYPE_TURBO, PLAN_HOLD, PLAN_TOGGLE);
-    "trellis_modes", "trellis_reset_core", "trellis_reset_link":
+    "trellis_modes", "trellis_reset":
       plan_unloads(TYPE_TURBO, PLAN_HOLD, PLAN_HOLD);
-    "trellis_survivor":
+    "trellis_survivor", "trellis_groups":
       plan_unloads(TYPE_VITERBI, PLAN_HOLD, PLAN_HOLD);
+    "trellis_unequal": begin
+      // Packet 5 is the one-iteration K = 6144 block, followed by the two K = 2048 blocks.
+      if (int'(packet_header[5][3:0]) != TYPE_TURBO || int'(packet_header[7][3:0]) != TYPE_TURBO ||
+          int'(packet_header[8][3:0]) != TYPE_TURBO)
+        fail("case trellis_unequal: packets 5, 7 and 8 are not turbo blocks");
+      packet_plan[5] = PLAN_HOLD;
+      packet_from[5] = LATE_HOLD_BEAT;
+      packet_hold[5] = LATE_HOLD_CLK;
+    end
     default: ;
   endcase
 endtask
@@ -1080,11 +1099,36 @@ task automatic run_stalls();
 endtask
 
 // TRELLIS OVERLAP
+// Each trellis case starts after both resets, with light traffic gaps, so that blocks overlap.
 task automatic run_trellis(string name);
+  idle_both_reset();
+  lockstep = 1'b0;
+  status_deadline = -1.0;
   gap_percent = 5;
   stall_percent = 10;
   stall_longest = 4;
+  unload_hold_clk = UNLOAD_HOLD_CLK;
   run_case(name);
+endtask
+
+task automatic run_trellis_turbo();
+  run_trellis("trellis_sizes");
+  run_trellis("trellis_unequal");
+endtask
+
+task automatic run_trellis_sequencing();
+  run_trellis("trellis_overlap");
+  run_trellis("trellis_modes");
+endtask
+
+task automatic run_trellis_drops();
+  run_trellis("trellis_drop");
+  run_trellis("trellis_drop_modes");
+endtask
+
+task automatic run_trellis_viterbi();
+  run_trellis("trellis_survivor");
+  run_trellis("trellis_groups");
 endtask
 
 // Core resets in the overlap of two turbo blocks. The first block's unload stays stalled for longer than the
@@ -1173,13 +1217,31 @@ initial begin : main
   if (random_core == 0) random_core = 1;
   if (random_main == 0) random_main = 1;
   case (test_name)
-    "workload", "reset_link", "reset_core", "reset_both", "stalls":
+    "workload", "reset_both", "stalls":
       run_limit_ns = 100000.0;
-    "trellis_reset_core", "trellis_reset_link":
-      run_limit_ns = 250000.0;
+    "turbo", "modes", "packets":
+      run_limit_ns = 150000.0;
+    "reset_link", "reset_core", "trellis_reset_core", "trellis_reset_link":
+      run_limit_ns = 400000.0;
     default:
-      run_limit_ns = 50000.0;
+      run_limit_ns = 60000.0;
   endcase
+
+  // Test mode first, where the tester resets the tile by its pins alone: a pulse shorter than any synchronizer
+  // path, then a few edges with both pins high. A functional power-up follows.
+  if ($test$plusargs("reset_in_test_mode")) begin
+    int pulse_clk;
+    if (!$value$plusargs("test_reset_clk=%d", pulse_clk))
+      pulse_clk = TEST_RESET_CLK;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #(pulse_clk * clk_period);
+    rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    #(TEST_MODE_CLK * clk_period);
+    test_mode = 1'b0;
+  end
 
   // Power-up: both resets together from whatever state the design starts in
   rst_n = 1'b0;
@@ -1196,8 +1258,10 @@ initial begin : main
   case (test_name)
     "workload":
       run_workload();
-    "turbo":
+    "turbo": begin
       run_case("turbo_sizes");
+      run_trellis_turbo();
+    end
     "ldpc": begin
       run_case("ldpc_cases");
       run_rate("ldpc_rate");
@@ -1206,6 +1270,7 @@ initial begin : main
       stall_percent = 50;
       stall_longest = 600;
       run_case("viterbi_cases");
+      run_trellis_viterbi();
     end
     "ldpc_decode":
       run_case("ldpc_decode");
@@ -1213,20 +1278,27 @@ initial begin : main
       stall_percent = 40;
       stall_longest = 40;
       run_case("modes");
+      run_trellis_sequencing();
     end
     "packets": begin
       lockstep = 1'b1;
       run_case("packets");
+      run_trellis_drops();
     end
-    "reset_link":
+    "reset_link": begin
       run_reset_sweep("link", 18, 6);
-    "reset_core":
+      run_trellis_link_resets();
+    end
+    "reset_core": begin
       run_reset_sweep("core", 30, 10);
+      run_trellis_core_resets();
+    end
     "reset_both":
       run_reset_sweep("both", 30, 10);
     "stalls":
       run_stalls();
-    "trellis_overlap", "trellis_modes", "trellis_drop", "trellis_survivor":
+    "trellis_overlap", "trellis_modes", "trellis_drop", "trellis_survivor", "trellis_sizes", "trellis_unequal",
+    "trellis_drop_modes", "trellis_groups":
       run_trellis(test_name);
     "trellis_reset_core":
       run_trellis_core_resets();

@@ -108,6 +108,49 @@ task automatic check_all();
   `PORT(u_bank, m_bits_tlast)
 endtask
 
+// TEST MODE
+// With test_mode high each synchronized reset follows its pin: the partitions' reset ports carry rst_n, the
+// core reset has ended by the time test_mode falls, and s_llr_tready is low from the first link edge that
+// takes link_rst_n low.
+int  test_edges = 0;
+int  test_errors = 0;
+bit  test_seen = 1'b0;
+bit  link_low_before = 1'b0;
+
+task automatic test_report(string message);
+  test_errors++;
+  unknowns++;
+  if (test_errors <= 20)
+    $error("FOURSTATE: test mode: %s at %0.3f ns", message, $realtime);
+endtask
+
+`define FOLLOWS(instance) \
+  if (hasp_fec_tb.dut.instance.rst_n !== hasp_fec_tb.rst_n) \
+    test_report($sformatf("%s.rst_n is %b with the rst_n pin %b", `"instance`", hasp_fec_tb.dut.instance.rst_n, \
+                          hasp_fec_tb.rst_n));
+
+always @(posedge hasp_fec_tb.clk) begin
+  if (hasp_fec_tb.test_mode === 1'b1 && hasp_fec_tb.scan_en === 1'b0) begin
+    test_seen = 1'b1;
+    test_edges++;
+    `FOLLOWS(u_cluster_0)
+    `FOLLOWS(u_cluster_1)
+    `FOLLOWS(u_cluster_2)
+    `FOLLOWS(u_cluster_3)
+    `FOLLOWS(u_bank)
+  end
+end
+
+always @(negedge hasp_fec_tb.test_mode)
+  if (!armed)
+    test_report("the core reset had not ended when test_mode fell");
+
+always @(posedge hasp_fec_tb.link_clk) begin
+  if (hasp_fec_tb.test_mode === 1'b1 && link_low_before && hasp_fec_tb.s_llr_tready !== 1'b0)
+    test_report($sformatf("s_llr_tready is %b with link_rst_n low since the last link edge", hasp_fec_tb.s_llr_tready));
+  link_low_before = hasp_fec_tb.link_rst_n === 1'b0;
+end
+
 // EDGES AFTER RESET
 // The core logic leaves reset when the top's delayed copy of the core reset rises, at the same
 // edge as the partitions' port registers; from then on every listed signal must be known.
@@ -125,6 +168,9 @@ final begin
     $error("FOURSTATE: the core reset never ended");
   foreach (by_signal[name])
     $display("FOURSTATE: %s unknown at %0d edges", name, by_signal[name]);
+  if (test_seen)
+    $display("FOURSTATE: test mode: %0d clk edges with the partitions' reset ports checked, %0d errors", test_edges,
+             test_errors);
   $display("FOURSTATE: %0d clk edges checked after the core reset, %0d unknown values", edges, unknowns);
   if (armed && unknowns == 0)
     $display("FOURSTATE PASS");
