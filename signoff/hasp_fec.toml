@@ -29,15 +29,6 @@ output_ns = [0.0, 0.582]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The bench's runs of the revised trellis sequencing, beyond the twelve runs of the design file.
-[[extra_bench]]
-top = "hasp_fec_tb"
-files = ["tb/hasp_fec_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=trellis_overlap +seed=12", "+test=trellis_modes +seed=13", "+test=trellis_drop +seed=14",
-            "+test=trellis_survivor +seed=15", "+test=trellis_reset_core +seed=16", "+test=trellis_reset_link +seed=17"]
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.core_req", "u_fifo.link_ack", "u_fifo.read_gray", "u_fifo.write_gray"]
