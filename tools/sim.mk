@@ -21,16 +21,29 @@ define fourstate_run
 	@mkdir -p $(1)
 	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top hasp_fec_tb --top fourstate_monitor -nospecify -Itb \
 	    tb/hasp_fec_tb.sv tests/fourstate/fourstate_monitor.sv $(2) $(SIM_MACROS) $(KIT_SEQ_MODEL) \
-	    +test=$(FOURSTATE_TEST) > $(1)/run.log 2>&1; echo $$? > $(1)/status
+	    +test=$(FOURSTATE_TEST) $(3) > $(1)/run.log 2>&1; echo $$? > $(1)/status
 	@grep -E '^(FOURSTATE|BENCH) ' $(1)/run.log || echo "no result line in $(1)/run.log"
 endef
 
-.PHONY: fourstate fourstate-fault
-fourstate:
+define fourstate_judge
+	@test "$$(cat $(1)/status)" = 0 && grep -q '^FOURSTATE PASS' $(1)/run.log \
+	    && grep -q '^BENCH PASS' $(1)/run.log \
+	    || { grep -m 20 'FOURSTATE: \|ERROR' $(1)/run.log; echo "$(2) FAILED, see $(1)/run.log"; exit 1; }
+endef
+
+.PHONY: fourstate fourstate-functional fourstate-test-mode fourstate-fault
+fourstate: fourstate-functional fourstate-test-mode
+
+fourstate-functional:
 	$(call fourstate_run,$(FOURSTATE_DIR),$(SIM_RTL))
-	@test "$$(cat $(FOURSTATE_DIR)/status)" = 0 && grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/run.log \
-	    && grep -q '^BENCH PASS' $(FOURSTATE_DIR)/run.log \
-	    || { grep -m 20 'FOURSTATE: \|ERROR' $(FOURSTATE_DIR)/run.log; echo "fourstate FAILED, see $(FOURSTATE_DIR)/run.log"; exit 1; }
+	$(call fourstate_judge,$(FOURSTATE_DIR),fourstate)
+
+# The same run after both pins are pulsed for four clk edges with test_mode high, far shorter than the
+# synchronizers and the core reset handshake. The monitor also requires the partitions' reset ports to
+# follow rst_n and s_llr_tready to fall with link_rst_n while test_mode is high.
+fourstate-test-mode:
+	$(call fourstate_run,$(FOURSTATE_DIR)/test_mode,$(SIM_RTL),+reset_in_test_mode)
+	$(call fourstate_judge,$(FOURSTATE_DIR)/test_mode,fourstate in test mode)
 
 # A scratch copy of the cluster without the reset of stat_row_valid must be caught.
 fourstate-fault:
@@ -44,12 +57,15 @@ fourstate-fault:
 	    || { echo "the unreset stat_row_valid was missed, see $(FOURSTATE_DIR)/fault/run.log"; exit 1; }
 
 # TRELLIS MONITOR
-# The bench's trellis runs on the RTL with tests/trellis/trellis_monitor.sv, which asserts the
-# half-iteration turnaround and the unloaded check rows at the partition ports. Each run must end in
+# The bench's trellis cases on the RTL with tests/trellis/trellis_monitor.sv, which asserts the
+# half-iteration turnaround, the unloaded check rows, the tail word's edge and the survivor macro
+# reuse at the partition ports. Each run must end in
 # BENCH PASS and TRELLIS PASS. The overlap runs must also show results written beside an unload.
 TRELLIS_DIR      = $(BUILD)/trellis
-TRELLIS_TESTS   ?= trellis_overlap trellis_modes trellis_drop trellis_survivor trellis_reset_core trellis_reset_link
-TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_core trellis_reset_link
+TRELLIS_TESTS   ?= trellis_overlap trellis_modes trellis_drop trellis_survivor trellis_reset_core trellis_reset_link \
+                   trellis_sizes trellis_unequal trellis_drop_modes trellis_groups
+TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_core trellis_reset_link trellis_unequal \
+                   trellis_drop_modes
 
 .PHONY: trellis-monitor
 trellis-monitor:
