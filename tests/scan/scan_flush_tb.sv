@@ -9,8 +9,11 @@ localparam real SHIFT_PERIOD = 10.0;       // 100 MHz scan shift
 localparam int FIXED_BITS = 64;            // 0011 repeated, then drawn bits
 localparam int GATED_EDGES = 8;            // functional edges with scan_en low after the shift
 localparam int MAX_FLOPS = 16384;
-localparam int CORE_PULSE_EDGES = 4;       // rst_n in test mode: two reset registers to the partitions' logic
+localparam int CORE_PULSE_EDGES = 2;       // rst_n in test mode: the partitions' port registers, then their logic
 localparam int LINK_PULSE_EDGES = 2;       // link_rst_n in test mode
+`ifdef SCAN_LINK_CLOCK
+localparam int PARTITION_CHAINS = 30;      // chains 0 to 29 lie in the clusters and the bank
+`endif
 
 logic              clk = 1'b0;
 logic              core_reset_n = 1'b1;
@@ -137,9 +140,6 @@ endtask
 // edges applies D[j] ^ L[0] before edge E - L + 1 + j, and the same pass unloads the image held before it.
 logic loading [CHAINS][MAX_FLOPS];
 logic unloaded [CHAINS][MAX_FLOPS];
-logic reset_a [CHAINS][MAX_FLOPS];
-logic reset_b [CHAINS][MAX_FLOPS];
-logic pulse_a [CHAINS][MAX_FLOPS];
 
 task automatic shift_images();
   test_mode = 1'b1;
@@ -158,131 +158,170 @@ function automatic logic image_bit(int c, int j, int salt);
   return pattern_bit(c, FIXED_BITS + 1 + j + salt * MAX_FLOPS);
 endfunction
 
-// Chains of the domain under test take a drawn image, or its inverse, and the others the reset image.
-task automatic prepare(string domain, logic inverted);
-  for (int c = 0; c < CHAINS; c++)
-    for (int j = 0; j < lengths[c]; j++)
-      loading[c][j] = domains[c] == domain ? image_bit(c, j, 1) ^ inverted : reset_a[c][j];
-endtask
+// RESET ACTIONS
+// A flop is set by an action when it ends with the same known value from every load: IMAGES drawn images and
+// their inverses. The reference and the pulse start from the same loads, so a flop that only follows other
+// loaded data ends alike in both and is never mistaken for one that the reset sets.
+localparam int IMAGES = 2;
+localparam int ACTION_REFERENCE = 0;
+localparam int ACTION_CORE_PULSE = 1;
+localparam int ACTION_LINK_PULSE = 2;
 
-// REFERENCE RESET
-// A flop that ends with the same known value from an image and from its inverse is one that the reset sets.
-// The reference is as short as the pulses below, so that no flop counts that only a long reset flushes. At the
-// top both pins are low together in test mode. A partition has no synchronizer, and takes its pin in
-// functional mode.
-task automatic reference_reset();
-  scan_en = 1'b0;
+logic settled_value [CHAINS][MAX_FLOPS];
+logic settled [CHAINS][MAX_FLOPS];
+logic reference_value [CHAINS][MAX_FLOPS];
+logic reference_set [CHAINS][MAX_FLOPS];
+int   follow_wrong = 0;
+int   ready_wrong = 0;
+
+// The partitions' reset ports carry the output of the top's choice, so in test mode they must equal the pin.
+task automatic check_follow(string when);
 `ifdef SCAN_LINK_CLOCK
-  test_mode = 1'b1;
-`else
-  test_mode = 1'b0;
+  logic [4:0] ports;
+  ports = {dut.u_bank.rst_n, dut.u_cluster_3.rst_n, dut.u_cluster_2.rst_n, dut.u_cluster_1.rst_n,
+           dut.u_cluster_0.rst_n};
+  if (ports !== {5{core_reset_n}}) begin
+    errors++;
+    follow_wrong++;
+    if (follow_wrong <= 10)
+      $error("SCAN: %s: the partitions' reset ports (bank, clusters 3 to 0) are %b with the rst_n pin %b", when,
+             ports, core_reset_n);
+  end
 `endif
-  core_reset_n = 1'b0;
-  link_reset_n = 1'b0;
-  repeat (CORE_PULSE_EDGES) clock_edge();
-  core_reset_n = 1'b1;
-  link_reset_n = 1'b1;
-  #(SHIFT_PERIOD / 4.0);
 endtask
 
-int reset_flops [CHAINS];
-
-task automatic find_reset_flops();
-  for (int c = 0; c < CHAINS; c++) begin
-    for (int j = 0; j < lengths[c]; j++)
-      loading[c][j] = image_bit(c, j, 0);
+// In test mode the link logic takes link_rst_n, so s_llr_tready is low from the first edge with the pin low.
+task automatic check_ready(int edge_index);
+`ifdef SCAN_LINK_CLOCK
+  if (edge_index > 0 && dut.s_llr_tready !== 1'b0) begin
+    errors++;
+    ready_wrong++;
+    if (ready_wrong <= 10)
+      $error("SCAN: s_llr_tready is %b after %0d edges with link_rst_n low in test mode", dut.s_llr_tready,
+             edge_index);
   end
-  shift_images();
-  reference_reset();
-  for (int c = 0; c < CHAINS; c++)
-    for (int j = 0; j < lengths[c]; j++)
-      loading[c][j] = !image_bit(c, j, 0);
-  shift_images();
-  for (int c = 0; c < CHAINS; c++)
-    for (int j = 0; j < lengths[c]; j++)
-      reset_a[c][j] = unloaded[c][j];
-  reference_reset();
-  for (int c = 0; c < CHAINS; c++)
-    for (int j = 0; j < lengths[c]; j++)
-      loading[c][j] = reset_a[c][j];
-  shift_images();
-  for (int c = 0; c < CHAINS; c++) begin
-    reset_flops[c] = 0;
-    for (int j = 0; j < lengths[c]; j++) begin
-      reset_b[c][j] = unloaded[c][j];
-      if (!$isunknown(reset_a[c][j]) && reset_a[c][j] === reset_b[c][j])
-        reset_flops[c]++;
-    end
-  end
+`endif
 endtask
 
-// RESET PINS IN TEST MODE
-// In test mode each synchronized reset follows its pin, so a pulse shorter than the synchronizer and the
-// handshake must set every flop of its domain that the reference sets, whatever the chains held.
-// Chains of the other domain are loaded with their reset image and stay out of reset.
-task automatic pulse(string domain, int pulse_edges);
+// The reference takes the pin without the path that test mode bypasses. A partition has no synchronizer, so
+// its pin in functional mode is the reference. At the top each partition's reset port is forced to the pin,
+// which is what the top's choice must give it in test mode.
+task automatic apply_action(int action);
   scan_en = 1'b0;
-  test_mode = 1'b1;
-  if (domain == "link_clk")
-    link_reset_n = 1'b0;
-  else
-    core_reset_n = 1'b0;
-  repeat (pulse_edges) clock_edge();
+  case (action)
+    ACTION_REFERENCE: begin
+`ifdef SCAN_LINK_CLOCK
+      test_mode = 1'b1;
+      force dut.u_cluster_0.rst_n = core_reset_n;
+      force dut.u_cluster_1.rst_n = core_reset_n;
+      force dut.u_cluster_2.rst_n = core_reset_n;
+      force dut.u_cluster_3.rst_n = core_reset_n;
+      force dut.u_bank.rst_n = core_reset_n;
+`else
+      test_mode = 1'b0;
+`endif
+      core_reset_n = 1'b0;
+      repeat (CORE_PULSE_EDGES) clock_edge();
+    end
+    ACTION_CORE_PULSE: begin
+      test_mode = 1'b1;
+      core_reset_n = 1'b0;
+      for (int k = 0; k < CORE_PULSE_EDGES; k++) begin
+        #(SHIFT_PERIOD / 4.0);
+        check_follow("capture with rst_n low");
+        #(SHIFT_PERIOD / 4.0);
+        clock_edge();
+        #0;
+      end
+    end
+    default: begin
+      test_mode = 1'b1;
+      link_reset_n = 1'b0;
+      for (int k = 0; k < LINK_PULSE_EDGES; k++) begin
+        clock_edge();
+        #(SHIFT_PERIOD / 4.0);
+        check_ready(k + 1);
+      end
+    end
+  endcase
   core_reset_n = 1'b1;
   link_reset_n = 1'b1;
   #(SHIFT_PERIOD / 4.0);
+`ifdef SCAN_LINK_CLOCK
+  release dut.u_cluster_0.rst_n;
+  release dut.u_cluster_1.rst_n;
+  release dut.u_cluster_2.rst_n;
+  release dut.u_cluster_3.rst_n;
+  release dut.u_bank.rst_n;
+`endif
+endtask
+
+task automatic settle(int action);
+  for (int load = 0; load <= 2 * IMAGES; load++) begin
+    for (int c = 0; c < CHAINS; c++)
+      for (int j = 0; j < lengths[c]; j++)
+        loading[c][j] = load < 2 * IMAGES ? image_bit(c, j, 1 + load / 2) ^ load[0] : 1'b0;
+    shift_images();
+    for (int c = 0; c < CHAINS; c++)
+      for (int j = 0; j < lengths[c]; j++)
+        if (load == 1) begin
+          settled_value[c][j] = unloaded[c][j];
+          settled[c][j] = !$isunknown(unloaded[c][j]);
+        end else if (load > 1) begin
+          settled[c][j] &= unloaded[c][j] === settled_value[c][j];
+        end
+    if (load < 2 * IMAGES)
+      apply_action(action);
+  end
 endtask
 
 int pulse_wrong = 0;
 
-task automatic check_pulse(string pin, string domain, int pulse_edges);
-  int tested;
-  int bad [CHAINS];
-  int same;
-  prepare(domain, 1'b0);
-  shift_images();
-  pulse(domain, pulse_edges);
-  prepare(domain, 1'b1);
-  shift_images();
-  for (int c = 0; c < CHAINS; c++)
-    for (int j = 0; j < lengths[c]; j++)
-      pulse_a[c][j] = unloaded[c][j];
-  pulse(domain, pulse_edges);
-  loading = reset_a;
-  shift_images();
-  tested = 0;
-  for (int c = 0; c < CHAINS; c++) begin
-    if (domains[c] != domain)
-      continue;
-    tested++;
-    bad[c] = 0;
-    same = 0;
-    if (reset_flops[c] == 0) begin
-      errors++;
-      pulse_wrong++;
-      $error("SCAN: reset by %s: no flop of chain %0d is set by the reference reset", pin, c);
-    end
+// Every flop of a judged chain that the reference sets must take the same value from the pulse.
+task automatic check_core_pulse(int judged_chains);
+  int reference_flops;
+  int bad;
+  settle(ACTION_REFERENCE);
+  reference_value = settled_value;
+  reference_set = settled;
+  settle(ACTION_CORE_PULSE);
+  for (int c = 0; c < judged_chains; c++) begin
+    reference_flops = 0;
+    bad = 0;
     for (int j = 0; j < lengths[c]; j++) begin
-      if ($isunknown(reset_a[c][j]) || reset_a[c][j] !== reset_b[c][j])
+      if (!reference_set[c][j])
         continue;
-      if ($isunknown(pulse_a[c][j]) || pulse_a[c][j] !== unloaded[c][j]) begin
-        bad[c]++;
+      reference_flops++;
+      if (!settled[c][j] || settled_value[c][j] !== reference_value[c][j]) begin
+        bad++;
         errors++;
         pulse_wrong++;
         if (pulse_wrong <= 20)
-          $error("SCAN: reset by %s: flop %0d of chain %0d gave %b and %b from inverse loads, the reference reset sets %b",
-                 pin, j, c, pulse_a[c][j], unloaded[c][j], reset_a[c][j]);
-      end else if (unloaded[c][j] === reset_a[c][j]) begin
-        same++;
+          $error("SCAN: reset by rst_n: flop %0d of chain %0d is not set to %b by the test-mode pulse", j, c,
+                 reference_value[c][j]);
       end
     end
-    $display("SCAN reset %s chain %2d: %5d flops set by the reference reset, %5d not set by the pulse, %5d equal",
-             pin, c, reset_flops[c], bad[c], same);
+    if (reference_flops == 0) begin
+      errors++;
+      pulse_wrong++;
+      $error("SCAN: reset by rst_n: no flop of chain %0d is set by the reference", c);
+    end
+    $display("SCAN reset rst_n chain %2d: %5d flops set by the reference, %5d not set alike by the pulse", c,
+             reference_flops, bad);
   end
-  if (tested == 0) begin
-    errors++;
-    $error("SCAN: reset by %s: no chain in domain %s", pin, domain);
+endtask
+
+// The tester changes the pins only while scan_en is high, and the choice follows them there too.
+task automatic check_follow_in_shift();
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  for (int k = 0; k < 8; k++) begin
+    core_reset_n = k[0];
+    #(SHIFT_PERIOD / 4.0);
+    check_follow("shift");
+    clock_edge();
   end
+  core_reset_n = 1'b1;
 endtask
 
 // RUN
@@ -296,10 +335,12 @@ initial begin : shift
   shift_check();
 
   // Resets in test mode, then the chains must still shift
-  find_reset_flops();
-  check_pulse("rst_n", "clk", CORE_PULSE_EDGES);
 `ifdef SCAN_LINK_CLOCK
-  check_pulse("link_rst_n", "link_clk", LINK_PULSE_EDGES);
+  check_follow_in_shift();
+  check_core_pulse(PARTITION_CHAINS);
+  settle(ACTION_LINK_PULSE);
+`else
+  check_core_pulse(CHAINS);
 `endif
   shift_check();
 
@@ -327,7 +368,11 @@ initial begin : shift
   for (int c = 0; c < CHAINS; c++)
     $display("SCAN chain %2d: %5d flops, %5d bits checked, %5d wrong", c, lengths[c], checked[c], wrong[c]);
   $display("SCAN outputs with scan_en low: %0d edges, %0d wrong", GATED_EDGES, gated_wrong);
-  $display("SCAN resets in test mode: %0d flops not set by their pin's pulse", pulse_wrong);
+  $display("SCAN resets in test mode: %0d flops not set by the rst_n pulse as by the reference", pulse_wrong);
+`ifdef SCAN_LINK_CLOCK
+  $display("SCAN resets in test mode: %0d samples of the partitions' reset ports unlike rst_n, %0d of s_llr_tready high with link_rst_n low",
+           follow_wrong, ready_wrong);
+`endif
   if (errors == 0) begin
     $display("SCAN PASS: %0d chains, %0d edges", CHAINS, edges);
   end else begin
