@@ -243,8 +243,9 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        64 < L < 128 and e + 70 above (*Hasp-FEC interface*, "Turbo", fixed turnaround). The model's
        turnaround follows it, and its self-test checks it against the cluster's backward schedule for every
        K that the port takes. L = 192 keeps 84.
-     - Not covered yet. ``+test=turbo`` has only L <= 64 and the workload only L = 192. Add K = 3072 (L = 96)
-       and K = 5120 (L = 160), two iterations or more, bit-exact.
+     - ``+test=turbo`` (case ``trellis_sizes``: K = 3072, 5120 and 1000, bit-exact) and ``make trellis-monitor``
+       (turnaround of exactly 84 cycles). Fails on the RTL of run r109: the turnaround reads 52 cycles at L = 96
+       and K = 3072 decodes wrongly (r109b).
    * - T2
      - For L <= 64 a half is one sub-block, one step a cycle from an even edge, so its last step command e is
        odd and e + ls + 20 is odd. At K = 40 (L = 5) one half's steps run at e0 to e0 + 4 and the next half's
@@ -255,7 +256,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
      - serious
      - Taken with T1: the rounding to an even edge is part of the one turnaround rule, which gives L + 21
        cycles for L <= 64 without holds.
-     - ``+test=turbo`` (K = 40, 512 and 1056, bit-exact), from the second half-iteration on.
+     - ``+test=turbo`` (K = 40, 512 and 1056, bit-exact) and ``make trellis-monitor``, which requires every
+       half-iteration to start on an even edge and K = 40 to turn around in L + 21 = 26 cycles. Fails on the RTL
+       of run r109: K = 40 turns around in 34 cycles, and ``+test=turbo`` fails at a K = 512 block (r109a,
+       r109b). K = 1056 reads 54 cycles and passes.
    * - T3
      - The fixed turnaround is stated twice with different numbers. The specification writes the last result
        at ls + 21 and takes the next forward input 19 cycles after the last backward step. The interface writes
@@ -270,7 +274,9 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        Both status bits are sampled at the partitions' output ports at edge e' + 2, the last write at least
        two edges before. Boundary saves and fetches do not hold ``stat_trellis_idle`` low, and none are made
        after a block's last half.
-     - The two listed assertions at the first check read of every half-iteration, once restated.
+     - ``make trellis-monitor``: the last result at least two edges before e' + 2, and both idle flags high at
+       the partitions' ports there. Fails on the RTL of run r109: ``stat_check_idle`` is low at e' + 2 in every
+       case (r109b).
    * - T4
      - A tail word reaches the cluster input 5 edges after its command, like an LDPC word, and a step's inputs
        6 edges after theirs. A tail word at even edge e_t therefore meets a step command at e_t - 1 in the
@@ -283,8 +289,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
      - Taken as proposed (*Hasp-FEC interface*, "Turbo"). The tail word goes at e' - 2 when the block is
        loaded, otherwise inside the half at a cost of two cycles, which the model now counts. It takes no
        cycle of the cluster's recursion.
-     - Not forced by any listed case. The workload and ``+test=turbo`` fail only if the sequencer picks such an
-       edge. Add a bank assertion that no cluster input cycle carries both a tail word and a step.
+     - ``make trellis-monitor``: no tail word command right after a step command, and no cluster input with a
+       tail word and a step's items in one cycle, in every trellis case (``trellis_unequal`` puts the tail word
+       inside a half). Never fired on the RTL of run r109 (r109b), but the cases that reach such an edge fail
+       for other reasons.
    * - T5
      - The overlap needs the same W but not the same L, and the hold rule assumes the same L. (a) N at
        K = 2048 (L = 64), then N + 1 at K = 6144 (L = 192), both W = 32: the unload reads rows 0 to 63 and ends,
@@ -299,8 +307,9 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        before it that was not dropped, only while that block is the oldest in flight, and each hold waits for
        rows up to min(64j + 63, L - 1, L_P - 1) or the unload's end (*Hasp-FEC interface*, "Turbo", next
        block beside the unload).
-     - Not covered yet. The listed case of different W (K = 6144, then K = 40) never overlaps. Add (a), and
-       (b) with ``m_bits_tready`` low. The listed one-iteration case can end its overlap in the last
+     - ``+test=turbo`` (case ``trellis_unequal``: (a), and (b) with ``m_bits_tready`` low for 2000 cycles from
+       row 64) and ``make trellis-monitor`` (no hold beyond the earlier block's rows). Fails on the RTL of run
+       r109: an unknown ``m_bits`` beat (r109b). The listed one-iteration case can end its overlap in the last
        half-iteration only with the shorter block second, as in (b).
    * - T6
      - A Viterbi run waits for the rise of ``stat_decisions`` for the run two before it in every cluster, but a
@@ -311,8 +320,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
      - Taken, stated per survivor macro: a run waits, in each cluster where it has a block, for the last
        earlier run with a block there on the same macro. ``stat_decisions`` is low for at least one cycle
        between two runs (*Hasp-FEC interface*, "Viterbi" and "Clusters to bank and sequencer").
-     - Not covered yet. The listed survivor reuse case has four groups of four blocks. Add three groups of one
-       block, and groups of 4, 1, 4 and 4 blocks with ``m_bits_tready`` low during the sends.
+     - ``+test=viterbi`` (cases ``trellis_survivor`` and ``trellis_groups``, sends held 300 cycles) and
+       ``make trellis-monitor`` (each reuse after the rise of ``stat_decisions`` that ends the matching
+       traceback). Passes on the RTL of run r109 (r109a, r109b), whose Viterbi sequencing is still the frozen
+       one.
    * - T7
      - A block started early and dropped at its TLAST (``DROP_LENGTH``) is abandoned inside its first half. At
        K = 6144 the TLAST beat comes about 280 cycles after the block's first step, in sub-block 2, so the
@@ -325,8 +336,10 @@ allows. The figure holds at K = 6144. Findings T1 and T2 concern other block siz
        of the unfinished sub-block, since the writes come after e + 6 + m, when every backward step has been
        taken. The next block, or a Viterbi group's first run, comes one fixed turnaround after the abandoned
        block's last step command.
-     - The listed case of a TLAST one beat early or late behind a turbo block in flight (next block
-       bit-exact). Not covered yet with a Viterbi group as the next block.
+     - ``+test=packets`` (cases ``trellis_drop`` and ``trellis_drop_modes``: a Viterbi group and a K = 1056
+       block after a dropped block). Passes at the ports on the RTL of run r109 (r109a), but no block started
+       beside an unload there, so no half was abandoned, and ``make trellis-monitor`` fails on the idle flags
+       (r109b).
 
 Resets in the overlap. We worked a core reset of 24 ``clk`` cycles, a link reset of 2 ``link_clk`` cycles and both
 together through the tail word's command, the first rows of the unload and the holds. The bank, the clusters and
