@@ -212,3 +212,8 @@ r105a,hasp_fec,reference model timing of workload_trellis (interface rules 8955 
 r107a,hasp_fec,bench check on the RTL of e9c372e (design PASS; bench 15 of 16: workload fails on state_steps_per_lane_cycle 3.2001 below 3.6 as the goal now judged; the six trellis runs of the extra bench are not run by the bench check),not run,not run,not run,not run,not run,not measured
 r107b,hasp_fec,trellis runs in Verilator with r107a's bench build (all six BENCH PASS on the committed RTL) and in the simulator with the trellis monitor (turnaround 38 edges against 1 and no overlap on the committed RTL: TRELLIS FAIL as expected),not run,not run,not run,not run,not run,not measured
 r107c,lane_cluster message_bank hasp_fec,scan shift with test-mode reset pulses on the routed netlists of r98u (frozen RTL): shift passes on every chain; resets in test mode fail (cluster 2917 and bank 546 and top 20682 flops not set by the pulse),not run,not run,not run,not run,not run,not measured
+r109a,hasp_fec,bench check with the trellis cases folded into the design file's runs on the work tree's RTL (design PASS; bench 13 of 16: workload 3.4848 below 3.6; turbo fails at turbo_sizes packet 33 before its trellis cases; modes fails on the RTL's stat_collision assertion in trellis_overlap; rtl_simulation_s 38.0),not run,not run,not run,not run,not run,not measured
+r109b,hasp_fec,trellis monitor on the ten trellis cases' eight non-reset cases (survivor and groups pass; sizes turnaround 52 not 84 at L = 96; K = 40 34 not 26; stat_check_idle low at e' + 2; overlap and sizes decode wrongly; unequal gives an unknown m_bits beat),not run,not run,not run,not run,not run,not measured
+r109c,hasp_fec,monitor checks on bad inputs (early survivor reuse and forced tail words caught; hold and odd-edge checks not seen to fail),not run,not run,not run,not run,not run,not measured
+r109d,hasp_fec,four-state runs (functional PASS; after a 4-cycle test-mode pulse the partitions' reset ports follow rst_n but s_llr_tready is unknown for 12 edges: FAIL),not run,not run,not run,not run,not run,not measured
+r109e,lane_cluster message_bank hasp_fec,scan shift with the reworked test-mode reset check on the routed netlists of r98u (frozen RTL): shift passes; cluster 819 and bank 470 flops differ from the same-load reference (727 and 63 with 4 edges); top partition reset ports do not follow rst_n (no bypass),not run,not run,not run,not run,not run,not measured
