@@ -86,8 +86,9 @@ Four-state run in test mode (r109d)
 ``make fourstate`` now runs the four-state run twice. With functional resets it passes (BENCH PASS, FOURSTATE
 PASS). With ``+reset_in_test_mode`` both pins are low for 4 ``clk`` cycles with ``test_mode`` high: the
 partitions' reset ports equal ``rst_n`` at all 16 edges, but ``s_llr_tready`` is unknown at the 12 edges after the
-pulse, so the link side does not reach a known state from its pin in test mode. The run then passes in functional
-mode after the usual power-up.
+pulse, so the link side does not reach a known state from its pin in test mode. With the pins low for 24 cycles
+in test mode (``+test_reset_clk=24``, run by hand) the run passes with no unknown value, so the link side needs a
+longer pulse than the core side, and the specification states no minimum length of a reset pulse in test mode.
 
 Scan bench's reset check (r109e)
 --------------------------------
