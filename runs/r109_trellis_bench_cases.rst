@@ -114,7 +114,10 @@ top, reset ports follow pin   not checked        not run            fails at eve
 
 The top fails for the stated reason: with ``rst_n`` toggled during shift its partitions' reset ports stay at the
 handshake register's value (``the partitions' reset ports (bank, clusters 3 to 0) are 00000 with the rst_n pin
-1``), since the frozen RTL has no bypass. The partitions still fail. The flops left are data registers without a
+1``), since the frozen RTL has no bypass. Its flop comparison of the partitions' chains (2 edges, against the forced
+reference) gave 1,643 of 19,742 flops unlike the reference when we stopped reading the run, about what the
+partitions give alone, so on the frozen netlist the comparison does not show the missing bypass and only the port
+check does. The partitions still fail. The flops left are data registers without a
 reset behind clock gates (``branch_q``, ``window_candidate_q``, ``parked_q``, the saved window metrics), and test
 mode holds every gate open. We did not establish why these settle in the functional reference and not in test
 mode. Two causes are likely and neither is checked: the partition benches leave the data inputs open, so an open
