@@ -36,6 +36,7 @@ input_fifo u_fifo (
   .link_rst_n   (link_rst_n),
   .clk          (clk),
   .rst_n        (rst_n),
+  .test_mode    (test_mode),
   .s_llr_tdata  (s_llr_tdata),
   .s_llr_tvalid (s_llr_tvalid),
   .s_llr_tlast  (s_llr_tlast),

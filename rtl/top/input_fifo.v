@@ -4,6 +4,7 @@ module input_fifo (
   input  wire         link_rst_n,     // pin
   input  wire         clk,
   input  wire         rst_n,          // pin
+  input  wire         test_mode,
 
   input  wire [127:0] s_llr_tdata,
   input  wire         s_llr_tvalid,
@@ -22,18 +23,24 @@ module input_fifo (
 // ====================================================================
 
 // RESET SYNCHRONIZER
+// In test mode the link logic takes its reset from the pin, so that scan controls it directly.
+wire link_synced_n;
 wire link_early_n;
-reg  link_reset_n;
+wire link_reset_n;
+reg  link_reset_q;
 
 sync_2ff u_link_reset_sync (
   .clk   (link_clk),
   .rst_n (1'b1),
   .d     (link_rst_n),
-  .q     (link_early_n)
+  .q     (link_synced_n)
 );
 
 always @(posedge link_clk)
-  link_reset_n <= link_early_n;
+  link_reset_q <= link_synced_n;
+
+assign link_early_n = test_mode ? link_rst_n : link_synced_n;
+assign link_reset_n = test_mode ? link_rst_n : link_reset_q;
 
 // CORE REQUEST AND ACKNOWLEDGE
 reg        core_req;
@@ -60,8 +67,9 @@ sync_2ff #(.WIDTH(8)) u_read_gray_sync (
 always @(posedge link_clk)
   link_ack <= core_req_seen;
 
-// Both resets together: a core request is seen while the link reset is asserted.
-assign clear_link = ~link_reset_n & core_req_seen;
+// Both resets together: a core request is seen while the link reset is asserted. Test mode clears without
+// the handshake.
+assign clear_link = test_mode ? ~link_rst_n : ~link_reset_q & core_req_seen;
 
 // INPUT REGISTER
 reg          tready_reg;
@@ -186,20 +194,25 @@ localparam [1:0] CORE_RESET   = 2'b11;
 localparam [1:0] CORE_DONE    = 2'b10;
 
 // RESET SYNCHRONIZERS
+wire core_synced_n;
 wire core_early_n;
 wire link_early_core_n;
-reg  core_reset_n;
+wire core_reset_n;
+reg  core_reset_q;
 wire core_both;
 
 sync_2ff u_core_reset_sync (
   .clk   (clk),
   .rst_n (1'b1),
   .d     (rst_n),
-  .q     (core_early_n)
+  .q     (core_synced_n)
 );
 
 always @(posedge clk)
-  core_reset_n <= core_early_n;
+  core_reset_q <= core_synced_n;
+
+assign core_early_n = test_mode ? rst_n : core_synced_n;
+assign core_reset_n = test_mode ? rst_n : core_reset_q;
 
 sync_2ff u_link_reset_core_sync (
   .clk   (clk),
@@ -275,7 +288,8 @@ always @(posedge clk) begin
     request_pending <= 1'b0;
 end
 
-assign core_rst_n = core_rst_n_reg;
+// Test mode passes the pin to the core logic without the handshake.
+assign core_rst_n = test_mode ? rst_n : core_rst_n_reg;
 
 // READ POINTER
 // From the acknowledge until the link drops it, the read pointer follows the write pointer, which empties the FIFO
@@ -291,7 +305,7 @@ wire       tracking;
 wire       empty;
 wire       pop;
 
-assign tracking = (core_state == CORE_RESET) | (core_state == CORE_DONE);
+assign tracking = (core_state == CORE_RESET) | (core_state == CORE_DONE) | (test_mode & ~rst_n);
 assign empty = (write_gray_seen == read_gray);
 assign pop = (core_state == CORE_IDLE) & ~empty & (~beat_valid_reg | beat_ready);
 assign read_pointer_next = read_pointer + {7'd0, pop};
