@@ -133,24 +133,22 @@ reg         block_q [0:1];      // this cluster has a block in the group
 reg  [7:0]  wrap_q [0:1];
 reg         rate_q [0:1];
 reg  [20:0] generator_q [0:1];
-reg  [7:0]  turbo_length_q [0:1];
-reg         holds_first_q [0:1];
-reg         holds_last_q [0:1];
+// The turbo registers have one set, because a half-iteration is opened by a step, whose info carries no set.
+reg  [7:0]  turbo_length_q;
+reg         holds_first_q;
+reg         holds_last_q;
 
 always @(posedge clk) begin
   if (!reset_port_n) begin
-    turbo_length_q[0] <= 8'd0;
-    turbo_length_q[1] <= 8'd0;
-    holds_first_q[0] <= 1'b0;
-    holds_first_q[1] <= 1'b0;
-    holds_last_q[0] <= 1'b0;
-    holds_last_q[1] <= 1'b0;
+    turbo_length_q <= 8'd0;
+    holds_first_q <= 1'b0;
+    holds_last_q <= 1'b0;
   end else if (param_valid_q) begin
     if (param_select_q[2:0] == 3'd2)
-      turbo_length_q[param_select_q[3]] <= param_data_q[7:0];
+      turbo_length_q <= param_data_q[7:0];
     if (param_select_q[2:0] == 3'd3) begin
-      holds_first_q[param_select_q[3]] <= param_data_q[0];
-      holds_last_q[param_select_q[3]] <= param_data_q[1];
+      holds_first_q <= param_data_q[0];
+      holds_last_q <= param_data_q[1];
     end
   end
 end
@@ -329,9 +327,9 @@ turbo_control u_turbo (
   .in_info             (post_in_info_q),
   .in_post             (post_in_q),
   .in_items            (msg_in_q),
-  .window_length       (turbo_length_q[post_in_info_q[1]]),
-  .holds_first         (holds_first_q[post_in_info_q[1]]),
-  .holds_last          (holds_last_q[post_in_info_q[1]]),
+  .window_length       (turbo_length_q),
+  .holds_first         (holds_first_q),
+  .holds_last          (holds_last_q),
   .candidate_enable    (turbo_candidate),
   .window_candidate    (turbo_window_candidate),
   .window_difference   (turbo_window_difference),

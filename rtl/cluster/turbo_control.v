@@ -53,24 +53,27 @@ localparam [95:0] KNOWN_STATE   = {84'd0, 12'd1024};
 
 wire step_in = step_copy[0];
 
-// FIRST ITERATION
-// The turbo registers are written at the start of every block, so the first tail word of each decoder after
-// that write opens the block's first iteration, in which every saved boundary is unknown.
+// HALF-ITERATION OPENING
+// A step that finds no half-iteration active opens one. The turbo registers are written at the start of every
+// block, so the first opening of each decoder after that write starts the block's first iteration, in which
+// every saved boundary is unknown.
+reg        half_active;
 reg  [1:0] decoder_started;
-wire       first_tail = tail_word & ~decoder_started[in_slot];
+wire       open = step_in & ~half_active;
+wire       first_open = open & ~decoder_started[in_slot];
 
 always @(posedge clk) begin
   if (!rst_n)
     decoder_started <= 2'b00;
   else if (block_start)
     decoder_started <= 2'b00;
-  else if (tail_word)
+  else if (open)
     decoder_started[in_slot] <= 1'b1;
 end
 
 // HALF-ITERATION STATE
-// The tail word opens a half-iteration.
-reg        half_active;
+// The half-iteration ends with its last backward step. A new block's register write also ends one that a
+// dropped block left open.
 reg        decoder;
 reg        first_iteration;
 reg  [7:0] length;
@@ -79,7 +82,7 @@ reg        last_window;
 reg  [1:0] parity_slot;                     // per decoder, which of slots 0 and 3 takes sub-block 0
 wire [1:0] last_sub_block;
 wire [5:0] last_final;                      // last step of the last sub-block
-wire       drain_done;
+wire       half_end;
 
 assign last_sub_block = length[7:6] - {1'b0, length[5:0] == 6'd0};
 assign last_final = length[5:0] - 6'd1;
@@ -88,18 +91,18 @@ always @(posedge clk) begin
   if (!rst_n) begin
     half_active <= 1'b0;
     parity_slot <= 2'b00;
-  end else if (tail_word) begin
+  end else if (open) begin
     half_active <= 1'b1;
-    parity_slot[in_slot] <= ~first_tail & ~parity_slot[in_slot];
-  end else if (drain_done) begin
+    parity_slot[in_slot] <= ~first_open & ~parity_slot[in_slot];
+  end else if (half_end | block_start) begin
     half_active <= 1'b0;
   end
 end
 
 always @(posedge clk) begin
-  if (tail_word) begin
+  if (open) begin
     decoder <= in_slot;
-    first_iteration <= first_tail;
+    first_iteration <= first_open;
     length <= window_length;
     first_window <= holds_first;
     last_window <= holds_last;
@@ -107,7 +110,11 @@ always @(posedge clk) begin
 end
 
 // TAIL
+// The tail word comes at least four cycles before the last forward step of its half, and its beta is ready
+// four cycles after it.
 wire [95:0] tail_beta;
+reg  [3:0]  tail_delay;
+wire        tail_ready = tail_delay[3];
 
 turbo_tail u_tail (
   .clk      (clk),
@@ -117,16 +124,24 @@ turbo_tail u_tail (
   .beta     (tail_beta)
 );
 
+always @(posedge clk) begin
+  if (!rst_n)
+    tail_delay <= 4'd0;
+  else
+    tail_delay <= {tail_delay[2:0], tail_word};
+end
+
 // FORWARD STEPS
 // Step t of the window is step t mod 64 of sub-block t div 64. Even sub-blocks use rows in step order,
-// odd ones in reverse, so that a forward pass writes each row just after the backward pass has read it.
+// odd ones in reverse, so that a forward pass writes each row just after the backward pass has read it. The
+// count is cleared when a half-iteration ends, so the opening step finds it at zero.
 reg  [7:0] forward_count;
 wire [5:0] forward_row = forward_count[6] ? ~forward_count[5:0] : forward_count[5:0];
 
 always @(posedge clk) begin
   if (!rst_n) begin
     forward_count <= 8'd0;
-  end else if (tail_word) begin
+  end else if (half_end | block_start) begin
     forward_count <= 8'd0;
   end else if (step_in) begin
     forward_count <= forward_count + 8'd1;
@@ -143,7 +158,7 @@ reg        initial_ready;
 reg  [2:0] initial_owner;                   // 0 window start alpha, p + 1 pass p
 wire       pass_inputs = (pass == last_sub_block) ? (forward_count == length) : (forward_count[7:6] > pass);
 wire       pass_initial = (pass_step != 6'd0) | (initial_ready & (initial_owner == {1'b0, pass} + 3'd1));
-wire       backward_go = half_active & ~step_in & ~tail_word & ~passes_done & pass_inputs & pass_initial;
+wire       backward_go = half_active & ~step_in & ~passes_done & pass_inputs & pass_initial;
 wire [5:0] pass_final = (pass == last_sub_block) ? last_final : 6'd63;
 wire       pass_end = (pass_step == pass_final);
 wire [5:0] backward_index = pass_final - pass_step;
@@ -154,10 +169,12 @@ always @(posedge clk) begin
     pass <= 2'd0;
     pass_step <= 6'd0;
     passes_done <= 1'b1;
-  end else if (tail_word) begin
+  end else if (open) begin
     pass <= 2'd0;
     pass_step <= 6'd0;
     passes_done <= 1'b0;
+  end else if (block_start) begin
+    passes_done <= 1'b1;
   end else if (backward_go) begin
     pass_step <= pass_end ? 6'd0 : pass_step + 6'd1;
     if (pass_end) begin
@@ -166,6 +183,8 @@ always @(posedge clk) begin
     end
   end
 end
+
+assign half_end = backward_go & pass_end & (pass == last_sub_block);
 
 // INPUT STORE
 // Macro 3 keeps each forward step's inputs for its backward step: Ls, V = Ls + La, Lp and the info.
@@ -324,7 +343,7 @@ always @(posedge clk) begin
   if (!rst_n) begin
     last_forward <= 1'b0;
     last_live <= 1'b0;
-  end else if (tail_word) begin
+  end else if (block_start) begin
     last_live <= 1'b0;
   end else begin
     last_forward <= previous_forward;
@@ -392,6 +411,7 @@ wire [767:0] save_metric;
 reg          save_busy;
 reg  [2:0]   save_window;
 reg  [2:0]   save_slot;
+reg          save_decoder;
 reg  [7:0]   save_load;                 // copies of the capture enable, one for each window
 reg  [7:0]   save_parked;               // copies of the capture select
 reg  [2:0]   save_slot_next;
@@ -401,13 +421,16 @@ reg  [2:0]   fill_owner;
 reg          fill_decoder;
 reg          fill_pending;
 reg  [2:0]   fill_next;
-reg  [1:0]   drain_state;               // 0 none, 1 final beta, 2 window alpha, 3 prefetch
+reg  [1:0]   drain_state;               // 0 none, 1 final beta, 2 window end alpha
+reg          drain_decoder;
+reg  [2:0]   drain_slot;
 reg          fill_write;
 reg  [2:0]   fill_write_window;
 reg  [1:0]   fill_write_kind;
 wire         pass_save;
 wire         drain_save;
 wire         fill_op;
+wire         save_step;
 wire [2:0]   fill_slot;
 wire [2:0]   fill_source_window;
 wire [1:0]   fill_kind;
@@ -416,18 +439,20 @@ wire [767:0] initial_clear;
 
 // SAVES
 // The result of a pass is in the active metrics in the cycle after its last step, so its capture is
-// decided in the ACS cycle of that step. The last pass and the window end alpha stay in the array until the
-// half-iteration drains, and are captured once the save before them is written.
+// decided in the ACS cycle of that step. The last pass stays in the active metrics and the window end alpha
+// in the parked ones until the next half-iteration's first forward and backward steps, so both are captured
+// from there once the save before them is written. The slot and decoder of the last pass are kept, because
+// the next half-iteration may open before the captures.
 assign pass_save = backward_3 & end_3 & (pass_3 != last_sub_block);
-assign drain_save = ((drain_state == 2'd1) | (drain_state == 2'd2)) & ~save_busy & ~save_load[0];
+assign drain_save = (drain_state != 2'd0) & ~save_busy & ~save_load[0];
 
 always @(*) begin
-  if (drain_save & (drain_state == 2'd2))
-    save_slot_next = SLOT_ALPHA;
-  else if ((drain_save ? last_sub_block : pass_3) == 2'd0)
+  if (drain_save)
+    save_slot_next = (drain_state == 2'd2) ? SLOT_ALPHA : drain_slot;
+  else if (pass_3 == 2'd0)
     save_slot_next = parity_slot[decoder] ? 3'd3 : 3'd0;
   else
-    save_slot_next = {1'b0, drain_save ? last_sub_block : pass_3};
+    save_slot_next = {1'b0, pass_3};
 end
 
 always @(posedge clk) begin
@@ -440,8 +465,10 @@ end
 
 always @(posedge clk) begin
   save_parked <= {8{drain_save & (drain_state == 2'd2)}};
-  if (pass_save | drain_save)
+  if (pass_save | drain_save) begin
     save_slot <= save_slot_next;
+    save_decoder <= drain_save ? drain_decoder : decoder;
+  end
 end
 
 generate
@@ -465,6 +492,9 @@ generate
   end
 endgenerate
 
+// Fills take the survivor port first, because the next forward step or pass waits for them.
+assign save_step = save_busy & ~fill_busy;
+
 always @(posedge clk) begin
   if (!rst_n) begin
     save_busy <= 1'b0;
@@ -472,39 +502,40 @@ always @(posedge clk) begin
   end else if (save_load[0]) begin
     save_busy <= 1'b1;
     save_window <= 3'd0;
-  end else if (save_busy) begin
+  end else if (save_step) begin
     save_window <= save_window + 3'd1;
     save_busy <= (save_window != 3'd7);
   end
 end
 
-// Drain: after the last backward step, save the final pass and the window end alpha, then prefetch the
-// window start alpha of the other decoder for the next half-iteration.
 always @(posedge clk) begin
   if (!rst_n) begin
     drain_state <= 2'd0;
   end else if (backward_3 & end_3 & (pass_3 == last_sub_block)) begin
     drain_state <= 2'd1;
   end else if (drain_save) begin
-    drain_state <= drain_state + 2'd1;
-  end else if (drain_done) begin
-    drain_state <= 2'd0;
+    drain_state <= (drain_state == 2'd2) ? 2'd0 : 2'd2;
   end
 end
 
-assign drain_done = (drain_state == 2'd3) & ~save_load[0] & ~save_busy & ~fill_busy & ~fill_pending & ~fill_write;
+always @(posedge clk) begin
+  if (backward_3 & end_3 & (pass_3 == last_sub_block)) begin
+    drain_decoder <= decoder;
+    drain_slot <= (last_sub_block == 2'd0) ? (parity_slot[decoder] ? 3'd3 : 3'd0) : {1'b0, last_sub_block};
+  end
+end
 
-// Fills: the initial metrics of the next reader, one window a cycle, in the cycles that saves leave free.
+// FILLS
+// The initial metrics of the next reader, one window a cycle. The first step of each pass and of the forward
+// pass starts the fill for the next one, and the first step of the last pass prefetches the window start
+// alpha of the other decoder for the next half-iteration.
 always @(posedge clk) begin
   if (!rst_n) begin
     fill_pending <= 1'b0;
     fill_next <= 3'd0;
-  end else if ((forward_3 | backward_3) & initial_3 & ((forward_3 ? 2'd0 : pass_3 + 2'd1) <= last_sub_block)) begin
+  end else if ((forward_3 | backward_3) & initial_3) begin
     fill_pending <= 1'b1;
-    fill_next <= forward_3 ? 3'd1 : {1'b0, pass_3} + 3'd2;
-  end else if (drain_save & (drain_state == 2'd2)) begin
-    fill_pending <= 1'b1;
-    fill_next <= 3'd0;
+    fill_next <= forward_3 ? 3'd1 : ((pass_3 == last_sub_block) ? 3'd0 : {1'b0, pass_3} + 3'd2);
   end else if (fill_pending & ~fill_busy) begin
     fill_pending <= 1'b0;
   end
@@ -530,7 +561,7 @@ always @(posedge clk) begin
   end
 end
 
-assign fill_op = fill_busy & ~save_busy & ~save_load[0];
+assign fill_op = fill_busy;
 
 // Window w starts from the alpha that window w - 1 ended with, window 0 of the block from the known
 // state. The last pass of window w starts from sub-block 0 of window w + 1, window W - 1 from the tail.
@@ -562,34 +593,40 @@ assign fill_data = (fill_write_kind == FILL_READ) ? survivor_read_data :
                    (fill_write_kind == FILL_KNOWN) ? KNOWN_STATE :
                    (fill_write_kind == FILL_TAIL) ? tail_beta : 96'd0;
 
-assign survivor_enable = save_busy | (fill_op & (fill_kind == FILL_READ));
-assign survivor_write = save_busy;
-assign survivor_address = save_busy ? {1'b0, decoder, save_slot, save_window} :
+assign survivor_enable = save_step | (fill_op & (fill_kind == FILL_READ));
+assign survivor_write = save_step;
+assign survivor_address = save_step ? {1'b0, save_decoder, save_slot, save_window} :
                                       {1'b0, fill_decoder, fill_slot, fill_source_window};
 assign survivor_write_data = save_metric[save_window*96 +: 96];
 
 // INITIAL METRICS
-// The first iteration's tail word clears them at once, with window 0 of the block in the known state.
+// The first iteration's opening step clears them at once, with window 0 of the block in the known state.
+// A tail beta that is ready after the last pass's fill replaces window 7 of it.
 wire [767:0] initial_q;
+wire         tail_load;
 
 assign initial_clear = {672'd0, holds_first ? KNOWN_STATE : 96'd0};
+assign tail_load = tail_ready & last_window & initial_ready & (initial_owner == {1'b0, last_sub_block} + 3'd1);
 
 generate
   for (w = 0; w < 8; w = w + 1) begin : g_initial
     wire       initial_clk;
+    wire       window_tail;
     reg [95:0] window_q;
+
+    assign window_tail = (w == 7) & tail_load;
 
     clock_gate u_initial_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (first_tail | (fill_write & (fill_write_window == w))),
+      .enable    (first_open | (fill_write & (fill_write_window == w)) | window_tail),
       .test_mode (test_mode),
       .scan_en   (scan_en),
       .gated_clk (initial_clk)
     );
 
     always @(posedge initial_clk)
-      window_q <= first_tail ? initial_clear[w*96 +: 96] : fill_data;
+      window_q <= first_open ? initial_clear[w*96 +: 96] : (window_tail ? tail_beta : fill_data);
 
     assign initial_q[w*96 +: 96] = window_q;
   end
@@ -599,7 +636,7 @@ always @(posedge clk) begin
   if (!rst_n) begin
     initial_ready <= 1'b0;
     initial_owner <= 3'd0;
-  end else if (tail_word) begin
+  end else if (open) begin
     initial_ready <= 1'b1;
     initial_owner <= 3'd0;
   end else if ((forward_3 | backward_3) & initial_3) begin
@@ -612,7 +649,8 @@ end
 
 assign initial_metric = initial_q;
 
-assign busy = half_active | step_copy[0] | tail_word | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3 |
-              save_load[0] | save_busy | fill_busy | fill_pending | fill_write | (drain_state != 2'd0);
+// The saves and fills that follow a half-iteration's last backward step are not counted, because they run
+// beside the next half-iteration.
+assign busy = half_active | step_copy[0] | tail_word | forward_1 | backward_1 | forward_2 | backward_2 | forward_3 | backward_3;
 
 endmodule
