@@ -146,6 +146,7 @@ module message_bank (
     localparam CHECK_ZERO = 3'd2;
     localparam CHECK_TURBO = 3'd3;
     localparam CHECK_UNLOAD = 3'd4;
+    localparam CHECK_STEP_UNLOAD = 3'd5;  // turbo step with zero a priori values beside an unload read
 
     // Chains are stitched after placement.
     assign scan_out = 6'b000000;
@@ -288,8 +289,11 @@ module message_bank (
     wire is_viterbi = mode == MODE_VITERBI;
 
     wire post_command = post_read != 2'b00;
-    wire turbo_step = is_turbo & (check_op == CHECK_TURBO);
-    wire check_read = (check_op == CHECK_RECORD) | (check_op == CHECK_TURBO) | (check_op == CHECK_UNLOAD);
+    // A step with zero a priori values reads nothing, so that its edge stays free for a result write.
+    wire step_op = (check_op == CHECK_TURBO) | (check_op == CHECK_STEP_UNLOAD);
+    wire unload_op = (check_op == CHECK_UNLOAD) | (check_op == CHECK_STEP_UNLOAD);
+    wire turbo_step = is_turbo & step_op;
+    wire check_read = (check_op == CHECK_RECORD) | ((check_op == CHECK_TURBO) & ~check_side[2]) | unload_op;
 
     // COMMAND PIPELINE
     // Stage 2 is the macros' sampling edge, stage 3 the read registers, stage 4 the second slot.
@@ -856,6 +860,7 @@ module message_bank (
             reg  [2:0]   port_op;
             reg  [7:0]   port_address;
             reg          port_first_byte;
+            reg          port_zero;          // turbo step with zero a priori values
             reg  [15:0]  data_mode;          // one copy of the mode for each 16 write-data bits
             reg  [7:0]   port_interleaved;   // one copy for each 16 result bits
 
@@ -873,13 +878,15 @@ module message_bank (
 
             wire port_ldpc = port_mode == MODE_LDPC;
             wire port_turbo = port_mode == MODE_TURBO;
-            wire port_read = (port_op == CHECK_RECORD) | (port_op == CHECK_TURBO) | (port_op == CHECK_UNLOAD);
+            wire port_step = (port_op == CHECK_TURBO) | (port_op == CHECK_STEP_UNLOAD);
+            wire port_read = (port_op == CHECK_RECORD) | ((port_op == CHECK_TURBO) & ~port_zero) |
+                             (port_op == CHECK_UNLOAD) | (port_op == CHECK_STEP_UNLOAD);
             wire port_record = (port_op == CHECK_RECORD) | (port_op == CHECK_ZERO);  // LDPC record read or zero record
-            wire port_step = port_op == CHECK_TURBO;                                  // turbo step read
 
             always @(posedge clk) begin
                 port_address <= ctrl_check_address;
                 port_first_byte <= ctrl_check_side[0];
+                port_zero <= ctrl_check_side[2];
             end
 
             always @(posedge clk) begin
@@ -1279,7 +1286,7 @@ module message_bank (
     turbo_unload_packer u_turbo_unload (
         .clk          (clk),
         .rst_n        (reset_unload_n),
-        .row_command  (is_turbo & (check_op == CHECK_UNLOAD)),
+        .row_command  (unload_op),
         .row_last     (check_side[1]),
         .window_log2  (perm_windows),
         .beat_reserve (turbo_reserve),
