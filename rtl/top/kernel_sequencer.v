@@ -74,26 +74,20 @@ end
 // STATUS INPUTS
 reg          row_valid_q;
 reg          row_pass_q;
-reg  [3:0]   trellis_idle_q;
 reg  [3:0]   decisions_q;
 reg          out_taken_q;
-reg          check_idle_q;
 
 always @(posedge clk) begin
   if (!rst_n) begin
     row_valid_q <= 1'b0;
     row_pass_q <= 1'b0;
-    trellis_idle_q <= 4'd0;
     decisions_q <= 4'd0;
     out_taken_q <= 1'b0;
-    check_idle_q <= 1'b0;
   end else begin
     row_valid_q <= stat_row_valid[0];
     row_pass_q <= &stat_row_pass;
-    trellis_idle_q <= stat_trellis_idle;
     decisions_q <= stat_decisions;
     out_taken_q <= stat_out_taken;
-    check_idle_q <= stat_check_idle;
   end
 end
 
@@ -465,6 +459,8 @@ seq_ldpc u_ldpc (
 wire         turbo_start;
 wire         turbo_start_ready;
 wire         turbo_decoded;
+wire         turbo_last_step;
+wire         turbo_idle;
 wire         turbo_unload_start;
 wire         turbo_unload_allowed;
 wire         turbo_unload_beat;
@@ -500,9 +496,11 @@ seq_turbo u_turbo (
   .start_f2             (head_f2),
   .start_iterations     (head_iterations),
   .start_square         (head_square),
+  .start_loaded         (1'b1),
+  .block_loaded         (1'b0),
   .decoded              (turbo_decoded),
-  .cluster_idle         (trellis_idle_q),
-  .check_idle           (check_idle_q),
+  .last_step            (turbo_last_step),
+  .idle                 (turbo_idle),
   .unload_start         (turbo_unload_start),
   .unload_allowed       (turbo_unload_allowed),
   .unload_beat          (turbo_unload_beat),
@@ -621,10 +619,13 @@ seq_output u_output (
 );
 
 // DISPATCH
-// A block of another mode than the blocks in flight waits until all of them have been retired.
+// A block of another mode than the blocks in flight waits until all of them have been retired. A Viterbi
+// group after turbo blocks starts once the last turbo result is written, beside the unload, because the
+// unload uses only the check store and the packer.
 reg  [1:0]   flight_mode;
 reg  [1:0]   slot_two;                    // the LDPC codeword in each slot runs with two slots
 reg  [3:0]   turbo_index;
+reg  [3:0]   decode_index;                // the turbo block whose last results are on their way
 reg  [3:0]   viterbi_index;
 wire         mode_free;
 wire         ldpc_slot_0_free;
@@ -632,7 +633,8 @@ wire         ldpc_slot_1_free;
 wire         ldpc_can;
 wire         dispatch;
 
-assign mode_free = flight_empty | (flight_mode == block_kind);
+assign mode_free = flight_empty | (flight_mode == block_kind) |
+                   ((flight_mode == KIND_TURBO) & (block_kind == KIND_VITERBI) & turbo_idle);
 assign ldpc_slot_0_free = ~ldpc_active[0];
 assign ldpc_slot_1_free = ~ldpc_active[1];
 assign ldpc_can = head_two_slots ?
@@ -659,19 +661,24 @@ always @(posedge clk) begin
     slot_two <= 2'b00;
     turbo_index <= 4'd0;
     viterbi_index <= 4'd0;
-  end else if (dispatch) begin
-    flight_mode <= block_kind;
-    if (block_kind == KIND_LDPC)
-      slot_two[ldpc_start_slot] <= head_two_slots;
-    if (block_kind == KIND_TURBO)
-      turbo_index <= flight_index;
-    if (block_kind == KIND_VITERBI)
-      viterbi_index <= flight_index;
+    decode_index <= 4'd0;
+  end else begin
+    if (turbo_last_step)
+      decode_index <= turbo_index;
+    if (dispatch) begin
+      flight_mode <= block_kind;
+      if (block_kind == KIND_LDPC)
+        slot_two[ldpc_start_slot] <= head_two_slots;
+      if (block_kind == KIND_TURBO)
+        turbo_index <= flight_index;
+      if (block_kind == KIND_VITERBI)
+        viterbi_index <= flight_index;
+    end
   end
 end
 
 assign posterior_mark = turbo_decoded | viterbi_run_done;
-assign posterior_index = turbo_decoded ? turbo_index : viterbi_index;
+assign posterior_index = turbo_decoded ? decode_index : viterbi_index;
 
 // OUTPUT REGISTERS
 always @(posedge clk) begin
@@ -731,7 +738,7 @@ always @(posedge clk) begin
       ctrl_post_write_back <= 1'b0;
       ctrl_post_side_0 <= viterbi_post_side;
       ctrl_post_side_1 <= 12'd0;
-    end else if (turbo_post_valid | (turbo_check_op == 3'd3)) begin
+    end else if (turbo_post_valid | (turbo_check_op == 3'd3) | (turbo_check_op == 3'd5)) begin
       ctrl_post_read <= turbo_post_valid ? turbo_post_read : 2'b00;
       ctrl_post_row_0 <= turbo_post_row_0;
       ctrl_post_row_1 <= turbo_post_row_1;

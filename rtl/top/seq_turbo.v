@@ -13,10 +13,11 @@ module seq_turbo (
   input  wire [12:0]   start_f2,
   input  wire [3:0]    start_iterations,
   input  wire [4:0]    start_square,
-  output reg           decoded,             // pulse: the last half-iteration has ended
-
-  input  wire [3:0]    cluster_idle,
-  input  wire          check_idle,
+  input  wire          start_loaded,        // the block's last word is in the ring
+  input  wire          block_loaded,        // pulse: the last word of the started block is in the ring
+  output reg           decoded,             // pulse: the last result of the block is written
+  output reg           last_step,           // pulse: the block's last step command
+  output wire          idle,                // no block is decoded
 
   input  wire          unload_start,
   input  wire          unload_allowed,      // the packer has a credit
@@ -46,10 +47,9 @@ module seq_turbo (
 localparam S_IDLE   = 3'd0;
 localparam S_DIVIDE = 3'd1;
 localparam S_PARAM  = 3'd2;
-localparam S_TAIL   = 3'd3;
+localparam S_WAIT   = 3'd3;            // the fixed turnaround before a half-iteration
 localparam S_STEPS  = 3'd4;
-localparam S_DRAIN  = 3'd5;
-localparam S_HELD   = 3'd6;            // decoded, the check store holds the decisions
+localparam S_LENGTH = 3'd5;            // register 2 waits for the turnaround
 
 reg  [2:0]   state;
 reg  [8:0]   base;
@@ -113,20 +113,63 @@ assign g_carry = g_sum >= {1'b0, length};
 
 // STEP TIMETABLE
 // Sub-block 0 runs at one step a cycle from an even cycle, every later step takes an even cycle, and the
-// first step of sub-block 1 comes at least two cycles after the last of sub-block 0.
+// first step of sub-block 1 comes at least two cycles after the last of sub-block 0. A half-iteration starts
+// at the first even cycle that is n + 20 cycles or more after the last step of the one before, where n is the
+// count of backward steps still to come then (ls, the length of the last sub-block, unless the pass before it
+// is still running). Fewer than 14 count as 14, because a half-iteration of one sub-block waits for the fill
+// of its initial metrics, which the cluster starts with the first forward step.
 reg  [7:0]   step;
 reg  [1:0]   gap;
-reg  [4:0]   drain_count;
-reg  [3:0]   idle_count;
+reg  [7:0]   turn;                   // cycles left of the fixed turnaround
+reg  [7:0]   decode_count;
+reg          decoding;               // the results of the last half-iteration are on their way
+reg          held;                   // a decoded block waits for its unload
+reg  [7:0]   held_length;
+reg          loaded;                 // the block's tail word is in the ring
+reg          tail_pending;
+reg          tail_hold;              // the cycle after a tail word takes no step
+reg  [2:0]   tail_age;               // cycles since the tail word, up to 4
+wire [7:0]   backward_total;
+wire [7:0]   backward_span;
 wire [7:0]   sub_step;
 wire         sub_first;
 wire         sub_last;
+wire         tail_now;
+wire         step_due;
 wire         step_now;
+wire         step_final;
+wire         last_ok;
+wire         row_ok;
+wire         start_go;
+wire         length_go;
+reg          unloading;
+reg  [7:0]   unload_row;
+reg  [7:0]   backward_left;          // backward steps that the cluster has still to take
 
+assign backward_total = backward_left + sub_step + 8'd1;
+assign backward_span = (backward_total < 8'd14) ? 8'd14 : backward_total;
 assign sub_step = {2'd0, step[5:0]};
 assign sub_first = step[5:0] == 6'd0;
 assign sub_last = (step[5:0] == 6'd63) | (step == length - 8'd1);
-assign step_now = (state == S_STEPS) & (gap == 2'd0) & ((step[7:6] == 2'd0) | ~now[0]);
+assign step_final = step == length - 8'd1;
+
+// The tail word goes on a free even edge of the half-iteration or of the last 20 cycles of the turnaround
+// before it, once the block's last word is in the ring. Its beta must not reach the cluster before the last
+// pass of the half before has taken its initial metrics. The last step waits four cycles for it.
+assign tail_now = tail_pending & loaded & (turn <= 8'd20) & ~now[0] & ((state == S_WAIT) | (state == S_STEPS));
+assign last_ok = ~step_final | (~tail_pending & tail_age[2]);
+
+// While the block before waits for its unload or is unloaded, the last step of a sub-block waits until the
+// unload has read every row of that sub-block, because the backward pass that follows writes them.
+assign row_ok = ~(held & sub_last & (~unloading | (unload_row <= step)));
+
+// A held step keeps its phase: step t of sub-block 0 takes a cycle of t's parity, every later one an even cycle.
+assign step_due = (state == S_STEPS) & (gap == 2'd0) & (now[0] == ((step[7:6] == 2'd0) & step[0]));
+assign step_now = step_due & ~tail_now & ~tail_hold & last_ok & row_ok;
+assign start_go = (state == S_WAIT) & (turn <= 8'd1) & now[0];
+// Register 2 of a new block ends the cluster's half-iteration, so it is written only after the last backward
+// step of the block before.
+assign length_go = (state == S_LENGTH) & (turn <= 8'd8);
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -134,15 +177,43 @@ always @(posedge clk) begin
     half <= 5'd0;
     step <= 8'd0;
     gap <= 2'd0;
-    drain_count <= 5'd0;
-    idle_count <= 4'd0;
+    turn <= 8'd0;
+    decode_count <= 8'd0;
+    decoding <= 1'b0;
     decoded <= 1'b0;
+    last_step <= 1'b0;
+    held <= 1'b0;
+    loaded <= 1'b0;
+    tail_pending <= 1'b0;
+    tail_hold <= 1'b0;
+    tail_age <= 3'd0;
     divide_bit <= 3'd0;
     divide_second <= 1'b0;
     perm_square <= 5'd0;
     perm_windows <= 3'd0;
   end else begin
     decoded <= 1'b0;
+    last_step <= 1'b0;
+    tail_hold <= tail_now;
+    if (turn != 8'd0)
+      turn <= turn - 8'd1;
+    if (tail_now)
+      tail_age <= 3'd0;
+    else if (~tail_age[2])
+      tail_age <= tail_age + 3'd1;
+    if (tail_now)
+      tail_pending <= 1'b0;
+    if (block_loaded)
+      loaded <= 1'b1;
+    if (decoding) begin
+      decode_count <= decode_count - 8'd1;
+      if (decode_count == 8'd1) begin
+        decoding <= 1'b0;
+        decoded <= 1'b1;
+      end
+    end
+    if (unload_done)
+      held <= 1'b0;
     case (state)
       S_IDLE: begin
         if (start_valid & start_ready) begin
@@ -152,6 +223,8 @@ always @(posedge clk) begin
           half <= 5'd0;
           perm_square <= start_square;
           perm_windows <= start_window_log2;
+          loaded <= start_loaded;
+          tail_pending <= 1'b1;
         end
       end
       S_DIVIDE: begin
@@ -160,17 +233,21 @@ always @(posedge clk) begin
           divide_bit <= 3'd5;
           divide_second <= 1'b1;
           if (divide_second)
-            state <= S_PARAM;
+            state <= S_LENGTH;
         end
       end
-      S_PARAM: begin
-        state <= S_TAIL;
+      S_LENGTH: begin
+        if (length_go)
+          state <= S_PARAM;
       end
-      S_TAIL: begin
-        if (~now[0]) begin
+      S_PARAM: begin
+        state <= S_WAIT;
+      end
+      S_WAIT: begin
+        if (start_go) begin
           state <= S_STEPS;
           step <= 8'd0;
-          gap <= 2'd1;
+          gap <= 2'd0;
         end
       end
       S_STEPS: begin
@@ -178,42 +255,34 @@ always @(posedge clk) begin
           gap <= gap - 2'd1;
         if (step_now) begin
           step <= step + 8'd1;
-          if (step == length - 8'd1) begin
-            state <= S_DRAIN;
-            drain_count <= 5'd12;
-            idle_count <= 4'd0;
+          if (step_final) begin
+            turn <= backward_span + 8'd19;
+            if (last_half) begin
+              state <= S_IDLE;
+              decoding <= 1'b1;
+              decode_count <= backward_span + 8'd21;
+              last_step <= 1'b1;
+              held <= 1'b1;
+              held_length <= length;
+            end else begin
+              state <= S_WAIT;
+              half <= half + 5'd1;
+              tail_pending <= 1'b1;
+            end
           end else if ((step[7:6] == 2'd0) & (step[5:0] == 6'd63)) begin
             gap <= 2'd2;
           end
         end
-      end
-      S_DRAIN: begin
-        if (drain_count != 5'd0)
-          drain_count <= drain_count - 5'd1;
-        if ((cluster_idle == 4'b1111) & check_idle)
-          idle_count <= (idle_count == 4'd8) ? idle_count : idle_count + 4'd1;
-        else
-          idle_count <= 4'd0;
-        if ((drain_count == 5'd0) & (idle_count == 4'd8)) begin
-          if (last_half) begin
-            state <= S_HELD;
-            decoded <= 1'b1;
-          end else begin
-            half <= half + 5'd1;
-            state <= S_TAIL;
-          end
-        end
-      end
-      S_HELD: begin
-        if (unload_done)
-          state <= S_IDLE;
       end
       default: state <= S_IDLE;
     endcase
   end
 end
 
-assign start_ready = state == S_IDLE;
+// A turbo block with the window count of a decoded block that waits for its unload may start beside the
+// unload. Any other waits for it.
+assign start_ready = (state == S_IDLE) & (~held | (start_window_log2 == perm_windows));
+assign idle = (state == S_IDLE) & ~decoding;
 
 always @(posedge clk) begin
   if (start_valid & start_ready) begin
@@ -260,7 +329,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-  if ((state == S_TAIL) & ~now[0]) begin
+  if (start_go) begin
     pi_window <= 5'd0;
     pi_offset <= 8'd0;
     step_window <= g_window;
@@ -291,11 +360,10 @@ generate
   end
 endgenerate
 
-assign param_valid = (state == S_DIVIDE) & divide_second & (divide_bit == 3'd0) | (state == S_PARAM);
+assign param_valid = length_go | (state == S_PARAM);
 assign param_select = (state == S_PARAM) ? 4'd3 : 4'd2;
 
 // COMMANDS
-wire         tail_now;
 wire         even_step;
 wire         pair_second;
 wire [8:0]   input_word;
@@ -304,7 +372,6 @@ wire [8:0]   tail_word;
 wire [8:0]   read_word;
 wire [7:0]   half_length;
 
-assign tail_now = (state == S_TAIL) & ~now[0];
 assign even_step = step_now & ~step[0];
 assign half_length = {1'b0, length[7:1]} + {7'd0, length[0]};
 assign input_word = base + {1'b0, step};
@@ -331,17 +398,42 @@ assign step_row = interleaved ? pi_offset : step;
 assign turbo_info = tail_now ? {1'b1, last_half, 18'd0} :
                     {1'b0, last_half, (interleaved ? pi_window : 5'd0), (interleaved ? linear : 5'd0), step_row};
 
+// RESULT WRITES
+// The cluster takes a backward step in every cycle without a forward input while backward work is pending,
+// so the sequencer follows its timetable: each sub-block's steps become pending at its last step, and one is
+// taken in every cycle without a step command. An unload read may take an edge only if no result write does.
+localparam RESULT_MARK = 18;          // a step taken in cycle f is written at edge f + 21, a read of cycle c samples at c + 2
+
+reg  [RESULT_MARK:0] result_marks;
+wire         backward_now;
+
+assign backward_now = (backward_left != 8'd0) & ~step_now;
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    backward_left <= 8'd0;
+    result_marks <= {(RESULT_MARK + 1){1'b0}};
+  end else begin
+    result_marks <= {result_marks[RESULT_MARK-1:0], backward_now};
+    if (step_now & sub_last)
+      backward_left <= backward_left + sub_step + 8'd1;
+    else if (backward_now)
+      backward_left <= backward_left - 8'd1;
+  end
+end
+
 // DECISION UNLOAD
-reg          unloading;
-reg  [7:0]   unload_row;
+// The unload of a decoded block may run beside the first half-iteration of the next one.
 wire         unload_now;
+wire         unload_last;
 wire [6:0]   bits_before;
 wire         beat_first_row;
 
 assign bits_before = {1'b0, unload_row[5:0]} << perm_windows;
 assign beat_first_row = bits_before[5:0] == 6'd0;
-assign unload_now = unloading & (unload_allowed | ~beat_first_row);
+assign unload_now = unloading & (unload_allowed | ~beat_first_row) & ~result_marks[RESULT_MARK];
 assign unload_beat = unload_now & beat_first_row;
+assign unload_last = unload_row == held_length - 8'd1;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -355,7 +447,7 @@ always @(posedge clk) begin
       unload_row <= 8'd0;
     end else if (unload_now) begin
       unload_row <= unload_row + 8'd1;
-      if (unload_row == length - 8'd1) begin
+      if (unload_last) begin
         unloading <= 1'b0;
         unload_done <= 1'b1;
       end
@@ -363,9 +455,10 @@ always @(posedge clk) begin
   end
 end
 
-assign check_op = unload_now ? 3'd4 : (step_now ? 3'd3 : 3'd0);
+// A step of a first natural half reads nothing, so a step and an unload read share a cycle as command 5.
+assign check_op = step_now ? (unload_now ? 3'd5 : 3'd3) : (unload_now ? 3'd4 : 3'd0);
 assign check_address = unload_now ? unload_row : step_row;
 // Side bit 2 gives zero a priori values in the first natural half, bit 1 marks the unload's last row.
-assign check_side = unload_now ? {1'b0, unload_row == length - 8'd1, 1'b0} : {(half == 5'd0), 2'b00};
+assign check_side = {step_now & (half == 5'd0), unload_now & unload_last, 1'b0};
 
 endmodule
