@@ -114,10 +114,10 @@ assign g_carry = g_sum >= {1'b0, length};
 // STEP TIMETABLE
 // Sub-block 0 runs at one step a cycle from an even cycle, every later step takes an even cycle, and the
 // first step of sub-block 1 comes at least two cycles after the last of sub-block 0. A half-iteration starts
-// at the first even cycle that is n + 20 cycles or more after the last step of the one before, where n is the
-// count of backward steps still to come then (ls, the length of the last sub-block, unless the pass before it
-// is still running). Fewer than 14 count as 14, because a half-iteration of one sub-block waits for the fill
-// of its initial metrics, which the cluster starts with the first forward step.
+// at the first even cycle that is m + 20 cycles or more after the last step of the one before, where
+// m = min(L, 64) bounds the backward steps still to come then. L below 14 counts as 14, because a
+// half-iteration of one sub-block waits for the fill of its initial metrics, which the cluster starts with
+// the first forward step.
 reg  [7:0]   step;
 reg  [1:0]   gap;
 reg  [7:0]   turn;                   // cycles left of the fixed turnaround
@@ -129,7 +129,6 @@ reg          loaded;                 // the block's tail word is in the ring
 reg          tail_pending;
 reg          tail_hold;              // the cycle after a tail word takes no step
 reg  [2:0]   tail_age;               // cycles since the tail word, up to 4
-wire [7:0]   backward_total;
 wire [7:0]   backward_span;
 wire [7:0]   sub_step;
 wire         sub_first;
@@ -139,6 +138,7 @@ wire         step_due;
 wire         step_now;
 wire         step_final;
 wire         last_ok;
+wire         block_ok;
 wire         row_ok;
 wire         start_go;
 wire         length_go;
@@ -146,18 +146,26 @@ reg          unloading;
 reg  [7:0]   unload_row;
 reg  [7:0]   backward_left;          // backward steps that the cluster has still to take
 
-assign backward_total = backward_left + sub_step + 8'd1;
-assign backward_span = (backward_total < 8'd14) ? 8'd14 : backward_total;
+assign backward_span = (length > 8'd64) ? 8'd64 : (length < 8'd14) ? 8'd14 : length;
 assign sub_step = {2'd0, step[5:0]};
 assign sub_first = step[5:0] == 6'd0;
 assign sub_last = (step[5:0] == 6'd63) | (step == length - 8'd1);
 assign step_final = step == length - 8'd1;
 
-// The tail word goes on a free even edge of the half-iteration or of the last 20 cycles of the turnaround
-// before it, once the block's last word is in the ring. Its beta must not reach the cluster before the last
-// pass of the half before has taken its initial metrics. The last step waits four cycles for it.
-assign tail_now = tail_pending & loaded & (turn <= 8'd20) & ~now[0] & ((state == S_WAIT) | (state == S_STEPS));
+// The tail word goes two cycles before the half's first step when the block is loaded by then, otherwise on
+// the first even edge after the load with no step command in it or the cycle before, for which the steps
+// wait. A step commanded the cycle before would meet it in the bank's output register. The last step waits
+// four cycles for it.
+reg          step_last_cycle;
+wire         tail_ready;
+
+assign tail_ready = tail_pending & loaded & (((state == S_WAIT) & (turn <= 8'd2)) | (state == S_STEPS));
+assign tail_now = tail_ready & ~now[0] & ~step_last_cycle;
 assign last_ok = ~step_final | (~tail_pending & tail_age[2]);
+
+// The last step of a block waits while the block before still waits for its unload, so that at most one
+// decoded block waits and the unload that the holds count is always the oldest block's.
+assign block_ok = ~(step_final & last_half & held);
 
 // While the block before waits for its unload or is unloaded, the last step of a sub-block waits until the
 // unload has read every row of that sub-block, because the backward pass that follows writes them.
@@ -165,7 +173,7 @@ assign row_ok = ~(held & sub_last & (~unloading | (unload_row <= step)));
 
 // A held step keeps its phase: step t of sub-block 0 takes a cycle of t's parity, every later one an even cycle.
 assign step_due = (state == S_STEPS) & (gap == 2'd0) & (now[0] == ((step[7:6] == 2'd0) & step[0]));
-assign step_now = step_due & ~tail_now & ~tail_hold & last_ok & row_ok;
+assign step_now = step_due & ~tail_ready & ~tail_hold & last_ok & row_ok & block_ok;
 assign start_go = (state == S_WAIT) & (turn <= 8'd1) & now[0];
 // Register 2 of a new block ends the cluster's half-iteration, so it is written only after the last backward
 // step of the block before.
@@ -186,6 +194,7 @@ always @(posedge clk) begin
     loaded <= 1'b0;
     tail_pending <= 1'b0;
     tail_hold <= 1'b0;
+    step_last_cycle <= 1'b0;
     tail_age <= 3'd0;
     divide_bit <= 3'd0;
     divide_second <= 1'b0;
@@ -195,6 +204,7 @@ always @(posedge clk) begin
     decoded <= 1'b0;
     last_step <= 1'b0;
     tail_hold <= tail_now;
+    step_last_cycle <= step_now;
     if (turn != 8'd0)
       turn <= turn - 8'd1;
     if (tail_now)
