@@ -76,6 +76,7 @@ end
 // dropped block left open.
 reg        decoder;
 reg        first_iteration;
+reg        final_half;                      // the block's last half-iteration: no boundary is saved or fetched
 reg  [7:0] length;
 reg        first_window;
 reg        last_window;
@@ -103,6 +104,7 @@ always @(posedge clk) begin
   if (open) begin
     decoder <= in_slot;
     first_iteration <= first_open;
+    final_half <= in_info[18];
     length <= window_length;
     first_window <= holds_first;
     last_window <= holds_last;
@@ -443,7 +445,7 @@ wire [767:0] initial_clear;
 // in the parked ones until the next half-iteration's first forward and backward steps, so both are captured
 // from there once the save before them is written. The slot and decoder of the last pass are kept, because
 // the next half-iteration may open before the captures.
-assign pass_save = backward_3 & end_3 & (pass_3 != last_sub_block);
+assign pass_save = backward_3 & end_3 & (pass_3 != last_sub_block) & ~final_half;
 assign drain_save = (drain_state != 2'd0) & ~save_busy & ~save_load[0];
 
 always @(*) begin
@@ -511,7 +513,7 @@ end
 always @(posedge clk) begin
   if (!rst_n) begin
     drain_state <= 2'd0;
-  end else if (backward_3 & end_3 & (pass_3 == last_sub_block)) begin
+  end else if (backward_3 & end_3 & (pass_3 == last_sub_block) & ~final_half) begin
     drain_state <= 2'd1;
   end else if (drain_save) begin
     drain_state <= (drain_state == 2'd2) ? 2'd0 : 2'd2;
@@ -528,12 +530,12 @@ end
 // FILLS
 // The initial metrics of the next reader, one window a cycle. The first step of each pass and of the forward
 // pass starts the fill for the next one, and the first step of the last pass prefetches the window start
-// alpha of the other decoder for the next half-iteration.
+// alpha of the other decoder for the next half-iteration, except in the block's last half-iteration.
 always @(posedge clk) begin
   if (!rst_n) begin
     fill_pending <= 1'b0;
     fill_next <= 3'd0;
-  end else if ((forward_3 | backward_3) & initial_3) begin
+  end else if ((forward_3 | backward_3) & initial_3 & ~(backward_3 & (pass_3 == last_sub_block) & final_half)) begin
     fill_pending <= 1'b1;
     fill_next <= forward_3 ? 3'd1 : ((pass_3 == last_sub_block) ? 3'd0 : {1'b0, pass_3} + 3'd2);
   end else if (fill_pending & ~fill_busy) begin
