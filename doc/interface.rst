@@ -895,14 +895,14 @@ predicts the backward cycles (and the result write edges) without counting tail 
 
 **Fixed turnaround.** The next half-iteration starts at a fixed count, because the interleaved half reads results
 of every step of the natural one and the other way round. Let e be the last step command of a half and
-m = min(L, 64). The bank writes the result of a backward step taken at cycle b at edge b + 14. The edges of every
+m = min(max(L, 14), 64). The bank writes the result of a backward step taken at cycle b at edge b + 14. The edges of every
 turnaround are these, and no other rule states them:
 
 =====================================================  ==========================================================
 Event                                                  Edge
 =====================================================  ==========================================================
-last backward step of the half (b_last)                e + 6 + L for L <= 64, e + 69 for 64 < L < 128, e + 70 for
-                                                       L >= 128; at most e + 6 + m in every case
+last backward step of the half (b_last)                e + 6 + L for 14 <= L <= 64, e + 20 for L < 14, e + 69 for
+                                                       64 < L < 128, e + 70 for L >= 128; at most e + 6 + m
 last result written into the check store               b_last + 14, at most e + m + 20
 first step command of the next half (e')               the first even edge at or after e + m + 20
 first check read of the next half                      e' + 2, at least two edges after the last result write
@@ -910,7 +910,10 @@ first forward input of the next half at the cluster    e' + 6, at least 20 cycle
 =====================================================  ==========================================================
 
 For L > 64 the last step command is on an even edge, so e' = e + 84 whatever ls is (84 at K = 6144). For
-L <= 64 and a half without holds, e + L + 20 is odd and e' = e + L + 21. The bound on b_last holds because, for
+14 <= L <= 64 and a half without holds, e + L + 20 is odd and e' = e + L + 21. A half of fewer than 14 steps is
+one sub-block whose backward pass waits for its initial metrics, which the cluster fills one window a cycle from
+the first forward step's ACS cycle on (14 cycles after the first step command plus 6), so its last backward step
+is e + 20 whatever L is. The bound on b_last holds because, for
 L > 64, the backward pass of the second to last sub-block has as many free cycles as the last sub-block has
 forward steps (one more when these are sub-blocks 0 and 1), so 64 backward steps are pending at the last forward
 input (63 for 64 < L < 128) whatever the length of the last sub-block. A hold only adds free cycles before the

@@ -422,8 +422,10 @@ partition buses changes, and one check store command is added. The output of eve
 committed cases stay as they are (``python3 -m model generate`` rewrites them byte for byte).
 
 Fixed turnaround. The sequencer issues the first step command of a half-iteration at a fixed count after the
-last step command of the previous one, at the first even edge at least min(L, 64) + 20 cycles later (84 cycles
-for every L above 64, and L + 21 for L <= 64). It no longer waits for ``stat_trellis_idle`` and
+last step command of the previous one, at the first even edge at least min(max(L, 14), 64) + 20 cycles later
+(84 cycles for every L above 64, and L + 21 for 14 <= L <= 64). A half of fewer than 14 steps waits for the fill
+of its backward pass's initial metrics, which the cluster starts with the first forward step, so it counts as
+14. It no longer waits for ``stat_trellis_idle`` and
 ``stat_check_idle``, which stay as status. The count covers the last backward step for every L, since with a
 short last sub-block the backward pass of the sub-block before it is still running when the input ends, and the
 even edge keeps the posterior reads on read edges. The cluster takes the new half's forward input 20 cycles
