@@ -68,8 +68,11 @@ always @(posedge link_clk)
   link_ack <= core_req_seen;
 
 // Both resets together: a core request is seen while the link reset is asserted. Test mode clears without
-// the handshake.
+// the handshake, whose request is then ignored.
+wire       core_req_link;
+
 assign clear_link = test_mode ? ~link_rst_n : ~link_reset_q & core_req_seen;
+assign core_req_link = core_req_seen & ~test_mode;
 
 // INPUT REGISTER
 reg          tready_reg;
@@ -82,7 +85,7 @@ reg          resync;        // waits for the pointers to agree after a flush
 wire         accept;
 wire         store;
 
-assign s_llr_tready = tready_reg & link_early_n & ~core_req_seen;
+assign s_llr_tready = tready_reg & link_early_n & ~core_req_link;
 assign accept = s_llr_tvalid & s_llr_tready;
 assign store = accept & ~dropping;
 
@@ -140,7 +143,7 @@ assign pointers_agree = (read_gray_seen == write_gray);
 
 // tready rises at the edge that ends the link reset, so the first beat is taken by logic already out of reset.
 always @(posedge link_clk) begin
-  if (!link_early_n || core_req_seen || (resync && !pointers_agree))
+  if (!link_early_n || core_req_link || (resync && !pointers_agree))
     tready_reg <= 1'b0;
   else if (store)
     tready_reg <= ~full_after_store;
@@ -149,7 +152,9 @@ always @(posedge link_clk) begin
 end
 
 always @(posedge link_clk) begin
-  if (core_req_seen)
+  if (test_mode & ~link_rst_n)
+    resync <= 1'b0;
+  else if (core_req_seen)
     resync <= 1'b1;
   else if (pointers_agree)
     resync <= 1'b0;
