@@ -217,3 +217,9 @@ r109b,hasp_fec,trellis monitor on the ten trellis cases' eight non-reset cases (
 r109c,hasp_fec,monitor checks on bad inputs (early survivor reuse and forced tail words caught; hold and odd-edge checks not seen to fail),not run,not run,not run,not run,not run,not measured
 r109d,hasp_fec,four-state runs (functional PASS; after a 4-cycle test-mode pulse the partitions' reset ports follow rst_n but s_llr_tready is unknown for 12 edges: FAIL),not run,not run,not run,not run,not run,not measured
 r109e,lane_cluster message_bank hasp_fec,scan shift with the reworked test-mode reset check on the routed netlists of r98u (frozen RTL): shift passes; cluster 819 and bank 470 flops differ from the same-load reference (727 and 63 with 4 edges); top partition reset ports do not follow rst_n (no bypass),not run,not run,not run,not run,not run,not measured
+r106a,hasp_fec,bench check on the RTL of f761a17 (design PASS; bench 15 of 16: workload fails on state_steps_per_lane_cycle 3.4848 below 3.6; check updates 0.9070),not run,not run,not run,not run,not run,not measured
+r106b,lane_cluster,bench check on the RTL of f761a17 through the top (design PASS; bench 14 of 15: workload fails on the trellis goal as r106a),not run,not run,not run,not run,not run,not measured
+r106c,message_bank,bench check on the RTL of f761a17 through the top (design PASS; bench 14 of 15: workload fails on the trellis goal as r106a),not run,not run,not run,not run,not run,not measured
+r106d,hasp_fec,four-state run on the RTL of f761a17 (functional PASS with 0 unknown values; test mode FAIL with s_llr_tready unknown at 12 edges),not run,not run,not run,not run,not run,not measured
+r106e,hasp_fec,four-state run after the link side ignores the handshake in test mode (functional PASS; test mode FAIL at 3 edges),not run,not run,not run,not run,not run,not measured
+r106f,lane_cluster message_bank hasp_fec,synthesis of the revised RTL (cells 82029 / 62339 / 30917 against 81906 / 62166 / 30419 frozen),synthesis,+2.6 / -1.2 / +6.3,not run,not run,not run,not run,not measured
