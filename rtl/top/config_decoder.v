@@ -26,7 +26,10 @@ module config_decoder (
 
   // BLOCKS AND RETIRE ENTRIES
   output reg          block_push,
-  output reg  [22:0]  block_entry,          // count-1, words, base, bank, kind
+  output reg  [23:0]  block_entry,          // early, count-1, words, base, bank, kind
+  output reg          block_loaded,         // pulse: the block pushed early has passed its TLAST check
+  output reg          block_dropped,        // pulse: the block pushed early was dropped at its TLAST
+  input  wire         early_hold,           // a block pushed early waits for dispatch
   input  wire         block_space,
   output reg          retire_push,
   output reg  [25:0]  retire_entry,         // block, bank, type, outcome, tag
@@ -730,13 +733,49 @@ always @(posedge clk) begin
     load_blocked <= (state == S_LOAD) & beat_valid & (credits == 4'd0);
 end
 
+// EARLY TURBO BLOCKS
+// A turbo block is pushed to the sequencer once its first L input words are in the macros, so that it can
+// start beside the unload of the block before. Its TLAST check then only reports it loaded or dropped. The
+// credits of the block before are all back before its header, so the count starts clean.
+reg  [10:0]  written_beats;              // beats of the block written into the macros
+reg  [10:0]  early_beats;                // 4 L
+reg          early_pushed;
+wire         early_now;
+wire [7:0]   committed_length;
+
+assign committed_length = committed_index ? turbo_window_length_1 : turbo_window_length_0;
+assign early_now = (type_q == TYPE_TURBO) & allocated_q & ~early_pushed & ~early_hold &
+                   ((state == S_LOAD) | (state == S_LOADED)) & (written_beats >= early_beats);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    written_beats <= 11'd0;
+    early_pushed <= 1'b0;
+  end else if (header_block_go) begin
+    written_beats <= 11'd0;
+    early_pushed <= 1'b0;
+  end else begin
+    written_beats <= written_beats + {7'd0, load_credit};
+    if (early_now)
+      early_pushed <= 1'b1;
+  end
+end
+
+always @(posedge clk) begin
+  if (header_block_go)
+    early_beats <= {1'b0, committed_length, 2'b00};
+end
+
 // RING ALLOCATION
-// A block dropped at its end is always the newest allocation, so its words go back to the head.
+// A block dropped at its end is always the newest allocation, so its words go back to the head, unless it was
+// pushed early: its words are then freed in order once the sequencer has abandoned it.
 wire         block_good;
+wire         early_drop;
 
 assign ring_allocate = header_block_go;
-assign ring_rollback = finish_state & allocated_q & (beat_status != 2'd0);
+assign ring_rollback = finish_state & allocated_q & (beat_status != 2'd0) & ~early_pushed;
 assign block_good = finish_state & allocated_q & (beat_status == 2'd0);
+assign early_drop = finish_state & allocated_q & (beat_status != 2'd0) & early_pushed;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -804,12 +843,16 @@ always @(posedge clk) begin
     retire_push <= 1'b0;
     retire_entry <= 26'd0;
     block_push <= 1'b0;
-    block_entry <= 23'd0;
+    block_entry <= 24'd0;
+    block_loaded <= 1'b0;
+    block_dropped <= 1'b0;
   end else begin
     retire_push <= finish_state;
-    retire_entry <= {block_good, finish_bank, type_q, finish_outcome, tag_q};
-    block_push <= block_good;
-    block_entry <= {count_q, words_q, base_q, target_q, type_q[1:0] - 2'd1};
+    retire_entry <= {block_good | early_drop, finish_bank, type_q, finish_outcome, tag_q};
+    block_push <= (block_good & ~early_pushed) | early_now;
+    block_entry <= {early_now, count_q, words_q, base_q, target_q, type_q[1:0] - 2'd1};
+    block_loaded <= block_good & early_pushed;
+    block_dropped <= early_drop;
   end
 end
 

@@ -98,7 +98,10 @@ wire [7:0]   schedule_write_address;
 wire [63:0]  schedule_write_data;
 wire         schedule_write_ready;
 wire         block_push;
-wire [22:0]  block_entry;
+wire [23:0]  block_entry;
+wire         block_loaded;
+wire         block_dropped;
+wire         early_hold;
 wire         block_space;
 wire         retire_push;
 wire [25:0]  retire_entry;
@@ -171,6 +174,9 @@ config_decoder u_decoder (
   .schedule_write_ready   (schedule_write_ready),
   .block_push             (block_push),
   .block_entry            (block_entry),
+  .block_loaded           (block_loaded),
+  .block_dropped          (block_dropped),
+  .early_hold             (early_hold),
   .block_space            (block_space),
   .retire_push            (retire_push),
   .retire_entry           (retire_entry),
@@ -242,13 +248,13 @@ sram_256x64 u_schedule (
 
 // BLOCK AND RETIRE QUEUES
 wire         block_valid;
-wire [22:0]  block_head;
+wire [23:0]  block_head;
 wire         block_pop;
 wire         retire_valid;
 wire [25:0]  retire_head;
 wire         retire_pop;
 
-seq_queue #(.WIDTH(23), .DEPTH_BITS(2)) u_blocks (
+seq_queue #(.WIDTH(24), .DEPTH_BITS(2)) u_blocks (
   .clk       (clk),
   .rst_n     (rst_n),
   .push      (block_push),
@@ -275,13 +281,14 @@ seq_queue #(.WIDTH(26), .DEPTH_BITS(4)) u_retire (
 wire [1:0]   queue_kind;
 wire         queue_bank;
 reg          staged;
-reg  [22:0]  staged_entry;
+reg  [23:0]  staged_entry;
 wire         stage_load;
 wire [1:0]   block_kind;
 wire         block_bank;
 wire [8:0]   block_base;
 wire [8:0]   block_words;
 wire [1:0]   block_count;
+wire         block_early;                 // pushed before its TLAST check
 
 assign queue_kind = block_head[1:0];
 assign queue_bank = block_head[2];
@@ -290,6 +297,7 @@ assign block_bank = staged_entry[2];
 assign block_base = staged_entry[11:3];
 assign block_words = staged_entry[20:12];
 assign block_count = staged_entry[22:21];
+assign block_early = staged_entry[23];
 
 reg  [6:0]   head_rows;
 reg  [9:0]   head_edges;
@@ -461,6 +469,8 @@ wire         turbo_start_ready;
 wire         turbo_decoded;
 wire         turbo_last_step;
 wire         turbo_idle;
+wire         turbo_start_loaded;
+wire         turbo_start_dropped;
 wire         turbo_unload_start;
 wire         turbo_unload_allowed;
 wire         turbo_unload_beat;
@@ -496,8 +506,10 @@ seq_turbo u_turbo (
   .start_f2             (head_f2),
   .start_iterations     (head_iterations),
   .start_square         (head_square),
-  .start_loaded         (1'b1),
-  .block_loaded         (1'b0),
+  .start_loaded         (turbo_start_loaded),
+  .start_dropped        (turbo_start_dropped),
+  .block_loaded         (block_loaded & early_dispatched),
+  .block_abandon        (block_dropped & early_dispatched),
   .decoded              (turbo_decoded),
   .last_step            (turbo_last_step),
   .idle                 (turbo_idle),
@@ -674,6 +686,47 @@ always @(posedge clk) begin
       if (block_kind == KIND_VITERBI)
         viterbi_index <= flight_index;
     end
+  end
+end
+
+// EARLY TURBO BLOCK
+// A block is pushed before its TLAST check only while no other such block waits for dispatch, so the reports
+// below always concern one block. Its loaded or dropped report goes to the turbo unit once the block has
+// been dispatched, and is kept with the block until then.
+reg          early_pending;
+reg          early_dispatched;
+reg          early_dropped;
+reg          early_waiting;
+wire         early_dispatch;
+
+assign early_dispatch = turbo_start & block_early & early_pending & ~block_loaded & ~block_dropped & ~turbo_start_dropped;
+assign early_hold = early_waiting;
+assign turbo_start_loaded = ~block_early | ~early_pending | block_loaded;
+assign turbo_start_dropped = block_early & (early_dropped | (early_pending & block_dropped));
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    early_pending <= 1'b0;
+    early_dispatched <= 1'b0;
+    early_dropped <= 1'b0;
+    early_waiting <= 1'b0;
+  end else begin
+    if (block_push & block_entry[23])
+      early_waiting <= 1'b1;
+    else if (turbo_start & block_early)
+      early_waiting <= 1'b0;
+    if (block_push & block_entry[23])
+      early_pending <= 1'b1;
+    else if (block_loaded | block_dropped)
+      early_pending <= 1'b0;
+    if (early_dispatch)
+      early_dispatched <= 1'b1;
+    else if (block_loaded | block_dropped)
+      early_dispatched <= 1'b0;
+    if (block_dropped & ~early_dispatched & ~(turbo_start & block_early))
+      early_dropped <= 1'b1;
+    else if (turbo_start & block_early)
+      early_dropped <= 1'b0;
   end
 end
 

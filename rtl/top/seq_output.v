@@ -234,7 +234,8 @@ assign entry_tag = retire_entry[15:0];
 
 assign status_now = retire_valid & (credits_now >= 4'd2) & ~out_valid &
                     (((state == O_IDLE) & ~entry_block) | ((state == O_STATUS) & head_freed));
-assign status_word = entry_block ?
+// A block dropped at its TLAST check after it was started reports the drop like any other dropped packet.
+assign status_word = (entry_block & (entry_outcome == 4'd0)) ?
                      {8'd0, current_beats, 15'd0, current_bank, current_two & (current_kind == KIND_LDPC),
                       captured_parity, captured_iterations, entry_type, 4'd0, entry_tag} :
                      {31'd0, entry_bank, 8'd0, entry_type, entry_outcome, entry_tag};
@@ -280,8 +281,8 @@ always @(posedge clk) begin
             captured_parity <= ldpc_parity[current_slot];
           end
           if ((current_kind == KIND_TURBO) & posterior_done[head]) begin
-            state <= O_TURBO;
-            turbo_unload_start <= 1'b1;
+            state <= (entry_outcome == 4'd0) ? O_TURBO : O_STATUS;
+            turbo_unload_start <= entry_outcome == 4'd0;
             captured_iterations <= {2'd0, current_turbo_iterations};
             captured_parity <= 1'b0;
           end

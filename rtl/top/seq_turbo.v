@@ -14,7 +14,9 @@ module seq_turbo (
   input  wire [3:0]    start_iterations,
   input  wire [4:0]    start_square,
   input  wire          start_loaded,        // the block's last word is in the ring
+  input  wire          start_dropped,       // the block was dropped at its TLAST check
   input  wire          block_loaded,        // pulse: the last word of the started block is in the ring
+  input  wire          block_abandon,       // pulse: the started block was dropped at its TLAST check
   output reg           decoded,             // pulse: the last result of the block is written
   output reg           last_step,           // pulse: the block's last step command
   output wire          idle,                // no block is decoded
@@ -126,6 +128,8 @@ reg          decoding;               // the results of the last half-iteration a
 reg          held;                   // a decoded block waits for its unload
 reg  [7:0]   held_length;
 reg          loaded;                 // the block's tail word is in the ring
+reg          abandon_pending;
+wire         abandon_now;
 reg          tail_pending;
 reg          tail_hold;              // the cycle after a tail word takes no step
 reg  [2:0]   tail_age;               // cycles since the tail word, up to 4
@@ -192,6 +196,7 @@ always @(posedge clk) begin
     last_step <= 1'b0;
     held <= 1'b0;
     loaded <= 1'b0;
+    abandon_pending <= 1'b0;
     tail_pending <= 1'b0;
     tail_hold <= 1'b0;
     step_last_cycle <= 1'b0;
@@ -224,16 +229,23 @@ always @(posedge clk) begin
     end
     if (unload_done)
       held <= 1'b0;
+    if (block_abandon)
+      abandon_pending <= 1'b1;
     case (state)
       S_IDLE: begin
-        if (start_valid & start_ready) begin
+        if (start_valid & start_ready & start_dropped) begin
+          last_step <= 1'b1;
+          decoding <= 1'b1;
+          decode_count <= 8'd2;
+        end else if (start_valid & start_ready) begin
           state <= S_DIVIDE;
           divide_bit <= 3'd5;
           divide_second <= 1'b0;
           half <= 5'd0;
           perm_square <= start_square;
           perm_windows <= start_window_log2;
-          loaded <= start_loaded;
+          loaded <= start_loaded | block_loaded;
+          abandon_pending <= 1'b0;
           tail_pending <= 1'b1;
         end
       end
@@ -286,12 +298,27 @@ always @(posedge clk) begin
       end
       default: state <= S_IDLE;
     endcase
+    if (abandon_now) begin
+      state <= S_IDLE;
+      abandon_pending <= 1'b0;
+      tail_pending <= 1'b0;
+      turn <= backward_span + 8'd19;
+      last_step <= 1'b1;
+      decoding <= 1'b1;
+      decode_count <= backward_span + 8'd21;
+    end
   end
 end
 
+// A block dropped at its TLAST check after it started sends no further command. Its words are freed one
+// fixed turnaround later, once the block before has freed its own, and the next block starts then.
+assign abandon_now = (block_abandon | abandon_pending) & ~decoding & (state != S_IDLE);
+
 // A turbo block with the window count of a decoded block that waits for its unload may start beside the
-// unload. Any other waits for it.
-assign start_ready = (state == S_IDLE) & (~held | (start_window_log2 == perm_windows));
+// unload, also before its own TLAST check. Any other waits for the unload, and for its TLAST check. A block
+// dropped at that check before its dispatch only frees its words.
+assign start_ready = (state == S_IDLE) & ~(start_dropped & decoding) &
+                     (start_dropped | (held ? (start_window_log2 == perm_windows) : start_loaded));
 assign idle = (state == S_IDLE) & ~decoding;
 
 always @(posedge clk) begin
