@@ -79,6 +79,7 @@ reg  [1:0]         mode_q;
 reg  [2:0]         turbo_q;          // decoded copies of the mode for the trellis units
 reg  [3:0]         turbo_step_q;     // the input registers hold a turbo step, one copy per use
 reg                turbo_tail_q;     // the input registers hold a turbo tail word
+reg                turbo_leave_q;    // the mode has left turbo: a half-iteration still open is closed
 reg                param_valid_q;
 reg  [3:0]         param_select_q;
 reg  [31:0]        param_data_q;
@@ -96,6 +97,7 @@ always @(posedge clk) begin
     turbo_q <= 3'd0;
     turbo_step_q <= 4'd0;
     turbo_tail_q <= 1'b0;
+    turbo_leave_q <= 1'b0;
     param_valid_q <= 1'b0;
     send_q <= 1'b0;
   end else begin
@@ -109,6 +111,7 @@ always @(posedge clk) begin
     turbo_q <= {3{ctrl_mode == MODE_TURBO}};
     turbo_step_q <= {4{post_in_valid & (ctrl_mode == MODE_TURBO) & ~post_in_info[19]}};
     turbo_tail_q <= post_in_valid & (ctrl_mode == MODE_TURBO) & post_in_info[19];
+    turbo_leave_q <= turbo_q[0] & (ctrl_mode != MODE_TURBO);
     param_valid_q <= ctrl_param_valid;
     send_q <= ctrl_send;
   end
@@ -322,7 +325,7 @@ turbo_control u_turbo (
   .test_mode           (test_mode),
   .step_copy           (turbo_step_q),
   .tail_word           (turbo_tail_q),
-  .block_start         (param_valid_q & (param_select_q[2:0] == 3'd2)),
+  .block_start         ((param_valid_q & (param_select_q[2:0] == 3'd2)) | turbo_leave_q),
   .in_slot             (post_in_slot_q),
   .in_info             (post_in_info_q),
   .in_post             (post_in_q),

@@ -6,7 +6,7 @@ module turbo_control (
   input  wire          test_mode,
   input  wire [3:0]    step_copy,           // the input registers hold a step: schedule, input capture, selects
   input  wire          tail_word,           // the input registers hold the tail word
-  input  wire          block_start,         // turbo register 2 is written: a new block begins
+  input  wire          block_start,         // turbo register 2 is written or the mode leaves turbo
   input  wire          in_slot,             // decoder
   input  wire [19:0]   in_info,
   input  wire [127:0]  in_post,
