@@ -57,9 +57,11 @@ sync_2ff u_core_req_sync (
   .q     (core_req_seen)
 );
 
+// In test mode each pointer copy is cleared with the reset pin of its own domain, so the fill level is known
+// after a short reset pulse.
 sync_2ff #(.WIDTH(8)) u_read_gray_sync (
   .clk   (link_clk),
-  .rst_n (1'b1),
+  .rst_n (~test_mode | link_rst_n),
   .d     (read_gray),
   .q     (read_gray_seen)
 );
@@ -249,7 +251,7 @@ sync_2ff u_link_ack_sync (
 
 sync_2ff #(.WIDTH(8)) u_write_gray_sync (
   .clk   (clk),
-  .rst_n (1'b1),
+  .rst_n (~test_mode | rst_n),
   .d     (write_gray),
   .q     (write_gray_seen)
 );
@@ -277,6 +279,9 @@ always @(*) begin
   endcase
   if (core_both)
     core_state_next = CORE_RESET;
+  // Test mode holds the handshake idle while the pin is low, so its request is known once test mode ends.
+  if (test_mode & ~rst_n)
+    core_state_next = CORE_IDLE;
 end
 
 always @(posedge clk) begin
