@@ -72,6 +72,8 @@ module config_decoder (
   output wire [7:0]   turbo_window_length_1,
   output wire [4:0]   turbo_square_0,
   output wire [4:0]   turbo_square_1,
+  output wire [25:0]  turbo_map_0,
+  output wire [25:0]  turbo_map_1,
   output wire [8:0]   viterbi_length_0,
   output wire [8:0]   viterbi_length_1,
   output wire [7:0]   viterbi_wrap_0,
@@ -253,6 +255,7 @@ wire         ring_rollback;
 assign ring_fits = ~ring_used[9];
 
 // HEADER DECISION
+reg          divide_busy;                // the map constants of the last settings are being divided
 wire         header_state;
 wire         header_spaces;
 wire         header_block_drop;
@@ -277,7 +280,9 @@ assign header_block_outcome = ~committed_valid ? OUT_DROP_NO_SETTING :
                               4'd0;
 assign header_block_drop = header_block_outcome != 4'd0;
 
-assign header_settings_go = header_state & retire_room & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any;
+// A settings packet waits while the map constants of the one before are divided.
+assign header_settings_go = header_state & retire_room & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any &
+                            ~divide_busy;
 assign header_block_go = header_state & header_spaces & header_is_block & (beat_status != 2'd2) & ~header_block_drop & ring_fits;
 assign header_drop_now = header_state & retire_room & ((beat_status == 2'd2) | ~(header_is_block | (header_type == TYPE_SETTINGS)) | (header_is_block & header_block_drop));
 assign header_discard = header_drop_now & ~beat_end;
@@ -856,6 +861,76 @@ always @(posedge clk) begin
   end
 end
 
+// QPP MAP CONSTANTS
+// g(0) = f1 + f2 and h = 2 f2, both reduced mod K, in window and offset form (v = b L + o), by restoring
+// division one quotient bit a cycle, 12 cycles from the parameter beat. A block of the settings pushes at
+// least 4 L beats first, so the constants are in the bank before it can be dispatched.
+reg          divide_second;
+reg  [2:0]   divide_bit;
+reg  [13:0]  divide_value;
+reg  [13:0]  divide_trial;               // L shifted to the quotient bit of the cycle
+reg  [5:0]   divide_quotient;
+reg  [13:0]  divide_next_value;          // 2 f2, divided second
+reg  [7:0]   divide_length;
+reg  [4:0]   divide_mask;
+reg          divide_target;
+reg  [12:0]  map_first;
+wire         divide_start;
+wire         divide_fits;
+wire [13:0]  divide_rest;
+wire [4:0]   divide_window;
+wire [7:0]   divide_offset;
+wire         map_write;
+
+assign divide_start = derive_step & (derived_mode == 2'd2) & ~field_bad_q;
+assign divide_fits = divide_value >= divide_trial;
+assign divide_rest = divide_value - divide_trial;
+assign divide_window = (divide_quotient[4:0] | {4'd0, divide_fits}) & divide_mask;
+assign divide_offset = divide_fits ? divide_rest[7:0] : divide_value[7:0];
+assign map_write = divide_busy & divide_second & (divide_bit == 3'd0);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    divide_busy <= 1'b0;
+    divide_second <= 1'b0;
+    divide_bit <= 3'd0;
+  end else if (divide_start) begin
+    divide_busy <= 1'b1;
+    divide_second <= 1'b0;
+    divide_bit <= 3'd5;
+  end else if (divide_busy) begin
+    divide_bit <= divide_bit - 3'd1;
+    if (divide_bit == 3'd0) begin
+      divide_bit <= 3'd5;
+      divide_second <= 1'b1;
+      divide_busy <= ~divide_second;
+    end
+  end
+end
+
+always @(posedge clk) begin
+  if (divide_start) begin
+    divide_value <= {1'b0, p_f1} + {1'b0, p_f2};
+    divide_trial <= {1'b0, window_length_q, 5'd0};
+    divide_quotient <= 6'd0;
+    divide_next_value <= {p_f2, 1'b0};
+    divide_length <= window_length_q;
+    divide_mask <= window_mask;
+    divide_target <= target_q;
+  end else if (divide_busy) begin
+    divide_trial <= (divide_bit == 3'd0) ? {1'b0, divide_length, 5'd0} : {1'b0, divide_trial[13:1]};
+    if (divide_fits) begin
+      divide_value <= divide_rest;
+      divide_quotient[divide_bit] <= 1'b1;
+    end
+    if (divide_bit == 3'd0) begin
+      map_first <= {divide_offset, divide_window};
+      divide_value <= divide_next_value;
+      divide_quotient <= 6'd0;
+    end
+  end
+end
+
 // SETTINGS BANKS
 wire [46:0]  bank_parameters;
 
@@ -871,6 +946,8 @@ settings_bank u_bank_0 (
   .window_log2_in      (window_log2_q),
   .window_length_in    (window_length_q),
   .square_in           (square_product_q & window_mask),
+  .write_map           (map_write & ~divide_target),
+  .map_in              ({divide_offset, divide_window, map_first}),
   .write_fit           (commit & ~target_q),
   .fit_in              (two_request_q & (record_bytes <= 10'd128)),
   .mode                (mode_0),
@@ -890,6 +967,7 @@ settings_bank u_bank_0 (
   .turbo_window_log2   (turbo_window_log2_0),
   .turbo_window_length (turbo_window_length_0),
   .turbo_square        (turbo_square_0),
+  .turbo_map           (turbo_map_0),
   .viterbi_length      (viterbi_length_0),
   .viterbi_wrap        (viterbi_wrap_0),
   .viterbi_rate_third  (viterbi_rate_third_0),
@@ -908,6 +986,8 @@ settings_bank u_bank_1 (
   .window_log2_in      (window_log2_q),
   .window_length_in    (window_length_q),
   .square_in           (square_product_q & window_mask),
+  .write_map           (map_write & divide_target),
+  .map_in              ({divide_offset, divide_window, map_first}),
   .write_fit           (commit & target_q),
   .fit_in              (two_request_q & (record_bytes <= 10'd128)),
   .mode                (mode_1),
@@ -927,6 +1007,7 @@ settings_bank u_bank_1 (
   .turbo_window_log2   (turbo_window_log2_1),
   .turbo_window_length (turbo_window_length_1),
   .turbo_square        (turbo_square_1),
+  .turbo_map           (turbo_map_1),
   .viterbi_length      (viterbi_length_1),
   .viterbi_wrap        (viterbi_wrap_1),
   .viterbi_rate_third  (viterbi_rate_third_1),

@@ -141,6 +141,8 @@ wire [7:0]   turbo_window_length_0;
 wire [7:0]   turbo_window_length_1;
 wire [4:0]   turbo_square_0;
 wire [4:0]   turbo_square_1;
+wire [25:0]  turbo_map_0;
+wire [25:0]  turbo_map_1;
 wire [8:0]   viterbi_length_0;
 wire [8:0]   viterbi_length_1;
 wire [7:0]   viterbi_wrap_0;
@@ -215,6 +217,8 @@ config_decoder u_decoder (
   .turbo_window_length_1  (turbo_window_length_1),
   .turbo_square_0         (turbo_square_0),
   .turbo_square_1         (turbo_square_1),
+  .turbo_map_0            (turbo_map_0),
+  .turbo_map_1            (turbo_map_1),
   .viterbi_length_0       (viterbi_length_0),
   .viterbi_length_1       (viterbi_length_1),
   .viterbi_wrap_0         (viterbi_wrap_0),
@@ -312,6 +316,7 @@ reg  [3:0]   head_iterations;
 reg  [2:0]   head_window_log2;
 reg  [7:0]   head_window_length;
 reg  [4:0]   head_square;
+reg  [25:0]  head_map;
 reg  [8:0]   head_length;
 reg  [7:0]   head_wrap;
 reg          head_rate_third;
@@ -364,6 +369,7 @@ always @(posedge clk) begin
     head_window_log2 <= queue_window_log2;
     head_window_length <= queue_window_length;
     head_square <= queue_bank ? turbo_square_1 : turbo_square_0;
+    head_map <= queue_bank ? turbo_map_1 : turbo_map_0;
     head_length <= queue_length;
     head_wrap <= queue_bank ? viterbi_wrap_1 : viterbi_wrap_0;
     head_rate_third <= queue_bank ? viterbi_rate_third_1 : viterbi_rate_third_0;
@@ -506,6 +512,7 @@ seq_turbo u_turbo (
   .start_f2             (head_f2),
   .start_iterations     (head_iterations),
   .start_square         (head_square),
+  .start_map            (head_map),
   .start_loaded         (turbo_start_loaded),
   .start_dropped        (turbo_start_dropped),
   .block_loaded         (block_loaded & early_dispatched),

@@ -13,6 +13,7 @@ module seq_turbo (
   input  wire [12:0]   start_f2,
   input  wire [3:0]    start_iterations,
   input  wire [4:0]    start_square,
+  input  wire [25:0]   start_map,           // g(0) and h in window and offset form, from the settings
   input  wire          start_loaded,        // the block's last word is in the ring
   input  wire          start_dropped,       // the block was dropped at its TLAST check
   input  wire          block_loaded,        // pulse: the last word of the started block is in the ring
@@ -47,7 +48,6 @@ module seq_turbo (
 );
 
 localparam S_IDLE   = 3'd0;
-localparam S_DIVIDE = 3'd1;
 localparam S_PARAM  = 3'd2;
 localparam S_WAIT   = 3'd3;            // the fixed turnaround before a half-iteration
 localparam S_STEPS  = 3'd4;
@@ -73,28 +73,13 @@ assign interleaved = half[0];
 assign last_half = half == {iterations, 1'b0} - 5'd1;
 assign tail_cluster = window_mask[4:3];
 
-// SETUP DIVISION
-// g(0) = f1 + f2 and h = 2 f2, both reduced mod K, in window and offset form (v = b L + o).
-reg  [13:0]  divide_value;
-reg  [13:0]  trial;                  // L shifted to the quotient bit of the cycle
-reg  [5:0]   divide_quotient;
-reg  [2:0]   divide_bit;
-reg          divide_second;
+// MAP CONSTANTS
+// g(0) = f1 + f2 and h = 2 f2, both reduced mod K, in window and offset form (v = b L + o). The
+// configuration decoder divides when the settings commit.
 reg  [4:0]   g_window;
 reg  [7:0]   g_offset;
 reg  [4:0]   h_window;
 reg  [7:0]   h_offset;
-wire [13:0]  divide_trial;
-wire         divide_fits;
-wire [13:0]  divide_rest;
-wire [13:0]  first_value;
-wire [13:0]  second_value;
-
-assign divide_trial = trial;
-assign divide_fits = divide_value >= divide_trial;
-assign divide_rest = divide_value - divide_trial;
-assign first_value = {1'b0, f1} + {1'b0, f2};
-assign second_value = {f2, 1'b0};
 
 // STEP MAP STATE
 reg  [4:0]   pi_window;
@@ -201,8 +186,6 @@ always @(posedge clk) begin
     tail_hold <= 1'b0;
     step_last_cycle <= 1'b0;
     tail_age <= 3'd0;
-    divide_bit <= 3'd0;
-    divide_second <= 1'b0;
     perm_square <= 5'd0;
     perm_windows <= 3'd0;
   end else begin
@@ -238,24 +221,13 @@ always @(posedge clk) begin
           decoding <= 1'b1;
           decode_count <= 8'd2;
         end else if (start_valid & start_ready) begin
-          state <= S_DIVIDE;
-          divide_bit <= 3'd5;
-          divide_second <= 1'b0;
+          state <= S_LENGTH;
           half <= 5'd0;
           perm_square <= start_square;
           perm_windows <= start_window_log2;
           loaded <= start_loaded | block_loaded;
           abandon_pending <= 1'b0;
           tail_pending <= 1'b1;
-        end
-      end
-      S_DIVIDE: begin
-        divide_bit <= divide_bit - 3'd1;
-        if (divide_bit == 3'd0) begin
-          divide_bit <= 3'd5;
-          divide_second <= 1'b1;
-          if (divide_second)
-            state <= S_LENGTH;
         end
       end
       S_LENGTH: begin
@@ -338,30 +310,12 @@ always @(posedge clk) begin
     iterations <= start_iterations;
 end
 
-// Division and the step map registers.
-// Restoring division, one quotient bit a cycle from bit 5 down.
 always @(posedge clk) begin
-  if ((state == S_IDLE) & start_valid) begin
-    divide_value <= {1'b0, start_f1} + {1'b0, start_f2};
-    divide_quotient <= 6'd0;
-    trial <= {1'b0, start_length, 5'd0};
-  end else if (state == S_DIVIDE) begin
-    trial <= (divide_bit == 3'd0) ? {1'b0, length, 5'd0} : {1'b0, trial[13:1]};
-    if (divide_fits) begin
-      divide_value <= divide_rest;
-      divide_quotient[divide_bit] <= 1'b1;
-    end
-    if (divide_bit == 3'd0) begin
-      if (~divide_second) begin
-        g_window <= (divide_quotient[4:0] | (divide_fits ? 5'd1 : 5'd0)) & window_mask;
-        g_offset <= divide_fits ? divide_rest[7:0] : divide_value[7:0];
-        divide_value <= second_value;
-        divide_quotient <= 6'd0;
-      end else begin
-        h_window <= (divide_quotient[4:0] | (divide_fits ? 5'd1 : 5'd0)) & window_mask;
-        h_offset <= divide_fits ? divide_rest[7:0] : divide_value[7:0];
-      end
-    end
+  if (start_valid & start_ready) begin
+    g_window <= start_map[4:0];
+    g_offset <= start_map[12:5];
+    h_window <= start_map[17:13];
+    h_offset <= start_map[25:18];
   end
 end
 

@@ -10,6 +10,8 @@ module settings_bank (
   input  wire [2:0]   window_log2_in,      // turbo log2 W
   input  wire [7:0]   window_length_in,    // turbo L
   input  wire [4:0]   square_in,           // turbo f2 L mod W
+  input  wire         write_map,
+  input  wire [25:0]  map_in,              // turbo g(0) and h, window and offset form
   input  wire         write_fit,
   input  wire         fit_in,              // LDPC two slots requested and the records fit
 
@@ -32,6 +34,7 @@ module settings_bank (
   output wire [2:0]   turbo_window_log2,
   output wire [7:0]   turbo_window_length,
   output wire [4:0]   turbo_square,
+  output wire [25:0]  turbo_map,
 
   output wire [8:0]   viterbi_length,
   output wire [7:0]   viterbi_wrap,
@@ -48,6 +51,7 @@ reg [2:0]  window_log2_q;
 reg [7:0]  window_length_q;
 reg [4:0]  square_q;
 reg        fit_q;
+reg [25:0] map_q;
 
 // REGISTERS
 always @(posedge clk) begin
@@ -66,6 +70,13 @@ always @(posedge clk) begin
     window_length_q <= window_length_in;
     square_q <= square_in;
   end
+end
+
+always @(posedge clk) begin
+  if (!rst_n)
+    map_q <= 26'd0;
+  else if (write_map)
+    map_q <= map_in;
 end
 
 always @(posedge clk) begin
@@ -95,6 +106,7 @@ assign turbo_iterations = parameter_q[46:43];
 assign turbo_window_log2 = window_log2_q;
 assign turbo_window_length = window_length_q;
 assign turbo_square = square_q;
+assign turbo_map = map_q;
 
 assign viterbi_length = parameter_q[12:4];
 assign viterbi_wrap = parameter_q[20:13];
