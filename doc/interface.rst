@@ -1050,12 +1050,10 @@ the run's two parameter writes, or the cycle after the last step of the run befo
 T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
 words. The survivor macro and parameter set are ``post_in_slot``, which the
 sequencer alternates from run to run, so run r uses survivor macro r mod 2 in each cluster in which it has a
-block. A run starts only when, in each such cluster, the traceback of the last earlier run with a block in that
-cluster on the same macro has ended, because the run writes the survivor macro that the traceback reads. The
-sequencer sees that end as the rise of the cluster's ``stat_decisions``. It matches each cluster's rises, in
-order, to the runs in which that cluster has a block (register 0, bit 24), since a cluster without a block
-raises none for a run. With groups of 4, 1, 4 and 4 blocks, run 2 waits for run 0 in clusters 0 to 3, and run 3
-waits for run 1 in cluster 0 only. The first run of a group after a turbo block starts once the turbo block's
+block. A run starts only when the decisions of the run two before it have been sent. The end of that run's
+traceback alone is not enough: the cluster keeps one ended run waiting for the decision register, so with the
+sends held a run that started after the traceback could end its forward pass while that place still holds the
+run before it, and one of the two would be lost. The first run of a group after a turbo block starts once the turbo block's
 last result is written (edge e + m + 20 after its last step command, also for a dropped block).
 
 After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle

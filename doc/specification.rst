@@ -454,11 +454,11 @@ rules are listed under "Trellis sequencing hazards".
 First Viterbi run beside the unload. A Viterbi group after a turbo block may start its first run once the turbo
 block's last result has been written, while the bank unloads it. The bank accepts unload reads in any mode.
 
-Survivor macro reuse. A Viterbi run starts when, in every cluster in which it has a block, the last earlier
-run on the same survivor macro has ended its traceback (the rise of ``stat_decisions``), and no longer waits
-until those decisions have been sent. A cluster without a block in a run raises nothing for it, so the sequencer
-matches each cluster's rises to the runs in which that cluster has a block. The cluster already holds the next
-traceback until its decision register has been sent.
+Survivor macro reuse is not taken. A Viterbi run still waits until the decisions of the run two before it have
+been sent, and not only for the end of that run's traceback. The cluster keeps one ended run waiting for its
+decision register, so with the sends held a third run could end its forward pass while that place is taken. The
+RTL that reused a macro after the traceback lost a run in the cases ``viterbi_cases`` and ``trellis_survivor``.
+The model puts the change at 9 cycles of the workload's window.
 
 QPP set-up at commit. The sequencer computes the division of the QPP set-up (g(0) and h in window and offset form)
 when a turbo settings packet commits and keeps it with the settings bank, so a dispatched block starts three
@@ -473,9 +473,8 @@ dispatch after L input words, block abort       ``config_decoder``, ``kernel_seq
 next block beside the unload, row hold          ``seq_turbo``, ``seq_output``               top
 check command 5, unload in any mode             ``message_bank``                            message bank
 first Viterbi run beside the unload             ``kernel_sequencer``                        top
-survivor macro reuse                            ``seq_viterbi``                             top
-QPP set-up at commit                            ``seq_turbo``, ``settings_bank``            top
-reset synchronizer bypass (see Resets)          ``hasp_fec`` and its reset synchronizers    top
+QPP set-up at commit                            ``config_decoder``, ``settings_bank``       top
+reset synchronizer bypass (see Resets)          ``input_fifo`` (its reset synchronizers)    top
 ==============================================  ==========================================  =================
 
 Every level's RTL changes, so every level is synthesized, implemented and signed off again. The cluster is one
