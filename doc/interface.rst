@@ -895,17 +895,18 @@ predicts the backward cycles (and the result write edges) without counting tail 
 
 **Fixed turnaround.** The next half-iteration starts at a fixed count, because the interleaved half reads results
 of every step of the natural one and the other way round. Let e be the last step command of a half and
-m = min(max(L, 14), 64). The bank writes the result of a backward step taken at cycle b at edge b + 14. The edges of every
-turnaround are these, and no other rule states them:
+m = min(max(L, 14), 64). The bank writes the result of a backward step taken at cycle b at edge b + 15 (its
+result queue takes the items two cycles after they reach the port register). The edges of every turnaround are
+these, and no other rule states them:
 
 =====================================================  ==========================================================
 Event                                                  Edge
 =====================================================  ==========================================================
 last backward step of the half (b_last)                e + 6 + L for 14 <= L <= 64, e + 20 for L < 14, e + 69 for
                                                        64 < L < 128, e + 70 for L >= 128; at most e + 6 + m
-last result written into the check store               b_last + 14, at most e + m + 20
+last result written into the check store               b_last + 15, at most e + m + 21
 first step command of the next half (e')               the first even edge at or after e + m + 20
-first check read of the next half                      e' + 2, at least two edges after the last result write
+first check read of the next half                      e' + 2, at least one edge after the last result write
 first forward input of the next half at the cluster    e' + 6, at least 20 cycles after b_last
 =====================================================  ==========================================================
 
@@ -919,9 +920,9 @@ forward steps (one more when these are sub-blocks 0 and 1), so 64 backward steps
 input (63 for 64 < L < 128) whatever the length of the last sub-block. A hold only adds free cycles before the
 last input and never makes b_last later than e + 6 + m.
 
-At edge e' + 2 of every half-iteration, ``stat_trellis_idle`` of every cluster and
-``stat_check_idle`` of the bank are high at the partitions' output ports. Both are status only, and the
-sequencer does not wait for them.
+``stat_trellis_idle`` of every cluster is high at the partitions' output ports at edge e' + 2 of every
+half-iteration, and ``stat_check_idle`` of the bank from edge e' + 2 on, the register taking the empty result
+queue at that edge. Both are status only, and the sequencer does not wait for them.
 
 In every half but the last of a block, the cluster fetches the window start alpha of the other decoder during
 the last backward pass, and saves the final beta and the window end alpha from capture registers, one window a
