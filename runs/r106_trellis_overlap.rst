@@ -1,81 +1,118 @@
-Trellis sequencing in the RTL, first pass
-=========================================
+Trellis sequencing in the RTL
+=============================
 
 The RTL of the frozen revision gave 3.200 state steps a lane a cycle in the workload run (r90l), against the
 goal of 3.6. The revised sequencing of *Hasp-FEC specification*, "Revised trellis sequencing", was put into the
 sequencer, the cluster's turbo control and the bank, together with the test-mode bypass of the reset
-synchronizers. Run r106a is the top's bench check on the RTL of commit f761a17. The input FIFO took one more change after it (r106e), which the reset runs pass in the simulator.
+synchronizers. The workload run now gives 3.620 (r106o, on commit a8368c3), and every run of the bench passes.
 
 Changes
 -------
 
-* Sequencer (``seq_turbo``, ``kernel_sequencer``). The next half-iteration starts at the first even edge
-  m + 20 cycles after the last step command, with m = min(max(L, 14), 64), instead of after eight idle cycles of
-  every cluster and the bank. The tail word goes two cycles before the half's first step, or inside the half on
-  an even edge with no step command in it or the cycle before. A turbo block with the W of a decoded block that
-  waits for its unload starts beside the unload, holds the last step of each sub-block until the unload has read
-  its rows, and shares its cycles with the unload as check command 5. The sequencer follows the cluster's
-  backward timetable to keep the unload reads off result write edges. A Viterbi group after a turbo block
-  starts once the last turbo result is written.
-* Lane cluster (``turbo_control``). A step opens a half-iteration, which ends at its last backward step. The
-  final beta and the window end alpha are saved while the next half runs, the window start alpha is fetched
-  during the last backward pass, and neither happens in a block's last half. A tail beta that comes after the
-  last pass's fill replaces window 7 of its initial metrics.
+* Sequencer. The next half-iteration starts at the first even edge m + 20 cycles after the last step command,
+  with m = min(max(L, 14), 64), instead of after eight idle cycles of every cluster and the bank. The tail word
+  goes two cycles before the half's first step, or inside the half on an even edge with no step command in it or
+  the cycle before. A turbo block is pushed to the sequencer once its first L input words are written, and
+  starts beside the unload of the block before it when both have the same W. It holds the last step of each
+  sub-block until the unload has read its rows, shares cycles with the unload as check command 5, and waits
+  with its tail word for its TLAST check. A block dropped at that check is abandoned and its words are freed
+  one turnaround later. The sequencer follows the cluster's backward timetable to keep the unload reads off
+  result write edges. A Viterbi group after a turbo block starts once the last turbo result is written, and
+  the QPP constants are divided when the settings arrive.
+* Lane cluster. A step opens a half-iteration, which ends at its last backward step. The final beta and the
+  window end alpha are saved while the next half runs, the window start alpha is fetched during the last
+  backward pass, and neither happens in a block's last half. A tail beta that comes after the last pass's fill
+  replaces window 7 of its initial metrics. A write of register 2 or a change of mode closes a half still open.
 * Message bank. Check command 5, unload reads in any mode, and no check store read for a step with zero a priori
   values.
-* Top. In test mode each reset synchronizer, the core handshake and the FIFO flush follow their pins.
+* Top. In test mode each reset synchronizer, the core handshake, the FIFO flush and the pointer copies follow
+  the reset pin of their own domain.
+
+The first build of the fixed turnaround (r106a, commit f761a17) gave 3.485. Its second turbo block still
+started at its TLAST beat, about 280 cycles after the first was decoded, because its last 68 words load only
+once the first block frees its ring words. The early push recovered those cycles.
 
 Workload figures
 ----------------
 
-==================================  =========  =======
-Figure (``+test=workload``)         r90l       r106a
-==================================  =========  =======
-``state_steps_per_lane_cycle``      3.2001     3.4848
-``check_updates_per_lane_cycle``    0.9070     0.9070
-workload end (ns)                   39,935.6   39,270.2
-==================================  =========  =======
+==================================  =========  =======  =======
+Figure (``+test=workload +seed=1``) r90l       r106a    r106o
+==================================  =========  =======  =======
+``state_steps_per_lane_cycle``      3.2001     3.4848   3.6203
+``check_updates_per_lane_cycle``    0.9070     0.9070   0.9070
+workload end (ns)                   39,935.6   39,270.2 38,990
+==================================  =========  =======  =======
 
-The bench check of r106a passes 15 of its 16 runs. The workload run fails on its own goal check::
+Seeds 2 to 4 of the workload run gave 3.6147 to 3.6154 on commit d00d416, before the QPP change.
 
-    fail run/test=workload,seed=1: BENCH FAIL: state_steps_per_lane_cycle 3.4848 is below the specification's 3.6
+Findings of the bench and of the review
+---------------------------------------
 
-The second turbo block of the workload does not start beside the first one's unload. Its last 68 words load only
-after the first block frees its ring words, so its TLAST beat, at which the configuration decoder pushes it to
-the sequencer, comes about 280 cycles after the first block is decoded. The early start that the specification
-gives (the block reported once its first L input words are loaded, the tail word waiting for the load, and a
-block dropped at its TLAST abandoned) is not in this RTL. The model puts that change at about 295 cycles of
-the window. Survivor macro reuse after the traceback and the QPP set-up at commit are not in it either.
+* The fixed turnaround of ls + 20 cycles was short for a half of fewer than 14 steps (K = 40 decoded wrongly),
+  because its backward pass waits for the fill of its initial metrics. It counts such a half as 14 steps, and
+  the specification and the interface say so.
+* A block's steps after a hold lost their phase, and the last step of a first half was taken on an odd edge
+  (the bank's read phase fault at K = 512). Steps now keep the parity of their timetable.
+* The kernel dropped the odd steps of an overlapped half, because its posterior command path passed only check
+  command 3. It passes command 5 too.
+* The row hold counted only an unload in progress, so a block overwrote the rows of a decoded block whose
+  unload had not started (K = 512, two iterations). It now counts every decoded block that waits.
+* Reusing a survivor macro after the traceback alone lost a Viterbi run when the sends stalled
+  (``viterbi_cases`` and ``trellis_survivor``). The rule was left as it was, and the specification says why.
 
 Synthesis
 ---------
 
-Each level was synthesized on the RTL of commit 179a713 (the bank on 26d9289, unchanged since), against the
-reference build of the frozen RTL:
+Each level was synthesized on the RTL of commit a8368c3 (r106t) against the reference build of the frozen RTL:
 
 ==============  ==============  ==============  ==========================  ==========================
-Level           Cells, r106     Cells, frozen   Worst slack, r106 (ps)      Worst slack, frozen (ps)
+Level           Cells, r106t    Cells, frozen   Worst slack, r106t (ps)     Worst slack, frozen (ps)
 ==============  ==============  ==============  ==========================  ==========================
-hasp_fec        30,917          30,419          +6.3                        +2.9
-lane_cluster    82,029          81,906          +2.6                        +2.5
+hasp_fec        31,142          30,419          +1.3                        +2.9
+lane_cluster    81,992          81,906          +2.3                        +2.5
 message_bank    62,339          62,166          -1.2                        +0.4
 ==============  ==============  ==============  ==========================  ==========================
 
-The bank's worst path is the packer's ``m_bits_tvalid`` register to its port (needed at 97.7 ps), which the
-change does not touch. The frozen build reads +5.3 ps on the same path.
+The top's worst path runs inside the Viterbi unit, which the change does not touch. The bank's is the packer's
+``m_bits_tvalid`` register to its port, also untouched, which the estimate now starts from an ideal clock
+(0 ps against 24.8 ps) and needs at 97.7 ps against 124.0 ps. The frozen build reads +5.3 ps on that path.
+
+Checks
+------
+
+=========  ==============================================  =================================================
+Run        Check                                           Result
+=========  ==============================================  =================================================
+r106o      top, design and bench                           PASS, 16 of 16; 3.6203 and 0.907
+r106p      lane cluster, design and bench                  PASS, 15 of 15
+r106q      message bank, design and bench                  PASS, 15 of 15
+r106r      four-state run, functional and test mode        FOURSTATE PASS and BENCH PASS in both
+r106s      design descriptions                             unchanged
+=========  ==============================================  =================================================
+
+Runs r106a to r106m were made on earlier commits of the change and are kept in the table of runs.
+
+The trellis monitor (r106u, ``make trellis-monitor`` on a8368c3) passes ``trellis_survivor`` and
+``trellis_groups`` and fails the other eight cases, all of which pass the bench at the ports:
+
+* ``stat_check_idle`` is low at edge e' + 2 of every half-iteration (109 samples)::
+
+      TRELLIS: half-iteration 3: at edge e' + 2 stat_check_idle is 0 and stat_trellis_idle 1111
+
+  The bank writes a result 15 cycles after its backward step, not 14, so the last result of a half is written
+  at e' + 1 and the status register takes the empty queue at e' + 2. The interface now says so (b2dfb35). The
+  monitor still holds the earlier edges.
+* A half-iteration at K = 40 (L = 5) starts 34 cycles after the last step of the one before, not 26. The
+  specification counts a half of fewer than 14 steps as 14 (f761a17), and the monitor holds the earlier count.
+* In ``trellis_drop_modes`` and ``trellis_reset_core`` no result was written while an unload was outstanding.
+  The unload of the block before ended before the new block's first backward pass, so the case did not reach
+  the overlap that the monitor expects there.
 
 Not run or open
 ---------------
 
-* The mutants of the top were not run, because the bench check does not pass.
-* The early start of a turbo block before its TLAST beat, survivor reuse after the traceback and the QPP set-up
-  at commit, so the trellis goal stays open.
-* ``stat_check_idle`` is low at the first check read of a half (e' + 2). The last result is written at edge
-  e + m + 21 in the simulator, one edge later than the interface's table.
-* The four-state run passes with the functional resets (r106d). Its test-mode variant fails: after the short
-  pulse of both reset pins ``s_llr_tready`` is unknown at 3 ``clk`` edges (12 before the link side ignored the
-  handshake's request in test mode, r106e). Its full-rate check, the FIFO's fill level, depends on the read
-  pointer that reaches the link side through its synchronizer.
-* The partitions' function checks (r106b, r106c) fail only on the workload's trellis goal, like the top's.
-* The monitor of the trellis cases was not run on this RTL.
-* Neither partition was implemented again, and no level was placed.
+* The mutants of the top run on a8368c3 (r106n) and had not finished when this record was written.
+* Survivor macro reuse after the traceback is not in the RTL (see above), and the model's window keeps it.
+* The constraints of the shift mode still time ``rst_n`` and ``link_rst_n`` with an unclocked maximum delay.
+  Through the test-mode choice both now reach data inputs of flops in their own domain.
+* No equivalence proof was run on the changed levels, and no level was placed or implemented again.

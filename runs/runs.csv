@@ -223,3 +223,17 @@ r106c,message_bank,bench check on the RTL of f761a17 through the top (design PAS
 r106d,hasp_fec,four-state run on the RTL of f761a17 (functional PASS with 0 unknown values; test mode FAIL with s_llr_tready unknown at 12 edges),not run,not run,not run,not run,not run,not measured
 r106e,hasp_fec,four-state run after the link side ignores the handshake in test mode (functional PASS; test mode FAIL at 3 edges),not run,not run,not run,not run,not run,not measured
 r106f,lane_cluster message_bank hasp_fec,synthesis of the revised RTL (cells 82029 / 62339 / 30917 against 81906 / 62166 / 30419 frozen),synthesis,+2.6 / -1.2 / +6.3,not run,not run,not run,not run,not measured
+r106g,hasp_fec,bench check on the RTL of d00d416 with the early block start (design PASS; bench 16 of 16; state steps 3.6148; check updates 0.907),not run,not run,not run,not run,not run,not measured
+r106h,hasp_fec,mutant draw on d00d416 (stopped before its end to restart on the final commit as r106n),not run,not run,not run,not run,not run,not measured
+r106i,lane_cluster,bench check on the RTL of d00d416 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106j,message_bank,bench check on the RTL of d00d416 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106k,hasp_fec,four-state run on d00d416 (functional PASS; test mode FAIL with s_llr_tready unknown at 3 edges),not run,not run,not run,not run,not run,not measured
+r106l,hasp_fec,bench check on the RTL of 55700a6 (design PASS; bench 16 of 16; state steps 3.6148),not run,not run,not run,not run,not run,not measured
+r106m,hasp_fec,four-state run on 55700a6 (functional and test mode PASS),not run,not run,not run,not run,not run,not measured
+r106o,hasp_fec,bench check on the RTL of a8368c3 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907),not run,not run,not run,not run,not run,not measured
+r106p,lane_cluster,bench check on the RTL of a8368c3 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106q,message_bank,bench check on the RTL of a8368c3 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106r,hasp_fec,four-state run on a8368c3 (functional and test mode PASS),not run,not run,not run,not run,not run,not measured
+r106s,lane_cluster message_bank hasp_fec,design descriptions regenerated from a8368c3 (unchanged),not run,not run,not run,not run,not run,not measured
+r106t,lane_cluster message_bank hasp_fec,synthesis of a8368c3 (cells 81992 / 62339 / 31142 against 81906 / 62166 / 30419 frozen),synthesis,+2.3 / -1.2 / +1.3,not run,not run,not run,not run,not measured
+r106u,hasp_fec,trellis monitor on a8368c3 (survivor and groups pass; eight cases fail on stat_check_idle low at e' + 2 (109 samples); K = 40 turnaround 34 against the monitor's 26; no overlap reached in drop_modes and reset_core; every case BENCH PASS),not run,not run,not run,not run,not run,not measured
