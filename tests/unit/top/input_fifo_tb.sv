@@ -37,6 +37,7 @@ module input_fifo_tb;
     .link_rst_n   (link_rst_n),
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .s_llr_tdata  (s_llr_tdata),
     .s_llr_tvalid (s_llr_tvalid),
     .s_llr_tlast  (s_llr_tlast),
