@@ -88,6 +88,9 @@ r106p      lane cluster, design and bench                  PASS, 15 of 15
 r106q      message bank, design and bench                  PASS, 15 of 15
 r106r      four-state run, functional and test mode        FOURSTATE PASS and BENCH PASS in both
 r106s      design descriptions                             unchanged
+r106v      unit testbenches (sequencer, top, cluster,       every bench passes, the input FIFO's after its
+           bank) on 911279a                                 test_mode was tied low (it failed at seeds 1 and
+                                                            2 with the input open)
 =========  ==============================================  =================================================
 
 Runs r106a to r106m were made on earlier commits of the change and are kept in the table of runs.
