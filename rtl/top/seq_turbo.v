@@ -56,19 +56,17 @@ localparam S_LENGTH = 3'd5;            // register 2 waits for the turnaround
 reg  [2:0]   state;
 reg  [8:0]   base;
 reg  [7:0]   length;
-reg  [12:0]  f1;
-reg  [12:0]  f2;
+reg  [4:0]   f1;                     // f1 mod 32, the linear part of the window map
+reg  [3:0]   f2;                     // f2 mod 16
 reg  [3:0]   iterations;
 reg  [4:0]   half;                   // half-iteration, odd ones interleaved
 
 wire [4:0]   window_mask;
-wire [12:0]  size;
 wire         interleaved;
 wire         last_half;
 wire [1:0]   tail_cluster;
 
 assign window_mask = (5'd1 << perm_windows) - 5'd1;
-assign size = {5'd0, length} << perm_windows;
 assign interleaved = half[0];
 assign last_half = half == {iterations, 1'b0} - 5'd1;
 assign tail_cluster = window_mask[4:3];
@@ -297,8 +295,8 @@ always @(posedge clk) begin
   if (start_valid & start_ready) begin
     base <= start_base;
     length <= start_length;
-    f1 <= start_f1;
-    f2 <= start_f2;
+    f1 <= start_f1[4:0];
+    f2 <= start_f2[3:0];
   end
 end
 
@@ -325,8 +323,8 @@ always @(posedge clk) begin
     pi_offset <= 8'd0;
     step_window <= g_window;
     step_offset <= g_offset;
-    linear <= f1[4:0] & window_mask;
-    linear_step <= {f2[3:0], 1'b0} & window_mask;
+    linear <= f1 & window_mask;
+    linear_step <= {f2, 1'b0} & window_mask;
   end else if (step_now) begin
     pi_offset <= pi_carry ? pi_sum[7:0] - length : pi_sum[7:0];
     pi_window <= (pi_window + step_window + {4'd0, pi_carry}) & window_mask;
