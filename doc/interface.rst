@@ -32,7 +32,7 @@ Port                      Dir    Width  Clock        Function
 ``m_bits_tlast``          out    1      clk          status beat (last beat of an output packet)
 ``m_bits_tready``         in     1      clk          receiver takes the beat at this edge
 ``scan_en``               in     1      \-           scan shift enable, south edge
-``test_mode``             in     1      \-           test mode (clock gates pass their clock)
+``test_mode``             in     1      \-           test mode (clock gates pass their clock, resets follow their pins)
 ``scan_in``               in     32     \-           scan chain inputs, south edge
 ``scan_out``              out    32     \-           scan chain outputs, south edge
 ========================  =====  =====  ===========  ===========================================================
@@ -118,6 +118,18 @@ link period being longer than the core period, so the first new write follows th
 least one link cycle. For a defined start, the core handshake is forced into its reset state (``core_req`` high,
 core logic in reset) while its own reset is asserted and it has seen ``link_rst_n`` low for seven ``clk`` samples
 in a row.
+
+**Test mode.** With ``test_mode`` high each synchronized reset follows its pin: the core logic, the FIFO flush
+and the registers that carry the core reset to the partitions take ``rst_n``, and the link logic takes
+``link_rst_n``, without the synchronizers and without the handshake. The link-side items are then cleared while
+``link_rst_n`` is low. These rules hold for scan and never in functional operation, where ``test_mode`` is low.
+In test mode ``rst_n`` reaches only ``clk`` flops and ``link_rst_n`` only ``link_clk`` flops. The handshake's
+request and acknowledge and the core's copy of the link reset still pass their ``sync_2ff``, so neither pin
+reaches the other domain without a synchronizer. The tester changes either pin only while ``scan_en`` is high,
+and holds it from the last shift edge before ``scan_en`` falls until after the capture edge, so in capture both
+pins are static. With ``scan_en`` high the synchronous resets reach no flop, and a pin is seen only at the
+output of its choice. With ``scan_en`` low and ``test_mode`` high the flops of its domain are held in reset while
+the pin is low.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +516,14 @@ check store                 LDPC record reads, record writes, zero      LDPC: re
                             records, turbo reads and writes, turbo      arrive; the sequencer knows these cycles and never issues a
                             unload reads                                record read into them. Zero records use no port. Turbo:
                                                                         reads go first, returned items wait in a four-entry queue in
-                                                                        the bank and are written in the next cycle without a read;
-                                                                        a half-iteration starts only when the queue is empty.
+                                                                        the bank and are written in the next cycle without a read.
+                                                                        A half-iteration's first check read samples at the edge
+                                                                        after the previous half's last result write (fixed
+                                                                        turnaround, below). A first half with zero a priori values
+                                                                        reads nothing, and an unload read beside it takes only an
+                                                                        edge without a result write. A result write of row t waits
+                                                                        for nothing, because the sequencer holds the step that
+                                                                        starts t's backward pass until the unload has read row t.
 schedule RAM                sequencer reads (committed or in-use        The sequencer's read goes first; the configuration decoder
                             half), configuration decoder writes         holds its entry and the parser until a cycle without a
                             (the other half)                            sequencer read. The two never touch the same half, so the
@@ -532,8 +550,11 @@ posterior ring              load of the next block, blocks in flight    Space is
                                                                         decodes and no load beat meets a word in flight.
 clusters                    LDPC, turbo and Viterbi blocks              One mode at a time. A block of another mode waits until
                                                                         every block before it has been retired (its status beat
-                                                                        sent), so no unload of one mode meets decoding of
-                                                                        another on a store or on the clusters.
+                                                                        sent), except a Viterbi group after a turbo block, which
+                                                                        starts once the turbo block's last result is written and
+                                                                        runs beside its unload. The unload uses only the check
+                                                                        store and the packer, and the group uses neither before
+                                                                        its decisions, which leave after the turbo status beat.
 ==========================  ==========================================  ===========================================================
 
 Posterior cycles
@@ -601,8 +622,10 @@ head beat into a slot of its own macro when that slot is free, one beat a cycle.
 beat of each full slot whose group has no write-back, so one free edge in both groups takes two whole words. The
 decoder starts with eight credits, spends one for every beat it sends and gets back ``load_credit`` of them. It
 reports a block to the sequencer as loaded when all eight credits are back after the block's last beat, so every
-word of the block is in the macros. The decoder also tells the sequencer when it holds a load beat and has no
-credit left (rule 7 of the LDPC row start).
+word of the block is in the macros. For a turbo block it also reports when its first L input words are in the
+macros, after the credits of word L - 1 are back, which lets the block start beside the previous turbo block
+(see "Turbo"). The decoder also tells the sequencer when it holds a load beat and has no credit left (rule 7 of
+the LDPC row start).
 
 Sequencer to bank (``ctrl_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,7 +650,8 @@ Signal                      Width  Meaning
 ``ctrl_post_side_1``        12     sideband of the second slot, same format
 ``ctrl_turbo_info``         20     turbo: ``post_in_info`` of the step, sent with its check command
 ``ctrl_check_op``           3      0 none, 1 LDPC record read, 2 LDPC zero record, 3 turbo read,
-                                   4 turbo unload read
+                                   4 turbo unload read, 5 turbo step with zero a priori values and
+                                   an unload read of row ``ctrl_check_address`` in the same cycle
 ``ctrl_check_address``      8      check store row
 ``ctrl_check_side``         3      record first byte, record last byte; turbo: zero a priori
 ``ctrl_perm_square``        5      turbo, per block: e = f2 L mod W (a and b of each step are in
@@ -707,9 +731,12 @@ Cluster output           Width  Meaning
 ``msg_out_info``         18     turbo: ``post_in_info`` [17:0] of the step, returned with its result
 ``stat_row_valid``       1      LDPC: the last result of a row leaves in this cycle
 ``stat_row_pass``        1      LDPC: in every lane the row's L_new signs XOR to 0 and none changed sign
-``stat_trellis_idle``    1      turbo: no step in flight and no result pending; Viterbi: forward and traceback
-                                done
-``stat_decisions``       1      Viterbi: decisions of the last run are held and ready to send
+``stat_trellis_idle``    1      turbo: no half-iteration active and no step, tail word or result in the
+                                pipeline (boundary saves and fetches do not count); Viterbi: forward and
+                                traceback done
+``stat_decisions``       1      Viterbi: decisions of the last run are held and ready to send. Low for at least
+                                one cycle between two runs' decisions, since it falls when they have been sent
+                                and the next traceback into the decision register waits for that
 =======================  =====  ============================================================================
 
 =======================  =====  ============================================================================
@@ -725,8 +752,9 @@ Cluster control input    Width  Meaning
 Cluster parameter registers (``ctrl_param_select`` [2:0]), with two sets (``ctrl_param_select`` [3]) for the
 Viterbi ones, each set written only while no run uses it. The turbo registers are written at the start of every
 block and register 3 holds different values in each cluster. The clusters are identical and do not know their own
-index, so register 3 tells each one its role. The first tail word of each decoder after a write of register 2
-opens the block's first iteration, in which every saved boundary of that decoder is unknown.
+index, so register 3 tells each one its role. The first step of each decoder after a write of register 2
+opens the block's first iteration, in which every saved boundary of that decoder is unknown. A write of
+register 2 also closes a half-iteration still active (see "Turbo" below).
 
 ==========  ====================================================================================================
 Register    Fields
@@ -847,20 +875,61 @@ Window w runs in cluster w div 8, as two lanes of four states. One cycle advance
 by one step of one recursion, forward or backward. Each window is split into sub-blocks of 64 steps (the last one
 shorter), and one half-iteration runs as follows:
 
-* Phase 0: forward steps of sub-block 0, one a cycle, from an even cycle (the step's command edge e is even).
-* Phase s, s = 1 to n - 1: the forward steps of sub-block s on every even cycle, the first of sub-block 1 at the
-  first even cycle at least two cycles after the last step of sub-block 0. The cluster runs the backward steps
+* Phase 0: forward steps of sub-block 0, one a cycle, the first on an even edge.
+* Phase s, s = 1 to n - 1: the forward steps of sub-block s on even edges only, the first of sub-block 1 at the
+  first even edge at least two cycles after the last step of sub-block 0. The cluster runs the backward steps
   of sub-block s - 1 in the cycles without input.
-* Phase n: no input. The cluster runs the backward steps of the last sub-block, one a cycle.
+* Phase n: no input. The cluster runs the backward steps still pending, one a cycle.
 
-Every even step therefore has its command on an even edge, where it can carry the posterior read.
+Every even step therefore has its command on an even edge, where it can carry the posterior read. Without a hold
+the last step command of a half comes L - 1 cycles after its first for L <= 64 and 2L - 64 cycles after it for
+L > 64 (320 at L = 192).
 
 The cluster runs a backward step in every cycle without a forward input while backward work is pending, in
 sub-block order, so only the sequencer's input spacing sets the timetable. Every cycle a lane advances four states
 of one recursion, forward or backward, and both recursions count as state steps in the throughput figure. A half-iteration of L steps takes
-about 2L cycles. The next half-iteration starts when ``stat_trellis_idle`` has been high in every cluster and
-``stat_check_idle`` in the bank for eight cycles in a row, at least twelve cycles after the last step command,
-because the interleaved half reads results of every step of the natural one.
+about 2L cycles. A step that reaches a cluster with no half-iteration active opens one, and the half stays active
+until its last backward step. A tail word in the input registers is not a forward input. It takes no cycle of
+the recursion, so a backward step may run in the cycle in which the tail word arrives, and the sequencer
+predicts the backward cycles (and the result write edges) without counting tail words.
+
+**Fixed turnaround.** The next half-iteration starts at a fixed count, because the interleaved half reads results
+of every step of the natural one and the other way round. Let e be the last step command of a half and
+m = min(max(L, 14), 64). The bank writes the result of a backward step taken at cycle b at edge b + 15 (its
+result queue takes the items two cycles after they reach the port register). The edges of every turnaround are
+these, and no other rule states them:
+
+=====================================================  ==========================================================
+Event                                                  Edge
+=====================================================  ==========================================================
+last backward step of the half (b_last)                e + 6 + L for 14 <= L <= 64, e + 20 for L < 14, e + 69 for
+                                                       64 < L < 128, e + 70 for L >= 128; at most e + 6 + m
+last result written into the check store               b_last + 15, at most e + m + 21
+first step command of the next half (e')               the first even edge at or after e + m + 20
+first check read of the next half                      e' + 2, at least one edge after the last result write
+first forward input of the next half at the cluster    e' + 6, at least 20 cycles after b_last
+=====================================================  ==========================================================
+
+For L > 64 the last step command is on an even edge, so e' = e + 84 whatever ls is (84 at K = 6144). For
+14 <= L <= 64 and a half without holds, e + L + 20 is odd and e' = e + L + 21. A half of fewer than 14 steps is
+one sub-block whose backward pass waits for its initial metrics, which the cluster fills one window a cycle from
+the first forward step's ACS cycle on (14 cycles after the first step command plus 6), so its last backward step
+is e + 20 whatever L is. The bound on b_last holds because, for
+L > 64, the backward pass of the second to last sub-block has as many free cycles as the last sub-block has
+forward steps (one more when these are sub-blocks 0 and 1), so 64 backward steps are pending at the last forward
+input (63 for 64 < L < 128) whatever the length of the last sub-block. A hold only adds free cycles before the
+last input and never makes b_last later than e + 6 + m.
+
+``stat_trellis_idle`` of every cluster is high at the partitions' output ports at edge e' + 2 of every
+half-iteration, and ``stat_check_idle`` of the bank from edge e' + 2 on, the register taking the empty result
+queue at that edge. Both are status only, and the sequencer does not wait for them.
+
+In every half but the last of a block, the cluster fetches the window start alpha of the other decoder during
+the last backward pass, and saves the final beta and the window end alpha from capture registers, one window a
+cycle, while the next half's forward steps run. Neither the fetch nor the saves hold ``stat_trellis_idle`` low.
+In the last half-iteration (``post_in_info`` [18]) the cluster neither fetches nor saves, because the next block's
+first iteration takes every saved boundary as unknown. Its survivor macros are therefore free from its last
+backward step on, and a Viterbi run can write them from then.
 
 The sequencer issues one command per forward step, with the step's check row and ``ctrl_turbo_info``, and with
 the posterior read that the step needs (a pair read of words t and t + 1 in the natural half, the bank keeping
@@ -886,11 +955,18 @@ natural window sigma_t(w) in row o(t) (gather), and its result is written back t
 w^2 term is zero at K = 6144 but not in general (K = 1056 gives e = 2). The sequencer computes q, o, a and b for
 each step incrementally and sends them with the step.
 
-At the start of each half, on an even edge two cycles before step 0, the sequencer sends the tail word: a
-command with ``ctrl_check_op`` 0, a read of word B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations
-(64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid with the decoder in its slot bit, and ``ctrl_turbo_info``
-[19] set. A step command never comes within two cycles before it (it follows the previous half's drain). The
-bank passes it to the clusters like an LDPC word (edge e + 5) with ``post_in_info`` =
+In every half the sequencer sends one tail word: a command with ``ctrl_check_op`` 0, a read of word
+B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid
+with the decoder in its slot bit, and ``ctrl_turbo_info`` [19] set. It goes on an even edge e_t with no step
+command at e_t - 1 or e_t, at least four cycles before the half's last step command, and only once the block is
+reported loaded. The last step command waits for it. A step commanded at e_t - 1 would reach the cluster input at
+e_t + 5 like the tail word, and both would meet in the bank's ``cN_post_out`` register. When the block is loaded
+by then, the tail word goes at e' - 2, two cycles before the half's first step, where it costs nothing. Otherwise
+(the first half of a block started beside an unload, whose tail word loads during that half) it goes at the
+first edge after the load that meets the rule. The step that would have gone at e_t - 1 or e_t and every later
+step of the half then move by two cycles, so such a tail word costs two cycles. The cluster computes the tail
+beta from it and uses it only in the last sub-block's backward pass. The
+bank passes it to the clusters like an LDPC word (edge e_t + 5) with ``post_in_info`` =
 ``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
 tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
 ``ctrl_post_side_0`` ([0] valid, [1] first step of a sub-block, [2] last step, [3] decoder), also when it reads
@@ -903,8 +979,36 @@ items to check row ``msg_out_info`` [7:0], through the scatter permutation in th
 
 Unload: the sequencer reads check rows 0 to L - 1 with ``ctrl_check_op`` 4, with ``ctrl_check_side`` [1] set on
 row L - 1. The bank takes bit 15 of the items of windows 0 to W - 1 of each row and packs them, W bits a step,
-into 64-bit beats, and sends a partial last beat after row L - 1. The check store holds one
-block's values, so the next turbo block starts decoding only after this unload.
+into 64-bit beats, and sends a partial last beat after row L - 1. It keeps W of the unload from its first row.
+
+Next block beside the unload. Let P be the last turbo block before a new turbo block in header order that was
+not dropped. The new block starts its first half-iteration while P is unloaded when P has the same W and P is
+the oldest block in flight (every block before P has retired). It starts at the first even edge at least one
+fixed turnaround after P's last step command at which these hold and its first L input words are loaded, and it
+starts before its own TLAST beat only then. Otherwise it waits until P has retired. At most two turbo blocks
+with results are therefore in flight, and the unload that the holds below count is always P's. L may differ
+between P and the new block.
+
+The new block's step commands read nothing from the check store (zero a priori values), so each goes as
+``ctrl_check_op`` 5 when an unload row is ready and its check store edge has no result write, and as 3 otherwise.
+The unload reads alone (op 4) in cycles without a step command whose edge has no result write. With L the new
+block's and L_P P's window length, the sequencer holds the last step command of sub-block j
+(step min(64j + 63, L - 1)) until P's unload has read rows 0 to min(64j + 63, L - 1, L_P - 1) or has ended,
+because the backward pass that follows writes rows 64j to min(64j + 63, L - 1). Rows from L_P on hold nothing of
+P, so a sub-block beyond them is never held.
+
+The sequencer writes registers 2 and 3 for a turbo block after edge e + 6 + m of the turbo half before it, if
+any (its last backward step), and before the block's first command, whether a step or a tail word. A write of register 2, or a
+change of ``ctrl_mode``, closes a half-iteration that is still active: the cluster drops the forward steps of a
+sub-block whose last step never came and writes the results of the backward steps it has taken. It drops no
+backward step, because all of them have been taken by e + 6 + m.
+
+If the block is dropped at its TLAST beat (``DROP_LENGTH``), the sequencer sends no further step of it and no
+tail word. The drop is always known inside the block's first half, before its tail word, so no saves of it are
+pending. The next block's first step (or for a Viterbi group, its first run and the change of ``ctrl_mode``)
+comes no earlier than the first even edge at or after e + m + 20, e the dropped block's last step command, when
+every result of it has been written. The output unit sends the unload and status beat of P first, as header
+order requires.
 
 Turbo arithmetic:
 
@@ -946,8 +1050,12 @@ cycle. The sequencer sends word k of a run at the last even edge not after T_k, 
 the run's two parameter writes, or the cycle after the last step of the run before if that is later, and
 T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
 words. The survivor macro and parameter set are ``post_in_slot``, which the
-sequencer alternates from run to run. A run starts only when the decisions of the run two before it have been
-sent.
+sequencer alternates from run to run, so run r uses survivor macro r mod 2 in each cluster in which it has a
+block. A run starts only when the decisions of the run two before it have been sent. The end of that run's
+traceback alone is not enough: the cluster keeps one ended run waiting for the decision register, so with the
+sends held a run that started after the traceback could end its forward pass while that place still holds the
+run before it, and one of the two would be lost. The first run of a group after a turbo block starts once the turbo block's
+last result is written (edge e + m + 20 after its last step command, also for a dropped block).
 
 After the run, the cluster traces back from the best final state (N + 2W steps at one a cycle), keeps the middle
 N decisions and raises ``stat_decisions``. The traceback of one run overlaps the forward pass of the next in the

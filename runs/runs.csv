@@ -212,3 +212,33 @@ r102a,message_bank,diagnosis on the final layout of r99b: sign-off's SPEF in the
 r102b,message_bank,final timing on extracted wires (OpenROAD) of the final layout of r99b,+4.5,0,+4.4,not measured,0,not measured
 r102c,lane_cluster,final timing on extracted wires (OpenROAD) of the final layout of r99,+13.1,0,+5.5,not measured,0,not measured
 r102d,hasp_fec,final timing on extracted wires (OpenROAD) of the final layout of r99c,+8.6,0,+11.7,not measured,0,not measured
+r105a,hasp_fec,reference model timing of workload_trellis (interface rules 8955 cycles 3.202; revised sequencing 7921 cycles 3.620; the RTL rerun of r90l 8959.3 cycles 3.200),not run,not run,not run,not run,not run,not measured
+r107a,hasp_fec,bench check on the RTL of e9c372e (design PASS; bench 15 of 16: workload fails on state_steps_per_lane_cycle 3.2001 below 3.6 as the goal now judged; the six trellis runs of the extra bench are not run by the bench check),not run,not run,not run,not run,not run,not measured
+r107b,hasp_fec,trellis runs in Verilator with r107a's bench build (all six BENCH PASS on the committed RTL) and in the simulator with the trellis monitor (turnaround 38 edges against 1 and no overlap on the committed RTL: TRELLIS FAIL as expected),not run,not run,not run,not run,not run,not measured
+r107c,lane_cluster message_bank hasp_fec,scan shift with test-mode reset pulses on the routed netlists of r98u (frozen RTL): shift passes on every chain; resets in test mode fail (cluster 2917 and bank 546 and top 20682 flops not set by the pulse),not run,not run,not run,not run,not run,not measured
+r109a,hasp_fec,bench check with the trellis cases folded into the design file's runs on the work tree's RTL (design PASS; bench 13 of 16: workload 3.4848 below 3.6; turbo fails at turbo_sizes packet 33 before its trellis cases; modes fails on the RTL's stat_collision assertion in trellis_overlap; rtl_simulation_s 38.0),not run,not run,not run,not run,not run,not measured
+r109b,hasp_fec,trellis monitor on the ten trellis cases' eight non-reset cases (survivor and groups pass; sizes turnaround 52 not 84 at L = 96; K = 40 34 not 26; stat_check_idle low at e' + 2; overlap and sizes decode wrongly; unequal gives an unknown m_bits beat),not run,not run,not run,not run,not run,not measured
+r109c,hasp_fec,monitor checks on bad inputs (early survivor reuse and forced tail words caught; hold and odd-edge checks not seen to fail),not run,not run,not run,not run,not run,not measured
+r109d,hasp_fec,four-state runs (functional PASS; after a 4-cycle test-mode pulse the partitions' reset ports follow rst_n but s_llr_tready is unknown for 12 edges: FAIL),not run,not run,not run,not run,not run,not measured
+r109e,lane_cluster message_bank hasp_fec,scan shift with the reworked test-mode reset check on the routed netlists of r98u (frozen RTL): shift passes; cluster 819 and bank 470 flops differ from the same-load reference (727 and 63 with 4 edges); top partition reset ports do not follow rst_n (no bypass),not run,not run,not run,not run,not run,not measured
+r106a,hasp_fec,bench check on the RTL of f761a17 (design PASS; bench 15 of 16: workload fails on state_steps_per_lane_cycle 3.4848 below 3.6; check updates 0.9070),not run,not run,not run,not run,not run,not measured
+r106b,lane_cluster,bench check on the RTL of f761a17 through the top (design PASS; bench 14 of 15: workload fails on the trellis goal as r106a),not run,not run,not run,not run,not run,not measured
+r106c,message_bank,bench check on the RTL of f761a17 through the top (design PASS; bench 14 of 15: workload fails on the trellis goal as r106a),not run,not run,not run,not run,not run,not measured
+r106d,hasp_fec,four-state run on the RTL of f761a17 (functional PASS with 0 unknown values; test mode FAIL with s_llr_tready unknown at 12 edges),not run,not run,not run,not run,not run,not measured
+r106e,hasp_fec,four-state run after the link side ignores the handshake in test mode (functional PASS; test mode FAIL at 3 edges),not run,not run,not run,not run,not run,not measured
+r106f,lane_cluster message_bank hasp_fec,synthesis of the revised RTL (cells 82029 / 62339 / 30917 against 81906 / 62166 / 30419 frozen),synthesis,+2.6 / -1.2 / +6.3,not run,not run,not run,not run,not measured
+r106g,hasp_fec,bench check on the RTL of d00d416 with the early block start (design PASS; bench 16 of 16; state steps 3.6148; check updates 0.907),not run,not run,not run,not run,not run,not measured
+r106h,hasp_fec,mutant draw on d00d416 (stopped before its end to restart on the final commit as r106n),not run,not run,not run,not run,not run,not measured
+r106i,lane_cluster,bench check on the RTL of d00d416 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106j,message_bank,bench check on the RTL of d00d416 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106k,hasp_fec,four-state run on d00d416 (functional PASS; test mode FAIL with s_llr_tready unknown at 3 edges),not run,not run,not run,not run,not run,not measured
+r106l,hasp_fec,bench check on the RTL of 55700a6 (design PASS; bench 16 of 16; state steps 3.6148),not run,not run,not run,not run,not run,not measured
+r106m,hasp_fec,four-state run on 55700a6 (functional and test mode PASS),not run,not run,not run,not run,not run,not measured
+r106o,hasp_fec,bench check on the RTL of a8368c3 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907),not run,not run,not run,not run,not run,not measured
+r106p,lane_cluster,bench check on the RTL of a8368c3 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106q,message_bank,bench check on the RTL of a8368c3 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
+r106r,hasp_fec,four-state run on a8368c3 (functional and test mode PASS),not run,not run,not run,not run,not run,not measured
+r106s,lane_cluster message_bank hasp_fec,design descriptions regenerated from a8368c3 (unchanged),not run,not run,not run,not run,not run,not measured
+r106t,lane_cluster message_bank hasp_fec,synthesis of a8368c3 (cells 81992 / 62339 / 31142 against 81906 / 62166 / 30419 frozen),synthesis,+2.3 / -1.2 / +1.3,not run,not run,not run,not run,not measured
+r106u,hasp_fec,trellis monitor on a8368c3 (survivor and groups pass; eight cases fail on stat_check_idle low at e' + 2 (109 samples); K = 40 turnaround 34 against the monitor's 26; no overlap reached in drop_modes and reset_core; every case BENCH PASS),not run,not run,not run,not run,not run,not measured
+r106v,lane_cluster message_bank hasp_fec,unit testbenches on 911279a (sequencer 3 of 3; input FIFO 18 of 18 after test_mode was tied low in its bench; packet parser; cluster 5 of 5; bank 7 of 7),not run,not run,not run,not run,not run,not measured

@@ -26,7 +26,10 @@ module config_decoder (
 
   // BLOCKS AND RETIRE ENTRIES
   output reg          block_push,
-  output reg  [22:0]  block_entry,          // count-1, words, base, bank, kind
+  output reg  [23:0]  block_entry,          // early, count-1, words, base, bank, kind
+  output reg          block_loaded,         // pulse: the block pushed early has passed its TLAST check
+  output reg          block_dropped,        // pulse: the block pushed early was dropped at its TLAST
+  input  wire         early_hold,           // a block pushed early waits for dispatch
   input  wire         block_space,
   output reg          retire_push,
   output reg  [25:0]  retire_entry,         // block, bank, type, outcome, tag
@@ -69,6 +72,8 @@ module config_decoder (
   output wire [7:0]   turbo_window_length_1,
   output wire [4:0]   turbo_square_0,
   output wire [4:0]   turbo_square_1,
+  output wire [25:0]  turbo_map_0,
+  output wire [25:0]  turbo_map_1,
   output wire [8:0]   viterbi_length_0,
   output wire [8:0]   viterbi_length_1,
   output wire [7:0]   viterbi_wrap_0,
@@ -250,6 +255,7 @@ wire         ring_rollback;
 assign ring_fits = ~ring_used[9];
 
 // HEADER DECISION
+reg          divide_busy;                // the map constants of the last settings are being divided
 wire         header_state;
 wire         header_spaces;
 wire         header_block_drop;
@@ -274,7 +280,9 @@ assign header_block_outcome = ~committed_valid ? OUT_DROP_NO_SETTING :
                               4'd0;
 assign header_block_drop = header_block_outcome != 4'd0;
 
-assign header_settings_go = header_state & retire_room & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any;
+// A settings packet waits while the map constants of the one before are divided.
+assign header_settings_go = header_state & retire_room & (header_type == TYPE_SETTINGS) & (beat_status != 2'd2) & free_any &
+                            ~divide_busy;
 assign header_block_go = header_state & header_spaces & header_is_block & (beat_status != 2'd2) & ~header_block_drop & ring_fits;
 assign header_drop_now = header_state & retire_room & ((beat_status == 2'd2) | ~(header_is_block | (header_type == TYPE_SETTINGS)) | (header_is_block & header_block_drop));
 assign header_discard = header_drop_now & ~beat_end;
@@ -730,13 +738,49 @@ always @(posedge clk) begin
     load_blocked <= (state == S_LOAD) & beat_valid & (credits == 4'd0);
 end
 
+// EARLY TURBO BLOCKS
+// A turbo block is pushed to the sequencer once its first L input words are in the macros, so that it can
+// start beside the unload of the block before. Its TLAST check then only reports it loaded or dropped. The
+// credits of the block before are all back before its header, so the count starts clean.
+reg  [10:0]  written_beats;              // beats of the block written into the macros
+reg  [10:0]  early_beats;                // 4 L
+reg          early_pushed;
+wire         early_now;
+wire [7:0]   committed_length;
+
+assign committed_length = committed_index ? turbo_window_length_1 : turbo_window_length_0;
+assign early_now = (type_q == TYPE_TURBO) & allocated_q & ~early_pushed & ~early_hold &
+                   ((state == S_LOAD) | (state == S_LOADED)) & (written_beats >= early_beats);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    written_beats <= 11'd0;
+    early_pushed <= 1'b0;
+  end else if (header_block_go) begin
+    written_beats <= 11'd0;
+    early_pushed <= 1'b0;
+  end else begin
+    written_beats <= written_beats + {7'd0, load_credit};
+    if (early_now)
+      early_pushed <= 1'b1;
+  end
+end
+
+always @(posedge clk) begin
+  if (header_block_go)
+    early_beats <= {1'b0, committed_length, 2'b00};
+end
+
 // RING ALLOCATION
-// A block dropped at its end is always the newest allocation, so its words go back to the head.
+// A block dropped at its end is always the newest allocation, so its words go back to the head, unless it was
+// pushed early: its words are then freed in order once the sequencer has abandoned it.
 wire         block_good;
+wire         early_drop;
 
 assign ring_allocate = header_block_go;
-assign ring_rollback = finish_state & allocated_q & (beat_status != 2'd0);
+assign ring_rollback = finish_state & allocated_q & (beat_status != 2'd0) & ~early_pushed;
 assign block_good = finish_state & allocated_q & (beat_status == 2'd0);
+assign early_drop = finish_state & allocated_q & (beat_status != 2'd0) & early_pushed;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -804,12 +848,86 @@ always @(posedge clk) begin
     retire_push <= 1'b0;
     retire_entry <= 26'd0;
     block_push <= 1'b0;
-    block_entry <= 23'd0;
+    block_entry <= 24'd0;
+    block_loaded <= 1'b0;
+    block_dropped <= 1'b0;
   end else begin
     retire_push <= finish_state;
-    retire_entry <= {block_good, finish_bank, type_q, finish_outcome, tag_q};
-    block_push <= block_good;
-    block_entry <= {count_q, words_q, base_q, target_q, type_q[1:0] - 2'd1};
+    retire_entry <= {block_good | early_drop, finish_bank, type_q, finish_outcome, tag_q};
+    block_push <= (block_good & ~early_pushed) | early_now;
+    block_entry <= {early_now, count_q, words_q, base_q, target_q, type_q[1:0] - 2'd1};
+    block_loaded <= block_good & early_pushed;
+    block_dropped <= early_drop;
+  end
+end
+
+// QPP MAP CONSTANTS
+// g(0) = f1 + f2 and h = 2 f2, both reduced mod K, in window and offset form (v = b L + o), by restoring
+// division one quotient bit a cycle, 12 cycles from the parameter beat. A block of the settings pushes at
+// least 4 L beats first, so the constants are in the bank before it can be dispatched.
+reg          divide_second;
+reg  [2:0]   divide_bit;
+reg  [13:0]  divide_value;
+reg  [13:0]  divide_trial;               // L shifted to the quotient bit of the cycle
+reg  [5:0]   divide_quotient;
+reg  [13:0]  divide_next_value;          // 2 f2, divided second
+reg  [7:0]   divide_length;
+reg  [4:0]   divide_mask;
+reg          divide_target;
+reg  [12:0]  map_first;
+wire         divide_start;
+wire         divide_fits;
+wire [13:0]  divide_rest;
+wire [4:0]   divide_window;
+wire [7:0]   divide_offset;
+wire         map_write;
+
+assign divide_start = derive_step & (derived_mode == 2'd2) & ~field_bad_q;
+assign divide_fits = divide_value >= divide_trial;
+assign divide_rest = divide_value - divide_trial;
+assign divide_window = (divide_quotient[4:0] | {4'd0, divide_fits}) & divide_mask;
+assign divide_offset = divide_fits ? divide_rest[7:0] : divide_value[7:0];
+assign map_write = divide_busy & divide_second & (divide_bit == 3'd0);
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    divide_busy <= 1'b0;
+    divide_second <= 1'b0;
+    divide_bit <= 3'd0;
+  end else if (divide_start) begin
+    divide_busy <= 1'b1;
+    divide_second <= 1'b0;
+    divide_bit <= 3'd5;
+  end else if (divide_busy) begin
+    divide_bit <= divide_bit - 3'd1;
+    if (divide_bit == 3'd0) begin
+      divide_bit <= 3'd5;
+      divide_second <= 1'b1;
+      divide_busy <= ~divide_second;
+    end
+  end
+end
+
+always @(posedge clk) begin
+  if (divide_start) begin
+    divide_value <= {1'b0, p_f1} + {1'b0, p_f2};
+    divide_trial <= {1'b0, window_length_q, 5'd0};
+    divide_quotient <= 6'd0;
+    divide_next_value <= {p_f2, 1'b0};
+    divide_length <= window_length_q;
+    divide_mask <= window_mask;
+    divide_target <= target_q;
+  end else if (divide_busy) begin
+    divide_trial <= (divide_bit == 3'd0) ? {1'b0, divide_length, 5'd0} : {1'b0, divide_trial[13:1]};
+    if (divide_fits) begin
+      divide_value <= divide_rest;
+      divide_quotient[divide_bit] <= 1'b1;
+    end
+    if (divide_bit == 3'd0) begin
+      map_first <= {divide_offset, divide_window};
+      divide_value <= divide_next_value;
+      divide_quotient <= 6'd0;
+    end
   end
 end
 
@@ -828,6 +946,8 @@ settings_bank u_bank_0 (
   .window_log2_in      (window_log2_q),
   .window_length_in    (window_length_q),
   .square_in           (square_product_q & window_mask),
+  .write_map           (map_write & ~divide_target),
+  .map_in              ({divide_offset, divide_window, map_first}),
   .write_fit           (commit & ~target_q),
   .fit_in              (two_request_q & (record_bytes <= 10'd128)),
   .mode                (mode_0),
@@ -847,6 +967,7 @@ settings_bank u_bank_0 (
   .turbo_window_log2   (turbo_window_log2_0),
   .turbo_window_length (turbo_window_length_0),
   .turbo_square        (turbo_square_0),
+  .turbo_map           (turbo_map_0),
   .viterbi_length      (viterbi_length_0),
   .viterbi_wrap        (viterbi_wrap_0),
   .viterbi_rate_third  (viterbi_rate_third_0),
@@ -865,6 +986,8 @@ settings_bank u_bank_1 (
   .window_log2_in      (window_log2_q),
   .window_length_in    (window_length_q),
   .square_in           (square_product_q & window_mask),
+  .write_map           (map_write & divide_target),
+  .map_in              ({divide_offset, divide_window, map_first}),
   .write_fit           (commit & target_q),
   .fit_in              (two_request_q & (record_bytes <= 10'd128)),
   .mode                (mode_1),
@@ -884,6 +1007,7 @@ settings_bank u_bank_1 (
   .turbo_window_log2   (turbo_window_log2_1),
   .turbo_window_length (turbo_window_length_1),
   .turbo_square        (turbo_square_1),
+  .turbo_map           (turbo_map_1),
   .viterbi_length      (viterbi_length_1),
   .viterbi_wrap        (viterbi_wrap_1),
   .viterbi_rate_third  (viterbi_rate_third_1),

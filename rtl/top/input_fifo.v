@@ -4,6 +4,7 @@ module input_fifo (
   input  wire         link_rst_n,     // pin
   input  wire         clk,
   input  wire         rst_n,          // pin
+  input  wire         test_mode,
 
   input  wire [127:0] s_llr_tdata,
   input  wire         s_llr_tvalid,
@@ -22,18 +23,24 @@ module input_fifo (
 // ====================================================================
 
 // RESET SYNCHRONIZER
+// In test mode the link logic takes its reset from the pin, so that scan controls it directly.
+wire link_synced_n;
 wire link_early_n;
-reg  link_reset_n;
+wire link_reset_n;
+reg  link_reset_q;
 
 sync_2ff u_link_reset_sync (
   .clk   (link_clk),
   .rst_n (1'b1),
   .d     (link_rst_n),
-  .q     (link_early_n)
+  .q     (link_synced_n)
 );
 
 always @(posedge link_clk)
-  link_reset_n <= link_early_n;
+  link_reset_q <= link_synced_n;
+
+assign link_early_n = test_mode ? link_rst_n : link_synced_n;
+assign link_reset_n = test_mode ? link_rst_n : link_reset_q;
 
 // CORE REQUEST AND ACKNOWLEDGE
 reg        core_req;
@@ -50,9 +57,11 @@ sync_2ff u_core_req_sync (
   .q     (core_req_seen)
 );
 
+// In test mode each pointer copy is cleared with the reset pin of its own domain, so the fill level is known
+// after a short reset pulse.
 sync_2ff #(.WIDTH(8)) u_read_gray_sync (
   .clk   (link_clk),
-  .rst_n (1'b1),
+  .rst_n (~test_mode | link_rst_n),
   .d     (read_gray),
   .q     (read_gray_seen)
 );
@@ -60,8 +69,12 @@ sync_2ff #(.WIDTH(8)) u_read_gray_sync (
 always @(posedge link_clk)
   link_ack <= core_req_seen;
 
-// Both resets together: a core request is seen while the link reset is asserted.
-assign clear_link = ~link_reset_n & core_req_seen;
+// Both resets together: a core request is seen while the link reset is asserted. Test mode clears without
+// the handshake, whose request is then ignored.
+wire       core_req_link;
+
+assign clear_link = test_mode ? ~link_rst_n : ~link_reset_q & core_req_seen;
+assign core_req_link = core_req_seen & ~test_mode;
 
 // INPUT REGISTER
 reg          tready_reg;
@@ -74,7 +87,7 @@ reg          resync;        // waits for the pointers to agree after a flush
 wire         accept;
 wire         store;
 
-assign s_llr_tready = tready_reg & link_early_n & ~core_req_seen;
+assign s_llr_tready = tready_reg & link_early_n & ~core_req_link;
 assign accept = s_llr_tvalid & s_llr_tready;
 assign store = accept & ~dropping;
 
@@ -132,7 +145,7 @@ assign pointers_agree = (read_gray_seen == write_gray);
 
 // tready rises at the edge that ends the link reset, so the first beat is taken by logic already out of reset.
 always @(posedge link_clk) begin
-  if (!link_early_n || core_req_seen || (resync && !pointers_agree))
+  if (!link_early_n || core_req_link || (resync && !pointers_agree))
     tready_reg <= 1'b0;
   else if (store)
     tready_reg <= ~full_after_store;
@@ -141,7 +154,9 @@ always @(posedge link_clk) begin
 end
 
 always @(posedge link_clk) begin
-  if (core_req_seen)
+  if (test_mode & ~link_rst_n)
+    resync <= 1'b0;
+  else if (core_req_seen)
     resync <= 1'b1;
   else if (pointers_agree)
     resync <= 1'b0;
@@ -186,20 +201,25 @@ localparam [1:0] CORE_RESET   = 2'b11;
 localparam [1:0] CORE_DONE    = 2'b10;
 
 // RESET SYNCHRONIZERS
+wire core_synced_n;
 wire core_early_n;
 wire link_early_core_n;
-reg  core_reset_n;
+wire core_reset_n;
+reg  core_reset_q;
 wire core_both;
 
 sync_2ff u_core_reset_sync (
   .clk   (clk),
   .rst_n (1'b1),
   .d     (rst_n),
-  .q     (core_early_n)
+  .q     (core_synced_n)
 );
 
 always @(posedge clk)
-  core_reset_n <= core_early_n;
+  core_reset_q <= core_synced_n;
+
+assign core_early_n = test_mode ? rst_n : core_synced_n;
+assign core_reset_n = test_mode ? rst_n : core_reset_q;
 
 sync_2ff u_link_reset_core_sync (
   .clk   (clk),
@@ -231,7 +251,7 @@ sync_2ff u_link_ack_sync (
 
 sync_2ff #(.WIDTH(8)) u_write_gray_sync (
   .clk   (clk),
-  .rst_n (1'b1),
+  .rst_n (~test_mode | rst_n),
   .d     (write_gray),
   .q     (write_gray_seen)
 );
@@ -259,6 +279,9 @@ always @(*) begin
   endcase
   if (core_both)
     core_state_next = CORE_RESET;
+  // Test mode holds the handshake idle while the pin is low, so its request is known once test mode ends.
+  if (test_mode & ~rst_n)
+    core_state_next = CORE_IDLE;
 end
 
 always @(posedge clk) begin
@@ -275,7 +298,8 @@ always @(posedge clk) begin
     request_pending <= 1'b0;
 end
 
-assign core_rst_n = core_rst_n_reg;
+// Test mode passes the pin to the core logic without the handshake.
+assign core_rst_n = test_mode ? rst_n : core_rst_n_reg;
 
 // READ POINTER
 // From the acknowledge until the link drops it, the read pointer follows the write pointer, which empties the FIFO
@@ -291,7 +315,7 @@ wire       tracking;
 wire       empty;
 wire       pop;
 
-assign tracking = (core_state == CORE_RESET) | (core_state == CORE_DONE);
+assign tracking = (core_state == CORE_RESET) | (core_state == CORE_DONE) | (test_mode & ~rst_n);
 assign empty = (write_gray_seen == read_gray);
 assign pop = (core_state == CORE_IDLE) & ~empty & (~beat_valid_reg | beat_ready);
 assign read_pointer_next = read_pointer + {7'd0, pop};

@@ -74,26 +74,20 @@ end
 // STATUS INPUTS
 reg          row_valid_q;
 reg          row_pass_q;
-reg  [3:0]   trellis_idle_q;
 reg  [3:0]   decisions_q;
 reg          out_taken_q;
-reg          check_idle_q;
 
 always @(posedge clk) begin
   if (!rst_n) begin
     row_valid_q <= 1'b0;
     row_pass_q <= 1'b0;
-    trellis_idle_q <= 4'd0;
     decisions_q <= 4'd0;
     out_taken_q <= 1'b0;
-    check_idle_q <= 1'b0;
   end else begin
     row_valid_q <= stat_row_valid[0];
     row_pass_q <= &stat_row_pass;
-    trellis_idle_q <= stat_trellis_idle;
     decisions_q <= stat_decisions;
     out_taken_q <= stat_out_taken;
-    check_idle_q <= stat_check_idle;
   end
 end
 
@@ -104,7 +98,10 @@ wire [7:0]   schedule_write_address;
 wire [63:0]  schedule_write_data;
 wire         schedule_write_ready;
 wire         block_push;
-wire [22:0]  block_entry;
+wire [23:0]  block_entry;
+wire         block_loaded;
+wire         block_dropped;
+wire         early_hold;
 wire         block_space;
 wire         retire_push;
 wire [25:0]  retire_entry;
@@ -144,6 +141,8 @@ wire [7:0]   turbo_window_length_0;
 wire [7:0]   turbo_window_length_1;
 wire [4:0]   turbo_square_0;
 wire [4:0]   turbo_square_1;
+wire [25:0]  turbo_map_0;
+wire [25:0]  turbo_map_1;
 wire [8:0]   viterbi_length_0;
 wire [8:0]   viterbi_length_1;
 wire [7:0]   viterbi_wrap_0;
@@ -177,6 +176,9 @@ config_decoder u_decoder (
   .schedule_write_ready   (schedule_write_ready),
   .block_push             (block_push),
   .block_entry            (block_entry),
+  .block_loaded           (block_loaded),
+  .block_dropped          (block_dropped),
+  .early_hold             (early_hold),
   .block_space            (block_space),
   .retire_push            (retire_push),
   .retire_entry           (retire_entry),
@@ -215,6 +217,8 @@ config_decoder u_decoder (
   .turbo_window_length_1  (turbo_window_length_1),
   .turbo_square_0         (turbo_square_0),
   .turbo_square_1         (turbo_square_1),
+  .turbo_map_0            (turbo_map_0),
+  .turbo_map_1            (turbo_map_1),
   .viterbi_length_0       (viterbi_length_0),
   .viterbi_length_1       (viterbi_length_1),
   .viterbi_wrap_0         (viterbi_wrap_0),
@@ -248,13 +252,13 @@ sram_256x64 u_schedule (
 
 // BLOCK AND RETIRE QUEUES
 wire         block_valid;
-wire [22:0]  block_head;
+wire [23:0]  block_head;
 wire         block_pop;
 wire         retire_valid;
 wire [25:0]  retire_head;
 wire         retire_pop;
 
-seq_queue #(.WIDTH(23), .DEPTH_BITS(2)) u_blocks (
+seq_queue #(.WIDTH(24), .DEPTH_BITS(2)) u_blocks (
   .clk       (clk),
   .rst_n     (rst_n),
   .push      (block_push),
@@ -281,13 +285,14 @@ seq_queue #(.WIDTH(26), .DEPTH_BITS(4)) u_retire (
 wire [1:0]   queue_kind;
 wire         queue_bank;
 reg          staged;
-reg  [22:0]  staged_entry;
+reg  [23:0]  staged_entry;
 wire         stage_load;
 wire [1:0]   block_kind;
 wire         block_bank;
 wire [8:0]   block_base;
 wire [8:0]   block_words;
 wire [1:0]   block_count;
+wire         block_early;                 // pushed before its TLAST check
 
 assign queue_kind = block_head[1:0];
 assign queue_bank = block_head[2];
@@ -296,6 +301,7 @@ assign block_bank = staged_entry[2];
 assign block_base = staged_entry[11:3];
 assign block_words = staged_entry[20:12];
 assign block_count = staged_entry[22:21];
+assign block_early = staged_entry[23];
 
 reg  [6:0]   head_rows;
 reg  [9:0]   head_edges;
@@ -310,6 +316,7 @@ reg  [3:0]   head_iterations;
 reg  [2:0]   head_window_log2;
 reg  [7:0]   head_window_length;
 reg  [4:0]   head_square;
+reg  [25:0]  head_map;
 reg  [8:0]   head_length;
 reg  [7:0]   head_wrap;
 reg          head_rate_third;
@@ -362,6 +369,7 @@ always @(posedge clk) begin
     head_window_log2 <= queue_window_log2;
     head_window_length <= queue_window_length;
     head_square <= queue_bank ? turbo_square_1 : turbo_square_0;
+    head_map <= queue_bank ? turbo_map_1 : turbo_map_0;
     head_length <= queue_length;
     head_wrap <= queue_bank ? viterbi_wrap_1 : viterbi_wrap_0;
     head_rate_third <= queue_bank ? viterbi_rate_third_1 : viterbi_rate_third_0;
@@ -465,6 +473,10 @@ seq_ldpc u_ldpc (
 wire         turbo_start;
 wire         turbo_start_ready;
 wire         turbo_decoded;
+wire         turbo_last_step;
+wire         turbo_idle;
+wire         turbo_start_loaded;
+wire         turbo_start_dropped;
 wire         turbo_unload_start;
 wire         turbo_unload_allowed;
 wire         turbo_unload_beat;
@@ -500,9 +512,14 @@ seq_turbo u_turbo (
   .start_f2             (head_f2),
   .start_iterations     (head_iterations),
   .start_square         (head_square),
+  .start_map            (head_map),
+  .start_loaded         (turbo_start_loaded),
+  .start_dropped        (turbo_start_dropped),
+  .block_loaded         (block_loaded & early_dispatched),
+  .block_abandon        (block_dropped & early_dispatched),
   .decoded              (turbo_decoded),
-  .cluster_idle         (trellis_idle_q),
-  .check_idle           (check_idle_q),
+  .last_step            (turbo_last_step),
+  .idle                 (turbo_idle),
   .unload_start         (turbo_unload_start),
   .unload_allowed       (turbo_unload_allowed),
   .unload_beat          (turbo_unload_beat),
@@ -621,10 +638,13 @@ seq_output u_output (
 );
 
 // DISPATCH
-// A block of another mode than the blocks in flight waits until all of them have been retired.
+// A block of another mode than the blocks in flight waits until all of them have been retired. A Viterbi
+// group after turbo blocks starts once the last turbo result is written, beside the unload, because the
+// unload uses only the check store and the packer.
 reg  [1:0]   flight_mode;
 reg  [1:0]   slot_two;                    // the LDPC codeword in each slot runs with two slots
 reg  [3:0]   turbo_index;
+reg  [3:0]   decode_index;                // the turbo block whose last results are on their way
 reg  [3:0]   viterbi_index;
 wire         mode_free;
 wire         ldpc_slot_0_free;
@@ -632,7 +652,8 @@ wire         ldpc_slot_1_free;
 wire         ldpc_can;
 wire         dispatch;
 
-assign mode_free = flight_empty | (flight_mode == block_kind);
+assign mode_free = flight_empty | (flight_mode == block_kind) |
+                   ((flight_mode == KIND_TURBO) & (block_kind == KIND_VITERBI) & turbo_idle);
 assign ldpc_slot_0_free = ~ldpc_active[0];
 assign ldpc_slot_1_free = ~ldpc_active[1];
 assign ldpc_can = head_two_slots ?
@@ -659,19 +680,65 @@ always @(posedge clk) begin
     slot_two <= 2'b00;
     turbo_index <= 4'd0;
     viterbi_index <= 4'd0;
-  end else if (dispatch) begin
-    flight_mode <= block_kind;
-    if (block_kind == KIND_LDPC)
-      slot_two[ldpc_start_slot] <= head_two_slots;
-    if (block_kind == KIND_TURBO)
-      turbo_index <= flight_index;
-    if (block_kind == KIND_VITERBI)
-      viterbi_index <= flight_index;
+    decode_index <= 4'd0;
+  end else begin
+    if (turbo_last_step)
+      decode_index <= turbo_index;
+    if (dispatch) begin
+      flight_mode <= block_kind;
+      if (block_kind == KIND_LDPC)
+        slot_two[ldpc_start_slot] <= head_two_slots;
+      if (block_kind == KIND_TURBO)
+        turbo_index <= flight_index;
+      if (block_kind == KIND_VITERBI)
+        viterbi_index <= flight_index;
+    end
+  end
+end
+
+// EARLY TURBO BLOCK
+// A block is pushed before its TLAST check only while no other such block waits for dispatch, so the reports
+// below always concern one block. Its loaded or dropped report goes to the turbo unit once the block has
+// been dispatched, and is kept with the block until then.
+reg          early_pending;
+reg          early_dispatched;
+reg          early_dropped;
+reg          early_waiting;
+wire         early_dispatch;
+
+assign early_dispatch = turbo_start & block_early & early_pending & ~block_loaded & ~block_dropped & ~turbo_start_dropped;
+assign early_hold = early_waiting;
+assign turbo_start_loaded = ~block_early | ~early_pending | block_loaded;
+assign turbo_start_dropped = block_early & (early_dropped | (early_pending & block_dropped));
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    early_pending <= 1'b0;
+    early_dispatched <= 1'b0;
+    early_dropped <= 1'b0;
+    early_waiting <= 1'b0;
+  end else begin
+    if (block_push & block_entry[23])
+      early_waiting <= 1'b1;
+    else if (turbo_start & block_early)
+      early_waiting <= 1'b0;
+    if (block_push & block_entry[23])
+      early_pending <= 1'b1;
+    else if (block_loaded | block_dropped)
+      early_pending <= 1'b0;
+    if (early_dispatch)
+      early_dispatched <= 1'b1;
+    else if (block_loaded | block_dropped)
+      early_dispatched <= 1'b0;
+    if (block_dropped & ~early_dispatched & ~(turbo_start & block_early))
+      early_dropped <= 1'b1;
+    else if (turbo_start & block_early)
+      early_dropped <= 1'b0;
   end
 end
 
 assign posterior_mark = turbo_decoded | viterbi_run_done;
-assign posterior_index = turbo_decoded ? turbo_index : viterbi_index;
+assign posterior_index = turbo_decoded ? decode_index : viterbi_index;
 
 // OUTPUT REGISTERS
 always @(posedge clk) begin
@@ -731,7 +798,7 @@ always @(posedge clk) begin
       ctrl_post_write_back <= 1'b0;
       ctrl_post_side_0 <= viterbi_post_side;
       ctrl_post_side_1 <= 12'd0;
-    end else if (turbo_post_valid | (turbo_check_op == 3'd3)) begin
+    end else if (turbo_post_valid | (turbo_check_op == 3'd3) | (turbo_check_op == 3'd5)) begin
       ctrl_post_read <= turbo_post_valid ? turbo_post_read : 2'b00;
       ctrl_post_row_0 <= turbo_post_row_0;
       ctrl_post_row_1 <= turbo_post_row_1;

@@ -8,21 +8,34 @@ localparam int CHAINS = `SCAN_CHAINS;
 localparam real SHIFT_PERIOD = 10.0;       // 100 MHz scan shift
 localparam int FIXED_BITS = 64;            // 0011 repeated, then drawn bits
 localparam int GATED_EDGES = 8;            // functional edges with scan_en low after the shift
+localparam int MAX_FLOPS = 16384;
+localparam int CORE_PULSE_EDGES = 2;       // rst_n in test mode: the partitions' port registers, then their logic
+localparam int LINK_PULSE_EDGES = 2;       // link_rst_n in test mode
+`ifdef SCAN_LINK_CLOCK
+localparam int PARTITION_CHAINS = 30;      // chains 0 to 29 lie in the clusters and the bank
+`endif
 
 logic              clk = 1'b0;
+logic              core_reset_n = 1'b1;
+logic              link_reset_n = 1'b1;
 logic              scan_en = 1'b0;
 logic              test_mode = 1'b0;
 logic [CHAINS-1:0] scan_in = '0;
 wire  [CHAINS-1:0] scan_out;
 
-// Data inputs are left open: the shift path does not read them.
+// A partition's data inputs are left open, since the shift path does not read them. The top's stream inputs
+// are held idle, so that the link side takes no unknown beat while the core is reset alone.
 `SCAN_DUT dut (
 `ifdef SCAN_LINK_CLOCK
-  .link_clk   (clk),
-  .link_rst_n (1'b1),
+  .link_clk      (clk),
+  .link_rst_n    (link_reset_n),
+  .s_llr_tdata   (128'h0),
+  .s_llr_tvalid  (1'b0),
+  .s_llr_tlast   (1'b0),
+  .m_bits_tready (1'b0),
 `endif
   .clk        (clk),
-  .rst_n      (1'b1),
+  .rst_n      (core_reset_n),
   .scan_en    (scan_en),
   .test_mode  (test_mode),
   .scan_in    (scan_in),
@@ -32,6 +45,7 @@ wire  [CHAINS-1:0] scan_out;
 // CHAIN LENGTHS
 // One line a chain, as the stitch report writes it: chain INDEX DOMAIN LENGTH flops.
 int lengths [CHAINS];
+string domains [CHAINS];
 int longest = 0;
 int seed = 1;
 
@@ -58,6 +72,9 @@ initial begin : read_chains
     if (fields != 3 || index < 0 || index >= CHAINS || length < 1)
       $fatal(1, "SCAN FAIL: unreadable line %0d of %s", chains + 1, path);
     lengths[index] = length;
+    domains[index] = domain;
+    if (length > MAX_FLOPS)
+      $fatal(1, "SCAN FAIL: chain %0d is longer than %0d flops", index, MAX_FLOPS);
     longest = length > longest ? length : longest;
     chains++;
   end
@@ -81,30 +98,27 @@ function automatic logic pattern_bit(int c, int k);
 endfunction
 
 // SHIFT
-// Each chain of SDFH cells links QN to the next SI, so every cell inverts: a bit leaves a chain of
-// length L inverted when L is odd. The bit applied before edge k is at scan_out from edge k + L - 1
-// until edge k + L.
 int edges = 0;
 int checked [CHAINS];
 int wrong [CHAINS];
 int errors = 0;
 int gated_wrong = 0;
 
-initial begin : shift
+task automatic clock_edge();
+  #(SHIFT_PERIOD / 2.0) clk = 1'b1;
+  edges++;
+  #(SHIFT_PERIOD / 2.0) clk = 1'b0;
+endtask
+
+task automatic shift_check();
   int total;
   logic expected;
-  #1;
   test_mode = 1'b1;
   scan_en = 1'b1;
   total = longest + longest + FIXED_BITS;
-  foreach (checked[c]) checked[c] = 0;
-  foreach (wrong[c]) wrong[c] = 0;
-
   for (int k = 1; k <= total; k++) begin
     foreach (scan_in[c]) scan_in[c] = pattern_bit(c, k);
-    #(SHIFT_PERIOD / 2.0) clk = 1'b1;
-    edges = k;
-    #(SHIFT_PERIOD / 2.0) clk = 1'b0;
+    clock_edge();
     for (int c = 0; c < CHAINS; c++) begin
       if (k < lengths[c])
         continue;
@@ -119,6 +133,216 @@ initial begin : shift
       end
     end
   end
+endtask
+
+// CHAIN IMAGES
+// An image is what a chain gives at scan_out before each of the next shift edges. Loading image D over E
+// edges applies D[j] ^ L[0] before edge E - L + 1 + j, and the same pass unloads the image held before it.
+logic loading [CHAINS][MAX_FLOPS];
+logic unloaded [CHAINS][MAX_FLOPS];
+
+task automatic shift_images();
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  for (int k = 1; k <= longest; k++) begin
+    for (int c = 0; c < CHAINS; c++) begin
+      if (k <= lengths[c])
+        unloaded[c][k - 1] = scan_out[c];
+      scan_in[c] = k > longest - lengths[c] ? loading[c][k - longest + lengths[c] - 1] ^ lengths[c][0] : 1'b0;
+    end
+    clock_edge();
+  end
+endtask
+
+function automatic logic image_bit(int c, int j, int salt);
+  return pattern_bit(c, FIXED_BITS + 1 + j + salt * MAX_FLOPS);
+endfunction
+
+// RESET ACTIONS
+// A flop is set by an action when it ends with the same known value from every load: IMAGES drawn images and
+// their inverses. The reference and the pulse start from the same loads, so a flop that only follows other
+// loaded data ends alike in both and is never mistaken for one that the reset sets.
+localparam int IMAGES = 2;
+localparam int ACTION_REFERENCE = 0;
+localparam int ACTION_CORE_PULSE = 1;
+localparam int ACTION_LINK_PULSE = 2;
+
+logic settled_value [CHAINS][MAX_FLOPS];
+logic settled [CHAINS][MAX_FLOPS];
+logic reference_value [CHAINS][MAX_FLOPS];
+logic reference_set [CHAINS][MAX_FLOPS];
+int   follow_wrong = 0;
+int   ready_wrong = 0;
+
+// The partitions' reset ports carry the output of the top's choice, so in test mode they must equal the pin.
+task automatic check_follow(string when);
+`ifdef SCAN_LINK_CLOCK
+  logic [4:0] ports;
+  ports = {dut.u_bank.rst_n, dut.u_cluster_3.rst_n, dut.u_cluster_2.rst_n, dut.u_cluster_1.rst_n,
+           dut.u_cluster_0.rst_n};
+  if (ports !== {5{core_reset_n}}) begin
+    errors++;
+    follow_wrong++;
+    if (follow_wrong <= 10)
+      $error("SCAN: %s: the partitions' reset ports (bank, clusters 3 to 0) are %b with the rst_n pin %b", when,
+             ports, core_reset_n);
+  end
+`endif
+endtask
+
+// In test mode the link logic takes link_rst_n, so s_llr_tready is low from the first edge with the pin low.
+task automatic check_ready(int edge_index);
+`ifdef SCAN_LINK_CLOCK
+  if (edge_index > 0 && dut.s_llr_tready !== 1'b0) begin
+    errors++;
+    ready_wrong++;
+    if (ready_wrong <= 10)
+      $error("SCAN: s_llr_tready is %b after %0d edges with link_rst_n low in test mode", dut.s_llr_tready,
+             edge_index);
+  end
+`endif
+endtask
+
+// The reference takes the pin without the path that test mode bypasses. A partition has no synchronizer, so
+// its pin in functional mode is the reference. At the top each partition's reset port is forced to the pin,
+// which is what the top's choice must give it in test mode.
+task automatic apply_action(int action);
+  scan_en = 1'b0;
+  case (action)
+    ACTION_REFERENCE: begin
+`ifdef SCAN_LINK_CLOCK
+      test_mode = 1'b1;
+      force dut.u_cluster_0.rst_n = core_reset_n;
+      force dut.u_cluster_1.rst_n = core_reset_n;
+      force dut.u_cluster_2.rst_n = core_reset_n;
+      force dut.u_cluster_3.rst_n = core_reset_n;
+      force dut.u_bank.rst_n = core_reset_n;
+`else
+      test_mode = 1'b0;
+`endif
+      core_reset_n = 1'b0;
+      repeat (CORE_PULSE_EDGES) clock_edge();
+    end
+    ACTION_CORE_PULSE: begin
+      test_mode = 1'b1;
+      core_reset_n = 1'b0;
+      for (int k = 0; k < CORE_PULSE_EDGES; k++) begin
+        #(SHIFT_PERIOD / 4.0);
+        check_follow("capture with rst_n low");
+        #(SHIFT_PERIOD / 4.0);
+        clock_edge();
+        #0;
+      end
+    end
+    default: begin
+      test_mode = 1'b1;
+      link_reset_n = 1'b0;
+      for (int k = 0; k < LINK_PULSE_EDGES; k++) begin
+        clock_edge();
+        #(SHIFT_PERIOD / 4.0);
+        check_ready(k + 1);
+      end
+    end
+  endcase
+  core_reset_n = 1'b1;
+  link_reset_n = 1'b1;
+  #(SHIFT_PERIOD / 4.0);
+`ifdef SCAN_LINK_CLOCK
+  release dut.u_cluster_0.rst_n;
+  release dut.u_cluster_1.rst_n;
+  release dut.u_cluster_2.rst_n;
+  release dut.u_cluster_3.rst_n;
+  release dut.u_bank.rst_n;
+`endif
+endtask
+
+task automatic settle(int action);
+  for (int load = 0; load <= 2 * IMAGES; load++) begin
+    for (int c = 0; c < CHAINS; c++)
+      for (int j = 0; j < lengths[c]; j++)
+        loading[c][j] = load < 2 * IMAGES ? image_bit(c, j, 1 + load / 2) ^ load[0] : 1'b0;
+    shift_images();
+    for (int c = 0; c < CHAINS; c++)
+      for (int j = 0; j < lengths[c]; j++)
+        if (load == 1) begin
+          settled_value[c][j] = unloaded[c][j];
+          settled[c][j] = !$isunknown(unloaded[c][j]);
+        end else if (load > 1) begin
+          settled[c][j] &= unloaded[c][j] === settled_value[c][j];
+        end
+    if (load < 2 * IMAGES)
+      apply_action(action);
+  end
+endtask
+
+int pulse_wrong = 0;
+
+// Every flop of a judged chain that the reference sets must take the same value from the pulse.
+task automatic check_core_pulse(int judged_chains);
+  int reference_flops;
+  int bad;
+  settle(ACTION_REFERENCE);
+  reference_value = settled_value;
+  reference_set = settled;
+  settle(ACTION_CORE_PULSE);
+  for (int c = 0; c < judged_chains; c++) begin
+    reference_flops = 0;
+    bad = 0;
+    for (int j = 0; j < lengths[c]; j++) begin
+      if (!reference_set[c][j])
+        continue;
+      reference_flops++;
+      if (!settled[c][j] || settled_value[c][j] !== reference_value[c][j]) begin
+        bad++;
+        errors++;
+        pulse_wrong++;
+        if (pulse_wrong <= 20)
+          $error("SCAN: reset by rst_n: flop %0d of chain %0d is not set to %b by the test-mode pulse", j, c,
+                 reference_value[c][j]);
+      end
+    end
+    if (reference_flops == 0) begin
+      errors++;
+      pulse_wrong++;
+      $error("SCAN: reset by rst_n: no flop of chain %0d is set by the reference", c);
+    end
+    $display("SCAN reset rst_n chain %2d: %5d flops set by the reference, %5d not set alike by the pulse", c,
+             reference_flops, bad);
+  end
+endtask
+
+// The tester changes the pins only while scan_en is high, and the choice follows them there too.
+task automatic check_follow_in_shift();
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  for (int k = 0; k < 8; k++) begin
+    core_reset_n = k[0];
+    #(SHIFT_PERIOD / 4.0);
+    check_follow("shift");
+    clock_edge();
+  end
+  core_reset_n = 1'b1;
+endtask
+
+// RUN
+// Each chain of SDFH cells links QN to the next SI, so every cell inverts: a bit leaves a chain of
+// length L inverted when L is odd. The bit applied before edge k is at scan_out from edge k + L - 1
+// until edge k + L.
+initial begin : shift
+  #1;
+  foreach (checked[c]) checked[c] = 0;
+  foreach (wrong[c]) wrong[c] = 0;
+  shift_check();
+
+  // Resets in test mode, then the chains must still shift
+`ifdef SCAN_LINK_CLOCK
+  check_follow_in_shift();
+  check_core_pulse(PARTITION_CHAINS);
+  settle(ACTION_LINK_PULSE);
+`else
+  check_core_pulse(CHAINS);
+`endif
+  shift_check();
 
   // GATED OUTPUTS
   // Every chain leaves through an AND with scan_en, so each scan output must stay low while
@@ -126,12 +350,10 @@ initial begin : shift
   scan_en = 1'b0;
   test_mode = 1'b0;
   for (int k = 0; k <= GATED_EDGES; k++) begin
-    if (k > 0) begin
-      #(SHIFT_PERIOD / 2.0) clk = 1'b1;
-      #(SHIFT_PERIOD / 2.0) clk = 1'b0;
-    end else begin
+    if (k > 0)
+      clock_edge();
+    else
       #(SHIFT_PERIOD / 2.0);
-    end
     for (int c = 0; c < CHAINS; c++) begin
       if (scan_out[c] !== 1'b0) begin
         errors++;
@@ -146,8 +368,13 @@ initial begin : shift
   for (int c = 0; c < CHAINS; c++)
     $display("SCAN chain %2d: %5d flops, %5d bits checked, %5d wrong", c, lengths[c], checked[c], wrong[c]);
   $display("SCAN outputs with scan_en low: %0d edges, %0d wrong", GATED_EDGES, gated_wrong);
+  $display("SCAN resets in test mode: %0d flops not set by the rst_n pulse as by the reference", pulse_wrong);
+`ifdef SCAN_LINK_CLOCK
+  $display("SCAN resets in test mode: %0d samples of the partitions' reset ports unlike rst_n, %0d of s_llr_tready high with link_rst_n low",
+           follow_wrong, ready_wrong);
+`endif
   if (errors == 0) begin
-    $display("SCAN PASS: %0d chains, %0d shift edges", CHAINS, edges);
+    $display("SCAN PASS: %0d chains, %0d edges", CHAINS, edges);
   end else begin
     $display("SCAN FAIL: %0d wrong bits", errors);
     $error("SCAN FAIL");
