@@ -84,6 +84,34 @@ set partition_scan_out [get_pins {u_bank/scan_out[*] u_cluster_*/scan_out[*]}]
 if {[info exists ::env(LEVEL_DIR)]} {
     # Layout flow: the gated scan outputs, false in functional mode
     set_false_path -through $partition_scan_out
+
+    # PARTITION CLOCK PINS BEFORE THE TREE
+    # The tree will feed each partition's clock pin ahead of the top's registers by the partition's
+    # insertion delay, which its view step wrote beside the slow view. Under ideal clocks the timer
+    # takes the pin early by the view's clock tree path arcs instead, the longest for a launch and the
+    # shortest for a capture (426.2 and 344.0 ps at a cluster's pin), which favours both sides of a
+    # path. Each pin gets the latency that brings it to minus the insertion delay, early and late.
+    # Only the stages ahead of the clock tree time this way, at the slow corner alone; the clock tree
+    # stage, which brings in the fast corner, sets the pins by the tree's own arrival.
+    if {![info exists ::clock_tree_built] && ![info exists ::env(HOLD_LIB_FILES)] && [info exists ::env(BLOCK_LEFS)]
+            && [llength [info commands report_arrival]]} {
+        foreach lef $::env(BLOCK_LEFS) {
+            set master [file rootname [file tail $lef]]
+            set channel [open [file join [file dirname $lef] ${master}_slow.insertion]]
+            set insertion [string trim [read $channel]]
+            close $channel
+            foreach instance [get_cells -quiet -filter "ref_name == $master" *] {
+                set pin [get_pins [get_full_name $instance]/clk]
+                unset_clock_latency $pin
+                with_output_to_variable arrival [list report_arrival -digits 3 [get_full_name $pin]]
+                if {![regexp {\(clk \^\) r (\S+):(\S+)} $arrival -> early late]} {
+                    error "no ideal clock arrival at [get_full_name $pin]"
+                }
+                set_clock_latency -min [expr {-$insertion - $early}] $pin
+                set_clock_latency -max [expr {-$insertion - $late}] $pin
+            }
+        }
+    }
 } else {
     # Sign-off: the gated scan outputs, constant in functional mode
     set_case_analysis 0 $partition_scan_out
