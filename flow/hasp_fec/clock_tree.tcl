@@ -1,13 +1,14 @@
 # PARTITION CLOCK PINS
 # A partition's registers see the clock its own insertion delay after its clock pin, as its view
-# step measured. Its pin is therefore taken off the macro list and fed that much ahead of the top's
-# registers. The feed starts at the latest net of the register tree that can still reach the pin in
-# time, runs through repeaters along the channels to a driver beside the pin, and delay buffers
-# ahead of that driver make up what remains. A late tap keeps most of the path common to both sides.
-proc partition_insertion {master} {
+# step measured at each corner. Its pin is therefore taken off the macro list and fed that much
+# ahead of the top's registers, at the slow and the fast corner. The feed starts at a net of the
+# register tree that reaches the pin early enough, runs through repeaters along the channels to a
+# driver beside the pin, and delay buffers ahead of that driver make up what remains. A late tap
+# keeps most of the path common to both sides.
+proc partition_insertion {master {corner slow}} {
     foreach lef $::env(BLOCK_LEFS) {
         if {[file rootname [file tail $lef]] ne $master} continue
-        set path [file join [file dirname $lef] ${master}_slow.insertion]
+        set path [file join [file dirname $lef] ${master}_$corner.insertion]
         set channel [open $path]
         set value [string trim [read $channel]]
         close $channel
@@ -366,57 +367,128 @@ set macro_clocks $sram_clocks
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set register_arrival [mean_clock_arrival clk slow]
-puts [format "CLOCK TREE: registers' mean arrival %.1f ps at the slow corner" $register_arrival]
+
+# The top's registers that face the partitions, by their clock pins: those that launch into a
+# partition's inputs or capture its outputs. The partitions' registers line up with their mean,
+# which stood 32 ps after the mean of all the top's registers at SS in flat timing (r98w).
+proc facing_clock_pins {names} {
+    set inputs {}
+    set outputs {}
+    foreach name $names {
+        set inputs [concat $inputs [get_pins -quiet -filter "direction == input" $name/*]]
+        set outputs [concat $outputs [get_pins -quiet -filter "direction == output" $name/*]]
+    }
+    set found [dict create]
+    foreach pin [concat [get_fanin -flat -startpoints_only -to $inputs] [get_fanout -flat -endpoints_only -from $outputs]] {
+        if {![regexp {/(CLK|D)$} [get_full_name $pin]]} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        foreach clock [get_pins -of_objects $cell -filter "is_clock == 1"] { dict set found [get_full_name $clock] $clock }
+    }
+    dict values $found
+}
+proc pins_mean {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { error "no arrival of clk at [get_full_name $pin]" }
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    expr {$total / [llength $pins]}
+}
+set facing [facing_clock_pins [lmap iterm $partition_clocks { [$iterm getInst] getName }]]
+set facing_arrival(slow) [pins_mean $facing slow]
+set facing_arrival(fast) [pins_mean $facing fast]
+puts [format "CLOCK TREE: %d registers face the partitions, their mean arrival %.1f ps at the slow corner and %.1f at the fast (all registers' %.1f and %.1f)" \
+    [llength $facing] $facing_arrival(slow) $facing_arrival(fast) [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+
+# The larger of a pin's errors against its targets at the two corners. A partition's insertion
+# delay and the top's tree scale differently between the corners (the cluster's 1.73 times from
+# fast to slow, the top's registers' mean 1.62), so a feed balanced at the slow corner alone came
+# 40 to 120 ps apart from the top at one corner or the other (run record r101).
+proc feed_error {iterm} {
+    expr {max(abs([edge_arrival $iterm 0 slow] - $::feed_target(slow)), abs([edge_arrival $iterm 0 fast] - $::feed_target(fast)))}
+}
+
+# Delay buffers in front of the feed driver, one at a time, while each lowers the error.
+proc add_feed_delays {feed iterm name x y} {
+    set delays {}
+    set error [feed_error $iterm]
+    while 1 {
+        set input [[$feed findITerm A] getNet]
+        set delay [new_clock_cell $::settings(partition_delay_buffer) clkdly_partition_${name}_[llength $delays] $x $y]
+        [$feed findITerm A] disconnect
+        [$delay findITerm A] connect $input
+        [$feed findITerm A] connect [[$delay findITerm Y] getNet]
+        estimate_parasitics -placement
+        set trial [feed_error $iterm]
+        if {$trial < $error} {
+            lappend delays $delay
+            set error $trial
+            continue
+        }
+        [$feed findITerm A] disconnect
+        remove_clock_cells [list $delay]
+        [$feed findITerm A] connect $input
+        estimate_parasitics -placement
+        return $delays
+    }
+}
+
+proc build_feed {iterm driver inverted name feed_x feed_y delay_y} {
+    lassign [pin_center $driver] driver_x driver_y
+    set repeaters {}
+    set input [$driver getNet]
+    foreach point [channel_path $driver_x $driver_y $feed_x $feed_y $::settings(partition_repeater_span)] {
+        set repeater [new_clock_cell $::settings(partition_clock_buffer) clkrep_partition_${name}_[llength $repeaters] {*}$point]
+        [$repeater findITerm A] connect $input
+        set input [[$repeater findITerm Y] getNet]
+        lappend repeaters $repeater
+    }
+    set master [expr {$inverted ? $::settings(partition_clock_inverter) : $::settings(partition_clock_buffer)}]
+    set feed [new_clock_cell $master clkbuf_partition_$name $feed_x $feed_y]
+    [$feed findITerm A] connect $input
+    $iterm disconnect
+    $iterm connect [[$feed findITerm Y] getNet]
+    estimate_parasitics -placement
+    set delays [add_feed_delays $feed $iterm $name $feed_x $delay_y]
+    list [concat $repeaters [list $feed] $delays] [llength $repeaters] [llength $delays]
+}
 
 set clock_root [[$block findBTerm clk] getNet]
 foreach iterm $partition_clocks {
     set inst [$iterm getInst]
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
-    set lag [expr {[info exists settings(partition_clock_lag,$master_name)] ? $settings(partition_clock_lag,$master_name) : $settings(partition_clock_lag)}]
-    set target [expr {$register_arrival - [partition_insertion $master_name] + $lag}]
+    set feed_target(slow) [expr {$facing_arrival(slow) - [partition_insertion $master_name slow] + $settings(partition_clock_lag)}]
+    set feed_target(fast) [expr {$facing_arrival(fast) - [partition_insertion $master_name fast]}]
     lassign [pin_center $iterm] pin_x pin_y
     set box [$inst getBBox]
     set side [expr {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin]) ? 1 : -1}]
     set feed_x $pin_x
     set feed_y [expr {int($pin_y + $side * $settings(partition_clock_offset) * $dbu)}]
+    set delay_y [expr {int($feed_y + $side * $settings(partition_clock_offset) * $dbu)}]
 
-    # Tap candidates: early enough by estimate, the latest first.
+    # Tap candidates: early enough by estimate to leave room for the reserve of delay buffers, which
+    # the ECO stage takes out again where the routed pin comes late, the latest first.
+    set reserve_target [expr {$feed_target(slow) - $settings(partition_delay_reserve)}]
     set ranked {}
     foreach {driver inverted} [tree_drivers $clock_root] {
         lassign [pin_center $driver] driver_x driver_y
         set distance [expr {double(abs($driver_x - $feed_x) + abs($driver_y - $feed_y)) / $dbu}]
         if {$distance > $settings(partition_tap_radius)} continue
         set guess [expr {[edge_arrival $driver $inverted] + $settings(macro_clock_delay) + $settings(macro_clock_delay_per_um) * $distance}]
-        if {$guess <= $target} { lappend ranked [list [expr {$target - $guess}] $driver $inverted] }
+        if {$guess <= $reserve_target} { lappend ranked [list [expr {$reserve_target - $guess}] $driver $inverted] }
     }
 
-    # Each of the best few is built and timed; the one that lands nearest below the target stays.
+    # Each of the best few is built with its delay buffers and timed; the least error stays.
     set best ""
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$settings(macro_clock_tries) - 1}]] {
         lassign $entry guess driver inverted
-        lassign [pin_center $driver] driver_x driver_y
-        set points [channel_path $driver_x $driver_y $feed_x $feed_y $settings(partition_repeater_span)]
-        set cells {}
-        set input [$driver getNet]
-        foreach point $points {
-            set repeater [new_clock_cell $settings(partition_clock_buffer) clkrep_partition_${name}_[llength $cells] {*}$point]
-            [$repeater findITerm A] connect $input
-            set input [[$repeater findITerm Y] getNet]
-            lappend cells $repeater
-        }
-        set master [expr {$inverted ? $settings(partition_clock_inverter) : $settings(partition_clock_buffer)}]
-        set feed [new_clock_cell $master clkbuf_partition_$name $feed_x $feed_y]
-        [$feed findITerm A] connect $input
-        $iterm disconnect
-        $iterm connect [[$feed findITerm Y] getNet]
-        lappend cells $feed
-        estimate_parasitics -placement
-        set slack [expr {$target - [edge_arrival $iterm]}]
-        set rank [expr {$slack >= -$settings(partition_clock_tolerance) ? abs($slack) : 1e6 - $slack}]
-        if {$best eq "" || $rank < $best_rank} {
-            set best_rank $rank
+        lassign [build_feed $iterm $driver $inverted $name $feed_x $feed_y $delay_y] cells
+        set error [feed_error $iterm]
+        if {$best eq "" || $error < $best_error} {
+            set best_error $error
             set best $entry
         }
         $iterm disconnect
@@ -425,43 +497,10 @@ foreach iterm $partition_clocks {
     if {$best eq ""} { error "no register tree net near the clock pin of $name" }
 
     lassign $best guess driver inverted
-    lassign [pin_center $driver] driver_x driver_y
-    set points [channel_path $driver_x $driver_y $feed_x $feed_y $settings(partition_repeater_span)]
-    set input [$driver getNet]
-    foreach point $points {
-        set repeater [new_clock_cell $settings(partition_clock_buffer) clkrep_partition_${name}_[incr repeaters($name)] {*}$point]
-        [$repeater findITerm A] connect $input
-        set input [[$repeater findITerm Y] getNet]
-    }
-    set master [expr {$inverted ? $settings(partition_clock_inverter) : $settings(partition_clock_buffer)}]
-    set feed [new_clock_cell $master clkbuf_partition_$name $feed_x $feed_y]
-    [$feed findITerm A] connect $input
-    $iterm connect [[$feed findITerm Y] getNet]
-    estimate_parasitics -placement
-
-    # Delay buffers in front of the feed driver, one at a time, while each brings the pin nearer.
-    set delays 0
-    set delay_y [expr {int($feed_y + $side * $settings(partition_clock_offset) * $dbu)}]
-    while {[edge_arrival $iterm] < $target} {
-        set before [edge_arrival $iterm]
-        set input [[$feed findITerm A] getNet]
-        set delay [new_clock_cell $settings(partition_delay_buffer) clkdly_partition_${name}_$delays $feed_x $delay_y]
-        [$feed findITerm A] disconnect
-        [$delay findITerm A] connect $input
-        [$feed findITerm A] connect [[$delay findITerm Y] getNet]
-        estimate_parasitics -placement
-        if {abs([edge_arrival $iterm] - $target) < abs($before - $target)} {
-            incr delays
-            continue
-        }
-        [$feed findITerm A] disconnect
-        remove_clock_cells [list $delay]
-        [$feed findITerm A] connect $input
-        estimate_parasitics -placement
-        break
-    }
-    puts [format "CLOCK TREE: %s from %s (%.1f ps) through %d repeaters and %d delay buffers, %.1f ps at its pin against %.1f" \
-        $name [[$driver getNet] getName] [edge_arrival $driver $inverted] [llength $points] $delays [edge_arrival $iterm] $target]
+    lassign [build_feed $iterm $driver $inverted $name $feed_x $feed_y $delay_y] cells repeaters delays
+    puts [format "CLOCK TREE: %s from %s through %d repeaters and %d delay buffers, %.1f ps at its pin against %.1f at slow, %.1f against %.1f at fast" \
+        $name [[$driver getNet] getName] $repeaters $delays [edge_arrival $iterm 0 slow] $feed_target(slow) \
+        [edge_arrival $iterm 0 fast] $feed_target(fast)]
 }
 
 # PORT REGISTERS

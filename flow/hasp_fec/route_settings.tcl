@@ -1,25 +1,27 @@
 # CLOCK TREE
 set settings(partition_clock_buffer)    BUFx12f_ASAP7_75t_R
 set settings(partition_clock_inverter)  INVx13_ASAP7_75t_R
-set settings(partition_delay_buffer)    BUFx2_ASAP7_75t_R
+# SLVT delay buffers: a cluster's insertion delay grows 1.73 times from FF to SS and the top's
+# registers' mean 1.55 times, so the feed must grow less than either. RVT BUFx2 (about 2.0 times)
+# left the clusters 20 to 43 ps late at SS and 25 to 41 ps early at FF once routed (r101a).
+set settings(partition_delay_buffer)    BUFx2_ASAP7_75t_SL
 set settings(partition_clock_offset)    1.5     ;# um from the pin into the channel
 set settings(partition_tap_radius)      600.0   ;# um
 set settings(partition_repeater_span)   80.0    ;# um
-set settings(partition_clock_tolerance) 5.0     ;# ps
+# Delay buffers' worth, at the slow corner, that each partition's feed keeps ahead of its driver,
+# so that the ECO stage can set the pin again on extracted wires both ways: the taps came up to
+# 67 ps later once routed than on estimated wires, and the registers' mean 56 ps earlier (r98u).
+set settings(partition_delay_reserve)   100.0   ;# ps
+# Every partition's registers are clocked this much after the top's registers that face them at SS,
+# and with them at FF. The sequencer's controls into C3 run about 600 um from the top's region and
+# missed setup by up to 162 ps where the partitions came 30 ps early (r101c), while the paths out of
+# the partitions keep 100 ps or more. Half the specification's 30 ps budget between port registers
+# across levels is spent here; the bank shares the lag, so the buses between it and the clusters
+# stay balanced.
+set settings(partition_clock_lag)       15.0    ;# ps, at SS
 set settings(long_clock_span)           100.0   ;# um
 set settings(long_span_buffer)          BUFx24_ASAP7_75t_R
 set settings(long_span_inverter)        CKINVDCx20_ASAP7_75t_R
-# The partitions are clocked this much after the top's registers. Every wire between the top's
-# region and a partition crosses C0, and for C1 to C3 the bank too. Balanced exactly, the wires into
-# the clusters missed by up to 170 ps at global route while those out of them had 120 ps or more to
-# spare; at 100 ps the routed top had 70 ps left into the clusters and missed 100 ps out of the bank.
-# The clusters share one lag, so the buses between them keep their balance.
-set settings(partition_clock_lag)       50.0    ;# ps
-# The bank is clocked at the mean instead. Its outputs into the sequencer's credit registers missed
-# setup by up to 59.9 ps at a lag of 50 ps (r80d), while every wire from the sequencer and the
-# clusters into the bank had 84 ps or more to spare and its outputs into the clusters kept 73 ps of
-# hold.
-set settings(partition_clock_lag,message_bank) 0.0  ;# ps
 # The output slice's registers are the tile's clk port registers.
 set settings(port_register_pattern)      u_bits_slice.*
 set settings(port_register_clock_buffer) BUFx24_ASAP7_75t_SL
@@ -75,6 +77,10 @@ set settings(eco_skew_most)        4       ;# buffers on one leaf, or up a regis
 set settings(eco_skew_reach)       60.0    ;# um from a register to a tree buffer it may be fed above
 set settings(eco_skew_margin)      30      ;# ps of setup kept on the other side
 set settings(eco_skew_hold_margin) 15      ;# ps of hold kept on the other side, as the flow's hold margin
+# The specification's budget for skew between port registers across levels (Clocking), which bounds
+# useful skew at a register that faces a partition.
+set settings(eco_level_skew)       30      ;# ps
+set settings(eco_partition_most)   8       ;# delay buffers added at most ahead of a partition's feed
 # The enable trees' buffers: sign-off read 7 to 10 ps more slew than the flow at the same pins (r98j).
 set settings(eco_tree_slew)        300     ;# ps at SS on a tree buffer's input, over which its driver is made the largest
 set settings(eco_tree_driver)      BUFx24_ASAP7_75t_R
