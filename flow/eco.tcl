@@ -66,6 +66,248 @@ if {[info exists settings(eco_tree_slew)]} {
     }
 }
 
+# Edits are routed again incrementally at the end; the partitions' clock pins are edited first,
+# so that the stage's later choices are timed with them.
+set moved {}
+set touched_nets {}
+set incremental 0
+set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
+if {[info exists settings(layer_adjustments)]} {
+    foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
+}
+
+proc scene_mean {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
+        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            puts "Error: ECO: no clock arrival at [get_full_name $pin] at $scene"
+            exit 1
+        }
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# A chain of buffers from a net, one cell a stage, each on a new net named from net_prefix, placed at
+# one point; returns the last net. The buffers join the cells that are legalized.
+proc buffer_chain {from cells prefix net_prefix x y clock} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach cell $cells {
+        set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
+        set net [odb::dbNet_create $block ${net_prefix}_$index]
+        if {$clock} { $net setSigType CLOCK }
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::moved $buffer
+        set from $net
+        incr index
+    }
+    return $from
+}
+
+# PARTITION CLOCK PINS
+# The clock tree stage feeds each partition's clock pin ahead of the top's registers that face the
+# partitions by the partition's insertion delay, on estimated wires. Once routed, the partitions'
+# registers came 60 to 160 ps late at SS and 20 to 45 ps late at FF against the top's (r98u), where
+# the specification allows 30 ps between port registers of different levels. The delay buffers ahead
+# of each feed's driver are set again on extracted wires: some taken out or more added, whichever
+# leaves the smaller of the larger errors at SS and FF. The partition's registers are taken at its
+# pin plus the insertion delay that its view step wrote for each corner.
+proc view_insertion {master corner} {
+    foreach lef $::env(BLOCK_LEFS) {
+        if {[file rootname [file tail $lef]] ne $master} continue
+        set path [file join [file dirname $lef] ${master}_$corner.insertion]
+        set channel [open $path]
+        set value [string trim [read $channel]]
+        close $channel
+        if {![string is double -strict $value]} {
+            puts "Error: ECO: no insertion delay in $path"
+            exit 1
+        }
+        return $value
+    }
+    puts "Error: ECO: no view of $master among BLOCK_LEFS"
+    exit 1
+}
+# The top's registers that face the partitions, by their clock pins: those that launch into a
+# partition's inputs or capture its outputs. Their mean at each corner is what the partitions'
+# registers line up with.
+proc facing_clock_pins {partitions} {
+    set inputs {}
+    set outputs {}
+    foreach inst $partitions {
+        set inputs [concat $inputs [get_pins -quiet -filter "direction == input" [$inst getName]/*]]
+        set outputs [concat $outputs [get_pins -quiet -filter "direction == output" [$inst getName]/*]]
+    }
+    set found [dict create]
+    foreach pin [concat [get_fanin -flat -startpoints_only -to $inputs] [get_fanout -flat -endpoints_only -from $outputs]] {
+        if {![regexp {/(CLK|D)$} [get_full_name $pin]]} continue
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        foreach clock [get_pins -of_objects $cell -filter "is_clock == 1"] { dict set found [get_full_name $clock] $clock }
+    }
+    dict values $found
+}
+proc facing_means {} {
+    global facing facing_mean
+    foreach scene {slow fast} { set facing_mean($scene) [scene_mean $facing $scene] }
+}
+# The partitions' registers against their target, the facing registers' mean and the level's lag
+# at SS, at each corner, in ps.
+proc partition_offsets {inst} {
+    set master [[$inst getMaster] getName]
+    set pin [get_pins [$inst getName]/clk]
+    set offsets {}
+    foreach scene {slow fast} {
+        lappend offsets [expr {[scene_mean $pin $scene] + [view_insertion $master $scene] - $::facing_mean($scene) - $::partition_lag($scene)}]
+    }
+    return $offsets
+}
+set partition_lag(slow) [expr {[info exists settings(partition_clock_lag)] ? $settings(partition_clock_lag) : 0.0}]
+set partition_lag(fast) 0.0
+set partition_arrival [dict create]
+set partition_edits 0
+set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : {}}]
+set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in $blackboxes ? $inst : [continue]} }]
+if {[llength $partitions]} {
+    set facing [facing_clock_pins $partitions]
+    facing_means
+    puts [format "ECO: %d registers face the partitions, their mean %.1f ps at SS and %.1f at FF (all registers' %.1f and %.1f)" \
+        [llength $facing] $facing_mean(slow) $facing_mean(fast) [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+}
+foreach inst $partitions {
+    set name [$inst getName]
+    set feed [$block findInst clkbuf_partition_$name]
+    if {$feed eq "NULL"} {
+        puts "Error: ECO: no clock feed driver for $name"
+        exit 1
+    }
+    lassign [partition_offsets $inst] offset(slow) offset(fast)
+
+    # The chain ahead of the feed driver, nearest first, with each buffer's delay at SS and FF.
+    set feed_chain {}
+    set net [[$feed findITerm A] getNet]
+    while 1 {
+        set driver [net_driver_iterm $net]
+        if {$driver eq "" || ![string match clkdly_partition_${name}_* [[$driver getInst] getName]]} break
+        set cell [$driver getInst]
+        set delays {}
+        foreach scene {slow fast} {
+            lappend delays [expr {[scene_mean [get_pins [$cell getName]/Y] $scene] - [scene_mean [get_pins [$cell getName]/A] $scene]}]
+        }
+        lappend feed_chain [concat [list $cell] $delays]
+        set net [[$cell findITerm A] getNet]
+    }
+    if {[llength $feed_chain]} {
+        set step(slow) [expr {[tcl::mathop::+ {*}[lmap entry $feed_chain { lindex $entry 1 }]] / [llength $feed_chain]}]
+        set step(fast) [expr {[tcl::mathop::+ {*}[lmap entry $feed_chain { lindex $entry 2 }]] / [llength $feed_chain]}]
+    } else {
+        set step(slow) $settings(eco_port_step)
+        set step(fast) $settings(eco_skew_step_fast)
+    }
+
+    # Options: n > 0 adds n buffers, n < 0 takes -n out of the chain.
+    set best 0
+    set best_shift {0.0 0.0}
+    set best_error [expr {max(abs($offset(slow)), abs($offset(fast)))}]
+    for {set n [expr {-[llength $feed_chain]}]} {$n <= $settings(eco_partition_most)} {incr n} {
+        if {$n == 0} continue
+        if {$n > 0} {
+            set shift(slow) [expr {$n * $step(slow)}]
+            set shift(fast) [expr {$n * $step(fast)}]
+        } else {
+            set shift(slow) 0.0
+            set shift(fast) 0.0
+            foreach entry [lrange $feed_chain 0 [expr {-$n - 1}]] {
+                set shift(slow) [expr {$shift(slow) - [lindex $entry 1]}]
+                set shift(fast) [expr {$shift(fast) - [lindex $entry 2]}]
+            }
+        }
+        set error [expr {max(abs($offset(slow) + $shift(slow)), abs($offset(fast) + $shift(fast)))}]
+        if {$error < $best_error - $settings(eco_port_gain)} {
+            set best $n
+            set best_error $error
+            set best_shift [list $shift(slow) $shift(fast)]
+        }
+    }
+    foreach scene {slow fast} moved_by $best_shift {
+        dict set partition_arrival $name $scene [expr {$facing_mean($scene) + $partition_lag($scene) + $offset($scene) + $moved_by}]
+    }
+    puts [format "ECO: %s registers %+.1f ps from their target at SS and %+.1f at FF; %d delay buffers ahead of its feed (%+d), %.1f ps off at worst on this estimate" \
+        $name $offset(slow) $offset(fast) [llength $feed_chain] $best $best_error]
+    if {$best == 0} continue
+    if {!$incremental} {
+        global_route -start_incremental
+        set incremental 1
+    }
+    set input [$feed findITerm A]
+    if {$best > 0} {
+        set from [$input getNet]
+        lappend touched_nets $from
+        lassign [$feed getLocation] x y
+        set from [buffer_chain $from [lrepeat $best [[ord::get_db] findMaster $settings(partition_delay_buffer)]] \
+            eco_partition_delay_$name eco_partition_delay_net_$name $x $y 1]
+        $input disconnect
+        $input connect $from
+    } else {
+        set removed [lmap entry [lrange $feed_chain 0 [expr {-$best - 1}]] { lindex $entry 0 }]
+        set from [[[lindex $removed end] findITerm A] getNet]
+        $input disconnect
+        foreach cell $removed {
+            set output [[$cell findITerm Y] getNet]
+            foreach iterm [$cell getITerms] {
+                if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
+            }
+            odb::dbInst_destroy $cell
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        }
+        $input connect $from
+        lappend touched_nets $from
+    }
+    incr partition_edits [expr {abs($best)}]
+}
+
+# A register whose paths reach a partition's pin is a port register of the level's interface, and
+# the specification holds it within 30 ps of the partition's registers that it faces (Clocking).
+# Useful skew may move such a register only as far as that budget allows at SS and FF, against
+# the partitions' registers as set above; the top's own registers stay free.
+proc faced_partitions {name} {
+    set found {}
+    lassign [register_pins $name] clk data out
+    set pins [get_fanout -flat -endpoints_only -from $out]
+    set functional [get_pins -quiet $name/D]
+    if {[llength $functional]} { set pins [concat $pins [get_fanin -flat -startpoints_only -to $functional]] }
+    foreach pin $pins {
+        set instance [lindex [split [get_full_name $pin] /] 0]
+        if {[dict exists $::partition_arrival $instance] && $instance ni $found} { lappend found $instance }
+    }
+    return $found
+}
+# Room in ps at SS and FF for the registers' clocks to go later (or earlier) within the budget.
+proc level_room {insts direction} {
+    set room {1e9 1e9}
+    foreach inst $insts {
+        set name [$inst getName]
+        set faced [faced_partitions $name]
+        if {![llength $faced]} continue
+        set clock [get_pins $name/CLK]
+        set room [lmap scene {slow fast} limit $room {
+            set arrival [scene_mean $clock $scene]
+            foreach partition $faced {
+                set target [dict get $::partition_arrival $partition $scene]
+                set limit [expr {min($limit, $direction eq "later" ? $target + $::settings(eco_level_skew) - $arrival \
+                    : $arrival - $target + $::settings(eco_level_skew))}]
+            }
+            set limit
+        }]
+    }
+    return $room
+}
+
 # USEFUL SKEW
 # At the top, a register that a long wire feeds can have its clock delayed where its output has
 # time to spare, and one that drives a long wire can take its clock one buffer earlier where its
@@ -214,6 +456,12 @@ if {[info exists settings(eco_skew_target)]} {
             }
             # The least climb that closes the path, else the most that the rooms allow.
             set room [expr {min($setup_room, $hold_room)}]
+            lassign [level_room [list $start_inst] earlier] level_slow level_fast
+            set level [expr {min($level_slow, $level_fast * $settings(eco_skew_step_max) / $settings(eco_skew_step_fast))}]
+            if {$level < $room} {
+                puts [format "ECO: skew %s: %.1f ps earlier at most, within the budget against the partitions it faces" [$start_inst getName] $level]
+                set room $level
+            }
             set pick ""
             foreach {up gain} $ups {
                 if {$gain > $room} break
@@ -329,6 +577,13 @@ if {[info exists settings(eco_skew_target)]} {
                 }
             }
         }
+        lassign [level_room $registers later] level_slow level_fast
+        set level_fits [expr {min(int(floor($level_slow / $settings(eco_skew_step_max))), int(floor($level_fast / $settings(eco_skew_step_fast))))}]
+        if {$level_fits < $fits} {
+            puts [format "ECO: skew %s: %d buffers at most, within the budget against the partitions its registers face (%.1f ps at SS, %.1f at FF)" \
+                $name [expr {max($level_fits, 0)}] $level_slow $level_fast]
+            set fits $level_fits
+        }
         if {$fits < 1} {
             puts [format "ECO: skew %s: %d registers, %.1f ps of setup after them and %.1f of hold before them; left" \
                 $name [llength $registers] $setup_room $hold_room]
@@ -366,18 +621,6 @@ set port_splits {}
 set port_chain 0
 set port_removed {}
 set port_trims {}
-proc scene_mean {pins scene} {
-    set total 0.0
-    foreach pin $pins {
-        with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
-        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
-            puts "Error: ECO: no clock arrival at [get_full_name $pin] at $scene"
-            exit 1
-        }
-        set total [expr {$total + ($early + $late) / 2}]
-    }
-    expr {$total / [llength $pins]}
-}
 if {[info exists settings(eco_port_root)]} {
     set root [$block findInst $settings(eco_port_root)]
     if {$root eq "NULL"} {
@@ -597,17 +840,11 @@ if {[info exists settings(eco_port_root)]} {
     }
 }
 
-set edits [expr {[llength $strong] + [llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads] + [llength $port_splits] + $port_chain + [llength $port_removed] + [llength $port_trims]}]
+set edits [expr {$partition_edits + [llength $strong] + [llength $late] + [llength $skew_late] + [llength $skew_early] + [llength $scan_pads] + [llength $port_splits] + $port_chain + [llength $port_removed] + [llength $port_trims]}]
 
-set moved {}
-set touched_nets {}
 set core [$block getCoreArea]
 set master [[ord::get_db] findMaster $settings(port_buffer)]
-set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
-if {[info exists settings(layer_adjustments)]} {
-    foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
-}
-if {$edits} { global_route -start_incremental }
+if {$edits && !$incremental} { global_route -start_incremental }
 foreach cell $strong {
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
@@ -653,25 +890,6 @@ foreach {port slew} $late {
 }
 
 
-# A chain of buffers from a net, one cell a stage, each on a new net named from net_prefix, placed at
-# one point; returns the last net. The buffers join the cells that are legalized.
-proc buffer_chain {from cells prefix net_prefix x y clock} {
-    set block [ord::get_db_block]
-    set index 0
-    foreach cell $cells {
-        set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
-        set net [odb::dbNet_create $block ${net_prefix}_$index]
-        if {$clock} { $net setSigType CLOCK }
-        [$buffer findITerm A] connect $from
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend ::moved $buffer
-        set from $net
-        incr index
-    }
-    return $from
-}
 
 # Later: the clock pins of one group move behind a chain of the group's length.
 set chains {}
@@ -776,6 +994,8 @@ foreach name $port_trims {
         if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
     }
     odb::dbInst_destroy $inst
+    # Two trimmed buffers in a row: the first one's input net goes with the second.
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $output]
     odb::dbNet_destroy $output
     foreach load $loads { $load connect $from }
     lappend touched_nets $from
@@ -837,4 +1057,9 @@ if {$edits} {
 write_stage 9_eco
 extract_parasitics -for_timing
 report_stage 9_eco extracted
+if {[llength $partitions]} { facing_means }
+foreach inst $partitions {
+    lassign [partition_offsets $inst] offset_slow offset_fast
+    puts [format "ECO: %s registers %+.1f ps from their target at SS and %+.1f at FF after the stage" [$inst getName] $offset_slow $offset_fast]
+}
 report_check_types -max_slew -max_capacitance -violators > $build/reports/9_eco_limits.txt
