@@ -76,11 +76,20 @@ if {[info exists settings(layer_adjustments)]} {
     foreach {layer adjustment} $settings(layer_adjustments) { set_global_routing_layer_adjustment $layer $adjustment }
 }
 
+# Behind an inverter of a clock feed, the clock's rising edge arrives as a fall.
 proc scene_mean {pins scene} {
     set total 0.0
     foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_full_name $pin]]
-        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> early late fall_early fall_late]} {
+            puts "Error: ECO: no clock arrival at [get_full_name $pin] at $scene"
+            exit 1
+        }
+        if {![string is double -strict $early]} {
+            set early $fall_early
+            set late $fall_late
+        }
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
             puts "Error: ECO: no clock arrival at [get_full_name $pin] at $scene"
             exit 1
         }
