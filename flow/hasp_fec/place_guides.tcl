@@ -60,10 +60,43 @@ set slice_group [odb::dbGroup_create $slice_fence slice_fence]
 foreach name [dict keys $slice_cells] { $slice_group addInst [$block findInst $name] }
 puts "PLACE GUIDES: [dict size $slice_cells] cells of the output slice fenced into the strip above the bank"
 
+# BROADCAST CONTROL REGISTERS
+# The registers that drive all of C1 to C3 (the sequencer's mode, parameter selects and valid, the
+# core reset) reach them from the top's region over about 600 um, across C0 and the bank, in one
+# cycle. With the partitions held within the specification's 30 ps of the registers that face them,
+# they missed setup by up to 104 ps at sign-off, while their inputs keep 300 ps or more (r101d). They
+# join the slice in the strip above the bank for global placement, so that the span across C0 falls
+# on their inputs.
+set far_clusters {u_cluster_1 u_cluster_2 u_cluster_3}
+set broadcast {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $slice_cells [$inst getName]]} continue
+    set reached {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        # Synthesis leaves at most an inverter or a buffer between these registers and the pins.
+        set nets [list [$iterm getNet]]
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { lappend nets [[$cell findITerm Y] getNet] }
+        }
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set name [[$load getInst] getName]
+                if {$name in $far_clusters && $name ni $reached} { lappend reached $name }
+            }
+        }
+    }
+    if {[llength $reached] == [llength $far_clusters]} { lappend broadcast $inst }
+}
+set broadcast_group [odb::dbGroup_create $slice_fence broadcast_fence]
+foreach inst $broadcast { $broadcast_group addInst $inst }
+puts "PLACE GUIDES: [llength $broadcast] registers that drive C1 to C3 fenced into the strip above the bank"
+
 # L-SHAPED FENCE
 # The notch has no rows, yet global placement left about 600 cells over it, which legalization then
 # scattered, some 340 um away (run record r96). For global placement alone, the top's cells are fenced
-# into the L, but for the slice's strip. The fence stops two rows short of the die's top, because the
+# into the L, but for the slice's strip and the cells fenced into it. The fence stops two rows short of the die's top, because the
 # placer refuses a fence that leaves its top level no free row.
 set fence [odb::dbRegion_create $block tile_fence]
 $fence setRegionType EXCLUSIVE
@@ -72,7 +105,8 @@ fence_box $fence $core_x $bank_top $notch_x $notch_y
 fence_box $fence $core_x $notch_y $notch_x [expr {$core_top - $tile(grid_y)}]
 set fenced [odb::dbGroup_create $fence tile_fence]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && ![$inst isFixed] && ![dict exists $slice_cells [$inst getName]]} { $fenced addInst $inst }
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $slice_cells [$inst getName]] || $inst in $broadcast} continue
+    $fenced addInst $inst
 }
 
 # M7 COMB OVER C0
