@@ -64,7 +64,7 @@ puts "PLACE GUIDES: [dict size $slice_cells] cells of the output slice fenced in
 # The registers that drive all of C1 to C3 (the sequencer's mode, parameter selects and valid, the
 # core reset) reach them from the top's region over about 600 um, across C0 and the bank, in one
 # cycle. With the partitions held within the specification's 30 ps of the registers that face them,
-# they missed setup by up to 104 ps at sign-off, while their inputs keep 300 ps or more (r101d). They
+# they missed setup by up to 104 ps at sign-off, while their inputs keep 200 ps or more (r101d). They
 # join the slice in the strip above the bank for global placement, so that the span across C0 falls
 # on their inputs.
 set far_clusters {u_cluster_1 u_cluster_2 u_cluster_3}

@@ -14,10 +14,9 @@ set settings(partition_repeater_span)   80.0    ;# um
 set settings(partition_delay_reserve)   100.0   ;# ps
 # Every partition's registers are clocked this much after the top's registers that face them at SS,
 # and with them at FF. The sequencer's controls into C3 run about 600 um from the top's region and
-# missed setup by up to 162 ps where the partitions came 30 ps early (r101c), while the paths out of
-# the partitions keep 100 ps or more. Half the specification's 30 ps budget between port registers
-# across levels is spent here; the bank shares the lag, so the buses between it and the clusters
-# stay balanced.
+# missed setup by up to 162 ps where the partitions came 30 ps early (r101c). Half the specification's
+# 30 ps budget between port registers across levels is spent here; the bank shares the lag, so the
+# buses between it and the clusters stay balanced.
 set settings(partition_clock_lag)       15.0    ;# ps, at SS
 set settings(long_clock_span)           100.0   ;# um
 set settings(long_span_buffer)          BUFx24_ASAP7_75t_R
