@@ -547,6 +547,23 @@ parasitics), which the top's tree must match with its own trunk (estimate). Ever
 register in one partition to one in another, so we budget 30 ps of skew between such registers across levels,
 and the project's skew script measures it.
 
+The reference for the partitions is the mean clock arrival at the top's registers that face them (those with a
+path to or from a partition pin). Each view step writes the partition's mean insertion at each corner beside its
+timing view, and the top's feed to each clock pin is balanced at SS and FF together against that mean, with the
+partitions 15 ps later at SS. That lag helps the sequencer's controls into C1 to C3, which run about 600 um in one
+cycle, and takes half of the budget. The bank shares it, so the buses between the bank and the clusters stay
+balanced. The eight registers that drive all of C1 to C3 are placed in the strip above the bank, so that the
+wire across C0 falls on their inputs, which have time to spare. A cluster's insertion grows 1.73 times from FF to SS and the facing registers' mean about 1.6 times, so
+the feeds use SLVT delay buffers, whose delay grows less. The ECO stage sets each feed's delay again on extracted
+wires, and its useful skew moves a register that faces a partition only within the 30 ps budget of that
+partition's registers. Before the tree, the layout flow gives each partition clock pin an ideal latency of minus
+its insertion, so that placement times the paths across levels as the tree will build them.
+
+The budget cannot hold for every path with the signed-off partitions. At SS the bank's port registers spread over
+52 ps and a cluster's over 31 ps. On the buses between the bank and C1 the skews of the two directions, one of
+them with its sign turned, span 68 ps, wider than the 60 ps window. No arrival at the clock pins brings all of them within 30 ps
+(run record r101).
+
 SRAM clock pins are not left to the tree builder, which would put them on a macro tree of their own and clock
 them well ahead of their registers. In every level they are taken off the clock net before the tree is built and
 hung on leaf nets of the register tree afterwards. That covers the eight posterior and eight check macros, the six

@@ -208,3 +208,12 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r101a,hasp_fec,routed with the partitions' feeds balanced at SS and FF against all registers' mean through RVT delay buffers (stopped in the ECO stage on a fault of its new step),-83.0,-969.4,+17.3,not measured,not measured,196665
+r101b,hasp_fec,routed with SLVT delay buffers in the partitions' feeds (stopped in the ECO stage: a command the router lacks),-25.3,-50.4,+15.8,not measured,not measured,196729
+r101c,hasp_fec,routed with the feeds aimed at the mean of the registers that face the partitions and no lag (stopped in the ECO stage on a destroyed net),-162.4,-1875.6,+10.4,not measured,not measured,196699
+r101d,hasp_fec,final with 15 ps of lag at SS and the ECO stage setting the feeds again and bounding useful skew at the registers that face a partition,-128.9,-1033.1,+13.3,not measured,not measured,196743
+r101d,hasp_fec,sign-off --only slack and clocks on r101d (slack fails on the sequencer's controls into C3; clocks pass),-104.3,-635.4,+13.0,not measured,not measured,not measured
+r101d,all,flat timing and skew on r96i r97c r101d (setup fails; hold met; 488 register paths over 30 ps at SS and 1076 at FF),-109.9,-1767.6,+1.8,not measured,not measured,not measured
+r101e,hasp_fec,final with the eight registers that drive all of C1 to C3 fenced into the strip above the bank,-36.3,-132.3,+8.9,1,0,196746
+r101e,hasp_fec,sign-off --only slack and clocks on r101e (slack fails on the sequencer's load data into the bank; clocks pass),-9.8,-17.9,+7.8,not measured,not measured,not measured
+r101e,all,flat timing and skew on r96i r97c r101e (setup fails; hold met; 759 register paths over 30 ps at SS and 95 at FF),-20.5,-51.4,+5.7,not measured,not measured,not measured

@@ -17,7 +17,7 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 **Status: the lane cluster and the message bank are signed off; the top is not.** Every level is synthesized,
 placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
 (SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
-gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Open items stand in `signoff/pending`.
+gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Since then the top's clock tree and ECO stage hold the partitions and the registers that face them to the skew budget across levels (run record r101): the rebuilt top (r101e) reads setup -9.8 ps and hold +7.8 ps at sign-off (slack and clocks only, clocks pass), and the top's whole sign-off has not been run on it. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -37,9 +37,9 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
-| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
+| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -162.6 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r41, r101e |
 | Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
-| Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
+| Core clock, routed top | no negative slack | sign-off: setup -9.8 ps on 2 endpoints, hold +7.8 ps, with useful skew held to the skew budget at the registers that face a partition (+8.6 ps and +8.8 ps in r98v without that bound); the flow reads -36.3 ps and +8.9 ps (open) | r101e |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
@@ -48,7 +48,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
 | Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t), r99 |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -20.5 ps (4 endpoints: `m_bits_tready` into the output slice, the sequencer's load data into the bank), hold met in both modes; skew over 30 ps on 759 register paths at SS (worst +75.2 ps) and 95 at FF (+36.0 ps), against 2,904 and 1,579 in r98w (open) | r101e (on r96i, r97c) |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
@@ -75,10 +75,12 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
   r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
   slew margin a span.
-* The top's setup closes with useful skew from the ECO stage: clock pins later, a few registers earlier and
+* The top's setup rests on useful skew from the ECO stage: clock pins later, a few registers earlier and
   inputs given hold buffers, each edit bounded by the setup and hold of its other paths (run records r97 and
-  r98). Sign-off reads +8.6 ps (r98t). The margins are those of one placement draw: the top's detailed route
-  read from -94.3 to +1.0 ps between the draws of run record r98.
+  r98), and at a register that faces a partition by the 30 ps skew budget across levels (run record r101).
+  Under that bound sign-off misses by 9.8 ps on the sequencer's load data into the bank (r101e). The margins
+  are those of one placement draw: the top's detailed route read from -162.4 to -25.3 ps between the draws of
+  run record r101.
 * The output slice's port skew passes with 5 ps to spare at SS (40.5 ps against 45.45, r98t): the flow's mean
   at SS reads 30 ps later than sign-off's, and the slice stands between the bank's `m_bits_tready` hold and the
   outputs' setup, so the ECO stage could take only one buffer out of its clock's delay chain.
@@ -100,11 +102,12 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.490% and 1.122% against 1.7% (`make ir-spread`, r99).
   The item stays open as a fault of the command.
-* Flat timing across the levels misses setup by 10.1 ps at one endpoint, `m_bits_tready` into the output slice
-  (r98w): it reads the ports against the whole tile's mean, which the clusters' lag puts later than the top's
-  own, and the flow's hold through the input's last four hold buffers keeps them there. The skew between port
-  registers across levels reaches 197.1 ps against 30: the clusters are clocked 50 ps after the top by design,
-  and the ECO stage's useful skew moves the top's control registers into them earlier still.
+* Flat timing across the levels misses setup by 20.5 ps on `m_bits_tready` into the output slice and by
+  13.1 ps on the sequencer's load data into the bank (r101e). The skew between port registers across levels
+  is over 30 ps on 759 paths at SS: the partitions' own port registers spread over 52 ps (bank) and 31 ps
+  (cluster), so the buses between the bank and a cluster cannot all stay within 30 ps at SS with the
+  signed-off partitions (33.9 ps at best for C1), and the partitions stand 15 ps after the top's registers that
+  face them at SS, half the budget, for the sequencer's 600 um controls into C1 to C3.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
