@@ -20,10 +20,24 @@ set tile(cluster_gap)     10.368      ;# between C1, C2 and C3
 set tile(channel)         10.26       ;# between a cluster and the bank
 set tile(edge)            4.32        ;# die edge to the partitions, for the top's pins and port cells
 
+# LATE CHANGE
+# Revision b is the tile after the HARQ buffer's growth: the notch floor moves south by the strip
+# that the buffer takes, and the bank's north edge by the row pairs that bring it to 58%. Both
+# figures are derived in the specification (Late change). C0 moves with the bank, and the top's
+# own region takes up the difference, so the die keeps its outline.
+set tile(revision)        [tile_env REVISION a]
+if {$tile(revision) eq "b"} {
+    set tile(notch_drop)  9.45        ;# 35 rows
+    set tile(bank_drop)   8.1         ;# 15 row pairs
+} else {
+    set tile(notch_drop)  0.0
+    set tile(bank_drop)   0.0
+}
+
 # The bank height and the notch floor are parameters of their own, because the late change moves them.
 set tile(bank_width)      [expr {3 * $tile(cluster_width) + 2 * $tile(cluster_gap)}]
-set tile(bank_height)     [tile_env BANK_HEIGHT 149.04]
-set tile(notch_gap)       [tile_env NOTCH_GAP 10.8]  ;# bank top edge to the notch floor
+set tile(bank_height)     [tile_env BANK_HEIGHT [expr {149.04 - $tile(bank_drop)}]]
+set tile(notch_gap)       [tile_env NOTCH_GAP [expr {10.8 + $tile(bank_drop) - $tile(notch_drop)}]]  ;# bank top edge to the notch floor
 
 # PLACEMENTS IN THE TOP
 set tile(cluster_y)       $tile(edge)
@@ -42,7 +56,7 @@ set tile(cluster0,orient) MX
 # DIE AND NOTCH
 set tile(notch_floor)     [tile_env NOTCH_FLOOR [expr {$tile(bank,y) + $tile(bank_height) + $tile(notch_gap)}]]
 set tile(notch_x)         [expr {$tile(edge) + $tile(cluster_width) + $tile(edge)}]
-set tile(top_height)      [tile_env TOP_HEIGHT 145.8]   ;# own region above C0
+set tile(top_height)      [tile_env TOP_HEIGHT [expr {145.8 + $tile(bank_drop)}]]   ;# own region above C0
 set tile(die_width)       [expr {$tile(bank_width) + 2 * $tile(edge)}]
 set tile(die_height)      [expr {$tile(cluster0,y) + $tile(cluster_height) + $tile(channel) + $tile(top_height)}]
 

@@ -14,7 +14,7 @@ place_macro -macro_name [lindex [find_macros message_bank] 0] -location [list $t
 lassign [master_size fakeregfile_64x64] width height
 set fifo [find_macros fakeregfile_64x64]
 set region_top [expr {[lindex $settings(core) 3]}]
-set fifo_y [expr {($settings(own_region_y) + $region_top - 2 * $height - 2 * $settings(halo)) / 2}]
+set fifo_y [expr {($settings(fifo_region_y) + $region_top - 2 * $height - 2 * $settings(halo)) / 2}]
 set right_x [expr {$settings(fifo_x) + $width + 2 * $settings(pin_halo)}]
 set upper_y [expr {$fifo_y + $height + 2 * $settings(halo)}]
 place_on_grid [lindex $fifo 0] $settings(fifo_x) $fifo_y MY

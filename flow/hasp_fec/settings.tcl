@@ -8,6 +8,9 @@ set settings(halo)           2.0
 set settings(pin_halo)       5.0
 set settings(tap_distance)   25
 set settings(fifo_x)         15.12     ;# room for the link-side input registers at the west pins
+# The FIFO, and with it the west pins, keep their places in every revision; the late revision's
+# region grows at its south end.
+set settings(fifo_region_y)  [expr {$settings(own_region_y) + $tile(bank_drop)}]
 
 # PINS
 set settings(pin_layer)      M5
