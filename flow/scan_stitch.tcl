@@ -77,24 +77,51 @@ proc connect_port {name net} {
     $bterm connect $net
 }
 
+# BASE ORDER
+# A later revision of a frozen netlist keeps the base revision's chains flop for flop, given one
+# list a line (index, then flops), because the frozen netlist check allows no rewired chain.
+set base_order [dict create]
+if {[info exists ::env(SCAN_ORDER)]} {
+    set channel [open $::env(SCAN_ORDER)]
+    while {[gets $channel line] >= 0} { dict set base_order [lindex $line 0] [lrange $line 1 end] }
+    close $channel
+}
+
 set chain_report {}
 dict for {root insts} $domains {
     set chains [dict get $settings(scan_chains) $root]
     set by_y [lsort -integer -index 0 [lmap inst $insts { list [lindex [location $inst] 1] $inst }]]
     set count [llength $chains]
     set size [expr {int(ceil(double([llength $by_y]) / $count))}]
+    set stitched 0
+    set members [dict create]
+    foreach inst $insts { dict set members [$inst getName] 1 }
     for {set k 0} {$k < $count} {incr k} {
-        set band [lmap entry [lrange $by_y [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] { lindex $entry 1 }]
-        set chain [order_band $band [expr {5 * $dbu}]]
-
-        # A chain must not end on the first stage of a synchronizer: the last flop that is not
-        # one moves to the end.
-        for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-            if {![string match *first_stage* [[lindex $chain $last] getName]]} break
-        }
-        if {$last >= 0} { set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]] }
-
         set index [lindex $chains $k]
+        if {[dict size $base_order]} {
+            if {![dict exists $base_order $index]} { error "no base order for chain $index" }
+            set chain {}
+            foreach name [dict get $base_order $index] {
+                if {![dict exists $members $name]} { error "chain $index: $name is no scan flop of $root" }
+                dict unset members $name
+                lappend chain [$block findInst $name]
+            }
+            incr stitched [llength $chain]
+            if {$k == $count - 1 && $stitched != [llength $insts]} {
+                error "the base order holds $stitched of the [llength $insts] scan flops of $root"
+            }
+        } else {
+            set band [lmap entry [lrange $by_y [expr {$k * $size}] [expr {($k + 1) * $size - 1}]] { lindex $entry 1 }]
+            set chain [order_band $band [expr {5 * $dbu}]]
+
+            # A chain must not end on the first stage of a synchronizer: the last flop that is not
+            # one moves to the end.
+            for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+                if {![string match *first_stage* [[lindex $chain $last] getName]]} break
+            }
+            if {$last >= 0} { set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]] }
+        }
+
         set input_name "scan_in\[$index\]"
         set input [[$block findBTerm $input_name] getNet]
         if {$input eq "NULL" || $input eq ""} {
