@@ -46,18 +46,23 @@ ci-fourstate:
 
 # FLOW AT FULL SIZE
 # Both partitions are routed side by side and their views come from the routed databases; the top
-# is then routed on them. Slack and router violations fail unless signoff/pending lists them. The
-# scan shift runs on the routed netlists.
+# is then routed on them, beside revision B's bank, and revision B's top last, on the same clusters.
+# Slack and router violations fail unless signoff/pending lists them. The scan shift runs on the
+# routed netlists.
 flow-build:
 	@$(MAKE) lane_cluster-route lane_cluster-abstract FLOW_THREADS=7 FLOW_CPUS=0-6 & partition=$$!; \
 	  $(MAKE) message_bank-route message_bank-abstract FLOW_THREADS=7 FLOW_CPUS=7-13; status=$$?; \
 	  wait $$partition && test $$status = 0
-	$(MAKE) hasp_fec-route hasp_fec-abstract FLOW_THREADS=8 FLOW_CPUS=0-7
+	@$(MAKE) message_bank_b-route message_bank_b-abstract FLOW_THREADS=6 FLOW_CPUS=8-13 & partition=$$!; \
+	  $(MAKE) hasp_fec-route hasp_fec-abstract FLOW_THREADS=8 FLOW_CPUS=0-7; status=$$?; \
+	  wait $$partition && test $$status = 0
+	$(MAKE) hasp_fec_b-route hasp_fec_b-abstract FLOW_THREADS=8 FLOW_CPUS=0-7
 
 ci-flow: flow-build
 	$(MAKE) flow-checks flow-early
-	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final
-	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final \
+	    message_bank_b:10_final hasp_fec_b:10_final
+	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec message_bank_b hasp_fec_b
 	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final
 
 ci-flow-top-mutants:

@@ -36,14 +36,36 @@ message_bank_MACROS := fakeram_256x128 fakeram_256x64
 hasp_fec_MACROS     := fakeram_256x64 fakeregfile_64x64
 hasp_fec_BLOCKS     := lane_cluster message_bank
 
+# REVISION B
+# The late revision's bank and top are levels of their own, with folders of their own, built by the
+# same scripts from the base revision's netlists; REVISION=b selects the tile's late figures. The
+# clusters are reused as signed off, so the top reads them from the base build.
+REVISION_B_LEVELS       := message_bank_b hasp_fec_b
+message_bank_b_DESIGN   := message_bank
+hasp_fec_b_DESIGN       := hasp_fec
+message_bank_b_REVISION := b
+hasp_fec_b_REVISION     := b
+message_bank_b_RTL       = $(message_bank_RTL)
+hasp_fec_b_RTL           = $(hasp_fec_RTL)
+message_bank_b_MACROS   := $(message_bank_MACROS)
+hasp_fec_b_MACROS       := $(hasp_fec_MACROS)
+hasp_fec_b_BLOCKS       := $(hasp_fec_BLOCKS)
+hasp_fec_b_BLOCK_LEVELS := lane_cluster message_bank_b
+
+# A level's design, the levels whose builds give its blocks, and a block's views in its build.
+level_design = $(or $($(1)_DESIGN),$(1))
+level_blocks = $(or $($(1)_BLOCK_LEVELS),$($(1)_BLOCKS))
+block_view   = $(BUILD)/$(1)/$(call level_design,$(1))$(2)
+
 # Environment of one level's runs.
-level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
-    SDC_FILE=constraints/$(1).func.sdc SHIFT_SDC_FILE=constraints/$(1).shift.sdc OUT_DIR=$(BUILD)/$(1) \
+level_env = LEVEL=$(call level_design,$(1)) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS) \
+    SDC_FILE=constraints/$(call level_design,$(1)).func.sdc SHIFT_SDC_FILE=constraints/$(call level_design,$(1)).shift.sdc \
+    OUT_DIR=$(BUILD)/$(1) $(if $($(1)_REVISION),REVISION=$($(1)_REVISION)) \
     RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLOCKS)" \
     MACRO_LEFS="$(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
     MACRO_LIB_FILES="$(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib)" \
-    $(if $($(1)_BLOCKS),BLOCK_LEFS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
-                         BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_slow.lib)")
+    $(if $($(1)_BLOCKS),BLOCK_LEFS="$(foreach b,$(call level_blocks,$(1)),$(call block_view,$(b),.lef))" \
+                         BLOCK_LIBS="$(foreach b,$(call level_blocks,$(1)),$(call block_view,$(b),_slow.lib))")
 
 # One stage: its log is kept, and a failure shows the end of it. Stages behind the clock tree
 # time the fast corner too, for hold.
@@ -60,7 +82,7 @@ HOLD_CORNER = HOLD_LIB_FILES="$(call KIT_LIBS,FF)"
 define run_view
 	@echo "[$(1)] $(2) timing view"
 	@$(level_env) ABSTRACT_STAGE=$($(1)_ABSTRACT_STAGE) VIEW_CORNER=$(2) LIB_FILES="$(call KIT_LIBS,$(3))" \
-	    $(if $($(1)_BLOCKS),BLOCK_LIBS="$(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b)_$(2).lib)") \
+	    $(if $($(1)_BLOCKS),BLOCK_LIBS="$(foreach b,$(call level_blocks,$(1)),$(call block_view,$(b),_$(2).lib))") \
 	    $(LAYOUT_RUN) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$(2).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/logs/abstract_$(2).log; exit 1; }
 endef
@@ -70,6 +92,8 @@ endef
 lane_cluster_ABSTRACT_STAGE ?= 10_final
 message_bank_ABSTRACT_STAGE ?= 10_final
 hasp_fec_ABSTRACT_STAGE     ?= 10_final
+message_bank_b_ABSTRACT_STAGE ?= $(message_bank_ABSTRACT_STAGE)
+hasp_fec_b_ABSTRACT_STAGE     ?= $(hasp_fec_ABSTRACT_STAGE)
 
 # STAMPS
 # Stages depend on stamps of their scripts, which change only with the content, so that a file that
@@ -80,27 +104,47 @@ $(STAMPS)/%.sha: %
 	@mkdir -p $(@D)
 	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
 
-define level_rules
-$(1)_DIR := $(BUILD)/$(1)
-$(1)_FLOW := flow/load.tcl flow/tile.tcl $(filter-out %/route_settings.tcl %/clock_tree.tcl,$(wildcard flow/$(1)/*.tcl))
-$(1)_ROUTE_FLOW := flow/route_settings.tcl $(wildcard flow/$(1)/route_settings.tcl flow/$(1)/clock_tree.tcl)
-
+define synth_rule
 $$($(1)_DIR)/1_synth.v: $$(call stamps,$$($(1)_RTL) constraints/$(1).func.sdc constraints/environment.sdc tools/synth.tcl)
 	@mkdir -p $$($(1)_DIR)/logs
 	@echo "[$(1)] synthesis"
 	@$$(call level_env,$(1)) $$(call SYNTH_RUN,$$($(1)_DIR)) > $$($(1)_DIR)/logs/synth.log 2>&1 \
 	    || { tail -40 $$($(1)_DIR)/logs/synth.log; exit 1; }
+endef
+
+# Revision B takes the base revision's netlist, and keeps its scan chains in the base revision's
+# order: the frozen netlist check allows no rewired chain.
+define revision_rule
+$$($(1)_DIR)/1_synth.v: $(BUILD)/$($(1)_DESIGN)/1_synth.v
+	@mkdir -p $$($(1)_DIR)/logs
+	@echo "[$(1)] netlist of $($(1)_DESIGN)"
+	@cp $$< $$@
+
+$$($(1)_DIR)/scan_order.txt: $(BUILD)/$($(1)_DESIGN)/5_scan_stitch.odb $$(call stamps,flow/scan_order.tcl)
+	@mkdir -p $$($(1)_DIR)/logs
+	@echo "[$(1)] scan order of $($(1)_DESIGN)"
+	@$$(call level_env,$($(1)_DESIGN)) SCAN_ORDER=$$@ $(LAYOUT_RUN) flow/scan_order.tcl > $$($(1)_DIR)/logs/scan_order.log 2>&1 \
+	    || { tail -40 $$($(1)_DIR)/logs/scan_order.log; exit 1; }
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_FLOW := flow/load.tcl flow/tile.tcl $(filter-out %/route_settings.tcl %/clock_tree.tcl,$(wildcard flow/$(call level_design,$(1))/*.tcl))
+$(1)_ROUTE_FLOW := flow/route_settings.tcl $(wildcard flow/$(call level_design,$(1))/route_settings.tcl flow/$(call level_design,$(1))/clock_tree.tcl)
+
+$(if $($(1)_DESIGN),$(call revision_rule,$(1)),$(call synth_rule,$(1)))
 
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v \
         $$(call stamps,flow/floorplan.tcl flow/macro_procs.tcl flow/pin_procs.tcl flow/grid.tcl $$($(1)_FLOW)) \
-        $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)
+        $(foreach b,$(call level_blocks,$(1)),$(call block_view,$(b),.lef))
 	$$(call run_stage,$(1),floorplan)
 $$($(1)_DIR)/3_scan_swap.odb: $$($(1)_DIR)/2_floorplan.odb $$(call stamps,flow/scan_swap.tcl)
 	$$(call run_stage,$(1),scan_swap)
 $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/3_scan_swap.odb $$(call stamps,flow/global_place.tcl)
 	$$(call run_stage,$(1),global_place)
-$$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb $$(call stamps,flow/scan_stitch.tcl)
-	$$(call run_stage,$(1),scan_stitch)
+$$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb $$(call stamps,flow/scan_stitch.tcl) \
+        $(if $($(1)_DESIGN),$$($(1)_DIR)/scan_order.txt)
+	$$(call run_stage,$(1),scan_stitch,$(if $($(1)_DESIGN),SCAN_ORDER=$$($(1)_DIR)/scan_order.txt))
 $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/5_scan_stitch.odb $$(call stamps,flow/detail_place.tcl)
 	$$(call run_stage,$(1),detail_place)
 $$($(1)_DIR)/trial_route.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flow/trial_route.tcl)
@@ -108,7 +152,7 @@ $$($(1)_DIR)/trial_route.odb: $$($(1)_DIR)/6_detail_place.odb $$(call stamps,flo
 
 # From the clock tree on, the level's route settings count too.
 $$($(1)_DIR)/7_clock_tree.odb: $$($(1)_DIR)/6_detail_place.odb \
-        $$(call stamps,flow/clock_tree.tcl constraints/$(1).shift.sdc $$($(1)_ROUTE_FLOW))
+        $$(call stamps,flow/clock_tree.tcl constraints/$(call level_design,$(1)).shift.sdc $$($(1)_ROUTE_FLOW))
 	$$(call run_stage,$(1),clock_tree,$$(HOLD_CORNER))
 $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/7_clock_tree.odb $$(call stamps,flow/global_route.tcl $$(wildcard $$(FLOW_HOOKS)/global_route.tcl))
 	$$(call run_stage,$(1),global_route,$$(HOLD_CORNER))
@@ -121,16 +165,16 @@ $$($(1)_DIR)/10_final.odb: $$($(1)_DIR)/9_eco.odb $$(call stamps,flow/final.tcl)
 	$$(call run_stage,$(1),final,$$(HOLD_CORNER))
 # The top takes the partitions' own GDS, and its input FIFO macros have no layout.
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/10_final.odb $$(call stamps,flow/merge_gds.py) \
-        $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds)
+        $(foreach b,$(call level_blocks,$(1)),$(BUILD)/$(b)/final.gds)
 	@echo "[$(1)] GDS"
 	@$$(PYTHON_EXE) flow/merge_gds.py --def $$($(1)_DIR)/final.def --tech $$(KLAYOUT_TECH) --out $$@ \
 	    --lef $$(TECH_LEF) $$(CELL_LEFS) $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
-	          $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef) \
+	          $(foreach b,$(call level_blocks,$(1)),$(call block_view,$(b),.lef)) \
 	    --gds $$(CELL_GDS) \
-	    $(if $($(1)_BLOCKS),--blocks $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/final.gds) --allow-empty 'fake.*') \
+	    $(if $($(1)_BLOCKS),--blocks $(foreach b,$(call level_blocks,$(1)),$(BUILD)/$(b)/final.gds) --allow-empty 'fake.*') \
 	    > $$($(1)_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/merge_gds.log; exit 1; }
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb \
-        $$(call stamps,flow/abstract.tcl constraints/$(1).func.sdc constraints/environment.sdc)
+$$($(1)_DIR)/$(call level_design,$(1)).lef: $$($(1)_DIR)/$$($(1)_ABSTRACT_STAGE).odb \
+        $$(call stamps,flow/abstract.tcl constraints/$(call level_design,$(1)).func.sdc constraints/environment.sdc)
 	$$(call run_stage,$(1),abstract,ABSTRACT_STAGE=$$($(1)_ABSTRACT_STAGE))
 	$$(call run_view,$(1),typical,TT)
 	$$(call run_view,$(1),fast,FF)
@@ -150,9 +194,9 @@ $(1)-global_route: $$($(1)_DIR)/8_global_route.odb
 $(1)-detail_route: $$($(1)_DIR)/9_detail_route.odb
 $(1)-eco: $$($(1)_DIR)/9_eco.odb
 $(1)-final: $$($(1)_DIR)/10_final.odb
-$(1)-abstract: $$($(1)_DIR)/$(1).lef
+$(1)-abstract: $$($(1)_DIR)/$(call level_design,$(1)).lef
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call level_rules,$(level))))
 
 .PHONY: flow flow-place
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
@@ -170,6 +214,12 @@ hasp_fec-bumps: $(BUILD)/hasp_fec/final.def
 	$(PYTHON_EXE) scripts/bump_sources.py --def $(BUILD)/hasp_fec/final.def --pitch 43.2 --pad 16 \
 	    --out signoff/hasp_fec.bumps.toml
 
+# Revision B's sites come from its own final DEF, since its notch reaches further south.
+.PHONY: hasp_fec_b-bumps
+hasp_fec_b-bumps: $(BUILD)/hasp_fec_b/final.def
+	$(PYTHON_EXE) scripts/bump_sources.py --def $(BUILD)/hasp_fec_b/final.def --pitch 43.2 --pad 16 \
+	    --out signoff/hasp_fec_b.bumps.toml
+
 # PICTURES
 # make LEVEL-picture STAGE=6_detail_place draws that stage's DEF with the open OpenROAD.
 STAGE ?= 6_detail_place
@@ -183,7 +233,7 @@ $(1)-picture:
 	    || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 	@echo "[$(1)] $(BUILD)/$(1)/reports/$$(STAGE).png"
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call picture_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call picture_rule,$(level))))
 
 # FLOORPLAN AND SCAN CHECKS
 # make LEVEL-checks [CHECK_STAGE=...] holds a stage's database to the floorplan and scan targets.
@@ -196,13 +246,15 @@ $(1)-checks:
 	    $(LAYOUT_RUN) scripts/floorplan_checks.tcl > $(BUILD)/$(1)/reports/checks.log 2>&1; \
 	    status=$$$$?; grep -E '^(PASS|FAIL|CHECKS)|Error' $(BUILD)/$(1)/reports/checks.log; exit $$$$status
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call check_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call check_rule,$(level))))
 
 # Each check is seen to fail on a database that breaks its rule: make LEVEL-check-faults.
 CHECK_FAULTS := utilization slvt_share keepouts pin_sides macro_orientation routing_layers scan_chains
 lane_cluster_FAULTS := $(CHECK_FAULTS)
 message_bank_FAULTS := $(CHECK_FAULTS)
 hasp_fec_FAULTS     := $(filter-out utilization,$(CHECK_FAULTS)) channels
+message_bank_b_FAULTS := $(message_bank_FAULTS)
+hasp_fec_b_FAULTS     := $(hasp_fec_FAULTS)
 define fault_rule
 .PHONY: $(1)-check-faults
 $(1)-check-faults:
@@ -219,7 +271,7 @@ $(1)-check-faults:
 	    else echo "missed: $$$$fault"; missed=1; fi; \
 	done; exit $$$$missed
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call fault_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call fault_rule,$(level))))
 
 # CONGESTION MAP
 # make LEVEL-congestion draws the trial global route's congestion report over the placed DEF.
@@ -231,15 +283,15 @@ $(1)-congestion: $(BUILD)/$(1)/trial_route.odb
 	    --lef $(foreach m,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
 	    --out $(BUILD)/$(1)/reports/congestion.png
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rule,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call congestion_rule,$(level))))
 
 # AGGREGATES
 .PHONY: flow-checks flow-check-faults flow-early
-flow-checks: $(foreach level,$(FLOW_LEVELS),$(level)-checks)
-flow-check-faults: $(foreach level,$(FLOW_LEVELS),$(level)-check-faults)
+flow-checks: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-checks)
+flow-check-faults: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-check-faults)
 
 # The sign-off command's early run on each placed level.
 flow-early:
-	@for level in $(FLOW_LEVELS); do \
+	@for level in $(FLOW_LEVELS) $(REVISION_B_LEVELS); do \
 	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/$(CHECK_STAGE).def || exit 1; \
 	done
