@@ -16,6 +16,8 @@ set failures 0
 
 # TARGETS OF THE SPECIFICATION
 array set target_utilization {lane_cluster 62.0 message_bank 53.0}
+# The late revision's bank is implemented again in its smaller outline, at 58%.
+if {$tile(revision) eq "b"} { set target_utilization(message_bank) 58.0 }
 set utilization_tolerance 3.0
 set channel_limit 12.0
 set slvt_limit 25.0
@@ -145,7 +147,8 @@ result slvt_share [expr {[llength $cells] > 0 && $share <= $slvt_limit}] [format
 # KEEP-OUTS
 # No cell in the 2 um halo of a macro, only buffers in the SRAMs' wider pin-side halo (kept for
 # hold buffers), and at the top nothing in the notch on any layer.
-proc is_buffer {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
+# Timing repair also takes the kit's clock inverters (CKINVDC) for data paths.
+proc is_buffer {inst} { regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName] }
 set intruders 0
 set buffers 0
 set halo_boxes [lmap inst $macros { halo_box $inst $settings(halo) 0 }]
