@@ -65,17 +65,18 @@ $$($(1)_EQ)/stage: FORCE
 $$($(1)_EQ)/in/reference.v: $$($(1)_RTL)
 	@mkdir -p $$($(1)_EQ)/in
 	@echo "[$(1)] reference"
-	@$(REFERENCE_TOOL) ref --top $(1) $$(addprefix --lib ,$$(call eqcheck_libs,$(1))) \
+	@$(REFERENCE_TOOL) ref --top $(call level_design,$(1)) $$(addprefix --lib ,$$(call eqcheck_libs,$(1))) \
 	    $(addprefix --blackbox ,$($(1)_BLOCKS)) --remove-port scan_out \
 	    --findings $$($(1)_EQ)/in/findings.txt -o $$@ $$($(1)_RTL) > $$($(1)_EQ)/reference.log 2>&1 \
 	    || { tail -20 $$($(1)_EQ)/reference.log; exit 1; }
 
 # HINTS
 # The inner stages of synthesis guide the search; the checker refuses a symbolic link, so they are copied.
-$$($(1)_EQ)/in/stages/hints.lec: $(BUILD)/$(1)/1_synth.v
+# A later revision has the base revision's netlist, and its stages.
+$$($(1)_EQ)/in/stages/hints.lec: $(BUILD)/$(call level_design,$(1))/1_synth.v
 	@rm -rf $$($(1)_EQ)/in/stages
 	@mkdir -p $$($(1)_EQ)/in
-	@cp -r $(BUILD)/$(1)/stages $$($(1)_EQ)/in/stages
+	@cp -r $(BUILD)/$(call level_design,$(1))/stages $$($(1)_EQ)/in/stages
 
 # JOB
 # An x of the RTL (a read past the end of a table, say) lets the netlist take any value there, as
@@ -84,17 +85,17 @@ $$($(1)_EQ)/job.yaml: $$($(1)_EQ)/in/reference.v tools/eqcheck.mk
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	   echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	   echo "verilog_design1_top: '$(1)'"; \
-	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "verilog_design1_top: '$(call level_design,$(1))'"; \
+	   echo "verilog_design2_top: '$(call level_design,$(1))'"; \
 	   echo "liberty_files: $$(call yaml_list,$$(call eqcheck_libs,$(1)))"; \
 	   echo "mode: replace"; \
 	   if grep -qE '^(x|undriven|full_case|parallel_case) ' $$($(1)_EQ)/in/findings.txt; \
 	   then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	   echo "coarse_cells: true"; \
-	   echo "clock: $$(call yaml_list,$($(1)_CLOCKS))"; \
+	   echo "clock: $$(call yaml_list,$($(call level_design,$(1))_CLOCKS))"; \
 	   echo "constants: $(EQCHECK_CONSTANTS)"; \
 	   echo "hints: ['in/stages']"; \
-	   $(if $($(1)_EQCHECK_KEYS),echo "$($(1)_EQCHECK_KEYS)";) \
+	   $(if $($(call level_design,$(1))_EQCHECK_KEYS),echo "$($(call level_design,$(1))_EQCHECK_KEYS)";) \
 	   echo "threads: $(EQCHECK_THREADS)"; \
 	   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	   echo "report_json: 'report.json'"; \
@@ -128,11 +129,11 @@ $(1)-equivalence-fault: $(1)-equivalence
 	    if [ $$$$status -ne 1 ]; then echo "[$(1)] the changed gate was not found (exit $$$$status)"; exit 1; fi
 	@echo "[$(1)] the changed gate was found"
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 FORCE:
 
 .PHONY: flow-equivalence
-flow-equivalence: $(foreach level,$(FLOW_LEVELS),$(level)-equivalence)
+flow-equivalence: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-equivalence)
 
 endif

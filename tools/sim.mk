@@ -60,6 +60,7 @@ hasp_fec_SCAN_FAULT      := 31
 # The top's run holds the partitions' netlists too, so that all 32 chains are shifted from its
 # ports. Each partition's chains take the top's indices from its first one.
 hasp_fec_SCAN_PARTS := lane_cluster:0 lane_cluster:6 lane_cluster:12 lane_cluster:18 message_bank:24
+hasp_fec_b_SCAN_PARTS := lane_cluster:0 lane_cluster:6 lane_cluster:12 lane_cluster:18 message_bank_b:24
 scan_part_level = $(firstword $(subst :, ,$(1)))
 scan_part_first = $(lastword $(subst :, ,$(1)))
 
@@ -91,7 +92,7 @@ $(1)-scanflush: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/m
         $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
 	@echo "[$(1)] scan shift through $$$$(grep -c '^chain' $$($(1)_SCAN)/chains.txt) chains of $(SCAN_STAGE)"
 	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
-	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    -DSCAN_CHAINS=$($(call level_design,$(1))_SCAN_CHAINS) -DSCAN_DUT=$(call level_design,$(1)) $($(call level_design,$(1))_SCAN_DEFINES) \
 	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/netlist.v \
 	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
 	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt \
@@ -108,21 +109,21 @@ $(1)-scanflush: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/m
 .PHONY: $(1)-scanflush-fault
 $(1)-scanflush-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
         $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
-	@grep -qE '^SCAN chain +$($(1)_SCAN_FAULT):.* 0 wrong' $$($(1)_SCAN)/run.log 2>/dev/null \
-	    || { echo "[$(1)] chain $($(1)_SCAN_FAULT) has not passed make $(1)-scanflush, so a fault in it proves nothing"; exit 1; }
+	@grep -qE '^SCAN chain +$($(call level_design,$(1))_SCAN_FAULT):.* 0 wrong' $$($(1)_SCAN)/run.log 2>/dev/null \
+	    || { echo "[$(1)] chain $($(call level_design,$(1))_SCAN_FAULT) has not passed make $(1)-scanflush, so a fault in it proves nothing"; exit 1; }
 	@mkdir -p $$($(1)_SCAN)/fault
 	@NETLIST_DB=$(BUILD)/$(1)/$(SCAN_STAGE).odb NETLIST_OUT=$$($(1)_SCAN)/fault/netlist.v \
-	    FAULT_CHAIN=$($(1)_SCAN_FAULT) FAULT_POSITION=100 \
+	    FAULT_CHAIN=$($(call level_design,$(1))_SCAN_FAULT) FAULT_POSITION=100 \
 	    $(LAYOUT_RUN) tools/sim/break_chain.tcl > $$($(1)_SCAN)/fault/netlist.log 2>&1 \
 	    || { tail -20 $$($(1)_SCAN)/fault/netlist.log; exit 1; }
 	@grep '^chain' $$($(1)_SCAN)/fault/netlist.log
 	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
-	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    -DSCAN_CHAINS=$($(call level_design,$(1))_SCAN_CHAINS) -DSCAN_DUT=$(call level_design,$(1)) $($(call level_design,$(1))_SCAN_DEFINES) \
 	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/fault/netlist.v \
 	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
 	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt > $$($(1)_SCAN)/fault/run.log 2>&1; \
-	    if grep -q 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; then \
-	        grep -m 1 'SCAN: chain $($(1)_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; echo "[$(1)] the broken chain was found"; \
+	    if grep -q 'SCAN: chain $($(call level_design,$(1))_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; then \
+	        grep -m 1 'SCAN: chain $($(call level_design,$(1))_SCAN_FAULT) ' $$($(1)_SCAN)/fault/run.log; echo "[$(1)] the broken chain was found"; \
 	    else echo "[$(1)] the broken chain was missed, see $$($(1)_SCAN)/fault/run.log"; exit 1; fi
 
 # UNGATED OUTPUT
@@ -132,21 +133,21 @@ $(1)-scanflush-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CE
 $(1)-scanflush-gate-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
         $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
 	@mkdir -p $$($(1)_SCAN)/gate_fault
-	@awk '/ scan_out_gate_$($(1)_SCAN_FAULT) \(/ { inside = 1 } inside && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(1'"'"'b1)"); inside = 0; done = 1 } { print } \
+	@awk '/ scan_out_gate_$($(call level_design,$(1))_SCAN_FAULT) \(/ { inside = 1 } inside && /\.B\(/ { sub(/\.B\([^)]*\)/, ".B(1'"'"'b1)"); inside = 0; done = 1 } { print } \
 	    END { exit !done }' $$($(1)_SCAN)/netlist.v > $$($(1)_SCAN)/gate_fault/netlist.v \
-	    || { echo "[$(1)] no scan_out_gate_$($(1)_SCAN_FAULT) in the netlist"; exit 1; }
+	    || { echo "[$(1)] no scan_out_gate_$($(call level_design,$(1))_SCAN_FAULT) in the netlist"; exit 1; }
 	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
-	    -DSCAN_CHAINS=$($(1)_SCAN_CHAINS) -DSCAN_DUT=$(1) $($(1)_SCAN_DEFINES) \
+	    -DSCAN_CHAINS=$($(call level_design,$(1))_SCAN_CHAINS) -DSCAN_DUT=$(call level_design,$(1)) $($(call level_design,$(1))_SCAN_DEFINES) \
 	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/gate_fault/netlist.v \
 	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
 	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt > $$($(1)_SCAN)/gate_fault/run.log 2>&1; \
-	    if grep -q 'SCAN: chain $($(1)_SCAN_FAULT) gave 1 at its output' $$($(1)_SCAN)/gate_fault/run.log; then \
+	    if grep -q 'SCAN: chain $($(call level_design,$(1))_SCAN_FAULT) gave 1 at its output' $$($(1)_SCAN)/gate_fault/run.log; then \
 	        echo "[$(1)] the ungated scan output was found"; \
 	    else echo "[$(1)] the ungated scan output was missed, see $$($(1)_SCAN)/gate_fault/run.log"; exit 1; fi
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call scanflush_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call scanflush_rules,$(level))))
 
 .PHONY: flow-scanflush
-flow-scanflush: $(foreach level,$(FLOW_LEVELS),$(level)-scanflush)
+flow-scanflush: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-scanflush)
 
 endif
