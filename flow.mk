@@ -113,20 +113,18 @@ $$($(1)_DIR)/1_synth.v: $$(call stamps,$$($(1)_RTL) constraints/$(1).func.sdc co
 endef
 
 # Revision B takes the base revision's netlist, and keeps its scan chains in the base revision's
-# order, since the frozen netlist check allows no rewired chain. Its global placement starts from
-# the base revision's, where that order is short.
+# order, since the frozen netlist check allows no rewired chain. Global placement sees the chains
+# in that order.
 define revision_rule
 $$($(1)_DIR)/1_synth.v: $(BUILD)/$($(1)_DESIGN)/1_synth.v
 	@mkdir -p $$($(1)_DIR)/logs
 	@echo "[$(1)] netlist of $($(1)_DESIGN)"
 	@cp $$< $$@
 
-$$($(1)_DIR)/scan_order.txt $$($(1)_DIR)/base_place.txt &: $(BUILD)/$($(1)_DESIGN)/5_scan_stitch.odb \
-        $$(call stamps,flow/base_revision.tcl)
+$$($(1)_DIR)/scan_order.txt: $(BUILD)/$($(1)_DESIGN)/5_scan_stitch.odb $$(call stamps,flow/base_revision.tcl)
 	@mkdir -p $$($(1)_DIR)/logs
-	@echo "[$(1)] scan order and placement of $($(1)_DESIGN)"
-	@$$(call level_env,$($(1)_DESIGN)) SCAN_ORDER=$$($(1)_DIR)/scan_order.txt BASE_PLACE=$$($(1)_DIR)/base_place.txt \
-	    $(LAYOUT_RUN) flow/base_revision.tcl > $$($(1)_DIR)/logs/base_revision.log 2>&1 \
+	@echo "[$(1)] scan order of $($(1)_DESIGN)"
+	@$$(call level_env,$($(1)_DESIGN)) SCAN_ORDER=$$@ $(LAYOUT_RUN) flow/base_revision.tcl > $$($(1)_DIR)/logs/base_revision.log 2>&1 \
 	    || { tail -40 $$($(1)_DIR)/logs/base_revision.log; exit 1; }
 endef
 
@@ -144,8 +142,8 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/1_synth.v \
 $$($(1)_DIR)/3_scan_swap.odb: $$($(1)_DIR)/2_floorplan.odb $$(call stamps,flow/scan_swap.tcl)
 	$$(call run_stage,$(1),scan_swap)
 $$($(1)_DIR)/4_global_place.odb: $$($(1)_DIR)/3_scan_swap.odb $$(call stamps,flow/global_place.tcl) \
-        $(if $($(1)_DESIGN),$$($(1)_DIR)/base_place.txt $$(call stamps,flow/base_place.tcl))
-	$$(call run_stage,$(1),global_place,$(if $($(1)_DESIGN),BASE_PLACE=$$($(1)_DIR)/base_place.txt))
+        $(if $($(1)_DESIGN),$$($(1)_DIR)/scan_order.txt $$(call stamps,flow/base_chains.tcl))
+	$$(call run_stage,$(1),global_place,$(if $($(1)_DESIGN),SCAN_ORDER=$$($(1)_DIR)/scan_order.txt))
 $$($(1)_DIR)/5_scan_stitch.odb: $$($(1)_DIR)/4_global_place.odb $$(call stamps,flow/scan_stitch.tcl) \
         $(if $($(1)_DESIGN),$$($(1)_DIR)/scan_order.txt)
 	$$(call run_stage,$(1),scan_stitch,$(if $($(1)_DESIGN),SCAN_ORDER=$$($(1)_DIR)/scan_order.txt))

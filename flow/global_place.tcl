@@ -8,15 +8,11 @@ read_timing
 # they go before legalization, which would take them for hard ones.
 if {[file exists $flow/$level/place_guides.tcl]} { source $flow/$level/place_guides.tcl }
 stage_hook global_place
-# A later revision of a frozen netlist takes the base revision's global placement, mapped into its
-# own outline, in place of one of its own. Its chains keep the base order, which a placement of its
-# own scattered: in message_bank_b the chain nets doubled and global route overflowed tenfold (run
-# record r103).
-if {[info exists ::env(BASE_PLACE)]} {
-    source $flow/base_place.tcl
-} else {
-    global_placement -timing_driven -routability_driven -density $settings(place_density)
-}
+# A later revision of a frozen netlist keeps the base revision's chain order, which a placement
+# that does not see the chains scatters: in message_bank_b the chain nets doubled and global route
+# overflowed tenfold (run record r103). Its chains are joined before global placement.
+if {[info exists ::env(SCAN_ORDER)]} { source $flow/base_chains.tcl }
+global_placement -timing_driven -routability_driven -density $settings(place_density)
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
