@@ -92,8 +92,11 @@ First review
      - With the bank's top edge following the moved notch floor, the bank lost 13.1% of its free area and ran at
        61%, and C0's channel grew to 16.6 um.
      - serious
-     - The bank height is a parameter of its own and shrinks by 14 rows (3.78 um, 58.0%). C0 moves with it.
-     - Planned: the floorplan checks (utilization, channels) and the pin comparison on both revisions.
+     - The bank height is a parameter of its own. Revision B's bank shrinks by 15 row pairs (8.10 um, 57.9% on
+       revision A's cells) and C0 moves with it, while the notch floor moves 9.45 um.
+     - The floorplan checks of revision B (``make message_bank_b-checks``, ``make hasp_fec_b-checks``): 58.1%
+       and channels of 10.37 um at most in runs r103f and r103g. Planned: the pin comparison of the two
+       revisions.
    * - 11
      - A synchronous reset behind a closed clock gate left its registers unknown.
      - minor

@@ -10,17 +10,17 @@ interface*, and the derivations behind the numbers are in *Hasp-FEC specificatio
 Outline
 -------
 
-The block is an L: a bounding box of 341.712 x 637.74 um with a notch at its north-east corner that the HARQ
+The block is an L: a bounding box of 341.712 x 990.9 um with a notch at its north-east corner that the HARQ
 buffer fills.
 
 ===========================  =====================  ==========================
-Item                         Base revision          Late-change revision
+Item                         Base revision (A)      Late-change revision (B)
 ===========================  =====================  ==========================
-bounding box (um)            341.712 x 637.74       341.712 x 637.74
+bounding box (um)            341.712 x 990.9        341.712 x 990.9
 notch wall, x (um)           112.752                112.752
-notch floor, y (um)          335.88                 330.19
-notch (um)                   228.96 x 301.86        228.96 x 307.55
-block area (um2)             148,810                147,507
+notch floor, y (um)          504.9                  495.45
+notch (um)                   228.96 x 486.0         228.96 x 495.45
+block area (um2)             227,328                225,165
 ===========================  =====================  ==========================
 
 The notch is free of every layer, M1 to M9, and of placement. Nothing of the chip may route over the block on
@@ -147,8 +147,8 @@ None of these has been built yet. Figures that rest on the SRAMs' typical-only t
 Late change
 -----------
 
-The HARQ buffer of the next stepping grows, and the notch floor moves south by 5.69 um, a strip of 1,303 um2
-(9% of the message bank's area left free by macros and halos). The block's RTL and netlists are frozen. The four
+The HARQ buffer of the next stepping grows, and the notch floor moves south by 9.45 um, a strip of 2,164 um2
+(9% of the message bank's area left free by macros and halos, rounded to whole rows). The block's RTL and netlists are frozen. The four
 clusters are reused as signed off, and the message bank and the top are laid out again in the smaller outline.
 Both revisions are delivered, because the growth still awaits its own approval, and either can be placed.
 

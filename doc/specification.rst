@@ -656,35 +656,90 @@ Late change
 
 After the base revision signs off, the neighbour's HARQ buffer grows, and the notch floor moves south by a strip
 whose area is 9% of the bank's free area F. The RTL and netlists stay frozen and the clusters are reused as signed
-off. The bank and the top are implemented again from their frozen netlists, the bank at 58%. The floorplan, grid
-and pin scripts take the notch floor and the bank height as parameters from the first day (``NOTCH_FLOOR``,
-``BANK_HEIGHT``, and ``TOP_HEIGHT`` for the region that takes up the difference).
+off. The bank and the top are implemented again from their frozen netlists in the smaller outline, the bank at
+58%. Both revisions are delivered, since the neighbour's growth still awaits approval:
 
-With the current geometry F = 24,013 um2:
+=========  ==================================  =====================================================
+Revision   Levels                              Build
+=========  ==================================  =====================================================
+A (base)   ``message_bank``, ``hasp_fec``      ``build/message_bank``, ``build/hasp_fec``
+B (late)   ``message_bank_b``, ``hasp_fec_b``  ``build/message_bank_b``, ``build/hasp_fec_b``, with
+                                               the clusters of ``build/lane_cluster``
+=========  ==================================  =====================================================
 
-====================================  ==================================================================
+Revision B is built by the same scripts as revision A, with ``REVISION=b``, from revision A's synthesized
+netlists and scan order. The tile geometry holds the two figures derived below, and everything else follows
+from them.
+
+Outline
+~~~~~~~
+
+We derive the outline from the floorplan check's measure of revision A's placed bank (run r99): F = 24,007 um2
+of core left free by macros and halos, with 12,339 um2 of cells on it (51.4%).
+
+====================================  ========================================================================
 Step                                  Arithmetic
-====================================  ==================================================================
-strip                                 0.09 x 24,013 = 2,161 um2
-notch floor moves south               2,161 / 228.96 = 9.44 um, floor from 504.9 to 495.46 um
-bank must lose                        F (1 - 0.53 / 0.58) = 8.6% of F = 2,070 um2, 6.22 um of its height
-bank height                           149.04 - 6.48 = 142.56 um (24 rows), 2,157 um2, utilization 58.2%
-C0 moves south                        6.48 um, so its channel to the bank stays 10.26 um
-top's region grows                    145.8 + 6.48 = 152.28 um, so the die keeps its outline
-gap under the notch floor             10.8 - 9.44 + 6.48 = 7.84 um
-====================================  ==================================================================
+====================================  ========================================================================
+strip                                 0.09 x 24,007 = 2,161 um2
+notch floor moves south               2,161 / 228.96 = 9.44 um, rounded to whole rows: 35 x 0.27 = 9.45 um,
+                                      floor from 504.9 to 495.45 um
+free area at 58%                      12,339 / 0.58 = 21,274 um2, so the bank loses 2,733 um2, 8.21 um of
+                                      its core's width of 332.856 um
+bank height                           15 row pairs less (8.10 um): 149.04 to 140.94 um, 21,311 um2 free, 57.9%
+                                      (16 pairs would give 58.4%)
+C0 moves south                        8.10 um, from 504.36 to 496.26 um, so its channel to the bank stays
+                                      10.26 um
+top's region grows                    145.8 + 8.10 = 153.9 um, so the die keeps its 341.712 x 990.9 um box
+gap under the notch floor             10.8 - 9.45 + 8.10 = 9.45 um, for the output slice and the ``m_bits``
+                                      wires
+====================================  ========================================================================
 
-If the bank's top edge followed the floor, it would lose 9.44 x 332.856 = 3,142 um2, 13.1% of F, and run at 61%.
-That is why the bank height is a parameter of its own. The clusters, the bank's south edge and everything south of
-it keep their places.
+If the bank's top edge followed the floor, it would lose 9.45 x 332.856 = 3,146 um2, 13.1% of F, and run at
+59.1%. That is why the bank height is a parameter of its own. The placed bank of run r103f measures 58.1%
+(12,376 um2 of cells over 21,309 um2).
 
-Pins on the west, north and south edges keep their exact coordinates, and the notch-floor pins keep their order
-(they move south with the floor, at the same x). The pin script of the late revision must therefore take the west
-and south pin positions from the base revision and not from the FIFO, which moves down by half of the 6.48 um. A
-script of the project compares every pin of the two revisions' top abstracts and fails on any moved pin of a kept
-edge or any change of order on the notch floor. Both revisions are delivered, since the neighbour's growth still
-awaits approval, and each has its own sign-off configurations with the same limits, the late one with a
-``[frozen]`` table for the reused netlists.
+The clusters, the bank's south edge and everything south of it keep their places. The bank's macro row stays
+centred, so both bands lose about 4 um. Every channel between partitions stays 10.26 or 10.368 um wide, and the
+floorplan check holds ``message_bank_b`` to 58% and both levels' channels to 12 um.
+
+Pins
+~~~~
+
+Pins on the west, north and south edges keep their exact coordinates, and the notch-floor pins keep their order:
+
+* The west pins are centred on the input FIFO, and the FIFO keeps its place in both revisions. The top's region
+  grows at its south end, next to C0.
+* The south pins follow the clusters' x positions, which do not change. The north edge has no pins.
+* The ``m_bits`` pins stand above the bank's stream pins, so they keep their x positions and move south with the
+  floor by 9.45 um.
+* The bank's pins keep their x positions on both edges, so the clusters' buses still cross their channels
+  straight. Its north-edge pins move south with the edge.
+
+A script of the project compares every pin of the two revisions' top abstracts and fails on any moved pin of a
+kept edge or any change of order on the notch floor.
+
+Scan chains and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's sign-off compares its final netlist with revision A's (``[frozen]``, keeping the logic), which
+allows only sizes, buffers, inverter pairs, cloned gates and swaps of like pins to differ. Chains stitched by location in the new placement
+would connect other flops to each other. Revision B therefore takes its chain order from revision A's stitched
+database: ``flow/base_revision.tcl`` traces every chain there from its scan input, and the scan stitch stage of
+revision B connects the same flops in the same order, with the same output gates. It fails if a scan flop is
+missing from that order.
+
+That order follows revision A's placement. Placed without the chains in view, the bank's chains in that order
+took twice the wire (307,000 against 146,000 um of half perimeter, run r103a) and its global route overflowed
+tenfold. Revision B's global placement stage therefore joins the chains in revision A's order before it places,
+so that the placer weighs them with the other nets (169,000 um in run r103e).
+
+Power grid and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the M7 comb over C0, the channel straps, the fences and the ECO stage follow the new outline from the
+same scripts. The assumed bump lattice stays centred on the same die, but sites whose pad would reach into the
+grown notch are left out, so revision B's feed points are generated from its own final DEF
+(``make hasp_fec_b-bumps``, ``signoff/hasp_fec_b.bumps.toml``).
 
 Verification
 ------------
