@@ -208,3 +208,11 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r103a,message_bank_b,global route of revision B's bank placed on its own with revision A's chain order (chain nets 306531 um against 146205; GRT-0116 with 187 edges short of tracks; stopped),+65.7,0,not measured,110230,not run,29582 (placed)
+r103b,message_bank_b,detailed placement from an incremental global placement of revision A's mapped placement (chain nets 237960 um; not routed),+48.5,0,not measured,not measured,not run,29587 (placed)
+r103c,message_bank_b,global route of revision A's global placement mapped and legalized (trial route 40921 edges and -383.6 ps; hold -242 ps at posterior macro 0 after repair; stopped),-28.9,-103.9,+11.7,53523,not run,29397 (placed)
+r103d,message_bank_b,global route with the macro row at revision A's distance from the south edge (GRT-0116 with 24516 edges short of tracks; taken back),+0.9,0,+5.6,77144,not run,29414 (placed)
+r103e,message_bank_b,trial global route with the chains joined in revision A's order before global placement (chain nets 168739 um; revision A's trial 8005 edges and -64.7 ps),-159.1,-12389.0,not measured,42526,not run,29491 (placed)
+r103f,message_bank_b,routed final and views of the committed flow (58.1% placed; equivalence with the RTL and scan shift through 6 chains pass),-141.4,-37480.8,-38.9,43521,0,31192 (routed)
+r103g,hasp_fec_b,routed final and views of revision B's top on r103f's bank (1 gcell edge over in global route; equivalence with the RTL and scan shift through 32 chains pass; kept pins at revision A's coordinates),+2.2,0,-17.4,1,0,194018 (routed)
+r103h,all,revision A rebuilt with revision B's flow in place (every level's DEFs from floorplan to final and LEF byte for byte r99's),+11.3,0,+1.9,1,0,not measured

@@ -19,6 +19,12 @@ placed, routed and run whole through the sign-off command. The lane cluster pass
 (SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
 gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Open items stand in `signoff/pending`.
 
+**Revision B** (the late change: the notch floor 9.45 um further south, the bank 8.10 um lower at 58%) is built
+by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
+order, with the clusters of revision A (run record r103). Its bank routes with no router violation and its routed
+netlist passes equivalence with the RTL and the scan shift, but it misses setup by 141.4 ps and hold by 38.9 ps
+in the flow (r103f). The top routes on it with setup +2.2 ps and hold -17.4 ps in the flow (r103g), its kept pins at revision A's coordinates. Neither level of revision B has been run through the sign-off command.
+
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
 and hold at the bank's stream register (the top's sign-off timing of run r80d; 8d75ef8, made a queue with
@@ -42,6 +48,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
+| Revision B's bank (late change) | 58% utilization, no negative slack | 58.1% at placement; flow's routed report setup -141.4 ps, hold -38.9 ps, 0 router violations (open) | r103f |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
@@ -126,6 +133,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
 | `make flat-timing`, `make flat-skew` | Flat timing across the levels and clock skew at the port registers across levels, from each level's whole sign-off run under `build/signoff/`; each has a `-fault` target that must be caught |
 | `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
+| `make message_bank_b-route`, `make hasp_fec_b-route`, ... | Revision B, the late change: the same targets for the bank and the top in the smaller outline (`build/message_bank_b/`, `build/hasp_fec_b/`), from revision A's synthesized netlists, scan order and global placement, with the clusters of `build/lane_cluster`; `make hasp_fec_b-bumps` writes `signoff/hasp_fec_b.bumps.toml` |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
 | `make signoff` | Rebuilds every level to GDS and views, ECO stage included, runs the sign-off command whole at every level in turn, partitions first, then the project's own checks: floorplan and scan targets, scan shift, four-state run, flat timing, skew across levels and the top's IR with the blocks' current spread, and the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
 | `make handoff` | Each level's GDS, LEF, Liberty at three corners, netlist, constraints by mode and sign-off parasitics (SS, FF) into `build/handoff/LEVEL/`, after its sign-off run |
