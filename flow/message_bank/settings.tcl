@@ -35,6 +35,9 @@ set settings(scan_chains)    {clk {0 1 2 3 4 5}}
 set settings(place_density)  0.56
 set settings(setup_margin)   0
 set settings(stream_gap)     4.992
-set settings(layer_adjustment) 0.25
+# Revision B's bank global-routes 43,521 gcell edges over a capacity reduced by a quarter, none short of
+# raw tracks, and the detours cost its paths along the bands; with a reserve of 0.15 detailed routing still
+# ends clean, at -130.5 ps in place of -141.4 ps and -4.0 ps of hold in place of -38.9 ps (run record r103).
+set settings(layer_adjustment) [expr {$tile(revision) eq "b" ? 0.15 : 0.25}]
 set settings(scan_out_gate) AND2x2_ASAP7_75t_R
 set settings(band_guides)    {north 130 260 40}  ;# band, x from, x to, highest density in percent
