@@ -1,15 +1,27 @@
+# REVISIONS
+# REVISION=B points the checks below at the late change, which lays out the bank and the top again
+# as levels of their own (message_bank_b, hasp_fec_b) and reuses the cluster as signed off.
+REVISION ?= A
+ifeq ($(filter A B,$(REVISION)),)
+$(error REVISION must be A or B, not '$(REVISION)')
+endif
+REVISION_SUFFIX := $(if $(filter B,$(REVISION)),_b)
+REVISION_REUSED := lane_cluster
+revision_level = $(if $(filter $(REVISION_REUSED),$(1)),$(1),$(1)$(REVISION_SUFFIX))
+
 # FLAT TIMING AND SKEW ACROSS THE LEVELS
 # Each level is read from its own sign-off run folder (its final netlist, extracted parasitics and
 # report), so make signoff must have run every level first. Setting FLAT_TOP=lane_cluster times the
-# cluster alone against its own sign-off.
+# cluster alone against its own sign-off. Levels are named by module, and each module's run is
+# that of the revision.
 FLAT_TOP    ?= hasp_fec
-FLAT_OUT    ?= $(BUILD)/flat
+FLAT_OUT    ?= $(BUILD)/flat$(REVISION_SUFFIX)
 FLAT_MODES  ?= func shift
 FLAT_PATHS  ?= 20
 FLAT_CPUS   ?= 14
-FLAT_RUN_lane_cluster ?= $(BUILD)/signoff/lane_cluster
-FLAT_RUN_message_bank ?= $(BUILD)/signoff/message_bank
-FLAT_RUN_hasp_fec     ?= $(BUILD)/signoff/hasp_fec
+FLAT_RUN_lane_cluster ?= $(BUILD)/signoff/$(call revision_level,lane_cluster)
+FLAT_RUN_message_bank ?= $(BUILD)/signoff/$(call revision_level,message_bank)
+FLAT_RUN_hasp_fec     ?= $(BUILD)/signoff/$(call revision_level,hasp_fec)
 FLAT_LEVELS  = $(FLAT_TOP) $($(FLAT_TOP)_BLOCKS)
 FLAT_RUNS    = $(foreach level,$(FLAT_LEVELS),$(level) $(FLAT_RUN_$(level)))
 
@@ -114,15 +126,15 @@ flat-skew-fault: $(FLAT_SEQ)
 # each pin shape, so a partition's current enters the top's grid at its middle. This check draws
 # each partition's and SRAM's power through every via on its pins instead, from the top's sign-off
 # run (layout and power) and the assumed bumps, at the limit of the top's IR share.
-IR_RUN      ?= $(BUILD)/signoff/hasp_fec
-IR_OUT      ?= $(BUILD)/ir_spread
+IR_RUN      ?= $(BUILD)/signoff/$(call revision_level,hasp_fec)
+IR_OUT      ?= $(BUILD)/ir_spread$(REVISION_SUFFIX)
 IR_CPUS     ?= 4-6
-IR_SOURCES  ?= signoff/hasp_fec.bumps.toml
+IR_SOURCES  ?= signoff/$(call revision_level,hasp_fec).bumps.toml
 # The power is computed at the typical corner, whose supply this is.
 IR_SUPPLY   ?= 0.7
 IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(hasp_fec_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) \
-    $(foreach b,$(hasp_fec_BLOCKS),$(BUILD)/$(b)/$(b).lef)
-IR_BLOCKS    = $(foreach b,$(hasp_fec_BLOCKS),$(b) $(BUILD)/signoff/$(b)/report.json)
+    $(foreach b,$(hasp_fec_BLOCKS),$(BUILD)/$(call revision_level,$(b))/$(b).lef)
+IR_BLOCKS    = $(foreach b,$(hasp_fec_BLOCKS),$(b) $(BUILD)/signoff/$(call revision_level,$(b))/report.json)
 
 # One run: $(1) is the feed points and $(2) the report folder.
 ir_spread = mkdir -p $(2) && IR_LEFS="$(IR_LEFS)" IR_DEF=$(IR_RUN)/layout/final.def \
@@ -130,7 +142,13 @@ ir_spread = mkdir -p $(2) && IR_LEFS="$(IR_LEFS)" IR_DEF=$(IR_RUN)/layout/final.
     IR_SOURCES=$(1) IR_RC=$(SET_RC_TCL) IR_SUPPLY=$(IR_SUPPLY) IR_OUT=$(2) \
     taskset -c $(IR_CPUS) openroad -no_splash -threads 3 -exit scripts/ir_spread.tcl > $(2)/session.log 2>&1
 
-.PHONY: ir-spread ir-spread-fault
+# The assumed bumps on the revision's own M9 straps, none over its notch. The file is committed, and
+# make signoff writes it again from the top's final DEF before the top's run.
+.PHONY: ir-spread ir-spread-fault ir-bumps
+ir-bumps:
+	$(PYTHON_EXE) scripts/bump_sources.py --def $(BUILD)/$(call revision_level,hasp_fec)/final.def --pitch 43.2 --pad 16 \
+	    --out $(IR_SOURCES)
+
 ir-spread:
 	@$(call ir_spread,$(IR_SOURCES),$(IR_OUT)); status=$$?; grep -E '^(PASS|FAIL)|IR SPREAD' $(IR_OUT)/session.log; exit $$status
 
@@ -143,3 +161,42 @@ ir-spread-fault:
 	@-$(call ir_spread,$(IR_OUT)/fault/bumps.toml,$(IR_OUT)/fault)
 	@grep -E '^(PASS|FAIL)|IR SPREAD' $(IR_OUT)/fault/session.log
 	@grep -q '^FAIL drop/' $(IR_OUT)/fault/session.log && echo "ir-spread-fault: caught"
+
+# PIN COMPARISON OF THE TWO REVISIONS
+# Every pin of the top in revision A against revision B: kept edges exactly, the notch floor in
+# order. The table goes into the hand-off.
+PIN_A_DEF ?= $(BUILD)/hasp_fec/final.def
+PIN_B_DEF ?= $(BUILD)/hasp_fec_b/final.def
+PIN_OUT   ?= $(BUILD)/pin_compare
+
+.PHONY: pin-compare pin-compare-fault
+pin-compare:
+	@mkdir -p $(PIN_OUT)
+	@$(PYTHON) scripts/pin_compare.py --a $(PIN_A_DEF) --b $(PIN_B_DEF) --table $(PIN_OUT)/table.txt
+
+# PLANTED FAULTS
+# Each is a copy of revision B's DEF with one fault, and must fail for its own reason. The first
+# moves one west pin by a single 0.048 um grid step.
+PIN_FAULTS := west_moved notch_order layer_changed pin_missing unreadable
+pin_fault_west_moved    := --move link_clk 0 0.048
+pin_fault_notch_order   := --swap m_bits_tdata[3] m_bits_tdata[4]
+pin_fault_layer_changed := --layer clk M3
+pin_fault_pin_missing   := --drop scan_out[31]
+pin_fault_unreadable    := --garble s_llr_tvalid
+pin_caught_west_moved    := FAIL link_clk on the west edge moved
+pin_caught_notch_order   := FAIL notch floor out of order at position
+pin_caught_layer_changed := FAIL clk on the south edge changed layer
+pin_caught_pin_missing   := FAIL scan_out[31] is in revision A only
+pin_caught_unreadable    := PIN COMPARE FAIL: cannot read:
+
+pin-compare-fault:
+	@mkdir -p $(PIN_OUT)/fault
+	@missed=0; \
+	$(foreach fault,$(PIN_FAULTS),\
+	$(PYTHON) scripts/pin_fault.py --def $(PIN_B_DEF) --out $(PIN_OUT)/fault/final.def $(pin_fault_$(fault)) > /dev/null || exit 1; \
+	if $(PYTHON) scripts/pin_compare.py --a $(PIN_A_DEF) --b $(PIN_OUT)/fault/final.def > $(PIN_OUT)/fault/$(fault).txt; then \
+	  echo "missed: $(fault) passed"; missed=1; \
+	elif grep -qF '$(pin_caught_$(fault))' $(PIN_OUT)/fault/$(fault).txt; then \
+	  echo "seen:   $(fault): $$(grep -m1 -F '$(pin_caught_$(fault))' $(PIN_OUT)/fault/$(fault).txt)"; \
+	else echo "missed: $(fault) failed for another reason, see $(PIN_OUT)/fault/$(fault).txt"; missed=1; fi; ) \
+	rm -f $(PIN_OUT)/fault/final.def; exit $$missed
