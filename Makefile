@@ -4,7 +4,7 @@ BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 
-.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants flow-build cases signoff handoff clean
+.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants flow-build flow-build-b cases signoff release handoff clean
 all: ci
 
 include flow.mk
@@ -54,10 +54,14 @@ flow-build:
 	  wait $$partition && test $$status = 0
 	$(MAKE) hasp_fec-route hasp_fec-abstract FLOW_THREADS=8 FLOW_CPUS=0-7
 
+# Revision B joins once the flow has its levels, and its pins are then compared with revision A's.
+FLOW_REVISION_B := $(filter message_bank_b hasp_fec_b,$(FLOW_LEVELS))
 ci-flow: flow-build
+	$(if $(FLOW_REVISION_B),$(MAKE) flow-build-b)
 	$(MAKE) flow-checks flow-early
-	$(PYTHON) scripts/slack_gate.py --build $(BUILD) lane_cluster:10_final message_bank:10_final hasp_fec:10_final
-	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec
+	$(PYTHON) scripts/slack_gate.py --build $(BUILD) $(foreach level,lane_cluster message_bank hasp_fec $(FLOW_REVISION_B),$(level):10_final)
+	$(PYTHON) scripts/route_gate.py --build $(BUILD) lane_cluster message_bank hasp_fec $(FLOW_REVISION_B)
+	$(if $(FLOW_REVISION_B),$(MAKE) pin-compare)
 	$(MAKE) flow-equivalence flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final
 
 ci-flow-top-mutants:
@@ -71,55 +75,123 @@ ci-flow-top-mutants:
 
 ci: ci-designs ci-function ci-fourstate ci-mutants ci-flow-top-mutants
 
+# REVISIONS
+# Revision A is the base tile. Revision B is the late change: the bank and the top are laid out
+# again from the frozen netlists as levels of their own, and the cluster is reused as signed off.
+# Each level's sign-off name is that of its configuration, and its views carry the module's name.
+REVISION_A_LEVELS := lane_cluster message_bank hasp_fec
+REVISION_B_LEVELS := lane_cluster message_bank_b hasp_fec_b
+SIGNOFF_LEVELS    := lane_cluster message_bank message_bank_b hasp_fec hasp_fec_b
+
+# Revision B's layouts, once revision A's views exist: the bank first, then the top on it.
+flow-build-b:
+	$(MAKE) message_bank_b-route message_bank_b-abstract FLOW_THREADS=$(FLOW_THREADS) FLOW_CPUS=$(FLOW_CPUS)
+	$(MAKE) hasp_fec_b-route hasp_fec_b-abstract FLOW_THREADS=$(FLOW_THREADS) FLOW_CPUS=$(FLOW_CPUS)
+
 # FULL SIGN-OFF
-# Every level is rebuilt to GDS and views, the ECO stage included. The sign-off command then runs
-# whole on each level in turn, partitions first. One run needs most of the machine's memory: with
-# both partitions side by side, the kernel stopped the bank's RTL reader for lack of memory. The
-# project's own checks follow, on the same layouts and sign-off runs. Every step runs into its own
-# log, and make fails at the end if any step failed.
-SIGNOFF_THREADS ?= 4
-SIGNOFF_LOGS = $(BUILD)/logs/signoff
+# Both revisions are rebuilt to GDS and views, the ECO stage included, and the sign-off command
+# runs whole on each of the five levels in turn. One whole run needs most of the machine's memory:
+# with both partitions side by side, the kernel stopped the bank's RTL reader for lack of memory.
+# Light steps run beside a whole run on cores of their own: revision B's flow and the project's
+# layout checks beside the cluster's run, and revision A's flat timing, skew and IR beside
+# revision B's top. Flat timing takes 8 GB a session, so there it runs one session at a time.
+# Every step runs into its own log, and make fails at the end if any step failed.
+#
+# By the whole runs of make signoff from a clean checkout (cluster about 60 minutes, bank 59, top
+# 85 on four threads) the five runs alone take about 5.8 hours and the whole target about 6.5.
+# The top runs on four threads because its mutant proofs need about 17 GB a thread.
+SIGNOFF_CPUS      ?= 0-11
+SIGNOFF_SIDE_CPUS ?= 12-14
+SIGNOFF_THREADS_lane_cluster   ?= 8
+SIGNOFF_THREADS_message_bank   ?= 8
+SIGNOFF_THREADS_message_bank_b ?= 8
+SIGNOFF_THREADS_hasp_fec       ?= 4
+SIGNOFF_THREADS_hasp_fec_b     ?= 4
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+SIGNOFF_LOGS  = $(BUILD)/logs/signoff
 define signoff_step
 { ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
   if test $$? = 0; then verdict=PASS; else verdict=FAIL; echo $(1) >> $(SIGNOFF_LOGS)/failed; fi; \
-  printf '%-14s %s  %s\n' $(1) $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; }
+  printf '%-18s %s  %s\n' $(1) $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; }
 endef
-signoff_level = $(call signoff_step,$(1),taskset -c $(2) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) \
-    --out $(BUILD)/signoff/$(1))
+signoff_level = $(call signoff_step,$(1),$(MAKE) signoff-level-$(1))
+signoff_stop = test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: $(1) failed, see $(SIGNOFF_LOGS)"; exit 1; }
+
+# The project's own checks on one revision's whole runs.
+define signoff_revision_checks
+$(call signoff_step,flat_timing_$(1),$(MAKE) flat-timing -j $(2) REVISION=$(1) FLAT_CPUS=$(3)); \
+  $(call signoff_step,flat_skew_$(1),$(MAKE) flat-skew REVISION=$(1)); \
+  $(call signoff_step,ir_spread_$(1),$(MAKE) ir-spread REVISION=$(1) IR_CPUS=$(3))
+endef
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed
-	@$(call signoff_step,flow,$(MAKE) flow-build)
-	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: the flow failed, see $(SIGNOFF_LOGS)/flow.log"; exit 1; }
-	@$(call signoff_level,lane_cluster,0-13)
-	@$(call signoff_level,message_bank,0-13)
-	@$(call signoff_level,hasp_fec,0-13)
-	@$(call signoff_step,floorplan,$(MAKE) flow-checks)
-	@$(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=4 FLOW_CPUS=0-3 SCAN_STAGE=10_final)
-	@$(call signoff_step,fourstate,$(MAKE) fourstate FLOW_CPUS=0)
-	@$(call signoff_step,flat_timing,$(MAKE) flat-timing -j 4 FLAT_CPUS=0-13)
-	@$(call signoff_step,flat_skew,$(MAKE) flat-skew)
-	@$(call signoff_step,ir_spread,$(MAKE) ir-spread)
+	@$(call signoff_step,flow_A,$(MAKE) flow-build)
+	@$(call signoff_stop,revision A's flow)
+	@{ $(call signoff_step,flow_B,$(MAKE) flow-build-b FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS)); \
+	   $(call signoff_step,bumps_B,$(MAKE) ir-bumps REVISION=B); \
+	   $(call signoff_step,pin_compare,$(MAKE) pin-compare); \
+	   $(call signoff_step,floorplan,$(MAKE) flow-checks); \
+	   $(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS) SCAN_STAGE=10_final); \
+	   $(call signoff_step,fourstate,$(MAKE) fourstate FLOW_CPUS=$(lastword $(subst -, ,$(SIGNOFF_SIDE_CPUS)))); } & side=$$!; \
+	  $(call signoff_level,lane_cluster); wait $$side
+	@$(call signoff_stop,revision B's flow or the views)
+	@$(call signoff_level,message_bank)
+	@$(call signoff_level,message_bank_b)
+	@$(call signoff_level,hasp_fec)
+	@{ $(call signoff_revision_checks,A,1,$(SIGNOFF_SIDE_CPUS)); } & side=$$!; \
+	  $(call signoff_level,hasp_fec_b); wait $$side
+	@$(call signoff_revision_checks,B,4,$(SIGNOFF_CPUS))
 	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; }
 
+# One whole run. Every step of make signoff is a make of its own, so that make -n starts none of
+# them beside the steps that share its line.
+signoff-level-%:
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_RUNS)/$*
+
+# RELEASE
+# The release bars on every level of both revisions, run after make signoff on its layouts into
+# folders of their own. An open item fails a release, so each verdict is printed and logged as it
+# stands. Only a run that gives no verdict fails this target.
+RELEASE_LOGS = $(BUILD)/logs/release
+release:
+	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@status=0; $(foreach level,$(SIGNOFF_LEVELS),\
+	  taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$(level).toml --release -j $(SIGNOFF_THREADS_$(level)) \
+	    --out $(SIGNOFF_RUNS)/$(level).release > $(RELEASE_LOGS)/$(level).log 2>&1; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL)' $(RELEASE_LOGS)/$(level).log | tail -n 1); \
+	  test -n "$$verdict" || { verdict="no verdict, see $(RELEASE_LOGS)/$(level).log"; status=1; }; \
+	  printf '%-16s %s\n' $(level) "$$verdict" | tee -a $(RELEASE_LOGS)/verdicts.txt;) \
+	exit $$status
+
 # HAND-OFF VIEWS
-# Each level's GDS, LEF, Liberty at three corners, netlist and constraints by mode, and the
-# parasitics of its sign-off run's extraction, into build/handoff/LEVEL/.
+# For each revision and each level, under its module's name: GDS, LEF (the top's with its L
+# outline), Liberty at three corners, netlist, constraints by mode, the parasitics of its sign-off
+# run's extraction at SS and FF, and the summary of its sign-off report. The pin comparison of the
+# two revisions goes beside them.
 HANDOFF = $(BUILD)/handoff
 handoff:
-	@for level in $(LEVELS); do \
-	  folder=$(HANDOFF)/$$level; rm -rf $$folder && mkdir -p $$folder/constraints || exit 1; \
-	  cp $(BUILD)/$$level/final.gds $$folder/$$level.gds && cp $(BUILD)/$$level/final.v $$folder/$$level.v \
-	    && cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
-	          $(BUILD)/$$level/$${level}_fast.lib $$folder/ \
-	    && cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/environment.sdc $$folder/constraints/ \
-	    || exit 1; \
-	  for corner in SS FF; do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$folder/$${level}_$$corner.spef || exit 1; \
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for revision in A B; do \
+	  levels="$(REVISION_A_LEVELS)"; test $$revision = A || levels="$(REVISION_B_LEVELS)"; \
+	  for level in $$levels; do \
+	    module=$${level%_b}; source=$(BUILD)/$$level; folder=$(HANDOFF)/$$revision/$$module; \
+	    mkdir -p $$folder/constraints || exit 1; \
+	    cp $$source/final.gds $$folder/$$module.gds && cp $$source/final.v $$folder/$$module.v \
+	      && cp $$source/$$module.lef $$source/$${module}_slow.lib $$source/$${module}_typical.lib \
+	            $$source/$${module}_fast.lib $$folder/ \
+	      && cp constraints/$$module.func.sdc constraints/$$module.shift.sdc constraints/environment.sdc $$folder/constraints/ \
+	      || exit 1; \
+	    for corner in SS FF; do \
+	      cp $(SIGNOFF_RUNS)/$$level/parasitics/$$corner.spef $$folder/$${module}_$$corner.spef || exit 1; \
+	    done; \
+	    $(PYTHON) scripts/signoff_summary.py $(SIGNOFF_RUNS)/$$level/report.json --level $$level \
+	      > $$folder/signoff_summary.txt || exit 1; \
+	    echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	  done; \
-	  echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; \
 	done
+	@cp $(PIN_OUT)/table.txt $(HANDOFF)/pin_comparison.txt && echo "$(HANDOFF)/pin_comparison.txt"
 
 clean:
 	rm -rf $(BUILD)/*
