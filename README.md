@@ -124,11 +124,13 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
 | `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
-| `make flat-timing`, `make flat-skew` | Flat timing across the levels and clock skew at the port registers across levels, from each level's whole sign-off run under `build/signoff/`; each has a `-fault` target that must be caught |
+| `make flat-timing`, `make flat-skew`, `make ir-spread` | Flat timing across the levels, clock skew at the port registers across levels and the top's IR with the blocks' current spread, from each level's whole sign-off run under `build/signoff/` (`REVISION=B` for the late change); each has a `-fault` target that must be caught |
 | `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
-| `make signoff` | Rebuilds every level to GDS and views, ECO stage included, runs the sign-off command whole at every level in turn, partitions first, then the project's own checks: floorplan and scan targets, scan shift, four-state run, flat timing, skew across levels and the top's IR with the blocks' current spread, and the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
-| `make handoff` | Each level's GDS, LEF, Liberty at three corners, netlist, constraints by mode and sign-off parasitics (SS, FF) into `build/handoff/LEVEL/`, after its sign-off run |
+| `make signoff` | Rebuilds both revisions (A, and the late change B: `message_bank_b`, `hasp_fec_b`) to GDS and views, ECO stage included, runs the sign-off command whole at each of the five levels in turn, and the project's own checks: floorplan and scan targets, scan shift, four-state run, the pin comparison, and for each revision flat timing, skew across levels and the top's IR with the blocks' current spread; then the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
+| `make handoff` | For each revision and level, GDS, LEF, Liberty at three corners, netlist, constraints by mode, sign-off parasitics (SS, FF) and the sign-off summary into `build/handoff/A/MODULE/` and `build/handoff/B/MODULE/`, with the pin comparison's table |
+| `make release` | The sign-off command's release bars on every level of both revisions, after `make signoff`; each verdict is printed and logged in `build/logs/release/` |
+| `make pin-compare`, `make pin-compare-fault` | Every pin of the two revisions' tops: kept edges exactly, notch floor in order; the fault target plants five faults in copies of revision B's DEF |
 
 The project needs these tools on the machine: the `signoff` command, which is the project's sign-off and the
 only judge of SIGNOFF PASS; the synthesis, place-and-route, simulation and equivalence tools named with their
