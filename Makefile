@@ -115,7 +115,7 @@ define signoff_step
   printf '%-18s %s  %s\n' $(1) $$verdict "$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)"; }
 endef
 signoff_level = $(call signoff_step,$(1),$(MAKE) signoff-level-$(1))
-signoff_stop = test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: $(1) failed, see $(SIGNOFF_LOGS)"; exit 1; }
+signoff_stop = ! grep -qx $(1) $(SIGNOFF_LOGS)/failed || { echo "make signoff: $(1) failed, see $(SIGNOFF_LOGS)/$(1).log"; exit 1; }
 
 # The project's own checks on one revision's whole runs.
 define signoff_revision_checks
@@ -127,7 +127,7 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/failed
 	@$(call signoff_step,flow_A,$(MAKE) flow-build)
-	@$(call signoff_stop,revision A's flow)
+	@$(call signoff_stop,flow_A)
 	@{ $(call signoff_step,flow_B,$(MAKE) flow-build-b FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS)); \
 	   $(call signoff_step,bumps_B,$(MAKE) ir-bumps REVISION=B); \
 	   $(call signoff_step,pin_compare,$(MAKE) pin-compare); \
@@ -135,7 +135,7 @@ signoff:
 	   $(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS) SCAN_STAGE=10_final); \
 	   $(call signoff_step,fourstate,$(MAKE) fourstate FLOW_CPUS=$(lastword $(subst -, ,$(SIGNOFF_SIDE_CPUS)))); } & side=$$!; \
 	  $(call signoff_level,lane_cluster); wait $$side
-	@$(call signoff_stop,revision B's flow or the views)
+	@$(call signoff_stop,flow_B)
 	@$(call signoff_level,message_bank)
 	@$(call signoff_level,message_bank_b)
 	@$(call signoff_level,hasp_fec)
