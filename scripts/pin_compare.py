@@ -181,8 +181,15 @@ def read_def(path):
     box = (min(xs), min(ys), max(xs), max(ys))
 
     # NOTCH
-    # The neighbour's notch is the placement keep-out that shares the die's north-east corner.
-    corner = [rect for rect in notches if rect[2] == box[2] and rect[3] == box[3] and rect[0] > box[0] and rect[1] > box[1]]
+    # An L-shaped die area has one corner inside its bounding box, the notch's. A rectangular one
+    # leaves the notch to the placement keep-out that shares its north-east corner.
+    if len(die) > 2:
+        inner = [(x, y) for x, y in die if box[0] < x < box[2] and box[1] < y < box[3]]
+        if len(die) != 6 or len(inner) != 1:
+            raise Unreadable("%s: the die area is not an L with a notch at its north-east corner" % path)
+        corner = [(inner[0][0], inner[0][1], box[2], box[3])]
+    else:
+        corner = [rect for rect in notches if rect[2] == box[2] and rect[3] == box[3] and rect[0] > box[0] and rect[1] > box[1]]
     if len(corner) != 1:
         raise Unreadable("%s: expected one placement blockage at the die's north-east corner, found %d" % (path, len(corner)))
     return {"units": units, "box": box, "notch": corner[0], "pins": pins}
