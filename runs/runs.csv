@@ -208,3 +208,13 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r104a,message_bank_b,sign-off --only frozen on a stand-in (revision A's bank with one north pin moved): frozen passes 2 of 2,not measured,not measured,not measured,not measured,not measured,not measured
+r104b,hasp_fec_b,sign-off --only frozen on a stand-in (revision A's top with the notch floor and m_bits pins 9.44 um south): frozen passes 5 of 5,not measured,not measured,not measured,not measured,not measured,not measured
+r104c,hasp_fec,pin comparison of revision A against itself (PASS: 268 pins; 0 moved),not measured,not measured,not measured,not measured,not measured,not measured
+r104d,hasp_fec,pin comparison fault target on copies of revision A's DEF (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
+r104e,hasp_fec_b,pin comparison of revision A against the stand-in of revision B (PASS: 67 notch pins moved -9.44 um in order),not measured,not measured,not measured,not measured,not measured,not measured
+r104f,hasp_fec_b,pin comparison fault target on copies of the stand-in of revision B (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
+r104g,all,make handoff of revision A from the reference whole runs (every view and summary written),not measured,not measured,not measured,not measured,not measured,not measured
+r104i,hasp_fec_b,sign-off --only levels (fails: no whole run of message_bank_b yet),not measured,not measured,not measured,not measured,not measured,not measured
+r104j,hasp_fec,pin comparison of revision A against itself after the L-shaped die area change (PASS),not measured,not measured,not measured,not measured,not measured,not measured
+r104k,hasp_fec_b,pin comparison fault target on the stand-in after the same change (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
