@@ -100,6 +100,7 @@ flow-build-b:
 # By the whole runs of make signoff from a clean checkout (cluster about 60 minutes, bank 59, top
 # 85 on four threads) the five runs alone take about 5.8 hours and the whole target about 6.5.
 # The top runs on four threads because its mutant proofs need about 17 GB a thread.
+# SIGNOFF_RELEASE=1 adds make release at the end, which takes as long again.
 SIGNOFF_CPUS      ?= 0-11
 SIGNOFF_SIDE_CPUS ?= 12-14
 SIGNOFF_THREADS_lane_cluster   ?= 8
@@ -143,6 +144,7 @@ signoff:
 	  $(call signoff_level,hasp_fec_b); wait $$side
 	@$(call signoff_revision_checks,B,4,$(SIGNOFF_CPUS))
 	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@$(if $(filter 1,$(SIGNOFF_RELEASE)),$(call signoff_step,release,$(MAKE) release),true)
 	@test ! -s $(SIGNOFF_LOGS)/failed || { echo "make signoff: failed in $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; }
 
 # One whole run. Every step of make signoff is a make of its own, so that make -n starts none of
