@@ -259,3 +259,13 @@ r103e,message_bank_b,trial global route with the chains joined in revision A's o
 r103f,message_bank_b,routed final and views of the committed flow (58.1% placed; equivalence with the RTL and scan shift through 6 chains pass),-141.4,-37480.8,-38.9,43521,0,31192 (routed)
 r103g,hasp_fec_b,routed final and views of revision B's top on r103f's bank (1 gcell edge over in global route; equivalence with the RTL and scan shift through 32 chains pass; kept pins at revision A's coordinates),+2.2,0,-17.4,1,0,194018 (routed)
 r103h,all,revision A rebuilt with revision B's flow in place (every level's DEFs from floorplan to final and LEF byte for byte r99's),+11.3,0,+1.9,1,0,not measured
+r104a,message_bank_b,sign-off --only frozen on a stand-in (revision A's bank with one north pin moved): frozen passes 2 of 2,not measured,not measured,not measured,not measured,not measured,not measured
+r104b,hasp_fec_b,sign-off --only frozen on a stand-in (revision A's top with the notch floor and m_bits pins 9.44 um south): frozen passes 5 of 5,not measured,not measured,not measured,not measured,not measured,not measured
+r104c,hasp_fec,pin comparison of revision A against itself (PASS: 268 pins; 0 moved),not measured,not measured,not measured,not measured,not measured,not measured
+r104d,hasp_fec,pin comparison fault target on copies of revision A's DEF (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
+r104e,hasp_fec_b,pin comparison of revision A against the stand-in of revision B (PASS: 67 notch pins moved -9.44 um in order),not measured,not measured,not measured,not measured,not measured,not measured
+r104f,hasp_fec_b,pin comparison fault target on copies of the stand-in of revision B (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
+r104g,all,make handoff of revision A from the reference whole runs (every view and summary written),not measured,not measured,not measured,not measured,not measured,not measured
+r104i,hasp_fec_b,sign-off --only levels (fails: no whole run of message_bank_b yet),not measured,not measured,not measured,not measured,not measured,not measured
+r104j,hasp_fec,pin comparison of revision A against itself after the L-shaped die area change (PASS),not measured,not measured,not measured,not measured,not measured,not measured
+r104k,hasp_fec_b,pin comparison fault target on the stand-in after the same change (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
