@@ -63,7 +63,8 @@ Findings of the bench and of the review
 Synthesis
 ---------
 
-Each level was synthesized on the RTL of commit a8368c3 (r106t) against the reference build of the frozen RTL:
+Each level was synthesized on the RTL of commit a8368c3 (r106t) against the reference build of the frozen RTL.
+The top synthesized to the same count and slack on 7eed081, which only narrows two registers:
 
 ==============  ==============  ==============  ==========================  ==========================
 Level           Cells, r106t    Cells, frozen   Worst slack, r106t (ps)     Worst slack, frozen (ps)
@@ -84,6 +85,7 @@ Checks
 Run        Check                                           Result
 =========  ==============================================  =================================================
 r106o      top, design and bench                           PASS, 16 of 16; 3.6203 and 0.907
+r106w      top, design and bench on 7eed081                PASS, 16 of 16; 3.6203 and 0.907
 r106p      lane cluster, design and bench                  PASS, 15 of 15
 r106q      message bank, design and bench                  PASS, 15 of 15
 r106r      four-state run, functional and test mode        FOURSTATE PASS and BENCH PASS in both
