@@ -113,11 +113,41 @@ The trellis monitor (r106u, ``make trellis-monitor`` on a8368c3) passes ``trelli
   The unload of the block before ended before the new block's first backward pass, so the case did not reach
   the overlap that the monitor expects there.
 
+Mutants
+-------
+
+The top's draw on a8368c3 (r106n, one thread, 50 minutes) fails its first bar and passes the second::
+
+    FAIL  mutants      1 of 2 items passed, 3012 s
+          fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+16 of the 20 in control logic were caught (survivors 90, 95, 106 and 107). The draw follows the changed text,
+so it differs from that of the frozen RTL (26 of 30 in r98v). The six survivors of the first bar:
+
+=========  =====================================================  ==================================================
+Survivor   Mutant                                                 Note
+=========  =====================================================  ==================================================
+4          ``viterbi_traceback``: ``trace_slot`` stuck at 0 in    unchanged logic
+           the read enable of survivor macro 0
+9          ``seq_turbo``: ``abandon_pending`` set when a block    new logic. The flag is cleared at the next
+           dropped before its dispatch is taken                   dispatch and acts only outside S_IDLE, so we
+                                                                  found no input that shows it
+14         ``turbo_candidates``: a constant bit of a difference   unchanged logic
+18         ``input_fifo``: ``~test_mode`` inverted in the reset   new logic. In functional mode the link side's
+           of the link side's read pointer copy                   copy then clears with ``link_rst_n`` and is
+                                                                  sampled again before tready rises
+22         ``settings_bank``: lost reset of ``square_q``          unchanged logic
+29         ``seq_column_table``: a bit of the LDPC table          unchanged logic
+=========  =====================================================  ==================================================
+
+These stand as misses for better tests of the bench. No test was written for them here.
+
 Not run or open
 ---------------
 
-* The mutants of the top run on a8368c3 (r106n) and had not finished when this record was written.
+* The top's mutant bar of 26 of 30 is missed (24 of 30, above).
 * Survivor macro reuse after the traceback is not in the RTL (see above), and the model's window keeps it.
 * The constraints of the shift mode still time ``rst_n`` and ``link_rst_n`` with an unclocked maximum delay.
   Through the test-mode choice both now reach data inputs of flops in their own domain.
+* The crossings check could not run on the top in this build, for want of the partitions' Liberty views.
 * No equivalence proof was run on the changed levels, and no level was placed or implemented again.

@@ -239,3 +239,5 @@ r106t,lane_cluster message_bank hasp_fec,synthesis of a8368c3 (cells 81992 / 623
 r106u,hasp_fec,trellis monitor on a8368c3 (survivor and groups pass; eight cases fail on stat_check_idle low at e' + 2 (109 samples); K = 40 turnaround 34 against the monitor's 26; no overlap reached in drop_modes and reset_core; every case BENCH PASS),not run,not run,not run,not run,not run,not measured
 r106v,lane_cluster message_bank hasp_fec,unit testbenches on 911279a (sequencer 3 of 3; input FIFO 18 of 18 after test_mode was tied low in its bench; packet parser; cluster 5 of 5; bank 7 of 7),not run,not run,not run,not run,not run,not measured
 r106w,hasp_fec,bench check on the RTL of 7eed081 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907) and synthesis (31142 cells),synthesis,+1.3,not run,not run,not run,not run,not measured
+r106n,hasp_fec,mutant draw on a8368c3 (FAIL: 24 of 30 caught against 26; control 16 of 20 caught; survivors 4 9 14 18 22 29 and 90 95 106 107),not run,not run,not run,not run,not run,not measured
+r106x,hasp_fec,crossings check (could not run: no partition Liberty views in this build),not run,not run,not run,not run,not run,not measured
