@@ -226,7 +226,7 @@ r106b,lane_cluster,bench check on the RTL of f761a17 through the top (design PAS
 r106c,message_bank,bench check on the RTL of f761a17 through the top (design PASS; bench 14 of 15: workload fails on the trellis goal as r106a),not run,not run,not run,not run,not run,not measured
 r106d,hasp_fec,four-state run on the RTL of f761a17 (functional PASS with 0 unknown values; test mode FAIL with s_llr_tready unknown at 12 edges),not run,not run,not run,not run,not run,not measured
 r106e,hasp_fec,four-state run after the link side ignores the handshake in test mode (functional PASS; test mode FAIL at 3 edges),not run,not run,not run,not run,not run,not measured
-r106f,lane_cluster message_bank hasp_fec,synthesis of the revised RTL (cells 82029 / 62339 / 30917 against 81906 / 62166 / 30419 frozen),synthesis,+2.6 / -1.2 / +6.3,not run,not run,not run,not run,not measured
+r106f,lane_cluster message_bank hasp_fec,synthesis of the revised RTL (cells 82029 / 62339 / 30917 against 81906 / 62166 / 30419 frozen),+2.6 / -1.2 / +6.3,not run,not run,not run,not run,not measured
 r106g,hasp_fec,bench check on the RTL of d00d416 with the early block start (design PASS; bench 16 of 16; state steps 3.6148; check updates 0.907),not run,not run,not run,not run,not run,not measured
 r106h,hasp_fec,mutant draw on d00d416 (stopped before its end to restart on the final commit as r106n),not run,not run,not run,not run,not run,not measured
 r106i,lane_cluster,bench check on the RTL of d00d416 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
@@ -239,7 +239,7 @@ r106p,lane_cluster,bench check on the RTL of a8368c3 through the top (design PAS
 r106q,message_bank,bench check on the RTL of a8368c3 through the top (design PASS; bench 15 of 15),not run,not run,not run,not run,not run,not measured
 r106r,hasp_fec,four-state run on a8368c3 (functional and test mode PASS),not run,not run,not run,not run,not run,not measured
 r106s,lane_cluster message_bank hasp_fec,design descriptions regenerated from a8368c3 (unchanged),not run,not run,not run,not run,not run,not measured
-r106t,lane_cluster message_bank hasp_fec,synthesis of a8368c3 (cells 81992 / 62339 / 31142 against 81906 / 62166 / 30419 frozen),synthesis,+2.3 / -1.2 / +1.3,not run,not run,not run,not run,not measured
+r106t,lane_cluster message_bank hasp_fec,synthesis of a8368c3 (cells 81992 / 62339 / 31142 against 81906 / 62166 / 30419 frozen),+2.3 / -1.2 / +1.3,not run,not run,not run,not run,not measured
 r106u,hasp_fec,trellis monitor on a8368c3 (survivor and groups pass; eight cases fail on stat_check_idle low at e' + 2 (109 samples); K = 40 turnaround 34 against the monitor's 26; no overlap reached in drop_modes and reset_core; every case BENCH PASS),not run,not run,not run,not run,not run,not measured
 r106v,lane_cluster message_bank hasp_fec,unit testbenches on 911279a (sequencer 3 of 3; input FIFO 18 of 18 after test_mode was tied low in its bench; packet parser; cluster 5 of 5; bank 7 of 7),not run,not run,not run,not run,not run,not measured
 r101a,hasp_fec,routed with the partitions' feeds balanced at SS and FF against all registers' mean through RVT delay buffers (stopped in the ECO stage on a fault of its new step),-83.0,-969.4,+17.3,not measured,not measured,196665
@@ -269,3 +269,6 @@ r104g,all,make handoff of revision A from the reference whole runs (every view a
 r104i,hasp_fec_b,sign-off --only levels (fails: no whole run of message_bank_b yet),not measured,not measured,not measured,not measured,not measured,not measured
 r104j,hasp_fec,pin comparison of revision A against itself after the L-shaped die area change (PASS),not measured,not measured,not measured,not measured,not measured,not measured
 r104k,hasp_fec_b,pin comparison fault target on the stand-in after the same change (5 of 5 faults caught),not measured,not measured,not measured,not measured,not measured,not measured
+r106w,hasp_fec,bench check on the RTL of 7eed081 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907) and synthesis (31142 cells),+1.3,not run,not run,not run,not run,not measured
+r106n,hasp_fec,mutant draw on a8368c3 (FAIL: 24 of 30 caught against 26; control 16 of 20 caught; survivors 4 9 14 18 22 29 and 90 95 106 107),not run,not run,not run,not run,not run,not measured
+r106x,hasp_fec,crossings check (could not run: no partition Liberty views in this build),not run,not run,not run,not run,not run,not measured
