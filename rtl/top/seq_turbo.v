@@ -420,7 +420,10 @@ wire         beat_first_row;
 
 assign bits_before = {1'b0, unload_row[5:0]} << perm_windows;
 assign beat_first_row = bits_before[5:0] == 6'd0;
-assign unload_now = unloading & (unload_allowed | ~beat_first_row) & ~result_marks[RESULT_MARK];
+// A step of a later half reads its a priori values, so the unload leaves its cycle to it. A long unload can
+// reach the second half of a short block.
+assign unload_now = unloading & (unload_allowed | ~beat_first_row) & ~result_marks[RESULT_MARK] &
+                    ~(step_now & (half != 5'd0));
 assign unload_beat = unload_now & beat_first_row;
 assign unload_last = unload_row == held_length - 8'd1;
 
