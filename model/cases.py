@@ -317,6 +317,20 @@ def boundary_turbo_block(rng, settings, weak=3, flip=0.2):
     return bits, llr_s, llr_1, llr_2, sign(tail) * 20
 
 
+def weak_turbo_block(rng, settings, weak=2, flip=0.3):
+    """Bits and LLRs of a turbo block whose LLRs are all within a few steps of zero, so that competing
+    paths often differ by exactly one metric step and decisions rest on the smallest margins."""
+    size = settings.size
+    bits = rng.integers(0, 2, size)
+    streams = turbo.encode(bits, settings.f1, settings.f2)
+    llrs = []
+    for stream in streams:
+        magnitude = rng.integers(0, weak + 1, stream.size)
+        wrong = rng.random(stream.size) < flip
+        llrs.append((1 - 2 * stream.astype(np.int64)) * magnitude * np.where(wrong, -1, 1))
+    return (bits, *llrs)
+
+
 def case_workload_ldpc():
     case = CaseBuilder("workload_ldpc", "LDPC phase of the workload: 16 blocks of ldpc_r12, then settings and "
                        "16 blocks of ldpc_r23, two slots, 6 iterations, early stop off", 31)
@@ -381,6 +395,12 @@ def case_turbo_sizes():
     case.settings(boundary)
     for seed in (4, 6):
         case.turbo_llrs(boundary, *boundary_turbo_block(np.random.default_rng(seed), boundary))
+
+    # Weak LLRs: backward branch differences that are off by one step change decisions here.
+    weak = turbo_settings(512, 3)
+    case.settings(weak)
+    for seed in (7, 8):
+        case.turbo_llrs(weak, *weak_turbo_block(np.random.default_rng(seed), weak))
     return case
 
 
