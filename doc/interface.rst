@@ -991,7 +991,9 @@ between P and the new block.
 
 The new block's step commands read nothing from the check store (zero a priori values), so each goes as
 ``ctrl_check_op`` 5 when an unload row is ready and its check store edge has no result write, and as 3 otherwise.
-The unload reads alone (op 4) in cycles without a step command whose edge has no result write. With L the new
+The unload reads alone (op 4) in cycles without a step command whose edge has no result write. A long unload
+can run on into the new block's later half-iterations, whose step commands read their a priori values, so it
+then reads only in cycles without a step command. With L the new
 block's and L_P P's window length, the sequencer holds the last step command of sub-block j
 (step min(64j + 63, L - 1)) until P's unload has read rows 0 to min(64j + 63, L - 1, L_P - 1) or has ended,
 because the backward pass that follows writes rows 64j to min(64j + 63, L - 1). Rows from L_P on hold nothing of

@@ -272,3 +272,5 @@ r104k,hasp_fec_b,pin comparison fault target on the stand-in after the same chan
 r106w,hasp_fec,bench check on the RTL of 7eed081 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907) and synthesis (31142 cells),+1.3,not run,not run,not run,not run,not measured
 r106n,hasp_fec,mutant draw on a8368c3 (FAIL: 24 of 30 caught against 26; control 16 of 20 caught; survivors 4 9 14 18 22 29 and 90 95 106 107),not run,not run,not run,not run,not run,not measured
 r106x,hasp_fec,crossings check (could not run: no partition Liberty views in this build),not run,not run,not run,not run,not run,not measured
+r111a,hasp_fec,bench run +test=turbo on the RTL of 80de733 with the weak-LLR case (FAIL: turbo_sizes packet 40; seeds 1 to 4),not run,not run,not run,not run,not run,not measured
+r111b,hasp_fec,bench check on the RTL of 1db48e6 (design PASS; bench 16 of 16; state steps 3.6203; check updates 0.907),not run,not run,not run,not run,not run,not measured
