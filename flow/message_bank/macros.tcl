@@ -10,12 +10,12 @@ lassign [master_size fakeram_256x128] post_width post_height
 lassign [master_size fakeram_256x64] check_width check_height
 
 set columns [list \
-    [list [lindex $posterior 0]] [list [lindex $posterior 4]] \
     [list [lindex $check 0] [lindex $check 1]] [list [lindex $check 2] [lindex $check 3]] \
+    [list [lindex $posterior 0]] [list [lindex $posterior 4]] \
     [list [lindex $posterior 1]] [list [lindex $posterior 5]] \
     [list [lindex $posterior 2]] [list [lindex $posterior 6]] \
-    [list [lindex $check 4] [lindex $check 5]] [list [lindex $check 6] [lindex $check 7]] \
-    [list [lindex $posterior 3]] [list [lindex $posterior 7]]]
+    [list [lindex $posterior 3]] [list [lindex $posterior 7]] \
+    [list [lindex $check 4] [lindex $check 5]] [list [lindex $check 6] [lindex $check 7]]]
 
 set row_width [expr {12 * $post_width + 12 * $settings(pin_halo) + 5 * $settings(pair_gap)}]
 foreach channel $settings(pair_channels) { set row_width [expr {$row_width + $channel}] }
