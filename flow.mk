@@ -233,6 +233,20 @@ $(1)-congestion: $(BUILD)/$(1)/trial_route.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call congestion_rule,$(level))))
 
+# make LEVEL-cuts tables the horizontal tracks left over and over capacity on each vertical cut of
+# the trial global route, in the bands and the macro row (ROUTE_DB=... for another stage's route).
+ROUTE_DB ?= trial_route
+define cuts_rule
+.PHONY: $(1)-cuts
+$(1)-cuts: $(BUILD)/$(1)/$$(ROUTE_DB).odb
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$$(call level_env,$(1)) CUTS_DB=$(BUILD)/$(1)/$$(ROUTE_DB).odb CUTS_REPORT=$(BUILD)/$(1)/reports/$$(ROUTE_DB).cuts.txt \
+	    $(LAYOUT_RUN) scripts/route_cuts.tcl > $(BUILD)/$(1)/logs/cuts.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/cuts.log; exit 1; }
+	@grep '^CUTS' $(BUILD)/$(1)/logs/cuts.log
+	@echo "[$(1)] $(BUILD)/$(1)/reports/$$(ROUTE_DB).cuts.txt"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call cuts_rule,$(level))))
+
 # AGGREGATES
 .PHONY: flow-checks flow-check-faults flow-early
 flow-checks: $(foreach level,$(FLOW_LEVELS),$(level)-checks)
