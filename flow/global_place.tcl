@@ -14,6 +14,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
 foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
+# Cells that a level's guides held in place for global placement are legalized and repaired like
+# the others.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
 
 write_stage 4_global_place
 report_stage 4_global_place

@@ -20,3 +20,56 @@ foreach {band x0 x1 density} $settings(band_guides) {
         create_blockage -region [list $x0 $core_y $x1 [expr {$row_bottom - $settings(halo)}]] -max_density $density
     }
 }
+
+# OUTPUT PORT REGISTERS
+# The cluster buses' output registers are held right behind their pins for global placement, in
+# eight rows along the edge. A port path has only what the port budget leaves of the cycle, while
+# the register's own input has a whole cycle to cross the bank, and placed freely, cluster 2's
+# message registers stood beside its check macros, 123 um from their pins, and took the bus across
+# the band twice.
+proc port_register {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} { return $inst }
+        if {[regexp {^(BUF|INV)} $master] && $depth < 2} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [port_register [$input getNet] [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return ""
+}
+set row_height 0.27
+set lanes [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^c[0-3]_(post|msg)_out\[} [$bterm getName]]} continue
+    set register [port_register [$bterm getNet]]
+    if {$register eq ""} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set north [expr {[$box yMin] > [[$block getDieArea] yMax] / 2}]
+    dict lappend lanes $north [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] $register]
+}
+set held 0
+dict for {north entries} $lanes {
+    set entries [lsort -real -index 0 $entries]
+    set width [lindex [master_size [[[lindex $entries 0 1] getMaster] getName]] 0]
+    set rows 8
+    set index 0
+    foreach entry $entries {
+        lassign $entry x register
+        set row [expr {$index % $rows}]
+        set x [expr {floor(($x - $width / 2) / 0.054) * 0.054}]
+        if {$north} {
+            set y [expr {floor(([lindex $settings(core) 3] - $row_height) / $row_height) * $row_height - $row * $row_height}]
+        } else {
+            set y [expr {[lindex $settings(core) 1] + ($row + 1) * $row_height}]
+        }
+        set orient [expr {round($y / $row_height) % 2 ? "R0" : "MX"}]
+        place_inst -name [$register getName] -location [list $x $y] -orientation $orient -status FIRM
+        incr index
+        incr held
+    }
+}
+puts "GUIDES: $held output port registers held behind their pins"
