@@ -444,10 +444,14 @@ freeze they are set again from the synthesized areas.
   data bits) come down over the metric columns on M5, and the survivor stack stands outside that band.
 * Message bank, 333.072 x 149.04 um (core 332.856 x 148.50 = 49,429 um2). One row of macros runs along the
   middle: four pairs of posterior macros and two pairs of check stacks (two check macros stacked with one halo
-  between), 47.44 um a pair with halos, spread over the bank's width about 13.6 um apart. The pairs follow the clusters' slices from west to
-  east (posterior macros m and m + 4 hold slice m), with the check stacks between the slices that they serve.
+  between), 47.44 um a pair with halos, spread over the bank's width about 13.6 um apart. From west to east
+  the row holds the check stacks of clusters 0 and 1, under and over those clusters' pins, then the
+  posterior pairs of slices 0, 1 and 2 (posterior macros m and m + 4 hold slice m), the check stacks of
+  clusters 2 and 3, and slice 3. The message buses are not rotated and stay beside their clusters, while
+  every rotated word crosses the middle anyway.
   Blocked: 25,416 um2, free 24,013 um2, which takes 12,727 um2 of cells at 53%. The placed bank of run r12 holds
-  12,618 um2 (63,732 synthesized cells). Port registers fill the bands above and below the row.
+  12,618 um2 (63,732 synthesized cells). Port registers fill the bands above and below the row, and the
+  output registers of the cluster buses are held behind their pins for global placement.
 * Top's own region, 112.752 x 145.8 um above C0 (with the channel above C0). It holds about 6,500 um2 of the
   top's own cells at about 50%, beside the FIFO and schedule macros, so that the sequencer is not spread into the
   channels. Global placement keeps the top's own cells inside the region. The FIFO macros stand as two mirrored
@@ -465,6 +469,13 @@ wires. Bit-reversed order does not help, because the macros hold natural slices 
 of the four input slices for each output slice followed by a window shift inside it, which crosses the middle
 with 512 wires, the bisection bound. One reverse rotator serves both posterior write registers, and each rotator
 shares its bus with the turbo window network of the same direction, since the two never run together.
+
+Measured on the global router's grid, a cut through a macro column has about 3,400 horizontal tracks after the
+25% layer adjustment. The rotators, the window networks and the macros' own data wires, which leave a pair's
+pin channel over a macro on M6, leave only 90 to 770 of them free on the cuts through macro columns
+(``make message_bank-cuts`` on run r100p's global route), so the bank's global route overflows by a few tracks
+on many gcell edges while detailed routing ends clean. Revision B's bands are 8.1 um lower and lose about 340 tracks on every cut
+(run record r100).
 
 Die and channels
 ~~~~~~~~~~~~~~~~

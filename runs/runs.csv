@@ -208,3 +208,21 @@ r99,message_bank,whole sign-off in make signoff beside the cluster (SIGNOFF FAIL
 r99,hasp_fec,whole sign-off in make signoff (SIGNOFF FAIL on levels alone from the bank's verdict; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
 r99b,message_bank,whole sign-off repeated alone on r99's layout (SIGNOFF PASS: 27 passed),+4.9,0,+5.7,not measured,0,not measured
 r99c,hasp_fec,whole sign-off repeated alone after r99b (SIGNOFF OPEN: 27 passed; open IR as a fault of the command and the trellis goal),+8.6,0,+8.8,not measured,0,not measured
+r100a,message_bank,trial global route on the committed bank build (ec53eca; routed flow's global route 11482 at first and 10911 at its end; make message_bank-cuts: 21 cuts through macro columns over),+59.9 (placed),0,+7.5 (routed),8005,0,not measured
+r100b,message_bank,routed final with both check pairs at the ends of the macro row (global route 7960 at its end; flow setup after the ECO stage -32.5 ps on c2_msg_out with 32 port buffers),-32.5,-225.1,+14.9,6727 (trial route),0,not measured
+r100c,message_bank,trial global route (r100b with the pairs abutted and no cells between them),+54.2 (placed),0,not run,16745,not run,not measured
+r100d,message_bank,trial global route (r100b with every macro data register held at the nearer end of its pin channel),+56.0 (placed),0,not run,32147,not run,not measured
+r100e,message_bank,trial global route (committed floorplan at placement seed 2; scratch copy),+20.1 (placed),0,not run,10608,not run,not measured
+r100f,message_bank,trial global route (committed floorplan at placement seed 3; scratch copy),+29.8 (placed),0,not run,13020,not run,not measured
+r100g,message_bank,trial global route (r100b at placement seed 2; scratch copy),+32.6 (placed),0,not run,6605,not run,not measured
+r100h,message_bank,trial global route (r100b at placement seed 3; scratch copy),+52.8 (placed),0,not run,9977,not run,not measured
+r100i,message_bank,global route at revision B's height (r100b's scripts; BANK_HEIGHT 140.94; utilization 57.6%; trial route 24164),-113.8 (global route),-8073.1,-135.2 (global route),29908 (32549 at first),not run,not measured
+r100j,message_bank,trial global route (r100b with the row 2 um north of the centre; seeds 1 and 2: 6505 and 36974),+45.8 (placed),0,not run,6505,not run,not measured
+r100k,message_bank,trial global route (r100b with the posterior read registers held at the channel ends; seeds 1 and 2: 9737 and 18281),+63.2 (placed),0,not run,9737,not run,not measured
+r100l,message_bank,trial global route (r100b without the north band guide; seeds 1 and 2: 8521 and 11677),+57.4 (placed),0,not run,8521,not run,not measured
+r100m,message_bank,trial global route (r100b with a south band guide at x 60 to 160 um and 40%; seeds 1 and 2: 26842 and 15262),+26.9 (placed),0,not run,26842,not run,not measured
+r100n,message_bank,routed final with clusters 0 and 1's check stacks at the west end (trial route seeds 1 to 3: 6484 8313 5325; global route 8532 at its end; flow setup after the ECO stage -31.8 ps on c2_msg_out with 30 port buffers),-31.8,-71.6,+15.0,6484 (trial route),0,not measured
+r100o,message_bank,trial global route (west check pair at the west end and east pair between slices 1 and 2; seeds 1 to 3: 6334 7987 9058),not measured,not measured,not run,6334,not run,not measured
+r100p,message_bank,routed final and abstract (r100n with the output port registers held behind their pins; committed cdb0ee1; trial route seeds 1 to 3: 4138 6979 4749; global route 8144 at first and 8214 at its end; 3 port buffers),-15.0,-199.7,+15.0,4138 (trial route),0,not measured
+r100q,message_bank,trial global route (r100p with the input port registers held too; seeds 1 and 2: 9088 and 7506),+47.6 (placed),0,not run,9088,not run,not measured
+r100r,message_bank,global route at revision B's height (r100n's scripts; BANK_HEIGHT 140.94; trial route 30802),-131.5 (global route),-21587.4,-59.5 (global route),39819 (40615 at first),not run,not measured
