@@ -22,11 +22,12 @@ foreach {band x0 x1 density} $settings(band_guides) {
 }
 
 # OUTPUT PORT REGISTERS
-# The cluster buses' output registers are held right behind their pins for global placement, in
-# eight rows along the edge. A port path has only what the port budget leaves of the cycle, while
-# the register's own input has a whole cycle to cross the bank, and placed freely, cluster 2's
-# message registers stood beside its check macros, 123 um from their pins, and took the bus across
-# the band twice.
+# The output registers of the cluster buses and of the stream are held right behind their pins for
+# global placement, in eight rows along the edge. A port path has only what the port budget leaves
+# of the cycle, while the register's own input has a whole cycle to cross the bank. Placed freely,
+# cluster 2's message registers stood beside its check macros, 123 um from their pins, and the
+# stream register, which also takes m_bits_tready, the bank's tightest input, stood in the macro
+# row 50 to 120 um from its pins.
 proc port_register {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -44,7 +45,7 @@ proc port_register {net {depth 0}} {
 set row_height 0.27
 set lanes [dict create]
 foreach bterm [$block getBTerms] {
-    if {![regexp {^c[0-3]_(post|msg)_out\[} [$bterm getName]]} continue
+    if {![regexp {^(c[0-3]_(post|msg)_out\[|m_bits_t(data\[|last$|valid$))} [$bterm getName]]} continue
     set register [port_register [$bterm getNet]]
     if {$register eq ""} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
