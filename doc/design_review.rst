@@ -88,7 +88,7 @@ First review
      - Trial global route of the bank with its congestion map (``make message_bank-trial_route``): 182,414
        overflowing gcell edges in r10, 84,577 at the start of r20 and 16,268 in r21s, at most 3 tracks over on
        any edge. With clusters 0 and 1's check stacks at the west end and the output port registers at their
-       pins, 4,138 (r100p), and the routed flow's global route ends on 8,214 (10,911 in r100a). The cut table
+       pins, 5,110 (r100v), and the routed flow's global route ends on 7,488 (10,911 in r100a). The cut table
        of ``make message_bank-cuts`` shows every overflowing cut through a macro column. Open: no bank route
        without overflow yet, and revision B's height overflows on 29,908 or more (run record r100).
    * - 10

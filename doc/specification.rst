@@ -451,7 +451,7 @@ freeze they are set again from the synthesized areas.
   every rotated word crosses the middle anyway.
   Blocked: 25,416 um2, free 24,013 um2, which takes 12,727 um2 of cells at 53%. The placed bank of run r12 holds
   12,618 um2 (63,732 synthesized cells). Port registers fill the bands above and below the row, and the
-  output registers of the cluster buses are held behind their pins for global placement.
+  output registers of the cluster buses and of the stream are held behind their pins for global placement.
 * Top's own region, 112.752 x 145.8 um above C0 (with the channel above C0). It holds about 6,500 um2 of the
   top's own cells at about 50%, beside the FIFO and schedule macros, so that the sequencer is not spread into the
   channels. Global placement keeps the top's own cells inside the region. The FIFO macros stand as two mirrored
@@ -473,7 +473,7 @@ shares its bus with the turbo window network of the same direction, since the tw
 Measured on the global router's grid, a cut through a macro column has about 3,400 horizontal tracks after the
 25% layer adjustment. The rotators, the window networks and the macros' own data wires, which leave a pair's
 pin channel over a macro on M6, leave only 90 to 770 of them free on the cuts through macro columns
-(``make message_bank-cuts`` on run r100p's global route), so the bank's global route overflows by a few tracks
+(``make message_bank-cuts`` on run r100p's global route, at least 169 on r100v's), so the bank's global route overflows by a few tracks
 on many gcell edges while detailed routing ends clean. Revision B's bands are 8.1 um lower and lose about 340 tracks on every cut
 (run record r100).
 

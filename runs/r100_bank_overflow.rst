@@ -41,7 +41,7 @@ Three kinds of net fill these cuts:
 * Port registers away from their pins. Placed freely, cluster 1's output registers stood at x = 130 um
   against pins at 1 to 82 um, and cluster 2's message registers beside its check macros.
 
-The router stops its rounds once no edge is short of raw tracks (GRT-9010), whatever the limit on rounds:
+The router stops its rounds once no edge is short of raw tracks, whatever the limit on rounds:
 r100b's trial route ended after the same 10 rounds with ``-congestion_iterations 100``. So the route is
 as good as the placement's demand lets the first passes be.
 
@@ -52,10 +52,10 @@ Changes
   with slice 0's pair next to them. Their message buses are not rotated, and slice 0 then sits nearer the
   middle, which every rotated word crosses anyway. Clusters 2 and 3's stacks keep their place between slices
   2 and 3.
-* The cluster buses' output registers (``c*_post_out``, ``c*_msg_out``, 1,024 of them) are held behind
-  their pins, in eight rows along the edge, for global placement, and released to legalization and repair
-  after it. A port path has only what the port budget leaves of the cycle, while the register's input has a
-  whole cycle to cross the bank.
+* The output registers of the cluster buses (``c*_post_out``, ``c*_msg_out``) and of the stream
+  (``m_bits_*``), 1,090 of them, are held behind their pins, in eight rows along the edge, for global
+  placement, and released to legalization and repair after it. A port path has only what the port budget
+  leaves of the cycle, while the register's input has a whole cycle to cross the bank.
 * ``make LEVEL-cuts`` (``scripts/route_cuts.tcl``) writes the cut table of a global route. It fails on a
   database without one, as it did on ``6_detail_place``.
 
@@ -93,9 +93,13 @@ placements of this bank differ by up to a factor of two. The committed flow runs
      - 6,484 / 8,313 / 5,325
      - 8,532
    * - r100p
-     - r100n with the output port registers behind their pins (committed)
+     - r100n with the cluster buses' output registers behind their pins
      - 4,138 / 6,979 / 4,749
      - 8,214
+   * - r100v
+     - r100p with the stream register behind the ``m_bits`` pins too (committed)
+     - 5,110
+     - 7,488
 
 Tried and dropped, each on r100b's floorplan:
 
@@ -108,11 +112,12 @@ Tried and dropped, each on r100b's floorplan:
   (x = 60 to 160 um, 40%): 26,842 and 15,262.
 * r100q, the input port registers held behind their pins too (on r100p): 9,088 and 7,506.
 
-The trial route of r100p shows the gain, but the global route after the clock tree does not: the tree and
-the hold buffers add about 4,000 edges, and the routed flows of r100b, r100n and r100p end between 7,960
-and 8,532, each on one draw. On r100p's global route 19 cuts still overflow, the worst at x = 65 um (76
-tracks over, in the south band under posterior macro 0), 135 um (73, under the channel of slice 1) and
-265 um (50, under the east check stacks).
+The trial routes show the gain more than the global route after the clock tree does: the tree and the
+hold buffers add 2,400 to 4,000 edges, and the routed flows of r100b, r100n, r100p and r100v end between
+7,488 and 8,532, each on one draw. On r100p's global route 19 cuts still overflow, the worst at x = 65 um
+(76 tracks over, in the south band under posterior macro 0), 135 um (73, under the channel of slice 1) and
+265 um (50, under the east check stacks). On r100v's, 19 cuts overflow with at least 169 tracks left
+(``CUTS: 19 cuts with overflow; fewest tracks left, 169, at x = 145.0 um``).
 
 Routed results
 --------------
@@ -138,21 +143,30 @@ Routed results
      - 0
    * - r100p
      - -15.0 / -198.2 / +15.0
-     - -15.0 / -199.7 / +15.0, 3 port buffers
+     - -15.0 / -199.7 / +15.0, 3 port buffers (sign-off r100t: setup -30.0 ps, hold +13.0 ps)
+     - 0
+   * - r100v
+     - +2.3 / 0 / +7.7
+     - +2.3 / 0 / +7.7, no port buffer
      - 0
 
 With both check pairs at the ends (r100b), cluster 2's message registers stood beside its check macros at
 x = 256 um, 123 um from their pins, and the port buffer that the ECO stage put at the pin left
-``c2_msg_out[14]`` at -32.5 ps. Holding the output registers at their pins removed that (3 ports need a
-port buffer, against 30 to 46 before). r100p's worst path is now ``m_bits_tready`` into the packer's
-stream register, the bank's tightest input (642 ps outside the bank)::
+``c2_msg_out[14]`` at -32.5 ps. Holding the cluster buses' output registers at their pins removed that (3 ports need a
+port buffer, against 30 to 46 before). r100p's worst path then was ``m_bits_tready`` into the packer's
+stream register, the bank's tightest input (642 ps outside the bank). The stream register had been
+placed in the macro row at x = 170 to 221 um and y = 27 to 102 um, up to 120 um from its pins, and
+sign-off's slack check on r100p (r100t, ``--only slack,electrical``) failed on it::
 
-    Startpoint: m_bits_tready (input port clocked by clk)
-    Endpoint: u_packer.m_bits_tdata[3]$_DFF_P_
-            -15.0   slack (VIOLATED)
+    FAIL  slack        35 of 36 items passed, 589 s
+            fail setup/func/SS: -0.030022 ns (at least 0), m_bits_tready to u_packer.m_bits_tdata[3]$_DFF_P_/D; 116 of 34117 endpoints miss, by 1.275 ns in all
+    PASS  electrical   13 of 13 items passed, 588 s
 
-The floorplan checks pass on r100p's placed database: utilization 51.3% (12,326 um2 of cells over
-24,007 um2 free), SLVT 6.1%, keep-outs, pin sides, macro orientation, routing layers and scan chains.
+With the stream register held behind the ``m_bits`` pins as well (r100v), the flow reads setup +2.3 ps and
+hold +7.7 ps on the routed bank, and no output port is over the ECO stage's slew mark. The floorplan
+checks pass on r100v's placed database: utilization 51.4% (12,344 um2 of cells over 24,007 um2 free),
+SLVT 6.6%, keep-outs, pin sides, macro orientation, routing layers and scan chains. No bank pin moved: the
+signal pins of r100v's abstract are those of r100a's.
 
 Revision B
 ----------
@@ -179,10 +193,12 @@ core's width of 332.856 um, which takes 8.20 um off the height. In whole row pai
      - 40,615 and 39,819
    * - r100s
      - r100p's (committed)
-     - see below
-     - see below
+     - 40,286
+     - 38,236 and 37,183
 
-The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro columns keep only
+Holding the output registers behind their pins takes eight rows off bands that are 4 um lower at revision
+B, and r100s is the worst of the three. The global route's setup estimate read -256.6 ps there (-113.8 ps in
+r100i). The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro columns keep only
 90 to 770 of their 3,400 tracks free on r100p's global route at revision A. No floorplan change tried here
 gains that much.
 

@@ -226,3 +226,6 @@ r100o,message_bank,trial global route (west check pair at the west end and east 
 r100p,message_bank,routed final and abstract (r100n with the output port registers held behind their pins; committed cdb0ee1; trial route seeds 1 to 3: 4138 6979 4749; global route 8144 at first and 8214 at its end; 3 port buffers),-15.0,-199.7,+15.0,4138 (trial route),0,not measured
 r100q,message_bank,trial global route (r100p with the input port registers held too; seeds 1 and 2: 9088 and 7506),+47.6 (placed),0,not run,9088,not run,not measured
 r100r,message_bank,global route at revision B's height (r100n's scripts; BANK_HEIGHT 140.94; trial route 30802),-131.5 (global route),-21587.4,-59.5 (global route),39819 (40615 at first),not run,not measured
+r100s,message_bank,global route at revision B's height (r100p's committed scripts; BANK_HEIGHT 140.94; trial route 40286),-256.6 (global route),-148812.4,-160.3 (global route),37183 (38236 at first),not run,not measured
+r100t,message_bank,sign-off slack electrical on r100p (slack fails: setup -30.0 ps on m_bits_tready into the packer's stream register; 116 endpoints; electrical passes 13 of 13),-30.0,-1275.0,+13.0,not measured,not measured,not measured
+r100v,message_bank,routed final and abstract (r100p with the stream register held behind the m_bits pins; committed 8178376; trial route 5110; global route 7662 at first and 7488 at its end; no port buffer; 19 cuts over),+2.3,0,+7.7,7488,0,not measured

@@ -18,7 +18,7 @@ every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
 (SIGNOFF PASS, run r96i), and so did the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
 gives its outputs port buffers at their pins (run record r97). The bank's floorplan has changed since, against
-its global route overflow (run record r100), and the bank that the committed scripts build (r100p) has not
+its global route overflow (run record r100), and the bank that the committed scripts build (r100v) has not
 been through the whole sign-off command. The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
@@ -40,7 +40,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
-| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); the committed floorplan's flow reads -15.0 ps and +15.0 ps (open) | r97c, r100p |
+| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); the committed floorplan's flow reads +2.3 ps and +7.7 ps | r97c, r100v |
 | Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
@@ -49,7 +49,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
-| Global route overflow | none | cluster 1,367, bank 8,214 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 or more | r80a, r100p, r80d, r100i |
+| Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 or more | r80a, r100v, r80d, r100i |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t), r99 |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
