@@ -147,7 +147,7 @@ Routed results
      - 0
    * - r100v
      - +2.3 / 0 / +7.7
-     - +2.3 / 0 / +7.7, no port buffer
+     - +2.3 / 0 / +7.7, no port buffer (sign-off r100w: setup +15.9 ps, hold +1.6 ps)
      - 0
 
 With both check pairs at the ends (r100b), cluster 2's message registers stood beside its check macros at
@@ -167,6 +167,15 @@ hold +7.7 ps on the routed bank, and no output port is over the ECO stage's slew
 checks pass on r100v's placed database: utilization 51.4% (12,344 um2 of cells over 24,007 um2 free),
 SLVT 6.6%, keep-outs, pin sides, macro orientation, routing layers and scan chains. No bank pin moved: the
 signal pins of r100v's abstract are those of r100a's.
+
+Sign-off on r100v (r100w, ``--only slack,electrical,clocks``) passes slack and electrical::
+
+    PASS  electrical   13 of 13 items passed, 948 s
+    PASS  slack        36 of 36 items passed, 949 s
+
+Its reports read setup +15.9 ps at SS and hold +14.9 ps at SS and +1.6 ps at FF in the functional mode,
+against +4.9 ps and +5.7 ps for the earlier floorplan (r97c). The worst setup path is now an input,
+``c0_msg_in_info[10]`` into ``msg_in_map[52]``.
 
 Revision B
 ----------
@@ -192,13 +201,17 @@ core's width of 332.856 um, which takes 8.20 um off the height. In whole row pai
      - 30,802
      - 40,615 and 39,819
    * - r100s
-     - r100p's (committed)
+     - r100p's
      - 40,286
      - 38,236 and 37,183
+   * - r100x
+     - r100v's (committed)
+     - 42,754
+     - 39,678 and 40,717
 
 Holding the output registers behind their pins takes eight rows off bands that are 4 um lower at revision
-B, and r100s is the worst of the three. The global route's setup estimate read -256.6 ps there (-113.8 ps in
-r100i). The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro columns keep only
+B, and r100s and r100x are the worst. The global route's setup estimate read -241.3 ps in r100x (-113.8 ps
+in r100i). The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro columns keep only
 90 to 770 of their 3,400 tracks free on r100p's global route at revision A. No floorplan change tried here
 gains that much.
 
@@ -219,7 +232,9 @@ that we see lie outside this work, and each would need its own review:
 Not done
 --------
 
-* Sign-off on r100p: see the runs table (r100t) for what was run.
+* Sign-off ran on r100p (slack and electrical, r100t) and on r100v (slack, electrical and clocks, r100w)
+  only. No whole run has judged the new layout: DRC, LVS, IR, the bench on its netlist, equivalence and
+  the rest are not run on it, and the top has not been rebuilt against its abstract.
 * The floorplan check's scan chain trace stops at clock inverters (``CKINVDCx20``) that repair puts into
   a chain's fan-out, so it reads chains as open on routed databases (chain 4 of r100a's final, chain 1 of
   r100p's, chain 3 of r100i's placement). It passes on the placed database of revision A, which is where CI

@@ -40,7 +40,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
-| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); the committed floorplan's flow reads +2.3 ps and +7.7 ps | r97c, r100v |
+| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); on the committed floorplan setup +15.9 ps, hold +1.6 ps (slack check only), the flow +2.3 ps and +7.7 ps | r97c, r100w, r100v |
 | Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
@@ -49,7 +49,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
-| Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 or more | r80a, r100v, r80d, r100i |
+| Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 to 40,717 | r80a, r100v, r80d, r100i, r100x |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -10.1 ps (1 endpoint: `m_bits_tready` into the output slice), hold met in both modes; skew up to +197.1 ps, 2904 register paths over 30 ps (open) | r98w (on r96i, r97c, r98t), r99 |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
@@ -75,8 +75,9 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   (``make message_bank-cuts``, run record r100), and revision B's lower bands make it several times worse.
 * The floorplan check's scan chain trace stops at the clock inverters that repair can put into a chain's
   fan-out, so it reads chains of routed databases as open. It is run on placed databases, where it passes.
-* The bank's closure rests on thin margins: setup +4.9 ps and hold +5.7 ps at sign-off on one placement draw
-  (r97c), while the flow's own routed report reads -8.8 ps. Its own clock tree is built from SLVT buffers.
+* The bank's closure rests on thin margins: on the committed floorplan sign-off's slack check reads setup
+  +15.9 ps and hold +1.6 ps at FF on one placement draw (r100w; +4.9 ps and +5.7 ps on the earlier one,
+  r97c), and the flow +2.3 ps. Its own clock tree is built from SLVT buffers.
 * The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
   have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
   r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
