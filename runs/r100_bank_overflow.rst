@@ -1,7 +1,7 @@
 Message bank global route overflow
 ==================================
 
-The bank passes its whole sign-off (r97c), but its global route ends over the adjusted capacity on about
+The bank passed its whole sign-off (r97c), but its global route ended over the adjusted capacity on about
 11,000 gcell edges, none short of raw tracks. We looked for where the overflow sits and why, moved what the
 floorplan lets us move, and measured the result at both bank heights. The global route still overflows.
 The row in ``signoff/pending`` stays, with the new figures.
@@ -27,6 +27,8 @@ a cut through a macro column keeps the two bands (M2, M4 and M6 over 61 um) and 
 each cut. On r100a's global route 21 cuts overflow, every one through a macro column, with 86 to 650
 tracks left of about 3,400 (``CUTS: 21 cuts with overflow; fewest tracks left, 86, at x = 65.0 um``).
 
+The maps of each layer, the pin-to-pin boxes and the split of a cut's nets below come from one-off reads of
+the gcell grid, the route guides and the placed DEF, which are not kept in the repository; the cut table is.
 Three kinds of net fill these cuts:
 
 * The crossbars. The forward rotator and the gather network take each of the four read slices to every
@@ -152,9 +154,9 @@ Routed results
 
 With both check pairs at the ends (r100b), cluster 2's message registers stood beside its check macros at
 x = 256 um, 123 um from their pins, and the port buffer that the ECO stage put at the pin left
-``c2_msg_out[14]`` at -32.5 ps. Holding the cluster buses' output registers at their pins removed that (3 ports need a
-port buffer, against 30 to 46 before). r100p's worst path then was ``m_bits_tready`` into the packer's
-stream register, the bank's tightest input (642 ps outside the bank). The stream register had been
+``c2_msg_out[14]`` at -32.5 ps. Holding the cluster buses' output registers at their pins removed that
+(3 ports need a port buffer, against 30 to 46 before). r100p's worst path then was ``m_bits_tready`` into
+the packer's stream register, the bank's tightest input (642 ps outside the bank). The stream register had been
 placed in the macro row at x = 170 to 221 um and y = 27 to 102 um, up to 120 um from its pins, and
 sign-off's slack check on r100p (r100t, ``--only slack,electrical``) failed on it::
 
@@ -211,9 +213,9 @@ core's width of 332.856 um, which takes 8.20 um off the height. In whole row pai
 
 Holding the output registers behind their pins takes eight rows off bands that are 4 um lower at revision
 B, and r100s and r100x are the worst. The global route's setup estimate read -241.3 ps in r100x (-113.8 ps
-in r100i). The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro columns keep only
-90 to 770 of their 3,400 tracks free on r100p's global route at revision A. No floorplan change tried here
-gains that much.
+in r100i). The bands lose 8.1 um, about 340 tracks on every cut (10%), while the cuts through macro
+columns keep only 90 to 770 of their 3,400 tracks free on r100p's global route at revision A. No floorplan
+change tried here gains that much.
 
 What limits it
 --------------
@@ -238,6 +240,7 @@ Not done
 * The floorplan check's scan chain trace stops at clock inverters (``CKINVDCx20``) that repair puts into
   a chain's fan-out, so it reads chains as open on routed databases (chain 4 of r100a's final, chain 1 of
   r100p's, chain 3 of r100i's placement). It passes on the placed database of revision A, which is where CI
-  runs it; the scan shift simulation covers the routed netlists. The tracer is unchanged.
+  runs it. The project's scan shift simulation judges routed netlists, and it was not run on r100v. The
+  tracer is unchanged.
 * Revision B's utilization check fails against the revision A target of 53%, as it must. Its scan chain
   check failed on r100i's placed database for the same tracer reason.
