@@ -170,14 +170,17 @@ checks pass on r100v's placed database: utilization 51.4% (12,344 um2 of cells o
 SLVT 6.6%, keep-outs, pin sides, macro orientation, routing layers and scan chains. No bank pin moved: the
 signal pins of r100v's abstract are those of r100a's.
 
-Sign-off on r100v (r100w, ``--only slack,electrical,clocks``) passes slack and electrical::
+Sign-off on r100v (r100w, ``--only slack,electrical,clocks``) passes all three::
 
     PASS  electrical   13 of 13 items passed, 948 s
     PASS  slack        36 of 36 items passed, 949 s
+    PASS  clocks       10 of 10 items passed, 2595 s
+    figures: period_ns=0.909 setup_slack_ns=0.015867 hold_slack_ns=0.001621
 
-Its reports read setup +15.9 ps at SS and hold +14.9 ps at SS and +1.6 ps at FF in the functional mode,
-against +4.9 ps and +5.7 ps for the earlier floorplan (r97c). The worst setup path is now an input,
-``c0_msg_in_info[10]`` into ``msg_in_map[52]``.
+Setup reads +15.9 ps and hold +1.6 ps, against +4.9 ps and +5.7 ps for the earlier floorplan (r97c). The
+worst setup path is now an input, ``c0_msg_in_info[10]`` into ``msg_in_map[52]``. The worst hold path is
+``m_bits_tready`` into the stream register at FF, which now stands next to its pin. Port skew reads
+37.4 ps at SS against 45.45 ps (36.8 ps in r93f), and no clock pin is over the slew limit.
 
 Revision B
 ----------
@@ -235,7 +238,7 @@ Not done
 --------
 
 * Sign-off ran on r100p (slack and electrical, r100t) and on r100v (slack, electrical and clocks, r100w)
-  only. No whole run has judged the new layout: DRC, LVS, IR, the bench on its netlist, equivalence and
+  only, the verdict of r100w being SIGNOFF PARTIAL for the checks left out. No whole run has judged the new layout: DRC, LVS, IR, the bench on its netlist, equivalence and
   the rest are not run on it, and the top has not been rebuilt against its abstract.
 * The floorplan check's scan chain trace stops at clock inverters (``CKINVDCx20``) that repair puts into
   a chain's fan-out, so it reads chains as open on routed databases (chain 4 of r100a's final, chain 1 of

@@ -40,7 +40,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -188.5 ps against the routed cluster's insertion delay, -41.9 ps before the output slice was fenced (r41) (open) | r41, r98u |
-| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); on the committed floorplan setup +15.9 ps, hold +1.6 ps (slack check only), the flow +2.3 ps and +7.7 ps | r97c, r100w, r100v |
+| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); on the committed floorplan setup +15.9 ps, hold +1.6 ps (slack, electrical and clocks checks only), the flow +2.3 ps and +7.7 ps | r97c, r100w, r100v |
 | Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
