@@ -44,7 +44,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 |---|---|---|---|
 | Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -162.6 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r41, r101e |
-| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps (SIGNOFF PASS; setup -7.7 ps in r90a) | r97c |
+| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); on the committed floorplan setup +15.9 ps, hold +1.6 ps (slack, electrical and clocks checks only), the flow +2.3 ps and +7.7 ps | r97c, r100w, r100v |
 | Core clock, routed top | no negative slack | sign-off: setup -9.8 ps on 2 endpoints, hold +7.8 ps, with useful skew held to the skew budget at the registers that face a partition (+8.6 ps and +8.8 ps in r98v without that bound); the flow reads -36.3 ps and +8.9 ps (open) | r101e |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
@@ -54,7 +54,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
 | Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
-| Global route overflow | none | cluster 1,367, bank 15,828, top 4 gcell edges over the adjusted capacity, none short of raw tracks (open) | r80a, r80d |
+| Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 to 40,717 | r80a, r100v, r80d, r100i, r100x |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -20.5 ps (4 endpoints: `m_bits_tready` into the output slice, the sequencer's load data into the bank), hold met in both modes; skew over 30 ps on 759 register paths at SS (worst +75.2 ps) and 95 at FF (+36.0 ps), against 2,904 and 1,579 in r98w (open) | r101e (on r96i, r97c) |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
@@ -76,8 +76,13 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   decision go unseen (several mutant survivors are of this kind).
 * The cluster keeps 16 lanes and has 82,000 synthesized cells against the estimate of 50,000.
 * The global route overflows at every level (the bank most), though detailed routing ends with no violation.
-* The bank's closure rests on thin margins: setup +4.9 ps and hold +5.7 ps at sign-off on one placement draw
-  (r97c), and the flow's final timing reads +4.5 ps and +4.4 ps (r102b). Its own clock tree is built from SLVT buffers.
+  At the bank every overflowing cut runs through a macro column, where only M6 is left over the row
+  (`make message_bank-cuts`, run record r100), and revision B's lower bands make it several times worse.
+* The floorplan check's scan chain trace stops at the clock inverters that repair can put into a chain's
+  fan-out, so it reads chains of routed databases as open. It is run on placed databases, where it passes.
+* The bank's closure rests on thin margins: on the committed floorplan sign-off's slack check reads setup
+  +15.9 ps and hold +1.6 ps at FF on one placement draw (r100w; +4.9 ps and +5.7 ps on the earlier one,
+  r97c), and the flow +2.3 ps. Its own clock tree is built from SLVT buffers.
 * The flow's final timing (run record r102) reads each mode with both corners in one session, so the port
   budgets count from one reference register for both corners where sign-off chooses one at each corner. It
   reads the top's hold at SS 3.6 ps better than sign-off (+12.4 against +8.8 ps, on `m_bits_tready`) and the
@@ -136,7 +141,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make LEVEL-place` | Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement of one level (`lane_cluster`, `message_bank`, `hasp_fec`) into `build/LEVEL/` |
 | `make LEVEL-route` | Clock tree, global route, detailed route, the ECO stage on the routed database (port buffers at output pins, useful skew and hold buffers at the top), fill, final DEF, netlist and GDS, and the final timing of both modes on wires extracted from the final layout (`reports/10_final_timing.txt`, which the routed slack gate reads) |
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
-| `make LEVEL-trial_route`, `make LEVEL-congestion` | Trial global route of the placed level and its congestion map |
+| `make LEVEL-trial_route`, `make LEVEL-congestion`, `make LEVEL-cuts` | Trial global route of the placed level, its congestion map and the tracks left on each vertical cut (`ROUTE_DB=8_global_route` for the flow's own global route) |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
 | `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
 | `make flat-timing`, `make flat-skew`, `make ir-spread` | Flat timing across the levels, clock skew at the port registers across levels and the top's IR with the blocks' current spread, from each level's whole sign-off run under `build/signoff/` (`REVISION=B` for the late change); each has a `-fault` target that must be caught |
