@@ -296,4 +296,4 @@ r100s,message_bank,global route at revision B's height (r100p's committed script
 r100t,message_bank,sign-off slack electrical on r100p (slack fails: setup -30.0 ps on m_bits_tready into the packer's stream register; 116 endpoints; electrical passes 13 of 13),-30.0,-1275.0,+13.0,not measured,not measured,not measured
 r100v,message_bank,routed final and abstract (r100p with the stream register held behind the m_bits pins; committed 8178376; trial route 5110; global route 7662 at first and 7488 at its end; no port buffer; 19 cuts over),+2.3,0,+7.7,7488,0,not measured
 r100x,message_bank,global route at revision B's height (r100v's committed scripts; BANK_HEIGHT 140.94; trial route 42754),-241.3 (global route),-93476.8,-59.8 (global route),40717 (39678 at first),not run,not measured
-r100w,message_bank,sign-off slack electrical clocks on r100v (all three pass: 36 of 36, 13 of 13, 10 of 10; port skew 37.4 ps at SS; SIGNOFF PARTIAL for the checks left out),+15.9,0,+1.6,not measured,not measured,not measured
+r100w,message_bank,"sign-off slack, electrical and clocks on r100v (all three pass: 36 of 36, 13 of 13, 10 of 10; port skew 37.4 ps at SS; SIGNOFF PARTIAL for the checks left out)",+15.9,0,+1.6,not measured,not measured,not measured
