@@ -776,6 +776,8 @@ foreach name $port_trims {
         if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
     }
     odb::dbInst_destroy $inst
+    # Two trimmed buffers in a row: the net of the first may already stand among the touched ones.
+    set touched_nets [lsearch -all -inline -exact -not $touched_nets $output]
     odb::dbNet_destroy $output
     foreach load $loads { $load connect $from }
     lappend touched_nets $from
@@ -790,7 +792,10 @@ if {[llength $port_removed]} {
             if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
         }
         odb::dbInst_destroy $inst
-        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        if {$output ne "NULL"} {
+            set touched_nets [lsearch -all -inline -exact -not $touched_nets $output]
+            odb::dbNet_destroy $output
+        }
     }
     $input connect $from
     lappend touched_nets $from
