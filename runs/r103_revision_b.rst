@@ -93,6 +93,30 @@ band. The same registers stand as far apart in revision A, where those paths mee
 1,992,817 um of wire against 1,748,161 um in revision A, with 43,521 edges over the adjusted capacity against
 11,482. Hold misses are at the posterior load beats (``u_posterior.g_load``).
 
+The route's reserve (r103i, r103j)
+----------------------------------
+
+r103f's global route kept a quarter of every layer's tracks in reserve (``layer_adjustment`` 0.25, as in
+revision A), and none of its 43,521 overflowing edges was short of raw tracks: the detours it took to respect
+the reserve lengthened exactly the paths along the bands. r103i ran global and detailed routing again on
+r103f's clock tree database with a reserve of 0.15 for revision B alone:
+
+==================  ================================  ===========  ==================  ==================
+Run                 Edges over the adjusted capacity  Wire (um)    Detailed route      Router violations
+==================  ================================  ===========  ==================  ==================
+r103f, 0.25         43,521                            1,992,817    -141.4 / -38.9      0
+r103i, 0.15         3,597                             1,907,709    -130.5 / -4.0       0
+==================  ================================  ===========  ==================  ==================
+
+Setup and hold in ps after the detailed route stage's repair. The setting is committed for revision B, and
+r103j rebuilt ``message_bank_b`` with it from floorplan to views in 28 minutes. Its detailed route is byte
+for byte r103i's, and the final report reads::
+
+    10_final   worst slack max -130.5   tns max -17219.9   worst slack min -4.0   tns min -7.6
+
+The floorplan check reads 58.1% again, the routed netlist passes equivalence with the RTL and the scan shift
+through its six chains.
+
 The top (r103g)
 ---------------
 
@@ -141,7 +165,9 @@ r103c     message_bank_b    global route     -28.9 (ct)   +11.7 (ct)   A's place
 r103d     message_bank_b    global route     +0.9 (ct)    +5.6 (ct)    row at A's place; 77,144, 24,516 short
 r103e     message_bank_b    trial route      +56.0 (p)    \-           chains joined; 42,526 edges over
 r103f     message_bank_b    final            -141.4       -38.9        0 router violations, 58.1%
-r103g     hasp_fec_b        final            +2.2         -17.4        0 router violations, 1 edge over
+r103g     hasp_fec_b        final            +2.2         -17.4        on r103f's bank; 1 edge over
+r103i     message_bank_b    detailed route   -130.5       -4.0         reserve 0.15 on r103f's clock tree
+r103j     message_bank_b    final            -130.5       -4.0         committed flow; 3,597 edges over
 ========  ================  ===============  ===========  ===========  ==========================================
 
 (p) at placement, (ct) after the clock tree.
@@ -149,8 +175,9 @@ r103g     hasp_fec_b        final            +2.2         -17.4        0 router 
 Open
 ----
 
-* ``message_bank_b`` misses setup by 141.4 ps and hold by 38.9 ps: at 58% the bank's bands must carry revision
-  A's horizontal wires in 13% less height, and revision A's bank already overflowed its adjusted capacity.
+* ``message_bank_b`` misses setup by 130.5 ps (TNS -17.2 ns) and hold by 4.0 ps (r103j): at 58% the bank's
+  bands must carry revision A's horizontal wires in 13% less height, and revision A's bank already overflowed
+  its adjusted capacity.
   Neither split of the lost height between the bands serves. Not tried: a wider spacing between the macro pairs,
   moving the turbo gather registers nearer the rotators' sources, and the congestion work on the bank's
   floorplan that is under way for revision A.

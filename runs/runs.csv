@@ -216,3 +216,5 @@ r103e,message_bank_b,trial global route with the chains joined in revision A's o
 r103f,message_bank_b,routed final and views of the committed flow (58.1% placed; equivalence with the RTL and scan shift through 6 chains pass),-141.4,-37480.8,-38.9,43521,0,31192 (routed)
 r103g,hasp_fec_b,routed final and views of revision B's top on r103f's bank (1 gcell edge over in global route; equivalence with the RTL and scan shift through 32 chains pass; kept pins at revision A's coordinates),+2.2,0,-17.4,1,0,194018 (routed)
 r103h,all,revision A rebuilt with revision B's flow in place (every level's DEFs from floorplan to final and LEF byte for byte r99's),+11.3,0,+1.9,1,0,not measured
+r103i,message_bank_b,global and detailed route again on r103f's clock tree database with a route reserve of 0.15 in place of 0.25 (0 router violations),-130.5,-17146.3,-4.0,3597,0,31110 (routed)
+r103j,message_bank_b,routed final and views of the committed flow with the reserve of 0.15 (detailed route byte for byte r103i's; equivalence and scan shift pass),-130.5,-17219.9,-4.0,3597,0,31110 (routed)

@@ -22,8 +22,8 @@ gives its outputs port buffers at their pins (run record r97). The top's whole r
 **Revision B** (the late change: the notch floor 9.45 um further south, the bank 8.10 um lower at 58%) is built
 by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
 order, with the clusters of revision A (run record r103). Its bank routes with no router violation and its routed
-netlist passes equivalence with the RTL and the scan shift, but it misses setup by 141.4 ps and hold by 38.9 ps
-in the flow (r103f). The top routes on it with setup +2.2 ps and hold -17.4 ps in the flow (r103g), its kept pins at revision A's coordinates. Neither level of revision B has been run through the sign-off command.
+netlist passes equivalence with the RTL and the scan shift, but it misses setup by 130.5 ps and hold by 4.0 ps
+in the flow (r103j). The top routes on it with setup +2.2 ps and hold -17.4 ps in the flow (r103g), its kept pins at revision A's coordinates. Neither level of revision B has been run through the sign-off command.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
@@ -48,7 +48,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed top | no negative slack | sign-off: setup +8.6 ps, hold +8.8 ps after the ECO stage's useful skew (-5.4 ps in r97i, -238.1 ps in r90k); the flow reads +11.3 ps and +1.9 ps | r98v, r98u |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
-| Revision B's bank (late change) | 58% utilization, no negative slack | 58.1% at placement; flow's routed report setup -141.4 ps, hold -38.9 ps, 0 router violations (open) | r103f |
+| Revision B's bank (late change) | 58% utilization, no negative slack | 58.1% at placement; flow's routed report setup -130.5 ps, hold -4.0 ps, 0 router violations (open) | r103f, r103j |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
