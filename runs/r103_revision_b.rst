@@ -117,40 +117,40 @@ for byte r103i's, and the final report reads::
 The floorplan check reads 58.1% again, the routed netlist passes equivalence with the RTL and the scan shift
 through its six chains.
 
-The top (r103g)
----------------
+The top (r103g, r103k)
+----------------------
 
-``hasp_fec_b`` joins revision A's top's chains (30 and 31) the same way before its global placement, reads the
-clusters of ``build/lane_cluster`` and the views of r103f's routed bank, and ran through every stage to its
-views in about 20 minutes (r103g). Its floorplan check passes: channels 10.37 um at most, the notch clear on
-every layer, every pin on its side, both chains whole. Against revision A's last routed top (r98u, the layout of
-r99):
+``hasp_fec_b`` joins revision A's top's chains (30 and 31) the same way before its global placement and reads
+the clusters of ``build/lane_cluster``. r103g ran on r103f's bank, r103k on r103j's. In r103k the ECO stage had
+first stopped on a net it had destroyed: it took out two hold buffers in a row, and the first one's output net was
+still on the list of nets to reroute. The stage now drops such a net from the list before destroying it. With
+that, r103k ran from floorplan to views in about 12 minutes. Its floorplan check passes: channels 10.37 um at
+most, the notch clear on every layer, every pin on its side, both chains whole. Against revision A's last routed
+top (r98u, the layout of r99):
 
-================  ==================  ==================
-Stage             hasp_fec_b (r103g)  hasp_fec (r98u)
-================  ==================  ==================
-placement         -119.2              -188.5
-clock tree        -384.6 / +5.0       -404.4 / +3.4
-global route      -135.4 / -41.1      -10.4 / -37.5
-detailed route    -71.4 / +11.4       +0.7 / +16.8
-ECO stage         +3.8 / -17.4        +11.3 / +1.9
-final             +2.2 / -17.4        +11.3 / +1.9
-================  ==================  ==================
+================  ==================  ==================  ==================
+Stage             hasp_fec_b (r103k)  hasp_fec_b (r103g)  hasp_fec (r98u)
+================  ==================  ==================  ==================
+placement         -129.3              -119.2              -188.5
+clock tree        -422.3 / +2.6       -384.6 / +5.0       -404.4 / +3.4
+global route      -48.6 / -20.0       -135.4 / -41.1      -10.4 / -37.5
+detailed route    -34.5 / +17.4       -71.4 / +11.4       +0.7 / +16.8
+ECO stage         +13.8 / +7.1        +3.8 / -17.4        +11.3 / +1.9
+final             +13.8 / +7.1        +2.2 / -17.4        +11.3 / +1.9
+================  ==================  ==================  ==================
 
-Setup and hold in ps, at the slow and fast corners. Global route overflows by one track on one gcell edge, as in
-revision A, and detailed routing ends with no violation. The hold miss is on the scan inputs of the turbo
-sequencer's idle counter (``u_sequencer.u_turbo.idle_count``), whose clock the ECO stage's useful skew delayed
-by three buffers behind their clock gate while it padded their scan inputs with two hold buffers each, 17.4 ps
-too few at FF: their chain neighbours stand where revision A's order put them, nearer in time than the stage
-assumed.
+Setup and hold in ps, at the slow and fast corners. Global route overflows by two tracks on two gcell edges
+(revision A: one), and detailed routing ends with no violation. In r103g the ECO stage's useful skew had left a
+hold miss of 17.4 ps at FF on the scan inputs of the turbo sequencer's idle counter, whose clock it delayed by
+three buffers.
 
-The routed netlists of both levels pass equivalence with the RTL (``make message_bank_b-equivalence``,
+The routed netlists of r103j and r103k pass equivalence with the RTL (``make message_bank_b-equivalence``,
 ``make hasp_fec_b-equivalence``), and the scan shift runs through all 32 chains of ``hasp_fec_b`` with the
-clusters and ``message_bank_b`` (``make hasp_fec_b-scanflush SCAN_STAGE=10_final``, 0 wrong bits). Every pin of
-the top's final DEF on the west, north and south edges has revision A's coordinates, and the 67 ``m_bits`` pins
-keep their x and their order, 9.45 um lower (compared by a scratch script, not the project's pin comparison).
-``make hasp_fec_b-bumps`` gives 56 VDD and 56 VSS sites, against 59 each in revision A, since the grown notch
-takes three of each. The routed top is drawn in ``doc/images/hasp_fec_b_routed.png``
+clusters and ``message_bank_b`` (``make hasp_fec_b-scanflush SCAN_STAGE=10_final``, 0 wrong bits), as they did
+on r103f and r103g. Every pin of the top's final DEF on the west, north and south edges has revision A's coordinates,
+and the 67 ``m_bits`` pins keep their x and their order, 9.45 um lower (compared by a scratch script, not the
+project's pin comparison). ``make hasp_fec_b-bumps`` gives 56 VDD and 56 VSS sites, against 59 each in revision
+A, since the grown notch takes three of each. The routed top is drawn in ``doc/images/hasp_fec_b_routed.png``
 (``make hasp_fec_b-picture STAGE=final PICTURE_RESOLUTION=0.5``).
 
 Figures
@@ -168,6 +168,7 @@ r103f     message_bank_b    final            -141.4       -38.9        0 router 
 r103g     hasp_fec_b        final            +2.2         -17.4        on r103f's bank; 1 edge over
 r103i     message_bank_b    detailed route   -130.5       -4.0         reserve 0.15 on r103f's clock tree
 r103j     message_bank_b    final            -130.5       -4.0         committed flow; 3,597 edges over
+r103k     hasp_fec_b        final            +13.8        +7.1         on r103j's bank; 2 edges over
 ========  ================  ===============  ===========  ===========  ==========================================
 
 (p) at placement, (ct) after the clock tree.
@@ -181,7 +182,8 @@ Open
   Neither split of the lost height between the bands serves. Not tried: a wider spacing between the macro pairs,
   moving the turbo gather registers nearer the rotators' sources, and the congestion work on the bank's
   floorplan that is under way for revision A.
-* ``hasp_fec_b`` misses hold by 17.4 ps at FF in the flow, after the ECO stage (above).
+* After the ECO stage change, revision A's cluster and bank were rebuilt byte for byte as before, but revision
+  A's top was not rebuilt through its ECO stage.
 * ``signoff run --early`` was run on ``message_bank_b``'s placed DEF with revision A's configuration
   (``--out build/signoff/message_bank_b.early``): SIGNOFF PARTIAL with placement, exceptions, constrained and
   sdc passing. Revision B's own configurations come from another branch, so CI's early runs on both B levels

@@ -218,3 +218,4 @@ r103g,hasp_fec_b,routed final and views of revision B's top on r103f's bank (1 g
 r103h,all,revision A rebuilt with revision B's flow in place (every level's DEFs from floorplan to final and LEF byte for byte r99's),+11.3,0,+1.9,1,0,not measured
 r103i,message_bank_b,global and detailed route again on r103f's clock tree database with a route reserve of 0.15 in place of 0.25 (0 router violations),-130.5,-17146.3,-4.0,3597,0,31110 (routed)
 r103j,message_bank_b,routed final and views of the committed flow with the reserve of 0.15 (detailed route byte for byte r103i's; equivalence and scan shift pass),-130.5,-17219.9,-4.0,3597,0,31110 (routed)
+r103k,hasp_fec_b,routed final and views of revision B's top on r103j's bank after the ECO stage's fix for two trimmed hold buffers in a row (2 gcell edges over in global route; kept pins at revision A's coordinates),+13.8,0,+7.1,2,0,not measured

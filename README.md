@@ -23,7 +23,8 @@ gives its outputs port buffers at their pins (run record r97). The top's whole r
 by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
 order, with the clusters of revision A (run record r103). Its bank routes with no router violation and its routed
 netlist passes equivalence with the RTL and the scan shift, but it misses setup by 130.5 ps and hold by 4.0 ps
-in the flow (r103j). The top routes on it with setup +2.2 ps and hold -17.4 ps in the flow (r103g), its kept pins at revision A's coordinates. Neither level of revision B has been run through the sign-off command.
+in the flow (r103j). The top routes on it with setup +13.8 ps and hold +7.1 ps in the flow (r103k), its kept pins at revision A's
+coordinates. Neither level of revision B has been run through the sign-off command.
 
 **RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
 failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
