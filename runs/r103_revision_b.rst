@@ -9,11 +9,11 @@ netlists and scan order. All runs were made in the worktree's own build on four 
 Revision A after the change
 ---------------------------
 
-The change touches ``flow/tile.tcl``, ``flow/global_place.tcl`` and ``flow/scan_stitch.tcl``, so every level of
-revision A rebuilds. Rebuilt with the committed flow, every level's DEFs from floorplan to
-``final.def`` and its LEF came out byte for byte those of r99's layouts, and so did the partitions' timing
-views. The top's timing views differ from those of the reference build, which were written before its last
-final DEF, so they were not compared.
+The change touches ``flow/tile.tcl``, ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``, the bank's settings
+and the ECO stage, so every level of revision A rebuilds. Rebuilt with the committed flow (r103h), every level's
+DEFs from floorplan to ``final.def`` and its LEF came out byte for byte those of r99's layouts, and so did the
+partitions' timing views. The top was rebuilt last, after the ECO stage's change, from detailed placement to views. The top's timing views differ from those of the reference build, which
+were written before its last final DEF, so they were not compared.
 
 The bank placed on its own (r103a)
 ----------------------------------
@@ -30,11 +30,11 @@ nets showed the cause::
     revision A (r99)   all nets 1,288,070 um   chain nets 146,205 um
     r103a              all nets 1,490,859 um   chain nets 306,531 um
 
-revision A's chain order follows revision A's placement, and a placement that does not see the chains scatters
+Revision A's chain order follows revision A's placement, and a placement that does not see the chains scatters
 it.
 
-Three ways to keep the chains short (r103b to r103e)
-----------------------------------------------------
+Three ways to keep the chains short (r103b, r103c, r103e)
+---------------------------------------------------------
 
 * r103b mapped revision A's global placement into the new outline (x kept, y by a piecewise-linear map between
   the die's and the macros' edges) and ran an incremental global placement from it: 1,388,862 um, chain nets
@@ -79,7 +79,7 @@ Global route failed (GRT-0116) with 77,144 tracks of overflow, 24,516 edges shor
 The routed bank (r103f)
 -----------------------
 
-r103f is the committed flow from floorplan to views, 25 minutes on four cores. The floorplan check passes with
+r103f ran the flow with the chains joined from floorplan to views, 25 minutes on four cores. The floorplan check passes with
 58.1% (12,376 um2 of cells over 21,309 um2), and every planted fault of ``make message_bank_b-check-faults`` is
 caught. Detailed routing ends with no violation, but timing is far from closed::
 
@@ -178,12 +178,8 @@ Open
 
 * ``message_bank_b`` misses setup by 130.5 ps (TNS -17.2 ns) and hold by 4.0 ps (r103j): at 58% the bank's
   bands must carry revision A's horizontal wires in 13% less height, and revision A's bank already overflowed
-  its adjusted capacity.
-  Neither split of the lost height between the bands serves. Not tried: a wider spacing between the macro pairs,
-  moving the turbo gather registers nearer the rotators' sources, and the congestion work on the bank's
-  floorplan that is under way for revision A.
-* After the ECO stage change, revision A's cluster and bank were rebuilt byte for byte as before, but revision
-  A's top was not rebuilt through its ECO stage.
+  its adjusted capacity. Neither split of the lost height between the bands serves. Not tried: another
+  arrangement of the macro row, and placing the turbo gather registers nearer the rotators' sources.
 * ``signoff run --early`` was run on ``message_bank_b``'s placed DEF with revision A's configuration
   (``--out build/signoff/message_bank_b.early``): SIGNOFF PARTIAL with placement, exceptions, constrained and
   sdc passing. Revision B's own configurations come from another branch, so CI's early runs on both B levels
