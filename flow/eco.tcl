@@ -1019,7 +1019,10 @@ if {[llength $port_removed]} {
             if {[$iterm getSigType] ni {POWER GROUND}} { $iterm disconnect }
         }
         odb::dbInst_destroy $inst
-        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        if {$output ne "NULL"} {
+            set touched_nets [lsearch -all -inline -exact -not $touched_nets $output]
+            odb::dbNet_destroy $output
+        }
     }
     $input connect $from
     lappend touched_nets $from
