@@ -1005,8 +1005,12 @@ foreach name $port_trims {
     odb::dbInst_destroy $inst
     # Two trimmed buffers in a row: the first one's input net goes with the second.
     set touched_nets [lsearch -all -inline -not -exact $touched_nets $output]
+    # A kept load, such as a port buffer, is released while its input moves to the new net.
+    set kept [lmap load $loads { expr {[[$load getInst] isDoNotTouch] ? [$load getInst] : [continue]} }]
+    foreach cell $kept { $cell setDoNotTouch 0 }
     odb::dbNet_destroy $output
     foreach load $loads { $load connect $from }
+    foreach cell $kept { $cell setDoNotTouch 1 }
     lappend touched_nets $from
 }
 if {[llength $port_removed]} {
