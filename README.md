@@ -129,7 +129,19 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
-* The top's reset synchronizers have no test bypass.
+* In test mode the reset pins reach the core and link flops through the synchronizers' bypass, but no
+  constraint mode times that capture path: the shift mode holds `scan_en` high and the functional mode
+  `test_mode` low. It rests on the tester holding both reset pins steady over a capture.
+* The top's mutant draw on the revised RTL catches 24 of 30 against 26 (r106n). Four survivors are argued
+  equivalent without a proof, and two (a constant bit of the turbo candidates' difference, a column table bit of
+  the LDPC preparation) have no test yet (run record r110).
+* The sequencer holds the last step of a sub-block until the unload has read that sub-block's rows, counting in
+  natural order, while an interleaved half writes rows in QPP order. A block of several sub-blocks whose
+  predecessor's unload runs into its second half could overwrite an unread row. No case reaches it yet (run
+  record r111).
+* The workload's trellis figure passes with little margin (3.620 against 3.6; 3.615 at seeds 2 to 4 before the
+  QPP set-up moved to the settings). The reference model's trellis timing (3.627) still assumes survivor macro
+  reuse right after the traceback, which the RTL does not take.
 * Equivalence is proved with `test_mode` low. In test mode the inferred clock gates open by design, and that mode
   is not compared with the RTL.
 * The routed cluster sits at 66.9% after hold buffers and clock trees, against 62% judged at placement.
