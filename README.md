@@ -14,26 +14,41 @@ top's own region with the input FIFO at the north-west, cluster 0 below it, the 
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
-**Status: the lane cluster and the message bank are signed off; the top is not.** Every level is synthesized,
-placed, routed and run whole through the sign-off command. The lane cluster passes every check on the frozen RTL
-(SIGNOFF PASS, run r96i), and so does the bank (SIGNOFF PASS, 27 checks, run r97c), since the flow's ECO stage
-gives its outputs port buffers at their pins (run record r97). The top's whole run (r98v, on 1c09bdc) is SIGNOFF OPEN with 27 checks passed, slack, clocks, electrical, DRC, LVS, levels and mutants among them: setup +8.6 ps, hold +8.8 ps, the output slice's port skew 40.5 ps at SS against 45.45 (run record r98). It is open only on IR, as a fault of the command, and on the trellis goal. `make signoff` from a clean checkout (run record r99) rebuilt every level to the same layouts byte for byte and ran every check: the cluster and the bank pass (the bank's run repeated alone, since beside the cluster's the kernel stopped its RTL reader for lack of memory), the top is SIGNOFF OPEN on the same two items (run again alone after the bank's rerun, r99c), and of the project's own checks only flat timing (-10.1 ps on one endpoint) and the skew across levels fail. Since then the top's clock tree and ECO stage hold the partitions and the registers that face them to the skew budget across levels (run record r101): the rebuilt top (r101e) reads setup -9.8 ps and hold +7.8 ps at sign-off (slack and clocks only, clocks pass), and the top's whole sign-off has not been run on it. Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL of every level was revised after the sign-off of the frozen RTL (below), so
+every level must be implemented and signed off again. On the frozen RTL the lane cluster and the bank passed
+every check (SIGNOFF PASS, runs r96i and r99b), and the top was SIGNOFF OPEN with 27 checks passed, open only on
+IR, as a fault of the command, and on the trellis goal (r99c); `make signoff` from a clean checkout rebuilt
+those layouts byte for byte (run record r99). On the revised RTL every level of both revisions has been through
+the flow at full size, to the ECO stage, final timing on extracted wires and views, in the continuous-integration
+run r112 of commit {COMMIT}: {FLOWFIG}. No level has been through the whole sign-off command on the revised RTL.
+Since r99 the flow's final timing reads parasitics extracted as sign-off's are (run record r102), the top's
+clock tree and ECO stage hold the partitions and the registers that face them to the skew budget across levels
+(run record r101), and the bank's floorplan takes a third off its global route overflow (run record r100).
+Open items stand in `signoff/pending`.
 
 **Revision B** (the late change: the notch floor 9.45 um further south, the bank 8.10 um lower at 58%) is built
 by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
-order, with the clusters of revision A (run record r103). Its bank routes with no router violation and its routed
-netlist passes equivalence with the RTL and the scan shift, but it misses setup by 130.5 ps and hold by 4.0 ps
-in the flow (r103j). The top routes on it with setup +13.8 ps and hold +7.1 ps in the flow (r103k), its kept pins at revision A's
-coordinates. Neither level of revision B has been run through the sign-off command.
+order, with revision A's clusters (run record r103). Its pins on the west, north and south edges keep revision
+A's coordinates and its notch pins their order (`make pin-compare`, run record r104). {BFIG} Neither level of
+revision B has been run through the sign-off command.
 
-**RTL freeze.** The RTL is frozen at commit c57c2dc (2026-12-24). Its last changes came from reports and a
-failing test: a two-entry register slice on `m_bits` in the top, because `m_bits_tready` could not meet both setup
-and hold at the bank's stream register (the top's sign-off timing of run r80d; 8d75ef8, made a queue with
-registered pointers in 2294636 after the routed top of run r90e), a register on the bank's load credits beside the
-bank, because their wire across C0 missed setup by 103 ps (26d19cc), and a Viterbi run held until the run before
-it has left the clusters' feeds, because `+test=viterbi` failed at 21 of seeds 1 to 26 (7b9c7bb). The slice's
-TLAST flags were given a reset last, because the four-state run found `m_bits_tlast` unknown after reset. A later
-RTL change needs a reason from a report, a review or a failing test.
+**RTL revision after freeze.** The RTL was frozen at commit c57c2dc (2026-12-24). Its one revision since came
+from a failing goal and a review finding:
+
+* The trellis goal failed in the workload run (3.200 against 3.6, r90l). The sequencing of turbo blocks was
+  revised (*Hasp-FEC specification*, "Revised trellis sequencing"): a fixed turnaround between half-iterations,
+  the tail word late in the half, the next block's first half-iteration beside the previous block's unload with a
+  new check store command, the first Viterbi run beside the unload, and the QPP set-up at commit. The change was
+  written into the specification and the reference model first (3.627 in the model, run r108a) and reviewed from
+  the requirements, the specification and the change alone. The review's seven failing cases were fixed in the
+  documents, and the RTL follows them (*Hasp-FEC design review*). The RTL of every level changed: the top's
+  sequencer, the bank's check store commands and the cluster's turbo control. The workload run reads 3.620
+  (r106w, r111b). A weak-LLR turbo case behind a long unload then found a half-iteration that read stale a priori
+  values, and the sequencer was fixed (run record r111).
+* The top's reset synchronizers had no test bypass. In test mode each synchronized reset now follows its pin, and
+  the partitions' RTL is unchanged there.
+
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
