@@ -20,7 +20,7 @@ every check (SIGNOFF PASS, runs r96i and r99b), and the top was SIGNOFF OPEN wit
 IR, as a fault of the command, and on the trellis goal (r99c); `make signoff` from a clean checkout rebuilt
 those layouts byte for byte (run record r99). On the revised RTL every level of both revisions has been through
 the flow at full size, to the ECO stage, final timing on extracted wires and views, in the continuous-integration
-run r112 of commit {COMMIT}: {FLOWFIG}. No level has been through the whole sign-off command on the revised RTL.
+run r112 of commit 2cf85d0: the cluster meets setup and hold (+13.4 ps and +7.0 ps), the bank misses setup by 9.9 ps on its forward rotator, and the top misses setup by 109.3 ps on the Viterbi sequencer's state into the broadcast parameter registers above the bank and hold by 38.8 ps from those registers into C3, with 0 router violations at every level (run record r112). No level has been through the whole sign-off command on the revised RTL.
 Since r99 the flow's final timing reads parasitics extracted as sign-off's are (run record r102), the top's
 clock tree and ECO stage hold the partitions and the registers that face them to the skew budget across levels
 (run record r101), and the bank's floorplan takes a third off its global route overflow (run record r100).
@@ -29,7 +29,7 @@ Open items stand in `signoff/pending`.
 **Revision B** (the late change: the notch floor 9.45 um further south, the bank 8.10 um lower at 58%) is built
 by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
 order, with revision A's clusters (run record r103). Its pins on the west, north and south edges keep revision
-A's coordinates and its notch pins their order (`make pin-compare`, run record r104). {BFIG} Neither level of
+A's coordinates and its notch pins their order (`make pin-compare`, run record r104). On the revised RTL its bank is at 58.2% utilization and misses setup by 116.8 ps and hold by 17.7 ps in the flow, and its top misses setup by 232.8 ps and hold by 7.4 ps, with 0 router violations (r112; on the frozen RTL the top had met both, r103k). Neither level of
 revision B has been run through the sign-off command.
 
 **RTL revision after freeze.** The RTL was frozen at commit c57c2dc (2026-12-24). Its one revision since came
@@ -58,13 +58,13 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (sign-off, SS setup, FF hold) | 0.909 ns, no negative slack | setup +15.7 ps, hold +8.7 ps | r90b, r96i |
-| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +30.7 ps, bank +16.1 ps (r41); top -162.6 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r41, r101e |
-| Core clock, routed bank | no negative slack | sign-off: setup +4.9 ps, hold +5.7 ps on the earlier floorplan (SIGNOFF PASS; setup -7.7 ps in r90a); on the committed floorplan setup +15.9 ps, hold +1.6 ps (slack, electrical and clocks checks only), the flow +2.3 ps and +7.7 ps | r97c, r100w, r100v |
-| Core clock, routed top | no negative slack | sign-off: setup -9.8 ps on 2 endpoints, hold +7.8 ps, with useful skew held to the skew budget at the registers that face a partition (+8.6 ps and +8.8 ps in r98v without that bound); the flow reads -36.3 ps and +8.9 ps (open) | r101e |
+| Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow on the revised RTL: setup +13.4 ps, hold +7.0 ps; sign-off on the frozen RTL: +15.7 ps and +8.7 ps | r112, r96i |
+| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +29.6 ps, bank +63.3 ps; top -227.2 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r112 |
+| Core clock, routed bank | no negative slack | flow on the revised RTL and the congestion floorplan: setup -9.9 ps, hold +3.7 ps (open); on the frozen RTL sign-off read +4.9 ps and +5.7 ps on the earlier floorplan (SIGNOFF PASS, r97c) and +15.9 ps and +1.6 ps on this one (slack, electrical and clocks only, r100w) | r112, r97c, r100w |
+| Core clock, routed top | no negative slack | flow on the revised RTL: setup -109.3 ps, hold -38.8 ps at FF, and -1796.5 ps in shift mode on `link_rst_n` into `s_llr_tready` through the test-mode bypass (open); on the frozen RTL sign-off read -9.8 ps and +7.8 ps with useful skew held to the skew budget (r101e), and +8.6 ps and +8.8 ps without that bound (r98v) | r112, r101e, r98v |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
-| Revision B's bank (late change) | 58% utilization, no negative slack | 58.1% at placement; flow's routed report setup -130.5 ps, hold -4.0 ps, 0 router violations (open) | r103f, r103j |
+| Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow on the revised RTL setup -116.8 ps, hold -17.7 ps, 0 router violations (open) | r112 |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
@@ -73,9 +73,9 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 to 40,717 | r80a, r100v, r80d, r100i, r100x |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -20.5 ps (4 endpoints: `m_bits_tready` into the output slice, the sequencer's load data into the bank), hold met in both modes; skew over 30 ps on 759 register paths at SS (worst +75.2 ps) and 95 at FF (+36.0 ps), against 2,904 and 1,579 in r98w (open) | r101e (on r96i, r97c) |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
-| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.200 (open) | r90l (bench, workload run) |
+| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.620 on the revised RTL (3.200 on the frozen RTL, r90l) | r106w, r111b, r112 (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | all three levels pass both bars in their whole runs | r96i, r97c, r98v |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | revised RTL: cluster and bank pass both bars; top 24 of 30 (open) and 16 of 20 | r112, r106n |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
 | Equivalence of each level's last netlist | proved | proved at every level, on the routed netlists after the ECO stage | r97 (ci-flow), r97c, r98v |
 | Cells | about 295,000 in the tile: 50,000 a cluster, 60,000 bank, 35,000 top's own (estimates); synthesized cells at most 100,000, 120,000 and 70,000 (limits) | synthesized 81,847, 62,041 and 30,405 logic cells; placed 90,828, 76,560 and 36,013 with buffers and taps, 475,885 in the tile. The clusters keep 16 lanes because a K = 7 Viterbi block's 64 states take 16 lanes of four states, and fewer lanes would split a trellis across clusters | r99, r41 |
