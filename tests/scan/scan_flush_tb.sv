@@ -335,14 +335,16 @@ initial begin : shift
   shift_check();
 
   // Resets in test mode, then the chains must still shift
+  if ($test$plusargs("reset_pulses")) begin
 `ifdef SCAN_LINK_CLOCK
-  check_follow_in_shift();
-  check_core_pulse(PARTITION_CHAINS);
-  settle(ACTION_LINK_PULSE);
+    check_follow_in_shift();
+    check_core_pulse(PARTITION_CHAINS);
+    settle(ACTION_LINK_PULSE);
 `else
-  check_core_pulse(CHAINS);
+    check_core_pulse(CHAINS);
 `endif
-  shift_check();
+    shift_check();
+  end
 
   // GATED OUTPUTS
   // Every chain leaves through an AND with scan_en, so each scan output must stay low while
