@@ -139,6 +139,24 @@ $(1)-scanflush: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/m
 	        grep -m 10 'SCAN: \|ERROR\|rror:' $$($(1)_SCAN)/run.log; \
 	        echo "[$(1)] scan shift FAILED, see $$($(1)_SCAN)/run.log"; exit 1; fi
 
+# RESETS IN TEST MODE
+# make LEVEL-scanreset pulses each reset pin in test mode between two shifts, on the same netlist and
+# chains, and passes only when the flops take the reset as the reference does and still shift.
+.PHONY: $(1)-scanreset
+$(1)-scanreset: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
+        $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
+	@echo "[$(1)] reset pulses in test mode through $$$$(grep -c '^chain' $$($(1)_SCAN)/chains.txt) chains of $(SCAN_STAGE)"
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
+	    -DSCAN_CHAINS=$($(call level_design,$(1))_SCAN_CHAINS) -DSCAN_DUT=$(call level_design,$(1)) $($(call level_design,$(1))_SCAN_DEFINES) \
+	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/netlist.v \
+	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
+	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt +reset_pulses \
+	    $$(SCAN_PLUSARGS) > $$($(1)_SCAN)/reset.log 2>&1; \
+	    status=$$$$?; grep -E '^SCAN (chain|resets|PASS|FAIL)' $$($(1)_SCAN)/reset.log; \
+	    if [ $$$$status -ne 0 ] || ! grep -q '^SCAN PASS' $$($(1)_SCAN)/reset.log; then \
+	        grep -m 10 'SCAN: \|ERROR\|rror:' $$($(1)_SCAN)/reset.log; \
+	        echo "[$(1)] reset pulses in test mode FAILED, see $$($(1)_SCAN)/reset.log"; exit 1; fi
+
 # BROKEN CHAIN
 # make LEVEL-scanflush-fault leaves one flop of a chain that the level stitches out of a copy of
 # the netlist, and passes only when the bench reports that chain. The chain must have passed in
@@ -184,7 +202,8 @@ $(1)-scanflush-gate-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SC
 endef
 $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(eval $(call scanflush_rules,$(level))))
 
-.PHONY: flow-scanflush
+.PHONY: flow-scanflush flow-scanreset
 flow-scanflush: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-scanflush)
+flow-scanreset: $(foreach level,$(FLOW_LEVELS) $(REVISION_B_LEVELS),$(level)-scanreset)
 
 endif
