@@ -81,8 +81,8 @@ ci: ci-designs ci-function ci-fourstate ci-mutants ci-flow-top-mutants
 # Revision A is the base tile. Revision B is the late change: the bank and the top are laid out
 # again from the frozen netlists as levels of their own, and the cluster is reused as signed off.
 # Each level's sign-off name is that of its configuration, and its views carry the module's name.
-REVISION_A_LEVELS := lane_cluster message_bank hasp_fec
-REVISION_B_LEVELS := lane_cluster message_bank_b hasp_fec_b
+TILE_A_LEVELS     := lane_cluster message_bank hasp_fec
+TILE_B_LEVELS     := lane_cluster message_bank_b hasp_fec_b
 SIGNOFF_LEVELS    := lane_cluster message_bank message_bank_b hasp_fec hasp_fec_b
 
 # Revision B's layouts, once revision A's views exist: the bank first, then the top on it.
@@ -136,6 +136,7 @@ signoff:
 	   $(call signoff_step,pin_compare,$(MAKE) pin-compare); \
 	   $(call signoff_step,floorplan,$(MAKE) flow-checks); \
 	   $(call signoff_step,scanflush,$(MAKE) flow-scanflush FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS) SCAN_STAGE=10_final); \
+	   $(call signoff_step,scanreset,$(MAKE) flow-scanreset FLOW_THREADS=3 FLOW_CPUS=$(SIGNOFF_SIDE_CPUS) SCAN_STAGE=10_final); \
 	   $(call signoff_step,fourstate,$(MAKE) fourstate FLOW_CPUS=$(lastword $(subst -, ,$(SIGNOFF_SIDE_CPUS)))); } & side=$$!; \
 	  $(call signoff_level,lane_cluster); wait $$side
 	@$(call signoff_stop,flow_B)
@@ -178,7 +179,7 @@ HANDOFF = $(BUILD)/handoff
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for revision in A B; do \
-	  levels="$(REVISION_A_LEVELS)"; test $$revision = A || levels="$(REVISION_B_LEVELS)"; \
+	  levels="$(TILE_A_LEVELS)"; test $$revision = A || levels="$(TILE_B_LEVELS)"; \
 	  for level in $$levels; do \
 	    module=$${level%_b}; source=$(BUILD)/$$level; folder=$(HANDOFF)/$$revision/$$module; \
 	    mkdir -p $$folder/constraints || exit 1; \
