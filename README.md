@@ -144,6 +144,10 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
+* The scan bench's reset pulses in test mode (`make flow-scanreset`) fail at every level (645, 680 and 99 flops
+  unlike the reference in the cluster, the bank and the top, r112), though at the top every partition's reset
+  port follows `rst_n` and the chains shift before and after. The reference is not yet shown to judge only the
+  flops that a reset must set.
 * In test mode the reset pins reach the core and link flops through the synchronizers' bypass, but no
   constraint mode times that capture path: the shift mode holds `scan_en` high and the functional mode
   `test_mode` low. It rests on the tester holding both reset pins steady over a capture.
