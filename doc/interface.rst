@@ -257,7 +257,8 @@ Edge bits  Field           Meaning
 
 An LDPC configuration is rejected if the length is not 1 + ceil(ceil(E/4)/2), if the number of last-in-row flags
 is not the row count, if edge E - 1 is not last in row, if a column is out of range or its group bit is wrong, or
-if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below). Two slots run if they were requested and the check records of
+if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below),
+or if its check records take more than 256 bytes (the sum over rows of ceil((16 + d_r) / 8)). Two slots run if they were requested and the check records of
 two codewords fit the check store, that is 2 x sum over rows of ceil((16 + d_r) / 8) <= 256 bytes. A two-slot
 request that does not fit is not rejected and runs as one slot, which the status beat shows. Base graph 1 at
 Z = 64 (316 edges, 46 rows) needs more than 128 bytes a codeword, so it always runs as one slot.
@@ -370,7 +371,8 @@ Code    Name                    Cause
 5       ``DROP_MODE``           block type does not match the committed mode
 6       ``DROP_SIZE``           block length differs from the length given by the committed settings
 7       ``REJECT_FIELD``        settings field out of range (mode, sizes, iterations, L > 192, N + 2W, W > N)
-8       ``REJECT_SCHEDULE``     schedule length, row count, last edge, column, group bit or row degree wrong
+8       ``REJECT_SCHEDULE``     schedule length, row count, last edge, column, group bit or row degree wrong,
+                                or check records over 256 bytes
 ======  ======================  ============================================================================
 
 A packet that fails a header check is discarded up to and including its own TLAST beat, whatever its length field

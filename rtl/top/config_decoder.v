@@ -564,16 +564,18 @@ assign beat_done = (header_go & ~beat_end) |
 wire [9:0]   schedule_beats;
 wire         settings_length_bad;
 wire [3:0]   settings_outcome;
+wire         records_over;
 wire         commit;
 wire         finish_state;
 
 assign schedule_beats = (edges_q + 10'd7) >> 3;
+assign records_over = record_bytes > 10'd256;
 assign settings_length_bad = ldpc_mode_q ? (beat_count != ({6'd0, schedule_beats} + 16'd1)) : (beat_count != 16'd1);
 assign settings_outcome = (beat_status == 2'd1) ? OUT_DROP_LENGTH :
                           (beat_count == 16'd0) ? OUT_REJECT_FIELD :
                           field_bad_q ? OUT_REJECT_FIELD :
                           (~ldpc_mode_q & settings_length_bad) ? OUT_REJECT_FIELD :
-                          (ldpc_mode_q & (settings_length_bad | schedule_bad | (row_count != {1'b0, rows_q}))) ? OUT_REJECT_SCHEDULE :
+                          (ldpc_mode_q & (settings_length_bad | schedule_bad | records_over | (row_count != {1'b0, rows_q}))) ? OUT_REJECT_SCHEDULE :
                           OUT_COMMITTED;
 assign finish_state = state == S_FINISH;
 assign commit = finish_state & (type_q == TYPE_SETTINGS) & (settings_outcome == OUT_COMMITTED);
