@@ -801,15 +801,21 @@ always @(posedge clk) begin
 end
 
 // BANK COUNTS
+// A dropped block's rollback and the retire of another block of the same bank can fall in one cycle, so each
+// event counts on its own.
 wire         use_0;
 wire         use_1;
-wire         drop_0;
-wire         drop_1;
+wire         rollback_0;
+wire         rollback_1;
+wire         release_0;
+wire         release_1;
 
 assign use_0 = ring_allocate & ~committed_index;
 assign use_1 = ring_allocate & committed_index;
-assign drop_0 = (ring_rollback & ~target_q) | (bank_release_valid & ~bank_release_index);
-assign drop_1 = (ring_rollback & target_q) | (bank_release_valid & bank_release_index);
+assign rollback_0 = ring_rollback & ~target_q;
+assign rollback_1 = ring_rollback & target_q;
+assign release_0 = bank_release_valid & ~bank_release_index;
+assign release_1 = bank_release_valid & bank_release_index;
 
 always @(posedge clk) begin
   if (!rst_n) begin
@@ -818,14 +824,8 @@ always @(posedge clk) begin
     committed_valid <= 1'b0;
     committed_index <= 1'b0;
   end else begin
-    if (use_0 & ~drop_0)
-      in_use_0 <= in_use_0 + 5'd1;
-    else if (~use_0 & drop_0)
-      in_use_0 <= in_use_0 - 5'd1;
-    if (use_1 & ~drop_1)
-      in_use_1 <= in_use_1 + 5'd1;
-    else if (~use_1 & drop_1)
-      in_use_1 <= in_use_1 - 5'd1;
+    in_use_0 <= in_use_0 + {4'd0, use_0} - {4'd0, rollback_0} - {4'd0, release_0};
+    in_use_1 <= in_use_1 + {4'd0, use_1} - {4'd0, rollback_1} - {4'd0, release_1};
     if (commit) begin
       committed_valid <= 1'b1;
       committed_index <= target_q;
