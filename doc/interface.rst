@@ -1050,10 +1050,14 @@ Block j of a group runs in cluster j. The sequencer reads the group's words in t
 N - W to N - 1, 0 to N - 1, 0 to W - 1), one word for each slice of up to S steps, with ``post_in_info``
 giving the first step and the count. The word reaches the cluster input register at edge e + 5 through the
 rotator at rotation 0. The cluster processes the steps of the words it receives back to back at one step a
-cycle. The sequencer sends word k of a run at the last even edge not after T_k, where T_0 is two cycles after
-the run's two parameter writes, or the cycle after the last step of the run before if that is later, and
-T_(k+1) = T_k + (steps in word k), so a word arrives at most one cycle early and the cluster holds at most two
-words. The survivor macro and parameter set are ``post_in_slot``, which the
+cycle. The sequencer sends word k of a run at the last even edge not after T_k, or two cycles later when the
+word before it took that edge. T_0 is two cycles after the run's two parameter writes, or the cycle after the
+last step of the run before if that is later. With S_k the edge at which word k went,
+T_(k+1) = max(T_k, S_k) + (steps in word k), so a late word delays every later word of the run, and the next
+run, as much as it delays the cluster's steps. Every word therefore reaches the cluster at most one cycle
+before the cluster's step for it, and the cluster holds at most two words. A word that arrives in the cycle in
+which the cluster takes the last step of the word two before it takes that word's place in the queue. The
+survivor macro and parameter set are ``post_in_slot``, which the
 sequencer alternates from run to run, so run r uses survivor macro r mod 2 in each cluster in which it has a
 block. A run starts only when the decisions of the run two before it have been sent. The end of that run's
 traceback alone is not enough: the cluster keeps one ended run waiting for the decision register, so with the

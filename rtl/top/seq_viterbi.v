@@ -82,7 +82,8 @@ assign count = (left < {5'd0, room}) ? left[3:0] : room;
 assign last_in_segment = (step + {5'd0, count}) == segment_end;
 assign last_word = last_in_segment & (segment == 2'd2);
 
-// A word goes at the last read edge not after its ideal cycle, so it is at most one cycle early.
+// A word goes at the last read edge not after its ideal cycle, so it is at most one cycle early. A word sent
+// late delays the cluster's steps, so the next ideal cycle counts from the send and not from the late due.
 assign lateness = now - due;
 assign send = (state == S_WORDS) & ~now[0] & (~lateness[11] | (lateness == 12'hfff));
 
@@ -132,7 +133,7 @@ always @(posedge clk) begin
       S_WORDS: begin
         if (send) begin
           first_word <= 1'b0;
-          due <= due + {8'd0, count};
+          due <= (lateness[11] ? due : now) + {8'd0, count};
           if (last_in_segment) begin
             segment <= segment + 2'd1;
             step <= 9'd0;
