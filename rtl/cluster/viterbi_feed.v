@@ -55,7 +55,8 @@ generate
 endgenerate
 
 // QUEUE
-// The sequencer spaces the words so that at most two wait here.
+// The sequencer spaces the words so that at most two wait here. A word can arrive in the cycle in which the
+// head word takes its last step, into the entry that step frees, so the set comes after the clear.
 always @(posedge clk) begin
   if (!rst_n) begin
     full <= 2'b00;
@@ -68,10 +69,10 @@ always @(posedge clk) begin
     if (head_done) begin
       head_copy <= ~head_copy;
     end
-    if (word_valid)
-      full[tail] <= 1'b1;
     if (head_done)
       full[head_copy[8]] <= 1'b0;
+    if (word_valid)
+      full[tail] <= 1'b1;
   end
 end
 
