@@ -258,10 +258,11 @@ Edge bits  Field           Meaning
 An LDPC configuration is rejected if the length is not 1 + ceil(ceil(E/4)/2), if the number of last-in-row flags
 is not the row count, if edge E - 1 is not last in row, if a column is out of range or its group bit is wrong, or
 if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below),
-or if its check records take more than 256 bytes (the sum over rows of ceil((16 + d_r) / 8)). Two slots run if they were requested and the check records of
-two codewords fit the check store, that is 2 x sum over rows of ceil((16 + d_r) / 8) <= 256 bytes. A two-slot
-request that does not fit is not rejected and runs as one slot, which the status beat shows. Base graph 1 at
-Z = 64 (316 edges, 46 rows) needs more than 128 bytes a codeword, so it always runs as one slot.
+or if its check records take more than 256 bytes (the sum over rows of ceil((16 + d_r) / 8)). Two slots run if
+they were requested and the check records of two codewords fit the check store, that is
+2 x sum over rows of ceil((16 + d_r) / 8) <= 256 bytes. A two-slot request that does not fit is not rejected and
+runs as one slot, which the status beat shows. Base graph 1 at Z = 64 (316 edges, 46 rows) needs more than
+128 bytes a codeword, so it always runs as one slot.
 
 Turbo (mode 2), LTE PCCC with the QPP interleaver pi(i) = (f1 i + f2 i^2) mod K:
 

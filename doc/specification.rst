@@ -210,9 +210,10 @@ input FIFO         ``fakeregfile_64x64``, top     4      128 entries of 128 bits
 
 An LDPC record takes ceil((16 + d) / 8) bytes a lane for a row of degree d (5-bit min1, min2 and position, the
 sign product, then d edge signs), starting on a byte boundary. One codeword's records must fit the 256 bytes, and
-a code that needs more is rejected. Two slots need twice the sum over the rows, at most 256 bytes. Base graph 1 at Z = 64 needs 149 bytes a codeword and runs alone, and base graph 2 needs 128 and just
-fits twice. The record is read and rewritten through a port of one byte a lane a cycle, that is 2 ceil((16 + d) / 8)
-cycles a row against d cycles of streaming. This keeps up for d >= 6 and costs waits below that.
+a code that needs more is rejected. Two slots need twice the sum over the rows, at most 256 bytes. Base graph 1
+at Z = 64 needs 149 bytes a codeword and runs alone, and base graph 2 needs 128 and just fits twice. The record
+is read and rewritten through a port of one byte a lane a cycle, that is 2 ceil((16 + d) / 8) cycles a row against
+d cycles of streaming. This keeps up for d >= 6 and costs waits below that.
 
 The posterior ring keeps blocks in header order. A turbo block at K = 6144 takes 290 words, so the next one can
 load only 222 words while it decodes. The check store holds one turbo block's values, so the next turbo block
