@@ -139,16 +139,20 @@ assign sub_first = step[5:0] == 6'd0;
 assign sub_last = (step[5:0] == 6'd63) | (step == length - 8'd1);
 assign step_final = step == length - 8'd1;
 
-// The tail word goes two cycles before the half's first step when the block is loaded by then, otherwise on
-// the first even edge after the load with no step command in it or the cycle before, for which the steps
-// wait. A step commanded the cycle before would meet it in the bank's output register. The last step waits
-// four cycles for it.
+// The tail word goes two cycles before the half's first step when the block is loaded by then. Otherwise it
+// goes at the first even edge after the load that precedes an even step and follows a cycle without a step
+// command, and the steps wait for it. A step commanded in the cycle before would meet it in the bank's output
+// register, and between an even step and the odd step after it the bank keeps the odd step's posterior word
+// in the read register that the tail word's read reloads. The half's last even step waits for the tail word,
+// and its last step comes at least four cycles after it.
 reg          step_last_cycle;
 wire         tail_ready;
+wire         step_last_even;
 
-assign tail_ready = tail_pending & loaded & (((state == S_WAIT) & (turn <= 8'd2)) | (state == S_STEPS));
+assign step_last_even = ~step[0] & ({1'b0, step} + 9'd2 >= {1'b0, length});
+assign tail_ready = tail_pending & loaded & (((state == S_WAIT) & (turn <= 8'd2)) | ((state == S_STEPS) & ~step[0]));
 assign tail_now = tail_ready & ~now[0] & ~step_last_cycle;
-assign last_ok = ~step_final | (~tail_pending & tail_age[2]);
+assign last_ok = ~(step_last_even & tail_pending) & (~step_final | tail_age[2]);
 
 // The last step of a block waits while the block before still waits for its unload, so that at most one
 // decoded block waits and the unload that the holds count is always the oldest block's.
