@@ -394,25 +394,52 @@ assign turbo_info = tail_now ? {1'b1, last_half, 18'd0} :
 // RESULT WRITES
 // The cluster takes a backward step in every cycle without a forward input while backward work is pending,
 // so the sequencer follows its timetable: each sub-block's steps become pending at its last step, and one is
-// taken in every cycle without a step command. An unload read may take an edge only if no result write does.
+// taken in every cycle without a step command. The first pass also waits for its initial metrics, which the
+// cluster fills from the half's first step on, so a half of fewer than 14 steps starts it 14 cycles after
+// that step.
 localparam RESULT_MARK = 18;          // a step taken in cycle f is written at edge f + 21, a read of cycle c samples at c + 2
 
 reg  [RESULT_MARK:0] result_marks;
+reg  [3:0]   fill_wait;
 wire         backward_now;
 
-assign backward_now = (backward_left != 8'd0) & ~step_now;
+assign backward_now = (backward_left != 8'd0) & ~step_now & (fill_wait == 4'd0);
 
 always @(posedge clk) begin
   if (!rst_n) begin
     backward_left <= 8'd0;
+    fill_wait <= 4'd0;
     result_marks <= {(RESULT_MARK + 1){1'b0}};
   end else begin
     result_marks <= {result_marks[RESULT_MARK-1:0], backward_now};
+    if (step_now & (step == 8'd0))
+      fill_wait <= 4'd13;
+    else if (fill_wait != 4'd0)
+      fill_wait <= fill_wait - 4'd1;
     if (step_now & sub_last)
       backward_left <= backward_left + sub_step + 8'd1;
     else if (backward_now)
       backward_left <= backward_left - 8'd1;
   end
+end
+
+// The bank writes a result at the first edge without a read, so a step of a later half that reads its a
+// priori values moves the result of its edge to the next one. The sequencer counts the results that wait in
+// the bank's queue the same way, and the unload reads only at an edge with none waiting or arriving.
+reg  [2:0]   results_waiting;
+wire [2:0]   results_due;
+wire         step_reads;
+wire         result_written;
+
+assign results_due = results_waiting + {2'd0, result_marks[RESULT_MARK]};
+assign step_reads = step_now & (half != 5'd0);
+assign result_written = (results_due != 3'd0) & ~step_reads;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    results_waiting <= 3'd0;
+  else
+    results_waiting <= results_due - {2'd0, result_written};
 end
 
 // DECISION UNLOAD
@@ -425,9 +452,8 @@ wire         beat_first_row;
 assign bits_before = {1'b0, unload_row[5:0]} << perm_windows;
 assign beat_first_row = bits_before[5:0] == 6'd0;
 // A step of a later half reads its a priori values, so the unload leaves its cycle to it. A long unload can
-// reach the second half of a short block.
-assign unload_now = unloading & (unload_allowed | ~beat_first_row) & ~result_marks[RESULT_MARK] &
-                    ~(step_now & (half != 5'd0));
+// reach the later halves of a short block.
+assign unload_now = unloading & (unload_allowed | ~beat_first_row) & (results_due == 3'd0) & ~step_reads;
 assign unload_beat = unload_now & beat_first_row;
 assign unload_last = unload_row == held_length - 8'd1;
 
