@@ -200,6 +200,9 @@ def test_trellis_timing():
     times, _, tail = trellis.overlapped_half(100, 192, 103, tail_ready=130)
     check("tail word on an even edge with no step in the cycle before, at least four before the last step",
           tail % 2 == 0 and tail - 1 not in times and tail not in times and times[-1] >= tail + trellis.TAIL_LEAD)
+    times, _, tail = trellis.overlapped_half(100, 51, 90, tail_ready=104)
+    check("tail word in sub-block 0 before an even step, the last even step after it",
+          sum(c < tail for c in times) % 2 == 0 and times[49] > tail)
 
     # survivor reuse counts only the clusters with a block
     single = trellis.simulate(rules=trellis.REVISED, group_blocks=[1, 1, 1])

@@ -34,7 +34,7 @@ UNLOAD_END = 1                   # last row read to unload done
 STATUS_COMMAND = 3               # unload done (or last send) to the status command
 STATUS_OUT = 7                   # status command to the status beat taken at the pin
 TAIL_LEAD = 4                    # revised: tail word command at least this many cycles before the last step
-TAIL_COST = 2                    # revised: a tail word inside a half moves the later steps by two cycles
+FILL_WAIT = 14                   # first step command of a half to the earliest predicted backward step
 
 # VITERBI
 RUN_FROM_IDLE = 251              # dispatch to the last word read of a run
@@ -165,62 +165,57 @@ def decoded_after(length, rules, last_step=0):
 def overlapped_half(start, length, unload_start, previous_length=None, tail_ready=None):
     """Step commands of a first half-iteration that runs beside the previous block's unload.
 
-    The unload reads a row in every cycle whose check store edge no result write takes. The last step of
+    Step t of sub-block 0 takes a cycle of t's parity, every later step an even cycle. The last step of
     sub-block j waits until the unload has read the rows of sub-block j that the previous block has (its
     length may be smaller), or has ended, because the backward pass that follows writes them. The tail word
-    goes on the first even edge from tail_ready with no step command in the cycle before, and moves the later
-    steps by two cycles. A step commanded at c reaches the cluster at c + 6, and a backward step there writes
-    its result 14 cycles later. Returns the step times, the cycle after the last unload read and the tail
-    word's cycle.
+    goes on the first even edge from tail_ready that comes before an even step and after a cycle without a
+    step command. The even steps wait for it once it is ready, and the half's last even step waits for it in
+    any case. A step commanded at c reaches the cluster at c + 6, the backward steps of a sub-block follow its
+    last step in cycles without a step command, no earlier than FILL_WAIT cycles after the half's first step,
+    and each writes its result 14 cycles later. The unload reads a row only at a check store edge at which no
+    result waits in the bank's queue or arrives there. The steps of this half read no a priori values, so a
+    result waits only behind the unload, which never lets it. Returns the step times, the cycle after the last
+    unload read and the tail word's cycle.
     """
     previous_length = length if previous_length is None else previous_length
+    last_even = length - 1 - (length - 1) % 2
     times = []
-    writes = set()
+    arrivals = set()
+    waiting = 0
     row = 0
     cycle = min(start, unload_start)
     t = 0
-    next_time = start
     tail_at = None if tail_ready is not None else start - TAIL_TO_STEP
     pending = []                      # backward steps of finished sub-blocks, rows descending
     while t < length or row < previous_length:
-        step_here = t < length and cycle >= next_time
-        tail_here = (tail_at is None and cycle >= tail_ready and cycle % 2 == 0
-                     and (not times or times[-1] != cycle - 1))
-        if step_here and tail_at is None and cycle % 2 and cycle + 1 >= tail_ready:
-            # keep the cycle before the tail word free of a step
-            next_time = cycle + TAIL_COST
+        phase = t % 2 if t < SUB_BLOCK else 0
+        step_here = t < length and cycle >= start and cycle % 2 == phase
+        if t == SUB_BLOCK and times and cycle < times[-1] + 2:
             step_here = False
-        if tail_here:
-            tail_at = cycle
-            if step_here:
-                next_time = cycle + TAIL_COST
+        if tail_at is None and t % 2 == 0 and (cycle >= tail_ready or t == last_even):
             step_here = False
-        if step_here and t >= SUB_BLOCK and cycle % 2:
-            step_here = False
+            if (cycle >= tail_ready and cycle % 2 == 0 and (not times or times[-1] != cycle - 1)):
+                tail_at = cycle
         if step_here:
             block = t // SUB_BLOCK
             end = min(SUB_BLOCK * (block + 1), length)
             if t == end - 1:
                 if row < min(end, previous_length):
                     step_here = False
-                if t == length - 1 and (tail_at is None or cycle < tail_at + TAIL_LEAD):
+                if t == length - 1 and cycle < tail_at + TAIL_LEAD:
                     step_here = False
         if step_here:
             times.append(cycle)
             if t == end - 1:
                 pending.extend(range(end - 1, SUB_BLOCK * block - 1, -1))
             t += 1
-            if t < SUB_BLOCK:
-                next_time = cycle + 1
-            elif t == SUB_BLOCK:
-                next_time = cycle + 2 + cycle % 2      # first even edge two cycles after step 63
-            else:
-                next_time = cycle + 2
-        elif pending:
+        elif pending and cycle >= start + FILL_WAIT:
             pending.pop(0)
-            writes.add(cycle + 6 + RESULT_DELAY)
-        if row < previous_length and cycle >= unload_start and (cycle + CHECK_READ_DELAY) not in writes:
+            arrivals.add(cycle + 6 + RESULT_DELAY)
+        due = waiting + ((cycle + CHECK_READ_DELAY) in arrivals)
+        if due == 0 and row < previous_length and cycle >= unload_start:
             row += 1
+        waiting = max(due - 1, 0)
         cycle += 1
     return times, cycle, tail_at
 
