@@ -520,10 +520,13 @@ check store                 LDPC record reads, record writes, zero      LDPC: re
                                                                         A half-iteration's first check read samples at the edge
                                                                         after the previous half's last result write (fixed
                                                                         turnaround, below). A first half with zero a priori values
-                                                                        reads nothing, and an unload read beside it takes only an
-                                                                        edge without a result write. A result write of row t waits
-                                                                        for nothing, because the sequencer holds the step that
-                                                                        starts t's backward pass until the unload has read row t.
+                                                                        reads nothing. An unload read takes only an edge at which
+                                                                        no result waits in the queue and none arrives, in every
+                                                                        half, so it never holds back a result write. A step read of
+                                                                        a later half can move a result write to the next edge
+                                                                        without a read. A result write of row t waits for no unload
+                                                                        read of t, because the sequencer holds the step that starts
+                                                                        t's backward pass until the unload has read row t.
 schedule RAM                sequencer reads (committed or in-use        The sequencer's read goes first; the configuration decoder
                             half), configuration decoder writes         holds its entry and the parser until a cycle without a
                             (the other half)                            sequencer read. The two never touch the same half, so the
@@ -958,14 +961,18 @@ each step incrementally and sends them with the step.
 In every half the sequencer sends one tail word: a command with ``ctrl_check_op`` 0, a read of word
 B + L + ceil(L/2) with ``ctrl_post_target`` 0, both rotations (64 - 16 c_tail) mod 64, ``ctrl_post_side_0`` valid
 with the decoder in its slot bit, and ``ctrl_turbo_info`` [19] set. It goes on an even edge e_t with no step
-command at e_t - 1 or e_t, at least four cycles before the half's last step command, and only once the block is
-reported loaded. The last step command waits for it. A step commanded at e_t - 1 would reach the cluster input at
-e_t + 5 like the tail word, and both would meet in the bank's ``cN_post_out`` register. When the block is loaded
-by then, the tail word goes at e' - 2, two cycles before the half's first step, where it costs nothing. Otherwise
-(the first half of a block started beside an unload, whose tail word loads during that half) it goes at the
-first edge after the load that meets the rule. The step that would have gone at e_t - 1 or e_t and every later
-step of the half then move by two cycles, so such a tail word costs two cycles. The cluster computes the tail
-beta from it and uses it only in the last sub-block's backward pass. The
+command at e_t - 1 or e_t, before an even step of its half and never between an even step and the odd step after
+it, at least four cycles before the half's last step command, and only once the block is reported loaded. The
+half's last even step command waits for it, and so does the last step command. A step commanded at e_t - 1
+would reach the cluster input at e_t + 5 like the tail word, and both would meet in the bank's ``cN_post_out``
+register. An odd step reads no posterior word and takes the word that the bank kept from the even step before
+it, in the read register of one group. The tail word's read would reload that register whenever the tail word
+lies in the same group. When the block is loaded by then, the tail word goes at e' - 2, two cycles before the
+half's first step, where it costs nothing. Otherwise (the first half of a block started beside an unload, whose
+tail word loads during that half) it goes at the first edge after the load that meets the rule, and the even
+steps wait for it from the load on. The next even step and every later step of the half then move by two
+cycles, or by four in sub-block 0, where the odd step before the tail word takes edge e_t - 3 at the latest.
+The cluster computes the tail beta from it and uses it only in the last sub-block's backward pass. The
 bank passes it to the clusters like an LDPC word (edge e_t + 5) with ``post_in_info`` =
 ``ctrl_turbo_info``, so its first 16 LLRs reach the cluster c_tail that holds window W - 1. The natural half uses
 tail LLRs 0 to 5 and the interleaved half 6 to 11. Every step command carries its sideband in
@@ -989,11 +996,16 @@ starts before its own TLAST beat only then. Otherwise it waits until P has retir
 with results are therefore in flight, and the unload that the holds below count is always P's. L may differ
 between P and the new block.
 
-The new block's step commands read nothing from the check store (zero a priori values), so each goes as
-``ctrl_check_op`` 5 when an unload row is ready and its check store edge has no result write, and as 3 otherwise.
-The unload reads alone (op 4) in cycles without a step command whose edge has no result write. A long unload
-can run on into the new block's later half-iterations, whose step commands read their a priori values, so it
-then reads only in cycles without a step command. With L the new
+An unload read never holds back a result write. It samples only at a check store edge at which no result
+waits in the bank's result queue and none arrives there, in every half of the new block and for every L. The
+sequencer predicts the cluster's backward steps for this, including the wait of a half of fewer than 14 steps
+for its initial metrics (b_last = e + 20 above), and it counts the results in the bank's queue. The new block's
+step commands read nothing from the check store (zero a priori values), so each goes as ``ctrl_check_op`` 5 when
+an unload row is ready and its edge is free in this sense, and as 3 otherwise. The unload reads alone (op 4) in
+cycles without a step command whose edge is free. A long unload can run on into the new block's later
+half-iterations, whose step commands read their a priori values. It then reads only in cycles without a step
+command. A step read that takes the edge of a result write moves that write to the next edge without a read,
+where it waits in the queue, so the unload leaves that edge to it as well. With L the new
 block's and L_P P's window length, the sequencer holds the last step command of sub-block j
 (step min(64j + 63, L - 1)) until P's unload has read rows 0 to min(64j + 63, L - 1, L_P - 1) or has ended,
 because the backward pass that follows writes rows 64j to min(64j + 63, L - 1). Rows from L_P on hold nothing of

@@ -378,7 +378,7 @@ The workload's trellis phase has 7,168 cycles of work at the peak (two turbo blo
 the frozen revision takes 8,959.3 (3.200, workload run of r90l). The timing model of the reference model
 (``python3 -m model figures``, runs r105a and r108a) follows the same sequencing with the units' latencies as
 that run records them, and gives 8,955 cycles. Its split of the cycles over the peak, with the revised column
-from r108a:
+from r108a, which the tail word and unload rules of r114 leave as it is:
 
 ==================================================  ==========  ==========  ==============================
 Cycles over the peak, ``workload_trellis``          Frozen RTL  Revised     Change
@@ -434,10 +434,13 @@ the last backward pass, saves the final beta and the window end alpha from captu
 half's forward steps run, and does neither after a block's last half. The edges are given in
 *Hasp-FEC interface*, "Turbo".
 
-Late tail word. The tail word may come at any even edge with no step command in the cycle before, at least
-four cycles before the last step command of its half. It still goes two cycles before step 0 when the block is
-loaded by then. In the first half of a block started beside an unload it goes after the load, inside the half,
-and the steps after it move by two cycles. It takes no cycle of the cluster's recursion. The cluster computes
+Late tail word. The tail word may come at any even edge before an even step of its half with no step command
+in the cycle before, at least four cycles before the last step command of its half, and the half's last even
+step waits for it. It never comes between an even step and the odd step after it, because the odd step takes
+the posterior word that the bank kept from the even step's read, in the read register that the tail word's
+read would reload. It still goes two cycles before step 0 when the block is loaded by then. In the first half
+of a block started beside an unload it goes after the load, inside the half, and the steps after it move by
+two cycles (four in sub-block 0). It takes no cycle of the cluster's recursion. The cluster computes
 the tail beta then and uses it only for the last sub-block's backward pass. A half-iteration is opened by its
 first step (``post_in_first`` while the cluster has no half-iteration active), and the first step of each
 decoder after a write of parameter register 2 opens the block's first iteration. A block can then start its
@@ -448,7 +451,8 @@ Next block beside the unload. When the block after a turbo block is a turbo bloc
 W, its first half-iteration starts after one fixed turnaround, while the previous block's decisions are
 unloaded, provided that the previous block is the oldest block in flight. The two blocks may differ in L. Its
 a priori values are zero, so its step commands read nothing from the check store, and the unload reads one row
-in every cycle whose check store edge no result write takes. The hazards of the overlap and their
+in every cycle whose check store edge finds no result waiting in the bank's queue or arriving there. The hazards
+of the overlap and their
 rules are listed under "Trellis sequencing hazards".
 
 First Viterbi run beside the unload. A Viterbi group after a turbo block may start its first run once the turbo
@@ -494,9 +498,13 @@ half-iteration. Each hazard below has the rule that avoids it.
 * Blocks in flight. A turbo block overlaps only the unload of the oldest block in flight. Behind a stalled
   unload a short block can finish beside it, and the block after that then waits until the stalled block has
   retired, so a third turbo block never starts and the holds always count one unload.
-* Check store port. The unload reads only in cycles whose check store edge no result write takes, and the step
-  commands of a zero a priori half read nothing. A step and an unload read in one cycle go as check command 5,
-  which carries the unload row in ``ctrl_check_address`` and the step's write row in ``ctrl_turbo_info``.
+* Check store port. An unload read never holds back a result write, for every L and in every half. The unload
+  reads only at check store edges at which no result waits in the bank's queue or arrives there. The
+  sequencer predicts the backward steps as the cluster takes them, a half of fewer than 14 steps after the fill
+  of its initial metrics, and counts the queue, in which a step read of a later half moves a result write to the
+  next edge without a read. The step commands of a zero a priori half read nothing. A step and an unload read in
+  one cycle go as check command 5, which carries the unload row in ``ctrl_check_address`` and the step's write
+  row in ``ctrl_turbo_info``.
 * Metrics and survivors. The unload reads only the check store. The forward metric and survivor macros of the
   clusters hold only block N + 1, because block N's last result was written before N + 1's first step. The
   posterior words of block N are freed at its last result, after its last read.
