@@ -452,8 +452,10 @@ wire         beat_first_row;
 assign bits_before = {1'b0, unload_row[5:0]} << perm_windows;
 assign beat_first_row = bits_before[5:0] == 6'd0;
 // A step of a later half reads its a priori values, so the unload leaves its cycle to it. A long unload can
-// reach the later halves of a short block.
-assign unload_now = unloading & (unload_allowed | ~beat_first_row) & (results_due == 3'd0) & ~step_reads;
+// reach the later halves of a short block. A tail word command carries no check store operation, so the
+// unload also leaves the tail word's cycle.
+assign unload_now = unloading & (unload_allowed | ~beat_first_row) & (results_due == 3'd0) & ~step_reads &
+                    ~tail_now;
 assign unload_beat = unload_now & beat_first_row;
 assign unload_last = unload_row == held_length - 8'd1;
 
