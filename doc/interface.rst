@@ -1002,7 +1002,7 @@ sequencer predicts the cluster's backward steps for this, including the wait of 
 for its initial metrics (b_last = e + 20 above), and it counts the results in the bank's queue. The new block's
 step commands read nothing from the check store (zero a priori values), so each goes as ``ctrl_check_op`` 5 when
 an unload row is ready and its edge is free in this sense, and as 3 otherwise. The unload reads alone (op 4) in
-cycles without a step command whose edge is free. A long unload can run on into the new block's later
+cycles without a step command or tail word whose edge is free. A long unload can run on into the new block's later
 half-iterations, whose step commands read their a priori values. It then reads only in cycles without a step
 command. A step read that takes the edge of a result write moves that write to the next edge without a read,
 where it waits in the queue, so the unload leaves that edge to it as well. With L the new
