@@ -139,16 +139,20 @@ assign sub_first = step[5:0] == 6'd0;
 assign sub_last = (step[5:0] == 6'd63) | (step == length - 8'd1);
 assign step_final = step == length - 8'd1;
 
-// The tail word goes two cycles before the half's first step when the block is loaded by then, otherwise on
-// the first even edge after the load with no step command in it or the cycle before, for which the steps
-// wait. A step commanded the cycle before would meet it in the bank's output register. The last step waits
-// four cycles for it.
+// The tail word goes two cycles before the half's first step when the block is loaded by then. Otherwise it
+// goes at the first even edge after the load that precedes an even step and follows a cycle without a step
+// command, and the steps wait for it. A step commanded in the cycle before would meet it in the bank's output
+// register, and between an even step and the odd step after it the bank keeps the odd step's posterior word
+// in the read register that the tail word's read reloads. The half's last even step waits for the tail word,
+// and its last step comes at least four cycles after it.
 reg          step_last_cycle;
 wire         tail_ready;
+wire         step_last_even;
 
-assign tail_ready = tail_pending & loaded & (((state == S_WAIT) & (turn <= 8'd2)) | (state == S_STEPS));
+assign step_last_even = ~step[0] & ({1'b0, step} + 9'd2 >= {1'b0, length});
+assign tail_ready = tail_pending & loaded & (((state == S_WAIT) & (turn <= 8'd2)) | ((state == S_STEPS) & ~step[0]));
 assign tail_now = tail_ready & ~now[0] & ~step_last_cycle;
-assign last_ok = ~step_final | (~tail_pending & tail_age[2]);
+assign last_ok = ~(step_last_even & tail_pending) & (~step_final | tail_age[2]);
 
 // The last step of a block waits while the block before still waits for its unload, so that at most one
 // decoded block waits and the unload that the holds count is always the oldest block's.
@@ -390,25 +394,52 @@ assign turbo_info = tail_now ? {1'b1, last_half, 18'd0} :
 // RESULT WRITES
 // The cluster takes a backward step in every cycle without a forward input while backward work is pending,
 // so the sequencer follows its timetable: each sub-block's steps become pending at its last step, and one is
-// taken in every cycle without a step command. An unload read may take an edge only if no result write does.
+// taken in every cycle without a step command. The first pass also waits for its initial metrics, which the
+// cluster fills from the half's first step on, so a half of fewer than 14 steps starts it 14 cycles after
+// that step.
 localparam RESULT_MARK = 18;          // a step taken in cycle f is written at edge f + 21, a read of cycle c samples at c + 2
 
 reg  [RESULT_MARK:0] result_marks;
+reg  [3:0]   fill_wait;
 wire         backward_now;
 
-assign backward_now = (backward_left != 8'd0) & ~step_now;
+assign backward_now = (backward_left != 8'd0) & ~step_now & (fill_wait == 4'd0);
 
 always @(posedge clk) begin
   if (!rst_n) begin
     backward_left <= 8'd0;
+    fill_wait <= 4'd0;
     result_marks <= {(RESULT_MARK + 1){1'b0}};
   end else begin
     result_marks <= {result_marks[RESULT_MARK-1:0], backward_now};
+    if (step_now & (step == 8'd0))
+      fill_wait <= 4'd13;
+    else if (fill_wait != 4'd0)
+      fill_wait <= fill_wait - 4'd1;
     if (step_now & sub_last)
       backward_left <= backward_left + sub_step + 8'd1;
     else if (backward_now)
       backward_left <= backward_left - 8'd1;
   end
+end
+
+// The bank writes a result at the first edge without a read, so a step of a later half that reads its a
+// priori values moves the result of its edge to the next one. The sequencer counts the results that wait in
+// the bank's queue the same way, and the unload reads only at an edge with none waiting or arriving.
+reg  [2:0]   results_waiting;
+wire [2:0]   results_due;
+wire         step_reads;
+wire         result_written;
+
+assign results_due = results_waiting + {2'd0, result_marks[RESULT_MARK]};
+assign step_reads = step_now & (half != 5'd0);
+assign result_written = (results_due != 3'd0) & ~step_reads;
+
+always @(posedge clk) begin
+  if (!rst_n)
+    results_waiting <= 3'd0;
+  else
+    results_waiting <= results_due - {2'd0, result_written};
 end
 
 // DECISION UNLOAD
@@ -421,9 +452,10 @@ wire         beat_first_row;
 assign bits_before = {1'b0, unload_row[5:0]} << perm_windows;
 assign beat_first_row = bits_before[5:0] == 6'd0;
 // A step of a later half reads its a priori values, so the unload leaves its cycle to it. A long unload can
-// reach the second half of a short block.
-assign unload_now = unloading & (unload_allowed | ~beat_first_row) & ~result_marks[RESULT_MARK] &
-                    ~(step_now & (half != 5'd0));
+// reach the later halves of a short block. A tail word command carries no check store operation, so the
+// unload also leaves the tail word's cycle.
+assign unload_now = unloading & (unload_allowed | ~beat_first_row) & (results_due == 3'd0) & ~step_reads &
+                    ~tail_now;
 assign unload_beat = unload_now & beat_first_row;
 assign unload_last = unload_row == held_length - 8'd1;
 
