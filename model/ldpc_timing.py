@@ -35,8 +35,12 @@ def record_bytes(degree):
     return -(-(16 + degree) // 8)
 
 
+def records_fit(degrees, slots=1):
+    return slots * sum(record_bytes(d) for d in degrees) <= CHECK_STORE_BYTES
+
+
 def two_slots_fit(degrees):
-    return 2 * sum(record_bytes(d) for d in degrees) <= CHECK_STORE_BYTES
+    return records_fit(degrees, 2)
 
 
 def pairs(edges):

@@ -285,7 +285,9 @@ def _parse_ldpc(parameter, payload):
         return None, REJECT_SCHEDULE
     if any(not MIN_ROW_DEGREE <= len(row) <= MAX_ROW_DEGREE for _, row in layers):
         return None, REJECT_SCHEDULE
-    from .ldpc_timing import schedule_breaks_loop
+    from .ldpc_timing import records_fit, schedule_breaks_loop
+    if not records_fit([len(row) for _, row in layers]):
+        return None, REJECT_SCHEDULE
     if schedule_breaks_loop(layers):
         return None, REJECT_SCHEDULE
     settings = LdpcSettings(columns, rows, output_columns, layers, max_iterations, offset,
