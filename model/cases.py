@@ -15,7 +15,7 @@ from .packets import (
     viterbi_block_payload,
 )
 from .qc_code import Z, code_by_name
-from .stream import TileModel
+from .stream import Idle, TileModel
 
 COMMAND = "python3 -m model generate"
 BUILD = Path(os.environ.get("HASP_FEC_MODEL_BUILD", "/var/cache/hasp_fec/model"))
@@ -63,17 +63,24 @@ class CaseBuilder:
         self.sent = {}
         self.notes = []
         self.figure = None
+        self.bursts = None     # (chance in percent, shortest, longest) of an idle burst before a beat
 
     def _add(self, packet):
-        self.items.extend(packet.beats)
+        for beat in packet.beats:
+            if self.bursts and self.rng.integers(0, 100) < self.bursts[0]:
+                self.idle(int(self.rng.integers(self.bursts[1], self.bursts[2] + 1)))
+            self.items.append(beat)
         if not packet.extra.get("fixed_tag"):
             self.tag = (self.tag + 1) & 0xFFFF
 
     def _tag(self, kwargs):
         return kwargs.pop("tag") if "tag" in kwargs else self.tag
 
+    def idle(self, cycles):
+        self.items.append(Idle(cycles))
+
     def beat_count(self):
-        return sum(1 for item in self.items if not isinstance(item, str))
+        return sum(1 for item in self.items if isinstance(item, tuple))
 
     def settings(self, settings, **kwargs):
         self._add(build_packet(TYPE_SETTINGS, self._tag(kwargs), settings_payload(settings), **kwargs))
@@ -97,11 +104,13 @@ class CaseBuilder:
         self.sent[self.tag] = [info]
         self._add(build_packet(TYPE_LDPC, self.tag, ldpc_block_payload(llrs, code.columns), **kwargs))
 
-    def turbo(self, settings, ebn0, erased=0, tail_scale=None, **kwargs):
+    def turbo(self, settings, ebn0, erased=0, tail_scale=None, levels=None, **kwargs):
         self._tag(kwargs)
         bits = self.rng.integers(0, 2, settings.size)
         streams = turbo.encode(bits, settings.f1, settings.f2)
         channel = Channel(self.seed * 1000 + self.tag, ebn0, 1 / 3, TRELLIS_SCALE)
+        if levels is not None:
+            channel = level_channel(self.seed * 1000 + self.tag, *levels)
         systematic, parity1, parity2, tail = (channel.transmit(s) for s in streams)
         if tail_scale is not None:
             tail = Channel(self.seed * 1000 + self.tag + 7, ebn0, 1 / 3, tail_scale).transmit(streams[3])
@@ -114,7 +123,8 @@ class CaseBuilder:
         payload = turbo_block_payload(settings, systematic, parity1, parity2, tail)
         self._add(build_packet(TYPE_TURBO, self.tag, payload, **kwargs))
 
-    def viterbi(self, settings, blocks, ebn0, end_states=None, scale=TRELLIS_SCALE, pattern=None, **kwargs):
+    def viterbi(self, settings, blocks, ebn0, end_states=None, scale=TRELLIS_SCALE, pattern=None, levels=None,
+                **kwargs):
         self._tag(kwargs)
         rate = 3 if settings.rate_third else 2
         sent = []
@@ -130,6 +140,8 @@ class CaseBuilder:
                     bits[(settings.wrap - 1 - k) % settings.length] = (end_states[j] >> (5 - k)) & 1
             coded = viterbi.encode_tail_biting(bits, settings.used_polynomials)
             channel = Channel(self.seed * 1000 + self.tag * 4 + j, ebn0, 1 / rate, scale)
+            if levels is not None:
+                channel = level_channel(self.seed * 1000 + self.tag * 4 + j, *levels)
             streams.append(channel.transmit(coded))
             sent.append(bits)
         self.sent[self.tag] = sent
@@ -164,7 +176,7 @@ class CaseBuilder:
 
     def write(self, folder):
         packets, blocks, errors = self.expected()
-        beats_in = [item for item in self.items if not isinstance(item, str)]
+        beats_in = [item for item in self.items if isinstance(item, tuple)]
         beats_out = [beat for packet in packets for beat in packet.beats()]
         outcomes = {}
         for packet in packets:
@@ -174,9 +186,16 @@ class CaseBuilder:
         folder = folder / self.name
         folder.mkdir(parents=True, exist_ok=True)
         with open(folder / "input.hex", "w") as handle:
-            handle.write(banner + "// one beat a line: tlast, then tdata[127:0]\n")
-            for data, last in beats_in:
-                handle.write(f"{last:1x}{data:032x}\n")
+            gaps = ""
+            if any(isinstance(item, Idle) for item in self.items):
+                gaps = "; a line that starts with 2 holds idle link cycles"
+            handle.write(banner + f"// one beat a line: tlast, then tdata[127:0]{gaps}\n")
+            for item in self.items:
+                if isinstance(item, Idle):
+                    handle.write(f"2{item.cycles:032x}\n")
+                elif isinstance(item, tuple):
+                    data, last = item
+                    handle.write(f"{last:1x}{data:032x}\n")
         with open(folder / "output.hex", "w") as handle:
             handle.write(banner + "// one beat a line: tlast, then tdata[63:0]\n")
             for data, last in beats_out:
@@ -186,11 +205,21 @@ class CaseBuilder:
                 handle.write(banner + "// check_updates_per_lane_cycle of the cycle model over the port window\n")
                 handle.write(f"{self.figure:.4f}\n")
         summary = " ".join(f"{k}={v}" for k, v in sorted(outcomes.items()))
+        idle = [item.cycles for item in self.items if isinstance(item, Idle)]
+        if idle:
+            self.notes.append(f"{len(idle)} idle gaps of {sum(idle)} link cycles")
         return {
-            "name": self.name, "inputs": len(beats_in), "outputs": len(beats_out),
+            "name": self.name, "inputs": len(beats_in) + len(idle), "outputs": len(beats_out),
             "packets": len(packets),
             "note": f"{summary}; {blocks} blocks, {errors} with bit errors" + "".join("; " + n for n in self.notes),
         }
+
+
+def level_channel(seed, magnitude, noise):
+    """LLRs of the given magnitude with Gaussian noise of the given deviation, in LLR units."""
+    channel = Channel(seed, 0.0, 1.0, magnitude)
+    channel.sigma = noise / magnitude
+    return channel
 
 
 # CASES
@@ -747,6 +776,167 @@ def case_trellis_groups():
     return case
 
 
+# VITERBI WORD SPACING
+# Payload words of one or two steps, and runs whose first segment ends on the last step of a word, as the
+# sequencer spaces the words of a run by their steps.
+
+CLEAN = (50, 10)    # LLR magnitude and noise deviation
+
+
+def case_viterbi_n10_w1():
+    case = CaseBuilder("viterbi_n10_w1", "one block of N = 10, W = 1 at rate 1/2, whose run holds words of one, "
+                       "eight, two and one steps", 81)
+    settings = viterbi_settings(10, 1)
+    case.settings(settings)
+    case.viterbi(settings, 1, 0.0, levels=CLEAN)
+    return case
+
+
+def case_viterbi_n137_w42():
+    case = CaseBuilder("viterbi_n137_w42", "one block of N = 137, W = 42 at rate 1/2, whose last payload word "
+                       "holds one step", 82)
+    settings = viterbi_settings(137, 42)
+    case.settings(settings)
+    case.viterbi(settings, 1, 0.0, levels=CLEAN)
+    return case
+
+
+def case_viterbi_n66_w2_third():
+    case = CaseBuilder("viterbi_n66_w2_third", "four blocks of N = 66, W = 2 at rate 1/3, whose last payload word "
+                       "holds one step", 83)
+    settings = viterbi_settings(66, 2, rate_third=True)
+    case.settings(settings)
+    case.viterbi(settings, 4, 0.0, levels=CLEAN)
+    return case
+
+
+def case_viterbi_short_words():
+    case = CaseBuilder("viterbi_short_words", "groups whose last payload word holds one or two steps with a short "
+                       "wrap: N = 17, 25, 50 and 106 at rate 1/2, N = 11, 37 and 61 at rate 1/3", 84)
+    for length, wrap, third in ((17, 1, False), (25, 2, False), (50, 2, False), (106, 3, False),
+                                (11, 1, True), (37, 2, True), (61, 3, True)):
+        settings = viterbi_settings(length, wrap, rate_third=third)
+        case.settings(settings)
+        case.viterbi(settings, 2, 0.0, levels=CLEAN)
+    return case
+
+
+def case_viterbi_same_settings():
+    case = CaseBuilder("viterbi_same_settings", "groups right behind a group of the same settings, where N - W is "
+                       "the last step of a payload word and N + 2W is odd: N = 47, W = 8 and N = 63, W = 16 at "
+                       "rate 1/2, N = 33, W = 4 at rate 1/3", 85)
+    for length, wrap, third in ((47, 8, False), (63, 16, False), (33, 4, True)):
+        settings = viterbi_settings(length, wrap, rate_third=third)
+        case.settings(settings)
+        for blocks in (4, 4, 1):
+            case.viterbi(settings, blocks, 0.0, levels=CLEAN)
+    return case
+
+
+# TURBO TAIL WORD AND UNLOAD
+# LTE interleaver parameters of K = 48, 408 and 3200.
+QPP_FAULTS = {48: (7, 12), 408: (155, 102), 3200: (111, 240)}
+STRONG = (30, 10)
+
+
+def fault_turbo_settings(size, iterations):
+    if size in QPP_FAULTS:
+        return TurboSettings(size, *QPP_FAULTS[size], iterations)
+    if size in QPP_MORE:
+        return more_turbo_settings(size, iterations)
+    return turbo_settings(size, iterations)
+
+
+def case_turbo_tail_weak():
+    case = CaseBuilder("turbo_tail_weak", "two K = 408 blocks (L = 51, 2 iterations) back to back with weak LLRs, "
+                       "the second one's tail word loaded after it started beside the first one's unload, then "
+                       "the second block again on an idle tile", 86)
+    settings = fault_turbo_settings(408, 2)
+    case.settings(settings)
+    case.turbo(settings, 0.0, levels=(6, 30))
+    start = len(case.items)
+    case.turbo(settings, 0.0, levels=(6, 30))
+    repeat = [item for item in case.items[start:] if isinstance(item, tuple)]
+    case.idle(4000)
+    case.sent[case.tag] = case.sent[case.tag - 1]
+    case.raw(TYPE_TURBO, [data for data, _ in repeat[1:]])
+    return case
+
+
+def case_turbo_tail_bursts():
+    case = CaseBuilder("turbo_tail_bursts", "20 K = 48 blocks of one iteration back to back with strong LLRs, the "
+                       "master idle in bursts, so that tail words load after their blocks started beside an "
+                       "unload", 87)
+    settings = fault_turbo_settings(48, 1)
+    case.settings(settings)
+    case.bursts = (4, 8, 40)
+    for _ in range(20):
+        case.turbo(settings, 0.0, levels=STRONG)
+    return case
+
+
+def case_turbo_unload_short():
+    case = CaseBuilder("turbo_unload_short", "a K = 1000 block (L = 125) then two K = 40 blocks (L = 5), one "
+                       "iteration, whose results meet the K = 1000 block's unload", 88)
+    for size, blocks in ((1000, 1), (40, 2)):
+        settings = fault_turbo_settings(size, 1)
+        case.settings(settings)
+        for _ in range(blocks):
+            case.turbo(settings, 0.0, levels=STRONG)
+    return case
+
+
+def case_turbo_unload_long():
+    case = CaseBuilder("turbo_unload_long", "a K = 6144 block (L = 192) then a K = 3200 block (L = 100), one "
+                       "iteration, whose interleaved half meets the K = 6144 block's unload", 89)
+    for size in (6144, 3200):
+        settings = fault_turbo_settings(size, 1)
+        case.settings(settings)
+        case.turbo(settings, 0.0, levels=STRONG)
+    return case
+
+
+# CHECK RECORD SIZE
+
+def case_ldpc_records():
+    case = CaseBuilder("ldpc_records", "a one-slot code of 40 columns and 100 rows of degree 2, whose check records "
+                       "take 300 bytes a lane, followed by two blocks, then a code that fits and a block", 90)
+    rng = np.random.default_rng(90)
+    layers = [(r, [(2 * (r % 20), int(rng.integers(0, Z))), (2 * ((7 * r + 3) % 20) + 1, int(rng.integers(0, Z)))])
+              for r in range(100)]
+    too_large = LdpcSettings(40, 100, 20, layers, 2, 1, False, False)
+    case.settings(too_large)
+    for _ in range(2):
+        llrs = level_channel(int(rng.integers(0, 1 << 30)), *STRONG).transmit(rng.integers(0, 2, 40 * Z))
+        case.raw(TYPE_LDPC, ldpc_block_payload(llrs, 40))
+    case.settings(ldpc_settings("ldpc_r12"))
+    case.ldpc("ldpc_r12", 3.0)
+    return case
+
+
+# BANK RELEASE AFTER A DROP
+# Four LDPC blocks, an idle gap of g link cycles, a fifth block cut after k payload beats, then turbo settings
+# into the other bank and Viterbi settings that need the LDPC blocks' bank again. The pairs (g, k) put the cut
+# block's drop in the cycle in which an earlier block retires.
+DROP_RETIRE = [(18, 36), (26, 28), (34, 20), (42, 12), (50, 4)]
+
+
+def case_drop_retire(gap, beats):
+    case = CaseBuilder(f"drop_retire_{gap}_{beats}", f"four blocks of an 11-column LDPC code, {gap} idle link "
+                       f"cycles, a fifth block cut after {beats} payload beats, then turbo settings and Viterbi "
+                       "settings that need the LDPC bank again, and a Viterbi group", 91)
+    case.settings(ldpc_settings("ldpc_small", two_slots=False, max_iterations=1))
+    for _ in range(4):
+        case.ldpc("ldpc_small", 8.0)
+    case.idle(gap)
+    case.ldpc("ldpc_small", 8.0, cut=beats)
+    case.settings(turbo_settings(40, 1))
+    again = viterbi_settings(16, 8)
+    case.settings(again)
+    case.viterbi(again, 1, 0.0, levels=CLEAN)
+    return case
+
+
 CASES = [
     case_workload_ldpc,
     lambda: case_workload_base_graph("bg1_shaped", "bg1", 4, False, 51),
@@ -755,7 +945,10 @@ CASES = [
     case_reset_traffic, case_recovery, case_ldpc_decode, case_modes, case_trellis_overlap, case_trellis_modes,
     case_trellis_drop, case_trellis_survivor, case_trellis_reset, case_trellis_recovery, case_trellis_sizes,
     case_trellis_unequal, case_trellis_drop_modes, case_trellis_groups,
-]
+    case_viterbi_n10_w1, case_viterbi_n137_w42, case_viterbi_n66_w2_third, case_viterbi_short_words,
+    case_viterbi_same_settings, case_turbo_tail_weak, case_turbo_tail_bursts, case_turbo_unload_short,
+    case_turbo_unload_long, case_ldpc_records,
+] + [lambda gap=gap, beats=beats: case_drop_retire(gap, beats) for gap, beats in DROP_RETIRE]
 INPUT_LIMIT = 8192
 OUTPUT_LIMIT = 4096
 

@@ -356,7 +356,17 @@ def base_graph2_shaped():
     return generate_base_graph_shaped("bg2_shaped", 4202, 10, BG2_ROW_DEGREES)
 
 
+def small_three_rows():
+    """8 information and 3 parity columns in 3 rows, every information column in two of them."""
+    rng = random.Random(805)
+    core = _dual_diagonal_core(8, 3, 1 + rng.randrange(Z - 1))
+    information = [[0, 1, 2, 3, 4, 5], [2, 3, 4, 6, 7], [0, 1, 5, 6, 7]]
+    rows = [[(c, rng.randrange(Z)) for c in information[r]] + core[r] for r in range(3)]
+    return QcCode("ldpc_small", 11, rows, core_rows=3)
+
+
 CODES = {
+    "ldpc_small": small_three_rows,
     "ldpc_r12": workload_rate_half,
     "ldpc_r23": workload_rate_two_thirds,
     "ldpc_r13": rate_third_degree_six,

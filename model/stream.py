@@ -26,6 +26,12 @@ LINK_RESET = "link_reset"
 BOTH_RESET = "both_reset"
 
 
+@dataclass(frozen=True)
+class Idle:
+    """Link cycles in which the master presents no beat. Timing only, so the model passes over it."""
+    cycles: int
+
+
 @dataclass
 class Decoded:
     bits: list          # per block, the decided bits in natural order
@@ -49,6 +55,8 @@ class TileModel:
         packet = []
         discarding = False
         for item in items:
+            if isinstance(item, Idle):
+                continue
             if isinstance(item, str):
                 cut = bool(packet)
                 packet = []
