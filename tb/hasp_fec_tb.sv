@@ -54,6 +54,9 @@ localparam int LATE_HOLD_CLK = 2000;       // m_bits_tready low from row 64 of a
 localparam int LATE_HOLD_BEAT = 32;        // rows 64 and 65 of a W = 32 unload
 localparam int TEST_RESET_CLK = 4;         // pins low in test mode, shorter than any synchronizer path
 localparam int TEST_MODE_CLK = 12;         // edges in test mode after the pins rise
+localparam int DROP_RETIRE_CASES = 5;
+localparam string DROP_RETIRE [DROP_RETIRE_CASES] = '{"drop_retire_18_36", "drop_retire_26_28", "drop_retire_34_20",
+                                                     "drop_retire_42_12", "drop_retire_50_4"};
 
 // SPECIFICATION GOALS
 localparam real STATE_STEPS_GOAL = 3.6;
@@ -162,10 +165,12 @@ task automatic fail(string message);
 endtask
 
 // CASE FILES
-// One line per beat: TLAST digit, then the data. Unwritten entries keep the sentinel digit f.
+// One line per beat: TLAST digit, then the data. Unwritten entries keep the sentinel digit f. An input line with
+// the digit 2 is an idle gap, the link cycles in which the master presents no beat before the next line.
 logic [131:0] case_input [INPUT_DEPTH];
 logic [67:0]  case_output [OUTPUT_DEPTH];
-int input_beats = 0;
+int input_beats = 0;                       // input lines, idle gaps included
+int input_gaps = 0;
 int output_beats = 0;
 
 // Current case, as the bench parsed it
@@ -224,9 +229,15 @@ task automatic read_case(string name);
   $readmemh(output_path, case_output);
 
   input_beats = 0;
+  input_gaps = 0;
   while (input_beats < INPUT_DEPTH && case_input[input_beats][131:128] != 4'hf) begin
-    if (case_input[input_beats][131:129] != 3'b000)
-      fail($sformatf("%s line %0d: TLAST digit is not 0 or 1", input_path, input_beats + 1));
+    if (case_input[input_beats][131:128] == 4'h2) begin
+      if (case_input[input_beats][127:16] != '0)
+        fail($sformatf("%s line %0d: idle gap longer than 65535 cycles", input_path, input_beats + 1));
+      input_gaps++;
+    end else if (case_input[input_beats][131:129] != 3'b000) begin
+      fail($sformatf("%s line %0d: TLAST digit is not 0, 1 or 2", input_path, input_beats + 1));
+    end
     input_beats++;
   end
   output_beats = 0;
@@ -239,7 +250,7 @@ task automatic read_case(string name);
     fail($sformatf("case %s is empty (%0d input, %0d output beats)", name, input_beats, output_beats));
   if (input_beats == INPUT_DEPTH || output_beats == OUTPUT_DEPTH)
     fail($sformatf("case %s is longer than the bench's arrays", name));
-  if (case_input[input_beats - 1][128] != 1'b1 || case_output[output_beats - 1][64] != 1'b1)
+  if (case_input[input_beats - 1][131:128] != 4'h1 || case_output[output_beats - 1][64] != 1'b1)
     fail($sformatf("case %s does not end on a TLAST beat", name));
 endtask
 
@@ -265,6 +276,8 @@ task automatic parse_case(string name);
       fail($sformatf("case %s has more than %0d packets", name, PACKET_DEPTH));
     if (out_beat >= output_beats)
       fail($sformatf("case %s: input packet %0d has no output packet", name, p));
+    while (case_input[in_beat][129] == 1'b1)
+      in_beat++;
     header = case_input[in_beat][127:0];
     packet_first_input[p] = in_beat;
     packet_header[p] = header;
@@ -287,7 +300,11 @@ task automatic parse_case(string name);
     packet_state_steps[p] = 0;
     iterations = int'(status[29:24]);
     if (int'(header[3:0]) == TYPE_SETTINGS && int'(status[19:16]) == OUTCOME_COMMITTED) begin
-      settings = case_input[packet_first_input[p] + 1][127:0];
+      int parameter_line;
+      parameter_line = packet_first_input[p] + 1;
+      while (case_input[parameter_line][129] == 1'b1)
+        parameter_line++;
+      settings = case_input[parameter_line][127:0];
       have_settings = 1'b1;
     end
     if (int'(header[3:0]) != TYPE_SETTINGS && int'(status[19:16]) == OUTCOME_DECODED) begin
@@ -316,6 +333,7 @@ endtask
 // STREAM QUEUES
 typedef struct packed {
   logic         discard;   // rest of a packet cut by a core reset, not counted
+  logic         gap;       // idle gap of data[15:0] link cycles, no beat
   logic         last;
   logic [127:0] data;
   logic [15:0]  packet;
@@ -351,17 +369,24 @@ endtask
 
 task automatic queue_case_input();
   int p;
+  int beat;
   p = 0;
+  beat = 0;
   for (int i = 0; i < input_beats; i++) begin
     input_entry_t entry;
     entry.discard = 1'b0;
+    entry.gap = case_input[i][129];
     entry.last = case_input[i][128];
     entry.data = case_input[i][127:0];
     entry.packet = 16'(p);
-    entry.beat = 16'(i - packet_first_input[p]);
+    entry.beat = 16'(beat);
     input_queue.push_back(entry);
-    if (entry.last)
+    if (!entry.gap)
+      beat++;
+    if (entry.last) begin
       p++;
+      beat = 0;
+    end
   end
   packets_in = 0;
 endtask
@@ -429,6 +454,7 @@ longint     beats_since_flush = 0;
 real        status_deadline = -1.0;
 int         status_deadline_packet = -1;
 logic       ready_seen_high = 1'b0;
+int         idle_done = 0;              // cycles of the idle gap at the head of the queue
 
 always @(posedge link_clk) begin : input_driver
   input_entry_t entry;
@@ -483,6 +509,7 @@ always @(posedge link_clk) begin : input_driver
 
   if (input_abandon) begin
     input_queue.delete();
+    idle_done = 0;
     input_presenting = 1'b0;
     input_at_boundary = 1'b1;
     input_abandon = 1'b0;
@@ -502,8 +529,17 @@ always @(posedge link_clk) begin : input_driver
     input_trim = 1'b0;
   end
 
+  // Idle gap: its cycles are counted from the edge at which the beat before it was taken.
+  while (!input_presenting && input_queue.size() != 0 && input_queue[0].gap &&
+         idle_done >= int'(input_queue[0].data[15:0])) begin
+    void'(input_queue.pop_front());
+    idle_done = 0;
+  end
+
   // Next beat. A valid beat is held until taken.
-  if (!input_presenting && input_queue.size() != 0) begin
+  if (!input_presenting && input_queue.size() != 0 && input_queue[0].gap) begin
+    idle_done++;
+  end else if (!input_presenting && input_queue.size() != 0) begin
     entry = input_queue[0];
     start_ok = !input_at_boundary ||
                (!input_hold && (!lockstep || entry.discard || packets_out >= int'(entry.packet)));
@@ -867,7 +903,7 @@ task automatic pick_trigger(int kind);
   end
   for (int tries = 0; tries < 1000; tries++) begin
     beat = 1 + int'(draw_main(input_beats - 1));
-    if (case_input[beat][128] == (kind == TRIGGER_TLAST))
+    if (case_input[beat][129] == 1'b0 && case_input[beat][128] == (kind == TRIGGER_TLAST))
       break;
   end
   p = 0;
@@ -975,8 +1011,8 @@ endtask
 task automatic run_case(string name);
   start_after_reset(name);
   wait_drained();
-  $display("case %s: %0d packets, %0d input and %0d output beats checked", name, case_packets, input_beats,
-           output_beats);
+  $display("case %s: %0d packets, %0d input and %0d output beats checked", name, case_packets,
+           input_beats - input_gaps, output_beats);
 endtask
 
 task automatic idle_both_reset();
@@ -1100,11 +1136,11 @@ endtask
 
 // TRELLIS OVERLAP
 // Each trellis case starts after both resets, with light traffic gaps, so that blocks overlap.
-task automatic run_trellis(string name);
+task automatic run_trellis(string name, int gaps = 5);
   idle_both_reset();
   lockstep = 1'b0;
   status_deadline = -1.0;
-  gap_percent = 5;
+  gap_percent = gaps;
   stall_percent = 10;
   stall_longest = 4;
   unload_hold_clk = UNLOAD_HOLD_CLK;
@@ -1129,6 +1165,51 @@ endtask
 task automatic run_trellis_viterbi();
   run_trellis("trellis_survivor");
   run_trellis("trellis_groups");
+endtask
+
+// CASES AT EXACT TIMING
+// These cases place blocks against each other by the case file's idle gaps, so the master adds no random gap and
+// m_bits_tready stays high. Both resets begin at a whole number of the clocks' common period (452 clk and 303
+// link_clk cycles at the nominal periods), so that a case meets the same clock phases in every run.
+task automatic run_exact(string name);
+  longint core_ps;
+  longint common_ps;
+  longint now_ps;
+  core_ps = longint'($rtoi(clk_period * 1000.0 + 0.5));
+  common_ps = core_ps;
+  while (common_ps % longint'($rtoi(LINK_PERIOD * 1000.0 + 0.5)) != 0)
+    common_ps += core_ps;
+  now_ps = longint'($realtime * 1000.0 + 0.5);
+  #((common_ps - now_ps % common_ps) / 1000.0);
+  both_reset(0.0, 0.217);
+  lockstep = 1'b0;
+  status_deadline = -1.0;
+  gap_percent = 0;
+  stall_cycling = 1'b0;
+  stall_pattern = STALL_NONE;
+  run_case(name);
+  stall_pattern = STALL_RANDOM;
+endtask
+
+task automatic run_viterbi_words();
+  run_exact("viterbi_n10_w1");
+  run_exact("viterbi_n137_w42");
+  run_exact("viterbi_n66_w2_third");
+  run_exact("viterbi_short_words");
+  run_exact("viterbi_same_settings");
+endtask
+
+// The K = 408 pair takes the master's random gaps at 10%, and the K = 48 blocks only the bursts of their case.
+task automatic run_turbo_overlap();
+  run_trellis("turbo_tail_weak", 10);
+  run_trellis("turbo_tail_bursts", 0);
+  run_exact("turbo_unload_short");
+  run_exact("turbo_unload_long");
+endtask
+
+task automatic run_drop_retire();
+  for (int i = 0; i < DROP_RETIRE_CASES; i++)
+    run_exact(DROP_RETIRE[i]);
 endtask
 
 // Core resets in the overlap of two turbo blocks. The first block's unload stays stalled for longer than the
@@ -1261,16 +1342,19 @@ initial begin : main
     "turbo": begin
       run_case("turbo_sizes");
       run_trellis_turbo();
+      run_turbo_overlap();
     end
     "ldpc": begin
       run_case("ldpc_cases");
       run_rate("ldpc_rate");
+      run_exact("ldpc_records");
     end
     "viterbi": begin
       stall_percent = 50;
       stall_longest = 600;
       run_case("viterbi_cases");
       run_trellis_viterbi();
+      run_viterbi_words();
     end
     "ldpc_decode":
       run_case("ldpc_decode");
@@ -1284,6 +1368,7 @@ initial begin : main
       lockstep = 1'b1;
       run_case("packets");
       run_trellis_drops();
+      run_drop_retire();
     end
     "reset_link": begin
       run_reset_sweep("link", 18, 6);
@@ -1300,12 +1385,22 @@ initial begin : main
     "trellis_overlap", "trellis_modes", "trellis_drop", "trellis_survivor", "trellis_sizes", "trellis_unequal",
     "trellis_drop_modes", "trellis_groups":
       run_trellis(test_name);
+    "turbo_tail_weak":
+      run_trellis(test_name, 10);
+    "turbo_tail_bursts":
+      run_trellis(test_name, 0);
+    "viterbi_n10_w1", "viterbi_n137_w42", "viterbi_n66_w2_third", "viterbi_short_words", "viterbi_same_settings",
+    "turbo_unload_short", "turbo_unload_long", "ldpc_records":
+      run_exact(test_name);
     "trellis_reset_core":
       run_trellis_core_resets();
     "trellis_reset_link":
       run_trellis_link_resets();
     default:
-      fail({"unknown or missing +test= plusarg: '", test_name, "'"});
+      if (test_name.substr(0, 10) == "drop_retire")
+        run_exact(test_name);
+      else
+        fail({"unknown or missing +test= plusarg: '", test_name, "'"});
   endcase
 
   wait_drained();

@@ -6,6 +6,8 @@ timeprecision 1ps;
 
 `define BANK hasp_fec_tb.dut.u_bank
 `define CLUSTER(n) hasp_fec_tb.dut.u_cluster_``n
+`define FEED(n) hasp_fec_tb.dut.u_cluster_``n.u_feed
+`define CHECK_PORT(n) hasp_fec_tb.dut.u_bank.g_check_port[n]
 
 localparam int OP_NONE = 0;
 localparam int OP_TURBO_READ = 3;
@@ -58,6 +60,10 @@ int     run_macro [4][RUN_DEPTH];
 int     rises [4];                         // rises of stat_decisions, one per run with a block
 logic   decisions_before [4];
 
+// VITERBI FEED QUEUE, PER CLUSTER
+logic   feed_written [4];                  // a word entered the queue at the previous sample
+logic   feed_entry [4];                    // and the entry it went into
+
 // RESULTS
 int     errors = 0;
 int     writes_checked = 0;
@@ -69,6 +75,8 @@ int     tail_words = 0;
 int     viterbi_starts = 0;
 int     reuses_checked = 0;
 int     holds_checked = 0;
+int     feed_words = 0;
+int     unload_reads = 0;
 int     turnaround_count [int];            // within-block turnarounds by their length in cycles
 logic   overlap_expected = 1'b0;
 
@@ -80,6 +88,8 @@ initial begin
     decisions_before[c] = 1'b0;
     has_block[c][0] = 1'b0;
     has_block[c][1] = 1'b0;
+    feed_written[c] = 1'b0;
+    feed_entry[c] = 1'b0;
   end
 end
 
@@ -145,6 +155,32 @@ task automatic viterbi_cluster(int c, logic param_valid, logic [3:0] param_selec
   decisions_before[c] = decisions === 1'b1;
 endtask
 
+// VITERBI FEED QUEUE
+// The cluster holds at most two words. A word may enter the entry that the head frees at the same edge, and it
+// must then be held at the next sample.
+task automatic feed_queue(int c, logic word_valid, logic [1:0] full, logic tail, logic head_done, logic head_entry);
+  if (feed_written[c] && full[feed_entry[c]] !== 1'b1)
+    report($sformatf("cluster %0d: the Viterbi word written into queue entry %0d is not held", c, feed_entry[c]));
+  feed_written[c] = 1'b0;
+  if (word_valid === 1'b1) begin
+    feed_words++;
+    if (full[tail] === 1'b1 && !(head_done === 1'b1 && head_entry === tail))
+      report($sformatf("cluster %0d: a Viterbi word is written into queue entry %0d, which still holds a word",
+                       c, tail));
+    feed_written[c] = 1'b1;
+    feed_entry[c] = tail;
+  end
+endtask
+
+// UNLOAD READ AND RESULT WRITE AT THE CHECK STORE
+task automatic unload_at_port(int c, logic turbo, logic [2:0] port_op, logic [7:0] address, logic result_empty);
+  if (turbo === 1'b1 && (int'(port_op) == OP_UNLOAD || int'(port_op) == OP_STEP_AND_UNLOAD)) begin
+    unload_reads++;
+    if (result_empty !== 1'b1)
+      report($sformatf("check store port %0d: the unload read of row %0d holds back a waiting result", c, address));
+  end
+endtask
+
 // TAIL WORD AND STEP AT A CLUSTER INPUT
 task automatic tail_at_cluster(int c, logic [1:0] mode, logic word_valid, logic [19:0] word_info,
                                logic items_valid);
@@ -175,8 +211,12 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
       runs[c] = 0;
       rises[c] = 0;
       decisions_before[c] = 1'b0;
+      feed_written[c] = 1'b0;
     end
   end else begin
+    if (`BANK.stat_collision === 1'b1)
+      report("the bank raises stat_collision");
+
     op = int'(`BANK.ctrl_check_op);
 
     // Idle flags at edge e' + 2 of a half-iteration
@@ -241,15 +281,30 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
       end
     end
 
-    // Tail word command: no step command in the cycle before, since both would reach the bank's cluster
-    // register in one cycle.
+    // The bank's check store port: a step's read may hold a result back in the bank's result queue, an unload
+    // read never.
+    unload_at_port(0, `CHECK_PORT(0).port_turbo, `CHECK_PORT(0).port_op, `CHECK_PORT(0).port_address,
+                   `CHECK_PORT(0).result_empty);
+    unload_at_port(1, `CHECK_PORT(1).port_turbo, `CHECK_PORT(1).port_op, `CHECK_PORT(1).port_address,
+                   `CHECK_PORT(1).result_empty);
+    unload_at_port(2, `CHECK_PORT(2).port_turbo, `CHECK_PORT(2).port_op, `CHECK_PORT(2).port_address,
+                   `CHECK_PORT(2).result_empty);
+    unload_at_port(3, `CHECK_PORT(3).port_turbo, `CHECK_PORT(3).port_op, `CHECK_PORT(3).port_address,
+                   `CHECK_PORT(3).result_empty);
+
+    // Tail word command, alone or beside an unload read: no step command in the cycle before, since both would
+    // reach the bank's cluster register in one cycle. It goes only before an even step of its half, because the bank keeps the word
+    // that an odd step takes without a read in the read register that the tail word reloads.
     step = `BANK.ctrl_mode === 2'(MODE_TURBO) && (op == OP_TURBO_READ || op == OP_STEP_AND_UNLOAD);
-    tail = `BANK.ctrl_mode === 2'(MODE_TURBO) && op == OP_NONE && `BANK.ctrl_post_side_0[0] === 1'b1 &&
-           `BANK.ctrl_turbo_info[19] === 1'b1;
+    tail = `BANK.ctrl_mode === 2'(MODE_TURBO) && (op == OP_NONE || op == OP_UNLOAD) &&
+           `BANK.ctrl_post_side_0[0] === 1'b1 && `BANK.ctrl_turbo_info[19] === 1'b1;
     if (tail) begin
       tail_words++;
       if (step_before)
         report("a tail word command right after a step command");
+      if (steps_in_half % 2 != 0)
+        report($sformatf("a tail word command between steps %0d and %0d of half-iteration %0d", steps_in_half - 1,
+                         steps_in_half, halves - 1));
     end
     if (step && `BANK.ctrl_turbo_info[19] === 1'b1)
       report("a step command with the tail word bit set");
@@ -337,6 +392,11 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
     tail_at_cluster(3, `CLUSTER(3).ctrl_mode, `CLUSTER(3).post_in_valid, `CLUSTER(3).post_in_info,
                     `CLUSTER(3).msg_in_valid);
 
+    feed_queue(0, `FEED(0).word_valid, `FEED(0).full, `FEED(0).tail, `FEED(0).head_done, `FEED(0).head_copy[8]);
+    feed_queue(1, `FEED(1).word_valid, `FEED(1).full, `FEED(1).tail, `FEED(1).head_done, `FEED(1).head_copy[8]);
+    feed_queue(2, `FEED(2).word_valid, `FEED(2).full, `FEED(2).tail, `FEED(2).head_done, `FEED(2).head_copy[8]);
+    feed_queue(3, `FEED(3).word_valid, `FEED(3).full, `FEED(3).tail, `FEED(3).head_done, `FEED(3).head_copy[8]);
+
     viterbi_cluster(0, `CLUSTER(0).ctrl_param_valid, `CLUSTER(0).ctrl_param_select, `CLUSTER(0).ctrl_param_data,
                     `CLUSTER(0).ctrl_mode, `CLUSTER(0).post_in_valid, `CLUSTER(0).post_in_first,
                     `CLUSTER(0).post_in_slot, `CLUSTER(0).stat_decisions);
@@ -366,6 +426,8 @@ final begin
            tail_words, holds_checked);
   $display("TRELLIS: %0d Viterbi run starts in clusters with a block, %0d survivor macro reuses checked",
            viterbi_starts, reuses_checked);
+  $display("TRELLIS: %0d Viterbi words into the clusters' queues, %0d unload reads checked against waiting results",
+           feed_words, unload_reads);
   if (starts_checked == 0 && viterbi_starts == 0)
     report("no turbo half-iteration and no Viterbi run was seen");
   if (overlap_expected && overlap_writes == 0)
