@@ -59,11 +59,14 @@ fourstate-fault:
 # TRELLIS MONITOR
 # The bench's trellis cases on the RTL with tests/trellis/trellis_monitor.sv, which asserts the
 # half-iteration turnaround, the unloaded check rows, the tail word's edge and the survivor macro
-# reuse at the partition ports. Each run must end in
+# reuse at the partition ports, and the bank's result queue beside unload reads and the clusters'
+# Viterbi word queues inside them. Each run must end in
 # BENCH PASS and TRELLIS PASS. The overlap runs must also show results written beside an unload.
 TRELLIS_DIR      = $(BUILD)/trellis
 TRELLIS_TESTS   ?= trellis_overlap trellis_modes trellis_drop trellis_survivor trellis_reset_core trellis_reset_link \
-                   trellis_sizes trellis_unequal trellis_drop_modes trellis_groups
+                   trellis_sizes trellis_unequal trellis_drop_modes trellis_groups \
+                   viterbi_n10_w1 viterbi_n137_w42 viterbi_n66_w2_third viterbi_short_words viterbi_same_settings \
+                   turbo_tail_weak turbo_tail_bursts turbo_unload_short turbo_unload_long
 TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_core trellis_reset_link trellis_unequal \
                    trellis_drop_modes
 
