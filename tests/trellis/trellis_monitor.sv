@@ -18,7 +18,8 @@ localparam int MODE_VITERBI = 3;
 localparam int HALF_DEPTH = 4096;
 localparam int RUN_DEPTH = 1024;
 localparam int WRITE_GAP = 12;             // a new half's own results come later than this after its first step
-localparam int TURNAROUND_EXTRA = 20;      // first step of the next half at least min(L, 64) + 20 after the last
+localparam int TURNAROUND_EXTRA = 20;      // first step of the next half at least m + 20 after the last
+localparam int SHORTEST_SPAN = 14;         // m = min(max(L, 14), 64), as the initial metric fill bounds short halves
 localparam int WRITE_LEAD = 2;             // last result written at least two edges before the first check read
 localparam int STEP_GAP_FREE = 4;          // step spacing in sub-blocks 1 on: two cycles, four across a tail word
 
@@ -107,14 +108,16 @@ function automatic int owner_half();
   return halves - 1;
 endfunction
 
-function automatic int sub_block_length(int length);
+function automatic int turnaround_span(int length);
+  if (length < SHORTEST_SPAN)
+    return SHORTEST_SPAN;
   return length < 64 ? length : 64;
 endfunction
 
 // First even edge at or after the turnaround's bound, as a sample.
 function automatic longint turnaround_target(longint last_step, int length);
   longint target;
-  target = last_step + sub_block_length(length) + TURNAROUND_EXTRA;
+  target = last_step + turnaround_span(length) + TURNAROUND_EXTRA;
   if (parity_sample >= 0 && (target - parity_sample) % 2 != 0)
     target++;
   return target;
@@ -336,7 +339,7 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
           longint target;
           longint gap;
 
-          // Fixed turnaround: exactly the first even edge at or after e + min(L, 64) + 20 inside a block, and
+          // Fixed turnaround: exactly the first even edge at or after e + m + 20 inside a block, and
           // no earlier for the first half of a block.
           target = turnaround_target(half_last_step[previous % HALF_DEPTH], half_length[previous % HALF_DEPTH]);
           gap = sample - half_last_step[previous % HALF_DEPTH];
