@@ -812,9 +812,9 @@ def case_viterbi_n66_w2_third():
 
 def case_viterbi_short_words():
     case = CaseBuilder("viterbi_short_words", "groups whose last payload word holds one or two steps with a short "
-                       "wrap: N = 17, 25, 50 and 106 at rate 1/2, N = 11, 37 and 61 at rate 1/3", 84)
-    for length, wrap, third in ((17, 1, False), (25, 2, False), (50, 2, False), (106, 3, False),
-                                (11, 1, True), (37, 2, True), (61, 3, True)):
+                       "wrap: N = 17, 25, 50 and 106 at rate 1/2, N = 11, 32 and 61 at rate 1/3", 84)
+    for length, wrap, third in ((17, 1, False), (25, 2, False), (50, 3, False), (106, 3, False),
+                                (11, 1, True), (32, 3, True), (61, 3, True)):
         settings = viterbi_settings(length, wrap, rate_third=third)
         case.settings(settings)
         case.viterbi(settings, 2, 0.0, levels=CLEAN)
@@ -824,8 +824,8 @@ def case_viterbi_short_words():
 def case_viterbi_same_settings():
     case = CaseBuilder("viterbi_same_settings", "groups right behind a group of the same settings, where N - W is "
                        "the last step of a payload word and N + 2W is odd: N = 47, W = 8 and N = 63, W = 16 at "
-                       "rate 1/2, N = 33, W = 4 at rate 1/3", 85)
-    for length, wrap, third in ((47, 8, False), (63, 16, False), (33, 4, True)):
+                       "rate 1/2, N = 39, W = 10 at rate 1/3", 85)
+    for length, wrap, third in ((47, 8, False), (63, 16, False), (39, 10, True)):
         settings = viterbi_settings(length, wrap, rate_third=third)
         case.settings(settings)
         for blocks in (4, 4, 1):
