@@ -444,7 +444,7 @@ Bits         Field           Meaning
 [23:20]      type            the packet's type field as received
 [29:24]      iterations      LDPC or turbo iterations run; 0 otherwise
 [30]         parity          LDPC: the last iteration passed (every check satisfied); 0 otherwise
-[31]         two slots       LDPC: two slots were requested and the code's records fit
+[31]         two slots       LDPC block: two slots were requested and the code's records fit; 0 otherwise
 [32]         bank            settings bank used (block) or written (settings packet)
 [47:33]      reserved        0
 [55:48]      data beats      number of data beats sent before this status beat
