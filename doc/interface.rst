@@ -354,8 +354,9 @@ Acceptance and outcome codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every packet, whether decoded, dropped or a settings packet, gives exactly one status beat. The header checks are
-made in the order of the table, and the first that fails decides. The TLAST check follows: TLAST on a beat before
-beat n, or no TLAST on beat n, drops the packet. In the second case the parser discards beats up to and including
+made in the order of the table, and the first that fails decides. A settings packet with a field out of range and
+a wrong schedule is reported as ``REJECT_FIELD``. The TLAST check follows: TLAST on a beat before beat n, or no
+TLAST on beat n, drops the packet. In the second case the parser discards beats up to and including
 the next TLAST. A dropped block's posterior space is released and nothing of it is decoded. A dropped packet's
 status beat is sent as soon as every earlier packet's output has been sent. It never waits for a later packet.
 
