@@ -255,6 +255,9 @@ Edge bits  Field           Meaning
 [15]       reserved        ignored
 =========  ==============  ====================================================================================
 
+A column may appear more than once in a row. Each such edge reads the posterior as it was before the row, and the
+write-back of the last of them stands.
+
 An LDPC configuration is rejected if the length is not 1 + ceil(ceil(E/4)/2), if the number of last-in-row flags
 is not the row count, if edge E - 1 is not last in row, if a column is out of range or its group bit is wrong, or
 if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below). Two slots run if they were requested and the check records of
