@@ -304,7 +304,7 @@ There are two settings banks, each with its half of the schedule RAM. At any tim
 that is used by block packets whose header is read now. Every block carries its bank index from its header to its
 status beat, and a bank is in use while a block carrying its index is in flight. A settings packet is written
 only into a bank that is neither committed nor in use. If no such bank exists when its header is read, the input
-is held (the parser reads no further beat) until one is free.
+is held (at most 131 beats behind the header are taken, then ``s_llr_tready`` stays low) until one is free.
 
 The packet commits at its TLAST beat if it had the right length and no field was rejected. The bank then becomes
 the committed one from the next header on, and the other bank stops being committed (blocks still using it finish
