@@ -48,7 +48,8 @@ Clocks
 
 ``clk`` (1.1 GHz) runs everything but the write side of the input FIFO, which runs on ``link_clk`` (737.28 MHz).
 The two are asynchronous. The only crossings are the FIFO's Gray pointers, the reset handshake signals and the
-two reset inputs, all through ``sync_2ff``. Both clocks must run while either reset is asserted.
+two reset inputs, all through ``sync_2ff``. Both clocks must run while either reset is asserted. Outside reset
+either clock may stop for any time, and no beat is lost.
 
 Input FIFO
 ~~~~~~~~~~
