@@ -71,7 +71,8 @@ metastable). The warning is asserted after edge n + 1 and the domain's logic is 
 
 Three items live on the link side and survive a reset of either domain alone:
 
-* ``inside``: the last beat written into the FIFO was not a TLAST beat.
+* ``inside``: the last beat that the link side took, written into the FIFO or discarded after a core reset, was
+  not a TLAST beat.
 * ``dropping``: the link side is discarding the rest of a packet cut by a core reset (below).
 * the write pointer of the FIFO.
 

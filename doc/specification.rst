@@ -785,7 +785,8 @@ The ``clock_gate`` wrapper ORs its domain's reset into the enable, so registers 
 reset.
 
 * A link reset alone is seen at the port as back-pressure. The FIFO's write pointer, its contents and the
-  ``inside`` flag (the last beat written was not a TLAST beat) survive it, and the core side does not notice.
+  ``inside`` flag (the last beat that the link side took, written into the FIFO or discarded after a core reset,
+  was not a TLAST beat) survive it, and the core side does not notice.
 * A core reset alone is a four-phase handshake with the link side. The link side lowers ``s_llr_tready`` and
   freezes its pointer first, and only then does the core logic enter reset and flush the FIFO. If ``inside`` is
   set, the link side discards the rest of the cut packet up to its TLAST. Otherwise the next beat is a header, so
