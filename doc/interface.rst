@@ -166,6 +166,8 @@ both together                     24 ``clk`` cycles and         both low over on
                                   16 ``link_clk`` cycles        that length, in either order
 ================================  ============================  =====================================
 
+Between two core resets ``rst_n`` stays high for at least 8 ``clk`` and 4 ``link_clk`` cycles.
+
 Ports during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
