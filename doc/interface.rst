@@ -108,10 +108,14 @@ is cut without its TLAST beat, so the receiver of ``m_bits`` must be reset with 
 
 **Both resets together.** The link side clears ``inside``, ``dropping`` and its write pointer in every
 ``link_clk`` cycle in which its own reset (third stage) is asserted and it sees ``core_req`` high. That is the
-definition of both resets together, and it holds from any start state. A link reset that overlaps a core reset's
-handshake therefore counts as both together, even if it began after ``link_ack`` rose: the rest of a cut packet is
-then taken as a new header. After both resets nothing else is dropped, and the first beat is taken as a header. At
-power-up both resets must be applied together.
+definition of both resets together, and it holds from any start state. A link reset of any length that overlaps a
+core reset's handshake therefore counts as both together, even if it began after ``link_ack`` rose: the rest of a
+cut packet is then taken as a new header. In that case ``s_llr_tready`` is high at most 6 ``link_clk`` + 3 ``clk``
+edges after ``link_rst_n`` rises or 4 ``clk`` + 3 ``link_clk`` edges after ``rst_n`` rises, whichever is later.
+The first bound covers a write pointer first cleared at the third ``link_clk`` edge after the pin rises, which
+reaches the core's read pointer 3 ``clk`` edges later and comes back to the link side 3 ``link_clk`` edges after
+that. After both resets nothing else is dropped, and the first beat is taken as a header. At power-up both resets
+must be applied together.
 
 Because the write pointer may clear after the core first sampled it, the core sets its read pointer to the
 synchronized write pointer in every cycle from the one after it sees ``link_ack`` until one cycle after it sees
@@ -161,6 +165,7 @@ the wire from the south edge to the synchronizer. We set the minimum to 16 ``lin
 Reset                             Minimum low time              Note
 ================================  ============================  =====================================
 ``link_rst_n`` alone              2 ``link_clk`` cycles         the core domain takes no part
+``link_rst_n`` in a core reset    any length                    counts as both together (Resets)
 ``rst_n`` alone                   24 ``clk`` cycles             and at least 16 ``link_clk`` cycles
 both together                     24 ``clk`` cycles and         both low over one common interval of
                                   16 ``link_clk`` cycles        that length, in either order
