@@ -6,12 +6,12 @@ def = "build/hasp_fec_b/final.def"
 gds = "build/hasp_fec_b/final.gds"
 
 # Revision B lays out the top again from revision A's frozen netlist, on the same die, with the
-# notch floor 9.44 um further south.
+# notch floor 9.45 um (35 rows) further south.
 [frozen]
 start = "build/hasp_fec/final.def"
 keep = ["logic", "ports", "pins", "pin_order"]
 except = ["m_bits_*"]
-reason = "revision B is the late change (specification, Late change): the top keeps revision A's logic, ports and pin order, and every pin on the west, north and south edges keeps its exact shape; the m_bits_* pins are the only exception, because they stand on the notch floor, which moves 9.44 um south, so they move south with it at the same x and in the same order"
+reason = "revision B is the late change (specification, Late change): the top keeps revision A's logic, ports and pin order, and every pin on the west, north and south edges keeps its exact shape; the m_bits_* pins are the only exception, because they stand on the notch floor, which moves 9.45 um (35 rows) south, so they move south with it at the same x and in the same order"
 
 # The HARQ buffer's ready comes from its own register over the same short wire as the decoded
 # bits, so it takes their 320 ps.
