@@ -4,7 +4,7 @@ BUILD     ?= build
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 
-.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants flow-build flow-build-b cases signoff release handoff clean
+.PHONY: all ci ci-designs ci-function ci-mutants ci-fourstate ci-flow ci-flow-top-mutants flow-build flow-build-b cases workload-codes signoff release handoff clean
 all: ci
 
 include flow.mk
@@ -14,6 +14,11 @@ include flow/checks.mk
 # STIMULUS FROM THE REFERENCE MODEL
 cases:
 	$(PYTHON) -m model generate
+
+# The workload's code tables in the specification are generated from the model and fail here when stale.
+workload-codes:
+	$(PYTHON) scripts/workload_codes.py
+	git diff --exit-code -- doc/specification.rst
 
 # DESIGN DESCRIPTIONS
 # designs/*.json are generated from the RTL tree; CI fails when the committed ones are stale.

@@ -180,6 +180,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
 | `make message_bank_b-route`, `make hasp_fec_b-route`, ... | Revision B, the late change: the same targets for the bank and the top in the smaller outline (`build/message_bank_b/`, `build/hasp_fec_b/`), from revision A's synthesized netlists, scan order and global placement, with the clusters of `build/lane_cluster`; `make hasp_fec_b-bumps` writes `signoff/hasp_fec_b.bumps.toml` |
 | `make cases` | Regenerates `tests/cases/` from the reference model (`python3 -m model generate`) |
+| `make workload-codes` | Regenerates the workload's code tables in the specification from the reference model and fails when the committed ones differ |
 | `make signoff` | Rebuilds both revisions (A, and the late change B: `message_bank_b`, `hasp_fec_b`) to GDS and views, ECO stage included, runs the sign-off command whole at each of the five levels in turn, and the project's own checks: floorplan and scan targets, scan shift, four-state run, the pin comparison, and for each revision flat timing, skew across levels and the top's IR with the blocks' current spread; then the hand-off views. Each step logs to `build/logs/signoff/`, and make fails if any step failed |
 | `make handoff` | For each revision and level, GDS, LEF, Liberty at three corners, netlist, constraints by mode, sign-off parasitics (SS, FF) and the sign-off summary into `build/handoff/A/MODULE/` and `build/handoff/B/MODULE/`, with the pin comparison's table |
 | `make release` | The sign-off command's release bars on every level of both revisions, after `make signoff`; each verdict is printed and logged in `build/logs/release/` |
