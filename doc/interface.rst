@@ -48,7 +48,8 @@ Clocks
 
 ``clk`` (1.1 GHz) runs everything but the write side of the input FIFO, which runs on ``link_clk`` (737.28 MHz).
 The two are asynchronous. The only crossings are the FIFO's Gray pointers, the reset handshake signals and the
-two reset inputs, all through ``sync_2ff``. Both clocks must run while either reset is asserted.
+two reset inputs, all through ``sync_2ff``. Both clocks must run while either reset is asserted. Outside reset
+either clock may stop for any time, and no beat is lost.
 
 Input FIFO
 ~~~~~~~~~~
@@ -70,7 +71,8 @@ metastable). The warning is asserted after edge n + 1 and the domain's logic is 
 
 Three items live on the link side and survive a reset of either domain alone:
 
-* ``inside``: the last beat written into the FIFO was not a TLAST beat.
+* ``inside``: the last beat that the link side took, written into the FIFO or discarded after a core reset, was
+  not a TLAST beat.
 * ``dropping``: the link side is discarding the rest of a packet cut by a core reset (below).
 * the write pointer of the FIFO.
 
@@ -106,10 +108,14 @@ is cut without its TLAST beat, so the receiver of ``m_bits`` must be reset with 
 
 **Both resets together.** The link side clears ``inside``, ``dropping`` and its write pointer in every
 ``link_clk`` cycle in which its own reset (third stage) is asserted and it sees ``core_req`` high. That is the
-definition of both resets together, and it holds from any start state. A link reset that overlaps a core reset's
-handshake therefore counts as both together, even if it began after ``link_ack`` rose: the rest of a cut packet is
-then taken as a new header. After both resets nothing else is dropped, and the first beat is taken as a header. At
-power-up both resets must be applied together.
+definition of both resets together, and it holds from any start state. A link reset of any length that overlaps a
+core reset's handshake therefore counts as both together, even if it began after ``link_ack`` rose: the rest of a
+cut packet is then taken as a new header. In that case ``s_llr_tready`` is high at most 6 ``link_clk`` + 3 ``clk``
+edges after ``link_rst_n`` rises or 4 ``clk`` + 3 ``link_clk`` edges after ``rst_n`` rises, whichever is later.
+The first bound covers a write pointer first cleared at the third ``link_clk`` edge after the pin rises, which
+reaches the core's read pointer 3 ``clk`` edges later and comes back to the link side 3 ``link_clk`` edges after
+that. After both resets nothing else is dropped, and the first beat is taken as a header. At power-up both resets
+must be applied together.
 
 Because the write pointer may clear after the core first sampled it, the core sets its read pointer to the
 synchronized write pointer in every cycle from the one after it sees ``link_ack`` until one cycle after it sees
@@ -159,10 +165,13 @@ the wire from the south edge to the synchronizer. We set the minimum to 16 ``lin
 Reset                             Minimum low time              Note
 ================================  ============================  =====================================
 ``link_rst_n`` alone              2 ``link_clk`` cycles         the core domain takes no part
+``link_rst_n`` in a core reset    any length                    counts as both together (Resets)
 ``rst_n`` alone                   24 ``clk`` cycles             and at least 16 ``link_clk`` cycles
 both together                     24 ``clk`` cycles and         both low over one common interval of
                                   16 ``link_clk`` cycles        that length, in either order
 ================================  ============================  =====================================
+
+Between two core resets ``rst_n`` stays high for at least 8 ``clk`` and 4 ``link_clk`` cycles.
 
 Ports during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,6 +264,9 @@ Edge bits  Field           Meaning
 [15]       reserved        ignored
 =========  ==============  ====================================================================================
 
+A column may appear more than once in a row. Each such edge reads the posterior as it was before the row, and the
+write-back of the last of them stands.
+
 An LDPC configuration is rejected if the length is not 1 + ceil(ceil(E/4)/2), if the number of last-in-row flags
 is not the row count, if edge E - 1 is not last in row, if a column is out of range or its group bit is wrong, or
 if a row has fewer than 2 or more than 20 edges, or if a row's read slots break the loop limit (see LDPC below),
@@ -303,7 +315,7 @@ There are two settings banks, each with its half of the schedule RAM. At any tim
 that is used by block packets whose header is read now. Every block carries its bank index from its header to its
 status beat, and a bank is in use while a block carrying its index is in flight. A settings packet is written
 only into a bank that is neither committed nor in use. If no such bank exists when its header is read, the input
-is held (the parser reads no further beat) until one is free.
+is held (at most 131 beats behind the header are taken, then ``s_llr_tready`` stays low) until one is free.
 
 The packet commits at its TLAST beat if it had the right length and no field was rejected. The bank then becomes
 the committed one from the next header on, and the other bank stops being committed (blocks still using it finish
@@ -356,8 +368,9 @@ Acceptance and outcome codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every packet, whether decoded, dropped or a settings packet, gives exactly one status beat. The header checks are
-made in the order of the table, and the first that fails decides. The TLAST check follows: TLAST on a beat before
-beat n, or no TLAST on beat n, drops the packet. In the second case the parser discards beats up to and including
+made in the order of the table, and the first that fails decides. A settings packet with a field out of range and
+a wrong schedule is reported as ``REJECT_FIELD``. The TLAST check follows: TLAST on a beat before beat n, or no
+TLAST on beat n, drops the packet. In the second case the parser discards beats up to and including
 the next TLAST. A dropped block's posterior space is released and nothing of it is decoded. A dropped packet's
 status beat is sent as soon as every earlier packet's output has been sent. It never waits for a later packet.
 
@@ -447,7 +460,7 @@ Bits         Field           Meaning
 [23:20]      type            the packet's type field as received
 [29:24]      iterations      LDPC or turbo iterations run; 0 otherwise
 [30]         parity          LDPC: the last iteration passed (every check satisfied); 0 otherwise
-[31]         two slots       LDPC: two slots were requested and the code's records fit
+[31]         two slots       LDPC block: two slots were requested and the code's records fit; 0 otherwise
 [32]         bank            settings bank used (block) or written (settings packet)
 [47:33]      reserved        0
 [55:48]      data beats      number of data beats sent before this status beat
