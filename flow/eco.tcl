@@ -20,6 +20,67 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 extract_parasitics -for_timing
 report_stage 9_eco_before extracted
 
+# SETUP BY THRESHOLD
+# Cells on the paths that are short of setup take their SLVT twin, which has the same footprint
+# and pins, so no wire changes and the extracted parasitics stay valid. The stage's extraction read
+# the bank's worst path 10 ps better than the final timing does (r117), so paths within 15 ps of
+# the clock are taken. A swap stays only where the worst hold slack through the cell stays at 10 ps
+# or more, or where it was if lower, because the stage read hold on the bank's inputs 13 ps better
+# than the final timing. Registers, clock gates and hold buffers keep their cells.
+proc slvt_twin {master} {
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} { return "" }
+    set cells [get_lib_cells -quiet */$twin]
+    if {[llength $cells] == 0} { return "" }
+    return [lindex $cells 0]
+}
+
+proc cell_hold_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet [get_full_name $inst]/*] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set swap_target 15.0
+set swap_hold 10.0
+set tried {}
+for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $swap_target]
+    if {[llength $ends] == 0} break
+    set count 0
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[dict exists $tried $name]} continue
+            dict set tried $name 1
+            set master [get_property $inst ref_name]
+            set db_inst [[ord::get_db_block] findInst $name]
+            if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [string match hold* $name]} continue
+            if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+            set twin [slvt_twin $master]
+            if {$twin eq ""} continue
+            set hold_before [cell_hold_slack $inst]
+            replace_cell $inst $twin
+            set hold_after [cell_hold_slack $inst]
+            if {$hold_after < min($swap_hold, $hold_before)} {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr count
+        }
+    }
+    puts [format "ECO: threshold round %d: %d endpoints under %.0f ps, %d cells to SLVT, setup %s ps, hold %s ps" \
+        $round [llength $ends] $swap_target $count \
+        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+    if {$count == 0} break
+}
+
 # Every output port's slew on extracted wires; those over the level's ECO target (under the SDC's
 # limit, since sign-off's extraction reads these wires a little differently) are mended.
 set late {}
