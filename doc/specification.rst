@@ -1008,8 +1008,8 @@ ports, and with the named assertion where one is given:
 * The same with ``m_bits_tready`` toggling every cycle, so that the hold releases in every sub-block.
 * An assertion on every check store write of a first half-iteration: its row has been read by the unload.
 * An assertion at the first check read of every half-iteration (edge e' + 2 of *Hasp-FEC interface*, "Turbo"):
-  the previous half's last result was written at least two edges before, and ``stat_check_idle`` and every
-  cluster's ``stat_trellis_idle`` are high at the partitions' output ports at that edge.
+  the previous half's last result was written at an earlier edge, every cluster's ``stat_trellis_idle`` is high
+  at the partitions' output ports at that edge, and the bank's ``stat_check_idle`` from that edge on.
 * K = 3072 (L = 96, a last sub-block of 32 behind one of 64), K = 5120 (L = 160) and K = 1000 (f1 = 3,
   f2 = 10, L = 125, an odd last sub-block, not an LTE size but allowed at the port), each of two iterations or
   more and bit-exact, with the turnaround monitor reading 84 cycles.

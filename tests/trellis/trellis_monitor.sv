@@ -20,13 +20,13 @@ localparam int RUN_DEPTH = 1024;
 localparam int WRITE_GAP = 12;             // a new half's own results come later than this after its first step
 localparam int TURNAROUND_EXTRA = 20;      // first step of the next half at least m + 20 after the last
 localparam int SHORTEST_SPAN = 14;         // m = min(max(L, 14), 64), as the initial metric fill bounds short halves
-localparam int WRITE_LEAD = 2;             // last result written at least two edges before the first check read
 localparam int STEP_GAP_FREE = 4;          // step spacing in sub-blocks 1 on: two cycles, four across a tail word
 
 // Values at the bank's and the clusters' ports are sampled at every clk edge, so a command seen at sample k
 // left the sequencer's output register at edge k - 1 (its edge e), its check read samples at edge k + 1
-// (e + 2), and a result seen at sample m is written into the check store at edge m + 1. Differences of
-// samples are therefore differences of the interface's edges.
+// (e + 2), and a register that takes a value at edge k shows it from sample k + 1. A check store port's write
+// enable seen at sample k writes at edge k. Differences of samples are therefore differences of the
+// interface's edges.
 longint sample = 0;
 
 // HALF-ITERATIONS
@@ -45,6 +45,9 @@ longint half_last_write [HALF_DEPTH];
 int     first_half_since_reset = 0;
 logic   idle_due = 1'b0;
 int     idle_half = 0;
+logic   check_idle_watch = 1'b0;           // stat_check_idle must stay high until a new result reaches the bank
+int     results_in [4];                    // turbo results at each check store port's pins
+int     results_written [4];               // and the writes of its result queue
 longint parity_sample = -1;                // a sample of even edges: the first posterior read command
 longint last_step_sample = -1;
 logic   step_before = 1'b0;                // a step command at the previous sample
@@ -72,6 +75,8 @@ int     overlap_writes = 0;
 int     starts_checked = 0;
 int     turnarounds_checked = 0;
 int     writes_timed = 0;
+int     check_idle_samples = 0;
+int     overlap_resets = 0;
 int     tail_words = 0;
 int     viterbi_starts = 0;
 int     reuses_checked = 0;
@@ -80,10 +85,15 @@ int     feed_words = 0;
 int     unload_reads = 0;
 int     turnaround_count [int];            // within-block turnarounds by their length in cycles
 logic   overlap_expected = 1'b0;
+logic   overlap_resets_expected = 1'b0;
+logic   reset_before = 1'b0;
 
 initial begin
   overlap_expected = $test$plusargs("trellis_overlap_expected");
+  overlap_resets_expected = $test$plusargs("trellis_overlap_resets_expected");
   foreach (runs[c]) begin
+    results_in[c] = 0;
+    results_written[c] = 0;
     runs[c] = 0;
     rises[c] = 0;
     decisions_before[c] = 1'b0;
@@ -200,12 +210,18 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
   int op;
   sample++;
 
+  // Core resets while a later block runs beside the unload
+  if (`BANK.rst_n !== 1'b1 && !reset_before && unload_outstanding != 0 && halves - 1 > unload_half)
+    overlap_resets++;
+  reset_before = `BANK.rst_n !== 1'b1;
+
   if (`BANK.rst_n !== 1'b1) begin
     steps_in_half = 0;
     block_starts = 1'b0;
     decision_pending = '0;
     unload_outstanding = 0;
     idle_due = 1'b0;
+    check_idle_watch = 1'b0;
     first_half_since_reset = halves;
     parity_sample = -1;
     step_before = 1'b0;
@@ -215,6 +231,8 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
       rises[c] = 0;
       decisions_before[c] = 1'b0;
       feed_written[c] = 1'b0;
+      results_in[c] = 0;
+      results_written[c] = 0;
     end
   end else begin
     if (`BANK.stat_collision === 1'b1)
@@ -222,16 +240,44 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
 
     op = int'(`BANK.ctrl_check_op);
 
-    // Idle flags at edge e' + 2 of a half-iteration
+    valid = {`BANK.c3_msg_in_valid, `BANK.c2_msg_in_valid, `BANK.c1_msg_in_valid, `BANK.c0_msg_in_valid};
+
+    // The bank's register takes the empty result queue at edge e' + 2, so stat_check_idle shows high from the
+    // next sample until a result of the new half reaches the bank.
+    if (check_idle_watch) begin
+      check_idle_samples++;
+      if (`BANK.stat_check_idle !== 1'b1)
+        report($sformatf("half-iteration %0d: stat_check_idle is %b after edge e' + 2", idle_half,
+                         `BANK.stat_check_idle));
+      if (valid != 4'b0000 || `BANK.ctrl_mode !== 2'(MODE_TURBO))
+        check_idle_watch = 1'b0;
+    end
+
+    // First check read of a half-iteration (edge e' + 2)
     if (idle_due) begin
       idle_due = 1'b0;
-      if (`BANK.stat_check_idle !== 1'b1 || `CLUSTER(0).stat_trellis_idle !== 1'b1 ||
-          `CLUSTER(1).stat_trellis_idle !== 1'b1 || `CLUSTER(2).stat_trellis_idle !== 1'b1 ||
-          `CLUSTER(3).stat_trellis_idle !== 1'b1)
-        report($sformatf("half-iteration %0d: at edge e' + 2 stat_check_idle is %b and stat_trellis_idle %b%b%b%b",
-                         idle_half, `BANK.stat_check_idle, `CLUSTER(3).stat_trellis_idle,
-                         `CLUSTER(2).stat_trellis_idle, `CLUSTER(1).stat_trellis_idle, `CLUSTER(0).stat_trellis_idle));
+      check_idle_watch = 1'b1;
+      if (`CLUSTER(0).stat_trellis_idle !== 1'b1 || `CLUSTER(1).stat_trellis_idle !== 1'b1 ||
+          `CLUSTER(2).stat_trellis_idle !== 1'b1 || `CLUSTER(3).stat_trellis_idle !== 1'b1)
+        report($sformatf("half-iteration %0d: at edge e' + 2 stat_trellis_idle is %b%b%b%b", idle_half,
+                         `CLUSTER(3).stat_trellis_idle, `CLUSTER(2).stat_trellis_idle,
+                         `CLUSTER(1).stat_trellis_idle, `CLUSTER(0).stat_trellis_idle));
+      if (results_in[0] != 0)
+        writes_timed++;
+      foreach (results_in[c])
+        if (results_written[c] != results_in[c])
+          report($sformatf("half-iteration %0d: at edge e' + 2 check store port %0d has written %0d of the %0d results before it",
+                           idle_half, c, results_written[c], results_in[c]));
     end
+
+    // Result arrivals and writes per check store port
+    foreach (results_in[c])
+      if (`BANK.ctrl_mode === 2'(MODE_TURBO) && valid[c] === 1'b1)
+        results_in[c]++;
+    if (`CHECK_PORT(0).result_write === 1'b1) results_written[0]++;
+    if (`CHECK_PORT(1).result_write === 1'b1) results_written[1]++;
+    if (`CHECK_PORT(2).result_write === 1'b1) results_written[2]++;
+    if (`CHECK_PORT(3).result_write === 1'b1) results_written[3]++;
 
     // Posterior reads sample on even edges
     if (parity_sample < 0 && `BANK.ctrl_post_read !== 2'b00 && !$isunknown(`BANK.ctrl_post_read))
@@ -255,7 +301,6 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
     end
 
     // Results of backward steps
-    valid = {`BANK.c3_msg_in_valid, `BANK.c2_msg_in_valid, `BANK.c1_msg_in_valid, `BANK.c0_msg_in_valid};
     if (`BANK.ctrl_mode === 2'(MODE_TURBO) && valid != 4'b0000) begin
       row = valid[0] ? `BANK.c0_msg_in_info[7:0] : valid[1] ? `BANK.c1_msg_in_info[7:0] :
             valid[2] ? `BANK.c2_msg_in_info[7:0] : `BANK.c3_msg_in_info[7:0];
@@ -355,14 +400,7 @@ always @(posedge hasp_fec_tb.clk) begin : monitor
                              halves, gap, previous, target - half_last_step[previous % HALF_DEPTH]));
           end
 
-          // The previous half's last result is written at least two edges before this half's first check read.
-          if (half_last_write[previous % HALF_DEPTH] >= 0) begin
-            writes_timed++;
-            gap = sample - half_last_write[previous % HALF_DEPTH];
-            if (gap < WRITE_LEAD)
-              report($sformatf("half-iteration %0d: the last result of half-iteration %0d is written %0d edges before the first check read, fewer than %0d",
-                               halves, previous, gap, WRITE_LEAD));
-          end else if (!half_first_of_block[halves % HALF_DEPTH]) begin
+          if (half_last_write[previous % HALF_DEPTH] < 0 && !half_first_of_block[halves % HALF_DEPTH]) begin
             report($sformatf("half-iteration %0d starts before half-iteration %0d has written a result", halves,
                              previous));
           end
@@ -423,6 +461,8 @@ final begin
   $display("TRELLIS: %0d half-iterations, %0d idle samples at e' + 2, %0d turnarounds inside a block (%s), %0d last writes timed",
            halves, starts_checked, turnarounds_checked, lengths == "" ? "none" : lengths.substr(1, lengths.len() - 1),
            writes_timed);
+  $display("TRELLIS: %0d samples of stat_check_idle after edge e' + 2, %0d core resets while a later block ran beside the unload",
+           check_idle_samples, overlap_resets);
   $display("TRELLIS: %0d check store results checked against the unload, %0d of them beside the unload of an earlier block",
            writes_checked, overlap_writes);
   $display("TRELLIS: %0d tail words, %0d sub-block ends checked for holds beyond the earlier block's rows",
@@ -435,6 +475,8 @@ final begin
     report("no turbo half-iteration and no Viterbi run was seen");
   if (overlap_expected && overlap_writes == 0)
     report("no result was written while an unload was outstanding, so the overlap never happened");
+  if (overlap_resets_expected && overlap_resets == 0)
+    report("no core reset came while a later block ran beside the unload");
   if (errors == 0)
     $display("TRELLIS PASS");
   else
