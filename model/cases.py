@@ -621,8 +621,9 @@ def case_modes():
 
 # REVISED TRELLIS SEQUENCING
 
-def turbo_wrong_end(case, settings, ebn0, late):
-    """A turbo block whose TLAST comes one beat early, or one beat late behind an extra beat."""
+def turbo_wrong_end(case, settings, ebn0, late, gap=0):
+    """A turbo block whose TLAST comes one beat early, or one beat late behind an extra beat. With a gap, the
+    master is idle for that many link cycles before the last beat, so that the block starts before its drop."""
     bits = case.rng.integers(0, 2, settings.size)
     streams = turbo.encode(bits, settings.f1, settings.f2)
     channel = Channel(case.seed * 1000 + case.tag, ebn0, 1 / 3, TRELLIS_SCALE)
@@ -631,6 +632,10 @@ def turbo_wrong_end(case, settings, ebn0, late):
         case.raw(TYPE_TURBO, payload + [0], length=len(payload))
     else:
         case.raw(TYPE_TURBO, payload, cut=len(payload) - 1)
+    if gap:
+        last = case.items.pop()
+        case.idle(gap)
+        case.items.append(last)
 
 
 def case_trellis_overlap():
@@ -749,20 +754,28 @@ def case_trellis_unequal():
     return case
 
 
+# The last beat of each dropped block waits 400 link cycles (about 600 clk cycles). The K = 6144 block then
+# passes the hold of its sub-block 0, which the earlier block's held unload keeps for about 360 cycles, and
+# writes results beside that unload before its drop. The K = 1056 block starts beside its predecessor's
+# unload and is dropped inside sub-block 0.
+DROP_GAP = 400
+
+
 def case_trellis_drop_modes():
     case = CaseBuilder("trellis_drop_modes", "a K = 6144 block dropped at its TLAST behind a block in flight and "
                        "followed by a Viterbi group, then a K = 1056 block dropped behind a K = 1056 block of one "
-                       "iteration and followed by a good one", 69)
+                       "iteration and followed by a good one; each dropped block's last beat comes after an idle "
+                       "gap", 69)
     two = turbo_settings(6144, 2)
     case.settings(two)
     case.turbo(two, 0.8)
-    turbo_wrong_end(case, two, 0.8, late=False)
+    turbo_wrong_end(case, two, 0.8, late=False, gap=DROP_GAP)
     case.settings(RATE_HALF)
     case.viterbi(RATE_HALF, 4, 3.0)
     small = turbo_settings(1056, 1)
     case.settings(small)
     case.turbo(small, 1.4)
-    turbo_wrong_end(case, small, 1.4, late=False)
+    turbo_wrong_end(case, small, 1.4, late=False, gap=DROP_GAP)
     case.turbo(small, 1.4)
     return case
 
