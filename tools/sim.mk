@@ -62,19 +62,22 @@ fourstate-fault:
 # reuse at the partition ports, and the bank's result queue beside unload reads and the clusters'
 # Viterbi word queues inside them. Each run must end in
 # BENCH PASS and TRELLIS PASS. The overlap runs must also show results written beside an unload.
+# The core reset sweep holds the unload from its first beat, so the later block stays at the hold of its
+# sub-block 0 and writes nothing. It must show core resets while that block runs beside the unload.
 TRELLIS_DIR      = $(BUILD)/trellis
 TRELLIS_TESTS   ?= trellis_overlap trellis_modes trellis_drop trellis_survivor trellis_reset_core trellis_reset_link \
                    trellis_sizes trellis_unequal trellis_drop_modes trellis_groups \
                    viterbi_n10_w1 viterbi_n137_w42 viterbi_n66_w2_third viterbi_short_words viterbi_same_settings \
                    turbo_tail_weak turbo_tail_bursts turbo_unload_short turbo_unload_long
-TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_core trellis_reset_link trellis_unequal \
-                   trellis_drop_modes
+TRELLIS_OVERLAP := trellis_overlap trellis_drop trellis_reset_link trellis_unequal trellis_drop_modes
+TRELLIS_OVERLAP_RESETS := trellis_reset_core
 
 .PHONY: trellis-monitor
 trellis-monitor:
 	@mkdir -p $(TRELLIS_DIR)
 	@failed=0; for test in $(TRELLIS_TESTS); do \
 	    case " $(TRELLIS_OVERLAP) " in *" $$test "*) overlap=+trellis_overlap_expected ;; *) overlap= ;; esac; \
+	    case " $(TRELLIS_OVERLAP_RESETS) " in *" $$test "*) overlap=+trellis_overlap_resets_expected ;; esac; \
 	    taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top hasp_fec_tb --top trellis_monitor -nospecify -Itb \
 	        tb/hasp_fec_tb.sv tests/trellis/trellis_monitor.sv $(SIM_RTL) $(SIM_MACROS) $(KIT_SEQ_MODEL) \
 	        +test=$$test +seed=1 $$overlap > $(TRELLIS_DIR)/$$test.log 2>&1; \
