@@ -15,24 +15,29 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]
 
 # TEST CONTROLS
-# Scan shift: every flop takes its scan input, and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# Neither test control is held by case analysis. With test_mode held high, the timer passes no
+# rising edge through a clock gate whose test enable is high, which would leave every register
+# behind a gate untimed. Both are inputs of clk below, and the mode times shift and capture at the
+# shift period, with the paths of test_mode low as well.
 
 source [file join [file dirname [info script]] environment.sdc]
 
-# RESETS
-# Both resets are asynchronous pins, each taken into a reset synchronizer of its own domain, and
-# release is synchronous inside, so the pins have no hold check. link_rst_n has one link period.
-# rst_n enters on the south edge and reaches the input FIFO's synchronizer at the north-west
-# corner, about 950 um away, so it has two core periods, which the minimum reset length counts.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1356 -ignore_clock_latency -from [get_ports link_rst_n]
-set_false_path -hold -from [get_ports link_rst_n]
-
 set core [at_mean_arrival clk]
 set link [at_mean_arrival link_clk]
+
+# RESETS
+# In test mode rst_n reaches the clk flops and link_rst_n the link_clk flops through the
+# synchronizers' bypass. The tester drives both pins on the shift clock like its other inputs,
+# so each is an input of its own clock, and capture through the bypass is timed at the shift period.
+set_input_delay  {*}$core -max 3000 [get_ports rst_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_n]
+set_input_delay  {*}$link -max 3000 [get_ports link_rst_n]
+set_input_delay  {*}$link -min 0    [get_ports link_rst_n]
+# link_rst_n also enters the core's synchronizer of the link reset. In shift both clock pins take
+# the one test clock, so the pin, changed after a link edge, is due at the next clk edge one shift
+# period later. That bound replaces the functional crossing's, which would count the tester's
+# 3000 ps against one core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n] -to [get_clocks clk]
 
 # PORT BUDGETS
 # The tester gives scan data and takes scan outputs at 30% of the shift period. Functional ports
@@ -45,6 +50,20 @@ set_output_delay {*}$core -max 3000 [get_ports {m_bits_tdata* m_bits_tvalid m_bi
 set_output_delay {*}$core -min 0    [get_ports {m_bits_tdata* m_bits_tvalid m_bits_tlast}]
 set_input_delay  {*}$core -max 3000 [get_ports m_bits_tready]
 set_input_delay  {*}$core -min 0    [get_ports m_bits_tready]
+
+# SCAN ENABLE AND TEST MODE
+# Both change at most 582 ps after the edge. scan_en's fall before the capture edge and its rise
+# after it reach the SE pin of every scan flop, the clock gates' test enable (test_mode | scan_en)
+# and the gates that hold scan_out low.
+set_input_delay  {*}$core -max 582 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode}]
+# Chain 31, its output gate and the link logic's reset bypass are clocked by link_clk. Their hold
+# is timed against that clock by a copy of the early arrival. Their setup goes from the clk edge to
+# the next link_clk edge, one shift period later, since both pins take the one test clock in shift.
+# That bound replaces the functional crossing's, which would count the 582 ps against one core
+# period.
+set_input_delay  {*}$link -min 0 -add_delay [get_ports {scan_en test_mode}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks link_clk]
 
 # SCAN PORTS
 # Chain 31 runs in the link domain, every other chain in the core domain.

@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST CONTROLS
-# Scan shift: every flop takes its scan input, and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# Neither test control is held by case analysis. With test_mode held high, the timer passes no
+# rising edge through a clock gate whose test enable is high, which would leave every register
+# behind a gate untimed. Both are inputs below, and the mode times shift and capture at the shift
+# period, with the paths of test_mode low as well.
 
 source [file join [file dirname [info script]] environment.sdc]
 
@@ -20,3 +21,12 @@ set_input_delay  {*}$outside -max 3000 [get_ports {scan_in* post_in* msg_in* ctr
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in* post_in* msg_in* ctrl_* rst_n}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out* post_out* msg_out* stat_*}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out* post_out* msg_out* stat_*}]
+
+# SCAN ENABLE AND TEST MODE
+# Both reach the top's pins at most 582 ps after the edge, and these pins through the top's buffer
+# trees, which the top times through this level's view. They take the share of the other test
+# inputs here, which leaves the top's trees up to 2418 ps. scan_en's fall before the capture edge
+# and its rise after it reach the SE pin of every scan flop, the clock gates' test enable
+# (test_mode | scan_en) and the gates that hold scan_out low.
+set_input_delay  {*}$outside -max 3000 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en test_mode}]
