@@ -159,10 +159,12 @@ global_connect
 detailed_placement
 
 # TEST CONTROLS
-# scan_en and the clock gates' test enable are constant in both modes, so repair neither sizes
-# their buffers for slew nor keeps them, while sign-off still holds every SE pin to the slew limit.
-# Their buffers and inverters are replaced by trees of their own, built by location and kept from
-# later repairs. They are built once the clock tree has moved the clock gates.
+# scan_en and the clock gates' test enable are constant in the functional mode, where repair would
+# neither size their buffers for slew nor keep them, while sign-off still holds every SE pin to the
+# slew limit. Their buffers and inverters are replaced by trees of their own, built by location,
+# whose cells and inner nets are kept from later repairs. The shift mode times both controls, so
+# the nets into the sinks stay free for hold repair to pad. The trees are built once the clock
+# tree has moved the clock gates.
 proc control_sinks {root} {
     set sinks {0 {} 1 {}}
     set old {}
@@ -581,9 +583,19 @@ foreach net $kept {
         if {[$iterm isOutputSignal]} { lappend kept_cells [[$iterm getInst] getName] }
     }
 }
-set_dont_touch [get_nets [lmap net $kept { $net getName }]]
+set tree_cells [dict create]
+foreach name $kept_cells { dict set tree_cells $name 1 }
+set inner {}
+foreach net $kept {
+    set sinks [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && ![dict exists $tree_cells [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $sinks]} { lappend inner [$net getName] }
+}
+if {[llength $inner]} { set_dont_touch [get_nets $inner] }
 set_dont_touch [get_cells $kept_cells]
 set_dont_touch [get_cells $port_cells]
+puts "CLOCK TREE: [llength $inner] inner nets of the test control trees kept, [expr {[llength $kept] - [llength $inner]}] nets into sinks left free"
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again now that
