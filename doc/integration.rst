@@ -95,6 +95,14 @@ Ports                        Edge, layer            Clock        Timing at the p
 ``scan_out[31]``
 ===========================  =====================  ===========  ==============================================
 
+In scan test both clock pins take the one test clock (see "Clocks"), and every test input changes after its
+edge. ``scan_en`` and ``test_mode`` are timed there at 582 ps after the edge and held from it, against ``clk`` and,
+for chain 31 and the link logic, against ``link_clk`` as well. The scan ports and both reset pins take 3000 ps,
+30% of the 10 ns shift period, which covers the 582 ps above. In test mode each reset pin is a synchronous input
+of its own clock, because the synchronizers are bypassed, and the tester changes it only while ``scan_en`` is
+high (*Hasp-FEC interface*, "Resets"). Run r116 met these budgets in the partitions and in the top's own logic.
+The top's paths into the partitions are shown only once a routed top is timed with them.
+
 The timing assumes an x4 buffer driving each input and 5 fF beyond each output. ``m_bits_*`` stand straight
 above the block's own output register slice, so the HARQ buffer's pins should face them. ``m_bits_tready``
 drives registers only, and the stream behaves as any AXI4-Stream source whose valid comes from a register and

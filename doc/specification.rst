@@ -706,8 +706,14 @@ Gray code, the ``inside`` flag, the link reset synchronizer and the synchronizer
 pointer. The only crossings are the Gray pointers and the reset handshake, each through ``sync_2ff``, bounded by
 one core period.
 
-In shift mode both clock pins run at 10 ns, ``scan_en`` and ``test_mode`` are high, and every ``clock_gate``
-passes its clock through its test enable. Clock trees use M4 to M6 in the partitions and M4 to M7 in the top.
+In scan test both clock pins run at 10 ns and ``test_mode`` is high, so every ``clock_gate`` passes its clock
+through its test enable. The shift constraint mode times shift and capture together at that period. It holds
+neither test control by case analysis, because the timer passes no rising edge through a clock gate whose test
+enable is held high, which would leave the registers behind every gate untimed. ``scan_en`` and ``test_mode`` are
+inputs of ``clk`` at the tile's pins, changing at most 582 ps after the edge, and their hold after the edge is
+timed against both clocks. So the fall of ``scan_en`` before the capture edge and its rise after it are timed from
+the pin through its buffer tree to every SE pin, to the clock gates' test enable and to the gates that hold
+``scan_out`` low. Clock trees use M4 to M6 in the partitions and M4 to M7 in the top.
 
 Scan
 ----
@@ -799,20 +805,21 @@ reset at the same edge as the sequencer, because both derive the posterior's rea
 (*Hasp-FEC interface*, "Posterior cycles"). The top's reset distribution gives both paths the same number of
 register stages.
 
-In test mode each synchronized reset follows its pin. A 2:1 choice behind the last stage of each of the two
-reset synchronizers takes the pin when ``test_mode`` is high, and the core reset handshake passes ``rst_n``
-straight to the core logic and the FIFO flush. Full scan needs the reset of every core and link flop under the
-control of the pins, and a synchronizer or a handshake in between would hide it. The registers that carry the
-core reset to the partitions are scan flops like the rest. Only the top's RTL changes (the reset synchronizers
-and the handshake in ``hasp_fec``), and the partitions keep theirs. In functional mode ``test_mode`` is low and
-the choice is a constant, so equivalence is proved with ``test_mode`` low as before. The functional
-constraints set ``test_mode`` to 0, and the crossing check runs in the functional mode only, so it sees each
-reset pin only through its synchronizer. The bypass adds no crossing, because each pin reaches only flops of its
-own domain (*Hasp-FEC interface*, "Resets"). The shift constraints bound the wire from each pin as the
-functional ones do. Capture with ``test_mode`` high and ``scan_en`` low has no constraint mode of its own: the
-tester holds both pins static over the capture, so the paths from the pins through the choices need no timing
-at speed. With ``scan_en`` high the resets reach no flop, so the scan shift run can observe the bypass only at the
-choice's output, and the four-state run with ``test_mode`` high observes it at the flops.
+In test mode each synchronized reset follows its pin. A 2:1 choice behind the last stage of each of the two reset
+synchronizers takes the pin when ``test_mode`` is high, and the core reset handshake passes ``rst_n`` straight to
+the core logic and the FIFO flush. Full scan needs the reset of every core and link flop under the control of the
+pins, and a synchronizer or a handshake in between would hide it. The registers that carry the core reset to the
+partitions are scan flops like the rest. Only the top's RTL changes (the reset synchronizers and the handshake in
+``hasp_fec``), and the partitions keep theirs. In functional mode ``test_mode`` is low and the choice is a
+constant, so equivalence is proved with ``test_mode`` low as before. The functional constraints set ``test_mode``
+to 0, and the crossing check runs in the functional mode only, so it sees each reset pin only through its
+synchronizer. The bypass adds no crossing, because each pin reaches only flops of its own domain (*Hasp-FEC
+interface*, "Resets"). The shift constraints give each reset pin an input delay of its own clock, like the other
+test inputs, so capture through the choices is timed at the shift period, its hold after the edge included. In
+shift the path of ``link_rst_n`` into the core's synchronizer of the link reset takes a bound of one shift period
+from the link edge in place of the functional crossing's. With ``scan_en`` high the resets reach no flop, so the
+scan shift run can observe the bypass only at the choice's output, and the four-state run with ``test_mode`` high
+observes it at the flops.
 
 Late change
 -----------

@@ -61,7 +61,7 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 | Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow on the revised RTL: setup +13.4 ps, hold +7.0 ps; sign-off on the frozen RTL: +15.7 ps and +8.7 ps | r112, r96i |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +29.6 ps, bank +63.3 ps; top -227.2 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r112 |
 | Core clock, routed bank | no negative slack | flow on the revised RTL and the congestion floorplan: setup -9.9 ps, hold +3.7 ps (open); on the frozen RTL sign-off read +4.9 ps and +5.7 ps on the earlier floorplan (SIGNOFF PASS, r97c) and +15.9 ps and +1.6 ps on this one (slack, electrical and clocks only, r100w) | r112, r97c, r100w |
-| Core clock, routed top | no negative slack | flow on the revised RTL: setup -109.3 ps, hold -38.8 ps at FF, and -1796.5 ps in shift mode on `link_rst_n` into `s_llr_tready` through the test-mode bypass (open); on the frozen RTL sign-off read -9.8 ps and +7.8 ps with useful skew held to the skew budget (r101e), and +8.6 ps and +8.8 ps without that bound (r98v) | r112, r101e, r98v |
+| Core clock, routed top | no negative slack | flow on the revised RTL: setup -109.3 ps, hold -38.8 ps at FF, and -1796.5 ps in shift mode on `link_rst_n` into `s_llr_tready` through the test-mode bypass (open; that path was a fault of the shift constraints, removed in r116, where the synthesized top reads +3836.5 ps on it); on the frozen RTL sign-off read -9.8 ps and +7.8 ps with useful skew held to the skew budget (r101e), and +8.6 ps and +8.8 ps without that bound (r98v) | r112, r101e, r98v |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
 | Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow on the revised RTL setup -116.8 ps, hold -17.7 ps, 0 router violations (open) | r112 |
@@ -102,8 +102,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The flow's final timing (run record r102) reads each mode with both corners in one session, so the port
   budgets count from one reference register for both corners where sign-off chooses one at each corner. It
   reads the top's hold at SS 3.6 ps better than sign-off (+12.4 against +8.8 ps, on `m_bits_tready`) and the
-  cluster's setup 2.6 ps and hold at FF 3.2 ps worse. In shift mode it leaves the registers behind clock
-  gates untimed, since their test enable is high.
+  cluster's setup 2.6 ps and hold at FF 3.2 ps worse.
 * The top's wires across C0 cross it on M7 in one span each, because C0 blocks M1 to M6 and the strips beside it
   have no rows. They run on a comb of M7 tracks, one in three, between a buffer at each edge of C0 (run record
   r95), and each span is held to its buffers' distance in routing (run record r97). That leaves about 10 ps of
@@ -148,9 +147,6 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   unlike the reference in the cluster, the bank and the top, r112), though at the top every partition's reset
   port follows `rst_n` and the chains shift before and after. The reference is not yet shown to judge only the
   flops that a reset must set.
-* In test mode the reset pins reach the core and link flops through the synchronizers' bypass, but no
-  constraint mode times that capture path: the shift mode holds `scan_en` high and the functional mode
-  `test_mode` low. It rests on the tester holding both reset pins steady over a capture.
 * The top's mutant draw on the revised RTL catches 24 of 30 against 26 (r106n). Four survivors are argued
   equivalent without a proof, and two (a constant bit of the turbo candidates' difference, a column table bit of
   the LDPC preparation) have no test yet (run record r110).
@@ -161,6 +157,11 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The workload's trellis figure passes with little margin (3.620 against 3.6; 3.615 at seeds 2 to 4 before the
   QPP set-up moved to the settings). The reference model's trellis timing (3.627) still assumes survivor macro
   reuse right after the traceback, which the RTL does not take.
+* The shift mode times `scan_en` and `test_mode` at every level since run r116. At the top it has run only on
+  a clock tree database built on the cluster's placed views, where the top's own scan flops and clock gates
+  meet the 582 ps budget. The paths into the partitions wait for a routed top.
+* The partitions' timing views have no arcs on `scan_in`, because the functional constraints false-path it, so
+  the top does not time its wires into the partitions' chains.
 * Equivalence is proved with `test_mode` low. In test mode the inferred clock gates open by design, and that mode
   is not compared with the RTL.
 * The routed cluster sits at 66.9% after hold buffers and clock trees, against 62% judged at placement.
