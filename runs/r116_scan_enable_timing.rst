@@ -84,6 +84,13 @@ On the cluster the clock tree stage found 8,220 hold endpoints against 8,215 and
 1 um2. The functional setup on estimated wires reads 8.1 ps lower after the stage than with the committed
 scripts, a different draw of the same repairs, while the stage's own report reads +3.0 against +2.9 ps.
 
+Sign-off reads the new constraints without complaint. On the routed bank (``--only
+slack,sdc,constrained,exceptions``, from a scratch configuration that points at the baseline bank's files) sdc,
+constrained and exceptions pass, and slack fails only on the pending functional setup. Its early run passes sdc,
+constrained and exceptions on the cluster's and the top's placed databases of this record and on the baseline
+bank's, so every path between the clocks is timed or bounded in shift mode, no endpoint is unconstrained, and
+each of the top's 18 exceptions has its reason and matches a path.
+
 The top was placed and taken through its clock tree stage here (r116d) on the bank's routed views and the
 cluster's placed views. With placed views the top's tree clocks the clusters about 1.6 ns from its registers' mean, so its
 functional figures and its paths into the clusters mean nothing. Its own 8,769 SE pins all have a check, with
@@ -105,7 +112,4 @@ Not run, and open
   top cannot time its wires into the partitions' chains.
 * At the top, repair now sees the leaf nets of the scan enable tree and left 359 drivers short of the slew
   limit less its margin (warning only, 2 slew violations found before repair).
-* Sign-off's sdc, constrained and exceptions checks on the bank had not finished when this record was written
-  (``signoff run`` with ``--only slack,sdc,constrained,exceptions`` on a scratch configuration that points at
-  the baseline bank's files). Its slack check is the one reported above.
 * The scan shift simulation was not run, since no netlist changed.
