@@ -157,8 +157,10 @@ signoff:
 
 # One whole run. Every step of make signoff is a make of its own, so that make -n starts none of
 # them beside the steps that share its line.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff-level-%:
-	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) --out $(SIGNOFF_RUNS)/$*
+	taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$*
 
 # RELEASE
 # The release bars on every level of both revisions, run after make signoff on its layouts into
