@@ -39,18 +39,18 @@ lane_cluster,wire_length_um,1.05466e+06
 message_bank,bench_bg1_check_updates_per_lane_cycle,0.5087
 message_bank,bench_bg2_check_updates_per_lane_cycle,0.5672
 message_bank,bench_check_updates_per_lane_cycle,0.907
-message_bank,bench_state_steps_per_lane_cycle,3.2001
-message_bank,bench_workload_end_ns,39935.6
+message_bank,bench_state_steps_per_lane_cycle,3.6203
+message_bank,bench_workload_end_ns,38990.2
 message_bank,bench_workload_start_ns,186.8
-message_bank,cell_area_um2,14262.9
+message_bank,cell_area_um2,14660.1
 message_bank,core_area_um2,49429.1
 message_bank,die_area_um2,49641.1
 message_bank,excepted_endpoints,6
-message_bank,exceptions,5
-message_bank,hold_slack_ns,0.005694
+message_bank,exceptions,3
+message_bank,hold_slack_ns,0.007417
 message_bank,period_ns,0.909
-message_bank,power_mw,158.855
-message_bank,setup_slack_ns,0.00493
-message_bank,synth_cells,62150
-message_bank,timed_endpoints,70656
-message_bank,wire_length_um,1.49046e+06
+message_bank,power_mw,160.499
+message_bank,setup_slack_ns,0.010443
+message_bank,synth_cells,62323
+message_bank,timed_endpoints,87059
+message_bank,wire_length_um,1.48238e+06
