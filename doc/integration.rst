@@ -100,8 +100,9 @@ edge. ``scan_en`` and ``test_mode`` are timed there at 582 ps after the edge and
 for chain 31 and the link logic, against ``link_clk`` as well. The scan ports and both reset pins take 3000 ps,
 30% of the 10 ns shift period, which covers the 582 ps above. In test mode each reset pin is a synchronous input
 of its own clock, because the synchronizers are bypassed, and the tester changes it only while ``scan_en`` is
-high (*Hasp-FEC interface*, "Resets"). Run r116 met these budgets in the partitions and in the top's own logic.
-The top's paths into the partitions are shown only once a routed top is timed with them.
+high (*Hasp-FEC interface*, "Resets"). The routed levels of run r119 meet these budgets in the shift mode, the
+top with the partitions' views (+365.6 ps setup and +15.0 ps hold in revision A, +309.3 ps and -0.7 ps in
+revision B, whose hold miss is a functional path that the shift mode times too).
 
 The timing assumes an x4 buffer driving each input and 5 fF beyond each output. ``m_bits_*`` stand straight
 above the block's own output register slice, so the HARQ buffer's pins should face them. ``m_bits_tready``
