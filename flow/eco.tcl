@@ -23,10 +23,10 @@ report_stage 9_eco_before extracted
 # SETUP BY THRESHOLD
 # Cells on the paths that are short of setup take their SLVT twin, which has the same footprint
 # and pins, so no wire changes and the extracted parasitics stay valid. The stage's extraction read
-# the bank's worst path 10 ps better than the final timing does (r117), so paths within 15 ps of
+# the bank's worst path 13 ps better than the final timing does (r117), so paths within 15 ps of
 # the clock are taken. A swap stays only where the worst hold slack through the cell stays at 10 ps
-# or more, or where it was if lower, because the stage read hold on the bank's inputs 13 ps better
-# than the final timing. Registers, clock gates and hold buffers keep their cells.
+# or more, or where it was if lower, because the stage read hold on a bank input at least 8 ps
+# better than the final timing. Registers, clock gates and hold buffers keep their cells.
 proc slvt_twin {master} {
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} { return "" }
     set cells [get_lib_cells -quiet */$twin]
