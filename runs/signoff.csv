@@ -2,22 +2,22 @@ name,figure,value
 hasp_fec,bench_bg1_check_updates_per_lane_cycle,0.5087
 hasp_fec,bench_bg2_check_updates_per_lane_cycle,0.5672
 hasp_fec,bench_check_updates_per_lane_cycle,0.907
-hasp_fec,bench_state_steps_per_lane_cycle,3.2001
-hasp_fec,bench_workload_end_ns,39935.6
+hasp_fec,bench_state_steps_per_lane_cycle,3.6203
+hasp_fec,bench_workload_end_ns,38990.2
 hasp_fec,bench_workload_start_ns,186.8
-hasp_fec,cell_area_um2,7241.38
+hasp_fec,cell_area_um2,7692.73
 hasp_fec,core_area_um2,338204
 hasp_fec,die_area_um2,338602
-hasp_fec,excepted_endpoints,90
-hasp_fec,exceptions,22
-hasp_fec,hold_slack_ns,0.008791
-hasp_fec,max_delays_ns,4.083
+hasp_fec,excepted_endpoints,21279
+hasp_fec,exceptions,18
+hasp_fec,hold_slack_ns,0.016519
+hasp_fec,max_delays_ns,14.083
 hasp_fec,period_ns,0.909
-hasp_fec,power_mw,436.956
-hasp_fec,setup_slack_ns,0.008641
-hasp_fec,synth_cells,30409
-hasp_fec,timed_endpoints,43046
-hasp_fec,wire_length_um,514515
+hasp_fec,power_mw,440.765
+hasp_fec,setup_slack_ns,0.028308
+hasp_fec,synth_cells,31042
+hasp_fec,timed_endpoints,53931
+hasp_fec,wire_length_um,521753
 lane_cluster,bench_bg1_check_updates_per_lane_cycle,0.5087
 lane_cluster,bench_bg2_check_updates_per_lane_cycle,0.5672
 lane_cluster,bench_check_updates_per_lane_cycle,0.907
