@@ -9,31 +9,46 @@ hardened levels on an L-shaped outline: four lane clusters (`lane_cluster`, 16 l
 
 ![Routed tile](doc/images/hasp_fec_routed.png)
 
-The routed tile of run r98u (the frozen RTL, the bank of run r97a, after the ECO stage), drawn by `make hasp_fec-picture STAGE=final PICTURE_RESOLUTION=0.5`: the
+The routed tile of run r119 (the RTL of the second revision, after the ECO stage), drawn by `make hasp_fec-picture STAGE=final PICTURE_RESOLUTION=0.5`: the
 top's own region with the input FIFO at the north-west, cluster 0 below it, the bank across the notch floor and
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
-**Status: not signed off.** The RTL of every level was revised after the sign-off of the frozen RTL (below), so
-every level must be implemented and signed off again. On the frozen RTL the lane cluster and the bank passed
-every check (SIGNOFF PASS, runs r96i and r99b), and the top was SIGNOFF OPEN with 27 checks passed, open only on
-IR, as a fault of the command, and on the trellis goal (r99c); `make signoff` from a clean checkout rebuilt
-those layouts byte for byte (run record r99). On the revised RTL every level of both revisions has been through
-the flow at full size, to the ECO stage, final timing on extracted wires and views, in the continuous-integration
-run r112 of commit 2cf85d0: the cluster meets setup and hold (+13.4 ps and +7.0 ps), the bank misses setup by 9.9 ps on its forward rotator, and the top misses setup by 109.3 ps on the Viterbi sequencer's state into the broadcast parameter registers above the bank and hold by 38.8 ps from those registers into C3, with 0 router violations at every level (run record r112). No level has been through the whole sign-off command on the revised RTL.
-Since r99 the flow's final timing reads parasitics extracted as sign-off's are (run record r102), the top's
-clock tree and ECO stage hold the partitions and the registers that face them to the skew budget across levels
-(run record r101), and the bank's floorplan takes a third off its global route overflow (run record r100).
-Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL of every level was revised twice after the sign-off of the frozen RTL (below),
+and every level of both revisions was laid out again once, in run r119, with the shift mode's new constraints:
+
+* In the flow's final timing on extracted wires, the cluster (+8.0 ps setup, +7.5 ps hold), the bank (+10.5 ps,
+  +5.5 ps) and the top (+28.3 ps, +15.0 ps) meet timing in both modes, with 0 router violations. Revision B's
+  bank misses setup by 76.9 ps and hold by 21.8 ps, and its top setup by 63.8 ps and hold by 0.7 ps (open).
+* Equivalence is proved and the scan shift passes through every chain at all five levels, and the pin comparison
+  and the four-state run pass.
+* The cluster's whole sign-off run passed every check but the record of main figures, which the revision moved
+  (state steps 3.620 against the recorded 3.200, and the shift mode's timed endpoints and exceptions). A run of
+  those checks renewed the figures (r119).
+* The bank's whole run passed 27 checks, with setup +10.4 ps and hold +7.4 ps, and failed the RTL comparison
+  because the kernel stopped its RTL readers for lack of memory beside other runs. A run of that check alone was
+  stopped to keep memory for the top's run, and it has not been run again.
+* The top's whole run failed slack only because a pending row of the earlier setup miss had nothing left under it
+  (setup +28.3 ps, hold +16.5 ps in both modes), and crossings because the shift mode's crossings had no entries.
+  Both were mended in the configuration and pass when run alone (36 of 36 and 12 of 12). The top's
+  other checks passed, DRC (700 windows) and the goals among them, except levels, which reads the partitions'
+  verdicts above; IR stays open as a fault of the command and the mutant draw at 24 of 30 (pending rows).
+* Flat timing across revision A's levels meets setup and hold in both modes (`make flat-timing`), and the skew
+  between port registers across levels is still over 30 ps (`make flat-skew`, open).
+* Revision B's levels have not been through the sign-off command on this RTL, nor has the IR stand-in.
+
+Open items stand in `signoff/pending`. On the frozen RTL the lane cluster and the bank passed every check
+(SIGNOFF PASS, runs r96i and r99b), and the top was SIGNOFF OPEN on IR, as a fault of the command, and on the
+trellis goal (r99c).
 
 **Revision B** (the late change: the notch floor 9.45 um further south, the bank 8.10 um lower at 58%) is built
 by the same flow into `build/message_bank_b/` and `build/hasp_fec_b/`, from revision A's netlists and scan
 order, with revision A's clusters (run record r103). Its pins on the west, north and south edges keep revision
-A's coordinates and its notch pins their order (`make pin-compare`, run record r104). On the revised RTL its bank is at 58.2% utilization and misses setup by 116.8 ps and hold by 17.7 ps in the flow, and its top misses setup by 232.8 ps and hold by 7.4 ps, with 0 router violations (r112; on the frozen RTL the top had met both, r103k). Neither level of
-revision B has been run through the sign-off command.
+A's coordinates and its notch pins their order (`make pin-compare`, run record r104; 268 pins, 67 on the notch
+floor moved, in r119). Its bank is at 58.2% utilization.
 
-**RTL revision after freeze.** The RTL was frozen at commit c57c2dc (2026-12-24). Its one revision since came
-from a failing goal and a review finding:
+**RTL revisions after freeze.** The RTL was frozen at commit c57c2dc (2026-12-24). Each revision since came from
+a failing goal, a review finding or failing tests:
 
 * The trellis goal failed in the workload run (3.200 against 3.6, r90l). The sequencing of turbo blocks was
   revised (*Hasp-FEC specification*, "Revised trellis sequencing"): a fixed turnaround between half-iterations,
@@ -41,12 +56,17 @@ from a failing goal and a review finding:
   new check store command, the first Viterbi run beside the unload, and the QPP set-up at commit. The change was
   written into the specification and the reference model first (3.627 in the model, run r108a) and reviewed from
   the requirements, the specification and the change alone. The review's seven failing cases were fixed in the
-  documents, and the RTL follows them (*Hasp-FEC design review*). The RTL of every level changed: the top's
-  sequencer, the bank's check store commands and the cluster's turbo control. The workload run reads 3.620
-  (r106w, r111b). A weak-LLR turbo case behind a long unload then found a half-iteration that read stale a priori
-  values, and the sequencer was fixed (run record r111).
+  documents, and the RTL follows them (*Hasp-FEC design review*). The workload run reads 3.620.
 * The top's reset synchronizers had no test bypass. In test mode each synchronized reset now follows its pin, and
   the partitions' RTL is unchanged there.
+* Five decoding faults were found at the tile's ports with legal input, each with a test that fails on the RTL
+  before and passes after (run records r113 to r115): a Viterbi word lost in the cluster's input queue, a late
+  turbo tail word that replaced a posterior word the next step takes without a read, unload reads that held back
+  a result write, an LDPC code whose check records overran the check store, and a settings bank left in use when
+  a drop and a retire fell in one cycle. The top's sequencer and configuration decoder and the cluster's Viterbi
+  feed changed; the bank's RTL did not. The shift mode now times `scan_en` and `test_mode` at every level and the
+  top's reset pins as test inputs (run record r116). No earlier layout needed an ECO for these changes, so no
+  patch or ECO script of this revision stands outside the build.
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -58,26 +78,26 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow on the revised RTL: setup +13.4 ps, hold +7.0 ps; sign-off on the frozen RTL: +15.7 ps and +8.7 ps | r112, r96i |
-| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +29.6 ps, bank +63.3 ps; top -227.2 ps with the partitions' pins at minus their views' insertion delay, on real paths into C2 and C3 (open) | r112 |
-| Core clock, routed bank | no negative slack | flow on the revised RTL and the congestion floorplan: setup -9.9 ps, hold +3.7 ps (open); on the frozen RTL sign-off read +4.9 ps and +5.7 ps on the earlier floorplan (SIGNOFF PASS, r97c) and +15.9 ps and +1.6 ps on this one (slack, electrical and clocks only, r100w) | r112, r97c, r100w |
-| Core clock, routed top | no negative slack | flow on the revised RTL: setup -109.3 ps, hold -38.8 ps at FF, and -1796.5 ps in shift mode on `link_rst_n` into `s_llr_tready` through the test-mode bypass (open; that path was a fault of the shift constraints, removed in r116, where the synthesized top reads +3836.5 ps on it); on the frozen RTL sign-off read -9.8 ps and +7.8 ps with useful skew held to the skew budget (r101e), and +8.6 ps and +8.8 ps without that bound (r98v) | r112, r101e, r98v |
+| Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow: setup +8.0 ps, hold +7.5 ps; sign-off's whole run +4.8 ps and +9.7 ps | r119 |
+| Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +34.7 ps, bank +63.3 ps; top -191.8 ps with the partitions' pins at minus their views' insertion delay (open) | r119 |
+| Core clock, routed bank | no negative slack | flow: setup +10.5 ps, hold +5.5 ps, after the ECO stage's SLVT swaps (-9.9 ps before them, run record r117); sign-off's whole run +10.4 ps and +7.4 ps | r119 |
+| Core clock, routed top | no negative slack | flow: setup +28.3 ps, hold +15.0 ps, and +365.6 ps and +15.0 ps in shift mode; sign-off's slack check +28.3 ps and +16.5 ps in both modes | r119 |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
-| Utilization | 62% cluster, 53% bank | 61.3%, 51.5% at placement on the frozen RTL (routed cluster 67.9%) | r80d, r80a |
-| Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow on the revised RTL setup -116.8 ps, hold -17.7 ps, 0 router violations (open) | r112 |
+| Utilization | 62% cluster, 53% bank | 61.0%, 51.6% at placement (routed cluster 67.9% on an earlier RTL, r80d) | r119 |
+| Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow setup -76.9 ps, hold -21.8 ps, 0 router violations (open); revision B's top -63.8 ps and -0.7 ps (open) | r119 |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
-| SLVT share | at most 25% a level | 7.9%, 7.7%, 6.5% | r41 |
+| SLVT share | at most 25% a level | 8.4%, 7.2%, 6.1% of cells at placement; 9.5%, 13.0%, 6.5% of the routed netlists with the ECO stage's swaps, fill and taps | r119 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level; sign-off DRC and LVS pass at every level | r96i, r97c, r98v |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level of both revisions; sign-off DRC and LVS pass at every level of revision A | r119 |
 | Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
-| Global route overflow | none | cluster 1,367, bank 7,488 (10,911 on the earlier floorplan), top 4 gcell edges over the adjusted capacity, none short of raw tracks (open); the bank at revision B's height 29,908 to 40,717 | r80a, r100v, r80d, r100i, r100x |
-| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup -20.5 ps (4 endpoints: `m_bits_tready` into the output slice, the sequencer's load data into the bank), hold met in both modes; skew over 30 ps on 759 register paths at SS (worst +75.2 ps) and 95 at FF (+36.0 ps), against 2,904 and 1,579 in r98w (open) | r101e (on r96i, r97c) |
-| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r90l (bench, workload run) |
-| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.620 on the revised RTL (3.200 on the frozen RTL, r90l) | r106w, r111b, r112 (bench, workload run) |
+| Global route overflow | none | cluster 1,279, bank 6,710, top 0 in the total congestion of the flow's global route (open); the bank at revision B's height 29,908 to 40,717 | r119, r100i, r100x |
+| Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup +21.0 ps and hold +7.4 ps in functional mode, +365.6 ps and +7.4 ps in shift mode; skew over 30 ps on 209 register paths at SS (worst +62.3 ps) and 1,548 at FF (+76.4 ps) (open) | r119 |
+| LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r119 (bench, workload run) |
+| Trellis throughput | at least 3.6 state steps a lane a cycle | 3.620 (3.200 on the frozen RTL, r90l) | r119 (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | revised RTL: cluster and bank pass both bars; top 24 of 30 (open) and 16 of 20 | r112, r106n |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 of 30 and 16 of 20, bank 27 of 30 and 18 of 20; top 24 of 30 (open) and 16 of 20 | r119 |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
-| Equivalence of each level's last netlist | proved | proved at every level, on the routed netlists after the ECO stage | r97 (ci-flow), r97c, r98v |
+| Equivalence of each level's last netlist | proved | proved at all five levels, on the routed netlists after the ECO stage | r119 |
 | Cells | about 295,000 in the tile: 50,000 a cluster, 60,000 bank, 35,000 top's own (estimates); synthesized cells at most 100,000, 120,000 and 70,000 (limits) | synthesized 81,847, 62,041 and 30,405 logic cells; placed 90,828, 76,560 and 36,013 with buffers and taps, 475,885 in the tile. The clusters keep 16 lanes because a K = 7 Viterbi block's 64 states take 16 lanes of four states, and fewer lanes would split a trellis across clusters | r99, r41 |
 | Die | L in a 330 x 662 um box (plan) | 341.712 x 990.9 um box, notch 32.9% | r41 |
 
@@ -96,9 +116,9 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   (`make message_bank-cuts`, run record r100), and revision B's lower bands make it several times worse.
 * The floorplan check's scan chain trace stops at the clock inverters that repair can put into a chain's
   fan-out, so it reads chains of routed databases as open. It is run on placed databases, where it passes.
-* The bank's closure rests on thin margins: on the committed floorplan sign-off's slack check reads setup
-  +15.9 ps and hold +1.6 ps at FF on one placement draw (r100w; +4.9 ps and +5.7 ps on the earlier one,
-  r97c), and the flow +2.3 ps. Its own clock tree is built from SLVT buffers.
+* The bank's closure rests on the ECO stage's SLVT swaps: its forward rotator's paths read -9.9 ps before them and
+  +10.5 ps after in the flow, and sign-off reads setup +10.4 ps and hold +7.4 ps (r119). Its own clock tree is
+  built from SLVT buffers.
 * The flow's final timing (run record r102) reads each mode with both corners in one session, so the port
   budgets count from one reference register for both corners where sign-off chooses one at each corner. It
   reads the top's hold at SS 3.6 ps better than sign-off (+12.4 against +8.8 ps, on `m_bits_tready`) and the
@@ -109,10 +129,9 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   slew margin a span.
 * The top's setup rests on useful skew from the ECO stage: clock pins later, a few registers earlier and
   inputs given hold buffers, each edit bounded by the setup and hold of its other paths (run records r97 and
-  r98), and at a register that faces a partition by the 30 ps skew budget across levels (run record r101).
-  Under that bound sign-off misses by 9.8 ps on the sequencer's load data into the bank (r101e). The margins
-  are those of one placement draw: the top's detailed route read from -162.4 to -25.3 ps between the draws of
-  run record r101.
+  r98), and at a register that faces a partition by the 30 ps skew budget across levels (run record r101). The
+  margins are those of one placement draw: on the same RTL the top read -75.2 ps with the earlier shift
+  constraints and +28.3 ps with the committed ones (run record r119).
 * The output slice's port skew passes with 5 ps to spare at SS (40.5 ps against 45.45, r98t): the flow's mean
   at SS reads 30 ps later than sign-off's, and the slice stands between the bank's `m_bits_tready` hold and the
   outputs' setup, so the ECO stage could take only one buffer out of its clock's delay chain.
@@ -134,12 +153,10 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   node on the top's new grid (r94g), where every other node is within 1.4%. Our own check, which draws each
   partition's current through its pin vias, passes at 1.490% and 1.122% against 1.7% (`make ir-spread`, r99).
   The item stays open as a fault of the command.
-* Flat timing across the levels misses setup by 20.5 ps on `m_bits_tready` into the output slice and by
-  13.1 ps on the sequencer's load data into the bank (r101e). The skew between port registers across levels
-  is over 30 ps on 759 paths at SS: the partitions' own port registers spread over 52 ps (bank) and 31 ps
-  (cluster), so the buses between the bank and a cluster cannot all stay within 30 ps at SS with the
-  signed-off partitions (33.9 ps at best for C1), and the partitions stand 15 ps after the top's registers that
-  face them at SS, half the budget, for the sequencer's 600 um controls into C1 to C3.
+* The skew between port registers across levels is over 30 ps on 209 paths at SS and 1,548 at FF (worst +62.3
+  and +76.4 ps, r119), though flat timing meets setup and hold. On the frozen RTL the partitions' own port
+  registers spread over 52 ps (bank) and 31 ps (cluster) at SS, so the buses between the bank and a cluster cannot
+  all stay within 30 ps with these partitions.
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
@@ -147,7 +164,8 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
   unlike the reference in the cluster, the bank and the top, r112), though at the top every partition's reset
   port follows `rst_n` and the chains shift before and after. The reference is not yet shown to judge only the
   flops that a reset must set.
-* The top's mutant draw on the revised RTL catches 24 of 30 against 26 (r106n). Four survivors are argued
+* The top's mutant draw catches 24 of 30 against 26, with the same survivors on the RTL before the five decoding
+  mends (r106n) and after them (r119). Four survivors are argued
   equivalent without a proof, and two (a constant bit of the turbo candidates' difference, a column table bit of
   the LDPC preparation) have no test yet (run record r110).
 * The sequencer holds the last step of a sub-block until the unload has read that sub-block's rows, counting in
@@ -157,11 +175,23 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * The workload's trellis figure passes with little margin (3.620 against 3.6; 3.615 at seeds 2 to 4 before the
   QPP set-up moved to the settings). The reference model's trellis timing (3.627) still assumes survivor macro
   reuse right after the traceback, which the RTL does not take.
-* The shift mode times `scan_en` and `test_mode` at every level since run r116. At the top it has run only on
-  a clock tree database built on the cluster's placed views, where the top's own scan flops and clock gates
-  meet the 582 ps budget. The paths into the partitions wait for a routed top.
+* The shift mode times `scan_en` and `test_mode` at every level since run r116, and the routed top of r119 meets
+  it (+365.6 ps setup, +15.0 ps hold in the flow). Sign-off's own reading of the top's shift mode comes from the
+  top's whole run.
 * The partitions' timing views have no arcs on `scan_in`, because the functional constraints false-path it, so
   the top does not time its wires into the partitions' chains.
+* The ECO stage's SLVT swaps judge setup and hold on the stage's own extraction, which read the bank's worst path
+  13 ps better than the final timing, and hold on one of its inputs at least 8 ps better. The 15 ps target and 10 ps hold margin cover what one layout showed (run
+  record r117).
+* The trellis monitor's run `trellis_reset_core` holds `m_bits_tready` low from the first unload beat, so the row
+  hold never lets the later block write a result beside the unload. The run is judged on core resets while the
+  later block runs beside the unload (6 of 28 with seed 1), and no run applies a core reset while results are
+  written beside an unload (run record r118).
+* The bank drop cases `drop_retire_*` hang the RTL before the mend alone, but inside `+test=packets` only the
+  fourth of them hangs it in Verilator: state left by the earlier cases shifts their timing by a cycle across both
+  resets, and that state has not been traced (run record r115).
+* The Viterbi sequencer counts a word's due cycle from the cycle it was sent, so a late word delays the rest of its
+  run and the next run. The workload sends whole words, so its figure does not show that cost.
 * Equivalence is proved with `test_mode` low. In test mode the inferred clock gates open by design, and that mode
   is not compared with the RTL.
 * The routed cluster sits at 66.9% after hold buffers and clock trees, against 62% judged at placement.
