@@ -99,6 +99,9 @@ hasp_fec_SCAN_DEFINES    := -DSCAN_LINK_CLOCK
 lane_cluster_SCAN_FAULT  := 1
 message_bank_SCAN_FAULT  := 1
 hasp_fec_SCAN_FAULT      := 31
+lane_cluster_SCAN_OWN    := 0 1 2 3 4 5
+message_bank_SCAN_OWN    := 0 1 2 3 4 5
+hasp_fec_SCAN_OWN        := 30 31
 
 # The top's run holds the partitions' netlists too, so that all 32 chains are shifted from its
 # ports. Each partition's chains take the top's indices from its first one.
@@ -112,6 +115,49 @@ $(SCAN_CELLS)/models.f:
 	@for kind in $(SCAN_KINDS); do for vt in R L SL; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_MODELS)/asap7sc7p5t_$${kind}_RVT_TT_*.v > $(SCAN_CELLS)/$${kind}_$$vt.v \
 	    && echo $(SCAN_CELLS)/$${kind}_$$vt.v; done; done > $@
+
+# RESET VALUES OF THE RTL
+# gatesyn elab --x-through writes the RTL as one module in which an unknown condition gives an unknown
+# result, as gates do. scripts/scan_reset.py makes a bench of two copies of it, from an unknown state, one
+# with the pin pulsed as in the scan bench and one with it held high, and poppy runs it. Only test_mode,
+# scan_en and the other reset pin are tied, so the values hold for any data at the ports. A register bit
+# that ends known and unlike the held copy is one that the reset must set. The top's copy holds the
+# partitions' RTL too.
+SCAN_RESET_EDGES  := 2
+SCAN_RESET_DIR     = $(BUILD)/$(1)/scanreset
+SCAN_RESET_LIBS    = $(LIB_FILES) $(foreach macro,$(sort $(foreach level,$(FLOW_LEVELS),$($(level)_MACROS))),$(KIT_LIB_DIR)/$(macro).lib)
+lane_cluster_SCAN_RESET_PINS := rst_n
+message_bank_SCAN_RESET_PINS := rst_n
+hasp_fec_SCAN_RESET_PINS     := rst_n link_rst_n
+lane_cluster_SCAN_RESET_CLOCKS := clk
+message_bank_SCAN_RESET_CLOCKS := clk
+hasp_fec_SCAN_RESET_CLOCKS     := clk link_clk
+SCAN_RESET_TIES    := test_mode=1 scan_en=0
+
+define scan_reset_pin_rules
+$(call SCAN_RESET_DIR,$(1))/bench_$(2).sv: $(call SCAN_RESET_DIR,$(1))/elaborated.sv scripts/scan_reset.py
+	@$(PYTHON) scripts/scan_reset.py bench --elaborated $$< --pin $(2) $(addprefix --clock ,$($(1)_SCAN_RESET_CLOCKS)) \
+	    $(addprefix --tie ,$(SCAN_RESET_TIES) $(addsuffix =1,$(filter-out $(2),$($(1)_SCAN_RESET_PINS)))) \
+	    --edges $(SCAN_RESET_EDGES) -o $$@
+
+$(call SCAN_RESET_DIR,$(1))/values_$(2).txt: $(call SCAN_RESET_DIR,$(1))/bench_$(2).sv
+	@echo "[$(1)] RTL reset values with $(2) low in test mode"
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top reset_values_tb -nospecify $$< $(call SCAN_RESET_DIR,$(1))/elaborated.sv \
+	    $(SIM_MACROS) $(KIT_SEQ_MODEL) +values=$$@.part > $(call SCAN_RESET_DIR,$(1))/values_$(2).log 2>&1 \
+	    && grep -q '^RESET VALUES' $(call SCAN_RESET_DIR,$(1))/values_$(2).log \
+	    || { tail -20 $(call SCAN_RESET_DIR,$(1))/values_$(2).log; rm -f $$@.part; exit 1; }
+	@mv $$@.part $$@
+endef
+
+define scan_reset_rules
+$(call SCAN_RESET_DIR,$(1))/elaborated.sv: $(SIM_RTL)
+	@mkdir -p $$(@D)
+	@taskset -c $(SIM_CPUS) $(SYNTHESIS_TOOL) elab --top $(1) --x-through --names $$(addprefix --lib ,$(SCAN_RESET_LIBS)) \
+	    -o $$@ $(SIM_RTL) > $(call SCAN_RESET_DIR,$(1))/elaborated.log 2>&1 \
+	    || { tail -20 $(call SCAN_RESET_DIR,$(1))/elaborated.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call scan_reset_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(foreach pin,$($(level)_SCAN_RESET_PINS),$(eval $(call scan_reset_pin_rules,$(level),$(pin)))))
 
 define scanflush_rules
 $(1)_SCAN := $(BUILD)/$(1)/scanflush
@@ -147,9 +193,22 @@ $(1)-scanflush: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/m
 
 # RESETS IN TEST MODE
 # make LEVEL-scanreset pulses each reset pin in test mode between two shifts, on the same netlist and
-# chains, and passes only when the flops take the reset as the reference does and still shift.
+# chains, and passes only when every flop that the RTL's reset sets takes its reset value from every load
+# and the chains still shift. scripts/scan_reset.py traces the chains of the netlist and finds each flop's
+# register in synthesis's record; a partition's values serve its chains at the top.
+$$($(1)_SCAN)/reset_expected.txt: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt scripts/scan_reset.py \
+        $(BUILD)/$(call level_design,$(1))/1_synth.registers.tsv \
+        $(foreach pin,$($(call level_design,$(1))_SCAN_RESET_PINS),$(call SCAN_RESET_DIR,$(call level_design,$(1)))/values_$(pin).txt) \
+        $(foreach part,$($(1)_SCAN_PARTS),$(BUILD)/$(call scan_part_level,$(part))/scanflush/reset_expected.txt)
+	@$(PYTHON) scripts/scan_reset.py expect \
+	    $(foreach pin,$($(call level_design,$(1))_SCAN_RESET_PINS),--values $(pin)=$(call SCAN_RESET_DIR,$(call level_design,$(1)))/values_$(pin).txt) \
+	    --registers $(BUILD)/$(call level_design,$(1))/1_synth.registers.tsv --chains $$($(1)_SCAN)/chains.txt \
+	    --netlist $$($(1)_SCAN)/netlist.v $(addprefix --own ,$($(call level_design,$(1))_SCAN_OWN)) \
+	    $(foreach part,$($(1)_SCAN_PARTS),--part $(BUILD)/$(call scan_part_level,$(part))/scanflush/reset_expected.txt:$(call scan_part_first,$(part))) \
+	    --edges $(SCAN_RESET_EDGES) --names $$($(1)_SCAN)/reset_names.txt -o $$@
+
 .PHONY: $(1)-scanreset
-$(1)-scanreset: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/models.f \
+$(1)-scanreset: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $$($(1)_SCAN)/reset_expected.txt $(SCAN_CELLS)/models.f \
         $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
 	@echo "[$(1)] reset pulses in test mode through $$$$(grep -c '^chain' $$($(1)_SCAN)/chains.txt) chains of $(SCAN_STAGE)"
 	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
@@ -157,11 +216,39 @@ $(1)-scanreset: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $(SCAN_CELLS)/m
 	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/netlist.v \
 	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
 	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt +reset_pulses \
-	    $$(SCAN_PLUSARGS) > $$($(1)_SCAN)/reset.log 2>&1; \
-	    status=$$$$?; grep -E '^SCAN (chain|resets|PASS|FAIL)' $$($(1)_SCAN)/reset.log; \
+	    +reset_expected=$$($(1)_SCAN)/reset_expected.txt $$(SCAN_PLUSARGS) > $$($(1)_SCAN)/reset.log 2>&1; \
+	    status=$$$$?; grep -E '^SCAN (chain|reset|resets|PASS|FAIL)' $$($(1)_SCAN)/reset.log; \
 	    if [ $$$$status -ne 0 ] || ! grep -q '^SCAN PASS' $$($(1)_SCAN)/reset.log; then \
 	        grep -m 10 'SCAN: \|ERROR\|rror:' $$($(1)_SCAN)/reset.log; \
 	        echo "[$(1)] reset pulses in test mode FAILED, see $$($(1)_SCAN)/reset.log"; exit 1; fi
+
+# CUT RESET
+# make LEVEL-scanreset-fault cuts the reset of one flop in a copy of the netlist, the first that the
+# RTL's rst_n sets whose D gate takes a reset register's output and otherwise only flops without a
+# reset, and passes only when the bench reports that flop. The level must have passed make
+# LEVEL-scanreset first. At the top the flop lies in the top's own chain.
+.PHONY: $(1)-scanreset-fault
+$(1)-scanreset-fault: $$($(1)_SCAN)/netlist.v $$($(1)_SCAN)/chains.txt $$($(1)_SCAN)/reset_expected.txt $(SCAN_CELLS)/models.f \
+        $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v)
+	@grep -q '^SCAN PASS' $$($(1)_SCAN)/reset.log 2>/dev/null \
+	    || { echo "[$(1)] the level has not passed make $(1)-scanreset, so a cut reset in it proves nothing"; exit 1; }
+	@mkdir -p $$($(1)_SCAN)/reset_fault
+	@$(PYTHON) scripts/scan_reset.py fault --netlist $$($(1)_SCAN)/netlist.v --pin rst_n \
+	    --values $(call SCAN_RESET_DIR,$(call level_design,$(1)))/values_rst_n.txt \
+	    --registers $(BUILD)/$(call level_design,$(1))/1_synth.registers.tsv --names $$($(1)_SCAN)/reset_names.txt \
+	    -o $$($(1)_SCAN)/reset_fault/netlist.v > $$($(1)_SCAN)/reset_fault/cut.txt \
+	    || { cat $$($(1)_SCAN)/reset_fault/cut.txt; exit 1; }
+	@cat $$($(1)_SCAN)/reset_fault/cut.txt
+	@taskset -c $(SIM_CPUS) $(SIMULATOR) sim --top scan_flush_tb -nospecify \
+	    -DSCAN_CHAINS=$($(call level_design,$(1))_SCAN_CHAINS) -DSCAN_DUT=$(call level_design,$(1)) $($(call level_design,$(1))_SCAN_DEFINES) \
+	    tests/scan/scan_flush_tb.sv $$($(1)_SCAN)/reset_fault/netlist.v \
+	    $(foreach level,$(sort $(foreach part,$($(1)_SCAN_PARTS),$(call scan_part_level,$(part)))),$(BUILD)/$(level)/scanflush/netlist.v) \
+	    -f $(SCAN_CELLS)/models.f $(SIM_MACROS) +chains=$$($(1)_SCAN)/chains.txt +reset_pulses \
+	    +reset_expected=$$($(1)_SCAN)/reset_expected.txt > $$($(1)_SCAN)/reset_fault/run.log 2>&1; \
+	    flop=$$$$(sed -n 's/^chain \([0-9]*\) position \([0-9]*\):.*/flop \2 of chain \1 /p' $$($(1)_SCAN)/reset_fault/cut.txt); \
+	    if [ -n "$$$$flop" ] && grep -q "SCAN: reset by rst_n: $$$$flop" $$($(1)_SCAN)/reset_fault/run.log; then \
+	        grep -E '^SCAN resets' $$($(1)_SCAN)/reset_fault/run.log; echo "[$(1)] the cut reset was found"; \
+	    else echo "[$(1)] the cut reset was missed, see $$($(1)_SCAN)/reset_fault/run.log"; exit 1; fi
 
 # BROKEN CHAIN
 # make LEVEL-scanflush-fault leaves one flop of a chain that the level stitches out of a copy of
