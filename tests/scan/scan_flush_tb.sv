@@ -9,11 +9,8 @@ localparam real SHIFT_PERIOD = 10.0;       // 100 MHz scan shift
 localparam int FIXED_BITS = 64;            // 0011 repeated, then drawn bits
 localparam int GATED_EDGES = 8;            // functional edges with scan_en low after the shift
 localparam int MAX_FLOPS = 16384;
-localparam int CORE_PULSE_EDGES = 2;       // rst_n in test mode: the partitions' port registers, then their logic
+localparam int CORE_PULSE_EDGES = 2;       // rst_n in test mode: the reset registers, then the logic
 localparam int LINK_PULSE_EDGES = 2;       // link_rst_n in test mode
-`ifdef SCAN_LINK_CLOCK
-localparam int PARTITION_CHAINS = 30;      // chains 0 to 29 lie in the clusters and the bank
-`endif
 
 logic              clk = 1'b0;
 logic              core_reset_n = 1'b1;
@@ -144,6 +141,9 @@ logic unloaded [CHAINS][MAX_FLOPS];
 task automatic shift_images();
   test_mode = 1'b1;
   scan_en = 1'b1;
+
+  // The first bit is read only after the output gate has passed it, since scan_en has just risen.
+  #(SHIFT_PERIOD / 4.0);
   for (int k = 1; k <= longest; k++) begin
     for (int c = 0; c < CHAINS; c++) begin
       if (k <= lengths[c])
@@ -159,20 +159,63 @@ function automatic logic image_bit(int c, int j, int salt);
 endfunction
 
 // RESET ACTIONS
-// A flop is set by an action when it ends with the same known value from every load: IMAGES drawn images and
-// their inverses. The reference and the pulse start from the same loads, so a flop that only follows other
-// loaded data ends alike in both and is never mistaken for one that the reset sets.
+// A flop is set by a pulse when it ends with the same known value from every load: IMAGES drawn images and
+// their inverses. It must end with the value that the RTL's reset gives it, which +reset_expected lists
+// for each pin and chain as the flops show it at scan_out, from the flop next to scan_out on, with - for a
+// flop that the reset need not set.
 localparam int IMAGES = 2;
-localparam int ACTION_REFERENCE = 0;
-localparam int ACTION_CORE_PULSE = 1;
-localparam int ACTION_LINK_PULSE = 2;
+localparam int ACTION_CORE_PULSE = 0;
+localparam int ACTION_LINK_PULSE = 1;
+localparam int PINS = 2;
+localparam string PIN_NAMES [PINS] = '{"rst_n", "link_rst_n"};
+localparam int PIN_EDGES [PINS] = '{CORE_PULSE_EDGES, LINK_PULSE_EDGES};
 
-logic settled_value [CHAINS][MAX_FLOPS];
-logic settled [CHAINS][MAX_FLOPS];
-logic reference_value [CHAINS][MAX_FLOPS];
-logic reference_set [CHAINS][MAX_FLOPS];
-int   follow_wrong = 0;
-int   ready_wrong = 0;
+logic  settled_value [CHAINS][MAX_FLOPS];
+logic  settled [CHAINS][MAX_FLOPS];
+string expected [PINS][CHAINS];
+int    follow_wrong = 0;
+int    ready_wrong = 0;
+
+task automatic read_expected();
+  string path;
+  string word;
+  string name;
+  string marks;
+  int file;
+  int fields;
+  int edge_count;
+  int chain;
+  int pin;
+  pin = -1;
+  if (!$value$plusargs("reset_expected=%s", path))
+    $fatal(1, "SCAN FAIL: no +reset_expected=FILE");
+  file = $fopen(path, "r");
+  if (file == 0)
+    $fatal(1, "SCAN FAIL: cannot read %s", path);
+  while ($fscanf(file, " %s", word) == 1) begin
+    if (word == "pin") begin
+      fields = $fscanf(file, " %s edges %d", name, edge_count);
+      pin = -1;
+      foreach (PIN_NAMES[p])
+        if (PIN_NAMES[p] == name)
+          pin = p;
+      if (fields != 2 || pin < 0)
+        $fatal(1, "SCAN FAIL: unreadable pin line in %s", path);
+      if (edge_count != PIN_EDGES[pin])
+        $fatal(1, "SCAN FAIL: %s expects a pulse of %0d edges and the bench gives %0d", path, edge_count,
+               PIN_EDGES[pin]);
+    end else if (word == "chain" && pin >= 0) begin
+      fields = $fscanf(file, " %d %s", chain, marks);
+      if (fields != 2 || chain < 0 || chain >= CHAINS || marks.len() != lengths[chain])
+        $fatal(1, "SCAN FAIL: the values of chain %0d in %s do not fit its %0d flops", chain, path,
+               chain >= 0 && chain < CHAINS ? lengths[chain] : 0);
+      expected[pin][chain] = marks;
+    end else begin
+      $fatal(1, "SCAN FAIL: unreadable word %s in %s", word, path);
+    end
+  end
+  $fclose(file);
+endtask
 
 // The partitions' reset ports carry the output of the top's choice, so in test mode they must equal the pin.
 task automatic check_follow(string when);
@@ -203,57 +246,29 @@ task automatic check_ready(int edge_index);
 `endif
 endtask
 
-// The reference takes the pin without the path that test mode bypasses. A partition has no synchronizer, so
-// its pin in functional mode is the reference. At the top each partition's reset port is forced to the pin,
-// which is what the top's choice must give it in test mode.
 task automatic apply_action(int action);
   scan_en = 1'b0;
-  case (action)
-    ACTION_REFERENCE: begin
-`ifdef SCAN_LINK_CLOCK
-      test_mode = 1'b1;
-      force dut.u_cluster_0.rst_n = core_reset_n;
-      force dut.u_cluster_1.rst_n = core_reset_n;
-      force dut.u_cluster_2.rst_n = core_reset_n;
-      force dut.u_cluster_3.rst_n = core_reset_n;
-      force dut.u_bank.rst_n = core_reset_n;
-`else
-      test_mode = 1'b0;
-`endif
-      core_reset_n = 1'b0;
-      repeat (CORE_PULSE_EDGES) clock_edge();
+  test_mode = 1'b1;
+  if (action == ACTION_CORE_PULSE) begin
+    core_reset_n = 1'b0;
+    for (int k = 0; k < CORE_PULSE_EDGES; k++) begin
+      #(SHIFT_PERIOD / 4.0);
+      check_follow("capture with rst_n low");
+      #(SHIFT_PERIOD / 4.0);
+      clock_edge();
+      #0;
     end
-    ACTION_CORE_PULSE: begin
-      test_mode = 1'b1;
-      core_reset_n = 1'b0;
-      for (int k = 0; k < CORE_PULSE_EDGES; k++) begin
-        #(SHIFT_PERIOD / 4.0);
-        check_follow("capture with rst_n low");
-        #(SHIFT_PERIOD / 4.0);
-        clock_edge();
-        #0;
-      end
+  end else begin
+    link_reset_n = 1'b0;
+    for (int k = 0; k < LINK_PULSE_EDGES; k++) begin
+      clock_edge();
+      #(SHIFT_PERIOD / 4.0);
+      check_ready(k + 1);
     end
-    default: begin
-      test_mode = 1'b1;
-      link_reset_n = 1'b0;
-      for (int k = 0; k < LINK_PULSE_EDGES; k++) begin
-        clock_edge();
-        #(SHIFT_PERIOD / 4.0);
-        check_ready(k + 1);
-      end
-    end
-  endcase
+  end
   core_reset_n = 1'b1;
   link_reset_n = 1'b1;
   #(SHIFT_PERIOD / 4.0);
-`ifdef SCAN_LINK_CLOCK
-  release dut.u_cluster_0.rst_n;
-  release dut.u_cluster_1.rst_n;
-  release dut.u_cluster_2.rst_n;
-  release dut.u_cluster_3.rst_n;
-  release dut.u_bank.rst_n;
-`endif
 endtask
 
 task automatic settle(int action);
@@ -277,37 +292,44 @@ endtask
 
 int pulse_wrong = 0;
 
-// Every flop of a judged chain that the reference sets must take the same value from the pulse.
-task automatic check_core_pulse(int judged_chains);
-  int reference_flops;
+// Every flop that the RTL's reset sets must take its reset value from the pulse, whatever was loaded.
+task automatic check_pulse(int action);
+  int pin;
+  int must;
   int bad;
-  settle(ACTION_REFERENCE);
-  reference_value = settled_value;
-  reference_set = settled;
-  settle(ACTION_CORE_PULSE);
-  for (int c = 0; c < judged_chains; c++) begin
-    reference_flops = 0;
+  int total;
+  logic value;
+  pin = action == ACTION_CORE_PULSE ? 0 : 1;
+  total = 0;
+  for (int c = 0; c < CHAINS; c++)
+    if (expected[pin][c].len() == 0)
+      $fatal(1, "SCAN FAIL: no values of chain %0d for %s", c, PIN_NAMES[pin]);
+  settle(action);
+  for (int c = 0; c < CHAINS; c++) begin
+    must = 0;
     bad = 0;
     for (int j = 0; j < lengths[c]; j++) begin
-      if (!reference_set[c][j])
+      if (expected[pin][c].getc(j) == "-")
         continue;
-      reference_flops++;
-      if (!settled[c][j] || settled_value[c][j] !== reference_value[c][j]) begin
+      must++;
+      value = expected[pin][c].getc(j) == "1";
+      if (!settled[c][j] || settled_value[c][j] !== value) begin
         bad++;
         errors++;
         pulse_wrong++;
         if (pulse_wrong <= 20)
-          $error("SCAN: reset by rst_n: flop %0d of chain %0d is not set to %b by the test-mode pulse", j, c,
-                 reference_value[c][j]);
+          $error("SCAN: reset by %s: flop %0d of chain %0d is not set to %b by the test-mode pulse", PIN_NAMES[pin],
+                 j, c, value);
       end
     end
-    if (reference_flops == 0) begin
-      errors++;
-      pulse_wrong++;
-      $error("SCAN: reset by rst_n: no flop of chain %0d is set by the reference", c);
-    end
-    $display("SCAN reset rst_n chain %2d: %5d flops set by the reference, %5d not set alike by the pulse", c,
-             reference_flops, bad);
+    total += must;
+    if (must > 0)
+      $display("SCAN reset %s chain %2d: %5d flops that the reset sets, %5d not set to their reset value",
+               PIN_NAMES[pin], c, must, bad);
+  end
+  if (total == 0) begin
+    errors++;
+    $error("SCAN: reset by %s: no flop to judge", PIN_NAMES[pin]);
   end
 endtask
 
@@ -336,12 +358,13 @@ initial begin : shift
 
   // Resets in test mode, then the chains must still shift
   if ($test$plusargs("reset_pulses")) begin
+    read_expected();
 `ifdef SCAN_LINK_CLOCK
     check_follow_in_shift();
-    check_core_pulse(PARTITION_CHAINS);
-    settle(ACTION_LINK_PULSE);
+    check_pulse(ACTION_CORE_PULSE);
+    check_pulse(ACTION_LINK_PULSE);
 `else
-    check_core_pulse(CHAINS);
+    check_pulse(ACTION_CORE_PULSE);
 `endif
     shift_check();
   end
@@ -370,7 +393,7 @@ initial begin : shift
   for (int c = 0; c < CHAINS; c++)
     $display("SCAN chain %2d: %5d flops, %5d bits checked, %5d wrong", c, lengths[c], checked[c], wrong[c]);
   $display("SCAN outputs with scan_en low: %0d edges, %0d wrong", GATED_EDGES, gated_wrong);
-  $display("SCAN resets in test mode: %0d flops not set by the rst_n pulse as by the reference", pulse_wrong);
+  $display("SCAN resets in test mode: %0d flops not set to their reset value by the pulses", pulse_wrong);
 `ifdef SCAN_LINK_CLOCK
   $display("SCAN resets in test mode: %0d samples of the partitions' reset ports unlike rst_n, %0d of s_llr_tready high with link_rst_n low",
            follow_wrong, ready_wrong);
