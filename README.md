@@ -160,10 +160,11 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 * Base graph 1 runs in one slot at 0.508 check updates a lane a cycle, limited by the sequencer's row
   preparation. The workload as a whole meets its goal.
 * The top's own chain in `clk` holds 8,147 flops against 3,348 at most in a partition, so it sets the shift time.
-* The scan bench's reset pulses in test mode (`make flow-scanreset`) fail at every level (645, 680 and 99 flops
-  unlike the reference in the cluster, the bank and the top, r112), though at the top every partition's reset
-  port follows `rst_n` and the chains shift before and after. The reference is not yet shown to judge only the
-  flops that a reset must set.
+* The scan bench's reset pulses in test mode (`make flow-scanreset`) judge only the flops that the RTL's reset
+  sets, with the RTL's values (500 a cluster, 682 in the bank, 1,813 and 41 of the top's own for `rst_n` and
+  `link_rst_n`), and pass at every level of both revisions (r121). Five registers of the sequencer (8 bits) end
+  at their reset value without the pulse too, so the check cannot see their reset, and a cut reset goes unseen
+  where the flop's data equals its reset value in all four loads.
 * The top's mutant draw catches 24 of 30 against 26, with the same survivors on the RTL before the five decoding
   mends (r106n) and after them (r119). Four survivors are argued
   equivalent without a proof, and two (a constant bit of the turbo candidates' difference, a column table bit of
@@ -206,7 +207,7 @@ the continuous-integration run of commit d252a49, and run r80d the flow's CI tar
 | `make LEVEL-abstract` | The level's LEF and Liberty views at three corners, from its routed database once it routes |
 | `make LEVEL-trial_route`, `make LEVEL-congestion`, `make LEVEL-cuts` | Trial global route of the placed level, its congestion map and the tracks left on each vertical cut (`ROUTE_DB=8_global_route` for the flow's own global route) |
 | `make LEVEL-checks`, `make LEVEL-check-faults` | The floorplan and scan checks, and the faults each must catch |
-| `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, four-state run of the RTL; each has a `-fault` target that must be caught |
+| `make LEVEL-equivalence`, `make LEVEL-scanflush`, `make LEVEL-scanreset`, `make fourstate` | Equivalence of the last netlist with the RTL, scan shift through every chain, reset pulses in test mode against the RTL's reset values, four-state run of the RTL; each has a `-fault` target that must be caught |
 | `make flat-timing`, `make flat-skew`, `make ir-spread` | Flat timing across the levels, clock skew at the port registers across levels and the top's IR with the blocks' current spread, from each level's whole sign-off run under `build/signoff/` (`REVISION=B` for the late change); each has a `-fault` target that must be caught |
 | `make hasp_fec-bumps` | The IR check's feed points at the assumed bump sites (`signoff/hasp_fec.bumps.toml`, generated) |
 | `make message_bank_b-route`, `make hasp_fec_b-route`, ... | Revision B, the late change: the same targets for the bank and the top in the smaller outline (`build/message_bank_b/`, `build/hasp_fec_b/`), from revision A's synthesized netlists, scan order and global placement, with the clusters of `build/lane_cluster`; `make hasp_fec_b-bumps` writes `signoff/hasp_fec_b.bumps.toml` |
