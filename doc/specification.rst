@@ -840,7 +840,8 @@ Resets
 ------
 
 ``rst_n`` (south edge) and ``link_rst_n`` (west edge) are asynchronous pins. Each passes a three-stage synchronizer
-in its own domain, and every other flop resets synchronously, since ASAP7's scan flops have no asynchronous reset.
+in its own domain, and every other flop with a reset value resets synchronously, since ASAP7's scan flops have no
+asynchronous reset. Data registers that are written before they are read have no reset.
 The ``clock_gate`` wrapper ORs its domain's reset into the enable, so registers behind a closed gate still see the
 reset.
 
