@@ -14,28 +14,34 @@ top's own region with the input FIFO at the north-west, cluster 0 below it, the 
 clusters 1 to 3 along the south edge, with the M7 to M9 grid over the whole L and the M7 comb over C0. The notch (purple) is kept out on
 every layer. The placed tile of run r41 is in `doc/images/hasp_fec_placed.png`.
 
-**Status: not signed off.** The RTL of every level was revised twice after the sign-off of the frozen RTL (below),
-and every level of both revisions was laid out again once, in run r119, with the shift mode's new constraints:
+**Status: the lane cluster and the bank are signed off; the top and revision B are not.** The RTL of every level
+was revised twice after the sign-off of the frozen RTL (below), and every level of both revisions was laid out again
+once, in run r119, with the shift mode's new constraints. The sign-off command then ran whole on the r119 layouts
+(run record r120):
 
-* In the flow's final timing on extracted wires, the cluster (+8.0 ps setup, +7.5 ps hold), the bank (+10.5 ps,
-  +5.5 ps) and the top (+28.3 ps, +15.0 ps) meet timing in both modes, with 0 router violations. Revision B's
-  bank misses setup by 76.9 ps and hold by 21.8 ps, and its top setup by 63.8 ps and hold by 0.7 ps (open).
-* Equivalence is proved and the scan shift passes through every chain at all five levels, and the pin comparison
-  and the four-state run pass.
-* The cluster's whole sign-off run passed every check but the record of main figures, which the revision moved
-  (state steps 3.620 against the recorded 3.200, and the shift mode's timed endpoints and exceptions). A run of
-  those checks renewed the figures (r119).
-* The bank's whole run passed 27 checks, with setup +10.4 ps and hold +7.4 ps, and failed the RTL comparison
-  because the kernel stopped its RTL readers for lack of memory beside other runs. A run of that check alone was
-  stopped to keep memory for the top's run, and it has not been run again.
-* The top's whole run failed slack only because a pending row of the earlier setup miss had nothing left under it
-  (setup +28.3 ps, hold +16.5 ps in both modes), and crossings because the shift mode's crossings had no entries.
-  Both were mended in the configuration and pass when run alone (36 of 36 and 12 of 12). The top's
-  other checks passed, DRC (700 windows) and the goals among them, except levels, which reads the partitions'
-  verdicts above; IR stays open as a fault of the command and the mutant draw at 24 of 30 (pending rows).
-* Flat timing across revision A's levels meets setup and hold in both modes (`make flat-timing`), and the skew
-  between port registers across levels is still over 30 ps (`make flat-skew`, open).
-* Revision B's levels have not been through the sign-off command on this RTL, nor has the IR stand-in.
+* lane_cluster: SIGNOFF PASS, 29 checks (setup +4.8 ps, hold +9.7 ps).
+* message_bank: SIGNOFF PASS, 29 checks (setup +10.4 ps, hold +7.4 ps).
+* hasp_fec: its whole run of r119 failed crossings, slack and levels. Crossings and slack were mended in the
+  configuration and pass alone (r119), and levels passes now that both partitions pass (r120). IR stays open as a
+  fault of the command and the mutant draw at 24 of 30. The top has had no whole run since those changes.
+* message_bank_b: SIGNOFF FAIL in its first whole run, with setup -76.9 ps and hold -22.9 ps, frozen logic (the
+  flow's timing repair restructures revision A's gates), port skew and clock slew (64.3 ps and 63.1 ps), the
+  slew at one scan enable buffer and the missing record of its figures. Its other 25 checks pass.
+* hasp_fec_b: SIGNOFF FAIL in its first whole run, on levels alone, because the pending row named the bank's level
+  where the check names its module; keyed so, the row reads open (`--only levels`). Open: setup -63.8 ps (the
+  input FIFO's core reset register into C3), frozen logic, the mutant draw, the record, and IR: 6.783% on VDD at
+  the bank's node (the command's fault, as in revision A) and 10.02% on VSS on the row under the notch floor, whose
+  followpin the grid leaves out east of the notch's west edge (a layout fault of revision B). DRC passes.
+* In the flow's final timing on extracted wires, revision A meets timing at every level in both modes with 0
+  router violations; revision B's bank misses setup by 76.9 ps and hold by 21.8 ps, and its top setup by 63.8 ps
+  and hold by 0.7 ps. A trial of useful skew in revision B's bank made it worse (-105.4 ps, r120a).
+* Equivalence is proved, the scan shift and the reset pulses in test mode pass (r121) at all five levels, and the
+  pin comparison and the four-state run pass.
+* Flat timing across revision A's levels meets setup and hold in both modes (`make flat-timing`, r119), and the
+  skew between port registers across levels is still over 30 ps (`make flat-skew`, open). Our IR check of the
+  top passes at 1.483% and 1.121% (`make ir-spread`, r120).
+  Flat timing across revision B's levels fails with its bank (setup -76.9 ps, hold -22.9 ps), and 428 register
+  paths across its levels have more than 30 ps of skew at SS (worst +132.8 ps), 864 at FF (+109.3 ps, r120).
 
 Open items stand in `signoff/pending`. On the frozen RTL the lane cluster and the bank passed every check
 (SIGNOFF PASS, runs r96i and r99b), and the top was SIGNOFF OPEN on IR, as a fault of the command, and on the
@@ -78,24 +84,24 @@ and IR drop on the SRAMs' stated power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow: setup +8.0 ps, hold +7.5 ps; sign-off's whole run +4.8 ps and +9.7 ps | r119 |
+| Core clock, routed cluster (SS setup, FF hold) | 0.909 ns, no negative slack | flow: setup +8.0 ps, hold +7.5 ps; sign-off's whole run +4.8 ps and +9.7 ps | r119, r120 |
 | Core clock at placement (ideal clocks) | no worse than -45 ps before the clock tree | cluster +34.7 ps, bank +63.3 ps; top -191.8 ps with the partitions' pins at minus their views' insertion delay (open) | r119 |
-| Core clock, routed bank | no negative slack | flow: setup +10.5 ps, hold +5.5 ps, after the ECO stage's SLVT swaps (-9.9 ps before them, run record r117); sign-off's whole run +10.4 ps and +7.4 ps | r119 |
+| Core clock, routed bank | no negative slack | flow: setup +10.5 ps, hold +5.5 ps, after the ECO stage's SLVT swaps (-9.9 ps before them, run record r117); sign-off's whole run +10.4 ps and +7.4 ps | r119, r120 |
 | Core clock, routed top | no negative slack | flow: setup +28.3 ps, hold +15.0 ps, and +365.6 ps and +15.0 ps in shift mode; sign-off's slack check +28.3 ps and +16.5 ps in both modes | r119 |
 | Link clock at placement | 1.356 ns | met (top) | r41 |
 | Utilization | 62% cluster, 53% bank | 61.0%, 51.6% at placement (routed cluster 67.9% on an earlier RTL, r80d) | r119 |
-| Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow setup -76.9 ps, hold -21.8 ps, 0 router violations (open); revision B's top -63.8 ps and -0.7 ps (open) | r119 |
+| Revision B's bank (late change) | 58% utilization, no negative slack | 58.2% at placement; flow setup -76.9 ps, hold -21.8 ps, 0 router violations; sign-off -76.9 ps and -22.9 ps, port skew 64.3 ps and clock slew 63.1 ps at TT (open); revision B's top -63.8 ps and -0.7 ps in the flow (open) | r119, r120 |
 | Channels between partitions | at most 12 um | 10.37 um widest | r41 |
 | SLVT share | at most 25% a level | 8.4%, 7.2%, 6.1% of cells at placement; 9.5%, 13.0%, 6.5% of the routed netlists with the ECO stage's swaps, fill and taps | r119 |
 | Routing layers | partitions M1-M6, top M1-M7, M8-M9 power | partitions routed on M1-M6, the top on M2-M7 with its grid to M9; the routing check passes at every level | r96i, r97c, r98v |
-| Router and sign-off DRC, LVS | clean | 0 router violations at every level of both revisions; sign-off DRC and LVS pass at every level of revision A | r119 |
-| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.490% VDD and 1.122% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99 |
+| Router and sign-off DRC, LVS | clean | 0 router violations at every level of both revisions; sign-off DRC and LVS pass at every level of revision A and at revision B's bank | r119, r120 |
+| Static IR drop | 2.5% a rail (0.8% each partition, 1.7% top) | cluster passes; bank passes (0.441% VSS, 0.415% VDD in r93f; 0.818% in r90a); top 6.3% at the bank's node by the sign-off check (one-node model of a partition), 1.483% VDD and 1.121% VSS by our own check, fed from the assumed bumps (estimates) | r90b, r93f, r97c, r98v, r99, r120 |
 | Global route overflow | none | cluster 1,279, bank 6,710, top 0 in the total congestion of the flow's global route (open); the bank at revision B's height 29,908 to 40,717 | r119, r100i, r100x |
 | Flat timing across the levels | no negative slack, 30 ps skew at port registers | setup +21.0 ps and hold +7.4 ps in functional mode, +365.6 ps and +7.4 ps in shift mode; skew over 30 ps on 209 register paths at SS (worst +62.3 ps) and 1,548 at FF (+76.4 ps) (open) | r119 |
 | LDPC throughput | at least 0.9 check updates a lane a cycle | 0.907 | r119 (bench, workload run) |
 | Trellis throughput | at least 3.6 state steps a lane a cycle | 3.620 (3.200 on the frozen RTL, r90l) | r119 (bench, workload run) |
 | LDPC loop | posterior written back within d + 12 cycles | asserted on every posterior in every bench run, never fired | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 of 30 and 16 of 20, bank 27 of 30 and 18 of 20; top 24 of 30 (open) and 16 of 20 | r119 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | cluster 26 of 30 and 16 of 20, bank 27 of 30 and 18 of 20 (also in revision B); top 24 of 30 (open) and 16 of 20 | r119, r120 |
 | Coverage | 90% of lines and branches | at least 99.1% of lines and 99.1% of branches at every level | r41 |
 | Equivalence of each level's last netlist | proved | proved at all five levels, on the routed netlists after the ECO stage | r119 |
 | Cells | about 295,000 in the tile: 50,000 a cluster, 60,000 bank, 35,000 top's own (estimates); synthesized cells at most 100,000, 120,000 and 70,000 (limits) | synthesized 81,847, 62,041 and 30,405 logic cells; placed 90,828, 76,560 and 36,013 with buffers and taps, 475,885 in the tile. The clusters keep 16 lanes because a K = 7 Viterbi block's 64 states take 16 lanes of four states, and fewer lanes would split a trellis across clusters | r99, r41 |
