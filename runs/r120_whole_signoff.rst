@@ -111,6 +111,9 @@ came only 6.7 ps earlier, and its clock-to-output grew from 90 ps to 120 ps behi
 to the scan inputs of the moved registers. The trial was not committed. The bank of revision B needs a clock tree
 whose upper nets are short, or its forward rotator's registers nearer their loads, which means a new layout.
 
+The summaries of the four whole runs, written from their reports by ``scripts/signoff_summary.py``, are in
+``runs/r120_signoff/``.
+
 Not run
 -------
 
